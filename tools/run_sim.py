@@ -12,7 +12,8 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "tb"
+# SIM_BUILD lets parallel runs keep their binaries apart
+BUILD = Path(os.environ.get("SIM_BUILD", ROOT / "build" / "tb")).resolve()
 CASES = ROOT / "tests" / "cases"
 RESULT_LINE = re.compile(r"^(\d+) passed, (\d+) failed\s*$", re.M)
 COVERAGE_TARGET = 90.0
