@@ -83,80 +83,144 @@ Signal           Width  Dir  Meaning
 ``sd_cke``, ``sd_ras_n``, ``sd_cas_n``, ``sd_we_n``, ``sd_ba``, ``sd_a``,
 ``sd_dqm`` and ``sd_dq``, which the channel connects to ``sdC_*``.
 
-Command issue
--------------
+Command pipeline
+----------------
 
-The controller plans one command per cycle from its registered state and
-issues the plan of the previous cycle. A plan is stale once a command has
-been issued, so every command is followed by at least one NOP. The plan is
-dropped at issue if its source has gone in the meantime: a stream plan after
-an abort, an aux plan after ``peer_reset``, and any stream, aux or
-look-ahead plan once a refresh falls due. Timers are checked by the plan one
-cycle ahead, so the spacing rule costs no cycle on any timed interval.
+A command passes four stages, each one cycle long. Cycle ``i`` is the issue
+cycle, at whose end the command registers (``phy_*``) take the command.
 
-The plan is chosen in this order:
+======  ==============  ===================================================
+Cycle   Stage           Work
+======  ==============  ===================================================
+i - 3   snapshot        flag registers copy the bank table, the timers, the
+                        row compares, the credit and the last-burst compares
+i - 2   S1              one action per requester from the snapshot flags,
+                        and the head request
+i - 1   S2              priority between the actions and the kill checks,
+                        into the plan registers
+i       issue           the plan registers drive the command registers, the
+                        bank table, the timers and the requester state
+======  ==============  ===================================================
 
-1. the initialisation step, or PRECHARGE ALL and AUTO REFRESH when a refresh
-   is due (see below);
-2. the head request: its READ or WRITE if its row is open and tRCD and the
-   bus turnaround have passed, otherwise PRECHARGE of its bank if another row
-   is open and tRAS, read-to-precharge and tWR have passed, otherwise ACTIVE
-   if tRP, tRC and tRRD have passed;
-3. the look-ahead: PRECHARGE or ACTIVE of the bank of the stream's next 4 KiB
-   chunk, never on the bank of the head request.
+The issue cycle reads only the plan registers and does no gating. The
+snapshot flags are plain registered compares of the state, with no bypass for
+a command issued in the same cycle. Every command is therefore followed by at
+least three NOPs, so that the state seen by S1 is still the state at issue,
+apart from timers that count down. Two follow-up commands are the exception
+and may come three cycles after their predecessor: the READ or WRITE of the
+requester whose ACTIVE opened the row (tRCD of 3 cycles), and the AUTO
+REFRESH after a PRECHARGE ALL (tRP of 3 cycles). S1 takes that one command
+from dedicated flags (``follow_*``) instead of the snapshot. A follow-up is
+only allowed when ``T_RCD`` or ``T_RP`` is at most 3.
+
+The spacing rule costs no bandwidth while streaming. A READ takes the data
+bus for 8 cycles, and the look-ahead PRECHARGE or ACTIVE fits in the slot
+four cycles after a READ. Aux writes run at one word every four cycles.
+
+Timers
+~~~~~~
 
 The bank table holds per bank an open flag, the open row and three
 down-counters (next ACTIVE, next PRECHARGE, next READ or WRITE). Global
-counters hold tRRD, READ to READ (8 cycles, so a burst is never cut) and READ
-to WRITE (12 cycles). A WRITE may follow a READ burst only once the part has
-stopped driving DQ, which is CL + BL + 1 = 12 cycles after the READ. A READ
-may follow a WRITE in the next cycle. A PRECHARGE follows a READ after at
-least 8 cycles, so it never cuts the burst.
+counters hold tRRD, READ to READ (8 cycles, so a burst is never cut), READ to
+WRITE (12 cycles) and tMRD. A counter allows its command when it is zero, and
+a command loads it with the larger of its remainder and the new wait. The
+snapshot flag of a counter is set when the counter is at most 3, which is
+the value that reaches zero by the issue cycle.
 
-The head request is the stream or the aux command. Each takes part only while
-it has FIFO credit (aux writes need none). When both take part they
+A WRITE may follow a READ burst only once the part has stopped driving DQ,
+which is CL + BL + 1 = 12 cycles after the READ. A READ may follow a WRITE
+at the spacing. A PRECHARGE follows a READ after at least 8 cycles, so it
+never cuts the burst.
+
+Snapshot flags
+~~~~~~~~~~~~~~
+
+=====================  ==================================================
+Register               Set when, in the snapshot cycle
+=====================  ==================================================
+``stream_read_ok[b]``  bank ``b`` is open on the stream's row and its
+                       READ counter is at most 3
+``stream_pre_ok[b]``   bank ``b`` is open on another row and its
+                       PRECHARGE counter is at most 3
+``aux_column_ok[b]``   as ``stream_read_ok`` for the aux command's row
+``aux_pre_ok[b]``      as ``stream_pre_ok`` for the aux command's row
+``look_pre_ok[b]``     as ``stream_pre_ok`` for the look-ahead row
+``act_ok[b]``          bank ``b`` is closed, and its ACTIVE counter and
+                       the tRRD counter are at most 3
+``ccd_ok``, ``rtw_ok`` READ to READ and READ to WRITE counters at most 3
+``all_pre_ok``         every PRECHARGE counter at most 3
+``all_act_ok``         every ACTIVE counter at most 3
+``stream_credit_q``    ``sfifo_free`` (registered) is at least the stream
+                       reservation plus 8
+``aux_credit_q``       ``aret_free`` (registered) is at least the aux
+                       reservation plus 16
+``stream_at_last_q``   the stream address is its last burst
+``aux_at_last_q``      the aux address is its last burst
+=====================  ==================================================
+
+Actions and priority
+~~~~~~~~~~~~~~~~~~~~
+
+S1 forms the action of each requester:
+
+1. maintenance, while initialisation runs or a refresh is pending:
+   PRECHARGE ALL, AUTO REFRESH or LOAD MODE REGISTER as described below;
+2. the stream, if it holds credit and no abort is seen: its READ if its row
+   is open and tRCD and tCCD have passed, otherwise PRECHARGE of its bank if
+   another row is open there and tRAS, read-to-precharge and tWR have passed,
+   otherwise ACTIVE if tRP, tRC and tRRD have passed;
+3. the aux command, in the same way, with a WRITE waiting for the READ to
+   WRITE counter instead of tCCD;
+4. the look-ahead, PRECHARGE or ACTIVE of the bank of the stream's next
+   4 KiB chunk.
+
+The head request is the stream or the aux command. Each takes part only
+while it has FIFO credit (aux writes need none). When both take part they
 alternate: after a stream READ the aux command has the turn, after an aux
 READ or WRITE the stream has it. A request without credit leaves the turn to
 the other one, so an aux read waiting for ``aret_free`` never holds up the
 stream, and the reverse.
 
-Registered flags
-~~~~~~~~~~~~~~~~
+S2 plans the maintenance action if there is one. Otherwise it plans the
+head's action, and the look-ahead's action if the head has none and the
+look-ahead bank differs from the head's bank. The look-ahead's bank and row are
+registered in S1 with its action, because the look-ahead registers move on
+in the cycles after a chunk crossing. A plan is killed in S2 if a
+command was issued in any of the three cycles before the issue cycle
+(except a follow-up) or if ``reinit`` is seen. Head and look-ahead plans
+also need the gate registers, which are set one cycle before S2: the
+controller runs, no refresh is pending or falls due, and the requester is
+held and not stopped. A stream or aux command taken in the cycle before S2
+was idle in the snapshot, so it has no plan in S2.
 
-The plan never compares a row address. For each of the stream, the aux
-command and the look-ahead, a register holds per bank whether the bank
-table's row equals the requester's row. The flags are computed for the state
-of the next cycle. Every compare is made between registers (the bank table,
-the requester's row, its row plus one, the row of a new FIFO command and the
-row of the ACTIVE being issued), and the issue only selects among the
-results. The open flag is kept separately, and a flag needs no update on
-PRECHARGE.
+Registered inputs
+~~~~~~~~~~~~~~~~~
 
-================  ==========================================================
-Register          Meaning in the plan cycle
-================  ==========================================================
-``stream_match``  ``bank_row[b]`` equals the stream's row, per bank ``b``
-``aux_match``     ``bank_row[b]`` equals the aux command's row
-``look_match``    ``bank_row[b]`` equals the look-ahead row
-``stream_go_q``   the controller runs, no refresh is due, a stream is held
-                  and the previous cycle issued no command
-``aux_go_q``      the same for the aux command
-================  ==========================================================
+Every input from outside the controller is registered before any decision
+uses it, so the placement of its source does not reach the command path.
 
-Because a plan that follows a command is never issued, the stream and aux
-state seen by an issued plan is the state in which it was planned. The issue
-conditions are therefore registered with the plan under the assumption that
-the plan cycle sends NOP, and only ``abort_req``, ``peer_reset`` and
-``reinit`` are checked in the issue cycle itself. The same argument lets the
-plan register whether an aux burst is the last one of its command and whether
-a burst ends a row. The last-burst flag of a new command is compared one
-cycle after the command is taken, since no command can be issued from it
-before then.
+===================  ==============================================================
+Input                Registered copy and its use
+===================  ==============================================================
+``abort_req``        ``abort_q``: stream eligibility in S1, stream gate of S2,
+                     stream and stream command dropped, ``abort_ack``
+``peer_reset``       ``peer_reset_q``: as ``abort_q``, and aux command dropped,
+                     FIFO pops held, ``sfifo_wr`` and ``aret_wr`` held low
+``reinit``           ``reinit_q``: S1 cleared, every plan killed, mode sequence
+                     restarted, stream and aux dropped
+``sfifo_free``       ``sfifo_free_q``: stream credit
+``aret_free``        ``aret_free_q``: aux credit
+``scmd_empty/data``  stream command hold
+``acmd_empty/data``  aux command hold
+===================  ==============================================================
 
-These flags change no command, no pin and no FIFO port in any cycle. The
-controller before and after the change was run side by side on random
-traffic with every output compared in every cycle, as described in the run
-record of the SDRAM model check and timing.
+Each command FIFO is read into a one-entry hold. ``scmd_rd`` and ``acmd_rd``
+are high while the hold is empty and no peer reset is seen, never in reset
+or in the first cycle after it, and the FIFO ignores a read while it is
+empty. One cycle after a command enters the hold
+its derived fields (end address, zero count, known operation) are registered,
+and only then can it be taken.
 
 Initialisation
 --------------
@@ -168,7 +232,8 @@ register. ``ready`` rises two cycles after the mode register command, and
 DQM goes low one cycle before it. ``reinit`` reruns the same sequence from
 PRECHARGE ALL without the 100 us wait, because the supply and clock are already stable
 and a 100 us pause would miss 13 refreshes. PRECHARGE ALL waits for the open
-banks' tRAS, read-to-precharge and tWR. ``ready`` is low from the
+banks' tRAS, read-to-precharge and tWR, and for tRFC when the pulse comes
+right after an AUTO REFRESH. ``ready`` is low from the
 ``reinit`` pulse until the mode register is loaded again.
 
 Refresh
@@ -202,14 +267,17 @@ Credit rule
 ~~~~~~~~~~~
 
 The controller counts the entries it has reserved, 4 per READ issued, and
-releases one per pair slot in the edge in which the FIFO takes the pair (or
-would take it, for a discarded pair). A stream READ is planned only if
-``sfifo_free`` was at least the reserved count plus 8 in the cycle before.
-The margin of one extra burst covers the cycle by which the credit flag lags
-the reservation. ``sfifo_free`` reflects a write in the same edge and a read
-only after the pointer synchronizer, so the rule is conservative and the
-FIFO never overflows. Aux reads reserve 8 words each and need
-``aret_free`` of at least the reserved count plus 16 in the cycle before.
+releases one per pair slot in the edge after the one in which the FIFO takes
+the pair (or would take it, for a discarded pair). ``sfifo_free`` reflects a
+write in the same edge, and its registered copy one edge later, which is
+when the reservation is released. A stream READ is planned only if the
+snapshot found the registered ``sfifo_free`` at least the reserved count
+plus 8. No command is issued between the snapshot and the issue cycle, so
+the reservation it saw is exact and the extra burst is a margin only. A
+read by the engine reaches ``sfifo_free`` only after the pointer
+synchronizer, so the rule is conservative and the FIFO never overflows. Aux
+reads reserve 8 words each and need ``aret_free`` of at least the reserved
+count plus 16.
 
 Bank interleave
 ~~~~~~~~~~~~~~~
@@ -217,10 +285,11 @@ Bank interleave
 While a stream reads chunk ``k`` (1,024 words in one bank), the look-ahead
 precharges the bank of chunk ``k + 1`` if another row is open there and
 activates its row, using command slots between the READs. The look-ahead
-registers follow the stream address with one cycle of delay. For one cycle
-after the last burst of a chunk they still name the chunk the stream has
-just entered, whose row is already open or is the row the stream needs, so
-they cannot close a row in use. When the stream crosses into chunk ``k + 1``
+registers follow the stream address with one cycle of delay, and S1 uses a
+second copy one cycle later, which goes with the snapshot compare of the
+look-ahead row. For a few cycles after the last burst of a chunk they still
+name the chunk the stream has just entered, whose row is already open or is
+the row the stream needs, so they cannot close a row in use. When the stream crosses into chunk ``k + 1``
 its row is open and the READs continue back to back.
 
 Aux commands
@@ -230,10 +299,12 @@ Aux commands
 and ``READ_DESC`` read the covering aligned bursts like a stream and return
 the words inside the range, one per ``aret_wr``, with bit 32 set for
 ``READ_DESC``. The next aux command is taken in the edge that retires the
-current one. Writes therefore run at one word every second cycle on an open
-row. Aux operations with another code, and reads with a count of zero, are
+current one. Writes therefore run at one word every fourth cycle on an open
+row (31 million words a second per channel, 125 million for the card, above
+the 100 million of the host bridge). Aux operations with another code, and reads with a count of zero, are
 taken and dropped. An abort does not stop aux commands (a load in progress
 goes on). ``peer_reset`` drops the aux command held and takes no new one.
+A WRITE already planned when ``peer_reset`` is seen is still issued.
 
 Read latency
 ------------
@@ -257,23 +328,39 @@ register edge, and the part samples both at edge 1 + 4.667 ns.
 Abort, engine reset and reinitialise
 ------------------------------------
 
-While ``abort_req`` is high the controller issues no stream command, drops
-the stream it holds and pops every stream command offered. Bursts already
-issued land in the stream FIFO. ``abort_ack`` rises one cycle after the
-stream is dropped and no reserved stream entry is left, that is after the
-last issued burst has landed. It falls one cycle after ``abort_req``.
+The three inputs act through their registered copies. S1 stops planning
+for a stopped requester one cycle after the input is seen at the port, and
+the gates of S2 one cycle later, so a READ or WRITE can still be issued up
+to two cycles after the input rose.
 
-``peer_reset`` acts as an abort and in addition drops the aux command. While
-it is high, ``sfifo_wr`` and ``aret_wr`` stay low, so nothing is offered to
-FIFOs whose engine side is in reset. Bursts in flight still release their
-credit, and ``idle`` rises once they have.
+While ``abort_q`` is high the controller plans no stream command, drops the
+stream it holds and the stream command in its hold, and pops and drops every
+stream command offered. Bursts already issued land in the stream FIFO.
+``abort_ack`` rises two cycles after the last reserved stream entry is
+released, that is after the last issued burst has landed, once the stream
+and the hold are empty and no stream READ is in the plan registers. It falls
+two cycles after ``abort_req``. The engine writes new stream commands only
+after it has seen ``abort_ack`` fall, so none of them meets the stale
+``abort_q``.
+
+``peer_reset`` acts as an abort and in addition drops the aux command and
+the aux hold. It pops neither command FIFO, because the engine's own reset
+clears them and a command written right after that reset ends must be
+served. While ``peer_reset_q`` is high, ``sfifo_wr`` and ``aret_wr`` stay
+low. The FIFOs' asynchronous reset blocks their write sides from the start
+of the engine reset, which covers the cycles before ``peer_reset_q`` rises.
+Bursts in flight still release their credit, and ``idle`` rises once they
+have.
 
 ``reinit`` drops the stream and the aux command and reruns initialisation as
-above. Queued FIFO commands stay queued and are served after ``ready``
-returns. Words of bursts in flight land normally.
+above. Commands in the FIFOs and in the holds stay queued and are served
+after ``ready`` returns. Words of bursts in flight land normally.
 
-``idle`` is high when no stream or aux command is held and no READ burst is
-in flight. It does not depend on initialisation.
+``idle`` is high when no stream or aux command is held, both holds are
+empty, no READ is in the plan registers and no READ burst is in flight. It
+does not depend on initialisation. The clock block releases the engine reset
+on ``idle`` of every channel, so it must never rise while a burst can still
+land.
 
 Cycle categories
 ----------------
@@ -302,6 +389,9 @@ n   Category        Rule, checked in this order
 A discarded ``READ_HOST`` word and the cycles an aux read or write waits are
 not ``LOAD``, and fall to the later rules. A ``READ_DATA`` cycle is exactly
 one stream word, so ``READ_DATA`` over all cycles is the stream efficiency.
+The credit and open-row rules read the scheduler's registered view (the
+snapshot credit flag and the open-row flag of S1), which is one to two
+cycles behind the state.
 
 I/O
 ---
@@ -381,66 +471,147 @@ Expected efficiency
 -------------------
 
 A long stream loses cycles only to refresh, to start-up and to the odd
-look-ahead command that takes the slot just before a READ.
+look-ahead command that lands just before a READ.
 
 * Refresh: the last READ before the refresh is at edge 0, PRECHARGE ALL at
   8, AUTO REFRESH at 11, ACTIVE at 20, the next READ at 23 or 24 instead of 8.
   That is 16 cycles in 960, 1.7 %.
-* Start-up: ACTIVE, tRCD and the READ latency cost about 12 cycles per
-  stream, 0.0005 % of an 8,192-square quarter (2,228,224 words).
-* Row changes: hidden, except that a look-ahead command planned in the cycle
-  before a READ delays it by one cycle. This happens at most twice per
-  1,024-word chunk, 0.2 %.
+* Start-up: the command hold, the pipeline, ACTIVE, tRCD and the READ latency
+  cost about 16 cycles per stream, a few hundred cycles in an 8,192-square
+  quarter (2,228,484 words).
+* Row changes: hidden. A look-ahead command normally takes the slot four
+  cycles after a READ. One that becomes ready five to seven cycles after a
+  READ delays the next READ by up to three cycles, at most twice per
+  1,024-word chunk (0.6 % at worst).
 
-The expected efficiency is (960 - 16) / 960 x 0.998 = 98.1 %, against 95 %
-planned and the 70 % bar. The unit testbench's 20,000-word stream took
-20,352 cycles, 98.3 %.
+The expected efficiency is (960 - 16) / 960 = 98.3 % less the row changes,
+against 95 % planned and the 70 % bar.
+
+=======================================  ===========  ==========  ==========
+Run                                      Stream       Cycles      Efficiency
+                                         words
+=======================================  ===========  ==========  ==========
+unit testbench, refresh under streaming  20,000       20,403      98.0 %
+full-length case, channel 1 (counters)   2,228,484    2,280,364   97.7 %
+=======================================  ===========  ==========  ==========
+
+The full-length figure counts the READ_DATA, REFRESH, ROW_CHANGE, STARTUP
+and FIFO_FULL cycles of the channel. FIFO_FULL stayed at zero.
 
 Model check
 -----------
 
-``model/murphi/sdram_pipe.m`` models the plan and issue stages cycle by
-cycle with the bank table, the timers, refresh, the look-ahead, the turn,
-the credit counters, the receive pipeline and abort, against a device model
-with its own clocks. It is reduced to 2 banks, 2 rows, 2 bursts per row,
-bursts of 2 words, CAS latency 1, a 2-burst stream FIFO and a 4-word aux
-return FIFO, with a refresh that can fall due at any cycle at least tRFC
-after the last one. tRCD is 3 cycles as in the RTL, because a tRCD of 2 is
-met by the NOP rule alone and its timer would go unchecked. It checks every command against the bank state and the
-device timers, that every READ and WRITE reaches the row the controller
-intended, that stream bursts are issued in sequence with none skipped, that
-two bursts never share the data bus, that neither FIFO overflows and the
-stream credit covers every burst in flight, that ``abort_ack`` is never high
-while a stream word is in flight, that a refresh follows its tick within 8
-cycles, and (as a liveness property) that from every state a state with no
-request held or queued and no abort is reachable.
+``model/murphi/sdram_pipe.m`` models the four-stage command pipeline cycle
+by cycle: the snapshot flags, the S1 actions and head choice, the S2 gates,
+kills and follow-ups, the plan registers and the issue, together with the
+bank table and timers, refresh, the look-ahead registers, the turn, the
+command holds, the credit counters with their delayed release, the receive
+pipeline, ``abort_ack`` and ``idle``. A device model with its own clocks
+checks every command. Each rule is one clock edge, and the environment
+changes at most one input (a FIFO command, a FIFO read, the refresh tick,
+``abort_req``, ``peer_reset`` or ``reinit``) before it.
 
-Left out of the model: the stream's partial first and last bursts, the data
-values (the device checks rows, and in-order delivery is structural in a
-shift register), more than one aux address (one row that collides with the
-stream's rows), ``peer_reset`` beyond its abort part, and the 100 us
-power-up wait. The default run covers streams, refresh, abort and reinit
-without aux commands and takes seconds. Aux commands are checked in a second
-run with ``WITH_AUX`` set and ``WITH_ABORT`` and ``WITH_REINIT`` cleared,
-which runs for longer than five minutes because of the liveness proof.
+The model has 2 banks, 2 rows and 2 bursts per row, so a chunk is two bursts
+and a stream of two or three bursts crosses into the other bank. The stream
+FIFO holds two bursts and the aux return FIFO two bursts of words. Timers
+that the command spacing already covers keep the RTL values, and the others
+are long enough that their snapshot flags must wait:
 
-Findings and decisions:
+=================================  ======  ======================================
+Figure                             Cycles  Note
+=================================  ======  ======================================
+spacing                            4       3 for the two follow-ups
+tRCD, tRP                          3, 2    both follow-ups apply
+tRAS, tRC                          5, 7
+tRFC                               5
+tRRD, tWR, tMRD                    2
+burst, CAS latency (run 0)         5, 1    READ to READ and READ to PRECHARGE
+                                           are the burst, longer than the
+                                           spacing
+burst, CAS latency (runs 1 and 2)  1, 3    READ to WRITE is burst + CL + 1 = 5
+=================================  ======  ======================================
 
-* Credit is released in the edge in which the FIFO takes the word, never when
-  the controller registers the write. Releasing it one edge early lets
-  ``abort_ack`` rise while a word is still on its way (found by the model on a
-  planted fault).
-* The credit check must count every burst in flight, not only the free
-  entries (planted fault: FIFO overflow).
-* A refresh blocks every new ACTIVE, READ and WRITE the moment it falls due
-  and waits for read-to-precharge before PRECHARGE ALL (planted fault:
-  PRECHARGE cuts a burst).
-* The look-ahead never plans a command on the head request's bank. The model
-  shows this guard to be redundant with the present timers (tRAS is longer
-  than tRCD, so the head's READ always comes first), and it is kept.
-* After the issue stage was split off for timing, a plan is stale for one
-  cycle after any command, so each command is followed by a NOP, and the
-  credit flag, a cycle old, needs a margin of one burst.
+A full environment (streams, aux commands, refresh, abort, peer reset and
+reinit together) gives several million states, and its liveness proof does
+not end within five minutes. The model is therefore run three times, with
+``RUN`` set by the make target:
+
+===  ===================  ==========================================================
+Run  Target               Environment
+===  ===================  ==========================================================
+0    ``sdram_pipe``       streams of 1 or 3 bursts from the last burst of bank 0 or
+                          bank 1, refresh, ``abort_req``, ``peer_reset``, ``reinit``
+1    ``sdram_pipe_aux``   one stream of 2 bursts from the last burst of bank 0, aux
+                          READ and WRITE of bank 1 row 1
+2    ``sdram_pipe_peer``  aux READ and WRITE of bank 1 row 1, refresh,
+                          ``peer_reset``, ``reinit``, no stream
+===  ===================  ==========================================================
+
+The cut still exercises every collision of the controller. In run 1 the
+stream's second burst and the look-ahead need bank 1 on row 0 while the aux
+command needs row 1 of the same bank, for reads and writes, with either FIFO
+full or draining. Run 0 puts the refresh against streams and the look-ahead,
+and run 2 against aux reads and writes. Abort is in run 0. Peer reset is in
+run 0 for its stream part and the FIFO write gate, and in run 2 for the aux
+drop and the command holds. Reinit is in runs 0 and 2, also inside tRFC.
+
+The states, times and results of each run are kept in the run record of the
+SDRAM model check and timing.
+
+The model checks:
+
+* every command against the device state and the device's own clocks,
+  including that no command falls inside tRFC;
+* that every READ and WRITE reaches the row its requester needs;
+* that stream bursts are issued in order with none skipped, and a stream
+  ends on its last burst;
+* that two bursts never share the data bus, and neither FIFO overflows;
+* that the reserved credit covers every burst and word in flight;
+* that ``abort_ack`` is never high while a stream burst is planned or in
+  flight, and ``idle`` never while a READ is;
+* that the controller's bank table matches the device;
+* that AUTO REFRESH follows the refresh tick within the derived bound
+  (PRECHARGE ALL after the longest of tRAS, read-to-precharge and the
+  spacing, then the follow-up);
+* as a liveness property, that from every state a state with no command
+  held or queued and no abort is reachable.
+
+Left out of the model: two inputs changing at one edge, the partial first
+and last bursts, the data values, aux reads of more than one burst, more
+than one aux address, the 100 us power-up wait, ``ready`` and
+``cycle_cat``. The model does not check that nothing is written to a FIFO
+while the engine is in reset, because the gate is the registered copy of
+``peer_reset`` by design.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+* S2 takes the look-ahead bank and row from ``look_bank_d`` and
+  ``look_row_d`` of its own cycle, while S1 checked the copy of the cycle
+  before. A stream READ issued four cycles before the look-ahead command may
+  cross into the next chunk in between, and the command then goes to the bank
+  of the chunk after (counterexample in runs 0 and 1: ACTIVE to an open
+  bank). With the bank and row registered in S1 and carried to the plan, all
+  three runs end with no error. The RTL still takes them in S2, so runs 0 and
+  1 fail.
+* PRECHARGE ALL in the initialisation waits for the ACTIVE counters too, so a
+  reinit that lands inside tRFC does not send a command within tRFC (planted
+  fault: command within tRFC).
+* Credit is released one edge after the FIFO takes the word, because the
+  registered free count sees the write one edge late. The credit check also
+  keeps a margin of one burst, which the spacing no longer needs. Either of
+  the two covers the late free count on its own, so a planted fault in only
+  one of them is not caught. With both removed the credit no longer covers
+  the bursts in flight.
+* A stream READ, or an aux command under peer reset, planned before the
+  registered stop reached the S2 gate is still issued, up to two cycles after
+  the input rose. It reserves its credit, and ``abort_ack`` waits for it.
+* The spacing of four cycles and the snapshot timer flags at 3 belong
+  together. A spacing of three cycles, or a flag at 4, sends a command
+  inside tRFC (planted faults).
+* A follow-up READ or WRITE is allowed only after the same requester's
+  ACTIVE. After any ACTIVE it reaches a closed bank (planted fault).
+* The look-ahead never plans a command on the head request's bank.
 
 Directed test cases
 ~~~~~~~~~~~~~~~~~~~
@@ -465,26 +636,38 @@ Each case comes from a counterexample or a decision above.
     tRP, tRC and tRRD.
 6   ACTIVE to a bank followed by a READ to it: at least tRCD = 3 cycles apart
     at the pins.
+7   Bank 2 left open, bank 1 closed, stream FIFO with 8 to 11 free entries
+    and not drained, then a stream of 16 words from word 0x3F8 (the last
+    burst of bank 0): after the READ of 0x3F8 the next ACTIVE goes to bank 1,
+    and no ACTIVE reaches bank 2.
+8   ``reinit`` in the cycle after an AUTO REFRESH: PRECHARGE ALL no earlier
+    than tRFC = 9 cycles after the AUTO REFRESH.
 ==  ========================================================================
 
 Out-of-context timing
 ---------------------
 
-The controller alone, with registers standing in for the FIFOs and the I/O,
-is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed out of
-context at a 167 MHz target (125 MHz plus a third) on seeds 1 to 3. The run
-record of the SDRAM model check and timing holds the logs and the earlier
-steps.
+``make ooc`` synthesizes the controller and the whole channel alone with
+``synth_ecp5 -nowidelut``, each in a wrapper of ``flow/ooc`` that registers
+every port, and places and routes them out of context on four seeds side by
+side (``nextpnr-ecp5 --out-of-context --placer static``). The SDRAM clock is
+constrained at 167 MHz (125 MHz plus a third) and the engine clock at
+120 MHz. Out of context the channel's I/O registers are replaced by fabric
+registers. The target counts as met when at least three of the four seeds
+reach it, and the make target fails if a log lacks its routed figure.
 
-==========================================  ======  ======  ======
-RTL state (Fmax in MHz per seed)            1       2       3
-==========================================  ======  ======  ======
-row compare in the plan cycle               120.0   118.2   127.2
-registered row-match and issue flags        149.6   151.2   147.7
-==========================================  ======  ======  ======
+=================================================  ======  ======  ======  ======
+RTL state (SDRAM clock Fmax in MHz per seed)       1       2       3       4
+=================================================  ======  ======  ======  ======
+controller, row compare in the plan cycle          120.0   118.2   127.2
+controller, registered row-match and issue flags   149.6   151.2   147.7
+controller, four-stage pipeline                    237.6   224.0   219.8   230.3
+channel, four-stage pipeline                       187.2   167.6   179.1   183.8
+=================================================  ======  ======  ======  ======
 
-Every seed now clears 125 MHz by at least 18 %, but the 167 MHz target is not
-met. The worst paths lie in the plan cycle, from the credit flags and the
-timers through the head select and the look-ahead fallback into
-``plan_row_q``, with 7 or 8 LUT levels and no carry chain. Routing is about
-three quarters of their delay.
+The first two rows come from wrappers that were not kept. The last two come
+from the ``make ooc`` run in the run record of out-of-context timing, in
+which the channel's engine clock reached 153.0, 141.7, 143.4 and 146.3 MHz.
+Both units meet the target on every seed. The channel's worst SDRAM-clock
+path runs from the stream FIFO's synchronized read pointer through the Gray
+decode into its registered full flag.

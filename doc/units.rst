@@ -174,7 +174,10 @@ Signal              Width  Meaning
 
 ``weight_unpack`` starts a tile only while ``tile_ready`` is high. Block
 columns arrive at least 34 engine cycles apart, and ``fp_accum`` consumes
-one in at most 33, so ``blk_valid`` needs no handshake. ``tile_check`` may come
+one in at most 33, so ``blk_valid`` needs no handshake. ``mac_array`` keeps
+``blk_sum``, ``blk_wscale`` and ``blk_xscale`` until its next ``blk_valid``,
+and ``fp_accum`` reads them in place for 32 cycles after each
+``blk_valid``. ``tile_check`` may come
 before or after the last ``blk_valid`` of its tile. A tile's result frame is
 offered only after both, and a tile whose check failed is dropped.
 

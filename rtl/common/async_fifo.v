@@ -25,11 +25,9 @@ module async_fifo #(
 
     function [DEPTH_LOG2:0] from_gray(input [DEPTH_LOG2:0] value);
         integer i;
-        begin
-            from_gray[DEPTH_LOG2] = value[DEPTH_LOG2];
-            for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i + 1] ^ value[i];
-        end
+        // each bit is its own reduction, so the decode is a tree and not a chain through the bits
+        for (i = 0; i <= DEPTH_LOG2; i = i + 1)
+            from_gray[i] = ^(value >> i);
     endfunction
 
     // both sides leave reset on their own clock, so a side never runs while the other is held
@@ -68,7 +66,12 @@ module async_fifo #(
     wire [DEPTH_LOG2:0] wr_used = wr_bin - rd_bin_sync;
     wire                wr_accept = wr_en && !wr_full;
 
-    assign wr_full = wr_blocked || (wr_used == DEPTH);
+    // full compares the pointers bit by bit, and both free counts are formed before the write is known,
+    // to keep the carry chains off the write enable path
+    wire [DEPTH_LOG2:0] wr_free_now  = DEPTH - wr_used;
+    wire [DEPTH_LOG2:0] wr_free_less = DEPTH - 1 - wr_used;
+
+    assign wr_full = wr_blocked || ((wr_bin ^ rd_bin_sync) == DEPTH);
 
     always @(posedge wr_clk)
         if (wr_accept)
@@ -86,7 +89,7 @@ module async_fifo #(
                 wr_bin  <= wr_bin + 1'b1;
                 wr_gray <= to_gray(wr_bin + 1'b1);
             end
-            wr_free <= wr_blocked ? {(DEPTH_LOG2 + 1){1'b0}} : DEPTH - wr_used - wr_accept;
+            wr_free <= wr_blocked ? {(DEPTH_LOG2 + 1){1'b0}} : wr_accept ? wr_free_less : wr_free_now;
         end
 
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (

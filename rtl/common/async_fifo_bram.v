@@ -24,11 +24,9 @@ module async_fifo_bram #(
 
     function [DEPTH_LOG2:0] from_gray(input [DEPTH_LOG2:0] value);
         integer i;
-        begin
-            from_gray[DEPTH_LOG2] = value[DEPTH_LOG2];
-            for (i = DEPTH_LOG2 - 1; i >= 0; i = i - 1)
-                from_gray[i] = from_gray[i + 1] ^ value[i];
-        end
+        // each bit is its own reduction, so the decode is a tree and not a chain through the bits
+        for (i = 0; i <= DEPTH_LOG2; i = i + 1)
+            from_gray[i] = ^(value >> i);
     endfunction
 
     wire wr_rst;
@@ -66,7 +64,17 @@ module async_fifo_bram #(
     wire [DEPTH_LOG2:0] wr_used = wr_bin - rd_bin_sync;
     wire                wr_accept = wr_en && !wr_full;
 
-    assign wr_full = wr_blocked || (wr_used == DEPTH);
+    // both free counts are formed before the write is known, to keep the carry chains off the write enable
+    wire [DEPTH_LOG2:0] wr_free_now  = DEPTH - wr_used;
+    wire [DEPTH_LOG2:0] wr_free_less = DEPTH - 1 - wr_used;
+
+    // the full flag is registered from the next pointers, because the write enable reaches the block ram
+    // through its byte enables
+    reg                 wr_full_q;
+    wire [DEPTH_LOG2:0] wr_bin_next      = wr_accept ? wr_bin + 1'b1 : wr_bin;
+    wire [DEPTH_LOG2:0] rd_bin_sync_next = from_gray(rd_gray_sync);
+
+    assign wr_full = wr_blocked || wr_full_q;
 
     always @(posedge wr_clk)
         if (wr_accept)
@@ -77,14 +85,16 @@ module async_fifo_bram #(
             wr_bin  <= 0;
             wr_gray <= 0;
             wr_free <= 0;
+            wr_full_q <= 1'b0;
             rd_bin_sync <= 0;
         end else begin
-            rd_bin_sync <= from_gray(rd_gray_sync);
+            rd_bin_sync <= rd_bin_sync_next;
+            wr_full_q   <= ((wr_bin_next ^ rd_bin_sync_next) == DEPTH);
             if (wr_accept) begin
                 wr_bin  <= wr_bin + 1'b1;
                 wr_gray <= to_gray(wr_bin + 1'b1);
             end
-            wr_free <= wr_blocked ? {(DEPTH_LOG2 + 1){1'b0}} : DEPTH - wr_used - wr_accept;
+            wr_free <= wr_blocked ? {(DEPTH_LOG2 + 1){1'b0}} : wr_accept ? wr_free_less : wr_free_now;
         end
 
     sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (

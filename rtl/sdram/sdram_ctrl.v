@@ -70,21 +70,15 @@ module sdram_ctrl #(
     localparam [3:0] RTP_WAIT = T_RTP - 1;
     localparam [3:0] RTW_WAIT = T_RTW - 1;
 
+    // a timer read in the snapshot of cycle i-3 must reach zero by the issue cycle i
+    localparam [3:0] SNAP_AHEAD = 4'd3;
+
     localparam MODE_POWER_UP = 3'd0;
     localparam MODE_CLOSE    = 3'd1;
     localparam MODE_REFRESH1 = 3'd2;
     localparam MODE_REFRESH2 = 3'd3;
     localparam MODE_LOAD     = 3'd4;
     localparam MODE_RUN      = 3'd5;
-
-    localparam CMD_NOP       = 3'd0;
-    localparam CMD_ACTIVE    = 3'd1;
-    localparam CMD_READ      = 3'd2;
-    localparam CMD_WRITE     = 3'd3;
-    localparam CMD_PRECHARGE = 3'd4;
-    localparam CMD_PRE_ALL   = 3'd5;
-    localparam CMD_REFRESH   = 3'd6;
-    localparam CMD_MODE      = 3'd7;
 
     localparam OP_WRITE     = 4'd1;
     localparam OP_READ_HOST = 4'd2;
@@ -99,15 +93,44 @@ module sdram_ctrl #(
     localparam CAT_FIFO_FULL  = 4'd6;
     localparam CAT_NO_WORK    = 4'd7;
 
-    // mode and init counter
+    localparam KIND_STREAM = 2'd0;
+    localparam KIND_HOST   = 2'd1;
+    localparam KIND_DESC   = 2'd2;
+
+    integer bank;
+    integer stage;
+
+    // registered inputs
+    reg       abort_q;
+    reg       peer_reset_q;
+    reg       reinit_q;
+    reg [9:0] sfifo_free_q;
+    reg [5:0] aret_free_q;
+
+    always @(posedge clk)
+        if (rst) begin
+            abort_q      <= 1'b0;
+            peer_reset_q <= 1'b0;
+            reinit_q     <= 1'b0;
+            sfifo_free_q <= 10'd0;
+            aret_free_q  <= 6'd0;
+        end else begin
+            abort_q      <= abort_req;
+            peer_reset_q <= peer_reset;
+            reinit_q     <= reinit;
+            sfifo_free_q <= sfifo_free;
+            aret_free_q  <= aret_free;
+        end
+
+    wire stop_q = abort_q || peer_reset_q;
+
+    // mode, refresh interval
     reg [2:0]  mode;
     reg [13:0] init_count;
     reg        running;
-
-    // refresh interval
-    reg [9:0] refresh_count;
-    reg       refresh_pending;
-    reg       refresh_busy;
+    reg [9:0]  refresh_count;
+    reg        refresh_pending;
+    reg        refresh_busy;
 
     // bank table
     reg [3:0]  bank_open;
@@ -120,7 +143,7 @@ module sdram_ctrl #(
     reg [3:0]  rtw_wait;
     reg [3:0]  mrd_wait;
 
-    // stream command
+    // stream
     reg        stream_active;
     reg        stream_first;
     reg [21:0] stream_burst;
@@ -129,247 +152,467 @@ module sdram_ctrl #(
     reg [1:0]  stream_last_pair;
     reg [4:0]  stream_reserved;
 
-    // aux command
+    wire [1:0]  stream_bank   = stream_burst[8:7];
+    wire [12:0] stream_row    = stream_burst[21:9];
+    wire [9:0]  stream_column = {stream_burst[6:0], 3'b000};
+
+    // aux
     reg        aux_active;
     reg        aux_first;
     reg [3:0]  aux_op;
+    reg        aux_write;
     reg [24:0] aux_addr;
     reg [21:0] aux_last;
     reg [2:0]  aux_last_word;
     reg [31:0] aux_data;
     reg [5:0]  aux_reserved;
-    reg        aux_write;
 
-    reg        turn_aux;
+    wire [1:0]  aux_bank   = aux_addr[11:10];
+    wire [12:0] aux_row    = aux_addr[24:12];
+    wire [9:0]  aux_column = aux_write ? aux_addr[9:0] : {aux_addr[9:3], 3'b000};
 
-    wire stop_stream = abort_req || peer_reset;
+    reg turn_aux;
 
-    integer bank;
-    integer match_bank;
-
-    wire [21:0] stream_burst_up = stream_burst + 22'd1;
-    wire [21:0] aux_burst_up    = aux_addr[24:3] + 22'd1;
-
-    // flags over the bank table
-    wire all_act_ready = (act_wait[0] == 0) && (act_wait[1] == 0) && (act_wait[2] == 0) && (act_wait[3] == 0);
-
-    // credit, a cycle old, so it covers one more burst than the one it allows
-    reg stream_credit;
-    reg aux_credit;
-    always @(posedge clk)
-        if (rst) begin
-            stream_credit <= 1'b0;
-            aux_credit    <= 1'b0;
-        end else begin
-            stream_credit <= (sfifo_free >= {5'd0, stream_reserved} + 10'd8);
-            aux_credit    <= ({1'b0, aret_free} >= {1'b0, aux_reserved} + 7'd16);
-        end
-
-    wire stream_ok   = stream_active && !stop_stream && stream_credit;
-    wire aux_ok      = aux_active && (aux_write || aux_credit);
-    wire head_stream = stream_ok && (!turn_aux || !aux_ok);
-    wire head_aux    = aux_ok && !head_stream;
-
-    // each requester against the bank table
-    reg  [3:0]  stream_match;
-    reg  [3:0]  aux_match;
-    reg  [3:0]  look_match;
-    reg         stream_at_last;
-    reg         aux_at_last;
-    reg         stream_fresh;
-    reg         aux_fresh;
-    wire        aux_last_now = aux_fresh ? (aux_addr[24:3] == aux_last) : aux_at_last;
-
-    wire [24:0] stream_addr = {stream_burst, 3'b000};
-    wire [1:0]  stream_bank = stream_addr[11:10];
-    wire [12:0] stream_row  = stream_addr[24:12];
-    wire        stream_hit  = bank_open[stream_bank] && stream_match[stream_bank];
-
-    wire [24:0] aux_column_addr = aux_write ? aux_addr : {aux_addr[24:3], 3'b000};
-    wire [1:0]  aux_bank = aux_column_addr[11:10];
-    wire [12:0] aux_row  = aux_column_addr[24:12];
-    wire        aux_hit  = bank_open[aux_bank] && aux_match[aux_bank];
-
-    wire [9:0]  head_column = head_stream ? stream_addr[9:0] : aux_column_addr[9:0];
-    wire [1:0]  head_bank = head_stream ? stream_bank : aux_bank;
-    wire [12:0] head_row  = head_stream ? stream_row : aux_row;
-
-    // next bank of the stream, a cycle behind the stream address. Between a chunk's last burst and the
-    // update these still name the chunk the stream has just entered, which the stream needs open anyway.
-    reg        look_more;
-    reg [1:0]  look_bank;
-    reg [12:0] look_row;
-    wire       look_valid = stream_active && !stop_stream && look_more &&
-                            !((head_stream || head_aux) && (head_bank == look_bank));
-
-    // plan of the next command, registered, from the state of this cycle
-    function ready_next(input [3:0] value);
-        ready_next = (value <= 4'd1);
-    endfunction
-
-    wire all_pre_next = ready_next(pre_wait[0]) && ready_next(pre_wait[1]) &&
-                        ready_next(pre_wait[2]) && ready_next(pre_wait[3]);
-    wire all_act_next = ready_next(act_wait[0]) && ready_next(act_wait[1]) &&
-                        ready_next(act_wait[2]) && ready_next(act_wait[3]);
-
-    localparam FROM_MAINTENANCE = 2'd0;
-    localparam FROM_STREAM      = 2'd1;
-    localparam FROM_AUX         = 2'd2;
-    localparam FROM_LOOKAHEAD   = 2'd3;
-
-    function [2:0] action(input open, input hit, input column_ready, input write, input pre_ready,
-                          input act_ready);
-        if (hit)
-            action = !column_ready ? CMD_NOP : write ? CMD_WRITE : CMD_READ;
-        else if (open)
-            action = pre_ready ? CMD_PRECHARGE : CMD_NOP;
-        else
-            action = act_ready ? CMD_ACTIVE : CMD_NOP;
-    endfunction
-
-    wire [2:0] stream_action = action(bank_open[stream_bank], stream_hit,
-                                      ready_next(col_wait[stream_bank]) && ready_next(ccd_wait), 1'b0,
-                                      ready_next(pre_wait[stream_bank]),
-                                      ready_next(act_wait[stream_bank]) && ready_next(rrd_wait));
-    wire [2:0] aux_action = action(bank_open[aux_bank], aux_hit,
-                                   ready_next(col_wait[aux_bank]) &&
-                                   (aux_write ? ready_next(rtw_wait) : ready_next(ccd_wait)), aux_write,
-                                   ready_next(pre_wait[aux_bank]),
-                                   ready_next(act_wait[aux_bank]) && ready_next(rrd_wait));
-
-    reg [2:0]  plan;
-    reg [1:0]  plan_from;
-    reg [1:0]  plan_bank;
-    reg [12:0] plan_row;
-
-    always @* begin
-        plan      = CMD_NOP;
-        plan_from = FROM_MAINTENANCE;
-        plan_bank = head_bank;
-        plan_row  = head_row;
-
-        if (mode == MODE_CLOSE) begin
-            if (all_pre_next) plan = CMD_PRE_ALL;
-        end else if (mode == MODE_REFRESH1 || mode == MODE_REFRESH2) begin
-            if (all_act_next) plan = CMD_REFRESH;
-        end else if (mode == MODE_LOAD) begin
-            if (all_act_next) plan = CMD_MODE;
-        end else if (running && refresh_pending) begin
-            if (bank_open != 4'd0) begin
-                if (all_pre_next) plan = CMD_PRE_ALL;
-            end else if (all_act_next) begin
-                plan = CMD_REFRESH;
-            end
-        end else if (running) begin
-            if (head_stream || head_aux) begin
-                plan_from = head_stream ? FROM_STREAM : FROM_AUX;
-                plan      = head_stream ? stream_action : aux_action;
-            end
-
-            // next bank of the stream, in a slot the head leaves free
-            if (plan == CMD_NOP && look_valid) begin
-                plan_from = FROM_LOOKAHEAD;
-                plan_bank = look_bank;
-                plan_row  = look_row;
-                if (bank_open[look_bank]) begin
-                    if (!look_match[look_bank] && ready_next(pre_wait[look_bank]))
-                        plan = CMD_PRECHARGE;
-                end else if (ready_next(act_wait[look_bank]) && ready_next(rrd_wait)) begin
-                    plan = CMD_ACTIVE;
-                end
-            end
-        end
-    end
-
-    reg [2:0]  plan_q;
-    reg [1:0]  plan_from_q;
+    // plan registers, the command of the issue cycle
+    reg        plan_read_q;
+    reg        plan_write_q;
+    reg        plan_act_q;
+    reg        plan_pre_q;
+    reg        plan_pre_all_q;
+    reg        plan_refresh_q;
+    reg        plan_mode_q;
+    reg        plan_any_q;
     reg [1:0]  plan_bank_q;
     reg [12:0] plan_row_q;
     reg [9:0]  plan_column_q;
     reg        plan_stream_read_q;
     reg        plan_aux_column_q;
     reg        plan_aux_done_q;
-    reg        plan_stream_wrap_q;
-    reg        plan_aux_wrap_q;
+    reg        plan_stream_act_q;
+    reg        plan_aux_act_q;
 
-    wire plan_column = (plan == CMD_READ || plan == CMD_WRITE);
+    wire issue_stream = plan_stream_read_q;
+    wire issue_aux    = plan_aux_column_q;
+    wire aux_retire   = plan_aux_done_q;
+    wire stream_done;
+
+    // stream command hold
+    reg        scmd_hold_valid;
+    reg        scmd_hold_ready;
+    reg [24:0] scmd_hold_base;
+    reg [31:0] scmd_hold_count;
+    reg        scmd_hold_nonzero;
+    reg [24:0] scmd_hold_end;
+
+    // no pop in reset or in the cycle after it
+    reg fifo_read_enable;
+
+    always @(posedge clk)
+        fifo_read_enable <= !rst;
+
+    // an abort pops and drops every command offered. the engine side's own reset clears the fifo, so a peer
+    // reset pops nothing, to avoid dropping a command written just after that reset ends.
+    assign scmd_rd = fifo_read_enable && !scmd_hold_valid && !peer_reset_q;
+
+    wire scmd_take  = scmd_hold_ready && !stream_active && running && !stop_q && !reinit_q;
+    wire stream_start = scmd_take && scmd_hold_nonzero;
 
     always @(posedge clk)
         if (rst) begin
-            plan_q             <= CMD_NOP;
-            plan_from_q        <= FROM_MAINTENANCE;
-            plan_bank_q        <= 2'd0;
-            plan_row_q         <= 13'd0;
-            plan_column_q      <= 10'd0;
+            scmd_hold_valid <= 1'b0;
+            scmd_hold_ready <= 1'b0;
+        end else if (stop_q) begin
+            scmd_hold_valid <= 1'b0;
+            scmd_hold_ready <= 1'b0;
+        end else if (!scmd_hold_valid) begin
+            scmd_hold_valid <= fifo_read_enable && !scmd_empty;
+            scmd_hold_ready <= 1'b0;
+        end else if (scmd_take) begin
+            scmd_hold_valid <= 1'b0;
+            scmd_hold_ready <= 1'b0;
+        end else begin
+            scmd_hold_ready <= 1'b1;
+        end
+
+    always @(posedge clk) begin
+        if (!scmd_hold_valid) begin
+            scmd_hold_base  <= scmd_data[24:0];
+            scmd_hold_count <= scmd_data[56:25];
+        end
+        scmd_hold_nonzero <= (scmd_hold_count != 32'd0);
+        scmd_hold_end     <= scmd_hold_base + scmd_hold_count[24:0] - 25'd1;
+    end
+
+    // aux command hold
+    reg        acmd_hold_valid;
+    reg        acmd_hold_ready;
+    reg [63:0] acmd_hold;
+    reg        acmd_hold_known;
+    reg [24:0] acmd_hold_end;
+
+    wire [3:0]  acmd_op   = acmd_hold[63:60];
+    wire [24:0] acmd_addr = acmd_hold[56:32];
+
+    assign acmd_rd = fifo_read_enable && !acmd_hold_valid && !peer_reset_q;
+
+    wire aux_take = acmd_hold_ready && running && !reinit_q && !peer_reset_q && (!aux_active || aux_retire);
+
+    always @(posedge clk)
+        if (rst) begin
+            acmd_hold_valid <= 1'b0;
+            acmd_hold_ready <= 1'b0;
+        end else if (peer_reset_q) begin
+            acmd_hold_valid <= 1'b0;
+            acmd_hold_ready <= 1'b0;
+        end else if (!acmd_hold_valid) begin
+            acmd_hold_valid <= fifo_read_enable && !acmd_empty;
+            acmd_hold_ready <= 1'b0;
+        end else if (aux_take) begin
+            acmd_hold_valid <= 1'b0;
+            acmd_hold_ready <= 1'b0;
+        end else begin
+            acmd_hold_ready <= 1'b1;
+        end
+
+    always @(posedge clk) begin
+        if (!acmd_hold_valid)
+            acmd_hold <= acmd_data;
+        acmd_hold_known <= (acmd_op == OP_WRITE) ||
+                           ((acmd_op == OP_READ_HOST || acmd_op == OP_READ_DESC) && acmd_hold[31:0] != 32'd0);
+        acmd_hold_end   <= acmd_addr + {9'd0, acmd_hold[15:0]} - 25'd1;
+    end
+
+    wire unused_bits = &{1'b0, acmd_hold[59:57], scmd_hold_end[0], scmd_hold_count[31:25]};
+
+    // snapshot of the state, every cycle and without bypass
+    function early(input [3:0] value);
+        early = (value <= SNAP_AHEAD);
+    endfunction
+
+    reg  [12:0] look_row;
+    reg  [1:0]  look_bank;
+    reg         look_more;
+    reg  [12:0] look_row_d;
+    reg  [1:0]  look_bank_d;
+    reg         look_more_d;
+
+    wire [3:0] stream_read_ok;
+    wire [3:0] stream_pre_ok;
+    wire [3:0] stream_hit_snap;
+    wire [3:0] aux_column_ok;
+    wire [3:0] aux_pre_ok;
+    wire [3:0] look_pre_ok;
+    wire [3:0] act_ok;
+    reg       ccd_ok;
+    reg       rtw_ok;
+    reg       all_pre_ok;
+    reg       all_act_ok;
+    reg       stream_active_q;
+    reg       aux_active_q;
+    reg       stream_credit_q;
+    reg       aux_credit_q;
+    reg       stream_at_last_q;
+    reg       aux_at_last_q;
+
+    always @(posedge clk)
+        if (rst) begin
+            ccd_ok           <= 1'b0;
+            rtw_ok           <= 1'b0;
+            all_pre_ok       <= 1'b0;
+            all_act_ok       <= 1'b0;
+            stream_active_q  <= 1'b0;
+            aux_active_q     <= 1'b0;
+            stream_credit_q  <= 1'b0;
+            aux_credit_q     <= 1'b0;
+            stream_at_last_q <= 1'b0;
+            aux_at_last_q    <= 1'b0;
+        end else begin
+            ccd_ok     <= early(ccd_wait);
+            rtw_ok     <= early(rtw_wait);
+            all_pre_ok <= early(pre_wait[0]) && early(pre_wait[1]) && early(pre_wait[2]) && early(pre_wait[3]);
+            all_act_ok <= early(act_wait[0]) && early(act_wait[1]) && early(act_wait[2]) && early(act_wait[3]);
+
+            stream_active_q  <= stream_active;
+            aux_active_q     <= aux_active;
+            stream_credit_q  <= (sfifo_free_q >= {5'd0, stream_reserved} + 10'd8);
+            aux_credit_q     <= ({1'b0, aret_free_q} >= {1'b0, aux_reserved} + 7'd16);
+            stream_at_last_q <= (stream_burst == stream_last);
+            aux_at_last_q    <= (aux_addr[24:3] == aux_last);
+        end
+
+    // row compares in pairs of bits, kept as nets so that synthesis builds each equality as a tree
+    function [6:0] pairs_equal(input [12:0] first, input [12:0] second);
+        integer pair;
+        for (pair = 0; pair < 7; pair = pair + 1)
+            pairs_equal[pair] = ({first[2 * pair + 1 - (pair / 6)], first[2 * pair]} ==
+                                 {second[2 * pair + 1 - (pair / 6)], second[2 * pair]});
+    endfunction
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : snapshot
+            (* keep *) wire [6:0] stream_pairs = pairs_equal(bank_row[slot], stream_row);
+            (* keep *) wire [6:0] aux_pairs    = pairs_equal(bank_row[slot], aux_row);
+            (* keep *) wire [6:0] look_pairs   = pairs_equal(bank_row[slot], look_row);
+
+            wire open      = bank_open[slot];
+            wire stream_eq = &stream_pairs;
+            wire aux_eq    = &aux_pairs;
+            wire look_eq   = &look_pairs;
+
+            reg stream_read_flag;
+            reg stream_pre_flag;
+            reg stream_hit_flag;
+            reg aux_column_flag;
+            reg aux_pre_flag;
+            reg look_pre_flag;
+            reg act_flag;
+
+            always @(posedge clk)
+                if (rst) begin
+                    stream_read_flag <= 1'b0;
+                    stream_pre_flag  <= 1'b0;
+                    stream_hit_flag  <= 1'b0;
+                    aux_column_flag  <= 1'b0;
+                    aux_pre_flag     <= 1'b0;
+                    look_pre_flag    <= 1'b0;
+                    act_flag         <= 1'b0;
+                end else begin
+                    stream_read_flag <= open && stream_eq && early(col_wait[slot]);
+                    stream_pre_flag  <= open && !stream_eq && early(pre_wait[slot]);
+                    stream_hit_flag  <= open && stream_eq;
+                    aux_column_flag  <= open && aux_eq && early(col_wait[slot]);
+                    aux_pre_flag     <= open && !aux_eq && early(pre_wait[slot]);
+                    look_pre_flag    <= open && !look_eq && early(pre_wait[slot]);
+                    act_flag         <= !open && early(act_wait[slot]) && early(rrd_wait);
+                end
+
+            assign stream_read_ok[slot]  = stream_read_flag;
+            assign stream_pre_ok[slot]   = stream_pre_flag;
+            assign stream_hit_snap[slot] = stream_hit_flag;
+            assign aux_column_ok[slot]   = aux_column_flag;
+            assign aux_pre_ok[slot]      = aux_pre_flag;
+            assign look_pre_ok[slot]     = look_pre_flag;
+            assign act_ok[slot]          = act_flag;
+        end
+    endgenerate
+
+    // next chunk of the stream, one cycle behind the stream address, and a second copy that goes with
+    // look_pre_ok. Right after a chunk crossing they still name the chunk the stream has entered.
+    wire [14:0] look_chunk = stream_burst[21:7] + 15'd1;
+
+    always @(posedge clk)
+        if (rst) begin
+            look_more   <= 1'b0;
+            look_bank   <= 2'd0;
+            look_row    <= 13'd0;
+            look_more_d <= 1'b0;
+            look_bank_d <= 2'd0;
+            look_row_d  <= 13'd0;
+        end else begin
+            look_more   <= stream_active && (stream_burst[21:7] != stream_last[21:7]);
+            look_bank   <= look_chunk[1:0];
+            look_row    <= look_chunk[14:2];
+            look_more_d <= look_more;
+            look_bank_d <= look_bank;
+            look_row_d  <= look_row;
+        end
+
+    // A READ or WRITE may follow its own requester's ACTIVE, and AUTO REFRESH a PRECHARGE ALL, after three
+    // cycles instead of four. The snapshot misses that one command, so S1 takes it from these flags.
+    localparam FOLLOW_ACT = (T_RCD <= 3);
+    localparam FOLLOW_PRE = (T_RP <= 3);
+
+    reg follow_stream_1;
+    reg follow_aux_1;
+    reg follow_stream_2;
+    reg follow_aux_2;
+    reg pre_all_1;
+    reg follow_refresh_2;
+
+    always @(posedge clk)
+        if (rst) begin
+            follow_stream_1  <= 1'b0;
+            follow_aux_1     <= 1'b0;
+            follow_stream_2  <= 1'b0;
+            follow_aux_2     <= 1'b0;
+            pre_all_1        <= 1'b0;
+            follow_refresh_2 <= 1'b0;
+        end else begin
+            follow_stream_1  <= FOLLOW_ACT && plan_stream_act_q;
+            follow_aux_1     <= FOLLOW_ACT && plan_aux_act_q;
+            follow_stream_2  <= follow_stream_1;
+            follow_aux_2     <= follow_aux_1;
+            pre_all_1        <= plan_pre_all_q;
+            follow_refresh_2 <= FOLLOW_PRE && pre_all_1;
+        end
+
+    // S1, one action per requester
+    wire stream_ok   = stream_active_q && stream_credit_q && !stop_q;
+    wire aux_ok      = aux_active_q && (aux_write || aux_credit_q);
+    wire head_stream = stream_ok && (!turn_aux || !aux_ok);
+    wire head_aux    = aux_ok && !head_stream;
+    wire look_ok     = stream_active_q && !stop_q && look_more_d;
+    wire maintenance = (mode != MODE_RUN) || refresh_pending;
+
+    reg s1_head_stream;
+    reg s1_head_aux;
+    reg s1_stream_read;
+    reg s1_stream_pre;
+    reg s1_stream_act;
+    reg s1_stream_hit;
+    reg s1_aux_read;
+    reg s1_aux_write;
+    reg s1_aux_pre;
+    reg s1_aux_act;
+    reg s1_look_pre;
+    reg s1_look_act;
+    reg s1_look_clear;
+    reg [1:0]  s1_look_bank;
+    reg [12:0] s1_look_row;
+    reg s1_maintenance;
+    reg s1_pre_all;
+    reg s1_refresh;
+    reg s1_mode;
+
+    always @(posedge clk)
+        if (rst || reinit_q) begin
+            s1_head_stream <= 1'b0;
+            s1_head_aux    <= 1'b0;
+            s1_stream_read <= 1'b0;
+            s1_stream_pre  <= 1'b0;
+            s1_stream_act  <= 1'b0;
+            s1_stream_hit  <= 1'b0;
+            s1_aux_read    <= 1'b0;
+            s1_aux_write   <= 1'b0;
+            s1_aux_pre     <= 1'b0;
+            s1_aux_act     <= 1'b0;
+            s1_look_pre    <= 1'b0;
+            s1_look_act    <= 1'b0;
+            s1_look_clear  <= 1'b0;
+            s1_look_bank   <= 2'd0;
+            s1_look_row    <= 13'd0;
+            s1_maintenance <= 1'b1;
+            s1_pre_all     <= 1'b0;
+            s1_refresh     <= 1'b0;
+            s1_mode        <= 1'b0;
+        end else begin
+            s1_head_stream <= head_stream;
+            s1_head_aux    <= head_aux;
+
+            s1_stream_read <= stream_ok && ccd_ok && (stream_read_ok[stream_bank] || follow_stream_1);
+            s1_stream_pre  <= stream_ok && stream_pre_ok[stream_bank] && !follow_stream_1;
+            s1_stream_act  <= stream_ok && act_ok[stream_bank] && !follow_stream_1;
+            s1_stream_hit  <= stream_hit_snap[stream_bank];
+
+            s1_aux_read  <= aux_ok && !aux_write && ccd_ok && (aux_column_ok[aux_bank] || follow_aux_1);
+            s1_aux_write <= aux_ok && aux_write && rtw_ok && (aux_column_ok[aux_bank] || follow_aux_1);
+            s1_aux_pre   <= aux_ok && aux_pre_ok[aux_bank] && !follow_aux_1;
+            s1_aux_act   <= aux_ok && act_ok[aux_bank] && !follow_aux_1;
+
+            s1_look_pre   <= look_ok && look_pre_ok[look_bank_d];
+            s1_look_act   <= look_ok && act_ok[look_bank_d];
+            s1_look_clear <= !(head_stream && look_bank_d == stream_bank) && !(head_aux && look_bank_d == aux_bank);
+            s1_look_bank  <= look_bank_d;
+            s1_look_row   <= look_row_d;
+
+            s1_maintenance <= maintenance;
+            // a reinitialise can land inside tRFC, so PRECHARGE ALL in CLOSE waits for the ACTIVE counters too
+            s1_pre_all <= ((mode == MODE_CLOSE && all_act_ok) || (mode == MODE_RUN && bank_open != 4'd0)) && all_pre_ok;
+            s1_refresh <= (mode == MODE_REFRESH1 || mode == MODE_REFRESH2 || (mode == MODE_RUN && bank_open == 4'd0)) &&
+                          all_act_ok;
+            s1_mode    <= (mode == MODE_LOAD) && all_act_ok;
+        end
+
+    // S2, select and kill
+    reg  issued_1;
+    reg  issued_2;
+    // requester checks of S2, registered a cycle early from the same conditions. A stream or aux command
+    // that starts in the cycle before S2 was idle in the snapshot, so it has no plan to kill.
+    reg  stream_gate;
+    reg  aux_gate;
+
+    always @(posedge clk)
+        if (rst) begin
+            stream_gate <= 1'b0;
+            aux_gate    <= 1'b0;
+        end else begin
+            stream_gate <= running && !reinit_q && !refresh_pending && refresh_count != 0 &&
+                           stream_active && !stop_q;
+            aux_gate    <= running && !reinit_q && !refresh_pending && refresh_count != 0 &&
+                           aux_active && !peer_reset_q;
+        end
+
+    wire settled = !plan_any_q && !issued_1 && !reinit_q;
+    wire quiet   = settled && !issued_2;
+
+    wire head_stream_any = s1_head_stream && (s1_stream_read || s1_stream_pre || s1_stream_act);
+    wire head_aux_any    = s1_head_aux && (s1_aux_read || s1_aux_write || s1_aux_pre || s1_aux_act);
+    wire head_none       = !head_stream_any && !head_aux_any;
+    wire head_act        = (s1_head_stream && s1_stream_act) || (s1_head_aux && s1_aux_act);
+
+    wire use_maintenance = s1_maintenance && settled && (!issued_2 || (follow_refresh_2 && s1_refresh));
+    wire use_stream = stream_gate && !s1_maintenance && head_stream_any && settled &&
+                      (!issued_2 || (follow_stream_2 && s1_stream_read));
+    wire use_aux    = aux_gate && !s1_maintenance && head_aux_any && settled &&
+                      (!issued_2 || (follow_aux_2 && (s1_aux_read || s1_aux_write)));
+    wire use_look   = stream_gate && !s1_maintenance && quiet && head_none && s1_look_clear;
+
+    wire next_read     = (use_stream && s1_stream_read) || (use_aux && s1_aux_read);
+    wire next_write    = use_aux && s1_aux_write;
+    wire next_act      = (use_stream && s1_stream_act) || (use_aux && s1_aux_act) || (use_look && s1_look_act);
+    wire next_pre      = (use_stream && s1_stream_pre) || (use_aux && s1_aux_pre) || (use_look && s1_look_pre);
+    wire next_pre_all  = use_maintenance && s1_pre_all;
+    wire next_refresh  = use_maintenance && s1_refresh;
+    wire next_mode     = use_maintenance && s1_mode;
+
+    always @(posedge clk)
+        if (rst) begin
+            plan_read_q        <= 1'b0;
+            plan_write_q       <= 1'b0;
+            plan_act_q         <= 1'b0;
+            plan_pre_q         <= 1'b0;
+            plan_pre_all_q     <= 1'b0;
+            plan_refresh_q     <= 1'b0;
+            plan_mode_q        <= 1'b0;
+            plan_any_q         <= 1'b0;
             plan_stream_read_q <= 1'b0;
             plan_aux_column_q  <= 1'b0;
             plan_aux_done_q    <= 1'b0;
-            plan_stream_wrap_q <= 1'b0;
-            plan_aux_wrap_q    <= 1'b0;
+            plan_stream_act_q  <= 1'b0;
+            plan_aux_act_q     <= 1'b0;
+            plan_bank_q        <= 2'd0;
+            plan_row_q         <= 13'd0;
+            plan_column_q      <= 10'd0;
+            issued_1           <= 1'b0;
+            issued_2           <= 1'b0;
         end else begin
-            plan_q             <= plan;
-            plan_from_q        <= plan_from;
-            plan_bank_q        <= plan_bank;
-            plan_row_q         <= plan_row;
-            plan_column_q      <= head_column;
-            plan_stream_read_q <= (plan == CMD_READ) && (plan_from == FROM_STREAM);
-            plan_aux_column_q  <= plan_column && (plan_from == FROM_AUX);
-            plan_aux_done_q    <= plan_column && (plan_from == FROM_AUX) && (aux_write || aux_last_now);
-            plan_stream_wrap_q <= (stream_burst[8:0] == 9'h1FF);
-            plan_aux_wrap_q    <= (aux_addr[11:3] == 9'h1FF);
+            plan_read_q        <= next_read;
+            plan_write_q       <= next_write;
+            plan_act_q         <= next_act;
+            plan_pre_q         <= next_pre;
+            plan_pre_all_q     <= next_pre_all;
+            plan_refresh_q     <= next_refresh;
+            plan_mode_q        <= next_mode;
+            plan_any_q         <= use_stream || use_aux || (use_look && (s1_look_pre || s1_look_act)) ||
+                                  (use_maintenance && (s1_pre_all || s1_refresh || s1_mode));
+            plan_stream_read_q <= use_stream && s1_stream_read;
+            plan_aux_column_q  <= use_aux && (s1_aux_read || s1_aux_write);
+            plan_aux_done_q    <= use_aux && (s1_aux_write || (s1_aux_read && aux_at_last_q));
+            plan_stream_act_q  <= use_stream && s1_stream_act;
+            plan_aux_act_q     <= use_aux && s1_aux_act;
+            plan_bank_q        <= !head_none ? (s1_head_stream ? stream_bank : aux_bank) : s1_look_bank;
+            plan_row_q         <= head_act ? (s1_head_stream ? stream_row : aux_row) : s1_look_row;
+            plan_column_q      <= s1_head_stream ? stream_column : aux_column;
+            issued_1           <= plan_any_q;
+            issued_2           <= issued_1;
         end
-
-    // issue: a plan is stale after a command, so a command is always followed by a NOP
-    reg last_nop;
-    reg [2:0]  cmd;
-    reg        issue_stream;
-    reg        issue_aux;
-    wire [1:0]  cmd_bank = plan_bank_q;
-    wire [12:0] cmd_row  = plan_row_q;
-
-    // the requester state cannot change between plan and issue, because a plan that follows a command is never
-    // issued. the issue conditions are therefore registered with the plan, assuming a NOP in the plan cycle,
-    // and only the inputs are checked live.
-    reg  stream_go_q;
-    reg  aux_go_q;
-    wire stream_go = stream_go_q && !stop_stream && !reinit;
-    wire aux_go    = aux_go_q && !peer_reset && !reinit;
-    wire plan_go   = (plan_from_q == FROM_MAINTENANCE) ? last_nop && !reinit :
-                     (plan_from_q == FROM_AUX) ? aux_go : stream_go;
-
-    always @* begin
-        cmd          = plan_go ? plan_q : CMD_NOP;
-        issue_stream = stream_go && plan_stream_read_q;
-        issue_aux    = aux_go && plan_aux_column_q;
-    end
-
-    // fifo pops
-    wire stream_done = issue_stream && stream_at_last;
-    wire aux_done    = aux_go && plan_aux_done_q;
-
-    assign scmd_rd = !scmd_empty && (stop_stream || (running && !reinit && !stream_active));
-    assign acmd_rd = !acmd_empty && running && !reinit && !peer_reset &&
-                     (!aux_active || (aux_go_q && plan_aux_done_q));
-
-    wire [24:0] scmd_base  = scmd_data[24:0];
-    wire [31:0] scmd_count = scmd_data[56:25];
-    wire [24:0] scmd_end   = scmd_base + scmd_count[24:0] - 25'd1;
-    wire [3:0]  acmd_op    = acmd_data[63:60];
-    wire [24:0] acmd_addr  = acmd_data[56:32];
-    wire [24:0] acmd_end   = acmd_addr + {9'd0, acmd_data[15:0]} - 25'd1;
-    wire        unused_bits = &{1'b0, acmd_data[59:57], scmd_end[0]};
-    wire        acmd_known = (acmd_op == OP_WRITE) ||
-                             ((acmd_op == OP_READ_HOST || acmd_op == OP_READ_DESC) && acmd_data[31:0] != 0);
 
     // read tag pipeline, one entry per cycle from command to first captured word
     reg        rx_valid [0:RX_DELAY-1];
     reg [1:0]  rx_kind  [0:RX_DELAY-1];
     reg [2:0]  rx_first [0:RX_DELAY-1];
     reg [2:0]  rx_last  [0:RX_DELAY-1];
-
-    localparam KIND_STREAM = 2'd0;
-    localparam KIND_HOST   = 2'd1;
-    localparam KIND_DESC   = 2'd2;
 
     reg [1:0] issue_kind;
     reg [2:0] issue_first;
@@ -378,17 +621,16 @@ module sdram_ctrl #(
         if (issue_stream) begin
             issue_kind  = KIND_STREAM;
             issue_first = stream_first ? {stream_first_pair, 1'b0} : 3'd0;
-            issue_last  = stream_at_last ? {stream_last_pair, 1'b1} : 3'd7;
+            issue_last  = stream_at_last_q ? {stream_last_pair, 1'b1} : 3'd7;
         end else begin
             issue_kind  = (aux_op == OP_READ_DESC) ? KIND_DESC : KIND_HOST;
             issue_first = aux_first ? aux_addr[2:0] : 3'd0;
-            issue_last  = aux_at_last ? aux_last_word : 3'd7;
+            issue_last  = aux_at_last_q ? aux_last_word : 3'd7;
         end
     end
 
-    integer stage;
     always @(posedge clk) begin
-        rx_valid[0] <= (cmd == CMD_READ) && !rst;
+        rx_valid[0] <= plan_read_q && !rst;
         rx_kind[0]  <= issue_kind;
         rx_first[0] <= issue_first;
         rx_last[0]  <= issue_last;
@@ -407,10 +649,12 @@ module sdram_ctrl #(
     reg [2:0]  rcv_first;
     reg [2:0]  rcv_last;
     reg [31:0] rcv_low;
-    reg        stream_slot;
-    reg        aux_slot;
     reg        stream_write;
     reg        aux_write_back;
+    reg        stream_slot;
+    reg        aux_slot;
+    reg        stream_release;
+    reg        aux_release;
     wire       rcv_keep = (rcv_word >= rcv_first) && (rcv_word <= rcv_last);
 
     always @(posedge clk) begin
@@ -439,33 +683,34 @@ module sdram_ctrl #(
         aret_data  <= {rcv_kind == KIND_DESC, phy_dq_in};
     end
 
-    // a slot releases its credit in the edge that the fifo takes the word
+    // credit comes back one edge after the fifo takes the word, when the registered free count has seen it
     always @(posedge clk)
         if (rst) begin
             stream_write   <= 1'b0;
             aux_write_back <= 1'b0;
             stream_slot    <= 1'b0;
             aux_slot       <= 1'b0;
+            stream_release <= 1'b0;
+            aux_release    <= 1'b0;
         end else begin
             stream_slot    <= rcv_active && rcv_kind == KIND_STREAM && rcv_word[0];
             stream_write   <= rcv_active && rcv_kind == KIND_STREAM && rcv_word[0] && rcv_keep;
             aux_slot       <= rcv_active && rcv_kind != KIND_STREAM;
             aux_write_back <= rcv_active && rcv_kind != KIND_STREAM && rcv_keep;
+            stream_release <= stream_slot;
+            aux_release    <= aux_slot;
         end
 
     // nothing is offered to fifos whose engine side is in reset
-    assign sfifo_wr = stream_write && !peer_reset;
-    assign aret_wr  = aux_write_back && !peer_reset;
+    assign sfifo_wr = stream_write && !peer_reset_q;
+    assign aret_wr  = aux_write_back && !peer_reset_q;
 
     // bank table and timers
-    wire [3:0] issued_bank      = {4{plan_go}} & (4'd1 << plan_bank_q);
-    wire [3:0] issued_active    = issued_bank & {4{plan_q == CMD_ACTIVE}};
-    wire [3:0] issued_read      = issued_bank & {4{plan_q == CMD_READ}};
-    wire [3:0] issued_write     = issued_bank & {4{plan_q == CMD_WRITE}};
-    wire [3:0] issued_precharge = issued_bank & {4{plan_q == CMD_PRECHARGE}};
-    wire       issued_pre_all   = plan_go && plan_q == CMD_PRE_ALL;
-    wire       issued_refresh   = plan_go && plan_q == CMD_REFRESH;
-    wire       issued_mode      = plan_go && plan_q == CMD_MODE;
+    wire [3:0] plan_bank_select = 4'd1 << plan_bank_q;
+    wire [3:0] issued_active    = plan_bank_select & {4{plan_act_q}};
+    wire [3:0] issued_read      = plan_bank_select & {4{plan_read_q}};
+    wire [3:0] issued_write     = plan_bank_select & {4{plan_write_q}};
+    wire [3:0] issued_precharge = plan_bank_select & {4{plan_pre_q}};
 
     function [3:0] count_down(input [3:0] value);
         count_down = (value != 0) ? value - 4'd1 : 4'd0;
@@ -490,28 +735,20 @@ module sdram_ctrl #(
             mrd_wait <= 4'd0;
         end else begin
             for (bank = 0; bank < 4; bank = bank + 1) begin
-                act_wait[bank] <= count_down(act_wait[bank]);
-                pre_wait[bank] <= count_down(pre_wait[bank]);
-                col_wait[bank] <= count_down(col_wait[bank]);
-            end
-            rrd_wait <= count_down(rrd_wait);
-            ccd_wait <= count_down(ccd_wait);
-            rtw_wait <= count_down(rtw_wait);
-            mrd_wait <= count_down(mrd_wait);
-
-            for (bank = 0; bank < 4; bank = bank + 1) begin
                 if (issued_active[bank]) begin
                     bank_open[bank] <= 1'b1;
-                    bank_row[bank]  <= cmd_row;
-                end else if (issued_precharge[bank] || issued_pre_all)
+                    bank_row[bank]  <= plan_row_q;
+                end else if (issued_precharge[bank] || plan_pre_all_q)
                     bank_open[bank] <= 1'b0;
 
                 if (issued_active[bank])
                     act_wait[bank] <= at_least(act_wait[bank], RC_WAIT);
-                else if (issued_precharge[bank] || issued_pre_all)
+                else if (issued_precharge[bank] || plan_pre_all_q)
                     act_wait[bank] <= at_least(act_wait[bank], RP_WAIT);
-                else if (issued_refresh)
+                else if (plan_refresh_q)
                     act_wait[bank] <= at_least(act_wait[bank], RFC_WAIT);
+                else
+                    act_wait[bank] <= count_down(act_wait[bank]);
 
                 if (issued_active[bank])
                     pre_wait[bank] <= at_least(pre_wait[bank], RAS_WAIT);
@@ -519,35 +756,37 @@ module sdram_ctrl #(
                     pre_wait[bank] <= at_least(pre_wait[bank], RTP_WAIT);
                 else if (issued_write[bank])
                     pre_wait[bank] <= at_least(pre_wait[bank], WR_WAIT);
+                else
+                    pre_wait[bank] <= count_down(pre_wait[bank]);
 
                 if (issued_active[bank])
                     col_wait[bank] <= at_least(col_wait[bank], RCD_WAIT);
+                else
+                    col_wait[bank] <= count_down(col_wait[bank]);
             end
 
-            if (issued_active != 4'd0)
-                rrd_wait <= at_least(rrd_wait, RRD_WAIT);
-            if (issued_read != 4'd0) begin
-                ccd_wait <= at_least(ccd_wait, CCD_WAIT);
-                rtw_wait <= at_least(rtw_wait, RTW_WAIT);
-            end
-            if (issued_mode)
-                mrd_wait <= at_least(mrd_wait, MRD_WAIT);
+            rrd_wait <= plan_act_q ? at_least(rrd_wait, RRD_WAIT) : count_down(rrd_wait);
+            ccd_wait <= plan_read_q ? at_least(ccd_wait, CCD_WAIT) : count_down(ccd_wait);
+            rtw_wait <= plan_read_q ? at_least(rtw_wait, RTW_WAIT) : count_down(rtw_wait);
+            mrd_wait <= plan_mode_q ? at_least(mrd_wait, MRD_WAIT) : count_down(mrd_wait);
         end
     end
 
     // mode sequence and refresh interval
+    wire all_act_ready = (act_wait[0] == 0) && (act_wait[1] == 0) && (act_wait[2] == 0) && (act_wait[3] == 0);
+
     always @(posedge clk) begin
         if (rst) begin
-            mode          <= MODE_POWER_UP;
-            running       <= 1'b0;
-            init_count    <= INIT_WAIT[13:0];
-            refresh_count <= REFRESH_INTERVAL[9:0] - 10'd1;
+            mode            <= MODE_POWER_UP;
+            running         <= 1'b0;
+            init_count      <= INIT_WAIT[13:0];
+            refresh_count   <= REFRESH_INTERVAL[9:0] - 10'd1;
             refresh_pending <= 1'b0;
-            refresh_busy  <= 1'b0;
+            refresh_busy    <= 1'b0;
         end else begin
-            if (running && cmd == CMD_REFRESH)
+            if (running && plan_refresh_q)
                 refresh_busy <= 1'b1;
-            else if (!running || cmd == CMD_READ || cmd == CMD_WRITE || (all_act_ready && !stream_active && !aux_active))
+            else if (!running || plan_read_q || plan_write_q || (all_act_ready && !stream_active && !aux_active))
                 refresh_busy <= 1'b0;
 
             if (refresh_count == 0) begin
@@ -555,26 +794,26 @@ module sdram_ctrl #(
                 refresh_pending <= 1'b1;
             end else begin
                 refresh_count <= refresh_count - 10'd1;
-                if (running && cmd == CMD_REFRESH)
+                if (running && plan_refresh_q)
                     refresh_pending <= 1'b0;
             end
 
-            running <= (mode != MODE_POWER_UP) && !reinit &&
-                       (mode == MODE_RUN || (mode == MODE_LOAD && cmd == CMD_MODE));
+            running <= (mode != MODE_POWER_UP) && !reinit_q &&
+                       (mode == MODE_RUN || (mode == MODE_LOAD && plan_mode_q));
 
             if (mode == MODE_POWER_UP) begin
                 if (init_count != 0)
                     init_count <= init_count - 14'd1;
                 else
                     mode <= MODE_CLOSE;
-            end else if (reinit) begin
+            end else if (reinit_q) begin
                 mode <= MODE_CLOSE;
             end else begin
                 case (mode)
-                    MODE_CLOSE:    if (cmd == CMD_PRE_ALL) mode <= MODE_REFRESH1;
-                    MODE_REFRESH1: if (cmd == CMD_REFRESH) mode <= MODE_REFRESH2;
-                    MODE_REFRESH2: if (cmd == CMD_REFRESH) mode <= MODE_LOAD;
-                    MODE_LOAD:     if (cmd == CMD_MODE)    mode <= MODE_RUN;
+                    MODE_CLOSE:    if (plan_pre_all_q) mode <= MODE_REFRESH1;
+                    MODE_REFRESH1: if (plan_refresh_q) mode <= MODE_REFRESH2;
+                    MODE_REFRESH2: if (plan_refresh_q) mode <= MODE_LOAD;
+                    MODE_LOAD:     if (plan_mode_q)    mode <= MODE_RUN;
                     default: ;
                 endcase
             end
@@ -582,11 +821,7 @@ module sdram_ctrl #(
     end
 
     // stream and aux state
-    wire        stream_start = scmd_rd && scmd_count != 0 && !stop_stream && !reinit;
-    wire [21:0] stream_burst_next = stream_start ? scmd_base[24:3] :
-                                    issue_stream ? stream_burst_up : stream_burst;
-    wire [21:0] stream_last_next  = stream_start ? scmd_end[24:3] : stream_last;
-    wire [14:0] look_chunk        = stream_burst[21:7] + 15'd1;
+    assign stream_done = issue_stream && stream_at_last_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -594,9 +829,6 @@ module sdram_ctrl #(
             stream_first      <= 1'b0;
             stream_burst      <= 22'd0;
             stream_last       <= 22'd0;
-            look_more         <= 1'b0;
-            look_bank         <= 2'd0;
-            look_row          <= 13'd0;
             stream_first_pair <= 2'd0;
             stream_last_pair  <= 2'd0;
             stream_reserved   <= 5'd0;
@@ -611,162 +843,80 @@ module sdram_ctrl #(
             aux_reserved      <= 6'd0;
             turn_aux          <= 1'b0;
         end else begin
-            stream_reserved <= stream_reserved + (issue_stream ? 5'd4 : 5'd0) - {4'd0, stream_slot};
-            aux_reserved    <= aux_reserved + ((issue_aux && !aux_write) ? 6'd8 : 6'd0) - {5'd0, aux_slot};
+            stream_reserved <= stream_reserved + (issue_stream ? 5'd4 : 5'd0) - {4'd0, stream_release};
+            aux_reserved    <= aux_reserved + ((issue_aux && !aux_write) ? 6'd8 : 6'd0) - {5'd0, aux_release};
 
             if (issue_stream)
                 turn_aux <= 1'b1;
             else if (issue_aux)
                 turn_aux <= 1'b0;
 
-            if (issue_stream)
+
+            if (issue_stream) begin
+                stream_burst <= stream_burst + 22'd1;
                 stream_first <= 1'b0;
-            stream_burst <= stream_burst_next;
-            stream_last  <= stream_last_next;
-            look_more    <= stream_active && (stream_burst[21:7] != stream_last[21:7]);
-            look_bank    <= look_chunk[1:0];
-            look_row     <= look_chunk[14:2];
-            if (stop_stream || reinit || stream_done)
+            end
+            if (stop_q || reinit_q || stream_done)
                 stream_active <= 1'b0;
             else if (stream_start) begin
                 stream_active     <= 1'b1;
                 stream_first      <= 1'b1;
-                stream_first_pair <= scmd_base[2:1];
-                stream_last_pair  <= scmd_end[2:1];
+                stream_burst      <= scmd_hold_base[24:3];
+                stream_last       <= scmd_hold_end[24:3];
+                stream_first_pair <= scmd_hold_base[2:1];
+                stream_last_pair  <= scmd_hold_end[2:1];
             end
 
             if (issue_aux) begin
-                aux_addr  <= {aux_burst_up, 3'b000};
+                aux_addr  <= {aux_addr[24:3] + 22'd1, 3'b000};
                 aux_first <= 1'b0;
             end
-            if (reinit || peer_reset)
+            if (reinit_q || peer_reset_q)
                 aux_active <= 1'b0;
-            else if (acmd_rd) begin
-                aux_active    <= acmd_known;
+            else if (aux_take) begin
+                aux_active    <= acmd_hold_known;
                 aux_first     <= 1'b1;
                 aux_op        <= acmd_op;
                 aux_write     <= (acmd_op == OP_WRITE);
                 aux_addr      <= acmd_addr;
-                aux_last      <= acmd_end[24:3];
-                aux_last_word <= acmd_end[2:0];
-                aux_data      <= acmd_data[31:0];
-            end else if (aux_done)
+                aux_last      <= acmd_hold_end[24:3];
+                aux_last_word <= acmd_hold_end[2:0];
+                aux_data      <= acmd_hold[31:0];
+            end else if (aux_retire)
                 aux_active <= 1'b0;
-        end
-    end
-
-    // issue conditions of the next cycle
-    wire run_after_nop    = running && !reinit && !refresh_pending && refresh_count != 0;
-    wire stream_after_nop = !stop_stream && !reinit && (stream_active || stream_start);
-    wire aux_after_nop    = !peer_reset && !reinit &&
-                            (aux_active || (!acmd_empty && running && acmd_known));
-
-    always @(posedge clk)
-        if (rst) begin
-            last_nop    <= 1'b1;
-            stream_go_q <= 1'b0;
-            aux_go_q    <= 1'b0;
-        end else begin
-            last_nop    <= (cmd == CMD_NOP);
-            stream_go_q <= (cmd == CMD_NOP) && run_after_nop && stream_after_nop;
-            aux_go_q    <= (cmd == CMD_NOP) && run_after_nop && aux_after_nop;
-        end
-
-    // row matches of the next cycle, so no row compare sits behind the issue decision.
-    // every compare is between registers, and the issue only selects among them.
-    wire [12:0] scmd_row       = scmd_base[24:12];
-    wire [12:0] acmd_row       = acmd_addr[24:12];
-    wire [12:0] stream_row_up  = stream_row + 13'd1;
-    wire [12:0] aux_row_up     = aux_addr[24:12] + 13'd1;
-    wire [12:0] look_row_next  = look_chunk[14:2];
-    wire        stream_row_end = issue_stream && plan_stream_wrap_q;
-    wire        aux_row_end    = issue_aux && plan_aux_wrap_q;
-    wire        activate       = plan_go && (plan_q == CMD_ACTIVE);
-    wire [3:0]  activated      = {4{activate}} & (4'd1 << cmd_bank);
-
-    always @(posedge clk) begin
-        if (rst) begin
-            stream_match <= 4'hF;
-            aux_match    <= 4'hF;
-            look_match   <= 4'hF;
-        end else begin
-            for (match_bank = 0; match_bank < 4; match_bank = match_bank + 1) begin
-                if (stream_start)
-                    stream_match[match_bank] <= activated[match_bank] ? (cmd_row == scmd_row) :
-                                          (bank_row[match_bank] == scmd_row);
-                else if (stream_row_end)
-                    stream_match[match_bank] <= (bank_row[match_bank] == stream_row_up);
-                else
-                    stream_match[match_bank] <= activated[match_bank] ? (cmd_row == stream_row) :
-                                          (bank_row[match_bank] == stream_row);
-
-                if (acmd_rd)
-                    aux_match[match_bank] <= activated[match_bank] ? (cmd_row == acmd_row) :
-                                       (bank_row[match_bank] == acmd_row);
-                else if (aux_row_end)
-                    aux_match[match_bank] <= (bank_row[match_bank] == aux_row_up);
-                else
-                    aux_match[match_bank] <= activated[match_bank] ? (cmd_row == aux_addr[24:12]) :
-                                       (bank_row[match_bank] == aux_addr[24:12]);
-
-                look_match[match_bank] <= activated[match_bank] ? (cmd_row == look_row_next) :
-                                     (bank_row[match_bank] == look_row_next);
-            end
-        end
-    end
-
-    // last burst flags, compared a cycle after a command is taken because nothing is issued from it before then
-    always @(posedge clk) begin
-        if (rst) begin
-            stream_at_last <= 1'b1;
-            aux_at_last    <= 1'b1;
-            stream_fresh   <= 1'b0;
-            aux_fresh      <= 1'b0;
-        end else begin
-            stream_fresh <= stream_start;
-            aux_fresh    <= acmd_rd;
-
-            if (stream_fresh)
-                stream_at_last <= (stream_burst == stream_last);
-            else if (issue_stream)
-                stream_at_last <= (stream_burst_up == stream_last);
-
-            if (aux_fresh)
-                aux_at_last <= (aux_addr[24:3] == aux_last);
-            else if (issue_aux)
-                aux_at_last <= (aux_burst_up == aux_last);
         end
     end
 
     // command registers, handed to the i/o registers in sdram_phy
     always @(posedge clk) begin
         if (rst) begin
-            phy_cke    <= 1'b0;
-            phy_ras_n  <= 1'b1;
-            phy_cas_n  <= 1'b1;
-            phy_we_n   <= 1'b1;
-            phy_ba     <= 2'd0;
-            phy_a      <= 13'd0;
-            phy_dqm    <= 4'hF;
-            phy_dq_oe  <= 1'b0;
+            phy_cke   <= 1'b0;
+            phy_ras_n <= 1'b1;
+            phy_cas_n <= 1'b1;
+            phy_we_n  <= 1'b1;
+            phy_ba    <= 2'd0;
+            phy_a     <= 13'd0;
+            phy_dqm   <= 4'hF;
+            phy_dq_oe <= 1'b0;
         end else begin
             phy_cke   <= 1'b1;
-            phy_ras_n <= !(cmd == CMD_ACTIVE || cmd == CMD_PRECHARGE || cmd == CMD_PRE_ALL ||
-                           cmd == CMD_REFRESH || cmd == CMD_MODE);
-            phy_cas_n <= !(cmd == CMD_READ || cmd == CMD_WRITE || cmd == CMD_REFRESH || cmd == CMD_MODE);
-            phy_we_n  <= !(cmd == CMD_WRITE || cmd == CMD_PRECHARGE || cmd == CMD_PRE_ALL || cmd == CMD_MODE);
-            phy_ba    <= (cmd == CMD_ACTIVE || cmd == CMD_READ || cmd == CMD_WRITE || cmd == CMD_PRECHARGE) ?
-                         cmd_bank : 2'd0;
-            case (cmd)
-                CMD_ACTIVE:  phy_a <= cmd_row;
-                CMD_READ:    phy_a <= {3'b000, plan_column_q};
-                CMD_WRITE:   phy_a <= {3'b000, plan_column_q};
-                CMD_PRE_ALL: phy_a <= 13'h0400;
-                CMD_MODE:    phy_a <= MODE_WORD;
-                default:     phy_a <= 13'd0;
-            endcase
-            if (running) phy_dqm <= 4'h0;
-            phy_dq_oe <= (cmd == CMD_WRITE);
+            phy_ras_n <= !(plan_act_q || plan_pre_q || plan_pre_all_q || plan_refresh_q || plan_mode_q);
+            phy_cas_n <= !(plan_read_q || plan_write_q || plan_refresh_q || plan_mode_q);
+            phy_we_n  <= !(plan_write_q || plan_pre_q || plan_pre_all_q || plan_mode_q);
+            phy_ba    <= (plan_act_q || plan_read_q || plan_write_q || plan_pre_q) ? plan_bank_q : 2'd0;
+            if (plan_act_q)
+                phy_a <= plan_row_q;
+            else if (plan_read_q || plan_write_q)
+                phy_a <= {3'b000, plan_column_q};
+            else if (plan_pre_all_q)
+                phy_a <= 13'h0400;
+            else if (plan_mode_q)
+                phy_a <= MODE_WORD;
+            else
+                phy_a <= 13'd0;
+            if (running)
+                phy_dqm <= 4'h0;
+            phy_dq_oe <= plan_write_q;
         end
         phy_dq_out <= aux_data;
     end
@@ -778,9 +928,11 @@ module sdram_ctrl #(
             idle      <= 1'b0;
             ready     <= 1'b0;
         end else begin
-            ready     <= running && mrd_wait == 0 && !reinit;
-            abort_ack <= abort_req && !stream_active && stream_reserved == 0;
-            idle      <= !stream_active && !aux_active && stream_reserved == 0 && aux_reserved == 0;
+            ready     <= running && mrd_wait == 0 && !reinit_q;
+            abort_ack <= abort_q && !stream_active && stream_reserved == 0 && !plan_stream_read_q &&
+                         !scmd_hold_valid;
+            idle      <= !stream_active && !aux_active && stream_reserved == 0 && aux_reserved == 0 &&
+                         !plan_read_q && !scmd_hold_valid && !acmd_hold_valid;
         end
     end
 
@@ -792,15 +944,15 @@ module sdram_ctrl #(
             cycle_cat <= rcv_keep ? CAT_READ_DATA : CAT_STARTUP;
         else if (rcv_active && rcv_kind == KIND_DESC)
             cycle_cat <= CAT_DESC_FETCH;
-        else if ((rcv_active && rcv_keep) || cmd == CMD_WRITE)
+        else if ((rcv_active && rcv_keep) || plan_write_q)
             cycle_cat <= CAT_LOAD;
         else if (!running || refresh_pending || refresh_busy)
             cycle_cat <= CAT_REFRESH;
         else if (aux_active && aux_op == OP_READ_DESC)
             cycle_cat <= CAT_DESC_FETCH;
-        else if (stream_active && !stop_stream && !stream_credit)
+        else if (stream_active && !stop_q && !stream_credit_q)
             cycle_cat <= CAT_FIFO_FULL;
-        else if (stream_active && !stop_stream && !stream_hit)
+        else if (stream_active && !stop_q && !s1_stream_hit)
             cycle_cat <= CAT_ROW_CHANGE;
         else if (stream_active || stream_reserved != 0)
             cycle_cat <= CAT_STARTUP;

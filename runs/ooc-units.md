@@ -3,9 +3,10 @@
 Each unit was synthesized alone (yosys synth_ecp5 -nowidelut) inside a
 wrapper that registers its ports, and placed and routed with nextpnr-ecp5
 0.11.1 --85k --package CABGA756 --speed 8 --out-of-context, against a clock
-about a third above its operating clock. The wrappers and scripts were kept
-in the build tree and are not committed, so these figures cannot be rerun
-from a checkout; the full-chip runs are the reproducible ones.
+about a third above its operating clock. The wrappers of the SDRAM
+controller and of the channel are in `flow/ooc`, and `make ooc` reruns their
+rows on seeds 1 to 4. The other units' wrappers were kept in the build tree
+only, so their rows cannot be rerun from a checkout.
 
 | Unit | Target | Fmax by seed (MHz) | LUT4 | FF | DP16KD | Result |
 |---|---|---|---|---|---|---|
@@ -17,6 +18,9 @@ from a checkout; the full-chip runs are the reproducible ones.
 | mxv_channel, sdram clock | 167 | 125 to 131 | | | | missed |
 | sdram_ctrl, first version | 167 | 120.0, 118.2, 127.2 | 922 (+82 CCU2C) | 871 | 0 | missed |
 | sdram_ctrl, registered flags | 167 | 149.6, 151.2, 147.7 | 1,160 (+96 CCU2C) | 890 | 0 | missed, 18% above 125 |
+| sdram_ctrl, four-stage pipeline | 167 | 237.6, 224.0, 219.8, 230.3 | 825 (+82 CCU2C) | 1,163 | 0 | met |
+| mxv_channel, sdram clock, four-stage pipeline | 167 | 187.2, 167.6, 179.1, 183.8 | 7,122 (+1,063 CCU2C) | 9,425 | 37 | met |
+| mxv_channel, engine clock, same run | 120 | 153.0, 141.7, 143.4, 146.3 | | | | met |
 | desc_seq | 120 | 136.8, 128.9, 138.6, 134.6 | 2,413 cells | 1,192 | 0 | met |
 | host_if, usb clock | 133 | 151.4, 150.6, 145.4, 157.1 | 1,773 (+267 CCU2C) | 1,395 | 2 | met with registered FIFO pointers |
 | host_if, engine clock | 120 | 144.3, 135.2, 125.5, 133.8 | | | | met with registered FIFO pointers |
@@ -27,8 +31,62 @@ from a checkout; the full-chip runs are the reproducible ones.
 The async FIFO with block RAM first reached only 111 to 118 MHz on its write
 side, because the Gray decode, the used count, the full flag and the free
 count sat in one cycle. Registering the decoded pointers on each side fixed
-it (host_if rows above). The SDRAM controller's scheduler is the one unit
-that misses its out-of-context target, by 16 to 19 MHz, with 7 or 8 LUT
-levels in its plan cycle; registering each requester's action a cycle ahead
-would change command timing and the Murphi model, and was not attempted.
+it (host_if rows above). The SDRAM controller's scheduler was then the one
+unit that missed its out-of-context target, by 16 to 19 MHz, with 7 or 8
+LUT levels in its plan cycle. The four-stage pipeline below closes it.
 nextpnr printed no hold analysis in any of these runs.
+
+## Four-stage controller pipeline
+
+`make ooc BUILD=build/sdram`, nextpnr-ecp5 0.11.1 with `--placer static`,
+seeds 1 to 4 side by side. The controller's issue cycle had checked
+`abort_req`, `peer_reset` and `reinit` live and fed the bank-timer and
+row-match updates through six to seven LUT levels. The controller now
+registers every input, plans from a registered snapshot of its state two
+cycles ahead, and issues from the plan registers alone. Every command is
+followed by three NOPs, except a READ or WRITE after its own ACTIVE and an
+AUTO REFRESH after PRECHARGE ALL, which follow after three cycles.
+
+The first channel runs then missed on paths outside the command logic.
+
+```
+first run   clk_sdram 153.1 to 161.7 MHz  stream FIFO wr_bin -> used count -> full -> wr_accept -> wr_free (two carry chains)
+second run  clk_sdram 164.5 MHz (seed 4)  read pointer Gray decode, a chain of 7 LUTs into rd_bin_sync
+third run   clk_sdram 166.3 MHz (seed 2)  S2 kill terms (peer_reset_q, stream history) -> plan_any_q, 8 LUT levels
+fourth run  clk_sdram 185.9 MHz (seed 4)  stream FIFO wr_bin -> full compare -> wr_accept -> DP16KD address, 5.38 ns
+fifth run   clk_sdram 162.7 MHz (seed 4)  the same path, 6.15 ns, of which 4.47 ns routing to storage.0.0.ADA3
+sixth run   clk_sdram 167.6 MHz (seed 2)  read pointer Gray decode (rebuilt as a chain by synthesis) -> next full flag, 5.97 ns
+```
+
+The write side of both asynchronous FIFOs now compares the pointers bit by
+bit for the full flag, forms both free counts before the write is known,
+and decodes each Gray pointer bit as its own reduction. The controller's row
+compares are kept as two-bit groups, and the requester checks of S2 are
+registered one cycle early. Every change keeps the function, and the FIFO
+and controller unit testbenches pass.
+
+| Run | Change before the run | sdram_ctrl (MHz) | channel, sdram clock (MHz) | channel, engine clock (MHz) |
+|---|---|---|---|---|
+| first | four-stage pipeline, no follow-ups | 198.7, 212.6, 211.2, 211.6 | 153.1, 161.7, 155.8, 145.2 | 153.5, 156.5, 144.0, 154.2 |
+| second | follow-ups, FIFO full flag and free counts | 210.4, 210.2, 209.4, 210.2 | 170.3, 167.7, 174.2, 164.5 | 150.8, 154.5, 139.0, 149.1 |
+| third | Gray decode, grouped row compares | 213.0, 199.9, 218.2, 208.7 | 182.7, 166.3, 176.8, 172.0 | 152.7, 153.0, 154.7, 153.8 |
+| fourth | S2 checks registered early, PRECHARGE ALL waits for tRFC | 233.3, 235.5, 227.7, 234.3 | 192.3, 192.0, 199.0, 185.9 | 135.3, 145.2, 137.2, 145.5 |
+| fifth | look-ahead bank and row registered in S1, no FIFO pop in reset | 237.6, 224.0, 219.8, 230.3 | 166.3, 187.8, 188.8, 162.7 | 144.8, 139.2, 133.1, 148.7 |
+| sixth | block RAM FIFO's full flag registered from the next pointers | 237.6, 224.0, 219.8, 230.3 | 187.2, 167.6, 179.1, 183.8 | 153.0, 141.7, 143.4, 146.3 |
+
+The fifth run is on the final RTL, after two faults found by directed
+testbench cases were fixed (a look-ahead ACTIVE could take the bank of the
+chunk after the one it checked, and the command FIFOs were popped in
+reset). Its channel missed the three-of-four rule on the SDRAM clock,
+because the stream FIFO's write enable reaches the block RAM through the
+byte-enable address bits. In the sixth run the full flag of the block RAM
+FIFO is a register loaded from the next write pointer and the next
+synchronized read pointer, which is the same function one cycle earlier,
+and every seed meets 167 MHz. Seed 2 is left with 0.04 ns. The engine clock's
+worst paths are in the weight unpacker's CRC and job queue, which this work
+did not touch. nextpnr printed no hold analysis for these runs. A full-chip
+`make pnr-seeds` of the same working tree, which also held other changes in
+progress, met every clock on all four seeds, clk_sdram at 149.12, 161.84,
+153.94 and 156.27 MHz. That run has no record of its own, and its crossing
+check was not run.
+
