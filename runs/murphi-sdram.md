@@ -183,3 +183,150 @@ unit testbench takes the same 20,000 `READ_DATA` cycles in the same total,
 
 Not run: a full-chip place and route with the new controller, a gate-level
 simulation of it, and a formal equivalence proof.
+
+## Aux configuration cut for its liveness proof
+
+The aux configuration (aux commands and refresh, no abort and no reinit)
+finished its search but not its liveness proof. rumur proves a liveness
+property after the search, on one thread, by expanding every state whose
+property is still open again and again until a pass learns nothing. Almost
+nothing was proved during the search, because the states in which every
+request has been served lie near the start of the breadth-first tree:
+
+```
+	 thread 1: 12690000 states explored in 32s, with 3010951 rules fired and 1 states in the queue.
+trying to prove remaining liveness constraints...
+	 12673382 constraints remaining
+```
+
+The first pass alone took 215 s. The machine was shared with place and
+route and simulation jobs (load average 40 to 70 on 15 cores) throughout
+this record, so the times below are loaded times.
+
+The cut keeps the aux read and write, the refresh and the stream FIFO, and
+takes only streams that start on the last burst of bank 0 (1 or 3 bursts).
+That stream still crosses into bank 1, where the aux address (bank 1, row 1)
+collides with the stream's and the look-ahead's row 0. The stream from bank
+1, which crosses into row 1 of bank 0, remains in the default run. Cuts
+tried:
+
+| Aux configuration | States | Time | Result |
+|---|---|---|---|
+| before: streams from burst 1 or 3, 1 or 3 bursts | 12,693,675 | search 33 s, proof stopped after its first pass of 215 s | no safety error |
+| streams from burst 1, 3 bursts | 1,558,836 | 76 s with liveness | no error |
+| the same with 1-word bursts | 654,516 | 37 s with liveness | no error |
+| streams from burst 1, 1 or 3 bursts (kept) | 3,028,977 | search 28 s, 130 s in all | no error |
+
+The make target now fails on a time-out (exit status 124 of `timeout`), on
+any other non-zero status, and when the log lacks "No error found". rumur
+counts a liveness property that is still open at the end of the proof as an
+error, so an undecided proof fails either way. With `SDRAM_TIMEOUT=20`:
+
+```
+sdram_pipe_aux: no result within 20 s
+make: *** [Makefile:42: sdram_pipe_aux] Error 1
+```
+
+## Registered-issue pipeline
+
+The controller was reworked so that the issue cycle reads only its own
+flops: a snapshot stage, S1 (one action per requester), S2 (priority, kills
+and gates) and the issue, with a command spacing of four cycles and two
+follow-ups at three cycles. The model was rewritten for this pipeline and
+checked against `rtl/sdram/sdram_ctrl.v` at blob
+f8dd63ebce38db33387e8c86fa2a931c939d0e3c (`git hash-object`). Where the
+RTL and the written pipeline description differed, the model follows the
+RTL: PRECHARGE ALL in the initialisation also waits for the ACTIVE counters,
+the command holds pop nothing under peer reset, and the S2 gates are
+registered a cycle early instead of checking a started requester.
+
+Other changes to the model:
+
+* Each rule is now one clock edge, and the environment changes at most one
+  input before it. The rules between two edges had stored every partial
+  combination of inputs as a state of its own.
+* The device model rejects any command inside tRFC, not only ACTIVE,
+  REFRESH and MODE REGISTER SET.
+* tRAS, tRFC and the bursts are longer than the spacing (5 cycles each, CAS
+  latency 1) in run 0 and READ to WRITE is 5 cycles in runs 1 and 2, so
+  that the snapshot timer flags are exercised.
+* The aux configuration was split in two to keep each liveness proof short
+  (runs 1 and 2 below). A run with aux commands, a stream, refresh and peer
+  reset had 4.9 million states after 116 s of search. With refresh held to
+  the cycles in which an aux command is held, aux commands and one stream
+  still gave 1.2 million states, and its proof ran past 220 s. Aux commands,
+  peer reset and a one-burst stream, with refresh held the same way and no
+  reinit, gave 1.14 million states and 122 s in all.
+
+| Run | Environment | States | Time | Result |
+|---|---|---|---|---|
+| 0 `sdram_pipe` | streams, refresh, abort, peer reset, reinit | 50,090 to 82,952 | 1 s | ACTIVE to an open bank |
+| 1 `sdram_pipe_aux` | one stream, aux READ and WRITE | 16,109 to 32,877 | 0 s | ACTIVE to an open bank |
+| 2 `sdram_pipe_peer` | aux READ and WRITE, refresh, peer reset, reinit | 39,803 | 2 s | no error |
+| 0, look-ahead address from S1 | as run 0 | 1,349,759 | search 13 s, 101 s in all | no error |
+| 1, look-ahead address from S1 | as run 1 | 213,210 | search 2 s, 55 s in all | no error |
+| 2, look-ahead address from S1 | as run 2 | 39,803 | 2 s | no error |
+
+### Counterexample
+
+```
+	Assertion failed: sdram_pipe.m:282.5-51: ACTIVE to an open bank
+```
+
+S1 decides a look-ahead command from `look_bank_d` and the snapshot flags of
+that bank, and S2 writes `plan_bank_q` and `plan_row_q` from `look_bank_d`
+and `look_row_d` one cycle later. These registers are two cycles behind the
+stream address, and a stream READ four cycles before the issue is allowed by
+the spacing. In the trace a stream starts on burst 3 (the last burst of bank
+1, row 0) with 3 bursts. ACTIVE of bank 1 is issued at cycle r - 3 and the
+READ of burst 3 at r. The stream now stands on burst 4 (bank 0, row 1) and
+has no credit, so the head has no action. S1 at r + 2 plans the look-ahead
+ACTIVE for bank 0, and S2 at r + 3 takes bank 1 and row 1 from the chunk
+after, so ACTIVE reaches bank 1 at r + 4 while row 0 is open. In the RTL the
+same happens with a stream that starts on the last burst of a 4 KiB chunk,
+and the ACTIVE then goes to the bank two chunks ahead, which may be open.
+The same trace appears in run 1.
+
+With the look-ahead address registered in S1 and used by S2, all three runs
+pass. The number of states searched before the error differs from run to
+run because the search is spread over 15 threads. The RTL at the blob above
+has not been changed, so runs 0 and 1 of
+`make model` fail until it is, and directed test case 7 of the SDRAM chapter
+is meant to show the fault in simulation.
+
+### Planted faults
+
+Each fault was planted in a copy of the model with the look-ahead fix, one
+at a time:
+
+| Planted fault | Run | Caught by | States to the error |
+|---|---|---|---|
+| command spacing of three cycles (`issued_2` never set) | 0 | command within tRFC | 825 |
+| snapshot timer flags at 4 instead of 3 | 0 | command within tRFC | 1,330 |
+| PRECHARGE ALL in the initialisation ignores the ACTIVE counters | 0 | command within tRFC | 5,486 |
+| follow-up READ after any ACTIVE, not only the stream's own | 0 | READ to a closed bank | 446,886 |
+| `abort_ack` ignores a stream READ in the plan register | 0 | ack only after the last burst landed | 24,589 |
+| aux WRITE ignores `rtw_ok` | 1 | WRITE drives the bus under read data | 1,134 |
+| stream credit never released | 0 | liveness property violated | 870,090 (118 s) |
+| credit margin removed and release in the landing edge | 0 | stream credit covers every burst in flight | 1,506,079 |
+| credit margin removed (reserved + 1) | 0 | not caught | 3,132,267 (266 s) |
+| release in the landing edge, one edge early | 0 | not caught | 2,579,935 (228 s) |
+
+The last two are not caught because each covers the same one-cycle lag of
+`sfifo_free_q` on its own. The spacing makes the reservation seen in the
+snapshot exact at issue, so the margin of one burst is spare. Removing both
+overflows the credit. The liveness fault was also run through the make
+target in a copy of the model directory:
+
+```
+	liveness property "every request served and abort released" violated:
+	1 error(s) found.
+	870090 states, 4711398 rules fired in 129s.
+make: *** [Makefile:32: sdram_pipe] Error 1
+```
+
+Not checked: a FIFO written while the engine side is in reset (the gate is
+the registered `peer_reset_q` by design, so a write can still come in the
+first cycle of a peer reset), `ready`, `cycle_cat`, aux reads of several
+bursts, and two inputs changing at one edge. The model was not rerun on any
+RTL after the blob named above.
