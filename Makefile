@@ -9,14 +9,15 @@ LPF    := constraints/mxv_top.lpf
 CASES  := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/*/host.mem))))
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
-# the quadrant floorplan stalled both placers, see runs/pnr-second.md
-FLOORPLAN ?=
+# block rams fixed to their quadrant rows, arrays and accumulators held near
+# them, see runs/pnr-floorplan.md
+FLOORPLAN ?= flow/floorplan_regions.py
 DEVICE := --85k --package CABGA756 --speed 8
 
 export TMPDIR := /tmp
 export TERM   := xterm
 
-.PHONY: test lint pytest pins unit negative sim synth pack mutants model full pnr pnr-seeds crossings coverage gate fourstate rate bitstream clean
+.PHONY: test lint pytest pins unit negative sim synth pack mutants model full pnr pnr-seeds crossings coverage gate fourstate rate bitstream images ooc clean
 
 # continuous integration
 test: lint pytest pins unit negative sim synth pack mutants
@@ -61,11 +62,11 @@ model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # full-size runs for a release
-full: rate pnr-seeds crossings coverage gate fourstate bitstream
+full: rate pnr-seeds crossings coverage gate fourstate images
 
 pnr: $(BUILD)/pnr/seed$(SEED)/mxv_top.config
 
-$(BUILD)/pnr/seed%/mxv_top.config: $(BUILD)/synth/mxv_top.json $(LPF) $(FLOORPLAN)
+$(BUILD)/pnr/seed%/mxv_top.config: $(BUILD)/synth/mxv_top.json $(LPF) $(sort $(FLOORPLAN) $(if $(FLOORPLAN),flow/floorplan.py))
 	mkdir -p $(dir $@)
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	    --textcfg $@.tmp --report $(dir $@)report.json --detailed-timing-report \
@@ -76,11 +77,24 @@ pnr-seeds:
 	$(MAKE) -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/mxv_top.config)
 	$(PYTHON) tools/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) | tee $(BUILD)/pnr/summary.txt
 
+# units alone, placed and routed out of context on every seed
+ooc:
+	flow/ooc/run_ooc.sh $(BUILD)/ooc $(SEEDS)
+
 crossings: $(BUILD)/pnr/seed$(SEED)/mxv_top.config
 	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed$(SEED) | tee $(BUILD)/pnr/crossings.txt
 
+# golden image, boots the update at 0x400000
 bitstream: $(BUILD)/pnr/seed$(SEED)/mxv_top.config
-	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/mxv_top.bit
+	ecppack --compress --bootaddr 0x400000 $< $(BUILD)/pnr/seed$(SEED)/mxv_top.bit
+
+# update image, boots back to address 0, and the factory flash image
+images: bitstream
+	GOLDEN=0 $(MAKE) pnr BUILD=$(BUILD)/update
+	ecppack --compress --bootaddr 0 $(BUILD)/update/pnr/seed$(SEED)/mxv_top.config $(BUILD)/update/pnr/seed$(SEED)/mxv_top.bit
+	$(PYTHON) tools/flash_image.py --golden $(BUILD)/pnr/seed$(SEED)/mxv_top.bit --golden-netlist $(BUILD)/synth/mxv_top.json \
+	    --update $(BUILD)/update/pnr/seed$(SEED)/mxv_top.bit --update-netlist $(BUILD)/update/synth/mxv_top.json \
+	    --output $(BUILD)/flash.bin
 
 rate:
 	$(PYTHON) tools/run_sim.py top full_8192 --sim verilator
@@ -89,7 +103,7 @@ coverage:
 	$(PYTHON) tools/run_sim.py top all --sim verilator --coverage
 
 gate: $(BUILD)/synth/mxv_top.json
-	$(PYTHON) tools/run_sim.py top smoke --sim icarus --netlist $(BUILD)/synth/mxv_top_netlist.v
+	$(PYTHON) tools/run_sim.py top smoke --sim verilator --netlist $(BUILD)/synth/mxv_top_netlist.v
 
 fourstate:
 	$(PYTHON) tools/run_sim.py top smoke --sim icarus --fourstate

@@ -179,10 +179,14 @@ side while either side is held.
 ===========  ==================================================  ==================================================
 Domain       Reset by                                            Effect on the domains it talks to
 ===========  ==================================================  ==================================================
-sdram        the reset pin or PLL A lock. A channel is also      the engine halts the channel's work with
-             reinitialised by ``SDRAM_CTRL``, which is not a     ``CHANNEL_RESET``. SDRAM contents are lost only
-             reset but reruns initialisation                     by a power-up reset
-bus          the reset pin or PLL A lock                         register reads in flight return ``0xDEADBEEF``
+sdram        the reset pin or PLL A lock. A channel is also      the engine domain is reset with it and released
+             reinitialised by ``SDRAM_CTRL``, which is not a     as below. A reinitialise halts the channel's
+             reset but reruns initialisation                     work with ``CHANNEL_RESET``. SDRAM contents are
+                                                                 lost only by a power-up reset
+bus          the reset pin or PLL A lock                         a register request held by the engine is served
+                                                                 after the reset. The link monitor starts again,
+                                                                 so the usb domain is held and ``usb_rst_n``
+                                                                 pulses
 engine       the reset pin, PLL A or PLL B lock; released only   each controller drops its queued commands, its
              after every controller reports idle                 stream and its load, and keeps refreshing
 usb          the reset pin, PLL C lock, or a stopped bridge      the dispatcher and result merge return to a
@@ -192,23 +196,61 @@ usb          the reset pin, PLL C lock, or a stopped bridge      the dispatcher 
 A reset of one domain is an abort on every domain it talks to. Handshakes are
 level signals whose reset value means idle.
 
+``usb_rst_n`` is cleared asynchronously by the bus domain reset and set again
+by a 1 ms count on ``clk_bus``. PLL A can stop ``clk_bus`` when it loses lock,
+and a synchronous clear would then leave the bridge running until the clock
+came back.
+
 Floorplan
 ---------
 
-The EBR rows of the device sit at rows 22, 46, 70 and 82, 52 blocks each.
-The clock quadrants split at column 67/68 and row 46/47, which leaves about
-28 blocks of each row on the left and 24 on the right. Each channel takes a
-quadrant beside its pins: channel 0 upper left, 1 lower left, 2 upper right,
-3 lower right. The upper channels use rows 22 and 46, and the lower ones rows
-82 and 70. A left quadrant's 37 blocks are 28 in its outer row and 9 in its
-inner row, and a right quadrant's are 24 and 13. The sequencer, the host side
-and the result merge sit at the top centre, and their blocks come from the
-middle of rows 46 and 70. The activation write bus and the result streams
-cross half the die and are registered at each end.
+The block RAM sites of the device lie in rows 22, 46, 70 and 82, 52 sites
+each in nextpnr's chip database. The clock quadrants of the Trellis database
+split the die between columns 67 and 68 and between rows 46 and 47, which
+leaves 28 sites of each row on the left and 24 on the right. Each channel
+takes the quadrant beside its pins: channel 0 upper left, 1 lower left, 2
+upper right and 3 lower right. The upper channels use rows 22 and 46, the
+lower ones rows 82 and 70.
 
-The flow can hold each channel in its quadrant with a pre-place script
-(``flow/floorplan.py``, ``make pnr FLOORPLAN=flow/floorplan.py``). Both of
-nextpnr's placers stalled with these constraints, so the routed runs use
-none. With the registered paths and one reset synchronizer per unit, the
-placer still puts each channel beside its own pins, as the placement
-pictures of the run records show.
+A channel has 37 block RAMs: 2 in the stream FIFO, 32 activation columns and
+one scale store in the activation bank, and 2 for the accumulator results.
+They fill the whole outer row of the quadrant and the rest of the inner row,
+taken from the pin edge inward in that order. The block RAMs of the bridge
+FIFOs (``host.rx_fifo``, ``host.tx_fifo``) take the free sites nearest the
+quadrant split, in row 46 first and then in row 70, close to the host logic
+at the top centre. The netlist has 150 block RAMs
+against the 156 of the requirement's table, and the sequencer and the
+register side use none.
+
+=====  =====  =====  ====  ====  ==================
+Row    Side   Sites  Used  Free  Cells
+=====  =====  =====  ====  ====  ==================
+22     left   28     28    0     channel 0
+22     right  24     24    0     channel 2
+46     left   28     10    18    channel 0 (9), host (1)
+46     right  24     14    10    channel 2 (13), host (1)
+70     left   28     9     19    channel 1
+70     right  24     13    11    channel 3
+82     left   28     28    0     channel 1
+82     right  24     24    0     channel 3
+=====  =====  =====  ====  ====  ==================
+
+The activation write bus and the result streams cross half the die and are
+registered at each end.
+
+``flow/floorplan.py`` binds every block RAM to its site with user strength.
+Before binding it prints the table above, and it stops nextpnr if a block RAM
+of the plan is missing from the netlist, if the netlist has a block RAM that
+the plan does not name, if a planned row half does not have exactly 28 or 24
+sites, or if a site would be used twice. A change of the RAM count of a unit
+therefore needs a change of the plan.
+
+``flow/floorplan_regions.py`` runs that script and then holds each channel's
+product array and accumulator in a region six tiles larger than its quadrant
+toward the centre. The rest of the logic is free. This is the flow's default
+pre-place script (``FLOORPLAN`` in the Makefile). The upper channels'
+accumulators use the margin below row 46, because their result RAMs sit in
+that row. Constraining each channel's whole logic to its quadrant had stalled
+both of nextpnr's placers. With these smaller regions a run takes about as
+long as one with the block RAMs bound alone. The routed figures of both scripts are in the
+run record of the floorplan.

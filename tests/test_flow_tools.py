@@ -1,10 +1,15 @@
+import importlib.util
 import json
+import struct
 import subprocess
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "constraints" / "crossings.tsv"
+TRELLIS_GLOBALS = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/globals.json")
 
 
 def net(driver, name, source, sink_cell, port, sink, delay):
@@ -23,7 +28,15 @@ def report(nets, achieved=130.0):
     }
 
 
-def write_run(folder, content, log="Info: Program finished normally.\n"):
+ROUTED_LOG = """Info: Routing complete.
+Info: Critical path report for clock '$glbnet$clk_engine' (posedge -> posedge):
+Info: Max frequency for clock '$glbnet$clk_engine': 100.00 MHz (PASS at 90.00 MHz)
+Info: Slack histogram:
+Info: Program finished normally.
+"""
+
+
+def write_run(folder, content, log=ROUTED_LOG):
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "report.json").write_text(json.dumps(content))
     (folder / "nextpnr.log").write_text(log)
@@ -77,3 +90,171 @@ def test_timing_summary_unfinished(tmp_path):
     folder = write_run(tmp_path / "seed3", report([SYNC]), log="ERROR: something\n")
     result = run("timing_summary.py", folder)
     assert result.returncode == 1 and "did not finish" in result.stdout
+
+
+def test_timing_summary_hold_violation(tmp_path):
+    log = ROUTED_LOG.replace("Info: Max frequency", "Info: 3 Hold/min time violations (showing 10 worst paths):\n"
+                             "ERROR: Hold/min time violation for clock 'posedge $glbnet$clk_engine':\n"
+                             "Info: Max frequency")
+    result = run("timing_summary.py", write_run(tmp_path / "seed1", report([SYNC]), log=log))
+    assert result.returncode == 1 and "hold  3 violations" in result.stdout and "MISSED" in result.stdout
+
+
+def test_timing_summary_hold_sections_missing(tmp_path):
+    for section in ("Info: Routing complete.\n", "Info: Critical path report", "Info: Slack histogram:\n"):
+        log = ROUTED_LOG.replace(section, "")
+        result = run("timing_summary.py", write_run(tmp_path / "cut", report([SYNC]), log=log))
+        assert result.returncode == 1 and "FAIL" in result.stdout, section
+
+
+def test_timing_summary_hold_met(tmp_path):
+    result = run("timing_summary.py", write_run(tmp_path / "seed1", report([SYNC])))
+    assert result.returncode == 0 and "hold  no violation" in result.stdout
+
+
+# floorplan
+
+def load_floorplan():
+    spec = importlib.util.spec_from_file_location("floorplan", ROOT / "flow" / "floorplan.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+# block ram columns of the LFE5U-85F in nextpnr's chip database, the same in rows 22, 46, 70 and 82
+RAM_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55,
+               58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109,
+               111, 114, 116, 118, 120]
+RAM_SITES = {(x, y) for x in RAM_COLUMNS for y in (22, 46, 70, 82)}
+QUADRANTS = {"channel0": (0, 0, 67, 46), "channel1": (0, 47, 67, 95),
+             "channel2": (68, 0, 126, 46), "channel3": (68, 47, 126, 95)}
+
+
+def all_rams(floorplan):
+    names = [name for channel in floorplan.CHANNELS for name in floorplan.channel_rams(channel)]
+    return names + floorplan.SHARED
+
+
+def test_floorplan_quadrants_match_trellis():
+    trellis = json.loads(TRELLIS_GLOBALS.read_text())["quadrants"]
+    assert (trellis["UL"]["x1"], trellis["UL"]["y1"]) == (67, 46)
+    assert (trellis["LR"]["x0"], trellis["LR"]["y0"]) == (68, 47)
+    assert load_floorplan().SPLIT_COLUMN == trellis["UL"]["x1"]
+
+
+def test_floorplan_places_each_channel_in_its_quadrant():
+    floorplan = load_floorplan()
+    placement = floorplan.plan(RAM_SITES, all_rams(floorplan))
+    assert len(placement) == 150 and len({site for site, _ in placement.values()}) == 150
+    for channel, (x0, y0, x1, y1) in QUADRANTS.items():
+        sites = [site for site, group in placement.values() if group == channel]
+        assert len(sites) == 37
+        assert all(x0 <= x <= x1 and y0 <= y <= y1 for x, y in sites), channel
+    table = {(row, side): groups for row, side, _, groups in floorplan.capacity(RAM_SITES, placement)}
+    assert table[(22, "left")] == {"channel0": 28} and table[(82, "right")] == {"channel3": 24}
+    assert table[(46, "left")]["channel0"] == 9 and table[(70, "right")] == {"channel3": 13}
+    shared = [site for site, group in placement.values() if group == "shared"]
+    assert sorted(shared) == [(64, 46), (69, 46)]
+
+
+def test_floorplan_missing_cell():
+    floorplan = load_floorplan()
+    rams = all_rams(floorplan)
+    rams.remove("channel2.bank.column_ram[5].storage.0.0")
+    with pytest.raises(floorplan.FloorplanError, match="not found"):
+        floorplan.plan(RAM_SITES, rams)
+
+
+def test_floorplan_stray_cell():
+    floorplan = load_floorplan()
+    with pytest.raises(floorplan.FloorplanError, match="outside the floorplan"):
+        floorplan.plan(RAM_SITES, all_rams(floorplan) + ["sequencer.fetch.storage.0.0"])
+
+
+def test_floorplan_missing_sites():
+    floorplan = load_floorplan()
+    sites = RAM_SITES - {(10, 46)}
+    with pytest.raises(floorplan.FloorplanError, match="row 46 left has 27 block RAM sites"):
+        floorplan.plan(sites, all_rams(floorplan))
+
+
+def test_floorplan_double_use():
+    floorplan = load_floorplan()
+    floorplan.CHANNELS["channel1"] = ("left", 22, 46)
+    with pytest.raises(floorplan.FloorplanError, match="used by channel0"):
+        floorplan.plan(RAM_SITES, all_rams(floorplan))
+
+
+# flash image
+
+def bitstream(size, fill=0x5A):
+    header = b"\xff\x00Part: LFE5U-85F-8CABGA756\x00\xff\xff\xff\xbd\xb3"
+    return header + bytes([fill]) * (size - len(header))
+
+
+def netlist(path, golden, release=5):
+    top = {"attributes": {"top": "00000000000000000000000000000001"},
+           "parameter_default_values": {"GOLDEN": format(golden, "032b"), "RELEASE": format(release, "031b")}}
+    path.write_text(json.dumps({"modules": {"mxv_top": top}}))
+    return path
+
+
+def flash(tmp_path, golden, update, golden_flag=1, update_flag=0):
+    (tmp_path / "golden.bit").write_bytes(golden)
+    (tmp_path / "update.bit").write_bytes(update)
+    return run("flash_image.py", "--golden", tmp_path / "golden.bit", "--update", tmp_path / "update.bit",
+               "--golden-netlist", netlist(tmp_path / "golden.json", golden_flag),
+               "--update-netlist", netlist(tmp_path / "update.json", update_flag),
+               "--output", tmp_path / "flash.bin")
+
+
+def test_flash_image_layout(tmp_path):
+    golden, update = bitstream(1_542_842, 0x11), bitstream(1_542_841, 0x22)
+    result = flash(tmp_path, golden, update)
+    assert result.returncode == 0, result.stdout + result.stderr
+    image = (tmp_path / "flash.bin").read_bytes()
+    assert len(image) == 0x1000000
+    assert image[:len(golden)] == golden and set(image[len(golden):0x400000]) == {0xFF}
+    assert image[0x400000:0x400000 + len(update)] == update
+    assert set(image[0x400000 + len(update):0x800000]) == {0xFF}
+    assert struct.unpack("<IIII", image[0x800000:0x800010]) == (0x424F4F54, 0xFFFFFFFE, 5, len(update))
+    assert set(image[0x800010:]) == {0xFF}
+
+
+def test_flash_image_oversize(tmp_path):
+    result = flash(tmp_path, bitstream(2_000_000), bitstream(0x400001))
+    assert result.returncode == 1 and "do not fit" in result.stderr
+
+
+def test_flash_image_swapped(tmp_path):
+    result = flash(tmp_path, bitstream(1000), bitstream(1000), golden_flag=0, update_flag=1)
+    assert result.returncode == 1 and "GOLDEN is 0 in the golden netlist" in result.stderr
+
+
+def test_flash_image_not_a_bitstream(tmp_path):
+    result = flash(tmp_path, bitstream(1000), bytes(1000))
+    assert result.returncode == 1 and "no ECP5 preamble" in result.stderr
+
+
+def test_flash_layout_overlap():
+    spec = importlib.util.spec_from_file_location("flash_image", ROOT / "tools" / "flash_image.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    regions = [("golden", 0x000000, 0x400000, b"\x00"), ("update", 0x3F0000, 0x400000, b"\x00")]
+    with pytest.raises(module.LayoutError, match="update overlaps golden"):
+        module.place(regions)
+    with pytest.raises(module.LayoutError, match="past the"):
+        module.place([("record", 0xFF0000, 0x20000, b"")])
+
+
+def test_placement_png_marks_ram_sites(tmp_path):
+    cells = {"channel0.array.sum_TRELLIS_FF_Q": {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X10/Y10/FF0"}},
+             "channel2.bank.column_ram[0].storage.0.0": {"type": "DP16KD",
+                                                        "attributes": {"NEXTPNR_BEL": "X120/Y22/EBR3"}}}
+    routed = tmp_path / "routed.json"
+    routed.write_text(json.dumps({"modules": {"mxv_top": {"cells": cells}}}))
+    result = run("placement_png.py", routed, tmp_path / "placement.png")
+    assert result.returncode == 0 and "1 block RAMs" in result.stdout
+    assert (tmp_path / "placement.png").stat().st_size < 150_000
+    routed.write_text(json.dumps({"modules": {"mxv_top": {"cells": {}}}}))
+    assert run("placement_png.py", routed, tmp_path / "empty.png").returncode == 1

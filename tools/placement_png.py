@@ -18,7 +18,12 @@ COLOURS = [
     (r"bus|flash|boot|link|counter|uart|led", (120, 120, 120)),
 ]
 OTHER = (200, 200, 200)
+FRAME = (0, 0, 0)
+SPLIT = (90, 90, 90)
 SCALE = 4
+RAM_SIZE = 2 * SCALE + 1
+QUADRANT_COLUMN = 67
+QUADRANT_ROW = 46
 
 
 def write_png(path, width, height, pixels):
@@ -59,16 +64,33 @@ def main():
     width = (max(x for x, _, _, _ in placed) + 2) * SCALE
     height = (max(y for _, y, _, _ in placed) + 2) * SCALE
     pixels = [[(255, 255, 255)] * width for _ in range(height)]
+
+    def fill(left, top, size, colour):
+        for py in range(max(top, 0), min(top + size, height)):
+            for px in range(max(left, 0), min(left + size, width)):
+                pixels[py][px] = colour
+
+    # quadrant split, dotted
+    for py in range(0, height, 2):
+        fill(QUADRANT_COLUMN * SCALE + SCALE - 1, py, 1, SPLIT)
+    for px in range(0, width, 2):
+        fill(px, QUADRANT_ROW * SCALE + SCALE - 1, 1, SPLIT)
+
     for x, y, colour, kind in placed:
-        size = SCALE if kind != "DP16KD" else SCALE * 2
-        shade = colour if kind != "DP16KD" else tuple(max(0, c - 70) for c in colour)
-        for dy in range(size - 1):
-            for dx in range(size - 1):
-                py, px = y * SCALE + dy, x * SCALE + dx
-                if py < height and px < width:
-                    pixels[py][px] = shade
+        if kind != "DP16KD":
+            fill(x * SCALE, y * SCALE, SCALE - 1, colour)
+
+    # a block ram spans two tiles, drawn framed so its site stands out
+    rams = 0
+    for x, y, colour, kind in placed:
+        if kind == "DP16KD":
+            fill(x * SCALE - 1, y * SCALE - 1, RAM_SIZE, FRAME)
+            fill(x * SCALE + 1, y * SCALE + 1, RAM_SIZE - 4, colour)
+            rams += 1
+
     write_png(args.png, width, height, pixels)
-    print(f"{len(placed)} cells drawn into {args.png} ({width}x{height})")
+    size = args.png.stat().st_size
+    print(f"{len(placed)} cells, {rams} block RAMs drawn into {args.png} ({width}x{height}, {size} bytes)")
 
 
 if __name__ == "__main__":

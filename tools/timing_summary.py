@@ -18,21 +18,36 @@ def clock_name(net):
     return net.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
 
 
-def hold_check(report, hold_requirement):
-    worst = {}
-    for net in report.get("detailed_net_timings", []):
-        source = net.get("event", "")
-        for endpoint in net.get("endpoints", []):
-            if endpoint.get("event") != source or "posedge" not in source:
-                continue
-            low = endpoint["delay"][0] if isinstance(endpoint["delay"], list) else endpoint["delay"]
-            clock = clock_name(source.split()[-1])
-            if clock not in worst or low < worst[clock][0]:
-                worst[clock] = (low, net["net"], endpoint["cell"])
-    return worst
+# nextpnr prints its hold list only when it is not empty, so a clean run is
+# recognised by the post-route report sections that are printed with it
+ROUTED_SECTIONS = [
+    "Info: Routing complete.",
+    "Info: Critical path report for clock ",
+    "Info: Max frequency for clock ",
+    "Info: Slack histogram:",
+]
+HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 
 
-def summarise(folder, hold_requirement):
+def hold_check(log):
+    """Returns (violations, first violation line) from nextpnr's own hold analysis."""
+    start = log.find(ROUTED_SECTIONS[0])
+    if start < 0:
+        raise ValueError("no 'Routing complete' line, so no routed timing analysis")
+    position = start
+    for section in ROUTED_SECTIONS[1:]:
+        position = log.find(section, position)
+        if position < 0:
+            raise ValueError(f"no '{section.strip()}' section after routing")
+
+    lines = [line for line in log.splitlines() if "Hold/min time violation" in line]
+    if not lines:
+        return 0, ""
+    counts = [int(match.group(1)) for match in map(HOLD_COUNT.search, lines) if match]
+    return max(counts + [len(lines)]), lines[0].strip()
+
+
+def summarise(folder):
     report_path = folder / "report.json"
     log_path = folder / "nextpnr.log"
     if not report_path.exists() or not log_path.exists():
@@ -54,13 +69,15 @@ def summarise(folder, hold_requirement):
         met &= achieved >= target
         lines.append(f"setup {clock_name(net):28s} {achieved:8.2f} MHz  target {target:7.2f}  {verdict}")
 
-    worst_hold = hold_check(report, hold_requirement)
-    if not worst_hold:
-        fail(f"{folder}: no same-clock endpoint found for the hold check (run without --detailed-timing-report?)")
-    for clock, (low, net, cell) in sorted(worst_hold.items()):
-        verdict = "met" if low >= hold_requirement else "MISSED"
-        met &= low >= hold_requirement
-        lines.append(f"hold  {clock:28s} {low:8.3f} ns shortest data path, need {hold_requirement:.3f}  {verdict}  ({net} -> {cell})")
+    try:
+        violations, first = hold_check(log)
+    except ValueError as error:
+        fail(f"{folder}: {error}")
+    met &= violations == 0
+    if violations:
+        lines.append(f"hold  {violations} violations in nextpnr's analysis  MISSED  ({first})")
+    else:
+        lines.append("hold  no violation in nextpnr's post-route analysis  met")
 
     usage = report["utilization"]
     for cell in CELL_TYPES:
@@ -79,12 +96,10 @@ def summarise(folder, hold_requirement):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folders", nargs="+", type=Path)
-    parser.add_argument("--hold", type=float, default=0.0,
-                        help="hold requirement in ns beyond the clock skew nextpnr already folds in")
     parser.add_argument("--need", type=int, default=None,
                         help="runs that must meet every clock (default: the first and one other)")
     args = parser.parse_args()
-    results = [summarise(folder, args.hold) for folder in args.folders]
+    results = [summarise(folder) for folder in args.folders]
     first_met = results[0]
     others_met = any(results[1:]) if len(results) > 1 else True
     print(f"summary: committed seed {'met' if first_met else 'MISSED'}, "
