@@ -14,7 +14,7 @@ The unit is made of four modules.
 ======================  ==============================================================
 Module                  Contents
 ======================  ==============================================================
-``fp_accum``            block column hold, issue, control pipeline, accumulators,
+``fp_accum``            block column select, issue, control pipeline, accumulators,
                         result slots, result stream
 ``fp_convert``          block sum and two scales to FP32, 6 stages
 ``fp_add``              binary32 addition, 8 stages
@@ -41,10 +41,12 @@ Port             Width  Meaning
                         ``result_merge`` or is being taken by it
 ===============  =====  ============================================================
 
-``blk_sum``, ``blk_wscale``, ``blk_xscale``, ``blk_first`` and ``blk_last`` are
-sampled only in the cycle of ``blk_valid``. ``tile_index``, ``tile_rows`` and
-``result_tag`` are sampled only with an accepted ``tile_start``, so a tile
-keeps its result tag while the next job's tiles start.
+``blk_first`` and ``blk_last`` are sampled only in the cycle of ``blk_valid``.
+``blk_sum``, ``blk_wscale`` and ``blk_xscale`` are read in place during the
+32 cycles that follow it and must not change until cycle 33 (see "Block sum
+hold" below). ``tile_index``, ``tile_rows`` and ``result_tag`` are sampled
+only with an accepted ``tile_start``, so a tile keeps its result tag while
+the next job's tiles start.
 
 Block column pipeline
 ---------------------
@@ -53,9 +55,10 @@ A block column is issued in 32 steps. In step ``s`` the lower adder takes
 accumulator ``i = s`` and the upper adder takes ``i = 32 + s``, where
 ``i = 4l + v`` for lane ``l`` and vector ``v``. The lower adder therefore
 serves lanes 0 to 7 and the upper adder lanes 8 to 15, each in the order
-lane, then vector. The sums are held in two shift registers that move one sum
-per cycle toward the converters. The weight scales move every fourth step and
-the activation scales rotate every step, so no wide multiplexer is needed.
+lane, then vector. The sums are taken straight from ``mac_array``'s
+``blk_sum`` through a one-hot AND-OR select whose 32 select bits shift one
+place per step, so the unit keeps no copy of the block column. The weight
+scale is selected by ``s / 4`` and the activation scale by ``s mod 4``.
 
 Cycle 0 is the cycle in which ``blk_valid`` is high. Each row gives the cycle
 at whose end the stage's registers are loaded.
@@ -63,8 +66,8 @@ at whose end the stage's registers are loaded.
 =============  ==================  ==================================================
 Cycle          Stage               Work
 =============  ==================  ==================================================
-0              hold                64 sums, 16 weight scales, 4 activation scales
-1 + s          issue               head of each shift register
+0              capture             ``blk_first``, ``blk_last`` and the result slot
+1 + s          issue               sums ``s`` and ``32 + s`` and their scales
 2 + s          convert 1           scale sum, sign and magnitude, NaN scale
 3 + s          convert 2           leading zeros of the magnitude
 4 + s          convert 3           normalise, biased exponent
@@ -83,8 +86,8 @@ Cycle          Stage               Work
 17 + s         write               accumulator, and result slot for ``blk_last``
 =============  ==================  ==================================================
 
-A new ``blk_valid`` is accepted from cycle 32, the cycle in which step 31
-leaves the hold. The interface delivers one every 34 cycles or more.
+A new ``blk_valid`` is accepted from cycle 33, the first cycle after step 31
+is issued. The interface delivers one every 34 cycles or more.
 
 The first block column of a tile adds its value to +0 instead of the stored
 accumulator, as the model does. The accumulators are therefore never cleared.
@@ -94,16 +97,53 @@ Accumulator hazard
 
 An accumulator is read at the end of cycle ``8 + s`` and written at the end of
 cycle ``17 + s``, so an add is in flight for 9 cycles. The following block
-column reads the same accumulator at the end of cycle ``40 + s`` at the
-earliest, which leaves 22 cycles to spare (24 at the interface's 34-cycle
+column reads the same accumulator at the end of cycle ``41 + s`` at the
+earliest, which leaves 23 cycles to spare (24 at the interface's 34-cycle
 spacing). A read can never meet an add in flight, and the adders have no
-bypass. The adder could be 22 stages deeper before one would be needed.
+bypass. The adder could be 23 stages deeper before one would be needed.
+
+Block sum hold
+~~~~~~~~~~~~~~
+
+The select of step 31 is registered at the end of cycle 32, so ``blk_sum``,
+``blk_wscale`` and ``blk_xscale`` must keep their values from cycle 0 to
+cycle 32. This holds for the following reasons.
+
+1. ``mac_array`` loads these outputs only at the edge that ends a block
+   column's last column in its sum stage, and ``blk_valid`` rises at that
+   same edge unless ``rst`` or ``clear`` is high. Outside a reset or an
+   abort, the outputs therefore change only together with ``blk_valid``.
+2. ``blk_valid`` follows the column marked ``column_last`` by a fixed four
+   cycles. ``weight_unpack`` takes at most one stream entry per cycle, and
+   between two such columns it takes the next block column's two scale
+   entries and 32 column entries. The next ``blk_valid`` is therefore at
+   cycle 34 or later, one cycle more than needed. Between tiles the
+   trailer and its two-cycle hold add three more, so at the smallest ``K``
+   (32, one block column per tile) the spacing is 37 cycles.
+3. An empty stream FIFO and a tile waiting for ``tile_ready`` (back pressure
+   from the result path) only delay the next take. The issue itself never
+   waits, because ``res_ready`` acts only on the result stream, so the 32
+   steps always fall in cycles 1 to 32.
+4. ``clear`` of ``mac_array`` and ``abort`` of ``fp_accum`` are copies of
+   the channel's abort registered in the same cycle. A clear in the cycle
+   in which a block column ends loads the outputs without a ``blk_valid``.
+   With no payload open, ``fp_accum`` flushes in that cycle and drops the
+   column. With a payload open, the column in progress continues on the
+   new values, but ``abort`` stays high until the channel shows
+   ``abort_done``, which needs ``frame_open`` low. ``fp_accum`` is
+   therefore flushed before the abort ends, its slots are freed, and the
+   next tile starts its accumulators from +0. The flags and the slot of the
+   column are captured at ``blk_valid``, so its control does not change
+   under the abort.
+5. ``rst_engine`` resets both units in the same cycle, and ``fp_accum``
+   flushes at once.
 
 Checks in simulation stop the run when an accumulator is read while its add
-is still in flight, or when ``blk_valid`` comes before step 31 of the previous
-column. Two more stop it on ``tile_start`` while ``tile_ready`` is low and on
-``tile_check`` with no tile waiting for its check. They are excluded from
-synthesis.
+is still in flight, when ``blk_valid`` comes while a column is still being
+issued, and when ``blk_sum`` or a scale changes during the 32 steps of a
+column that no abort or reset has followed. Two more stop it on
+``tile_start`` while ``tile_ready`` is low and on ``tile_check`` with no
+tile waiting for its check. They are excluded from synthesis.
 
 Accumulators and result memory
 ------------------------------
@@ -181,47 +221,47 @@ a first block column.
 Resources and timing
 --------------------
 
-The unit was synthesized alone with ``synth_ecp5 -nowidelut`` and placed and
-routed out of context (``nextpnr-ecp5 --out-of-context``) for the
-LFE5U-85F-8BG756 with its clock constrained to 120 MHz, a third above
-``clk_engine``. A wrapper registered every port, so every path ran from
-flip-flop to flip-flop.
+The unit was synthesized alone with ``synth_ecp5 -nowidelut`` (yosys 0.69)
+and placed and routed out of context (``nextpnr-ecp5 --out-of-context
+--placer static``, nextpnr 0.11.1) for the LFE5U-85F-8BG756 with its clock
+constrained to 120 MHz, a third above ``clk_engine``. A wrapper registered
+every port, so every path ran from flip-flop to flip-flop. The counts below
+are for the unit without the wrapper.
 
 =======================  =======
 Cell                     Count
 =======================  =======
-``LUT4``                 3,175
+``LUT4``                 2,838
 ``CCU2C``                272
-``TRELLIS_FF``           3,567
+``TRELLIS_FF``           2,352
 ``TRELLIS_DPR16X4``      32
 ``DP16KD``               2
 ``MULT18X18D``           0
 =======================  =======
 
-The hold shift registers take one LUT per bit (1,088 sum bits and 160 scale
-bits), each adder about 530 LUTs and 84 carry cells, and each converter about
-245 LUTs and 47 carry cells. The requirements estimate 11,200 LUTs for the
-four units, 2,800 each. nextpnr counts 4,068 ``TRELLIS_COMB`` for one unit,
-which includes both halves of every carry cell and the distributed RAM. The
-hold accounts for most of the difference. A multiplexer from a plain holding
-register would cost about as much, because without wide LUTs a 32-to-1
-multiplexer takes about one LUT4 per input bit.
+Each adder takes about 530 LUTs and 84 carry cells, and each converter about
+245 LUTs and 47 carry cells. Reading the block column in place saved 335
+LUT4 and 1,216 flip-flops against the earlier shift register copy (3,173
+LUT4 and 3,568 flip-flops in the same synthesis). A binary 32-to-1
+multiplexer indexed by the step in place of the one-hot select took about
+4,800 LUT4 more. The requirements estimate 11,200 LUTs for the four units,
+2,800 each. nextpnr counts 3,727 ``TRELLIS_COMB`` for one unit, which
+includes both halves of every carry cell and the distributed RAM.
 
 ===========  ==============================
 Seed         Fmax at a 120 MHz constraint
 ===========  ==============================
-1            156.6 MHz
-2            159.2 MHz
-3            155.7 MHz
-4            161.9 MHz
+1            155.7 MHz
+2            160.6 MHz
+3            150.0 MHz
+4            153.4 MHz
 ===========  ==============================
 
-The worst path is the subnormal shift and sticky bit in stage 5 of the
-converter, 6.4 ns with seven LUT levels. Other seeds end in the adder's
-leading-zero count or at the result memory's output register. Every seed
-passes 120 MHz, and the worst is 73% above ``clk_engine``. nextpnr reports
-no hold analysis for this run, and the unit's timing inside the full image
-is not part of these figures.
+On every seed the worst path is the adder's leading-zero count in stage 6,
+6.2 to 6.7 ns. Every seed passes 120 MHz, and the worst is 67% above
+``clk_engine``. nextpnr reports no hold analysis for this run, and the
+unit's timing inside the full image is not part of these figures. The
+wrapper is not committed, so these figures cannot be rerun from a checkout.
 
 Before the unit testbench existed, ``fp_convert`` and ``fp_add`` were each
 compared with the model on 200,000 random and edge operand sets, and the

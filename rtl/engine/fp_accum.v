@@ -42,37 +42,22 @@ module fp_accum #(
     // an abort waits for a payload that has started to end, so the host never receives a fragment
     wire flush = rst | (abort & !frame_open);
 
-    // block column hold, one step per cycle
-    reg [543:0] lower_sums;
-    reg [543:0] upper_sums;
-    reg [63:0]  lower_wscales;
-    reg [63:0]  upper_wscales;
-    reg [31:0]  xscales;
-    reg         held_first;
-    reg         held_last;
-    reg         held_slot;
-    reg         accumulate_slot;
-    reg         running;
-    reg [4:0]   step;
+    // the column is read in place, because mac_array holds blk_sum and both scales until its next
+    // blk_valid, 34 cycles on at the earliest. the flags are still captured, since a clear of the
+    // array can reload its outputs without a blk_valid
+    reg        held_first;
+    reg        held_last;
+    reg        held_slot;
+    reg        accumulate_slot;
+    reg        running;
+    reg [4:0]  step;
+    reg [31:0] pick;
 
     always @(posedge clk)
         if (blk_valid) begin
-            lower_sums    <= blk_sum[543:0];
-            upper_sums    <= blk_sum[1087:544];
-            lower_wscales <= blk_wscale[63:0];
-            upper_wscales <= blk_wscale[127:64];
-            xscales       <= blk_xscale;
-            held_first    <= blk_first;
-            held_last     <= blk_last;
-            held_slot     <= accumulate_slot;
-        end else begin
-            lower_sums <= {17'd0, lower_sums[543:17]};
-            upper_sums <= {17'd0, upper_sums[543:17]};
-            xscales    <= {xscales[7:0], xscales[31:8]};
-            if (step[1:0] == 2'd3) begin
-                lower_wscales <= {8'd0, lower_wscales[63:8]};
-                upper_wscales <= {8'd0, upper_wscales[63:8]};
-            end
+            held_first <= blk_first;
+            held_last  <= blk_last;
+            held_slot  <= accumulate_slot;
         end
 
     always @(posedge clk)
@@ -94,6 +79,26 @@ module fp_accum #(
             step    <= step + 5'd1;
         end
 
+    always @(posedge clk)
+        if (flush)
+            pick <= 32'd0;
+        else
+            pick <= {pick[30:0], blk_valid};
+
+    // one-hot and-or select, cheaper in LUT4 than a 32-to-1 mux tree
+    reg [16:0] lower_pick;
+    reg [16:0] upper_pick;
+
+    always @(*) begin : select_sums
+        integer s;
+        lower_pick = 17'd0;
+        upper_pick = 17'd0;
+        for (s = 0; s < 32; s = s + 1) begin
+            lower_pick = lower_pick | (blk_sum[17 * s +: 17] & {17{pick[s]}});
+            upper_pick = upper_pick | (blk_sum[544 + 17 * s +: 17] & {17{pick[s]}});
+        end
+    end
+
     reg [16:0] lower_sum;
     reg [16:0] upper_sum;
     reg [7:0]  lower_wscale;
@@ -101,11 +106,11 @@ module fp_accum #(
     reg [7:0]  issue_xscale;
 
     always @(posedge clk) begin
-        lower_sum    <= lower_sums[16:0];
-        upper_sum    <= upper_sums[16:0];
-        lower_wscale <= lower_wscales[7:0];
-        upper_wscale <= upper_wscales[7:0];
-        issue_xscale <= xscales[7:0];
+        lower_sum    <= lower_pick;
+        upper_sum    <= upper_pick;
+        lower_wscale <= blk_wscale[8 * step[4:2] +: 8];
+        upper_wscale <= blk_wscale[64 + 8 * step[4:2] +: 8];
+        issue_xscale <= blk_xscale[8 * step[1:0] +: 8];
     end
 
     // control follows the data, valid is cleared by abort
@@ -381,6 +386,19 @@ module fp_accum #(
     // stop on a read of an accumulator whose add is still in flight, because the adders have no bypass
     reg [63:0] in_flight;
 
+    // an abort may reload the array's outputs without a blk_valid, and the flush discards that column
+    reg [1247:0] column_seen;
+    reg          column_void;
+
+    always @(posedge clk) begin
+        if (blk_valid)
+            column_seen <= {blk_sum, blk_wscale, blk_xscale};
+        if (rst || abort)
+            column_void <= 1'b1;
+        else if (blk_valid)
+            column_void <= 1'b0;
+    end
+
     always @(posedge clk)
         if (flush)
             in_flight <= 64'd0;
@@ -389,8 +407,12 @@ module fp_accum #(
                 $display("%m: accumulator %0d read while its add is in flight", read_step);
                 $stop;
             end
-            if (blk_valid && running && step != 5'd31) begin
+            if (blk_valid && running) begin
                 $display("%m: block column arrived before the previous one was issued");
+                $stop;
+            end
+            if (running && !column_void && !abort && {blk_sum, blk_wscale, blk_xscale} != column_seen) begin
+                $display("%m: block column changed at step %0d while it was being issued", step);
                 $stop;
             end
             if (tile_start && !tile_ready) begin

@@ -22,6 +22,9 @@ class Tile:
         self.ok = True
         self.check_before = blocks
         self.abort_after = -1
+        self.poison = 0
+        self.stall_after = -1
+        self.stall_cycles = 0
         self.sums = [[[0] * VECTORS for _ in range(LANES)] for _ in range(blocks)]
         self.wscale = [[127] * LANES for _ in range(blocks)]
         self.xscale = [[127] * VECTORS for _ in range(blocks)]
@@ -148,6 +151,39 @@ def build(rng):
         tile.check_before = rng.randint(0, tile.blocks)
         tiles.append(tile)
         index += 1
+    return tiles + stale_sum_tiles(rng, index)
+
+
+def stale_sum_tiles(rng, first_index):
+    # columns 34 cycles apart whose lines turn to noise in cycle 33, so a late read of blk_sum shows
+    tiles = []
+    index = first_index
+
+    def poisoned(rows, blocks, stall_after=-1, stall_cycles=0, spread=20):
+        nonlocal index
+        tile = random_tile(rng, index, rows, blocks, rng.getrandbits(32), spread)
+        tile.poison = 1
+        tile.stall_after = stall_after
+        tile.stall_cycles = stall_cycles
+        tiles.append(tile)
+        index += 1
+        return tile
+
+    # K = 32, one column per tile, back to back
+    for _ in range(12):
+        poisoned(16, 1)
+
+    # stalls of one and of many cycles after a column, with the noise already on the lines
+    poisoned(16, 6, stall_after=2, stall_cycles=1)
+    poisoned(16, 5, stall_after=0, stall_cycles=40)
+    poisoned(7, 3, stall_after=1, stall_cycles=3)
+
+    # an abort in the middle of a column's issue, then single columns right behind it
+    poisoned(16, 4).abort_after = 1
+    poisoned(16, 1)
+    poisoned(16, 3, spread=3).abort_after = 0
+    poisoned(16, 1)
+    poisoned(16, 2)
     return tiles
 
 
@@ -171,7 +207,7 @@ def write(folder, tiles):
     expected = []
     for tile in tiles:
         stimulus += [tile.index, tile.rows, int(tile.ok), tile.tag, tile.blocks, tile.check_before,
-                     tile.abort_after & 0xFFFFFFFF]
+                     tile.abort_after & 0xFFFFFFFF, tile.poison, tile.stall_after & 0xFFFFFFFF, tile.stall_cycles]
         for b in range(tile.blocks):
             stimulus += pack_sums(tile.sums[b]) + pack_bytes(tile.wscale[b]) + pack_bytes(tile.xscale[b])
         if tile.ok and tile.abort_after < 0:

@@ -134,6 +134,47 @@ module tb_fp_accum;
     integer ok;
     integer k;
     integer gap;
+    integer poison;
+    integer stall_after;
+    integer stall_cycles;
+    integer start_gap;
+
+    // with poison, the block lines change to noise in cycle 33 after blk_valid, the first cycle in
+    // which fp_accum may no longer read them, and on an abort, as a cleared mac_array would show
+    integer poison_at = 33;
+
+    integer blocks_sent = 0;
+
+    // a check inside the design that stops the run still leaves a result line
+    reg reported = 1'b0;
+
+    final
+        if (!reported) begin
+            $display("ERROR the run stopped before its end");
+            $display("%0d passed, %0d failed", passed, failed + 1);
+            $fatal(1, "fp_accum test stopped");
+        end
+    integer noise_word;
+
+    task scramble;
+        begin
+            for (noise_word = 0; noise_word < 34; noise_word = noise_word + 1)
+                blk_sum[32*noise_word +: 32] <= next_random(0);
+            for (noise_word = 0; noise_word < 4; noise_word = noise_word + 1)
+                blk_wscale[32*noise_word +: 32] <= next_random(0);
+            blk_xscale <= next_random(0);
+        end
+    endtask
+
+    task poison_later(input integer blocks_seen);
+        fork
+            begin
+                repeat (poison_at) @(posedge clk);
+                if (blocks_sent == blocks_seen)
+                    scramble;
+            end
+        join_none
+    endtask
 
     // cycle count changes on the falling edge, so the stimulus reads it without a race
     integer cycle = 0;
@@ -154,6 +195,7 @@ module tb_fp_accum;
 
     initial begin
         given = $value$plusargs("seed=%d", seed);
+        given = $value$plusargs("poison_at=%d", poison_at);
         random_state = random_state ^ seed;
         if (!$value$plusargs("vectors=%s", folder)) begin
             $display("ERROR no +vectors= folder");
@@ -185,22 +227,35 @@ module tb_fp_accum;
             blocks = stimulus[position + 4];
             check_before = stimulus[position + 5];
             abort_after = $signed(stimulus[position + 6]);
+            poison = stimulus[position + 7];
+            stall_after = $signed(stimulus[position + 8]);
+            stall_cycles = stimulus[position + 9];
 
-            // a tile starts while tile_ready is high, and blocks stay 34 cycles apart
-            while (!(tile_ready === 1'b1 && cycle - last_block >= 34))
+            // a tile starts while tile_ready is high, and blocks stay 34 cycles apart. A poisoned tile
+            // starts while the last column is still issued, so its first column can follow at 34
+            start_gap = poison ? 20 : 34;
+            while (!(tile_ready === 1'b1 && cycle - last_block >= start_gap))
                 @(posedge clk);
+
+            // an abort drops finished results that have not started, so it waits until they are out
+            if (poison && abort_after >= 0)
+                while (busy !== 1'b0 || holding !== 1'b0)
+                    @(posedge clk);
             tile_start <= 1'b1;
             tile_index <= stimulus[position];
             tile_rows <= rows;
             result_tag <= stimulus[position + 3];
             @(posedge clk);
             tile_start <= 1'b0;
-            position = position + 7;
+            position = position + 10;
 
             for (block = 0; block < blocks; block = block + 1) begin
                 if (block == check_before && abort_after < 0)
                     pulse_check;
-                gap = 34 + next_random(0) % 4;
+                if (poison)
+                    gap = 34 + (block == stall_after + 1 ? stall_cycles : 0);
+                else
+                    gap = 34 + next_random(0) % 4;
                 while (cycle - last_block < gap)
                     @(posedge clk);
                 for (k = 0; k < 34; k = k + 1)
@@ -212,6 +267,9 @@ module tb_fp_accum;
                 if (abort_after < 0 || block <= abort_after) begin
                     blk_valid <= 1'b1;
                     last_block = cycle;
+                    blocks_sent = blocks_sent + 1;
+                    if (poison)
+                        poison_later(blocks_sent);
                     blk_first <= block == 0;
                     blk_last <= block == blocks - 1;
                     @(posedge clk);
@@ -219,7 +277,15 @@ module tb_fp_accum;
                     blk_first <= 1'b0;
                     blk_last <= 1'b0;
                 end
-                if (block == abort_after) begin
+                if (block == abort_after && poison) begin
+                    repeat (14) @(posedge clk);
+                    abort <= 1'b1;
+                    scramble;
+                    repeat (2) @(posedge clk);
+                    while (busy !== 1'b0 || holding !== 1'b0)
+                        @(posedge clk);
+                    abort <= 1'b0;
+                end else if (block == abort_after) begin
                     repeat (5) @(posedge clk);
                     abort <= 1'b1;
                     repeat (20) @(posedge clk);
@@ -249,6 +315,7 @@ module tb_fp_accum;
             $display("ERROR %0d result words beyond the expected frames", extra_words);
         end
 
+        reported = 1'b1;
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
             $fatal(1, "fp_accum test failed");
