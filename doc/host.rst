@@ -512,16 +512,75 @@ the Interface manual lists them, high for lit. ``led[1]`` is the AND of the four
 ``sdram_ready`` levels and ``led[5]`` is ``lost`` of ``link_monitor``. The heartbeat
 toggles every 16,666,667 bus cycles (1.5 Hz). ``golden`` is a static input.
 
-``uart_log`` takes one record per ``log_valid`` pulse in the engine domain. The
-record is held there and handed to the bus domain with a four-phase handshake.
-The bus side holds the line being sent and the engine side one more record. A
-record that arrives while both are occupied is dropped. Each record is sent as one line of 21
-characters at 115,200 baud, 8N1, with a divisor of 434 from 50 MHz:
+``uart_log`` prints one line on ``uart_tx`` for every record of the error log,
+that is each time ``ERR_COUNT`` is incremented. Every halt is printed,
+``LINK_LOST``, ``SESSION_ABORT`` and ``HOST_ABORT`` included, and so is every
+host event, whether or not an ``ERROR`` frame is sent for it and whether or
+not the host reads that frame. An abort that finds no list running writes no
+record and prints nothing. Lines leave in the order of the records.
 
-``E cc aaaaaaa h tttt`` followed by CR and LF
+``desc_seq`` raises ``log_valid`` for one engine cycle after it has written
+the record registers, and ``log_code``, ``log_addr``, ``log_channel`` and
+``log_tile`` then hold the record. ``uart_log`` writes it into a queue of 16
+records in distributed RAM. The head of the queue is copied into a register
+that is handed to the bus domain with a four-phase handshake, and the bus
+side holds the line being sent, so 18 records can wait in all. A record that
+finds the queue full is dropped and counted, and the count (saturating at
+255) is carried by the next record that enters the queue.
 
-with the code ``cc``, the descriptor address ``aaaaaaa``, the channel ``h`` (7 when
-none) and the tile index ``tttt`` in upper-case hexadecimal. A line takes 1.8 ms.
+The transmitter runs at 115,200 baud, 8N1, least significant bit first, with
+a divisor of 434 from the 50 MHz bus clock (115,207 baud). ``uart_tx`` idles
+high. A line takes 240 bit times (2.08 ms), and while the log is idle the
+start bit of a line begins within 1 us of ``log_valid``.
+
+Each line has 24 characters, with the fields in upper-case hexadecimal and
+one space between them:
+
+``E cc aaaaaaa h tttt dd`` followed by CR and LF
+
+==========  ===========  =================================================
+Characters  Field        Content
+==========  ===========  =================================================
+0           ``E``        start of a record
+2 to 3      ``cc``       status code, as ``ERR_CODE``
+5 to 11     ``aaaaaaa``  descriptor address, bits 24..0 of ``ERR_ADDR``,
+                         ``1FFFFFF`` when none
+13          ``h``        channel 0 to 3, ``7`` when none
+15 to 18    ``tttt``     tile index, ``FFFF`` when none
+20 to 21    ``dd``       records dropped just before this one, ``00``
+                         when none
+22 to 23                 CR, LF
+==========  ===========  =================================================
+
+The fields of a line equal ``ERR_CODE``, ``ERR_ADDR`` and ``ERR_WHERE`` as
+they read right after its record is written. The status codes are those of
+the interface manual (section "Status codes").
+
+==========  ==================  =====  ==================================  =========  ======
+Code        Name                Kind   Address                             Channel    Tile
+==========  ==================  =====  ==================================  =========  ======
+01 to 03    ``BAD_OPCODE``,     halt   the descriptor                      7          FFFF
+            ``RESERVED_SET``,
+            ``BAD_RANGE``
+04          ``PACK_HEADER``     halt   the job's descriptor                channel    FFFF
+05, 06      ``CRC_MISMATCH``,   halt   the job's descriptor                channel    tile
+            ``TILE_INDEX``
+07, 08      ``BAD_ACT_REF``,    halt   the descriptor                      7          FFFF
+            ``FETCH_OVERRUN``
+09 to 0B    ``LINK_LOST``,      halt   the descriptor being run            7          FFFF
+            ``SESSION_ABORT``,
+            ``HOST_ABORT``
+0C          ``CHANNEL_RESET``   halt   the oldest queued job's descriptor  channel    FFFF
+10 to 12    ``BAD_FRAME``,      event  ``1FFFFFF``                         7          FFFF
+            ``FRAME_CUT``,
+            ``BATCH_BUSY``
+==========  ==================  =====  ==================================  =========  ======
+
+An engine reset alone empties the queue and clears the drop count. A record
+that is being handed to the bus domain at that moment is either printed whole
+or lost. A bus reset alone drives ``uart_tx`` high at once and cuts the line
+in progress, whose record is lost. The record being handed over is printed or
+lost, and every later record is printed whole.
 
 ======================  =====  ======  ==========================================
 Port                    Dir    Width   Function

@@ -62,6 +62,12 @@ module desc_seq (
     output wire [31:0]  evt_data2,
     output wire [31:0]  evt_data3,
 
+    output reg          log_valid,
+    output reg  [7:0]   log_code,
+    output reg  [31:0]  log_addr,
+    output reg  [2:0]   log_channel,
+    output reg  [15:0]  log_tile,
+
     output wire         running,
     output wire         halted
 );
@@ -402,10 +408,6 @@ module desc_seq (
 
     // error log
     reg [31:0] err_count;
-    reg [7:0]  log_code;
-    reg [31:0] log_addr;
-    reg [2:0]  log_channel;
-    reg [15:0] log_tile;
 
     reg        host_event_pending;
     reg [7:0]  host_event_code;
@@ -702,6 +704,7 @@ module desc_seq (
     always @(posedge clk)
         if (rst) begin
             err_count          <= 32'd0;
+            log_valid          <= 1'b0;
             log_code           <= NONE;
             log_addr           <= NO_ADDR;
             log_channel        <= NO_CHANNEL;
@@ -709,6 +712,7 @@ module desc_seq (
             host_event_pending <= 1'b0;
             host_event_code    <= NONE;
         end else begin
+            log_valid <= log_halt || log_host_event;
             if (log_halt) begin
                 err_count   <= err_count + 32'd1;
                 log_code    <= halt_code;

@@ -17,24 +17,55 @@ module uart_log #(
 
     localparam integer DIVISOR   = (CLOCK_HZ + BAUD / 2) / BAUD;
     localparam integer BAUD_LAST = DIVISOR - 1;
-    localparam [4:0]   LINE_LAST = 5'd20;
+    localparam [4:0]   LINE_LAST = 5'd23;
 
-    // engine side holds one record until the bus side has copied it
-    reg  [51:0] record;
+    // record queue, a record that finds it full is counted and the count rides on the next one
+    (* ram_style = "distributed" *) reg [59:0] pending [0:15];
+    reg  [4:0]  write_pointer;
+    reg  [4:0]  read_pointer;
+    reg  [7:0]  dropped;
+
+    wire queue_empty = write_pointer == read_pointer;
+    wire queue_full  = write_pointer == {!read_pointer[4], read_pointer[3:0]};
+
+    always @(posedge clk_engine)
+        if (log_valid && !queue_full)
+            pending[write_pointer[3:0]] <= {dropped, log_code, log_tile, log_channel, log_desc_addr};
+
+    always @(posedge clk_engine)
+        if (rst_engine) begin
+            write_pointer <= 5'd0;
+            dropped       <= 8'd0;
+        end else if (log_valid) begin
+            if (!queue_full) begin
+                write_pointer <= write_pointer + 5'd1;
+                dropped       <= 8'd0;
+            end else if (dropped != 8'hFF) begin
+                dropped <= dropped + 8'd1;
+            end
+        end
+
+    // the head is copied into a register that stays stable until the bus side acknowledges it
+    reg  [59:0] record;
     reg         request;
     reg         bus_ack;
     wire        copied;
 
     sync_bits ack_sync (.clk(clk_engine), .rst(rst_engine), .in(bus_ack), .out(copied));
 
+    // record is not reset, so a handover cut by an engine reset sends a real record or none
+    always @(posedge clk_engine)
+        if (!request && !copied && !queue_empty)
+            record <= pending[read_pointer[3:0]];
+
     always @(posedge clk_engine)
         if (rst_engine) begin
-            record  <= 52'd0;
-            request <= 1'b0;
+            read_pointer <= 5'd0;
+            request      <= 1'b0;
         end else if (!request && !copied) begin
-            if (log_valid) begin
-                record  <= {log_code, log_tile, log_channel, log_desc_addr};
-                request <= 1'b1;
+            if (!queue_empty) begin
+                read_pointer <= read_pointer + 5'd1;
+                request      <= 1'b1;
             end
         end else if (copied) begin
             request <= 1'b0;
@@ -42,7 +73,7 @@ module uart_log #(
 
     // bus side
     wire       requested;
-    reg [51:0] line;
+    reg [59:0] line;
     reg        line_full;
 
     sync_bits request_sync (.clk(clk_bus), .rst(rst_bus), .in(request), .out(requested));
@@ -53,7 +84,7 @@ module uart_log #(
     always @(posedge clk_bus)
         if (rst_bus) begin
             bus_ack   <= 1'b0;
-            line      <= 52'd0;
+            line      <= 60'd0;
             line_full <= 1'b0;
         end else begin
             if (requested && !bus_ack && !line_full) begin
@@ -67,7 +98,8 @@ module uart_log #(
                 line_full <= 1'b0;
         end
 
-    // line text: "E cc aaaaaaa c tttt" and CR LF
+    // line text: "E cc aaaaaaa h tttt dd" and CR LF
+    wire [7:0]  lost    = line[59:52];
     wire [7:0]  code    = line[51:44];
     wire [15:0] tile    = line[43:28];
     wire [2:0]  channel = line[27:25];
@@ -97,8 +129,10 @@ module uart_log #(
             5'd16:   char = hex(tile[11:8]);
             5'd17:   char = hex(tile[7:4]);
             5'd18:   char = hex(tile[3:0]);
-            5'd19:   char = 8'h0D;
-            5'd20:   char = 8'h0A;
+            5'd20:   char = hex(lost[7:4]);
+            5'd21:   char = hex(lost[3:0]);
+            5'd22:   char = 8'h0D;
+            5'd23:   char = 8'h0A;
             default: char = " ";
         endcase
 
