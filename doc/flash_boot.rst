@@ -5,9 +5,12 @@ The SPI flash holds two bitstreams of the card, the golden image at address 0
 and an update above it, and a boot record that says whether the update may be
 started. Both images are built from the same RTL. The golden image reads the
 boot record at start-up and, while the record allows it, records an attempt
-and reloads the device from the update through ``prog_n``. The update marks
-its own attempt as confirmed once it is running. An update that fails to load
-or never confirms leaves the golden image in charge.
+and reloads the device from the update through ``prog_n``. The update then
+waits for the host, which checks the image over the link and confirms the
+attempt with a register write. An update that fails to load, or that is not
+confirmed within ``CONFIRM_TIMEOUT``, hands the device back to the golden
+image. After ``ATTEMPT_LIMIT`` unconfirmed attempts in a row the golden image
+stays.
 
 ``flash_ctrl`` gives the host access to the flash through the ``FLASH_*``
 registers and serves the requests of ``boot_ctrl``. ``boot_ctrl`` runs the
@@ -105,6 +108,8 @@ Bits     Field       Meaning in ``FLASH_STATUS``
 7..4     code        error code of the last host command, 0 when none
 15..8    status      status register byte read by the last ``RDSR`` command
 16       boot        a command of ``boot_ctrl`` is running
+17       hold        ``boot_hold`` is high, no command starts until the ``prog_n``
+                     pulse has ended
 =======  ==========  ==============================================================
 
 Reads of other offsets return ``0xDEADBEEF``. Every register write to the
@@ -193,8 +198,8 @@ BP2-0    TB    Protected (ASSUMED)
 111      x     the whole array
 =======  ====  ======================
 
-``flash_ctrl`` accepts a ``WRSR`` value only if SEC is 0 and BP2-0 is 111, or
-TB is 1 and BP2-0 is 101 or above. Any other value would clear the protection
+``flash_ctrl`` accepts a ``WRSR`` value only if SEC is 0 and either BP2-0 is
+111, or TB is 1 and BP2-0 is 101 or above. Any other value would clear the protection
 of the golden image and is refused with ``UNPROTECT``. Note that 110 also
 protects the update and 111 the boot record, so erase and program there are
 then ignored by the part. The controller does not detect this, and the host
@@ -224,7 +229,7 @@ Value  Meaning
 =====  =============================================================
 0xFF   free
 0xFE   an attempt was recorded by the golden image (bit 0 cleared)
-0xFC   the attempt was confirmed by the update (bit 1 cleared)
+0xFC   the host confirmed the attempt through the update (bit 1 cleared)
 =====  =============================================================
 
 ``boot_ctrl`` reads the slots in order up to the first one whose bit 0 is 1.
@@ -249,30 +254,43 @@ Offset  Name               Type  Content
 0x03    ``BOOT_FLAGS``     RO    record bytes 4-7 as read
 0x04    ``BOOT_VERSION``   RO    record bytes 8-11 as read
 0x05    ``BOOT_LENGTH``    RO    record bytes 12-15 as read
-0x06    ``BOOT_CTRL``      WO    write exactly 0xB0070001 to restart (golden) or reload
-                                 (update). Other values are ignored
+0x06    ``BOOT_CTRL``      WO    one of the keys below. Other values are ignored
+0x07    ``BOOT_WAIT``      RO    bus cycles counted toward ``CONFIRM_TIMEOUT``
 ======  =================  ====  ==========================================================
 
 Reads of ``BOOT_CTRL`` and of other offsets return ``0xDEADBEEF``. The record
 registers are 0 after reset and after a restart, and fill while the record is
-read.
+read. ``BOOT_WAIT`` is 0 after reset and in the golden image. It counts while
+the update waits for its confirmation and keeps its value once the wait ends.
+
+==============  ===========  ==============================================================
+Key             Name         Effect of a write to ``BOOT_CTRL``
+==============  ===========  ==============================================================
+``0xB0070001``  restart      golden: reruns the sequence once it has ended.
+                             update: reloads the device, see below
+``0xB0070002``  confirm      update: confirms the slot of this boot while the image waits.
+                             Ignored in the golden image
+==============  ===========  ==============================================================
 
 =======  ==================  ==================================================================
 Bits     Field               Meaning in ``BOOT_STATUS``
 =======  ==================  ==================================================================
 0        golden              this is the golden image (also ``led[6]`` and ``VERSION`` bit 31)
-1        running             the sequence has not reached its decision, or the update waits
-                             to confirm
+1        running             the sequence has not ended. This includes the wait for the
+                             confirmation, the slot writes and the ``prog_n`` pulse
 2        record valid        the magic matched
 3        verified            the magic matched and flags bit 0 is 0
 4        attempt failed      golden only: the last used slot was not confirmed
 5        pulsed              ``prog_n`` has been pulsed since reset
+6        waiting             update only: the image waits for the confirm key and
+                             ``BOOT_WAIT`` counts
+7        ready               ``image_ready`` as seen by ``boot_ctrl``
 11..8    decision            see below
 =======  ==================  ==================================================================
 
-====  ==================  =============================================================
+====  ==================  =================================================================
 Code  Decision            Meaning
-====  ==================  =============================================================
+====  ==================  =================================================================
 0     ``RUNNING``         no decision yet
 1     ``JUMP``            golden: the attempt was recorded and ``prog_n`` pulsed
 2     ``NO_RECORD``       golden: the magic did not match, the golden image stays
@@ -281,11 +299,18 @@ Code  Decision            Meaning
 5     ``LIMIT``           golden: the run reached ``ATTEMPT_LIMIT``, the golden image stays
 6     ``WRITE_FAILED``    the slot read back without the cleared bit
 7     ``FLASH_ERROR``     a flash command of the sequence timed out
-8     ``CONFIRMED``       update: the slot of this boot reads 0xFC
+8     ``CONFIRMED``       update: the host confirmed and the slot of this boot reads 0xFC
 9     ``NO_ATTEMPT``      update: no record, no used slot, or the last used slot is
-                          already confirmed, so nothing is confirmed
+                          already confirmed, so there is nothing to confirm
 10    ``RELOAD``          update: the host asked for a reload and ``prog_n`` pulsed
-====  ==================  =============================================================
+11    ``WAITING``         update: the slot of this boot is not confirmed yet and the
+                          image waits for the confirm key
+12    ``TIMEOUT``         update: no confirmation within ``CONFIRM_TIMEOUT``, and
+                          ``prog_n`` pulsed
+====  ==================  =================================================================
+
+In the update, ``WRITE_FAILED`` and ``FLASH_ERROR`` leave waiting set, and the
+wait goes on. In the golden image they end the sequence.
 
 Boot sequence
 -------------
@@ -303,44 +328,107 @@ The sequence starts when ``rst_bus`` is released and again on a restart.
 3. Otherwise the first free slot is programmed with 0xFE and read back. If its
    bit 0 is still 1 the decision is ``WRITE_FAILED`` and the golden image
    stays, so that a record that cannot be written never causes a jump loop.
-4. ``boot_ctrl`` waits until ``flash_ctrl`` has no host command waiting or
-   running, and then drives ``prog_n`` low for ``PROG_PULSE`` bus cycles
-   (1,000 by default, 20 us, at most 65,535). The device reloads from
-   0x400000.
+4. ``boot_ctrl`` raises ``boot_hold``, after which ``flash_ctrl`` starts no
+   new command. Once no command runs, ``prog_n`` is driven low for
+   ``PROG_PULSE`` bus cycles (1,000 by default, 20 us, at most 65,535). The
+   device reloads from 0x400000.
 
-If the device does not reload, ``prog_n`` is released after the pulse and
-the status shows ``JUMP`` with pulsed set.
+If the device does not reload, ``prog_n`` and ``boot_hold`` are released after
+the pulse and the status shows ``JUMP`` with pulsed set. A host command held
+during the pulse then starts.
 
 Update image
 ~~~~~~~~~~~~
 
-1. The record page is read as in the golden image.
+1. The record page is read as in the golden image. If the read times out, the
+   decision is ``FLASH_ERROR``, no slot is known, and the image goes on to the
+   wait of step 3, which then only the timeout or a reload can end.
 2. The slot of this boot is the last used slot. If the record is not valid,
-   no slot is used, or the run is 0, the decision is ``NO_ATTEMPT`` and
-   nothing is written. This is the case when the update was loaded through
-   JTAG.
-3. ``boot_ctrl`` waits for ``image_ready``. The top level drives it high once
-   PLL A and PLL B are locked and every SDRAM channel has initialised.
-4. The slot is programmed with 0xFC and read back. Bit 1 clear gives
-   ``CONFIRMED``, otherwise ``WRITE_FAILED``.
+   no slot is used, or the run is 0, the decision is ``NO_ATTEMPT``, nothing
+   is written and no timeout runs. This is the case when the update was
+   loaded through JTAG.
+3. Otherwise the decision is ``WAITING``, waiting is set, and ``BOOT_WAIT``
+   counts every bus cycle from 0.
+4. The host opens a session, checks the image and writes the confirm key. The
+   key is accepted while waiting and ready are both set and a slot is known.
+   ``BOOT_WAIT`` stops, and the slot is programmed with 0xFC and read back.
+   Bit 1 clear gives ``CONFIRMED`` and ends the sequence. Otherwise the
+   decision is ``WRITE_FAILED`` or ``FLASH_ERROR``, the wait resumes with
+   ``BOOT_WAIT`` where it stopped, and the host may write the key again.
+5. If no key is accepted in the first ``CONFIRM_TIMEOUT`` cycles of the wait,
+   the decision is ``TIMEOUT`` and ``prog_n`` is pulsed as in step 4 of the
+   golden image. ``BOOT_WAIT`` then reads ``CONFIRM_TIMEOUT``. The update is
+   packed with boot address 0, so the device loads the golden image.
 
-A confirmed update runs until the next power cycle or reload. Note that an
-update which confirms but cannot reach the host is started again at every
-power-up, and only JTAG can then recover the card.
+``BOOT_WAIT`` counts the cycle in which a key is accepted, so a key accepted
+in the last cycle of the wait also reads ``CONFIRM_TIMEOUT``. A confirmed
+update runs until the next power cycle or reload.
+
+``CONFIRM_TIMEOUT`` is a parameter of ``boot_ctrl`` in bus cycles,
+3,000,000,000 (60 s) by default and from 1 to 2^32 - 1. It is counted from the
+decision, not from power-up, and must still cover the start-up of the host,
+because at power-up the host and the card start together. The check itself is
+the host's own. It should exercise the paths that the appliance depends on,
+for example a ``LOAD`` and ``READBACK`` on every channel and a short
+``MATVEC`` compared with the model.
+
+Confirmation and sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register writes reach ``boot_ctrl`` only from ``REG_WRITE`` frames. The
+receive rules of the interface manual (Interface, section "Receive rules",
+rules 1 and 2 and the paragraph on a lost link) discard every frame except
+``SESSION`` while no session is open, and every frame that carries another
+session number. The confirm key can therefore only arrive through a register
+write of an open session, and ``boot_ctrl`` needs no session input. The
+session rules are unchanged. A write whose frame was accepted just before the
+link was lost still takes effect, because the register request stays up
+until it is answered.
+
+Fallback
+~~~~~~~~
+
+Every start of the update through the golden image records a new slot, at
+every power-up as well as after an installation, and each start needs its own
+confirmation. An update that does not load, or that runs but is not
+confirmed, leaves its slot at 0xFE, and the golden image finds the run one
+longer at its next start. The golden image is reached in three ways:
+
+* the update bitstream fails to load, and the device falls back to address 0
+  (ASSUMED, see below);
+* the update loads, but the host does not confirm in time, and the wait ends
+  with ``TIMEOUT``;
+* the host writes the restart key to the update.
+
+After a reload of a confirmed update the run is 0, so the golden image records
+a new attempt and loads the update again.
+
+The golden image jumps again while the run is below ``ATTEMPT_LIMIT``. A
+failed update is therefore tried three times, and the golden image then stays
+with ``LIMIT`` and attempt failed set, also at every later power-up, until the
+host rewrites the record. With the default timeout, an update that loads but
+is never confirmed leaves the golden image in charge after about 3 x 60 s
+plus the record reads and the loads of the device. The same three windows
+give a host that starts slowly after a power-up a second and a third chance.
+A host that misses all three leaves the golden image in charge, as for a
+failed update.
 
 Restart and reload
 ~~~~~~~~~~~~~~~~~~
 
-In the golden image, a write of 0xB0070001 to ``BOOT_CTRL`` reruns the
-sequence from step 1 once the previous one has ended. It is ignored while the
-sequence runs. A reload that bypasses the record does not exist in the golden
-image, because its ``prog_n`` pulse would start the update without a recorded
-attempt.
+In the golden image, the restart key reruns the sequence from step 1 once the
+previous one has ended. It is ignored while the sequence runs. A reload that
+bypasses the record does not exist in the golden image, because its
+``prog_n`` pulse would start the update without a recorded attempt. The
+confirm key has no effect in the golden image.
 
-In the update image, the same write waits until the flash is idle and then
-pulses ``prog_n`` with decision ``RELOAD``. It is accepted once the decision is
-made or while the image waits for ``image_ready``. The device then loads the
-golden image, which runs its sequence.
+In the update image, the restart key is a reload request. It is accepted
+while the image waits and once the sequence has ended, and ignored during the
+record read, a slot write and a pulse. An accepted request stops the wait,
+sets the decision to ``RELOAD`` and pulses ``prog_n`` as in step 4 of the
+golden image. The device then loads the golden image, which runs its
+sequence. The confirm key is ignored outside the wait, while ready is clear,
+and when no slot is known.
 
 Installing an update
 ~~~~~~~~~~~~~~~~~~~~
@@ -354,7 +442,10 @@ The host installs an update from either image with ``flash_ctrl`` commands:
 3. Read the region back and compare it with the bitstream.
 4. Program the first 16 bytes of the record with the magic, flags
    0xFFFFFFFE, the version and the length.
-5. Write 0xB0070001 to ``BOOT_CTRL``.
+5. Write the restart key to ``BOOT_CTRL``.
+6. Once the update runs, open a new session, check the image and write the
+   confirm key to ``BOOT_CTRL``. ``BOOT_STATUS`` shows ``CONFIRMED`` when the
+   slot has been written.
 
 When ``BOOT_SLOTS`` shows few free slots, the host rewrites the record with
 steps 1 and 4 while the confirmed update runs.
@@ -362,31 +453,48 @@ steps 1 and 4 while the confirmed update runs.
 Concurrent requests
 -------------------
 
-=========================================================  ====================================================
-Requests that meet                                         Outcome
-=========================================================  ====================================================
-Host command and ``boot_ctrl`` command                     one runs at a time, a waiting host command goes
-                                                           first. Each command is whole (poll, ``WREN``,
-                                                           operation, poll), so they never interleave on the bus
-Host write to the window while busy                        ignored
-Host read of ``FLASH_DATA`` during a ``READ``              returns the buffer as it is, partly filled
-Host erase or program of sector 128 during a sequence      order free per command. The decision uses the
-                                                           record as it was read in step 1
-``BOOT_CTRL`` restart while the golden sequence runs       ignored
-``BOOT_CTRL`` reload while the update writes its slot      ignored
-``prog_n`` pulse and a queued host command                 the pulse waits until the flash is idle
-=========================================================  ====================================================
+=======================================================  ====================================================
+Requests that meet                                       Outcome
+=======================================================  ====================================================
+Host command and ``boot_ctrl`` command                   one runs at a time, a waiting host command goes
+                                                         first. Each command is whole (poll, ``WREN``,
+                                                         operation, poll), so they never interleave on the bus
+Host write to the window while busy                      ignored
+Host read of ``FLASH_DATA`` during a ``READ``            returns the buffer as it is, partly filled
+Host erase or program of sector 128 during a sequence    order free per command. The decision uses the
+                                                         record as it was read in step 1
+Host erase of sector 128 while the update waits          a later confirm programs the slot found in step 2
+                                                         into the erased sector and gives ``CONFIRMED``. The
+                                                         golden image then finds no record
+``prog_n`` pulse and a running host command              the pulse waits until the command has ended
+Host command written while ``boot_hold`` is high         accepted and held with busy set. It starts only
+                                                         if the device has not reloaded when the pulse ends
+Restart key while the golden sequence runs               ignored
+Confirm key and the timeout in the same cycle            the key wins, the slot is written and no pulse follows
+Confirm key while the confirm write runs                 ignored, the write goes on
+Confirm key after the timeout or a reload request        ignored, the pulse goes on
+Reload request and the timeout in the same cycle         decision ``RELOAD``, one pulse
+Reload request while the update waits                    accepted, the wait ends with ``RELOAD``
+Reload request during the record read or a slot write    ignored
+Confirm key and reload request                           cannot meet, ``BOOT_CTRL`` takes one write at a time
+Link lost after a ``REG_WRITE`` of a key was accepted    the write takes effect
+=======================================================  ====================================================
 
 Reset
 -----
 
 ``rst_bus`` raises ``flash_cs_n``, stops the flash clock, releases ``prog_n``
-and drops every waiting command. A command cut by the reset is lost. The part
-is ASSUMED to ignore a program or status write whose chip select rises inside
-a byte, and to finish an erase or program that had already started. Since
-every command begins with a status poll, the first command after reset waits
-for it. Both images run their sequence again after the reset. A register
-request made in the first cycle after reset is served normally.
+and ``boot_hold`` and drops every waiting command. A command cut by the reset
+is lost. The part is ASSUMED to ignore a program or status write whose chip
+select rises inside a byte, and to finish an erase or program that had
+already started. Since every command begins with a status poll, the first
+command after reset waits for it. Both images run their sequence again after
+the reset. A register request made in the first cycle after reset is served
+normally.
+
+``rst_bus`` follows the board reset and the lock of PLL A. In the update, a
+reset during the wait or the pulse reruns the sequence, and ``BOOT_WAIT``
+starts again from 0 with the next wait.
 
 Module ports
 ------------
@@ -417,7 +525,8 @@ Port                     Dir  Width  Function
 ``boot_cmd_rx_data``     out  8      the byte
 ``boot_cmd_done``        out  1      one cycle at the end of a ``boot_ctrl`` command
 ``boot_cmd_error``       out  1      the command timed out, with ``boot_cmd_done``
-``flash_idle``           out  1      no command waiting or running
+``boot_hold``            in   1      no command starts while it is high
+``flash_idle``           out  1      no command running
 ``flash_cs_n``           out  1      pin
 ``flash_mosi``           out  1      pin
 ``flash_miso``           in   1      pin
@@ -426,21 +535,23 @@ Port                     Dir  Width  Function
 ``spi_clk``              out  1      the flash clock as fed to ``USRMCLK``
 =======================  ===  =====  ==========================================================
 
-``boot_ctrl`` has the same register bus ports and the ``boot_cmd_*`` and
-``flash_idle`` signals in the other direction, and these:
+``boot_ctrl`` has the same register bus ports and the ``boot_cmd_*``,
+``boot_hold`` and ``flash_idle`` signals in the other direction, and these:
 
 ===================  ===  =====  ============================================================
 Port                 Dir  Width  Function
 ===================  ===  =====  ============================================================
-``image_ready``      in   1      asynchronous level, synchronized inside, used by the update
+``image_ready``      in   1      asynchronous level, synchronized inside, gates the confirm key
 ``prog_n``           out  1      1 releases the open-drain pin, 0 pulls PROGRAMN low
 ``golden``           out  1      the value of ``GOLDEN``
 ===================  ===  =====  ============================================================
 
+``boot_hold`` is high from the decision to pulse until the pulse ends.
 ``USRMCLK`` has no simulation model in the yosys library, so a testbench
 supplies an empty module of that name and takes the flash clock from
-``spi_clk``. The parameters ``BUSY_TIMEOUT`` and ``PROG_PULSE`` may be lowered
-in simulation.
+``spi_clk``. The parameters ``BUSY_TIMEOUT`` of ``flash_ctrl`` and
+``PROG_PULSE`` and ``CONFIRM_TIMEOUT`` of ``boot_ctrl`` may be lowered in
+simulation.
 
 Assumed device behaviour
 ------------------------
@@ -470,20 +581,50 @@ Building the two images
 -----------------------
 
 The top level passes its parameter ``GOLDEN`` to ``boot_ctrl``. The two
-images differ only in that parameter and in the boot address of the packer.
+images differ only in that parameter and in the boot address given to the
+packer. ``make images`` builds both, each routed at the committed seed, and
+then the factory flash image.
 
-.. code-block:: sh
+=============  ========================================  =========================================
+Output         Source                                    Packed with
+=============  ========================================  =========================================
+golden image   ``build/synth``, ``GOLDEN`` 1             ``ecppack --compress --bootaddr 0x400000``
+update image   ``build/update/synth``, ``GOLDEN`` 0      ``ecppack --compress --bootaddr 0``
+flash image    both bitstreams and a boot record         ``tools/flash_image.py``
+=============  ========================================  =========================================
 
-   yosys -p "read_verilog -defer <rtl>; chparam -set GOLDEN 1 mxv_top; synth_ecp5 -top mxv_top -json golden.json"
-   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json golden.json --lpf constraints/mxv_top.lpf --textcfg golden.config
-   ecppack --compress --bootaddr 0x400000 golden.config golden.bit
+``flow/synth.tcl`` takes ``GOLDEN`` from the environment and uses 1 when it
+is not set, so the ordinary synthesis is the golden image. The update is
+routed with the same seed, constraints and floorplan. Note that
+``--bootaddr 0`` is not the same as no boot address. It also enables
+multi-boot, and a pack with it differs from a plain pack in one control byte
+and the CRC that covers it, so the update's reload goes to address 0.
 
-   yosys -p "read_verilog -defer <rtl>; chparam -set GOLDEN 0 mxv_top; synth_ecp5 -top mxv_top -json update.json"
-   nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json update.json --lpf constraints/mxv_top.lpf --textcfg update.config
-   ecppack --compress --bootaddr 0x000000 update.config update.bit
+``tools/flash_image.py`` writes ``flash.bin``, the whole 16 MiB part as a
+programmer writes it: the golden bitstream at 0x000000, the update at
+0x400000, each whole including its comment header, the boot record page at
+0x800000, and 0xFF in every other byte. It refuses a region that is not
+sector aligned, overlaps another or runs past the part, a bitstream larger
+than its 4 MiB region or without the ECP5 preamble (0xFFFFBDB3) in its first
+4 KiB, and netlists whose ``GOLDEN`` values are not 1 for the golden image
+and 0 for the update.
 
-The golden bitstream's boot address points at the update. The update is
-packed with boot address 0, so its reload returns to the golden image whatever
-the device would do without a boot address. ``golden.bit`` is written at
-0x000000 and ``update.bit`` at 0x400000, each whole, including the leading
-0xFF bytes of its preamble.
+The factory image carries a record for the shipped update rather than an
+erased one. It holds the magic, flags 0xFFFFFFFE, the version as the update
+reports it (``RELEASE``, with ``GOLDEN`` in bit 31), the length of the update
+bitstream, and 240 free slots. The programmer verifies the part after
+writing it, which is the check that flags bit 0 stands for. At the first
+power-up the golden image records an attempt and loads the update, which then
+waits for the host's confirmation as after any installation. With an erased
+record the golden image would stay in charge until the host wrote a record,
+and the update written at the factory would never start by itself.
+
+``make images`` has run to its end once, on seed 3 with the region
+floorplan (``runs/pnr-floorplan.md``). Its golden bitstream is 1,530,424
+bytes and its update 1,501,246 bytes, both compressed, 37% and 36% of their
+regions. An uncompressed pack of seed 1 of the same record is 2,275,425
+bytes, 54%. That is 347,700 bytes above the minimal design's figure, because
+every used block RAM adds its initialisation data, about 2.3 KB for each of
+the 150. On a seed that misses a clock ``make images`` fails at its first
+routed run, because nextpnr stops and the flow packs only a run that meets
+timing.

@@ -1,6 +1,9 @@
 module mxv_top #(
     parameter GOLDEN = 1,
-    parameter [30:0] RELEASE = 31'd1
+    parameter [30:0] RELEASE = 31'd1,
+    parameter BUSY_TIMEOUT = 200000000,
+    parameter PROG_PULSE = 1000,
+    parameter [31:0] CONFIRM_TIMEOUT = 32'd3000000000
 ) (
     input  wire        clk_osc,
     input  wire        rst_n,
@@ -386,6 +389,11 @@ module mxv_top #(
     wire [2:0]  evt_len;
     wire [31:0] evt_data0, evt_data1, evt_data2, evt_data3;
     wire        seq_running, seq_halted;
+    wire        log_valid;
+    wire [7:0]  log_code;
+    wire [31:0] log_addr;
+    wire [2:0]  log_channel;
+    wire [15:0] log_tile;
 
     desc_seq sequencer (
         .clk(clk_engine), .rst(rst_engine_seq),
@@ -406,7 +414,8 @@ module mxv_top #(
         .host_err_valid(host_err_valid), .host_err_code(host_err_code),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_type(evt_type), .evt_len(evt_len),
         .evt_data0(evt_data0), .evt_data1(evt_data1), .evt_data2(evt_data2), .evt_data3(evt_data3),
-        .running(seq_running), .halted(seq_halted)
+        .log_valid(log_valid), .log_code(log_code), .log_addr(log_addr), .log_channel(log_channel),
+        .log_tile(log_tile), .running(seq_running), .halted(seq_halted)
     );
 
     // host side
@@ -489,7 +498,7 @@ module mxv_top #(
     wire [23:0] boot_cmd_addr;
     wire [8:0]  boot_cmd_len;
     wire [7:0]  boot_cmd_data, boot_cmd_rx_data;
-    wire        flash_idle, spi_clk, golden;
+    wire        boot_hold, flash_idle, spi_clk, golden;
     wire [3:0]  sdram_ready_bus;
     wire        locks_bus;
 
@@ -499,26 +508,28 @@ module mxv_top #(
         .clk(clk_bus), .rst(rst_bus), .in({lock_c, lock_b, sdram_ready}),
         .out({lock_c_bus, locks_bus, sdram_ready_bus}));
 
-    flash_ctrl flash (
+    flash_ctrl #(.BUSY_TIMEOUT(BUSY_TIMEOUT)) flash (
         .clk_bus(clk_bus), .rst_bus(rst_bus),
         .req(flash_req), .we(flash_we), .addr(flash_addr), .wdata(flash_wdata),
         .ack(flash_ack), .rdata(flash_rdata),
         .boot_cmd_start(boot_cmd_start), .boot_cmd_write(boot_cmd_write), .boot_cmd_addr(boot_cmd_addr),
         .boot_cmd_len(boot_cmd_len), .boot_cmd_data(boot_cmd_data),
         .boot_cmd_rx_valid(boot_cmd_rx_valid), .boot_cmd_rx_data(boot_cmd_rx_data),
-        .boot_cmd_done(boot_cmd_done), .boot_cmd_error(boot_cmd_error), .flash_idle(flash_idle),
+        .boot_cmd_done(boot_cmd_done), .boot_cmd_error(boot_cmd_error), .boot_hold(boot_hold),
+        .flash_idle(flash_idle),
         .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso),
         .flash_wp_n(flash_wp_n), .flash_hold_n(flash_hold_n), .spi_clk(spi_clk)
     );
 
-    boot_ctrl #(.GOLDEN(GOLDEN)) boot (
+    boot_ctrl #(.GOLDEN(GOLDEN), .PROG_PULSE(PROG_PULSE), .CONFIRM_TIMEOUT(CONFIRM_TIMEOUT)) boot (
         .clk_bus(clk_bus), .rst_bus(rst_bus),
         .req(boot_req), .we(boot_we), .addr(boot_addr), .wdata(boot_wdata),
         .ack(boot_ack), .rdata(boot_rdata),
         .boot_cmd_start(boot_cmd_start), .boot_cmd_write(boot_cmd_write), .boot_cmd_addr(boot_cmd_addr),
         .boot_cmd_len(boot_cmd_len), .boot_cmd_data(boot_cmd_data),
         .boot_cmd_rx_valid(boot_cmd_rx_valid), .boot_cmd_rx_data(boot_cmd_rx_data),
-        .boot_cmd_done(boot_cmd_done), .boot_cmd_error(boot_cmd_error), .flash_idle(flash_idle),
+        .boot_cmd_done(boot_cmd_done), .boot_cmd_error(boot_cmd_error), .boot_hold(boot_hold),
+        .flash_idle(flash_idle),
         .image_ready(locks_bus && &sdram_ready_bus), .prog_n(prog_n), .golden(golden)
     );
 
@@ -536,8 +547,8 @@ module mxv_top #(
 
     uart_log log (
         .clk_engine(clk_engine), .rst_engine(rst_engine_host),
-        .log_valid(evt_valid && evt_ready && evt_type == 8'h86), .log_code(evt_data0[7:0]),
-        .log_desc_addr(evt_data1[24:0]), .log_channel(evt_data2[2:0]), .log_tile(evt_data3[15:0]),
+        .log_valid(log_valid), .log_code(log_code), .log_desc_addr(log_addr[24:0]),
+        .log_channel(log_channel), .log_tile(log_tile),
         .clk_bus(clk_bus), .rst_bus(rst_bus), .uart_tx(uart_tx)
     );
 

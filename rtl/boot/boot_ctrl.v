@@ -1,7 +1,8 @@
 module boot_ctrl #(
     parameter GOLDEN        = 1,
     parameter ATTEMPT_LIMIT = 3,
-    parameter PROG_PULSE    = 1000
+    parameter PROG_PULSE    = 1000,
+    parameter [31:0] CONFIRM_TIMEOUT = 32'd3000000000
 ) (
     input  wire        clk_bus,
     input  wire        rst_bus,
@@ -22,6 +23,7 @@ module boot_ctrl #(
     input  wire [7:0]  boot_cmd_rx_data,
     input  wire        boot_cmd_done,
     input  wire        boot_cmd_error,
+    output wire        boot_hold,
     input  wire        flash_idle,
 
     input  wire        image_ready,
@@ -32,7 +34,8 @@ module boot_ctrl #(
     localparam [23:0] RECORD_BASE  = 24'h800000;
     localparam [31:0] RECORD_MAGIC = 32'h424F4F54;
     localparam [7:0]  SLOT_LIMIT   = ATTEMPT_LIMIT;
-    localparam [31:0] CTRL_KEY     = 32'hB0070001;
+    localparam [31:0] RESTART_KEY  = 32'hB0070001;
+    localparam [31:0] CONFIRM_KEY  = 32'hB0070002;
     localparam [15:0] PULSE_CYCLES = PROG_PULSE;
 
     localparam [3:0] DECIDE_RUNNING      = 4'd0;
@@ -46,18 +49,20 @@ module boot_ctrl #(
     localparam [3:0] DECIDE_CONFIRMED    = 4'd8;
     localparam [3:0] DECIDE_NO_ATTEMPT   = 4'd9;
     localparam [3:0] DECIDE_RELOAD       = 4'd10;
+    localparam [3:0] DECIDE_WAITING      = 4'd11;
+    localparam [3:0] DECIDE_TIMEOUT      = 4'd12;
 
-    localparam [3:0] STATE_READ        = 4'd0;
-    localparam [3:0] STATE_READ_WAIT   = 4'd1;
-    localparam [3:0] STATE_DECIDE      = 4'd2;
-    localparam [3:0] STATE_WAIT_READY  = 4'd3;
-    localparam [3:0] STATE_MARK        = 4'd4;
-    localparam [3:0] STATE_MARK_WAIT   = 4'd5;
-    localparam [3:0] STATE_CHECK       = 4'd6;
-    localparam [3:0] STATE_CHECK_WAIT  = 4'd7;
-    localparam [3:0] STATE_WAIT_IDLE   = 4'd8;
-    localparam [3:0] STATE_PULSE       = 4'd9;
-    localparam [3:0] STATE_STOP        = 4'd10;
+    localparam [3:0] STATE_READ         = 4'd0;
+    localparam [3:0] STATE_READ_WAIT    = 4'd1;
+    localparam [3:0] STATE_DECIDE       = 4'd2;
+    localparam [3:0] STATE_WAIT_CONFIRM = 4'd3;
+    localparam [3:0] STATE_MARK         = 4'd4;
+    localparam [3:0] STATE_MARK_WAIT    = 4'd5;
+    localparam [3:0] STATE_CHECK        = 4'd6;
+    localparam [3:0] STATE_CHECK_WAIT   = 4'd7;
+    localparam [3:0] STATE_WAIT_IDLE    = 4'd8;
+    localparam [3:0] STATE_PULSE        = 4'd9;
+    localparam [3:0] STATE_STOP         = 4'd10;
 
     localparam [7:0] REG_STATUS  = 8'h00;
     localparam [7:0] REG_SLOTS   = 8'h01;
@@ -66,6 +71,7 @@ module boot_ctrl #(
     localparam [7:0] REG_VERSION = 8'h04;
     localparam [7:0] REG_LENGTH  = 8'h05;
     localparam [7:0] REG_CTRL    = 8'h06;
+    localparam [7:0] REG_WAIT    = 8'h07;
 
     assign golden = (GOLDEN != 0);
 
@@ -81,6 +87,7 @@ module boot_ctrl #(
     reg         pulsed;
     reg         check_ok;
     reg [15:0]  pulse_count;
+    reg [31:0]  wait_count;
 
     wire ready_sync;
 
@@ -89,11 +96,23 @@ module boot_ctrl #(
     wire record_valid = header[31:0] == RECORD_MAGIC;
     wire verified     = record_valid && !header[32];
     wire running      = state != STATE_STOP;
+    wire waiting      = state == STATE_WAIT_CONFIRM;
 
-    wire take         = req && !ack;
-    wire ctrl_write   = take && we && addr == REG_CTRL && wdata == CTRL_KEY;
-    wire restart      = ctrl_write && golden && state == STATE_STOP;
-    wire reload       = ctrl_write && !golden && (state == STATE_STOP || state == STATE_WAIT_READY);
+    assign boot_hold = state == STATE_WAIT_IDLE || state == STATE_PULSE;
+
+    // keys
+    wire take          = req && !ack;
+    wire ctrl_write    = take && we && addr == REG_CTRL;
+    wire restart_write = ctrl_write && wdata == RESTART_KEY;
+    wire confirm_write = ctrl_write && wdata == CONFIRM_KEY;
+
+    wire restart = restart_write && golden && state == STATE_STOP;
+    wire reload  = restart_write && !golden && (state == STATE_STOP || waiting);
+    wire confirm = confirm_write && !golden && waiting && ready_sync && this_slot != 8'hFF;
+    wire expired = waiting && wait_count == CONFIRM_TIMEOUT - 32'd1;
+
+    // a failed flash command ends the golden sequence, but sends the update back to its wait
+    wire [3:0] after_failure = golden ? STATE_STOP : STATE_WAIT_CONFIRM;
 
     // the golden image clears bit 0 of a slot to record an attempt, and the update clears bit 1 to confirm it
     wire [7:0] slot_value = golden ? 8'hFE : 8'hFC;
@@ -109,13 +128,14 @@ module boot_ctrl #(
             ack <= take;
             if (take && !we)
                 case (addr)
-                    REG_STATUS:  rdata <= {20'd0, decision, 2'd0, pulsed, attempt_failed,
+                    REG_STATUS:  rdata <= {20'd0, decision, ready_sync, waiting, pulsed, attempt_failed,
                                            verified, record_valid, running, golden};
                     REG_SLOTS:   rdata <= {SLOT_LIMIT, this_slot, run, used};
                     REG_MAGIC:   rdata <= header[31:0];
                     REG_FLAGS:   rdata <= header[63:32];
                     REG_VERSION: rdata <= header[95:64];
                     REG_LENGTH:  rdata <= header[127:96];
+                    REG_WAIT:    rdata <= wait_count;
                     default:     rdata <= 32'hDEADBEEF;
                 endcase
         end
@@ -135,11 +155,12 @@ module boot_ctrl #(
             pulsed         <= 1'b0;
             check_ok       <= 1'b0;
             pulse_count    <= 16'd0;
-            boot_cmd_start     <= 1'b0;
-            boot_cmd_write     <= 1'b0;
-            boot_cmd_addr      <= 24'd0;
-            boot_cmd_len       <= 9'd0;
-            boot_cmd_data      <= 8'd0;
+            wait_count     <= 32'd0;
+            boot_cmd_start <= 1'b0;
+            boot_cmd_write <= 1'b0;
+            boot_cmd_addr  <= 24'd0;
+            boot_cmd_len   <= 9'd0;
+            boot_cmd_data  <= 8'd0;
             prog_n         <= 1'b1;
         end else begin
             boot_cmd_start <= 1'b0;
@@ -172,10 +193,11 @@ module boot_ctrl #(
                             end
                         end
                     end
-                    if (boot_cmd_done)
-                        state <= boot_cmd_error ? STATE_STOP : STATE_DECIDE;
-                    if (boot_cmd_done && boot_cmd_error)
-                        decision <= DECIDE_FLASH_ERROR;
+                    if (boot_cmd_done) begin
+                        state <= boot_cmd_error ? after_failure : STATE_DECIDE;
+                        if (boot_cmd_error)
+                            decision <= DECIDE_FLASH_ERROR;
+                    end
                 end
 
                 STATE_DECIDE:
@@ -201,13 +223,21 @@ module boot_ctrl #(
                             decision  <= DECIDE_NO_ATTEMPT;
                             state     <= STATE_STOP;
                         end else begin
-                            state <= STATE_WAIT_READY;
+                            decision <= DECIDE_WAITING;
+                            state    <= STATE_WAIT_CONFIRM;
                         end
                     end
 
-                STATE_WAIT_READY:
-                    if (ready_sync)
+                // a key in the last counted cycle still wins over the timeout
+                STATE_WAIT_CONFIRM: begin
+                    wait_count <= wait_count + 32'd1;
+                    if (confirm)
                         state <= STATE_MARK;
+                    else if (expired) begin
+                        decision <= DECIDE_TIMEOUT;
+                        state    <= STATE_WAIT_IDLE;
+                    end
+                end
 
                 STATE_MARK: begin
                     boot_cmd_start <= 1'b1;
@@ -221,7 +251,7 @@ module boot_ctrl #(
                     if (boot_cmd_done) begin
                         if (boot_cmd_error) begin
                             decision <= DECIDE_FLASH_ERROR;
-                            state    <= STATE_STOP;
+                            state    <= after_failure;
                         end else begin
                             state <= STATE_CHECK;
                         end
@@ -240,11 +270,13 @@ module boot_ctrl #(
                         check_ok <= slot_set;
                     if (boot_cmd_done) begin
                         state <= STATE_STOP;
-                        if (boot_cmd_error)
+                        if (boot_cmd_error) begin
                             decision <= DECIDE_FLASH_ERROR;
-                        else if (!check_now)
+                            state    <= after_failure;
+                        end else if (!check_now) begin
                             decision <= DECIDE_WRITE_FAILED;
-                        else if (golden) begin
+                            state    <= after_failure;
+                        end else if (golden) begin
                             decision <= DECIDE_JUMP;
                             state    <= STATE_WAIT_IDLE;
                         end else
@@ -252,7 +284,7 @@ module boot_ctrl #(
                     end
                 end
 
-                // host commands may have been queued meanwhile, and a reload would cut them mid-byte
+                // boot_hold keeps new host commands from starting, and a running one must end before the reload
                 STATE_WAIT_IDLE:
                     if (flash_idle) begin
                         pulse_count <= 16'd0;

@@ -20,6 +20,7 @@ module flash_ctrl #(
     output reg  [7:0]  boot_cmd_rx_data,
     output reg         boot_cmd_done,
     output reg         boot_cmd_error,
+    input  wire        boot_hold,
     output wire        flash_idle,
 
     output wire        flash_cs_n,
@@ -93,7 +94,7 @@ module flash_ctrl #(
 
     wire host_busy = host_pending || (step != STEP_IDLE && !cmd_boot);
 
-    assign flash_idle = (step == STEP_IDLE) && !host_pending && !boot_pending;
+    assign flash_idle = step == STEP_IDLE;
 
     // command checks
     wire [7:0] new_opcode = wdata[7:0];
@@ -180,7 +181,7 @@ module flash_ctrl #(
                         REG_ADDR:   rdata <= {8'd0, host_addr};
                         REG_LEN:    rdata <= {23'd0, host_len};
                         REG_CMD:    rdata <= {16'd0, host_cmd};
-                        REG_STATUS: rdata <= {15'd0, cmd_boot && step != STEP_IDLE, host_status_byte,
+                        REG_STATUS: rdata <= {14'd0, boot_hold, cmd_boot && step != STEP_IDLE, host_status_byte,
                                               host_code, 1'b0, host_error, host_done, host_busy};
                         default:    rdata <= 32'hDEADBEEF;
                     endcase
@@ -310,7 +311,7 @@ module flash_ctrl #(
 
             case (step)
                 STEP_IDLE:
-                    if (host_pending || boot_pending) begin
+                    if (!boot_hold && (host_pending || boot_pending)) begin
                         cmd_boot   <= !host_pending;
                         byte_index <= 9'd0;
                         poll_cycles <= 28'd0;
