@@ -35,7 +35,7 @@ Port                Dir    Clock      Function
 ``usb_wr_n``        out    usb        write strobe
 ``usb_oe_n``        out    usb        low to let the bridge drive ``usb_data``
 ``usb_siwu_n``      out    usb        send-immediate, held high
-``usb_rst_n``       out    bus        bridge reset, low for 1 ms after power-up
+``usb_rst_n``       out    bus        bridge reset, see Resets
 ``flash_cs_n``      out    bus        SPI flash chip select
 ``flash_mosi``      out    bus        SPI data to the flash
 ``flash_miso``      in     bus        SPI data from the flash
@@ -382,6 +382,9 @@ write-only register reads as ``0xDEADBEEF``, and every register not given a
 reset value resets to zero. A start clears the state and code of ``SEQ_STATUS``, while
 ``HALT_ADDR``, ``HALT_WHERE`` and the error log keep the last halt, and
 ``HALT_ADDR`` and ``ERR_ADDR`` read all ones when no descriptor was involved.
+These four registers reset to the values of a record without a descriptor
+(``HALT_ADDR`` and ``ERR_ADDR`` ``0xFFFFFFFF``, ``HALT_WHERE`` and ``ERR_WHERE``
+``0xFFFF0007``), because zero is a valid descriptor address.
 A start is ignored while a list runs or while any channel is not
 initialised.
 
@@ -395,9 +398,10 @@ Address    Name                Type  Content
                                      code 15..8, channels busy 19..16, buffer 0 state
                                      21..20, buffer 1 state 23..22 (0 empty, 1 filling,
                                      2 full)
-0x0006     ``LIST_BASE``       RW    first descriptor address, multiple of 8, reset value 0
-0x0007     ``LIST_LIMIT``      RW    end of the descriptor region, exclusive, reset value
-                                     ``0x2000000``
+0x0006     ``LIST_BASE``       RW    first descriptor address, bits 24..3 kept and the others
+                                     read zero, reset value 0
+0x0007     ``LIST_LIMIT``      RW    end of the descriptor region, exclusive, bits 25..0 kept
+                                     and the others read zero, reset value ``0x2000000``
 0x0008     ``HALT_ADDR``       RO    address of the descriptor that halted
 0x0009     ``HALT_WHERE``      RO    channel 2..0, tile index 31..16
 0x000A     ``BUF_SEQ``         RO    buffer 0: sequence 7..0, ``K/32`` modulo 256 15..8,
@@ -416,8 +420,8 @@ Address    Name                Type  Content
 0x0023     ``ERR_WHERE``       RO    its channel and tile as ``HALT_WHERE``
 0x1000     ``BUS_ID``          RO    ``0x42555331``
 0x1001     ``SCRATCH``         RW    no function
-0x1002     ``LINK_STATUS``     RO    lost 0, causes of the latest lost state 3..1 (1 clock
-                                     stopped, 2 PLL C unlocked, 3 transmit timeout),
+0x1002     ``LINK_STATUS``     RO    lost 0, causes of the latest lost state, one bit each
+                                     (1 clock stopped, 2 PLL C unlocked, 3 transmit timeout),
                                      session open 4, count of lost states 31..16
 0x1003     ``LINK_TIMEOUT``    RW    bridge clock timeout in bus cycles
 0x1004     ``SDRAM_CTRL``      RW    bits 3..0 reinitialise channels, self-clearing
@@ -425,7 +429,8 @@ Address    Name                Type  Content
 0x1010     ``SNAP``            WO    any write takes a counter snapshot
 0x1100     ``COUNTERS``        RO    channel ``c`` category ``n`` at ``0x1100 + 16c + n``
 0x1200     ``FLASH_*``         RW    flash controller, see the flash and boot chapter
-0x1300     ``BOOT_*``          RW    boot control, see the flash and boot chapter
+0x1300     ``BOOT_*``          RW    boot control and update confirmation, see the flash
+                                     and boot chapter
 =========  ==================  ====  =================================================
 
 Counter categories, each a 32-bit count of SDRAM cycles since reset or the
@@ -467,3 +472,67 @@ Two channels finish a tile together                     both frames are sent who
 Abort while a load is written                           the load goes on, it is host traffic
 ``SESSION`` frame during a ``LOAD`` frame               read as load data, see the receive timeout
 =====================================================  ===========================================
+
+Resets
+------
+
+The card has four reset domains (sdram, bus, engine and usb). The design
+chapter lists their sources. What the host sees of each is given here.
+
+===========================  ==============================================================
+Reset                        Seen at the ports
+===========================  ==============================================================
+``rst_n`` low                every domain is reset and every SDRAM channel initialised again.
+                             ``usb_rst_n`` is pulsed as below, so the bridge loses the words
+                             it holds. The session is closed
+PLL A lock lost              as for ``rst_n``, except that SDRAM keeps its contents
+PLL B lock lost              the engine domain is reset. The list stops without an ``ERROR``
+                             frame, both buffers are emptied, the session is closed and the
+                             engine registers (``0x0000`` to ``0x0FFF``) and the error log
+                             return to their reset values. SDRAM and the bus registers keep
+                             their values
+PLL C lock lost              a lost link, see the host chapter. The session is closed and the
+                             usb domain is held in reset until the link is up again
+bridge clock stopped         as for PLL C. PLL C can lose lock before ``LINK_TIMEOUT`` has
+                             passed, so ``LINK_STATUS`` may give either cause or both
+===========================  ==============================================================
+
+``usb_rst_n`` is low from configuration and whenever the bus domain is in
+reset, also while PLL A has stopped ``clk_bus``. It goes low as soon as the
+bus domain reset is asserted and rises 50,000 bus cycles (1 ms) after the bus
+domain leaves reset. It changes at no other time.
+
+No port takes a transfer while the logic behind it is in reset. The register
+bus and the aux command path are internal, and the testbench checks them by
+name. The rules apply at a rising edge of the port's clock when its reset
+was already asserted at the falling edge before the previous rising edge. A
+transfer at the edge that meets the asynchronous assertion may still
+complete and is lost with the rest of its frame.
+
+=====================  ==========================  ======================================================
+Port                   Logic behind it             While that logic is in reset
+=====================  ==========================  ======================================================
+bridge receive         usb domain, receive FIFO    no edge with ``usb_rd_n``, ``usb_oe_n`` and
+                                                   ``usb_rxf_n`` all low
+bridge transmit        usb domain                  no edge with ``usb_wr_n`` and ``usb_txe_n`` both low
+register bus           bus domain                  ``bus_ack`` stays low
+aux command path       controller, channel FIFOs   the command FIFO reports full
+=====================  ==========================  ======================================================
+
+A request that is waiting when its logic leaves reset, including one made
+in the first cycle after the reset ends, is served normally:
+
+* Words that the bridge holds while the usb domain is in reset stay in the
+  bridge and are read from the first cycles after the reset ends. After a lost
+  link only a ``SESSION`` frame is accepted, and a ``SESSION`` frame that
+  waits in the bridge is answered by ``SESSION_ACK``.
+* A register request that the engine holds over a bus domain reset is taken
+  again after the reset and answered with the register's value after reset.
+  A write held over the reset can therefore take effect twice.
+* An aux command offered when a controller or its channel FIFOs leave reset
+  is accepted once the FIFO has left reset on both sides. The controller
+  carries it out after its initialisation.
+
+A reset of the bus domain alone has no board source. It also restarts the
+link monitor, which holds the usb domain in reset until the bridge clock has
+given 1,024 clean toggles, and pulses ``usb_rst_n``. The session stays open.

@@ -109,7 +109,7 @@ Port         Pin   Function          Use
 Both reach their PLL through the dedicated path from the pad to the PLL
 reference input, without general routing. B4, the complement pin next to
 the oscillator input, is left unused. B30, next to the bridge clock, carries
-``usb_rst_n``, which changes only at power-up.
+``usb_rst_n``, which changes only in a reset of the bus domain.
 
 USB bridge and housekeeping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -31,6 +31,7 @@ File                                Content
 ``host.mem``                        host script, one 36-bit value per line
 ``expect.mem``                      expected card frames, 32-bit values
 ``sdram0.mem`` .. ``sdram3.mem``    optional backdoor contents of each channel's SDRAM
+``uart.mem``                        optional error log lines expected on ``uart_tx``
 ``case.txt``                        one line saying what the case shows
 ==================================  ===================================================
 
@@ -57,6 +58,9 @@ Op  Name                    Action
 5   host stall              stop reading the card's frames for N bridge cycles
 6   bridge clock period     set the ``usb_clk`` period to N ps
 7   board reset             pulse ``rst_n`` low for N ns
+8   forced reset            the testbench forces a reset for ``+force_ns`` (2 us by default):
+                            1 = sdram domain alone, 2 = bus domain alone once the engine holds a
+                            read of ``BUS_ID``, 3 = oscillator stopped
 15  end                     end of script, see completion below
 ==  ======================  ===================================================================
 
@@ -112,6 +116,37 @@ and 2 ms of card time covers every committed case. A frame that arrives once
 every record has been matched or passed over is unexpected and fails the
 case.
 
+Error log lines
+---------------
+
+``tb/models/uart_monitor.v`` receives ``uart_tx`` at 115,200 baud, 8N1, and
+samples every bit at 0.2, 0.5 and 0.8 of its width, so a bit that is short
+or long by more than about 3% over a character is a framing error. A line is
+the text before CR and LF. It must read ``E cc aaaaaaa h tttt dd`` in
+upper-case hexadecimal, as the host chapter gives it. A character cut by ``rst_n`` or by a PLL lock drop is
+discarded with its line.
+
+``uart.mem`` holds one 64-bit value per expected line, in the order of the
+error log records of the card model:
+
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+63..56   status code
+55..40   tile index, ``FFFF`` when none
+36       the descriptor address is not fixed by the model
+35..32   channel, 7 when none
+24..0    descriptor address, ``1FFFFFF`` when none
+=======  ==========================================================
+
+A value of all ones ends the list.
+With ``uart.mem`` present, every line must match the next record, with a
+dropped count of zero, and every record must have arrived when the case
+ends. A case that checks the log places a 2.5 ms idle (operation 1) after each
+record, which is longer than one 2.08 ms line, so no record waits behind
+another.
+Without ``uart.mem`` the lines are only printed.
+
 SDRAM preload
 -------------
 
@@ -149,6 +184,31 @@ case away from it, as listed here.
   descriptor halt are all optional.
 * Operation 2 is only placed where every earlier expected frame is
   mandatory, so the count it waits for is fixed.
+* A value that the model leaves open but the interface chapter fixes is
+  filled in by the generator from that chapter. This covers reset values
+  (zero unless the chapter gives one), ``SDRAM_STATUS`` of ``0xF``,
+  ``0xDEADBEEF`` for write-only and unmapped addresses at and above
+  ``0x1000`` and in the holes of the counter, flash and boot windows, and
+  ``BUF_SEQ`` while one buffer has never been filled. ``VERSION``, the flash
+  and boot status and record registers, and the page buffer depend on the
+  build and the flash part, so only their headers are compared.
+* A lost link is made by a bridge clock stop (operation 3) while the host is
+  stalled from the last wait. The host keeps the first 1,024 words that the
+  card sent after the stall began, and the card drops everything after them.
+  A frame cut by that boundary must be a ``RESULT`` frame, and neither it nor
+  any later frame of the old session is expected. A list whose remaining
+  frames fit in the 512-word transmit FIFO ends before the loss. One that
+  waits at a descriptor halts there with ``LINK_LOST``, and one whose frames
+  overflow the FIFO by two result frames or more halts at a descriptor that is
+  not known, so its ``HALT_ADDR`` and ``ERR_ADDR`` are read header only.
+  ``LINK_STATUS`` is read header only after a clock stop, because PLL C loses
+  its lock as well and either cause may be recorded.
+
+After operation 3, 4 or 7 the bridge model hunts for frame starts by the sync
+word until the ``SESSION_ACK`` of the session it opened last. A frame cut by
+the next sync word is dropped, a whole frame is compared only if it matches
+its record, and any other whole frame is dropped. The case fails if the host
+is still hunting at its end.
 
 The model refuses, with an exception, any script whose outcome it cannot
 fix: a batch or ``ACTWAIT`` for a buffer whose last use may still be running,
@@ -157,9 +217,14 @@ position is unknown, a gap inside a frame near the receive timeout, a
 transmit timeout whose preceding frames do not fill the testbench host's
 1,024-word buffer exactly, and a read of SDRAM that was never written. It
 models the receive timeout, the transmit timeout and a ``SESSION`` frame
-during a running list. It does not model a stopped bridge clock, a reset, a
-PLL lock loss or an SDRAM reinitialise, so the runner's disturbance
-variants (operations 3, 4 and 7 in mid-traffic, then the whole script again)
+during a running list. Between lists, once every expected frame has arrived,
+it also models a lost link by a bridge clock stop, an engine reset by a PLL B
+lock drop and a reinitialise of SDRAM. The engine reset gives the engine
+registers and the error log their reset values and keeps SDRAM and the bus
+registers, and the reinitialise changes nothing that the host can read. In
+any other place the model does not follow a stopped bridge clock, a reset, a
+PLL lock loss or an SDRAM reinitialise, so the runner's disturbance variants
+(operations 3, 4, 7 and 8 in mid-traffic, then the whole script again)
 compare only the second pass, with ``SESSION_ACK`` checked up to its
 identifier.
 
@@ -208,8 +273,250 @@ Case                           Size, KB  Shows
 ``session_burst``              16        three ``SESSION`` frames back to back, answered in order
 ``session_during_list``        68        a ``SESSION`` halts a running list with ``SESSION_ABORT``
 ``session_payload``            16        a ``SESSION`` with a payload is discarded as ``BAD_FRAME``
+``regs_reset``                 10        the reset value of every register, write-only and unmapped
+                                         addresses, address bits 31..16 ignored
+``regs_halt_reset``            1         ``HALT_ADDR``, ``HALT_WHERE``, ``ERR_ADDR`` and ``ERR_WHERE``
+                                         read zero before any halt
+``regs_access``                13        both polarities in every read-write register, writes to
+                                         read-only and unmapped addresses and their low-bit aliases
+                                         ignored, event and halt records, a snapshot, a start that
+                                         keeps the halt record
+``regs_running``               99        every kind of register access during a list of sixteen
+                                         ``MATVEC``, a start ignored, a snapshot in mid-stream
+``regs_cut_result``            15        the link is lost while the host holds 58 of the 69 words of
+                                         a ``RESULT`` frame, the host finds the ``SESSION_ACK`` by its
+                                         sync word and a new list runs on the kept weights
+``regs_uart_log``              5         one log line for each kind of halt and for a host event
+``reset_traffic``              112       32 reads of ``BUS_ID``, a 128 x 512 pack in all four
+                                         channels, one ``MATVEC`` and a read-back, the traffic of
+                                         the reset variants
+``reset_weights``              116       two packs and their lists loaded once, then a ``MATVEC`` on
+                                         a fresh batch after a transmit timeout, a lost link, an
+                                         engine reset and a reinitialise, with read-backs
 =============================  ========  =============================================================
 
 Each case keeps under about 0.3 ms of card time after the bridge reset. The
 longest are ``k8192``, whose batch and stream take about 85 us and 140 us,
-and ``crc_restart``.
+and ``crc_restart``. ``regs_uart_log`` is the exception: its six log lines
+and the idles between them take about 16 ms, so the runner gives it a 20 ms
+watchdog.
+``reset_weights`` takes about 1.7 ms, most of it in the idles that let the
+link come up and the channels initialise again after its events.
+
+Reset tests
+-----------
+
+Each domain is reset alone in mid-traffic by a variant of ``reset_traffic``.
+The bus domain and the sdram domain have no board source that resets them
+alone, because the reset pin and PLL A reset both together, so the
+testbench forces them (operation 8). It sets the reset synchronizers of the
+domain as the asynchronous reset would, and for the sdram domain also the
+channel FIFO reset and the engine hold, then releases them to leave reset
+on their own clocks. The force uses hierarchical names, so these variants
+run on the RTL only.
+
+===================  ================================  ========================  ================================
+Domain               Source                            Variant                   Access in the first cycle after
+===================  ================================  ========================  ================================
+bus                  forced under a held ``BUS_ID``    reset_traffic_bus         the held register read, answered
+                     read                                                        with ``BUS_ID``
+sdram (with engine)  forced, mid-stream                reset_traffic_sdram       a ``WRITE`` to channel 1, taken
+                                                                                 and written to SDRAM
+engine               PLL B lock, mid-stream            reset_traffic_engine      a ``WRITE`` to channel 1, taken
+                                                                                 and written to SDRAM
+usb                  PLL C lock, mid-load              reset_traffic_link        the ``SESSION`` frame waiting in
+                                                                                 the bridge, answered
+usb                  bridge clock stopped 100 us,      reset_traffic_clock_stop  the ``SESSION`` frame waiting in
+                     mid-stream                                                  the bridge, answered
+sdram, bus, engine   oscillator stopped 20 us, so      reset_traffic_oscillator  a ``WRITE`` to channel 1, and
+                     PLL A loses lock and stops                                  ``usb_rst_n`` low while the bus
+                     ``clk_bus``                                                 clock is stopped
+===================  ================================  ========================  ================================
+
+A PLL A lock drop with running clocks and a board reset are the smoke
+variants of the verification chapter.
+
+The ``WRITE`` goes to word ``0x1FFFF00 + n`` of channel 1 with the data
+``0xC0DE0000 + n``, where ``n`` counts the resets of the channel's controller
+or FIFOs since power-up. It is forced onto the channel's aux command port
+from the first engine cycle after that reset ends until the port takes it,
+and must be taken within 400 us. At the end of the case the SDRAM model must
+hold every word that was taken. The ``SESSION`` frame of the bridge variants
+is queued by the host as soon as the card's receive side is in reset, after
+the bridge has dropped any unsent rest of a cut frame.
+
+``reset_weights`` checks that the weights survive the other disturbances. It
+loads two packs and two lists once and then, after a transmit timeout, a lost
+link, an engine reset and a reinitialise of all four channels, sends only a
+batch and a start. Each ``MATVEC`` must match the model, and read-backs of
+both packs and of a list follow the events.
+
+Boot cases
+----------
+
+A boot case follows the card through one or more loads of the device. Each
+load is a stage, and each stage is a separate simulation of the image that
+the device would load, with the flash contents that the stage before left.
+When the image pulses ``prog_n`` in a stage that expects it, the testbench
+stops at the rising edge, where the device would start to configure, and
+writes the flash contents for the next stage. The runner builds the
+testbench twice, with ``GOLDEN`` at 1 and at 0, and runs the stages of a case
+in order. ``python3 tools/run_sim.py top boot`` runs every boot case, and
+``top all`` runs them after the other cases.
+
+A boot case folder holds these files, all written by ``model/gen_cases.py``:
+
+=================================  =========================================================
+File                               Content
+=================================  =========================================================
+``stages.txt``                     one line per stage: folder, image (``golden`` or
+                                   ``update``), ``reload`` or ``stay``, and plusargs
+``flash.mem``                      flash contents before the first stage
+``<stage>/host.mem``               host script of the stage
+``<stage>/expect.mem``             expected card frames of the stage
+``<stage>/flash_expect.mem``       bytes that the flash must hold when the stage ends
+``case.txt``                       one line saying what the case shows
+=================================  =========================================================
+
+The flash files hold one byte per line with ``@`` lines for byte addresses,
+which ``$readmemh`` also accepts. The status register is kept at address
+``0x1000000``. ``flash_expect.mem`` lists every byte that the model expects
+to be programmed, the first 32 bytes of the record page and the status
+register. A stage passes when every expected frame has arrived, the flash
+holds the expected bytes, the flash model saw no protocol error, and
+``prog_n`` pulsed for ``PROG_PULSE`` bus cycles (within half a cycle) if and
+only if the stage ends in a reload. A stage that fails stops its case.
+
+An image never sees the device fail to load the update. Where a case needs
+that fallback, the stage after a golden reload is another golden stage, and
+the testbench stands in for the device. The golden image is never loaded
+from a bitstream, and no bitstream is checked.
+
+Simulation settings
+~~~~~~~~~~~~~~~~~~~
+
+The boot builds lower three parameters of the top level so that every
+stage stays within a few milliseconds of card time. The flash model
+shortens its busy times in the same way.
+
+===================================  ===============  ================================
+Setting                              Boot builds      Design or part
+===================================  ===============  ================================
+``BUSY_TIMEOUT`` (bus cycles)        20,000           200,000,000
+``PROG_PULSE`` (bus cycles)          100              1,000
+``CONFIRM_TIMEOUT`` (bus cycles)     100,000          3,000,000,000
+Page program                         20 us            3 ms (ASSUMED)
+Sector erase                         50 us            2 s (ASSUMED)
+Status register write                10 us            15 ms (ASSUMED)
+===================================  ===============  ================================
+
+The host script has no poll, so the generator idles after each flash
+command for 1.3 times its length on the SPI bus and the busy time, and then
+reads ``FLASH_STATUS``. A command that is still running shows busy there
+and fails the case. ``CONFIRM_TIMEOUT`` must exceed the 1 ms bridge reset
+and the start of the session, because the host can only confirm once the
+link is up.
+
+Flash model
+~~~~~~~~~~~
+
+``tb/models/spi_flash_model.v`` is a generic 128-Mbit part in SPI mode 0
+with the commands, status bits and block protection of the flash and boot
+chapter. Programming only clears bits, a page program wraps inside its page,
+a read continues at address 0 after the last byte, and an erased byte reads
+0xFF. A write command takes effect when chip select rises after a whole
+byte, and a command cut inside a byte is ignored. For BP2-0 values that the
+chapter does not list, the model assumes the usual fractions of the array
+(64 KiB << (BP + 1) with SEC 0, and 4 KiB << (BP - 1) up to 32 KiB with
+SEC 1).
+
+The model prints an ``ERROR`` line and counts a violation for a command
+other than ``RDSR`` while busy, a write command without ``WREN``, an
+unknown opcode, a wrong number of address or data bytes, a clock that is
+high when chip select falls, chip select setup, hold or deselect time
+shorter than the part figures, ``flash_mosi`` changing inside its setup or
+hold time, a ``READ`` clock above 33 MHz, and ``flash_hold_n`` low. An erase
+or program that the protection bits refuse is ignored and counted
+separately, and a stage states how many it expects (``+flash_protected``).
+Its unit testbench, ``tb/unit/tb_spi_flash_model.v``, checks the commands,
+the page wrap, the protection rows of the chapter and one SEC 1 row, both
+planted faults, and the load, dump and compare of contents. It also commits
+each violation above once and checks that the model reports it. The model's
+checks for an unknown value on ``flash_mosi`` or ``flash_cs_n`` are not shown
+failing.
+
+Planted faults are set by plusargs of the model:
+
+==================================  ===============================================
+Plusarg                             Fault
+==================================  ===============================================
+``+flash_stuck_address=A``          the bits of ``+flash_stuck_mask=M`` at byte ``A``
+                                    stay 1
+``+flash_hang=N``                   the Nth program, erase or status write never
+                                    ends, and with 0 the part is busy from power-up
+==================================  ===============================================
+
+Expectations
+~~~~~~~~~~~~
+
+The card model does not know the flash and boot windows, so the generator
+takes every value read from them from the flash and boot chapter.
+``BOOT_WAIT`` depends on timing and is compared header only, except where
+the chapter fixes it at 0. ``BOOT_SLOTS`` is read only where the chapter
+fixes every field, because the slot of this boot is not defined for a
+golden image that did not jump. The status field of ``FLASH_STATUS`` is
+read only after the host has sent its own ``RDSR`` and while the status
+register does not change, so that it holds the same value whether or not
+the controller's internal polls update it.
+
+Committed boot cases
+~~~~~~~~~~~~~~~~~~~~
+
+==============================  ======  ===================================================
+Case                            Stages  Shows
+==============================  ======  ===================================================
+``boot_first_golden``           1       golden image without a record: ``NO_RECORD``, the
+                                        confirm key ignored, a restart reads the record again
+``boot_install``                2       install from the golden image (``WRSR``, erase,
+                                        program, read back, record), restart and jump, then
+                                        the host confirms in the update and no timeout follows
+``boot_confirm_timeout``        3       the update is not confirmed, reloads after
+                                        ``CONFIRM_TIMEOUT``, and the golden image records the
+                                        next attempt and jumps again
+``boot_attempt_limit``          4       attempts that fail to load (testbench fallback) and
+                                        end in a host reload with an erase held behind
+                                        ``boot_hold``, then ``LIMIT`` with attempt failed set,
+                                        also after a restart
+``boot_erase_while_waiting``    2       the host erases the record while the update waits, the
+                                        confirmation still writes its slot, and the golden
+                                        image then finds no record
+``boot_bad_magic``              2       a record with a wrong magic: ``NO_RECORD`` in the
+                                        golden image, ``NO_ATTEMPT`` and no timeout in an update
+                                        loaded through JTAG
+``boot_write_failed``           1       a stuck bit in slot 0: ``WRITE_FAILED`` and no jump,
+                                        also after a restart
+``boot_confirm_write_failed``   1       a stuck bit 1 in slot 0: each confirmation gives
+                                        ``WRITE_FAILED`` with the wait kept, then a host reload
+``boot_flash_timeout``          2       a part that stays busy: ``FLASH_ERROR`` in both images,
+                                        ``TIMEOUT`` on a host erase, and the update still reloads
+``boot_protect``                1       ``PROTECTED``, ``UNPROTECT``, ``BAD_COMMAND`` and
+                                        ``BAD_LENGTH`` refusals, ``FAST_READ`` across a page,
+                                        and writes that BP 110 and 111 let through
+                                        ``flash_ctrl`` but the part ignores
+==============================  ======  ===================================================
+
+Six entries of the runner's negative list show these checks failing on a
+bad input: a changed expected byte in the flash model's unit testbench, and
+in the boot cases a changed expected frame word, a changed expected flash
+byte, a stage told to expect no reload, a wrong ``prog_n`` pulse length and
+a wrong count of protected writes.
+
+Not covered
+~~~~~~~~~~~
+
+The boot cases do not meet two requests in one cycle (a key with the
+timeout, a host command with a ``boot_ctrl`` command) and do not reset the
+bus domain during the wait or the pulse. A command held behind
+``boot_hold`` is only seen not to start before the reload, because the
+device always reloads in these cases. The cases run on the RTL only,
+because the gate-level netlist has no parameters to lower.

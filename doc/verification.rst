@@ -5,7 +5,8 @@ The design is verified by one top-level testbench, which runs the real
 ``mxv_top`` against behavioural models of the board, and by unit testbenches
 for the blocks whose behaviour is easiest to reach from their own ports. All
 testbenches are written from the interface, units, numerics and test case
-chapters and never look inside the RTL. Each prints one line
+chapters and never look inside the RTL, except for the reset checks of the
+top level. Each prints one line
 ``N passed, N failed`` and ends with ``$fatal`` when a check failed, so the
 simulator exits non-zero. The same sources run in Icarus
 (``iverilog -g2012``) and in Verilator (``--binary --timing``).
@@ -53,8 +54,11 @@ second pass must match the case as if nothing had happened. A reset of the
 SDRAM domain (reset pin or PLL A lock) lets the SDRAM models accept CKE low and
 a new initialisation, and the refresh gap counts again from it. The runner
 names these variants, and ``top all`` runs them after the committed cases.
-The first access after a disturbance therefore comes 2 ms after it, not in the
-first cycle after the reset ends.
+With ``+first_access=1`` the host does not wait the 2 ms. It queues the
+first frame of the second pass while the card's receive side is still in
+reset, so that frame waits in the bridge in the first cycle after the reset
+ends. Operation 8 forces the resets that have no board source, as described
+in the test case chapter.
 
 =========================  =============  ===============================================
 Variant                    Case           Disturbance
@@ -66,7 +70,46 @@ smoke_link_reset           smoke          PLL C lock dropped after 2 frames
 smoke_clock_stop           smoke          bridge clock stopped for 100 us after 4 frames,
                                           mid-matrix
 several_tiles_board_reset  several_tiles  ``rst_n`` low for 1 us after 3 frames
+reset_traffic_bus          reset_traffic  bus domain forced into reset for 2 us under a
+                                          held read of ``BUS_ID``, after 3 frames
+reset_traffic_sdram        reset_traffic  sdram domain forced into reset for 2 us after
+                                          35 frames, mid-stream, first-cycle ``WRITE``
+reset_traffic_engine       reset_traffic  PLL B lock dropped after 35 frames, mid-stream,
+                                          first-cycle ``WRITE``
+reset_traffic_link         reset_traffic  PLL C lock dropped after 33 frames, mid-load,
+                                          ``SESSION`` waiting in the bridge
+reset_traffic_clock_stop   reset_traffic  bridge clock stopped for 100 us after 35 frames,
+                                          ``SESSION`` waiting in the bridge
+reset_traffic_oscillator   reset_traffic  oscillator stopped for 20 us after 35 frames,
+                                          first-cycle ``WRITE``
 =========================  =============  ===============================================
+
+The reset checks run in every top-level case on the RTL and count as one
+pass. A port is in reset at a rising edge of its clock when its reset was
+high at the falling edge before the previous rising edge, because the
+synchronous resets act one edge after the asynchronous assertion. X or Z
+counts as asserted for a reset and as active for a strobe.
+
+=========================  ====================================================================
+Check                      Rule
+=========================  ====================================================================
+bridge receive             no edge with ``usb_rd_n``, ``usb_oe_n`` and ``usb_rxf_n`` low while
+                           ``rst_usb`` or the host FIFO reset is in reset
+bridge transmit            no edge with ``usb_wr_n`` and ``usb_txe_n`` low while ``rst_usb``
+                           is in reset
+register bus               ``bus_ack`` low while ``rst_bus`` is in reset
+aux command                no entry taken by a channel's command FIFO while its controller
+                           reset or ``fifo_arst`` is in reset
+first bridge word          with ``+first_access``, ``usb_rxf_n`` low at the first bridge edge
+                           after ``rst_usb`` falls following the disturbance
+first register access      after a forced bus reset, ``bus_req`` high at the first bus edge
+                           out of reset and the next ``bus_ack`` carrying ``0x42555331``
+first aux command          with ``+first_command``, every forced ``WRITE`` taken within 400 us
+                           and found in the SDRAM model at the end, at least two taken
+``usb_rst_n``              after an oscillator stop, low 1 us after PLL A loses lock, still
+                           low when the oscillator restarts, and high between 999 us and
+                           1,001 us after ``rst_bus`` falls
+=========================  ====================================================================
 
 ========================  ================================================================
 Plusarg                   Effect
@@ -77,8 +120,15 @@ Plusarg                   Effect
 ``+wait_limit_ns=F``      limit of each wait of operations 2 and 15
 ``+rate_min=P``           stream rate bar in percent
 ``+corrupt_expect=N``     flips bit 0 of word ``N`` of ``expect.mem`` (negative test)
-``+disturb_op=N``         operation 3, 4 or 7 run once in the first pass, see above
-``+disturb_arg=N``        its argument, ns for operations 3 and 7, the PLL for operation 4
+``+disturb_op=N``         operation 3, 4, 7 or 8 run once in the first pass, see above
+``+disturb_arg=N``        its argument, ns for operations 3 and 7, the PLL for operation 4,
+                          the kind of forced reset for operation 8
+``+force_ns=F``           length of a forced reset or oscillator stop, 2 us by default
+``+first_access=N``       1 queues the second pass during the reset, 2 queues it 100 cycles
+                          late (negative test)
+``+first_command=1``      forces a ``WRITE`` into channel 1 after each reset of its controller
+                          or FIFOs
+``+negative_reset=N``     plants a fault for a reset check (negative tests)
 ``+disturb_at_frames=N``  frames received before the disturbance
 ``+disturb_quiet_ns=F``   silence after the disturbance, 2 ms by default
 ``+pll_lock_ns=F``        PLL lock time, 2 us by default
@@ -386,6 +436,38 @@ top smoke          ``+corrupt_expect=3``       mismatch in word
 The ``sdram_model`` test itself consists of bad inputs: each of its
 scenarios breaks one rule and must raise exactly that class.
 
+The reset checks are shown failing by planted faults (``+negative_reset``)
+and a late host (``+first_access=2``) in the runs below.
+
+========================  ==============================================  ================================================
+Run                       Bad input                                       Message that must appear
+========================  ==============================================  ================================================
+reset_traffic             ``bus_ack`` forced high in the power-up reset   register acknowledge while the bus domain was in
+                                                                          reset
+reset_traffic             channel 1 command port forced valid and ready   aux command taken while its controller or fifos
+                          in the power-up reset                           were in reset
+reset_traffic_link        read strobes forced low in the usb reset        bridge word read while the usb domain
+reset_traffic_link        second pass queued 100 cycles after the reset   no bridge word waiting in the first bridge cycle
+reset_traffic_bus         ``BUS_ID`` expected with bit 0 flipped          not served with BUS_ID
+reset_traffic_sdram       written word expected with bit 0 flipped        did not reach the SDRAM
+reset_traffic_oscillator  ``usb_rst_n`` forced high during the stop       usb_rst_n is not low 1 us after PLL A lost lock
+========================  ==============================================  ================================================
+
+Routed timing
+-------------
+
+``tools/timing_summary.py`` reads the ``report.json`` and the log of each
+routed run. Setup is met when every clock's achieved frequency is at least
+its constraint. Hold is taken from nextpnr's own post-route analysis, which
+checks the earliest data arrival against the capture flop's hold time and
+the routed clock skew. nextpnr lists hold violations under
+``N Hold/min time violations`` only when there are some, so a log without
+such a line passes only if it also contains, after ``Routing complete``, the
+critical path reports, the ``Max frequency`` lines and the slack histogram
+that are printed with that list. A missing section fails the run, and so
+does any line containing ``Hold/min time violation``. The pytest cases in
+``tests/test_flow_tools.py`` show both failures on edited logs.
+
 Test plan
 ---------
 
@@ -434,9 +516,9 @@ top numerics_edge              NaN, overflow, infinities, subnormals, -0        
 top smoke_board_reset          board reset mid-load, then the case again            resets                passes (Verilator)
 top smoke_sdram_reset          PLL A lock loss mid-load, then the case again        review 7, resets      passes (Verilator)
 top smoke_engine_reset         PLL B lock loss mid-load, then the case again        review 7, resets      passes (Verilator)
-top smoke_link_reset           PLL C lock loss mid-load, then the case again        review 5, resets      fails: ``SESSION_ACK`` status
-top smoke_clock_stop           bridge clock stopped mid-matrix, then the case       review 4              fails: three results missing
-                               again                                                                      before ``NOTIFY``
+top smoke_link_reset           PLL C lock loss mid-load, then the case again        review 5, resets      passes (Verilator)
+top smoke_clock_stop           bridge clock stopped mid-matrix, then the case       review 4              passes (Verilator)
+                               again
 top several_tiles_board_reset  board reset in a longer case                         resets                passes (Verilator)
 top full_8192                  8,192-square matrix at 70% or better                 rate                  passes (Verilator), 98.3% on
                                                                                                           every channel, 143 s
@@ -451,12 +533,36 @@ coverage                       90% of the RTL's lines over all cases            
                                                                                                           variants, below the bar
 lost link cases                link cut in a batch and in a result frame, TX        review 5, 11, 13      no case
                                timeout, silent host restart
-domain resets in               each domain reset alone while a matrix streams,      review 7              no case
-mid-stream                     with a read-back of SDRAM
+top reset_traffic              traffic of the reset variants, undisturbed           resets                passes (Verilator)
+top reset_traffic_bus          bus domain alone, first-cycle register read          resets                passes (Verilator)
+top reset_traffic_sdram        sdram domain alone mid-stream, first-cycle           review 7, resets      passes (Verilator)
+                               ``WRITE``
+top reset_traffic_engine       PLL B lock loss mid-stream, first-cycle ``WRITE``    review 7, resets      passes (Verilator)
+top reset_traffic_link         PLL C lock loss mid-load, ``SESSION`` waiting in     review 5, resets      passes (Verilator)
+                               the bridge
+top reset_traffic_clock_stop   bridge clock stopped mid-stream, ``SESSION``         review 4, resets      passes (Verilator)
+                               waiting in the bridge
+top reset_traffic_oscillator   PLL A lock loss with ``clk_bus`` stopped,            resets                fails: tRAS maximum exceeded
+                               ``usb_rst_n``, first-cycle ``WRITE``                                       on every channel (see below),
+                                                                                                          reset checks pass
+top reset_weights              MATVEC on the kept weights after a transmit          review 7, resets      passes (Verilator)
+                               timeout, a lost link, an engine reset and a
+                               reinitialise, with read-backs
 =============================  ===================================================  ====================  =============================
 
 Open findings
 -------------
+
+In ``reset_traffic_oscillator`` the oscillator stops for 20 us while the
+channels stream. PLL A loses lock and the sdram domain is reset with a row
+open in every bank that was streaming. The controller then runs its whole
+power-up sequence, whose 100 us wait issues no PRECHARGE and no refresh, so
+each row stays open about 116 us after its ACTIVE and the SDRAM models
+report the tRAS maximum of 120 us three times per channel. A PLL A lock loss
+with running clocks (``smoke_sdram_reset``) stays about 102 us, inside the
+limit by a small margin. The weights are therefore not assured over a PLL A
+lock loss on real parts. The controller has to start at PRECHARGE ALL after
+a reset of a part that was already initialised.
 
 A ``SESSION`` frame halts the RTL's sequencer with ``SESSION_ABORT`` and
 writes an error log record even when no list runs, while the model answers it

@@ -63,6 +63,10 @@ RESET_VALUES = {
     LIST_BASE: 0, LIST_LIMIT: 0x2000000, FRAME_TIMEOUT: 131072, TX_TIMEOUT: 1 << 24,
     SCRATCH: 0, LINK_TIMEOUT: 1000,
 }
+
+# bits kept by the list registers
+REGISTER_MASK = {LIST_BASE: 0x01FFFFF8, LIST_LIMIT: 0x03FFFFFF}
+
 WRITE_ONLY = (SEQ_CTRL, SNAP)
 
 # link causes in LINK_STATUS
@@ -408,7 +412,7 @@ class Card:
             if data & 1:
                 self.start()
         elif address in (LIST_BASE, LIST_LIMIT, FRAME_TIMEOUT, TX_TIMEOUT, SCRATCH, LINK_TIMEOUT):
-            self.registers[address] = data
+            self.registers[address] = data & REGISTER_MASK.get(address, 0xFFFFFFFF)
         elif address == SDRAM_CTRL and data & 0xF:
             raise ModelError("SDRAM reinitialise is not modelled")
         return True

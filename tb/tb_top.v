@@ -7,7 +7,12 @@
 // assumed read round trip from the forwarded clock edge back to the capture register
 `define SDRAM_BOARD_NS 2.5
 
-module tb_top;
+module tb_top #(
+    parameter GOLDEN = 1,
+    parameter BUSY_TIMEOUT = 200000000,
+    parameter PROG_PULSE = 1000,
+    parameter [31:0] CONFIRM_TIMEOUT = 32'd3000000000
+);
 
     import tb_control::*;
 
@@ -22,7 +27,11 @@ module tb_top;
         osc_half = 20.0 * (1.0 + osc_ppm * 1.0e-6);
     end
 
-    always #(osc_half) clk_osc = !clk_osc;
+    // held low while the testbench stops the oscillator
+    reg osc_stopped = 1'b0;
+    reg sdram_forced = 1'b0;
+
+    always #(osc_half) clk_osc = osc_stopped ? 1'b0 : !clk_osc;
 
     // board reset, released after power-up and pulsed by the host script
     reg  power_on_n = 1'b0;
@@ -57,12 +66,17 @@ module tb_top;
     wire [31:0] usb_data;
     wire [3:0]  usb_be;
     wire        usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n, usb_rst_n;
-    wire        flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
+    wire        flash_cs_n, flash_mosi, flash_miso, flash_wp_n, flash_hold_n;
     wire        prog_n;
     wire [7:0]  led;
     wire        uart_tx;
 
+`ifdef NETLIST
     mxv_top dut (
+`else
+    mxv_top #(.GOLDEN(GOLDEN), .BUSY_TIMEOUT(BUSY_TIMEOUT), .PROG_PULSE(PROG_PULSE),
+              .CONFIRM_TIMEOUT(CONFIRM_TIMEOUT)) dut (
+`endif
         .clk_osc(clk_osc),
         .rst_n(rst_n),
 
@@ -80,7 +94,7 @@ module tb_top;
         .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
         .usb_siwu_n(usb_siwu_n), .usb_rst_n(usb_rst_n),
 
-        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(1'b1),
+        .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(flash_miso),
         .flash_wp_n(flash_wp_n), .flash_hold_n(flash_hold_n),
 
         .prog_n(prog_n), .led(led), .uart_tx(uart_tx), .uart_rx(1'b1)
@@ -103,9 +117,9 @@ module tb_top;
         .clk(sd3_clk), .cke(sd3_cke), .ras_n(sd3_ras_n), .cas_n(sd3_cas_n), .we_n(sd3_we_n),
         .ba(sd3_ba), .a(sd3_a), .dqm(sd3_dqm), .dq(sd3_dq));
 
-    // a reset of the sdram domain (reset pin or PLL A lock) stops the controllers, so the refresh gap
-    // counts again from their next initialisation
-    wire sdram_domain_reset = !rst_n || pll_drop[1];
+    // a reset of the sdram domain (reset pin, PLL A lock, forced, oscillator stop) stops the
+    // controllers, so the refresh gap counts again from their next initialisation
+    wire sdram_domain_reset = !rst_n || pll_drop[1] || sdram_forced || osc_stopped;
 
     always @(posedge sdram_domain_reset) begin
         sdram0.refresh_check_paused = 1'b1;
@@ -114,11 +128,452 @@ module tb_top;
         sdram3.refresh_check_paused = 1'b1;
     end
 
+`ifndef NETLIST
+    // forced domain resets and the reset checks, by hierarchical name, so not in the gate-level run
+    integer reset_errors = 0;
+    integer first_accesses = 0;
+    integer negative_reset = 0;
+
+    task reset_error(input [8*96-1:0] text);
+        begin
+            reset_errors = reset_errors + 1;
+            if (reset_errors <= 10)
+                $display("ERROR reset check at %0t: %0s", $time, text);
+        end
+    endtask
+
+    initial given = $value$plusargs("force_ns=%f", force_ns);
+
+    always @(dut.rst_usb or dut.host_fifo_arst)
+        usb_side_reset = dut.rst_usb !== 1'b0 || dut.host_fifo_arst !== 1'b0;
+
+    // the sdram domain alone: its synchronizers, the channel fifos and the engine hold, as arst_sdram
+    // would set them, while the bus domain runs on
+    task force_sdram_reset;
+        begin
+            sdram_forced = 1'b1;
+            force dut.clocks.sdram_reset.stages = 3'b111;
+            force dut.channel_resets[0].sdram_reset.stages = 3'b111;
+            force dut.channel_resets[1].sdram_reset.stages = 3'b111;
+            force dut.channel_resets[2].sdram_reset.stages = 3'b111;
+            force dut.channel_resets[3].sdram_reset.stages = 3'b111;
+            force dut.channel_fifo_arst = 1'b1;
+            force dut.clocks.engine_hold = 1'b1;
+            #(force_ns);
+            release dut.clocks.sdram_reset.stages;
+            release dut.channel_resets[0].sdram_reset.stages;
+            release dut.channel_resets[1].sdram_reset.stages;
+            release dut.channel_resets[2].sdram_reset.stages;
+            release dut.channel_resets[3].sdram_reset.stages;
+            release dut.channel_fifo_arst;
+            release dut.clocks.engine_hold;
+            sdram_forced = 1'b0;
+        end
+    endtask
+
+    // the bus domain alone, while the engine holds a read of BUS_ID, so that the request is there in
+    // the first bus cycle after the reset
+    reg bus_first_armed = 1'b0;
+    integer bus_resets = 0;
+    integer bus_first_served = 0;
+
+    task force_bus_reset;
+        real started;
+        begin
+            started = $realtime;
+            while (!(dut.bus_req === 1'b1 && dut.bus_we === 1'b0 && dut.bus_addr === 16'h1000) &&
+                   $realtime - started < 100000.0)
+                #10;
+            if (dut.bus_req !== 1'b1) begin
+                reset_error("no read of BUS_ID came within 100 us to force the bus reset under");
+            end else begin
+                force dut.clocks.bus_reset.stages = 3'b111;
+                #(force_ns);
+                bus_first_armed = 1'b1;
+                bus_resets = bus_resets + 1;
+                release dut.clocks.bus_reset.stages;
+            end
+        end
+    endtask
+
+    // oscillator stop: every PLL A output stops, so the bus clock is not there to clock usb_rst_n
+    task stop_oscillator;
+        real stopped_at;
+        real released_at;
+        begin
+            osc_stopped = 1'b1;
+            stopped_at = $realtime;
+            wait (dut.lock_a !== 1'b1);
+            #1000;
+            if (usb_rst_n !== 1'b0)
+                reset_error("usb_rst_n is not low 1 us after PLL A lost lock with the bus clock stopped");
+            if ($realtime - stopped_at < force_ns)
+                #(force_ns - ($realtime - stopped_at));
+            if (usb_rst_n !== 1'b0)
+                reset_error("usb_rst_n is not low at the end of the oscillator stop");
+            osc_stopped = 1'b0;
+
+            wait (dut.rst_bus === 1'b0);
+            released_at = $realtime;
+            fork : bridge_release
+                wait (usb_rst_n === 1'b1);
+                #2000000;
+            join_any
+            disable bridge_release;
+            if (usb_rst_n !== 1'b1)
+                reset_error("usb_rst_n still low 2 ms after the bus domain left reset");
+            else if ($realtime - released_at < 999000.0 || $realtime - released_at > 1001000.0)
+                reset_error("usb_rst_n did not rise 50,000 bus cycles after the bus domain left reset");
+            else
+                $display("usb_rst_n rose %0.0f ns after the bus domain left reset", $realtime - released_at);
+        end
+    endtask
+
+    always begin
+        wait (force_busy);
+        case (force_kind)
+            1: force_sdram_reset;
+            2: force_bus_reset;
+            3: stop_oscillator;
+            default: reset_error("unknown forced reset");
+        endcase
+        force_busy = 1'b0;
+    end
+
+    // a port takes no transfer at a rising edge if its reset was high at the falling edge before the
+    // previous rising edge, since synchronous resets act one edge after the asynchronous assertion.
+    // the samples start low, so the outputs are not judged before the first edge has reset them.
+    reg usb_reset_late = 1'b0, usb_reset_early = 1'b0, usb_reset_now = 1'b1;
+    reg rx_reset_late = 1'b0, rx_reset_early = 1'b0;
+    reg usb_first_armed = 1'b0;
+    reg usb_first_done = 1'b0;
+    integer first_access = 0;
+
+    initial given = $value$plusargs("first_access=%d", first_access);
+
+    always @(negedge usb_clk) begin
+        usb_reset_early = usb_reset_late;
+        usb_reset_late = dut.rst_usb !== 1'b0;
+        rx_reset_early = rx_reset_late;
+        rx_reset_late = usb_side_reset;
+    end
+
+    always @(posedge usb_clk) begin
+        if (rx_reset_early && usb_rd_n !== 1'b1 && usb_oe_n !== 1'b1 && usb_rxf_n === 1'b0)
+            reset_error("bridge word read while the usb domain or the receive fifo was in reset");
+        if (usb_reset_early && usb_wr_n !== 1'b1 && usb_txe_n === 1'b0)
+            reset_error("bridge word written while the usb domain was in reset");
+
+        // the bridge holds the host's next frame when the usb domain leaves reset after a disturbance
+        if (first_access && bridge.disturbed && !usb_first_done && usb_reset_now && dut.rst_usb === 1'b0)
+            usb_first_armed = 1'b1;
+        if (usb_first_armed) begin
+            usb_first_armed = 1'b0;
+            usb_first_done = 1'b1;
+            if (usb_rxf_n === 1'b0) begin
+                first_accesses = first_accesses + 1;
+                $display("bridge word waiting in the first bridge cycle after the usb reset, at %0t", $time);
+            end else begin
+                reset_error("no bridge word waiting in the first bridge cycle after the usb reset");
+            end
+        end
+        usb_reset_now = dut.rst_usb !== 1'b0;
+    end
+
+    // register bus
+    reg bus_reset_late = 1'b0, bus_reset_early = 1'b0, bus_reset_now = 1'b1;
+    reg bus_first_waiting = 1'b0;
+
+    always @(negedge dut.clk_bus) begin
+        bus_reset_early = bus_reset_late;
+        bus_reset_late = dut.rst_bus !== 1'b0;
+    end
+
+    always @(posedge dut.clk_bus) begin
+        if (bus_reset_early && dut.bus_ack !== 1'b0)
+            reset_error("register acknowledge while the bus domain was in reset");
+
+        if (bus_first_armed && bus_reset_now && dut.rst_bus === 1'b0) begin
+            bus_first_armed = 1'b0;
+            if (dut.bus_req === 1'b1)
+                bus_first_waiting = 1'b1;
+            else
+                reset_error("no register request in the first bus cycle after the bus reset");
+        end
+        if (bus_first_waiting && dut.bus_ack === 1'b1) begin
+            bus_first_waiting = 1'b0;
+            if (dut.bus_rdata === (32'h4255_5331 ^ (negative_reset == 5))) begin
+                first_accesses = first_accesses + 1;
+                bus_first_served = bus_first_served + 1;
+                $display("register read in the first bus cycle after the bus reset served with BUS_ID, at %0t", $time);
+            end else begin
+                reset_error("register read in the first bus cycle after the bus reset not served with BUS_ID");
+                $display("      read %h", dut.bus_rdata);
+            end
+        end
+        bus_reset_now = dut.rst_bus !== 1'b0;
+    end
+
+    // aux command port of each channel, blocked while its controller or its fifos are in reset
+    wire [3:0] command_reset = {
+        dut.channel3.rst_sdram !== 1'b0 || dut.channel3.fifo_arst !== 1'b0,
+        dut.channel2.rst_sdram !== 1'b0 || dut.channel2.fifo_arst !== 1'b0,
+        dut.channel1.rst_sdram !== 1'b0 || dut.channel1.fifo_arst !== 1'b0,
+        dut.channel0.rst_sdram !== 1'b0 || dut.channel0.fifo_arst !== 1'b0};
+    wire [3:0] command_taken = {
+        dut.channel3.aux_valid !== 1'b0 && dut.channel3.aux_ready !== 1'b0,
+        dut.channel2.aux_valid !== 1'b0 && dut.channel2.aux_ready !== 1'b0,
+        dut.channel1.aux_valid !== 1'b0 && dut.channel1.aux_ready !== 1'b0,
+        dut.channel0.aux_valid !== 1'b0 && dut.channel0.aux_ready !== 1'b0};
+    reg [3:0] command_reset_late = 4'h0, command_reset_early = 4'h0;
+
+    always @(negedge dut.clk_engine) begin
+        command_reset_early = command_reset_late;
+        command_reset_late = command_reset;
+    end
+
+    always @(posedge dut.clk_engine)
+        if (|(command_reset_early & command_taken))
+            reset_error("aux command taken while its controller or fifos were in reset");
+
+    // with +first_command, a WRITE to channel 1 waits at the command port from the first engine
+    // cycle after each reset of the channel's controller or fifos, until it is taken
+    localparam [24:0] COMMAND_BASE = 25'h1FFFF00;
+
+    integer    first_command = 0;
+    integer    commands_offered = 0;
+    integer    commands_taken = 0;
+    reg        command_blocked = 1'b1;
+    reg        command_offered = 1'b0;
+    reg        command_accepted = 1'b0;
+    reg [63:0] command_word = 64'h0;
+    reg [31:0] command_done = 32'h0;
+    real       command_since;
+
+    initial given = $value$plusargs("first_command=%d", first_command);
+
+    always @(posedge dut.clk_engine) begin
+        command_accepted = command_offered && command_taken[1];
+        if (command_offered && !command_accepted && $realtime - command_since > 400000.0) begin
+            reset_error("aux command after the reset not taken within 400 us");
+            command_offered = 1'b0;
+            release dut.channel1.aux_valid;
+            release dut.channel1.aux_cmd;
+        end
+    end
+
+    always @(negedge dut.clk_engine) begin
+        if (command_accepted) begin
+            command_accepted = 1'b0;
+            command_offered = 1'b0;
+            commands_taken = commands_taken + 1;
+            command_done[(commands_offered - 1) % 32] = 1'b1;
+            release dut.channel1.aux_valid;
+            release dut.channel1.aux_cmd;
+        end
+        if (first_command && command_blocked && !command_reset[1] && !command_offered) begin
+            command_word = {4'h1, 3'b000, COMMAND_BASE + commands_offered[24:0], 32'hC0DE_0000 + commands_offered};
+            force dut.channel1.aux_cmd = command_word;
+            force dut.channel1.aux_valid = 1'b1;
+            command_offered = 1'b1;
+            command_since = $realtime;
+            commands_offered = commands_offered + 1;
+        end
+        command_blocked = command_reset[1];
+    end
+
+    // negative tests, each plants one fault that a check above must report
+    initial begin
+        given = $value$plusargs("negative_reset=%d", negative_reset);
+        case (negative_reset)
+            1: begin
+                wait (bridge.disturbed && !bridge.discarding && usb_rxf_n === 1'b0 && dut.rst_usb === 1'b1);
+                @(negedge usb_clk);
+                force dut.host.bridge.rd_n_q = 1'b0;
+                force dut.host.bridge.oe_n_q = 1'b0;
+                repeat (4) @(negedge usb_clk);
+                release dut.host.bridge.rd_n_q;
+                release dut.host.bridge.oe_n_q;
+            end
+            2: begin
+                wait (dut.rst_bus === 1'b1);
+                force dut.registers.bus_ack = 1'b1;
+                wait (dut.rst_bus === 1'b0);
+                release dut.registers.bus_ack;
+            end
+            3: begin
+                wait (dut.channel1.fifo_arst === 1'b1);
+                force dut.channel1.aux_valid = 1'b1;
+                force dut.channel1.aux_ready = 1'b1;
+                #1000;
+                release dut.channel1.aux_valid;
+                release dut.channel1.aux_ready;
+            end
+            7: begin
+                wait (osc_stopped);
+                force dut.link.usb_rst_n = 1'b1;
+                wait (!osc_stopped);
+                release dut.link.usb_rst_n;
+            end
+            default: ;
+        endcase
+    end
+
+    task check_resets(inout integer passed, inout integer failed);
+        integer index;
+        begin
+            if (first_command) begin
+                for (index = 0; index < commands_offered && index < 32; index = index + 1)
+                    if (command_done[index] &&
+                        sdram1.mem_read(COMMAND_BASE + index) !== ((32'hC0DE_0000 + index) ^ (negative_reset == 6))) begin
+                        reset_error("a WRITE taken after a reset did not reach the SDRAM");
+                        $display("      word %h holds %h", COMMAND_BASE + index, sdram1.mem_read(COMMAND_BASE + index));
+                    end
+                if (commands_taken < 2)
+                    reset_error("fewer than two first-cycle commands were taken");
+                $display("first-cycle commands: %0d offered, %0d taken", commands_offered, commands_taken);
+            end
+            if (first_access && bridge.disturbed && first_accesses == 0)
+                reset_error("no first-cycle access was made after the disturbance");
+            if (bus_first_served != bus_resets)
+                reset_error("a register request pending over a bus reset was not served");
+            if (reset_errors == 0) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("ERROR %0d reset check failures", reset_errors);
+            end
+        end
+    endtask
+`endif
+
     bridge_model bridge (
         .usb_clk(usb_clk), .usb_data(usb_data), .usb_be(usb_be),
         .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
         .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
         .usb_rst_n(usb_rst_n), .board_rst_n(board_rst_n), .done());
+
+    // spi flash, whose contents a case may load, compare and dump for the next simulated reload
+    pullup (flash_miso);
+
+    // icarus does not carry a package variable through a port connection, so it is copied here
+    reg flash_sck = 1'b0;
+
+    always @(flash_clock)
+        flash_sck = flash_clock;
+
+    spi_flash_model flash (
+        .cs_n(flash_cs_n), .sck(flash_sck), .si(flash_mosi), .wp_n(flash_wp_n), .hold_n(flash_hold_n),
+        .so(flash_miso));
+
+    string  flash_load = "";
+    string  flash_dump = "";
+    string  flash_expect = "";
+    integer reload_expected = 0;
+    integer protected_expected = 0;
+    integer prog_pulses = 0;
+    integer prog_errors = 0;
+    integer pulse_cycles = PROG_PULSE;
+    real    prog_fall = 0.0;
+
+    initial begin
+        given = $value$plusargs("flash_load=%s", flash_load);
+        given = $value$plusargs("flash_dump=%s", flash_dump);
+        given = $value$plusargs("flash_expect=%s", flash_expect);
+        given = $value$plusargs("reload=%d", reload_expected);
+        given = $value$plusargs("flash_protected=%d", protected_expected);
+        given = $value$plusargs("prog_pulse_cycles=%d", pulse_cycles);
+        #1;
+        if (flash_load != "")
+            flash.load(flash_load);
+    end
+
+    // a prog_n pulse ends the run when the case expects the device to reload
+    always @(negedge prog_n)
+        if (rst_n === 1'b1)
+            prog_fall = $realtime;
+
+    always @(posedge prog_n)
+        if (rst_n === 1'b1 && prog_fall > 0.0) begin
+            prog_pulses = prog_pulses + 1;
+            $display("prog_n low for %0.0f ns at %0.0f ns", $realtime - prog_fall, prog_fall);
+            // half a bus cycle either way, plus 0.1% for an oscillator offset
+            if ($realtime - prog_fall < pulse_cycles * 19.98 - 10.0 || $realtime - prog_fall > pulse_cycles * 20.02 + 10.0) begin
+                prog_errors = prog_errors + 1;
+                $display("ERROR prog_n pulse is not %0d bus cycles long", pulse_cycles);
+            end
+            if (reload_expected) begin
+                finish_reload;
+            end else begin
+                prog_errors = prog_errors + 1;
+                $display("ERROR prog_n pulsed in a run that expects no reload");
+            end
+        end
+
+    task check_flash(inout integer passed, inout integer failed);
+        integer mismatches;
+        begin
+            if (flash.violations != 0)
+                failed = failed + 1;
+            if (prog_errors != 0)
+                failed = failed + 1;
+            if (flash.protected_ignored == protected_expected) begin
+                if (protected_expected != 0)
+                    passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("ERROR the flash ignored %0d protected writes, %0d expected", flash.protected_ignored,
+                         protected_expected);
+            end
+            if (flash_expect != "") begin
+                flash.read_file(flash_expect, 1'b1, mismatches);
+                if (mismatches == 0) begin
+                    passed = passed + 1;
+                end else begin
+                    failed = failed + 1;
+                    $display("ERROR %0d flash bytes differ from %0s", mismatches, flash_expect);
+                end
+            end
+            $display("flash: %0d programs, %0d erases, %0d status writes, %0d protected writes ignored, %0d commands cut",
+                     flash.programs, flash.erases, flash.status_writes, flash.protected_ignored, flash.cut_commands);
+            if (flash_dump != "")
+                flash.dump(flash_dump);
+        end
+    endtask
+
+    // the run stops where the device would start to configure, so the sdram is judged only on its
+    // timing checks and the bridge on the frames it has matched so far
+    task finish_reload;
+        integer passed;
+        integer failed;
+        begin
+            passed = bridge.passed;
+            failed = bridge.failed;
+            if (prog_errors == 0)
+                passed = passed + 1;
+            if (bridge.mandatory_open(0)) begin
+                failed = failed + 1;
+                $display("ERROR the device reloaded with expected frames still missing");
+            end
+            if (bridge.protocol_errors != 0)
+                failed = failed + 1;
+            check_sdram(0, 1'b1, sdram0.violations, passed, failed);
+            check_sdram(1, 1'b1, sdram1.violations, passed, failed);
+            check_sdram(2, 1'b1, sdram2.violations, passed, failed);
+            check_sdram(3, 1'b1, sdram3.violations, passed, failed);
+            check_flash(passed, failed);
+            if (model_errors != 0) begin
+                failed = failed + 1;
+                $display("ERROR %0d errors in the PLL models", model_errors);
+            end
+            $display("%0d passed, %0d failed", passed, failed);
+            if (failed != 0)
+                $fatal(1, "top-level case failed");
+            $finish;
+        end
+    endtask
+
+    uart_monitor uart (.rx(uart_tx), .quiet(!rst_n || pll_drop != 3'b000));
 
     // four-state check of the control outputs, armed 2 us after reset and every PLL lock
     wire [31:0] controls = {
@@ -161,7 +616,7 @@ module tb_top;
 
     // result
     initial begin
-        wait (bridge.done === 1'b1);
+        wait (bridge.done === 1'b1 && !reload_expected);
         finish_run(0);
     end
 
@@ -203,8 +658,9 @@ module tb_top;
         integer passed;
         integer failed;
         begin
-            passed = bridge.passed;
-            failed = bridge.failed + timed_out;
+            uart.finish;
+            passed = bridge.passed + uart.passed;
+            failed = bridge.failed + uart.failed + timed_out;
 
             sdram0.report;
             sdram1.report;
@@ -234,10 +690,16 @@ module tb_top;
             check_rate(2, sdram2.read_efficiency(0), passed, failed);
             check_rate(3, sdram3.read_efficiency(0), passed, failed);
 
+`ifndef NETLIST
+            check_resets(passed, failed);
+`endif
+
             if (model_errors != 0) begin
                 failed = failed + 1;
                 $display("ERROR %0d errors in the PLL models", model_errors);
             end
+
+            check_flash(passed, failed);
 
             $display("%0d passed, %0d failed", passed, failed);
             if (failed != 0)

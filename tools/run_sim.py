@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import contextlib
 import fcntl
 import os
@@ -61,6 +62,15 @@ UNITS = {
         "top": "tb_sdram_ctrl",
         "sources": ["tb/unit/tb_sdram_ctrl.v"],
     },
+    "sdram_ctrl_cases": {
+        "top": "tb_sdram_ctrl_cases",
+        "sources": ["tb/unit/tb_sdram_ctrl_cases.v"],
+    },
+    "spi_flash_model": {
+        "top": "tb_spi_flash_model",
+        "sources": ["tb/unit/tb_spi_flash_model.v"],
+        "errors_expected": True,
+    },
 }
 
 # every checker is seen to fail on a bad input: (kind, target, plusargs, message the log must show)
@@ -78,7 +88,28 @@ NEGATIVE = [
     ("unit", "sdram_ctrl", ["+sdram_trcd_extra=1"], r"tRCD"),
     ("unit", "sdram_ctrl", ["+corrupt_expect=17"], r"stream word differs"),
     ("unit", "sdram_ctrl", ["+sdram_board_ns=0"], r"stream word differs"),
+    ("unit", "spi_flash_model", ["+negative"], r"read byte differs"),
+    ("unit", "sdram_ctrl_cases", ["+plant_expect"], r"planted expectations: (\d+) checks, \1 failed"),
     ("top", "smoke", ["+corrupt_expect=3"], r"mismatch in word"),
+    ("top", "reset_traffic", ["+negative_reset=2", "+watchdog_ns=1500000"],
+     r"register acknowledge while the bus domain was in reset"),
+    ("top", "reset_traffic", ["+negative_reset=3", "+watchdog_ns=1500000"],
+     r"aux command taken while its controller or fifos were in reset"),
+    ("top", "reset_traffic_link", ["+negative_reset=1"], r"bridge word read while the usb domain"),
+    ("top", "reset_traffic_link", ["+first_access=2"], r"no bridge word waiting in the first bridge cycle"),
+    ("top", "reset_traffic_bus", ["+negative_reset=5"], r"not served with BUS_ID"),
+    ("top", "reset_traffic_sdram", ["+negative_reset=6"], r"did not reach the SDRAM"),
+    ("top", "reset_traffic_oscillator", ["+negative_reset=7"],
+     r"usb_rst_n is not low 1 us after PLL A lost lock"),
+    ("unit", "fp_accum", ["+poison_at=32"], r"result word differs|block column changed"),
+    ("top", "regs_cut_result", ["+no_hunt"], r"mismatch in word"),
+    ("top", "regs_cut_result", ["+hunt_session_offset=1"], r"still hunting for a SESSION_ACK"),
+    ("top", "regs_uart_log", ["+corrupt_uart=0"], r"log line 1 is code"),
+    ("top", "boot_first_golden", ["+corrupt_expect=3"], r"mismatch in word"),
+    ("top", "boot_confirm_timeout", ["+flash_corrupt_expect=800010"], r"flash bytes differ"),
+    ("top", "boot_confirm_timeout", ["+reload=0"], r"expects no reload"),
+    ("top", "boot_confirm_timeout", ["+prog_pulse_cycles=99"], r"prog_n pulse is not"),
+    ("top", "boot_protect", ["+flash_protected=0"], r"protected writes"),
 ]
 
 
@@ -97,6 +128,14 @@ def exclusive(work):
             print(f"waiting for another run in {work}")
             fcntl.flock(handle, fcntl.LOCK_EX)
         yield
+
+
+def sim_jobs():
+    # SIM_JOBS caps the simulations run at once, by default one per core up to eight
+    jobs = int(os.environ.get("SIM_JOBS", min(8, os.cpu_count() or 1)))
+    if jobs < 1:
+        raise RunError("SIM_JOBS must be at least 1")
+    return jobs
 
 
 def tool(name):
@@ -208,7 +247,7 @@ def run(command, log, timeout, cwd=None):
 
 
 def compile_sim(sim, name, top, sources, params, work, include, coverage=False, defines=(),
-                libraries=()):
+                libraries=(), timeout=1800):
     work.mkdir(parents=True, exist_ok=True)
     log = work / "compile.log"
     defines = ["NO_INCLUDES", *defines]
@@ -238,7 +277,7 @@ def compile_sim(sim, name, top, sources, params, work, include, coverage=False, 
         if libraries:
             command += ["+libext+.v"]
         command += sources
-    code, _ = run(command, log, timeout=1800)
+    code, _ = run(command, log, timeout=timeout)
     if code != 0 or not binary.exists():
         print(tail(log, 30))
         raise RunError(f"{name}: compile failed, see {log}")
@@ -361,6 +400,9 @@ FULL_CASE = "full_8192"
 FULL_FOLDER = ROOT / "build" / "model" / "full"
 FULL_PLUSARGS = ["+rate_min=70", "+watchdog_ns=200000000", "+wait_limit_ns=100000000"]
 
+# the error log case waits 2.5 ms for each of its six lines
+CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"]}
+
 
 # committed cases run again with a disturbance in mid-traffic, then the whole script once more
 VARIANTS = {
@@ -371,6 +413,18 @@ VARIANTS = {
     "smoke_clock_stop": ("smoke", ["+disturb_op=3", "+disturb_arg=100000", "+disturb_at_frames=4"]),
     "several_tiles_board_reset": ("several_tiles", ["+disturb_op=7", "+disturb_arg=1000",
                                                     "+disturb_at_frames=3"]),
+    # each domain reset alone in mid-traffic, with an access waiting for the first cycle after it
+    "reset_traffic_bus": ("reset_traffic", ["+disturb_op=8", "+disturb_arg=2", "+disturb_at_frames=3"]),
+    "reset_traffic_sdram": ("reset_traffic", ["+disturb_op=8", "+disturb_arg=1", "+disturb_at_frames=35",
+                                              "+first_command=1"]),
+    "reset_traffic_engine": ("reset_traffic", ["+disturb_op=4", "+disturb_arg=2", "+disturb_at_frames=35",
+                                               "+first_command=1"]),
+    "reset_traffic_link": ("reset_traffic", ["+disturb_op=4", "+disturb_arg=3", "+disturb_at_frames=33",
+                                             "+first_access=1"]),
+    "reset_traffic_clock_stop": ("reset_traffic", ["+disturb_op=3", "+disturb_arg=100000",
+                                                   "+disturb_at_frames=35", "+first_access=1"]),
+    "reset_traffic_oscillator": ("reset_traffic", ["+disturb_op=8", "+disturb_arg=3", "+force_ns=20000",
+                                                   "+disturb_at_frames=35", "+first_command=1"]),
 }
 
 
@@ -403,6 +457,17 @@ def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, time
     if fourstate and sim != "icarus":
         raise RunError("the four-state run needs --sim icarus")
 
+    if name == "boot" or name in boot_case_names():
+        if netlist or fourstate:
+            raise RunError("boot cases run on the RTL only, with two-state or coverage builds")
+        names = boot_case_names() if name == "boot" else [name]
+        failures, files = run_boot(names, sim, coverage, plusargs, expect_fail, timeout)
+        if coverage:
+            report_coverage(files, BUILD / sim / "boot_golden_rtl_coverage")
+        if failures:
+            raise RunError("failed: " + ", ".join(failures))
+        return
+
     flavour = "netlist" if netlist else "rtl"
     if coverage:
         flavour += "_coverage"
@@ -430,12 +495,11 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
     if sim == "icarus":
         # icarus keeps 2^18 words a channel in a hashed memory, verilator the full 2^25
         defines.append("SDRAM_MEM_BITS=18")
+    # the C++ of a whole-design netlist takes verilator far longer to compile than the rtl
     binary = compile_sim(sim, "tb_top", "tb_top", package + bench + design + primitives, {}, work, datdir,
-                         coverage=coverage, defines=defines)
+                         coverage=coverage, defines=defines, timeout=4 * 3600 if netlist else 1800)
 
-    coverage_files = []
-    failures = []
-    for case in case_names(name):
+    def one_case(case):
         folder = case_folder(case)
         for required in ("host.mem", "expect.mem"):
             if not (folder / required).is_file():
@@ -448,26 +512,146 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
         args = [f"+case={folder}/", *plusargs]
         if case == FULL_CASE:
             args += FULL_PLUSARGS
+        args += CASE_PLUSARGS.get(case, [])
         if case in VARIANTS:
             args += VARIANTS[case][1] + ["+watchdog_ns=20000000"]
         if fourstate:
             args.append("+fourstate")
+        failed = []
         try:
             result = execute(sim, binary, args, case_work, timeout, coverage_file)
             judge(f"top {case} ({sim}, {flavour})", *result, expect_fail=expect_fail)
         except RunError as error:
             print(f"FAIL {error}")
-            failures.append(case)
-        if coverage_file is not None:
-            if not coverage_file.is_file():
-                failures.append(f"{case} coverage")
-            else:
+            failed.append(case)
+        if coverage_file is not None and not coverage_file.is_file():
+            failed.append(f"{case} coverage")
+        return failed, coverage_file
+
+    # cases share the binary and each has its own folder, so they run side by side
+    names = case_names(name)
+    for case in names:
+        case_folder(case)
+    coverage_files = []
+    failures = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
+        for failed, coverage_file in pool.map(one_case, names):
+            failures += failed
+            if coverage_file is not None and coverage_file.is_file():
                 coverage_files.append(coverage_file)
+
+    if name == "all" and not netlist and not fourstate:
+        boot_failures, boot_files = run_boot(boot_case_names(), sim, coverage, plusargs, expect_fail, timeout)
+        failures += boot_failures
+        coverage_files += boot_files
 
     if coverage:
         report_coverage(coverage_files, work)
     if failures:
         raise RunError("failed: " + ", ".join(failures))
+
+
+# boot cases: each stage is a fresh simulation of the image the device would load, with the flash
+# contents of the stage before
+BOOT_PARAMS = {"BUSY_TIMEOUT": 20000, "PROG_PULSE": 100, "CONFIRM_TIMEOUT": 100000}
+BOOT_IMAGES = {"golden": 1, "update": 0}
+
+
+def boot_case_names():
+    return sorted(path.parent.name for path in CASES.glob("*/stages.txt"))
+
+
+def read_stages(folder):
+    stages = []
+    for line in (folder / "stages.txt").read_text().splitlines():
+        fields = line.split("//")[0].split()
+        if not fields:
+            continue
+        if len(fields) < 3 or fields[1] not in BOOT_IMAGES or fields[2] not in ("reload", "stay"):
+            raise RunError(f"{folder.name}: bad line in stages.txt: {line}")
+        for required in ("host.mem", "expect.mem"):
+            if not (folder / fields[0] / required).is_file():
+                raise RunError(f"{folder.name}: stage {fields[0]} has no {required}")
+        stages.append((fields[0], fields[1], fields[2] == "reload", fields[3:]))
+    if not stages:
+        raise RunError(f"{folder.name}: stages.txt names no stage")
+    return stages
+
+
+def merge_plusargs(stage_args, extra):
+    # a plusarg given on the command line replaces the stage's own, so a negative test can change one
+    keys = {arg.split("=")[0] for arg in extra}
+    return [arg for arg in stage_args if arg.split("=")[0] not in keys] + list(extra)
+
+
+def run_boot(names, sim, coverage, plusargs, expect_fail, timeout):
+    flavour = "rtl_coverage" if coverage else "rtl"
+    works = {image: BUILD / sim / f"boot_{image}_{flavour}" for image in BOOT_IMAGES}
+    with exclusive(works["golden"]), exclusive(works["update"]):
+        return run_boot_locked(names, sim, coverage, plusargs, expect_fail, timeout, works)
+
+
+def run_boot_locked(names, sim, coverage, plusargs, expect_fail, timeout, works):
+    datdir, package, primitives, blackboxes = primitive_sources(BUILD / sim / "prims")
+    design = rtl_sources()
+    check_blackboxes(design, blackboxes)
+    defines = ["SDRAM_MEM_BITS=18"] if sim == "icarus" else []
+
+    def build(image):
+        params = dict(BOOT_PARAMS, GOLDEN=BOOT_IMAGES[image])
+        return compile_sim(sim, f"tb_top {image}", "tb_top", package + [ROOT / "tb" / "tb_top.v"] + design + primitives,
+                           params, works[image], datdir, coverage=coverage, defines=defines)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        binaries = dict(zip(BOOT_IMAGES, pool.map(build, BOOT_IMAGES)))
+
+    def one_case(case):
+        folder = CASES / case
+        stages = read_stages(folder)
+        flash = folder / "flash.mem"
+        coverage_files = []
+        started = time.monotonic()
+        for stage, image, reload, stage_args in stages:
+            stage_work = works["golden"] / "cases" / case / stage
+            stage_work.mkdir(parents=True, exist_ok=True)
+            dump = stage_work / "flash_dump.mem"
+            if dump.exists():
+                dump.unlink()
+            args = [f"+case={folder / stage}/", f"+flash_dump={dump}", f"+reload={int(reload)}",
+                    f"+flash_expect={folder / stage / 'flash_expect.mem'}"]
+            if flash.is_file():
+                args.append(f"+flash_load={flash}")
+            args = merge_plusargs(args + stage_args, plusargs)
+            coverage_file = stage_work / "coverage.dat" if coverage else None
+            label = f"top {case} stage {stage} ({sim}, {image})"
+            try:
+                result = execute(sim, binaries[image], args, stage_work, timeout, coverage_file)
+                if expect_fail is not None and (result[0] != 0 or not result[3] or result[3][-1][1] != "0"):
+                    judge(label, *result, expect_fail=expect_fail)
+                    return [], coverage_files
+                judge(label, *result)
+            except RunError as error:
+                print(f"FAIL {error}")
+                return [case], coverage_files
+            if coverage_file is not None:
+                coverage_files.append(coverage_file)
+            if not dump.is_file():
+                print(f"FAIL {label}: the testbench wrote no flash contents")
+                return [case], coverage_files
+            flash = dump
+        if expect_fail is not None:
+            print(f"FAIL top {case} ({sim}): every stage passed, so the negative test's checker is blind")
+            return [case], coverage_files
+        print(f"top {case} ({sim}): {len(stages)} stages passed, {time.monotonic() - started:.1f} s")
+        return [], coverage_files
+
+    failures = []
+    coverage_files = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
+        for failed, files in pool.map(one_case, names):
+            failures += failed
+            coverage_files += files
+    return failures, coverage_files
 
 
 def report_coverage(files, work):

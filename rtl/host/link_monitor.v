@@ -110,10 +110,12 @@ module link_monitor #(
     // bridge reset after power-up
     reg [15:0] reset_count;
 
-    // the bridge stays in reset from configuration until clk_bus runs and rst is seen
+    // the bridge stays in reset from configuration until clk_bus runs and rst is seen. a bus domain
+    // reset pulls it low at once, because PLL A may have stopped clk_bus when it lost lock.
     initial usb_rst_n = 1'b0;
 
-    always @(posedge clk)
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk or posedge rst)
         if (rst) begin
             reset_count <= 16'd0;
             usb_rst_n   <= 1'b0;
@@ -122,5 +124,6 @@ module link_monitor #(
         end else begin
             usb_rst_n <= 1'b1;
         end
+    /* verilator lint_on SYNCASYNCNET */
 
 endmodule

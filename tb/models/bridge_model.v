@@ -68,11 +68,16 @@ module bridge_model #(
     reg     disturbed = 1'b0;
     reg     discarding = 1'b0;
 
+    // with +first_access the script starts again while the card's receive side is still in reset, so
+    // the next frame waits in the bridge when the reset ends
+    integer first_access = 0;
+
     initial begin
         given = $value$plusargs("disturb_op=%d", disturb_op);
         given = $value$plusargs("disturb_arg=%d", disturb_arg);
         given = $value$plusargs("disturb_at_frames=%d", disturb_at);
         given = $value$plusargs("disturb_quiet_ns=%f", disturb_quiet);
+        given = $value$plusargs("first_access=%d", first_access);
     end
 
     reg     pass_done;
@@ -256,12 +261,39 @@ module bridge_model #(
     integer    frame_length = 0;
     integer    stray_words = 0;
 
+    // after a lost link the host finds frame starts by the sync word until the SESSION_ACK of the
+    // session it opened last, because a cut frame can be followed directly by the next one
+    reg        hunting = 1'b0;
+    reg        hunt_enabled = 1'b1;
+    reg  [7:0] session_sent = 8'h00;
+    reg [31:0] last_sent = 32'h0;
+    integer    hunt_fragments = 0;
+    integer    hunt_discarded = 0;
+    integer    hunt_words = 0;
+
+    integer    hunt_session_offset = 0;
+
+    initial begin
+        if ($test$plusargs("no_hunt"))
+            hunt_enabled = 1'b0;
+        given = $value$plusargs("hunt_session_offset=%d", hunt_session_offset);
+    end
+
+    task lose_link;
+        if (hunt_enabled && !hunting) begin
+            hunting = 1'b1;
+            $display("bridge %0t: link lost, hunting for the sync word", $time);
+        end
+    endtask
+
     task host_receive(input [31:0] word);
         begin
             words_received = words_received + 1;
             if (discarding) begin
                 if (frame_words == 0 && word === SYNC)
                     frames_discarded = frames_discarded + 1;
+            end else if (hunting) begin
+                hunt_receive(word);
             end else if (frame_words == 0 && word !== SYNC) begin
                 if (stray_words == 0) begin
                     failed = failed + 1;
@@ -281,6 +313,67 @@ module bridge_model #(
                     frame_words = 0;
                 end
             end
+        end
+    endtask
+
+    task hunt_receive(input [31:0] word);
+        begin
+            if (word === SYNC) begin
+                if (frame_words != 0)
+                    hunt_fragments = hunt_fragments + 1;
+                frame[0] = word;
+                frame_words = 1;
+            end else if (frame_words == 0) begin
+                hunt_words = hunt_words + 1;
+            end else begin
+                frame[frame_words] = word;
+                frame_words = frame_words + 1;
+                if (frame_words == 2)
+                    frame_length = 2 + word[15:0];
+                if (frame_words >= 2 && frame_words == frame_length) begin
+                    frame_words = 0;
+                    if (frame[1][31:24] == 8'h81 && frame[1][23:16] == session_sent + hunt_session_offset) begin
+                        hunting = 1'b0;
+                        $display("bridge %0t: SESSION_ACK of session %0d found after %0d fragments, %0d discarded frames and %0d stray words",
+                                 $time, session_sent, hunt_fragments, hunt_discarded, hunt_words);
+                        frames_received = frames_received + 1;
+                        stray_words = 0;
+                        match_frame;
+                    end else begin
+                        match_old_frame;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // a whole frame of the old session counts only if it matches its record, any other is dropped
+    task match_old_frame;
+        integer record;
+        integer channel;
+        reg     ordered;
+        reg     finished;
+        reg     matched;
+        begin
+            ordered = frame[1][31:24] == RESULT && frame_length >= 4;
+            channel = ordered ? frame[3] : -1;
+            finished = 1'b0;
+            matched = 1'b0;
+            for (record = 0; record < record_count && !finished; record = record + 1)
+                if (record_state[record] == OPEN && record_flags[record][1] == ordered &&
+                    (!ordered || record_channel[record] == channel)) begin
+                    if (compare(record)) begin
+                        record_state[record] = MATCHED;
+                        passed = passed + 1;
+                        frames_received = frames_received + 1;
+                        matched = 1'b1;
+                        finished = 1'b1;
+                    end else if (!record_flags[record][0]) begin
+                        finished = 1'b1;
+                    end
+                end
+            if (!matched)
+                hunt_discarded = hunt_discarded + 1;
         end
     endtask
 
@@ -478,16 +571,44 @@ module bridge_model #(
                 clock_run = 1'b0;
                 #(disturb_arg);
                 clock_run = 1'b1;
+            end else if (disturb_op == 8) begin
+                force_kind = disturb_arg;
+                force_busy = 1'b1;
+                while (force_busy)
+                    #100;
             end else begin
-                fail_case("disturbance is not operation 3, 4 or 7");
+                fail_case("disturbance is not operation 3, 4, 7 or 8");
             end
 
             // frames cut by the disturbance and answers still owed are not part of either pass
             discarding = 1'b1;
-            #(disturb_quiet);
-            wait (usb_rst_n === 1'b1);
-            while (tx_count != 0 || host_word_valid)
-                @(negedge usb_clk);
+            if (first_access) begin
+                started = $realtime;
+                while (!usb_side_reset && $realtime - started < wait_limit)
+                    #100;
+                if (!usb_side_reset)
+                    fail_case("first access: the card's receive side never went into reset");
+
+                // the host's unsent rest of a cut frame is dropped, so the next frame starts clean
+                rx_count = 0;
+                host_word_valid = 1'b0;
+
+                // +first_access=2 is the negative test: the host is late and the check must see it
+                if (first_access == 2) begin
+                    while (usb_side_reset && $realtime - started < wait_limit)
+                        #100;
+                    repeat (100) @(negedge usb_clk);
+                end
+                while (tx_count != 0 && $realtime - started < wait_limit)
+                    @(negedge usb_clk);
+                if (!usb_side_reset && first_access != 2)
+                    fail_case("first access: the card left reset before the host had its frame ready");
+            end else begin
+                #(disturb_quiet);
+                wait (usb_rst_n === 1'b1);
+                while (tx_count != 0 || host_word_valid)
+                    @(negedge usb_clk);
+            end
             discarding = 1'b0;
             frame_words = 0;
             stray_words = 0;
@@ -565,6 +686,9 @@ module bridge_model #(
                                 @(negedge usb_clk);
                             host_word = argument;
                             host_word_valid = 1'b1;
+                            if (last_sent === SYNC && argument[31:24] == 8'h01 && argument[15:0] == 16'h0)
+                                session_sent = argument[23:16];
+                            last_sent = argument;
                         end
                         4'h1: repeat (argument) @(negedge usb_clk);
                         4'h2: begin
@@ -578,22 +702,35 @@ module bridge_model #(
                             end
                         end
                         4'h3: begin
+                            lose_link;
                             @(negedge usb_clk);
                             clock_run = 1'b0;
                             #(argument);
                             clock_run = 1'b1;
                         end
-                        4'h4: fork
-                            drop_lock(argument);
-                        join_none
+                        4'h4: begin
+                            lose_link;
+                            fork
+                                drop_lock(argument);
+                            join_none
+                            // the forked task copies argument only when it starts, so the next line waits
+                            #1;
+                        end
                         4'h5: stall_until = cycle + argument;
                         4'h6: period = argument / 1000.0;
                         4'h7: begin
+                            lose_link;
                             board_rst_n = 1'b0;
                             #(argument);
                             board_rst_n = 1'b1;
                             #1;
                             wait (usb_rst_n === 1'b1);
+                        end
+                        4'h8: begin
+                            force_kind = argument;
+                            force_busy = 1'b1;
+                            while (force_busy)
+                                #100;
                         end
                         4'hF: ;
                         default: begin
@@ -621,7 +758,9 @@ module bridge_model #(
                 end
             if (protocol_errors != 0)
                 failed = failed + 1;
-            if (frame_words != 0)
+            if (hunting)
+                fail_case("the host was still hunting for a SESSION_ACK at the end");
+            else if (frame_words != 0)
                 fail_case("a frame was still incomplete at the end");
             $display("bridge: %0d words sent, %0d words received, %0d frames, %0d records, %0d protocol errors, %0d counter snapshots",
                      words_sent, words_received, frames_received, record_count, protocol_errors, snapshots_checked);
