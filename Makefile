@@ -17,7 +17,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 export TMPDIR := /tmp
 export TERM   := xterm
 
-.PHONY: test lint pytest pins unit negative sim synth pack mutants model full pnr pnr-seeds crossings coverage gate fourstate rate bitstream images ooc clean
+.PHONY: test lint pytest pins unit negative sim synth pack mutants model full pnr pnr-seeds crossings coverage gate fourstate rate bitstream images update ooc clean
 
 # continuous integration
 test: lint pytest pins unit negative sim synth pack mutants
@@ -64,18 +64,27 @@ model:
 # full-size runs for a release
 full: rate pnr-seeds crossings coverage gate fourstate images
 
-pnr: $(BUILD)/pnr/seed$(SEED)/mxv_top.config
+pnr: $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+	test "$$(cat $(BUILD)/pnr/seed$(SEED)/exit_code)" = 0
 
-$(BUILD)/pnr/seed%/mxv_top.config: $(BUILD)/synth/mxv_top.json $(LPF) $(sort $(FLOORPLAN) $(if $(FLOORPLAN),flow/floorplan.py))
+# a seed that misses a clock keeps its log and report for the summary, and only a clean run leaves a config
+$(BUILD)/pnr/seed%/nextpnr.log: $(BUILD)/synth/mxv_top.json $(LPF) $(sort $(FLOORPLAN) $(if $(FLOORPLAN),flow/floorplan.py))
 	mkdir -p $(dir $@)
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
-	    --textcfg $@.tmp --report $(dir $@)report.json --detailed-timing-report \
-	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
+	rm -f $(dir $@)mxv_top.config $(dir $@)exit_code
+	code=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	    --textcfg $(dir $@)mxv_top.config.tmp --report $(dir $@)report.json --detailed-timing-report \
+	    --write $(dir $@)routed.json --log $@.tmp || code=$$?; echo $$code > $(dir $@)exit_code
+	if [ "$$(cat $(dir $@)exit_code)" = 0 ]; then mv $(dir $@)mxv_top.config.tmp $(dir $@)mxv_top.config; fi
 	mv $@.tmp $@
 
-pnr-seeds:
-	$(MAKE) -j4 $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/mxv_top.config)
-	$(PYTHON) tools/timing_summary.py $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)) | tee $(BUILD)/pnr/summary.txt
+$(BUILD)/pnr/seed%/mxv_top.config: $(BUILD)/pnr/seed%/nextpnr.log
+	test "$$(cat $(dir $@)exit_code)" = 0
+	test -f $@
+
+# the committed seed goes first, the summary judges it and the others
+pnr-seeds: $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s)/nextpnr.log)
+	$(PYTHON) tools/timing_summary.py $(BUILD)/pnr/seed$(SEED) $(foreach s,$(filter-out $(SEED),$(SEEDS)),$(BUILD)/pnr/seed$(s)) \
+	    | tee $(BUILD)/pnr/summary.txt
 
 # units alone, placed and routed out of context on every seed
 ooc:
@@ -89,8 +98,10 @@ bitstream: $(BUILD)/pnr/seed$(SEED)/mxv_top.config
 	ecppack --compress --bootaddr 0x400000 $< $(BUILD)/pnr/seed$(SEED)/mxv_top.bit
 
 # update image, boots back to address 0, and the factory flash image
-images: bitstream
+update:
 	GOLDEN=0 $(MAKE) pnr BUILD=$(BUILD)/update
+
+images: bitstream update
 	ecppack --compress --bootaddr 0 $(BUILD)/update/pnr/seed$(SEED)/mxv_top.config $(BUILD)/update/pnr/seed$(SEED)/mxv_top.bit
 	$(PYTHON) tools/flash_image.py --golden $(BUILD)/pnr/seed$(SEED)/mxv_top.bit --golden-netlist $(BUILD)/synth/mxv_top.json \
 	    --update $(BUILD)/update/pnr/seed$(SEED)/mxv_top.bit --update-netlist $(BUILD)/update/synth/mxv_top.json \

@@ -57,8 +57,8 @@ in the README's status table.
      - A reset of the engine domain alone resets the command FIFOs while a controller still owes load words, so the next frame is written to SDRAM
      - high
      - a domain reset is an abort on its neighbours, level handshakes with idle reset values, engine released only after every controller is idle
-     - variants ``smoke_engine_reset``, ``smoke_sdram_reset``, ``smoke_board_reset``
-     - passes, no read-back after the reset
+     - variants ``smoke_engine_reset``, ``smoke_sdram_reset``, ``smoke_board_reset``, the ``reset_traffic_*`` variants with a forced write in the first cycle, and ``reset_weights``, which reruns a MATVEC on the weights loaded before each disturbance
+     - passes
    * - 8
      - The I/O logic clocks a pin's input, output and enable registers from one clock, so capture on a shifted clock and write data on ``clk_sdram`` cannot share a pin
      - high
@@ -74,9 +74,9 @@ in the README's status table.
    * - 10
      - The floorplan took shared RAMs from a row the lower channels fill and treated row halves as equal
      - medium
-     - quadrant plan in the design chapter
+     - quadrant plan in the design chapter: each channel's block RAMs fixed to its rows, the shared ones in the middle of rows 46 and 70, and regions for the arrays and accumulators slightly wider than their quadrant
      - placement picture of the routed runs
-     - open, the quadrant constraints stalled the placer
+     - passes for the arrays, see the run record
    * - 11
      - After a transmit timeout the bridge domain was held in reset, so the SESSION frame that ends the lost state could never arrive
      - high
@@ -119,6 +119,102 @@ in the README's status table.
      - kept synchronizer flops, one reset synchronizer per unit, registered paths between the top centre and each channel
      - second routed run
      - see the run record
+   * - 18
+     - The controller's issue cycle checked abort, peer reset and reinitialise live through six to seven LUT levels, so clk_sdram reached at best 110.44 MHz routed
+     - high
+     - inputs registered, the scheduler plans from a snapshot two stages ahead of the issue cycle, three NOPs after every command
+     - ``make ooc`` and the routed runs
+     - see the run record
+   * - 19
+     - After the rework the look-ahead took its bank and row in S2, a cycle after S1 had checked them. A stream starting on the last burst of a chunk with the FIFO short of credit sent ACTIVE to the bank two chunks ahead, which was open
+     - high
+     - S1 registers the look-ahead bank and row with its action
+     - SDRAM pipeline model runs 0 and 1, ``sdram_ctrl_cases`` stream from the last burst of a chunk
+     - passes
+   * - 20
+     - A reinitialise in the cycle after AUTO REFRESH sent PRECHARGE ALL inside tRFC
+     - high
+     - PRECHARGE ALL of a reinitialise waits for the ACTIVE counters
+     - SDRAM pipeline model runs 0 and 2, ``sdram_ctrl_cases`` reinitialise inside tRFC
+     - passes
+   * - 21
+     - The command FIFOs were popped while the controller was in reset, so commands queued then were lost
+     - low
+     - pops held in reset and in the cycle after
+     - ``sdram_ctrl_cases`` commands queued during reset
+     - passes
+   * - 22
+     - After a PLL A lock loss the controller ran its 100 us power-up wait again with rows open and no refresh, about 116 us of open row after a 20 us oscillator stop
+     - medium
+     - a flag without reset marks a finished initialisation, and a warm start begins at PRECHARGE ALL
+     - variant ``reset_traffic_oscillator``, ``sdram_ctrl_cases`` warm reset
+     - WARMSTATUS
+   * - 23
+     - With PLL A unlocked and clk_bus stopped, ``usb_rst_n`` stayed high until the clock came back
+     - medium
+     - cleared at once by the bus reset
+     - variant ``reset_traffic_oscillator``, negative reset test 7
+     - passes
+   * - 24
+     - The interface chapter had no rule for a port while its logic is in reset or for the access in the first cycle after, and said a bus reset answers a held read with 0xDEADBEEF while the RTL serves it
+     - low
+     - rules written into the interface chapter, the held read is served
+     - ``reset_traffic_*`` variants with first-cycle accesses
+     - passes
+   * - 25
+     - An update confirmed its own boot when its PLLs locked, so an update with a broken bridge or engine started at every power-up and only JTAG recovered it
+     - high
+     - the host confirms with a ``BOOT_CTRL`` key in an open session, and an unconfirmed update reloads through ``prog_n`` after ``CONFIRM_TIMEOUT`` so that the attempt limit falls back to golden
+     - cases ``boot_confirm_timeout``, ``boot_attempt_limit``
+     - passes
+   * - 26
+     - A failed confirm write ended the update's sequence with no retry, and a record read error left the update running unconfirmed
+     - medium
+     - the wait resumes after either, and the time-out still applies
+     - case ``boot_confirm_write_failed``. The read error has no top-level case
+     - partly tested
+   * - 27
+     - A host flash command written in the cycle of the idle check could be cut by the ``prog_n`` pulse
+     - low
+     - ``boot_hold`` stops new commands and the pulse waits for a running one
+     - no top-level case
+     - not tested at the top level
+   * - 28
+     - ``WRSR 0x74`` (SEC 1, TB 1, BP 101) read as accepted by the chapter's rule but protects only 32 KiB
+     - low
+     - the chapter now requires SEC 0 in both forms, as the RTL already did
+     - case ``boot_protect`` expects ``UNPROTECT``
+     - passes
+   * - 29
+     - ``HALT_ADDR``, ``HALT_WHERE``, ``ERR_ADDR`` and ``ERR_WHERE`` reset to their no-descriptor values while the chapter's general rule said zero
+     - low
+     - the chapter gives these reset values, since zero is a valid descriptor address
+     - case ``regs_halt_reset`` (failed against the earlier wording)
+     - passes
+   * - 30
+     - A host that parses card frames by length reads the rest of a cut result frame as new frames
+     - medium
+     - the testbench host hunts for the sync word after a lost link and drops fragments and old-session frames
+     - case ``regs_cut_result``, negative ``+no_hunt``
+     - passes
+   * - 31
+     - The UART log printed only halts that send an ERROR frame, so SESSION_ABORT and LINK_LOST never reached it
+     - medium
+     - the log is fed from the record write through a queue with a drop count
+     - case ``regs_uart_log``
+     - passes
+   * - 32
+     - Removing the accumulator's copy of the block sums relies on each column's sums staying unchanged for 33 cycles; a column 32 cycles after the last would be read stale
+     - high if the framing changes
+     - the 34-entry column framing, with simulation checks on the spacing and on any change during the read
+     - ``fp_accum`` unit test with poisoned tiles and the ``+poison_at=32`` plant
+     - passes
+   * - 33
+     - The hold rule of the project (routed delay at least 0 ns) could never fail
+     - medium
+     - hold is taken from nextpnr's post-route analysis and the report sections that prove it ran
+     - ``tests/test_flow_tools.py`` hold tests
+     - passes
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

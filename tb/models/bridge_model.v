@@ -273,7 +273,11 @@ module bridge_model #(
 
     integer    hunt_session_offset = 0;
 
+    // LINK_TIMEOUT at its reset value, 1,000 bus cycles
+    integer    link_lost_ns = 20000;
+
     initial begin
+        given = $value$plusargs("link_lost_ns=%d", link_lost_ns);
         if ($test$plusargs("no_hunt"))
             hunt_enabled = 1'b0;
         given = $value$plusargs("hunt_session_offset=%d", hunt_session_offset);
@@ -702,7 +706,9 @@ module bridge_model #(
                             end
                         end
                         4'h3: begin
-                            lose_link;
+                            // a stop shorter than the card's link timeout leaves the session open
+                            if (argument >= link_lost_ns)
+                                lose_link;
                             @(negedge usb_clk);
                             clock_run = 1'b0;
                             #(argument);
