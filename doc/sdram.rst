@@ -236,6 +236,33 @@ banks' tRAS, read-to-precharge and tWR, and for tRFC when the pulse comes
 right after an AUTO REFRESH. ``ready`` is low from the
 ``reinit`` pulse until the mode register is loaded again.
 
+Warm start
+~~~~~~~~~~
+
+A reset of the SDRAM clock domain alone (loss of PLL A lock, the reset pin,
+a stopped oscillator) leaves the parts powered with their contents and
+possibly with rows open. The controller keeps a flag (``initialised``)
+without reset, which is 0 from configuration and is set when the mode
+register command of the first initialisation is issued. After a reset with
+the flag set, the power-up wait is ``T_RFC`` cycles instead of ``INIT_WAIT``,
+and the sequence from PRECHARGE ALL follows as for ``reinit``. While ``rst``
+is high CKE is low, so the parts are in power-down and hold their open rows.
+
+The short wait is needed because the controller's bank timers are cleared by
+the reset, while the last command before it can still be in its tRFC, tRAS or
+tWR window at the part. The reset lasts at least three cycles (the depth of
+the reset synchronizer), and PRECHARGE ALL follows the end of the reset by
+12 cycles in the warm-reset case of ``tb_sdram_ctrl_cases``, so it comes at
+least 15 cycles after any earlier command, against 9 for tRFC. The first
+AUTO REFRESH follows 12 cycles later.
+
+The controller cannot send commands while its clock is stopped, so the
+refresh interval across the reset itself is not held. Because every bank is
+closed at each periodic refresh, a row is open for at most 7.77 us before the
+reset, so tRAS(max) of 120 us is kept for a reset of up to about 112 us.
+8,192 refreshes take 62.9 ms, so every row stays inside its 64 ms window for a
+reset of up to about 1 ms.
+
 Refresh
 -------
 
@@ -578,8 +605,8 @@ The model checks:
 
 Left out of the model: two inputs changing at one edge, the partial first
 and last bursts, the data values, aux reads of more than one burst, more
-than one aux address, the 100 us power-up wait, ``ready`` and
-``cycle_cat``. The model does not check that nothing is written to a FIFO
+than one aux address, the 100 us power-up wait, a reset of the controller
+and its warm start, ``ready`` and ``cycle_cat``. The model does not check that nothing is written to a FIFO
 while the engine is in reset, because the gate is the registered copy of
 ``peer_reset`` by design.
 

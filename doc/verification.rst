@@ -51,8 +51,9 @@ reset, the lock drop of one PLL or a stopped bridge clock. It then stays silent
 for 2 ms so that the card's receive timeout has passed, discards every word
 received meanwhile and plays the whole script again against all records. The
 second pass must match the case as if nothing had happened. A reset of the
-SDRAM domain (reset pin or PLL A lock) lets the SDRAM models accept CKE low and
-a new initialisation, and the refresh gap counts again from it. The runner
+SDRAM domain (reset pin or PLL A lock) lets the SDRAM models take CKE low as
+power-down, with open rows and contents kept, and the refresh gap counts again
+from the edge that exits it. The runner
 names these variants, and ``top all`` runs them after the committed cases.
 With ``+first_access=1`` the host does not wait the 2 ms. It queues the
 first frame of the second pass while the card's receive side is still in

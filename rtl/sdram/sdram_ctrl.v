@@ -772,6 +772,19 @@ module sdram_ctrl #(
         end
     end
 
+    // the parts keep power and contents through a reset of this domain alone, so after the first
+    // initialisation a reset skips the 100 us wait. This flag has no reset and is 0 from configuration.
+    /* verilator lint_off PROCASSINIT */
+    reg initialised = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk)
+        if (!rst && mode == MODE_LOAD && plan_mode_q)
+            initialised <= 1'b1;
+
+    // a warm start still waits tRFC, because an AUTO REFRESH can reach the part just before the reset
+    localparam [13:0] WARM_WAIT = T_RFC;
+
     // mode sequence and refresh interval
     wire all_act_ready = (act_wait[0] == 0) && (act_wait[1] == 0) && (act_wait[2] == 0) && (act_wait[3] == 0);
 
@@ -779,7 +792,7 @@ module sdram_ctrl #(
         if (rst) begin
             mode            <= MODE_POWER_UP;
             running         <= 1'b0;
-            init_count      <= INIT_WAIT[13:0];
+            init_count      <= initialised ? WARM_WAIT : INIT_WAIT[13:0];
             refresh_count   <= REFRESH_INTERVAL[9:0] - 10'd1;
             refresh_pending <= 1'b0;
             refresh_busy    <= 1'b0;

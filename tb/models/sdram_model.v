@@ -330,6 +330,8 @@ module sdram_model #(
     real       refresh_due_from = 0.0;
     reg        refresh_check_paused = 1'b0;
     reg        refresh_gap_reported = 1'b0;
+    reg        power_down = 1'b0;
+    reg        power_down_exit;
 
     // read data pipeline, one slot per future clock edge
     reg        pipe_valid [0:31];
@@ -385,7 +387,7 @@ module sdram_model #(
         now = $realtime;
         if (edge_time >= 0.0) begin
             clock_period = now - edge_time;
-            if (initialised && clock_period < T_CK_MIN - 0.001)
+            if (initialised && !power_down && clock_period < T_CK_MIN - 0.001)
                 violation(V_CLOCK, "clock period below tCK minimum");
         end
         edge_time = now;
@@ -398,15 +400,19 @@ module sdram_model #(
         // four-state check of the control pins
         if (cke_high_since >= 0.0 && ^{cke, ras_n, cas_n, we_n} === 1'bx)
             violation(V_UNKNOWN, "cke, ras_n, cas_n or we_n is X or Z");
-        // a reset of the sdram domain starts the power-up sequence again, any other cke low is a violation
+        // a reset of the sdram domain alone leaves the part powered, so cke low while the testbench has paused
+        // the refresh check is power-down with banks and contents kept. Any other cke low is a violation.
+        power_down_exit = 1'b0;
         if (initialised && cke !== 1'b1 && refresh_check_paused) begin
-            initialised = 1'b0;
-            init_state = S_POWER;
-            init_refreshes = 0;
-            mode_set = 1'b0;
-            cke_high_since = -1.0;
+            power_down = 1'b1;
         end else if (initialised && cke !== 1'b1) begin
             violation(V_CKE, "cke low after initialisation, power down is not used");
+        end else if (power_down) begin
+            power_down = 1'b0;
+            power_down_exit = 1'b1;
+            refresh_check_paused = 1'b0;
+            refresh_due_from = now;
+            $display("sdram %0d: power-down exit at %0t", CHANNEL, $time);
         end
 
         command = {ras_n, cas_n, we_n};
@@ -417,6 +423,9 @@ module sdram_model #(
 
         if (^dqm === 1'bx && initialised)
             violation(V_UNKNOWN, "dqm is X or Z");
+
+        if (power_down_exit && command != 3'b111)
+            violation(V_CKE, "command in the edge that exits power-down");
 
         // commands wait for tMRD and tRFC
         if (command != 3'b111) begin

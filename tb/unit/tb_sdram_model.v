@@ -423,6 +423,89 @@ module tb_sdram_model;
         $display("NOT RUN dq contention, a two-state simulator cannot resolve two drivers");
 `endif
 
+        // warm reset of the controller, the part keeps power and contents
+        start;
+        nop(9);
+        activate(3, 9);
+        nop(6);
+        sdram.refresh_check_paused = 1'b1;
+        cke = 1'b0;
+        nop(30000 / 8);
+        cke = 1'b1;
+        nop(1);
+        precharge(0, 1'b1);
+        nop(3);
+        refresh;
+        nop(9);
+        refresh;
+        nop(9);
+        load_mode(MODE);
+        nop(2);
+        activate(1, 5);
+        nop(2);
+        read_check(1, 64, 0, 4'h0);
+        nop(4);
+        precharge(0, 1'b1);
+        nop(3);
+        if (sdram.power_down || sdram.refresh_check_paused || !sdram.initialised)
+            errors = errors + 1;
+        expect_class(-1, "warm reset, restart without the power-up wait");
+
+        start;
+        nop(9);
+        refresh;
+        sdram.refresh_check_paused = 1'b1;
+        cke = 1'b0;
+        nop(2);
+        cke = 1'b1;
+        nop(1);
+        precharge(0, 1'b1);
+        nop(9);
+        refresh;
+        expect_class(5, "tRFC across a warm reset");
+
+        start;
+        nop(9);
+        sdram.refresh_check_paused = 1'b1;
+        cke = 1'b0;
+        nop(10);
+        cke = 1'b1;
+        nop(8000 / 8);
+        precharge(0, 1'b1);
+        nop(3);
+        refresh;
+        expect_class(8, "refresh gap after a warm reset");
+
+        start;
+        nop(9);
+        activate(3, 9);
+        nop(6);
+        sdram.refresh_check_paused = 1'b1;
+        cke = 1'b0;
+        nop(121000 / 8);
+        cke = 1'b1;
+        nop(1);
+        precharge(0, 1'b1);
+        nop(3);
+        refresh;
+        expect_class(2, "row open past tRAS maximum through a warm reset");
+
+        start;
+        nop(9);
+        sdram.refresh_check_paused = 1'b1;
+        cke = 1'b0;
+        nop(2);
+        @(negedge clk);
+        cke = 1'b1;
+        {ras_n, cas_n, we_n} = 3'b010;
+        a = 13'h0400;
+        @(posedge clk);
+        #(PERIOD / 4.0);
+        {ras_n, cas_n, we_n} = 3'b111;
+        nop(3);
+        refresh;
+        expect_class(15, "command in the edge that exits power-down");
+
         start;
         nop(9);
         cke = 1'b0;
