@@ -451,7 +451,7 @@ def case_folder(case):
     return FULL_FOLDER
 
 
-def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout):
+def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, jobs=None):
     if coverage and sim != "verilator":
         raise RunError("line coverage needs --sim verilator")
     if fourstate and sim != "icarus":
@@ -475,10 +475,10 @@ def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, time
         flavour += "_fourstate"
     work = BUILD / sim / f"top_{flavour}"
     with exclusive(work):
-        run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, work)
+        run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, work, jobs)
 
 
-def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, work):
+def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, work, jobs=None):
     flavour = work.name[len("top_"):]
     datdir, package, primitives, blackboxes = primitive_sources(BUILD / sim / "prims")
     if netlist:
@@ -499,17 +499,18 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
     binary = compile_sim(sim, "tb_top", "tb_top", package + bench + design + primitives, {}, work, datdir,
                          coverage=coverage, defines=defines, timeout=4 * 3600 if netlist else 1800)
 
-    def one_case(case):
+    def one_case(job):
+        case, extra, expect, label = job
         folder = case_folder(case)
         for required in ("host.mem", "expect.mem"):
             if not (folder / required).is_file():
                 raise RunError(f"case {case}: missing {required}")
-        case_work = work / "cases" / case
+        case_work = work / "cases" / label
         case_work.mkdir(parents=True, exist_ok=True)
         coverage_file = case_work / "coverage.dat" if coverage else None
         if coverage_file is not None and coverage_file.exists():
             coverage_file.unlink()
-        args = [f"+case={folder}/", *plusargs]
+        args = [f"+case={folder}/", *extra]
         if case == FULL_CASE:
             args += FULL_PLUSARGS
         args += CASE_PLUSARGS.get(case, [])
@@ -520,22 +521,23 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
         failed = []
         try:
             result = execute(sim, binary, args, case_work, timeout, coverage_file)
-            judge(f"top {case} ({sim}, {flavour})", *result, expect_fail=expect_fail)
+            judge(f"top {case} ({sim}, {flavour})", *result, expect_fail=expect)
         except RunError as error:
             print(f"FAIL {error}")
-            failed.append(case)
+            failed.append(label)
         if coverage_file is not None and not coverage_file.is_file():
-            failed.append(f"{case} coverage")
+            failed.append(f"{label} coverage")
         return failed, coverage_file
 
     # cases share the binary and each has its own folder, so they run side by side
-    names = case_names(name)
-    for case in names:
-        case_folder(case)
+    if jobs is None:
+        jobs = [(case, plusargs, expect_fail, case) for case in case_names(name)]
+    for job in jobs:
+        case_folder(job[0])
     coverage_files = []
     failures = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
-        for failed, coverage_file in pool.map(one_case, names):
+        for failed, coverage_file in pool.map(one_case, jobs):
             failures += failed
             if coverage_file is not None and coverage_file.is_file():
                 coverage_files.append(coverage_file)
@@ -698,7 +700,9 @@ def report_coverage(files, work):
 
 def run_negative(sim, timeout):
     failures = []
-    for kind, target, plusargs, message in NEGATIVE:
+
+    def one_entry(entry):
+        kind, target, plusargs, message = entry
         try:
             if kind == "unit":
                 run_unit(target, sim, plusargs, message, timeout)
@@ -707,7 +711,22 @@ def run_negative(sim, timeout):
                 run_top(target, "verilator", None, False, False, plusargs, message, timeout)
         except RunError as error:
             print(f"FAIL {error}")
-            failures.append(f"{kind} {target} {' '.join(plusargs)}")
+            return [f"{kind} {target} {' '.join(plusargs)}"]
+        return []
+
+    # top-level entries share one build and run side by side, each in a folder of its own
+    boot = set(boot_case_names())
+    shared = [entry for entry in NEGATIVE if entry[0] == "top" and entry[1] not in boot]
+    jobs = [(target, plusargs, message, f"negative_{number}_{target}")
+            for number, (_, target, plusargs, message) in enumerate(shared)]
+    try:
+        run_top("negative", "verilator", None, False, False, [], None, timeout, jobs=jobs)
+    except RunError as error:
+        print(f"FAIL {error}")
+        failures.append("top-level negative tests")
+    with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
+        for failed in pool.map(one_entry, [entry for entry in NEGATIVE if entry not in shared]):
+            failures += failed
     if failures:
         raise RunError("negative tests that did not fail as intended: " + "; ".join(failures))
 
