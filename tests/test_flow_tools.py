@@ -71,6 +71,17 @@ def test_crossings_over_bound(tmp_path):
     assert result.returncode == 1 and "exceeds" in result.stdout
 
 
+def test_crossings_path_through_logic(tmp_path):
+    content = report([SYNC])
+    content["critical_paths"] = [{"from": "posedge $glbnet$clk_sdram", "to": "posedge $glbnet$clk_engine",
+                                  "path": [{"delay": 5.0}, {"delay": 3.5}]}]
+    result = run("crossings.py", write_run(tmp_path / "logic", content), "--table", TABLE)
+    assert result.returncode == 1 and "exceeds one period" in result.stdout
+    content["critical_paths"][0]["path"] = [{"delay": 5.0}, {"delay": 1.5}]
+    result = run("crossings.py", write_run(tmp_path / "logic_fast", content), "--table", TABLE)
+    assert result.returncode == 0, result.stdout
+
+
 def test_crossings_missing_section(tmp_path):
     content = report([SYNC])
     del content["detailed_net_timings"]

@@ -68,6 +68,21 @@ def main():
             if delay > limit:
                 faults.append(f"{row['name']}: {where} exceeds {limit:.2f} ns")
 
+    # a crossing through logic has no net of its own between the two clocks, so the worst path of every
+    # clock pair must also stay within the tightest bound, one period of the faster clock
+    pairs = 0
+    for path in report.get("critical_paths", []):
+        source, sink = path.get("from", ""), path.get("to", "")
+        if source == sink or "<async>" in (source, sink):
+            continue
+        pairs += 1
+        total = sum(step["delay"] for step in path["path"])
+        faster = min(periods.get(clock_name(source), 1e9), periods.get(clock_name(sink), 1e9))
+        print(f"worst path {clock_name(source)} -> {clock_name(sink)}: {total:.2f} ns, one period {faster:.2f} ns")
+        if total > faster:
+            faults.append(f"worst path {clock_name(source)} -> {clock_name(sink)} of {total:.2f} ns exceeds "
+                          f"one period of the faster clock ({faster:.2f} ns)")
+
     for row in rows:
         print(f"{row['name']:32s} {row['kind']:5s} endpoints {row['hits']:5d}  worst {row['worst']:6.2f} ns  bound {row['bound']:.2f} periods")
     print(f"{count} crossing endpoints checked")
