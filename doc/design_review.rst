@@ -148,7 +148,7 @@ in the README's status table.
      - medium
      - a flag without reset marks a finished initialisation, and a warm start begins at PRECHARGE ALL
      - variant ``reset_traffic_oscillator``, ``sdram_ctrl_cases`` warm reset
-     - WARMSTATUS
+     - passes
    * - 23
      - With PLL A unlocked and clk_bus stopped, ``usb_rst_n`` stayed high until the clock came back
      - medium

@@ -32,10 +32,10 @@ Unused                 0x810000 to 0xFFFFFF   129-255  left erased
 =====================  =====================  =======  ===========================
 
 An uncompressed LFE5U-85F bitstream from ``ecppack`` is 1,927,725 bytes
-(15.4 Mbit), measured on a minimal design. Every configuration frame is
-written in an uncompressed bitstream, so its size does not depend on the
-design. It fills 46% of the 4,194,304 bytes of an image region and leaves
-2,266,579 bytes spare. Compressed bitstreams are smaller, so either form fits.
+(15.4 Mbit) for a minimal design, and every used block RAM adds its
+initialisation data, about 2.3 KB each. This design packs to 2,275,425 bytes
+uncompressed, 54% of the 4,194,304 bytes of an image region, and to about
+1.5 MB compressed, so either form fits.
 
 The golden image is written at address 0 before the card ships, through the
 JTAG port and outside this design. The design never erases or programs it.
@@ -619,12 +619,8 @@ waits for the host's confirmation as after any installation. With an erased
 record the golden image would stay in charge until the host wrote a record,
 and the update written at the factory would never start by itself.
 
-``make images`` has run to its end once, on seed 3 with the region
-floorplan (``runs/pnr-floorplan.md``). Its golden bitstream is 1,530,424
-bytes and its update 1,501,246 bytes, both compressed, 37% and 36% of their
-regions. An uncompressed pack of seed 1 of the same record is 2,275,425
-bytes, 54%. That is 347,700 bytes above the minimal design's figure, because
-every used block RAM adds its initialisation data, about 2.3 KB for each of
-the 150. On a seed that misses a clock ``make images`` fails at its first
-routed run, because nextpnr stops and the flow packs only a run that meets
-timing.
+In the release run (``runs/release-1.0.md``, seed 1) the golden bitstream
+is 1,497,837 bytes and the update 1,501,530 bytes, both compressed, 36% of
+their regions. On a seed that misses a clock ``make images`` fails at its
+first routed run, because nextpnr stops and the flow packs only a run that
+meets timing.

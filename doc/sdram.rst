@@ -273,9 +273,11 @@ controller sends PRECHARGE ALL (skipped if all banks are closed), then AUTO
 REFRESH after tRP, which clears the pending flag. The longest delay from the
 pending flag to AUTO REFRESH is 11 cycles: a READ issued in the same edge
 holds PRECHARGE ALL for 8 cycles, and tRP adds 3. Two refreshes are
-therefore never more than 960 + 11 = 971 cycles (7.77 us) apart, which is
-inside the 7.8125 us of 64 ms / 8,192 rows on every single interval, not only
-on average. No refresh is postponed. The refreshes inside initialisation do
+therefore at most 960 + 11 = 971 cycles (7.77 us) apart in streaming. A
+reinitialise that cancels the AUTO REFRESH planned after PRECHARGE ALL
+delays it further, to at most 974 cycles (7.79 us) by a count through the
+pipeline that no run has reached. Both are inside the 7.8125 us of 64 ms /
+8,192 rows on every single interval, not only on average. No refresh is postponed. The refreshes inside initialisation do
 not clear a pending flag, so the first periodic refresh may follow them
 closely.
 

@@ -196,8 +196,9 @@ before they act. A source that arrives while ``abort`` is high is covered by
 that abort and is not logged again. One that arrives in steps 4 or 5 is
 held and starts a new abort as soon as the first has finished, so
 ``host_dispatch`` always sees ``abort`` rise and fall after its
-``session_abort``. A source in ``STOPPED`` also aborts, so a ``SESSION``
-frame on an idle card leaves ``SEQ_STATUS`` halted with ``SESSION_ABORT``.
+``session_abort``. A source in ``STOPPED`` is ignored, so a ``SESSION``
+frame, an abort bit or a lost link on an idle card leaves ``SEQ_STATUS`` as
+it was and writes no log record.
 
 No ``ERROR`` frame is sent for ``SESSION_ABORT``, whose answer is the
 ``SESSION_ACK``, nor for ``LINK_LOST`` while ``link_abort`` is still high.

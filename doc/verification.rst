@@ -472,138 +472,160 @@ does any line containing ``Hold/min time violation``. The pytest cases in
 Test plan
 ---------
 
-Status is the result of the last run, or the reason it has not run.
+Status is the result of the last run that included the test, named in each
+row. The release run is ``make -j10 full`` on a clean clone of f3322c3. It
+does not run the unit testbenches, whose status comes from CI on a clean
+clone of aab8348.
 
-=============================  ===================================================  ====================  =============================
-Test                           Shows                                                Covers                Status
-=============================  ===================================================  ====================  =============================
-unit async_fifo                crossing FIFO order, capacity, reset behaviour       crossings, resets     passes
-unit async_fifo_bram           the same for the block RAM FIFO                      crossings, resets     passes
-unit fp_accum                  bit-exact accumulation against the model             numerics              passes
-unit fp_accum_gate             the same on the synthesized netlist                  gate-level flow       passes
-unit dp16kd                    block RAM model modes                                gate-level flow       passes
-unit sdram_model               every SDRAM check fires on its bad input             SDRAM budget          passes
-unit bridge_model              the frame matching rules                             test case format      passes
-unit ehxplll                   PLL frequencies, phase, lock                         clock plan, review 9  passes
-unit sdram_ctrl                init, stream, loads, refresh, abort, reinit,         SDRAM budget,         passes
-                               categories                                           review 3, 7
-unit sdram_ctrl,               the directed cases of the SDRAM chapter              SDRAM chapter         not written, the chapter
-model-checker cases                                                                                       is missing
-top smoke                      session, ID read, load, batch, MATVEC, NOTIFY, END   top level             passes (Verilator)
-top several_tiles              seven tiles, short last tile, read-back, host stall  review 2              passes (Verilator)
-top k32                        K = 32, mask 0x7, drifting bridge clock              drifting clocks       passes (Verilator)
-top k8192                      K = 8,192, backdoor preload                          sizes                 passes (Verilator)
-top buffer_reuse               last use, second buffer, refill after BUFFER_FREE    review 12             passes (Verilator)
-top batch_busy                 BATCH_BUSY leaves the buffer unchanged               review 12             fails: ``SEQ_STATUS`` halted
-top crc_restart                CRC halt mid-stream and restart on resent batches    review 3, 6           fails: ``ERR_COUNT`` one
-                                                                                                          above the model
-top pack_tag_mismatch          PACK_HEADER halt                                     stale weight packs    fails: ``ERR_COUNT`` one
-                                                                                                          above the model
-top bad_opcode                 BAD_OPCODE halt                                      descriptor checks     fails: ``ERR_COUNT`` one
-                                                                                                          above the model
-top reserved_set               RESERVED_SET halt                                    descriptor checks     fails: ``ERR_COUNT`` one
-                                                                                                          above the model
-top bad_range                  BAD_RANGE halt                                       descriptor checks     fails: ``ERR_COUNT`` one
-                                                                                                          above the model
-top fetch_overrun              FETCH_OVERRUN halt                                   descriptor checks     fails: ``ERR_COUNT`` one
-                                                                                                          above the model
-top bad_act_ref                BAD_ACT_REF halt                                     review 6              fails: ``ERR_COUNT`` one
-                                                                                                          above the model
-top jump_loop                  JUMP to the start, host abort                        review 3              fails: ``ERR_COUNT`` one
-                                                                                                          above the model
-top reg_read_running           register access during a list                        concurrent requests   passes (Verilator)
-top discard                    frames before a session, old session, malformed      review 5              fails: ``SESSION_ACK`` status
-top numerics_edge              NaN, overflow, infinities, subnormals, -0            numerics              passes (Verilator)
-top smoke_board_reset          board reset mid-load, then the case again            resets                passes (Verilator)
-top smoke_sdram_reset          PLL A lock loss mid-load, then the case again        review 7, resets      passes (Verilator)
-top smoke_engine_reset         PLL B lock loss mid-load, then the case again        review 7, resets      passes (Verilator)
-top smoke_link_reset           PLL C lock loss mid-load, then the case again        review 5, resets      passes (Verilator)
-top smoke_clock_stop           bridge clock stopped mid-matrix, then the case       review 4              passes (Verilator)
+=============================  ===================================================  =========================  ==============================================
+Test                           Shows                                                Covers                     Status
+=============================  ===================================================  =========================  ==============================================
+unit async_fifo                crossing FIFO order, capacity, reset behaviour       crossings, resets          passes (CI, aab8348)
+unit async_fifo_bram           the same for the block RAM FIFO                      crossings, resets          passes (CI, aab8348)
+unit fp_accum                  bit-exact accumulation against the model             numerics                   passes (CI, aab8348)
+unit fp_accum_gate             the same on the synthesized netlist                  gate-level flow            passes (CI, aab8348)
+unit dp16kd                    block RAM model modes                                gate-level flow            passes (CI, aab8348)
+unit sdram_model               every SDRAM check fires on its bad input             SDRAM budget               passes (CI, aab8348), without the warm-start
+                                                                                                               checks of f3322c3
+unit bridge_model              the frame matching rules                             test case format           passes (CI, aab8348)
+unit ehxplll                   PLL frequencies, phase, lock                         clock plan, review 9       passes (CI, aab8348)
+unit sdram_ctrl                init, stream, loads, refresh, abort, reinit,         SDRAM budget, review 3, 7  passes (CI, aab8348), before the warm start
+                               categories
+unit sdram_ctrl_cases          the directed cases of the SDRAM chapter              SDRAM chapter, review 19   fails (CI, aab8348) on the warm-reset case
+                                                                                                               alone, 55 of 56 pass, before the warm start
+unit spi_flash_model           flash model commands, page wrap, protection,         fallback image             passes (CI, aab8348)
+                               planted faults
+top smoke                      session, ID read, load, batch, MATVEC, NOTIFY, END   top level                  passes (release run)
+top several_tiles              seven tiles, short last tile, read-back, host stall  review 2                   passes (release run)
+top k32                        K = 32, mask 0x7, drifting bridge clock              drifting clocks            passes (release run)
+top k8192                      K = 8,192, backdoor preload                          sizes                      passes (release run)
+top buffer_reuse               last use, second buffer, refill after BUFFER_FREE    review 12                  passes (release run)
+top batch_busy                 BATCH_BUSY leaves the buffer unchanged               review 12                  passes (release run)
+top crc_restart                CRC halt mid-stream and restart on resent batches    review 3, 6                passes (release run)
+top pack_tag_mismatch          PACK_HEADER halt                                     stale weight packs         passes (release run)
+top bad_opcode                 BAD_OPCODE halt                                      descriptor checks          passes (release run)
+top reserved_set               RESERVED_SET halt                                    descriptor checks          passes (release run)
+top bad_range                  BAD_RANGE halt                                       descriptor checks          passes (release run)
+top fetch_overrun              FETCH_OVERRUN halt                                   descriptor checks          passes (release run)
+top bad_act_ref                BAD_ACT_REF halt                                     review 6                   passes (release run)
+top jump_loop                  JUMP to the start, host abort                        review 3                   passes (release run)
+top actwait_partial_fence      ACTWAIT after a one-channel FENCE                    review 12                  passes (release run)
+top halt_during_batch          CRC halt while a BATCH arrives                       review 6                   passes (release run)
+top reg_read_running           register access during a list                        concurrent requests        passes (release run)
+top discard                    frames before a session, old session, malformed      review 5                   passes (release run)
+top session_burst              three SESSION frames back to back                    concurrent requests        passes (release run)
+top session_during_list        SESSION_ABORT of a running list                      review 15                  passes (release run)
+top session_payload            SESSION with a payload discarded                     host frames                passes (release run)
+top frame_cut_restart          LOAD cut by FRAME_CUT, then a new session            review 5                   passes (release run)
+top restart_mid_batch_early    restart inside a BATCH without the silence           review 13                  passes (release run)
+top numerics_edge              NaN, overflow, infinities, subnormals, -0            numerics                   passes (release run)
+top regs_reset                 reset value of every register                        register map               passes (release run)
+top regs_halt_reset            halt and error records before any halt               review 29                  passes (release run)
+top regs_access                read-write, read-only and unmapped registers         register map               passes (release run)
+top regs_running               every kind of register access during a list          concurrent requests        passes (release run)
+top regs_uart_log              one log line for each kind of halt and event         review 31                  passes (release run)
+top smoke_board_reset          board reset mid-load, then the case again            resets                     passes (release run)
+top smoke_sdram_reset          PLL A lock loss mid-load, then the case again        review 7, resets           passes (release run)
+top smoke_engine_reset         PLL B lock loss mid-load, then the case again        review 7, resets           passes (release run)
+top smoke_link_reset           PLL C lock loss mid-load, then the case again        review 5, resets           passes (release run)
+top smoke_clock_stop           bridge clock stopped mid-matrix, then the case       review 4                   passes (release run)
                                again
-top several_tiles_board_reset  board reset in a longer case                         resets                passes (Verilator)
-top full_8192                  8,192-square matrix at 70% or better                 rate                  passes (Verilator), 98.3% on
-                                                                                                          every channel, 143 s
-gate smoke                     smoke case on the ``synth_ecp5`` netlist             release               passes (Verilator), 104 s
-four-state smoke               no unknown control output after reset                release               fails on the X commands
-                                                                                                          during reset (see below).
-                                                                                                          No control output X in
-                                                                                                          150 us after reset. The
-                                                                                                          whole case did not finish
-                                                                                                          in 25 minutes
-coverage                       90% of the RTL's lines over all cases                release               84.0% with all cases and
-                                                                                                          variants, below the bar
-lost link cases                link cut in a batch and in a result frame, TX        review 5, 11, 13      no case
-                               timeout, silent host restart
-top reset_traffic              traffic of the reset variants, undisturbed           resets                passes (Verilator)
-top reset_traffic_bus          bus domain alone, first-cycle register read          resets                passes (Verilator)
-top reset_traffic_sdram        sdram domain alone mid-stream, first-cycle           review 7, resets      passes (Verilator)
+top several_tiles_board_reset  board reset in a longer case                         resets                     passes (release run)
+top reset_traffic              traffic of the reset variants, undisturbed           resets                     passes (release run)
+top reset_traffic_bus          bus domain alone, first-cycle register read          resets                     passes (release run)
+top reset_traffic_sdram        sdram domain alone mid-stream, first-cycle           review 7, resets           passes (release run)
                                ``WRITE``
-top reset_traffic_engine       PLL B lock loss mid-stream, first-cycle ``WRITE``    review 7, resets      passes (Verilator)
-top reset_traffic_link         PLL C lock loss mid-load, ``SESSION`` waiting in     review 5, resets      passes (Verilator)
+top reset_traffic_engine       PLL B lock loss mid-stream, first-cycle ``WRITE``    review 7, resets           passes (release run)
+top reset_traffic_link         PLL C lock loss mid-load, ``SESSION`` waiting in     review 5, resets           passes (release run)
                                the bridge
-top reset_traffic_clock_stop   bridge clock stopped mid-stream, ``SESSION``         review 4, resets      passes (Verilator)
+top reset_traffic_clock_stop   bridge clock stopped mid-stream, ``SESSION``         review 4, resets           passes (release run)
                                waiting in the bridge
-top reset_traffic_oscillator   PLL A lock loss with ``clk_bus`` stopped,            resets                fails: tRAS maximum exceeded
-                               ``usb_rst_n``, first-cycle ``WRITE``                                       on every channel (see below),
-                                                                                                          reset checks pass
-top reset_weights              MATVEC on the kept weights after a transmit          review 7, resets      passes (Verilator)
+top reset_traffic_oscillator   PLL A lock loss with ``clk_bus`` stopped,            resets                     passes (release run), no SDRAM model violation
+                               ``usb_rst_n``, first-cycle ``WRITE``
+top reset_weights              MATVEC on the kept weights after a transmit          review 7, resets           passes (release run)
                                timeout, a lost link, an engine reset and a
                                reinitialise, with read-backs
-=============================  ===================================================  ====================  =============================
+lost link cases                link cut in a batch and in a result frame, TX        review 5, 11, 13           passes (release run) as restart_mid_batch,
+                               timeout, silent host restart                                                    batch_cut_same_session, regs_cut_result and
+                                                                                                               tx_timeout_session
+top boot_first_golden          golden image without a record                        fallback image             passes (release run)
+top boot_install               install, restart, jump and confirm                   fallback image             passes (release run)
+top boot_confirm_timeout       reload of an unconfirmed update                      review 25                  passes (release run)
+top boot_attempt_limit         failed attempts up to ``LIMIT``                      review 25, 27              passes (release run)
+top boot_erase_while_waiting   record erased while the update waits                 fallback image             passes (release run)
+top boot_bad_magic             record with a wrong magic, update through JTAG       fallback image             passes (release run)
+top boot_write_failed          stuck bit in the golden image's slot                 fallback image             passes (release run)
+top boot_confirm_write_failed  stuck bit in the update's confirmation               review 26                  passes (release run)
+top boot_flash_timeout         flash busy from power-up                             fallback image             passes (release run)
+top boot_protect               protection refusals and ``FAST_READ``                review 28                  passes (release run)
+top full_8192                  8,192-square matrix at 70% or better                 rate                       passes (release run), 565 checks, 98.3% on
+                                                                                                               every channel, 228 s
+gate smoke                     smoke case on the ``synth_ecp5`` netlist             release                    see ``runs/release-1.0.md``
+four-state smoke               no unknown control output after reset                release                    passes in Icarus (release run), 16 checks,
+                                                                                                               586 s
+coverage                       90% of the RTL's lines over all cases                release                    97.2% (2,985 of 3,070 lines) over every case,
+                                                                                                               variant and boot stage (release run)
+=============================  ===================================================  =========================  ==============================================
 
 Open findings
 -------------
 
-In ``reset_traffic_oscillator`` the oscillator stops for 20 us while the
-channels stream. PLL A loses lock and the sdram domain is reset with a row
-open in every bank that was streaming. The controller then runs its whole
-power-up sequence, whose 100 us wait issues no PRECHARGE and no refresh, so
-each row stays open about 116 us after its ACTIVE and the SDRAM models
-report the tRAS maximum of 120 us three times per channel. A PLL A lock loss
-with running clocks (``smoke_sdram_reset``) stays about 102 us, inside the
-limit by a small margin. The weights are therefore not assured over a PLL A
-lock loss on real parts. The controller has to start at PRECHARGE ALL after
-a reset of a part that was already initialised.
+The unit testbenches were last run in CI at aab8348, before the warm start
+of f3322c3 changed ``sdram_ctrl``, the SDRAM model and its unit testbench.
+There ``sdram_ctrl_cases`` failed only its warm-reset case. The controller
+sent PRECHARGE ALL and the first AUTO REFRESH 12,503 and 12,515 cycles after
+the reset instead of within 976, and the model reported the tRAS maximum
+twice. The unit runs must be repeated on the release commit before the SDRAM
+rows can show the warm start.
 
-A ``SESSION`` frame halts the RTL's sequencer with ``SESSION_ABORT`` and
-writes an error log record even when no list runs, while the model answers it
-as idle and logs nothing. A lost link with no list running likewise leaves the
-sequencer halted with ``LINK_LOST``. The interface chapter lists both as halt
-codes and says that they abort the work in flight, but not whether they halt
-an idle sequencer. Every case that reads ``ERR_COUNT`` therefore sees one
-record more than expected, ``batch_busy`` reads ``SEQ_STATUS`` as halted with
-code ``0x0A``, and ``discard`` and ``smoke_link_reset`` get a halted status in
-a ``SESSION_ACK``. The rest of each of these cases matches. The chapter has to
-decide, and the RTL or the model follows it.
+Runs 0 and 1 of ``make model`` end on ACTIVE to an open bank until the RTL
+takes the look-ahead bank and row from S1, as the SDRAM chapter records.
+Directed case 7, which was written to show the fault in simulation, passes
+in CI, so the fault has not been seen on the RTL.
 
-In ``smoke_clock_stop`` the bridge clock stops for 100 us after the first
-result frame. After the new session the same list returns the result of
-channel 2 only, then ``BUFFER_FREE`` and ``NOTIFY``, and the results of
-channels 0, 1 and 3 never come. This breaks the rule that a ``NOTIFY`` follows
-every result of the jobs queued before it, whatever the answer to the first
-finding.
+Line coverage is 97.2% over the release run, above the bar. The uncovered
+lines that real traffic or a real flash can reach have no test yet:
 
-In four-state simulation the first ``clk_sdram`` edge after PLL A starts,
-while ``rst_n`` is still low, puts CKE high and X on RAS#, CAS# and WE# of
-every channel for one cycle (72 ns into the smoke case). The controller's
-registers have a synchronous reset and no initial value, and the I/O
-registers take their outputs at that edge. The SDRAM models report it as an
-unknown command, so every Icarus run of a case fails on it. On the device the
-registers start from their configuration values instead, so the command the
-parts see in that cycle depends on them. The four-state check of ``tb_top`` is
-armed only after reset and does not see it.
+* the payload checks of ``LOAD``, ``READBACK`` and ``BATCH`` that give
+  ``BAD_FRAME`` (``host_dispatch.v`` 522 to 539)
+* the guard for a frame whose first payload words arrive late
+  (``host_dispatch.v`` 509)
+* the second entry of the read-back buffer under transmit back-pressure
+  (``host_dispatch.v`` 304 to 306)
+* an abort source that arrives while the previous abort closes
+  (``desc_seq.v`` 540 to 559)
+* ``BAD_RANGE`` from the size check and ``BAD_ACT_REF`` from ``ACTWAIT``
+  (``desc_seq.v`` 612, 613, 648 and 649)
+* ``CHANNEL_RESET`` from a reinitialise during a list (``weight_unpack.v``
+  362 to 365)
+* the golden decisions ``NOT_VERIFIED`` and ``RECORD_FULL`` and
+  ``FLASH_ERROR`` on the slot program (``boot_ctrl.v`` 209 to 212, 253 and
+  254)
 
-Line coverage is 84.0% (2,389 of 2,844 lines) over every case and variant.
-The largest gaps are the boot control (34%), the UART error log (43%), the
-register bus (52%) and the flash controller (53%), which no case exercises
-beyond a few register reads, and the sequencer (76%).
-``rtl/engine/crc32c_64.v`` is never executed.
+The ``FIFO_FULL`` category is reached only by the ``sdram_ctrl`` unit
+testbench, which is not part of the coverage merge. ``runs/coverage-1.0.md``
+gives the reason for every other uncovered line.
 
-The SDRAM controller counts its 100 us power-up wait (12,524 cycles in the unit
-test) as ``REFRESH``. The category table of the interface chapter does not
-cover initialisation.
+The reset checks and the forced resets of the bus and sdram domains use
+hierarchical names, and the boot builds lower parameters that the netlist
+does not have. The netlist therefore runs the smoke case alone.
+
+The warm start does not hold the refresh interval across the reset itself.
+By the figures of the SDRAM chapter, tRAS maximum is kept for a reset of up
+to about 112 us and every row is refreshed within 64 ms for a reset of up to
+about 1 ms. The longest reset of the SDRAM domain in the variants is the
+20 us oscillator stop, so longer resets are not tested.
+
+The boot cases do not meet two requests in one cycle (a confirm key with the
+timeout, a host command with a ``boot_ctrl`` command) and do not reset the bus
+domain during the confirm wait or the ``prog_n`` pulse. A command held
+behind ``boot_hold`` is only seen not to start before the reload.
+
+The power-up wait and every reinitialise count as ``REFRESH``, as the SDRAM
+chapter gives it. The category table of the interface chapter does not
+mention initialisation.
 
 A top-level case in Icarus spends most of its time in the 1 ms for which
-``usb_rst_n`` holds the script back, and the smoke case takes more than half
-an hour. For this reason the cases and the gate-level smoke test are run in
-Verilator, and Icarus runs only the four-state smoke case.
+``usb_rst_n`` holds the script back, and the four-state smoke case took
+586 s in the release run. The other cases and the gate-level smoke test
+therefore run in Verilator alone, which has no unknown values.
