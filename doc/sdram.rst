@@ -620,9 +620,8 @@ Findings and decisions
   before. A stream READ issued four cycles before the look-ahead command may
   cross into the next chunk in between, and the command then goes to the bank
   of the chunk after (counterexample in runs 0 and 1: ACTIVE to an open
-  bank). With the bank and row registered in S1 and carried to the plan, all
-  three runs end with no error. The RTL still takes them in S2, so runs 0 and
-  1 fail.
+  bank). The bank and row are now registered in S1 and carried to the plan,
+  in the RTL and in the model, and all three runs end with no error.
 * PRECHARGE ALL in the initialisation waits for the ACTIVE counters too, so a
   reinit that lands inside tRFC does not send a command within tRFC (planted
   fault: command within tRFC).

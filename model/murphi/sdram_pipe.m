@@ -132,6 +132,7 @@ var
   s1_head_cmd: cmd_t;
   s1_look_cmd: cmd_t;
   s1_look_clear: boolean;
+  s1_look_addr: addr_t;
   follow_stream_1: boolean;
   follow_stream_2: boolean;
   follow_aux_1: boolean;
@@ -423,6 +424,7 @@ var
   head_bank: bank_t;
   next_s1_look_cmd: cmd_t;
   next_s1_look_clear: boolean;
+  next_s1_look_addr: addr_t;
   stream_ok: boolean;
   aux_ok: boolean;
   head_stream: boolean;
@@ -500,6 +502,7 @@ begin
   next_s1_head_cmd := C_NOP;
   next_s1_look_cmd := C_NOP;
   next_s1_look_clear := false;
+  undefine next_s1_look_addr;
   if !reinit_q then
     next_s1_maintenance := !running | refresh_pending;
     switch mode
@@ -562,6 +565,7 @@ begin
       endif;
       if next_s1_look_cmd != C_NOP then
         next_s1_look_clear := true;
+        next_s1_look_addr := look_addr_d;
         if next_s1_head != F_MAINT then
           next_s1_look_clear := look_bank != head_bank;
         endif;
@@ -607,8 +611,8 @@ begin
     elsif s1_look_cmd != C_NOP & s1_look_clear & quiet & stream_gate then
       next_plan_cmd := s1_look_cmd;
       next_plan_from := F_LOOK;
-      next_plan_bank := bank_of(look_addr_d);
-      next_plan_row := row_of(look_addr_d);
+      next_plan_bank := bank_of(s1_look_addr);
+      next_plan_row := row_of(s1_look_addr);
     endif;
   endif;
 
@@ -846,6 +850,7 @@ begin
   s1_head_cmd := next_s1_head_cmd;
   s1_look_cmd := next_s1_look_cmd;
   s1_look_clear := next_s1_look_clear;
+  if !isundefined(next_s1_look_addr) then s1_look_addr := next_s1_look_addr; else undefine s1_look_addr; endif;
   follow_stream_2 := follow_stream_1;
   follow_aux_2 := follow_aux_1;
   follow_refresh_2 := FOLLOW_PRE & pre_all_1;
@@ -941,6 +946,7 @@ begin
   s1_head_cmd := C_NOP;
   s1_look_cmd := C_NOP;
   s1_look_clear := false;
+  undefine s1_look_addr;
   follow_stream_1 := false;
   follow_stream_2 := false;
   follow_aux_1 := false;

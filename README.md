@@ -50,7 +50,7 @@ Figures name the run record or command and the commit they come from.
 | Pin plan, 56 pins per channel, each channel on one side | met | 286 of 365 I/O, check passes, fails on 7 bad plans | `make pins`, 440b75d |
 | Bit-exact model | met | adder against numpy float32 on 210,000 pairs, CRC against its check value | `make pytest`, CI |
 | Host link Murphi model | met | 15,333,948 states, 229 s, no error (list 0); 2,288,044 states, 28 s (list 1) | `runs/murphi-host-link.md`, 9f4806f |
-| SDRAM pipeline Murphi model | MURPHI_STATUS | MURPHI_FIGURE | `runs/murphi-sdram.md` |
+| SDRAM pipeline Murphi model | met | three configurations decided, safety and liveness, largest 1,349,759 states in 109 s, each under five minutes | `runs/murphi-sdram.md`, released controller |
 | Top-level cases, bit-exact | met | 35 cases, 12 reset and clock variants and 10 boot cases (19 stages) pass in Verilator | `runs/release-1.0.md`, f3322c3 |
 | 8,192-square matrix at 70% of peak | met | 18.24 ms per channel against 25.5 ms, 97.7% of peak over the stream, counters sum to the cycle count | `runs/release-1.0.md`, f3322c3 |
 | Engine never makes a channel wait | met in that run | FIFO_FULL 0 cycles on every channel | `runs/release-1.0.md`, f3322c3 |
@@ -129,4 +129,14 @@ Figures name the run record or command and the commit they come from.
     not yet in the draw of `tools/mutate.py`. An early local check reported
     row 3 caught while the clean-clone check found it survives; it is an
     equivalent fault (a reset value that is never read).
-14. **The running top-1 result** that follows this release is not started.
+14. **Asynchronous clear of the SDRAM command pins.** `sdram_phy` clears CKE
+    and presets RAS#, CAS# and WE# with the asynchronous assertion of the
+    SDRAM domain's reset, so a reset near a clock edge could change those
+    pins inside the part's setup and hold window (RAS# rising while CAS#
+    and WE# are low would read as a WRITE). Found by reading the RTL, not
+    shown in a run. A synchronous clear would avoid it.
+15. **SDRAM outages.** Refresh stops while the SDRAM domain is held in
+    reset, so the weights are kept only for a reset of up to about 1 ms
+    (tRAS maximum holds up to about 112 us), as the SDRAM chapter derives.
+    Resets longer than 20 us are not tested.
+16. **The running top-1 result** that follows this release is not started.

@@ -289,10 +289,10 @@ The same trace appears in run 1.
 
 With the look-ahead address registered in S1 and used by S2, all three runs
 pass. The number of states searched before the error differs from run to
-run because the search is spread over 15 threads. The RTL at the blob above
-has not been changed, so runs 0 and 1 of
-`make model` fail until it is, and directed test case 7 of the SDRAM chapter
-is meant to show the fault in simulation.
+run because the search is spread over 15 threads. The RTL then took the
+bank and row in S1 as well (`s1_look_bank`, `s1_look_row`), and directed
+test case 7 of the SDRAM chapter (`sdram_ctrl_cases`, stream from the last
+burst of a chunk) passes on it.
 
 ### Planted faults
 
@@ -330,3 +330,21 @@ the registered `peer_reset_q` by design, so a write can still come in the
 first cycle of a peer reset), `ready`, `cycle_cat`, aux reads of several
 bursts, and two inputs changing at one edge. The model was not rerun on any
 RTL after the blob named above.
+
+## Model on the released controller
+
+The model now carries the look-ahead address from S1 to S2, as the RTL does
+at blob 41142c613a67e2d83faeef602fa88a0735fa4ee0 (`git hash-object rtl/sdram/sdram_ctrl.v`, the
+controller of release 1.0 with its warm start). The warm start needs no
+change to the model, which has no controller reset and starts after the
+power-up wait. `make model BUILD=build/lead`, 7 min 13 s in all:
+
+| Run | States | Time | Result |
+|---|---|---|---|
+| 0 `sdram_pipe` | 1,349,759 | 109 s | no error |
+| 1 `sdram_pipe_aux` | 213,210 | 41 s | no error |
+| 2 `sdram_pipe_peer` | 39,803 | 2 s | no error |
+| host link, list 0 | 15,333,948 | 216 s | no error |
+| host link, list 1 | 2,288,044 | 29 s | no error |
+
+Every safety and liveness property was decided in each run.
