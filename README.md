@@ -67,6 +67,7 @@ Figures name the run record or command and the commit they come from.
 | Line coverage 90% | met | 97.2% (2,985 of 3,070 lines), every uncovered line named | `runs/coverage-1.0.md`, f3322c3 |
 | Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, 14 passed | `runs/release-1.0.md`, f3322c3 |
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 16 passed, 0 failed, 586 s | `runs/release-1.0.md`, f3322c3 |
+| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 20 min 48 s, apt and pip steps included | 80798f4 |
 | Planted faults | met | 4 active rows caught; 1 dropped (did not build), 1 equivalent | `make mutants`, CI |
 | Out-of-context SDRAM controller and channel at 167 MHz | met | controller 219.8 to 237.6 MHz, channel SDRAM side 167.6 to 187.2 MHz on four seeds | `runs/ooc-units.md` |
 

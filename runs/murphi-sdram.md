@@ -337,7 +337,7 @@ The model now carries the look-ahead address from S1 to S2, as the RTL does
 at blob 41142c613a67e2d83faeef602fa88a0735fa4ee0 (`git hash-object rtl/sdram/sdram_ctrl.v`, the
 controller of release 1.0 with its warm start). The warm start needs no
 change to the model, which has no controller reset and starts after the
-power-up wait. `make model BUILD=build/lead`, 7 min 13 s in all:
+power-up wait. `make model`, 7 min 13 s in all:
 
 | Run | States | Time | Result |
 |---|---|---|---|
