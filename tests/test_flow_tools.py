@@ -23,7 +23,8 @@ def report(nets, achieved=130.0):
         "fmax": {"$glbnet$clk_sdram": {"achieved": achieved, "constraint": 125.0},
                  "$glbnet$clk_engine": {"achieved": 100.0, "constraint": 90.0}},
         "utilization": {"TRELLIS_COMB": {"used": 10, "available": 100}},
-        "critical_paths": [],
+        "critical_paths": [{"from": "posedge $glbnet$clk_sdram", "to": "posedge $glbnet$clk_engine",
+                            "path": [{"delay": 1.0}, {"delay": 0.5}]}],
         "detailed_net_timings": nets + [net("a", "a", "clk_engine", "b", "DI", "clk_engine", 0.7)],
     }
 
@@ -80,6 +81,16 @@ def test_crossings_path_through_logic(tmp_path):
     content["critical_paths"][0]["path"] = [{"delay": 5.0}, {"delay": 1.5}]
     result = run("crossings.py", write_run(tmp_path / "logic_fast", content), "--table", TABLE)
     assert result.returncode == 0, result.stdout
+
+
+def test_crossings_without_clock_pair_paths(tmp_path):
+    content = report([SYNC])
+    content["critical_paths"] = []
+    result = run("crossings.py", write_run(tmp_path / "no_pairs", content), "--table", TABLE)
+    assert result.returncode == 1 and "no worst path between two clocks" in result.stdout
+    del content["critical_paths"]
+    result = run("crossings.py", write_run(tmp_path / "no_paths", content), "--table", TABLE)
+    assert result.returncode != 0 and "critical_paths" in (result.stdout + result.stderr)
 
 
 def test_crossings_missing_section(tmp_path):

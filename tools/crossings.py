@@ -38,8 +38,9 @@ def main():
     if not report_path.exists():
         sys.exit(f"FAIL: {report_path} missing")
     report = json.loads(report_path.read_text())
-    if "detailed_net_timings" not in report or "fmax" not in report:
-        sys.exit("FAIL: report lacks detailed_net_timings or fmax (run nextpnr with --detailed-timing-report)")
+    if any(key not in report for key in ("detailed_net_timings", "fmax", "critical_paths")):
+        sys.exit("FAIL: report lacks detailed_net_timings, fmax or critical_paths "
+                 "(run nextpnr with --detailed-timing-report)")
     periods = {clock_name(net): 1000.0 / figures["constraint"] for net, figures in report["fmax"].items()}
     rows = load_table(args.table)
 
@@ -71,7 +72,7 @@ def main():
     # a crossing through logic has no net of its own between the two clocks, so the worst path of every
     # clock pair must also stay within the tightest bound, one period of the faster clock
     pairs = 0
-    for path in report.get("critical_paths", []):
+    for path in report["critical_paths"]:
         source, sink = path.get("from", ""), path.get("to", "")
         if source == sink or "<async>" in (source, sink):
             continue
@@ -88,6 +89,8 @@ def main():
     print(f"{count} crossing endpoints checked")
     if count == 0:
         faults.append("no crossing endpoint found in the report")
+    elif pairs == 0:
+        faults.append("crossing nets but no worst path between two clocks in the report")
     for fault in faults:
         print(f"FAIL: {fault}")
     sys.exit(1 if faults else 0)

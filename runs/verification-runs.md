@@ -26,3 +26,14 @@ value that is never read), and why the early check failed was not found. Row
 6 survived the first subset of six cases and every committed case, because
 each case that cut a frame opened a new session afterwards; the case
 `batch_cut_same_session` was added and catches it.
+
+## Clean-clone CI before release 1.0
+
+`make test` and `.ci/run` on fresh clones, in the order they were run:
+
+| Commit | Command | Result | Cause and fix |
+|---|---|---|---|
+| aab8348 | `make test` | failed at `unit` | the bridge model's unit test still hunted for a SESSION_ACK after a 500 ns clock stop; the testbench host now treats only a stop longer than the link timeout as a lost link (850761f) |
+| 850761f | `make -k test` | failed `unit sdram_ctrl_cases` (warm reset) and `top reset_traffic_oscillator` | the SDRAM warm-start fault of review row 22, fixed in f3322c3 |
+| c4cb9d7 | `.ci/run`, empty HOME | failed at `negative` | two negative tests in threads of one process wrote the filtered primitive library through one temporary name; the name now carries the thread (80798f4) |
+| 80798f4 | `.ci/run`, empty HOME | passed in 20 min 48 s, apt and pip included | |
