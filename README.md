@@ -140,4 +140,9 @@ Figures name the run record or command and the commit they come from.
     reset, so the weights are kept only for a reset of up to about 1 ms
     (tRAS maximum holds up to about 112 us), as the SDRAM chapter derives.
     Resets longer than 20 us are not tested.
-16. **The running top-1 result** that follows this release is not started.
+16. **Two FIFOs repeat their pointer logic.** `async_fifo.v` and
+    `async_fifo_bram.v` carry the same Gray decode, free count and reset
+    handling, and the timing rework changed both in the same way. A shared
+    write-pointer module would serve both; it was not made after the release
+    run because it would change the routed netlist.
+17. **The running top-1 result** that follows this release is not started.
