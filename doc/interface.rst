@@ -103,6 +103,7 @@ Type    Name              Payload
 0x86    ``ERROR``         status code, descriptor address, channel, tile index
 0x87    ``BATCH_ACK``     batch header of the accepted batch
 0x88    ``BUFFER_FREE``   buffer number, batch sequence number
+0x89    ``TOP1``          result tag, then row index and value for vectors 0 to 3
 ======  ================  =========================================================
 
 The card parses frames in arrival order and answers in the same order.
@@ -231,6 +232,53 @@ leave in tile order. Frames of different channels interleave in an order
 that is free, and a host sorts results by tile index. A ``NOTIFY`` frame
 leaves after every result frame of the jobs queued before it.
 
+Top-1 frames
+~~~~~~~~~~~~
+
+A ``MATVEC`` with its top-1 bit set returns, instead of its ``RESULT``
+frames, one ``TOP1`` frame of nine words. Word 0 is the result tag, and for
+each vector ``v`` from 0 to 3 word ``1 + 2v`` holds the row index in bits
+15..0 (bits 31..16 zero) and word ``2 + 2v`` the FP32 value ``y[v][i]`` of
+that row. The row is the one whose value is greatest in the order below,
+over rows 0 to ``N - 1``. Padding rows never take part, whatever their
+weights and scales.
+
+The order on FP32 values is that of ``numpy.argmax`` on float32:
+
+* -0 and +0 are equal;
+* infinities are ordinary values, so -inf is below every other value and a
+  row of -inf can be the result;
+* a NaN (the accumulator only writes ``0x7FC00000``) is greater than every
+  number, and two NaNs are equal;
+* among equal values the lower row index is taken.
+
+This order is total on (value, index), so the result does not depend on the
+order in which tiles or channels finish. The value word is the
+accumulator's value as it would appear in a ``RESULT`` frame, so -0 stays
+-0 when it is the result.
+
+``TOP1`` frames leave in the order of their ``MATVEC`` descriptors. Their
+order against ``RESULT`` frames of other jobs, against ``BUFFER_FREE`` and
+against ``ERROR`` frames of later events is free. A ``TOP1`` frame leaves
+only after every channel of the job's mask has finished its tiles with
+matching CRCs. Up to four top-1 jobs can be in flight, from the issue of
+their ``MATVEC`` until their ``TOP1`` frame has been handed to the
+transmitter. A fifth top-1 ``MATVEC`` waits at issue, without an error,
+until the oldest frame has gone.
+
+A halt, an abort or a lost link drops every top-1 job in flight. A
+``TOP1`` frame that has started leaves whole, and no ``TOP1`` frame leaves
+for a job that had not finished in every channel of its mask. While the
+usb domain is in reset, or the link is lost, a finished ``TOP1`` frame is
+dropped at the transmitter and counts as sent, so a list never waits for a
+frame that cannot leave.
+
+A ``MATVEC`` with the top-1 bit set is accepted only by an image whose
+``VERSION`` has the top-1 bit (bit 16). Release 1.0 images, including a
+golden image of that release, halt such a descriptor with
+``RESERVED_SET``, so a host checks the bit after ``SESSION_ACK`` and uses
+score mode where it is clear.
+
 ``ERROR`` carries the status code in bits 7..0 of word 0, the descriptor's
 SDRAM word address, the channel and the tile index. A field that does not
 apply is all ones in the address and tile words and 7 in the channel word:
@@ -296,7 +344,7 @@ reserved and must be zero.
 ==========  ===========  =======================================================
 Opcode      Name         Fields
 ==========  ===========  =======================================================
-0x01        ``MATVEC``   word 0: mask 3..0, buffer 4, last use 5, sequence 15..8.
+0x01        ``MATVEC``   word 0: mask 3..0, buffer 4, last use 5, top-1 6, sequence 15..8.
                          word 1: base address 24..0, even.
                          word 2: ``N`` 15..0, 1 to 65,535.
                          word 3: ``K`` 13..0, 32 to 8,192 in steps of 32.
@@ -319,7 +367,9 @@ Operation:
   order. The buffer must be full with the named sequence number and with the
   same ``K``, or the list halts with ``BAD_ACT_REF``.
 * ``FENCE`` waits until every channel of its mask has finished all its
-  queued jobs and handed its last result frame to the transmitter.
+  queued jobs and handed its last result frame to the transmitter, and
+  until the ``TOP1`` frame of every earlier top-1 job whose mask meets its
+  own has been handed over or dropped.
 * ``ACTWAIT`` waits until the named buffer is full with the named sequence
   number. A buffer is in use from the issue of a ``MATVEC`` that names it
   with the last-use bit until its release is complete. ``ACTWAIT`` waits
@@ -327,7 +377,8 @@ Operation:
   buffer is full with another sequence number and not in use. A ``MATVEC``
   that names a buffer in use halts with ``BAD_ACT_REF``.
 * ``NOTIFY`` waits as a ``FENCE`` on all channels, then sends a ``NOTIFY``
-  frame and goes on.
+  frame and goes on, so it follows every ``RESULT`` and ``TOP1`` frame of
+  the jobs before it.
 * ``JUMP`` continues at the target, which must satisfy
   ``LIST_BASE <= target < LIST_LIMIT``.
 * ``END`` waits as a ``FENCE`` on all channels, then stops the list with
@@ -392,7 +443,8 @@ initialised.
 Address    Name                Type  Content
 =========  ==================  ====  =================================================
 0x0000     ``ID``              RO    ``0x4D585634``
-0x0001     ``VERSION``         RO    image version, bit 31 set in the golden image
+0x0001     ``VERSION``         RO    release 15..0 (2), top-1 capability 16, bit 31 set in
+                                     the golden image
 0x0004     ``SEQ_CTRL``        WO    bit 0 starts the list at ``LIST_BASE``, bit 1 aborts
 0x0005     ``SEQ_STATUS``      RO    state 1..0 (0 idle, 1 running, 2 done, 3 halted),
                                      code 15..8, channels busy 19..16, buffer 0 state
@@ -411,7 +463,8 @@ Address    Name                Type  Content
 0x000C     ``TX_TIMEOUT``      RW    transmit back-pressure timeout in engine cycles,
                                      reset value 2^24 (186 ms)
 0x0010+c   ``RESULT_WAIT``     RO    channel ``c``: engine cycles in which its stream
-                                     FIFO was full while results waited for the host
+                                     FIFO was full while results of a score job waited
+                                     for the host
 0x0014+c   ``ENGINE_WAIT``     RO    channel ``c``: engine cycles in which its stream
                                      FIFO was full for any other reason
 0x0020     ``ERR_COUNT``       RO    number of log records written since reset
@@ -468,6 +521,12 @@ Result back-pressure                                    the channel's result buf
                                                         the controller stops reading
 Two channels finish a tile together                     both frames are sent whole, order free
 ``FENCE`` on a channel that was aborted                 an abort ends the list, so no fence waits
+Fifth top-1 ``MATVEC`` while four are in flight         the sequencer waits at it until the oldest
+                                                        ``TOP1`` frame has gone
+``TOP1`` and ``RESULT`` frames of different jobs        order free between the two kinds, ``TOP1``
+                                                        frames in job order among themselves
+Abort while a channel hands over its top-1 pair         the handover is discarded whole, the job
+                                                        sends no ``TOP1`` frame
 ``SEQ_CTRL`` start while a list runs                    ignored
 Abort while a load is written                           the load goes on, it is host traffic
 ``SESSION`` frame during a ``LOAD`` frame               read as load data, see the receive timeout
