@@ -17,7 +17,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 export TMPDIR := /tmp
 export TERM   := xterm
 
-.PHONY: test lint pytest pins unit negative sim synth pack mutants model full pnr pnr-seeds crossings coverage gate fourstate rate bitstream images update ooc clean
+.PHONY: test lint pytest pins unit negative sim synth pack mutants mutants-full model full pnr pnr-seeds crossings coverage gate fourstate rate bitstream images update ooc clean
 
 # continuous integration
 test: lint pytest pins unit negative sim synth pack mutants
@@ -55,14 +55,18 @@ pack: $(BUILD)/synth/mxv_top.json
 	grep -q 'Info: Device utilisation' $(BUILD)/synth/pack.log
 
 mutants:
-	$(PYTHON) tools/mutate.py check --table tests/mutants.tsv
+	$(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope ci
+
+# the whole draw, four mutant copies at once sharing the simulation slots
+mutants-full:
+	SIM_JOBS=2 $(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope all --jobs 4
 
 # protocol models, outside continuous integration
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # full-size runs for a release
-full: rate pnr-seeds crossings coverage gate fourstate images
+full: rate pnr-seeds crossings coverage gate fourstate images mutants-full
 
 pnr: $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	test "$$(cat $(BUILD)/pnr/seed$(SEED)/exit_code)" = 0

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted faults: draws rows into the mutant table and checks that every active row is caught."""
 import argparse
+import concurrent.futures
 import random
 import re
 import shutil
@@ -10,7 +11,8 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-COLUMNS = ["id", "file", "operator", "original", "mutant", "detector", "status"]
+COLUMNS = ["id", "file", "operator", "original", "mutant", "detector", "scope", "status"]
+SCOPES = ["ci", "full"]
 
 # fixed operator list: name, line filter, rewrite
 OPERATORS = {
@@ -27,15 +29,34 @@ RTL_OPERATORS = ["negate_condition", "equal_to_unequal", "and_to_or", "constant_
 LPF_OPERATORS = ["lpf_move_pin", "lpf_io_type", "lpf_drop_line"]
 # a mutant is caught when any command of its detector fails
 # every committed top-level case, smoke first, stopping at the first that fails
-SIM_CASES = ["smoke"] + sorted(path.parent.name for path in (ROOT / "tests" / "cases").glob("*/host.mem")
+# every committed top-level and boot case, smoke first, stopping at the first that fails
+SIM_CASES = ["smoke"] + sorted(path.parent.name for path in (ROOT / "tests" / "cases").glob("*/case.txt")
                                if path.parent.name != "smoke")
 DETECTORS = {
     "sim": [[sys.executable, "tools/run_sim.py", "top", case, "--sim", "verilator"] for case in SIM_CASES],
     "pins": [[sys.executable, "tools/check_pins.py", "constraints/mxv_top.lpf"]],
 }
-# flash and boot control have no testbench yet, so their lines are not drawn
-DRAWN_FOLDERS = ["rtl/common", "rtl/engine", "rtl/host", "rtl/sdram", "rtl/top"]
-DRAWN_FILES = ["rtl/mxv_channel.v", "rtl/mxv_top.v"]
+# the draw takes the same number of lines from every unit, so no unit goes untested because it is small
+UNITS = {
+    "sdram": ["rtl/sdram/sdram_ctrl.v", "rtl/sdram/sdram_phy.v"],
+    "unpack_crc": ["rtl/engine/weight_unpack.v", "rtl/engine/crc32c_64.v"],
+    "act_bank": ["rtl/engine/act_bank.v"],
+    "product_array": ["rtl/engine/mac_array.v"],
+    "accumulator": ["rtl/engine/fp_accum.v", "rtl/engine/fp_add.v", "rtl/engine/fp_convert.v",
+                    "rtl/engine/fp_leading_zeros.v"],
+    "top1": ["rtl/engine/top1_unit.v"],
+    "sequencer": ["rtl/engine/desc_seq.v", "rtl/engine/seq_fetch.v", "rtl/engine/seq_event_fifo.v"],
+    "dispatcher": ["rtl/host/host_dispatch.v", "rtl/host/host_if.v", "rtl/host/usb_fifo_if.v"],
+    "result_merge": ["rtl/host/result_merge.v"],
+    "link_monitor": ["rtl/host/link_monitor.v"],
+    "registers_log": ["rtl/host/reg_bus.v", "rtl/host/perf_counters.v", "rtl/host/uart_log.v",
+                      "rtl/host/status_leds.v"],
+    "crossing_cells": ["rtl/common/async_fifo.v", "rtl/common/async_fifo_bram.v", "rtl/common/sync_bits.v",
+                       "rtl/common/pulse_sync.v", "rtl/common/reset_sync.v", "rtl/common/fifo_pointer.v"],
+    "flash_boot": ["rtl/boot/boot_ctrl.v", "rtl/boot/flash_ctrl.v", "rtl/boot/flash_spi.v"],
+    "clocks_top": ["rtl/top/clk_rst.v", "rtl/top/aux_arbiter.v", "rtl/mxv_channel.v", "rtl/mxv_top.v"],
+    "constraints": ["constraints/mxv_top.lpf"],
+}
 
 
 def read_table(path):
@@ -80,14 +101,20 @@ def draw(args):
     rows = read_table(args.table)
     taken = {(row["file"], row["original"]) for row in rows}
     rng = random.Random(args.seed)
-    rtl_files = sorted([str(p.relative_to(ROOT)) for folder in DRAWN_FOLDERS for p in (ROOT / folder).glob("*.v")] + DRAWN_FILES)
-    pools = [("sim", candidates(rtl_files, RTL_OPERATORS), args.rtl), ("pins", candidates(["constraints/mxv_top.lpf"], LPF_OPERATORS), args.lpf)]
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
-    for detector, pool, count in pools:
-        pool = [c for c in pool if (c[0], c[2]) not in taken]
-        for file, name, original, mutant in rng.sample(pool, min(count, len(pool))):
+    for unit in sorted(UNITS):
+        files = [name for name in UNITS[unit] if (ROOT / name).is_file()]
+        if not files:
+            sys.exit(f"FAIL: unit {unit} has none of its files {UNITS[unit]}")
+        lpf = unit == "constraints"
+        pool = [c for c in candidates(files, LPF_OPERATORS if lpf else RTL_OPERATORS) if (c[0], c[2]) not in taken]
+        if len(pool) < args.per_unit:
+            sys.exit(f"FAIL: unit {unit} has {len(pool)} candidate lines left, {args.per_unit} wanted")
+        for file, name, original, mutant in rng.sample(pool, args.per_unit):
             rows.append({"id": str(next_id), "file": file, "operator": name, "original": original,
-                         "mutant": mutant, "detector": detector, "status": "active"})
+                         "mutant": mutant, "detector": "pins" if lpf else "sim", "scope": args.scope,
+                         "status": "active"})
+            taken.add((file, original))
             next_id += 1
     write_table(args.table, rows)
     print(f"{len(rows)} rows in {args.table}")
@@ -108,39 +135,45 @@ def apply(row, tree):
     return None
 
 
+def run_row(row, tracked, timeout):
+    with tempfile.TemporaryDirectory(prefix="mutant") as folder:
+        tree = Path(folder)
+        for name in tracked:
+            (tree / name).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(ROOT / name, tree / name)
+        problem = apply(row, tree)
+        if problem:
+            return "error", problem
+        for command in DETECTORS[row["detector"]]:
+            try:
+                result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=timeout)
+            except subprocess.TimeoutExpired:
+                return "error", f"time-out after {timeout} s in {' '.join(command[1:])}"
+            if result.returncode != 0:
+                if "compile failed" in result.stdout + result.stderr:
+                    return "error", "does not build; mark the row dropped and draw another"
+                return "caught", " ".join(command[2:4])
+        return "survived", "every detector command passed"
+
+
 def check(args):
-    rows = [row for row in read_table(args.table) if row["status"] == "active"]
+    table = read_table(args.table)
+    rows = [row for row in table if row["status"] == "active" and (args.scope == "all" or row["scope"] == args.scope)]
     if len(rows) < 3 or not any(row["detector"] == "pins" for row in rows):
-        sys.exit("FAIL: the table needs at least three active rows, one of them in the constraints")
+        sys.exit("FAIL: the checked rows need at least three active faults, one of them in the constraints")
     tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
+    # each mutant copy runs its own simulations, so the copies share the SIM_JOBS budget
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda row: run_row(row, tracked, args.timeout), rows))
     failures = 0
-    for row in rows:
-        with tempfile.TemporaryDirectory(prefix="mutant") as folder:
-            tree = Path(folder)
-            for name in tracked:
-                (tree / name).parent.mkdir(parents=True, exist_ok=True)
-                shutil.copy2(ROOT / name, tree / name)
-            problem = apply(row, tree)
-            if problem:
-                print(f"mutant {row['id']}: FAIL, {problem}")
-                failures += 1
-                continue
-            caught = False
-            unbuilt = False
-            for command in DETECTORS[row["detector"]]:
-                result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=args.timeout)
-                if result.returncode != 0:
-                    unbuilt = "compile failed" in result.stdout + result.stderr
-                    caught = not unbuilt
-                    break
-            if unbuilt:
-                print(f"mutant {row['id']}: FAIL, does not build; mark the row dropped and draw another")
-                failures += 1
-                continue
-            print(f"mutant {row['id']} {row['operator']} in {row['file']}: {'caught' if caught else 'SURVIVED'} by {row['detector']}")
-            if not caught:
-                failures += 1
-    print(f"{len(rows) - failures} passed, {failures} failed")
+    for row, (outcome, detail) in zip(rows, outcomes):
+        print(f"mutant {row['id']} {row['operator']} in {row['file']}: {outcome}, {detail}")
+        failures += outcome != "caught"
+    caught = len(rows) - failures
+    equivalent = sum(row["status"].startswith("equivalent") for row in table)
+    dropped = sum(row["status"].startswith("dropped") for row in table)
+    print(f"{caught} of {len(rows)} active rows caught ({100.0 * caught / len(rows):.1f}%), "
+          f"scope {args.scope}; table: {equivalent} equivalent, {dropped} dropped")
     sys.exit(1 if failures else 0)
 
 
@@ -150,11 +183,13 @@ def main():
     drawing = sub.add_parser("draw")
     drawing.add_argument("--table", type=Path, default=ROOT / "tests/mutants.tsv")
     drawing.add_argument("--seed", type=int, required=True)
-    drawing.add_argument("--rtl", type=int, default=2)
-    drawing.add_argument("--lpf", type=int, default=1)
+    drawing.add_argument("--per-unit", type=int, default=2)
+    drawing.add_argument("--scope", choices=SCOPES, default="full")
     checking = sub.add_parser("check")
     checking.add_argument("--table", type=Path, default=ROOT / "tests/mutants.tsv")
-    checking.add_argument("--timeout", type=int, default=1200)
+    checking.add_argument("--scope", choices=SCOPES + ["all"], default="ci")
+    checking.add_argument("--jobs", type=int, default=1, help="mutant copies checked at once")
+    checking.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     draw(args) if args.command == "draw" else check(args)
 
