@@ -17,7 +17,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 export TMPDIR := /tmp
 export TERM   := xterm
 
-.PHONY: test lint pytest pins unit negative sim synth pack mutants mutants-full model full pnr pnr-seeds crossings coverage gate fourstate rate bitstream images update ooc clean
+.PHONY: test lint pytest pins unit negative sim synth pack mutants mutants-full model full pnr pnr-seeds crossings budget coverage gate fourstate rate bitstream images update ooc clean
 
 # continuous integration
 test: lint pytest pins unit negative sim synth pack mutants
@@ -66,7 +66,7 @@ model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # full-size runs for a release
-full: rate pnr-seeds crossings coverage gate fourstate images mutants-full
+full: rate pnr-seeds crossings budget coverage gate fourstate images mutants-full
 
 pnr: $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	test "$$(cat $(BUILD)/pnr/seed$(SEED)/exit_code)" = 0
@@ -96,6 +96,10 @@ ooc:
 
 crossings: $(BUILD)/pnr/seed$(SEED)/mxv_top.config
 	$(PYTHON) tools/crossings.py $(BUILD)/pnr/seed$(SEED) | tee $(BUILD)/pnr/crossings.txt
+
+# interface budgets from the trellis timing database and the committed seed
+budget: $(BUILD)/pnr/seed$(SEED)/mxv_top.config
+	$(PYTHON) tools/io_budget.py $(BUILD)/pnr/seed$(SEED) | tee $(BUILD)/pnr/io_budget.txt
 
 # golden image, boots the update at 0x400000
 bitstream: $(BUILD)/pnr/seed$(SEED)/mxv_top.config

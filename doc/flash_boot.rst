@@ -65,19 +65,51 @@ Each byte is a separate shift, and the clock stays low for two extra bus
 cycles between the bytes of one transaction. A 256-byte read takes about
 180 us.
 
-The read path has a budget of 40 ns from the falling edge at the clock
-register to the sampling edge. It is spent as follows, and every figure is
-assumed until the routed design and the part are known:
+The pin timing follows from these register edges. In the routed design
+``flash_cs_n`` and ``flash_mosi`` leave from fabric registers, ``flash_miso``
+is sampled by a fabric register at its M input, and the clock leaves through
+``USRMCLK``, so every path has a fabric route. ``make budget`` takes the
+routes from the routed report, the cell delays from the speed 8 timing
+database and the rest from the assumed figures, and fails on a negative
+margin. The figures are from the release-1.0 routed seed 1 (f3322c3), in the
+run record of the interface budgets.
 
-===============================================  =========
-Delay                                            Budget
-===============================================  =========
-Clock register through ``USRMCLK`` to the pin     12 ns
-Flash clock-to-output (ASSUMED, tV)               8 ns
-Board, both ways                                  2 ns
-Pin to the sampling register                      8 ns
-Margin                                            10 ns
-===============================================  =========
+=============================================  ===============  ==============================================
+Figure                                         Value (ns)       Source
+=============================================  ===============  ==============================================
+register clock to output                       0.329 to 0.395   database ``SLOGICB`` CLK to Q0
+``spi_clk`` route to ``USRMCLK``               4.638 to 4.704   routed report
+``USRMCLK`` to the clock pin                   1.8 to 7.0       assumed
+``flash_cs_n`` route                           4.123 to 4.189   routed report
+``flash_mosi`` route                           4.673 to 4.739   routed report
+output buffer                                  1.819 to 2.193   database ``PIO:IOTYPE=LVCMOS33`` PADDO to PAD
+input buffer                                   0.921 to 0.970   database ``PIO:IOTYPE=LVCMOS33`` PAD to PADDI
+``flash_miso`` route to the sampling register  3.658            routed report
+sampling register setup, hold at M             0.000, 0.231     database ``SLOGICB`` M0
+board flight, each way                         0.2 to 1.0       assumed
+flash clock low to output valid (tV)           8.0              assumed
+flash output hold (tHO)                        0.0              assumed
+flash data in setup, hold (tDVCH, tCHDX)       2.0, 5.0         assumed
+flash CS# setup, hold (tSLCH, tCHSH)           5.0, 5.0         assumed
+=============================================  ===============  ==============================================
+
+The clock thus reaches the flash 6.967 to 13.099 ns after its register edge.
+A read bit is sampled two bus cycles (40 ns) after the falling edge that
+launched it, and the next falling edge follows two cycles after the sample.
+``flash_mosi`` changes with the falling edge, two cycles before the rising
+one, and ``flash_cs_n`` falls two cycles before the first rising edge and
+rises three cycles after the last.
+
+======================  ==================================================  ===========
+Check                   Arithmetic                                          Margin (ns)
+======================  ==================================================  ===========
+read data setup         40 - 13.099 - 8.0 - (1.0 + 0.970 + 3.658)           13.273
+read data hold          40 + 6.967 + 0.0 + (0.2 + 0.921 + 3.658) - 0.231    51.515
+write data setup        40 + 6.967 - 8.327 - 2.0                            36.640
+write data hold         40 + 7.021 - 13.099 - 5.0                           28.922
+chip select setup       40 + 6.967 - 7.777 - 5.0                            34.190
+chip select hold        60 + 6.471 - 13.099 - 5.0                           48.372
+======================  ==================================================  ===========
 
 ``flash_wp_n`` and ``flash_hold_n`` are held high.
 

@@ -158,35 +158,60 @@ for 50,000 bus cycles (1 ms) after the bus domain leaves reset.
 Timing budget
 ~~~~~~~~~~~~~
 
-The budget is for 100 MHz (10.0 ns). PLL C deskews ``clk_usb`` so that the
-internal edge at the I/O registers is aligned with the edge at ``usb_clk``.
-Figures marked assumed have not been taken from a data sheet or a routed
-report and must be confirmed before release.
+The budget is for 100 MHz (10.0 ns), the constraint of ``clk_usb``. In the
+routed design every bridge input is captured in the IREG and every strobe and
+data output leaves from the OREG of its pin's I/O logic, all on ``clk_usb``.
+The bus enable is one fabric register and reaches each of the 36 pads through
+an inverter in the fabric. ``make budget`` recomputes the figures and margins
+below with ``tools/io_budget.py``. They are from the release-1.0 routed seed 1
+(f3322c3), in the run record of the interface budgets.
 
-===========================================  ===========  ==========
-Item                                         Value (ns)   Source
-===========================================  ===========  ==========
-Bridge clock-to-output, max                  7.0          assumed
-Bridge clock-to-output, min                  1.0          assumed
-Bridge input setup                           2.0          assumed
-Bridge input hold                            0.5          assumed
-Board flight time, each way                  0.5          assumed
-Card I/O register setup at the pad           1.0          assumed
-Card I/O register hold at the pad            0.5          assumed
-Card clock-to-pad from the I/O register      5.5 / 2.0    assumed max / min
-Card clock-to-pad from the fabric enable     9.0          assumed
-PLL C residual phase error                   ±0.3         assumed
-===========================================  ===========  ==========
+PLL C aligns its feedback input with ``usb_clk``. The routed design takes that
+feedback from CLKOP through the fabric, ahead of the global buffer, so the
+clock tree between the PLL and the I/O logic is not compensated. ``clk_usb``
+therefore reaches the I/O registers later than ``usb_clk`` reaches its pad by
+the input buffer, the tree insertion less the feedback route, and the PLL's
+phase error. nextpnr carries no delay on the global clock nets and the
+database has no class for the clock network, so the insertion is assumed.
 
-==============================  ================================  ===========
-Check                           Arithmetic                        Slack (ns)
-==============================  ================================  ===========
-Bridge to card, setup           10.0 - (7.0 + 0.5 + 1.0 + 0.3)    1.2
-Bridge to card, hold            (1.0 + 0.5) - (0.5 + 0.3)         0.7
-Card to bridge, setup           10.0 - (5.5 + 0.5 + 2.0 + 0.3)    1.7
-Card to bridge, hold            (2.0 + 0.5) - (0.5 + 0.3)         1.7
-Bus enable, two cycles          20.0 - (9.0 + 0.5 + 2.0 + 0.3)    8.2
-==============================  ================================  ===========
+=================================================  ===============  ==============================================
+Figure                                             Value (ns)       Source
+=================================================  ===============  ==============================================
+bridge clock to output                             1.0 to 7.0       assumed
+bridge input setup, hold                           2.0, 0.5         assumed
+board flight, each way                             0.2 to 0.5       assumed
+input buffer                                       0.921 to 0.970   database ``PIO:IOTYPE=LVCMOS33`` PAD to PADDI
+IREG setup, hold at DI                             0.317, 0.258     database ``IOLOGIC:MODE=IREG`` DI
+OREG clock to pad                                  2.837 to 3.211   database ``IOLOGIC:MODE=OREG`` CLK to IOLDO and
+                                                                    ``PIO:IOTYPE=LVCMOS33`` PADDO to PAD
+enable register clock to output                    0.395            database ``SLOGICB`` CLK to Q0
+enable routes, register to inverter to pad         3.047            routed report, worst ``clk_usb`` output path
+                                                                    (``usb_be[3]``)
+inverter                                           0.180            database ``SLOGICB`` A0 to F0
+output buffer enable                               2.542            database ``PIO:IOTYPE=LVCMOS33`` PADDT to PAD
+clock tree insertion less the feedback route       0.5 to 2.0       assumed
+PLL C phase error                                  0.3              assumed
+``clk_usb`` at the I/O logic after ``usb_clk``     1.121 to 3.270   input buffer, insertion and phase error
+=================================================  ===============  ==============================================
+
+The enable reaches the pads 6.164 ns after its edge at the latest.
+
+==============================  =====================================================  ===========
+Check                           Arithmetic                                             Margin (ns)
+==============================  =====================================================  ===========
+Bridge to card, setup           10.0 + 0.2 + 1.121 - (7.0 + 0.5 + 0.970 + 0.317)       2.534
+Bridge to card, hold            (1.0 + 0.2 + 0.921) - (0.5 + 3.270 + 0.258)            -1.907
+Card to bridge, setup           10.0 - (0.5 + 3.270 + 3.211 + 0.5 + 2.0)               0.519
+Card to bridge, hold            (0.2 + 1.121 + 2.837 + 0.2) - 0.5                      3.858
+Bus enable, two cycles          20.0 - (0.5 + 3.270 + 6.164 + 0.5 + 2.0)               7.566
+==============================  =====================================================  ===========
+
+The bridge to card hold is not met, and ``make budget`` fails on it. The late
+clock at the I/O registers lets the next word from the bridge arrive before
+the hold window ends. It stays negative for any tree insertion above 0.09 ns,
+so the result does not rest on the assumed insertion. With the feedback taken
+after the global buffer the insertion would drop out and the margin would be
+0.093 ns.
 
 The bridge must also stop driving ``usb_data`` within 20 ns of ``usb_oe_n``
 rising, which is assumed.

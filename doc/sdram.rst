@@ -444,57 +444,96 @@ path crosses between the two clocks.
 Timing budget
 -------------
 
-The ECP5 figures below could not be read from a datasheet for this build and
-are assumed.
+The budget counts from an edge of ``clk_sdram`` at the I/O logic. Both PLL A
+outputs reach the I/O logic through the primary clock network, so their
+insertion delays cancel apart from the skew between two primary clocks. The
+routed design places every channel pin in its I/O logic: ``sd_clk`` on an
+ODDRX1F clocked by ``clk_capture``, the command pins on OREG and every DQ pin
+on IREG, OREG and TSREG, all on ``clk_sdram``. No SDRAM path therefore runs
+through the fabric, and the cell delays come from the speed 8 timing
+database. ``make budget`` recomputes the figures and margins below with
+``tools/io_budget.py`` and fails on a negative margin or a missing figure.
+They are from the release-1.0 routed seed 1 (f3322c3), in the run record of
+the interface budgets.
 
-========================================================  ==================
-Figure                                                    Assumed value
-========================================================  ==================
-I/O register clock to pad, LVCMOS33 12 mA fast (tCO)      1.5 ns to 3.5 ns
-skew of ``sd_clk`` against the other outputs (PLL
-outputs and output paths)                                 0.6 ns
-input register setup at the pad (tSU)                     0.7 ns
-input register hold at the pad (tH)                       0.9 ns
-board flight, each way                                    0.4 ns to 0.6 ns
-flight mismatch of clock and command lines                0.2 ns
-========================================================  ==================
+==============================================  ===============  ==============================================
+Figure                                          Value (ns)       Source
+==============================================  ===============  ==============================================
+phase of ``clk_capture`` after ``clk_sdram``    4.000            routed design, PLL A ``CLKOS_CPHASE`` 5 against
+                                                                 ``CLKOP_CPHASE`` 2, 24 steps of 0.167 ns
+OREG clock to output                            1.018            database ``IOLOGIC:MODE=OREG`` CLK to IOLDO
+ODDRX1F clock to output                         0.739 to 0.743   database ``IOLOGIC:MODE=ODDRX1F`` CLK to IOLDO
+TSREG clock to enable                           0.763            database ``IOLOGIC:MODE=TSREG`` CLK to IOLTO
+output buffer                                   1.819 to 2.193   database ``PIO:IOTYPE=LVCMOS33`` PADDO to PAD
+output buffer enable                            2.113 to 2.542   database ``PIO:IOTYPE=LVCMOS33`` PADDT to PAD
+input buffer                                    0.921 to 0.970   database ``PIO:IOTYPE=LVCMOS33`` PAD to PADDI
+IREG setup, hold at DI                          0.317, 0.258     database ``IOLOGIC:MODE=IREG`` DI
+skew of the two clocks at one channel           0.3              assumed, primary clock skew
+PLL A output phase error                        0.3              assumed, PLL static phase error and jitter
+board flight, each way                          0.4 to 0.6       assumed
+flight mismatch of clock and command lines      0.2              assumed
+==============================================  ===============  ==============================================
+
+A command pin thus reaches its pad 2.837 to 3.211 ns after its edge and
+``sd_clk`` 2.558 to 2.936 ns after the ``clk_capture`` edge. The database has
+one LVCMOS33 entry without drive strength or slew rate, so the 8 mA and 12 mA
+pins get the same delay. nextpnr carries no delay on the global clock nets and
+the database has no class for the clock network, which is why the clock skew
+stays assumed. The part figures are the assumed ones of the part table above.
+The two clock figures are taken together as a skew of 0.6 ns against every
+margin.
 
 Command and write data at the SDRAM. A command or write word leaves at an
 edge of ``clk_sdram`` and the part samples it at the rising edge of
-``sd_clk`` 4.667 ns later, both through the same kind of output path.
+``sd_clk`` 4.0 ns later.
 
-* setup = 4.667 - 0.6 - 0.2 - 1.5 (tIS) = 2.37 ns
-* hold = 8 - 4.667 - 0.6 - 0.2 - 0.8 (tIH) = 1.73 ns
+* setup = 4.000 + 2.558 - 3.211 - 0.2 - 0.6 - 1.5 (tIS) = 1.047 ns
+* hold = 8 - 4.000 + 2.837 - 2.936 - 0.2 - 0.6 - 0.8 (tIH) = 2.301 ns
 
 Read data at the capture register. The part's clock edge ``k`` reaches the
-part at 8k + 4.667 + tCO + flight. The word it presents is valid at the FPGA
-pad from tAC after edge ``k - 1`` until tOH after edge ``k``, plus the flight
-back. It is captured at ``clk_sdram`` edge ``k + 1``.
+part at 8k + 4.0 + 2.558 to 2.936 + flight. The word it presents is valid at
+the FPGA pad from tAC after edge ``k - 1`` until tOH after edge ``k``, plus
+the flight back, and passes the input buffer to the IREG. It is captured at
+``clk_sdram`` edge ``k + 1``.
 
-* setup = 16 - 4.667 - 3.5 (tCO max) - 1.2 (flights) - 5.4 (tAC) - 0.7 = 0.53 ns
-* hold = 4.667 + 1.5 (tCO min) + 0.8 (flights) + 2.5 (tOH) - 8 - 0.9 = 0.57 ns
+* setup = 16 - 4.000 - 2.936 - 1.2 (flights) - 5.4 (tAC) - 0.970 - 0.317 - 0.6 = 0.577 ns
+* hold = 4.000 + 2.558 + 0.8 (flights) + 2.5 (tOH) + 0.921 - 8 - 0.258 - 0.6 = 1.921 ns
 
-The read window is the narrow one. Its width, 8 - tAC + tOH minus the tCO
-range and the register window, does not depend on the phase. The phase only
-places the capture edge in it, and 210 degrees balances the two margins.
-One fine step (0.167 ns) moves 0.167 ns from one margin to the other.
+The read window is the narrow one, and every margin must be positive. The
+window's width does not depend on the phase, which only places the capture
+edge in it. One fine step of ``CLKOS_FPHASE`` (0.167 ns) moves 0.167 ns from
+one margin to the other, a step earlier to the setup margin. At the clock
+block's 180 degrees both margins are positive and the setup margin is the
+smaller one, so the phase is kept. Four steps earlier (150 degrees,
+``CLKOS_CPHASE`` 4 and ``CLKOS_FPHASE`` 4) would balance the window at 1.244
+and 1.254 ns.
 
 Bus turnaround. Counted from the edge at which a READ enters the command
-register, the part's last data edge comes 92.7 ns plus tCO and flight later,
-and the part releases DQ within tHZ = 5.4 ns of it, by 102.8 ns at the FPGA
-pad at the latest. A WRITE 12 cycles after the READ leaves the I/O register
-at edge 13 and drives the pad from 105.5 ns at the earliest, which leaves at
-least 2.7 ns.
+register, the part's last data edge comes 11 cycles plus 4.0 ns later, and
+the part releases DQ within tHZ = 5.4 ns of it, by 88 + 4.0 + 2.936 + 1.2 +
+5.4 = 101.536 ns at the FPGA pad at the latest. A WRITE 12 cycles after the
+READ turns the DQ enable on from the TSREG at edge 13 and drives the pad from
+104 + 0.763 + 2.113 = 106.876 ns, which leaves 4.740 ns after the skew.
+
+=============================================  ===========
+Check                                          Margin (ns)
+=============================================  ===========
+command and write data setup at the part       1.047
+command and write data hold at the part        2.301
+read capture setup                             0.577
+read capture hold                              1.921
+bus turnaround, read to write                  4.740
+=============================================  ===========
 
 Zero-delay simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
-A simulation without pin delays lacks tCO and the flights, which the read
-budget relies on. A testbench should delay every FPGA output to the part,
-``sd_clk`` included, by 3.0 ns and DQ back by 0.5 ns, and shift
-``clk_capture`` by 4.667 ns. Without pin delays, a shift between 5.3 ns and
-7.2 ns meets the SDRAM model's setup and hold on both paths (6.0 ns is the
-middle).
+A simulation without pin delays lacks the output paths and the flights, which
+the read budget relies on. A testbench should delay every FPGA output to the
+part, ``sd_clk`` included, by 3.0 ns and DQ back by 0.5 ns, and shift
+``clk_capture`` by the clock block's 4.0 ns. Without pin delays, a shift
+between 5.3 ns and 7.2 ns meets the SDRAM model's setup and hold on both paths
+(6.0 ns is the middle).
 
 Expected efficiency
 -------------------
