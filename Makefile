@@ -117,6 +117,9 @@ images: bitstream update
 
 rate:
 	$(PYTHON) tools/run_sim.py top full_8192 --sim verilator
+	$(PYTHON) tools/run_sim.py top full_top1_8192 --sim verilator
+	$(PYTHON) tools/run_sim.py top full_top1_vocab --sim verilator
+	$(PYTHON) tools/run_sim.py top full_top1_65535 --sim verilator
 
 coverage:
 	$(PYTHON) tools/run_sim.py top all --sim verilator --coverage

@@ -19,8 +19,10 @@ Every committed case lives in ``tests/cases/<name>/`` and stays below about
 
 The last form writes the full-length case (an 8,192 x 8,192 matrix and four
 vectors, about 80 MB) into a build folder. It is never committed.
-``--rows`` and ``--columns`` shrink it. ``tests/test_model_card.py`` fails
-when a committed case differs from what the generator writes now.
+``--rows`` and ``--columns`` shrink it. The full-length top-1 cases are
+written the same way by ``python3 -m model.cases_top1 NAME FOLDER``.
+``tests/test_model_card.py`` fails when a committed case differs from what
+the generator writes now.
 
 Files
 -----
@@ -80,6 +82,7 @@ Bit  Flag             Meaning
 0    optional         the frame may be missing, and if it arrives it must match
 1    channel-ordered  a ``RESULT`` frame, matched only against the records of its channel
 2    header only      compare the two header words and the first payload word only
+3    top-1 ordered    a ``TOP1`` frame, matched only against the other ``TOP1`` records
 ===  ===============  ==================================================================
 
 The other flag bits are zero.
@@ -88,18 +91,22 @@ Frames are matched as they arrive.
 
 * A ``RESULT`` frame belongs to the channel in word 1 of its payload. It is
   compared with the first unmatched channel-ordered record of that channel.
-* Any other frame is compared with the first unmatched record that is not
-  channel-ordered.
+* A ``TOP1`` frame is compared with the first unmatched top-1 ordered
+  record.
+* Any other frame is compared with the first unmatched record that is
+  neither channel-ordered nor top-1 ordered.
 * If the compared record does not match and is optional, it is passed over
   and the next record of the same kind is tried. A frame that meets a
   mandatory record it does not match, or no record at all, fails the case.
 * When a ``NOTIFY`` or ``ERROR`` frame is matched, every mandatory
-  channel-ordered record before it in the file must already have been
-  matched.
+  channel-ordered or top-1 ordered record before it in the file must
+  already have been matched.
 
-So records without flag bit 1 keep their file order among themselves, and
-results of one channel keep their tile order. Frames of different channels
-interleave freely. Optional records never hold up the order, which means an
+So records without flag bits 1 and 3 keep their file order among
+themselves, results of one channel keep their tile order, and ``TOP1``
+frames keep the order of their ``MATVEC`` descriptors. Frames of different
+channels interleave freely, and so do ``TOP1`` frames with ``RESULT`` and
+``BUFFER_FREE`` frames. Optional records never hold up the order, which means an
 optional result may arrive after a later ``ERROR`` frame.
 
 The generator gives every ``MATVEC`` of a case its own result tag, except
@@ -168,7 +175,7 @@ case away from it, as listed here.
   that reads registers during a list makes the list long enough to outlast
   them (``reg_read_running`` runs eight passes over a matrix).
 * A register whose value depends on timing is read header only. This covers
-  ``VERSION``, the wait and lost-cycle counters, ``SEQ_STATUS`` while a list
+  the wait and lost-cycle counters, ``SEQ_STATUS`` while a list
   runs, and the error registers before the list has settled.
 * An event ``ERROR`` frame (``BAD_FRAME``, ``BATCH_BUSY``, ``FRAME_CUT``) is
   compared in full, with the address and tile words all ones and channel 7.
@@ -189,9 +196,11 @@ case away from it, as listed here.
   (zero unless the chapter gives one), ``SDRAM_STATUS`` of ``0xF``,
   ``0xDEADBEEF`` for write-only and unmapped addresses at and above
   ``0x1000`` and in the holes of the counter, flash and boot windows, and
-  ``BUF_SEQ`` while one buffer has never been filled. ``VERSION``, the flash
-  and boot status and record registers, and the page buffer depend on the
-  build and the flash part, so only their headers are compared.
+  ``BUF_SEQ`` while one buffer has never been filled. The flash and boot
+  status and record registers and the page buffer depend on the flash part,
+  so only their headers are compared. ``VERSION`` is ``0x80010002`` in the
+  default build, which is the golden image, and ``0x00010002`` in the
+  update build of the boot cases.
 * A lost link is made by a bridge clock stop (operation 3) while the host is
   stalled from the last wait. The host keeps the first 1,024 words that the
   card sent after the stall began, and the card drops everything after them.
@@ -203,6 +212,19 @@ case away from it, as listed here.
   not known, so its ``HALT_ADDR`` and ``ERR_ADDR`` are read header only.
   ``LINK_STATUS`` is read header only after a clock stop, because PLL C loses
   its lock as well and either cause may be recorded.
+
+A top-1 job follows the same stream positions. Its ``TOP1`` frame is placed
+at the position where the last channel of its mask finished, or at the
+position of the ``TOP1`` frame before it if that is later, and is mandatory,
+optional or not expected under the margin rule above. A job that a halt
+reaches in any channel of its mask sends no ``TOP1`` frame. The model gives
+a job its merge entry at issue and lets a fifth top-1 ``MATVEC`` in flight
+start no earlier than the ``TOP1`` frame four jobs back.
+The cases that hold a list at a descriptor on purpose (``top1_abort``,
+``top1_link_lost``, ``top1_bus_reset``) run the model list to its end and
+then mark every frame of that list optional, remove the frames that cannot
+reach the host and set the list position by hand, as each case's comments
+say.
 
 After operation 3, 4 or 7 the bridge model hunts for frame starts by the sync
 word until the ``SESSION_ACK`` of the session it opened last. A frame cut by
@@ -293,7 +315,44 @@ Case                           Size, KB  Shows
 ``reset_weights``              116       two packs and their lists loaded once, then a ``MATVEC`` on
                                          a fresh batch after a transmit timeout, a lost link, an
                                          engine reset and a reinitialise, with read-backs
+``top1_order``                 64        eight top-1 jobs at K = 128 in which vector ``v`` reads
+                                         only block column ``v``: ties in a tile, ties across
+                                         channels arriving in either order, zeros, infinities,
+                                         NaN rows, every row at -inf, padding rows with scale 255
+                                         and infinite values, N = 1, 16, 17, 33, 48 and 49
+``top1_rows``                  13        ``VERSION``, then top-1 jobs with N = 1 to 16, 17, 31, 32,
+                                         33, 47, 48, 49, 63 and 64 on one 64-row pack at K = 32,
+                                         whose padding rows would win vector 0, then all 64 scores
+``top1_stream``                48        eight top-1 jobs of 1,024 rows at K = 32 back to back,
+                                         ``FIFO_FULL``, ``RESULT_WAIT`` and ``ENGINE_WAIT`` zero and
+                                         the counters summing on every channel
+``top1_mixed``                 27        score and top-1 ``MATVEC`` interleaved with two ``FENCE``
+                                         masks and two ``NOTIFY``
+``top1_entries``               92        seven top-1 jobs, five of them on channel 0 alone, while a
+                                         read-back holds channel 3 and the stalled host holds every
+                                         ``TOP1`` frame, so issue waits for a merge entry
+``top1_crc_halt``              72        CRC halt on channel 0's last tile after channels 1 to 3
+                                         have handed over, then a new session whose top-1 jobs
+                                         reuse merge entries 0 to 3
+``top1_abort``                 94        host abort while score results hold the transmitter and a
+                                         top-1 job waits behind them, then a new session
+``top1_link_lost``             56        link lost after a top-1 job's last tile while a
+                                         ``READ_DATA`` holds the transmitter, then a new session
+``top1_bus_reset``             96        bus domain reset alone (operation 8) during twelve top-1
+                                         jobs, the list still reaches ``END``, then a second list
+``top1_traffic``               103       four top-1 jobs at K = 1,024 with 32 reads of ``BUS_ID``,
+                                         the traffic of the top-1 reset variants
+``top1_reserved``              6         a top-1 ``MATVEC`` runs, then reserved bit 7 of word 0
+                                         halts with ``RESERVED_SET``
 =============================  ========  =============================================================
+
+The top-1 cases are written by ``model/cases_top1.py``, which registers them
+with the generator. Each builder of ``top1_order``, ``top1_rows`` and
+``top1_crc_halt`` also checks that the model gives the rows it was built
+for. The accumulator never produces -0 (see the numerics chapter), so a -0
+against +0 comparison is reached only by the model's own tests. In
+``top1_order`` a block value of -0 in row 2 meets exact zeros in rows 7 and
+25, and row 2 must win the tie at +0.
 
 Each case keeps under about 0.3 ms of card time after the bridge reset. The
 longest are ``k8192``, whose batch and stream take about 85 us and 140 us,
@@ -301,7 +360,11 @@ and ``crc_restart``. ``regs_uart_log`` is the exception: its six log lines
 and the idles between them take about 16 ms, so the runner gives it a 20 ms
 watchdog.
 ``reset_weights`` takes about 1.7 ms, most of it in the idles that let the
-link come up and the channels initialise again after its events.
+link come up and the channels initialise again after its events, and
+``top1_bus_reset`` about 1.3 ms, most of it the 1 ms for which
+``usb_rst_n`` holds the host back after the bus reset. The host stalls and
+idles of ``top1_abort``, ``top1_entries`` and ``top1_link_lost`` bring them
+to about 0.4 ms.
 
 Reset tests
 -----------
@@ -335,6 +398,13 @@ sdram, bus, engine   oscillator stopped 20 us, so      reset_traffic_oscillator 
 
 A PLL A lock drop with running clocks and a board reset are the smoke
 variants of the verification chapter.
+
+The same resets meet a top-1 job in the variants of ``top1_traffic``, each
+after 20 frames (3 for the bus), while the first of its four top-1 jobs
+streams: ``top1_traffic_board_reset``, ``top1_traffic_bus``,
+``top1_traffic_sdram``, ``top1_traffic_engine`` and ``top1_traffic_link``.
+The whole list then runs again and must match, so no merge entry or
+handover of the first pass can reach the second.
 
 The ``WRITE`` goes to word ``0x1FFFF00 + n`` of channel 1 with the data
 ``0xC0DE0000 + n``, where ``n`` counts the resets of the channel's controller
@@ -503,6 +573,9 @@ Case                            Stages  Shows
                                         ``BAD_LENGTH`` refusals, ``FAST_READ`` across a page,
                                         and writes that BP 110 and 111 let through
                                         ``flash_ctrl`` but the part ignores
+``top1_version``                2       ``VERSION`` reads ``0x80010002`` in the golden build and
+                                        ``0x00010002`` in the update build, and each runs a
+                                        top-1 ``MATVEC``
 ==============================  ======  ===================================================
 
 Six entries of the runner's negative list show these checks failing on a

@@ -83,6 +83,16 @@ reset_traffic_clock_stop   reset_traffic  bridge clock stopped for 100 us after 
                                           ``SESSION`` waiting in the bridge
 reset_traffic_oscillator   reset_traffic  oscillator stopped for 20 us after 35 frames,
                                           first-cycle ``WRITE``
+top1_traffic_board_reset   top1_traffic   ``rst_n`` low for 1 us after 20 frames, in the
+                                          first top-1 job
+top1_traffic_bus           top1_traffic   bus domain forced into reset under a held read
+                                          of ``BUS_ID``, after 3 frames
+top1_traffic_sdram         top1_traffic   sdram domain forced into reset after 20 frames,
+                                          first-cycle ``WRITE``
+top1_traffic_engine        top1_traffic   PLL B lock dropped after 20 frames, first-cycle
+                                          ``WRITE``
+top1_traffic_link          top1_traffic   PLL C lock dropped after 20 frames, ``SESSION``
+                                          waiting in the bridge
 =========================  =============  ===============================================
 
 The reset checks run in every top-level case on the RTL and count as one
@@ -407,7 +417,10 @@ Icarus run whose control output check is the release's reset check.
 
 ``top full_8192`` runs the full-length case from ``build/model/full``,
 written by the model's generator with ``--full`` if it is missing, in
-Verilator with a 70% rate bar and a 200 ms watchdog.
+Verilator with a 70% rate bar and a 200 ms watchdog. ``top full_top1_8192``,
+``top full_top1_vocab`` and ``top full_top1_65535`` do the same for the
+top-1 cases below, each written into ``build/model/<name>``. ``make rate``
+runs all four.
 
 Negative tests
 --------------
@@ -432,7 +445,13 @@ sdram_ctrl         ``+sdram_trcd_extra=1``     tRCD
 sdram_ctrl         ``+corrupt_expect=17``      stream word differs
 sdram_ctrl         ``+sdram_board_ns=0``       stream word differs
 top smoke          ``+corrupt_expect=3``       mismatch in word
+top top1_order     ``+corrupt_expect=17``      mismatch in word
+top top1_mixed     ``+reorder_top1``           mismatch in word
 =================  ==========================  ====================================================
+
+``+corrupt_expect=17`` changes the row index of vector 0 in the first
+``TOP1`` record of ``top1_order``. ``+reorder_top1`` swaps the first two
+``TOP1`` records, which the top-1 order check must report.
 
 The ``sdram_model`` test itself consists of bad inputs: each of its
 scenarios breaks one rule and must raise exactly that class.
@@ -468,6 +487,43 @@ critical path reports, the ``Max frequency`` lines and the slack histogram
 that are printed with that list. A missing section fails the run, and so
 does any line containing ``Hold/min time violation``. The pytest cases in
 ``tests/test_flow_tools.py`` show both failures on edited logs.
+
+Running top-1
+-------------
+
+The second release's top-1 mode is checked at three levels. The model's
+order is compared with ``numpy.argmax`` on float32 in
+``tests/test_model_top1.py``, over 400 random arrays with NaN, both zeros,
+both infinities, the largest finite values and repeated rows, and a top-1
+job is compared with the argmax of the scores of the same matrix. The same
+file reduces random arrays tile by tile in random tile and channel orders
+and must get the same pair every time. It also shows that a tie rule that
+takes the higher row, within a tile or across channels, no longer writes
+the committed ``top1_order`` case.
+
+The committed top-1 cases and their variants run in CI with the other
+cases. The full-length top-1 runs belong to ``make rate``:
+
+=====================  ========================  =========================================================
+Case                   Size                      Checks
+=====================  ========================  =========================================================
+``full_top1_8192``     8,192 x 8,192             70% of peak on every channel, ``FIFO_FULL``,
+                                                 ``RESULT_WAIT`` and ``ENGINE_WAIT`` zero, counters
+                                                 summing, a tie on vector 0 between channels 2 and 0
+``full_top1_vocab``    32,000 x 2,048            the same, a tie on vector 0 between channels 3 and 1
+``full_top1_65535``    65,535 x 32               ``FIFO_FULL`` zero at K = 32 over 4,096 tiles, the
+                                                 greatest row at index 65,534, a padding row with
+                                                 scale 255, ties between rows 3 and 40,000
+=====================  ========================  =========================================================
+
+On the first release's RTL every top-1 case stops at its first top-1
+``MATVEC`` with ``RESERVED_SET``, as that release must. That run showed only
+that the testbench reads and matches the new records, including the bus
+reset of ``top1_bus_reset`` served in its first bus cycle.
+
+The 65,535-row case is not committed, because its pack of 286,720 words is
+well beyond the size of a committed case. Top-1 jobs with high row indices
+are therefore checked only in ``make rate``.
 
 Test plan
 ---------
@@ -560,6 +616,25 @@ top boot_flash_timeout         flash busy from power-up                         
 top boot_protect               protection refusals and ``FAST_READ``                review 28                  passes (release run)
 top full_8192                  8,192-square matrix at 70% or better                 rate                       passes (release run), 565 checks, 98.3% on
                                                                                                                every channel, 228 s
+top top1_order                 the top-1 order on ties, zeros, infinities, NaN      top-1 order                not run, top-1 RTL not yet integrated
+                               and padding
+top top1_rows                  every padding of the last tile, masks 0x1 to 0xF     top-1 order                not run, top-1 RTL not yet integrated
+top top1_stream                K = 32 back to back, ``FIFO_FULL`` zero              top-1 slot budget          not run, top-1 RTL not yet integrated
+top top1_mixed                 top-1 and score jobs with fences and NOTIFY          top-1 frame order          not run, top-1 RTL not yet integrated
+top top1_entries               more top-1 jobs than merge entries, lagging channel  top-1 merge entries        not run, top-1 RTL not yet integrated
+top top1_crc_halt              CRC halt after other channels handed over, new       top-1 abort                not run, top-1 RTL not yet integrated
+                               session on the same entries
+top top1_abort                 host abort with a top-1 job behind held results      top-1 abort                not run, top-1 RTL not yet integrated
+top top1_link_lost             lost link between the last tile and the TOP1 frame   top-1 abort, lost link     not run, top-1 RTL not yet integrated
+top top1_bus_reset             bus domain reset during a top-1 list, END reached    top-1 bus reset            not run, top-1 RTL not yet integrated
+top top1_traffic and variants  each domain reset during a top-1 job, then the list  top-1 abort, resets        not run, top-1 RTL not yet integrated
+                               again
+top top1_reserved              reserved bit 7 of a MATVEC                           descriptor checks          not run, top-1 RTL not yet integrated
+top top1_version               ``VERSION`` in the golden and update builds          top-1 capability           not run, top-1 RTL not yet integrated
+top regs_reset, regs_running   ``VERSION`` now compared in full                     top-1 capability           not run, top-1 RTL not yet integrated
+top full_top1_8192             8,192-square matrix in top-1 mode at 70% or better   rate, top-1 slot budget    not run
+top full_top1_vocab            32,000 x 2,048 in top-1 mode at 70% or better        rate, top-1 slot budget    not run
+top full_top1_65535            65,535 rows at K = 32, ``FIFO_FULL`` zero            top-1 slot budget          not run
 gate smoke                     smoke case on the ``synth_ecp5`` netlist             release                    see ``runs/release-1.0.md``
 four-state smoke               no unknown control output after reset                release                    passes in Icarus (release run), 16 checks,
                                                                                                                586 s

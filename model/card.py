@@ -3,13 +3,14 @@ import copy
 import numpy as np
 
 from . import frames as fr
-from .numerics import BLOCK, matvec_fast
+from .numerics import BLOCK, matvec_fast, top1_combine, top1_of_rows
 from .pack import (CHANNELS, HEADER_WORDS, MAGIC, TILE_ROWS, crc32c_rows, decode_tile_bodies,
                    tile_body_words, tile_words, tiles_in_channel, tiles_total)
 
 OPTIONAL = 1
 CHANNEL_ORDERED = 2
 HEADER_ONLY = 4
+TOP1_ORDERED = 8
 
 DESIGN_ID = 0x4D585634
 BUS_ID = 0x42555331
@@ -17,6 +18,11 @@ UNMAPPED = 0xDEADBEEF
 ADDRESS_LIMIT = 0x1FFFFFF
 NO_ADDRESS = 0xFFFFFFFF
 NO_WHERE = 0xFFFF0000 | fr.NO_CHANNEL
+RELEASE = 0x0001_0002
+FIRST_RELEASE = 0x0000_0001
+GOLDEN_BIT = 1 << 31
+TOP1_BIT = 6
+TOP1_ENTRIES = 4
 ENGINE_NS = 100 / 9
 
 # registers
@@ -51,7 +57,7 @@ EMPTY, FILLING, FULL = 0, 1, 2
 
 # reserved bits per descriptor word, by opcode
 RESERVED = {
-    fr.OP_MATVEC: [0x00FF00C0, 0xFE000000, 0xFFFF0000, 0xFFFFC000, 0, 0, 0xFFFFFFFF, 0xFFFFFFFF],
+    fr.OP_MATVEC: [0x00FF0080, 0xFE000000, 0xFFFF0000, 0xFFFFC000, 0, 0, 0xFFFFFFFF, 0xFFFFFFFF],
     fr.OP_FENCE: [0x00FFFFF0] + [0xFFFFFFFF] * 7,
     fr.OP_ACTWAIT: [0x00FF00EF] + [0xFFFFFFFF] * 7,
     fr.OP_NOTIFY: [0x00FFFFFF, 0] + [0xFFFFFFFF] * 6,
@@ -168,7 +174,12 @@ class Event:
 
 
 class Card:
-    def __init__(self):
+    def __init__(self, golden=True, top1_capable=True):
+        self.golden = golden
+        self.top1_capable = top1_capable
+        self.top1_pending = []
+        self.top1_time = 0
+        self.issue_time = 0
         self.sdram = [Sdram() for _ in range(CHANNELS)]
         self.expected = []
         self.session = None
@@ -306,8 +317,8 @@ class Card:
                 self.run()
                 if self.state != RUNNING:
                     raise TimingDependent("the list may have ended before the abort")
-            for event in sorted((e for e in self.events if e.kind == "result"), key=lambda e: e.time):
-                self.emit(event.frame, CHANNEL_ORDERED)
+            for event in sorted((e for e in self.events if e.kind in ("result", "top1")), key=lambda e: e.time):
+                self.emit(event.frame, TOP1_ORDERED if event.kind == "top1" else CHANNEL_ORDERED)
             for _, number, sequence in sorted(self.releases):
                 self.emit(fr.buffer_free(self.session, number, sequence))
 
@@ -318,6 +329,7 @@ class Card:
             self.events = []
             self.releases = []
             self.halted_channels = set()
+            self.top1_pending = []
             self.unsettled = False
             self.state = HALTED
             self.code = code
@@ -359,7 +371,7 @@ class Card:
             if self.state == HALTED:
                 raise TimingDependent("the list halts on its own around the transmit timeout")
             for event in self.events:
-                if event.kind == "result":
+                if event.kind in ("result", "top1"):
                     self.emit(event.frame)
 
         # the last fence cannot pass while results wait, so the list is still running
@@ -382,6 +394,7 @@ class Card:
             self.events = []
             self.releases = []
             self.halted_channels = set()
+            self.top1_pending = []
             self.unsettled = False
             self.state = HALTED
             self.code = code
@@ -432,6 +445,8 @@ class Card:
         settled = not self.unsettled
         if address == ID:
             return DESIGN_ID
+        if address == VERSION:
+            return (RELEASE if self.top1_capable else FIRST_RELEASE) | GOLDEN_BIT * self.golden
         if address == REG_BUS_ID:
             return BUS_ID
         if address in (LIST_BASE, LIST_LIMIT, FRAME_TIMEOUT, TX_TIMEOUT, SCRATCH, LINK_TIMEOUT):
@@ -529,6 +544,8 @@ class Card:
         self.unsettled = True
         self.epoch_start = 0
         self.channel_time = [0] * CHANNELS
+        self.top1_time = 0
+        self.issue_time = 0
 
     def host_abort(self):
         if self.state != RUNNING:
@@ -569,7 +586,7 @@ class Card:
             if opcode not in RESERVED:
                 self.descriptor_halt(fr.BAD_OPCODE, address)
                 return
-            if any(word & mask for word, mask in zip(words, RESERVED[opcode])):
+            if any(word & mask for word, mask in zip(words, self.reserved(opcode))):
                 self.descriptor_halt(fr.RESERVED_SET, address)
                 return
 
@@ -612,11 +629,18 @@ class Card:
             self.pc = address + fr.DESCRIPTOR_WORDS
         raise ModelError("list runs without end")
 
+    def reserved(self, opcode):
+        masks = list(RESERVED[opcode])
+        if opcode == fr.OP_MATVEC and not self.top1_capable:
+            masks[0] |= 1 << TOP1_BIT
+        return masks
+
     def matvec(self, address, words):
         mask = words[0] & 0xF
         number = (words[0] >> 4) & 1
         last_use = (words[0] >> 5) & 1
         sequence = (words[0] >> 8) & 0xFF
+        top1 = (words[0] >> TOP1_BIT) & 1
         base, rows, columns, pack_tag, result_tag = words[1:6]
 
         counts = [tiles_in_channel(rows, channel) for channel in range(CHANNELS)]
@@ -635,26 +659,47 @@ class Card:
             self.descriptor_halt(fr.BAD_ACT_REF, address)
             return False
 
+        # a top-1 job needs a merge entry, and entries are freed in job order, so the sequencer may
+        # wait here for the TOP1 frame four jobs back
+        if top1 and len(self.top1_pending) >= TOP1_ENTRIES:
+            freed = self.top1_pending[-TOP1_ENTRIES]
+            if freed is None:
+                self.resolve()
+                return False
+            self.issue_time = max(self.issue_time, freed)
+        issue = self.issue_time
+
         finish = 0
         completes = True
+        best = None
         for channel in range(CHANNELS):
             if not mask >> channel & 1:
                 continue
             if channel in self.halted_channels:
                 completes = False
                 continue
-            time, halted = self.queue_job(channel, address, base, rows, columns, pack_tag, result_tag, buffer)
+            time, halted, pairs = self.queue_job(channel, address, base, rows, columns, pack_tag, result_tag,
+                                                 buffer, top1, issue)
             finish = max(finish, time)
             if halted:
                 self.halted_channels.add(channel)
                 completes = False
+            elif top1:
+                best = top1_combine(best, pairs)
+        if top1:
+            if completes:
+                self.top1_time = max(self.top1_time, finish)
+                self.events.append(Event(self.top1_time, "top1", frame=fr.top1(self.session, result_tag, best)))
+                self.top1_pending.append(self.top1_time)
+            else:
+                self.top1_pending.append(None)
         if last_use and completes:
             buffer.releasing = True
             self.releases.append((finish, number, sequence))
         return True
 
-    def queue_job(self, channel, address, base, rows, columns, pack_tag, result_tag, buffer):
-        start = max(self.epoch_start, self.channel_time[channel])
+    def queue_job(self, channel, address, base, rows, columns, pack_tag, result_tag, buffer, top1=0, issue=0):
+        start = max(self.epoch_start, self.channel_time[channel], issue)
         count = tiles_in_channel(rows, channel)
         length = tile_words(columns)
         body = tile_body_words(columns)
@@ -665,7 +710,7 @@ class Card:
             self.events.append(Event(start + HEADER_WORDS, "halt", channel, code=fr.PACK_HEADER,
                                      descriptor=address, tile=fr.NO_TILE))
             self.channel_time[channel] = start + HEADER_WORDS
-            return start + HEADER_WORDS, True
+            return start + HEADER_WORDS, True, None
 
         tiles = memory.read(base + HEADER_WORDS, count * length).reshape(count, length)
         indices = np.arange(channel, tiles_total(rows), CHANNELS)
@@ -675,6 +720,7 @@ class Card:
                              buffer.activations, buffer.scales)
 
         time = start + HEADER_WORDS
+        best = None
         for position, tile in enumerate(indices.tolist()):
             time += length
             fault = None
@@ -685,13 +731,16 @@ class Card:
             if fault is not None:
                 self.events.append(Event(time, "halt", channel, code=fault, descriptor=address, tile=tile))
                 self.channel_time[channel] = time
-                return time, True
+                return time, True, None
             real = min(TILE_ROWS, rows - TILE_ROWS * tile)
             block = values[position * TILE_ROWS:position * TILE_ROWS + real]
-            self.events.append(Event(time, "result", channel,
-                                     frame=fr.result(self.session, result_tag, channel, tile, block)))
+            if top1:
+                best = top1_combine(best, top1_of_rows(block, TILE_ROWS * tile))
+            else:
+                self.events.append(Event(time, "result", channel,
+                                         frame=fr.result(self.session, result_tag, channel, tile, block)))
         self.channel_time[channel] = time
-        return time, False
+        return time, False, best if top1 else None
 
     def fence(self, mask):
         if self.events or self.releases:
@@ -728,14 +777,14 @@ class Card:
                 return None
             return OPTIONAL
 
-        timeline = [(e.time, 0, e) for e in self.events if e.kind == "result"]
+        timeline = [(e.time, 0, e) for e in self.events if e.kind in ("result", "top1")]
         timeline += [(finish, 1, (number, sequence)) for finish, number, sequence in self.releases]
         for time, kind, item in sorted(timeline, key=lambda entry: (entry[0], entry[1])):
             flags = classify(time)
             if flags is None:
                 continue
             if kind == 0:
-                self.emit(item.frame, flags | CHANNEL_ORDERED)
+                self.emit(item.frame, flags | (TOP1_ORDERED if item.kind == "top1" else CHANNEL_ORDERED))
             else:
                 self.emit(fr.buffer_free(self.session, *item), flags)
                 if flags == 0:
@@ -744,6 +793,7 @@ class Card:
         self.events = []
         self.releases = []
         self.halted_channels = set()
+        self.top1_pending = []
         if halt_time is None:
             self.epoch_start = max([self.epoch_start] + self.channel_time)
             return

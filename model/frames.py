@@ -21,12 +21,13 @@ NOTIFY = 0x85
 ERROR = 0x86
 BATCH_ACK = 0x87
 BUFFER_FREE = 0x88
+TOP1 = 0x89
 
 FRAME_NAMES = {
     SESSION: "SESSION", REG_WRITE: "REG_WRITE", REG_READ: "REG_READ", LOAD: "LOAD",
     READBACK: "READBACK", BATCH: "BATCH", SESSION_ACK: "SESSION_ACK", REG_DATA: "REG_DATA",
     READ_DATA: "READ_DATA", RESULT: "RESULT", NOTIFY: "NOTIFY", ERROR: "ERROR",
-    BATCH_ACK: "BATCH_ACK", BUFFER_FREE: "BUFFER_FREE",
+    BATCH_ACK: "BATCH_ACK", BUFFER_FREE: "BUFFER_FREE", TOP1: "TOP1",
 }
 
 # descriptor opcodes
@@ -180,6 +181,14 @@ def buffer_free(number, buffer, sequence):
     return frame(BUFFER_FREE, number, [buffer, sequence])
 
 
+def top1(number, tag, pairs):
+    """pairs: (row index, FP32 bits) for vectors 0 to 3."""
+    payload = [tag]
+    for index, value in pairs:
+        payload += [index & 0xFFFF, value]
+    return frame(TOP1, number, payload)
+
+
 # descriptors
 
 def descriptor(opcode, words=(), low=0):
@@ -190,8 +199,9 @@ def descriptor(opcode, words=(), low=0):
     return body
 
 
-def matvec(mask, buffer, last_use, sequence, base, rows, columns, pack_tag, result_tag):
-    low = (mask & 0xF) | ((buffer & 1) << 4) | ((last_use & 1) << 5) | ((sequence & 0xFF) << 8)
+def matvec(mask, buffer, last_use, sequence, base, rows, columns, pack_tag, result_tag, top1=0):
+    low = ((mask & 0xF) | ((buffer & 1) << 4) | ((last_use & 1) << 5) | ((top1 & 1) << 6)
+           | ((sequence & 0xFF) << 8))
     return descriptor(OP_MATVEC, [base, rows, columns, pack_tag, result_tag], low)
 
 

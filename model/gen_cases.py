@@ -1813,6 +1813,9 @@ def generate(names, folder):
     return sizes
 
 
+from . import cases_top1  # noqa: E402,F401
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.gen_cases")
     parser.add_argument("--out", default="tests/cases", help="folder of the case folders")

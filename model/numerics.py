@@ -173,3 +173,47 @@ def matvec_fast(weight_codes, weight_scales, activations, activation_scales, row
                 acc = acc + values[:, b, :]
         result[span] = canonical_bits(acc)
     return result
+
+
+# top-1 order: NaN above every number, -0 equal to +0, infinities ordinary, ties to the lower row
+
+NAN_KEY = 1 << 32
+
+
+def order_key(bits):
+    bits = int(bits) & 0xFFFFFFFF
+    if is_nan(bits):
+        return NAN_KEY
+    if bits == 0x80000000:
+        bits = 0
+    return (~bits & 0xFFFFFFFF) if bits >> 31 else bits | 0x80000000
+
+
+def order_keys(bits):
+    bits = np.asarray(bits, dtype=np.uint32).astype(np.uint64)
+    keys = np.where(bits >> 31 == 1, ~bits & 0xFFFFFFFF, bits | 0x80000000)
+    keys[bits == 0x80000000] = 0x80000000
+    nan = ((bits >> 23) & 0xFF == 0xFF) & (bits & 0x7FFFFF != 0)
+    keys[nan] = NAN_KEY
+    return keys
+
+
+def beats(candidate, best):
+    """(index, bits) candidate against best, None being no pair yet."""
+    if best is None:
+        return True
+    ours, theirs = order_key(candidate[1]), order_key(best[1])
+    return ours > theirs or (ours == theirs and candidate[0] < best[0])
+
+
+def top1_of_rows(values, first_row=0):
+    """Best (index, bits) per vector of an (R, V) block of FP32 bits whose first row is first_row."""
+    values = np.asarray(values, dtype=np.uint32)
+    rows = np.argmax(order_keys(values), axis=0)
+    return [(first_row + int(row), int(values[row, vector])) for vector, row in enumerate(rows)]
+
+
+def top1_combine(best, pairs):
+    if best is None:
+        return list(pairs)
+    return [pair if beats(pair, old) else old for pair, old in zip(pairs, best)]

@@ -3,8 +3,8 @@ import os
 import numpy as np
 
 from . import frames as fr
-from .card import (CHANNEL_ORDERED, HEADER_ONLY, LINK_TIMEOUT, OPTIONAL, RUNNING, SCRATCH, SDRAM_CTRL, Card,
-                   ModelError)
+from .card import (CHANNEL_ORDERED, HEADER_ONLY, LINK_TIMEOUT, OPTIONAL, RUNNING, SCRATCH, SDRAM_CTRL,
+                   TOP1_ORDERED, Card, ModelError)
 
 OP_SEND = 0
 OP_IDLE = 1
@@ -151,7 +151,7 @@ class HostScript:
         """PLL B lock drop: the engine domain starts afresh, SDRAM and the bus domain keep their state."""
         self.between_lists("an engine reset")
         old = self.card
-        card = Card()
+        card = Card(old.golden, old.top1_capable)
         card.sdram = old.sdram
         card.expected = old.expected
         for address in BUS_REGISTERS:
@@ -178,6 +178,8 @@ def frame_label(words):
         return "%s tag %X channel %d tile %d" % (name, payload[0], payload[1], payload[2])
     if kind == fr.ERROR:
         return "%s code 0x%02X" % (name, payload[0])
+    if kind == fr.TOP1:
+        return "%s tag %X rows %s" % (name, payload[0], " ".join("%d" % index for index in payload[1::2]))
     if kind == fr.REG_DATA:
         return "%s 0x%04X" % (name, payload[0])
     return name
@@ -199,7 +201,7 @@ def write_case(folder, script, description):
         out.write("// %s\n" % GENERATED)
         for flags, words in script.card.expected:
             marks = [name for bit, name in ((OPTIONAL, "optional"), (CHANNEL_ORDERED, "channel"),
-                                            (HEADER_ONLY, "header")) if flags & bit]
+                                            (HEADER_ONLY, "header"), (TOP1_ORDERED, "top1")) if flags & bit]
             out.write("// %s%s\n" % (frame_label(words), " (%s)" % ", ".join(marks) if marks else ""))
             out.write("%08x\n" % flags)
             out.write("".join("%08x\n" % word for word in words))

@@ -111,6 +111,8 @@ NEGATIVE = [
     ("top", "boot_confirm_timeout", ["+reload=0"], r"expects no reload"),
     ("top", "boot_confirm_timeout", ["+prog_pulse_cycles=99"], r"prog_n pulse is not"),
     ("top", "boot_protect", ["+flash_protected=0"], r"protected writes"),
+    ("top", "top1_order", ["+corrupt_expect=17"], r"mismatch in word"),
+    ("top", "top1_mixed", ["+reorder_top1"], r"mismatch in word"),
 ]
 
 
@@ -401,6 +403,13 @@ FULL_CASE = "full_8192"
 FULL_FOLDER = ROOT / "build" / "model" / "full"
 FULL_PLUSARGS = ["+rate_min=70", "+watchdog_ns=200000000", "+wait_limit_ns=100000000"]
 
+# full-length top-1 cases, each written by model/cases_top1.py into build/model/<name>
+TOP1_FULL = {
+    "full_top1_8192": FULL_PLUSARGS,
+    "full_top1_vocab": FULL_PLUSARGS,
+    "full_top1_65535": ["+watchdog_ns=50000000", "+wait_limit_ns=20000000"],
+}
+
 # the error log case waits 2.5 ms for each of its six lines
 CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"]}
 
@@ -426,6 +435,15 @@ VARIANTS = {
                                                    "+disturb_at_frames=35", "+first_access=1"]),
     "reset_traffic_oscillator": ("reset_traffic", ["+disturb_op=8", "+disturb_arg=3", "+force_ns=20000",
                                                    "+disturb_at_frames=35", "+first_command=1"]),
+    # each domain reset alone while the first top-1 job streams, then the whole list again
+    "top1_traffic_board_reset": ("top1_traffic", ["+disturb_op=7", "+disturb_arg=1000", "+disturb_at_frames=20"]),
+    "top1_traffic_bus": ("top1_traffic", ["+disturb_op=8", "+disturb_arg=2", "+disturb_at_frames=3"]),
+    "top1_traffic_sdram": ("top1_traffic", ["+disturb_op=8", "+disturb_arg=1", "+disturb_at_frames=20",
+                                            "+first_command=1"]),
+    "top1_traffic_engine": ("top1_traffic", ["+disturb_op=4", "+disturb_arg=2", "+disturb_at_frames=20",
+                                             "+first_command=1"]),
+    "top1_traffic_link": ("top1_traffic", ["+disturb_op=4", "+disturb_arg=3", "+disturb_at_frames=20",
+                                           "+first_access=1"]),
 }
 
 
@@ -441,6 +459,15 @@ def case_names(name):
 def case_folder(case):
     if case in VARIANTS:
         return CASES / VARIANTS[case][0]
+    if case in TOP1_FULL:
+        folder = ROOT / "build" / "model" / case
+        if not (folder / "expect.mem").is_file():
+            folder.mkdir(parents=True, exist_ok=True)
+            code, _ = run([sys.executable, "-m", "model.cases_top1", case, folder], folder / "generate.log",
+                          timeout=3600, cwd=ROOT)
+            if code != 0:
+                raise RunError(f"generating {case} failed, see {folder / 'generate.log'}")
+        return folder
     if case != FULL_CASE:
         return CASES / case
     if not (FULL_FOLDER / "expect.mem").is_file():
@@ -514,6 +541,7 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
         args = [f"+case={folder}/", *extra]
         if case == FULL_CASE:
             args += FULL_PLUSARGS
+        args += TOP1_FULL.get(case, [])
         args += CASE_PLUSARGS.get(case, [])
         if case in VARIANTS:
             args += VARIANTS[case][1] + ["+watchdog_ns=20000000"]

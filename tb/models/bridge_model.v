@@ -26,6 +26,7 @@ module bridge_model #(
     localparam [7:0] RESULT = 8'h84;
     localparam [7:0] NOTIFY = 8'h85;
     localparam [7:0] ERROR = 8'h86;
+    localparam [7:0] TOP1 = 8'h89;
 
     integer passed = 0;
     integer failed = 0;
@@ -193,7 +194,7 @@ module bridge_model #(
     reg [31:0] expect_words [0:EXPECT_WORDS-1];
     integer    record_count = 0;
     integer    record_start [0:MAX_RECORDS-1];
-    reg  [2:0] record_flags [0:MAX_RECORDS-1];
+    reg  [3:0] record_flags [0:MAX_RECORDS-1];
     integer    record_length [0:MAX_RECORDS-1];
     integer    record_channel [0:MAX_RECORDS-1];
     reg  [1:0] record_state [0:MAX_RECORDS-1];
@@ -213,9 +214,37 @@ module bridge_model #(
             8'h86: frame_name = "ERROR";
             8'h87: frame_name = "BATCH_ACK";
             8'h88: frame_name = "BUFFER_FREE";
+            8'h89: frame_name = "TOP1";
             default: frame_name = "UNKNOWN";
         endcase
     endfunction
+
+    // negative test: the first two TOP1 records change places, which the order check must see
+    task swap_top1_records;
+        integer record;
+        integer first;
+        integer second;
+        integer start;
+        begin
+            first = -1;
+            second = -1;
+            for (record = 0; record < record_count; record = record + 1)
+                if (record_flags[record][3]) begin
+                    if (first < 0)
+                        first = record;
+                    else if (second < 0)
+                        second = record;
+                end
+            if (second < 0) begin
+                $display("ERROR +reorder_top1 needs two TOP1 records");
+            end else begin
+                start = record_start[first];
+                record_start[first] = record_start[second];
+                record_start[second] = start;
+                $display("negative test: TOP1 records %0d and %0d swapped", first, second);
+            end
+        end
+    endtask
 
     task load_expect(output integer ok);
         integer fd;
@@ -238,12 +267,14 @@ module bridge_model #(
                        ^expect_words[index] !== 1'bx && record_count < MAX_RECORDS) begin
                     length = 2 + expect_words[index + 2][15:0];
                     record_start[record_count] = index;
-                    record_flags[record_count] = expect_words[index][2:0];
+                    record_flags[record_count] = expect_words[index][3:0];
                     record_length[record_count] = length;
                     record_channel[record_count] = expect_words[index + 4];
                     record_state[record_count] = OPEN;
                     if (expect_words[index][1] && expect_words[index + 2][31:24] != RESULT)
                         $display("ERROR record %0d is channel-ordered but not a RESULT", record_count);
+                    if (expect_words[index][3] != (expect_words[index + 2][31:24] == TOP1))
+                        $display("ERROR record %0d is a TOP1 frame without the top-1 order or the reverse", record_count);
                     record_count = record_count + 1;
                     index = index + 1 + length;
                 end
@@ -251,6 +282,8 @@ module bridge_model #(
                     ok = 1;
                 else
                     $display("ERROR expect.mem has no end marker where record %0d would start", record_count);
+                if ($test$plusargs("reorder_top1"))
+                    swap_top1_records;
             end
         end
     endtask
@@ -260,6 +293,17 @@ module bridge_model #(
     integer    frame_words = 0;
     integer    frame_length = 0;
     integer    stray_words = 0;
+
+    // order classes: RESULT frames in order per channel, TOP1 frames in order among themselves, every
+    // other frame in order with the rest
+    function [1:0] record_class(input integer record);
+        record_class = record_flags[record][1] ? 2'd1 : record_flags[record][3] ? 2'd2 : 2'd0;
+    endfunction
+
+    function [1:0] frame_class(input integer dummy);
+        frame_class = (frame[1][31:24] == RESULT && frame_length >= 4) ? 2'd1 :
+                      frame[1][31:24] == TOP1 ? 2'd2 : 2'd0;
+    endfunction
 
     // after a lost link the host finds frame starts by the sync word until the SESSION_ACK of the
     // session it opened last, because a cut frame can be followed directly by the next one
@@ -364,7 +408,7 @@ module bridge_model #(
             finished = 1'b0;
             matched = 1'b0;
             for (record = 0; record < record_count && !finished; record = record + 1)
-                if (record_state[record] == OPEN && record_flags[record][1] == ordered &&
+                if (record_state[record] == OPEN && record_class(record) == frame_class(0) &&
                     (!ordered || record_channel[record] == channel)) begin
                     if (compare(record)) begin
                         record_state[record] = MATCHED;
@@ -482,7 +526,7 @@ module bridge_model #(
             channel = ordered ? frame[3] : -1;
             finished = 1'b0;
             for (record = 0; record < record_count && !finished; record = record + 1)
-                if (record_state[record] == OPEN && record_flags[record][1] == ordered &&
+                if (record_state[record] == OPEN && record_class(record) == frame_class(0) &&
                     (!ordered || record_channel[record] == channel)) begin
                     if (compare(record)) begin
                         record_state[record] = MATCHED;
@@ -490,13 +534,13 @@ module bridge_model #(
                         early = 1'b0;
                         if (frame[1][31:24] == NOTIFY || frame[1][31:24] == ERROR)
                             for (earlier = 0; earlier < record; earlier = earlier + 1)
-                                if (record_flags[earlier][1] && !record_flags[earlier][0] &&
+                                if (record_class(earlier) != 2'd0 && !record_flags[earlier][0] &&
                                     record_state[earlier] != MATCHED)
                                     early = 1'b1;
                         if (early) begin
                             record_state[record] = FAILED;
                             failed = failed + 1;
-                            $display("ERROR record %0d: NOTIFY or ERROR frame ahead of a mandatory result that precedes it, at %0t",
+                            $display("ERROR record %0d: NOTIFY or ERROR frame ahead of a mandatory RESULT or TOP1 that precedes it, at %0t",
                                      record, $time);
                         end else begin
                             passed = passed + 1;
