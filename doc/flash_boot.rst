@@ -499,18 +499,34 @@ Host erase of sector 128 while the update waits          a later confirm program
                                                          into the erased sector and gives ``CONFIRMED``. The
                                                          golden image then finds no record
 ``prog_n`` pulse and a running host command              the pulse waits until the command has ended
-Host command written while ``boot_hold`` is high         accepted and held with busy set. It starts only
-                                                         if the device has not reloaded when the pulse ends
+Host command taken before the deciding cycle             starts at once, runs to its end, and the pulse
+                                                         follows it
+Host command taken from the deciding cycle to the        accepted and held with busy set. ``flash_cs_n``
+last cycle of the pulse                                  stays high while ``prog_n`` is low. The command
+                                                         starts in the cycle after the pulse only if the
+                                                         device has not reloaded, so after a reload it is
+                                                         lost and the host sends it again
 Restart key while the golden sequence runs               ignored
-Confirm key and the timeout in the same cycle            the key wins, the slot is written and no pulse follows
+Confirm key in the last counted cycle of the wait        accepted, the slot is written, ``CONFIRMED`` and no
+                                                         pulse. ``BOOT_WAIT`` reads ``CONFIRM_TIMEOUT``
 Confirm key while the confirm write runs                 ignored, the write goes on
-Confirm key after the timeout or a reload request        ignored, the pulse goes on
-Reload request and the timeout in the same cycle         decision ``RELOAD``, one pulse
+Confirm key after the timeout or a reload request        ignored, the pulse goes on. This holds from the
+                                                         cycle after the last counted one
+Confirm key after a failed record read                   ignored, because no slot is known. The wait ends
+                                                         with ``TIMEOUT`` or a reload request
+Reload request in the last counted cycle of the wait     decision ``RELOAD``, one pulse. One cycle later the
+                                                         request is ignored and the decision stays ``TIMEOUT``
 Reload request while the update waits                    accepted, the wait ends with ``RELOAD``
 Reload request during the record read or a slot write    ignored
 Confirm key and reload request                           cannot meet, ``BOOT_CTRL`` takes one write at a time
 Link lost after a ``REG_WRITE`` of a key was accepted    the write takes effect
 =======================================================  ====================================================
+
+The deciding cycle is the one in which ``boot_ctrl`` chooses to reload: the
+last counted cycle of the wait in the update (for ``TIMEOUT``), the cycle in
+which a reload request is taken, or the cycle in which ``boot_ctrl`` sees
+``boot_cmd_done`` of the golden image's slot read-back (for ``JUMP``). ``boot_hold`` is high from the next cycle,
+and a host command taken in the deciding cycle becomes pending only then.
 
 Reset
 -----

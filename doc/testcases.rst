@@ -344,6 +344,21 @@ Case                           Size, KB  Shows
                                          the traffic of the top-1 reset variants
 ``top1_reserved``              6         a top-1 ``MATVEC`` runs, then reserved bit 7 of word 0
                                          halts with ``RESERVED_SET``
+``split_header``               3         frames that pause right after their type word or between
+                                         their collected words, and a bad ``LOAD`` paused the same way
+``bad_payload``                6         ``BAD_FRAME`` from the payload checks of ``LOAD``,
+                                         ``READBACK`` and ``BATCH``, nothing written
+``readback_backpressure``      39        a 2,000-word read-back while the host does not read, so the
+                                         transmit FIFO fills inside the ``READ_DATA`` body
+``second_abort``               86        a host abort while a list of ``NOTIFY`` waits behind a
+                                         stalled host, and a second abort while the first waits to
+                                         log its ``ERROR`` frame
+``bad_range_size``             6         ``BAD_RANGE`` from the size check of a ``MATVEC`` at
+                                         ``0x1FFFF00``
+``actwait_other_batch``        6         ``BAD_ACT_REF`` from an ``ACTWAIT`` for another batch
+``channel1_crc``               28        a CRC halt in channel 1 alone
+``reinit_during_list``         78        a reinitialise of channel 2 while a list runs gives
+                                         ``CHANNEL_RESET``, then a list on the kept weights
 =============================  ========  =============================================================
 
 The top-1 cases are written by ``model/cases_top1.py``, which registers them
@@ -365,6 +380,20 @@ link come up and the channels initialise again after its events, and
 ``usb_rst_n`` holds the host back after the bus reset. The host stalls and
 idles of ``top1_abort``, ``top1_entries`` and ``top1_link_lost`` bring them
 to about 0.4 ms.
+``second_abort`` takes about 0.45 ms, because its host stays stalled until
+the list has filled every buffer on the way to the host, and
+``reinit_during_list`` about 0.35 ms for the loads to be written before its
+start and for channel 2 to initialise again.
+
+The cases from ``split_header`` on are written by ``model/cases_errors.py``.
+Two of them meet events that the card model does not follow, so the
+generator fills in their frames. In ``second_abort`` the number of ``NOTIFY``
+frames sent before the abort follows the depths of the bridge, the transmit
+FIFO and the event FIFO. The first 300 are mandatory, the other 340 optional,
+and the ``ERROR`` frame and ``HALT_ADDR`` are compared header only. In
+``reinit_during_list`` every ``RESULT`` frame of the halted list is optional,
+and the ``ERROR`` frame and ``HALT_ADDR`` are compared header only, because the
+job at the head of channel 2's queue when the reinitialise lands is not fixed.
 
 Reset tests
 -----------
@@ -576,20 +605,63 @@ Case                            Stages  Shows
 ``top1_version``                2       ``VERSION`` reads ``0x80010002`` in the golden build and
                                         ``0x00010002`` in the update build, and each runs a
                                         top-1 ``MATVEC``
+``boot_golden_stays``           1       ``NOT_VERIFIED`` on a record with flags bit 0 set,
+                                        then, after the host writes a record with all 240
+                                        slots used and the last three unconfirmed,
+                                        ``RECORD_FULL`` with attempt failed set
 ==============================  ======  ===================================================
 
-Six entries of the runner's negative list show these checks failing on a
-bad input: a changed expected byte in the flash model's unit testbench, and
-in the boot cases a changed expected frame word, a changed expected flash
-byte, a stage told to expect no reload, a wrong ``prog_n`` pulse length and
-a wrong count of protected writes.
+Boot control unit testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Requests that meet in one bus cycle cannot be placed from the host, because a
+register write reaches the bus domain through the bridge and a clock
+crossing. ``tb/unit/tb_boot_ctrl.v`` therefore drives the register ports of
+``boot_ctrl`` and ``flash_ctrl`` directly, on the flash model, and places each
+request in a chosen cycle. It uses ``CONFIRM_TIMEOUT`` 3,000, ``PROG_PULSE``
+100 and ``BUSY_TIMEOUT`` 4,000, and the device never reloads, so a held
+command can be seen to start after the pulse. The runner builds it as
+``boot_ctrl_update`` (``GOLDEN`` 0) and ``boot_ctrl_golden`` (``GOLDEN`` 1).
+The deciding cycle and the expected outcomes are those of the concurrent
+requests table of the flash and boot chapter.
+
+=======================================================  ===========================================
+Request                                                   Expected
+=======================================================  ===========================================
+Confirm key one cycle before, in and one cycle after the  ``CONFIRMED`` with no pulse and slot 0 at
+last counted cycle of the wait                            0xFC for the first two, ``TIMEOUT`` with one
+                                                          pulse for the third. ``BOOT_WAIT`` as the
+                                                          flash and boot chapter gives it
+Reload request at the same three cycles                   ``RELOAD`` for the first two, ``TIMEOUT`` for
+                                                          the third, one pulse each
+Host ``READ`` two cycles and one cycle before, in and     the first two run before the pulse, the others
+one cycle after the last counted cycle                    are held and end with done after it
+Host ``READ`` in the first and the last pulse cycle       held, then ends with done after the pulse
+Part busy during the record read, confirm key in the      ``FLASH_ERROR`` while waiting, no slot, the key
+last counted cycle                                        ignored and the wait ends with ``TIMEOUT``
+Part busy during the record read, reload request          ``RELOAD`` after 1,001 counted cycles
+Golden: host ``READ`` in the cycle before the deciding    the first runs before the pulse, the second is
+cycle and in the deciding cycle                           held, both end with done and the decision is
+                                                          ``JUMP``
+Golden: host ``READ`` in the first and last pulse cycle   held, then ends with done after the pulse
+=======================================================  ===========================================
+
+Every scenario also checks that ``flash_cs_n`` stays high while ``prog_n`` is
+low, the pulse length, and that the flash model saw no violation.
+
+Seven entries of the runner's negative list show these checks failing on a
+bad input: a changed expected byte in the flash model's unit testbench, a
+changed expected decision in the boot control unit testbench, and in the
+boot cases a changed expected frame word, a changed expected flash byte, a
+stage told to expect no reload, a wrong ``prog_n`` pulse length and a wrong
+count of protected writes.
 
 Not covered
 ~~~~~~~~~~~
 
-The boot cases do not meet two requests in one cycle (a key with the
-timeout, a host command with a ``boot_ctrl`` command) and do not reset the
-bus domain during the wait or the pulse. A command held behind
-``boot_hold`` is only seen not to start before the reload, because the
-device always reloads in these cases. The cases run on the RTL only,
-because the gate-level netlist has no parameters to lower.
+A key and the timeout in one cycle, and a host command against
+``boot_hold``, are met only in the unit testbench. No test places a host
+command and a ``boot_ctrl`` command in the same cycle, or resets the bus
+domain during the wait or the pulse. The boot cases and the unit testbench
+run on the RTL only, because the gate-level netlist has no parameters to
+lower.

@@ -1766,6 +1766,9 @@ def boot_protect():
     return initial, stages, "Erase and program of the golden image and the unused region are refused with PROTECTED, unprotecting status values with UNPROTECT, and under BP 110 and 111 the part itself ignores an erase and programs that flash_ctrl lets through."
 
 
+from . import cases_errors  # noqa: E402,F401
+
+
 def write_boot_case(folder, flash, stages, description):
     os.makedirs(folder, exist_ok=True)
     for root, folders, entries in os.walk(folder, topdown=False):

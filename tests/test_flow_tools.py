@@ -1,8 +1,12 @@
+import concurrent.futures
+import contextlib
 import importlib.util
 import json
 import struct
 import subprocess
 import sys
+import threading
+import time
 from pathlib import Path
 
 import pytest
@@ -280,3 +284,88 @@ def test_placement_png_marks_ram_sites(tmp_path):
     assert (tmp_path / "placement.png").stat().st_size < 150_000
     routed.write_text(json.dumps({"modules": {"mxv_top": {"cells": {}}}}))
     assert run("placement_png.py", routed, tmp_path / "empty.png").returncode == 1
+
+
+def stub_simulations(tmp_path, monkeypatch):
+    """run_sim with every compile and simulation replaced by a stub that counts the runs at once."""
+    spec = importlib.util.spec_from_file_location("run_sim_stubbed", ROOT / "tools" / "run_sim.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+
+    cases = tmp_path / "cases"
+    for name in ("case0", "case1", "case2", "case3"):
+        (cases / name).mkdir(parents=True)
+        for entry in ("host.mem", "expect.mem"):
+            (cases / name / entry).write_text("")
+    for name in ("boot0", "boot1", "boot2"):
+        (cases / name).mkdir(parents=True)
+        (cases / name / "stages.txt").write_text("1_golden golden reload\n2_golden golden stay\n")
+        for stage in ("1_golden", "2_golden"):
+            (cases / name / stage).mkdir()
+            for entry in ("host.mem", "expect.mem"):
+                (cases / name / stage / entry).write_text("")
+
+    counts = {"now": 0, "most": 0, "runs": 0}
+    lock = threading.Lock()
+
+    def run(command, log, timeout, cwd=None):
+        command = [str(part) for part in command]
+        log = Path(log)
+        if command[0] == "verilator":
+            (log.parent / "sim").write_text("")
+            return 0, 0.0
+        with lock:
+            counts["now"] += 1
+            counts["runs"] += 1
+            counts["most"] = max(counts["most"], counts["now"])
+        time.sleep(0.2)
+        for argument in command:
+            if argument.startswith("+flash_dump="):
+                Path(argument.split("=", 1)[1]).write_text("")
+        planted = "+fail" in command
+        log.write_text("planted failure\n0 passed, 1 failed\n" if planted else "1 passed, 0 failed\n")
+        with lock:
+            counts["now"] -= 1
+        return int(planted), 0.05
+
+    monkeypatch.setenv("SIM_JOBS", "2")
+    monkeypatch.setattr(module, "run", run)
+    monkeypatch.setattr(module, "tool", lambda name: name)
+    monkeypatch.setattr(module, "primitive_sources", lambda work: (tmp_path, [], [], set()))
+    monkeypatch.setattr(module, "check_blackboxes", lambda design, blackboxes: None)
+    monkeypatch.setattr(module, "BUILD", tmp_path / "build")
+    monkeypatch.setattr(module, "SLOTS", tmp_path / "slots")
+    monkeypatch.setattr(module, "CASES", cases)
+    monkeypatch.setattr(module, "VARIANTS", {"case0_reset": ("case0", [])})
+    monkeypatch.setattr(module, "UNITS", {"unit0": {"top": "t", "sources": []}, "unit1": {"top": "t", "sources": []}})
+    monkeypatch.setattr(module, "NEGATIVE", [("unit", "unit0", ["+fail"], "planted"),
+                                             ("unit", "unit1", ["+fail"], "planted"),
+                                             ("top", "case1", ["+fail"], "planted"),
+                                             ("top", "boot0", ["+fail"], "planted"),
+                                             ("top", "boot1", ["+fail"], "planted")])
+    return module, counts
+
+
+def run_everything(module):
+    # every entry point side by side, as make -j runs its targets
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        jobs = [pool.submit(module.run_top, "all", "verilator", None, False, False, [], None, 60),
+                pool.submit(module.run_negative, "verilator", 60),
+                pool.submit(module.run_unit, "unit0", "verilator", [], None, 60),
+                pool.submit(module.run_unit, "unit1", "verilator", [], None, 60)]
+        for job in jobs:
+            job.result()
+
+
+def test_sim_jobs_bounds_nested_pools(tmp_path, monkeypatch):
+    module, counts = stub_simulations(tmp_path, monkeypatch)
+    run_everything(module)
+    assert counts["runs"] == 5 + 6 + 1 + 2 + 2 + 2
+    assert counts["most"] == 2
+
+
+def test_sim_jobs_count_sees_unbounded_pools(tmp_path, monkeypatch):
+    module, counts = stub_simulations(tmp_path, monkeypatch)
+    monkeypatch.setattr(module, "sim_slot", contextlib.nullcontext)
+    run_everything(module)
+    assert counts["most"] > 2

@@ -72,6 +72,16 @@ UNITS = {
         "sources": ["tb/unit/tb_spi_flash_model.v"],
         "errors_expected": True,
     },
+    "boot_ctrl_update": {
+        "top": "tb_boot_ctrl",
+        "sources": ["tb/unit/tb_boot_ctrl.v"],
+        "params": {"GOLDEN": 0},
+    },
+    "boot_ctrl_golden": {
+        "top": "tb_boot_ctrl",
+        "sources": ["tb/unit/tb_boot_ctrl.v"],
+        "params": {"GOLDEN": 1},
+    },
 }
 
 # every checker is seen to fail on a bad input: (kind, target, plusargs, message the log must show)
@@ -90,6 +100,7 @@ NEGATIVE = [
     ("unit", "sdram_ctrl", ["+corrupt_expect=17"], r"stream word differs"),
     ("unit", "sdram_ctrl", ["+sdram_board_ns=0"], r"stream word differs"),
     ("unit", "spi_flash_model", ["+negative"], r"read byte differs"),
+    ("unit", "boot_ctrl_update", ["+negative"], r"decision differs"),
     ("unit", "sdram_ctrl_cases", ["+plant_expect"], r"planted expectations: (\d+) checks, \1 failed"),
     ("top", "smoke", ["+corrupt_expect=3"], r"mismatch in word"),
     ("top", "reset_traffic", ["+negative_reset=2", "+watchdog_ns=1500000"],
@@ -139,6 +150,32 @@ def sim_jobs():
     if jobs < 1:
         raise RunError("SIM_JOBS must be at least 1")
     return jobs
+
+
+# one lock file per SIM_JOBS slot, shared by every pool and every run_sim of this checkout
+SLOTS = ROOT / "build" / "sim_slots"
+
+
+@contextlib.contextmanager
+def sim_slot():
+    # the pools nest (negative tests run boot cases, which run stages), so the bound is taken here,
+    # around each simulator process, rather than from the pool sizes
+    SLOTS.mkdir(parents=True, exist_ok=True)
+    jobs = sim_jobs()
+    while True:
+        for number in range(jobs):
+            handle = open(SLOTS / f"slot{number}.lock", "w")
+            try:
+                fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+            except BlockingIOError:
+                handle.close()
+                continue
+            try:
+                yield
+            finally:
+                handle.close()
+            return
+        time.sleep(0.05)
 
 
 def tool(name):
@@ -296,7 +333,8 @@ def execute(sim, binary, plusargs, work, timeout, coverage_file=None):
         command = [binary, "+verilator+error+limit+1000000", *plusargs]
         if coverage_file is not None:
             command.append(f"+verilator+coverage+file+{coverage_file}")
-    code, seconds = run(command, log, timeout, cwd=work)
+    with sim_slot():
+        code, seconds = run(command, log, timeout, cwd=work)
     text = log.read_text(errors="replace")
     results = RESULT_LINE.findall(text)
     return code, seconds, text, results, log
