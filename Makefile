@@ -17,10 +17,10 @@ DEVICE := --85k --package CABGA756 --speed 8
 export TMPDIR := /tmp
 export TERM   := xterm
 
-.PHONY: test lint pytest pins unit negative sim synth pack mutants mutants-full model full pnr pnr-seeds crossings budget coverage gate fourstate rate bitstream images update ooc clean
+.PHONY: test lint pytest pins unit negative sim synth pack mutants mutants-full model full pnr pnr-seeds crossings crossings-netlist budget coverage gate fourstate rate bitstream images update ooc clean
 
 # continuous integration
-test: lint pytest pins unit negative sim synth pack mutants
+test: lint pytest pins unit negative sim synth crossings-netlist pack mutants
 
 lint:
 	mkdir -p $(BUILD)
@@ -50,6 +50,10 @@ $(BUILD)/synth/mxv_top.json: $(RTL) flow/synth.tcl
 	RTL="$(RTL)" BUILD_DIR=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 	$(PYTHON) tools/report_synth.py $(BUILD)/synth/yosys.log | tee $(BUILD)/synth/summary.txt
 
+# every path between two clocks in the synthesized netlist ends at a row of the crossing table
+crossings-netlist: $(BUILD)/synth/mxv_top.json
+	$(PYTHON) tools/crossings_structure.py $< --list $(BUILD)/synth/crossings.txt | tee $(BUILD)/synth/crossings_summary.txt
+
 pack: $(BUILD)/synth/mxv_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log
 	grep -q 'Info: Device utilisation' $(BUILD)/synth/pack.log
@@ -66,7 +70,7 @@ model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # full-size runs for a release
-full: rate pnr-seeds crossings budget coverage gate fourstate images mutants-full
+full: rate pnr-seeds crossings crossings-netlist budget coverage gate fourstate images mutants-full
 
 pnr: $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	test "$$(cat $(BUILD)/pnr/seed$(SEED)/exit_code)" = 0

@@ -162,11 +162,52 @@ Engine reset hold              sdram to engine reset      asynchronous assertion
 Resets                         pin, PLL locks             per-domain synchronizer
 =============================  =========================  ================================================
 
+Both asynchronous FIFOs take their pointers from the same two modules.
+``fifo_write_pointer`` and ``fifo_read_pointer`` hold each side's reset
+synchronizer, binary and Gray pointers and the synchronized copy of the other
+side's pointer, decoded by ``gray_sync``. The block RAM FIFO registers
+its full flag from the next pointers (``REGISTERED_FULL``), because its write
+enable reaches the RAM through the byte enables.
+
+Every crossing must match a row of ``constraints/crossings.tsv`` in the
+synthesized netlist, and every routed crossing must stay within the row's
+bound. ``make crossings-netlist`` runs the first check in continuous
+integration. It finds the clock of every flop, block RAM port and distributed
+RAM by tracing the clock net back to a PLL output or a clock pin, and follows
+every flop input back through LUTs, carry cells and distributed RAM reads to
+the flops that drive it. A path from a flop of one clock to a flop of another
+must match a row by its source (cell, net and source file) and its endpoint
+(cell and port). A path through logic, such as a LUT fed from two domains or
+from several flops, is accepted only where the row states why the value
+cannot be sampled while it changes. Reset rows take only asynchronous resets,
+and no other row takes one. A distributed RAM read into another domain must
+take its address from the reading domain. Inputs from pins and the PLL lock
+outputs are not flops, so the check does not match them.
+
+===========================  =====  ================================================
+Row                          Kind   Logic accepted because
+===========================  =====  ================================================
+asynchronous reset requests  reset  every flop on the reset is also held by its own
+                                    domain's synchronized reset
+synchronizer first stage     sync   none accepted
+fifo read side alive         sync   none accepted
+register request held        held   none accepted
+register answer held         held   ``bus_rdata`` is held until the request drops,
+                                    and the engine selects it
+error record to uart         held   none accepted
+counter shadow               held   the shadow changes only at a snapshot, and the
+                                    bus address selects it
+fifo storage                 held   a word is read after its pointer has crossed,
+                                    with a read address of the reading domain
+===========================  =====  ================================================
+
 nextpnr reports paths between clock domains but has no working false path,
-so the routed delay of every crossing is bounded by the project's own report
-from the routed design: no synchronizer's first flop may be reached through
-more than one LUT level, and a Gray pointer's bits must arrive within one
-period of the faster clock of each other.
+so ``make crossings`` bounds the routed delay of every crossing from the
+routed design. No synchronizer's first flop may be reached through more than
+one LUT level, and a Gray pointer's bits must arrive within one period of the
+faster clock of each other. A crossing through logic has no net of its own
+between the two clocks, so that report bounds it only as the worst path of
+its clock pair.
 
 Resets
 ------

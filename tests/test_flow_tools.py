@@ -2,6 +2,7 @@ import concurrent.futures
 import contextlib
 import importlib.util
 import json
+import re
 import struct
 import subprocess
 import sys
@@ -102,6 +103,84 @@ def test_crossings_missing_section(tmp_path):
     del content["detailed_net_timings"]
     result = run("crossings.py", write_run(tmp_path / "cut", content), "--table", TABLE)
     assert result.returncode != 0 and "detailed_net_timings" in (result.stdout + result.stderr)
+
+
+# crossings by netlist structure
+
+CROSSING_CASES = ROOT / "tests" / "cases" / "crossings"
+CROSSING_TABLE = CROSSING_CASES / "crossings.tsv"
+
+
+def synthesize(folder, top, *files):
+    netlist = folder / f"{top}.json"
+    sources = " ".join(str(ROOT / name) for name in files)
+    subprocess.run(["yosys", "-q", "-p", f"read_verilog {sources}; synth_ecp5 -top {top} -nowidelut -nodsp -json {netlist}"],
+                   check=True, cwd=folder)
+    return netlist
+
+
+def crossing_case(folder, top):
+    return synthesize(folder, top, "tests/cases/crossings/sync_pair.v", f"tests/cases/crossings/{top}.v")
+
+
+def test_structure_good(tmp_path):
+    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_good"), "--table", CROSSING_TABLE)
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"held word\s+8\s+8\s+8", result.stdout), result.stdout
+    assert "domain clk_a" in result.stdout and "domain clk_b" in result.stdout
+
+
+def test_structure_without_synchronizer(tmp_path):
+    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_unsynchronized"), "--table", CROSSING_TABLE)
+    assert result.returncode == 1
+    assert "FAIL: unmatched crossing source_TRELLIS_FF_Q source[0]" in result.stdout, result.stdout
+
+
+def test_structure_logic_before_synchronizer(tmp_path):
+    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_logic_before_sync"), "--table", CROSSING_TABLE)
+    assert result.returncode == 1
+    assert "synchronizer first stage: logic before the endpoint without a reason" in result.stdout, result.stdout
+
+
+def test_structure_logic_needs_reason(tmp_path):
+    table = tmp_path / "crossings.tsv"
+    table.write_text(re.sub(r"\tThe word is held.*", "\t-", CROSSING_TABLE.read_text()))
+    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_good"), "--table", table)
+    assert result.returncode == 1 and "held word: logic before the endpoint without a reason" in result.stdout
+
+
+def test_structure_project_fifos(tmp_path):
+    files = ["rtl/common/async_fifo.v", "rtl/common/async_fifo_bram.v", "rtl/common/fifo_write_pointer.v",
+             "rtl/common/fifo_read_pointer.v", "rtl/common/gray_sync.v", "rtl/common/sync_bits.v",
+             "rtl/common/reset_sync.v"]
+    for top, storage in (("async_fifo", 0), ("async_fifo_bram", 1)):
+        result = run("crossings_structure.py", synthesize(tmp_path, top, *files), "--table", TABLE)
+        assert result.returncode == 0, result.stdout
+        assert re.search(r"synchronizer first stage\s+[1-9]", result.stdout), result.stdout
+        assert re.search(r"fifo read side alive\s+1\s", result.stdout), result.stdout
+        assert bool(re.search(r"fifo storage\s+[1-9]", result.stdout)) == bool(storage), result.stdout
+
+
+def test_structure_bad_inputs(tmp_path):
+    result = run("crossings_structure.py", tmp_path / "absent.json", "--table", CROSSING_TABLE)
+    assert result.returncode != 0 and "missing" in result.stderr
+    broken = tmp_path / "broken.json"
+    broken.write_text('{"modules": {"top": ')
+    result = run("crossings_structure.py", broken, "--table", CROSSING_TABLE)
+    assert result.returncode != 0 and "not a yosys JSON netlist" in result.stderr
+    netlist = json.loads(crossing_case(tmp_path, "crossing_good").read_text())
+    module = netlist["modules"]["crossing_good"]
+    module["cells"]["stray"] = {"type": "MYSTERY", "port_directions": {}, "connections": {}}
+    strange = tmp_path / "strange.json"
+    strange.write_text(json.dumps(netlist))
+    result = run("crossings_structure.py", strange, "--table", CROSSING_TABLE)
+    assert result.returncode != 0 and "MYSTERY is not known" in result.stderr
+    table = tmp_path / "short.tsv"
+    table.write_text("synchronizer\t\\.meta\tsync\t1.0\n")
+    result = run("crossings_structure.py", tmp_path / "strange.json", "--table", table)
+    assert result.returncode != 0 and "expected 7 tab-separated fields" in result.stderr
+    result = run("crossings_structure.py", strange, "--table", tmp_path / "absent.tsv")
+    assert result.returncode != 0 and "missing" in result.stderr
 
 
 def test_timing_summary_met_and_missed(tmp_path):

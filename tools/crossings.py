@@ -12,17 +12,24 @@ def clock_name(event):
 
 
 def load_table(path):
+    if not path.is_file():
+        sys.exit(f"FAIL: {path} missing")
     rows = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 4:
-            sys.exit(f"FAIL: {path}:{number}: expected 4 tab-separated fields, got {len(fields)}")
-        name, pattern, kind, bound = fields
+        if len(fields) != 7:
+            sys.exit(f"FAIL: {path}:{number}: expected 7 tab-separated fields, got {len(fields)}")
+        name, pattern, kind, bound, source, endpoint, reason = fields
         if kind not in ("sync", "held", "reset"):
             sys.exit(f"FAIL: {path}:{number}: unknown kind '{kind}'")
-        rows.append({"name": name, "regex": re.compile(pattern), "kind": kind, "bound": float(bound), "hits": 0, "worst": 0.0})
+        try:
+            rows.append({"name": name, "regex": re.compile(pattern), "kind": kind, "bound": float(bound),
+                         "source": re.compile(source), "endpoint": re.compile(endpoint),
+                         "reason": "" if reason == "-" else reason, "hits": 0, "worst": 0.0})
+        except (re.error, ValueError) as error:
+            sys.exit(f"FAIL: {path}:{number}: {error}")
     if not rows:
         sys.exit(f"FAIL: {path}: empty crossing table")
     return rows
