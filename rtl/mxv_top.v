@@ -534,10 +534,19 @@ module mxv_top #(
     );
 
     // status
+    // running and halted are decodes of one state register, so they are registered before the
+    // synchronizer, to avoid a passing decode being sampled as halted
+    reg  [2:0] engine_status;
     wire [2:0] engine_status_bus;
 
+    always @(posedge clk_engine)
+        if (rst_engine_host)
+            engine_status <= 3'd0;
+        else
+            engine_status <= {session_open, seq_running, seq_halted};
+
     sync_bits #(.WIDTH(3)) engine_status_sync (
-        .clk(clk_bus), .rst(rst_bus), .in({session_open, seq_running, seq_halted}), .out(engine_status_bus));
+        .clk(clk_bus), .rst(rst_bus), .in(engine_status), .out(engine_status_bus));
 
     status_leds leds (
         .clk(clk_bus), .rst(rst_bus), .plls_locked(locks_bus && lock_c_bus), .sdram_ready(sdram_ready_bus),
