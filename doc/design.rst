@@ -122,13 +122,20 @@ Clock               Frequency  Source                              Contents
 (reference)         25 MHz     PLL A CLKOS3, / 30                  reference of PLL B
 ``clk_engine``      90 MHz     PLL B CLKOP, VCO 720 MHz / 8        sequencer, host dispatch, banks, arrays,
                                                                    accumulators, result merge
-``clk_usb``         100 MHz    bridge clock on B29 through PLL C   bridge I/O, FIFO near sides
+``clk_usb``         100 MHz    PLL C CLKOS, bridge clock on B29    bridge I/O, FIFO near sides
 ==================  =========  ==================================  =============================================
 
 B3 and B29 are PLL inputs rather than global clock inputs, so each feeds the
 PLL of its corner. PLL B takes its reference from PLL A's CLKOS3, because the
 input pins of the lower corners carry channel signals. Its PFD runs at
 5 MHz (25 MHz / 5), with a feedback divider of 18.
+
+PLL C runs its VCO at 600 MHz and takes its feedback from CLKOP, which
+reaches CLKFB through the fabric ahead of the global buffer. The clock tree
+of ``clk_usb`` is therefore not compensated. ``clk_usb`` comes from CLKOS,
+set 2.292 ns (11 fine steps) ahead of CLKOP, so that the bridge input
+registers capture in the middle of their window. The host chapter derives
+the phase from the bridge budget.
 
 The ECP5 I/O logic clocks the input, output and enable registers of one pin
 from one clock. Every SDRAM I/O register is therefore placed on

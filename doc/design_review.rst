@@ -215,6 +215,12 @@ in the README's status table.
      - hold is taken from nextpnr's post-route analysis and the report sections that prove it ran
      - ``tests/test_flow_tools.py`` hold tests
      - passes
+   * - 34
+     - PLL C takes its feedback from CLKOP ahead of the global buffer, so ``clk_usb`` reaches the bridge input registers up to 3.27 ns after ``usb_clk`` reaches its pad and the bridge to card hold margin is -1.907 ns
+     - high
+     - ``clk_usb`` from CLKOS 37 fine steps after CLKOP (2.292 ns ahead), feedback kept on CLKOP, so the input window is centred on the tree insertion (setup 0.242 ns, hold 0.385 ns)
+     - ``make budget``, ``tests/test_io_budget.py`` advanced and unadvanced clock cases
+     - passes
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

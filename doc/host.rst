@@ -46,7 +46,7 @@ domain unless the table says otherwise.
 =======================  =====  ======  =============================================================
 Port                     Dir    Width   Function
 =======================  =====  ======  =============================================================
-``clk_usb``              in     1       deskewed bridge clock from PLL C
+``clk_usb``              in     1       bridge clock, PLL C CLKOS 2.292 ns ahead of its feedback
 ``rst_usb``              in     1       usb domain reset, held while the link is lost
 ``clk_engine``           in     1       engine clock
 ``rst_engine``           in     1       engine domain reset
@@ -163,16 +163,20 @@ routed design every bridge input is captured in the IREG and every strobe and
 data output leaves from the OREG of its pin's I/O logic, all on ``clk_usb``.
 The bus enable is one fabric register and reaches each of the 36 pads through
 an inverter in the fabric. ``make budget`` recomputes the figures and margins
-below with ``tools/io_budget.py``. They are from the release-1.0 routed seed 1
-(f3322c3), in the run record of the interface budgets.
+below with ``tools/io_budget.py``. They are from routed seed 1 of the advanced
+bridge clock (on 942e6d5), in the run record of the interface budgets.
 
-PLL C aligns its feedback input with ``usb_clk``. The routed design takes that
-feedback from CLKOP through the fabric, ahead of the global buffer, so the
-clock tree between the PLL and the I/O logic is not compensated. ``clk_usb``
-therefore reaches the I/O registers later than ``usb_clk`` reaches its pad by
-the input buffer, the tree insertion less the feedback route, and the PLL's
-phase error. nextpnr carries no delay on the global clock nets and the
-database has no class for the clock network, so the insertion is assumed.
+PLL C aligns its feedback input with ``usb_clk``. The feedback is CLKOP,
+taken through the fabric ahead of the global buffer, so the clock tree
+between the PLL and the I/O logic is not compensated. ``clk_usb`` is CLKOS
+instead, set 37 fine steps (7.708 ns) after CLKOP with ``CLKOS_CPHASE`` 6 and
+``CLKOS_FPHASE`` 5 against ``CLKOP_CPHASE`` 2, which is 11 steps (2.292 ns)
+ahead of the feedback. A fine step is 1/8 of the 600 MHz VCO period
+(0.208 ns). ``clk_usb`` reaches the I/O registers after ``usb_clk`` reaches
+its pad by the input buffer, the tree insertion less the feedback route and
+the PLL's phase error, less the advance. nextpnr carries no delay on the
+global clock nets and the database has no class for the clock network, so
+the insertion is assumed.
 
 =================================================  ===============  ==============================================
 Figure                                             Value (ns)       Source
@@ -185,36 +189,52 @@ IREG setup, hold at DI                             0.317, 0.258     database ``I
 OREG clock to pad                                  2.837 to 3.211   database ``IOLOGIC:MODE=OREG`` CLK to IOLDO and
                                                                     ``PIO:IOTYPE=LVCMOS33`` PADDO to PAD
 enable register clock to output                    0.395            database ``SLOGICB`` CLK to Q0
-enable routes, register to inverter to pad         3.047            routed report, worst ``clk_usb`` output path
-                                                                    (``usb_be[3]``)
+enable routes, register to inverter to pad         3.057            routed report, worst ``clk_usb`` output path
+                                                                    (``usb_data[21]``)
 inverter                                           0.180            database ``SLOGICB`` A0 to F0
 output buffer enable                               2.542            database ``PIO:IOTYPE=LVCMOS33`` PADDT to PAD
 clock tree insertion less the feedback route       0.5 to 2.0       assumed
 PLL C phase error                                  0.3              assumed
-``clk_usb`` at the I/O logic after ``usb_clk``     1.121 to 3.270   input buffer, insertion and phase error
+``clk_usb`` phase against the feedback             -2.292           routed design, PLL C CLKOS 37 steps after CLKOP
+``clk_usb`` at the I/O logic after ``usb_clk``     -1.171 to 0.978  input buffer, insertion, phase and phase error
 =================================================  ===============  ==============================================
 
-The enable reaches the pads 6.164 ns after its edge at the latest.
+The enable reaches the pads 6.174 ns after its edge at the latest.
 
 ==============================  =====================================================  ===========
 Check                           Arithmetic                                             Margin (ns)
 ==============================  =====================================================  ===========
-Bridge to card, setup           10.0 + 0.2 + 1.121 - (7.0 + 0.5 + 0.970 + 0.317)       2.534
-Bridge to card, hold            (1.0 + 0.2 + 0.921) - (0.5 + 3.270 + 0.258)            -1.907
-Card to bridge, setup           10.0 - (0.5 + 3.270 + 3.211 + 0.5 + 2.0)               0.519
-Card to bridge, hold            (0.2 + 1.121 + 2.837 + 0.2) - 0.5                      3.858
-Bus enable, two cycles          20.0 - (0.5 + 3.270 + 6.164 + 0.5 + 2.0)               7.566
+Bridge to card, setup           10.0 + 0.2 - 1.171 - (7.0 + 0.5 + 0.970 + 0.317)       0.242
+Bridge to card, hold            (1.0 + 0.2 + 0.921) - (0.5 + 0.978 + 0.258)            0.385
+Card to bridge, setup           10.0 - (0.5 + 0.978 + 3.211 + 0.5 + 2.0)               2.811
+Card to bridge, hold            (0.2 - 1.171 + 2.837 + 0.2) - 0.5                      1.566
+Bus enable, two cycles          20.0 - (0.5 + 0.978 + 6.174 + 0.5 + 2.0)               9.848
 ==============================  =====================================================  ===========
 
-The bridge to card hold is not met, and ``make budget`` fails on it. The late
-clock at the I/O registers lets the next word from the bridge arrive before
-the hold window ends. It stays negative for any tree insertion above 0.09 ns,
-so the result does not rest on the assumed insertion. With the feedback taken
-after the global buffer the insertion would drop out and the margin would be
-0.093 ns.
+The bridge input window is 0.627 ns wide (the setup and hold margins of an
+unshifted clock, 2.534 and -1.907 ns, added), and the advance only places the
+capture edge in it. Each fine step ahead moves 0.208 ns from the input setup
+margin to the input hold margin, and from the card to bridge hold margin to
+the card to bridge setup and bus enable margins. The window is balanced at 2.22 ns (10.7 steps). Ten
+steps would leave the hold margin at 0.176 ns, eleven leave the setup margin
+at 0.242 ns, so the clock block uses eleven.
+
+Two other fixes were weighed on the same figures. Feedback from the global
+``clk_usb`` net would compensate the insertion and leave the input hold
+margin at 0.093 ns. An input delay of 2.22 ns on every bridge input would
+balance the input margins at 0.313 ns, leave the card to bridge setup margin
+at 0.519 ns and need a delay cell on each of the 34 inputs. The database has no class for that delay, so it would
+be an assumed figure, and any spread of it comes off both input margins
+(above 0.071 ns the advance is better, above 0.313 ns a margin is negative).
 
 The bridge must also stop driving ``usb_data`` within 20 ns of ``usb_oe_n``
 rising, which is assumed.
+
+A zero-delay testbench has neither the clock tree nor the output delays, so
+the advanced ``clk_usb`` would let the bridge see the card's strobes a cycle
+early. The PLL model therefore delays the outputs of PLL C by 3.27 ns, the
+late end of the clock arrival above, and ``clk_usb`` rises 0.978 ns after
+``usb_clk`` as on the slowest board.
 
 Frame dispatcher
 ----------------

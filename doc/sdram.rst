@@ -344,7 +344,7 @@ Edge 0 is the edge at which the controller's command register takes a READ.
 Event                                          Edge
 =============================================  ================
 command at the pins (I/O register)             1
-SDRAM samples it (forwarded clock)             1 + 4.667 ns
+SDRAM samples it (forwarded clock)             1 + 4.0 ns
 word ``w`` in the DQ input registers           5 + w
 ``aret_wr`` with word ``w``                    6 + w
 ``sfifo_wr`` with words ``2p`` and ``2p + 1``  7 + 2p
@@ -352,7 +352,7 @@ word ``w`` in the DQ input registers           5 + w
 
 ``sfifo_wr`` and ``aret_wr`` are high for one cycle each, and the FIFO takes
 the word at the next edge. A WRITE takes its data from the same command
-register edge, and the part samples both at edge 1 + 4.667 ns.
+register edge, and the part samples both at edge 1 + 4.0 ns.
 
 Abort, engine reset and reinitialise
 ------------------------------------
@@ -438,7 +438,7 @@ tristate registers on ``CLK``.
 
 The SDRAM clock leaves through an ODDRX1F with D0 = 1 and D1 = 0, clocked by
 ``clk_capture`` and nothing else. ``clk_capture`` is ``clk_sdram`` delayed by
-210 degrees (4.667 ns, 28 steps of 1/8 of the 750 MHz VCO period). No fabric
+180 degrees (4.0 ns, 24 steps of 1/8 of the 750 MHz VCO period). No fabric
 path crosses between the two clocks.
 
 Timing budget
@@ -453,8 +453,8 @@ on IREG, OREG and TSREG, all on ``clk_sdram``. No SDRAM path therefore runs
 through the fabric, and the cell delays come from the speed 8 timing
 database. ``make budget`` recomputes the figures and margins below with
 ``tools/io_budget.py`` and fails on a negative margin or a missing figure.
-They are from the release-1.0 routed seed 1 (f3322c3), in the run record of
-the interface budgets.
+They are from routed seed 1 of the advanced bridge clock (on 942e6d5), in the
+run record of the interface budgets, and equal those of the release-1.0 seed.
 
 ==============================================  ===============  ==============================================
 Figure                                          Value (ns)       Source
@@ -501,12 +501,16 @@ the flight back, and passes the input buffer to the IREG. It is captured at
 
 The read window is the narrow one, and every margin must be positive. The
 window's width does not depend on the phase, which only places the capture
-edge in it. One fine step of ``CLKOS_FPHASE`` (0.167 ns) moves 0.167 ns from
-one margin to the other, a step earlier to the setup margin. At the clock
-block's 180 degrees both margins are positive and the setup margin is the
-smaller one, so the phase is kept. Four steps earlier (150 degrees,
-``CLKOS_CPHASE`` 4 and ``CLKOS_FPHASE`` 4) would balance the window at 1.244
-and 1.254 ns.
+edge in it. One fine step of ``CLKOS_FPHASE`` (0.167 ns) earlier adds
+0.167 ns to the read setup, command hold and turnaround margins and takes it
+from the read hold and command setup margins. At the clock block's 180
+degrees every margin is positive and the read setup margin (0.577 ns) is the
+worst, so the phase is kept. Balancing the read window alone, four steps
+earlier (150 degrees, ``CLKOS_CPHASE`` 4 and ``CLKOS_FPHASE`` 4), would give
+1.244 and 1.254 ns but cut the command setup margin to 0.380 ns, below the
+worst margin at 180 degrees. The best phase for the worst of the five margins
+is one step earlier (172.5 degrees), with read setup at 0.744 ns and command
+setup at 0.880 ns.
 
 Bus turnaround. Counted from the edge at which a READ enters the command
 register, the part's last data edge comes 11 cycles plus 4.0 ns later, and

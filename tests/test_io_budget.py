@@ -66,15 +66,24 @@ def binary(value):
     return format(value, "032b")
 
 
-def design(feedback="$glbnet$clk_usb", address_register=True):
+def design(feedback="$glbnet$clk_usb", address_register=True, usb_phase=None):
     chip = Design()
     chip.add("pll_a", "EHXPLLL", {"CLKOP": ("clk_sdram", "output"), "CLKOS": ("clk_capture", "output"),
                                   "CLKFB": ("clk_sdram", "input")},
              parameters={"CLKOP_DIV": binary(6), "CLKOS_DIV": binary(6), "CLKOP_CPHASE": binary(2),
                          "CLKOS_CPHASE": binary(5), "CLKOP_FPHASE": binary(0), "CLKOS_FPHASE": binary(0)})
-    chip.add("pll_c", "EHXPLLL", {"CLKI": ("usb_clk$TRELLIS_IO_IN", "input"), "CLKOP": ("clk_usb", "output"),
-                                  "CLKFB": (feedback, "input")},
-             parameters={"CLKOP_DIV": binary(6), "CLKOP_CPHASE": binary(2), "CLKOP_FPHASE": binary(0)})
+    parameters = {"CLKOP_DIV": binary(6), "CLKOP_CPHASE": binary(2), "CLKOP_FPHASE": binary(0)}
+    if usb_phase is None:
+        outputs = {"CLKOP": ("clk_usb", "output")}
+    else:
+        # clk_usb on clkos, clkop only fed back ahead of the clock tree
+        outputs = {"CLKOP": ("feedback_c", "output"), "CLKOS": ("clk_usb", "output")}
+        coarse, fine = usb_phase
+        parameters.update({"CLKOS_DIV": binary(6), "CLKOS_CPHASE": binary(coarse)})
+        if fine is not None:
+            parameters["CLKOS_FPHASE"] = binary(fine)
+    chip.add("pll_c", "EHXPLLL", {"CLKI": ("usb_clk$TRELLIS_IO_IN", "input"), **outputs, "CLKFB": (feedback, "input")},
+             parameters=parameters)
     for clock in ("clk_sdram", "clk_capture", "clk_usb"):
         chip.add("$gbuf$" + clock, "DCCA", {"CLKI": (clock, "input"), "CLKO": ("$glbnet$" + clock, "output")})
 
@@ -198,3 +207,30 @@ def test_uncompensated_bridge_clock(tmp_path):
     assert result.returncode == 1
     assert "clock.usb_insertion" in result.stdout
     assert "bridge to card hold" in result.stdout and "NEGATIVE" in result.stdout
+
+
+def margin(output, check):
+    for line in output.splitlines():
+        if line.startswith("bridge") and check in line:
+            return float(line[55:65])
+    raise AssertionError(f"no margin {check} in {output}")
+
+
+def test_advanced_bridge_clock(tmp_path):
+    result = budget(write(tmp_path, routed=design(feedback="feedback_c", usb_phase=(6, 5))))
+    assert result.returncode == 0, result.stdout
+    assert "37 steps of 208.3 ps after CLKOP" in result.stdout
+    assert margin(result.stdout, "bridge to card setup") == 0.242
+    assert margin(result.stdout, "bridge to card hold") == 0.385
+
+
+def test_bridge_clock_not_advanced_fails(tmp_path):
+    result = budget(write(tmp_path, routed=design(feedback="feedback_c", usb_phase=(2, 0))))
+    assert result.returncode == 1
+    assert "bridge to card hold" in result.stdout and "NEGATIVE" in result.stdout
+
+
+def test_bridge_phase_missing_fails(tmp_path):
+    result = budget(write(tmp_path, routed=design(feedback="feedback_c", usb_phase=(6, None))))
+    assert result.returncode == 1
+    assert "lacks CLKOS_FPHASE" in result.stdout

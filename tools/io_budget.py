@@ -376,26 +376,33 @@ class Budget:
         enable = flop[1] + routing + lut[1] + pad_enable[1]
 
         # pll c aligns its feedback input with usb_clk, so the clock tree is compensated only if the
-        # feedback is taken from the global net
-        pll, _, _, _ = self.routed.pll_phase("$glbnet$clk_usb", period)
+        # feedback is taken from the global net. fed back from clkop ahead of the tree, clk_usb keeps the
+        # insertion and its own phase against clkop, the nearer edge counted as the capture edge
+        pll, port, steps, step = self.routed.pll_phase("$glbnet$clk_usb", period)
         feedback = self.routed.net(pll, "CLKFB")
         if feedback == "$glbnet$clk_usb":
             insertion = self.figure("clock.usb_insertion", 0.0, 0.0, f"routed design, {pll} fed back from the global net")
+            shift = 0.0
         elif feedback == self.routed.net(pll, "CLKOP"):
             insertion = self.part("clock.usb_insertion")
+            shift = (steps * step) % period
+            if shift > period / 2:
+                shift -= period
+            self.figure("clk_usb phase against the feedback", shift, shift,
+                        f"routed design, {pll} {port} {steps} steps of {step * 1000:.1f} ps after CLKOP")
         else:
             raise BudgetError(f"{pll} feedback {feedback} is neither its CLKOP nor the global clk_usb")
         error = self.upper("pll.phase_error")
-        arrival = (pad_in[0] + insertion[0] - error, pad_in[1] + insertion[1] + error)
+        arrival = (pad_in[0] + insertion[0] - error + shift, pad_in[1] + insertion[1] + error + shift)
         self.figure("clk_usb at the I/O logic after usb_clk at the pad", arrival[0], arrival[1],
-                    "input buffer, insertion and phase error")
+                    "input buffer, insertion, phase and phase error")
         flight = self.part("board.bridge_flight")
         bridge_output = self.part("bridge.output")
         interface = "bridge"
 
         value = (period + flight[0] + arrival[0] - bridge_output[1] - flight[1] - pad_in[1] - capture_setup)
         self.margin(interface, "bridge to card setup", value,
-                    f"{period:.1f} + {flight[0]:.2f} + {arrival[0]:.3f} - {bridge_output[1]:.2f} - {flight[1]:.2f} "
+                    f"{period:.1f} + {flight[0]:.2f} {plus(arrival[0])} - {bridge_output[1]:.2f} - {flight[1]:.2f} "
                     f"- {pad_in[1]:.3f} - {capture_setup:.3f}")
         value = bridge_output[0] + flight[0] + pad_in[0] - flight[1] - arrival[1] - capture_hold
         self.margin(interface, "bridge to card hold", value,
@@ -408,7 +415,7 @@ class Budget:
                     f"- {flight[1]:.2f} - tSU")
         value = flight[0] + arrival[0] + register[0] + pad_out[0] + flight[0] - self.upper("bridge.input_hold")
         self.margin(interface, "card to bridge hold", value,
-                    f"{flight[0]:.2f} + {arrival[0]:.3f} + {register[0] + pad_out[0]:.3f} + {flight[0]:.2f} - tH")
+                    f"{flight[0]:.2f} {plus(arrival[0])} + {register[0] + pad_out[0]:.3f} + {flight[0]:.2f} - tH")
         value = 2 * period - flight[1] - arrival[1] - enable - flight[1] - self.upper("bridge.input_setup")
         self.margin(interface, "bus enable, two cycles", value,
                     f"{2 * period:.1f} - {flight[1]:.2f} - {arrival[1]:.3f} - {enable:.3f} - {flight[1]:.2f} - tSU")
@@ -472,6 +479,10 @@ class Budget:
         value = SPI_RISE_TO_DESELECT * period + select[0] - clock[1] - self.upper("flash.select_hold")
         self.margin(interface, "chip select hold", value,
                     f"{SPI_RISE_TO_DESELECT * period:.1f} + {select[0]:.3f} - {clock[1]:.3f} - tCHSH")
+
+
+def plus(value):
+    return f"+ {value:.3f}" if value >= 0 else f"- {-value:.3f}"
 
 
 def show(value):

@@ -1,6 +1,8 @@
 module clk_rst #(
     parameter CAPTURE_CPHASE = 5,
-    parameter CAPTURE_FPHASE = 0
+    parameter CAPTURE_FPHASE = 0,
+    parameter USB_CPHASE = 6,
+    parameter USB_FPHASE = 5
 ) (
     input  wire clk_osc,
     input  wire usb_clk,
@@ -134,9 +136,15 @@ module clk_rst #(
         .REFCLK()
     );
 
-    // pll c: bridge clock deskew, vco 600 MHz
+    wire feedback_c;
+
+    // pll c: vco 600 MHz, fine step 208 ps
+    // clk_usb comes from clkos 37 fine steps after clkop, so 2.292 ns ahead of the feedback. the feedback
+    // leaves clkop ahead of the global buffer and does not see the clock tree, and the advance centres the
+    // bridge input window on the tree insertion instead.
     (* FREQUENCY_PIN_CLKI = "100" *)
     (* FREQUENCY_PIN_CLKOP = "100" *)
+    (* FREQUENCY_PIN_CLKOS = "100" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .PLLRST_ENA("DISABLED"),
@@ -153,16 +161,20 @@ module clk_rst #(
         .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(6),
         .CLKOP_CPHASE(2),
-        .CLKOP_FPHASE(0)
+        .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),
+        .CLKOS_DIV(6),
+        .CLKOS_CPHASE(USB_CPHASE),
+        .CLKOS_FPHASE(USB_FPHASE)
     ) pll_c (
         .RST(1'b0),
         .STDBY(1'b0),
         .CLKI(usb_clk),
-        .CLKOP(clk_usb),
-        .CLKOS(),
+        .CLKOP(feedback_c),
+        .CLKOS(clk_usb),
         .CLKOS2(),
         .CLKOS3(),
-        .CLKFB(clk_usb),
+        .CLKFB(feedback_c),
         .CLKINTFB(),
         .PHASESEL0(1'b0),
         .PHASESEL1(1'b0),

@@ -81,6 +81,11 @@ module EHXPLLL #(
     integer given;
     real    lock_time = 2000.0;
 
+    // pll c sets clk_usb ahead of its feedback to make up for a clock tree that a zero-delay testbench
+    // lacks. its outputs are therefore delayed by the late end of the bridge budget's clock arrival
+    // (3.27 ns), taken modulo the output period so that a stopped reference stops them as before.
+    real    clock_tree = 0.0;
+
     initial begin : find_identity
         string name;
         string part;
@@ -95,6 +100,10 @@ module EHXPLLL #(
         if (identity != 0)
             pll_count[identity] = pll_count[identity] + 1;
         given = $value$plusargs("pll_lock_ns=%f", lock_time);
+        if (identity == 3) begin
+            clock_tree = 3.27;
+            given = $value$plusargs("pll_c_tree_ns=%f", clock_tree);
+        end
         if (DPHASE_SOURCE == "ENABLED") begin
             $error("%m: dynamic phase shift is not modelled");
             model_errors = model_errors + 1;
@@ -199,21 +208,27 @@ module EHXPLLL #(
               input integer coarse, input integer fine, input real vco);
         integer position;
         integer ticks_fine;
+        integer tree_ticks;
         real    delay;
         reg     level;
         reg     change;
         begin
             // a negative fine phase borrows one coarse step
+            tree_ticks = $rtoi(clock_tree / vco);
             ticks_fine = fine;
-            position = tick - coarse;
+            position = tick - coarse - tree_ticks;
             while (ticks_fine < 0) begin
                 ticks_fine = ticks_fine + 8;
                 position = position + 1;
             end
+            delay = ticks_fine * vco / 8.0 + clock_tree - tree_ticks * vco;
+            while (delay >= vco) begin
+                delay = delay - vco;
+                position = position - 1;
+            end
             position = ((position % divider) + divider) % divider;
             change = position == 0 || position == divider / 2;
             level = position == 0;
-            delay = ticks_fine * vco / 8.0;
             if (change)
                 case (output_index)
                     0: CLKOP <= #(delay) level;
