@@ -14,7 +14,10 @@ entry per cycle. It checks the quarter header, feeds each column entry to
 ``mac_array`` together with the four activation bytes of that column from
 ``act_bank``, and checks each tile's trailer. ``mac_array`` forms the 64
 exact block sums of every block column and hands them to ``fp_accum``, which
-returns each tile as a result frame once its trailer has been checked.
+returns each tile as a result frame once its trailer has been checked. In a
+top-1 job ``fp_accum`` scans each checked tile into ``top1_unit`` instead,
+which keeps the running best row of each vector and sends one handover frame
+at the end of the job.
 
 Ports
 -----
@@ -32,6 +35,9 @@ Port               Dir    Clock        Function
 ``rst_sdram``      in     sdram        synchronous reset of the controller
 ``clk_capture``    in                  shifted SDRAM clock, drives the forwarded clock only
 ``fifo_arst``      in     async        reset of the four FIFOs, asserted while either domain is reset
+``job_top1``       in     engine       job field: the job returns its top-1 instead of its scores
+``job_entry``      in     engine       job field, 2 bits: result merge entry of a top-1 job
+``res_top1``       out    engine       result stream: high on every word of a handover frame
 ``aux_valid``      in     engine       an aux command is offered
 ``aux_ready``      out    engine       the aux command FIFO takes it
 ``aux_cmd``        in     engine       64-bit aux command, encoded as in the units chapter
@@ -99,10 +105,14 @@ at most 13 cycles after the job reaches the command pointer. Commands of
 queued jobs are written ahead, and the controller streams the quarters back
 to back.
 
-The head job is done when as many result frames have left on the result
-stream (``res_valid``, ``res_ready`` and ``res_last`` in one cycle) as the job
-has tiles. ``job_done`` then pulses with the job's buffer and last-use bit,
-and the head moves on. ``idle`` is high while the queue is empty.
+Each queue entry also holds ``job_top1`` and ``job_entry``. The head job is
+done when as many frames have left on the channel's result port
+(``res_valid``, ``res_ready`` and ``res_last`` in one cycle) as it owes: one
+per tile for a score job, and its one handover frame for a top-1 job.
+``job_done`` then pulses with the job's buffer and last-use bit, and the head
+moves on. The count is correct only because frames leave in job order,
+which ``fp_accum`` ensures by holding back later frames while a handover is
+owed. ``idle`` is high while the queue is empty.
 
 Schedule
 ~~~~~~~~
@@ -133,7 +143,9 @@ least 37 cycles apart.
 ``tile_start`` is masked by ``abort`` and ``rst_engine`` because
 ``fp_accum`` lowers ``tile_ready`` in the first cycle of either.
 ``tile_rows`` is ``min(16, N - 16t)``, and the tile index starts at
-``CHANNEL`` and steps by 4.
+``CHANNEL`` and steps by 4. ``tile_top1`` and ``tile_entry`` are the running
+job's fields, and ``tile_job_last`` marks the job's last tile in the
+channel.
 
 Latency
 ~~~~~~~
@@ -182,10 +194,12 @@ Stall causes
 
 ``stall_result`` and ``stall_engine`` split the cycles in which the controller
 reports the fifo-full category, as seen through its synchronizer.
-``stall_result`` is high when the unpacker waits at the first entry of a tile
-for ``tile_ready``, which means both result slots of ``fp_accum`` hold tiles
-that ``result_merge`` has not taken, and for 16 cycles after that wait ends.
-``stall_engine`` is high in every other such cycle. The hold is needed
+``stall_result`` is high when the unpacker waits at the first entry of a
+score tile for ``tile_ready``, which means all four result slots of
+``fp_accum`` hold tiles that have not left, and for 16 cycles after that wait
+ends. ``stall_engine`` is high in every other such cycle. A wait at a top-1
+tile is booked as ``stall_engine``, because nothing of that tile goes to the
+host. The hold is needed
 because the controller resumes only once the free count covers a burst and
 the bursts in flight, and the category then crosses back through a
 synchronizer. Without it a few cycles of every result wait were counted as
@@ -259,6 +273,79 @@ the last column and leave with ``blk_valid``. ``clear`` (the channel's abort)
 zeroes the valid bits at once and the block sums one cycle later, so a block
 cut by an abort leaves nothing behind.
 
+Top-1 unit
+----------
+
+``top1_unit`` keeps, for each of the four vectors, the best (value, row
+index) pair of the running job over the tiles of this channel. A pair
+``(a, i)`` beats ``(b, j)`` when ``key(a) > key(b)``, or when the keys are
+equal and ``i < j``. The key is an unsigned 32-bit number:
+
+=======================================  ==================
+Value ``x``                              ``key(x)``
+=======================================  ==================
+NaN (exponent all ones, mantissa not 0)  ``0xFFFFFFFF``
+-0 (``0x80000000``)                      ``0x80000000``
+other negative values                    ``~x``
+positive values and +0                   ``x | 0x80000000``
+=======================================  ==================
+
+This is a total order on the pairs, so the result does not depend on the
+order in which rows are compared. The row index is ``16 t + r`` for row
+``r`` of tile ``t``, and rows at or beyond ``scan_rows`` never take part. The
+value is kept as the accumulator wrote it, so a -0 that wins stays -0.
+
+Each scan step brings rows ``r`` and ``8 + r`` of one vector. The unit
+compares them in one stage and the better one against that vector's best in
+the next, with one comparator per vector. A vector's best is written at
+most every fourth cycle, but the compare and its write fit in one cycle.
+
+=====  ===============  ==================================================
+Stage  Registers        Work
+=====  ===============  ==================================================
+1      key              both keys, row validity against ``scan_rows``,
+                        the job's end (step 31 of its last tile)
+2      candidate        the better of rows ``r`` and ``8 + r``, the lower
+                        row on equal keys
+3      best             48-bit compare of key and inverted index with the
+                        vector's best, write of the new best. After the
+                        job's last compare the four bests are marked empty
+4      handover         copy of the four bests, one cycle after the job's
+                        last compare
+=====  ===============  ==================================================
+
+The copy needs no bypass. A new job's first compare can come in the same
+cycle at the earliest, so its write lands at the same edge as the copy and
+the copy still takes the old best.
+
+The handover is then offered on the channel's result port as a nine-word
+frame with ``res_top1`` high and ``res_len`` 9. Its first word is offered
+four cycles after the last scan word.
+
+=========  =====================================
+Word       Content
+=========  =====================================
+0          ``job_entry`` in bits 1..0, zero above
+1 + 2v     row index of vector ``v`` in bits 15..0
+2 + 2v     value of vector ``v``
+=========  =====================================
+
+The next job's tiles are compared while the handover waits, since the copy
+has freed the bests. A second handover cannot be formed before the first
+has left, because ``fp_accum`` does not scan another job's last tile while a
+handover is owed.
+
+The channel's result port is switched between ``fp_accum`` and
+``top1_unit`` at frame boundaries. While no frame is open, a waiting handover
+is chosen, and the choice is held until the frame's last word. Because
+``fp_accum`` holds its frames back while a handover is owed, the two sources
+never wait at the same time.
+
+``abort`` and ``rst_engine`` clear the comparators and the bests at once. A
+handover that has not started is dropped. A handover whose first word has
+been taken is finished, and the channel's ``abort_done`` waits for its last
+word, as for a result frame.
+
 Abort
 -----
 
@@ -266,7 +353,8 @@ Abort
 of the channel sees the registered copy.
 
 1. The unpacker empties its queue, resets its parse state and pipelines and
-   raises ``abort_req``. ``mac_array`` and ``fp_accum`` drop their work.
+   raises ``abort_req``. ``mac_array``, ``fp_accum`` and ``top1_unit`` drop
+   their work, except a frame already open on the result port.
 2. From its first cycle the abort discards every entry of the stream FIFO.
 3. The controller raises ``abort_ack`` once its last burst has landed.
 4. After ``abort_ack`` is seen, the stream FIFO must read empty for 8
@@ -279,10 +367,11 @@ of the channel sees the registered copy.
 The 8 quiet cycles are needed because the write pointer crosses through its
 own synchronizer and may arrive a cycle after ``abort_ack``, and the FIFO
 holds two more entries in its output registers. ``abort_done`` is
-registered at the channel boundary and masked by both the raw and the
-registered ``abort``. It therefore falls one cycle after ``abort`` falls, and
-a new abort never sees the done of the previous one. The aux FIFOs are not touched, because loads and
-read-back are host traffic.
+registered at the channel boundary, held low while a result frame or a
+handover is open, and masked by both the raw and the registered ``abort``.
+It therefore falls one cycle after ``abort`` falls, and a new abort never
+sees the done of the previous one. The aux FIFOs are not touched, because
+loads and read-back are host traffic.
 
 Implementation
 --------------
@@ -299,9 +388,14 @@ Module             Fmax (MHz)   LUT    FF     DP16KD  Worst path
 ``mac_array``      222 to 235   3,750  4,089  0       lane control to block sum reset
 ``weight_unpack``  163 to 170   1,489  1,134  0       CRC register through its update
 ``act_bank``       195 to 197   2      112    33      DP16KD output to its fabric register
+``top1_unit``      149 to 156   848    890    0       vector compare to its best's enable
 =================  ===========  =====  =====  ======  =====================================
 
-The unpacker's job queue takes 41 TRELLIS_DPR16X4 of distributed RAM.
+The unpacker's job queue takes 41 TRELLIS_DPR16X4 of distributed RAM, and 42
+with the top-1 fields. ``top1_unit`` was run on seeds 1 to 3 only (150.2,
+155.5 and 149.2 MHz), with its wrapper's 129 port registers in the
+flip-flop count. It was synthesized from commit 061a50d with the top-1
+change not yet committed, and the other rows are from the first release.
 
 The whole channel was run in the same way with ``clk_sdram`` constrained to
 167 MHz. The I/O registers of ``sdram_phy`` cannot be packed out of

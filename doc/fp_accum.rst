@@ -4,8 +4,9 @@ Scale and FP32 accumulator
 ``fp_accum`` takes each block column from ``mac_array``, converts its 64 block
 sums to FP32 with their weight and activation scales, and adds them into 64
 accumulators with two pipelined FP32 adders. After the last block column of a
-tile the sums are also written to one of two result slots. A slot is offered
-on the result stream once its tile has passed its check. Conversion and
+tile the sums are also written to one of four result slots. Once its tile has
+passed its check, a slot is offered on the result stream, or for a top-1 job
+read out to ``top1_unit`` (see the channel chapter). Conversion and
 addition follow the numerics chapter exactly (``block_value`` and ``fp_add`` of
 the model), and the RTL is compared with the model bit for bit.
 
@@ -15,7 +16,7 @@ The unit is made of four modules.
 Module                  Contents
 ======================  ==============================================================
 ``fp_accum``            block column select, issue, control pipeline, accumulators,
-                        result slots, result stream
+                        result slots, result stream, top-1 scan
 ``fp_convert``          block sum and two scales to FP32, 6 stages
 ``fp_add``              binary32 addition, 8 stages
 ``fp_leading_zeros``    leading-zero count of a 31-bit value, used by both
@@ -28,25 +29,40 @@ The block interface and result stream signals keep the names and meanings of
 the units chapter (sections "Block interface" and "Result stream"). The unit
 adds the following.
 
-===============  =====  ============================================================
-Port             Width  Meaning
-===============  =====  ============================================================
-``CHANNEL``      param  channel number, sent as word 1 of every payload
-``clk``          1      ``clk_engine``
-``rst``          1      synchronous reset, acts as ``abort``
-``abort``        1      level, drops every tile, slot and word in flight
-``busy``         1      a block column is being issued or is in the pipeline, or a
-                        slot is reserved
-``holding``      1      a finished tile that passed its check waits for
-                        ``result_merge`` or is being taken by it
-===============  =====  ============================================================
+=================  =====  ==========================================================
+Port               Width  Meaning
+=================  =====  ==========================================================
+``CHANNEL``        param  channel number, sent as word 1 of every payload
+``clk``            1      ``clk_engine``
+``rst``            1      synchronous reset, acts as ``abort``
+``abort``          1      level, drops every tile, slot and word in flight
+``tile_top1``      1      the tile belongs to a top-1 job, with ``tile_start``
+``tile_entry``     2      merge entry of that job, with ``tile_start``
+``tile_job_last``  1      the tile is the last of its job in this channel, with
+                          ``tile_start``
+``scan_valid``     1      a top-1 scan word pair is offered, no handshake
+``scan_step``      5      step ``s`` of the scan, 0 to 31
+``scan_lower``     32     row ``s / 4``, vector ``s mod 4``
+``scan_upper``     32     row ``8 + s / 4``, vector ``s mod 4``
+``scan_tile``      16     tile index of the slot being scanned
+``scan_rows``      5      real rows ``R`` of that tile
+``scan_entry``     2      merge entry of its job
+``scan_job_last``  1      the tile is the last of its job
+``handover_sent``  1      pulse, the owed handover has left on the channel's result
+                          port
+``busy``           1      a block column is being issued or is in the pipeline, or a
+                          slot is reserved
+``holding``        1      a finished tile that passed its check waits for
+                          ``result_merge`` or is being taken by it or scanned
+=================  =====  ==========================================================
 
 ``blk_first`` and ``blk_last`` are sampled only in the cycle of ``blk_valid``.
 ``blk_sum``, ``blk_wscale`` and ``blk_xscale`` are read in place during the
 32 cycles that follow it and must not change until cycle 33 (see "Block sum
-hold" below). ``tile_index``, ``tile_rows`` and ``result_tag`` are sampled
-only with an accepted ``tile_start``, so a tile keeps its result tag while
-the next job's tiles start.
+hold" below). ``tile_index``, ``tile_rows``, ``result_tag``, ``tile_top1``,
+``tile_entry`` and ``tile_job_last`` are sampled only with an accepted
+``tile_start``, so a tile keeps its own while the next job's tiles start.
+The ``scan_*`` outputs change only with ``scan_valid``.
 
 Block column pipeline
 ---------------------
@@ -150,35 +166,49 @@ Accumulators and result memory
 
 Each adder has 32 accumulators of 32 bits in distributed RAM (16
 ``TRELLIS_DPR16X4`` per adder). Each adder writes its results for the last
-block column into its own DP16KD, at address ``32 p + s`` for slot ``p``. The
-lower memory holds rows 0 to 7 and the upper memory rows 8 to 15.
+block column into its own DP16KD, at address ``32 p + s`` for slot ``p``
+from 0 to 3, so 128 of the 512 words are used. The lower memory holds rows 0
+to 7 and the upper memory rows 8 to 15. Both memories are always read at the
+same address.
 
 Result slots
 ------------
 
-The two slots are used in turn. Four pointers follow the tiles through them:
-``tile_start`` reserves the next slot, ``blk_last`` moves the accumulation to
-the next slot, ``tile_check`` applies to the next slot waiting for its check,
-and the output pointer names the slot that leaves next. Tiles therefore leave
-in tile order.
+The four slots are used in turn. Four two-bit pointers follow the tiles
+through them: ``tile_start`` reserves the next slot, ``blk_last`` moves the
+accumulation to the next slot, ``tile_check`` applies to the next slot
+waiting for its check, and the output pointer names the slot that leaves
+next. Tiles therefore leave in tile order, whatever their mode.
 
 ===============  ==========================================================
 Slot state       Set by
 ===============  ==========================================================
-reserved         ``tile_start`` with ``tile_ready`` high
+reserved         ``tile_start`` with ``tile_ready`` high, which also records
+                 the tile's index, rows, result tag, top-1 flag, entry and
+                 last-tile flag
 finished         the write of step 31 of the tile's last block column
 checked          ``tile_check``, which also records ``tile_ok``
 ===============  ==========================================================
 
 ``tile_ready`` is high while the next slot to reserve is free and neither
-``rst`` nor ``abort`` is high. It is low while both slots are reserved.
+``rst`` nor ``abort`` is high. It is low while all four slots are reserved.
 
-A slot that is reserved, finished and checked with ``tile_ok`` high is
-offered on the result stream. A slot whose check failed is dropped once it is
-finished, not at the check, because the last block column's writes may still
-be in the pipeline. ``tile_check`` may come before or after the last
-``blk_valid``. A slot is freed in the cycle in which its last word is taken,
-and ``tile_ready`` rises in the next cycle.
+A slot that is reserved, finished and checked with ``tile_ok`` high leaves by
+one of two routes. A score slot is offered on the result stream. A top-1 slot
+is scanned out to ``top1_unit`` (see "Top-1 scan"). A slot whose check failed
+is dropped once it is finished, not at the check, because the last block
+column's writes may still be in the pipeline. This holds for both modes.
+``tile_check`` may come before or after the last ``blk_valid``. A score slot
+is freed in the cycle in which its last word is taken, a top-1 slot in the
+cycle in which its last scan address is issued, and ``tile_ready`` rises in
+the next cycle.
+
+A top-1 job hands over its result after its last tile. From the scan of that
+tile until ``handover_sent``, the unit owes a handover. While it does, no
+score slot starts on the result stream and no other last tile of a top-1
+job is scanned. Other top-1 tiles are scanned meanwhile. Score frames of a
+later job therefore never leave ahead of the handover of an earlier one, and
+``top1_unit`` never holds more than one handover.
 
 Result stream
 -------------
@@ -208,15 +238,67 @@ last word of a payload to first word of the next  4 idle cycles between
                                                   them
 ================================================  ========================
 
+Top-1 scan
+----------
+
+A top-1 slot is read with both result memories in parallel, one address per
+cycle for 32 cycles, and nothing waits on the reader. The memory outputs are
+registered once more, as for the result stream, so ``scan_valid`` follows
+the address by two cycles.
+
+==========  ==================================  ==================================
+Step ``s``  ``scan_lower``                      ``scan_upper``
+==========  ==================================  ==================================
+0 to 31     row ``s / 4``, vector ``s mod 4``   row ``8 + s / 4``, vector ``s mod 4``
+==========  ==================================  ==================================
+
+All 16 rows are scanned, padding rows too. ``scan_rows`` tells the reader
+which rows are real. Between two scans the output pointer moves on and the
+next slot is tested, so back-to-back top-1 slots leave every 33 cycles.
+
+Slot lifetime
+~~~~~~~~~~~~~
+
+The slot budget of the top-1 mode is set by ``K = 32``, where a tile is one
+block column. The engine can take a tile every 37 cycles, and at the
+controller's peak SDRAM rate a tile arrives every 50. Counted from the
+cycle in which ``weight_unpack`` takes the tile's first entry, with the
+stream FIFO never empty:
+
+=====  ==============================================================
+Cycle  Event
+=====  ==============================================================
+1      ``tile_start``, the slot is reserved
+36     ``tile_check``
+40     ``blk_valid`` of the tile's block column
+88     step 31 written, the slot is finished
+90     first scan address issued
+121    last scan address issued, the slot is freed
+122    ``tile_ready`` high
+123    ``weight_unpack`` sees ``tile_ready`` and can take the first entry of
+       a tile for this slot
+=====  ==============================================================
+
+A slot is therefore reserved from cycle 1 to cycle 121 and can be taken
+again from cycle 123. With four slots it is next needed by the fourth tile
+after this one, whose first entry comes at cycle 148 at one tile every 37
+cycles (25 cycles to spare) and at cycle 200 at one tile every 50. Three
+slots would leave a tile waiting at the engine's rate (cycle 111), and two
+at either rate. The scan itself needs 33 of every 37 cycles. A score tile
+at ``K = 32`` needs 67 words on the result stream, so in score mode the
+result stream limits the rate, not the slots. These numbers follow from the
+schedules of this chapter and the channel chapter.
+
 Abort and reset
 ---------------
 
 ``abort`` and ``rst`` clear the pipeline's valid bits, the issue counter, all
-slot states and pointers, the stream and its queue at the next clock edge.
-While either is high ``tile_ready`` and ``res_valid`` are low. A payload cut
-by ``abort`` is not completed, and ``result_merge`` must discard it. The
-accumulator contents are left as they are because the next tile starts with
-a first block column.
+slot states and pointers, the scan, the owed handover, the stream and its
+queue at the next clock edge. While either is high ``tile_ready``,
+``res_valid`` and ``scan_valid`` are low. An abort that finds a payload open
+on the result stream waits until its last word has been taken (``frame_open``
+low), so no fragment is sent. The accumulator contents are left as they are
+because the next tile starts with a first block column.
 
 Resources and timing
 --------------------
@@ -226,18 +308,27 @@ and placed and routed out of context (``nextpnr-ecp5 --out-of-context
 --placer static``, nextpnr 0.11.1) for the LFE5U-85F-8BG756 with its clock
 constrained to 120 MHz, a third above ``clk_engine``. A wrapper registered
 every port, so every path ran from flip-flop to flip-flop. The counts below
-are for the unit without the wrapper.
+are for the unit without the wrapper. The first column is the unit with two
+result slots as first released, and the second the unit with four slots and
+the top-1 scan (yosys 0.69 on commit 061a50d with the top-1 change not yet
+committed).
 
-=======================  =======
-Cell                     Count
-=======================  =======
-``LUT4``                 2,838
-``CCU2C``                272
-``TRELLIS_FF``           2,352
-``TRELLIS_DPR16X4``      32
-``DP16KD``               2
-``MULT18X18D``           0
-=======================  =======
+=======================  =========  ===========================
+Cell                     Two slots  Four slots and top-1 scan
+=======================  =========  ===========================
+``LUT4``                 2,838      3,012
+``CCU2C``                272        275
+``TRELLIS_FF``           2,352      2,572
+``TRELLIS_DPR16X4``      32         32
+``DP16KD``               2          2
+``MULT18X18D``           0          0
+=======================  =========  ===========================
+
+The same synthesis of the two-slot unit gives 2,839 LUT4, so the four slots
+cost 173 LUT4 and 220 flip-flops, mostly the slot fields held
+in flip-flops with their four-way read multiplexers and the scan's tile
+fields registered along with the memory reads. The slots still fit in the
+same two DP16KD.
 
 Each adder takes about 530 LUTs and 84 carry cells, and each converter about
 245 LUTs and 47 carry cells. Reading the block column in place saved 335
@@ -261,7 +352,22 @@ On every seed the worst path is the adder's leading-zero count in stage 6,
 6.2 to 6.7 ns. Every seed passes 120 MHz, and the worst is 67% above
 ``clk_engine``. nextpnr reports no hold analysis for this run, and the
 unit's timing inside the full image is not part of these figures. The
-wrapper is not committed, so these figures cannot be rerun from a checkout.
+wrapper of the two-slot run is not committed, so these figures cannot be
+rerun from a checkout.
+
+The four-slot unit was run in the same way together with ``top1_unit``
+(wrapper ``flow/ooc/accum_top1_ooc.v``, ``OOC_UNITS=accum_top1
+flow/ooc/run_ooc.sh``) on seeds 1 to 3.
+
+===========  ==============================  ==================================
+Seed         Fmax at a 120 MHz constraint    Worst path
+===========  ==============================  ==================================
+1            153.2 MHz                       adder leading-zero count, 6.5 ns
+2            142.6 MHz                       top-1 compare to best enable, 7.0 ns
+3            149.7 MHz                       top-1 compare to best enable, 6.7 ns
+===========  ==============================  ==================================
+
+Seed 4 was not run, and nextpnr again printed no hold analysis.
 
 Before the unit testbench existed, ``fp_convert`` and ``fp_add`` were each
 compared with the model on 200,000 random and edge operand sets, and the

@@ -19,7 +19,9 @@ Module              Clock           Contents
 ``weight_unpack``   engine          job control, stream parse, header check, CRC, column feed
 ``act_bank``        engine          two activation buffers and their scales
 ``mac_array``       engine          16 lanes x 4 vectors of products and block sums
-``fp_accum``        engine          block value conversion, FP32 adders, result buffer, result stream
+``fp_accum``        engine          block value conversion, FP32 adders, four result slots, result
+                                    stream, top-1 scan
+``top1_unit``       engine          running top-1 per vector of a top-1 job, handover frame
 ``desc_seq``        engine          descriptor fetch, decode and checks, job issue, fences, halts,
                                     sequencer registers, error log
 ``host_dispatch``   engine          frame parse, sessions, register access, loads, read-back, batches,
@@ -170,6 +172,9 @@ Signal              Width  Meaning
 ``tile_ok``         1      CRC and tile index matched, with ``tile_check``
 ``tile_ready``      1      from ``fp_accum``: a result slot is free for a new tile
 ``result_tag``      32     of the running job, stable while its tiles run
+``tile_top1``       1      the running job is a top-1 job, stable while its tiles run
+``tile_entry``      2      merge entry of the running job, stable while its tiles run
+``tile_job_last``   1      with ``tile_start``: the tile is the job's last in this channel
 ==================  =====  =================================================================
 
 ``weight_unpack`` starts a tile only while ``tile_ready`` is high. Block
@@ -179,7 +184,8 @@ one in at most 33, so ``blk_valid`` needs no handshake. ``mac_array`` keeps
 and ``fp_accum`` reads them in place for 32 cycles after each
 ``blk_valid``. ``tile_check`` may come
 before or after the last ``blk_valid`` of its tile. A tile's result frame is
-offered only after both, and a tile whose check failed is dropped.
+offered, or a top-1 tile scanned into ``top1_unit``, only after both, and a
+tile whose check failed is dropped.
 
 SDRAM controller
 ----------------

@@ -19,6 +19,8 @@ module mxv_channel #(
     input  wire         job_buffer,
     input  wire         job_last_use,
     input  wire [24:0]  job_desc_addr,
+    input  wire         job_top1,
+    input  wire [1:0]   job_entry,
     output wire         job_done,
     output wire         job_done_buffer,
     output wire         job_done_last,
@@ -53,6 +55,7 @@ module mxv_channel #(
     output wire [31:0]  res_data,
     output wire         res_last,
     output wire [15:0]  res_len,
+    output wire         res_top1,
 
     input  wire         reinit,
     output wire [3:0]   cycle_cat,
@@ -282,14 +285,16 @@ module mxv_channel #(
     reg  abort_unpack;
     reg  abort_array;
     reg  abort_accum;
+    reg  abort_top1;
     wire accum_frame_open;
+    wire top1_frame_open;
     wire unpack_abort_done;
 
     always @(posedge clk_engine)
         if (rst_engine)
             abort_done <= 1'b0;
         else
-            abort_done <= unpack_abort_done && abort_unpack && abort && !accum_frame_open;
+            abort_done <= unpack_abort_done && abort_unpack && abort && !accum_frame_open && !top1_frame_open;
 
     (* keep *)
     always @(posedge clk_engine)
@@ -297,10 +302,12 @@ module mxv_channel #(
             abort_unpack <= 1'b0;
             abort_array  <= 1'b0;
             abort_accum  <= 1'b0;
+            abort_top1   <= 1'b0;
         end else begin
             abort_unpack <= abort;
             abort_array  <= abort;
             abort_accum  <= abort;
+            abort_top1   <= abort;
         end
 
     // engine datapath
@@ -332,6 +339,29 @@ module mxv_channel #(
     wire          tile_ok;
     wire          tile_ready;
     wire [31:0]   result_tag;
+    wire          tile_top1;
+    wire [1:0]    tile_entry;
+    wire          tile_job_last;
+
+    wire          scan_valid;
+    wire [4:0]    scan_step;
+    wire [31:0]   scan_lower;
+    wire [31:0]   scan_upper;
+    wire [15:0]   scan_tile;
+    wire [4:0]    scan_rows;
+    wire [1:0]    scan_entry;
+    wire          scan_job_last;
+    wire          handover_sent;
+
+    wire          accum_valid;
+    wire          accum_ready;
+    wire [31:0]   accum_data;
+    wire          accum_last;
+    wire [15:0]   accum_len;
+    wire          handover_valid;
+    wire          handover_ready;
+    wire [31:0]   handover_data;
+    wire          handover_last;
 
     wire frame_sent = res_valid && res_ready && res_last;
     wire unused_accum_busy;
@@ -351,6 +381,8 @@ module mxv_channel #(
         .job_buffer       (job_buffer),
         .job_last_use     (job_last_use),
         .job_desc_addr    (job_desc_addr),
+        .job_top1         (job_top1),
+        .job_entry        (job_entry),
         .job_done         (job_done),
         .job_done_buffer  (job_done_buffer),
         .job_done_last    (job_done_last),
@@ -391,6 +423,9 @@ module mxv_channel #(
         .tile_ok          (tile_ok),
         .tile_ready       (tile_ready),
         .result_tag       (result_tag),
+        .tile_top1        (tile_top1),
+        .tile_entry       (tile_entry),
+        .tile_job_last    (tile_job_last),
         .frame_sent       (frame_sent)
     );
 
@@ -446,15 +481,70 @@ module mxv_channel #(
         .tile_check (tile_check),
         .tile_ok    (tile_ok),
         .tile_ready (tile_ready),
-        .result_tag (result_tag),
-        .res_valid  (res_valid),
-        .res_ready  (res_ready),
-        .res_data   (res_data),
-        .res_last   (res_last),
-        .res_len    (res_len),
-        .busy       (unused_accum_busy),
-        .holding    (unused_accum_holding),
-        .frame_open (accum_frame_open)
+        .result_tag   (result_tag),
+        .tile_top1    (tile_top1),
+        .tile_entry   (tile_entry),
+        .tile_job_last(tile_job_last),
+        .res_valid    (accum_valid),
+        .res_ready    (accum_ready),
+        .res_data     (accum_data),
+        .res_last     (accum_last),
+        .res_len      (accum_len),
+        .scan_valid   (scan_valid),
+        .scan_step    (scan_step),
+        .scan_lower   (scan_lower),
+        .scan_upper   (scan_upper),
+        .scan_tile    (scan_tile),
+        .scan_rows    (scan_rows),
+        .scan_entry   (scan_entry),
+        .scan_job_last(scan_job_last),
+        .handover_sent(handover_sent),
+        .busy         (unused_accum_busy),
+        .holding      (unused_accum_holding),
+        .frame_open   (accum_frame_open)
     );
+
+    top1_unit top1 (
+        .clk          (clk_engine),
+        .rst          (rst_engine),
+        .abort        (abort_top1),
+        .scan_valid   (scan_valid),
+        .scan_step    (scan_step),
+        .scan_lower   (scan_lower),
+        .scan_upper   (scan_upper),
+        .scan_tile    (scan_tile),
+        .scan_rows    (scan_rows),
+        .scan_entry   (scan_entry),
+        .scan_job_last(scan_job_last),
+        .res_valid    (handover_valid),
+        .res_ready    (handover_ready),
+        .res_data     (handover_data),
+        .res_last     (handover_last),
+        .frame_open   (top1_frame_open),
+        .handover_sent(handover_sent)
+    );
+
+    // result port, switched between whole frames. fp_accum holds back every later frame while a
+    // handover is owed, so the two sources never compete, and the handover wins a tie regardless.
+    reg  port_open;
+    reg  port_top1;
+    wire select_top1 = port_open ? port_top1 : handover_valid;
+
+    always @(posedge clk_engine)
+        if (rst_engine) begin
+            port_open <= 1'b0;
+            port_top1 <= 1'b0;
+        end else if (res_valid && res_ready) begin
+            port_open <= !res_last;
+            port_top1 <= select_top1;
+        end
+
+    assign res_valid      = select_top1 ? handover_valid : accum_valid;
+    assign res_data       = select_top1 ? handover_data : accum_data;
+    assign res_last       = select_top1 ? handover_last : accum_last;
+    assign res_len        = select_top1 ? 16'd9 : accum_len;
+    assign res_top1       = select_top1;
+    assign accum_ready    = res_ready && !select_top1;
+    assign handover_ready = res_ready && select_top1;
 
 endmodule

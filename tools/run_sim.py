@@ -114,6 +114,7 @@ NEGATIVE = [
     ("top", "reset_traffic_oscillator", ["+negative_reset=7"],
      r"usb_rst_n is not low 1 us after PLL A lost lock"),
     ("unit", "fp_accum", ["+poison_at=32"], r"result word differs|block column changed"),
+    ("unit", "fp_accum", ["+corrupt_scan=20"], r"scan .* result word differs"),
     ("top", "regs_cut_result", ["+no_hunt"], r"mismatch in word"),
     ("top", "regs_cut_result", ["+hunt_session_offset=1"], r"still hunting for a SESSION_ACK"),
     ("top", "regs_uart_log", ["+corrupt_uart=0"], r"log line 1 is code"),

@@ -15,6 +15,8 @@ module mxv_channel_ooc (
     input  wire         job_buffer_in,
     input  wire         job_last_use_in,
     input  wire [24:0] job_desc_addr_in,
+    input  wire         job_top1_in,
+    input  wire [1:0] job_entry_in,
     output reg          job_done_out,
     output reg          job_done_buffer_out,
     output reg          job_done_last_out,
@@ -44,6 +46,7 @@ module mxv_channel_ooc (
     output reg  [31:0] res_data_out,
     output reg          res_last_out,
     output reg  [15:0] res_len_out,
+    output reg          res_top1_out,
     input  wire         reinit_in,
     output reg  [3:0] cycle_cat_out,
     output reg          sdram_idle_out,
@@ -70,6 +73,8 @@ module mxv_channel_ooc (
     reg  job_buffer;
     reg  job_last_use;
     reg  [24:0] job_desc_addr;
+    reg  job_top1;
+    reg  [1:0] job_entry;
     reg  abort;
     reg  act_wr_en;
     reg  act_wr_buf;
@@ -94,6 +99,8 @@ module mxv_channel_ooc (
         job_buffer <= job_buffer_in;
         job_last_use <= job_last_use_in;
         job_desc_addr <= job_desc_addr_in;
+        job_top1 <= job_top1_in;
+        job_entry <= job_entry_in;
         abort <= abort_in;
         act_wr_en <= act_wr_en_in;
         act_wr_buf <= act_wr_buf_in;
@@ -135,6 +142,7 @@ module mxv_channel_ooc (
     wire [31:0] res_data;
     wire res_last;
     wire [15:0] res_len;
+    wire res_top1;
     wire [3:0] cycle_cat;
     wire sdram_idle;
     wire sd_clk;
@@ -164,6 +172,8 @@ module mxv_channel_ooc (
         .job_buffer(job_buffer),
         .job_last_use(job_last_use),
         .job_desc_addr(job_desc_addr),
+        .job_top1(job_top1),
+        .job_entry(job_entry),
         .job_done(job_done),
         .job_done_buffer(job_done_buffer),
         .job_done_last(job_done_last),
@@ -193,6 +203,7 @@ module mxv_channel_ooc (
         .res_data(res_data),
         .res_last(res_last),
         .res_len(res_len),
+        .res_top1(res_top1),
         .reinit(reinit),
         .cycle_cat(cycle_cat),
         .sdram_idle(sdram_idle),
@@ -229,6 +240,7 @@ module mxv_channel_ooc (
         res_data_out <= res_data;
         res_last_out <= res_last;
         res_len_out <= res_len;
+        res_top1_out <= res_top1;
     end
 
     // outputs on clk_sdram

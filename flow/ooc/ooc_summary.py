@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -6,6 +7,8 @@ from pathlib import Path
 UNITS = {
     "sdram_ctrl": {"clk": 167.0},
     "mxv_channel": {"clk_sdram": 167.0, "clk_engine": 120.0},
+    "top1_unit": {"clk": 120.0},
+    "accum_top1": {"clk": 120.0},
 }
 SEEDS_NEEDED = 3
 
@@ -28,14 +31,24 @@ def routed_fmax(log):
 
 
 def main():
-    out = Path(sys.argv[1])
-    seeds = sys.argv[2:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--units", default=" ".join(UNITS), help="units to judge, separated by spaces")
+    parser.add_argument("out")
+    parser.add_argument("seeds", nargs="*")
+    args = parser.parse_args()
+    out = Path(args.out)
+    seeds = args.seeds
     if not seeds:
         sys.exit("ooc_summary: no seeds given")
+    units = args.units.split()
+    unknown = [unit for unit in units if unit not in UNITS]
+    if unknown or not units:
+        sys.exit(f"ooc_summary: unknown or no units {' '.join(unknown)}")
 
     failures = []
     print(f"{'unit':<12} {'clock':<11} {'target':>6}  " + "  ".join(f"seed {s:>3}" for s in seeds) + "  result")
-    for unit, clocks in UNITS.items():
+    for unit in units:
+        clocks = UNITS[unit]
         results = {}
         for seed in seeds:
             log = out / unit / f"seed{seed}.log"

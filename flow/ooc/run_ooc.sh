@@ -4,29 +4,39 @@ set -euo pipefail
 out=$1
 shift
 seeds=${*:-1 2 3 4}
+# OOC_UNITS picks a subset, every unit by default
+units=${OOC_UNITS:-sdram_ctrl mxv_channel top1_unit accum_top1}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 cd "$root"
 mkdir -p "$out"
 
-# synthesis, both units side by side
+# synthesis, the units side by side
 channel_rtl=$(find rtl/common rtl/engine rtl/sdram rtl/mxv_channel.v -name '*.v' ! -name sdram_phy.v | LC_ALL=C sort)
 
-mkdir -p "$out/sdram_ctrl" "$out/mxv_channel"
-yosys -q -l "$out/sdram_ctrl/yosys.log" -p "
-    read_verilog rtl/sdram/sdram_ctrl.v flow/ooc/sdram_ctrl_ooc.v
-    synth_ecp5 -nowidelut -nodsp -top sdram_ctrl_ooc -json $out/sdram_ctrl/netlist.json
-    tee -o $out/sdram_ctrl/stat.txt stat" &
-yosys -q -l "$out/mxv_channel/yosys.log" -p "
-    read_verilog -defer $(echo $channel_rtl) flow/ooc/sdram_phy_fabric.v flow/ooc/mxv_channel_ooc.v
-    hierarchy -top mxv_channel_ooc
-    synth_ecp5 -nowidelut -nodsp -top mxv_channel_ooc -json $out/mxv_channel/netlist.json
-    tee -o $out/mxv_channel/stat.txt stat" &
-wait %1
-wait %2
+synthesis=()
+for unit in $units; do
+    mkdir -p "$out/$unit"
+    case $unit in
+        sdram_ctrl)  sources="rtl/sdram/sdram_ctrl.v" ;;
+        mxv_channel) sources="-defer $(echo $channel_rtl) flow/ooc/sdram_phy_fabric.v" ;;
+        top1_unit)   sources="rtl/engine/top1_unit.v" ;;
+        accum_top1)  sources="-defer $(echo rtl/engine/fp_*.v) rtl/engine/top1_unit.v" ;;
+        *)           echo "run_ooc: unknown unit $unit" >&2; exit 1 ;;
+    esac
+    yosys -q -l "$out/$unit/yosys.log" -p "
+        read_verilog $sources flow/ooc/${unit}_ooc.v
+        hierarchy -top ${unit}_ooc
+        synth_ecp5 -nowidelut -nodsp -top ${unit}_ooc -json $out/$unit/netlist.json
+        tee -o $out/$unit/stat.txt stat" &
+    synthesis+=($!)
+done
+for job in "${synthesis[@]}"; do
+    wait "$job"
+done
 
-# place and route, every seed of both units side by side
-for unit in sdram_ctrl mxv_channel; do
+# place and route, every seed of every unit side by side
+for unit in $units; do
     for seed in $seeds; do
         nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
             --json "$out/$unit/netlist.json" --pre-pack "flow/ooc/${unit}_clocks.py" --seed "$seed" \
@@ -36,4 +46,4 @@ done
 # nextpnr exits non-zero on a missed clock, so the verdict is read from its log
 wait
 
-python3 flow/ooc/ooc_summary.py "$out" $seeds | tee "$out/summary.txt"
+python3 flow/ooc/ooc_summary.py --units "$units" "$out" $seeds | tee "$out/summary.txt"

@@ -21,12 +21,25 @@ module fp_accum #(
     input  wire          tile_ok,
     output wire          tile_ready,
     input  wire [31:0]   result_tag,
+    input  wire          tile_top1,
+    input  wire [1:0]    tile_entry,
+    input  wire          tile_job_last,
 
     output wire          res_valid,
     input  wire          res_ready,
     output wire [31:0]   res_data,
     output wire          res_last,
     output wire [15:0]   res_len,
+
+    output reg           scan_valid,
+    output reg  [4:0]    scan_step,
+    output wire [31:0]   scan_lower,
+    output wire [31:0]   scan_upper,
+    output reg  [15:0]   scan_tile,
+    output reg  [4:0]    scan_rows,
+    output reg  [1:0]    scan_entry,
+    output reg           scan_job_last,
+    input  wire          handover_sent,
 
     output wire          busy,
     output wire          holding,
@@ -47,8 +60,8 @@ module fp_accum #(
     // array can reload its outputs without a blk_valid
     reg        held_first;
     reg        held_last;
-    reg        held_slot;
-    reg        accumulate_slot;
+    reg [1:0]  held_slot;
+    reg [1:0]  accumulate_slot;
     reg        running;
     reg [4:0]  step;
     reg [31:0] pick;
@@ -62,9 +75,9 @@ module fp_accum #(
 
     always @(posedge clk)
         if (flush)
-            accumulate_slot <= 1'b0;
+            accumulate_slot <= 2'd0;
         else if (blk_valid && blk_last)
-            accumulate_slot <= !accumulate_slot;
+            accumulate_slot <= accumulate_slot + 2'd1;
 
     // issue, step s feeds acc[s] to the lower adder and acc[32 + s] to the upper adder
     always @(posedge clk)
@@ -114,8 +127,10 @@ module fp_accum #(
     end
 
     // control follows the data, valid is cleared by abort
-    reg [WRITE_POINT:0]         stage_valid;
-    reg [8 * WRITE_POINT + 7:0] stage_tag;
+    localparam TAG_BITS = 9;
+
+    reg [WRITE_POINT:0]                       stage_valid;
+    reg [TAG_BITS * (WRITE_POINT + 1) - 1:0]  stage_tag;
 
     always @(posedge clk) begin
         if (flush)
@@ -123,7 +138,7 @@ module fp_accum #(
         else
             stage_valid <= {stage_valid[WRITE_POINT - 1:0], running};
 
-        stage_tag <= {stage_tag[8 * WRITE_POINT - 1:0], held_slot, held_last, held_first, step};
+        stage_tag <= {stage_tag[TAG_BITS * WRITE_POINT - 1:0], held_slot, held_last, held_first, step};
     end
 
     // convert
@@ -150,8 +165,8 @@ module fp_accum #(
     reg [31:0] lower_acc [0:31];
     reg [31:0] upper_acc [0:31];
 
-    wire [4:0] read_step  = stage_tag[8 * READ_POINT +: 5];
-    wire       read_first = stage_tag[8 * READ_POINT + 5];
+    wire [4:0] read_step  = stage_tag[TAG_BITS * READ_POINT +: 5];
+    wire       read_first = stage_tag[TAG_BITS * READ_POINT + 5];
 
     reg [31:0] lower_a;
     reg [31:0] upper_a;
@@ -183,9 +198,9 @@ module fp_accum #(
     );
 
     wire       write_valid = stage_valid[WRITE_POINT];
-    wire [4:0] write_step  = stage_tag[8 * WRITE_POINT +: 5];
-    wire       write_last  = stage_tag[8 * WRITE_POINT + 6];
-    wire       write_slot  = stage_tag[8 * WRITE_POINT + 7];
+    wire [4:0] write_step  = stage_tag[TAG_BITS * WRITE_POINT +: 5];
+    wire       write_last  = stage_tag[TAG_BITS * WRITE_POINT + 6];
+    wire [1:0] write_slot  = stage_tag[TAG_BITS * WRITE_POINT + 7 +: 2];
 
     always @(posedge clk)
         if (write_valid) begin
@@ -193,9 +208,9 @@ module fp_accum #(
             upper_acc[write_step] <= upper_total;
         end
 
-    // result slots
-    (* ram_style = "block" *) reg [31:0] lower_result [0:63];
-    (* ram_style = "block" *) reg [31:0] upper_result [0:63];
+    // result slots, 32 words each in both memories
+    (* ram_style = "block" *) reg [31:0] lower_result [0:127];
+    (* ram_style = "block" *) reg [31:0] upper_result [0:127];
 
     always @(posedge clk)
         if (write_valid && write_last) begin
@@ -204,16 +219,19 @@ module fp_accum #(
         end
 
     // slot state
-    reg [1:0]  reserved;
-    reg [1:0]  finished;
-    reg [1:0]  checked;
-    reg [1:0]  passed;
-    (* ram_style = "logic" *) reg [15:0] slot_index [0:1];
-    (* ram_style = "logic" *) reg [4:0]  slot_rows  [0:1];
-    (* ram_style = "logic" *) reg [31:0] slot_tag   [0:1];
-    reg        reserve_slot;
-    reg        check_slot;
-    reg        output_slot;
+    reg [3:0]  reserved;
+    reg [3:0]  finished;
+    reg [3:0]  checked;
+    reg [3:0]  passed;
+    (* ram_style = "logic" *) reg [15:0] slot_index    [0:3];
+    (* ram_style = "logic" *) reg [4:0]  slot_rows     [0:3];
+    (* ram_style = "logic" *) reg [31:0] slot_tag      [0:3];
+    (* ram_style = "logic" *) reg [1:0]  slot_entry    [0:3];
+    (* ram_style = "logic" *) reg        slot_job_last [0:3];
+    reg [3:0]  slot_top1;
+    reg [1:0]  reserve_slot;
+    reg [1:0]  check_slot;
+    reg [1:0]  output_slot;
 
     wire reserve = tile_start && tile_ready;
     wire finish  = write_valid && write_last && write_step == 5'd31;
@@ -223,8 +241,11 @@ module fp_accum #(
 
     always @(posedge clk)
         if (reserve) begin
-            slot_index[reserve_slot] <= tile_index;
-            slot_tag[reserve_slot]   <= result_tag;
+            slot_index[reserve_slot]    <= tile_index;
+            slot_tag[reserve_slot]      <= result_tag;
+            slot_entry[reserve_slot]    <= tile_entry;
+            slot_job_last[reserve_slot] <= tile_job_last;
+            slot_top1[reserve_slot]     <= tile_top1;
         end
 
     // rows are reset so that res_len is known from reset on
@@ -232,22 +253,24 @@ module fp_accum #(
         if (rst) begin
             slot_rows[0] <= 5'd0;
             slot_rows[1] <= 5'd0;
+            slot_rows[2] <= 5'd0;
+            slot_rows[3] <= 5'd0;
         end else if (reserve)
             slot_rows[reserve_slot] <= tile_rows;
 
     always @(posedge clk)
         if (flush) begin
-            reserved     <= 2'b00;
-            finished     <= 2'b00;
-            checked      <= 2'b00;
-            passed       <= 2'b00;
-            reserve_slot <= 1'b0;
-            check_slot   <= 1'b0;
-            output_slot  <= 1'b0;
+            reserved     <= 4'b0000;
+            finished     <= 4'b0000;
+            checked      <= 4'b0000;
+            passed       <= 4'b0000;
+            reserve_slot <= 2'd0;
+            check_slot   <= 2'd0;
+            output_slot  <= 2'd0;
         end else begin
             if (reserve) begin
                 reserved[reserve_slot] <= 1'b1;
-                reserve_slot           <= !reserve_slot;
+                reserve_slot           <= reserve_slot + 2'd1;
             end
 
             if (finish)
@@ -256,25 +279,55 @@ module fp_accum #(
             if (tile_check) begin
                 checked[check_slot] <= 1'b1;
                 passed[check_slot]  <= tile_ok;
-                check_slot          <= !check_slot;
+                check_slot          <= check_slot + 2'd1;
             end
 
             if (release_slot) begin
                 reserved[output_slot] <= 1'b0;
                 finished[output_slot] <= 1'b0;
                 checked[output_slot]  <= 1'b0;
-                output_slot           <= !output_slot;
+                output_slot           <= output_slot + 2'd1;
             end
         end
 
-    // result stream
-    wire complete = reserved[output_slot] && finished[output_slot] && checked[output_slot];
-    wire drop     = complete && !passed[output_slot];
+    // output selection
+    // a top-1 job hands over after its last tile, so every later frame and the next job's last tile wait
+    // until that handover has left on the channel's result port
+    reg  handover_owed;
+    wire complete    = reserved[output_slot] && finished[output_slot] && checked[output_slot];
+    wire drop        = complete && !passed[output_slot];
+    wire output_top1 = slot_top1[output_slot];
+    wire may_follow  = !handover_owed || (output_top1 && !slot_job_last[output_slot]);
+    wire offer       = complete && passed[output_slot] && may_follow;
 
     reg        streaming;
     reg        issuing;
+    reg        scanning;
+    reg [4:0]  scan_address;
     reg [6:0]  word;
 
+    always @(posedge clk)
+        if (flush)
+            handover_owed <= 1'b0;
+        else if (scanning && scan_address == 5'd31 && slot_job_last[output_slot])
+            handover_owed <= 1'b1;
+        else if (handover_sent)
+            handover_owed <= 1'b0;
+
+    // top-1 scan, both memories read together
+    always @(posedge clk)
+        if (flush) begin
+            scanning     <= 1'b0;
+            scan_address <= 5'd0;
+        end else if (!scanning && !streaming) begin
+            scanning     <= offer && output_top1;
+            scan_address <= 5'd0;
+        end else if (scanning) begin
+            scanning     <= scan_address != 5'd31;
+            scan_address <= scan_address + 5'd1;
+        end
+
+    // result stream
     reg [31:0] lower_read;
     reg [31:0] upper_read;
     reg [31:0] lower_word;
@@ -303,8 +356,8 @@ module fp_accum #(
             issuing   <= 1'b0;
             word      <= 7'd0;
         end else if (!streaming) begin
-            streaming <= complete && passed[output_slot];
-            issuing   <= complete && passed[output_slot];
+            streaming <= offer && !output_top1 && !scanning;
+            issuing   <= offer && !output_top1 && !scanning;
             word      <= 7'd0;
         end else begin
             if (issue_word) begin
@@ -315,7 +368,9 @@ module fp_accum #(
                 streaming <= 1'b0;
         end
 
-    assign release_slot = (!streaming && drop) || (streaming && pop && res_last);
+    assign release_slot = (!streaming && !scanning && drop)
+                       || (streaming && pop && res_last)
+                       || (scanning && scan_address == 5'd31);
 
     always @(posedge clk)
         if (rst)
@@ -324,9 +379,11 @@ module fp_accum #(
             frame_open <= !res_last;
 
     // the memory outputs are registered once more, because their clock to output alone is half a cycle
+    wire [4:0] read_address = scanning ? scan_address : data_index[4:0];
+
     always @(posedge clk) begin
-        lower_read <= lower_result[{output_slot, data_index[4:0]}];
-        upper_read <= upper_result[{output_slot, data_index[4:0]}];
+        lower_read <= lower_result[{output_slot, read_address}];
+        upper_read <= upper_result[{output_slot, read_address}];
         lower_word <= lower_read;
         upper_word <= upper_read;
     end
@@ -348,6 +405,33 @@ module fp_accum #(
         word_upper  <= fetch_upper;
         word_header <= fetch_header;
     end
+
+    // scan words with their tile, aligned to the memory output
+    reg        scan_fetch_valid;
+    reg [4:0]  scan_fetch_step;
+    reg [15:0] scan_fetch_tile;
+    reg [4:0]  scan_fetch_rows;
+    reg [1:0]  scan_fetch_entry;
+    reg        scan_fetch_job_last;
+
+    always @(posedge clk) begin
+        scan_fetch_valid    <= !flush && scanning;
+        scan_fetch_step     <= scan_address;
+        scan_fetch_tile     <= slot_index[output_slot];
+        scan_fetch_rows     <= slot_rows[output_slot];
+        scan_fetch_entry    <= slot_entry[output_slot];
+        scan_fetch_job_last <= slot_job_last[output_slot];
+
+        scan_valid    <= !flush && scan_fetch_valid;
+        scan_step     <= scan_fetch_step;
+        scan_tile     <= scan_fetch_tile;
+        scan_rows     <= scan_fetch_rows;
+        scan_entry    <= scan_fetch_entry;
+        scan_job_last <= scan_fetch_job_last;
+    end
+
+    assign scan_lower = lower_word;
+    assign scan_upper = upper_word;
 
     // output queue
     (* ram_style = "logic" *) reg [32:0] queue [0:3];
@@ -380,7 +464,7 @@ module fp_accum #(
 
     // channel status
     assign busy    = running || |stage_valid || |reserved;
-    assign holding = streaming || (complete && passed[output_slot]);
+    assign holding = streaming || scanning || (complete && passed[output_slot]);
 
 `ifndef SYNTHESIS
     // stop on a read of an accumulator whose add is still in flight, because the adders have no bypass
@@ -421,6 +505,10 @@ module fp_accum #(
             end
             if (tile_check && (!reserved[check_slot] || checked[check_slot])) begin
                 $display("%m: tile_check with no tile waiting for its check");
+                $stop;
+            end
+            if (handover_sent && !handover_owed) begin
+                $display("%m: handover sent with none owed");
                 $stop;
             end
             in_flight <= (in_flight

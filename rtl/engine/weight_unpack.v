@@ -15,6 +15,8 @@ module weight_unpack #(
     input  wire         job_buffer,
     input  wire         job_last_use,
     input  wire [24:0]  job_desc_addr,
+    input  wire         job_top1,
+    input  wire [1:0]   job_entry,
     output reg          job_done,
     output reg          job_done_buffer,
     output reg          job_done_last,
@@ -64,6 +66,9 @@ module weight_unpack #(
     output wire         tile_ok,
     input  wire         tile_ready,
     output reg  [31:0]  result_tag,
+    output reg          tile_top1,
+    output reg  [1:0]   tile_entry,
+    output reg          tile_job_last,
     input  wire         frame_sent
 );
 
@@ -90,6 +95,8 @@ module weight_unpack #(
     reg        queue_buffer    [0:3];
     reg        queue_last_use  [0:3];
     reg [24:0] queue_desc_addr [0:3];
+    reg        queue_top1      [0:3];
+    reg [1:0]  queue_entry     [0:3];
 
     wire       head_finished;
     reg  [2:0] queue_head;
@@ -125,6 +132,8 @@ module weight_unpack #(
             queue_buffer[queue_tail[1:0]]     <= job_buffer;
             queue_last_use[queue_tail[1:0]]   <= job_last_use;
             queue_desc_addr[queue_tail[1:0]]  <= job_desc_addr;
+            queue_top1[queue_tail[1:0]]       <= job_top1;
+            queue_entry[queue_tail[1:0]]      <= job_entry;
         end
 
     // stream command per job
@@ -374,8 +383,10 @@ module weight_unpack #(
             tile_started <= take && tile_gate;
 
     always @(posedge clk)
-        if (take && tile_gate)
-            tile_rows <= (!rows_left[16] && rows_left[15:4] != 12'd0) ? 5'd16 : rows_left[4:0];
+        if (take && tile_gate) begin
+            tile_rows     <= (!rows_left[16] && rows_left[15:4] != 12'd0) ? 5'd16 : rows_left[4:0];
+            tile_job_last <= last_tile;
+        end
 
     // running job
     always @(posedge clk)
@@ -386,6 +397,8 @@ module weight_unpack #(
             work_pack_tag   <= queue_pack_tag[queue_parse[1:0]];
             work_desc_addr  <= queue_desc_addr[queue_parse[1:0]];
             result_tag      <= queue_result_tag[queue_parse[1:0]];
+            tile_top1       <= queue_top1[queue_parse[1:0]];
+            tile_entry      <= queue_entry[queue_parse[1:0]];
             act_buf         <= queue_buffer[queue_parse[1:0]];
         end
 
@@ -485,10 +498,11 @@ module weight_unpack #(
         column_last    <= d1_last;
     end
 
-    // job completion
+    // job completion, a top-1 job has its handover as its one frame
     reg  [10:0] frames_sent;
+    wire [10:0] frames_owed = queue_top1[queue_head[1:0]] ? 11'd1 : queue_tiles[queue_head[1:0]];
 
-    assign head_finished = (queue_count != 3'd0) && (frames_sent == queue_tiles[queue_head[1:0]]);
+    assign head_finished = (queue_count != 3'd0) && (frames_sent == frames_owed);
 
     always @(posedge clk)
         if (rst || abort) begin
@@ -528,8 +542,10 @@ module weight_unpack #(
 
     // stall causes
     // the controller needs a burst's worth of credit before it reads again, and the category crosses back
-    // through a synchronizer, so a result wait is held for 16 cycles after it ends
-    reg [3:0] result_hold;
+    // through a synchronizer, so a result wait is held for 16 cycles after it ends. a top-1 tile sends
+    // nothing to the host, so its slot wait is an engine stall.
+    reg  [3:0] result_hold;
+    wire       result_wait = waiting_tile && !tile_top1;
 
     always @(posedge clk)
         if (rst) begin
@@ -537,12 +553,12 @@ module weight_unpack #(
             stall_result <= 1'b0;
             stall_engine <= 1'b0;
         end else begin
-            if (waiting_tile)
+            if (result_wait)
                 result_hold <= 4'd15;
             else if (result_hold != 4'd0)
                 result_hold <= result_hold - 4'd1;
-            stall_result <= credit_stall && (waiting_tile || result_hold != 4'd0);
-            stall_engine <= credit_stall && !(waiting_tile || result_hold != 4'd0);
+            stall_result <= credit_stall && (result_wait || result_hold != 4'd0);
+            stall_engine <= credit_stall && !(result_wait || result_hold != 4'd0);
         end
 
 endmodule

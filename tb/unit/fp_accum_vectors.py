@@ -25,6 +25,11 @@ class Tile:
         self.poison = 0
         self.stall_after = -1
         self.stall_cycles = 0
+        self.top1 = False
+        self.entry = 0
+        self.job_last = False
+        self.handover_delay = 0
+        self.no_wait = 0
         self.sums = [[[0] * VECTORS for _ in range(LANES)] for _ in range(blocks)]
         self.wscale = [[127] * LANES for _ in range(blocks)]
         self.xscale = [[127] * VECTORS for _ in range(blocks)]
@@ -33,9 +38,9 @@ class Tile:
     def blocks(self):
         return len(self.sums)
 
-    def results(self):
+    def results(self, rows=None):
         words = []
-        for lane in range(self.rows):
+        for lane in range(self.rows if rows is None else rows):
             for vector in range(VECTORS):
                 values = [block_value(self.sums[b][lane][vector], self.wscale[b][lane], self.xscale[b][vector])
                           for b in range(self.blocks)]
@@ -151,7 +156,37 @@ def build(rng):
         tile.check_before = rng.randint(0, tile.blocks)
         tiles.append(tile)
         index += 1
+    tiles += top1_tiles(rng, index)
+    index = tiles[-1].index + 1
     return tiles + stale_sum_tiles(rng, index)
+
+
+def top1_job(rng, tiles, first_index, rows, entry, delay):
+    for number, count in enumerate(rows):
+        tile = random_tile(rng, first_index + number, count, rng.randint(1, 4), rng.getrandbits(32),
+                           rng.choice([3, 20]))
+        tile.check_before = rng.randint(0, tile.blocks)
+        tile.top1 = True
+        tile.entry = entry
+        tile.job_last = number == len(rows) - 1
+        tile.handover_delay = delay
+        tiles.append(tile)
+    return first_index + len(rows)
+
+
+def top1_tiles(rng, first_index):
+    # top-1 jobs between score tiles, with handovers that hold back the score frames behind them
+    tiles = []
+    index = top1_job(rng, tiles, first_index, [16, 16, 5], 1, 150)
+    for _ in range(2):
+        tiles.append(random_tile(rng, index, 16, 2, rng.getrandbits(32)))
+        index += 1
+    index = top1_job(rng, tiles, index, [1], 2, 3)
+    index = top1_job(rng, tiles, index, [16, 16, 16, 16, 9], 3, 40)
+    tiles[-3].ok = False
+    index = top1_job(rng, tiles, index, [12], 0, 400)
+    tiles.append(random_tile(rng, index, 9, 1, rng.getrandbits(32)))
+    return tiles
 
 
 def stale_sum_tiles(rng, first_index):
@@ -172,6 +207,15 @@ def stale_sum_tiles(rng, first_index):
     # K = 32, one column per tile, back to back
     for _ in range(12):
         poisoned(16, 1)
+
+    # the same for top-1 tiles, which must never wait for a slot
+    for number in range(12):
+        tile = poisoned(16 if number != 11 else 3, 1)
+        tile.top1 = True
+        tile.entry = 1 + number // 6
+        tile.job_last = number % 6 == 5
+        tile.handover_delay = 12
+        tile.no_wait = 2 if number == 0 else 1
 
     # stalls of one and of many cycles after a column, with the noise already on the lines
     poisoned(16, 6, stall_after=2, stall_cycles=1)
@@ -202,22 +246,41 @@ def pack_bytes(values):
     return [(value >> (32 * word)) & 0xFFFFFFFF for word in range((len(values) + 3) // 4)]
 
 
+def scan_words(tile):
+    # both memories read together: rows r and 8 + r of vector v in step 4r + v, padding rows included
+    values = tile.results(LANES)
+    words = []
+    for step in range(32):
+        row, vector = divmod(step, VECTORS)
+        words += [values[VECTORS * row + vector], values[VECTORS * (row + 8) + vector]]
+    return words
+
+
 def write(folder, tiles):
     stimulus = [len(tiles)]
     expected = []
+    scans = []
     for tile in tiles:
         stimulus += [tile.index, tile.rows, int(tile.ok), tile.tag, tile.blocks, tile.check_before,
-                     tile.abort_after & 0xFFFFFFFF, tile.poison, tile.stall_after & 0xFFFFFFFF, tile.stall_cycles]
+                     tile.abort_after & 0xFFFFFFFF, tile.poison, tile.stall_after & 0xFFFFFFFF, tile.stall_cycles,
+                     int(tile.top1), tile.entry, int(tile.job_last), int(tile.no_wait)]
         for b in range(tile.blocks):
             stimulus += pack_sums(tile.sums[b]) + pack_bytes(tile.wscale[b]) + pack_bytes(tile.xscale[b])
-        if tile.ok and tile.abort_after < 0:
+        if not tile.ok or tile.abort_after >= 0:
+            continue
+        if tile.top1:
+            scans.append([tile.index, tile.rows, tile.entry, int(tile.job_last), tile.handover_delay]
+                         + scan_words(tile))
+        else:
             payload = [tile.tag, CHANNEL, tile.index] + tile.results()
             expected.append([len(payload)] + payload)
 
     flat = [len(expected)] + [word for frame in expected for word in frame]
+    scan_flat = [len(scans)] + [word for scan in scans for word in scan]
     (folder / "stimulus.mem").write_text(HEADER + "\n" + "".join(f"{word:08x}\n" for word in stimulus))
     (folder / "expected.mem").write_text(HEADER + "\n" + "".join(f"{word:08x}\n" for word in flat))
-    return len(tiles), len(expected), len(stimulus)
+    (folder / "scan.mem").write_text(HEADER + "\n" + "".join(f"{word:08x}\n" for word in scan_flat))
+    return len(tiles), len(expected) + len(scans), len(stimulus)
 
 
 def main():
@@ -227,7 +290,7 @@ def main():
     folder = Path(sys.argv[1])
     folder.mkdir(parents=True, exist_ok=True)
     tiles, frames, words = write(folder, build(random.Random(1)))
-    print(f"{tiles} tiles, {frames} result frames, {words} stimulus words in {folder}")
+    print(f"{tiles} tiles, {frames} result frames and scans, {words} stimulus words in {folder}")
     return 0
 
 

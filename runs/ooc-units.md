@@ -90,3 +90,54 @@ progress, met every clock on all four seeds, clk_sdram at 149.12, 161.84,
 153.94 and 156.27 MHz. That run has no record of its own, and its crossing
 check was not run.
 
+
+## Running top-1 on the channel side
+
+The working tree was commit 061a50d with the channel side of the running
+top-1 added and not yet committed: four result slots in `fp_accum`, the top-1
+scan, `top1_unit`, the top-1 job fields in `weight_unpack` and the result port
+switch in `mxv_channel`. `flow/ooc` gained a wrapper for `top1_unit` alone and
+one for `fp_accum` with `top1_unit` (`accum_top1`), and `run_ooc.sh` takes
+the units to run from `OOC_UNITS`. Each unit was run on its own with seeds 1
+to 3 side by side, for example `OOC_UNITS=accum_top1 flow/ooc/run_ooc.sh
+build/ooc 1 2 3`, with yosys 0.69 and nextpnr-ecp5 0.11.1 `--placer static`.
+Cell counts are those of yosys for the wrapper, whose port registers are
+included.
+
+| Unit | Target | Fmax by seed 1, 2, 3 (MHz) | LUT4 | FF | DP16KD | Result |
+|---|---|---|---|---|---|---|
+| top1_unit | 120 | 150.24, 155.52, 149.16 | 586 (+116 CCU2C) | 890 | 0 | met |
+| accum_top1 (fp_accum and top1_unit) | 120 | 153.16, 142.55, 149.66 | 3,558 (+391 CCU2C) | 4,713 | 2 | met |
+| mxv_channel, engine clock | 120 | 143.37, 133.58, 135.03 | 7,837 (+1,182 CCU2C) | 10,387 | 37 | met |
+| mxv_channel, sdram clock | 167 | 165.84, 167.45, 165.70 | | | | missed (1 of 3) |
+
+```
+top1_unit  seed 3  candidate_index -> vector compare -> best_value[1] enable, 6.70 ns, 5.05 ns of it routing
+accum_top1 seed 1  add_lower total -> leading-zero count, 6.53 ns
+accum_top1 seed 2  best_key[2] -> 48-bit compare -> best_key[2] enable, 7.01 ns, 5.54 ns of it routing
+channel    seed 3  clk_engine  unpack head_finished -> job_space, 7.41 ns
+channel    seed 1  clk_sdram   controller peer_reset_q -> stream_write, 6.03 ns
+```
+
+Both new wrappers meet 120 MHz on every seed, by 19% at worst. Inside the
+channel the top-1 compare is the worst engine path on seeds 1 and 2. It is
+the compare of a vector's candidate with its best, whose result enables the
+80 flip-flops of that best. The compare is given one cycle
+although a vector's best is written at most every fourth cycle, so the
+stage can be split if the full image needs it.
+
+Against the sixth run above on the same seeds, the channel lost 8 to 10 MHz
+on the engine clock and fell below 167 MHz on the SDRAM clock on seeds 1 and
+3.
+
+| Seed | clk_engine before (MHz) | clk_engine after (MHz) | clk_sdram before (MHz) | clk_sdram after (MHz) |
+|---|---|---|---|---|
+| 1 | 153.0 | 143.37 | 187.2 | 165.84 |
+| 2 | 141.7 | 133.58 | 167.6 | 167.45 |
+| 3 | 143.4 | 135.03 | 179.1 | 165.70 |
+
+No SDRAM-side RTL changed. The SDRAM paths that miss are the controller's
+stream write and the stream FIFO's write pointer, as in the earlier runs,
+and the larger engine side changes their placement. That miss is open and
+was not worked on. Seed 4 was not run, nextpnr printed no hold analysis, and
+the full image was not placed and routed with the change.
