@@ -23,7 +23,7 @@ Module              Clock           Contents
 ``host_if``         usb, engine     wrapper: bridge pins, both FIFOs, dispatcher, merge
 ``usb_fifo_if``     usb             I/O registers, bus direction, receive margin, replay buffer
 ``host_dispatch``   engine          frame parser, sessions, engine-local registers, buffer states
-``result_merge``    engine          card frames, round robin, transmit timeout, drain request
+``result_merge``    engine          card frames, round robin, top-1 table, transmit timeout, drain request
 ``reg_bus``         bus             bus-side registers, counter reads, flash and boot windows
 ``link_monitor``    bus             bridge clock activity, PLL C lock, lost state, ``usb_rst_n``
 ``perf_counters``   sdram, bus      36 counters, shadow copy, snapshot handshake
@@ -89,6 +89,12 @@ Port                     Dir    Width   Function
 ``res_data``             in     128
 ``res_last``             in     4
 ``res_len``              in     64
+``res_top1``             in     4       the word belongs to a top-1 handover
+``top1_alloc``           in     1       one-cycle pulse from ``desc_seq``, an entry is allocated
+``top1_alloc_entry``     in     2       with ``top1_alloc``
+``top1_alloc_mask``      in     4       with ``top1_alloc``
+``top1_alloc_tag``       in     32      with ``top1_alloc``
+``top1_free``            out    1       one-cycle pulse to ``desc_seq``, the head entry is free
 ``evt_valid``            in     1       event frames from ``desc_seq``
 ``evt_ready``            out    1       one-cycle, the whole event is taken
 ``evt_type``             in     8       ``0x85`` or ``0x86``
@@ -105,8 +111,10 @@ Port                     Dir    Width   Function
 ``bus_rdata``            in     32      stable while ``bus_ack`` is high
 =======================  =====  ======  =============================================================
 
-``host_if`` has the parameter ``IMAGE_VERSION``, the value of ``VERSION``, with
-bit 31 set by the golden image build.
+``host_if`` has the parameter ``IMAGE_VERSION``, the value of ``VERSION``. It is
+formed in ``mxv_top`` from the parameter ``RELEASE`` (``31'h0001_0002``: release 2
+in bits 15..0 and the top-1 capability in bit 16) with bit 31 set by the golden
+image build.
 
 Bridge interface
 ----------------
@@ -355,24 +363,25 @@ every ``session_abort``, or the parser waits for ever.
 Result merge
 ------------
 
-``result_merge`` has six sources: the four result streams, the ``desc_seq``
-events and the dispatcher's answers (``SESSION_ACK``, ``REG_DATA``, ``READ_DATA``,
-``BATCH_ACK`` and ``BUFFER_FREE``). A grant is given round robin among all six
-and covers one whole frame. The merge writes the sync word, then the type,
-the open session number and the length, then the payload. A result frame takes
-its length from ``res_len`` and ends at ``res_last``. ``res_ready`` and ``ans_ready``
-do not depend on the matching valid, so they can be high while nothing is
-offered. An event frame takes
+``result_merge`` has seven sources: the four result streams, the ``desc_seq``
+events, the dispatcher's answers (``SESSION_ACK``, ``REG_DATA``, ``READ_DATA``,
+``BATCH_ACK`` and ``BUFFER_FREE``) and the head entry of the top-1 table. A grant
+is given round robin among all seven, in that order, and covers one whole frame.
+The merge writes the sync word, then the type, the open session number and the
+length, then the payload. A result frame takes its length from ``res_len`` and
+ends at ``res_last``. ``res_ready`` and ``ans_ready`` do not depend on the
+matching valid, so they can be high while nothing is offered. An event frame takes
 ``evt_len`` words from ``evt_data0`` onwards and acknowledges them all with one
 ``evt_ready`` pulse.
 
-The transmit FIFO write is registered, and the merge writes only while the
-FIFO shows at least three free entries. A frame once started is sent whole
-unless the merge starts dropping. It drops while no session is open, while
-``link_lost`` is high, while ``fifo_arst`` is high and in the transmit timeout
-lost state. Then every source is taken and its words are discarded. A source whose frame was cut keeps its
-remaining words, and these are taken and discarded before that source is
-granted again, so they never reach the host as a frame of their own.
+The transmit FIFO write is registered, and the merge writes only while the FIFO
+shows at least three free entries. A frame once started is sent whole unless the
+merge starts dropping. It drops while no session is open, while ``link_lost`` is
+high, while ``fifo_arst`` is high and in the transmit timeout lost state. Then
+every transmit source is taken and its words are discarded, while handover words
+still go to the top-1 table. A source whose frame was cut keeps its remaining
+words, and these are taken and discarded before that source is granted again, so
+they never reach the host as a frame of their own.
 
 If the transmit FIFO stays full for ``TX_TIMEOUT`` engine cycles while a frame
 waits, ``tx_lost`` rises. ``link_abort`` follows, the session closes, and
@@ -381,6 +390,80 @@ on, and every frame except ``SESSION`` is discarded. The next ``SESSION`` frame
 clears ``tx_lost``. ``drain_req`` then falls once ``drain_ack`` has been seen, and
 no frame is written until ``drain_ack`` has fallen too, so no word of a new frame
 is drained.
+
+Top-1 table
+~~~~~~~~~~~
+
+A top-1 job reaches the merge as one handover per channel of its mask, a
+nine-word payload on the channel's result stream with ``res_top1`` high on
+every word (Units and internal interfaces, section Top-1 fields). A stream
+word with ``res_top1`` high is never offered to the transmitter. ``res_ready`` of a channel
+follows the table side while its word has ``res_top1`` high and the transmitter
+side otherwise.
+
+The table has four entries. ``top1_alloc`` writes the mask and the result tag
+of an entry, marks it allocated and clears its set of channels handed over.
+Each entry holds, for every vector, the best value so far with its row index.
+
+=====================  ===============================================================
+Field per entry        Content
+=====================  ===============================================================
+allocated              set by ``top1_alloc``, cleared when the entry is freed
+mask                   channels of the job
+tag                    result tag, word 0 of the ``TOP1`` frame
+handed                 channels whose handover has ended, one bit each
+value, index           best pair of each vector, four of each
+=====================  ===============================================================
+
+Handovers are taken one at a time, the next channel chosen round robin, and a
+handover is read at one word per cycle once it has begun. This side does not
+depend on the transmitter and goes on while the output drops, so a reset of
+the usb domain alone never keeps a handover out of the table. Each (index,
+value) pair passes a three-stage pipeline: the word is registered, then the
+value's order key is formed and the entry's pair for that vector is read, then
+the two are compared and the better one is written. A pair of an entry with no
+channel handed over yet is written without a compare. The channel is marked as
+handed over with the last pair.
+
+The order key gives a NaN (exponent all ones, mantissa not zero) the key
+``0xFFFFFFFF``, maps -0 to the key of +0, inverts a negative value and sets
+bit 31 of a positive one. A pair wins when the 48-bit word of its key and its
+inverted index is greater than that of the stored pair, which gives the lower
+row on equal keys. The stored value is the accumulator's word unchanged, so a
+-0 stays -0.
+
+While ``abort`` is high the table is cleared: every entry becomes free and the
+head pointer returns to 0. A handover that is open when ``abort`` rises, or
+begins while it is high, is read to its last word and dropped, whatever the
+level of ``abort`` by then, because its last words can still be in the pipe
+stages after the channel has shown ``abort_done``. Its pairs write nothing and
+it marks no channel. Pairs already in the pipeline when ``abort`` is high are
+dropped as well.
+
+The head entry requests the transmitter once its handed set equals its mask.
+The ``TOP1`` frame has type ``0x89`` and length 9, and its payload is the tag and
+then index and value for vectors 0 to 3. The entry is copied into a frame
+register when the grant is given, and the frame is sent from that copy, so a
+frame that has started leaves whole even if an abort clears its entry. When the
+last word has been written to the transmit FIFO, ``top1_free`` pulses, the
+entry is freed and the head pointer advances. Frames therefore leave in
+allocation order, which is job order.
+
+While the output drops, a complete head entry is dropped whole, ``top1_free``
+pulses and the head advances, at up to one entry per cycle. A ``TOP1`` frame
+cut by the start of dropping counts as dropped. ``top1_free`` never pulses
+while ``abort`` is high, nor for a frame that was being sent when ``abort``
+rose, because ``desc_seq`` has already cleared that entry.
+
+The head entry's request to the transmitter is registered, so the table
+logic stays out of the round-robin path. ``result_merge`` alone, synthesized
+with ``synth_ecp5 -nowidelut`` in a wrapper that registers every port and
+placed and routed out of context at 120 MHz (nextpnr-ecp5 ``--placer static``,
+wrapper kept outside the repository), reached 138.5, 132.4, 143.1 and
+141.3 MHz on seeds 1 to 4. It uses 1,336 LUT4, 67 CCU2C, about 810
+flip-flops and 60 distributed RAM blocks, which hold the best pairs and are
+read by the compare and the frame copy. The first-release merge, synthesized
+the same way, used 485 LUT4 and 37 CCU2C and reached 167.5 MHz on seed 1.
 
 Register bus
 ------------

@@ -5,8 +5,9 @@ Descriptor sequencer
 clock domain. It fetches descriptors ahead through channel 0's aux command
 port, checks each one, queues ``MATVEC`` jobs to the channels, waits on
 fences, halts and aborts the channels on any error, and keeps the error log.
-It also serves the sequencer registers and sends ``NOTIFY`` and ``ERROR``
-frames through ``result_merge``. The descriptor formats, status codes and
+It also serves the sequencer registers, sends ``NOTIFY`` and ``ERROR``
+frames through ``result_merge``, and allocates the ``result_merge`` entry of
+every top-1 ``MATVEC``. The descriptor formats, status codes and
 register fields are those of the interface chapter (Interface, sections
 Descriptors, Status codes and Registers). This chapter gives what that
 chapter leaves to the unit and the decisions behind it.
@@ -32,6 +33,8 @@ Signal                           Width   Dir   Function
 ``job_ready``                    4       in
 ``job_tiles``                    44      out   ``T_c`` of each channel
 other ``job_*`` fields                   out   as in the job interface, shared by the four channels
+``job_top1``                     1       out   the job is a top-1 job, word 0 bit 6 of its ``MATVEC``
+``job_entry``                    2       out   merge entry of a top-1 job, stable while ``job_valid``
 ``job_done``                     4       in    with ``job_done_buffer`` and ``job_done_last``
 ``idle``                         4       in
 ``err_valid``                    4       in    with ``err_code``, ``err_tile`` and ``err_desc_addr``
@@ -58,6 +61,11 @@ other ``job_*`` fields                   out   as in the job interface, shared b
 ``evt_type``                     8       out   0x85 ``NOTIFY`` or 0x86 ``ERROR``
 ``evt_len``                      3       out   payload words, 1 or 4
 ``evt_data0`` to ``evt_data3``   32      out   payload
+``top1_alloc``                   1       out   one-cycle pulse, a top-1 ``MATVEC`` is issued
+``top1_alloc_entry``             2       out   entry number, valid with ``top1_alloc``
+``top1_alloc_mask``              4       out   channel mask of the job, valid with ``top1_alloc``
+``top1_alloc_tag``               32      out   result tag of the job, valid with ``top1_alloc``
+``top1_free``                    1       in    one-cycle pulse from ``result_merge``, the oldest entry is free
 ``running``, ``halted``          1       out   ``SEQ_STATUS`` state 1 and 3, for the LEDs
 ===============================  ======  ====  =========================================================
 
@@ -73,6 +81,7 @@ State          Action
 ``CHECK``      halts on a failed check, otherwise branches on the opcode
 ``SIZE``       computes the last address of channel 0's quarter by shift and add
 ``ACT``        checks the activation reference of a ``MATVEC``
+``ENTRY``      a top-1 ``MATVEC`` that passed its checks waits for a free merge entry
 ``ISSUE``      offers the job to every channel of the mask until each has taken it
 ``WAIT``       ``ACTWAIT``, ``FENCE``, ``NOTIFY`` and ``END``
 ``ABORT``      ``abort`` asserted until every channel shows ``abort_done``
@@ -117,7 +126,9 @@ list with the descriptor's address:
 
 1. The opcode (``BAD_OPCODE``).
 2. Reserved fields, including words 6 and 7 of every descriptor and every
-   word an opcode does not use (``RESERVED_SET``).
+   word an opcode does not use (``RESERVED_SET``). In ``MATVEC`` word 0 these
+   are bit 7 and bits 23..16. Bit 6 is the top-1 bit, which a first-release
+   image still checks as reserved.
 3. Ranges (``BAD_RANGE``). For ``MATVEC`` these are an odd base, ``N`` of
    zero, ``K`` not a multiple of 32 or outside 32 to 8,192, a mask that is
    not exactly the channels with ``T_c`` above zero, and a quarter whose
@@ -157,9 +168,11 @@ count covers the cycles between a job handshake and the fall of ``idle``.
 ==============  ================================================================================
 Descriptor      Waits until
 ==============  ================================================================================
-``FENCE``       every channel of its mask is quiet
-``NOTIFY``      every channel is quiet and no buffer release is pending, then the frame is queued
-``END``         every channel is quiet, then the list stops with status done
+``FENCE``       every channel of its mask is quiet and no merge entry in flight has a mask that
+                meets it
+``NOTIFY``      as a ``FENCE`` on ``0xF``, and no buffer release is pending, then the frame is
+                queued
+``END``         as a ``FENCE`` on ``0xF``, then the list stops with status done
 ``ACTWAIT``     the named buffer is full with the named sequence number and not in use by a
                 running last-use ``MATVEC``
 ==============  ================================================================================
@@ -171,6 +184,36 @@ must queue ``BUFFER_FREE`` no later than the cycle in which the buffer state
 leaves full, so that a ``NOTIFY`` never overtakes it. ``result_merge`` must
 send the ``NOTIFY`` after every result payload it took before it.
 
+Top-1 entries
+-------------
+
+A top-1 job returns one ``TOP1`` frame, which ``result_merge`` builds from
+the handovers of the job's channels in one of four table entries. The
+sequencer owns the allocation. Entries are taken and returned in job order,
+so it keeps a busy bit and the channel mask of each entry, an allocate
+pointer and a free pointer, all cleared by reset and by ``abort``.
+
+When a top-1 ``MATVEC`` has passed all its checks, it takes the entry at the
+allocate pointer. ``top1_alloc`` pulses with the entry, mask and result tag
+in the first cycle of ``ISSUE``, which is the earliest cycle in which a
+channel can take the job, and ``job_entry`` holds the entry number while the
+job is offered. If the entry at the allocate pointer is still busy, all four
+are in flight and the descriptor waits in ``ENTRY`` without an error until
+``top1_free`` returns the oldest one. The wait comes after the activation
+check, so its outcome does not depend on how long the entry takes to free.
+A score ``MATVEC`` never waits for an entry.
+
+``top1_free`` clears the busy bit at the free pointer and advances it. A
+``FENCE`` waits while the mask of any busy entry meets its own, and
+``NOTIFY`` and ``END`` wait as a ``FENCE`` on ``0xF``. Because
+``result_merge`` frees an entry only when its ``TOP1`` frame has been
+written to the transmit FIFO whole or dropped at the output, a ``NOTIFY``
+leaves after the ``TOP1`` frames of the jobs before it.
+
+An abort clears every busy bit and returns both pointers to 0, and
+``result_merge`` clears its table and head pointer while ``abort`` is high,
+so the first top-1 job after an abort takes entry 0 on both sides.
+
 Abort sequence
 --------------
 
@@ -178,8 +221,8 @@ Every halt takes the same path.
 
 1. The cause is recorded with its descriptor address, channel and tile.
 2. ``abort`` is asserted. Job offers are withdrawn, the fetcher starts a new
-   epoch, job and release counts are cleared, and ``host_dispatch`` empties
-   both buffers without ``BUFFER_FREE``.
+   epoch, job and release counts and the top-1 entries are cleared, and
+   ``host_dispatch`` empties both buffers without ``BUFFER_FREE``.
 3. ``abort`` stays high until all four ``abort_done`` are high, then falls.
 4. The sequencer waits until all four ``abort_done`` have fallen, so that a
    later abort never sees the level of this one. A channel that holds
@@ -240,20 +283,31 @@ Timing and size
 
 The unit is synthesized with ``synth_ecp5 -nowidelut`` and placed and routed
 out of context for the LFE5U-85F, speed grade 8, CABGA756 at 120 MHz, which
-leaves a third of margin over the 90 MHz engine clock.
+leaves a third of margin over the 90 MHz engine clock. The table gives the
+first-release unit and the unit with the top-1 entries. The second run used
+nextpnr-ecp5 ``--placer static`` with a wrapper that registers every port, kept
+outside the repository, so it cannot be repeated from a checkout.
 
-====  ==========  ======
-Seed  Fmax, MHz   Result
-====  ==========  ======
-1     136.8       meets
-2     128.9       meets
-3     138.6       meets
-4     134.6       meets
-====  ==========  ======
+====  ==================  =======================
+Seed  First release, MHz  With top-1 entries, MHz
+====  ==================  =======================
+1     136.8               134.6
+2     128.9               123.8
+3     138.6               121.3
+4     134.6               120.3
+====  ==================  =======================
 
-It uses 2,413 LUT4 and carry cells, 1,192 flip-flops and 49 distributed RAM
-blocks (the prefetch queue and the frame queue), and no block RAM or
-multiplier. The slowest paths run from the release counts, the descriptor and
+Every seed meets 120 MHz, but seed 4 of the second run by only 0.3 MHz. Its
+worst path is the first-release path from the descriptor through the opcode
+check and the ``NOTIFY`` and halt decisions into the frame queue's write data,
+6.7 ns of its 8.3 ns in routing.
+
+The first-release unit used 2,413 LUT4 and carry cells, 1,192 flip-flops and
+49 distributed RAM blocks (the prefetch queue and the frame queue), and no
+block RAM or multiplier. With the top-1 entries it uses 1,515 LUT4, 286
+CCU2C, about 1,200 flip-flops and the same 49 distributed RAM blocks, against
+1,429 LUT4 and 283 CCU2C for the first-release RTL synthesized the same way.
+The slowest paths run from the release counts, the descriptor and
 ``LIST_LIMIT`` through the ``NOTIFY`` and halt decisions into the frame
 queue and the halt record. The out-of-context
 run constrains no I/O, so the paths to the other units are checked only in

@@ -23,10 +23,10 @@ Module              Clock           Contents
                                     stream, top-1 scan
 ``top1_unit``       engine          running top-1 per vector of a top-1 job, handover frame
 ``desc_seq``        engine          descriptor fetch, decode and checks, job issue, fences, halts,
-                                    sequencer registers, error log
+                                    sequencer registers, error log, top-1 entry allocation
 ``host_dispatch``   engine          frame parse, sessions, register access, loads, read-back, batches,
                                     buffer states
-``result_merge``    engine          card frames into the transmit FIFO
+``result_merge``    engine          card frames into the transmit FIFO, top-1 table
 ``usb_fifo_if``     usb             bridge pins, receive and transmit FIFO near sides
 ``reg_bus``         bus             register bus master and bus-side registers
 ``link_monitor``    bus             bridge clock activity, PLL C lock, lost state
@@ -149,6 +149,36 @@ left even when ``abort`` arrives, and shows ``abort_done`` only after its last
 word, so no fragment reaches the host. Each stream, the aux paths and the
 activation write bus pass through registers at both ends of their run across
 the die (a two-entry pipe stage, or two register stages for the write bus).
+
+Top-1 fields
+------------
+
+A top-1 job adds two shared fields to the job interface and one bit to each
+result stream, and ``desc_seq`` and ``result_merge`` share the merge entries.
+The result pipe stage in ``mxv_top`` is 50 bits wide
+(``{res_top1, res_last, res_len, res_data}``).
+
+======================  =====  =====================  ==========================================
+Signal                  Width  From, to               Meaning
+======================  =====  =====================  ==========================================
+``job_top1``            1      sequencer, channels    the job is a top-1 job, stable with the job
+``job_entry``           2      sequencer, channels    its merge entry, stable with the job
+``res_top1``            1      channel, merge         the word belongs to a handover
+``top1_alloc``          1      sequencer, merge       pulse, an entry is allocated, at or before
+                                                      the cycle a channel takes the job
+``top1_alloc_entry``    2      sequencer, merge       with ``top1_alloc``
+``top1_alloc_mask``     4      sequencer, merge       with ``top1_alloc``
+``top1_alloc_tag``      32     sequencer, merge       with ``top1_alloc``
+``top1_free``           1      merge, sequencer       pulse, the head entry's ``TOP1`` frame was
+                                                      written whole or dropped at the output
+======================  =====  =====================  ==========================================
+
+A handover is a nine-word payload on the result stream: the entry number in
+bits 1..0 of word 0, then row index (bits 15..0) and value for vectors 0 to 3,
+with ``res_last`` on word 8. Entries are allocated and freed in order, four
+at most in flight. ``abort`` clears the allocation in ``desc_seq`` and the
+table in ``result_merge``, and both leave it with every entry free and their
+pointers at 0.
 
 Block interface
 ---------------

@@ -1,6 +1,6 @@
 module mxv_top #(
     parameter GOLDEN = 1,
-    parameter [30:0] RELEASE = 31'd1,
+    parameter [30:0] RELEASE = 31'h0001_0002,
     parameter BUSY_TIMEOUT = 200000000,
     parameter PROG_PULSE = 1000,
     parameter [31:0] CONFIRM_TIMEOUT = 32'd3000000000
@@ -122,6 +122,8 @@ module mxv_top #(
     wire [31:0]  job_pack_tag, job_result_tag;
     wire         job_buffer, job_last_use;
     wire [24:0]  job_desc_addr;
+    wire         job_top1;
+    wire [1:0]   job_entry;
     wire [3:0]   job_done, job_done_buffer, job_done_last, channel_idle;
     wire [3:0]   err_valid;
     wire [31:0]  err_code;
@@ -150,7 +152,7 @@ module mxv_top #(
     wire [31:0]  channel0_ret_word;
 
     // result streams
-    wire [3:0]   res_valid, res_ready, res_last;
+    wire [3:0]   res_valid, res_ready, res_last, res_top1;
     wire [127:0] res_data;
     wire [63:0]  res_len;
 
@@ -189,8 +191,8 @@ module mxv_top #(
     wire [255:0] near_aux_cmd;
     wire [131:0] near_ret_data;
     wire [3:0]   near_res_valid, near_res_ready;
-    wire [195:0] near_res;
-    wire [195:0] far_res;
+    wire [199:0] near_res;
+    wire [199:0] far_res;
     reg  [3:0]   act_near_en;
     reg  [191:0] act_near;
     reg          act_far_en;
@@ -220,14 +222,15 @@ module mxv_top #(
                 .in_valid(near_ret_valid[u]), .in_ready(near_ret_ready[u]), .in_data(near_ret_data[33*u+:33]),
                 .out_valid(channel_ret_valid[u]), .out_ready(channel_ret_ready[u]), .out_data(channel_ret_data[33*u+:33]));
 
-            pipe_stage #(.WIDTH(49)) result_stage (
+            pipe_stage #(.WIDTH(50)) result_stage (
                 .clk(clk_engine), .rst(rst_engine_channel[u]),
-                .in_valid(near_res_valid[u]), .in_ready(near_res_ready[u]), .in_data(near_res[49*u+:49]),
-                .out_valid(res_valid[u]), .out_ready(res_ready[u]), .out_data(far_res[49*u+:49]));
+                .in_valid(near_res_valid[u]), .in_ready(near_res_ready[u]), .in_data(near_res[50*u+:50]),
+                .out_valid(res_valid[u]), .out_ready(res_ready[u]), .out_data(far_res[50*u+:50]));
 
-            assign res_data[32*u+:32] = far_res[49*u+:32];
-            assign res_len[16*u+:16]  = far_res[49*u+32+:16];
-            assign res_last[u]        = far_res[49*u+48];
+            assign res_data[32*u+:32] = far_res[50*u+:32];
+            assign res_len[16*u+:16]  = far_res[50*u+32+:16];
+            assign res_last[u]        = far_res[50*u+48];
+            assign res_top1[u]        = far_res[50*u+49];
         end
     endgenerate
 
@@ -243,6 +246,7 @@ module mxv_top #(
         .job_tiles(job_tiles[11*0+:11]), .job_pack_tag(job_pack_tag),
         .job_result_tag(job_result_tag), .job_buffer(job_buffer),
         .job_last_use(job_last_use), .job_desc_addr(job_desc_addr),
+        .job_top1(job_top1), .job_entry(job_entry),
         .job_done(job_done[0]), .job_done_buffer(job_done_buffer[0]),
         .job_done_last(job_done_last[0]), .idle(channel_idle[0]),
         .err_valid(err_valid[0]), .err_code(err_code[8*0+:8]),
@@ -260,7 +264,8 @@ module mxv_top #(
         .aux_ret_data(near_ret_data[33*0+:33]),
 
         .res_valid(near_res_valid[0]), .res_ready(near_res_ready[0]),
-        .res_data(near_res[49*0+:32]), .res_last(near_res[49*0+48]), .res_len(near_res[49*0+32+:16]),
+        .res_data(near_res[50*0+:32]), .res_last(near_res[50*0+48]), .res_len(near_res[50*0+32+:16]),
+        .res_top1(near_res[50*0+49]),
 
         .reinit(sdram_reinit[0]), .cycle_cat(cycle_cat[4*0+:4]), .sdram_idle(sdram_idle[0]),
 
@@ -278,6 +283,7 @@ module mxv_top #(
         .job_tiles(job_tiles[11*1+:11]), .job_pack_tag(job_pack_tag),
         .job_result_tag(job_result_tag), .job_buffer(job_buffer),
         .job_last_use(job_last_use), .job_desc_addr(job_desc_addr),
+        .job_top1(job_top1), .job_entry(job_entry),
         .job_done(job_done[1]), .job_done_buffer(job_done_buffer[1]),
         .job_done_last(job_done_last[1]), .idle(channel_idle[1]),
         .err_valid(err_valid[1]), .err_code(err_code[8*1+:8]),
@@ -295,7 +301,8 @@ module mxv_top #(
         .aux_ret_data(near_ret_data[33*1+:33]),
 
         .res_valid(near_res_valid[1]), .res_ready(near_res_ready[1]),
-        .res_data(near_res[49*1+:32]), .res_last(near_res[49*1+48]), .res_len(near_res[49*1+32+:16]),
+        .res_data(near_res[50*1+:32]), .res_last(near_res[50*1+48]), .res_len(near_res[50*1+32+:16]),
+        .res_top1(near_res[50*1+49]),
 
         .reinit(sdram_reinit[1]), .cycle_cat(cycle_cat[4*1+:4]), .sdram_idle(sdram_idle[1]),
 
@@ -313,6 +320,7 @@ module mxv_top #(
         .job_tiles(job_tiles[11*2+:11]), .job_pack_tag(job_pack_tag),
         .job_result_tag(job_result_tag), .job_buffer(job_buffer),
         .job_last_use(job_last_use), .job_desc_addr(job_desc_addr),
+        .job_top1(job_top1), .job_entry(job_entry),
         .job_done(job_done[2]), .job_done_buffer(job_done_buffer[2]),
         .job_done_last(job_done_last[2]), .idle(channel_idle[2]),
         .err_valid(err_valid[2]), .err_code(err_code[8*2+:8]),
@@ -330,7 +338,8 @@ module mxv_top #(
         .aux_ret_data(near_ret_data[33*2+:33]),
 
         .res_valid(near_res_valid[2]), .res_ready(near_res_ready[2]),
-        .res_data(near_res[49*2+:32]), .res_last(near_res[49*2+48]), .res_len(near_res[49*2+32+:16]),
+        .res_data(near_res[50*2+:32]), .res_last(near_res[50*2+48]), .res_len(near_res[50*2+32+:16]),
+        .res_top1(near_res[50*2+49]),
 
         .reinit(sdram_reinit[2]), .cycle_cat(cycle_cat[4*2+:4]), .sdram_idle(sdram_idle[2]),
 
@@ -348,6 +357,7 @@ module mxv_top #(
         .job_tiles(job_tiles[11*3+:11]), .job_pack_tag(job_pack_tag),
         .job_result_tag(job_result_tag), .job_buffer(job_buffer),
         .job_last_use(job_last_use), .job_desc_addr(job_desc_addr),
+        .job_top1(job_top1), .job_entry(job_entry),
         .job_done(job_done[3]), .job_done_buffer(job_done_buffer[3]),
         .job_done_last(job_done_last[3]), .idle(channel_idle[3]),
         .err_valid(err_valid[3]), .err_code(err_code[8*3+:8]),
@@ -365,7 +375,8 @@ module mxv_top #(
         .aux_ret_data(near_ret_data[33*3+:33]),
 
         .res_valid(near_res_valid[3]), .res_ready(near_res_ready[3]),
-        .res_data(near_res[49*3+:32]), .res_last(near_res[49*3+48]), .res_len(near_res[49*3+32+:16]),
+        .res_data(near_res[50*3+:32]), .res_last(near_res[50*3+48]), .res_len(near_res[50*3+32+:16]),
+        .res_top1(near_res[50*3+49]),
 
         .reinit(sdram_reinit[3]), .cycle_cat(cycle_cat[4*3+:4]), .sdram_idle(sdram_idle[3]),
 
@@ -394,13 +405,18 @@ module mxv_top #(
     wire [31:0] log_addr;
     wire [2:0]  log_channel;
     wire [15:0] log_tile;
+    wire        top1_alloc, top1_free;
+    wire [1:0]  top1_alloc_entry;
+    wire [3:0]  top1_alloc_mask;
+    wire [31:0] top1_alloc_tag;
 
     desc_seq sequencer (
         .clk(clk_engine), .rst(rst_engine_seq),
         .job_valid(job_valid), .job_ready(job_ready), .job_base(job_base), .job_rows(job_rows),
         .job_blocks(job_blocks), .job_tiles(job_tiles), .job_pack_tag(job_pack_tag),
         .job_result_tag(job_result_tag), .job_buffer(job_buffer), .job_last_use(job_last_use),
-        .job_desc_addr(job_desc_addr), .job_done(job_done), .job_done_buffer(job_done_buffer),
+        .job_desc_addr(job_desc_addr), .job_top1(job_top1), .job_entry(job_entry),
+        .job_done(job_done), .job_done_buffer(job_done_buffer),
         .job_done_last(job_done_last), .idle(channel_idle), .err_valid(err_valid),
         .err_code(err_code), .err_tile(err_tile), .err_desc_addr(err_desc_addr),
         .abort_done(abort_done), .stall_result(stall_result), .stall_engine(stall_engine),
@@ -415,7 +431,10 @@ module mxv_top #(
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_type(evt_type), .evt_len(evt_len),
         .evt_data0(evt_data0), .evt_data1(evt_data1), .evt_data2(evt_data2), .evt_data3(evt_data3),
         .log_valid(log_valid), .log_code(log_code), .log_addr(log_addr), .log_channel(log_channel),
-        .log_tile(log_tile), .running(seq_running), .halted(seq_halted)
+        .log_tile(log_tile),
+        .top1_alloc(top1_alloc), .top1_alloc_entry(top1_alloc_entry), .top1_alloc_mask(top1_alloc_mask),
+        .top1_alloc_tag(top1_alloc_tag), .top1_free(top1_free),
+        .running(seq_running), .halted(seq_halted)
     );
 
     // host side
@@ -439,7 +458,9 @@ module mxv_top #(
         .session_abort(session_abort), .session_open(session_open),
         .host_err_valid(host_err_valid), .host_err_code(host_err_code),
         .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data), .res_last(res_last),
-        .res_len(res_len),
+        .res_len(res_len), .res_top1(res_top1),
+        .top1_alloc(top1_alloc), .top1_alloc_entry(top1_alloc_entry), .top1_alloc_mask(top1_alloc_mask),
+        .top1_alloc_tag(top1_alloc_tag), .top1_free(top1_free),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_type(evt_type), .evt_len(evt_len),
         .evt_data0(evt_data0), .evt_data1(evt_data1), .evt_data2(evt_data2), .evt_data3(evt_data3),
         .link_lost(link_lost), .link_abort(link_abort), .tx_lost(tx_lost),

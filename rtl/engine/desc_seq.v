@@ -13,6 +13,8 @@ module desc_seq (
     output wire         job_buffer,
     output wire         job_last_use,
     output wire [24:0]  job_desc_addr,
+    output wire         job_top1,
+    output wire [1:0]   job_entry,
 
     input  wire [3:0]   job_done,
     input  wire [3:0]   job_done_buffer,
@@ -68,6 +70,12 @@ module desc_seq (
     output reg  [2:0]   log_channel,
     output reg  [15:0]  log_tile,
 
+    output reg          top1_alloc,
+    output reg  [1:0]   top1_alloc_entry,
+    output reg  [3:0]   top1_alloc_mask,
+    output reg  [31:0]  top1_alloc_tag,
+    input  wire         top1_free,
+
     output wire         running,
     output wire         halted
 );
@@ -113,6 +121,7 @@ module desc_seq (
     localparam [3:0] ST_ABORT   = 4'd8;
     localparam [3:0] ST_CLEAR   = 4'd9;
     localparam [3:0] ST_LOG     = 4'd10;
+    localparam [3:0] ST_ENTRY   = 4'd11;
 
     localparam [31:0] NO_ADDR  = 32'hFFFF_FFFF;
     localparam [2:0]  NO_CHANNEL = 3'd7;
@@ -147,6 +156,7 @@ module desc_seq (
     wire [3:0]  mask     = word0[3:0];
     wire        buffer   = word0[4];
     wire        last_use = word0[5];
+    wire        top1     = word0[6];
     wire [7:0]  batch_seq = word0[15:8];
     wire [24:0] base     = word1[24:0];
     wire [15:0] rows     = word2[15:0];
@@ -200,7 +210,7 @@ module desc_seq (
         opcode_bad   = 1'b0;
         case (opcode)
             OP_MATVEC: begin
-                reserved_bad = |word0[23:16] || |word0[7:6] || |word1[31:25] || |word2[31:16]
+                reserved_bad = |word0[23:16] || word0[7] || |word1[31:25] || |word2[31:16]
                             || |word3[31:14] || |word6 || |word7;
                 range_bad = base[0] || rows == 16'd0 || columns[4:0] != 5'd0 || columns == 14'd0
                          || columns > 14'd8192;
@@ -312,11 +322,21 @@ module desc_seq (
         end
     endgenerate
 
+    // top-1 merge entries, allocated and freed in order
+    reg  [3:0]  entry_busy;
+    reg  [15:0] entry_mask;
+    reg  [1:0]  alloc_pointer;
+    reg  [1:0]  free_pointer;
+    wire        entries_full = entry_busy[alloc_pointer];
+    wire        entry_wait   = top1 && entries_full;
+
     reg fence_clear;
     wire [3:0] wait_mask = opcode == OP_FENCE ? mask : 4'hF;
+    wire [3:0] entry_meets = {|(entry_mask[15:12] & wait_mask), |(entry_mask[11:8] & wait_mask),
+                              |(entry_mask[7:4] & wait_mask), |(entry_mask[3:0] & wait_mask)};
 
     always @(posedge clk)
-        fence_clear <= (channel_quiet & wait_mask) == wait_mask;
+        fence_clear <= (channel_quiet & wait_mask) == wait_mask && (entry_busy & entry_meets) == 4'd0;
 
     // abort sources, registered once
     reg        link_abort_seen;
@@ -446,7 +466,8 @@ module desc_seq (
                           + {2'd0, job_done[2] && job_done_last[2] && job_done_buffer[2]}
                           + {2'd0, job_done[3] && job_done_last[3] && job_done_buffer[3]};
     wire [2:0] mask_count = {2'd0, mask[0]} + {2'd0, mask[1]} + {2'd0, mask[2]} + {2'd0, mask[3]};
-    wire       matvec_start = state == ST_ACT && !outside && act_ready && act_blocks;
+    wire       matvec_start = !outside && !entry_wait
+                           && ((state == ST_ACT && act_ready && act_blocks) || state == ST_ENTRY);
 
     // a released buffer stays pending until host_dispatch shows it no longer full
     always @(posedge clk)
@@ -464,6 +485,38 @@ module desc_seq (
                              + (matvec_start && last_use && !buffer ? mask_count : 3'd0);
             release_left1   <= release_left1 - done_last1
                              + (matvec_start && last_use && buffer ? mask_count : 3'd0);
+        end
+
+    // entry allocation at issue
+    always @(posedge clk)
+        if (rst || abort) begin
+            entry_busy    <= 4'd0;
+            alloc_pointer <= 2'd0;
+            free_pointer  <= 2'd0;
+            top1_alloc    <= 1'b0;
+        end else begin
+            top1_alloc <= matvec_start && top1;
+            if (matvec_start && top1) begin
+                entry_busy[alloc_pointer] <= 1'b1;
+                alloc_pointer             <= alloc_pointer + 2'd1;
+            end
+            if (top1_free) begin
+                entry_busy[free_pointer] <= 1'b0;
+                free_pointer             <= free_pointer + 2'd1;
+            end
+        end
+
+    always @(posedge clk)
+        if (rst) begin
+            entry_mask       <= 16'd0;
+            top1_alloc_entry <= 2'd0;
+            top1_alloc_mask  <= 4'd0;
+            top1_alloc_tag   <= 32'd0;
+        end else if (matvec_start && top1) begin
+            entry_mask[4*alloc_pointer +: 4] <= mask;
+            top1_alloc_entry <= alloc_pointer;
+            top1_alloc_mask  <= mask;
+            top1_alloc_tag   <= word5;
         end
 
     // sequencer
@@ -620,12 +673,23 @@ module desc_seq (
                         size_step       <= {size_step[24:0], 1'b0};
                     end
 
+                // a top-1 MATVEC that passed its checks waits here while every entry is in flight
                 ST_ACT:
                     if (outside)
                         halt_outside;
                     else if (!act_ready || !act_blocks)
                         halt_on(BAD_ACT_REF);
+                    else if (entry_wait)
+                        state <= ST_ENTRY;
                     else begin
+                        state     <= ST_ISSUE;
+                        job_valid <= mask;
+                    end
+
+                ST_ENTRY:
+                    if (outside)
+                        halt_outside;
+                    else if (!entry_wait) begin
                         state     <= ST_ISSUE;
                         job_valid <= mask;
                     end
@@ -783,6 +847,8 @@ module desc_seq (
     assign job_buffer     = buffer;
     assign job_last_use   = last_use;
     assign job_desc_addr  = desc_addr;
+    assign job_top1       = top1;
+    assign job_entry      = top1_alloc_entry;
 
     assign running = status == STATUS_RUNNING;
     assign halted  = status == STATUS_HALTED;
