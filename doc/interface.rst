@@ -140,8 +140,10 @@ The receiver hunts for the sync word and then reads the type word.
 While no session is open, no frame leaves the card and no host error is
 reported, so frames of an unknown type are discarded silently before the
 first session, after a lost link and in an old session. Every frame from the card carries the number of the
-open session, and ``SESSION_ACK`` carries the ``ID`` value as its design
-identifier.
+session that is open when its header is sent, and ``SESSION_ACK`` carries the ``ID`` value as its design
+identifier. A frame of the old session that waits behind a stalled host can
+therefore leave after the ``SESSION`` frame with the new number, always
+before the ``SESSION_ACK``.
 
 A host that restarts must stay silent for longer than ``FRAME_TIMEOUT``
 before its first ``SESSION`` frame, because the card may be inside a frame
