@@ -17,7 +17,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 export TMPDIR := /tmp
 export TERM   := xterm
 
-.PHONY: test lint pytest pins unit negative sim synth pack mutants mutants-full model full pnr pnr-seeds crossings crossings-netlist budget coverage gate fourstate rate bitstream images update ooc clean
+.PHONY: test lint pytest pins unit negative sim synth pack mutants mutants-full model full pnr pnr-seeds crossings crossings-netlist budget coverage gate fourstate rate phase-sweep bitstream images update ooc clean
 
 # continuous integration
 test: lint pytest pins unit negative sim synth crossings-netlist pack mutants
@@ -70,7 +70,7 @@ model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # full-size runs for a release
-full: rate pnr-seeds crossings crossings-netlist budget coverage gate fourstate images mutants-full
+full: rate phase-sweep pnr-seeds crossings crossings-netlist budget coverage gate fourstate images mutants-full
 
 pnr: $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	test "$$(cat $(BUILD)/pnr/seed$(SEED)/exit_code)" = 0
@@ -124,6 +124,9 @@ rate:
 	$(PYTHON) tools/run_sim.py top full_top1_8192 --sim verilator
 	$(PYTHON) tools/run_sim.py top full_top1_vocab --sim verilator
 	$(PYTHON) tools/run_sim.py top full_top1_65535 --sim verilator
+
+phase-sweep:
+	$(PYTHON) tools/run_sim.py top reset_phase_sweep --sim verilator
 
 coverage:
 	$(PYTHON) tools/run_sim.py top all --sim verilator --coverage

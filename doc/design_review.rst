@@ -221,6 +221,12 @@ in the README's status table.
      - ``clk_usb`` from CLKOS 37 fine steps after CLKOP (2.292 ns ahead), feedback kept on CLKOP, so the input window is centred on the tree insertion (setup 0.242 ns, hold 0.385 ns)
      - ``make budget``, ``tests/test_io_budget.py`` advanced and unadvanced clock cases
      - passes
+   * - 35
+     - A reset of the SDRAM domain asserted about 3 ns after a ``clk_sdram`` edge presets RAS#, CAS#, WE# and DQM and clears CKE in the I/O registers inside the part's tIS window of the next ``sd_clk`` edge, so an AUTO REFRESH whose RAS# rises first is taken as a READ
+     - high
+     - I/O registers without reset, NOP with CKE low and DQM high from the controller's command registers, which take the reset from one register of ``rst`` at ``clk_sdram`` edges, and ``sd_clk`` running through the reset
+     - variants ``reset_phase_00`` to ``reset_phase_15`` with the SDRAM model's mixed-command check (5 of 16 phases fail on the asynchronous clear), negative ``+negative_reset=8``
+     - passes
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

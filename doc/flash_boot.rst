@@ -544,6 +544,24 @@ normally.
 reset during the wait or the pulse reruns the sequence, and ``BOOT_WAIT``
 starts again from 0 with the next wait.
 
+The flash pins change only at rising edges of ``clk_bus``. ``flash_cs_n``,
+``flash_mosi`` and ``spi_clk`` are cleared synchronously by ``rst_bus``, and
+``USRMCLKTS`` comes from ``rst_bus`` through two registers, so the clock pin
+is tristated at an edge and only once ``spi_clk`` is low. Driven straight
+from ``rst_bus``, as before, it cut a high phase of the flash clock short at
+the moment of the assertion. The testbench checks in every top-level case
+that the flash clock changes only at a rising edge of ``clk_bus``. The
+variant ``smoke_flash_bus_reset`` forces the bus domain reset 5 ns into a
+high phase of the clock during the boot read of the record. It failed on the
+direct tristate and passes now, as the run record of the SDRAM and flash pins
+through a reset assertion gives. The negative test ``+negative_reset=9``
+tristates the pin at the assertion, as before, and must fail. At the
+edge after the assertion the registers of ``flash_spi`` can still take the
+reset apart, for example ``spi_clk`` rising while ``flash_mosi`` is already
+cleared and ``flash_cs_n`` still low, which can change the last bit of a
+command that then ends on a byte boundary. A registered copy of ``rst_bus``
+for ``flash_spi`` would remove this, and is not made.
+
 Module ports
 ------------
 

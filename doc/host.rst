@@ -163,6 +163,21 @@ keeps running.
 ``usb_siwu_n`` is held high. ``usb_rst_n`` comes from ``link_monitor`` and is low
 for 50,000 bus cycles (1 ms) after the bus domain leaves reset.
 
+No bridge output register has an asynchronous reset, so the strobes, the
+bus enable and the data change only at edges of ``clk_usb`` while the bridge
+clock runs, also when ``rst_usb`` is asserted. ``rst_usb`` is asserted
+between edges, though, and at the first edge after it each of ``rd_n_q``,
+``wr_n_q``, ``oe_n_q`` and ``pin_data_oe`` can take the reset or its next
+value on its own. The bridge may then see ``usb_wr_n`` low with the bus no
+longer driven and take one undriven word, or ``usb_rd_n`` low with
+``usb_oe_n`` high and lose one word. This is the transfer at the asserting
+edge that the interface manual lets complete and be lost with its frame, and
+the host finds the next frame by its sync word. A registered copy of
+``rst_usb`` for these four registers would remove the split, and is not
+made. ``usb_rst_n`` is cleared asynchronously on purpose, for the reason in
+the design chapter, and drives the bridge's reset input, which is not
+sampled by a clock.
+
 Timing budget
 ~~~~~~~~~~~~~
 

@@ -67,7 +67,7 @@ the I/O logic of ``sdram_phy``.
 ===============  =====  ===  ================================================
 Signal           Width  Dir  Meaning
 ===============  =====  ===  ================================================
-``phy_cke``      1      out  clock enable, low until the first edge after reset
+``phy_cke``      1      out  clock enable, low in reset and one edge after it
 ``phy_ras_n``    1      out  command
 ``phy_cas_n``    1      out  command
 ``phy_we_n``     1      out  command
@@ -136,28 +136,28 @@ never cuts the burst.
 Snapshot flags
 ~~~~~~~~~~~~~~
 
-=====================  ==================================================
-Register               Set when, in the snapshot cycle
-=====================  ==================================================
-``stream_read_ok[b]``  bank ``b`` is open on the stream's row and its
-                       READ counter is at most 3
-``stream_pre_ok[b]``   bank ``b`` is open on another row and its
-                       PRECHARGE counter is at most 3
-``aux_column_ok[b]``   as ``stream_read_ok`` for the aux command's row
-``aux_pre_ok[b]``      as ``stream_pre_ok`` for the aux command's row
-``look_pre_ok[b]``     as ``stream_pre_ok`` for the look-ahead row
-``act_ok[b]``          bank ``b`` is closed, and its ACTIVE counter and
-                       the tRRD counter are at most 3
-``ccd_ok``, ``rtw_ok`` READ to READ and READ to WRITE counters at most 3
-``all_pre_ok``         every PRECHARGE counter at most 3
-``all_act_ok``         every ACTIVE counter at most 3
-``stream_credit_q``    ``sfifo_free`` (registered) is at least the stream
-                       reservation plus 8
-``aux_credit_q``       ``aret_free`` (registered) is at least the aux
-                       reservation plus 16
-``stream_at_last_q``   the stream address is its last burst
-``aux_at_last_q``      the aux address is its last burst
-=====================  ==================================================
+======================  ==================================================
+Register                Set when, in the snapshot cycle
+======================  ==================================================
+``stream_read_ok[b]``   bank ``b`` is open on the stream's row and its
+                        READ counter is at most 3
+``stream_pre_ok[b]``    bank ``b`` is open on another row and its
+                        PRECHARGE counter is at most 3
+``aux_column_ok[b]``    as ``stream_read_ok`` for the aux command's row
+``aux_pre_ok[b]``       as ``stream_pre_ok`` for the aux command's row
+``look_pre_ok[b]``      as ``stream_pre_ok`` for the look-ahead row
+``act_ok[b]``           bank ``b`` is closed, and its ACTIVE counter and
+                        the tRRD counter are at most 3
+``ccd_ok``, ``rtw_ok``  READ to READ and READ to WRITE counters at most 3
+``all_pre_ok``          every PRECHARGE counter at most 3
+``all_act_ok``          every ACTIVE counter at most 3
+``stream_credit_q``     ``sfifo_free`` (registered) is at least the stream
+                        reservation plus 8
+``aux_credit_q``        ``aret_free`` (registered) is at least the aux
+                        reservation plus 16
+``stream_at_last_q``    the stream address is its last burst
+``aux_at_last_q``       the aux address is its last burst
+======================  ==================================================
 
 Actions and priority
 ~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +225,7 @@ and only then can it be taken.
 Initialisation
 --------------
 
-After reset, CKE rises on the first edge and NOP is sent with DQM high for
+After reset, CKE rises as given under "Resets at the pins" and NOP is sent with DQM high for
 ``INIT_WAIT`` cycles (100 us). Then the controller sends PRECHARGE ALL, waits
 tRP, sends AUTO REFRESH twice, tRFC apart, waits tRFC and loads the mode
 register. ``ready`` rises two cycles after the mode register command, and
@@ -245,16 +245,18 @@ possibly with rows open. The controller keeps a flag (``initialised``)
 without reset, which is 0 from configuration and is set when the mode
 register command of the first initialisation is issued. After a reset with
 the flag set, the power-up wait is ``T_RFC`` cycles instead of ``INIT_WAIT``,
-and the sequence from PRECHARGE ALL follows as for ``reinit``. While ``rst``
-is high CKE is low, so the parts are in power-down and hold their open rows.
+and the sequence from PRECHARGE ALL follows as for ``reinit``. While the
+reset lasts CKE is low, so the parts are in power-down and hold their open
+rows (see "Resets at the pins").
 
 The short wait is needed because the controller's bank timers are cleared by
 the reset, while the last command before it can still be in its tRFC, tRAS or
-tWR window at the part. The reset lasts at least three cycles (the depth of
-the reset synchronizer), and PRECHARGE ALL follows the end of the reset by
-12 cycles in the warm-reset case of ``tb_sdram_ctrl_cases``, so it comes at
-least 15 cycles after any earlier command, against 9 for tRFC. The first
-AUTO REFRESH follows 12 cycles later.
+tWR window at the part. That command reaches the pins on the third edge after
+the assertion at the latest, while ``rst`` is high for at least three edges
+(the depth of the reset synchronizer). PRECHARGE ALL follows the end of the
+reset by 12 cycles in the warm-reset case of ``tb_sdram_ctrl_cases``, so it
+comes at least 12 cycles after any earlier command, against 9 for tRFC. The
+first AUTO REFRESH follows 12 cycles later.
 
 The controller cannot send commands while its clock is stopped, so the
 refresh interval across the reset itself is not held. Because every bank is
@@ -428,18 +430,121 @@ I/O
 Every output, output enable and input register sits in the I/O logic of its
 pin, on ``clk_sdram``: OFS1P3DX for CKE, BA, A and DQ out, OFS1P3BX for
 RAS#, CAS#, WE#, DQM and the DQ output enable (which is the BB tristate
-input, so it is preset to tristate), IFS1P3DX for DQ in. The preset
-registers and the initial values of the controller's command registers make
-the part see NOP with CKE low from configuration on. One DQ pin's three
+input, so it is preset to tristate), IFS1P3DX for DQ in. None of them has a
+reset input in use (CD and PD are tied low). Their preset or clear at
+configuration and the initial values of the controller's command registers
+make the part see NOP with CKE low from configuration on. One DQ pin's three
 registers share one clock, as the ECP5 I/O logic requires. The packed design
 was checked: nextpnr-ecp5 places all 56 channel pins with an IOLOGIC each,
 and each DQ IOLOGIC is in ``IREG_OREG`` mode with the input, output and
-tristate registers on ``CLK``.
+tristate registers on ``CLK``. After the reset inputs were tied low, the
+pack (``nextpnr-ecp5 --pack-only``) still gives all 224 channel pins of the
+card an IOLOGIC. The output register of CKE, RAS#, CAS#, WE# and DQM is an
+``OUTREG`` flip-flop on ``clk_sdram`` with its LSR on ground and GSR
+enabled, with ``REGSET`` RESET for CKE and SET for the others.
 
 The SDRAM clock leaves through an ODDRX1F with D0 = 1 and D1 = 0, clocked by
 ``clk_capture`` and nothing else. ``clk_capture`` is ``clk_sdram`` delayed by
 180 degrees (4.0 ns, 24 steps of 1/8 of the 750 MHz VCO period). No fabric
 path crosses between the two clocks.
+
+Resets at the pins
+~~~~~~~~~~~~~~~~~~
+
+Every pin to the part changes only at a rising edge of ``clk_sdram``, also
+when a reset starts or ends, and ``sd_clk`` runs through every reset. The
+reset reaches the pins through the controller's command registers, which
+hand NOP, CKE low and DQM high to the I/O registers. The plan and command
+registers take the reset from one register (``command_reset``) that copies
+``rst`` at every edge. ``rst`` is asserted asynchronously, so registers that
+sampled it on their own at the edge after the assertion could each take a
+different decision and split a command. With the single copy, every bit of
+a command sees one decision, and a plan formed in that cycle from a
+half-reset state is cleared at the next edge before it can reach the pins.
+
+Counted from the assertion of ``rst``, the pins show NOP with CKE low and
+DQM high from the third or fourth rising edge of ``clk_sdram``. Before that
+the part can receive one command that was planned from the state before the
+assertion (every command is followed by at least three NOPs), and it keeps
+the part's timing like any other command. While the reset lasts the part is
+in power-down with its rows open and its contents kept, or in clock suspend
+if a READ burst was running, which the PRECHARGE ALL of the warm start ends
+at the latest. The SDRAM model treats both as power-down. DQ is not driven
+by the FPGA. ``command_reset`` falls one edge
+after ``rst``, so CKE rises at the pins on the third edge at which ``rst``
+is low, and the warm start follows.
+
+=================================  ==========================================  ===========================================
+Event                              Entry, as the part sees it                  Exit
+=================================  ==========================================  ===========================================
+configuration                      NOP, CKE low and DQM high from the I/O      initialisation with the 100 us wait
+                                   registers' preset and clear
+reset pin, or a reset of the       NOP, CKE low and DQM high from the third    CKE high, then the warm start
+SDRAM domain alone                 or fourth edge after the assertion
+PLL A lock lost, clock running     as for the reset pin                        ``rst`` falls three edges after the lock
+                                                                               returns, then as for the reset pin
+PLL A clock stopped                the pins keep the last command and CKE      the pending command, then NOP with CKE low,
+                                   high, and the part sees no edge             on the first edges of the returning clock,
+                                                                               then as for the lock lost
+reinitialise (``SDRAM_CTRL``)      no reset, CKE stays high and commands       PRECHARGE ALL, two AUTO REFRESH and the
+                                   continue at the edges                       mode register, without a wait
+=================================  ==========================================  ===========================================
+
+``sd_clk`` is neither held nor gated in reset. Once the pins show NOP with
+CKE low, the part ignores every input but CKE, and the registers that drive
+CKE have a constant input while ``rst`` is high, so a drifting or irregular
+PLL A clock cannot change what the part sees. A gate would be one more
+register on ``clk_capture``, fed from ``clk_sdram`` and clocked by the same
+PLL, which gives no protection when that PLL fails and adds the only fabric
+path between the two clocks. Stopping ``sd_clk`` straight from the
+asynchronous reset would cut one of its high phases short at an arbitrary
+time, which is the kind of change the rule above removes. On the way out the
+part needs a stable clock before CKE rises, which the running clock gives,
+because ``rst`` falls only three edges after PLL A has locked again.
+
+When PLL A stops its outputs before those edges have come, the part sees no
+edge until the clock returns. It then takes the pending command, which still
+keeps every minimum interval because the stop only lengthened them, and NOP
+with CKE low from the next edge. This is the case of
+``reset_traffic_oscillator``, because the PLL model ends its outputs within
+40 ns of the last oscillator edge and drops the lock about 160 ns after it.
+That the first edges of a returning PLL are clean enough for the part is
+ASSUMED and cannot be simulated.
+
+The SDRAM model reports every edge at which CKE, a command, address or DQM
+pin changed inside tIS before it or tIH after it, as a mixed command with
+its old and new value. The case ``reset_phase`` preloads a 128 x 512 pack
+into all four channels and runs one ``MATVEC``. Its variants
+``reset_phase_00`` to ``reset_phase_15`` force a reset of the SDRAM domain
+in the stream of that ``MATVEC``, n x 0.5 ns after a rising edge of
+``clk_sdram`` for variant n, and then run the case again, so the second
+``MATVEC`` reads the weights that were in SDRAM before the reset and must
+match the model. CI runs variants 0, 6, 9 and 12, and ``make full`` runs all
+16 (``top reset_phase_sweep``). The negative test ``+negative_reset=8`` on
+variant 6 presets the command pins of channel 1 and clears its CKE at the
+assertion, as the earlier asynchronous preset of the I/O registers did, and
+must be reported as a mixed command.
+
+The sweep was run on both RTL states with the same model and testbench, as
+given in the run record of the SDRAM and flash pins through a reset
+assertion:
+
+=================================================  ==============================  ====================
+RTL                                                Phases with a mixed command     ``MATVEC`` after it
+=================================================  ==============================  ====================
+I/O registers preset and cleared by ``rst``        5 of 16 (2.5 to 4.5 ns), on     matches in all 16
+                                                   all four channels
+I/O registers without reset, ``command_reset``     0 of 16                         matches in all 16
+=================================================  ==============================  ====================
+
+The simulation has no pin delays. ``sd_clk`` rises 4.0 ns after
+``clk_sdram`` there, and the window is 2.3 ns of the 8 ns period. Note that
+the CPHASE and FPHASE values of ``clk_rst`` (5 and 0 for CLKOS, against 2 and
+0 for CLKOP) give three VCO periods in the PLL model, 4.0 ns, and not the
+4.667 ns that the timing budget below assumes. Which of the two the device
+gives is not settled by these runs. A split of one command between
+registers at the assertion edge cannot happen in a zero-delay simulation, so
+``command_reset`` rests on the reasoning above and not on a test.
 
 Timing budget
 -------------

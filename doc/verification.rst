@@ -135,6 +135,10 @@ Plusarg                   Effect
 ``+disturb_arg=N``        its argument, ns for operations 3 and 7, the PLL for operation 4,
                           the kind of forced reset for operation 8
 ``+force_ns=F``           length of a forced reset or oscillator stop, 2 us by default
+``+force_phase_ns=F``     places a forced sdram reset F ns after a rising edge of
+                          ``clk_sdram``
+``+flash_bus_reset=1``    forces a bus domain reset 5 ns into the first high phase of the
+                          flash clock
 ``+first_access=N``       1 queues the second pass during the reset, 2 queues it 100 cycles
                           late (negative test)
 ``+first_command=1``      forces a ``WRITE`` into channel 1 after each reset of its controller
@@ -471,6 +475,10 @@ reset_traffic_link        second pass queued 100 cycles after the reset   no bri
 reset_traffic_bus         ``BUS_ID`` expected with bit 0 flipped          not served with BUS_ID
 reset_traffic_sdram       written word expected with bit 0 flipped        did not reach the SDRAM
 reset_traffic_oscillator  ``usb_rst_n`` forced high during the stop       usb_rst_n is not low 1 us after PLL A lost lock
+reset_phase_06            channel 1 command pins preset and CKE cleared   sdram 1 at ..., mixed command
+                          at the assertion of its reset
+smoke_flash_bus_reset     flash clock tristated at the assertion of the   flash clock pin changed between two bus clock
+                          bus reset                                       edges
 ========================  ==============================================  ================================================
 
 Routed timing

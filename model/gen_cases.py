@@ -1222,6 +1222,25 @@ def reset_weights():
     return script, "Two packs and their lists loaded once, then a MATVEC on a fresh batch after a transmit timeout, a lost link, an engine reset and a reinitialise of all channels, each with a read-back of a pack."
 
 
+
+@case
+def reset_phase():
+    rng = np.random.default_rng(43)
+    script = HostScript()
+    script.open(SESSION_NUMBER)
+
+    # preloaded, so the MATVEC of the pass after a forced reset reads weights that were in SDRAM before it
+    tag = 0x5EED002B
+    _, _, quarters = matrix(rng, 128, 512, tag)
+    for channel, words in enumerate(quarters):
+        script.backdoor(channel, 0x0, words)
+    script.batch(1, 0, *random_activations(rng, 512))
+    load_list(script, [matvec(128, 512, 0, 1, 0x0, tag, 0x2B01), fr.notify_descriptor(43), fr.end()])
+    start(script)
+    script.wait()
+    script.end()
+    return script, "Traffic for the SDRAM reset phase sweep: a 128 x 512 pack preloaded into all four channels, one batch and one MATVEC with two tiles a channel."
+
 def full_length(rows=8192, columns=8192):
     rng = np.random.default_rng(8192)
     script = HostScript()

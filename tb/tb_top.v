@@ -144,6 +144,11 @@ module tb_top #(
 
     initial given = $value$plusargs("force_ns=%f", force_ns);
 
+    // +force_phase_ns places a forced sdram reset that far after a rising edge of clk_sdram
+    real force_phase = -1.0;
+
+    initial given = $value$plusargs("force_phase_ns=%f", force_phase);
+
     always @(dut.rst_usb or dut.host_fifo_arst)
         usb_side_reset = dut.rst_usb !== 1'b0 || dut.host_fifo_arst !== 1'b0;
 
@@ -151,6 +156,13 @@ module tb_top #(
     // would set them, while the bus domain runs on
     task force_sdram_reset;
         begin
+            if (force_phase >= 0.0) begin
+                @(posedge dut.clk_sdram);
+                #(force_phase);
+                $display("sdram domain reset forced %0.3f ns after a clk_sdram edge at %0t, streams %b", force_phase,
+                         $time, {dut.channel3.controller.stream_active, dut.channel2.controller.stream_active,
+                                 dut.channel1.controller.stream_active, dut.channel0.controller.stream_active});
+            end
             sdram_forced = 1'b1;
             force dut.clocks.sdram_reset.stages = 3'b111;
             force dut.channel_resets[0].sdram_reset.stages = 3'b111;
@@ -336,6 +348,36 @@ module tb_top #(
         if (|(command_reset_early & command_taken))
             reset_error("aux command taken while its controller or fifos were in reset");
 
+    // the flash clock pin changes only at a rising edge of the bus clock, also when the bus domain reset
+    // is asserted between edges. +flash_bus_reset forces that reset 5 ns into the first high phase, and
+    // +negative_reset=9 tristates the pin at the same moment, as a tristate taken straight from rst_bus did.
+    real    bus_edge = -1.0;
+    integer flash_bus_reset = 0;
+
+    initial given = $value$plusargs("flash_bus_reset=%d", flash_bus_reset);
+
+    always @(posedge dut.clk_bus)
+        bus_edge = $realtime;
+
+    always @(flash_clock)
+        if (bus_edge >= 0.0 && $realtime != bus_edge)
+            reset_error("flash clock pin changed between two bus clock edges");
+
+    initial begin
+        #1;
+        if (flash_bus_reset || negative_reset == 9) begin
+            wait (flash_clock === 1'b1);
+            #5;
+            $display("bus domain reset forced 5 ns into a high phase of the flash clock, at %0t", $time);
+            force dut.clocks.bus_reset.stages = 3'b111;
+            if (negative_reset == 9)
+                force dut.flash.clock_tristate = 2'b11;
+            #200;
+            release dut.clocks.bus_reset.stages;
+            release dut.flash.clock_tristate;
+        end
+    end
+
     // with +first_command, a WRITE to channel 1 waits at the command port from the first engine
     // cycle after each reset of the channel's controller or fifos, until it is taken
     localparam [24:0] COMMAND_BASE = 25'h1FFFF00;
@@ -414,6 +456,23 @@ module tb_top #(
                 force dut.link.usb_rst_n = 1'b1;
                 wait (!osc_stopped);
                 release dut.link.usb_rst_n;
+            end
+            // the command pins of channel 1 preset and cke cleared at the assertion, as an asynchronous
+            // reset of the i/o registers would do
+            8: begin
+                wait (dut.channel1.rst_sdram === 1'b0);
+                @(posedge dut.channel1.rst_sdram);
+                force sd1_cke = 1'b0;
+                force sd1_ras_n = 1'b1;
+                force sd1_cas_n = 1'b1;
+                force sd1_we_n = 1'b1;
+                force sd1_dqm = 4'hF;
+                @(negedge dut.channel1.rst_sdram);
+                release sd1_cke;
+                release sd1_ras_n;
+                release sd1_cas_n;
+                release sd1_we_n;
+                release sd1_dqm;
             end
             default: ;
         endcase

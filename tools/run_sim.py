@@ -62,10 +62,12 @@ UNITS = {
     "sdram_ctrl": {
         "top": "tb_sdram_ctrl",
         "sources": ["tb/unit/tb_sdram_ctrl.v"],
+        "includes": ["tb/unit"],
     },
     "sdram_ctrl_cases": {
         "top": "tb_sdram_ctrl_cases",
         "sources": ["tb/unit/tb_sdram_ctrl_cases.v"],
+        "includes": ["tb/unit"],
     },
     "spi_flash_model": {
         "top": "tb_spi_flash_model",
@@ -113,6 +115,9 @@ NEGATIVE = [
     ("top", "reset_traffic_sdram", ["+negative_reset=6"], r"did not reach the SDRAM"),
     ("top", "reset_traffic_oscillator", ["+negative_reset=7"],
      r"usb_rst_n is not low 1 us after PLL A lost lock"),
+    ("top", "reset_phase_06", ["+negative_reset=8"], r"sdram 1 at \d+: mixed command"),
+    ("top", "smoke_flash_bus_reset", ["+negative_reset=9"],
+     r"flash clock pin changed between two bus clock edges"),
     ("unit", "fp_accum", ["+poison_at=32"], r"result word differs|block column changed"),
     ("unit", "fp_accum", ["+corrupt_scan=20"], r"scan .* result word differs"),
     ("top", "regs_cut_result", ["+no_hunt"], r"mismatch in word"),
@@ -288,13 +293,15 @@ def run(command, log, timeout, cwd=None):
 
 
 def compile_sim(sim, name, top, sources, params, work, include, coverage=False, defines=(),
-                libraries=(), timeout=1800):
+                libraries=(), timeout=1800, includes=()):
     work.mkdir(parents=True, exist_ok=True)
     log = work / "compile.log"
     defines = ["NO_INCLUDES", *defines]
     if sim == "icarus":
         binary = work / "sim.vvp"
         command = [tool("iverilog"), "-g2012", "-o", binary, "-s", top, "-I", include]
+        for folder in includes:
+            command += ["-I", folder]
         command += [f"-P{top}.{key}={value}" for key, value in params.items()]
         command += [f"-D{define}" for define in defines]
         for library in libraries:
@@ -309,6 +316,7 @@ def compile_sim(sim, name, top, sources, params, work, include, coverage=False, 
                    "-Wno-style", "-Wno-MULTITOP", "-Wno-TIMESCALEMOD", "-Wno-COMBDLY",
                    "-I" + str(include), "-Mdir", work / "obj", "-o", binary.resolve(),
                    "--x-assign", "unique", "--x-initial", "unique"]
+        command += [f"-I{folder}" for folder in includes]
         if coverage:
             command += ["--coverage-line"]
         command += [f"-G{key}={value}" for key, value in params.items()]
@@ -431,7 +439,8 @@ def run_unit_locked(name, unit, work, sim, plusargs, expect_fail, timeout):
         libraries = []
         defines = ["GATE"]
     binary = compile_sim(sim, name, unit["top"], package + sources + primitives,
-                         unit.get("params", {}), work, datdir, libraries=libraries, defines=defines)
+                         unit.get("params", {}), work, datdir, libraries=libraries, defines=defines,
+                         includes=[ROOT / folder for folder in unit.get("includes", [])])
     result = execute(sim, binary, args, work, timeout)
     judge(f"unit {name} ({sim})", *result, expect_fail=expect_fail,
           errors_expected=unit.get("errors_expected", False))
@@ -472,6 +481,8 @@ VARIANTS = {
                                              "+first_access=1"]),
     "reset_traffic_clock_stop": ("reset_traffic", ["+disturb_op=3", "+disturb_arg=100000",
                                                    "+disturb_at_frames=35", "+first_access=1"]),
+    # the bus domain reset asserted while the flash clock is high, during the boot read of the record
+    "smoke_flash_bus_reset": ("smoke", ["+flash_bus_reset=1"]),
     "reset_traffic_oscillator": ("reset_traffic", ["+disturb_op=8", "+disturb_arg=3", "+force_ns=20000",
                                                    "+disturb_at_frames=35", "+first_command=1"]),
     # each domain reset alone while the first top-1 job streams, then the whole list again
@@ -485,8 +496,21 @@ VARIANTS = {
                                            "+first_access=1"]),
 }
 
+# an sdram domain reset forced in mid-stream at 16 phases of the 8 ns clock, each followed by the case again on
+# the weights that the reset found in SDRAM. CI runs four of them, make full all 16 as reset_phase_sweep.
+PHASE_STEPS = 16
+PHASE_VARIANTS = {
+    f"reset_phase_{step:02d}": ("reset_phase", ["+disturb_op=8", "+disturb_arg=1", "+disturb_at_frames=3",
+                                                f"+force_phase_ns={step * 8.0 / PHASE_STEPS:.3f}"])
+    for step in range(PHASE_STEPS)}
+VARIANTS.update({name: PHASE_VARIANTS[name] for name in ("reset_phase_00", "reset_phase_06", "reset_phase_09",
+                                                         "reset_phase_12")})
+PHASE_SWEEP = "reset_phase_sweep"
+
 
 def case_names(name):
+    if name == PHASE_SWEEP:
+        return sorted(PHASE_VARIANTS)
     if name != "all":
         return [name]
     names = sorted(path.parent.name for path in CASES.glob("*/host.mem"))
@@ -496,6 +520,8 @@ def case_names(name):
 
 
 def case_folder(case):
+    if case in PHASE_VARIANTS:
+        return CASES / PHASE_VARIANTS[case][0]
     if case in VARIANTS:
         return CASES / VARIANTS[case][0]
     if case in TOP1_FULL:
@@ -582,8 +608,8 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
             args += FULL_PLUSARGS
         args += TOP1_FULL.get(case, [])
         args += CASE_PLUSARGS.get(case, [])
-        if case in VARIANTS:
-            args += VARIANTS[case][1] + ["+watchdog_ns=20000000"]
+        if case in VARIANTS or case in PHASE_VARIANTS:
+            args += {**PHASE_VARIANTS, **VARIANTS}[case][1] + ["+watchdog_ns=20000000"]
         if fourstate:
             args.append("+fourstate")
         failed = []

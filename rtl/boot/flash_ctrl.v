@@ -243,8 +243,17 @@ module flash_ctrl #(
     );
 
     // drive USRMCLKTS from reset rather than a constant, because a tied-off
-    // enable is reported to leave the clock pin dead with the vendor tools
-    USRMCLK clock_pin (.USRMCLKI(spi_clk), .USRMCLKTS(rst_bus));
+    // enable is reported to leave the clock pin dead with the vendor tools.
+    // rst_bus is asserted between edges, so it is delayed by two registers to
+    // tristate the pin at an edge and only once spi_clk is low.
+    /* verilator lint_off PROCASSINIT */
+    reg [1:0] clock_tristate = 2'b11;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk_bus)
+        clock_tristate <= {clock_tristate[0], rst_bus};
+
+    USRMCLK clock_pin (.USRMCLKI(spi_clk), .USRMCLKTS(clock_tristate[1]));
 
     assign flash_wp_n   = 1'b1;
     assign flash_hold_n = 1'b1;

@@ -558,6 +558,16 @@ module sdram_ctrl #(
                       (!issued_2 || (follow_aux_2 && (s1_aux_read || s1_aux_write)));
     wire use_look   = stream_gate && !s1_maintenance && quiet && head_none && s1_look_clear;
 
+    // the plan and command registers take the reset through one register, because rst is asserted
+    // asynchronously and bits that sampled it apart near an edge would split a command. A plan formed in
+    // that cycle from a half-reset state is cleared by the next edge before it can reach the pins.
+    /* verilator lint_off PROCASSINIT */
+    reg command_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk)
+        command_reset <= rst;
+
     wire next_read     = (use_stream && s1_stream_read) || (use_aux && s1_aux_read);
     wire next_write    = use_aux && s1_aux_write;
     wire next_act      = (use_stream && s1_stream_act) || (use_aux && s1_aux_act) || (use_look && s1_look_act);
@@ -567,7 +577,7 @@ module sdram_ctrl #(
     wire next_mode     = use_maintenance && s1_mode;
 
     always @(posedge clk)
-        if (rst) begin
+        if (command_reset) begin
             plan_read_q        <= 1'b0;
             plan_write_q       <= 1'b0;
             plan_act_q         <= 1'b0;
@@ -852,7 +862,6 @@ module sdram_ctrl #(
             aux_addr          <= 25'd0;
             aux_last          <= 22'd0;
             aux_last_word     <= 3'd0;
-            aux_data          <= 32'd0;
             aux_reserved      <= 6'd0;
             turn_aux          <= 1'b0;
         end else begin
@@ -902,7 +911,7 @@ module sdram_ctrl #(
 
     // command registers, handed to the i/o registers in sdram_phy
     always @(posedge clk) begin
-        if (rst) begin
+        if (command_reset) begin
             phy_cke   <= 1'b0;
             phy_ras_n <= 1'b1;
             phy_cas_n <= 1'b1;

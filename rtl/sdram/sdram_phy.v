@@ -28,12 +28,13 @@ module sdram_phy (
     // clk_capture runs behind clk by the phase of the read budget and drives nothing else
     ODDRX1F clock_out (.SCLK(clk_capture), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sd_clk));
 
-    // command and address registers, command lines preset so the part sees NOP from configuration on
-    // and during every reset, and cke cleared with them
-    OFS1P3DX cke_reg (.SCLK(clk), .SP(1'b1), .CD(rst), .D(phy_cke), .Q(sd_cke));
-    OFS1P3BX ras_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(phy_ras_n), .Q(sd_ras_n));
-    OFS1P3BX cas_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(phy_cas_n), .Q(sd_cas_n));
-    OFS1P3BX we_reg  (.SCLK(clk), .SP(1'b1), .PD(rst), .D(phy_we_n), .Q(sd_we_n));
+    // command and address registers, preset or cleared only at configuration, so the part sees NOP with
+    // CKE low from then on. They take no reset, because rst is asserted between edges while sd_clk runs.
+    // The controller's command registers take the reset state instead, so every pin changes at an edge.
+    OFS1P3DX cke_reg (.SCLK(clk), .SP(1'b1), .CD(1'b0), .D(phy_cke), .Q(sd_cke));
+    OFS1P3BX ras_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(phy_ras_n), .Q(sd_ras_n));
+    OFS1P3BX cas_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(phy_cas_n), .Q(sd_cas_n));
+    OFS1P3BX we_reg  (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(phy_we_n), .Q(sd_we_n));
 
     genvar i;
     generate
@@ -46,7 +47,7 @@ module sdram_phy (
         end
 
         for (i = 0; i < 4; i = i + 1) begin : mask_bits
-            OFS1P3BX dqm_reg (.SCLK(clk), .SP(1'b1), .PD(rst), .D(phy_dqm[i]), .Q(sd_dqm[i]));
+            OFS1P3BX dqm_reg (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(phy_dqm[i]), .Q(sd_dqm[i]));
         end
 
         // data, enable and capture of one pin all on clk, which is what one pin's i/o logic allows

@@ -280,14 +280,49 @@ module sdram_model #(
     real    clock_period = 0.0;
     integer cycle = 0;
 
-    // input transitions for the setup and hold check
-    real input_change = -1000.0;
-    reg  hold_armed = 1'b0;
+    // input transitions for the setup and hold check. An edge whose pins change inside tIS before it
+    // or tIH after it may take any mix of the old and new value of each pin, so both are reported.
+    real       input_change = -1000.0;
+    reg        hold_armed = 1'b0;
+    wire [22:0] pins = {cke, ras_n, cas_n, we_n, ba, a, dqm};
+    reg  [22:0] pins_last = 23'h0;
+    reg  [22:0] pins_settled = 23'h0;
+    reg  [22:0] pins_at_edge = 23'h0;
 
-    always @(ras_n or cas_n or we_n or ba or a or dqm or cke) begin
+    function [8*16-1:0] command_name(input [3:0] value);
+        if (value[3] !== 1'b1)
+            command_name = "CKE low";
+        else
+            case (value[2:0])
+                3'b111: command_name = "NOP";
+                3'b011: command_name = "ACTIVE";
+                3'b101: command_name = "READ";
+                3'b100: command_name = "WRITE";
+                3'b010: command_name = "PRECHARGE";
+                3'b001: command_name = "AUTO REFRESH";
+                3'b000: command_name = "LOAD MODE";
+                3'b110: command_name = "BURST STOP";
+                default: command_name = "unknown";
+            endcase
+    endfunction
+
+    task mixed(input [8*3-1:0] window, input [22:0] old_pins, input [22:0] new_pins);
+        begin
+            violation(V_SETUP_HOLD, "mixed command, pins changed inside the setup or hold window");
+            if (violations <= report_limit)
+                $display("      inside %0s: %0s (%b) and %0s (%b), changed pins %b", window,
+                         command_name(old_pins[22:19]), old_pins[22:19], command_name(new_pins[22:19]),
+                         new_pins[22:19], old_pins ^ new_pins);
+        end
+    endtask
+
+    always @(pins) begin
+        if ($realtime - input_change >= t_is + t_ih)
+            pins_settled = pins_last;
+        pins_last = pins;
         input_change = $realtime;
         if (hold_armed && t_ih > 0.0 && $realtime - edge_time < t_ih && edge_time >= 0.0)
-            violation(V_SETUP_HOLD, "command, address or dqm changed inside tIH after the clock");
+            mixed("tIH", pins_at_edge, pins);
     end
 
     // bank state
@@ -394,8 +429,9 @@ module sdram_model #(
         cycle = cycle + 1;
         hold_armed = cke_high_since >= 0.0;
 
+        pins_at_edge = pins;
         if (hold_armed && t_is > 0.0 && now - input_change < t_is)
-            violation(V_SETUP_HOLD, "command, address or dqm changed inside tIS before the clock");
+            mixed("tIS", pins_settled, pins);
 
         // four-state check of the control pins
         if (cke_high_since >= 0.0 && ^{cke, ras_n, cas_n, we_n} === 1'bx)

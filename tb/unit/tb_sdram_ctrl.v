@@ -2,103 +2,7 @@
 
 module tb_sdram_ctrl;
 
-    localparam STREAM_ENTRIES = 512;
-    localparam RETURN_WORDS = 32;
-    localparam LOG_WORDS = 1 << 16;
-
-    // clocks, the capture clock shifted by +capture_shift_ns
-    reg  clk = 1'b0;
-    reg  clk_capture = 1'b0;
-    reg  rst = 1'b1;
-    real capture_shift = 4.0;
-    integer given;
-
-    always #4.0 clk = !clk;
-
-    initial begin
-        given = $value$plusargs("capture_shift_ns=%f", capture_shift);
-        #(capture_shift);
-        forever #4.0 clk_capture = !clk_capture;
-    end
-
-    // stream command fifo, first-word fall-through
-    reg  [56:0] scmd_queue [0:15];
-    integer     scmd_head = 0;
-    integer     scmd_count = 0;
-    wire        scmd_empty = scmd_count == 0;
-    wire [56:0] scmd_data = scmd_queue[scmd_head];
-    wire        scmd_rd;
-
-    // stream fifo, drained by the testbench at a set rate
-    wire        sfifo_wr;
-    wire [63:0] sfifo_data;
-    reg  [9:0]  sfifo_free = STREAM_ENTRIES;
-    integer     sfifo_count = 0;
-    integer     drain_percent = 100;
-
-    // aux command and return fifos
-    reg  [63:0] acmd_queue [0:255];
-    integer     acmd_head = 0;
-    integer     acmd_count = 0;
-    wire        acmd_empty = acmd_count == 0;
-    wire [63:0] acmd_data = acmd_queue[acmd_head];
-    wire        acmd_rd;
-    wire        aret_wr;
-    wire [32:0] aret_data;
-    reg  [5:0]  aret_free = RETURN_WORDS;
-    integer     aret_count = 0;
-
-    reg         abort_req = 1'b0;
-    wire        abort_ack;
-    reg         peer_reset = 1'b0;
-    reg         reinit = 1'b0;
-    wire        ready;
-    wire        idle;
-    wire [3:0]  cycle_cat;
-
-    // controller, i/o and one channel of SDRAM
-    wire        phy_cke, phy_ras_n, phy_cas_n, phy_we_n;
-    wire [1:0]  phy_ba;
-    wire [12:0] phy_a;
-    wire [3:0]  phy_dqm;
-    wire [31:0] phy_dq_out;
-    wire        phy_dq_oe;
-    wire [31:0] phy_dq_in;
-    wire        sd_clk, sd_cke, sd_ras_n, sd_cas_n, sd_we_n;
-    wire [1:0]  sd_ba;
-    wire [12:0] sd_a;
-    wire [3:0]  sd_dqm;
-    wire [31:0] sd_dq;
-
-    sdram_ctrl controller (
-        .clk(clk), .rst(rst),
-        .scmd_empty(scmd_empty), .scmd_rd(scmd_rd), .scmd_data(scmd_data),
-        .sfifo_wr(sfifo_wr), .sfifo_data(sfifo_data), .sfifo_free(sfifo_free),
-        .acmd_empty(acmd_empty), .acmd_rd(acmd_rd), .acmd_data(acmd_data),
-        .aret_wr(aret_wr), .aret_data(aret_data), .aret_free(aret_free),
-        .abort_req(abort_req), .abort_ack(abort_ack), .peer_reset(peer_reset), .reinit(reinit),
-        .ready(ready), .idle(idle), .cycle_cat(cycle_cat),
-        .phy_cke(phy_cke), .phy_ras_n(phy_ras_n), .phy_cas_n(phy_cas_n), .phy_we_n(phy_we_n),
-        .phy_ba(phy_ba), .phy_a(phy_a), .phy_dqm(phy_dqm),
-        .phy_dq_out(phy_dq_out), .phy_dq_oe(phy_dq_oe), .phy_dq_in(phy_dq_in));
-
-    sdram_phy phy (
-        .clk(clk), .clk_capture(clk_capture),
-        .phy_cke(phy_cke), .phy_ras_n(phy_ras_n), .phy_cas_n(phy_cas_n), .phy_we_n(phy_we_n),
-        .phy_ba(phy_ba), .phy_a(phy_a), .phy_dqm(phy_dqm),
-        .phy_dq_out(phy_dq_out), .phy_dq_oe(phy_dq_oe), .phy_dq_in(phy_dq_in),
-        .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n),
-        .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq(sd_dq));
-
-    // read round trip of 2.5 ns assumed, as in the top-level testbench
-    sdram_model #(.CHANNEL(0), .MEM_BITS(`ifdef VERILATOR 25 `else 18 `endif), .BOARD_DELAY(2.5)) sdram (
-        .clk(sd_clk), .cke(sd_cke), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
-        .ba(sd_ba), .a(sd_a), .dqm(sd_dqm), .dq(sd_dq));
-
-    // contents of the preloaded region, one word per address
-    function [31:0] pattern(input [24:0] address);
-        pattern = {address[15:0] ^ 16'hA5C3, address[15:0]} ^ {7'h0, address};
-    endfunction
+`include "sdram_ctrl_harness.vh"
 
     integer category_count [0:8];
     integer k;
@@ -152,10 +56,6 @@ module tb_sdram_ctrl;
     endtask
 
     // stream check, word by word against the pattern of the expected address
-    reg  [24:0] stream_address = 0;
-    integer     stream_words = 0;
-    integer     stream_expected = 0;
-    reg         stream_open = 1'b0;
     integer     late_words = 0;
     reg         after_ack = 1'b0;
     reg  [31:0] expected;
@@ -179,8 +79,6 @@ module tb_sdram_ctrl;
     endtask
 
     // aux returns
-    reg  [32:0] return_log [0:LOG_WORDS-1];
-    integer     returns = 0;
 
     // per-cycle bookkeeping
     initial
@@ -277,16 +175,6 @@ module tb_sdram_ctrl;
             end
             if (stream_words < words)
                 report_error("stream did not start");
-        end
-    endtask
-
-    task open_stream(input [24:0] address, input integer words);
-        begin
-            stream_address = address;
-            stream_words = 0;
-            stream_expected = words;
-            stream_open = 1'b1;
-            stream(address, words);
         end
     endtask
 

@@ -2,101 +2,12 @@
 
 module tb_sdram_ctrl_cases;
 
-    localparam STREAM_ENTRIES = 512;
-    localparam RETURN_WORDS = 32;
-    localparam LOG_WORDS = 4096;
+`include "sdram_ctrl_harness.vh"
 
     // the refresh rule of the part in cycles of 8 ns (7.8125 us)
     localparam REFRESH_LIMIT = 976;
 
-    reg  clk = 1'b0;
-    reg  clk_capture = 1'b0;
-    reg  rst = 1'b1;
-    integer given;
-
-    always #4.0 clk = !clk;
-
-    initial begin
-        #4.0;
-        forever #4.0 clk_capture = !clk_capture;
-    end
-
-    // stream command fifo, first-word fall-through
-    reg  [56:0] scmd_queue [0:15];
-    integer     scmd_head = 0;
-    integer     scmd_count = 0;
-    wire        scmd_empty = scmd_count == 0;
-    wire [56:0] scmd_data = scmd_queue[scmd_head];
-    wire        scmd_rd;
-
-    // stream fifo, its level set and drained by the cases
-    wire        sfifo_wr;
-    wire [63:0] sfifo_data;
-    reg  [9:0]  sfifo_free = STREAM_ENTRIES;
-    integer     sfifo_count = 0;
-    integer     drain_percent = 100;
-
-    // aux command and return fifos
-    reg  [63:0] acmd_queue [0:255];
-    integer     acmd_head = 0;
-    integer     acmd_count = 0;
-    wire        acmd_empty = acmd_count == 0;
-    wire [63:0] acmd_data = acmd_queue[acmd_head];
-    wire        acmd_rd;
-    wire        aret_wr;
-    wire [32:0] aret_data;
-    reg  [5:0]  aret_free = RETURN_WORDS;
-    integer     aret_count = 0;
-    reg         aret_drain = 1'b1;
-
-    reg         abort_req = 1'b0;
-    wire        abort_ack;
-    reg         peer_reset = 1'b0;
-    reg         reinit = 1'b0;
-    wire        ready;
-    wire        idle;
-    wire [3:0]  cycle_cat;
-
-    wire        phy_cke, phy_ras_n, phy_cas_n, phy_we_n;
-    wire [1:0]  phy_ba;
-    wire [12:0] phy_a;
-    wire [3:0]  phy_dqm;
-    wire [31:0] phy_dq_out;
-    wire        phy_dq_oe;
-    wire [31:0] phy_dq_in;
-    wire        sd_clk, sd_cke, sd_ras_n, sd_cas_n, sd_we_n;
-    wire [1:0]  sd_ba;
-    wire [12:0] sd_a;
-    wire [3:0]  sd_dqm;
-    wire [31:0] sd_dq;
-
-    sdram_ctrl controller (
-        .clk(clk), .rst(rst),
-        .scmd_empty(scmd_empty), .scmd_rd(scmd_rd), .scmd_data(scmd_data),
-        .sfifo_wr(sfifo_wr), .sfifo_data(sfifo_data), .sfifo_free(sfifo_free),
-        .acmd_empty(acmd_empty), .acmd_rd(acmd_rd), .acmd_data(acmd_data),
-        .aret_wr(aret_wr), .aret_data(aret_data), .aret_free(aret_free),
-        .abort_req(abort_req), .abort_ack(abort_ack), .peer_reset(peer_reset), .reinit(reinit),
-        .ready(ready), .idle(idle), .cycle_cat(cycle_cat),
-        .phy_cke(phy_cke), .phy_ras_n(phy_ras_n), .phy_cas_n(phy_cas_n), .phy_we_n(phy_we_n),
-        .phy_ba(phy_ba), .phy_a(phy_a), .phy_dqm(phy_dqm),
-        .phy_dq_out(phy_dq_out), .phy_dq_oe(phy_dq_oe), .phy_dq_in(phy_dq_in));
-
-    sdram_phy phy (
-        .clk(clk), .clk_capture(clk_capture), .rst(rst),
-        .phy_cke(phy_cke), .phy_ras_n(phy_ras_n), .phy_cas_n(phy_cas_n), .phy_we_n(phy_we_n),
-        .phy_ba(phy_ba), .phy_a(phy_a), .phy_dqm(phy_dqm),
-        .phy_dq_out(phy_dq_out), .phy_dq_oe(phy_dq_oe), .phy_dq_in(phy_dq_in),
-        .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n),
-        .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq(sd_dq));
-
-    sdram_model #(.CHANNEL(0), .MEM_BITS(`ifdef VERILATOR 25 `else 18 `endif), .BOARD_DELAY(2.5)) sdram (
-        .clk(sd_clk), .cke(sd_cke), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
-        .ba(sd_ba), .a(sd_a), .dqm(sd_dqm), .dq(sd_dq));
-
-    function [31:0] pattern(input [24:0] address);
-        pattern = {address[15:0] ^ 16'hA5C3, address[15:0]} ^ {7'h0, address};
-    endfunction
+    reg aret_drain = 1'b1;
 
     // results and checks
     integer passed = 0;
@@ -138,10 +49,6 @@ module tb_sdram_ctrl_cases;
     endtask
 
     // stream words against the pattern of their address
-    reg  [24:0] stream_address = 0;
-    integer     stream_words = 0;
-    integer     stream_expected = 0;
-    reg         stream_open = 1'b0;
     integer     stream_bad = 0;
     integer     stray_words = 0;
 
@@ -159,9 +66,6 @@ module tb_sdram_ctrl_cases;
             stream_words = stream_words + 1;
         end
     endtask
-
-    reg  [32:0] return_log [0:LOG_WORDS-1];
-    integer     returns = 0;
 
     // command log, taken from the command registers, so a command seen at edge k was issued in cycle k-1
     integer cycle = 0;
@@ -333,16 +237,6 @@ module tb_sdram_ctrl_cases;
         end
     endtask
 
-    task open_stream(input [24:0] address, input integer words);
-        begin
-            stream_address = address;
-            stream_words = 0;
-            stream_expected = words;
-            stream_open = 1'b1;
-            stream(address, words);
-        end
-    endtask
-
     task wait_cycles(input integer cycles);
         repeat (cycles) @(negedge clk);
     endtask
@@ -455,6 +349,8 @@ module tb_sdram_ctrl_cases;
     integer gaps_other;
     integer words_before;
     integer ref_count;
+    integer phase;
+    integer edges;
 
     // case scratch
     integer act_before [0:3];
@@ -919,6 +815,44 @@ module tb_sdram_ctrl_cases;
         wait_stream(4000);
         close_stream;
         end_test("warm reset with rows open, stream offered in the first cycle after it");
+
+        // reset asserted between two edges in mid-stream, 0.5 ns to 7.5 ns after an edge: the model's
+        // setup and hold check sees every pin change at an edge, and NOP with CKE low is at the pins
+        // from the third edge after the assertion
+        for (phase = 0; phase < 8; phase = phase + 1) begin
+            begin_test;
+            clear_counters;
+            open_stream(25'h0_1000, 4000);
+            while (stream_words < 400 + 100 * phase)
+                @(negedge clk);
+            @(posedge clk);
+            #(phase + 0.5);
+            rst = 1'b1;
+            sdram.refresh_check_paused = 1'b1;
+            edges = 0;
+            while (sd_cke !== 1'b0 && edges < 8) begin
+                @(posedge clk);
+                #0.1;
+                edges = edges + 1;
+            end
+            check_range("edges from the assertion to CKE low at the pins", edges, 3, 3);
+            check_range("command and DQM pins at CKE low, 0 for NOP and DQM high",
+                        {sd_ras_n, sd_cas_n, sd_we_n, sd_dqm} ^ 7'h7F, 0, 0);
+            @(negedge clk);
+            scmd_count = 0;
+            acmd_count = 0;
+            sfifo_count = 0;
+            stream_open = 1'b0;
+            wait_cycles(20);
+            @(posedge clk);
+            rst <= 1'b0;
+            @(negedge clk);
+            open_stream(25'h0_1000, 256);
+            wait_ready(2000);
+            wait_stream(4000);
+            close_stream;
+            end_test("reset between two edges in mid-stream, pins changed only at edges");
+        end
 
         sdram.report;
         $display("planted expectations: %0d checks, %0d failed", checks, checks_failed);
