@@ -481,6 +481,63 @@ smoke_flash_bus_reset     flash clock tristated at the assertion of the   flash 
                           bus reset                                       edges
 ========================  ==============================================  ================================================
 
+Protocol models
+---------------
+
+``make model`` runs the Murphi models with rumur and fails on a time-out, an
+error or a liveness property left unproved. List 2 of the host link model
+checks the top-1 join across channels: three top-1 jobs on masks ``0x1``,
+``0x3`` and ``0x1`` with two merge entries, a ``FENCE`` on ``0x2``, an abort
+at any point and a reset of the usb domain alone. A handover is a head word
+with the entry and a last word with the pair, which is abstracted to its job
+and batch, and each channel reaches the merge through a one-word stage.
+Two entries are the smallest count at which the table fills, a complete entry
+waits behind a partial head and an entry is reused while pairs of its earlier
+job may still be in flight.
+
+Rumur's liveness asks only that a good state stays reachable, and a host that
+gives up or a lost link always reaches one by aborting the list. The run
+without link faults therefore checks that a running list ends or halts, and
+the runs with them check that a list can be run to its end.
+
+==========================  =========================================  =========  =======  ===========================
+Run                         Configuration                              States     Time, s  Result
+==========================  =========================================  =========  =======  ===========================
+``host_link_top1``          list 2, usb domain reset, no link faults   415,892    4        no error, lists end or halt
+``host_link_top1_faults``   list 2, host gives up, bridge clock stops  4,779,100  97       no error, liveness holds
+``host_link_top1_timeout``  list 2, also the transmit timeout          8,444,092  195      no error, liveness holds
+==========================  =========================================  =========  =======  ===========================
+
+Times are for 3 threads. Four variants must fail with their own message:
+the table cleared at the abort's rising edge with the open handover taken on
+(``a handover entered a free entry``), handovers discarded while the output
+drops (the list never ends), a ``TOP1`` frame open at the abort that frees
+its entry at its end (``top1_free with no entry in flight``), and a stage
+that holds a whole handover (``a handover entered a free entry``).
+``runs/murphi-host-link.md`` has the traces.
+
+The model needed these rules, which the interface chapter does not state:
+
+* A started ``TOP1`` frame is sent from a copy of the head entry, because
+  the table is cleared while abort is high and the frame still leaves whole.
+  A frame that was open when abort rose frees no entry when it ends.
+* A channel closes a handover it has started before it reports its abort
+  done, and fewer words than a handover can be held between that point and
+  the merge (two in the result stage against nine).
+* A last-use bit releases a buffer for the channels of its own job only, so
+  jobs on different masks that share a batch carry it on a job whose mask
+  covers all of them, or on none.
+* A reset of the usb domain alone can also drop ``NOTIFY``, ``REG_DATA`` and
+  ``ERROR``. The list still ends, and a host that waits for one of them needs
+  its own time-out.
+
+List 2 leaves out score jobs mixed with top-1 jobs, the value order, the
+last-use release, more than one tile per job, nine-word handovers, four
+entries and four channels. The usb domain reset is checked only without link
+faults, and its receive side is taken to fall between frames. List 0 of the
+host link model, with its liveness proof, runs past five minutes on 3
+threads, and its decided figure is the earlier 15-thread run.
+
 Routed timing
 -------------
 

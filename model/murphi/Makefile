@@ -3,8 +3,12 @@ CC_FLAGS := -O2 -mcx16 -std=c11
 THREADS ?= 15
 
 .PHONY: all host_link host_link_list1 sdram_pipe sdram_pipe_aux sdram_pipe_peer
+.PHONY: host_link_top1 host_link_top1_faults host_link_top1_timeout
+.PHONY: host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe
 
-all: host_link host_link_list1 sdram_pipe sdram_pipe_aux sdram_pipe_peer
+all: host_link host_link_list1 host_link_top1 host_link_top1_faults host_link_top1_timeout \
+     host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe \
+     sdram_pipe sdram_pipe_aux sdram_pipe_peer
 
 $(BUILD):
 	mkdir -p $@
@@ -22,6 +26,83 @@ host_link_list1: | $(BUILD)
 	cc $(CC_FLAGS) -o $(BUILD)/host_link_list1 $(BUILD)/host_link_list1.c -lpthread
 	timeout 300 $(BUILD)/host_link_list1 | tee $(BUILD)/host_link_list1.log
 	grep -q "No error found" $(BUILD)/host_link_list1.log
+
+# list 2, the top-1 join. each configuration must decide within the time-out.
+TOP1_TIMEOUT ?= 300
+TOP1 := -e 's/^  LIST: 0;/  LIST: 2;/'
+
+host_link_top1: | $(BUILD)
+	sed $(TOP1) -e 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 2;' $(BUILD)/$@.m
+	grep -q '^  LINK_FAULTS: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	timeout $(TOP1_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log; status=$$?; \
+	tail -n 4 $(BUILD)/$@.log; \
+	[ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/$@.log
+
+host_link_top1_faults: | $(BUILD)
+	sed $(TOP1) -e 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 1;/' -e 's/^  USB_RESET: 1;/  USB_RESET: 0;/' \
+	    host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 2;' $(BUILD)/$@.m
+	grep -q '^  USB_RESET: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	timeout $(TOP1_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log; status=$$?; \
+	tail -n 4 $(BUILD)/$@.log; \
+	[ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/$@.log
+
+host_link_top1_timeout: | $(BUILD)
+	sed $(TOP1) -e 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 2;/' -e 's/^  USB_RESET: 1;/  USB_RESET: 0;/' \
+	    host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 2;' $(BUILD)/$@.m
+	grep -q '^  USB_RESET: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	timeout $(TOP1_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log; status=$$?; \
+	tail -n 4 $(BUILD)/$@.log; \
+	[ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/$@.log
+
+# the broken merges of list 2 must fail, each with its own message
+host_link_open_handover: | $(BUILD)
+	sed $(TOP1) -e 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 0;/' \
+	    -e 's/^  OPEN_HANDOVER_DISCARDED: 1;/  OPEN_HANDOVER_DISCARDED: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 2;' $(BUILD)/$@.m
+	grep -q '^  OPEN_HANDOVER_DISCARDED: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	! timeout $(TOP1_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
+	grep "a handover entered a free entry" $(BUILD)/$@.log
+
+host_link_drop_handovers: | $(BUILD)
+	sed $(TOP1) -e 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 0;/' \
+	    -e 's/^  HANDOVERS_WHILE_DROPPING: 1;/  HANDOVERS_WHILE_DROPPING: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 2;' $(BUILD)/$@.m
+	grep -q '^  HANDOVERS_WHILE_DROPPING: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	! timeout $(TOP1_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
+	grep 'liveness property "a running list ends or halts" violated' $(BUILD)/$@.log
+
+host_link_void_free: | $(BUILD)
+	sed $(TOP1) -e 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 0;/' \
+	    -e 's/^  ABORT_VOIDS_TOP1_FREE: 1;/  ABORT_VOIDS_TOP1_FREE: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 2;' $(BUILD)/$@.m
+	grep -q '^  ABORT_VOIDS_TOP1_FREE: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	! timeout $(TOP1_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
+	grep "top1_free with no entry in flight" $(BUILD)/$@.log
+
+host_link_deep_pipe: | $(BUILD)
+	sed $(TOP1) -e 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 0;/' \
+	    -e 's/^  PIPE_DEPTH: 1;/  PIPE_DEPTH: 2;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 2;' $(BUILD)/$@.m
+	grep -q '^  PIPE_DEPTH: 2;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	! timeout $(TOP1_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
+	grep "a handover entered a free entry" $(BUILD)/$@.log
 
 # a time-out, an error or a liveness property left unproved fails the run
 SDRAM_TIMEOUT ?= 300

@@ -8,8 +8,35 @@ const
   PREFETCH: 2;
   LIST_LENGTH: 7;
 
-  -- list 0 uses both buffers, list 1 reuses buffer 0 behind a partial fence
+  -- list 0 uses both buffers, list 1 reuses buffer 0 behind a partial fence,
+  -- list 2 runs three top-1 jobs on masks 0x1, 0x3 and 0x1, then a fence on 0x2
   LIST: 0;
+
+  -- merge entries for top-1 jobs in flight
+  ENTRIES: 2;
+
+  -- 1: the host may give up in a running list and the bridge clock may stop,
+  -- 2: the transmit timeout may also fire, 3: the host may also restart inside
+  -- a batch frame, 0: nothing outside the card can end a hung list
+  LINK_FAULTS: 3;
+
+  -- 1: the usb domain can be reset alone (list 2 only, because lists 0 and 1
+  -- expect every result frame at the host)
+  USB_RESET: 1;
+
+  -- 1: a handover open when abort rises is discarded to its last word,
+  -- 0: the table is cleared at the rising edge and the handover goes on
+  OPEN_HANDOVER_DISCARDED: 1;
+
+  -- 1: the merge takes handovers while the output drops, 0: it discards them
+  HANDOVERS_WHILE_DROPPING: 1;
+
+  -- 1: a TOP1 frame that started before an abort frees no entry at its end
+  ABORT_VOIDS_TOP1_FREE: 1;
+
+  -- words between a channel and the merge. one is fewer than a handover, as the
+  -- RTL's two-entry stage is against nine words, and two can hold a whole one.
+  PIPE_DEPTH: 1;
 
   -- 1: ACTWAIT waits for a last-use release, 0: it halts on the old batch
   ACTWAIT_WAITS_FOR_RELEASE: 1;
@@ -33,6 +60,8 @@ type
   DescIndex: 0..LIST_LENGTH-1;
   ListPosition: 0..LIST_LENGTH;
   BatchIndex: 0..1;
+  Entry: 0..ENTRIES-1;
+  EntryCount: 0..ENTRIES;
 
   Opcode: enum { MATVEC, FENCE, ACTWAIT, NOTIFY, END_LIST };
   Code: enum { CRC_MISMATCH, BAD_ACT_REF, LINK_LOST, SESSION_ABORT, FRAME_CUT, BATCH_BUSY };
@@ -49,7 +78,8 @@ type
     nonce: Nonce;
   end;
 
-  TxKind: enum { TX_SESSION_ACK, TX_REG_DATA, TX_RESULT, TX_NOTIFY, TX_ERROR, TX_BATCH_ACK, TX_BUFFER_FREE };
+  TxKind: enum { TX_SESSION_ACK, TX_REG_DATA, TX_RESULT, TX_NOTIFY, TX_ERROR, TX_BATCH_ACK, TX_BUFFER_FREE,
+                 TX_TOP1 };
   TxFrame: record
     kind: TxKind;
     session: Session;
@@ -61,12 +91,14 @@ type
     code: Code;
     state: SeqState;
     nonce: Nonce;
+    channels: array [Channel] of boolean;
   end;
 
   Job: record
     desc: DescIndex;
     computed: boolean;
     token: Token;
+    entry: Entry;
   end;
 
   ChannelState: record
@@ -74,6 +106,27 @@ type
     count: 0..QUEUE_DEPTH;
     failed: boolean;
     abort_done: boolean;
+    handing: boolean;
+  end;
+
+  -- a handover is a head word with the entry and a last word with the pair.
+  -- the pair is abstracted to the job and the batch token it was computed from,
+  -- and stale marks a word of a job that an abort dropped.
+  HandoverWord: record
+    last: boolean;
+    entry: Entry;
+    desc: DescIndex;
+    token: Token;
+    stale: boolean;
+  end;
+
+  -- the argmax join is order-free, so an entry keeps the set of channels whose
+  -- pairs it holds in place of the best pair
+  MergeEntry: record
+    used: boolean;
+    desc: DescIndex;
+    handed: array [Channel] of boolean;
+    token: Token;
   end;
 
   FetchWord: record
@@ -125,8 +178,28 @@ var
   release_count: array [BufferId] of 0..2;
   release_pending: array [BufferId] of boolean;
 
-  -- channels
+  -- sequencer entry allocation
+  alloc_count: EntryCount;
+  alloc_pointer: Entry;
+
+  -- channels and their result pipe stages
   channel: array [Channel] of ChannelState;
+  pipe: array [Channel] of array [0..PIPE_DEPTH-1] of HandoverWord;
+  pipe_count: array [Channel] of 0..PIPE_DEPTH;
+
+  -- result merge
+  usb_reset: boolean;
+  table: array [Entry] of MergeEntry;
+  send_pointer: Entry;
+  taking: boolean;
+  taking_channel: Channel;
+  taking_entry: Entry;
+  taking_discard: boolean;
+  top1_open: boolean;
+  top1_counts: boolean;
+  top1_frame: TxFrame;
+  top1_done: array [DescIndex] of boolean;
+  top1_dropped: array [DescIndex] of boolean;
 
   -- host
   host_state: HostState;
@@ -137,6 +210,7 @@ var
   host_next: BatchIndex;
   host_run: HostRun;
   host_seen: array [DescIndex] of array [Channel] of boolean;
+  host_top1: array [DescIndex] of boolean;
   host_notified: boolean;
   host_polling: boolean;
   list_done: boolean;
@@ -154,13 +228,23 @@ begin
       case 4: return NOTIFY;
       else return END_LIST;
     end;
-  else
+  elsif LIST = 1 then
     switch index
       case 0: return ACTWAIT;
       case 1: return MATVEC;
       case 2: return FENCE;
       case 3: return ACTWAIT;
       case 4: return MATVEC;
+      case 5: return NOTIFY;
+      else return END_LIST;
+    end;
+  else
+    switch index
+      case 0: return ACTWAIT;
+      case 1: return MATVEC;
+      case 2: return MATVEC;
+      case 3: return MATVEC;
+      case 4: return FENCE;
       case 5: return NOTIFY;
       else return END_LIST;
     end;
@@ -172,6 +256,11 @@ begin
   if LIST = 0 then return 6; else return 7; end;
 end;
 
+function DescTop1(index: DescIndex): boolean;
+begin
+  return LIST = 2 & DescOp(index) = MATVEC;
+end;
+
 function DescBuffer(index: DescIndex): BufferId;
 begin
   if LIST = 0 & index >= 2 then return 1; else return 0; end;
@@ -181,8 +270,10 @@ function DescSequence(index: DescIndex): BatchSeq;
 begin
   if LIST = 0 then
     if index >= 2 then return 1; else return 0; end;
-  else
+  elsif LIST = 1 then
     if index >= 3 then return 1; else return 0; end;
+  else
+    return 0;
   end;
 end;
 
@@ -190,19 +281,27 @@ function DescMask(index: DescIndex; c: Channel): boolean;
 begin
   if LIST = 0 then
     return index != 3 | c = 0;
-  else
+  elsif LIST = 1 then
     switch index
       case 2: return c = 0;
+      case 4: return c = 1;
+      else return true;
+    end;
+  else
+    switch index
+      case 1: return c = 0;
+      case 3: return c = 0;
       case 4: return c = 1;
       else return true;
     end;
   end;
 end;
 
--- a MATVEC always carries its last-use bit in these lists
+-- the MATVEC of list 2 share one batch and none releases it, because no
+-- single one covers every channel that reads it
 function DescLastUse(index: DescIndex): boolean;
 begin
-  return DescOp(index) = MATVEC;
+  return DescOp(index) = MATVEC & LIST != 2;
 end;
 
 function BatchBuffer(index: BatchIndex): BufferId;
@@ -217,15 +316,22 @@ end;
 
 -- bridge helpers
 
+-- words that the host writes during a usb domain reset wait in the bridge
 function RxRoom(words: 0..2): boolean;
 begin
-  return !clock_lost & rx_count + words <= RX_DEPTH;
+  return !clock_lost & !usb_reset & rx_count + words <= RX_DEPTH;
 end;
 
--- a frame is dropped while the link is lost, and the writer never stalls then
+-- a frame is dropped while the link is lost or the usb domain is in reset, and
+-- the writer never stalls then. otherwise an open TOP1 frame holds the transmitter.
 function TxRoom(): boolean;
 begin
-  return clock_lost | tx_lost | tx_count < TX_DEPTH;
+  return clock_lost | tx_lost | usb_reset | (tx_count < TX_DEPTH & !top1_open);
+end;
+
+function Dropping(): boolean;
+begin
+  return clock_lost | tx_lost | usb_reset | !session_open;
 end;
 
 procedure PushRx(kind: RxKind; buffer: BufferId; sequence: BatchSeq; token: Token);
@@ -264,8 +370,9 @@ end;
 -- card frames carry the open session, and none leaves without one
 procedure PushTx(frame: TxFrame);
 begin
-  if !clock_lost & !tx_lost & session_open then
+  if !Dropping() then
     assert tx_count < TX_DEPTH "transmit overflow";
+    assert !top1_open "a frame inside a TOP1 frame";
     tx[tx_count] := frame;
     tx[tx_count].session := open_session;
     tx_count := tx_count + 1;
@@ -307,6 +414,7 @@ begin
     for c: Channel do
       host_seen[d][c] := false;
     end;
+    host_top1[d] := false;
   end;
   host_notified := false;
   host_polling := false;
@@ -329,7 +437,18 @@ end;
 function EarlierResultsSeen(position: DescIndex; c: Channel): boolean;
 begin
   for d: DescIndex do
-    if d < position & DescOp(d) = MATVEC & DescMask(d, c) & !host_seen[d][c] then
+    if d < position & DescOp(d) = MATVEC & !DescTop1(d) & DescMask(d, c) & !host_seen[d][c] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- a TOP1 frame that the card dropped at its output counts as seen
+function EarlierTop1Seen(position: ListPosition): boolean;
+begin
+  for d: DescIndex do
+    if d < position & DescTop1(d) & !host_top1[d] & !top1_dropped[d] then
       return false;
     end;
   end;
@@ -340,12 +459,12 @@ function AllResultsSeen(position: ListPosition): boolean;
 begin
   for d: DescIndex do
     for c: Channel do
-      if d < position & DescOp(d) = MATVEC & DescMask(d, c) & !host_seen[d][c] then
+      if d < position & DescOp(d) = MATVEC & !DescTop1(d) & DescMask(d, c) & !host_seen[d][c] then
         return false;
       end;
     end;
   end;
-  return true;
+  return EarlierTop1Seen(position);
 end;
 
 procedure HostReceive(frame: TxFrame);
@@ -373,6 +492,18 @@ begin
         assert host_buffer[buffer] = HOST_SENT & frame.token = host_token[buffer]
           "result computed from another batch";
         host_seen[frame.desc][frame.channel] := true;
+
+      case TX_TOP1:
+        assert host_run = RUN_ACTIVE "TOP1 outside a run";
+        assert DescTop1(frame.desc) "TOP1 of no top-1 job";
+        assert !host_top1[frame.desc] "TOP1 repeated";
+        assert EarlierTop1Seen(frame.desc) "TOP1 out of job order";
+        for c: Channel do
+          assert frame.channels[c] = DescMask(frame.desc, c)
+            "TOP1 is not the join of its job's channels";
+        end;
+        assert frame.token = host_token[DescBuffer(frame.desc)] "TOP1 computed from another batch";
+        host_top1[frame.desc] := true;
 
       case TX_NOTIFY:
         assert host_run = RUN_ACTIVE "NOTIFY outside a run";
@@ -426,6 +557,70 @@ begin
   return true;
 end;
 
+-- an entry in flight whose mask meets the descriptor's
+function Top1InFlight(index: DescIndex): boolean;
+begin
+  for e: Entry do
+    if table[e].used then
+      for c: Channel do
+        if DescMask(index, c) & DescMask(table[e].desc, c) then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure CheckTop1Passed(index: DescIndex);
+begin
+  for d: DescIndex do
+    if d < index & DescTop1(d) then
+      for c: Channel do
+        if DescMask(index, c) & DescMask(d, c) then
+          assert top1_done[d] "a fence passed a TOP1 frame still in flight";
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure ClearEntry(e: Entry);
+begin
+  table[e].used := false;
+  undefine table[e].desc;
+  for c: Channel do
+    table[e].handed[c] := false;
+  end;
+  undefine table[e].token;
+end;
+
+-- abort rising: the sequencer drops its allocation and the merge clears its
+-- table, which stays clear while abort is high because every handover word
+-- taken then is discarded
+procedure AbortTop1();
+begin
+  alloc_count := 0;
+  alloc_pointer := 0;
+  for e: Entry do
+    ClearEntry(e);
+  end;
+  send_pointer := 0;
+  if taking & OPEN_HANDOVER_DISCARDED = 1 then
+    taking_discard := true;
+  end;
+  if top1_open & ABORT_VOIDS_TOP1_FREE = 1 then
+    top1_counts := false;
+  end;
+  for c: Channel do
+    for i := 0 to PIPE_DEPTH - 1 do
+      if i < pipe_count[c] & pipe[c][i].last then
+        pipe[c][i].stale := true;
+      end;
+    end;
+  end;
+end;
+
 procedure PopPrefetch();
 begin
   for i := 0 to PREFETCH - 2 do
@@ -454,6 +649,7 @@ begin
   aborting := true;
   abort_cause := cause;
   FlushFetch();
+  AbortTop1();
 end;
 
 procedure EmptyBuffers();
@@ -526,11 +722,33 @@ begin
   undefine prefetch;
   prefetch_count := 0;
 
+  alloc_count := 0;
+  alloc_pointer := 0;
   for c: Channel do
     undefine channel[c].jobs;
     channel[c].count := 0;
     channel[c].failed := false;
     channel[c].abort_done := false;
+    channel[c].handing := false;
+    undefine pipe[c];
+    pipe_count[c] := 0;
+  end;
+
+  usb_reset := false;
+  for e: Entry do
+    ClearEntry(e);
+  end;
+  send_pointer := 0;
+  taking := false;
+  undefine taking_channel;
+  undefine taking_entry;
+  undefine taking_discard;
+  top1_open := false;
+  undefine top1_counts;
+  undefine top1_frame;
+  for d: DescIndex do
+    top1_done[d] := false;
+    top1_dropped[d] := false;
   end;
 
   host_state := HOST_SILENT;
@@ -556,6 +774,7 @@ end;
 rule "host gives up and opens a new session"
   host_state != HOST_SILENT & rx_count = 0 & !clock_lost
   & (HOST_TIMEOUT_DRAINS = 0 | tx_count = 0)
+  & (LINK_FAULTS >= 1 | host_run != RUN_ACTIVE)
 ==>
 begin
   HostNewSession();
@@ -563,7 +782,7 @@ begin
 end;
 
 rule "host restarts inside a batch frame"
-  host_state = HOST_OPEN & RxRoom(1)
+  LINK_FAULTS = 3 & host_state = HOST_OPEN & RxRoom(1)
 ==>
 begin
   PushRx(RX_BATCH_HEADER, BatchBuffer(host_next), BatchSequence(host_next), 0);
@@ -574,6 +793,7 @@ end;
 rule "host sends a batch"
   host_state = HOST_OPEN & host_run != RUN_HALTED
   & host_buffer[BatchBuffer(host_next)] = HOST_EMPTY & RxRoom(2)
+  & (LIST != 2 | host_next = 0)
 ==>
 var buffer: BufferId;
 begin
@@ -585,8 +805,10 @@ begin
   host_next := (host_next + 1) % 2;
 end;
 
+-- list 2 has one batch per session, so the host runs it once per session
 rule "host starts the list"
   host_state = HOST_OPEN & host_run = RUN_IDLE & RxRoom(1)
+  & (LIST != 2 | !list_done)
 ==>
 begin
   PushRx(RX_START, 0, 0, 0);
@@ -621,7 +843,7 @@ end;
 -- bridge
 
 rule "bridge clock stops"
-  !clock_lost
+  LINK_FAULTS >= 1 & !clock_lost
 ==>
 begin
   clock_lost := true;
@@ -649,17 +871,40 @@ begin
 end;
 
 rule "transmit back-pressure timeout"
-  !clock_lost & !tx_lost & tx_count = TX_DEPTH
+  LINK_FAULTS >= 2 & !clock_lost & !tx_lost & tx_count = TX_DEPTH
 ==>
 begin
   tx_lost := true;
   LoseLink(false);
 end;
 
+-- a reset of the bus domain alone holds the usb domain in reset and loses the
+-- frames in the transmit FIFO. the session stays open and no abort follows.
+rule "usb domain enters reset"
+  LIST = 2 & USB_RESET = 1 & !usb_reset & !clock_lost
+==>
+begin
+  for i := 0 to TX_DEPTH - 1 do
+    if i < tx_count & tx[i].kind = TX_TOP1 then
+      top1_dropped[tx[i].desc] := true;
+    end;
+  end;
+  undefine tx;
+  tx_count := 0;
+  usb_reset := true;
+end;
+
+rule "usb domain leaves reset"
+  usb_reset
+==>
+begin
+  usb_reset := false;
+end;
+
 -- host_dispatch
 
 rule "dispatcher takes a frame"
-  !clock_lost & rx_count > 0 & !session_wait & TxRoom()
+  !clock_lost & !usb_reset & rx_count > 0 & !session_wait & TxRoom()
 ==>
 var frame: RxFrame;
 var answer: TxFrame;
@@ -707,6 +952,10 @@ begin
           seq_state := SEQ_RUNNING;
           undefine seq_code;
           fetch_position := 0;
+          for d: DescIndex do
+            top1_done[d] := false;
+            top1_dropped[d] := false;
+          end;
         end;
 
       case RX_STATUS:
@@ -739,6 +988,7 @@ end;
 
 rule "dispatcher opens the session"
   session_wait & !session_abort_request & !aborting & tx_count < TX_DEPTH & !clock_lost
+  & !top1_open
 ==>
 var answer: TxFrame;
 begin
@@ -868,18 +1118,26 @@ begin
       if !matches | (ACTWAIT_WAITS_FOR_RELEASE = 1 & release_pending[buffer]) then
         StartAbort(BAD_ACT_REF);
       else
-        ready := true;
+        ready := !DescTop1(index) | alloc_count < ENTRIES;
         for c: Channel do
           if DescMask(index, c) & channel[c].count = QUEUE_DEPTH then
             ready := false;
           end;
         end;
         if ready then
+          if DescTop1(index) then
+            assert !table[alloc_pointer].used "an entry in use was allocated";
+            table[alloc_pointer].used := true;
+            table[alloc_pointer].desc := index;
+          end;
           for c: Channel do
             if DescMask(index, c) then
               channel[c].jobs[channel[c].count].desc := index;
               channel[c].jobs[channel[c].count].computed := false;
               undefine channel[c].jobs[channel[c].count].token;
+              if DescTop1(index) then
+                channel[c].jobs[channel[c].count].entry := alloc_pointer;
+              end;
               channel[c].count := channel[c].count + 1;
               if DescLastUse(index) then
                 release_count[buffer] := release_count[buffer] + 1;
@@ -889,17 +1147,23 @@ begin
           if DescLastUse(index) then
             release_pending[buffer] := true;
           end;
+          if DescTop1(index) then
+            alloc_pointer := (alloc_pointer + 1) % ENTRIES;
+            alloc_count := alloc_count + 1;
+          end;
           PopPrefetch();
         end;
       end;
 
     case FENCE:
-      if MaskIdle(index) then
+      if MaskIdle(index) & !Top1InFlight(index) then
+        CheckTop1Passed(index);
         PopPrefetch();
       end;
 
     case NOTIFY:
-      if MaskIdle(index) & TxRoom() then
+      if MaskIdle(index) & !Top1InFlight(index) & TxRoom() then
+        CheckTop1Passed(index);
         undefine answer;
         answer.kind := TX_NOTIFY;
         PushTx(answer);
@@ -907,7 +1171,8 @@ begin
       end;
 
     case END_LIST:
-      if MaskIdle(index) then
+      if MaskIdle(index) & !Top1InFlight(index) then
+        CheckTop1Passed(index);
         seq_state := SEQ_DONE;
         FlushFetch();
       end;
@@ -931,12 +1196,38 @@ begin
   end;
 end;
 
+procedure RetireJob(c: Channel);
+var index: DescIndex;
+var buffer: BufferId;
+begin
+  index := channel[c].jobs[0].desc;
+  for i := 0 to QUEUE_DEPTH - 2 do
+    if i + 1 < channel[c].count then
+      channel[c].jobs[i] := channel[c].jobs[i + 1];
+    end;
+  end;
+  channel[c].count := channel[c].count - 1;
+  undefine channel[c].jobs[channel[c].count];
+  if DescLastUse(index) then
+    buffer := DescBuffer(index);
+    release_count[buffer] := release_count[buffer] - 1;
+    if release_count[buffer] = 0 then
+      buffer_state[buffer] := EMPTY;
+      undefine buffer_sequence[buffer];
+      undefine buffer_token[buffer];
+      release_pending[buffer] := false;
+      free_frame[buffer] := true;
+    end;
+  end;
+end;
+
 -- channels
 
 ruleset c: Channel do
 
+  -- a channel finishes a handover it has started before it reports the abort done
   rule "channel aborts"
-    aborting & !channel[c].abort_done
+    aborting & !channel[c].abort_done & !channel[c].handing
   ==>
   begin
     undefine channel[c].jobs;
@@ -960,6 +1251,7 @@ ruleset c: Channel do
 
   rule "tile fails its CRC"
     !aborting & !channel[c].failed & channel[c].count > 0 & channel[c].jobs[0].computed
+    & !channel[c].handing
   ==>
   begin
     channel[c].failed := true;
@@ -967,11 +1259,10 @@ ruleset c: Channel do
 
   rule "channel sends a result"
     !aborting & !channel[c].failed & channel[c].count > 0 & channel[c].jobs[0].computed
-    & TxRoom() & (session_open | clock_lost)
+    & !DescTop1(channel[c].jobs[0].desc) & TxRoom() & (session_open | clock_lost)
   ==>
   var answer: TxFrame;
   var index: DescIndex;
-  var buffer: BufferId;
   begin
     index := channel[c].jobs[0].desc;
     if session_open then
@@ -983,26 +1274,134 @@ ruleset c: Channel do
       answer.crc_ok := true;
       PushTx(answer);
     end;
-    for i := 0 to QUEUE_DEPTH - 2 do
-      if i + 1 < channel[c].count then
-        channel[c].jobs[i] := channel[c].jobs[i + 1];
-      end;
-    end;
-    channel[c].count := channel[c].count - 1;
-    undefine channel[c].jobs[channel[c].count];
-    if DescLastUse(index) then
-      buffer := DescBuffer(index);
-      release_count[buffer] := release_count[buffer] - 1;
-      if release_count[buffer] = 0 then
-        buffer_state[buffer] := EMPTY;
-        undefine buffer_sequence[buffer];
-        undefine buffer_token[buffer];
-        release_pending[buffer] := false;
-        free_frame[buffer] := true;
-      end;
+    RetireJob(c);
+  end;
+
+  rule "channel starts a handover"
+    !aborting & !channel[c].failed & channel[c].count > 0 & channel[c].jobs[0].computed
+    & DescTop1(channel[c].jobs[0].desc) & !channel[c].handing & pipe_count[c] < PIPE_DEPTH
+  ==>
+  var word: HandoverWord;
+  begin
+    undefine word;
+    word.last := false;
+    word.entry := channel[c].jobs[0].entry;
+    pipe[c][pipe_count[c]] := word;
+    pipe_count[c] := pipe_count[c] + 1;
+    channel[c].handing := true;
+  end;
+
+  -- the job ends with its handover, unless an abort has dropped it meanwhile
+  rule "channel ends a handover"
+    channel[c].handing & pipe_count[c] < PIPE_DEPTH
+  ==>
+  var word: HandoverWord;
+  begin
+    undefine word;
+    word.last := true;
+    word.desc := channel[c].jobs[0].desc;
+    word.token := channel[c].jobs[0].token;
+    word.stale := aborting;
+    pipe[c][pipe_count[c]] := word;
+    pipe_count[c] := pipe_count[c] + 1;
+    channel[c].handing := false;
+    if !aborting then
+      RetireJob(c);
     end;
   end;
 
+end;
+
+-- result merge
+
+ruleset c: Channel do
+
+  -- one handover at a time, independent of the transmitter
+  rule "merge takes a handover word"
+    pipe_count[c] > 0 & (!taking | taking_channel = c)
+  ==>
+  var word: HandoverWord;
+  var e: Entry;
+  begin
+    word := pipe[c][0];
+    for i := 0 to PIPE_DEPTH - 1 do
+      if i + 1 < pipe_count[c] then
+        pipe[c][i] := pipe[c][i + 1];
+      end;
+    end;
+    pipe_count[c] := pipe_count[c] - 1;
+    undefine pipe[c][pipe_count[c]];
+
+    if !word.last then
+      assert !taking "a handover opened inside another";
+      taking := true;
+      taking_channel := c;
+      taking_entry := word.entry;
+      taking_discard := aborting | (HANDOVERS_WHILE_DROPPING = 0 & Dropping());
+    else
+      assert taking "a last word outside a handover";
+      if !taking_discard then
+        e := taking_entry;
+        assert table[e].used "a handover entered a free entry";
+        assert !word.stale "a pair of an aborted job entered the table";
+        assert table[e].desc = word.desc "a handover entered another job's entry";
+        assert DescMask(word.desc, c) "a handover from a channel outside the mask";
+        assert !table[e].handed[c] "a channel handed over twice";
+        if exists other: Channel do table[e].handed[other] end then
+          assert table[e].token = word.token "pairs of one job from different batches";
+        end;
+        table[e].token := word.token;
+        table[e].handed[c] := true;
+      end;
+      taking := false;
+      undefine taking_channel;
+      undefine taking_entry;
+      undefine taking_discard;
+    end;
+  end;
+
+end;
+
+-- the frame takes its words from a copy of the head entry, because an abort
+-- clears the table while a started frame still leaves whole
+rule "merge starts a TOP1 frame"
+  !top1_open & table[send_pointer].used
+  & forall c: Channel do table[send_pointer].handed[c] = DescMask(table[send_pointer].desc, c) end
+==>
+begin
+  top1_open := true;
+  top1_counts := true;
+  undefine top1_frame;
+  top1_frame.kind := TX_TOP1;
+  top1_frame.desc := table[send_pointer].desc;
+  top1_frame.token := table[send_pointer].token;
+  top1_frame.channels := table[send_pointer].handed;
+end;
+
+-- a TOP1 frame is dropped whole while the output drops and counts as sent.
+-- one that was open when abort rose frees nothing, since the abort freed all.
+rule "merge ends a TOP1 frame"
+  top1_open & (Dropping() | tx_count < TX_DEPTH)
+==>
+var frame: TxFrame;
+begin
+  frame := top1_frame;
+  top1_open := false;
+  undefine top1_frame;
+  PushTx(frame);
+  if top1_counts then
+    if Dropping() then
+      top1_dropped[frame.desc] := true;
+    end;
+    top1_done[frame.desc] := true;
+    assert alloc_count > 0 "top1_free with no entry in flight";
+    assert table[send_pointer].used & table[send_pointer].desc = frame.desc
+      "top1_free for another job's entry";
+    ClearEntry(send_pointer);
+    send_pointer := (send_pointer + 1) % ENTRIES;
+    alloc_count := alloc_count - 1;
+  end;
+  undefine top1_counts;
 end;
 
 -- properties
@@ -1018,7 +1417,26 @@ invariant "a queued MATVEC finds its batch in place"
 invariant "no work outside a running list"
   (!aborting & seq_state != SEQ_RUNNING)
   -> forall c: Channel do channel[c].count = 0 & !channel[c].failed end
-     & forall b: BufferId do !release_pending[b] end;
+     & forall b: BufferId do !release_pending[b] end
+     & forall e: Entry do !table[e].used end;
+
+invariant "the sequencer's allocation matches the merge table"
+  forall e: Entry do
+    table[e].used
+    = ((e + ENTRIES - send_pointer) % ENTRIES < alloc_count)
+  end
+  & alloc_pointer = (send_pointer + alloc_count) % ENTRIES;
+
+invariant "a queued top-1 job owns its entry"
+  !aborting
+  -> forall c: Channel do
+       forall i: 0..QUEUE_DEPTH-1 do
+         (i < channel[c].count & DescTop1(channel[c].jobs[i].desc))
+         -> (table[channel[c].jobs[i].entry].used
+             & table[channel[c].jobs[i].entry].desc = channel[c].jobs[i].desc
+             & !table[channel[c].jobs[i].entry].handed[c])
+       end
+     end;
 
 invariant "a filling buffer belongs to the frame being received"
   forall b: BufferId do
@@ -1031,4 +1449,53 @@ invariant "a pending release keeps its buffer full"
   end;
 
 liveness "a list can always be run to its end"
-  list_done;
+  LINK_FAULTS = 0 | list_done;
+
+-- without link faults nothing outside the card can end a hung list
+liveness "a running list ends or halts"
+  LINK_FAULTS >= 1 | seq_state != SEQ_RUNNING;
+
+-- reachability of the top-1 cases, trivially hit by lists 0 and 1
+
+cover "a top-1 MATVEC waits for a free entry"
+  LIST != 2
+  | (seq_state = SEQ_RUNNING & !aborting & prefetch_count > 0 & DescTop1(prefetch[0])
+     & alloc_count = ENTRIES);
+
+cover "a handover is discarded after the abort has ended"
+  LIST != 2 | (!aborting & taking & taking_discard);
+
+cover "a TOP1 frame is dropped in a usb domain reset"
+  LIST != 2 | USB_RESET = 0 | (usb_reset & exists d: DescIndex do top1_dropped[d] end);
+
+cover "a handover is taken in a usb domain reset"
+  LIST != 2 | USB_RESET = 0 | (usb_reset & taking & !taking_discard);
+
+cover "a TOP1 frame is open when abort rises"
+  LIST != 2 | (aborting & top1_open);
+
+cover "the host has the last TOP1 frame"
+  LIST != 2 | host_top1[3];
+
+cover "a list with top-1 jobs ends"
+  LIST != 2 | seq_state = SEQ_DONE;
+
+cover "a TOP1 frame is dropped at a lost link"
+  LIST != 2 | LINK_FAULTS = 0
+  | (clock_lost & exists d: DescIndex do top1_dropped[d] end);
+
+cover "a fence on 0x2 passes while a TOP1 frame on 0x1 is in flight"
+  LIST != 2
+  | (seq_state = SEQ_RUNNING & prefetch_count > 0 & prefetch[0] = 5
+     & exists e: Entry do table[e].used end);
+
+cover "a complete entry waits behind a partial one"
+  LIST != 2
+  | (table[send_pointer].used & table[(send_pointer + 1) % ENTRIES].used
+     & exists c: Channel do
+         table[send_pointer].handed[c] != DescMask(table[send_pointer].desc, c)
+       end
+     & forall c: Channel do
+         table[(send_pointer + 1) % ENTRIES].handed[c]
+         = DescMask(table[(send_pointer + 1) % ENTRIES].desc, c)
+       end);

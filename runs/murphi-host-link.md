@@ -35,6 +35,75 @@ A host that gives up while an answer to an earlier `SESSION` may still be in fli
 
 Early runs also failed on modelling errors: the transmit path read an undefined session number after a stopped clock, a cut batch left its buffer filling, and shifted FIFO slots copied undefined values. These were fixed in the model and did not change the design.
 
+## Top-1 join
+
+List 2 adds the join of the second release: `ACTWAIT` 0, three top-1 `MATVEC` on masks 0x1, 0x3 and 0x1 sharing one batch, `FENCE` 0x2, `NOTIFY`, `END`. The sequencer allocates one of two merge entries at issue and waits while both are in flight, and the job and both handover words carry the entry. A channel hands over a head word with the entry and a last word with the pair, through a one-word stage per channel. The merge takes one handover at a time from either channel, independent of the transmitter, and sends the head entry as `TOP1` once every channel of its mask has handed over. The pair is abstracted to its job and batch token, and an entry keeps the set of channels it has joined, since the argmax join does not depend on arrival order. Abort clears the allocation and the table and discards the open handover. A reset of the usb domain alone loses the transmit FIFO and drops every card frame while it lasts, with the session kept open. The scope and the rules that the model needed are in the verification chapter, section Protocol models.
+
+Two entries are the smallest count at which requests collide. Entries are allocated and freed in order and handled alike, so the cases are a full table (the third job waits at issue), a complete entry held behind a partial head, and an entry reused by a later job while pairs of the earlier one may still be in flight. Three jobs on two entries reach all three, and one entry reaches only the first. Four entries only lengthen the same sequences.
+
+The model's liveness is rumur's: from every state a state with the property is reachable. A host that gives up, a stopped clock or the transmit timeout ends any hung list with an abort, so the list-end property is only meaningful without them. Run `top1` therefore has no link faults (`LINK_FAULTS: 0`) and checks that a running list always ends or halts, with the usb domain reset on. Runs `top1 faults` and `top1 timeout` add the link faults, without the usb domain reset, and check that a list can always be run to its end. Cover properties show that each case is reached: a top-1 `MATVEC` waiting for an entry, a complete entry behind a partial one, the fence passing with a 0x1 frame in flight, a `TOP1` frame open when abort rises, a handover discarded after the abort has ended, handovers taken and `TOP1` frames dropped during the usb domain reset, and a list run to its end. A run in which a cover property is never hit fails.
+
+```
+make -C model/murphi THREADS=3 host_link_top1 host_link_top1_faults host_link_top1_timeout
+make -C model/murphi THREADS=3 host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe
+```
+
+| Run | Constants changed | States | Rules fired | Time, s | Result |
+|---|---|---|---|---|---|
+| top1 | `LIST: 2`, `LINK_FAULTS: 0` | 415,892 | 1,646,878 | 4 | no error, a running list ends or halts |
+| top1 faults | `LIST: 2`, `LINK_FAULTS: 1`, `USB_RESET: 0` | 4,779,100 | 21,257,023 | 97 | no error, liveness holds |
+| top1 timeout | `LIST: 2`, `LINK_FAULTS: 2`, `USB_RESET: 0` | 8,444,092 | 37,851,063 | 195 | no error, liveness holds |
+| open handover | top1 with `OPEN_HANDOVER_DISCARDED: 0` | 3,509 | 10,408 | 0 | `a handover entered a free entry` |
+| drop handovers | top1 with `HANDOVERS_WHILE_DROPPING: 0` | 485,204 | 1,947,838 | 6 | `a running list ends or halts` violated |
+| free after abort | top1 with `ABORT_VOIDS_TOP1_FREE: 0` | 5,157 | 16,463 | 1 | `top1_free with no entry in flight` |
+| deep pipe | top1 with `PIPE_DEPTH: 2` | 8,608 | 29,972 | 0 | `a handover entered a free entry` |
+| list 1 | `LIST: 1` | 2,288,044 | 9,781,623 | 43 | no error, liveness holds |
+| list 0, safety | liveness turned into a cover | 15,333,948 | 72,051,839 | 109 | no error |
+
+All rows used 3 threads. The counterexample runs stop at the first error, so their state counts vary a little between runs. The extension leaves lists 0 and 1 unchanged, with the same states and rules fired as before. List 0 with its liveness proof ran past five minutes on 3 threads (stopped at 285 s with 9.1 of 15.3 million liveness constraints left), so its decided figure is still the 229 s run on 15 threads above. A first version of list 2, with every link fault and the usb domain reset together, was stopped at 300 s with 33.8 million states explored and no safety error, and was cut into the three configurations.
+
+### Counterexamples
+
+Clearing the table on the abort's rising edge without discarding the open handover (`OPEN_HANDOVER_DISCARDED: 0`) fails on a handover cut by an abort. Channel 1 starts its handover of the 0x3 job and the merge takes the head word. Channel 0 fails its CRC and the abort rises and clears the table. Channel 1 finishes the frame it has started, and its last word lands in the cleared entry:
+
+```
+Rule "tile fails its CRC", c: 0 fired.
+Rule "channel starts a handover", c: 1 fired.
+Rule "merge takes a handover word", c: 1 fired.
+Rule "sequencer starts an abort" fired.
+Rule "channel ends a handover", c: 1 fired.
+Rule "merge takes a handover word", c: 1 fired.
+Assertion failed: a handover entered a free entry
+```
+
+A merge that discards handovers while its output drops (`HANDOVERS_WHILE_DROPPING: 0`) loses channel 0's handover of the first job, whose head word the merge takes during a usb domain reset. That entry never completes, the later `TOP1` frames wait behind it, and `FENCE`, `NOTIFY` and `END` wait for them, so the list runs forever without an abort.
+
+A `TOP1` frame that is open when abort rises still leaves whole. If it frees its entry at its end (`ABORT_VOIDS_TOP1_FREE: 0`), the free arrives after the abort has emptied the allocation:
+
+```
+Rule "merge starts a TOP1 frame" fired.
+Rule "sequencer starts an abort" fired.
+Rule "merge ends a TOP1 frame" fired.
+Assertion failed: top1_free with no entry in flight
+```
+
+With a stage that holds a whole handover (`PIPE_DEPTH: 2`), channel 1 puts both words of its handover into the stage, the abort completes with channel 1 idle, and the merge takes the head only after the abort has fallen. The handover is then not open at the rise and did not start while abort was high, so it is taken as a new one and its last word lands in a cleared entry. The discard rule is therefore sound only while the stages between a channel's frame-open flag and the merge hold fewer words than a handover.
+
+A last-use bit on the third `MATVEC` (mask 0x1) empties the buffer when channel 0 finishes, while channel 1 may still have to compute the 0x3 job. The invariant `a queued MATVEC finds its batch in place` fails (34,566 states, with `DescLastUse` edited by hand). The release counts only the channels of the last-use job's mask, so list 2 carries no last-use bit.
+
+### Decisions
+
+The model needed these rules, which the interface chapter does not state:
+
+* A started `TOP1` frame takes its words from a copy of the head entry (or the clear spares the entry being sent), because the table is cleared while abort is high and the frame still leaves whole.
+* A `TOP1` frame that was open when abort rose frees no entry when it ends.
+* A channel closes a handover it has started before it reports its abort done, and the merge takes handover words while abort is high, so the channel can finish.
+* The stages from the point where a channel's open-frame flag is taken for `abort_done` to the merge hold fewer words than a handover (the result stage holds two against nine).
+* A last-use bit releases a buffer for the channels of its own job only, so a host that shares a batch between jobs on different masks sets it on a job whose mask covers every channel that reads the batch, or on none.
+* A usb domain reset can drop `NOTIFY`, `REG_DATA` and `ERROR` as well as `TOP1`, so the list ends but a host waiting for a frame needs its own time-out.
+
 ## Not checked
 
-The model leaves out `LOAD`, `READBACK`, register access other than start and status, `JUMP`, `HOST_ABORT`, SDRAM reinitialise, resets of single domains, more than one tile per job, and framing at word level. It uses three frames of RX FIFO, two of TX FIFO and session numbers modulo 2, so hazards that need deeper FIFOs or more sessions in flight are not covered. The nonce is a ghost counter modulo 4, which is enough only because the host gives up with nothing to read.
+The model leaves out `LOAD`, `READBACK`, register access other than start and status, `JUMP`, `HOST_ABORT`, SDRAM reinitialise, resets of single domains other than the usb domain of list 2, more than one tile per job, and framing at word level. It uses three frames of RX FIFO, two of TX FIFO and session numbers modulo 2, so hazards that need deeper FIFOs or more sessions in flight are not covered. The nonce is a ghost counter modulo 4, which is enough only because the host gives up with nothing to read.
+
+List 2 leaves out score jobs mixed with top-1 jobs (the order between `RESULT` and `TOP1` frames and a score frame held behind an earlier handover), the value order itself, which the bit-exact model fixes, the last-use release and a second batch. A handover is two words instead of nine, the stage holds one word instead of two, there are two entries instead of four and two channels instead of four, and the merge picks handovers in any order, which includes round robin. The usb domain reset is checked only without link faults, and its receive side is taken to fall between frames, so the bridge keeps the host's words and nothing is cut. The host does not restart inside a batch frame in list 2.
