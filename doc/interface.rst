@@ -219,6 +219,13 @@ empties both buffers without a ``BUFFER_FREE`` frame. A host that keeps two
 batches in flight therefore sends the next batch for a buffer after that
 buffer's ``BUFFER_FREE``.
 
+The release waits only for the channels of the last-use job's mask. A
+channel outside that mask that still runs an earlier job on the same batch
+is not waited for, so the mask of the last-use ``MATVEC`` must include every
+channel that reads the batch. A list that names one batch from ``MATVEC``
+descriptors of different masks sets the last-use bit on one whose mask
+covers all of them, or places a ``FENCE`` before it.
+
 Result frames
 ~~~~~~~~~~~~~
 
@@ -274,6 +281,9 @@ for a job that had not finished in every channel of its mask. While the
 usb domain is in reset, or the link is lost, a finished ``TOP1`` frame is
 dropped at the transmitter and counts as sent, so a list never waits for a
 frame that cannot leave.
+The same holds for every frame of the card, so a host that waits for a
+``NOTIFY``, ``REG_DATA`` or ``ERROR`` frame across a reset of the usb or bus
+domain needs its own time-out, after which it opens a new session.
 
 A ``MATVEC`` with the top-1 bit set is accepted only by an image whose
 ``VERSION`` has the top-1 bit (bit 16). Release 1.0 images, including a
