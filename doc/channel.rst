@@ -195,11 +195,11 @@ Stall causes
 ``stall_result`` and ``stall_engine`` split the cycles in which the controller
 reports the fifo-full category, as seen through its synchronizer.
 ``stall_result`` is high when the unpacker waits at the first entry of a
-score tile for ``tile_ready``, which means all four result slots of
-``fp_accum`` hold tiles that have not left, and for 16 cycles after that wait
-ends. ``stall_engine`` is high in every other such cycle. A wait at a top-1
-tile is booked as ``stall_engine``, because nothing of that tile goes to the
-host. The hold is needed
+tile for ``tile_ready`` while the output slot of ``fp_accum`` holds score
+results that wait for the host (``score_held``), and for 16 cycles after
+that wait ends. ``stall_engine`` is high in every other such cycle, so a wait
+behind top-1 slots that are being scanned is an engine stall, while a top-1
+tile that waits behind score frames is a result wait. The hold is needed
 because the controller resumes only once the free count covers a burst and
 the bursts in flight, and the category then crosses back through a
 synchronizer. Without it a few cycles of every result wait were counted as

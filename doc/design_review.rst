@@ -281,6 +281,12 @@ in the README's status table.
      - none in the RTL; the interface requires the last-use MATVEC's mask to cover every channel that reads the batch, or a FENCE before it
      - a by-hand variant of the host link Murphi model, not committed; listed in the known issues
      - listed
+   * - 45
+     - A score MATVEC of 1,024 rows at K = 32 followed by a top-1 MATVEC of the same rows: the top-1 tiles wait for slots that hold score frames for the host, and the wait was booked by the mode of the waiting tile, so ``ENGINE_WAIT`` read 433, 368, 297 and 228 cycles on channels 0 to 3 instead of 0
+     - medium
+     - a slot wait is a result wait while the output slot holds score results for the host (``score_held`` from ``fp_accum``), whatever the mode of the waiting tile
+     - cases ``review_wait_booking`` (failed before the fix) and ``review_wait_score_only``
+     - see the README
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

@@ -365,7 +365,7 @@ module mxv_channel #(
 
     wire frame_sent = res_valid && res_ready && res_last;
     wire unused_accum_busy;
-    wire unused_accum_holding;
+    wire score_held;
 
     weight_unpack #(.CHANNEL(CHANNEL)) unpack (
         .clk              (clk_engine),
@@ -426,7 +426,8 @@ module mxv_channel #(
         .tile_top1        (tile_top1),
         .tile_entry       (tile_entry),
         .tile_job_last    (tile_job_last),
-        .frame_sent       (frame_sent)
+        .frame_sent       (frame_sent),
+        .score_held       (score_held)
     );
 
     act_bank bank (
@@ -500,7 +501,7 @@ module mxv_channel #(
         .scan_job_last(scan_job_last),
         .handover_sent(handover_sent),
         .busy         (unused_accum_busy),
-        .holding      (unused_accum_holding),
+        .holding      (score_held),
         .frame_open   (accum_frame_open)
     );
 

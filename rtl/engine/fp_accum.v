@@ -464,7 +464,7 @@ module fp_accum #(
 
     // channel status
     assign busy    = running || |stage_valid || |reserved;
-    assign holding = streaming || scanning || (complete && passed[output_slot]);
+    assign holding = streaming || (complete && passed[output_slot] && !output_top1);
 
 `ifndef SYNTHESIS
     // stop on a read of an accumulator whose add is still in flight, because the adders have no bypass

@@ -69,7 +69,8 @@ module weight_unpack #(
     output reg          tile_top1,
     output reg  [1:0]   tile_entry,
     output reg          tile_job_last,
-    input  wire         frame_sent
+    input  wire         frame_sent,
+    input  wire         score_held
 );
 
     localparam [31:0] MAGIC = 32'h3450584D;
@@ -542,10 +543,10 @@ module weight_unpack #(
 
     // stall causes
     // the controller needs a burst's worth of credit before it reads again, and the category crosses back
-    // through a synchronizer, so a result wait is held for 16 cycles after it ends. a top-1 tile sends
-    // nothing to the host, so its slot wait is an engine stall.
+    // through a synchronizer, so a result wait is held for 16 cycles after it ends. a slot wait counts as
+    // a result wait while score results hold the output slot, whatever the mode of the waiting tile.
     reg  [3:0] result_hold;
-    wire       result_wait = waiting_tile && !tile_top1;
+    wire       result_wait = waiting_tile && score_held;
 
     always @(posedge clk)
         if (rst) begin
