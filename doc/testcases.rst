@@ -344,6 +344,11 @@ Case                           Size, KB  Shows
                                          the traffic of the top-1 reset variants
 ``top1_reserved``              6         a top-1 ``MATVEC`` runs, then reserved bit 7 of word 0
                                          halts with ``RESERVED_SET``
+``review_wait_booking``        86        a score ``MATVEC`` of 1,024 rows at K = 32, then a top-1
+                                         ``MATVEC`` of the same rows, whose tiles wait behind score
+                                         frames: ``ENGINE_WAIT`` must stay 0
+``review_wait_score_only``      129       the same list with a score ``MATVEC`` second, the control
+                                         of the case above
 ``split_header``               3         frames that pause right after their type word or between
                                          their collected words, and a bad ``LOAD`` paused the same way
 ``bad_payload``                6         ``BAD_FRAME`` from the payload checks of ``LOAD``,
@@ -443,6 +448,18 @@ and must be taken within 400 us. At the end of the case the SDRAM model must
 hold every word that was taken. The ``SESSION`` frame of the bridge variants
 is queued by the host as soon as the card's receive side is in reset, after
 the bridge has dropped any unsent rest of a cut frame.
+
+``reset_phase`` preloads a 128 x 512 pack into every channel by the
+SDRAM backdoor and streams it. Its variants ``reset_phase_00`` to
+``reset_phase_15`` force the SDRAM domain's reset ``n`` x 0.5 ns after a
+``clk_sdram`` edge in mid-stream, so the assertion meets every phase of the
+8 ns period. The SDRAM model reports any edge at which a pin changed inside
+tIS or tIH as a mixed command, and the ``MATVEC`` after the reset must match
+the model on the kept weights. CI runs phases 0, 6, 9 and 12 and
+``make full`` runs all 16 (``top reset_phase_sweep``). The variant
+``smoke_flash_bus_reset`` resets the bus domain 5 ns into a high phase of
+the flash clock during the boot read, and the testbench checks that the
+flash clock pin changes only at a ``clk_bus`` rising edge.
 
 ``reset_weights`` checks that the weights survive the other disturbances. It
 loads two packs and two lists once and then, after a transmit timeout, a lost
