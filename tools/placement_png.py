@@ -24,6 +24,9 @@ SCALE = 4
 RAM_SIZE = 2 * SCALE + 1
 QUADRANT_COLUMN = 67
 QUADRANT_ROW = 46
+# channel: left half, upper half
+QUADRANTS = [(True, True), (True, False), (False, True), (False, False)]
+UNITS = ["array", "accumulator", "top1"]
 
 
 def write_png(path, width, height, pixels):
@@ -91,6 +94,23 @@ def main():
     write_png(args.png, width, height, pixels)
     size = args.png.stat().st_size
     print(f"{len(placed)} cells, {rams} block RAMs drawn into {args.png} ({width}x{height}, {size} bytes)")
+
+    # share of each channel unit's cells inside its clock quadrant
+    for channel, (left, upper) in enumerate(QUADRANTS):
+        for unit in UNITS:
+            inside = total = 0
+            for name, cell in cells.items():
+                if not name.startswith(f"channel{channel}.{unit}."):
+                    continue
+                match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+                if not match:
+                    continue
+                x, y = int(match.group(1)), int(match.group(2))
+                total += 1
+                inside += (x <= QUADRANT_COLUMN) == left and (y <= QUADRANT_ROW) == upper
+            if total == 0:
+                sys.exit(f"FAIL: no placed cell of channel{channel}.{unit}")
+            print(f"channel {channel} {unit:12s} {inside:6d} of {total:6d} cells in its quadrant, {100.0 * inside / total:5.1f}%")
 
 
 if __name__ == "__main__":
