@@ -40,7 +40,7 @@ in the README's status table.
      - high
      - toggle flop reset at power-up only, lost state ends after clean toggles with PLL C locked
      - variant ``smoke_clock_stop`` (100 us stop mid-matrix, then the whole script again)
-     - see the README
+     - passes
    * - 5
      - A lost link flushes FIFOs mid-frame, so the rest of a cut frame is parsed as a new frame and a cut load turns later frames into SDRAM data
      - high
@@ -232,49 +232,49 @@ in the README's status table.
      - high
      - four result slots, both result memories read in parallel for a top-1 slot, a slot wait in a top-1 tile booked as an engine wait
      - case ``top1_stream`` (eight K = 32 jobs, ``FIFO_FULL``, ``RESULT_WAIT`` and ``ENGINE_WAIT`` zero), full-length ``full_top1_vocab`` and ``full_top1_8192``
-     - see the README
+     - passes
    * - 37
      - Top-1 job A on mask 0xF, then five top-1 jobs on mask 0x1 while channel 3 lags on A: the merge must hold six entries, and matching by result tag fails because a host may reuse a tag
      - high
      - the sequencer allocates a merge entry at issue and waits while four are in flight, the job and its handover carry the entry number, the entry is freed when its TOP1 frame is taken
      - case ``top1_entries``, host link Murphi model list 2
-     - see the README
+     - passes
    * - 38
      - A CRC halt in one channel a cycle after another channel starts its handover: with the table cleared on the abort's rising edge the rest of the handover lands in a cleared entry and the next list's first top-1 job sends an old index
      - high
      - a handover open at the abort, or starting during it, is discarded to its last word, and the table is cleared while the abort is high
      - case ``top1_crc_halt``, Murphi model broken variant (clear on the rising edge) fails with a handover entering a free entry
-     - see the README
+     - passes
    * - 39
      - A bus-domain reset during a top-1 list holds the bridge domain in reset for about 82 us; a merge that drops handovers then never completes the entry, and the list hangs at its NOTIFY
      - high
      - handovers are always taken into the table, only a finished TOP1 frame is dropped at the output, and a dropped frame counts as sent
      - cases ``top1_bus_reset`` and ``top1_traffic_bus``, Murphi model broken variant (handovers dropped) fails its liveness check
-     - see the README
+     - passes
    * - 40
      - A failed update boots a golden image of the first release, where every top-1 MATVEC halts on its reserved bit
      - medium
      - ``VERSION`` bit 16 tells the host whether the image has top-1, and the host uses score mode where it is clear
      - boot case ``top1_version`` (golden and update builds), case ``top1_reserved``
-     - see the README
+     - passes
    * - 41
      - The sequencer's running and halted outputs are decodes of one state register and reach the bus-domain LED synchronizer through a LUT, so a change from running to done can be sampled as halted
      - low
      - the three status bits are registered on ``clk_engine`` before the synchronizer
      - ``make crossings-netlist`` (structural crossing check, 0 faults after the fix, 4 before)
-     - see the README
+     - passes
    * - 42
      - ``USRMCLKTS`` followed ``rst_bus`` directly, so a bus reset during a flash read cut the flash clock's high phase short between two edges
      - medium
      - the tristate is taken through two registers, so the pin floats at an edge with the clock low
      - variant ``smoke_flash_bus_reset``, negative ``+negative_reset=9``
-     - see the README
+     - passes
    * - 43
      - A frame of the old session that waits behind a stalled host leaves after the ``SESSION`` frame carrying the new session number, which the interface did not say
      - low
      - the interface states that a frame carries the number open when its header is sent and always leaves before the ``SESSION_ACK``
      - case ``top1_abort``
-     - see the README
+     - passes
    * - 44
      - One batch read by a MATVEC on mask 0x3 and then by a last-use MATVEC on mask 0x1: the buffer is released when channel 0 finishes while channel 1 may still read it, so a new batch can be written under it
      - medium
@@ -286,7 +286,7 @@ in the README's status table.
      - medium
      - a slot wait is a result wait while the output slot holds score results for the host (``score_held`` from ``fp_accum``), whatever the mode of the waiting tile
      - cases ``review_wait_booking`` (failed before the fix) and ``review_wait_score_only``
-     - see the README
+     - passes
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

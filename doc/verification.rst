@@ -594,28 +594,28 @@ Test plan
 ---------
 
 Status is the result of the last run that included the test, named in each
-row. The release run is ``make -j10 full`` on a clean clone of f3322c3. It
-does not run the unit testbenches, whose status comes from CI on a clean
-clone of aab8348.
+row. The release run is ``make -j10 full`` on a clean clone of c4a9c54
+(``runs/release-2.0.md``). It does not run the unit testbenches, whose
+status comes from CI on a clean clone (``runs/verification-runs.md``).
 
 =============================  ===================================================  =========================  ==============================================
 Test                           Shows                                                Covers                     Status
 =============================  ===================================================  =========================  ==============================================
-unit async_fifo                crossing FIFO order, capacity, reset behaviour       crossings, resets          passes (CI, aab8348)
-unit async_fifo_bram           the same for the block RAM FIFO                      crossings, resets          passes (CI, aab8348)
-unit fp_accum                  bit-exact accumulation against the model             numerics                   passes (CI, aab8348)
-unit fp_accum_gate             the same on the synthesized netlist                  gate-level flow            passes (CI, aab8348)
-unit dp16kd                    block RAM model modes                                gate-level flow            passes (CI, aab8348)
-unit sdram_model               every SDRAM check fires on its bad input             SDRAM budget               passes (CI, aab8348), without the warm-start
-                                                                                                               checks of f3322c3
-unit bridge_model              the frame matching rules                             test case format           passes (CI, aab8348)
-unit ehxplll                   PLL frequencies, phase, lock                         clock plan, review 9       passes (CI, aab8348)
-unit sdram_ctrl                init, stream, loads, refresh, abort, reinit,         SDRAM budget, review 3, 7  passes (CI, aab8348), before the warm start
+unit async_fifo                crossing FIFO order, capacity, reset behaviour       crossings, resets          passes (CI)
+unit async_fifo_bram           the same for the block RAM FIFO                      crossings, resets          passes (CI)
+unit fp_accum                  bit-exact accumulation against the model             numerics                   passes (CI)
+unit fp_accum_gate             the same on the synthesized netlist                  gate-level flow            passes (CI)
+unit dp16kd                    block RAM model modes                                gate-level flow            passes (CI)
+unit sdram_model               every SDRAM check fires on its bad input             SDRAM budget               passes (CI)
+unit bridge_model              the frame matching rules                             test case format           passes (CI)
+unit ehxplll                   PLL frequencies, phase, lock                         clock plan, review 9       passes (CI)
+unit sdram_ctrl                init, stream, loads, refresh, abort, reinit,         SDRAM budget, review 3, 7  passes (CI)
                                categories
-unit sdram_ctrl_cases          the directed cases of the SDRAM chapter              SDRAM chapter, review 19   fails (CI, aab8348) on the warm-reset case
-                                                                                                               alone, 55 of 56 pass, before the warm start
-unit spi_flash_model           flash model commands, page wrap, protection,         fallback image             passes (CI, aab8348)
+unit sdram_ctrl_cases          the directed cases of the SDRAM chapter              SDRAM chapter, review 19   passes (CI)
+unit spi_flash_model           flash model commands, page wrap, protection,         fallback image             passes (CI)
                                planted faults
+unit boot_ctrl_update          same-cycle boot races in the update image            boot races                 passes (CI)
+unit boot_ctrl_golden          the golden decisions and races in the golden image   boot races                 passes (CI)
 top smoke                      session, ID read, load, batch, MATVEC, NOTIFY, END   top level                  passes (release run)
 top several_tiles              seven tiles, short last tile, read-back, host stall  review 2                   passes (release run)
 top k32                        K = 32, mask 0x7, drifting bridge clock              drifting clocks            passes (release run)
@@ -680,71 +680,64 @@ top boot_confirm_write_failed  stuck bit in the update's confirmation           
 top boot_flash_timeout         flash busy from power-up                             fallback image             passes (release run)
 top boot_protect               protection refusals and ``FAST_READ``                review 28                  passes (release run)
 top full_8192                  8,192-square matrix at 70% or better                 rate                       passes (release run), 565 checks, 98.3% on
-                                                                                                               every channel, 228 s
-top top1_order                 the top-1 order on ties, zeros, infinities, NaN      top-1 order                not run, top-1 RTL not yet integrated
+                                                                                                               every channel, 304 s
+top top1_order                 the top-1 order on ties, zeros, infinities, NaN      top-1 order                passes (release run)
                                and padding
-top top1_rows                  every padding of the last tile, masks 0x1 to 0xF     top-1 order                not run, top-1 RTL not yet integrated
-top top1_stream                K = 32 back to back, ``FIFO_FULL`` zero              top-1 slot budget          not run, top-1 RTL not yet integrated
-top top1_mixed                 top-1 and score jobs with fences and NOTIFY          top-1 frame order          not run, top-1 RTL not yet integrated
-top top1_entries               more top-1 jobs than merge entries, lagging channel  top-1 merge entries        not run, top-1 RTL not yet integrated
-top top1_crc_halt              CRC halt after other channels handed over, new       top-1 abort                not run, top-1 RTL not yet integrated
+top top1_rows                  every padding of the last tile, masks 0x1 to 0xF     top-1 order                passes (release run)
+top top1_stream                K = 32 back to back, ``FIFO_FULL`` zero              top-1 slot budget          passes (release run)
+top top1_mixed                 top-1 and score jobs with fences and NOTIFY          top-1 frame order          passes (release run)
+top top1_entries               more top-1 jobs than merge entries, lagging channel  top-1 merge entries        passes (release run)
+top top1_crc_halt              CRC halt after other channels handed over, new       top-1 abort                passes (release run)
                                session on the same entries
-top top1_abort                 host abort with a top-1 job behind held results      top-1 abort                not run, top-1 RTL not yet integrated
-top top1_link_lost             lost link between the last tile and the TOP1 frame   top-1 abort, lost link     not run, top-1 RTL not yet integrated
-top top1_bus_reset             bus domain reset during a top-1 list, END reached    top-1 bus reset            not run, top-1 RTL not yet integrated
-top top1_traffic and variants  each domain reset during a top-1 job, then the list  top-1 abort, resets        not run, top-1 RTL not yet integrated
+top top1_abort                 host abort with a top-1 job behind held results      top-1 abort                passes (release run)
+top top1_link_lost             lost link between the last tile and the TOP1 frame   top-1 abort, lost link     passes (release run)
+top top1_bus_reset             bus domain reset during a top-1 list, END reached    top-1 bus reset            passes (release run)
+top top1_traffic and variants  each domain reset during a top-1 job, then the list  top-1 abort, resets        passes (release run)
                                again
-top top1_reserved              reserved bit 7 of a MATVEC                           descriptor checks          not run, top-1 RTL not yet integrated
-top top1_version               ``VERSION`` in the golden and update builds          top-1 capability           not run, top-1 RTL not yet integrated
-top regs_reset, regs_running   ``VERSION`` now compared in full                     top-1 capability           not run, top-1 RTL not yet integrated
-top full_top1_8192             8,192-square matrix in top-1 mode at 70% or better   rate, top-1 slot budget    not run
-top full_top1_vocab            32,000 x 2,048 in top-1 mode at 70% or better        rate, top-1 slot budget    not run
-top full_top1_65535            65,535 rows at K = 32, ``FIFO_FULL`` zero            top-1 slot budget          not run
-gate smoke                     smoke case on the ``synth_ecp5`` netlist             release                    see ``runs/release-1.0.md``
+top top1_reserved              reserved bit 7 of a MATVEC                           descriptor checks          passes (release run)
+top top1_version               ``VERSION`` in the golden and update builds          top-1 capability           passes (release run)
+top regs_reset, regs_running   ``VERSION`` now compared in full                     top-1 capability           passes (release run)
+top split_header and the       a frame paused after its type word, payload          coverage record            passes (release run)
+other error-path cases         ``BAD_FRAME``, read-back back-pressure, a second
+                               abort, the size check, an ``ACTWAIT`` fault, a
+                               channel 1 error, ``CHANNEL_RESET`` during a list
+top boot_golden_stays          ``NOT_VERIFIED`` and ``RECORD_FULL``                 fallback image             passes (release run)
+top review_wait_booking        slot wait behind score frames booked as result       counters                   passes (release run)
+                               wait
+top reset_phase sweep          SDRAM reset at 16 phases, no mixed command           SDRAM pins in reset        passes (release run)
+top smoke_flash_bus_reset      flash clock changes only at bus clock edges          flash pins in reset        passes (release run)
+crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
+                                                                                                               3,459 paths, 0 faults
+budget                         interface margins from the timing database           interface budgets          passes (release run)
+top full_top1_8192             8,192-square matrix in top-1 mode at 70% or better   rate, top-1 slot budget    passes (release run)
+top full_top1_vocab            32,000 x 2,048 in top-1 mode at 70% or better        rate, top-1 slot budget    passes (release run)
+top full_top1_65535            65,535 rows at K = 32, ``FIFO_FULL`` zero            top-1 slot budget          passes (release run)
+gate smoke                     smoke case on the ``synth_ecp5`` netlist             release                    passes (release run), 14 checks
 four-state smoke               no unknown control output after reset                release                    passes in Icarus (release run), 16 checks,
-                                                                                                               586 s
-coverage                       90% of the RTL's lines over all cases                release                    97.2% (2,985 of 3,070 lines) over every case,
+                                                                                                               861 s
+coverage                       90% of the RTL's lines over all cases                release                    98.7% (3,290 of 3,334 lines) over every case,
                                                                                                                variant and boot stage (release run)
 =============================  ===================================================  =========================  ==============================================
 
 Open findings
 -------------
 
-The unit testbenches were last run in CI at aab8348, before the warm start
-of f3322c3 changed ``sdram_ctrl``, the SDRAM model and its unit testbench.
-There ``sdram_ctrl_cases`` failed only its warm-reset case. The controller
-sent PRECHARGE ALL and the first AUTO REFRESH 12,503 and 12,515 cycles after
-the reset instead of within 976, and the model reported the tRAS maximum
-twice. The unit runs must be repeated on the release commit before the SDRAM
-rows can show the warm start.
-
 Runs 0 and 1 of ``make model`` end on ACTIVE to an open bank until the RTL
 takes the look-ahead bank and row from S1, as the SDRAM chapter records.
 Directed case 7, which was written to show the fault in simulation, passes
 in CI, so the fault has not been seen on the RTL.
 
-Line coverage is 97.2% over the release run, above the bar. The uncovered
-lines that real traffic or a real flash can reach have no test yet:
-
-* the payload checks of ``LOAD``, ``READBACK`` and ``BATCH`` that give
-  ``BAD_FRAME`` (``host_dispatch.v`` 522 to 539)
-* the guard for a frame whose first payload words arrive late
-  (``host_dispatch.v`` 509)
-* the second entry of the read-back buffer under transmit back-pressure
-  (``host_dispatch.v`` 304 to 306)
-* an abort source that arrives while the previous abort closes
-  (``desc_seq.v`` 540 to 559)
-* ``BAD_RANGE`` from the size check and ``BAD_ACT_REF`` from ``ACTWAIT``
-  (``desc_seq.v`` 612, 613, 648 and 649)
-* ``CHANNEL_RESET`` from a reinitialise during a list (``weight_unpack.v``
-  362 to 365)
-* the golden decisions ``NOT_VERIFIED`` and ``RECORD_FULL`` and
-  ``FLASH_ERROR`` on the slot program (``boot_ctrl.v`` 209 to 212, 253 and
-  254)
+Line coverage is 98.7% over the release run, above the bar, and
+``runs/coverage-2.0.md`` gives the reason for every uncovered line. The
+cases of ``model/cases_errors.py`` reach the lines that release 1.0 left
+uncovered. Still not reached: a flash error while the attempt slot or the
+confirmation is programmed, a handover cut by an abort in the result merge
+(an abort sweep over every phase of a handover passed but is not
+committed), and channel errors or aborts that land in the sequencer's short
+decode and issue states.
 
 The ``FIFO_FULL`` category is reached only by the ``sdram_ctrl`` unit
-testbench, which is not part of the coverage merge. ``runs/coverage-1.0.md``
-gives the reason for every other uncovered line.
+testbench, which is not part of the coverage merge.
 
 The reset checks and the forced resets of the bus and sdram domains use
 hierarchical names, and the boot builds lower parameters that the netlist
@@ -756,10 +749,11 @@ to about 112 us and every row is refreshed within 64 ms for a reset of up to
 about 1 ms. The longest reset of the SDRAM domain in the variants is the
 20 us oscillator stop, so longer resets are not tested.
 
-The boot cases do not meet two requests in one cycle (a confirm key with the
-timeout, a host command with a ``boot_ctrl`` command) and do not reset the bus
-domain during the confirm wait or the ``prog_n`` pulse. A command held
-behind ``boot_hold`` is only seen not to start before the reload.
+The same-cycle boot races (a confirm or reload key in the last cycle of the
+wait, a host command during the ``prog_n`` pulse) run in the boot control
+unit testbench, because a register write reaches the bus clock through a
+crossing. Not tested: a host command and a ``boot_ctrl`` command in the same
+cycle, and a bus reset during the confirm wait or the pulse.
 
 The power-up wait and every reinitialise count as ``REFRESH``, as the SDRAM
 chapter gives it. The category table of the interface chapter does not
@@ -767,5 +761,5 @@ mention initialisation.
 
 A top-level case in Icarus spends most of its time in the 1 ms for which
 ``usb_rst_n`` holds the script back, and the four-state smoke case took
-586 s in the release run. The other cases and the gate-level smoke test
+861 s in the release run. The other cases and the gate-level smoke test
 therefore run in Verilator alone, which has no unknown values.

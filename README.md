@@ -6,11 +6,12 @@ accumulators. A descriptor sequencer runs lists from SDRAM, and a 32-bit USB 3
 FIFO bridge carries the host's frames. The clocks are 125 MHz (SDRAM), 90 MHz
 (engine), 50 MHz (register bus) and 100 MHz (bridge). The flash holds a golden
 image and an update, and an update that the host does not confirm falls back
-to the golden one.
+to the golden one. A `MATVEC` can return its running top-1 per vector (row
+index and value) instead of its scores.
 
-This is release 1.0. Every clock meets timing on all four routed seeds, and
-both bitstreams and the flash image are built. The open points are listed
-under known issues below.
+This is release 2.0. It adds the running top-1 and closes the image again on
+the pins of release 1.0. Every clock and hold meets timing on all four routed seeds, and both bitstreams and the flash image are built. The open points are listed under
+known issues below.
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
@@ -28,62 +29,99 @@ decided something.
 which lints the RTL with Verilator, runs the model's and the flow tools'
 unit tests with pytest, checks the pin plan against the Trellis database,
 runs the unit testbenches in Icarus and the checkers' negative tests, runs
-every top-level case and reset variant and the boot cases in Verilator
-against the model's expected frames, synthesizes the whole design with
-yosys, packs it with nextpnr-ecp5 on the real pins, and checks that every
-planted fault in `tests/mutants.tsv` is caught.
+every top-level case and variant and the boot cases in Verilator against the
+model's expected frames, synthesizes the whole design with yosys, checks
+every clock crossing of the netlist against the crossing table, packs it
+with nextpnr-ecp5 on the real pins, and checks that the CI rows of the
+planted faults in `tests/mutants.tsv` are caught.
 
 Outside CI, `make model` runs the Murphi models (apt package rumur),
-`make ooc` places and routes the SDRAM controller and a channel out of
-context, and `make -j10 full` makes the release runs: the full-length
-Verilator case, place and route on four seeds with the timing, hold and
-crossing checks, line coverage, the gate-level smoke test, the four-state
-run, and the golden, update and flash images. `build/` may be a link to a
-cache folder, and every result is rebuilt from committed files.
+`make ooc` places and routes units out of context, and `make -j10 full`
+makes the release runs: the full-length Verilator cases, the SDRAM reset
+phase sweep, place and route on four seeds with the timing, hold and routed
+crossing checks, the interface budgets, line coverage, the gate-level smoke
+test, the four-state run, the golden, update and flash images, and every
+planted fault. `build/` may be a link to a cache folder, and every result is
+rebuilt from committed files.
+
+## Using top-1 from the host
+
+A `MATVEC` descriptor with bit 6 of word 0 set returns one `TOP1` frame
+(type `0x89`, nine words) instead of its `RESULT` frames: the result tag,
+then for vectors 0 to 3 the row index (bits 15..0) and the FP32 value of the
+greatest row. Values are ordered as `numpy.argmax` orders float32: -0 equals
++0, the accumulator's NaN is above every number, and a tie goes to the lower
+row. Padding rows of the last tile never take part.
+
+Read `VERSION` after `SESSION_ACK`. Bit 16 is set on images that have top-1
+(release 2 and later); on an image without it, such as a golden image of
+release 1.0, a top-1 descriptor halts with `RESERVED_SET` and empties both
+activation buffers, so the host falls back to score mode there.
+
+`TOP1` frames leave in descriptor order, interleaved freely with `RESULT`
+frames of score jobs, and a `NOTIFY` follows every `TOP1` frame of the jobs
+before it. Up to four top-1 jobs are in flight; a fifth waits at issue. A
+halt, an abort or a lost link drops every top-1 job that has not finished in
+all channels of its mask, so after an `ERROR` frame the host reruns each
+top-1 job whose `TOP1` frame it has not received. The full rules are in the
+interface chapter (`doc/interface.rst`, "Top-1 frames").
 
 ## Status
 
 Figures name the run record or command and the commit they come from.
+`runs/release-2.0.md` is the release run at c4a9c54.
 
 | Item | Status | Figure | Source |
 |---|---|---|---|
-| Pin plan, 56 pins per channel, each channel on one side | met | 286 of 365 I/O, check passes, fails on 7 bad plans | `make pins`, 440b75d |
-| Bit-exact model | met | adder against numpy float32 on 210,000 pairs, CRC against its check value | `make pytest`, CI |
-| Host link Murphi model | met | 15,333,948 states, 229 s, no error (list 0); 2,288,044 states, 28 s (list 1) | `runs/murphi-host-link.md`, 9f4806f |
-| SDRAM pipeline Murphi model | met | three configurations decided, safety and liveness, largest 1,349,759 states in 109 s, each under five minutes | `runs/murphi-sdram.md`, released controller |
-| Top-level cases, bit-exact | met | 35 cases, 12 reset and clock variants and 10 boot cases (19 stages) pass in Verilator | `runs/release-1.0.md`, f3322c3 |
-| 8,192-square matrix at 70% of peak | met | 18.24 ms per channel against 25.5 ms, 97.7% of peak over the stream, counters sum to the cycle count | `runs/release-1.0.md`, f3322c3 |
-| Engine never makes a channel wait | met in that run | FIFO_FULL 0 cycles on every channel | `runs/release-1.0.md`, f3322c3 |
-| Each reset alone, first-cycle access, weights kept | met | bus, SDRAM, engine, bridge and oscillator resets in mid-traffic, MATVEC on kept weights after four disturbances | `runs/release-1.0.md`, f3322c3 |
-| Flash update and golden fallback | met in simulation | install, host confirm, time-out reload, attempt limit, bad magic, failed write, flash time-out, protected sectors | `runs/release-1.0.md`, f3322c3 |
-| Synthesis of the whole design | met | 34,790 LUT4 + 5,606 CCU2C (46,002 LUT equivalents), 43,541 FF, 150 DP16KD, 0 MULT18X18D | `runs/pnr-fifth.md`, f3322c3 |
-| clk_sdram at 125 MHz, routed | met | 137.87, 146.16, 146.78, 139.53 MHz (seeds 1 to 4) | `runs/pnr-fifth.md`, f3322c3 |
-| clk_engine at 90 MHz, routed | met | 112.80 to 121.80 MHz on four seeds | `runs/pnr-fifth.md`, f3322c3 |
-| clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | 121.98 to 123.95 MHz, 101.38 to 105.33 MHz on four seeds | `runs/pnr-fifth.md`, f3322c3 |
-| Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed | `runs/pnr-fifth.md`, f3322c3 |
-| Every crossing listed and bounded in the routed delays | met | 907 endpoints matched and bounded, worst path of every clock pair inside one period of the faster clock | `runs/pnr-fifth.md`, f3322c3 and e9f5dad |
-| Arrays beside their channels | met | each product array 100% inside its channel's quadrant on seed 1 | `runs/pnr-fifth.md`, f3322c3 |
-| Golden, update and flash images | met | golden 1,497,837 bytes, update 1,501,530 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-1.0.md`, f3322c3 |
-| Line coverage 90% | met | 97.2% (2,985 of 3,070 lines), every uncovered line named | `runs/coverage-1.0.md`, f3322c3 |
-| Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, 14 passed | `runs/release-1.0.md`, f3322c3 |
-| Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 16 passed, 0 failed, 586 s | `runs/release-1.0.md`, f3322c3 |
-| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 20 min 48 s, apt and pip steps included | 80798f4 |
-| Planted faults | met | 4 active rows caught; 1 dropped (did not build), 1 equivalent | `make mutants`, CI |
-| Out-of-context SDRAM controller and channel at 167 MHz | met | controller 219.8 to 237.6 MHz, channel SDRAM side 167.6 to 187.2 MHz on four seeds | `runs/ooc-units.md` |
+| Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 c4a9c54 -- constraints/mxv_top.lpf` empty | `runs/release-2.0.md`, c4a9c54 |
+| Bit-exact model with top-1 | met | adder against numpy float32 on 210,000 pairs, top-1 against `numpy.argmax` on 400 arrays and over random tile and channel orders | `make pytest`, CI |
+| Host link Murphi model | met | lists 0 and 1 as in release 1.0; list 2 (top-1 join) decided in three configurations, largest 8,444,092 states in 195 s; four broken variants fail | `runs/murphi-host-link.md` |
+| SDRAM pipeline Murphi model | met, SDRAM side unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
+| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, among them 11 top-1 cases, 5 top-1 reset variants, the top-1 boot case and the two wait-booking cases | `make sim`, c4a9c54 |
+| Top-1 and score MATVECs in one list | met | `top1_mixed`, `top1_entries`, `top1_stream` | `make sim`, c4a9c54 |
+| 8,192-square matrix at 70% of peak | met | 98.3% of the cycles carry read data, `FIFO_FULL` 0, counters sum | `runs/release-2.0.md`, c4a9c54 |
+| Vocabulary projection 32,000 x 2,048 in top-1 mode at 70% | met | 98.3%, `FIFO_FULL` 0, index and value match the model | `runs/release-2.0.md`, c4a9c54 |
+| 8,192-square and N = 65,535 in top-1 mode | met | 98.3%, `FIFO_FULL` 0 on every channel | `runs/release-2.0.md`, c4a9c54 |
+| Each reset alone, first-cycle access, weights kept | met | bus, SDRAM, engine, bridge and oscillator resets in mid-traffic, and each during a top-1 job | `make sim`, c4a9c54 |
+| SDRAM pins change only at clock edges through a reset | met | 16 reset phases, no mixed command, the `MATVEC` after each matches | `runs/reset-pins.md`, `runs/release-2.0.md` |
+| Flash update and golden fallback | met in simulation | install, host confirm, time-out reload, attempt limit, bad magic, failed write, flash time-out, protected sectors, `NOT_VERIFIED`, `RECORD_FULL`; races in the boot control unit bench | `make sim`, `make unit`, c4a9c54 |
+| Synthesis of the whole design | met | 39,097 LUT4 + 6,091 CCU2C (51,279 LUT equivalents), 48,141 FF, 150 DP16KD, 0 MULT18X18D | `runs/release-2.0.md`, c4a9c54 |
+| clk_sdram at 125 MHz, routed | met | 139.47, 152.88, 141.76, 149.77 MHz (seeds 1 to 4) | `runs/release-2.0.md`, c4a9c54 |
+| clk_engine at 90 MHz, routed | met | 107.11, 110.71, 97.66, 114.22 MHz | `runs/release-2.0.md`, c4a9c54 |
+| clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | 124.01 to 139.92 MHz, 96.29 to 100.32 MHz | `runs/release-2.0.md`, c4a9c54 |
+| Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed | `runs/release-2.0.md`, c4a9c54 |
+| Every crossing listed and bounded | met | netlist: 3,459 paths into 1,748 endpoints, each matched to a table row, 0 faults; routed: 907 endpoints bounded, worst path of every clock pair inside one period of the faster clock | `runs/release-2.0.md`, `runs/crossings-structure.md`, c4a9c54 |
+| Interface budgets from the timing database | met | every margin positive, smallest 0.242 ns (bridge input setup) | `runs/io-budget.md`, `runs/release-2.0.md`, c4a9c54 |
+| Arrays beside their channels | met | each product array 100% inside its channel's quadrant on seed 1 | `runs/release-2.0.md`, c4a9c54 |
+| Golden, update and flash images | met | golden 1,589,790 bytes, update 1,585,048 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.0.md`, c4a9c54 |
+| Line coverage 90% | met | 98.7% (3,290 of 3,334 lines), top-1 unit 100%, every uncovered line named | `runs/coverage-2.0.md`, c4a9c54 |
+| Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, 14 passed | `runs/release-2.0.md`, c4a9c54 |
+| Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 16 passed, 861 s | `runs/release-2.0.md`, c4a9c54 |
+| Out-of-context top-1 unit at 120 MHz | met | 150.24, 155.52, 149.16 MHz (seeds 1 to 3); with the accumulator 142.55 to 153.16 MHz | `runs/ooc-units.md` |
+| Continuous integration (`.ci/run`) | @CI_STATUS@ | @CI_FIGURE@ | @CI_SOURCE@ |
+| Planted faults | @MUT_STATUS@ | @MUT_FIGURE@ | `runs/planted-faults.md` |
 
 ## Known issues
 
-1. **Logic above the estimate.** 46,002 LUT equivalents against the
-   44,000 of the requirements' unit table, after the accumulator's copy of
-   the block sums was removed (48,449 before).
+1. **Logic above the estimate.** LUTEQ LUT equivalents against the 44,000
+   of the requirements' unit table (46,002 in release 1.0). The top-1 units
+   add about 3,800 flip-flops and 2,900 LUT4 over the four channels, and the
+   result merge's entry table about 850 LUT4.
 2. **Requirement figures that disagree.** The unit table's RAM column sums
    to 156 DP16KD and its total line says 152; 156, three quarters of the
    device's 208, is kept, and the design uses 150. A channel would need 57
    pins with CS#; CS# is tied low on the board to keep 56.
-3. **Interface timing figures are assumed.** SDRAM part figures, ECP5 I/O
-   figures, the bridge's timing and the flash part are marked as assumed in
-   the SDRAM, host and flash chapters. The read capture margins are 0.53 ns
-   setup and 0.57 ns hold on those figures.
+3. **Interface figures still assumed.** The ECP5 figures of the three
+   budgets now come from the speed-8 timing database and the routed seed
+   (`tools/io_budget.py`, `runs/io-budget.md`). Assumed and marked in
+   `constraints/io_budget.tsv` are the SDRAM, bridge and flash parts, board
+   flight, the PLL phase error, the `clk_usb` and `clk_capture` clock-tree
+   insertion (nextpnr gives global nets zero delay and the database has no
+   clock-network class) and the USRMCLK path. The bridge input window is
+   only 0.627 ns wide on these figures; with `clk_usb` advanced 2.29 ns it
+   leaves 0.242 ns setup and 0.385 ns hold, so the bridge margins rest on
+   the assumed 0.5 to 2.0 ns tree insertion. Only the committed seed is
+   budgeted.
 4. **The device's multi-boot fallback is assumed.** A bitstream that fails
    to load is taken to fall back to address 0 (ECP5 and ECP5-5G sysCONFIG
    Usage Guide, multi-boot section). The testbench stands in for the device
@@ -93,56 +131,74 @@ Figures name the run record or command and the commit they come from.
    an attempt slot and needs its own confirmation, so a host that takes
    longer than the 60 s `CONFIRM_TIMEOUT` to start three times leaves the
    golden image in charge until the record is rewritten. A bus reset during
-   the wait restarts its count. The same-cycle races (confirm against
-   time-out, a host command held during the pulse) and a record read error
-   in the update were checked only in unit-level runs that are not
-   committed.
-6. **Crossings through logic** are bounded as the worst path of their clock
-   pair, not matched to a table row by name, because the check reads
-   nextpnr's per-net timings. The hold parse has never met a real
-   violation on this device and is shown failing only on edited logs.
-7. **Uncovered lines worth a test** (`runs/coverage-1.0.md`): a frame
-   header split after its type word, `BAD_FRAME` from a load, read-back or
-   batch payload, the second read-back buffer entry under back pressure, an
-   abort arriving while another closes, `BAD_RANGE` from the size check,
-   `BAD_ACT_REF` raised by `ACTWAIT`, `CHANNEL_RESET` from a reinitialise
-   during a list, and the golden decisions `NOT_VERIFIED` and
-   `RECORD_FULL`.
-8. **Tests on the RTL only.** The reset checks, forced domain resets and
-   boot cases read internal names or lower parameters, so only the smoke
-   case runs on the netlist. Resets longer than 20 us are not tested.
-9. **Run times.** The gate-level smoke test spends about 40 minutes in
-   Verilator's compile of the netlist, and the four-state run about 10
+   the wait restarts its count. The same-cycle races are specified and
+   tested in the boot control unit bench only, because a register write
+   reaches the bus clock through a crossing. Not tested: a host command and
+   a boot control command in the same cycle, a bus reset during the wait or
+   the pulse, and a flash error while the slot is programmed.
+6. **Limits of the crossing checks.** The structural check
+   (`make crossings-netlist`) matches every flop-to-flop path between
+   clocks to a table row by name and rejects logic before a synchronizer
+   without a written reason. It does not match pin inputs or PLL lock
+   outputs, does not prove that a multi-bit synchronizer carries Gray code,
+   relies on the names yosys writes (one flop is matched by its source
+   file), and accepts the 871 paths through logic into asynchronous resets
+   because every flop on them is also held by its own domain's synchronized
+   reset. The hold parse has never met a real violation on this device and
+   is shown failing only on edited logs.
+7. **Tests on the RTL only.** The reset checks, forced domain resets, phase
+   sweep and boot cases read internal names or lower parameters, so only
+   the smoke case runs on the netlist. Resets longer than 20 us are not
+   tested.
+8. **Run times.** The gate-level smoke test spends about 40 minutes in
+   Verilator's compile of the netlist, and the four-state run about 11
    minutes in Icarus, so both are release targets. Registers that are
    reloaded every cycle without a reset hold a random value for one cycle
    after power-up; no run with random initial values showed an effect.
-10. **The UART log** reports records dropped after its last line only with
-    the next record, and a reset of one clock domain alone can lose the
-    record being handed over.
-11. **The block-sum hold has one cycle of margin.** A change that shortens
+9. **The UART log** reports records dropped after its last line only with
+   the next record, and a reset of one clock domain alone can lose the
+   record being handed over.
+10. **The block-sum hold has one cycle of margin.** A change that shortens
     the block column format or the product array's latency breaks it; the
     simulation checks in `fp_accum` stop the run if it does.
-12. **The floorplan names block RAM cells as yosys writes them**, so a
+11. **The floorplan names block RAM cells as yosys writes them**, so a
     change of a unit's RAM count or naming stops nextpnr until the plan in
     `flow/floorplan.py` is updated. The upper channels' accumulators keep
-    only about 60% of their cells in their quadrant.
-13. **Planted-fault draw.** Flash and boot control now have tests but are
-    not yet in the draw of `tools/mutate.py`. An early local check reported
-    row 3 caught while the clean-clone check found it survives; it is an
-    equivalent fault (a reset value that is never read).
-14. **Asynchronous clear of the SDRAM command pins.** `sdram_phy` clears CKE
-    and presets RAS#, CAS# and WE# with the asynchronous assertion of the
-    SDRAM domain's reset, so a reset near a clock edge could change those
-    pins inside the part's setup and hold window (RAS# rising while CAS#
-    and WE# are low would read as a WRITE). Found by reading the RTL, not
-    shown in a run. A synchronous clear would avoid it.
-15. **SDRAM outages.** Refresh stops while the SDRAM domain is held in
+    only part of their cells in their quadrant.
+12. **Pins at a reset edge.** The SDRAM pins now change only at clock edges
+    (`runs/reset-pins.md`). If PLL A stops its clock before the three edges
+    that bring NOP and CKE low, the part gets the one pending command on the
+    first edges of the returning clock, which are assumed clean. Listed from
+    reading, not fixed, because a zero-delay simulation cannot show them:
+    the bridge strobes and output enable (`usb_fifo_if.v`) can split at the
+    first edge after an assertion of the usb reset, which could take one
+    undriven word or lose one, and `flash_spi.v` can raise the flash clock
+    with MOSI already cleared. If `clk_usb` runs while `usb_clk` is stopped,
+    a stale `usb_wr_n` low could reach the bridge at restart.
+13. **SDRAM outages.** Refresh stops while the SDRAM domain is held in
     reset, so the weights are kept only for a reset of up to about 1 ms
     (tRAS maximum holds up to about 112 us), as the SDRAM chapter derives.
-    Resets longer than 20 us are not tested.
-16. **Two FIFOs repeat their pointer logic.** `async_fifo.v` and
-    `async_fifo_bram.v` carry the same Gray decode, free count and reset
-    handling, and the timing rework changed both in the same way. A shared
-    write-pointer module would serve both; it was not made after the release
-    run because it would change the routed netlist.
-17. **The running top-1 result** that follows this release is not started.
+14. **Last use across masks.** A batch is released when the channels of the
+    last-use job's mask finish, so a list that reads one batch from jobs of
+    different masks must put the last-use bit on a job whose mask covers
+    them all, or a `FENCE` before it (interface chapter, activation
+    buffers). The RTL does not check this, and no committed test shows the
+    failure; a by-hand variant of the host link model does.
+15. **Frames lost in a bridge or bus reset.** Every frame, `NOTIFY`,
+    `REG_DATA` and `ERROR` included, is dropped while the usb domain is in
+    reset, so a host needs its own time-out for them.
+16. **Top-1 tests.** The accumulator never produces -0, so -0 against +0 is
+    compared only in the model's tests. N = 65,535 runs only in `make full`
+    (`full_top1_65535`), because its pack exceeds a committed case. In
+    `top1_abort` the `TOP1` frame is optional, and `top1_bus_reset` shows
+    that the list does not hang by its `DONE` status. The one-cycle race of
+    review row 38 (handover open exactly as the abort rises) is covered by
+    the Murphi model and an abort sweep that was not committed.
+17. **Out-of-context margins.** In `make ooc` the channel's SDRAM side
+    reached 165.7, 167.5 and 165.8 MHz on seeds 1 to 3 against 167 MHz
+    after the top-1 change, and `desc_seq` alone 120.3 MHz on one of four
+    seeds against 120 MHz. The whole image meets 125 and 90 MHz on every
+    seed.
+18. **Murphi run times.** The host link model's list 0 liveness proof needs
+    the 15-thread run (229 s); on 3 threads it does not finish in five
+    minutes.
