@@ -642,9 +642,9 @@ command can be seen to start after the pulse. The runner builds it as
 The deciding cycle and the expected outcomes are those of the concurrent
 requests table of the flash and boot chapter.
 
-=======================================================  ===========================================
+======================================================== ===========================================
 Request                                                   Expected
-=======================================================  ===========================================
+======================================================== ===========================================
 Confirm key one cycle before, in and one cycle after the  ``CONFIRMED`` with no pulse and slot 0 at
 last counted cycle of the wait                            0xFC for the first two, ``TIMEOUT`` with one
                                                           pulse for the third. ``BOOT_WAIT`` as the
@@ -661,7 +661,7 @@ Golden: host ``READ`` in the cycle before the deciding    the first runs before 
 cycle and in the deciding cycle                           held, both end with done and the decision is
                                                           ``JUMP``
 Golden: host ``READ`` in the first and last pulse cycle   held, then ends with done after the pulse
-=======================================================  ===========================================
+======================================================== ===========================================
 
 Every scenario also checks that ``flash_cs_n`` stays high while ``prog_n`` is
 low, the pulse length, and that the flash model saw no violation.

@@ -537,6 +537,49 @@ entries and four channels. The usb domain reset is checked only without link
 faults, and its receive side is taken to fall between frames. List 0 of the
 host link model, with its liveness proof, runs past five minutes on 3
 threads, and its decided figure is the earlier 15-thread run.
+=======
+Planted faults
+--------------
+
+``tools/mutate.py`` plants one fault per row of ``tests/mutants.tsv`` in a
+copy of the working tree and runs the row's detector on the copy. An RTL
+row runs the top-level and boot cases in Verilator, smoke first and the
+rest by name, then the reset variants, and stops at the first case that
+fails. A constraints row runs ``tools/check_pins.py``. A row counts as
+caught only when a case fails or the pin check reports a fault. A missing
+tool or file, a crash or a time-out decides nothing, so the check fails, as
+it does for a fault that survives.
+
+=================  ====================================================
+Operator           Change to the line
+=================  ====================================================
+negate_condition   ``if (c)`` becomes ``if (!(c))``
+equal_to_unequal   the first ``==`` becomes ``!=``
+and_to_or          the first ``&&`` becomes ``||``
+constant_plus_one  the first sized decimal constant is raised by one
+bit_flip           the first ``1'b0`` or ``1'b1`` is inverted
+lpf_move_pin       a ``LOCATE`` site moves to the next pin number
+lpf_io_type        ``LVCMOS33`` becomes ``LVCMOS25``
+lpf_drop_line      a ``LOCATE`` line is removed
+=================  ====================================================
+
+``tools/mutate.py draw --seed N --per-unit K`` appends K rows for each of
+the 15 units in ``UNITS`` (the constraints file is one of them), taken with
+a fixed seed from lines that occur once in their file and have no row yet.
+``--units`` limits a draw to the named units, which is how a row shown
+equivalent is replaced. Rows are only ever appended. A row whose mutant
+does not build or whose line has gone is marked dropped, and a row that no
+input can tell apart from the design is marked equivalent with the reason.
+Both stay in the table and are not run. Rows of scope ``ci`` run in
+``make mutants`` in CI and are chosen among rows that an early case
+catches, to keep CI short. ``make mutants-full`` runs every active row,
+four copies at a time.
+
+The draw of seed 2026 and its replacements (seeds 2027 to 2029) were run on
+86191e1, as recorded with every row's outcome in ``runs/planted-faults.md``.
+32 of the 34 active rows were caught, one of them by ``counters_idle``,
+which was written for it. Rows 12 and 32 survive and are open, so
+``make mutants-full`` fails.
 
 Routed timing
 -------------

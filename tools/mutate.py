@@ -2,6 +2,7 @@
 """Planted faults: draws rows into the mutant table and checks that every active row is caught."""
 import argparse
 import concurrent.futures
+import importlib.util
 import random
 import re
 import shutil
@@ -27,15 +28,21 @@ OPERATORS = {
 }
 RTL_OPERATORS = ["negate_condition", "equal_to_unequal", "and_to_or", "constant_plus_one", "bit_flip"]
 LPF_OPERATORS = ["lpf_move_pin", "lpf_io_type", "lpf_drop_line"]
-# a mutant is caught when any command of its detector fails
-# every committed top-level case, smoke first, stopping at the first that fails
-# every committed top-level and boot case, smoke first, stopping at the first that fails
+# a mutant is caught when a command of its detector fails with one of the detector's own failure lines
+# every committed top-level and boot case, smoke first, then the reset variants that make sim runs,
+# stopping at the first that fails
 SIM_CASES = ["smoke"] + sorted(path.parent.name for path in (ROOT / "tests" / "cases").glob("*/case.txt")
                                if path.parent.name != "smoke")
+_runner = importlib.util.spec_from_file_location("run_sim", ROOT / "tools" / "run_sim.py")
+run_sim = importlib.util.module_from_spec(_runner)
+_runner.loader.exec_module(run_sim)
+SIM_CASES += sorted(run_sim.VARIANTS)
 DETECTORS = {
     "sim": [[sys.executable, "tools/run_sim.py", "top", case, "--sim", "verilator"] for case in SIM_CASES],
     "pins": [[sys.executable, "tools/check_pins.py", "constraints/mxv_top.lpf"]],
 }
+# any other failure (a missing tool or file, a crash) decides nothing, so it is an error
+CAUGHT_LINES = {"sim": re.compile(r"^FAIL top ", re.M), "pins": re.compile(r"^FAULT ", re.M)}
 # the draw takes the same number of lines from every unit, so no unit goes untested because it is small
 UNITS = {
     "sdram": ["rtl/sdram/sdram_ctrl.v", "rtl/sdram/sdram_phy.v"],
@@ -103,7 +110,10 @@ def draw(args):
     taken = {(row["file"], row["original"]) for row in rows}
     rng = random.Random(args.seed)
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
-    for unit in sorted(UNITS):
+    unknown = sorted(set(args.units or []) - set(UNITS))
+    if unknown:
+        sys.exit(f"FAIL: unknown units {unknown}, known: {sorted(UNITS)}")
+    for unit in sorted(args.units or UNITS):
         files = [name for name in UNITS[unit] if (ROOT / name).is_file()]
         if not files:
             sys.exit(f"FAIL: unit {unit} has none of its files {UNITS[unit]}")
@@ -111,7 +121,20 @@ def draw(args):
         pool = [c for c in candidates(files, LPF_OPERATORS if lpf else RTL_OPERATORS) if (c[0], c[2]) not in taken]
         if len(pool) < args.per_unit:
             sys.exit(f"FAIL: unit {unit} has {len(pool)} candidate lines left, {args.per_unit} wanted")
-        for file, name, original, mutant in rng.sample(pool, args.per_unit):
+        chosen = rng.sample(pool, args.per_unit)
+
+        # a line matched by two operators may come up twice, and it keeps only its first fault
+        while len({(c[0], c[2]) for c in chosen}) < len(chosen):
+            kept = []
+            for candidate in chosen:
+                if (candidate[0], candidate[2]) not in {(c[0], c[2]) for c in kept}:
+                    kept.append(candidate)
+            lines = {(c[0], c[2]) for c in kept}
+            rest = [c for c in pool if (c[0], c[2]) not in lines]
+            if len(rest) < len(chosen) - len(kept):
+                sys.exit(f"FAIL: unit {unit} has fewer than {args.per_unit} distinct candidate lines left")
+            chosen = kept + rng.sample(rest, len(chosen) - len(kept))
+        for file, name, original, mutant in chosen:
             rows.append({"id": str(next_id), "file": file, "operator": name, "original": original,
                          "mutant": mutant, "detector": "pins" if lpf else "sim", "scope": args.scope,
                          "status": "active"})
@@ -127,6 +150,8 @@ def apply(row, tree):
         return f"file {row['file']} is gone"
     lines = path.read_text().splitlines(keepends=True)
     hits = [i for i, line in enumerate(lines) if line.strip() == row["original"]]
+    if not hits:
+        return f"line gone from {row['file']}"
     if len(hits) != 1:
         return f"original line found {len(hits)} times in {row['file']}"
     line = lines[hits[0]]
@@ -151,8 +176,12 @@ def run_row(row, tracked, timeout):
             except subprocess.TimeoutExpired:
                 return "error", f"time-out after {timeout} s in {' '.join(command[1:])}"
             if result.returncode != 0:
-                if "compile failed" in result.stdout + result.stderr:
+                output = result.stdout + result.stderr
+                if "compile failed" in output:
                     return "error", "does not build; mark the row dropped and draw another"
+                if not CAUGHT_LINES[row["detector"]].search(output):
+                    last = (output.strip().splitlines() or ["no output"])[-1]
+                    return "error", f"{' '.join(command[1:4])} failed without a check failing: {last}"
                 return "caught", " ".join(command[2:4])
         return "survived", "every detector command passed"
 
@@ -162,10 +191,18 @@ def check(args):
     rows = [row for row in table if row["status"] == "active" and (args.scope == "all" or row["scope"] == args.scope)]
     if len(rows) < 3 or not any(row["detector"] == "pins" for row in rows):
         sys.exit("FAIL: the checked rows need at least three active faults, one of them in the constraints")
-    tracked = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True, text=True, check=True).stdout.split()
-    # each mutant copy runs its own simulations, so the copies share the SIM_JOBS budget
+    # the copy takes the working tree as it stands, new cases not yet committed included
+    listed = subprocess.run(["git", "ls-files", "--cached", "--others", "--exclude-standard", "-z"], cwd=ROOT,
+                            capture_output=True, text=True, check=True).stdout.split("\0")
+    tracked = sorted({name for name in listed if name and (ROOT / name).is_file()})
+
+    # each copy runs its detector commands one after another, so --jobs sets the simulations at once.
+    # a row's outcome is printed when it is decided, because a survivor runs every case and takes long
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        outcomes = list(pool.map(lambda row: run_row(row, tracked, args.timeout), rows))
+        futures = {pool.submit(run_row, row, tracked, args.timeout): row for row in rows}
+        for future in concurrent.futures.as_completed(futures):
+            print(f"decided mutant {futures[future]['id']}: {', '.join(future.result())}", flush=True)
+        outcomes = [future.result() for future in futures]
     failures = 0
     for row, (outcome, detail) in zip(rows, outcomes):
         print(f"mutant {row['id']} {row['operator']} in {row['file']}: {outcome}, {detail}")
@@ -186,6 +223,8 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--per-unit", type=int, default=2)
     drawing.add_argument("--scope", choices=SCOPES, default="full")
+    # a row shown equivalent is replaced by a draw for its own unit
+    drawing.add_argument("--units", nargs="+", help="draw only for these units")
     checking = sub.add_parser("check")
     checking.add_argument("--table", type=Path, default=ROOT / "tests/mutants.tsv")
     checking.add_argument("--scope", choices=SCOPES + ["all"], default="ci")

@@ -1,0 +1,179 @@
+# Planted faults over every unit
+
+`tools/mutate.py` now draws the same number of lines from each of its 15
+units, so the planted-fault table reaches every part of the design and the
+pin plan. The draw with seed 2026 added two rows for each unit (rows 7 to
+36) to the six rows already in `tests/mutants.tsv`, and the table as drawn
+was kept before any row was run. Rows shown equivalent were replaced by
+draws for their own unit with seeds 2027, 2028 and 2029 (rows 37 to 42).
+Every row ran on the RTL of 86191e1 in Verilator 5.046, each in its own copy
+of the working tree.
+
+```
+python3 tools/mutate.py draw --seed 2026 --per-unit 2
+SIM_JOBS=2 python3 tools/mutate.py check --scope all --jobs 4
+python3 tools/mutate.py draw --seed 2027 --per-unit 1 --units flash_boot link_monitor sdram
+python3 tools/mutate.py draw --seed 2028 --per-unit 1 --units flash_boot sdram
+python3 tools/mutate.py draw --seed 2029 --per-unit 1 --units sdram
+```
+
+A surviving row runs every case, 30 to 45 minutes on the shared machine,
+so the whole-draw check was stopped once rows 2 to 21, 23 to 25 and 27
+were decided. The other rows ran through the same command on tables of selected rows
+(`--table`), three to four copies at a time, on eight cores in all.
+
+Rows 1 to 6 were in the table before this draw, and rows 1 and 3 were not
+run again. "Caught by" is the first case that failed.
+
+| Row | Seed | Unit | File | Operator | Outcome | Caught by |
+|---|---|---|---|---|---|---|
+| 1 | before | registers_log | `uart_log.v` | constant_plus_one | dropped (does not build) | not run |
+| 2 | before | sequencer | `desc_seq.v` | constant_plus_one | caught | smoke |
+| 3 | before | registers_log | `reg_bus.v` | bit_flip | equivalent | not run |
+| 4 | before | constraints | `mxv_top.lpf` | lpf_io_type | caught | check_pins |
+| 5 | before | sequencer | `desc_seq.v` | constant_plus_one | caught | crc_restart |
+| 6 | before | dispatcher | `host_dispatch.v` | equal_to_unequal | caught | batch_cut_same_session |
+| 7 | 2026 | accumulator | `fp_accum.v` | negate_condition | caught | smoke |
+| 8 | 2026 | accumulator | `fp_accum.v` | bit_flip | caught | smoke |
+| 9 | 2026 | act_bank | `act_bank.v` | and_to_or | caught | k8192 |
+| 10 | 2026 | act_bank | `act_bank.v` | negate_condition | caught | smoke |
+| 11 | 2026 | clocks_top | `mxv_channel.v` | negate_condition | caught | top1_abort |
+| 12 | 2026 | clocks_top | `mxv_top.v` | and_to_or | survived, open |  |
+| 13 | 2026 | constraints | `mxv_top.lpf` | lpf_move_pin | caught | check_pins |
+| 14 | 2026 | constraints | `mxv_top.lpf` | lpf_move_pin | caught | check_pins |
+| 15 | 2026 | crossing_cells | `gray_sync.v` | negate_condition | caught | smoke |
+| 16 | 2026 | crossing_cells | `fifo_read_pointer.v` | negate_condition | caught | smoke |
+| 17 | 2026 | dispatcher | `host_dispatch.v` | equal_to_unequal | caught | smoke |
+| 18 | 2026 | dispatcher | `host_dispatch.v` | negate_condition | caught | smoke |
+| 19 | 2026 | flash_boot | `flash_spi.v` | bit_flip | survived, equivalent |  |
+| 20 | 2026 | flash_boot | `flash_ctrl.v` | bit_flip | caught | boot_attempt_limit |
+| 21 | 2026 | link_monitor | `link_monitor.v` | bit_flip | caught | smoke |
+| 22 | 2026 | link_monitor | `link_monitor.v` | constant_plus_one | survived, equivalent |  |
+| 23 | 2026 | product_array | `mac_array.v` | bit_flip | caught | reinit_during_list |
+| 24 | 2026 | product_array | `mac_array.v` | constant_plus_one | caught | smoke |
+| 25 | 2026 | registers_log | `reg_bus.v` | constant_plus_one | caught | smoke |
+| 26 | 2026 | registers_log | `uart_log.v` | equal_to_unequal | caught | regs_uart_log |
+| 27 | 2026 | result_merge | `result_merge.v` | constant_plus_one | caught | smoke |
+| 28 | 2026 | result_merge | `result_merge.v` | equal_to_unequal | caught | top1_abort |
+| 29 | 2026 | sdram | `sdram_ctrl.v` | constant_plus_one | survived, equivalent |  |
+| 30 | 2026 | sdram | `sdram_ctrl.v` | negate_condition | survived, then caught | counters_idle (new case) |
+| 31 | 2026 | sequencer | `desc_seq.v` | constant_plus_one | caught | actwait_other_batch |
+| 32 | 2026 | sequencer | `desc_seq.v` | and_to_or | survived, open |  |
+| 33 | 2026 | top1 | `top1_unit.v` | and_to_or | caught | top1_abort |
+| 34 | 2026 | top1 | `top1_unit.v` | negate_condition | caught | top1_abort |
+| 35 | 2026 | unpack_crc | `weight_unpack.v` | constant_plus_one | caught | smoke |
+| 36 | 2026 | unpack_crc | `weight_unpack.v` | equal_to_unequal | caught | smoke |
+| 37 | 2027 | flash_boot | `boot_ctrl.v` | bit_flip | survived, equivalent |  |
+| 38 | 2027 | link_monitor | `link_monitor.v` | bit_flip | caught | smoke |
+| 39 | 2027 | sdram | `sdram_ctrl.v` | constant_plus_one | survived, equivalent |  |
+| 40 | 2028 | flash_boot | `flash_ctrl.v` | and_to_or | caught | smoke |
+| 41 | 2028 | sdram | `sdram_ctrl.v` | constant_plus_one | survived, equivalent |  |
+| 42 | 2029 | sdram | `sdram_ctrl.v` | negate_condition | caught | smoke |
+
+| Rows | Active | Caught | Survived | Equivalent | Dropped |
+|---|---|---|---|---|---|
+| all (1 to 42) | 34 | 32 | 2 (12, 32) | 7 | 1 |
+| this draw and its replacements (7 to 42) | 30 | 28 | 2 | 6 | 0 |
+
+Before `counters_idle` was added, 31 of the 34 active rows were caught
+(91.2%). With it, 32 of 34 are caught (94.1%), and 28 of the 30 active rows
+of this draw (93.3%). Every unit has at least one caught row. Equivalent
+and dropped rows are not counted as active.
+
+## Survivors
+
+Rows 12, 19, 22, 29, 30, 32, 37, 39 and 41 passed every case. Six of
+them are equivalent, one is now caught by a new case, and two are open.
+
+Row 30 (`sdram_ctrl.v`, the `LOAD` branch of the cycle category negated)
+put every cycle that matched no earlier category into `LOAD`. The
+categories still summed to `CYCLES`, and that sum was the only counter
+check. The new case `counters_idle` (`model/cases_mutants.py`) takes a
+snapshot of four idle channels after a session and requires `READ_DATA`,
+`LOAD`, `ROW_CHANGE`, `STARTUP`, `DESC_FETCH` and `FIFO_FULL` to read
+zero, as the interface chapter defines them. It passes on the RTL (46
+passed, 0 failed, 15.1 s) and catches row 30.
+
+    channel 0 counters: read 0 load 0 refresh 14254 row 0 startup 0 descriptor 0 fifo_full 0 no_work 135793 cycles 150047
+
+Rows 19, 22, 29, 37, 39 and 41 are equivalent, with the reason in the
+status column, and each was replaced by a draw for its unit. Four of them
+change a reset or initial value that is overwritten before it is read
+(rows 19, 37, 39 and 41), row 22 moves one state code to an unused value,
+and row 29 changes `sd_a[0]` in the first SDRAM cycle after configuration
+only, while CKE is low and the command is a NOP. The SDRAM unit needed
+three replacement draws and the flash unit two, because most of their
+candidate lines are reset assignments.
+
+Row 12 (`mxv_top.v`, `image_ready` built with `||` instead of `&&`)
+differs only while PLL B is locked and a channel's SDRAM is not ready, or
+the reverse. No host access in the testbench falls in such a window. The
+bridge leaves reset 1 ms after configuration, and the SDRAM has been ready
+since 102 us. A reinitialisation keeps `ready` low for about 30 SDRAM
+cycles, and a forced SDRAM reset or a PLL lock drop stops the host script
+or drops the link. The fault is not equivalent, because a confirm key
+written during a reinitialisation would be taken. A testbench hook that
+holds one channel's `ready` low while the host reads bit 7 of
+`BOOT_STATUS` would catch it. The row stays active, so `make mutants-full`
+fails.
+
+Row 32 (`desc_seq.v`, the top-1 entry allocation taken on `matvec_start
+|| top1`) writes the entry's channel mask and the allocation registers on
+every `MATVEC` start and whenever the top-1 bit is set. The allocation
+registers are read only with `top1_alloc`, which is unchanged, and a free
+entry's mask is written again when it is allocated. Only with all four
+entries busy does the allocation pointer name a busy entry. A fifth top-1
+`MATVEC` waiting there changes nothing, because no `FENCE` is evaluated
+while it waits, but a non-top-1 `MATVEC` replaces that entry's mask, so a `FENCE` whose
+mask meets only the old mask stops waiting for that job's `TOP1` frame. No
+case issues a non-top-1 `MATVEC` while four top-1 jobs are in flight and
+then fences part of the channels. The card model settles every queued job
+at any `FENCE`, whatever its mask, so such a case needs the model to follow
+the fence mask first. The row stays active, so `make mutants-full` fails.
+
+## Changes to the check
+
+Four faults of `tools/mutate.py` itself were found and fixed before or
+during the run, each with a case in `tests/test_mutate.py`.
+
+- Any failing detector command counted as a catch. A copy without one of
+  its case files, a missing tool or a crash would have "caught" every
+  mutant. A row is now caught only by a line `FAIL top ...` from the
+  simulation runner or `FAULT ...` from the pin check, and anything else is
+  an error.
+- The copy took only committed files, while the case list was read from the
+  working tree. A new, uncommitted case folder was therefore missing in
+  every copy and caught every mutant through the missing file. The copy now
+  takes the working tree as `git ls-files --cached --others
+  --exclude-standard` lists it.
+- The case list left out the reset variants that `make sim` runs (domain
+  resets and clock stops in mid-traffic). They now follow the cases, so a
+  fault that only a reset in mid-traffic shows is still caught.
+- A line that two operators match could be drawn twice in one unit. A
+  repeated line is now replaced by another draw, which left the draw of seed
+  2026 unchanged. `--units` was added for the replacement draws.
+
+## CI subset
+
+Rows 2, 4, 5, 6, 7 and 14 have scope `ci` and run in `make mutants`.
+Rows 2 and 7 are caught by smoke, row 5 by `crc_restart` (the 14th case),
+row 6 by `batch_cut_same_session` (the 10th) and rows 4 and 14 by the pin
+check, so CI gains one more Verilator build and smoke run for row 7. The
+set was not timed in CI in this run. The other 28 active rows have scope
+`full` and run in `make mutants-full`.
+
+## Not run or not decided
+
+- The check as a whole (`make mutants-full`) fails, because rows 12 and 32
+  survive. They are open and need the testbench hook and the model change
+  described above.
+- Rows 2 to 36, except 26, ran before the reset variants joined the
+  detector, and most of them before `counters_idle` existed. Rows caught
+  then are caught by the same case now. For the rows that passed every case (12, 19, 22, 29 and
+  32), the variants and `counters_idle` were run afterwards on the same
+  mutants through the check's own row function, and every one passed. Row
+  22 ran its first 60 cases in the stopped whole-draw check and the rest
+  in that way.
+- The `ci` set was not timed as a whole.
+- The gate-level, four-state and full-length runs are not part of any
+  detector, so a fault that only they would show is not counted.
