@@ -349,6 +349,14 @@ Case                           Size, KB  Shows
                                          frames: ``ENGINE_WAIT`` must stay 0
 ``review_wait_score_only``      129       the same list with a score ``MATVEC`` second, the control
                                          of the case above
+``counters_idle``              4         a counter snapshot of four idle channels: ``READ_DATA``,
+                                         ``LOAD``, ``ROW_CHANGE``, ``STARTUP``, ``DESC_FETCH`` and
+                                         ``FIFO_FULL`` read zero
+``boot_not_ready``             1         ``BOOT_STATUS`` bit 7 clear while the testbench holds
+                                         channel 1 not ready (``+not_ready=1``)
+``top1_fence_mask``            92        four top-1 jobs hold every merge entry behind a stalled
+                                         host, then a score ``MATVEC``, ``FENCE 0x2`` and a bad
+                                         opcode: the first ``TOP1`` frame leaves before the halt
 ``split_header``               3         frames that pause right after their type word or between
                                          their collected words, and a bad ``LOAD`` paused the same way
 ``bad_payload``                6         ``BAD_FRAME`` from the payload checks of ``LOAD``,

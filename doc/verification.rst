@@ -577,9 +577,11 @@ four copies at a time.
 
 The draw of seed 2026 and its replacements (seeds 2027 to 2029) were run on
 86191e1, as recorded with every row's outcome in ``runs/planted-faults.md``.
-32 of the 34 active rows were caught, one of them by ``counters_idle``,
-which was written for it. Rows 12 and 32 survive and are open, so
-``make mutants-full`` fails.
+31 of the 34 active rows were caught by the cases of that run. The three
+survivors that are not equivalent each got a case that catches them:
+``counters_idle`` (row 30), ``boot_not_ready`` (row 12, with the testbench
+holding channel 1 not ready) and ``top1_fence_mask`` (row 32), so all 34
+are caught.
 
 Routed timing
 -------------
@@ -752,6 +754,9 @@ top smoke_flash_bus_reset      flash clock changes only at bus clock edges      
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                3,459 paths, 0 faults
 budget                         interface margins from the timing database           interface budgets          passes (release run)
+top counters_idle,             idle counter categories, image ready gating, a       planted faults             passes (CI)
+boot_not_ready,                partial FENCE against four top-1 entries
+top1_fence_mask
 top full_top1_8192             8,192-square matrix in top-1 mode at 70% or better   rate, top-1 slot budget    passes (release run)
 top full_top1_vocab            32,000 x 2,048 in top-1 mode at 70% or better        rate, top-1 slot budget    passes (release run)
 top full_top1_65535            65,535 rows at K = 32, ``FIFO_FULL`` zero            top-1 slot budget          passes (release run)

@@ -378,6 +378,18 @@ module tb_top #(
         end
     end
 
+    // +not_ready=1 holds channel 1's initialised flag low in the engine domain, so image_ready must
+    // read clear in BOOT_STATUS while the other channels and the plls are up
+    integer not_ready = 0;
+
+    initial begin
+        given = $value$plusargs("not_ready=%d", not_ready);
+        if (not_ready) begin
+            $display("channel 1 held not ready in the engine domain");
+            force dut.channel1.ready_sync.stable = 1'b0;
+        end
+    end
+
     // with +first_command, a WRITE to channel 1 waits at the command port from the first engine
     // cycle after each reset of the channel's controller or fifos, until it is taken
     localparam [24:0] COMMAND_BASE = 25'h1FFFF00;

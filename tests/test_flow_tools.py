@@ -448,3 +448,11 @@ def test_sim_jobs_count_sees_unbounded_pools(tmp_path, monkeypatch):
     monkeypatch.setattr(module, "sim_slot", contextlib.nullcontext)
     run_everything(module)
     assert counts["most"] > 2
+
+
+def test_placement_shares_need_every_unit(tmp_path):
+    cells = {"channel0.array.sum_TRELLIS_FF_Q": {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X10/Y10/FF0"}}}
+    routed = tmp_path / "routed.json"
+    routed.write_text(json.dumps({"modules": {"mxv_top": {"cells": cells}}}))
+    result = run("placement_png.py", routed, tmp_path / "placement.png", "--shares")
+    assert result.returncode != 0 and "no placed cell of channel0.accumulator" in result.stderr

@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", type=Path)
     parser.add_argument("png", type=Path)
+    parser.add_argument("--shares", action="store_true", help="print each channel unit's share inside its quadrant")
     args = parser.parse_args()
 
     design = json.loads(args.routed.read_text())
@@ -96,7 +97,7 @@ def main():
     print(f"{len(placed)} cells, {rams} block RAMs drawn into {args.png} ({width}x{height}, {size} bytes)")
 
     # share of each channel unit's cells inside its clock quadrant
-    for channel, (left, upper) in enumerate(QUADRANTS):
+    for channel, (left, upper) in enumerate(QUADRANTS if args.shares else []):
         for unit in UNITS:
             inside = total = 0
             for name, cell in cells.items():

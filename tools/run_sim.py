@@ -129,6 +129,7 @@ NEGATIVE = [
     ("top", "boot_confirm_timeout", ["+prog_pulse_cycles=99"], r"prog_n pulse is not"),
     ("top", "boot_protect", ["+flash_protected=0"], r"protected writes"),
     ("top", "top1_order", ["+corrupt_expect=17"], r"mismatch in word"),
+    ("top", "boot_not_ready", ["+not_ready=0"], r"mismatch in word"),
     ("top", "top1_mixed", ["+reorder_top1"], r"mismatch in word"),
 ]
 
@@ -459,7 +460,7 @@ TOP1_FULL = {
 }
 
 # the error log case waits 2.5 ms for each of its six lines
-CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"]}
+CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"], "boot_not_ready": ["+not_ready=1"]}
 
 
 # committed cases run again with a disturbance in mid-traffic, then the whole script once more

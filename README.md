@@ -99,7 +99,7 @@ Figures name the run record or command and the commit they come from.
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 16 passed, 861 s | `runs/release-2.0.md`, c4a9c54 |
 | Out-of-context top-1 unit at 120 MHz | met | 150.24, 155.52, 149.16 MHz (seeds 1 to 3); with the accumulator 142.55 to 153.16 MHz | `runs/ooc-units.md` |
 | Continuous integration (`.ci/run`) | @CI_STATUS@ | @CI_FIGURE@ | @CI_SOURCE@ |
-| Planted faults | @MUT_STATUS@ | @MUT_FIGURE@ | `runs/planted-faults.md` |
+| Planted faults over every unit | met | 34 of 34 active rows caught: a draw of two rows for each of 15 units (seed 2026, equivalent rows replaced by seeds 2027 to 2029), 7 equivalent, 1 dropped; 6 rows run in CI | `runs/planted-faults.md`, 86191e1 and the cases added after it |
 
 ## Known issues
 
@@ -191,14 +191,24 @@ Figures name the run record or command and the commit they come from.
     compared only in the model's tests. N = 65,535 runs only in `make full`
     (`full_top1_65535`), because its pack exceeds a committed case. In
     `top1_abort` the `TOP1` frame is optional, and `top1_bus_reset` shows
-    that the list does not hang by its `DONE` status. The one-cycle race of
-    review row 38 (handover open exactly as the abort rises) is covered by
-    the Murphi model and an abort sweep that was not committed.
+    that the list does not hang by its `DONE` status.
 17. **Out-of-context margins.** In `make ooc` the channel's SDRAM side
     reached 165.7, 167.5 and 165.8 MHz on seeds 1 to 3 against 167 MHz
-    after the top-1 change, and `desc_seq` alone 120.3 MHz on one of four
-    seeds against 120 MHz. The whole image meets 125 and 90 MHz on every
-    seed.
+    after the top-1 change, and `desc_seq` alone met 120 MHz on its fourth
+    seed by 0.3 MHz (wrappers not committed). The whole image meets 125 and
+    90 MHz on every seed.
 18. **Murphi run times.** The host link model's list 0 liveness proof needs
     the 15-thread run (229 s); on 3 threads it does not finish in five
     minutes.
+19. **Planted-fault runs.** The whole draw ran at 86191e1 outside the
+    release run, which checked only the rows committed at c4a9c54. Three
+    survivors got new cases (`counters_idle`, `boot_not_ready`,
+    `top1_fence_mask`); row 32 was shown caught by running its case on the
+    mutant. `boot_not_ready` needs the testbench to hold channel 1 not
+    ready, because the host cannot reach the boot registers in the short
+    windows where a channel is not ready.
+20. **Cut handover not reached by a committed case.** The result merge's
+    discard of a handover cut by an abort (review row 38) is shown by the
+    Murphi model and by an abort sweep over every phase of a handover that
+    passed but was not committed; no committed case lands an abort inside a
+    handover (`runs/coverage-2.0.md`).

@@ -38,7 +38,7 @@ run again. "Caught by" is the first case that failed.
 | 9 | 2026 | act_bank | `act_bank.v` | and_to_or | caught | k8192 |
 | 10 | 2026 | act_bank | `act_bank.v` | negate_condition | caught | smoke |
 | 11 | 2026 | clocks_top | `mxv_channel.v` | negate_condition | caught | top1_abort |
-| 12 | 2026 | clocks_top | `mxv_top.v` | and_to_or | survived, open |  |
+| 12 | 2026 | clocks_top | `mxv_top.v` | and_to_or | survived, then caught | boot_not_ready (new case) |
 | 13 | 2026 | constraints | `mxv_top.lpf` | lpf_move_pin | caught | check_pins |
 | 14 | 2026 | constraints | `mxv_top.lpf` | lpf_move_pin | caught | check_pins |
 | 15 | 2026 | crossing_cells | `gray_sync.v` | negate_condition | caught | smoke |
@@ -58,7 +58,7 @@ run again. "Caught by" is the first case that failed.
 | 29 | 2026 | sdram | `sdram_ctrl.v` | constant_plus_one | survived, equivalent |  |
 | 30 | 2026 | sdram | `sdram_ctrl.v` | negate_condition | survived, then caught | counters_idle (new case) |
 | 31 | 2026 | sequencer | `desc_seq.v` | constant_plus_one | caught | actwait_other_batch |
-| 32 | 2026 | sequencer | `desc_seq.v` | and_to_or | survived, open |  |
+| 32 | 2026 | sequencer | `desc_seq.v` | and_to_or | survived, then caught | top1_fence_mask (new case) |
 | 33 | 2026 | top1 | `top1_unit.v` | and_to_or | caught | top1_abort |
 | 34 | 2026 | top1 | `top1_unit.v` | negate_condition | caught | top1_abort |
 | 35 | 2026 | unpack_crc | `weight_unpack.v` | constant_plus_one | caught | smoke |
@@ -72,18 +72,19 @@ run again. "Caught by" is the first case that failed.
 
 | Rows | Active | Caught | Survived | Equivalent | Dropped |
 |---|---|---|---|---|---|
-| all (1 to 42) | 34 | 32 | 2 (12, 32) | 7 | 1 |
-| this draw and its replacements (7 to 42) | 30 | 28 | 2 | 6 | 0 |
+| all (1 to 42) | 34 | 34 | 0 | 7 | 1 |
+| this draw and its replacements (7 to 42) | 30 | 30 | 0 | 6 | 0 |
 
-Before `counters_idle` was added, 31 of the 34 active rows were caught
-(91.2%). With it, 32 of 34 are caught (94.1%), and 28 of the 30 active rows
-of this draw (93.3%). Every unit has at least one caught row. Equivalent
-and dropped rows are not counted as active.
+Against the cases of the draw's run, 31 of the 34 active rows were caught
+(91.2%). The three survivors that are not equivalent each got a case that
+catches them (`counters_idle`, `boot_not_ready`, `top1_fence_mask`), so all
+34 are caught now. Every unit has at least one caught row. Equivalent and
+dropped rows are not counted as active.
 
 ## Survivors
 
 Rows 12, 19, 22, 29, 30, 32, 37, 39 and 41 passed every case. Six of
-them are equivalent, one is now caught by a new case, and two are open.
+them are equivalent, and the other three are now caught by new cases.
 
 Row 30 (`sdram_ctrl.v`, the `LOAD` branch of the cycle category negated)
 put every cycle that matched no earlier category into `LOAD`. The
@@ -114,8 +115,11 @@ cycles, and a forced SDRAM reset or a PLL lock drop stops the host script
 or drops the link. The fault is not equivalent, because a confirm key
 written during a reinitialisation would be taken. A testbench hook that
 holds one channel's `ready` low while the host reads bit 7 of
-`BOOT_STATUS` would catch it. The row stays active, so `make mutants-full`
-fails.
+`BOOT_STATUS` catches it: the testbench plusarg `+not_ready=1` forces
+channel 1's engine-side ready flag low, and the case `boot_not_ready`
+expects `BOOT_STATUS` to read `0x201` (bit 7 clear). Without the force the
+case fails (negative test `boot_not_ready +not_ready=0`), and with row 12
+applied it fails too.
 
 Row 32 (`desc_seq.v`, the top-1 entry allocation taken on `matvec_start
 || top1`) writes the entry's channel mask and the allocation registers on
@@ -128,8 +132,13 @@ while it waits, but a non-top-1 `MATVEC` replaces that entry's mask, so a `FENCE
 mask meets only the old mask stops waiting for that job's `TOP1` frame. No
 case issues a non-top-1 `MATVEC` while four top-1 jobs are in flight and
 then fences part of the channels. The card model settles every queued job
-at any `FENCE`, whatever its mask, so such a case needs the model to follow
-the fence mask first. The row stays active, so `make mutants-full` fails.
+at any `FENCE`, whatever its mask, so the case `top1_fence_mask` marks the
+frames that the partial fence does not wait for as optional. Four top-1
+jobs hold every entry behind a stalled host, a score `MATVEC` on channel 0
+follows, then `FENCE 0x2` and a bad opcode. The first job's `TOP1` frame
+must leave before the halt. With row 32 applied the fence passes at once,
+the halt drops that frame, and the case fails with `record 3 (TOP1) never
+arrived`.
 
 ## Changes to the check
 
@@ -164,9 +173,8 @@ set was not timed in CI in this run. The other 28 active rows have scope
 
 ## Not run or not decided
 
-- The check as a whole (`make mutants-full`) fails, because rows 12 and 32
-  survive. They are open and need the testbench hook and the model change
-  described above.
+- Rows 12 and 32 were shown caught by running their new case on the
+  mutant, not by a second run of the whole check.
 - Rows 2 to 36, except 26, ran before the reset variants joined the
   detector, and most of them before `counters_idle` existed. Rows caught
   then are caught by the same case now. For the rows that passed every case (12, 19, 22, 29 and

@@ -65,7 +65,7 @@ read capture setup (0.577 ns), on the figures marked as assumed in
 ## Placement
 
 `release-2.0-seed1.png` shows seed 1, each channel in its own colour and the
-block RAM sites framed. `tools/placement_png.py` counts each unit's cells
+block RAM sites framed. `tools/placement_png.py --shares` counts each unit's cells
 inside its channel's clock quadrant:
 
 | Channel | Product array | Accumulator | Top-1 unit |
