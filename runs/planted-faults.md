@@ -173,8 +173,11 @@ set was not timed in CI in this run. The other 28 active rows have scope
 
 ## Not run or not decided
 
-- Rows 12 and 32 were shown caught by running their new case on the
-  mutant, not by a second run of the whole check.
+- Row 12 was shown caught by the check itself on a table of rows 4, 12
+  and 14 (`3 of 3 active rows caught`, row 12 by `top boot_not_ready`).
+  Row 32 was shown caught by running `top1_fence_mask` on the mutant
+  (`record 3 (TOP1) never arrived`), not by a second run of the whole
+  check.
 - Rows 2 to 36, except 26, ran before the reset variants joined the
   detector, and most of them before `counters_idle` existed. Rows caught
   then are caught by the same case now. For the rows that passed every case (12, 19, 22, 29 and
