@@ -59,7 +59,7 @@ pack: $(BUILD)/synth/mxv_top.json
 	grep -q 'Info: Device utilisation' $(BUILD)/synth/pack.log
 
 mutants:
-	$(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope ci
+	$(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope ci --jobs 4
 
 # the whole draw, four mutant copies at once sharing the simulation slots
 mutants-full:

@@ -24,7 +24,7 @@ decided something.
 
 `.ci/run` installs what it uses and runs
 
-    make test
+    make -j4 test
 
 which lints the RTL with Verilator, runs the model's and the flow tools'
 unit tests with pytest, checks the pin plan against the Trellis database,
@@ -33,7 +33,8 @@ every top-level case and variant and the boot cases in Verilator against the
 model's expected frames, synthesizes the whole design with yosys, checks
 every clock crossing of the netlist against the crossing table, packs it
 with nextpnr-ecp5 on the real pins, and checks that the CI rows of the
-planted faults in `tests/mutants.tsv` are caught.
+planted faults in `tests/mutants.tsv` are caught. The simulations of all
+steps share the `SIM_JOBS` slots, so the steps run side by side.
 
 Outside CI, `make model` runs the Murphi models (apt package rumur),
 `make ooc` places and routes units out of context, and `make -j10 full`
