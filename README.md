@@ -10,8 +10,9 @@ to the golden one. A `MATVEC` can return its running top-1 per vector (row
 index and value) instead of its scores.
 
 This is release 2.0. It adds the running top-1 and closes the image again on
-the pins of release 1.0. Every clock and hold meets timing on all four routed seeds, and both bitstreams and the flash image are built. The open points are listed under
-known issues below.
+the pins of release 1.0. Every clock and hold meets timing on all four
+routed seeds, and both bitstreams and the flash image are built. The open
+points are listed under known issues below.
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
@@ -99,12 +100,12 @@ Figures name the run record or command and the commit they come from.
 | Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, 14 passed | `runs/release-2.0.md`, c4a9c54 |
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 16 passed, 861 s | `runs/release-2.0.md`, c4a9c54 |
 | Out-of-context top-1 unit at 120 MHz | met | 150.24, 155.52, 149.16 MHz (seeds 1 to 3); with the accumulator 142.55 to 153.16 MHz | `runs/ooc-units.md` |
-| Continuous integration (`.ci/run`) | @CI_STATUS@ | @CI_FIGURE@ | @CI_SOURCE@ |
+| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 17 min 42 s, apt and pip steps included | `runs/verification-runs.md`, 247f0e6 |
 | Planted faults over every unit | met | 34 of 34 active rows caught: a draw of two rows for each of 15 units (seed 2026, equivalent rows replaced by seeds 2027 to 2029), 7 equivalent, 1 dropped; 6 rows run in CI | `runs/planted-faults.md`, 86191e1 and the cases added after it |
 
 ## Known issues
 
-1. **Logic above the estimate.** LUTEQ LUT equivalents against the 44,000
+1. **Logic above the estimate.** 51,279 LUT equivalents (c4a9c54) against the 44,000
    of the requirements' unit table (46,002 in release 1.0). The top-1 units
    add about 3,800 flip-flops and 2,900 LUT4 over the four channels, and the
    result merge's entry table about 850 LUT4.

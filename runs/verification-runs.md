@@ -37,3 +37,12 @@ each case that cut a frame opened a new session afterwards; the case
 | 850761f | `make -k test` | failed `unit sdram_ctrl_cases` (warm reset) and `top reset_traffic_oscillator` | the SDRAM warm-start fault of review row 22, fixed in f3322c3 |
 | c4cb9d7 | `.ci/run`, empty HOME | failed at `negative` | two negative tests in threads of one process wrote the filtered primitive library through one temporary name; the name now carries the thread (80798f4) |
 | 80798f4 | `.ci/run`, empty HOME | passed in 20 min 48 s, apt and pip included | |
+
+## Clean-clone CI for release 2.0
+
+`.ci/run` with an empty `HOME` on fresh clones:
+
+| Commit | Command | Result | Cause and fix |
+|---|---|---|---|
+| 67e236c | `.ci/run` (`make test`) | passed in 37 min 34 s | the new top-1, error-path, phase and planted-fault cases run one step after another, and the six planted faults one copy at a time (17 min); CI now runs the steps side by side (`make -j4 test`) and the planted faults four copies at a time (247f0e6) |
+| 247f0e6 | `.ci/run` (`make -j4 test`), empty HOME | passed in 17 min 42 s, apt and pip included | |
