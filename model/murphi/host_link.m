@@ -314,7 +314,7 @@ begin
   return index;
 end;
 
--- bridge helpers
+-- bridge procedures
 
 -- words that the host writes during a usb domain reset wait in the bridge
 function RxRoom(words: 0..2): boolean;
@@ -401,7 +401,7 @@ begin
   end;
 end;
 
--- host helpers
+-- host procedures
 
 procedure HostForget();
 begin
@@ -540,7 +540,7 @@ begin
   end;
 end;
 
--- card helpers
+-- card procedures
 
 function ChannelIdle(c: Channel): boolean;
 begin

@@ -222,7 +222,7 @@ module tb_sdram_ctrl_cases;
         cycle = cycle + 1;
     end
 
-    // helpers, driven and read at the falling edge, away from the monitor
+    // tasks, driven and read at the falling edge, away from the monitor
     task stream(input [24:0] address, input integer words);
         begin
             scmd_queue[(scmd_head + scmd_count) % 16] = {words[31:0], address};
