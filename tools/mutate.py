@@ -31,12 +31,13 @@ LPF_OPERATORS = ["lpf_move_pin", "lpf_io_type", "lpf_drop_line"]
 # a mutant is caught when a command of its detector fails with one of the detector's own failure lines
 # every committed top-level and boot case, smoke first, then the reset variants that make sim runs,
 # stopping at the first that fails
-SIM_CASES = ["smoke"] + sorted(path.parent.name for path in (ROOT / "tests" / "cases").glob("*/case.txt")
-                               if path.parent.name != "smoke")
 _runner = importlib.util.spec_from_file_location("run_sim", ROOT / "tools" / "run_sim.py")
 run_sim = importlib.util.module_from_spec(_runner)
 _runner.loader.exec_module(run_sim)
-SIM_CASES += sorted(run_sim.VARIANTS)
+# the runner's own case lists, so a case counts here exactly when make sim runs it
+_cases = [name for name in run_sim.case_names("all") if name not in run_sim.VARIANTS]
+SIM_CASES = (["smoke"] + sorted(set(_cases + run_sim.boot_case_names()) - {"smoke"})
+             + sorted(run_sim.VARIANTS))
 DETECTORS = {
     "sim": [[sys.executable, "tools/run_sim.py", "top", case, "--sim", "verilator"] for case in SIM_CASES],
     "pins": [[sys.executable, "tools/check_pins.py", "constraints/mxv_top.lpf"]],
