@@ -76,17 +76,17 @@ Figures name the run record or command and the commit they come from.
 | Item | Status | Figure | Source |
 |---|---|---|---|
 | Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 c4a9c54 -- constraints/mxv_top.lpf` empty | `runs/release-2.0.md`, c4a9c54 |
-| Bit-exact model with top-1 | met | adder against numpy float32 on 210,000 pairs, top-1 against `numpy.argmax` on 400 arrays and over random tile and channel orders | `make pytest`, CI |
-| Host link Murphi model | met | lists 0 and 1 as in release 1.0; list 2 (top-1 join) decided in three configurations, largest 8,444,092 states in 195 s; four broken variants fail | `runs/murphi-host-link.md` |
+| Bit-exact model with top-1 | met | adder against numpy float32 on 210,000 pairs, top-1 against `numpy.argmax` on 400 arrays and over random tile and channel orders | `make pytest`, CI at 247f0e6 |
+| Host link Murphi model | met | lists 0 and 1 as in release 1.0; list 2 (top-1 join) decided in three configurations, largest 8,444,092 states in 195 s; four broken variants fail | `runs/murphi-host-link.md`, model as landed in ed8acc0 |
 | SDRAM pipeline Murphi model | met, SDRAM side unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
-| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, among them 11 top-1 cases, 5 top-1 reset variants, the top-1 boot case and the two wait-booking cases | `make sim`, c4a9c54 |
-| Top-1 and score MATVECs in one list | met | `top1_mixed`, `top1_entries`, `top1_stream` | `make sim`, c4a9c54 |
+| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, among them 11 top-1 cases, 5 top-1 reset variants, the top-1 boot case, the two wait-booking cases and the planted-fault cases | `make sim` in CI at 247f0e6; every case of c4a9c54 also in the release run's coverage step |
+| Top-1 and score MATVECs in one list | met | `top1_mixed`, `top1_entries`, `top1_stream`, `top1_fence_mask` | `make sim` in CI at 247f0e6 |
 | 8,192-square matrix at 70% of peak | met | 98.3% of the cycles carry read data, `FIFO_FULL` 0, counters sum | `runs/release-2.0.md`, c4a9c54 |
 | Vocabulary projection 32,000 x 2,048 in top-1 mode at 70% | met | 98.3%, `FIFO_FULL` 0, index and value match the model | `runs/release-2.0.md`, c4a9c54 |
 | 8,192-square and N = 65,535 in top-1 mode | met | 98.3%, `FIFO_FULL` 0 on every channel | `runs/release-2.0.md`, c4a9c54 |
-| Each reset alone, first-cycle access, weights kept | met | bus, SDRAM, engine, bridge and oscillator resets in mid-traffic, and each during a top-1 job | `make sim`, c4a9c54 |
+| Each reset alone, first-cycle access, weights kept | met | bus, SDRAM, engine, bridge and oscillator resets in mid-traffic, and each during a top-1 job | `make sim` in CI at 247f0e6 |
 | SDRAM pins change only at clock edges through a reset | met | 16 reset phases, no mixed command, the `MATVEC` after each matches | `runs/reset-pins.md`, `runs/release-2.0.md` |
-| Flash update and golden fallback | met in simulation | install, host confirm, time-out reload, attempt limit, bad magic, failed write, flash time-out, protected sectors, `NOT_VERIFIED`, `RECORD_FULL`; races in the boot control unit bench | `make sim`, `make unit`, c4a9c54 |
+| Flash update and golden fallback | met in simulation | install, host confirm, time-out reload, attempt limit, bad magic, failed write, flash time-out, protected sectors, `NOT_VERIFIED`, `RECORD_FULL`; races in the boot control unit bench | `make sim` and `make unit` in CI at 247f0e6 |
 | Synthesis of the whole design | met | 39,097 LUT4 + 6,091 CCU2C (51,279 LUT equivalents), 48,141 FF, 150 DP16KD, 0 MULT18X18D | `runs/release-2.0.md`, c4a9c54 |
 | clk_sdram at 125 MHz, routed | met | 139.47, 152.88, 141.76, 149.77 MHz (seeds 1 to 4) | `runs/release-2.0.md`, c4a9c54 |
 | clk_engine at 90 MHz, routed | met | 107.11, 110.71, 97.66, 114.22 MHz | `runs/release-2.0.md`, c4a9c54 |
@@ -99,7 +99,7 @@ Figures name the run record or command and the commit they come from.
 | Line coverage 90% | met | 98.7% (3,290 of 3,334 lines), top-1 unit 100%, every uncovered line named | `runs/coverage-2.0.md`, c4a9c54 |
 | Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, 14 passed | `runs/release-2.0.md`, c4a9c54 |
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 16 passed, 861 s | `runs/release-2.0.md`, c4a9c54 |
-| Out-of-context top-1 unit at 120 MHz | met | 150.24, 155.52, 149.16 MHz (seeds 1 to 3); with the accumulator 142.55 to 153.16 MHz | `runs/ooc-units.md` |
+| Out-of-context top-1 unit at 120 MHz | met | 150.24, 155.52, 149.16 MHz (seeds 1 to 3); with the accumulator 142.55 to 153.16 MHz | `runs/ooc-units.md`, RTL as landed in 0005145 (the accumulator's wait-booking output changed after, not rerun) |
 | Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 17 min 42 s, apt and pip steps included | `runs/verification-runs.md`, 247f0e6 |
 | Planted faults over every unit | met | 34 of 34 active rows caught: a draw of two rows for each of 15 units (seed 2026, equivalent rows replaced by seeds 2027 to 2029), 7 equivalent, 1 dropped; 6 rows run in CI | `runs/planted-faults.md`, 86191e1 and the cases added after it |
 

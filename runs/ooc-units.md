@@ -141,3 +141,21 @@ stream write and the stream FIFO's write pointer, as in the earlier runs,
 and the larger engine side changes their placement. That miss is open and
 was not worked on. Seed 4 was not run, nextpnr printed no hold analysis, and
 the full image was not placed and routed with the change.
+
+## Sequencer and result merge with the top-1 join
+
+`desc_seq` and `result_merge` were placed and routed alone at 120 MHz on
+seeds 1 to 4, each inside a wrapper that registers every port, on commit
+061a50d with the sequencer and merge side of the running top-1 added and
+not yet committed; that change landed unaltered in 9fdcf0d. The wrappers
+were not committed, so this run cannot be repeated from the repository.
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Release-1.0 RTL, same wrapper |
+|---|---|---|---|---|---|
+| `result_merge` | 138.5 | 132.4 | 143.1 | 141.3 | 167.5 (seed 1) |
+| `desc_seq` | 134.6 | 123.8 | 121.3 | 120.3 | 127.3 and 135.0 (seeds 2 and 3) |
+
+`desc_seq` meets 120 MHz on seed 4 by 0.3 MHz. Its worst path is release-1.0
+logic, from the descriptor words through the opcode check and the `NOTIFY`
+and halt decisions into the frame queue. The whole image meets 90 MHz on
+every seed (`release-2.0.md`).

@@ -105,6 +105,24 @@ SDRAM cycles.
 | update, seed 1 | 1,585,048 bytes (compressed) | `--bootaddr 0` |
 | flash image | 16,777,216 bytes, boot record version `0x00010002`, 240 free slots | |
 
+## Before the release run
+
+A trial of `make -j4 pnr-seeds` at 86191e1 (the top-1 RTL before the
+wait-booking fix and the review cases) met every clock and hold on four
+seeds, so the release run was started without changes to the flow:
+
+| Clock | Seeds 1-4 at 86191e1 (MHz) |
+|---|---|
+| clk_sdram | 137.16, 143.08, 147.17, 144.30 |
+| clk_engine | 107.32, 98.49, 105.43, 110.51 |
+| clk_usb | 123.20, 115.47, 122.01, 123.08 |
+| clk_bus | 101.71, 98.68, 101.14, 100.79 |
+
+On the same commit, `make rate` passed all four full-length cases and the
+four-state smoke run passed (16 checks, 683.9 s). `make budget` and
+`make crossings` on the trial's seed 1 passed. The gate-level run of that
+commit was stopped before it ended, because the release run repeats it.
+
 ## Not checked or failed
 
 Nothing failed. The planted-fault step ran only the rows committed at
