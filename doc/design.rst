@@ -114,15 +114,17 @@ Clocks
 ==================  =========  ==================================  =============================================
 Clock               Frequency  Source                              Contents
 ==================  =========  ==================================  =============================================
-``clk_osc``         25 MHz     oscillator on B3, PLL A input       PLL reference only
+``clk_osc``         25 MHz     oscillator on B3, PLL A input       PLL A reference, both phase controllers
+                                                                   (``ref`` domain)
 ``clk_sdram``       125 MHz    PLL A CLKOP, VCO 750 MHz / 6        controllers, I/O registers, counters,
                                                                    stream FIFO write sides
-``clk_capture``     125 MHz    PLL A CLKOS, / 6, shifted           the forwarded SDRAM clocks only
+``clk_capture``     125 MHz    PLL A CLKOS, / 6, dynamic phase     the forwarded SDRAM clocks only
 ``clk_bus``         50 MHz     PLL A CLKOS2, / 15                  register bus, link monitor, flash, boot
 (reference)         25 MHz     PLL A CLKOS3, / 30                  reference of PLL B
 ``clk_engine``      90 MHz     PLL B CLKOP, VCO 720 MHz / 8        sequencer, host dispatch, banks, arrays,
                                                                    accumulators, result merge
-``clk_usb``         100 MHz    PLL C CLKOS, bridge clock on B29    bridge I/O, FIFO near sides
+``clk_usb``         100 MHz    PLL C CLKOS, bridge clock on B29,   bridge I/O, FIFO near sides
+                               dynamic phase
 ==================  =========  ==================================  =============================================
 
 B3 and B29 are PLL inputs rather than global clock inputs, so each feeds the
@@ -143,6 +145,108 @@ from one clock. Every SDRAM I/O register is therefore placed on
 clock, which ``clk_capture`` drives through an ODDRX1F and nothing else. No
 fabric path crosses between ``clk_sdram`` and ``clk_capture``. The phase and
 its margins are derived in the SDRAM chapter.
+
+Dynamic phase
+~~~~~~~~~~~~~
+
+The CLKOS outputs of PLL A (``clk_capture``) and PLL C (``clk_usb``) are
+built with ``DPHASE_SOURCE`` and ``PLLRST_ENA`` enabled, so that the card can
+move each phase at run time and find it by training. A phase controller
+(``rtl/top/phase_ctrl.v``) drives each PLL's phase and reset inputs. It keeps
+the PLL's offset from its built phase in fine steps of one eighth of a VCO
+period. A positive offset is later and a negative one earlier. The ranges
+are parameters of ``clk_rst`` and are derived by the interface budgets.
+
+===============  ==========  ==================  =========  ==================================
+Clock            VCO         Fine step           Range      Parameters
+===============  ==========  ==================  =========  ==================================
+``clk_capture``  750 MHz     0.167 ns            -6 to +13  ``CAPTURE_OFFSET_MIN``, ``_MAX``
+``clk_usb``      600 MHz     0.208 ns            -7 to +13  ``USB_OFFSET_MIN``, ``_MAX``
+===============  ==========  ==================  =========  ==================================
+
+A step shortens or lengthens one period of the moving clock by one fine
+step. Each moving clock times only against itself, and its crossings are
+asynchronous or, for ``clk_capture``, end at the pads, so no internal path
+depends on the phase.
+
+The port use below follows the ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and
+Usage Guide, section "Dynamic Phase Adjustment". That guide could not be
+read for this design, so every line of the table is assumed and must be
+checked against it before the image goes to a board.
+
+==================  ===============================================================
+PLL input           Use (assumed)
+==================  ===============================================================
+``PHASESEL[1:0]``   ``2'b00`` selects CLKOS, tied
+``PHASEDIR``        0 delays (later), 1 advances (earlier)
+``PHASESTEP``       idles high. One step is a low pulse of 4 ``clk_osc`` cycles
+                    (160 ns) and takes effect at the rising edge that ends it
+``PHASELOADREG``    held low
+``RST``             high returns the PLL to its built phase and drops ``LOCK``
+==================  ===============================================================
+
+``PHASEDIR`` is set 4 cycles before the pulse and held for 4 cycles after
+it, and one cycle decides the next step, so a step takes 13 ``clk_osc``
+cycles (520 ns) and consecutive pulses are 9 cycles apart. The whole
+``clk_capture`` range of 19 steps is crossed in 9.9 us.
+
+Phase controller
+~~~~~~~~~~~~~~~~
+
+Both controllers run on ``clk_osc``, which no PLL can stop, and are the
+only logic of the ``ref`` domain. That domain has no reset. The offset, the
+trained flag, the trained offset and every other register of the controller
+take their values from configuration alone, so that no logic reset can
+leave a controller and its PLL in disagreement. At configuration the offset
+is 0 and the first lock needs no PLL reset.
+
+A trainer moves the phase through a four-phase level handshake whose idle
+values are its reset values, so a trainer reset in the middle of a request
+is harmless. The ``capture_`` signals serve the SDRAM trainer and the
+``usb_phase_`` signals the bridge trainer.
+
+=============================  =========  ========  ===================================================
+Signal                         Direction  Width     Meaning
+=============================  =========  ========  ===================================================
+``*_request``                  in         1         level, a move is wanted
+``*_request_offset``           in         8         signed offset, stable while ``request`` is high
+``*_request_commit``           in         1         stable while ``request`` is high. When set, the
+                                                    trained flag is set and the offset recorded as the
+                                                    trained offset once the move is done
+``*_acknowledge``              out        1         high once the move is done and the PLL locked, low
+                                                    after ``request`` falls
+``capture_offset``,            out        8         present offset
+``usb_phase_offset``
+``*_trained``                  out        1         a committed move has been made since configuration
+``*_trained_offset``           out        8         offset of the last committed move
+=============================  =========  ========  ===================================================
+
+A requested offset outside the range is clamped to it. The controller steps
+one fine step at a time toward the target and updates the offset at the
+rising edge of each pulse. A trainer that was reset waits for
+``acknowledge`` low before it makes a new request. A request withdrawn in
+the middle of a move still completes the move, and it is not acknowledged.
+
+Loss of lock
+~~~~~~~~~~~~
+
+The usage guide could not be read here, so the phase of a PLL after a loss
+of lock is taken as unknown. When lock returns after a loss, the controller
+holds the PLL's ``RST`` high for 16 ``clk_osc`` cycles and clears its offset
+in the same cycle. It then waits for lock and, if the trained flag is set,
+steps back to the trained offset. Only then does ``restored`` rise. The
+drop of ``LOCK`` that the controller causes with its own reset is not a new
+loss, and neither is the time before the PLL locks again. ``LOCK`` is
+assumed to fall while ``RST`` is held, and the controller accepts the new
+lock only after it has seen it low.
+
+A loss in the middle of a step pulse lets the pulse run to its full width,
+because a shorter pulse is an illegal step. The step lands while the PLL is
+unlocked and is undone by the reset that follows. An interrupted request
+is served again once the phase is restored.
+
+``restored`` is low from the loss until the restore ends, and at
+configuration until the first lock. A trainer's own moves leave it high.
 
 Crossings
 ---------
@@ -167,6 +271,12 @@ Link activity                  usb to bus                 toggle flop reset at p
 Lost link                      bus to engine              level synchronizer
 Engine reset hold              sdram to engine reset      asynchronous assertion, synchronous release
 Resets                         pin, PLL locks             per-domain synchronizer
+Phase request                  trainer to ref, x2         level request through two flops, offset and
+                                                          commit held until acknowledge falls
+Phase acknowledge and state    ref to trainer, x2         level acknowledge through two flops, offset and
+                                                          flags read only after it
+Phase restored                 ref to sdram, bus, engine  asynchronous assertion with the other reset
+                               and usb resets             requests, synchronous release
 =============================  =========================  ================================================
 
 Both asynchronous FIFOs take their pointers from the same two modules.
@@ -206,7 +316,22 @@ counter shadow               held   the shadow changes only at a snapshot, and t
                                     bus address selects it
 fifo storage                 held   a word is read after its pointer has crossed,
                                     with a read address of the reading domain
+phase restored reset hold    reset  ``restored`` joins the other reset requests and
+                                    changes once per loss of lock
+phase request held           held   the trainer holds offset and commit until
+                                    acknowledge falls, and the controller loads
+                                    them only under the synchronized request
 ===========================  =====  ================================================
+
+The offset, trained flag and trained offset leave the ``ref`` domain under
+the same rule. They change only while a trainer's request is open, or while
+the controller restores its PLL and holds the domains on that clock in
+reset. A reader on the moving clock therefore samples them after the
+synchronized acknowledge or in the first cycle after its own reset ends,
+and a step comes at most every 13 ``clk_osc`` cycles, far longer than its
+two-flop delay. A reader in any other domain, such as the bus domain for
+``usb_phase_offset``, needs a copy held by a reader on the moving clock.
+The rows for those reads belong to their readers.
 
 nextpnr reports paths between clock domains but has no working false path,
 so ``make crossings`` bounds the routed delay of every crossing from the
@@ -227,22 +352,35 @@ side while either side is held.
 ===========  ==================================================  ==================================================
 Domain       Reset by                                            Effect on the domains it talks to
 ===========  ==================================================  ==================================================
-sdram        the reset pin or PLL A lock. A channel is also      the engine domain is reset with it and released
-             reinitialised by ``SDRAM_CTRL``, which is not a     as below. A reinitialise halts the channel's
-             reset but reruns initialisation                     work with ``CHANNEL_RESET``. SDRAM contents are
-                                                                 lost only by a power-up reset
-bus          the reset pin or PLL A lock                         a register request held by the engine is served
+sdram        the reset pin, PLL A lock, or PLL A's phase         the engine domain is reset with it and released
+             controller not restored. A channel is also          as below. A reinitialise halts the channel's
+             reinitialised by ``SDRAM_CTRL``, which is not a     work with ``CHANNEL_RESET``. SDRAM contents are
+             reset but reruns initialisation                     lost only by a power-up reset
+bus          the reset pin, PLL A lock, or PLL A's phase         a register request held by the engine is served
+             controller not restored
                                                                  after the reset. The link monitor starts again,
                                                                  so the usb domain is held and ``usb_rst_n``
                                                                  pulses
-engine       the reset pin, PLL A or PLL B lock; released only   each controller drops its queued commands, its
-             after every controller reports idle                 stream and its load, and keeps refreshing
-usb          the reset pin, PLL C lock, or a stopped bridge      the dispatcher and result merge return to a
-             clock seen by the link monitor                      frame boundary and the lost-link abort runs
+engine       the reset pin, PLL A or PLL B lock, or the sdram    each controller drops its queued commands, its
+             domain reset. Released only after every             stream and its load, and keeps refreshing
+             controller reports idle
+usb          the reset pin, PLL C lock, PLL C's phase            the dispatcher and result merge return to a
+             controller not restored, or a stopped bridge        frame boundary and the lost-link abort runs
+             clock seen by the link monitor
+ref          never, configuration only                           none
 ===========  ==================================================  ==================================================
 
 A reset of one domain is an abort on every domain it talks to. Handshakes are
 level signals whose reset value means idle.
+
+The phase controllers hold the domains on a moving clock in reset until
+their PLL is restored. After a loss of lock of PLL A, the sdram domain, and
+with it the bus and engine domains, leaves reset only once ``clk_capture``
+is back at its trained offset, so no SDRAM command is issued while the
+capture phase is wrong. The usb domain waits for PLL C's controller in the
+same way. PLL A's reset also stops ``clk_sdram``, ``clk_bus`` and PLL B's
+reference for its 16 cycles, which those domains only see as a longer loss
+of lock.
 
 ``usb_rst_n`` is cleared asynchronously by the bus domain reset and set again
 by a 1 ms count on ``clk_bus``. PLL A can stop ``clk_bus`` when it loses lock,

@@ -83,9 +83,42 @@ module mxv_top #(
     always @(posedge clk_sdram)
         sdram_all_idle <= &sdram_idle;
 
+    // phase controller handshakes, ref domain
+    wire       capture_request;
+    wire [7:0] capture_request_offset;
+    wire       capture_request_commit;
+    wire       capture_acknowledge;
+    wire [7:0] capture_offset;
+    wire       capture_trained;
+    wire [7:0] capture_trained_offset;
+
+    wire       usb_phase_request;
+    wire [7:0] usb_phase_request_offset;
+    wire       usb_phase_request_commit;
+    wire       usb_phase_acknowledge;
+    wire [7:0] usb_phase_offset;
+    wire       usb_phase_trained;
+    wire [7:0] usb_phase_trained_offset;
+
+    assign capture_request = 1'b0;
+    assign capture_request_offset = 8'd0;
+    assign capture_request_commit = 1'b0;
+
+    assign usb_phase_request = 1'b0;
+    assign usb_phase_request_offset = 8'd0;
+    assign usb_phase_request_commit = 1'b0;
+
     clk_rst clocks (
         .clk_osc(clk_osc), .usb_clk(usb_clk), .rst_n(rst_n),
         .usb_hold(usb_hold), .sdram_all_idle(sdram_all_idle),
+        .capture_request(capture_request), .capture_request_offset(capture_request_offset),
+        .capture_request_commit(capture_request_commit), .capture_acknowledge(capture_acknowledge),
+        .capture_offset(capture_offset), .capture_trained(capture_trained),
+        .capture_trained_offset(capture_trained_offset),
+        .usb_phase_request(usb_phase_request), .usb_phase_request_offset(usb_phase_request_offset),
+        .usb_phase_request_commit(usb_phase_request_commit), .usb_phase_acknowledge(usb_phase_acknowledge),
+        .usb_phase_offset(usb_phase_offset), .usb_phase_trained(usb_phase_trained),
+        .usb_phase_trained_offset(usb_phase_trained_offset),
         .clk_sdram(clk_sdram), .clk_capture(clk_capture), .clk_bus(clk_bus),
         .clk_engine(clk_engine), .clk_usb(clk_usb),
         .lock_a(lock_a), .lock_b(lock_b), .lock_c(lock_c),

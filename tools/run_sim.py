@@ -43,6 +43,11 @@ UNITS = {
     "ehxplll": {
         "top": "tb_ehxplll",
         "sources": ["tb/unit/tb_ehxplll.v"],
+        "errors_expected": True,
+    },
+    "phase_ctrl": {
+        "top": "tb_phase_ctrl",
+        "sources": ["tb/unit/tb_phase_ctrl.v"],
     },
     "dp16kd": {
         "top": "tb_dp16kd",
@@ -96,6 +101,7 @@ NEGATIVE = [
     ("unit", "bridge_model", ["+reorder_notify"], r"NOTIFY or ERROR frame ahead"),
     ("unit", "bridge_model", ["+bad_counters"], r"counters sum to"),
     ("unit", "ehxplll", ["+negative"], r"FAIL cascaded PLL B"),
+    ("unit", "phase_ctrl", ["+wrong_direction"], r"offset -?\d+ differs from the PLL phase"),
     ("unit", "dp16kd", ["+negative"], r"FAIL INITVAL"),
     ("unit", "fp_accum", ["+corrupt_expect=3"], r"result word differs"),
     ("unit", "sdram_ctrl", ["+sdram_trcd_extra=1"], r"tRCD"),

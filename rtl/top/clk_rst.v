@@ -2,11 +2,31 @@ module clk_rst #(
     parameter CAPTURE_CPHASE = 5,
     parameter CAPTURE_FPHASE = 0,
     parameter USB_CPHASE = 6,
-    parameter USB_FPHASE = 5
+    parameter USB_FPHASE = 5,
+    parameter CAPTURE_OFFSET_MIN = -6,
+    parameter CAPTURE_OFFSET_MAX = 13,
+    parameter USB_OFFSET_MIN = -7,
+    parameter USB_OFFSET_MAX = 13
 ) (
     input  wire clk_osc,
     input  wire usb_clk,
     input  wire rst_n,
+
+    input  wire       capture_request,
+    input  wire [7:0] capture_request_offset,
+    input  wire       capture_request_commit,
+    output wire       capture_acknowledge,
+    output wire [7:0] capture_offset,
+    output wire       capture_trained,
+    output wire [7:0] capture_trained_offset,
+
+    input  wire       usb_phase_request,
+    input  wire [7:0] usb_phase_request_offset,
+    input  wire       usb_phase_request_commit,
+    output wire       usb_phase_acknowledge,
+    output wire [7:0] usb_phase_offset,
+    output wire       usb_phase_trained,
+    output wire [7:0] usb_phase_trained_offset,
 
     input  wire usb_hold,
     input  wire sdram_all_idle,
@@ -31,7 +51,29 @@ module clk_rst #(
 
     wire reference_b;
 
-    // pll a: vco 750 MHz
+    // phase controllers, on the oscillator because neither may stop with its own pll
+    wire capture_pll_reset, capture_step, capture_direction, capture_restored;
+    wire usb_pll_reset, usb_step, usb_direction, usb_restored;
+
+    phase_ctrl #(.OFFSET_MIN(CAPTURE_OFFSET_MIN), .OFFSET_MAX(CAPTURE_OFFSET_MAX)) capture_phase (
+        .clk(clk_osc), .lock(lock_a),
+        .request(capture_request), .request_offset(capture_request_offset),
+        .request_commit(capture_request_commit), .acknowledge(capture_acknowledge),
+        .offset(capture_offset), .trained(capture_trained), .trained_offset(capture_trained_offset),
+        .restored(capture_restored),
+        .pll_reset(capture_pll_reset), .phase_step(capture_step), .phase_direction(capture_direction)
+    );
+
+    phase_ctrl #(.OFFSET_MIN(USB_OFFSET_MIN), .OFFSET_MAX(USB_OFFSET_MAX)) usb_phase (
+        .clk(clk_osc), .lock(lock_c),
+        .request(usb_phase_request), .request_offset(usb_phase_request_offset),
+        .request_commit(usb_phase_request_commit), .acknowledge(usb_phase_acknowledge),
+        .offset(usb_phase_offset), .trained(usb_phase_trained), .trained_offset(usb_phase_trained_offset),
+        .restored(usb_restored),
+        .pll_reset(usb_pll_reset), .phase_step(usb_step), .phase_direction(usb_direction)
+    );
+
+    // pll a: vco 750 MHz, fine step 167 ps on clkos
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "125" *)
@@ -39,10 +81,10 @@ module clk_rst #(
     (* FREQUENCY_PIN_CLKOS3 = "25" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
-        .PLLRST_ENA("DISABLED"),
+        .PLLRST_ENA("ENABLED"),
         .INTFB_WAKE("DISABLED"),
         .STDBY_ENABLE("DISABLED"),
-        .DPHASE_SOURCE("DISABLED"),
+        .DPHASE_SOURCE("ENABLED"),
         .OUTDIVIDER_MUXA("DIVA"),
         .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"),
@@ -67,7 +109,7 @@ module clk_rst #(
         .CLKOS3_CPHASE(2),
         .CLKOS3_FPHASE(0)
     ) pll_a (
-        .RST(1'b0),
+        .RST(capture_pll_reset),
         .STDBY(1'b0),
         .CLKI(clk_osc),
         .CLKOP(clk_sdram),
@@ -78,9 +120,9 @@ module clk_rst #(
         .CLKINTFB(),
         .PHASESEL0(1'b0),
         .PHASESEL1(1'b0),
-        .PHASEDIR(1'b1),
-        .PHASESTEP(1'b1),
-        .PHASELOADREG(1'b1),
+        .PHASEDIR(capture_direction),
+        .PHASESTEP(capture_step),
+        .PHASELOADREG(1'b0),
         .PLLWAKESYNC(1'b0),
         .ENCLKOP(1'b0),
         .ENCLKOS(1'b0),
@@ -147,10 +189,10 @@ module clk_rst #(
     (* FREQUENCY_PIN_CLKOS = "100" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
-        .PLLRST_ENA("DISABLED"),
+        .PLLRST_ENA("ENABLED"),
         .INTFB_WAKE("DISABLED"),
         .STDBY_ENABLE("DISABLED"),
-        .DPHASE_SOURCE("DISABLED"),
+        .DPHASE_SOURCE("ENABLED"),
         .OUTDIVIDER_MUXA("DIVA"),
         .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"),
@@ -167,7 +209,7 @@ module clk_rst #(
         .CLKOS_CPHASE(USB_CPHASE),
         .CLKOS_FPHASE(USB_FPHASE)
     ) pll_c (
-        .RST(1'b0),
+        .RST(usb_pll_reset),
         .STDBY(1'b0),
         .CLKI(usb_clk),
         .CLKOP(feedback_c),
@@ -178,9 +220,9 @@ module clk_rst #(
         .CLKINTFB(),
         .PHASESEL0(1'b0),
         .PHASESEL1(1'b0),
-        .PHASEDIR(1'b1),
-        .PHASESTEP(1'b1),
-        .PHASELOADREG(1'b1),
+        .PHASEDIR(usb_direction),
+        .PHASESTEP(usb_step),
+        .PHASELOADREG(1'b0),
         .PLLWAKESYNC(1'b0),
         .ENCLKOP(1'b0),
         .ENCLKOS(1'b0),
@@ -194,7 +236,8 @@ module clk_rst #(
     // reset requests
     wire board_reset = !rst_n;
 
-    assign arst_sdram = board_reset || !lock_a;
+    // a relocked pll is first reset and stepped back to its trained phase, and the domains on its clock wait
+    assign arst_sdram = board_reset || !lock_a || !capture_restored;
     reset_sync sdram_reset (.clk(clk_sdram), .arst(arst_sdram), .rst(rst_sdram));
     reset_sync bus_reset (.clk(clk_bus), .arst(arst_sdram), .rst(rst_bus));
 
@@ -216,7 +259,7 @@ module clk_rst #(
 
     assign arst_engine = engine_request || engine_hold;
 
-    assign arst_usb = board_reset || !lock_c || usb_hold;
+    assign arst_usb = board_reset || !lock_c || !usb_restored || usb_hold;
     reset_sync usb_reset (.clk(clk_usb), .arst(arst_usb), .rst(rst_usb));
 
 endmodule

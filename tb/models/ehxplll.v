@@ -82,9 +82,18 @@ module EHXPLLL #(
     real    lock_time = 2000.0;
 
     // pll c sets clk_usb ahead of its feedback to make up for a clock tree that a zero-delay testbench
-    // lacks. its outputs are therefore delayed by the late end of the bridge budget's clock arrival
-    // (3.27 ns), taken modulo the output period so that a stopped reference stops them as before.
+    // lacks, so its outputs are delayed by the board's clock arrival, taken modulo the output period so
+    // that a stopped reference stops them as before.
     real    clock_tree = 0.0;
+    real    bridge_flight = 0.35;
+    real    usb_tree = 1.25;
+
+    // dynamic phase of CLKOS in fine steps from the built phase, positive is later
+    integer phase_steps = 0;
+    bit     phase_known = 1'b1;
+    integer applied_steps = 0;
+    integer loss_steps = 3;
+    real    osc_period = 40.0;
 
     initial begin : find_identity
         string name;
@@ -100,15 +109,21 @@ module EHXPLLL #(
         if (identity != 0)
             pll_count[identity] = pll_count[identity] + 1;
         given = $value$plusargs("pll_lock_ns=%f", lock_time);
+        given = $value$plusargs("pll_loss_steps=%d", loss_steps);
+        given = $value$plusargs("osc_period_ns=%f", osc_period);
         if (identity == 3) begin
-            clock_tree = 3.27;
+            // bridge clock flight, input buffer (0.921 to 0.970 ns in the timing database, 0.95 taken) and
+            // the clk_usb tree, 2.55 ns on the nominal board
+            given = $value$plusargs("bridge_flight_ns=%f", bridge_flight);
+            given = $value$plusargs("usb_tree_ns=%f", usb_tree);
+            clock_tree = bridge_flight + 0.95 + usb_tree;
             given = $value$plusargs("pll_c_tree_ns=%f", clock_tree);
         end
-        if (DPHASE_SOURCE == "ENABLED") begin
-            $error("%m: dynamic phase shift is not modelled");
-            model_errors = model_errors + 1;
-        end
     end
+
+    function integer phase_offset;
+        phase_offset = phase_steps;
+    endfunction
 
     // reference edges, every CLKI_DIV-th one is a phase detector edge
     real    last_edge = -1.0;
@@ -150,10 +165,14 @@ module EHXPLLL #(
     end
 
     // lock follows a stable reference after the lock time, and drops at once
+    real    loss_time = -1.0e9;
+
     always begin : lock_watch
         #((input_period > 0.0) ? input_period : 10.0);
         if (held || (identity != 0 && pll_drop[identity]) || last_edge < 0.0 ||
             $realtime - last_edge > 4.0 * input_period || stable_since < 0.0) begin
+            if (LOCK && RST !== 1'b1)
+                lose_phase;
             LOCK = 1'b0;
             stable_since = $realtime;
         end else if ($realtime - stable_since >= lock_time) begin
@@ -162,6 +181,84 @@ module EHXPLLL #(
         if (identity != 0)
             pll_locked[identity] = LOCK;
     end
+
+    // the phase after a loss of lock is not known to the design, so the model moves it
+    task lose_phase;
+        begin
+            loss_time = $realtime;
+            if (DPHASE_SOURCE == "ENABLED") begin
+                phase_steps = phase_steps + loss_steps;
+                phase_known = 1'b0;
+            end
+        end
+    endtask
+
+    // RST returns CLKOS to its built phase
+    always @(RST)
+        if (RST === 1'b1) begin
+            if (PLLRST_ENA != "ENABLED") begin
+                $error("%m: RST asserted with PLLRST_ENA disabled");
+                model_errors = model_errors + 1;
+            end
+            loss_time = -1.0e9;
+            phase_steps = 0;
+            phase_known = 1'b1;
+        end
+
+    // dynamic phase steps. A step while unlocked is accepted for 8 oscillator periods after a loss of lock,
+    // because a controller sees the loss only through its synchronizer and finishes a pulse it has begun.
+    real    step_fall = -1.0e9;
+    real    step_rise = -1.0e9;
+    real    select_change = -1.0e9;
+    reg     step_low = 1'b0;
+
+    function automatic bit too_soon(input real since, input real periods);
+        too_soon = $realtime - since < periods * osc_period * 0.995;
+    endfunction
+
+    task automatic phase_error(input string message);
+        begin
+            $error("%m: %0s", message);
+            model_errors = model_errors + 1;
+        end
+    endtask
+
+    always @(PHASESEL0 or PHASESEL1 or PHASEDIR)
+        if (DPHASE_SOURCE == "ENABLED") begin
+            if (step_low)
+                phase_error("PHASESEL or PHASEDIR changed during a PHASESTEP pulse");
+            else if (too_soon(step_rise, 4.0))
+                phase_error("PHASESEL or PHASEDIR changed within 4 oscillator periods after a step");
+            select_change = $realtime;
+        end
+
+    always @(negedge PHASESTEP)
+        if (DPHASE_SOURCE == "ENABLED" && PHASESTEP === 1'b0) begin
+            if (too_soon(select_change, 4.0))
+                phase_error("PHASESEL or PHASEDIR changed within 4 oscillator periods before a step");
+            if (too_soon(step_rise, 8.0))
+                phase_error("PHASESTEP pulses less than 8 oscillator periods apart");
+            step_fall = $realtime;
+            step_low = 1'b1;
+        end
+
+    always @(posedge PHASESTEP)
+        if (DPHASE_SOURCE == "ENABLED" && PHASESTEP === 1'b1 && step_low) begin
+            step_low = 1'b0;
+            step_rise = $realtime;
+            if (too_soon(step_fall, 4.0))
+                phase_error($sformatf("PHASESTEP pulse of %0.1f ns, shorter than 4 oscillator periods",
+                                      $realtime - step_fall));
+            if (PHASESEL1 !== 1'b0 || PHASESEL0 !== 1'b0)
+                phase_error("step with PHASESEL other than CLKOS, which the model does not move");
+            if (PHASELOADREG !== 1'b0)
+                phase_error("step with PHASELOADREG not held low");
+            if (RST === 1'b1)
+                phase_error("step while RST is high");
+            else if (!LOCK && !too_soon(loss_time, 8.0))
+                phase_error("step while the PLL is unlocked");
+            phase_steps = PHASEDIR ? phase_steps - 1 : phase_steps + 1;
+        end
 
     task check_ranges;
         real pfd;
@@ -195,7 +292,8 @@ module EHXPLLL #(
                 if (CLKOP_ENABLE == "ENABLED")
                     step(0, tick, CLKOP_DIV, 0, 0, vco);
                 if (CLKOS_ENABLE == "ENABLED")
-                    step(1, tick, CLKOS_DIV, CLKOS_CPHASE - CLKOP_CPHASE, CLKOS_FPHASE - CLKOP_FPHASE, vco);
+                    step(1, tick, CLKOS_DIV, CLKOS_CPHASE - CLKOP_CPHASE,
+                         CLKOS_FPHASE - CLKOP_FPHASE + applied_steps, vco);
                 if (CLKOS2_ENABLE == "ENABLED")
                     step(2, tick, CLKOS2_DIV, CLKOS2_CPHASE - CLKOP_CPHASE, CLKOS2_FPHASE - CLKOP_FPHASE, vco);
                 if (CLKOS3_ENABLE == "ENABLED")
@@ -236,6 +334,10 @@ module EHXPLLL #(
                     2: CLKOS2 <= #(delay) level;
                     default: CLKOS3 <= #(delay) level;
                 endcase
+
+            // a new CLKOS phase starts at a rising edge, so a step lengthens or shortens one period
+            if (output_index == 1 && level && DPHASE_SOURCE == "ENABLED")
+                applied_steps = phase_steps;
         end
     endtask
 

@@ -38,6 +38,27 @@ module tb_ehxplll;
     ) pll_c (
         .CLKI(bridge), .CLKOP(usb_clk), .LOCK(lock_c), .RST(1'b0), .STDBY(1'b0));
 
+    // a pll with dynamic phase on CLKOS, built 3 vco periods (4 ns) after CLKOP, on its own oscillator
+    reg  dynamic_osc = 1'b0;
+    reg  dynamic_stopped = 1'b0;
+    reg  dynamic_reset = 1'b0;
+    reg  dynamic_direction = 1'b0;
+    reg  dynamic_select = 1'b0;
+    reg  dynamic_step = 1'b1;
+    wire dynamic_op, dynamic_os, dynamic_lock;
+
+    always #20.0 dynamic_osc = dynamic_stopped ? 1'b0 : !dynamic_osc;
+
+    EHXPLLL #(
+        .PLLRST_ENA("ENABLED"), .DPHASE_SOURCE("ENABLED"),
+        .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
+        .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(2), .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(6), .CLKOS_CPHASE(5), .CLKOS_FPHASE(0)
+    ) dynamic (
+        .CLKI(dynamic_osc), .CLKOP(dynamic_op), .CLKOS(dynamic_os), .LOCK(dynamic_lock),
+        .RST(dynamic_reset), .STDBY(1'b0), .PHASESEL0(dynamic_select), .PHASESEL1(1'b0),
+        .PHASEDIR(dynamic_direction), .PHASESTEP(dynamic_step), .PHASELOADREG(1'b0));
+
     integer passed = 0;
     integer failed = 0;
 
@@ -65,12 +86,63 @@ module tb_ehxplll;
         end
     endtask
 
+    // one step with its setup, pulse width and hold in oscillator periods
+    task step_pll(input direction, input integer setup, input integer width, input integer hold);
+        begin
+            @(posedge dynamic_osc);
+            dynamic_direction <= direction;
+            repeat (setup) @(posedge dynamic_osc);
+            dynamic_step <= 1'b0;
+            repeat (width) @(posedge dynamic_osc);
+            dynamic_step <= 1'b1;
+            repeat (hold) @(posedge dynamic_osc);
+        end
+    endtask
+
+    task measure_phase(output real delay);
+        real rise;
+        begin
+            @(posedge dynamic_op);
+            rise = $realtime;
+            @(posedge dynamic_os);
+            delay = $realtime - rise;
+        end
+    endtask
+
+    // CLKOS periods and edges while the phase moves
+    real    os_last = -1.0;
+    real    os_shortest = 1.0e9;
+    real    os_longest = 0.0;
+    integer os_edges = 0;
+    integer op_edges = 0;
+
+    always @(posedge dynamic_os) begin
+        if (os_last >= 0.0 && dynamic_lock) begin
+            if ($realtime - os_last < os_shortest) os_shortest = $realtime - os_last;
+            if ($realtime - os_last > os_longest) os_longest = $realtime - os_last;
+        end
+        os_last = $realtime;
+        os_edges = os_edges + 1;
+    end
+
+    always @(posedge dynamic_op)
+        op_edges = op_edges + 1;
+
     real period;
     real rise_op;
+    real delay;
+    real fine = 4.0 / 3.0 / 8.0;
+    integer errors_before;
+    integer edges_before;
+    integer k;
     real offset;
     real expected_engine = 1000.0 / 90.0;
     real tolerance = 0.01;
     integer corrupt = 0;
+
+    function bit near(input real value, input real expected);
+        near = value > expected - tolerance && value < expected + tolerance;
+    endfunction
 
     initial begin
         if ($test$plusargs("negative")) begin
@@ -113,10 +185,96 @@ module tb_ehxplll;
         #3000;
         check(lock_b, "PLL B relocks");
 
+        // pll c outputs follow the bridge clock by its flight, input buffer and tree, 0.35 + 0.95 + 1.25 ns
+        @(posedge bridge);
+        rise_op = $realtime;
+        @(posedge usb_clk);
+        check(near($realtime - rise_op, 2.55), "PLL C delayed by the board clock arrival");
+
         // a stopped reference drops lock and stops the outputs
         bridge_half = 1.0e6;
         #200;
         check(!lock_c, "PLL C unlocks when its reference stops");
+
+        // dynamic phase, one fine step each way
+        wait (dynamic_lock);
+        measure_phase(delay);
+        check(near(delay, 4.0) && dynamic.phase_offset() == 0, "dynamic CLKOS at its built phase");
+        os_shortest = 1.0e9;
+        os_longest = 0.0;
+        step_pll(1'b0, 4, 4, 4);
+        measure_phase(delay);
+        check(near(delay, 4.0 + fine) && dynamic.phase_offset() == 1, "PHASEDIR 0 delays CLKOS one fine step");
+        check(near(os_longest, 8.0 + fine) && near(os_shortest, 8.0), "a delay step lengthens one period");
+        os_shortest = 1.0e9;
+        os_longest = 0.0;
+        step_pll(1'b1, 4, 4, 4);
+        step_pll(1'b1, 4, 4, 4);
+        measure_phase(delay);
+        check(near(delay, 4.0 - fine) && dynamic.phase_offset() == -1, "PHASEDIR 1 advances CLKOS");
+        check(near(os_shortest, 8.0 - fine) && near(os_longest, 8.0), "an advance step shortens one period");
+
+        // across a coarse boundary and back, no CLKOS edge lost or doubled
+        edges_before = os_edges - op_edges;
+        for (k = 0; k < 14; k = k + 1)
+            step_pll(1'b0, 4, 4, 4);
+        measure_phase(delay);
+        check(near(delay, 4.0 + 13.0 * fine) && dynamic.phase_offset() == 13, "13 fine steps late");
+        for (k = 0; k < 19; k = k + 1)
+            step_pll(1'b1, 4, 4, 4);
+        measure_phase(delay);
+        check(near(delay, 4.0 - 6.0 * fine) && dynamic.phase_offset() == -6, "6 fine steps early");
+        check(os_edges - op_edges == edges_before, "CLKOS keeps every edge through 33 steps");
+        check(model_errors == 0, "legal steps raise no model error");
+
+        // RST returns the built phase and drops lock
+        dynamic_reset = 1'b1;
+        #640;
+        check(!dynamic_lock && dynamic.phase_offset() == 0 && dynamic.phase_known, "RST drops lock and clears the phase");
+        dynamic_reset = 1'b0;
+        wait (dynamic_lock);
+        measure_phase(delay);
+        check(near(delay, 4.0), "built phase after RST");
+
+        // illegal steps, each one a model error
+        errors_before = model_errors;
+        step_pll(1'b0, 4, 2, 8);
+        check(model_errors == errors_before + 1, "pulse of 2 oscillator periods is an error");
+        errors_before = model_errors;
+        step_pll(1'b1, 2, 4, 8);
+        check(model_errors == errors_before + 1, "PHASEDIR change 2 periods before a step is an error");
+        errors_before = model_errors;
+        step_pll(1'b1, 4, 4, 0);
+        @(posedge dynamic_osc);
+        dynamic_direction <= 1'b0;
+        repeat (8) @(posedge dynamic_osc);
+        check(model_errors == errors_before + 1, "PHASEDIR change 1 period after a step is an error");
+        errors_before = model_errors;
+        dynamic_select = 1'b1;
+        repeat (8) @(posedge dynamic_osc);
+        step_pll(1'b0, 4, 4, 8);
+        dynamic_select = 1'b0;
+        repeat (8) @(posedge dynamic_osc);
+        check(model_errors == errors_before + 1, "step with PHASESEL other than CLKOS is an error");
+        errors_before = model_errors;
+        dynamic_reset = 1'b1;
+        step_pll(1'b0, 4, 4, 4);
+        dynamic_reset = 1'b0;
+        check(model_errors == errors_before + 1, "step while RST is high is an error");
+        errors_before = model_errors;
+        step_pll(1'b0, 4, 4, 4);
+        check(!dynamic_lock && model_errors == errors_before + 1, "step before the PLL relocks is an error");
+        wait (dynamic_lock);
+
+        // loss of lock leaves a phase the design cannot know
+        k = dynamic.phase_offset();
+        dynamic_stopped = 1'b1;
+        #400;
+        check(!dynamic_lock && !dynamic.phase_known && dynamic.phase_offset() == k + 3, "loss of lock moves the phase");
+        dynamic_stopped = 1'b0;
+        wait (dynamic_lock);
+        measure_phase(delay);
+        check(near(delay, 4.0 + (k + 3) * fine), "CLKOS runs at the moved phase after relock");
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
