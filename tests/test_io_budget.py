@@ -1,4 +1,6 @@
+import importlib.util
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -26,6 +28,24 @@ DATABASE = {
                             path("PAD", "PADDI", 921, 970)],
     "SLOGICB": [path("CLK", "Q0", 329, 395), path("A0", "F0", 153, 180), setup_hold("M0", 0, 231)],
 }
+
+# the clock block's phase controllers, as the RTL sets them
+CLOCK_BLOCK = """module clk_rst #(
+    parameter CAPTURE_OFFSET_MIN = -6,
+    parameter CAPTURE_OFFSET_MAX = 13,
+    parameter USB_OFFSET_MIN = -7,
+    parameter USB_OFFSET_MAX = 13
+) ();
+    phase_ctrl #(.OFFSET_MIN(CAPTURE_OFFSET_MIN), .OFFSET_MAX(CAPTURE_OFFSET_MAX)) capture_phase (
+        .clk(clk_osc), .offset(capture_offset)
+    );
+
+    // second controller
+    phase_ctrl #(.OFFSET_MIN(USB_OFFSET_MIN), .OFFSET_MAX(USB_OFFSET_MAX)) usb_phase (
+        .clk(clk_osc), .offset(usb_phase_offset)
+    );
+endmodule
+"""
 
 PORTS = ["sd0_clk", "sd0_a[0]", "sd0_dq[0]", "usb_clk", "usb_data[0]", "usb_be[0]", "usb_rxf_n", "usb_rd_n",
          "flash_cs_n", "flash_mosi", "flash_miso"]
@@ -142,9 +162,15 @@ def report():
     }
 
 
-def write(folder, routed=None, timing=None, database=None, figures=None):
+# release 2.0 builds clk_usb on clkos 37 fine steps after the clkop that feeds pll c back
+def release_design(**changes):
+    return design(feedback="feedback_c", usb_phase=(6, 5), **changes)
+
+
+def write(folder, routed=None, timing=None, database=None, figures=None, clock_block=CLOCK_BLOCK):
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "routed.json").write_text(json.dumps(routed or design()))
+    (folder / "routed.json").write_text(json.dumps(routed or release_design()))
+    (folder / "clk_rst.v").write_text(clock_block)
     (folder / "report.json").write_text(json.dumps(timing or report()))
     (folder / "speed_8").mkdir(exist_ok=True)
     (folder / "speed_8" / "cells.json").write_text(json.dumps(database or DATABASE))
@@ -156,7 +182,8 @@ def write(folder, routed=None, timing=None, database=None, figures=None):
 def budget(folder):
     return subprocess.run([sys.executable, str(ROOT / "tools" / "io_budget.py"), str(folder),
                            "--database", str(folder / "speed_8"), "--figures", str(folder / "figures.tsv"),
-                           "--lpf", str(folder / "mxv_top.lpf")], capture_output=True, text=True, cwd=ROOT)
+                           "--lpf", str(folder / "mxv_top.lpf"), "--rtl", str(folder / "clk_rst.v")],
+                          capture_output=True, text=True, cwd=ROOT)
 
 
 def test_budget_pass(tmp_path):
@@ -174,7 +201,8 @@ def test_missing_cell_type_fails(tmp_path):
 
 
 def test_negative_margin_fails(tmp_path):
-    figures = FIGURES.read_text().replace("sdram.access\t-\t5.4", "sdram.access\t-\t6.4")
+    # 2.0 ns more access time leaves no passing offset in the capture range, so training cannot help
+    figures = FIGURES.read_text().replace("sdram.access\t-\t5.4", "sdram.access\t-\t7.4")
     result = budget(write(tmp_path, figures=figures))
     assert result.returncode == 1
     assert "read capture setup" in result.stdout and "NEGATIVE" in result.stdout
@@ -234,3 +262,115 @@ def test_bridge_phase_missing_fails(tmp_path):
     result = budget(write(tmp_path, routed=design(feedback="feedback_c", usb_phase=(6, None))))
     assert result.returncode == 1
     assert "lacks CLKOS_FPHASE" in result.stdout
+
+
+RANGE_LINE = re.compile(r"^(clk_\w+)\s+[\d.]+\s+(none|\S+ \.\. \S+)\s+(unread|\S+ \.\. \S+)\s+(.*)$", re.M)
+WINDOW_LINE = re.compile(r"^(clk_\w+)\s+(.+?)\s+([#.]+)\s+(none|\S+ \.\. \S+)\s+(\d+)\s+(\S+)\s+(passes|fails)$", re.M)
+
+
+def ranges(output):
+    return {match[0]: (match[1], match[2]) for match in RANGE_LINE.findall(output)}
+
+
+def limits(output, clock):
+    return next(match[3] for match in RANGE_LINE.findall(output) if match[0] == clock)
+
+
+def windows(output):
+    return {(match[0], match[1]): (match[2], int(match[4]), match[5], match[6]) for match in WINDOW_LINE.findall(output)}
+
+
+def test_release_ranges_and_windows(tmp_path):
+    result = budget(write(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert ranges(result.stdout) == {"clk_capture": ("-6 .. +13", "-6 .. +13"), "clk_usb": ("-7 .. +13", "-7 .. +13")}
+    assert "card to bridge hold -0.100 ns at -8" in result.stdout
+    assert "command and write data setup at the part -0.120 ns at -7" in result.stdout
+    found = windows(result.stdout)
+    assert found[("clk_usb", "assumed ranges whole")] == ("......###............", 3, "0", "passes")
+    assert found[("clk_usb", "clock.usb_insertion at 2.000")][1:] == (9, "-3", "passes")
+    assert found[("clk_usb", "bridge.output at 7.000")][1:] == (15, "+6", "passes")
+    assert found[("clk_capture", "board.sdram_flight at 0.600")][1:] == (10, "-2", "passes")
+    corners = [key for key in found if not key[1].startswith(("outside", "assumed"))]
+    assert len(corners) == 8
+    assert all(found[key][1] >= 3 for key in corners)
+    assert "PASS: every trained window is at least 3 steps at every assumed corner" in result.stdout
+
+
+def test_outside_boards_train(tmp_path):
+    result = budget(write(tmp_path))
+    found = windows(result.stdout)
+    # boards outside the assumed figures fail at the built phase and train away from it
+    assert found[("clk_usb", "outside, clock.usb_insertion at 2.400")] == ("#######..............", 7, "-4", "fails")
+    assert found[("clk_capture", "outside, DQ round trip 1.000 ns longer")] == ("####................", 4, "-5", "fails")
+
+
+def test_trained_margin_negative_at_built_phase_passes(tmp_path):
+    figures = FIGURES.read_text().replace("sdram.access\t-\t5.4", "sdram.access\t-\t6.4")
+    result = budget(write(tmp_path, figures=figures))
+    assert result.returncode == 0, result.stdout
+    assert "read capture setup" in result.stdout and "NEGATIVE at the built phase, set by training" in result.stdout
+    assert windows(result.stdout)[("clk_capture", "assumed ranges whole")][1:] == (4, "-5", "fails")
+    assert "PASS: every margin is positive or set by training" in result.stdout
+
+
+def test_untrained_negative_margin_fails(tmp_path):
+    figures = FIGURES.read_text().replace("sdram.input_setup\t-\t1.5", "sdram.input_setup\t-\t2.6")
+    result = budget(write(tmp_path, figures=figures))
+    assert result.returncode == 1
+    assert "FAIL: clk_capture: a check that the offset does not train is negative at the built phase" in result.stdout
+    assert "FAIL: 1 negative margin" in result.stdout
+
+
+def test_rtl_range_wider_than_derived_fails(tmp_path):
+    clock_block = CLOCK_BLOCK.replace("USB_OFFSET_MAX = 13", "USB_OFFSET_MAX = 14")
+    result = budget(write(tmp_path, clock_block=clock_block))
+    assert result.returncode == 1
+    assert ranges(result.stdout)["clk_usb"] == ("-7 .. +13", "-7 .. +14")
+    assert "FAIL: clk_usb range -7 .. +14 in" in result.stdout and "exceeds the derived -7 .. +13" in result.stdout
+
+
+def test_compensated_clock_narrows_range(tmp_path):
+    # fed back from the global net, clk_usb is 0.29 ns later at the pads, so +13 breaks the card to bridge setup
+    result = budget(write(tmp_path, routed=design()))
+    assert result.returncode == 1
+    assert ranges(result.stdout)["clk_usb"] == ("-16 .. +12", "-7 .. +13")
+    assert "card to bridge setup" in limits(result.stdout, "clk_usb")
+    assert "exceeds the derived -16 .. +12" in result.stdout
+
+
+def test_corner_without_window_fails(tmp_path):
+    figures = FIGURES.read_text().replace("board.sdram_flight\t0.4\t0.6", "board.sdram_flight\t0.4\t1.4")
+    result = budget(write(tmp_path, figures=figures))
+    assert result.returncode == 1
+    found = windows(result.stdout)
+    assert found[("clk_capture", "board.sdram_flight at 0.400")][1] >= 3
+    assert found[("clk_capture", "board.sdram_flight at 1.400")] == ("....................", 0, "none", "fails")
+    assert "FAIL: clk_capture window at board.sdram_flight at 1.400 is 0 steps, fewer than 3" in result.stdout
+    assert "FAIL: 1 negative margin" in result.stdout
+
+
+def test_missing_clock_parameters_fail(tmp_path):
+    clock_block = CLOCK_BLOCK.replace("parameter CAPTURE_OFFSET_MIN = -6,\n", "")
+    result = budget(write(tmp_path, clock_block=clock_block))
+    assert result.returncode == 1
+    assert "capture_phase OFFSET_MIN: cannot read 'CAPTURE_OFFSET_MIN' as an integer" in result.stdout
+    assert ranges(result.stdout)["clk_capture"] == ("-6 .. +13", "unread")
+
+
+def test_missing_phase_controller_fails(tmp_path):
+    clock_block = CLOCK_BLOCK.replace(" usb_phase (", " spare_phase (")
+    result = budget(write(tmp_path, clock_block=clock_block))
+    assert result.returncode == 1
+    assert "phase_ctrl instance spare_phase names neither clk_capture nor clk_usb" in result.stdout
+
+
+def test_training_rule():
+    spec = importlib.util.spec_from_file_location("io_budget", ROOT / "tools" / "io_budget.py")
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    # the earlier of two widest runs wins
+    passes = [False, True, True, True, True, False, True, True, True, True, False]
+    assert module.widest_run(passes, -6) == (-5, 4)
+    assert module.widest_run([True] * 3 + [False] + [True] * 5, -7) == (-3, 5)
+    assert module.widest_run([False] * 4, 0) == (0, 0)

@@ -18,6 +18,24 @@ SPI_BIT = 4
 SPI_SELECT_TO_RISE = 2
 SPI_RISE_TO_DESELECT = 3
 
+# narrowest passing run that the card trains to
+MINIMUM_WINDOW = 3
+
+# checks that each moving clock trains, as (interface, checks)
+TRAINED = {
+    "clk_capture": ("SDRAM", ("read capture setup", "read capture hold")),
+    "clk_usb": ("bridge", ("bridge to card setup", "bridge to card hold")),
+}
+
+# boards outside the assumed figures: a clk_usb tree 0.4 ns later than assumed, a DQ round trip 1.0 ns longer
+OUTSIDE_INSERTION = 2.4
+OUTSIDE_ROUND_TRIP = 1.0
+
+PHASE_INSTANCE = re.compile(r"\bphase_ctrl\s*#\s*\(")
+DECLARATION = re.compile(r"\b(?:parameter|localparam)\b\s*(?:integer\s+|signed\s+)*(?:\[[^\]]*\]\s*)?(\w+)\s*=\s*([^,;)]+)")
+OVERRIDE = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+INTEGER = re.compile(r"^([-+]?)\s*(?:\d*'s?[dD])?\s*(\d+)$")
+
 SDRAM_CLOCK = re.compile(r"sd(\d)_clk$")
 SDRAM_OUTPUT = re.compile(r"sd(\d)_(cke|ras_n|cas_n|we_n|ba\[\d+\]|a\[\d+\]|dqm\[\d+\])$")
 SDRAM_DATA = re.compile(r"sd(\d)_dq\[\d+\]$")
@@ -184,14 +202,19 @@ def lpf_ports(path):
 
 
 class Budget:
-    def __init__(self, database, routed, report, assumed):
+    def __init__(self, database, routed, report, assumed, offsets=None, round_trip=0.0):
         self.database = database
         self.routed = routed
         self.report = report
         self.assumed = assumed
+        self.offsets = offsets or {}
+        self.round_trip = round_trip
         self.figures = []
         self.margins = []
         self.notes = []
+        self.used = []
+        self.steps = {}
+        self.periods = {}
 
     def figure(self, name, low, high, source):
         self.figures.append((name, low, high, source))
@@ -201,6 +224,8 @@ class Budget:
         if key not in self.assumed:
             raise BudgetError(f"assumed figure {key} missing from the figure file")
         low, high, title = self.assumed[key]
+        if key not in self.used:
+            self.used.append(key)
         return self.figure(key, low, high, f"assumed: {title}")
 
     def lower(self, key):
@@ -296,6 +321,8 @@ class Budget:
             raise BudgetError("clk_sdram is not CLKOP of the PLL that drives clk_capture")
         phase = self.figure("clk_capture phase", steps * step, steps * step,
                             f"routed design, {pll} {port} {steps} steps of {step * 1000:.1f} ps")[0]
+        self.steps["clk_capture"], self.periods["clk_capture"] = step, period
+        phase += self.offsets.get("clk_capture", 0) * step
 
         register = self.cell_path("OREG clock to output", "IOLOGIC:MODE=OREG", "CLK", "IOLDO")
         clock_register = self.cell_path("ODDRX1F clock to output", "IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO")
@@ -319,13 +346,13 @@ class Budget:
         self.margin(interface, "command and write data hold at the part", value,
                     f"{period:.1f} - {phase:.3f} + {command[0]:.3f} - {forwarded[1]:.3f} - {mismatch:.2f} - {skew:.2f} - tIH")
 
-        value = (2 * period - phase - forwarded[1] - 2 * flight[1] - self.upper("sdram.access") - pad_in[1]
-                 - capture_setup - skew)
+        value = (2 * period - phase - forwarded[1] - 2 * flight[1] - self.round_trip - self.upper("sdram.access")
+                 - pad_in[1] - capture_setup - skew)
         self.margin(interface, "read capture setup", value,
                     f"{2 * period:.1f} - {phase:.3f} - {forwarded[1]:.3f} - {2 * flight[1]:.2f} - tAC - {pad_in[1]:.3f} "
                     f"- {capture_setup:.3f} - {skew:.2f}")
-        value = (phase + forwarded[0] + 2 * flight[0] + self.lower("sdram.output_hold") + pad_in[0] - period
-                 - capture_hold - skew)
+        value = (phase + forwarded[0] + 2 * flight[0] + self.round_trip + self.lower("sdram.output_hold") + pad_in[0]
+                 - period - capture_hold - skew)
         self.margin(interface, "read capture hold", value,
                     f"{phase:.3f} + {forwarded[0]:.3f} + {2 * flight[0]:.2f} + tOH + {pad_in[0]:.3f} - {period:.1f} "
                     f"- {capture_hold:.3f} - {skew:.2f}")
@@ -333,7 +360,8 @@ class Budget:
         # a write READ_TO_WRITE cycles after a read turns its enable on one edge later, while the part
         # lets go tHZ after its last data edge
         last_edge = 1 + CAS_LATENCY + BURST - 1
-        released = last_edge * period + phase + forwarded[1] + 2 * flight[1] + self.upper("sdram.high_z")
+        released = (last_edge * period + phase + forwarded[1] + 2 * flight[1] + self.round_trip
+                    + self.upper("sdram.high_z"))
         driven = (READ_TO_WRITE + 1) * period + enable_register[0] + pad_enable[0]
         self.margin(interface, "bus turnaround, read to write", driven - released - skew,
                     f"{driven:.3f} - {released:.3f} - {skew:.2f}")
@@ -392,6 +420,8 @@ class Budget:
                         f"routed design, {pll} {port} {steps} steps of {step * 1000:.1f} ps after CLKOP")
         else:
             raise BudgetError(f"{pll} feedback {feedback} is neither its CLKOP nor the global clk_usb")
+        self.steps["clk_usb"], self.periods["clk_usb"] = step, period
+        shift += self.offsets.get("clk_usb", 0) * step
         error = self.upper("pll.phase_error")
         arrival = (pad_in[0] + insertion[0] - error + shift, pad_in[1] + insertion[1] + error + shift)
         self.figure("clk_usb at the I/O logic after usb_clk at the pad", arrival[0], arrival[1],
@@ -489,25 +519,169 @@ def show(value):
     return "" if value is None else f"{value:.3f}"
 
 
+def signed(value):
+    return f"{value:+d}" if value else "0"
+
+
+def span(low, high):
+    return f"{signed(low)} .. {signed(high)}"
+
+
+def integer(value, declared, where):
+    for _ in range(8):
+        match = INTEGER.match(value)
+        if match:
+            return int(match.group(2)) * (-1 if match.group(1) == "-" else 1)
+        if value not in declared:
+            break
+        value = declared[value]
+    raise BudgetError(f"{where}: cannot read '{value}' as an integer")
+
+
+def rtl_ranges(path):
+    if not path.exists():
+        raise BudgetError(f"{path} missing")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", path.read_text(), flags=re.S)
+    declared = {name: value.strip() for name, value in DECLARATION.findall(text)}
+    ranges = {}
+    for match in PHASE_INSTANCE.finditer(text):
+        depth, end = 1, match.end()
+        while depth and end < len(text):
+            depth += {"(": 1, ")": -1}.get(text[end], 0)
+            end += 1
+        instance = re.match(r"\s*(\w+)\s*\(", text[end:])
+        if depth or instance is None:
+            raise BudgetError(f"{path}: cannot read the phase_ctrl instance at offset {match.start()}")
+        name = instance.group(1)
+        clocks = [clock for clock in TRAINED if clock[len("clk_"):] in name.lower()]
+        if len(clocks) != 1:
+            raise BudgetError(f"{path}: phase_ctrl instance {name} names neither clk_capture nor clk_usb")
+        if clocks[0] in ranges:
+            raise BudgetError(f"{path}: two phase_ctrl instances for {clocks[0]}")
+        overrides = dict(OVERRIDE.findall(text[match.end():end - 1]))
+        bounds = []
+        for bound in ("OFFSET_MIN", "OFFSET_MAX"):
+            if bound not in overrides:
+                raise BudgetError(f"{path}: phase_ctrl instance {name} does not set {bound}")
+            bounds.append(integer(overrides[bound].strip(), declared, f"{path} {name} {bound}"))
+        ranges[clocks[0]] = tuple(bounds)
+    for clock in TRAINED:
+        if clock not in ranges:
+            raise BudgetError(f"{path}: no phase_ctrl instance for {clock}")
+    return ranges
+
+
+def widest_run(passes, low):
+    best_start, best_width, start = low, 0, None
+    for index, passed in enumerate(passes + [False]):
+        if passed and start is None:
+            start = index
+        elif not passed and start is not None:
+            if index - start > best_width:
+                best_start, best_width = low + start, index - start
+            start = None
+    return best_start, best_width
+
+
+class Phases:
+    def __init__(self, database, routed, report, assumed, ports):
+        self.context = (database, routed, report)
+        self.assumed = assumed
+        self.ports = ports
+
+    def margins(self, clock, offset=0, assumed=None, round_trip=0.0):
+        budget = Budget(*self.context, assumed or self.assumed, {clock: offset}, round_trip)
+        if TRAINED[clock][0] == "SDRAM":
+            budget.sdram(self.ports)
+        else:
+            budget.bridge(self.ports)
+        return {check: value for _, check, value, _ in budget.margins}, budget
+
+    def derive(self, clock):
+        trained = TRAINED[clock][1]
+        built, budget = self.margins(clock)
+        moved, _ = self.margins(clock, 1)
+        checks = [check for check in built if check not in trained and abs(moved[check] - built[check]) > 1e-9]
+        limit = int(budget.periods[clock] / 2 / budget.steps[clock])
+
+        def failing(offset):
+            values = self.margins(clock, offset)[0]
+            return [(check, values[check]) for check in checks if values[check] < 0]
+
+        if failing(0):
+            return None, budget, []
+        low, high = 0, 0
+        while low > -limit and not failing(low - 1):
+            low -= 1
+        while high < limit and not failing(high + 1):
+            high += 1
+        limits = []
+        for edge in (low - 1, high + 1):
+            if abs(edge) > limit:
+                limits.append(f"half a period at {signed(edge)}")
+            limits += [f"{check} {value:.3f} ns at {signed(edge)}" for check, value in failing(edge)]
+        return (low, high), budget, limits
+
+    def boards(self, clock, budget):
+        # a corner pins one two-ended figure at one end and leaves every other figure at its whole range
+        boards = [("assumed ranges whole", self.assumed, 0.0, False)]
+        for key in budget.used:
+            low, high, title = self.assumed[key]
+            if low is None or high is None or low == high:
+                continue
+            for value in (low, high):
+                boards.append((f"{key} at {value:.3f}", {**self.assumed, key: (value, value, title)}, 0.0, True))
+        if clock == "clk_usb" and "clock.usb_insertion" in budget.used:
+            title = self.assumed["clock.usb_insertion"][2]
+            pinned = {**self.assumed, "clock.usb_insertion": (OUTSIDE_INSERTION, OUTSIDE_INSERTION, title)}
+            boards.append((f"outside, clock.usb_insertion at {OUTSIDE_INSERTION:.3f}", pinned, 0.0, False))
+        if clock == "clk_capture":
+            boards.append((f"outside, DQ round trip {OUTSIDE_ROUND_TRIP:.3f} ns longer", self.assumed,
+                           OUTSIDE_ROUND_TRIP, False))
+        return boards
+
+    def window(self, clock, sweep, assumed, round_trip):
+        trained = TRAINED[clock][1]
+        passes = []
+        for offset in range(sweep[0], sweep[1] + 1):
+            values = self.margins(clock, offset, assumed, round_trip)[0]
+            passes.append(all(values[check] >= 0 for check in trained))
+        return passes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run", type=Path, help="routed seed folder with routed.json and report.json")
     parser.add_argument("--database", type=Path, help=f"Trellis ECP5 timing folder ({SPEED})")
     parser.add_argument("--figures", type=Path, default=Path("constraints/io_budget.tsv"))
     parser.add_argument("--lpf", type=Path, default=Path("constraints/mxv_top.lpf"))
+    parser.add_argument("--rtl", type=Path, default=Path("rtl/top/clk_rst.v"),
+                        help="clock block whose phase_ctrl instances set the offset ranges")
     args = parser.parse_args()
 
     try:
         database = Database(find_database(args.database))
-        budget = Budget(database, Routed(args.run / "routed.json"), Report(args.run / "report.json"),
-                        load_assumed(args.figures))
+        routed = Routed(args.run / "routed.json")
+        report = Report(args.run / "report.json")
+        assumed = load_assumed(args.figures)
+        budget = Budget(database, routed, report, assumed)
         ports = lpf_ports(args.lpf)
         budget.sdram(ports)
         budget.bridge(ports)
         budget.flash(ports)
+
+        phases = Phases(database, routed, report, assumed, ports)
+        derived = {clock: phases.derive(clock) for clock in TRAINED}
     except BudgetError as error:
         print(f"FAIL: {error}")
         return 1
+
+    failures = []
+    try:
+        rtl = rtl_ranges(args.rtl)
+    except BudgetError as error:
+        rtl = {}
+        failures.append(str(error))
 
     print(f"figures ({database.folder}, {args.run})")
     seen = set()
@@ -521,17 +695,69 @@ def main():
     for note in budget.notes:
         print(f"routed design: {note}")
 
+    # offset ranges
+    print()
+    print(f"{'clock':<12} {'step ns':>7}  {'derived':<12} {'rtl':<12} limited by")
+    sweeps = {}
+    for clock, (allowed, clock_budget, limits) in derived.items():
+        step = clock_budget.steps[clock]
+        given = rtl.get(clock)
+        print(f"{clock:<12} {step:>7.3f}  {span(*allowed) if allowed else 'none':<12} "
+              f"{span(*given) if given else 'unread':<12} {', '.join(limits) or 'a negative margin at the built phase'}")
+        if allowed is None:
+            failures.append(f"{clock}: a check that the offset does not train is negative at the built phase")
+            continue
+        if given and (given[0] < allowed[0] or given[1] > allowed[1]):
+            failures.append(f"{clock} range {span(*given)} in {args.rtl} exceeds the derived {span(*allowed)}")
+        sweeps[clock] = (max(given[0], allowed[0]), min(given[1], allowed[1])) if given else allowed
+
+    # trained windows at every corner
+    print()
+    print(f"{'clock':<12} {'board':<44} {'pass map':<24} {'widest run':<12} {'steps':>5} {'centre':>6}  built phase")
+    windows_held = {}
+    for clock, sweep in sweeps.items():
+        windows_held[clock] = True
+        for label, figures, round_trip, corner in phases.boards(clock, derived[clock][1]):
+            passes = phases.window(clock, sweep, figures, round_trip)
+            start, width = widest_run(passes, sweep[0])
+            chosen = signed(start + (width - 1) // 2) if width >= MINIMUM_WINDOW else "none"
+            run = span(start, start + width - 1) if width else "none"
+            built = "passes" if sweep[0] <= 0 <= sweep[1] and passes[-sweep[0]] else "fails"
+            pattern = "".join("#" if passed else "." for passed in passes)
+            print(f"{clock:<12} {label:<44} {pattern:<24} {run:<12} {width:>5} {chosen:>6}  {built}")
+            if corner and width < MINIMUM_WINDOW:
+                windows_held[clock] = False
+                failures.append(f"{clock} window at {label} is {width} steps, fewer than {MINIMUM_WINDOW}")
+    for clock in TRAINED:
+        windows_held.setdefault(clock, False)
+
     print()
     print(f"{'interface':<10} {'check':<44} {'margin ns':>9}  arithmetic")
     failed = 0
+    trained_negative = 0
     for interface, check, value, arithmetic in budget.margins:
-        failed += value < 0
-        mark = "  NEGATIVE" if value < 0 else ""
+        clock = next((clock for clock, (name, checks) in TRAINED.items() if name == interface and check in checks), None)
+        mark = ""
+        if value < 0 and clock and windows_held[clock]:
+            mark = "  NEGATIVE at the built phase, set by training"
+            trained_negative += 1
+        elif value < 0:
+            mark = "  NEGATIVE"
+            failed += 1
         print(f"{interface:<10} {check:<44} {value:>9.3f}  {arithmetic}{mark}")
     if failed:
-        print(f"FAIL: {failed} negative margin{'s' if failed > 1 else ''}")
+        failures.append(f"{failed} negative margin{'s' if failed > 1 else ''}")
+
+    if failures:
+        for failure in failures:
+            print(f"FAIL: {failure}")
         return 1
-    print("PASS: every margin is positive")
+    print(f"PASS: the offset ranges of {args.rtl} lie inside the derived ranges")
+    print(f"PASS: every trained window is at least {MINIMUM_WINDOW} steps at every assumed corner")
+    if trained_negative:
+        print("PASS: every margin is positive or set by training")
+    else:
+        print("PASS: every margin is positive")
     return 0
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import hashlib
 import contextlib
 import fcntl
 import os
@@ -465,6 +466,9 @@ TOP1_FULL = {
     "full_top1_65535": ["+watchdog_ns=50000000", "+wait_limit_ns=20000000"],
 }
 
+# its pack is far larger than a committed case, so the run writes it from the generator's own seed
+CI_GENERATED = ["full_top1_65535"]
+
 # the error log case waits 2.5 ms for each of its six lines
 CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"], "boot_not_ready": ["+not_ready=1"]}
 
@@ -523,7 +527,7 @@ def case_names(name):
     names = sorted(path.parent.name for path in CASES.glob("*/host.mem"))
     if not names:
         raise RunError("no case folder with a host.mem under tests/cases/")
-    return names + sorted(VARIANTS)
+    return CI_GENERATED + names + sorted(VARIANTS)
 
 
 def case_folder(case):
@@ -533,12 +537,20 @@ def case_folder(case):
         return CASES / VARIANTS[case][0]
     if case in TOP1_FULL:
         folder = ROOT / "build" / "model" / case
-        if not (folder / "expect.mem").is_file():
-            folder.mkdir(parents=True, exist_ok=True)
-            code, _ = run([sys.executable, "-m", "model.cases_top1", case, folder], folder / "generate.log",
-                          timeout=3600, cwd=ROOT)
-            if code != 0:
-                raise RunError(f"generating {case} failed, see {folder / 'generate.log'}")
+        expect = folder / "expect.mem"
+        # a case written by another version of the model is written again
+        digest = hashlib.sha256(b"".join(path.read_bytes() for path in sorted((ROOT / "model").glob("*.py"))))
+        stamp = folder / "model.sha256"
+        with exclusive(folder):
+            if not expect.is_file() or not stamp.is_file() or stamp.read_text() != digest.hexdigest():
+                if expect.is_file():
+                    expect.unlink()
+                folder.mkdir(parents=True, exist_ok=True)
+                code, _ = run([sys.executable, "-m", "model.cases_top1", case, folder], folder / "generate.log",
+                              timeout=3600, cwd=ROOT)
+                if code != 0 or not expect.is_file():
+                    raise RunError(f"generating {case} failed, see {folder / 'generate.log'}")
+                stamp.write_text(digest.hexdigest())
         return folder
     if case != FULL_CASE:
         return CASES / case
