@@ -205,10 +205,17 @@ Input                Registered copy and its use
 ===================  ==============================================================
 ``abort_req``        ``abort_q``: stream eligibility in S1, stream gate of S2,
                      stream and stream command dropped, ``abort_ack``
-``peer_reset``       ``peer_reset_q``: as ``abort_q``, and aux command dropped,
+``peer_reset``       ``peer_reset_q``: as ``abort_q``, and host aux command dropped,
                      FIFO pops held, ``sfifo_wr`` and ``aret_wr`` held low
 ``reinit``           ``reinit_q``: S1 cleared, every plan killed, mode sequence
-                     restarted, stream and aux dropped
+                     restarted, stream and aux dropped. Ignored while
+                     ``train_hold`` is high, and also set by the training's
+                     reinitialise step
+``train_hold``       ``train_hold_q``: stream and host aux commands held,
+                     ``reinit`` ignored, ``ready`` low, ``REFRESH`` cycles
+``train_ok``         ``train_ok_q``: ``ready`` allowed
+``train_request``    ``train_request_q``: a training step is asked for
+``train_step``       ``train_step_q``: which step
 ``sfifo_free``       ``sfifo_free_q``: stream credit
 ``aret_free``        ``aret_free_q``: aux credit
 ``scmd_empty/data``  stream command hold
@@ -228,8 +235,9 @@ Initialisation
 After reset, CKE rises as given under "Resets at the pins" and NOP is sent with DQM high for
 ``INIT_WAIT`` cycles (100 us). Then the controller sends PRECHARGE ALL, waits
 tRP, sends AUTO REFRESH twice, tRFC apart, waits tRFC and loads the mode
-register. ``ready`` rises two cycles after the mode register command, and
-DQM goes low one cycle before it. ``reinit`` reruns the same sequence from
+register. ``ready`` rises two cycles after the mode register command, once
+the read capture training has ended in ``TRAINED``, and DQM goes low one
+cycle before the mode register command. ``reinit`` reruns the same sequence from
 PRECHARGE ALL without the 100 us wait, because the supply and clock are already stable
 and a 100 us pause would miss 13 refreshes. PRECHARGE ALL waits for the open
 banks' tRAS, read-to-precharge and tWR, and for tRFC when the pulse comes
@@ -264,6 +272,152 @@ closed at each periodic refresh, a row is open for at most 7.77 us before the
 reset, so tRAS(max) of 120 us is kept for a reset of up to about 112 us.
 8,192 refreshes take 62.9 ms, so every row stays inside its 64 ms window for a
 reset of up to about 1 ms.
+
+Read capture training
+---------------------
+
+The forwarded clock ``sd_clk`` comes from ``clk_capture``, and PLL A can move
+that output in fine steps of 1/8 of its 750 MHz VCO period (0.167 ns) while
+``clk_sdram`` stays where it is. A later ``clk_capture`` delays the part's
+clock and with it every read word at the capture register, which is clocked
+by ``clk_sdram``. At power-up the card finds the phase at which every
+channel reads correctly and keeps it, so a board whose read round trip
+differs from the budget's figures is still read inside its window. The
+phase controller on ``clk_osc`` moves the PLL and keeps the offset, the
+trained flag and the trained offset (design chapter, section "Clocks").
+``sdram_train`` on ``clk_sdram`` runs the sequence, and each ``sdram_ctrl``
+carries out its steps.
+
+Training area and pattern
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top 64 words of every channel, word addresses 0x1FFFFC0 to 0x1FFFFFF,
+hold the training pattern. The interface chapter refuses them to ``LOAD``,
+``READBACK``, ``MATVEC`` and the descriptor fetch. Word ``i`` holds
+``32'h1 << (i/2)`` for even ``i`` and its complement for odd ``i``, so every
+DQ bit toggles between consecutive words and no two words are equal. A read
+step passes when all 64 words come back equal to the pattern.
+
+Sequence
+~~~~~~~~
+
+Training runs only when the phase controller's trained flag is clear, which
+is the case after configuration and after a reset that ended an unfinished
+or failed training. Offsets are in fine steps from the built phase, positive
+later.
+
+==  =====================================================================
+#   Step
+==  =====================================================================
+1   Every channel runs its normal initialisation at the present offset.
+2   Every channel writes the pattern.
+3   For each offset from -6 to +13 in turn, ``clk_capture`` is moved there
+    and every channel reads the pattern. Channel ``c`` records the result
+    in bit (offset + 6) of its pass map.
+4   The common map is the AND of the four maps. The chosen offset is the
+    centre of its widest run of consecutive passing offsets, the earlier of
+    the two middle offsets for an even width and the earlier run when two
+    are widest.
+5   If that run is narrower than 3 offsets, ``clk_capture`` returns to
+    offset 0 and the status is ``NO_WINDOW``.
+6   Otherwise ``clk_capture`` moves to the chosen offset and every channel
+    runs the initialisation again (PRECHARGE ALL, two AUTO REFRESH, mode
+    register, without the power-up wait).
+7   Every channel reads the pattern once more. If all pass, the move is
+    repeated with the commit flag, which sets the trained flag and the
+    trained offset, and the status is ``TRAINED``. If any fails,
+    ``clk_capture`` returns to offset 0 and the status is ``FINAL_CHECK``.
+==  =====================================================================
+
+``sdram_train`` and the phase controller use a four-phase level handshake
+(``capture_request`` with its offset and commit flag, ``capture_acknowledge``).
+``sdram_train`` reads ``capture_acknowledge`` and ``capture_trained``
+through a two-stage synchronizer whose reset value is high. After its reset it
+waits for the synchronized acknowledge to be low, which also finishes a
+request cut by the reset, and only then reads the trained flag. With the flag
+set it goes straight to ``TRAINED`` and the channels warm start at the
+trained offset, which the phase controller restored before the domain left
+reset. A reset of the domain (the reset pin, a loss of PLL A lock, a forced
+domain reset) before the commit therefore restarts the whole sequence from
+the offset the phase controller holds. A reset or a reinitialise after the
+commit never sweeps again, so the phase never leaves the trained offset
+while the channels hold weights.
+
+Each step is a level handshake between ``sdram_train`` and the four
+controllers (``train_request`` with ``train_step``, answered by
+``train_done`` and ``train_pass``). The handshake signals are registered
+twice on the way into each channel and once on the way out, and again at
+``sdram_train``, because the coordinator sits far from the quadrants. The
+controller runs the pattern writes and reads through its aux requester, as
+64 single-word WRITEs and one 64-word read whose words go to a comparator
+instead of the aux return FIFO. The read needs no return credit. A training
+operation is neither stopped nor dropped by ``peer_reset``, so a reset of
+the engine domain during training cannot hold the engine in reset behind a
+busy channel. The reinitialise step enters the mode sequence as a
+``reinit`` pulse does.
+
+Hold and ready
+~~~~~~~~~~~~~~
+
+``sdram_train`` drives ``hold`` and ``ok`` to every controller. ``hold`` is
+high from reset until training ends or the trained flag is found set. While
+it is high the controller takes no stream or host aux command and ignores
+``reinit``, and its cycles count as ``REFRESH`` like the rest of the
+initialisation. ``ready`` is the old
+condition (running, tMRD passed, no ``reinit``) and ``ok``, so
+``SDRAM_STATUS``, the sequencer's start and the engine wait for the
+training. After a failed training ``hold`` falls and ``ok`` stays low. The
+channels then accept commands again, so nothing queued during the training
+is left stuck in a FIFO, while the host dispatcher refuses ``LOAD`` and
+``READBACK`` with ``NOT_TRAINED`` and no ``MATVEC`` can start.
+``init_done`` is the old ``ready`` without ``ok`` and tells ``sdram_train``
+that the initialisation has finished.
+
+==================  =====  ===  ===================================================
+``sdram_ctrl``      Width  Dir  Meaning
+==================  =====  ===  ===================================================
+``train_hold``      1      in   training not finished, commands and ``reinit`` held
+``train_ok``        1      in   training ended in ``TRAINED``, ``ready`` allowed
+``train_request``   1      in   step requested, level
+``train_step``      2      in   1 write the pattern, 2 read and compare,
+                                3 initialise again
+``train_done``      1      out  step finished, low again after the request falls
+``train_pass``      1      out  all 64 words equal in the last read step
+``init_done``       1      out  initialised and running, whatever the training
+==================  =====  ===  ===================================================
+
+Status
+~~~~~~
+
+==================================  =====  ====================================================
+Signal (top level, ``clk_sdram``)   Width  Content
+==================================  =====  ====================================================
+``sdram_train_state``               3      0 ``NOT_TRAINED`` (in reset), 1 ``TRAINING``,
+                                           2 ``TRAINED``, 3 ``NO_WINDOW``, 4 ``FINAL_CHECK``
+``sdram_train_run``                 5      width of the widest run of the common map
+``sdram_pass_map0`` to ``3``        20     channel's pass map of the latest sweep, bit n for
+                                           offset n - 6
+``sdram_train_failed``              1      state is ``NO_WINDOW`` or ``FINAL_CHECK``
+==================================  =====  ====================================================
+
+The pass maps and the run are cleared only by configuration and at the start
+of a sweep, so a reset after a training leaves them readable. The register
+block presents them with the phase controller's offset and trained offset in
+``SDRAM_TRAIN`` (0x1008) and ``SDRAM_PASS`` (0x100C to 0x100F).
+
+Allowed range
+~~~~~~~~~~~~~
+
+The offset moves ``sd_clk`` against the command and write data, which are
+not trained. With the budget's margins at the built phase (below), offset
+``o`` gives a command setup margin of 1.047 + 0.167 o and a command hold
+margin of 2.301 - 0.167 o ns, and the turnaround margin of 4.740 ns loses
+0.167 ns per step later. Both command margins stay positive from -6 to +13,
+which is the range of the phase controller and of the sweep. The read
+capture margins move the other way, 0.577 - 0.167 o for setup and
+1.921 + 0.167 o for hold, so at the budget's corners the reads pass from
+-6 to +3. ``tools/io_budget.py`` derives the range and the window at every
+corner.
 
 Refresh
 -------
@@ -402,6 +556,7 @@ cycle is given exactly one category by the first rule that matches:
 ==  ==============  =======================================================
 n   Category        Rule, checked in this order
 ==  ==============  =======================================================
+2   ``REFRESH``     training holds the channel and the controller runs
 0   ``READ_DATA``   the receive stage holds a stream word inside the range
 4   ``STARTUP``     the receive stage holds a discarded stream word
 5   ``DESC_FETCH``  the receive stage holds a ``READ_DESC`` word
@@ -482,7 +637,9 @@ configuration                      NOP, CKE low and DQM high from the I/O      i
 reset pin, or a reset of the       NOP, CKE low and DQM high from the third    CKE high, then the warm start
 SDRAM domain alone                 or fourth edge after the assertion
 PLL A lock lost, clock running     as for the reset pin                        ``rst`` falls three edges after the lock
-                                                                               returns, then as for the reset pin
+                                                                               returns and the phase controller has
+                                                                               restored the offset, then as for the
+                                                                               reset pin
 PLL A clock stopped                the pins keep the last command and CKE      the pending command, then NOP with CKE low,
                                    high, and the part sees no edge             on the first edges of the returning clock,
                                                                                then as for the lock lost
@@ -637,12 +794,96 @@ bus turnaround, read to write                  4.740
 Zero-delay simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
-A simulation without pin delays lacks the output paths and the flights, which
-the read budget relies on. A testbench should delay every FPGA output to the
-part, ``sd_clk`` included, by 3.0 ns and DQ back by 0.5 ns, and shift
-``clk_capture`` by the clock block's 4.0 ns. Without pin delays, a shift
-between 5.3 ns and 7.2 ns meets the SDRAM model's setup and hold on both paths
-(6.0 ns is the middle).
+The testbench has no pin delays, so the SDRAM model places each read word
+where the capture register would take it. Its clock is ``sd_clk`` as the
+card drives it, which is ``clk_capture`` at the PLL output. The word of the
+model's edge ``k`` is driven from ``valid_from`` after edge ``k - 1`` until
+``valid_until`` after edge ``k``, and a corrupted word (every bit of the
+arriving word inverted, or of the last word at the end of a burst) is
+driven in between. Inverting the arriving word still fails the pattern
+check on the hold side, because only half of the pattern words are the
+complement of their successor. The model drives the inverted word in both
+simulators, so a capture outside the window is always a wrong word and
+never an unknown one.
+
+* ``valid_from`` = 2.936 (ODDRX1F and output buffer, slow) + 2 x flight +
+  extra + tAC + 0.970 (input buffer) + 0.317 (IREG setup) + 0.6 (skew)
+* ``valid_until`` = 2.558 (fast) + 2 x flight + extra + tOH + 0.921 -
+  0.258 (IREG hold) - 0.6 (skew)
+
+The cell delays are the database figures of the budget below, and the skew
+is the budget's assumed clock skew and PLL phase error. The part's tAC is
+``+sdram_tac_ns`` (5.4 ns) and its tOH ``+sdram_toh_ns`` (2.7 ns, where the
+budget takes 2.5 ns). The board gives ``+sdram_flight_ns`` (0.5 ns each way)
+and ``+sdram_extra_ns`` (0 ns), an extra DQ round trip beyond the assumed
+one. ``+sdram_window_zero`` corrupts every read word. The release 2.0
+lumped round trip (``BOARD_DELAY``, ``+sdram_board_ns``) is still
+accepted, and its difference from 2.5 ns adds to the extra round trip.
+
+On the nominal board a word is captured correctly from 3.223 ns to
+6.321 ns after its edge at the model. ``clk_sdram`` samples it
+4.0 - 0.167 o ns after that edge, so offsets -6 to +4 pass, and the
+training chooses -1. With ``+sdram_extra_ns=1.0`` the window starts at
+4.223 ns, offsets -6 to -2 pass and the training chooses -4. At the built
+phase that board misses the window by 0.223 ns, which the budget's worst
+corner makes -0.423 ns.
+
+The tIS and tIH check of the command pins stays as it was, and the write
+data goes to the part at the ``clk_sdram`` edge, ``phase`` before the
+part's edge.
+
+Training results
+~~~~~~~~~~~~~~~~
+
+``tb_sdram_ctrl_cases`` runs one controller with ``sdram_train``, every
+channel input taken from that controller, and a phase controller stand-in
+that moves the capture clock one step every 16 cycles. Run in Icarus:
+
+==================================================  =====  ========  ====  =======
+Case                                                State  Map       Run   Offset
+==================================================  =====  ========  ====  =======
+nominal board                                       2      0x007FF   11    -1
+``extra`` 1.0 ns                                    2      0x0001F   5     -4
+reset in mid-sweep at +9, ``extra`` 1.0 ns          2      0x0001F   5     -4
+``window_zero``                                     3      0x00000   0     0
+board changed after the sweep (final check fails)   4      0x007FF   11    0
+reset after the failure, ``reinit`` in mid-sweep    2      0x007FF   11    -1
+reset while acknowledged, held 2,000 cycles         2      0x007FF   11    -1
+==================================================  =====  ========  ====  =======
+
+Each trained case then streams 2,048 words and reads 64 words back without
+error. The reset in mid-sweep moves 51 steps after the reset (+9 to -6,
+the sweep and back to -4) and ``ready`` stays low until the commit. A reset
+and a reinitialise with the trained flag set move no step and write no
+word, and the pass map survives the reset. After ``NO_WINDOW`` an aux WRITE
+still reaches the part. When the acknowledge outlasts a short reset, no
+request rises before it falls. With the synchronizer's reset value at 0
+instead, the trained flag read in the first cycles after a reset is the
+reset value, every warm reset sweeps again, and 11 cases fail.
+
+The ``smoke`` case was run in Verilator with the training state read from
+the design by a probe module outside the repository:
+
+=========================================  ==========================================  ========
+Run                                        Training                                    Result
+=========================================  ==========================================  ========
+nominal board                              ``TRAINED`` at -1, maps 0x007FF, run 11     passes
+``+sdram_extra_ns=1.0``                    ``TRAINED`` at -4, maps 0x0001F, run 5      passes
+trained flag forced, nominal board         skipped, offset 0                           passes
+trained flag forced, ``extra`` 1.0 ns      skipped, offset 0                           fails
+``+sdram_window_zero``                     not read, channels never ready              fails
+=========================================  ==========================================  ========
+
+With the training skipped on the longer round trip every read word is
+corrupted, the descriptor fetch halts and 9 of 17 checks fail. With no
+window the ``MATVEC`` never starts, so no result frame arrives and none is
+wrong. The nominal, the 1.0 ns and the no-window runs were repeated through
+``tools/run_sim.py`` without the probe after the last RTL change, with the
+same outcome. The four-state ``smoke`` run in Icarus passed with the
+training, one change earlier (before ``sdram_train_failed`` became a
+register). Training
+ended about 45 us after the first initialisation (147.9 us into the run
+against 102.6 us).
 
 Expected efficiency
 -------------------
@@ -839,6 +1080,7 @@ controller, row compare in the plan cycle          120.0   118.2   127.2
 controller, registered row-match and issue flags   149.6   151.2   147.7
 controller, four-stage pipeline                    237.6   224.0   219.8   230.3
 channel, four-stage pipeline                       187.2   167.6   179.1   183.8
+controller with the training steps                 216.0   210.1
 =================================================  ======  ======  ======  ======
 
 The first two rows come from wrappers that were not kept. The last two come
@@ -847,3 +1089,10 @@ which the channel's engine clock reached 153.0, 141.7, 143.4 and 146.3 MHz.
 Both units meet the target on every seed. The channel's worst SDRAM-clock
 path runs from the stream FIFO's synchronized read pointer through the Gray
 decode into its registered full flag.
+
+The training row comes from the controller alone on seeds 1 and 2, with the
+synthesis and nextpnr commands of ``flow/ooc/run_ooc.sh`` and a copy of the
+controller's wrapper that also registers the training ports, which the
+committed wrapper does not have yet. Its worst path is the existing one from
+``reinit_q`` through the S2 gates into ``plan_any_q``. The channel with the
+training ports was not run out of context.

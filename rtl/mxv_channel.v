@@ -61,6 +61,14 @@ module mxv_channel #(
     output wire [3:0]   cycle_cat,
     output wire         sdram_idle,
 
+    input  wire         train_hold,
+    input  wire         train_ok,
+    input  wire         train_request,
+    input  wire [1:0]   train_step,
+    output reg          train_init_done,
+    output reg          train_done,
+    output reg          train_pass,
+
     output wire         sd_clk,
     output wire         sd_cke,
     output wire         sd_ras_n,
@@ -221,6 +229,36 @@ module mxv_channel #(
         else
             reinit_near <= {reinit_near[1:0], reinit};
 
+    // training handshake with the coordinator at the top centre, registered twice on the way in and
+    // once on the way out
+    reg [1:0] hold_near;
+    reg [1:0] ok_near;
+    reg [1:0] request_near;
+    reg [3:0] step_near;
+    wire      init_done;
+    wire      step_done;
+    wire      step_pass;
+
+    (* keep *)
+    always @(posedge clk_sdram)
+        if (rst_sdram) begin
+            hold_near       <= 2'b11;
+            ok_near         <= 2'b00;
+            request_near    <= 2'b00;
+            step_near       <= 4'd0;
+            train_init_done <= 1'b0;
+            train_done      <= 1'b0;
+            train_pass      <= 1'b0;
+        end else begin
+            hold_near       <= {hold_near[0], train_hold};
+            ok_near         <= {ok_near[0], train_ok};
+            request_near    <= {request_near[0], train_request};
+            step_near       <= {step_near[1:0], train_step};
+            train_init_done <= init_done;
+            train_done      <= step_done;
+            train_pass      <= step_pass;
+        end
+
     sdram_ctrl controller (
         .clk        (clk_sdram),
         .rst        (rst_sdram),
@@ -241,8 +279,15 @@ module mxv_channel #(
         .peer_reset (peer_reset),
         .reinit     (reinit_near[2]),
         .ready      (ready),
+        .init_done  (init_done),
         .idle       (sdram_idle),
         .cycle_cat  (cycle_cat),
+        .train_hold   (hold_near[1]),
+        .train_ok     (ok_near[1]),
+        .train_request(request_near[1]),
+        .train_step   (step_near[3:2]),
+        .train_done   (step_done),
+        .train_pass   (step_pass),
         .phy_cke    (phy_cke),
         .phy_ras_n  (phy_ras_n),
         .phy_cas_n  (phy_cas_n),
@@ -258,7 +303,6 @@ module mxv_channel #(
     sdram_phy phy (
         .clk        (clk_sdram),
         .clk_capture(clk_capture),
-        .rst        (rst_sdram),
         .phy_cke    (phy_cke),
         .phy_ras_n  (phy_ras_n),
         .phy_cas_n  (phy_cas_n),

@@ -100,10 +100,6 @@ module mxv_top #(
     wire       usb_phase_trained;
     wire [7:0] usb_phase_trained_offset;
 
-    assign capture_request = 1'b0;
-    assign capture_request_offset = 8'd0;
-    assign capture_request_commit = 1'b0;
-
     assign usb_phase_request = 1'b0;
     assign usb_phase_request_offset = 8'd0;
     assign usb_phase_request_commit = 1'b0;
@@ -191,6 +187,27 @@ module mxv_top #(
 
     wire [3:0]   sdram_reinit;
     wire [15:0]  cycle_cat;
+
+    // read capture training, clk_sdram domain
+    wire         train_hold, train_ok, train_request;
+    wire [1:0]   train_step;
+    wire [3:0]   train_init_done, train_done, train_pass;
+    wire [2:0]   sdram_train_state;
+    wire [4:0]   sdram_train_run;
+    wire [19:0]  sdram_pass_map0, sdram_pass_map1, sdram_pass_map2, sdram_pass_map3;
+    wire         sdram_train_failed;
+
+    sdram_train sdram_training (
+        .clk(clk_sdram), .rst(rst_sdram),
+        .request(capture_request), .request_offset(capture_request_offset),
+        .request_commit(capture_request_commit), .acknowledge(capture_acknowledge),
+        .trained(capture_trained),
+        .init_done(train_init_done), .step_request(train_request), .step(train_step),
+        .step_done(train_done), .step_pass(train_pass), .hold(train_hold), .ok(train_ok),
+        .state(sdram_train_state), .run(sdram_train_run),
+        .pass_map0(sdram_pass_map0), .pass_map1(sdram_pass_map1), .pass_map2(sdram_pass_map2),
+        .pass_map3(sdram_pass_map3), .failed(sdram_train_failed)
+    );
 
     // channel 0 shares its aux path with the descriptor fetch
     aux_arbiter channel0_aux (
@@ -301,6 +318,8 @@ module mxv_top #(
         .res_top1(near_res[50*0+49]),
 
         .reinit(sdram_reinit[0]), .cycle_cat(cycle_cat[4*0+:4]), .sdram_idle(sdram_idle[0]),
+        .train_hold(train_hold), .train_ok(train_ok), .train_request(train_request), .train_step(train_step),
+        .train_init_done(train_init_done[0]), .train_done(train_done[0]), .train_pass(train_pass[0]),
 
         .sd_clk(sd0_clk), .sd_cke(sd0_cke), .sd_ras_n(sd0_ras_n), .sd_cas_n(sd0_cas_n),
         .sd_we_n(sd0_we_n), .sd_ba(sd0_ba), .sd_a(sd0_a), .sd_dqm(sd0_dqm), .sd_dq(sd0_dq)
@@ -338,6 +357,8 @@ module mxv_top #(
         .res_top1(near_res[50*1+49]),
 
         .reinit(sdram_reinit[1]), .cycle_cat(cycle_cat[4*1+:4]), .sdram_idle(sdram_idle[1]),
+        .train_hold(train_hold), .train_ok(train_ok), .train_request(train_request), .train_step(train_step),
+        .train_init_done(train_init_done[1]), .train_done(train_done[1]), .train_pass(train_pass[1]),
 
         .sd_clk(sd1_clk), .sd_cke(sd1_cke), .sd_ras_n(sd1_ras_n), .sd_cas_n(sd1_cas_n),
         .sd_we_n(sd1_we_n), .sd_ba(sd1_ba), .sd_a(sd1_a), .sd_dqm(sd1_dqm), .sd_dq(sd1_dq)
@@ -375,6 +396,8 @@ module mxv_top #(
         .res_top1(near_res[50*2+49]),
 
         .reinit(sdram_reinit[2]), .cycle_cat(cycle_cat[4*2+:4]), .sdram_idle(sdram_idle[2]),
+        .train_hold(train_hold), .train_ok(train_ok), .train_request(train_request), .train_step(train_step),
+        .train_init_done(train_init_done[2]), .train_done(train_done[2]), .train_pass(train_pass[2]),
 
         .sd_clk(sd2_clk), .sd_cke(sd2_cke), .sd_ras_n(sd2_ras_n), .sd_cas_n(sd2_cas_n),
         .sd_we_n(sd2_we_n), .sd_ba(sd2_ba), .sd_a(sd2_a), .sd_dqm(sd2_dqm), .sd_dq(sd2_dq)
@@ -412,6 +435,8 @@ module mxv_top #(
         .res_top1(near_res[50*3+49]),
 
         .reinit(sdram_reinit[3]), .cycle_cat(cycle_cat[4*3+:4]), .sdram_idle(sdram_idle[3]),
+        .train_hold(train_hold), .train_ok(train_ok), .train_request(train_request), .train_step(train_step),
+        .train_init_done(train_init_done[3]), .train_done(train_done[3]), .train_pass(train_pass[3]),
 
         .sd_clk(sd3_clk), .sd_cke(sd3_cke), .sd_ras_n(sd3_ras_n), .sd_cas_n(sd3_cas_n),
         .sd_we_n(sd3_we_n), .sd_ba(sd3_ba), .sd_a(sd3_a), .sd_dqm(sd3_dqm), .sd_dq(sd3_dq)

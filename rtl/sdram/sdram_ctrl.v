@@ -34,8 +34,16 @@ module sdram_ctrl #(
     input  wire        peer_reset,
     input  wire        reinit,
     output reg         ready,
+    output reg         init_done,
     output reg         idle,
     output reg  [3:0]  cycle_cat,
+
+    input  wire        train_hold,
+    input  wire        train_ok,
+    input  wire        train_request,
+    input  wire [1:0]  train_step,
+    output reg         train_done,
+    output reg         train_pass,
 
     // the i/o registers take these once before reset reaches them, so they start at a NOP with CKE low
     /* verilator lint_off PROCASSINIT */
@@ -83,6 +91,7 @@ module sdram_ctrl #(
     localparam OP_WRITE     = 4'd1;
     localparam OP_READ_HOST = 4'd2;
     localparam OP_READ_DESC = 4'd3;
+    localparam OP_READ_TRAIN = 4'd15;
 
     localparam CAT_READ_DATA  = 4'd0;
     localparam CAT_LOAD       = 4'd1;
@@ -96,6 +105,14 @@ module sdram_ctrl #(
     localparam KIND_STREAM = 2'd0;
     localparam KIND_HOST   = 2'd1;
     localparam KIND_DESC   = 2'd2;
+    localparam KIND_TRAIN  = 2'd3;
+
+    localparam STEP_WRITE = 2'd1;
+    localparam STEP_READ  = 2'd2;
+    localparam STEP_INIT  = 2'd3;
+
+    // training area, the top 64 words
+    localparam [24:0] TRAIN_BASE = 25'h1FF_FFC0;
 
     integer bank;
     integer stage;
@@ -106,20 +123,35 @@ module sdram_ctrl #(
     reg       reinit_q;
     reg [9:0] sfifo_free_q;
     reg [5:0] aret_free_q;
+    reg       train_hold_q;
+    reg       train_ok_q;
+    reg       train_request_q;
+    reg [1:0] train_step_q;
+    reg       train_restart;
 
+    // a reinitialise from the bus is ignored while training holds the channel, and a training step
+    // asks for the same sequence
     always @(posedge clk)
         if (rst) begin
-            abort_q      <= 1'b0;
-            peer_reset_q <= 1'b0;
-            reinit_q     <= 1'b0;
-            sfifo_free_q <= 10'd0;
-            aret_free_q  <= 6'd0;
+            abort_q         <= 1'b0;
+            peer_reset_q    <= 1'b0;
+            reinit_q        <= 1'b0;
+            sfifo_free_q    <= 10'd0;
+            aret_free_q     <= 6'd0;
+            train_hold_q    <= 1'b1;
+            train_ok_q      <= 1'b0;
+            train_request_q <= 1'b0;
+            train_step_q    <= 2'd0;
         end else begin
-            abort_q      <= abort_req;
-            peer_reset_q <= peer_reset;
-            reinit_q     <= reinit;
-            sfifo_free_q <= sfifo_free;
-            aret_free_q  <= aret_free;
+            abort_q         <= abort_req;
+            peer_reset_q    <= peer_reset;
+            reinit_q        <= (reinit && !train_hold_q) || train_restart;
+            sfifo_free_q    <= sfifo_free;
+            aret_free_q     <= aret_free;
+            train_hold_q    <= train_hold;
+            train_ok_q      <= train_ok;
+            train_request_q <= train_request;
+            train_step_q    <= train_step;
         end
 
     wire stop_q = abort_q || peer_reset_q;
@@ -214,7 +246,7 @@ module sdram_ctrl #(
     // reset pops nothing, to avoid dropping a command written just after that reset ends.
     assign scmd_rd = fifo_read_enable && !scmd_hold_valid && !peer_reset_q;
 
-    wire scmd_take  = scmd_hold_ready && !stream_active && running && !stop_q && !reinit_q;
+    wire scmd_take  = scmd_hold_ready && !stream_active && running && !stop_q && !reinit_q && !train_hold_q;
     wire stream_start = scmd_take && scmd_hold_nonzero;
 
     always @(posedge clk)
@@ -255,7 +287,25 @@ module sdram_ctrl #(
 
     assign acmd_rd = fifo_read_enable && !acmd_hold_valid && !peer_reset_q;
 
-    wire aux_take = acmd_hold_ready && running && !reinit_q && !peer_reset_q && (!aux_active || aux_retire);
+    // training step state
+    reg        train_busy;
+    reg [1:0]  train_task;
+    reg [6:0]  train_issued;
+    reg [6:0]  train_checked;
+    reg        train_fail;
+    reg        train_left_run;
+    reg [31:0] train_data;
+    reg        train_data_odd;
+    reg [31:0] train_expect;
+    reg        train_expect_odd;
+
+    // training operations use the aux requester. They wait for no engine-side fifo, so an engine reset
+    // neither stops nor drops them, to avoid holding the engine in reset behind a busy channel.
+    reg        aux_training;
+    wire       aux_free   = running && !reinit_q && (!aux_active || aux_retire);
+    wire       host_take  = acmd_hold_ready && aux_free && !peer_reset_q && !train_hold_q;
+    wire       train_take;
+    wire       aux_take   = host_take || train_take;
 
     always @(posedge clk)
         if (rst) begin
@@ -267,7 +317,7 @@ module sdram_ctrl #(
         end else if (!acmd_hold_valid) begin
             acmd_hold_valid <= fifo_read_enable && !acmd_empty;
             acmd_hold_ready <= 1'b0;
-        end else if (aux_take) begin
+        end else if (host_take) begin
             acmd_hold_valid <= 1'b0;
             acmd_hold_ready <= 1'b0;
         end else begin
@@ -335,7 +385,7 @@ module sdram_ctrl #(
             stream_active_q  <= stream_active;
             aux_active_q     <= aux_active;
             stream_credit_q  <= (sfifo_free_q >= {5'd0, stream_reserved} + 10'd8);
-            aux_credit_q     <= ({1'b0, aret_free_q} >= {1'b0, aux_reserved} + 7'd16);
+            aux_credit_q     <= ({1'b0, aret_free_q} >= {1'b0, aux_reserved} + 7'd16) || aux_training;
             stream_at_last_q <= (stream_burst == stream_last);
             aux_at_last_q    <= (aux_addr[24:3] == aux_last);
         end
@@ -540,7 +590,7 @@ module sdram_ctrl #(
             stream_gate <= running && !reinit_q && !refresh_pending && refresh_count != 0 &&
                            stream_active && !stop_q;
             aux_gate    <= running && !reinit_q && !refresh_pending && refresh_count != 0 &&
-                           aux_active && !peer_reset_q;
+                           aux_active && (!peer_reset_q || aux_training);
         end
 
     wire settled = !plan_any_q && !issued_1 && !reinit_q;
@@ -633,7 +683,7 @@ module sdram_ctrl #(
             issue_first = stream_first ? {stream_first_pair, 1'b0} : 3'd0;
             issue_last  = stream_at_last_q ? {stream_last_pair, 1'b1} : 3'd7;
         end else begin
-            issue_kind  = (aux_op == OP_READ_DESC) ? KIND_DESC : KIND_HOST;
+            issue_kind  = (aux_op == OP_READ_DESC) ? KIND_DESC : (aux_op == OP_READ_TRAIN) ? KIND_TRAIN : KIND_HOST;
             issue_first = aux_first ? aux_addr[2:0] : 3'd0;
             issue_last  = aux_at_last_q ? aux_last_word : 3'd7;
         end
@@ -663,6 +713,7 @@ module sdram_ctrl #(
     reg        aux_write_back;
     reg        stream_slot;
     reg        aux_slot;
+    reg        train_word;
     reg        stream_release;
     reg        aux_release;
     wire       rcv_keep = (rcv_word >= rcv_first) && (rcv_word <= rcv_last);
@@ -700,13 +751,15 @@ module sdram_ctrl #(
             aux_write_back <= 1'b0;
             stream_slot    <= 1'b0;
             aux_slot       <= 1'b0;
+            train_word     <= 1'b0;
             stream_release <= 1'b0;
             aux_release    <= 1'b0;
         end else begin
             stream_slot    <= rcv_active && rcv_kind == KIND_STREAM && rcv_word[0];
             stream_write   <= rcv_active && rcv_kind == KIND_STREAM && rcv_word[0] && rcv_keep;
             aux_slot       <= rcv_active && rcv_kind != KIND_STREAM;
-            aux_write_back <= rcv_active && rcv_kind != KIND_STREAM && rcv_keep;
+            aux_write_back <= rcv_active && (rcv_kind == KIND_HOST || rcv_kind == KIND_DESC) && rcv_keep;
+            train_word     <= rcv_active && rcv_kind == KIND_TRAIN && rcv_keep;
             stream_release <= stream_slot;
             aux_release    <= aux_slot;
         end
@@ -863,6 +916,7 @@ module sdram_ctrl #(
             aux_last          <= 22'd0;
             aux_last_word     <= 3'd0;
             aux_reserved      <= 6'd0;
+            aux_training      <= 1'b0;
             turn_aux          <= 1'b0;
         end else begin
             stream_reserved <= stream_reserved + (issue_stream ? 5'd4 : 5'd0) - {4'd0, stream_release};
@@ -893,10 +947,11 @@ module sdram_ctrl #(
                 aux_addr  <= {aux_addr[24:3] + 22'd1, 3'b000};
                 aux_first <= 1'b0;
             end
-            if (reinit_q || peer_reset_q)
+            if (reinit_q || (peer_reset_q && !aux_training))
                 aux_active <= 1'b0;
-            else if (aux_take) begin
+            else if (host_take) begin
                 aux_active    <= acmd_hold_known;
+                aux_training  <= 1'b0;
                 aux_first     <= 1'b1;
                 aux_op        <= acmd_op;
                 aux_write     <= (acmd_op == OP_WRITE);
@@ -904,6 +959,16 @@ module sdram_ctrl #(
                 aux_last      <= acmd_hold_end[24:3];
                 aux_last_word <= acmd_hold_end[2:0];
                 aux_data      <= acmd_hold[31:0];
+            end else if (train_take) begin
+                aux_active    <= 1'b1;
+                aux_training  <= 1'b1;
+                aux_first     <= 1'b1;
+                aux_op        <= (train_task == STEP_WRITE) ? OP_WRITE : OP_READ_TRAIN;
+                aux_write     <= (train_task == STEP_WRITE);
+                aux_addr      <= (train_task == STEP_WRITE) ? TRAIN_BASE + {19'd0, train_issued[5:0]} : TRAIN_BASE;
+                aux_last      <= 22'h3F_FFFF;
+                aux_last_word <= 3'd7;
+                aux_data      <= train_data;
             end else if (aux_retire)
                 aux_active <= 1'b0;
         end
@@ -943,14 +1008,88 @@ module sdram_ctrl #(
         phy_dq_out <= aux_data;
     end
 
+    // training steps, one at a time on a level handshake with the coordinator
+    assign train_take = train_busy && (train_task == STEP_WRITE || train_task == STEP_READ) && !train_issued[6] &&
+                        aux_free && !host_take;
+
+    wire train_finished = (train_task == STEP_WRITE && train_issued[6] && !aux_active) ||
+                          (train_task == STEP_READ && train_checked[6]) ||
+                          (train_task == STEP_INIT && train_left_run && init_done);
+
+    // pattern word i is 1 << i/2 for even i and its complement for odd i
+    function [31:0] next_pattern(input [31:0] word, input odd);
+        next_pattern = odd ? {~word[30:0], 1'b0} : ~word;
+    endfunction
+
+    always @(posedge clk)
+        if (rst) begin
+            train_busy       <= 1'b0;
+            train_task       <= 2'd0;
+            train_done       <= 1'b0;
+            train_pass       <= 1'b0;
+            train_restart    <= 1'b0;
+            train_issued     <= 7'd0;
+            train_checked    <= 7'd0;
+            train_fail       <= 1'b0;
+            train_left_run   <= 1'b0;
+            train_data       <= 32'd1;
+            train_data_odd   <= 1'b0;
+            train_expect     <= 32'd1;
+            train_expect_odd <= 1'b0;
+        end else begin
+            train_restart <= 1'b0;
+
+            if (!train_busy && !train_done && train_request_q && train_step_q != 2'd0) begin
+                train_busy       <= 1'b1;
+                train_task       <= train_step_q;
+                train_restart    <= (train_step_q == STEP_INIT);
+                train_issued     <= 7'd0;
+                train_checked    <= 7'd0;
+                train_fail       <= 1'b0;
+                train_left_run   <= 1'b0;
+                train_data       <= 32'd1;
+                train_data_odd   <= 1'b0;
+                train_expect     <= 32'd1;
+                train_expect_odd <= 1'b0;
+            end else if (train_busy && train_finished) begin
+                train_busy <= 1'b0;
+                train_done <= 1'b1;
+                train_pass <= !train_fail;
+            end else if (train_done && !train_request_q) begin
+                train_done <= 1'b0;
+            end
+
+            if (train_busy && mode != MODE_RUN)
+                train_left_run <= 1'b1;
+
+            if (train_take) begin
+                train_issued   <= (train_task == STEP_WRITE) ? train_issued + 7'd1 : 7'd64;
+                train_data     <= next_pattern(train_data, train_data_odd);
+                train_data_odd <= !train_data_odd;
+            end
+
+            if (train_word) begin
+                train_checked    <= train_checked + 7'd1;
+                train_expect     <= next_pattern(train_expect, train_expect_odd);
+                train_expect_odd <= !train_expect_odd;
+                // written as an equality, so that an unknown word fails in a four-state simulation
+                if (aret_data[31:0] == train_expect)
+                    train_fail <= train_fail;
+                else
+                    train_fail <= 1'b1;
+            end
+        end
+
     // status
     always @(posedge clk) begin
         if (rst) begin
             abort_ack <= 1'b0;
             idle      <= 1'b0;
             ready     <= 1'b0;
+            init_done <= 1'b0;
         end else begin
-            ready     <= running && mrd_wait == 0 && !reinit_q;
+            init_done <= running && mrd_wait == 0 && !reinit_q;
+            ready     <= running && mrd_wait == 0 && !reinit_q && train_ok_q && !train_hold_q;
             abort_ack <= abort_q && !stream_active && stream_reserved == 0 && !plan_stream_read_q &&
                          !scmd_hold_valid;
             idle      <= !stream_active && !aux_active && stream_reserved == 0 && aux_reserved == 0 &&
@@ -962,6 +1101,8 @@ module sdram_ctrl #(
     always @(posedge clk) begin
         if (rst)
             cycle_cat <= CAT_NO_WORK;
+        else if (train_hold_q && running)
+            cycle_cat <= CAT_REFRESH;
         else if (rcv_active && rcv_kind == KIND_STREAM)
             cycle_cat <= rcv_keep ? CAT_READ_DATA : CAT_STARTUP;
         else if (rcv_active && rcv_kind == KIND_DESC)

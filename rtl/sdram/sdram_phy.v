@@ -1,7 +1,6 @@
 module sdram_phy (
     input  wire        clk,
     input  wire        clk_capture,
-    input  wire        rst,
 
     input  wire        phy_cke,
     input  wire        phy_ras_n,

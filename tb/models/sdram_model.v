@@ -21,7 +21,9 @@ module sdram_model #(
     parameter INIT_REFRESHES = 2,
     parameter real T_REF_GAP_MAX = 7812.5,
     parameter real T_REF_WINDOW = 64000000.0,
-    parameter real BOARD_DELAY = 0.0,
+    parameter real FLIGHT = 0.5,
+    parameter real EXTRA = 0.0,
+    parameter real BOARD_DELAY = 2.5,
     parameter ROWS = 8192
 ) (
     input        clk,
@@ -93,7 +95,10 @@ module sdram_model #(
     real t_init;
     real t_ref_gap_max;
     real t_ref_window;
+    real flight = FLIGHT;
+    real extra = EXTRA;
     real board_delay = BOARD_DELAY;
+    reg  window_zero = 1'b0;
     integer trcd_extra = 0;
     integer trace = 0;
     integer report_limit = 20;
@@ -132,7 +137,11 @@ module sdram_model #(
         given = $value$plusargs("sdram_tih_ns=%f", t_ih);
         given = $value$plusargs("sdram_tinit_ns=%f", t_init);
         given = $value$plusargs("sdram_ref_gap_ns=%f", t_ref_gap_max);
+        given = $value$plusargs("sdram_flight_ns=%f", flight);
+        given = $value$plusargs("sdram_extra_ns=%f", extra);
         given = $value$plusargs("sdram_board_ns=%f", board_delay);
+        if ($test$plusargs("sdram_window_zero"))
+            window_zero = 1'b1;
         given = $value$plusargs("sdram_trcd_extra=%d", trcd_extra);
         given = $value$plusargs("sdram_report_limit=%d", report_limit);
         if ($test$plusargs("sdram_trace"))
@@ -387,8 +396,39 @@ module sdram_model #(
     reg  [3:0] dq_enable = 4'h0;
     reg [31:0] drive_value;
     reg  [3:0] drive_enable;
-    reg [31:0] next_value;
-    reg  [3:0] next_enable;
+    reg [31:0] next_value = 32'h0;
+    reg  [3:0] next_enable = 4'h0;
+    reg [31:0] scheduled_value = 32'h0;
+    reg  [3:0] scheduled_enable = 4'h0;
+
+    // read data as the card's capture register sees it. The register is clocked by clk_sdram, which in the
+    // zero-delay simulation has no insertion, so each word is placed at its arrival time at the register
+    // less the register's setup and hold and the clock skew. In between the part's data is changing and
+    // the model drives a corrupted word. Card figures from the Trellis speed 8 timing database (ODDRX1F
+    // and output buffer for the forwarded clock, input buffer, IREG setup and hold), skew and PLL phase
+    // error assumed as in the interface budget.
+    localparam real CLOCK_OUT_MIN = 0.739 + 1.819;
+    localparam real CLOCK_OUT_MAX = 0.743 + 2.193;
+    localparam real INPUT_MIN = 0.921;
+    localparam real INPUT_MAX = 0.970;
+    localparam real CAPTURE_SETUP = 0.317;
+    localparam real CAPTURE_HOLD = 0.258;
+    localparam real CLOCK_SKEW = 0.3 + 0.3;
+
+    // the release 2.0 testbenches give a lumped round trip of 2.5 ns, any other value adds its difference
+    function real round_trip(input integer dummy);
+        round_trip = 2.0 * flight + extra + board_delay - 2.5;
+    endfunction
+
+    // from a clock edge at the model to the first instant the next word is captured
+    function real valid_from(input integer dummy);
+        valid_from = CLOCK_OUT_MAX + round_trip(0) + t_ac + INPUT_MAX + CAPTURE_SETUP + CLOCK_SKEW;
+    endfunction
+
+    // from a clock edge at the model to the last instant the word of that edge is captured
+    function real valid_until(input integer dummy);
+        valid_until = CLOCK_OUT_MIN + round_trip(0) + t_oh + INPUT_MIN - CAPTURE_HOLD - CLOCK_SKEW;
+    endfunction
 
     genvar lane;
     generate
@@ -678,6 +718,9 @@ module sdram_model #(
         integer next_slot;
         integer k;
         begin
+            // a forked task takes its arguments only when it starts, so they stay unchanged until the next edge
+            scheduled_value = next_value;
+            scheduled_enable = next_enable;
             next_slot = (cycle + 1) % 32;
             next_enable = 4'h0;
             next_value = 32'h0;
@@ -690,24 +733,27 @@ module sdram_model #(
                     next_enable[k] = !dqm_history[(cycle + 3) % 4][k];
                 words_read = words_read + 1;
             end
-            if (next_enable != 4'h0 || dq_enable != 4'h0)
+            if (next_enable != 4'h0 || scheduled_enable != 4'h0)
                 fork
-                    drive_word(next_value, next_enable);
+                    drive_word(next_value, next_enable, scheduled_value, scheduled_enable);
                 join_none
         end
     endtask
 
-    task drive_word(input [31:0] value, input [3:0] enable);
+    // the corrupted word inverts every bit of the arriving word, or of the departing one at the end of a
+    // burst. Both simulators get the inverted word, so a capture outside the window is a definite error.
+    task automatic drive_word(input [31:0] value, input [3:0] enable, input [31:0] previous,
+                              input [3:0] previous_enable);
+        real ending;
+        real starting;
         begin
-            #(t_oh + board_delay);
-`ifdef VERILATOR
-            dq_out = ~dq_out;
-`else
-            dq_out = 32'hxxxx_xxxx;
-`endif
-            dq_enable = dq_enable | enable;
-            #(t_ac - t_oh);
-            dq_out = value;
+            ending = valid_until(0);
+            starting = valid_from(0);
+            #(ending);
+            dq_out = (enable != 4'h0) ? ~value : ~previous;
+            dq_enable = enable | previous_enable;
+            #(starting - ending);
+            dq_out = window_zero ? ~value : value;
             dq_enable = enable;
         end
     endtask
@@ -715,7 +761,7 @@ module sdram_model #(
     // bus contention while the part drives
 `ifndef VERILATOR
     always @(negedge clk)
-        if (dq_enable != 4'h0 && $realtime - edge_time > t_ac + board_delay)
+        if (dq_enable != 4'h0)
             for (i = 0; i < 4; i = i + 1)
                 if (dq_enable[i] && dq[8*i +: 8] !== dq_out[8*i +: 8])
                     violation(V_CONTENTION, "dq driven by the controller while the part drives read data");

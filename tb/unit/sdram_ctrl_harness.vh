@@ -2,19 +2,87 @@
     localparam RETURN_WORDS = 32;
     localparam LOG_WORDS = 1 << 16;
 
-    // clocks, the capture clock shifted by +capture_shift_ns
-    reg  clk = 1'b0;
-    reg  clk_capture = 1'b0;
-    reg  rst = 1'b1;
-    real capture_shift = 4.0;
+    // clocks, the capture clock shifted by +capture_shift_ns and by the phase offset in steps of 1/8 of
+    // the 750 MHz VCO period
+    localparam real PHASE_STEP = 8.0 / 48.0;
+
+    reg     clk = 1'b0;
+    reg     clk_capture = 1'b0;
+    reg     rst = 1'b1;
+    real    capture_shift = 4.0;
+    integer capture_steps = 0;
     integer given;
 
     always #4.0 clk = !clk;
 
-    initial begin
+    initial
         given = $value$plusargs("capture_shift_ns=%f", capture_shift);
-        #(capture_shift);
-        forever #4.0 clk_capture = !clk_capture;
+
+    always @(posedge clk)
+        fork
+            begin
+                #(capture_shift + capture_steps * PHASE_STEP);
+                clk_capture = 1'b1;
+                #4.0;
+                clk_capture = 1'b0;
+            end
+        join_none
+
+    // phase controller: one step every 16 cycles towards the requested offset, clamped to the allowed
+    // range, and the acknowledge dropped acknowledge_delay cycles after the request. The trained flag
+    // starts set, so a bench trains only after it clears the flag and resets.
+    reg        capture_request;
+    reg  [7:0] capture_request_offset;
+    reg        capture_request_commit;
+    reg        capture_acknowledge = 1'b0;
+    reg        capture_trained = 1'b1;
+    integer    capture_trained_offset = 0;
+    integer    capture_target;
+    integer    phase_moves = 0;
+    integer    phase_commits = 0;
+    integer    acknowledge_delay = 0;
+    integer    acknowledge_wait = 0;
+
+    always @(posedge clk) begin
+        repeat (15) @(posedge clk);
+        if (capture_request === 1'b1 && !capture_acknowledge) begin
+            capture_target = $signed(capture_request_offset);
+            if (capture_target < -6)
+                capture_target = -6;
+            if (capture_target > 13)
+                capture_target = 13;
+            if (capture_steps < capture_target) begin
+                capture_steps = capture_steps + 1;
+                phase_moves = phase_moves + 1;
+            end else if (capture_steps > capture_target) begin
+                capture_steps = capture_steps - 1;
+                phase_moves = phase_moves + 1;
+            end else begin
+                if (capture_request_commit) begin
+                    capture_trained = 1'b1;
+                    capture_trained_offset = capture_target;
+                    phase_commits = phase_commits + 1;
+                end
+                capture_acknowledge = 1'b1;
+            end
+        end else if (capture_request !== 1'b1 && capture_acknowledge) begin
+            if (acknowledge_wait < acknowledge_delay) begin
+                acknowledge_wait = acknowledge_wait + 16;
+            end else begin
+                capture_acknowledge = 1'b0;
+                acknowledge_wait = 0;
+            end
+        end
+    end
+
+    // a request may rise only after the acknowledge of the one before has fallen
+    reg     request_before = 1'b0;
+    integer handshake_errors = 0;
+
+    always @(posedge clk) begin
+        if (capture_request === 1'b1 && !request_before && capture_acknowledge)
+            handshake_errors = handshake_errors + 1;
+        request_before = (capture_request === 1'b1);
     end
 
     // stream command fifo, first-word fall-through
@@ -49,8 +117,26 @@
     reg         peer_reset = 1'b0;
     reg         reinit = 1'b0;
     wire        ready;
+    wire        init_done;
     wire        idle;
     wire [3:0]  cycle_cat;
+
+    // training coordinator, every channel input taken from the one controller
+    wire        train_hold, train_ok, train_request, train_done, train_pass, train_failed;
+    wire [1:0]  train_step;
+    wire [2:0]  train_state;
+    wire [4:0]  train_run;
+    wire [19:0] pass_map0, pass_map1, pass_map2, pass_map3;
+
+    sdram_train trainer (
+        .clk(clk), .rst(rst),
+        .request(capture_request), .request_offset(capture_request_offset),
+        .request_commit(capture_request_commit), .acknowledge(capture_acknowledge),
+        .trained(capture_trained),
+        .init_done({4{init_done}}), .step_request(train_request), .step(train_step),
+        .step_done({4{train_done}}), .step_pass({4{train_pass}}), .hold(train_hold), .ok(train_ok),
+        .state(train_state), .run(train_run), .pass_map0(pass_map0), .pass_map1(pass_map1),
+        .pass_map2(pass_map2), .pass_map3(pass_map3), .failed(train_failed));
 
     // controller, i/o and one channel of SDRAM
     wire        phy_cke, phy_ras_n, phy_cas_n, phy_we_n;
@@ -73,21 +159,22 @@
         .acmd_empty(acmd_empty), .acmd_rd(acmd_rd), .acmd_data(acmd_data),
         .aret_wr(aret_wr), .aret_data(aret_data), .aret_free(aret_free),
         .abort_req(abort_req), .abort_ack(abort_ack), .peer_reset(peer_reset), .reinit(reinit),
-        .ready(ready), .idle(idle), .cycle_cat(cycle_cat),
+        .ready(ready), .init_done(init_done), .idle(idle), .cycle_cat(cycle_cat),
+        .train_hold(train_hold), .train_ok(train_ok), .train_request(train_request), .train_step(train_step),
+        .train_done(train_done), .train_pass(train_pass),
         .phy_cke(phy_cke), .phy_ras_n(phy_ras_n), .phy_cas_n(phy_cas_n), .phy_we_n(phy_we_n),
         .phy_ba(phy_ba), .phy_a(phy_a), .phy_dqm(phy_dqm),
         .phy_dq_out(phy_dq_out), .phy_dq_oe(phy_dq_oe), .phy_dq_in(phy_dq_in));
 
     sdram_phy phy (
-        .clk(clk), .clk_capture(clk_capture), .rst(rst),
+        .clk(clk), .clk_capture(clk_capture),
         .phy_cke(phy_cke), .phy_ras_n(phy_ras_n), .phy_cas_n(phy_cas_n), .phy_we_n(phy_we_n),
         .phy_ba(phy_ba), .phy_a(phy_a), .phy_dqm(phy_dqm),
         .phy_dq_out(phy_dq_out), .phy_dq_oe(phy_dq_oe), .phy_dq_in(phy_dq_in),
         .sd_clk(sd_clk), .sd_cke(sd_cke), .sd_ras_n(sd_ras_n), .sd_cas_n(sd_cas_n), .sd_we_n(sd_we_n),
         .sd_ba(sd_ba), .sd_a(sd_a), .sd_dqm(sd_dqm), .sd_dq(sd_dq));
 
-    // read round trip of 2.5 ns assumed, as in the top-level testbench
-    sdram_model #(.CHANNEL(0), .MEM_BITS(`ifdef VERILATOR 25 `else 18 `endif), .BOARD_DELAY(2.5)) sdram (
+    sdram_model #(.CHANNEL(0), .MEM_BITS(`ifdef VERILATOR 25 `else 18 `endif)) sdram (
         .clk(sd_clk), .cke(sd_cke), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
         .ba(sd_ba), .a(sd_a), .dqm(sd_dqm), .dq(sd_dq));
 

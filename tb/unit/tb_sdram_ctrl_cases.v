@@ -352,6 +352,87 @@ module tb_sdram_ctrl_cases;
     integer phase;
     integer edges;
 
+    // training runs, each started from reset with the trained flag of the phase controller clear
+    integer ready_untrained = 0;
+    integer commits_before = 0;
+    integer moves_before;
+    integer writes_before;
+    integer errors_before;
+
+    always @(posedge clk)
+        if (ready === 1'b1 && !capture_trained)
+            ready_untrained = ready_untrained + 1;
+
+    function [31:0] training_word(input integer index);
+        training_word = (index % 2) ? ~(32'h1 << (index / 2)) : (32'h1 << (index / 2));
+    endfunction
+
+    function integer training_area_bad(input integer dummy);
+        integer index;
+        begin
+            training_area_bad = 0;
+            for (index = 0; index < 64; index = index + 1)
+                if (sdram.mem_read(25'h1FF_FFC0 + index) !== training_word(index))
+                    training_area_bad = training_area_bad + 1;
+        end
+    endfunction
+
+    // the trained flag is cleared once ready has fallen, as at configuration
+    task train_reset(input integer cycles, input clear_trained);
+        begin
+            @(posedge clk);
+            rst <= 1'b1;
+            sdram.refresh_check_paused = 1'b1;
+            wait_cycles(3);
+            if (clear_trained) begin
+                capture_trained = 1'b0;
+                ready_untrained = 0;
+            end
+            scmd_count = 0;
+            acmd_count = 0;
+            sfifo_count = 0;
+            stream_open = 1'b0;
+            wait_cycles(cycles);
+            @(posedge clk);
+            rst <= 1'b0;
+            @(negedge clk);
+        end
+    endtask
+
+    task train_start;
+        begin
+            commits_before = phase_commits;
+            train_reset(40, 1'b1);
+        end
+    endtask
+
+    task train_finish(input integer limit);
+        integer cycles;
+        begin
+            cycles = 0;
+            while ((train_state == 3'd0 || train_state == 3'd1) && cycles < limit) begin
+                @(negedge clk);
+                cycles = cycles + 1;
+            end
+            $display("     training ended in state %0d after %0d cycles, offset %0d, map %h, run %0d", train_state,
+                     cycles, capture_steps, pass_map0, train_run);
+            check_range("cycles to the end of training", cycles, 1, limit - 1);
+        end
+    endtask
+
+    // a stream and a read-back at the trained phase
+    task train_traffic;
+        begin
+            wait_ready(2000);
+            open_stream(25'h1_0000, 2048);
+            wait_stream(8000);
+            check_range("stream words that differ", stream_bad, 0, 0);
+            close_stream;
+            readback(25'h0_1000, 64, bad);
+            check_range("read-back words that differ", bad, 0, 0);
+        end
+    endtask
+
     // case scratch
     integer act_before [0:3];
 
@@ -853,6 +934,162 @@ module tb_sdram_ctrl_cases;
             close_stream;
             end_test("reset between two edges in mid-stream, pins changed only at edges");
         end
+
+        // training at power-up on the nominal board: offsets -6 to +4 pass, the centre is -1
+        begin_test;
+        clear_counters;
+        train_start;
+        train_finish(20000);
+        check_range("training state, 2 for TRAINED", train_state, 2, 2);
+        check_range("pass map of the sweep", pass_map0, 20'h007FF, 20'h007FF);
+        check_range("widest run", train_run, 11, 11);
+        check_range("clk_capture offset after training", capture_steps, -1, -1);
+        check_range("trained flag", capture_trained, 1, 1);
+        check_range("trained offset", capture_trained_offset, -1, -1);
+        check_range("commits", phase_commits - commits_before, 1, 1);
+        check_range("ready while the phase was not trained", ready_untrained, 0, 0);
+        check_range("training area words that differ from the pattern", training_area_bad(0), 0, 0);
+        train_traffic;
+        end_test("training at power-up, nominal board, centre of offsets -6 to +4");
+
+        // a DQ round trip 1 ns longer than assumed: the built phase fails and training moves 4 steps earlier
+        begin_test;
+        clear_counters;
+        sdram.extra = 1.0;
+        train_start;
+        train_finish(20000);
+        check_range("training state, 2 for TRAINED", train_state, 2, 2);
+        check_range("pass map of the sweep", pass_map0, 20'h0001F, 20'h0001F);
+        check_range("widest run", train_run, 5, 5);
+        check_range("clk_capture offset after training", capture_steps, -4, -4);
+        check_range("ready while the phase was not trained", ready_untrained, 0, 0);
+        train_traffic;
+        end_test("training with 1 ns of extra round trip, offset -4");
+
+        // a reset in mid-sweep at +9, where reads fail, restarts the training from there, and ready
+        // stays low until the commit
+        begin_test;
+        clear_counters;
+        train_start;
+        mark = cycle;
+        while (capture_steps != 9 && cycle < mark + 20000)
+            @(negedge clk);
+        wait_cycles(7);
+        check_range("ready in mid-sweep", ready, 0, 0);
+        moves_before = phase_moves;
+        train_reset(40, 1'b0);
+        train_finish(20000);
+        check_range("training state, 2 for TRAINED", train_state, 2, 2);
+        check_range("clk_capture offset after training", capture_steps, -4, -4);
+        check_range("steps moved after the reset, +9 to -6, the sweep and back to -4", phase_moves - moves_before,
+                    15 + 19 + 17, 15 + 19 + 17);
+        check_range("ready while the phase was not trained", ready_untrained, 0, 0);
+        check_range("training area words that differ from the pattern", training_area_bad(0), 0, 0);
+        train_traffic;
+        end_test("reset in mid-sweep restarts the training from the present offset");
+
+        // with the phase trained a reset or a reinitialise only warm starts, and the maps stay
+        begin_test;
+        clear_counters;
+        moves_before = phase_moves;
+        writes_before = writes;
+        train_reset(40, 1'b0);
+        wait_ready(1000);
+        check_range("training state, 2 for TRAINED", train_state, 2, 2);
+        @(negedge clk);
+        reinit = 1'b1;
+        @(negedge clk);
+        reinit = 1'b0;
+        wait_cycles(4);
+        wait_ready(400);
+        check_range("phase steps after the reset and the reinitialise", phase_moves - moves_before, 0, 0);
+        check_range("WRITE commands after the reset and the reinitialise", writes - writes_before, 0, 0);
+        check_range("pass map kept through the reset", pass_map0, 20'h0001F, 20'h0001F);
+        check_range("clk_capture offset", capture_steps, -4, -4);
+        train_traffic;
+        end_test("reset and reinitialise with the phase trained, no new sweep");
+        sdram.extra = 0.0;
+
+        // no window: every word corrupt, back to the built phase, channels not ready, commands not held
+        begin_test;
+        clear_counters;
+        commits_before = phase_commits;
+        sdram.window_zero = 1'b1;
+        train_start;
+        train_finish(20000);
+        check_range("training state, 3 for NO_WINDOW", train_state, 3, 3);
+        check_range("failed flag", train_failed, 1, 1);
+        check_range("pass map of the sweep", pass_map0, 0, 0);
+        check_range("widest run", train_run, 0, 0);
+        check_range("clk_capture offset", capture_steps, 0, 0);
+        check_range("trained flag", capture_trained, 0, 0);
+        check_range("commits", phase_commits - commits_before, 0, 0);
+        wait_cycles(100);
+        check_range("ready after a failed training", ready, 0, 0);
+        aux(4'd1, 25'h0_2600, 32'h600D_F00D);
+        wait_cycles(60);
+        check_range("WRITE after a failed training reached the SDRAM", sdram.mem_read(25'h0_2600) === 32'h600D_F00D,
+                    1, 1);
+        sdram.window_zero = 1'b0;
+        end_test("no window, status NO_WINDOW, built phase, not ready");
+
+        // the final check fails when the board changes after the sweep
+        begin_test;
+        clear_counters;
+        train_start;
+        mark = cycle;
+        while (!(train_request && train_step == 2'd3) && cycle < mark + 20000)
+            @(negedge clk);
+        sdram.window_zero = 1'b1;
+        train_finish(20000);
+        sdram.window_zero = 1'b0;
+        check_range("training state, 4 for FINAL_CHECK", train_state, 4, 4);
+        check_range("failed flag", train_failed, 1, 1);
+        check_range("pass map of the sweep", pass_map0, 20'h007FF, 20'h007FF);
+        check_range("clk_capture offset", capture_steps, 0, 0);
+        check_range("trained flag", capture_trained, 0, 0);
+        wait_cycles(100);
+        check_range("ready after a failed final check", ready, 0, 0);
+        end_test("final check fails, status FINAL_CHECK, built phase, not ready");
+
+        // a reset after a failure trains again, and a reinitialise in mid-sweep is ignored
+        begin_test;
+        clear_counters;
+        train_reset(40, 1'b0);
+        mark = cycle;
+        while (capture_steps != 2 && cycle < mark + 20000)
+            @(negedge clk);
+        @(negedge clk);
+        reinit = 1'b1;
+        @(negedge clk);
+        reinit = 1'b0;
+        train_finish(20000);
+        check_range("training state, 2 for TRAINED", train_state, 2, 2);
+        check_range("clk_capture offset after training", capture_steps, -1, -1);
+        check_range("ready while the phase was not trained", ready_untrained, 0, 0);
+        train_traffic;
+        end_test("reset after a failure trains again, reinitialise in mid-sweep ignored");
+
+        // a reset while the phase controller acknowledges, which then keeps the acknowledge for 2000 cycles
+        // after the request falls: the next request waits for it
+        begin_test;
+        clear_counters;
+        train_start;
+        mark = cycle;
+        while (!(capture_acknowledge && capture_steps == 3) && cycle < mark + 20000)
+            @(negedge clk);
+        errors_before = handshake_errors;
+        acknowledge_delay = 2000;
+        train_reset(2, 1'b0);
+        while (capture_acknowledge)
+            @(negedge clk);
+        acknowledge_delay = 0;
+        train_finish(20000);
+        check_range("requests raised while the acknowledge was high", handshake_errors - errors_before, 0, 0);
+        check_range("training state, 2 for TRAINED", train_state, 2, 2);
+        check_range("clk_capture offset after training", capture_steps, -1, -1);
+        train_traffic;
+        end_test("reset while the phase controller acknowledges, next request after it falls");
 
         sdram.report;
         $display("planted expectations: %0d checks, %0d failed", checks, checks_failed);

@@ -132,8 +132,19 @@ module tb_sdram_model;
 `endif
     endfunction
 
-    // reads are checked at the edges CL3 to CL3+7 after the READ edge
-    task read_check(input [1:0] bank, input [9:0] column, input [24:0] base, input [3:0] mask_word);
+    // reads are checked at the edges CL3 to CL3+7 after the READ edge, each word at a given time after its
+    // edge. The word of an edge reaches the card's capture register from valid_from - PERIOD after that edge
+    // to valid_until after it, and the middle of that window is the normal sample point.
+    function real sample_point(input integer dummy);
+        sample_point = (sdram.valid_from(0) - PERIOD + sdram.valid_until(0)) / 2.0;
+    endfunction
+
+    localparam SEE_WORD = 0;
+    localparam SEE_ARRIVING = 1;
+    localparam SEE_LEAVING = 2;
+
+    task read_sample(input [1:0] bank, input [9:0] column, input [24:0] base, input [3:0] mask_word,
+                     input real sample, input integer seen);
         integer word;
         reg [31:0] expected;
         begin
@@ -144,31 +155,41 @@ module tb_sdram_model;
             @(posedge clk);
             #(PERIOD / 4.0);
             dqm = 4'h0;
+            #(sample - PERIOD / 4.0);
             if (!bus_idle(0)) begin
                 errors = errors + 1;
                 $display("ERROR data one edge after READ");
             end
             @(posedge clk);
-            #0.1;
-            if (!bus_idle(0)) begin
+            #(sample);
+            if (seen == SEE_WORD && !bus_idle(0)) begin
                 errors = errors + 1;
                 $display("ERROR data two edges after READ, CAS latency is not 3");
             end
             for (word = 0; word < 8; word = word + 1) begin
                 @(posedge clk);
-                #0.1;
+                #(sample);
                 expected = memory_image[(base + word) % 64];
-                if (mask_word != 0 && word == 0) begin
+                if (seen == SEE_ARRIVING)
+                    expected = ~expected;
+                else if (seen == SEE_LEAVING)
+                    expected = ~memory_image[(base + word + (word < 7)) % 64];
+                if (mask_word != 0 && word == 0 && seen != SEE_LEAVING) begin
                     if (!bus_idle(0)) begin
                         errors = errors + 1;
                         $display("ERROR masked read word is driven: %h", dq);
                     end
                 end else if (dq !== expected) begin
                     errors = errors + 1;
-                    $display("ERROR read word %0d expected %h received %h", word, expected, dq);
+                    $display("ERROR read word %0d at %0.3f ns after its edge expected %h received %h", word, sample,
+                             expected, dq);
                 end
             end
         end
+    endtask
+
+    task read_check(input [1:0] bank, input [9:0] column, input [24:0] base, input [3:0] mask_word);
+        read_sample(bank, column, base, mask_word, sample_point(0), SEE_WORD);
     endtask
 
     integer fd;
@@ -243,6 +264,41 @@ module tb_sdram_model;
         nop(6);
         precharge(0, 1'b1);
         nop(3);
+
+        // read window at the capture register, 50 ps inside and outside each end
+        start;
+        refresh;
+        nop(9);
+        activate(1, 5);
+        nop(2);
+        $display("     read window %0.3f to %0.3f ns after the edge of each word", sdram.valid_from(0) - PERIOD,
+                 sdram.valid_until(0));
+        read_sample(1, 64, 0, 4'h0, sdram.valid_from(0) - PERIOD + 0.05, SEE_WORD);
+        read_sample(1, 64, 0, 4'h0, sdram.valid_until(0) - 0.05, SEE_WORD);
+        read_sample(1, 64, 0, 4'h0, sdram.valid_from(0) - PERIOD - 0.05, SEE_ARRIVING);
+        read_sample(1, 64, 0, 4'h0, sdram.valid_until(0) + 0.05, SEE_LEAVING);
+        nop(4);
+        precharge(1, 1'b0);
+        nop(3);
+        expect_class(-1, "read window edges, corrupted word outside");
+
+        // a longer round trip moves the window, a narrow window corrupts every word
+        start;
+        refresh;
+        nop(9);
+        activate(1, 5);
+        nop(2);
+        sdram.extra = 1.0;
+        read_sample(1, 64, 0, 4'h0, sdram.valid_from(0) - PERIOD + 0.05, SEE_WORD);
+        read_sample(1, 64, 0, 4'h0, sdram.valid_from(0) - PERIOD - 1.05, SEE_ARRIVING);
+        sdram.extra = 0.0;
+        sdram.window_zero = 1'b1;
+        read_sample(1, 64, 0, 4'h0, sample_point(0), SEE_ARRIVING);
+        sdram.window_zero = 1'b0;
+        nop(4);
+        precharge(1, 1'b0);
+        nop(3);
+        expect_class(-1, "extra round trip of 1 ns, window zero");
 
         // timing violations
         start;
