@@ -387,14 +387,17 @@ Update image
    Bit 1 clear gives ``CONFIRMED`` and ends the sequence. Otherwise the
    decision is ``WRITE_FAILED`` or ``FLASH_ERROR``, the wait resumes with
    ``BOOT_WAIT`` where it stopped, and the host may write the key again.
+   A key taken in the last counted cycle leaves no cycle to resume, so
+   after a failed write the wait ends at once with ``TIMEOUT``.
 5. If no key is accepted in the first ``CONFIRM_TIMEOUT`` cycles of the wait,
    the decision is ``TIMEOUT`` and ``prog_n`` is pulsed as in step 4 of the
    golden image. ``BOOT_WAIT`` then reads ``CONFIRM_TIMEOUT``. The update is
    packed with boot address 0, so the device loads the golden image.
 
 ``BOOT_WAIT`` counts the cycle in which a key is accepted, so a key accepted
-in the last cycle of the wait also reads ``CONFIRM_TIMEOUT``. A confirmed
-update runs until the next power cycle or reload.
+in the last cycle of the wait also reads ``CONFIRM_TIMEOUT``. It never counts
+past ``CONFIRM_TIMEOUT``. A confirmed update runs until the next power cycle
+or reload.
 
 ``CONFIRM_TIMEOUT`` is a parameter of ``boot_ctrl`` in bus cycles,
 3,000,000,000 (60 s) by default and from 1 to 2^32 - 1. It is counted from the
@@ -491,6 +494,9 @@ Requests that meet                                       Outcome
 Host command and ``boot_ctrl`` command                   one runs at a time, a waiting host command goes
                                                          first. Each command is whole (poll, ``WREN``,
                                                          operation, poll), so they never interleave on the bus
+Host command and ``boot_ctrl`` command taken in the      the host command runs first and the ``boot_ctrl``
+same cycle                                               command follows it. The sequence and its decision
+                                                         are those of a sequence without the host command
 Host write to the window while busy                      ignored
 Host read of ``FLASH_DATA`` during a ``READ``            returns the buffer as it is, partly filled
 Host erase or program of sector 128 during a sequence    order free per command. The decision uses the
@@ -510,6 +516,9 @@ Restart key while the golden sequence runs               ignored
 Confirm key in the last counted cycle of the wait        accepted, the slot is written, ``CONFIRMED`` and no
                                                          pulse. ``BOOT_WAIT`` reads ``CONFIRM_TIMEOUT``
 Confirm key while the confirm write runs                 ignored, the write goes on
+Flash error in the slot write or its read-back           ``FLASH_ERROR``. The golden image stays without a
+                                                         pulse. The update resumes its wait, and a key taken
+                                                         in the last counted cycle ends it with ``TIMEOUT``
 Confirm key after the timeout or a reload request        ignored, the pulse goes on. This holds from the
                                                          cycle after the last counted one
 Confirm key after a failed record read                   ignored, because no slot is known. The wait ends
@@ -537,30 +546,144 @@ is lost. The part is ASSUMED to ignore a program or status write whose chip
 select rises inside a byte, and to finish an erase or program that had
 already started. Since every command begins with a status poll, the first
 command after reset waits for it. Both images run their sequence again after
-the reset. A register request made in the first cycle after reset is served
-normally.
+the reset, from the record read. A register request made in the first cycle
+after reset is served normally.
 
-``rst_bus`` follows the board reset and the lock of PLL A. In the update, a
-reset during the wait or the pulse reruns the sequence, and ``BOOT_WAIT``
-starts again from 0 with the next wait.
+``rst_bus`` follows the board reset and the lock of PLL A. A reset during the
+sequence has these outcomes:
 
-The flash pins change only at rising edges of ``clk_bus``. ``flash_cs_n``,
-``flash_mosi`` and ``spi_clk`` are cleared synchronously by ``rst_bus``, and
-``USRMCLKTS`` comes from ``rst_bus`` through two registers, so the clock pin
-is tristated at an edge and only once ``spi_clk`` is low. Driven straight
-from ``rst_bus``, as before, it cut a high phase of the flash clock short at
-the moment of the assertion. The testbench checks in every top-level case
-that the flash clock changes only at a rising edge of ``clk_bus``. The
-variant ``smoke_flash_bus_reset`` forces the bus domain reset 5 ns into a
-high phase of the clock during the boot read of the record. It failed on the
-direct tristate and passes now, as the run record of the SDRAM and flash pins
-through a reset assertion gives. The negative test ``+negative_reset=9``
-tristates the pin at the assertion, as before, and must fail. At the
-edge after the assertion the registers of ``flash_spi`` can still take the
-reset apart, for example ``spi_clk`` rising while ``flash_mosi`` is already
-cleared and ``flash_cs_n`` still low, which can change the last bit of a
-command that then ends on a byte boundary. A registered copy of ``rst_bus``
-for ``flash_spi`` would remove this, and is not made.
+=====================================  ==============================================================
+Reset during                           Outcome
+=====================================  ==============================================================
+the record read                        the read is cut, and the sequence reads the record again
+the update's wait for the confirm key  the wait ends without a pulse. The sequence finds the slot of
+                                       this boot still unconfirmed and waits again, with ``BOOT_WAIT``
+                                       counted from 0
+a slot write or its read-back          the write is cut or completed by the part. The sequence then
+                                       decides on the record as it reads it
+the ``prog_n`` pulse                   ``prog_n`` rises at the first edge that takes the reset. A cut
+                                       pulse can be shorter than the PROGRAMN minimum, so the device
+                                       may or may not reload. If it does not, the golden image finds
+                                       its slot used and unconfirmed, records an attempt in the next
+                                       slot and pulses again, so the reset costs one attempt slot. The
+                                       update finds its slot unconfirmed and waits again, and a reload
+                                       request is lost, so the host sends it again
+=====================================  ==============================================================
+
+Flash pins through a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flash pins change only at rising edges of ``clk_bus``, also through a
+reset, and the select never changes at the same edge as the clock.
+``rst_bus`` is asserted between edges, so registers that sample it directly
+can take it at different edges and split a command between the pins. The
+command sequencer of ``flash_ctrl``, ``flash_spi`` and the tristate of the
+clock pin therefore see the assertion through one register
+(``reset_seen``), and all of them take it at the same edge. A command that
+the sequencer forms at that edge from a half-reset ``boot_ctrl`` or register
+port is cleared at the next edge, before it reaches the pins. The release is
+``rst_bus`` itself, which falls at an edge, so a request in the first cycle
+after a reset is served. The register port takes ``rst_bus`` directly.
+
+Counted from the edge that sets ``reset_seen``, the pins move as follows:
+
+====  =============================================================================
+Edge  Pins
+====  =============================================================================
+0     every register takes its normal step
+1     ``spi_clk`` low. ``flash_cs_n`` high and ``flash_mosi`` low if ``spi_clk`` was
+      already low
+2     ``flash_cs_n`` high and ``flash_mosi`` low if they did not change at edge 1.
+      ``USRMCLKTS`` high, which tristates the clock pin while it is low
+====  =============================================================================
+
+``flash_spi`` then counts its deselect time of 8 cycles before it takes a
+command, so ``flash_cs_n`` stays high for at least 180 ns after a reset as
+between two commands. This is the same scheme as the command reset register
+of the SDRAM controller.
+
+In release 2.0 the registers of ``flash_spi`` took ``rst_bus`` directly. In
+a zero-delay simulation they all took it at the same edge, at which
+``spi_clk`` fell and ``flash_cs_n`` rose together when the reset came in a
+high phase of the clock. On the board the clock reaches the flash 6.967 to
+13.099 ns after its register edge and the select 6.471 to 7.777 ns after
+its own, so the select could rise with the clock still high. Registers that
+took the reset one edge apart could also change the last bit of a command.
+
+Checks
+~~~~~~
+
+The flash model reports every change of ``flash_cs_n``, the flash clock or
+``flash_mosi`` that is not at a rising edge of ``clk_bus``, and every change
+of the select and the clock at the same edge. The testbench connects
+``clk_bus`` to the model, and the top-level testbench also reports a change
+of the flash clock away from a bus clock edge. The variant
+``smoke_flash_bus_reset`` forces the bus domain reset 5 ns after the first
+rising edge of the flash clock, in the status poll of the boot read, and the
+negative test ``+negative_reset=9`` tristates the clock pin at the
+assertion, which both checks must report.
+
+The boot control unit bench asserts the reset at 16 points in the record
+read of both images, each ``n`` x 6.25 ns after a rising flash clock edge
+inside an address or data byte (``n`` = 0 to 15). The points fall 1.25 ns
+apart in the 20 ns bus period, and four fall in each bus cycle of a bit. At
+each point the bench checks that the read was cut, that the model saw no
+violation, and that the sequence then reads the record again and reaches its
+decision (``JUMP`` in the golden image, ``CONFIRMED`` after a key in the
+update). The top-level variants ``flash_reset_phase_00`` to
+``flash_reset_phase_15`` force the bus domain reset at the same points of
+the smoke case's boot read, with ``+flash_cut_read`` so that the model
+requires a cut READ, a whole READ after it and a connected bus clock. The
+whole session with its ``MATVEC`` then runs against the model. CI runs the
+points 02, 05, 09 and 12, one in each bus cycle of a bit, and
+``make phase-sweep`` runs all 16.
+
+With ``+negative_split`` the unit bench raises the select at the edge that
+lowers the clock, as the release 2.0 shifter did, and the run must fail. A
+variant whose reset missed the READ, or whose bus clock was left open,
+fails with a line such as ``ERROR flash: 0 READs cut inside a byte, 1 whole
+READs after the last, bus clock never seen``.
+
+The sweeps were run with the release 2.0 files of ``rtl/boot`` (2cf7281)
+and with the present ones, each with this model and bench, in Icarus for
+the unit bench and Verilator 5.046 for the variants:
+
+=============================================  ===============================  ===============
+Run                                            Release 2.0 ``rtl/boot``         Present
+=============================================  ===============================  ===============
+unit bench, 16 points, golden and update       10 of 16 points split the pins   0 of 16
+``flash_reset_phase_00`` to ``_15``            10 of 16 fail                    16 of 16 pass
+=============================================  ===============================  ===============
+
+The failing points are 0 to 6 and 13 to 15, at which the first edge after
+the assertion finds the clock high, for example::
+
+    bus domain reset forced 31.25 ns after rising edge 67 of the flash clock, at 8031000
+    ERROR flash at 8040000: chip select and clock changed at the same bus clock edge
+
+The same bench covers the boot paths that no top-level case reaches:
+
+============================================================  =======  ==============================================
+Case                                                          Image    Expected
+============================================================  =======  ==============================================
+slot write times out                                          golden   ``FLASH_ERROR``, no pulse, slot 0xFF
+read-back times out                                           golden   ``FLASH_ERROR``, no pulse, slot 0xFE
+slot write or read-back times out, then a second key          update   ``FLASH_ERROR`` with waiting set and
+                                                                       ``BOOT_WAIT`` resumed, then ``CONFIRMED``
+key in the last counted cycle, then the slot write times out  update   ``TIMEOUT`` at once, one pulse,
+                                                                       ``BOOT_WAIT`` = ``CONFIRM_TIMEOUT``
+host ``READ`` one cycle before, in and after the cycle in     both     the host ``READ`` returns the magic, then
+which ``flash_ctrl`` takes the slot write                              ``JUMP`` or ``CONFIRMED``
+bus reset in the wait                                         update   ``WAITING`` with ``BOOT_WAIT`` from 0, then
+                                                                       ``CONFIRMED``
+bus reset in cycle 10 of the pulse                            both     ``prog_n`` high at once, then a second whole
+                                                                       pulse. The golden image records slot 1
+============================================================  =======  ==============================================
+
+The key in the last counted cycle with a failed write runs past the bench's
+watchdog on the release 2.0 ``boot_ctrl``, because its wait resumed with
+every cycle counted and compared ``BOOT_WAIT`` for equality, so it would have
+ended only after 2^32 cycles (86 s).
 
 Module ports
 ------------

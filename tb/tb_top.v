@@ -349,12 +349,17 @@ module tb_top #(
             reset_error("aux command taken while its controller or fifos were in reset");
 
     // the flash clock pin changes only at a rising edge of the bus clock, also when the bus domain reset
-    // is asserted between edges. +flash_bus_reset forces that reset 5 ns into the first high phase, and
-    // +negative_reset=9 tristates the pin at the same moment, as a tristate taken straight from rst_bus did.
+    // is asserted between edges. +flash_bus_reset=n forces that reset +flash_reset_delay_ns after the nth
+    // rising edge of the flash clock, and +negative_reset=9 tristates the pin at the same moment, as a
+    // tristate taken straight from rst_bus did.
     real    bus_edge = -1.0;
     integer flash_bus_reset = 0;
+    real    flash_reset_delay = 5.0;
 
-    initial given = $value$plusargs("flash_bus_reset=%d", flash_bus_reset);
+    initial begin
+        given = $value$plusargs("flash_bus_reset=%d", flash_bus_reset);
+        given = $value$plusargs("flash_reset_delay_ns=%f", flash_reset_delay);
+    end
 
     always @(posedge dut.clk_bus)
         bus_edge = $realtime;
@@ -366,9 +371,11 @@ module tb_top #(
     initial begin
         #1;
         if (flash_bus_reset || negative_reset == 9) begin
-            wait (flash_clock === 1'b1);
-            #5;
-            $display("bus domain reset forced 5 ns into a high phase of the flash clock, at %0t", $time);
+            repeat (flash_bus_reset > 1 ? flash_bus_reset : 1)
+                @(posedge flash_clock);
+            #(flash_reset_delay);
+            $display("bus domain reset forced %0.2f ns after rising edge %0d of the flash clock, at %0t",
+                     flash_reset_delay, flash_bus_reset, $time);
             force dut.clocks.bus_reset.stages = 3'b111;
             if (negative_reset == 9)
                 force dut.flash.clock_tristate = 2'b11;
@@ -533,9 +540,15 @@ module tb_top #(
     always @(flash_clock)
         flash_sck = flash_clock;
 
+`ifdef NETLIST
+    wire flash_bus_clock = 1'b0;
+`else
+    wire flash_bus_clock = dut.clk_bus;
+`endif
+
     spi_flash_model flash (
         .cs_n(flash_cs_n), .sck(flash_sck), .si(flash_mosi), .wp_n(flash_wp_n), .hold_n(flash_hold_n),
-        .so(flash_miso));
+        .so(flash_miso), .bus_clk(flash_bus_clock));
 
     string  flash_load = "";
     string  flash_dump = "";

@@ -518,6 +518,19 @@ VARIANTS.update({name: PHASE_VARIANTS[name] for name in ("reset_phase_00", "rese
                                                          "reset_phase_12")})
 PHASE_SWEEP = "reset_phase_sweep"
 
+# the bus domain reset forced in the boot read of the record, point x 6.25 ns after a rising flash clock edge inside
+# an address or data byte, so that the 16 points fall 1.25 ns apart in the bus period and four in each bus cycle of a
+# bit. The record is read again and the smoke session follows. CI runs one point of each bus cycle.
+FLASH_PHASE_VARIANTS = {
+    f"flash_reset_phase_{point:02d}": ("smoke", [f"+flash_bus_reset={26 + 8 * point + point % 4}",
+                                                f"+flash_reset_delay_ns={6.25 * point:.2f}", "+flash_cut_read=1"])
+    for point in range(16)}
+PHASE_VARIANTS.update(FLASH_PHASE_VARIANTS)
+VARIANTS.update({name: FLASH_PHASE_VARIANTS[name] for name in ("flash_reset_phase_02", "flash_reset_phase_05",
+                                                               "flash_reset_phase_09", "flash_reset_phase_12")})
+NEGATIVE.append(("unit", "boot_ctrl_golden", ["+negative_split"],
+                 r"chip select and clock changed at the same bus clock edge"))
+
 
 def case_names(name):
     if name == PHASE_SWEEP:

@@ -108,8 +108,9 @@ module boot_ctrl #(
 
     wire restart = restart_write && golden && state == STATE_STOP;
     wire reload  = restart_write && !golden && (state == STATE_STOP || waiting);
-    wire confirm = confirm_write && !golden && waiting && ready_sync && this_slot != 8'hFF;
-    wire expired = waiting && wait_count == CONFIRM_TIMEOUT - 32'd1;
+    wire counted = wait_count == CONFIRM_TIMEOUT;
+    wire confirm = confirm_write && !golden && waiting && ready_sync && this_slot != 8'hFF && !counted;
+    wire expired = waiting && wait_count >= CONFIRM_TIMEOUT - 32'd1;
 
     // a failed flash command ends the golden sequence, but sends the update back to its wait
     wire [3:0] after_failure = golden ? STATE_STOP : STATE_WAIT_CONFIRM;
@@ -228,9 +229,11 @@ module boot_ctrl #(
                         end
                     end
 
-                // a key in the last counted cycle still wins over the timeout
+                // a key in the last counted cycle still wins over the timeout. A failed write after such a key
+                // returns here with every cycle counted, and the wait then ends at once.
                 STATE_WAIT_CONFIRM: begin
-                    wait_count <= wait_count + 32'd1;
+                    if (!counted)
+                        wait_count <= wait_count + 32'd1;
                     if (confirm)
                         state <= STATE_MARK;
                     else if (expired) begin

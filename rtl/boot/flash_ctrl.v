@@ -92,6 +92,19 @@ module flash_ctrl #(
     reg        in_flight;
     reg [27:0] poll_cycles;
 
+    // the sequencer, the shifter and the clock pin see the assertion of rst_bus through one register,
+    // because rst_bus is asserted between edges and flops that sampled it apart would split the flash
+    // pins. A command formed from a half-reset state at that edge is cleared before it reaches the pins.
+    // The release is rst_bus itself, which falls at an edge, so a request in the first cycle is served.
+    /* verilator lint_off PROCASSINIT */
+    reg reset_seen = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk_bus)
+        reset_seen <= rst_bus;
+
+    wire flash_reset = reset_seen && rst_bus;
+
     wire host_busy = host_pending || (step != STEP_IDLE && !cmd_boot);
 
     assign flash_idle = step == STEP_IDLE;
@@ -229,7 +242,7 @@ module flash_ctrl #(
 
     flash_spi shifter (
         .clk(clk_bus),
-        .rst(rst_bus),
+        .rst(flash_reset),
         .start(spi_start),
         .tx_data(tx_byte),
         .last(tx_last),
@@ -244,14 +257,13 @@ module flash_ctrl #(
 
     // drive USRMCLKTS from reset rather than a constant, because a tied-off
     // enable is reported to leave the clock pin dead with the vendor tools.
-    // rst_bus is asserted between edges, so it is delayed by two registers to
-    // tristate the pin at an edge and only once spi_clk is low.
+    // the pin is tristated two edges after flash_reset, once spi_clk is low.
     /* verilator lint_off PROCASSINIT */
     reg [1:0] clock_tristate = 2'b11;
     /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk_bus)
-        clock_tristate <= {clock_tristate[0], rst_bus};
+        clock_tristate <= {clock_tristate[0], flash_reset};
 
     USRMCLK clock_pin (.USRMCLKI(spi_clk), .USRMCLKTS(clock_tristate[1]));
 
@@ -267,7 +279,7 @@ module flash_ctrl #(
 
     // command sequencer
     always @(posedge clk_bus)
-        if (rst_bus) begin
+        if (flash_reset) begin
             host_pending       <= 1'b0;
             host_done          <= 1'b0;
             host_error         <= 1'b0;

@@ -38,7 +38,7 @@ module flash_spi #(
 
     always @(posedge clk)
         if (rst) begin
-            state     <= IDLE;
+            state     <= GAP;
             phase     <= 2'd0;
             bit_count <= 3'd0;
             shift     <= 8'd0;
@@ -47,8 +47,13 @@ module flash_spi #(
             rx_valid  <= 1'b0;
             rx_data   <= 8'd0;
             spi_clk   <= 1'b0;
-            spi_cs_n  <= 1'b1;
-            spi_mosi  <= 1'b0;
+
+            // a reset in a high phase lowers the clock first and the select one edge later, as RELEASE does,
+            // so that the part never sees the two change together. GAP then keeps the deselect time.
+            if (!spi_clk) begin
+                spi_cs_n <= 1'b1;
+                spi_mosi <= 1'b0;
+            end
         end else begin
             rx_valid <= 1'b0;
 

@@ -23,7 +23,10 @@ module spi_flash_model #(
     input  wire si,
     input  wire wp_n,
     input  wire hold_n,
-    output wire so
+    output wire so,
+
+    // the card's bus clock, which every pin change must follow. Left open, only the split is checked.
+    input  wire bus_clk
 );
 
     localparam [7:0] OP_WRSR = 8'h01;
@@ -40,6 +43,8 @@ module spi_flash_model #(
     integer violations = 0;
     integer protected_ignored = 0;
     integer cut_commands = 0;
+    integer cut_reads = 0;
+    integer reads_after_cut = 0;
     integer programs = 0;
     integer erases = 0;
     integer status_writes = 0;
@@ -71,6 +76,7 @@ module spi_flash_model #(
     real       status_ns = STATUS_NS;
     integer    given;
     reg [31:0] corrupt_expect = 32'hFFFFFFFF;
+    integer    expect_cut_read = 0;
 
     initial begin
         given = $value$plusargs("flash_stuck_address=%h", stuck_address);
@@ -80,6 +86,7 @@ module spi_flash_model #(
         given = $value$plusargs("flash_erase_ns=%f", erase_ns);
         given = $value$plusargs("flash_status_ns=%f", status_ns);
         given = $value$plusargs("flash_corrupt_expect=%h", corrupt_expect);
+        given = $value$plusargs("flash_cut_read=%d", expect_cut_read);
         // a hang of operation 0 is a part that reports busy from power-up
         if (hang_operation == 0)
             wip = 1'b1;
@@ -294,6 +301,41 @@ module spi_flash_model #(
         else
             si_change = $realtime;
 
+    // pins against the bus clock
+    real bus_edge = -1.0;
+    real cs_change = -1.0;
+    real sck_change = -1.0;
+
+    always @(posedge bus_clk)
+        bus_edge = $realtime;
+
+    always @(cs_n or sck or si)
+        if (bus_edge >= 0.0 && $realtime != bus_edge)
+            violation("pin changed between two bus clock edges");
+
+    // normal traffic moves the select only with the clock low and steady, so a change of both in one
+    // step is a command split by a reset
+    always @(cs_n)
+        if ($realtime > 0.0) begin
+            if ($realtime == sck_change)
+                violation("chip select and clock changed at the same bus clock edge");
+            cs_change = $realtime;
+        end
+
+    always @(sck)
+        if ($realtime > 0.0) begin
+            if ($realtime == cs_change)
+                violation("chip select and clock changed at the same bus clock edge");
+            sck_change = $realtime;
+        end
+
+    // +flash_cut_read asks for a READ cut by a reset, a whole READ after it, and pins judged against the
+    // bus clock, so that a testbench which never made the cut or left bus_clk open cannot pass
+    final
+        if (expect_cut_read != 0 && (cut_reads == 0 || reads_after_cut == 0 || bus_edge < 0.0))
+            $display("ERROR flash: %0d READs cut inside a byte, %0d whole READs after the last, bus clock %0s",
+                     cut_reads, reads_after_cut, bus_edge < 0.0 ? "never seen" : "seen");
+
     always @(hold_n)
         if (hold_n !== 1'b1 && $realtime > 0)
             violation("hold_n is low, the model has no hold support");
@@ -412,6 +454,15 @@ module spi_flash_model #(
         cs_rise = $realtime;
         output_active = 1'b0;
         output_on = 1'b0;
+        if (byte_count > 0 && !ignored && opcode == OP_READ) begin
+            if (bit_count != 0) begin
+                cut_reads = cut_reads + 1;
+                reads_after_cut = 0;
+                $display("flash: READ cut inside a byte at %0t", $time);
+            end else if (byte_count > 4) begin
+                reads_after_cut = reads_after_cut + 1;
+            end
+        end
         if (byte_count > 0 && !ignored && bit_count != 0 &&
             (opcode == OP_PP || opcode == OP_SE || opcode == OP_WRSR || opcode == OP_WREN)) begin
             cut_commands = cut_commands + 1;

@@ -23,10 +23,13 @@ module tb_boot_ctrl #(
     localparam [7:0] BOOT_CTRL    = 8'h06;
     localparam [7:0] BOOT_WAIT    = 8'h07;
 
-    localparam [3:0] JUMP = 4'd1, FLASH_ERROR = 4'd7, CONFIRMED = 4'd8, RELOAD = 4'd10, TIMEOUT = 4'd12;
+    localparam [3:0] JUMP = 4'd1, FLASH_ERROR = 4'd7, CONFIRMED = 4'd8, RELOAD = 4'd10, WAITING = 4'd11,
+                     TIMEOUT = 4'd12;
 
     // boot_ctrl states that the bench waits for
     localparam [3:0] STATE_WAIT_CONFIRM = 4'd3;
+    localparam [3:0] STATE_MARK         = 4'd4;
+    localparam [3:0] STATE_CHECK        = 4'd6;
     localparam [3:0] STATE_CHECK_WAIT   = 4'd7;
     localparam [3:0] STATE_PULSE        = 4'd9;
     localparam [3:0] STATE_STOP         = 4'd10;
@@ -84,14 +87,20 @@ module tb_boot_ctrl #(
 
     spi_flash_model part (
         .cs_n(flash_cs_n), .sck(flash_sck), .si(flash_mosi), .wp_n(flash_wp_n), .hold_n(flash_hold_n),
-        .so(flash_miso));
+        .so(flash_miso), .bus_clk(clk));
 
     integer passed = 0;
     integer failed = 0;
     integer negative = 0;
 
-    initial if ($test$plusargs("negative"))
-        negative = 1;
+    integer negative_split = 0;
+
+    initial begin
+        if ($test$plusargs("negative"))
+            negative = 1;
+        if ($test$plusargs("negative_split"))
+            negative_split = 1;
+    end
 
     task check(input ok, input [8*72-1:0] text);
         if (ok) begin
@@ -310,8 +319,123 @@ module tb_boot_ctrl #(
         end
     endtask
 
+    // bus reset asserted between two edges and released at an edge, as reset_sync does.
+    // +negative_split raises the select at the edge that lowers the clock, as the release 2.0 shifter did.
+    task bus_reset(input real delay);
+        begin
+            #(delay) rst = 1'b1;
+            if (negative_split) begin
+                repeat (2) @(posedge clk);
+                force flash_cs_n = 1'b1;
+            end
+            repeat (4) step;
+            rst = 1'b0;
+            release flash_cs_n;
+        end
+    endtask
+
+    // the next slot program never ends, so its closing poll times out
+    task hang_program;
+        part.hang_operation = part.busy_operations + 1;
+    endtask
+
+    task clear_hang;
+        begin
+            part.hang_operation = -1;
+            part.pending = 8'h00;
+            part.wip = 1'b0;
+        end
+    endtask
+
+    // confirm key, taken in the cycle that starts the slot write
+    task confirm_key;
+        begin
+            boot_req = 1'b1;
+            we = 1'b1;
+            addr = BOOT_CTRL;
+            wdata = CONFIRM_KEY;
+            step;
+            boot_req = 1'b0;
+            we = 1'b0;
+        end
+    endtask
+
+    task expect_waiting_after(input [3:0] decision);
+        reg [31:0] value;
+        begin
+            wait_for_waiting;
+            read(1'b1, BOOT_STATUS, value);
+            check(value[11:8] == decision && value[6] && value[1], "update not waiting with the expected decision");
+            if (value[11:8] != decision)
+                $display("    decision %0d, expected %0d", value[11:8], decision);
+        end
+    endtask
+
+    // bus reset in cycle 10 of the prog_n pulse, which must end at the first edge that takes it
+    task reset_in_pulse;
+        begin
+            while (boot.state != STATE_PULSE || boot.pulse_count != 10)
+                step;
+            fork
+                bus_reset(13.0);
+                begin
+                    #14 @(posedge clk);
+                    #1 check(prog_n === 1'b1, "prog_n low after the first edge of a bus reset in the pulse");
+                end
+            join
+        end
+    endtask
+
+    // bus reset in the record read, point x 6.25 ns after a rising flash clock edge inside an address or
+    // data byte, so that the 16 points fall 1.25 ns apart in the bus period and four in each bus cycle of a bit
+    task reset_in_read(input integer point);
+        integer cuts;
+        begin
+            start_boot(GOLDEN ? 8'hFF : 8'hFE, 1'b0);
+            cuts = part.cut_reads;
+            wait (part.opcode == 8'h03 && part.byte_count == 1);
+            repeat (8 * point + 2 + point % 4) @(posedge flash_sck);
+            bus_reset(6.25 * point);
+            step;
+            check(part.cut_reads == cuts + 1, "record read not cut by the bus reset");
+            if (GOLDEN) begin
+                expect_end(JUMP, 1, 0, 8'hFE);
+            end else begin
+                expect_waiting_after(WAITING);
+                wait_for_count(10);
+                confirm_key;
+                expect_end(CONFIRMED, 0, 11, 8'hFC);
+            end
+        end
+    endtask
+
+    // host READ taken at offset from the cycle in which flash_ctrl takes the slot write
+    task command_with_mark(input integer offset);
+        begin
+            start_boot(GOLDEN ? 8'hFF : 8'hFE, 1'b0);
+            prepare_read;
+            if (!GOLDEN) begin
+                wait_for_waiting;
+                wait_for_count(10);
+                confirm_key;
+            end
+            while (boot.state != STATE_MARK)
+                step;
+            repeat (offset + 1)
+                step;
+            start_read_now;
+            check(flash.step != 3'd0 && flash.cmd_boot == (offset > 0), "host READ and slot write in the wrong order");
+            expect_read_done;
+            if (GOLDEN)
+                expect_end(JUMP, 1, 0, 8'hFE);
+            else
+                expect_end(CONFIRMED, 0, 11, 8'hFC);
+        end
+    endtask
+
     reg [31:0] value;
     integer offset;
+    integer point;
 
     initial begin
         if (GOLDEN == 0) begin
@@ -361,6 +485,62 @@ module tb_boot_ctrl #(
             write(1'b1, BOOT_CTRL, RESTART_KEY);
             part.wip = 1'b0;
             expect_end(RELOAD, 1, 1001, 8'hFE);
+
+            // slot write times out: FLASH_ERROR, the wait resumes where it stopped, and a second key confirms
+            start_boot(8'hFE, 1'b0);
+            wait_for_waiting;
+            hang_program;
+            wait_for_count(10);
+            confirm_key;
+            expect_waiting_after(FLASH_ERROR);
+            clear_hang;
+            read(1'b1, BOOT_WAIT, value);
+            check(value > 11 && value < 20, "BOOT_WAIT did not resume after the failed slot write");
+            wait_for_count(20);
+            confirm_key;
+            expect_end(CONFIRMED, 0, 21, 8'hFC);
+
+            // read-back times out: the same
+            start_boot(8'hFE, 1'b0);
+            wait_for_waiting;
+            wait_for_count(10);
+            confirm_key;
+            while (boot.state != STATE_CHECK)
+                step;
+            part.wip = 1'b1;
+            expect_waiting_after(FLASH_ERROR);
+            part.wip = 1'b0;
+            wait_for_count(20);
+            confirm_key;
+            expect_end(CONFIRMED, 0, 21, 8'hFC);
+
+            // key in the last counted cycle and a failed slot write: TIMEOUT at once
+            start_boot(8'hFE, 1'b0);
+            wait_for_waiting;
+            hang_program;
+            wait_for_count(CONFIRM_TIMEOUT - 1);
+            confirm_key;
+            expect_end(TIMEOUT, 1, CONFIRM_TIMEOUT, 8'hFE);
+            clear_hang;
+
+            // bus reset in the wait: the sequence again, with a new wait counted from 0
+            start_boot(8'hFE, 1'b0);
+            wait_for_waiting;
+            wait_for_count(500);
+            bus_reset(7.0);
+            expect_waiting_after(WAITING);
+            read(1'b1, BOOT_WAIT, value);
+            check(value < 20, "BOOT_WAIT not counted from 0 after a bus reset");
+            wait_for_count(10);
+            confirm_key;
+            expect_end(CONFIRMED, 0, 11, 8'hFC);
+
+            // bus reset in the timeout pulse: the pulse ends, the slot is still unconfirmed, so the
+            // sequence waits again and times out with a second, whole pulse
+            start_boot(8'hFE, 1'b0);
+            reset_in_pulse;
+            expect_waiting_after(WAITING);
+            expect_end(TIMEOUT, 2, CONFIRM_TIMEOUT, 8'hFE);
         end else begin
             // host READ taken in the cycle before and in the cycle of the slot check's end
             for (offset = -1; offset <= 0; offset = offset + 1) begin
@@ -387,7 +567,37 @@ module tb_boot_ctrl #(
             start_boot(8'hFF, 1'b0);
             command_in_pulse(PROG_PULSE - 1);
             expect_end(JUMP, 1, 0, 8'hFE);
+
+            // attempt slot write times out: FLASH_ERROR and the golden image stays
+            start_boot(8'hFF, 1'b0);
+            hang_program;
+            expect_end(FLASH_ERROR, 0, 0, 8'hFF);
+            clear_hang;
+
+            // read-back times out after the slot was written: the same
+            start_boot(8'hFF, 1'b0);
+            while (boot.state != STATE_CHECK)
+                step;
+            part.wip = 1'b1;
+            expect_end(FLASH_ERROR, 0, 0, 8'hFE);
+            part.wip = 1'b0;
+
+            // bus reset in the jump pulse: the sequence again, which records a second attempt and jumps
+            start_boot(8'hFF, 1'b0);
+            reset_in_pulse;
+            expect_end(JUMP, 2, 0, 8'hFE);
+            check(part.read_byte(24'h800011) == 8'hFE, "second attempt not recorded after the cut pulse");
+            read(1'b1, BOOT_SLOTS, value);
+            check(value[23:0] == 24'h010101, "BOOT_SLOTS after the cut pulse differs");
         end
+
+        // host command in the cycle before, of and after the one that takes the slot write
+        for (offset = -1; offset <= 1; offset = offset + 1)
+            command_with_mark(offset);
+
+        // bus reset at 16 points of the record read
+        for (point = 0; point < 16; point = point + 1)
+            reset_in_read(point);
 
         check(part.violations == 0, "flash model reported violations");
         $display("%0d passed, %0d failed", passed, failed);

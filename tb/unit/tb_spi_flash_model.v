@@ -11,12 +11,25 @@ module tb_spi_flash_model;
 
     reg hold_n = 1'b1;
 
-    spi_flash_model flash (.cs_n(cs_n), .sck(sck), .si(si), .wp_n(1'b1), .hold_n(hold_n), .so(so));
+    spi_flash_model flash (.cs_n(cs_n), .sck(sck), .si(si), .wp_n(1'b1), .hold_n(hold_n), .so(so), .bus_clk(1'b0));
 
     reg load_cs_n = 1'b1;
     wire load_so;
 
-    spi_flash_model copy (.cs_n(load_cs_n), .sck(1'b0), .si(1'b0), .wp_n(1'b1), .hold_n(1'b1), .so(load_so));
+    spi_flash_model copy (.cs_n(load_cs_n), .sck(1'b0), .si(1'b0), .wp_n(1'b1), .hold_n(1'b1), .so(load_so),
+                          .bus_clk(1'b0));
+
+    // a part whose pins are judged against a 50 MHz bus clock
+    reg bus_clock = 1'b0;
+    reg paced_cs_n = 1'b1;
+    reg paced_sck = 1'b0;
+    reg paced_si = 1'b0;
+    wire paced_so;
+
+    always #10 bus_clock = !bus_clock;
+
+    spi_flash_model paced (.cs_n(paced_cs_n), .sck(paced_sck), .si(paced_si), .wp_n(1'b1), .hold_n(1'b1),
+                           .so(paced_so), .bus_clk(bus_clock));
 
     integer passed = 0;
     integer failed = 0;
@@ -192,6 +205,7 @@ module tb_spi_flash_model;
 
     reg [7:0] status;
     integer   mismatches;
+    integer   bit_index;
 
     initial begin
         #100;
@@ -332,7 +346,7 @@ module tb_spi_flash_model;
         select;
         sck = 1'b1;
         #2 cs_n = 1'b1;
-        sck = 1'b0;
+        #1 sck = 1'b0;
         #60;
         expect_violation("chip select inside the hold time");
         select;
@@ -371,9 +385,53 @@ module tb_spi_flash_model;
         sck = 1'b1;
         #60 cs_n = 1'b0;
         #60 cs_n = 1'b1;
-        sck = 1'b0;
+        #1 sck = 1'b0;
         #20;
         expect_violation("chip select with the clock high");
+
+        // a reset that drops the clock and raises the select together
+        select;
+        #25 sck = 1'b1;
+        #25 cs_n = 1'b1;
+        sck = 1'b0;
+        #60;
+        expect_violation("chip select and clock at the same edge");
+        select;
+        #25 sck = 1'b1;
+        #25 sck = 1'b0;
+        #25 cs_n = 1'b1;
+        #60;
+        check("select one step after the clock", flash.violations - violations_seen, 0);
+
+        // pins paced by the bus clock, a whole RDSR and then changes away from an edge
+        @(posedge bus_clock);
+        paced_cs_n <= 1'b0;
+        for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
+            paced_si <= bit_index == 2 || bit_index == 0;
+            repeat (2) @(posedge bus_clock);
+            paced_sck <= 1'b1;
+            repeat (2) @(posedge bus_clock);
+            paced_sck <= 1'b0;
+        end
+        @(posedge bus_clock);
+        paced_cs_n <= 1'b1;
+        repeat (4) @(posedge bus_clock);
+        check("RDSR on bus clock edges", paced.violations, 0);
+        paced_cs_n <= 1'b0;
+        repeat (2) @(posedge bus_clock);
+        #5 paced_si = !paced_si;
+        #1;
+        check("si between two bus clock edges", paced.violations, 1);
+        repeat (2) @(posedge bus_clock);
+        paced_sck <= 1'b1;
+        repeat (1) @(posedge bus_clock);
+        #5 paced_sck = 1'b0;
+        #1;
+        check("clock cut between two bus clock edges", paced.violations, 2);
+        repeat (2) @(posedge bus_clock);
+        paced_cs_n <= 1'b1;
+        #5;
+        check("select on an edge", paced.violations, 2);
 
         // planted faults
         flash.stuck_address = 24'h420010;
