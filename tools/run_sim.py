@@ -50,6 +50,10 @@ UNITS = {
         "top": "tb_phase_ctrl",
         "sources": ["tb/unit/tb_phase_ctrl.v"],
     },
+    "phase_ctrl_relock": {
+        "top": "tb_phase_ctrl_relock",
+        "sources": ["tb/unit/tb_phase_ctrl_relock.v"],
+    },
     "dp16kd": {
         "top": "tb_dp16kd",
         "sources": ["tb/unit/tb_dp16kd.v"],
