@@ -115,6 +115,7 @@ NEGATIVE = [
     ("unit", "spi_flash_model", ["+negative"], r"read byte differs"),
     ("unit", "boot_ctrl_update", ["+negative"], r"decision differs"),
     ("unit", "sdram_ctrl_cases", ["+plant_expect"], r"planted expectations: (\d+) checks, \1 failed"),
+    ("unit", "sdram_ctrl_cases", ["+plant_request_reset"], r"request offset or commit changed under a request"),
     ("top", "smoke", ["+corrupt_expect=3"], r"mismatch in word"),
     ("top", "reset_traffic", ["+negative_reset=2", "+watchdog_ns=1500000"],
      r"register acknowledge while the bus domain was in reset"),

@@ -1,3 +1,4 @@
+/* verilator lint_off PROCASSINIT */
 module sdram_train #(
     parameter signed [7:0] OFFSET_LOW  = -8'sd6,
     parameter signed [7:0] OFFSET_HIGH = 8'sd13,
@@ -7,8 +8,8 @@ module sdram_train #(
     input  wire        rst,
 
     output reg         request,
-    output reg  [7:0]  request_offset,
-    output reg         request_commit,
+    output reg  [7:0]  request_offset = 8'd0,
+    output reg         request_commit = 1'b0,
     input  wire        acknowledge,
     input  wire        trained,
 
@@ -110,9 +111,8 @@ module sdram_train #(
 
     always @(posedge clk)
         if (rst) begin
+            // offset and commit stay as they are, because the phase controller may still be sampling them
             request        <= 1'b0;
-            request_offset <= 8'd0;
-            request_commit <= 1'b0;
             step_request   <= 1'b0;
             step           <= 2'd0;
             hold           <= 1'b1;
@@ -283,3 +283,4 @@ module sdram_train #(
         end
 
 endmodule
+/* verilator lint_on PROCASSINIT */

@@ -70,6 +70,10 @@ module phase_ctrl #(
                 count <= lock_sync ? count + 4'd1 : 4'd0;
                 if (!lock_sync)
                     lock_dropped <= 1'b1;
+
+                // a lock that was seen and lost again leaves the phase unknown, so the pll is reset once more
+                if (!lock_sync && count != 4'd0)
+                    state <= LOST;
                 if (lock_sync && lock_dropped && count == STEP_CYCLES) begin
                     lock_dropped <= 1'b0;
                     serving <= 1'b0;
@@ -145,6 +149,7 @@ module phase_ctrl #(
                 count <= count - 4'd1;
                 lock_dropped <= lock_dropped || !lock_sync;
                 if (count == 4'd0) begin
+                    count <= 4'd0;
                     pll_reset <= 1'b0;
                     state <= WAIT_LOCK;
                 end

@@ -75,6 +75,29 @@
         end
     end
 
+    // offset and commit held while a request or its acknowledge is up. +plant_request_reset clears them at
+    // a trainer reset, as the first training did, to show the check failing
+    reg  [7:0] held_offset = 8'd0;
+    reg        held_commit = 1'b0;
+    reg        held_up = 1'b0;
+    integer    held_changes = 0;
+
+    always @(negedge clk) begin
+        if (held_up && (capture_request_offset !== held_offset || capture_request_commit !== held_commit)) begin
+            held_changes = held_changes + 1;
+            $display("ERROR request offset or commit changed under a request at %0t", $time);
+        end
+        held_up = capture_request === 1'b1 || capture_acknowledge;
+        held_offset = capture_request_offset;
+        held_commit = capture_request_commit;
+    end
+
+    always @(posedge rst)
+        if ($test$plusargs("plant_request_reset")) begin
+            trainer.request_offset = 8'd0;
+            trainer.request_commit = 1'b0;
+        end
+
     // a request may rise only after the acknowledge of the one before has fallen
     reg     request_before = 1'b0;
     integer handshake_errors = 0;

@@ -1091,6 +1091,27 @@ module tb_sdram_ctrl_cases;
         train_traffic;
         end_test("reset while the phase controller acknowledges, next request after it falls");
 
+        // a reset during the commit request leaves offset and commit as the controller may be sampling them
+        begin_test;
+        clear_counters;
+        train_start;
+        errors_before = held_changes;
+        mark = cycle;
+        while (!(capture_request === 1'b1 && capture_request_commit) && cycle < mark + 40000)
+            @(negedge clk);
+        check_range("commit request reached", capture_request_commit, 1, 1);
+        acknowledge_delay = 200;
+        train_reset(2, 1'b0);
+        while (capture_acknowledge)
+            @(negedge clk);
+        acknowledge_delay = 0;
+        train_finish(20000);
+        check_range("offset or commit changes under a request", held_changes - errors_before, 0, 0);
+        check_range("training state, 2 for TRAINED", train_state, 2, 2);
+        check_range("clk_capture offset after training", capture_steps, -1, -1);
+        train_traffic;
+        end_test("reset during the commit request, offset and commit held");
+
         sdram.report;
         $display("planted expectations: %0d checks, %0d failed", checks, checks_failed);
         $display("%0d passed, %0d failed", passed, failed);
