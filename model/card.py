@@ -160,6 +160,8 @@ class Buffer:
         self.activations = None
         self.scales = None
         self.releasing = False
+        # finish of each channel's last job on this buffer, which a release waits for
+        self.reading = {}
 
 
 class Event:
@@ -546,6 +548,8 @@ class Card:
         self.channel_time = [0] * CHANNELS
         self.top1_time = 0
         self.issue_time = 0
+        for buffer in self.buffers:
+            buffer.reading = {}
 
     def host_abort(self):
         if self.state != RUNNING:
@@ -681,6 +685,7 @@ class Card:
             time, halted, pairs = self.queue_job(channel, address, base, rows, columns, pack_tag, result_tag,
                                                  buffer, top1, issue)
             finish = max(finish, time)
+            buffer.reading[channel] = time
             if halted:
                 self.halted_channels.add(channel)
                 completes = False
@@ -695,7 +700,7 @@ class Card:
                 self.top1_pending.append(None)
         if last_use and completes:
             buffer.releasing = True
-            self.releases.append((finish, number, sequence))
+            self.releases.append((max(buffer.reading.values()), number, sequence))
         return True
 
     def queue_job(self, channel, address, base, rows, columns, pack_tag, result_tag, buffer, top1=0, issue=0):

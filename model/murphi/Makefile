@@ -5,10 +5,11 @@ THREADS ?= 15
 .PHONY: all host_link host_link_list1 sdram_pipe sdram_pipe_aux sdram_pipe_peer
 .PHONY: host_link_top1 host_link_top1_faults host_link_top1_timeout
 .PHONY: host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe
+.PHONY: host_link_release_last_mask
 
 all: host_link host_link_list1 host_link_top1 host_link_top1_faults host_link_top1_timeout \
      host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe \
-     sdram_pipe sdram_pipe_aux sdram_pipe_peer
+     host_link_release_last_mask sdram_pipe sdram_pipe_aux sdram_pipe_peer
 
 $(BUILD):
 	mkdir -p $@
@@ -103,6 +104,20 @@ host_link_deep_pipe: | $(BUILD)
 	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
 	! timeout $(TOP1_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
 	grep "a handover entered a free entry" $(BUILD)/$@.log
+
+# list 3, a batch shared across masks and refilled. the release on the last-use job's mask alone
+# must fail.
+RELEASE_TIMEOUT ?= 300
+RELEASE := -e 's/^  LIST: 0;/  LIST: 3;/'
+
+host_link_release_last_mask: | $(BUILD)
+	sed $(RELEASE) -e 's/^  GATHERED_RELEASE: 1;/  GATHERED_RELEASE: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 3;' $(BUILD)/$@.m
+	grep -q '^  GATHERED_RELEASE: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	! timeout $(RELEASE_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
+	grep "a queued MATVEC finds its batch in place" $(BUILD)/$@.log
 
 # a time-out, an error or a liveness property left unproved fails the run
 SDRAM_TIMEOUT ?= 300

@@ -9,7 +9,9 @@ const
   LIST_LENGTH: 7;
 
   -- list 0 uses both buffers, list 1 reuses buffer 0 behind a partial fence,
-  -- list 2 runs three top-1 jobs on masks 0x1, 0x3 and 0x1, then a fence on 0x2
+  -- list 2 runs three top-1 jobs on masks 0x1, 0x3 and 0x1, then a fence on 0x2,
+  -- list 3 shares one batch between masks 0x3 and 0x1 with the last use on 0x1
+  -- and refills the buffer for a second job on 0x3
   LIST: 0;
 
   -- merge entries for top-1 jobs in flight
@@ -40,6 +42,10 @@ const
 
   -- 1: ACTWAIT waits for a last-use release, 0: it halts on the old batch
   ACTWAIT_WAITS_FOR_RELEASE: 1;
+
+  -- 1: a release waits for every channel that a MATVEC since the fill used,
+  -- 0: only for the channels of the last-use job's mask
+  GATHERED_RELEASE: 0;
 
   -- 1: a restarted host stays silent until the card is at a frame boundary
   HOST_WAITS_AFTER_RESTART: 1;
@@ -238,13 +244,23 @@ begin
       case 5: return NOTIFY;
       else return END_LIST;
     end;
-  else
+  elsif LIST = 2 then
     switch index
       case 0: return ACTWAIT;
       case 1: return MATVEC;
       case 2: return MATVEC;
       case 3: return MATVEC;
       case 4: return FENCE;
+      case 5: return NOTIFY;
+      else return END_LIST;
+    end;
+  else
+    switch index
+      case 0: return ACTWAIT;
+      case 1: return MATVEC;
+      case 2: return MATVEC;
+      case 3: return ACTWAIT;
+      case 4: return MATVEC;
       case 5: return NOTIFY;
       else return END_LIST;
     end;
@@ -270,7 +286,7 @@ function DescSequence(index: DescIndex): BatchSeq;
 begin
   if LIST = 0 then
     if index >= 2 then return 1; else return 0; end;
-  elsif LIST = 1 then
+  elsif LIST = 1 | LIST = 3 then
     if index >= 3 then return 1; else return 0; end;
   else
     return 0;
@@ -287,6 +303,8 @@ begin
       case 4: return c = 1;
       else return true;
     end;
+  elsif LIST = 3 then
+    return index != 2 | c = 0;
   else
     switch index
       case 1: return c = 0;
@@ -301,7 +319,7 @@ end;
 -- single one covers every channel that reads it
 function DescLastUse(index: DescIndex): boolean;
 begin
-  return DescOp(index) = MATVEC & LIST != 2;
+  return DescOp(index) = MATVEC & LIST != 2 & (LIST != 3 | index != 1);
 end;
 
 function BatchBuffer(index: BatchIndex): BufferId;
@@ -1139,7 +1157,7 @@ begin
                 channel[c].jobs[channel[c].count].entry := alloc_pointer;
               end;
               channel[c].count := channel[c].count + 1;
-              if DescLastUse(index) then
+              if DescLastUse(index) & GATHERED_RELEASE = 0 then
                 release_count[buffer] := release_count[buffer] + 1;
               end;
             end;
@@ -1196,6 +1214,28 @@ begin
   end;
 end;
 
+-- a queued job of any channel still reads the buffer
+function BufferRead(b: BufferId): boolean;
+begin
+  for c: Channel do
+    for i := 0 to QUEUE_DEPTH - 1 do
+      if i < channel[c].count & DescBuffer(channel[c].jobs[i].desc) = b then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure ReleaseBuffer(b: BufferId);
+begin
+  buffer_state[b] := EMPTY;
+  undefine buffer_sequence[b];
+  undefine buffer_token[b];
+  release_pending[b] := false;
+  free_frame[b] := true;
+end;
+
 procedure RetireJob(c: Channel);
 var index: DescIndex;
 var buffer: BufferId;
@@ -1208,15 +1248,15 @@ begin
   end;
   channel[c].count := channel[c].count - 1;
   undefine channel[c].jobs[channel[c].count];
-  if DescLastUse(index) then
-    buffer := DescBuffer(index);
+  buffer := DescBuffer(index);
+  if GATHERED_RELEASE = 1 then
+    if release_pending[buffer] & !BufferRead(buffer) then
+      ReleaseBuffer(buffer);
+    end;
+  elsif DescLastUse(index) then
     release_count[buffer] := release_count[buffer] - 1;
     if release_count[buffer] = 0 then
-      buffer_state[buffer] := EMPTY;
-      undefine buffer_sequence[buffer];
-      undefine buffer_token[buffer];
-      release_pending[buffer] := false;
-      free_frame[buffer] := true;
+      ReleaseBuffer(buffer);
     end;
   end;
 end;
@@ -1499,3 +1539,11 @@ cover "a complete entry waits behind a partial one"
          table[(send_pointer + 1) % ENTRIES].handed[c]
          = DescMask(table[(send_pointer + 1) % ENTRIES].desc, c)
        end);
+
+cover "the last-use job on 0x1 has ended while channel 1 still reads the batch"
+  LIST != 3
+  | (release_pending[0] & channel[0].count = 0 & channel[1].count > 0
+     & channel[1].jobs[0].desc = 1);
+
+cover "the refilled buffer is read by the second MATVEC on 0x3"
+  LIST != 3 | host_seen[4][1];

@@ -107,3 +107,45 @@ The model needed these rules, which the interface chapter does not state:
 The model leaves out `LOAD`, `READBACK`, register access other than start and status, `JUMP`, `HOST_ABORT`, SDRAM reinitialise, resets of single domains other than the usb domain of list 2, more than one tile per job, and framing at word level. It uses three frames of RX FIFO, two of TX FIFO and session numbers modulo 2, so hazards that need deeper FIFOs or more sessions in flight are not covered. The nonce is a ghost counter modulo 4, which is enough only because the host gives up with nothing to read.
 
 List 2 leaves out score jobs mixed with top-1 jobs (the order between `RESULT` and `TOP1` frames and a score frame held behind an earlier handover), the value order itself, which the bit-exact model fixes, the last-use release and a second batch. A handover is two words instead of nine, the stage holds one word instead of two, there are two entries instead of four and two channels instead of four, and the merge picks handovers in any order, which includes round robin. The usb domain reset is checked only without link faults, and its receive side is taken to fall between frames, so the bridge keeps the host's words and nothing is cut. The host does not restart inside a batch frame in list 2.
+
+## Batch release across masks
+
+Release 2.0 frees a batch when the channels of the last-use job's mask have finished. List 3 shares one batch between a `MATVEC` on both channels and a later last-use `MATVEC` on channel 0, then refills the buffer for a third `MATVEC` on both channels. The constant `GATHERED_RELEASE` selects the release rule, and 0 is the rule of the release 2.0 sequencer. With it, channel 0 finishes both of its jobs, the buffer is freed, and the host's next batch is written while channel 1 still holds the first job:
+
+```
+make -C model/murphi BUILD=$PWD/build/murphi THREADS=4 host_link_release_last_mask
+```
+
+```
+Rule "channel computes a tile", c: 0 fired.
+Rule "channel sends a result", c: 0 fired.
+Rule "channel computes a tile", c: 0 fired.
+Rule "channel sends a result", c: 0 fired.
+invariant "a queued MATVEC finds its batch in place" failed
+```
+
+| Run | Constants changed | States | Rules fired | Time, s | Result |
+|---|---|---|---|---|---|
+| release, last-use mask | `LIST: 3` | 49,500 | 145,787 | 0 | `a queued MATVEC finds its batch in place` |
+
+The run used 4 threads, so the state count at which the counterexample is found differs from run to run.
+
+On the card the same fault gives a wrong result word. The cases `release_last_use_narrow`, `release_outside_mask` and `release_last_use_wide`, each also in top-1 mode (suffix `_top1`), were run in Verilator on the release 2.0 sequencer:
+
+```
+release_last_use_narrow       ERROR record 18 (RESULT) mismatch in word 5: expected 4a31874a received 49c0ee48
+release_last_use_narrow_top1  ERROR record 3 (TOP1) mismatch in word 3: expected 000000b4 received 000000bb
+release_outside_mask          ERROR record 18 (RESULT) mismatch in word 5: expected c8bde879 received c99f9425
+release_outside_mask_top1     ERROR record 3 (TOP1) mismatch in word 7: expected 00000053 received 000000b4
+```
+
+| Case | Masks, last use last | Release 2.0 sequencer |
+|---|---|---|
+| `release_last_use_narrow` | 0xF, 0x3, 0x1 | 45 passed, 2 failed |
+| `release_last_use_narrow_top1` | 0xF, 0x3, 0x1 | 14 passed, 2 failed |
+| `release_outside_mask` | 0xF, 0x3 | 44 passed, 2 failed |
+| `release_outside_mask_top1` | 0xF, 0x3 | 13 passed, 2 failed |
+| `release_last_use_wide` | 0x1, 0x3, 0xF | 47 passed |
+| `release_last_use_wide_top1` | 0x1, 0x3, 0xF | 16 passed |
+
+The second failure of each failing case is the `NOTIFY` counted behind the wrong record. The two `release_last_use_wide` cases put the last use on the widest mask, the ordering that was already safe. Each case depends on a read-back slowing channel 3 enough, so a change in the SDRAM controller's arbitration can hide the overwrite on the old sequencer.
