@@ -210,21 +210,17 @@ Activation buffers
 
 Each of the two buffers is empty, filling or full. A ``BATCH`` frame moves an
 empty buffer to filling, and its last word to full, which records the
-sequence number and ``K``. A buffer becomes empty again when every channel
-has finished the last tile of a ``MATVEC`` that names it with its last-use
-bit set, counting every channel of that job's mask, and the card then sends
-``BUFFER_FREE``. It leaves before the ``NOTIFY`` of any later fence. Every
-halt and abort
-empties both buffers without a ``BUFFER_FREE`` frame. A host that keeps two
-batches in flight therefore sends the next batch for a buffer after that
-buffer's ``BUFFER_FREE``.
-
-The release waits only for the channels of the last-use job's mask. A
-channel outside that mask that still runs an earlier job on the same batch
-is not waited for, so the mask of the last-use ``MATVEC`` must include every
-channel that reads the batch. A list that names one batch from ``MATVEC``
-descriptors of different masks sets the last-use bit on one whose mask
-covers all of them, or places a ``FENCE`` before it.
+sequence number and ``K``. Every ``MATVEC`` issued against a full buffer adds
+the channels of its mask to the buffer's gathered mask. A ``MATVEC`` that
+names the buffer with its last-use bit set starts the release, which
+completes when every channel of the gathered mask has finished every job it
+was given on that buffer. The buffer then becomes empty and the card sends
+``BUFFER_FREE``. It leaves before the ``NOTIFY`` of any later fence. The
+last-use bit can therefore be set on any one of the ``MATVEC`` descriptors
+that share a batch, whatever their masks, as long as it is the last of them
+in list order. Every halt and abort empties both buffers without a
+``BUFFER_FREE`` frame. A host that keeps two batches in flight sends the
+next batch for a buffer after that buffer's ``BUFFER_FREE``.
 
 Result frames
 ~~~~~~~~~~~~~
@@ -384,7 +380,8 @@ Operation:
   own has been handed over or dropped.
 * ``ACTWAIT`` waits until the named buffer is full with the named sequence
   number. A buffer is in use from the issue of a ``MATVEC`` that names it
-  with the last-use bit until its release is complete. ``ACTWAIT`` waits
+  with the last-use bit until its release is complete, that is until every
+  channel of its gathered mask has finished. ``ACTWAIT`` waits
   while the buffer is in use, and halts with ``BAD_ACT_REF`` only if the
   buffer is full with another sequence number and not in use. A ``MATVEC``
   that names a buffer in use halts with ``BAD_ACT_REF``.

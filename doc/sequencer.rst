@@ -35,7 +35,7 @@ Signal                           Width   Dir   Function
 other ``job_*`` fields                   out   as in the job interface, shared by the four channels
 ``job_top1``                     1       out   the job is a top-1 job, word 0 bit 6 of its ``MATVEC``
 ``job_entry``                    2       out   merge entry of a top-1 job, stable while ``job_valid``
-``job_done``                     4       in    with ``job_done_buffer`` and ``job_done_last``
+``job_done``                     4       in    with ``job_done_buffer``. ``job_done_last`` is not used
 ``idle``                         4       in
 ``err_valid``                    4       in    with ``err_code``, ``err_tile`` and ``err_desc_addr``
 ``abort``                        1       out   level to all channels and to ``host_dispatch``
@@ -48,7 +48,7 @@ other ``job_*`` fields                   out   as in the job interface, shared b
 ``buf_state``                    4       in    2 bits per buffer, 0 empty, 1 filling, 2 full
 ``buf_seq``                      16      in    sequence number per buffer
 ``buf_blocks``                   18      in    ``K/32`` per buffer
-``buf_release``                  2       out   one-cycle pulse, frees a buffer after its last use
+``buf_release``                  2       out   one-cycle pulse, frees a buffer when its release completes
 ``sreg_en``, ``sreg_we``         1       in    register strobe, one cycle
 ``sreg_addr``                    8       in    low address bits, 0x04 to 0x09 and 0x10 to 0x23
 ``sreg_wdata``                   32      in
@@ -142,10 +142,10 @@ Only channel 0's quarter is checked against the top of SDRAM, since
 ``tiles / 4`` rounded down, plus one when ``tiles mod 4`` exceeds ``c``.
 
 A ``MATVEC`` passes the activation check when the named buffer is full
-with the named sequence number and with ``K/32`` blocks, and no earlier
-``MATVEC`` that named it with the last-use bit is still running. A buffer
-counts as still in use from the moment such a ``MATVEC`` is issued until
-``host_dispatch`` shows it no longer full after the release.
+with the named sequence number and with ``K/32`` blocks, and its release
+has not started. A buffer counts as in use from the moment a last-use
+``MATVEC`` naming it is issued until ``host_dispatch`` shows it no longer
+full after the release.
 
 Jobs, release and fences
 ------------------------
@@ -155,12 +155,25 @@ channel takes it when it can. The next descriptor is decoded once every
 channel has taken its job. The sequencer counts the jobs each channel has
 taken and not yet reported done.
 
-If the last-use bit is set, the buffer's release count is loaded with the
-number of channels in the mask when the job is offered, not when each
-channel takes it, so a fast channel cannot free the buffer before a slow
-one has its job. Each ``job_done`` with ``job_done_last`` decrements the
-count of ``job_done_buffer``. When it reaches zero, ``buf_release`` pulses
-and ``host_dispatch`` empties the buffer and sends ``BUFFER_FREE``.
+Each buffer keeps, for every channel, a count of the jobs issued against
+it and not yet reported done. The count is raised when the job is offered,
+not when the channel takes it, so a fast channel cannot free the buffer
+before a slow one has its job, and each ``job_done`` lowers the count of its
+``job_done_buffer``. The channels whose count is above zero form the
+buffer's gathered mask. A ``MATVEC`` with the last-use bit arms the release
+of its buffer, and the release completes in the first cycle in which the
+gathered mask is empty. ``buf_release`` then pulses and ``host_dispatch``
+empties the buffer and sends ``BUFFER_FREE``. The counts are three bits
+wide, enough for the four jobs a channel queues and the one on offer, and an
+abort clears them.
+
+Release 2.0 counted only the channels of the last-use job's mask. A batch
+read by a job on ``0xF`` and then by a last-use job on ``0x1`` was freed when
+channel 0 finished, and the next ``BATCH`` overwrote activations that
+channels 1 to 3 were still reading, with wrong scores and no error. The
+cases ``release_last_use_narrow`` and ``release_outside_mask`` (each also in
+top-1 mode) showed it on that RTL, and ``release_last_use_wide`` is the
+ordering that was already safe.
 
 A channel is quiet when it shows ``idle`` and has no job counted. The job
 count covers the cycles between a job handshake and the fall of ``idle``.
@@ -173,13 +186,13 @@ Descriptor      Waits until
 ``NOTIFY``      as a ``FENCE`` on ``0xF``, and no buffer release is pending, then the frame is
                 queued
 ``END``         as a ``FENCE`` on ``0xF``, then the list stops with status done
-``ACTWAIT``     the named buffer is full with the named sequence number and not in use by a
-                running last-use ``MATVEC``
+``ACTWAIT``     the named buffer is full with the named sequence number and its release has not
+                started or has completed
 ==============  ================================================================================
 
 ``ACTWAIT`` halts with ``BAD_ACT_REF`` when the buffer is full with another
-sequence number and not in use by a running last-use ``MATVEC``. While the
-old batch is still in use, ``ACTWAIT`` waits for its release. ``host_dispatch``
+sequence number and its release has not started. While the release of the
+old batch is under way, ``ACTWAIT`` waits for it. ``host_dispatch``
 must queue ``BUFFER_FREE`` no later than the cycle in which the buffer state
 leaves full, so that a ``NOTIFY`` never overtakes it. ``result_merge`` must
 send the ``NOTIFY`` after every result payload it took before it.
@@ -349,7 +362,12 @@ Two lists are checked. List 0 is ``ACTWAIT`` 0, ``MATVEC`` 0 (both
 channels), ``ACTWAIT`` 1, ``MATVEC`` 1 (channel 0), ``NOTIFY``, ``END``. List
 1 reuses buffer 0: ``ACTWAIT`` 0, ``MATVEC`` 0 (both channels), ``FENCE``
 (channel 0), ``ACTWAIT`` 0 for the next batch, ``MATVEC`` (channel 1),
-``NOTIFY``, ``END``. Every ``MATVEC`` has its last-use bit set.
+``NOTIFY``, ``END``. Every ``MATVEC`` has its last-use bit set. List 3 shares
+one batch between masks: ``ACTWAIT`` 0, ``MATVEC`` (both channels),
+``MATVEC`` (channel 0) with the last-use bit, ``ACTWAIT`` 0 for the next
+batch, ``MATVEC`` (both channels) with the last-use bit, ``NOTIFY``,
+``END``. The constant ``GATHERED_RELEASE`` selects the release rule, 1 for
+the gathered mask and 0 for the mask of the last-use job alone.
 
 Properties
 ~~~~~~~~~~
@@ -382,10 +400,12 @@ list 1                      2,288,044    39        no error, liveness holds
 list 1, earlier ACTWAIT     192,862      1         counterexample 1
 host does not wait          616          0         counterexample 2
 no SESSION nonce            406          0         counterexample 3
+list 3                      3,244,284    128       no error, liveness holds
+list 3, last-use mask only  49,500       0         counterexample 4
 ==========================  ===========  ========  ===============================================
 
 Times are for 15 threads (list 0, 253 s on 8) and 3 to 6 threads (the
-others). The
+others). The two list 3 rows ran with 4 threads. The
 model leaves out ``LOAD``, ``READBACK``, register writes other than the
 start, ``JUMP``, ``HOST_ABORT``, SDRAM reinitialise, resets of single
 domains, more than one tile per job and word-level framing (a sync word
@@ -399,6 +419,11 @@ them.
 
 * ``ACTWAIT`` and ``MATVEC`` treat a buffer as in use until its last-use
   release is complete (counterexample 1).
+* A release waits for every channel that any ``MATVEC`` issued against the
+  buffer since its fill was given, not only for the channels of the last-use
+  job (counterexample 4). With the last-use mask alone, channel 0 finishes
+  both jobs of list 3 while channel 1 still holds the first one, and the
+  invariant ``a queued MATVEC finds its batch in place`` fails.
 * ``host_dispatch`` keeps the old session number until the abort of a
   ``SESSION`` frame has completed, then switches and queues ``SESSION_ACK``,
   and takes the next frame only after that. Every frame of the old session
@@ -454,6 +479,19 @@ Each case uses the host script operations of the test case chapter.
    would read frames of the wrong session. The case checks the card side,
    and the host rule is in the interface findings below.
 
+``release_last_use_narrow``, ``release_outside_mask``, ``release_last_use_wide``
+   Counterexample 4 on the card, each in score mode and, with the suffix
+   ``_top1``, in top-1 mode. One batch at ``K`` = 1,024 is read by
+   ``MATVEC`` descriptors on ``0xF``, ``0x3`` and ``0x1`` with the last use
+   on ``0x1``, by ``0xF`` and ``0x3`` with the last use on ``0x3``, and by
+   ``0x1``, ``0x3`` and ``0xF`` with the last use on ``0xF``. A
+   ``READBACK`` of channel 3 right after the start takes part of its SDRAM
+   time, so channel 3 falls behind on the job on ``0xF``. The host waits for
+   every frame that precedes ``BUFFER_FREE`` when the release is right, then
+   sends the next batch for buffer 0, which an ``ACTWAIT`` and a ``MATVEC``
+   on ``0xF`` read. On release 2.0 the first two orderings return a wrong
+   result word from channel 3 in both modes, and the third passes.
+
 ``halt_during_batch``
    Start a list whose first ``MATVEC`` fails its CRC, and send a ``BATCH``
    for buffer 1 so that its payload is still arriving when the halt
@@ -466,9 +504,6 @@ Interface findings
 The model and the RTL needed rules that the interface chapter does not
 state. Until the chapter is changed, these are the sequencer's reading.
 
-* Activation buffers: a buffer stays in use until its last-use release is
-  complete. ``ACTWAIT`` waits for that, and a ``MATVEC`` that names a buffer
-  in use halts with ``BAD_ACT_REF``.
 * Receive rule 5: the ``SESSION_ACK`` is queued after the abort completes,
   and frames after the ``SESSION`` frame are parsed after it.
 * ``SESSION_ACK`` cannot be matched to its ``SESSION`` when a host reissues

@@ -5,11 +5,11 @@ THREADS ?= 15
 .PHONY: all host_link host_link_list1 sdram_pipe sdram_pipe_aux sdram_pipe_peer
 .PHONY: host_link_top1 host_link_top1_faults host_link_top1_timeout
 .PHONY: host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe
-.PHONY: host_link_release_last_mask
+.PHONY: host_link_release host_link_release_last_mask
 
 all: host_link host_link_list1 host_link_top1 host_link_top1_faults host_link_top1_timeout \
      host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe \
-     host_link_release_last_mask sdram_pipe sdram_pipe_aux sdram_pipe_peer
+     host_link_release host_link_release_last_mask sdram_pipe sdram_pipe_aux sdram_pipe_peer
 
 $(BUILD):
 	mkdir -p $@
@@ -109,6 +109,16 @@ host_link_deep_pipe: | $(BUILD)
 # must fail.
 RELEASE_TIMEOUT ?= 300
 RELEASE := -e 's/^  LIST: 0;/  LIST: 3;/'
+
+host_link_release: | $(BUILD)
+	sed $(RELEASE) host_link.m > $(BUILD)/$@.m
+	grep -q '^  LIST: 3;' $(BUILD)/$@.m
+	grep -q '^  GATHERED_RELEASE: 1;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	timeout $(RELEASE_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log; status=$$?; \
+	tail -n 4 $(BUILD)/$@.log; \
+	[ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/$@.log
 
 host_link_release_last_mask: | $(BUILD)
 	sed $(RELEASE) -e 's/^  GATHERED_RELEASE: 1;/  GATHERED_RELEASE: 0;/' host_link.m > $(BUILD)/$@.m

@@ -45,7 +45,7 @@ const
 
   -- 1: a release waits for every channel that a MATVEC since the fill used,
   -- 0: only for the channels of the last-use job's mask
-  GATHERED_RELEASE: 0;
+  GATHERED_RELEASE: 1;
 
   -- 1: a restarted host stays silent until the card is at a frame boundary
   HOST_WAITS_AFTER_RESTART: 1;

@@ -270,11 +270,9 @@ module desc_seq (
     wire [7:0] named_seq    = buffer ? buf_seq[15:8]    : buf_seq[7:0];
     wire [8:0] named_blocks = buffer ? buf_blocks[17:9] : buf_blocks[8:0];
 
-    reg  [2:0] release_left0;
-    reg  [2:0] release_left1;
+    reg  [1:0] release_armed;
     reg  [1:0] release_wait;
-    wire       named_release = (buffer ? release_left1 : release_left0) != 3'd0
-                            || release_wait[buffer] || buf_release[buffer];
+    wire       named_release = release_armed[buffer] || release_wait[buffer] || buf_release[buffer];
 
     reg act_ready;
     reg act_other;
@@ -435,8 +433,7 @@ module desc_seq (
     wire halt_needs_frame = halt_code != SESSION_ABORT && !(halt_code == LINK_LOST && link_abort);
     wire log_halt = state == ST_LOG && halt_counts && (!halt_needs_frame || !event_full);
     // NOTIFY also waits for released buffers to leave full, so BUFFER_FREE goes first
-    wire releases_settled = release_left0 == 3'd0 && release_left1 == 3'd0 && release_wait == 2'b00
-                         && buf_release == 2'b00;
+    wire releases_settled = release_armed == 2'b00 && release_wait == 2'b00 && buf_release == 2'b00;
     wire notify_push = state == ST_WAIT && opcode == OP_NOTIFY && fence_clear && releases_settled
                     && !event_full && !outside;
     wire log_host_event = host_event_pending && !log_halt && !notify_push;
@@ -456,35 +453,50 @@ module desc_seq (
         end
     end
 
-    // last-use release, counted per buffer
-    wire [2:0] done_last0 = {2'd0, job_done[0] && job_done_last[0] && !job_done_buffer[0]}
-                          + {2'd0, job_done[1] && job_done_last[1] && !job_done_buffer[1]}
-                          + {2'd0, job_done[2] && job_done_last[2] && !job_done_buffer[2]}
-                          + {2'd0, job_done[3] && job_done_last[3] && !job_done_buffer[3]};
-    wire [2:0] done_last1 = {2'd0, job_done[0] && job_done_last[0] && job_done_buffer[0]}
-                          + {2'd0, job_done[1] && job_done_last[1] && job_done_buffer[1]}
-                          + {2'd0, job_done[2] && job_done_last[2] && job_done_buffer[2]}
-                          + {2'd0, job_done[3] && job_done_last[3] && job_done_buffer[3]};
-    wire [2:0] mask_count = {2'd0, mask[0]} + {2'd0, mask[1]} + {2'd0, mask[2]} + {2'd0, mask[3]};
-    wire       matvec_start = !outside && !entry_wait
-                           && ((state == ST_ACT && act_ready && act_blocks) || state == ST_ENTRY);
+    wire matvec_start = !outside && !entry_wait
+                     && ((state == ST_ACT && act_ready && act_blocks) || state == ST_ENTRY);
 
-    // a released buffer stays pending until host_dispatch shows it no longer full
+    // jobs issued against each buffer since its fill and not yet finished, per channel. the channels
+    // with a count form the gathered mask that a last-use release waits for.
+    wire [3:0] reading0;
+    wire [3:0] reading1;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : per_buffer_channel
+            reg [2:0] jobs0;
+            reg [2:0] jobs1;
+
+            always @(posedge clk)
+                if (rst || abort) begin
+                    jobs0 <= 3'd0;
+                    jobs1 <= 3'd0;
+                end else begin
+                    jobs0 <= jobs0 + {2'd0, matvec_start && mask[c] && !buffer}
+                           - {2'd0, job_done[c] && !job_done_buffer[c]};
+                    jobs1 <= jobs1 + {2'd0, matvec_start && mask[c] && buffer}
+                           - {2'd0, job_done[c] && job_done_buffer[c]};
+                end
+
+            assign reading0[c] = jobs0 != 3'd0;
+            assign reading1[c] = jobs1 != 3'd0;
+        end
+    endgenerate
+
+    // a last-use MATVEC arms the release, and a released buffer stays pending until host_dispatch
+    // shows it no longer full
+    wire [1:0] buffer_quiet = {reading1 == 4'd0, reading0 == 4'd0};
+    wire [1:0] arm = matvec_start && last_use ? {buffer, !buffer} : 2'b00;
+
     always @(posedge clk)
         if (rst || abort) begin
-            release_left0 <= 3'd0;
-            release_left1 <= 3'd0;
+            release_armed <= 2'b00;
             release_wait  <= 2'b00;
             buf_release   <= 2'b00;
         end else begin
             release_wait[0] <= (release_wait[0] || buf_release[0]) && buf_state[1:0] == BUFFER_FULL;
             release_wait[1] <= (release_wait[1] || buf_release[1]) && buf_state[3:2] == BUFFER_FULL;
-            buf_release[0]  <= release_left0 != 3'd0 && release_left0 == done_last0;
-            buf_release[1]  <= release_left1 != 3'd0 && release_left1 == done_last1;
-            release_left0   <= release_left0 - done_last0
-                             + (matvec_start && last_use && !buffer ? mask_count : 3'd0);
-            release_left1   <= release_left1 - done_last1
-                             + (matvec_start && last_use && buffer ? mask_count : 3'd0);
+            buf_release     <= release_armed & buffer_quiet;
+            release_armed   <= (release_armed & ~buffer_quiet) | arm;
         end
 
     // entry allocation at issue
@@ -853,6 +865,6 @@ module desc_seq (
     assign running = status == STATUS_RUNNING;
     assign halted  = status == STATUS_HALTED;
 
-    wire unused_inputs = &{1'b0, sreg_wdata[31:26]};
+    wire unused_inputs = &{1'b0, sreg_wdata[31:26], job_done_last};
 
 endmodule

@@ -128,7 +128,18 @@ invariant "a queued MATVEC finds its batch in place" failed
 |---|---|---|---|---|---|
 | release, last-use mask | `LIST: 3` | 49,500 | 145,787 | 0 | `a queued MATVEC finds its batch in place` |
 
-The run used 4 threads, so the state count at which the counterexample is found differs from run to run.
+The fix is a gathered mask. Each buffer records the channels of every `MATVEC` issued against it since its fill, and a release armed by the last-use job completes only when none of those channels still holds a job on that buffer. The model's `BufferRead` is that condition (`GATHERED_RELEASE: 1`, now the default), and `desc_seq` keeps a three-bit count of such jobs per buffer and channel.
+
+```
+make -C model/murphi BUILD=$PWD/build/murphi THREADS=4 host_link_release host_link_release_last_mask
+```
+
+| Run | Constants changed | States | Rules fired | Time, s | Result |
+|---|---|---|---|---|---|
+| release | `LIST: 3` | 3,244,284 | 14,423,239 | 128 | no error, liveness holds |
+| release, last-use mask | `LIST: 3`, `GATHERED_RELEASE: 0` | 49,500 | 145,787 | 0 | `a queued MATVEC finds its batch in place` |
+
+Both rows used 4 threads, so the state count at which the counterexample is found differs from run to run. Two cover properties show that list 3 reaches the case: the last-use job on channel 0 has ended while channel 1 still holds the first job (hit 121,632 times), and the refilled buffer is read by the second `MATVEC` on both channels (48,336 times).
 
 On the card the same fault gives a wrong result word. The cases `release_last_use_narrow`, `release_outside_mask` and `release_last_use_wide`, each also in top-1 mode (suffix `_top1`), were run in Verilator on the release 2.0 sequencer:
 
@@ -139,13 +150,15 @@ release_outside_mask          ERROR record 18 (RESULT) mismatch in word 5: expec
 release_outside_mask_top1     ERROR record 3 (TOP1) mismatch in word 7: expected 00000053 received 000000b4
 ```
 
-| Case | Masks, last use last | Release 2.0 sequencer |
-|---|---|---|
-| `release_last_use_narrow` | 0xF, 0x3, 0x1 | 45 passed, 2 failed |
-| `release_last_use_narrow_top1` | 0xF, 0x3, 0x1 | 14 passed, 2 failed |
-| `release_outside_mask` | 0xF, 0x3 | 44 passed, 2 failed |
-| `release_outside_mask_top1` | 0xF, 0x3 | 13 passed, 2 failed |
-| `release_last_use_wide` | 0x1, 0x3, 0xF | 47 passed |
-| `release_last_use_wide_top1` | 0x1, 0x3, 0xF | 16 passed |
+| Case | Masks, last use last | Release 2.0 sequencer | Gathered mask |
+|---|---|---|---|
+| `release_last_use_narrow` | 0xF, 0x3, 0x1 | 45 passed, 2 failed | 47 passed |
+| `release_last_use_narrow_top1` | 0xF, 0x3, 0x1 | 14 passed, 2 failed | 16 passed |
+| `release_outside_mask` | 0xF, 0x3 | 44 passed, 2 failed | 46 passed |
+| `release_outside_mask_top1` | 0xF, 0x3 | 13 passed, 2 failed | 15 passed |
+| `release_last_use_wide` | 0x1, 0x3, 0xF | 47 passed | 47 passed |
+| `release_last_use_wide_top1` | 0x1, 0x3, 0xF | 16 passed | 16 passed |
 
-The second failure of each failing case is the `NOTIFY` counted behind the wrong record. The two `release_last_use_wide` cases put the last use on the widest mask, the ordering that was already safe. Each case depends on a read-back slowing channel 3 enough, so a change in the SDRAM controller's arbitration can hide the overwrite on the old sequencer.
+The second failure of each failing case is the `NOTIFY` counted behind the wrong record. The two `release_last_use_wide` cases put the last use on the widest mask, the ordering that was already safe. Each case depends on a read-back slowing channel 3 enough, so a change in the SDRAM controller's arbitration can hide the overwrite on the old sequencer. The requested pair of masks 0x3 and 0xC cannot be built, because a `MATVEC` mask must be exactly the channels with tiles and so always contains channel 0. `release_outside_mask` stands in for it, with channels 2 and 3 outside the last-use mask.
+
+With the gathered mask the 12 other top-1 cases that are not boot cases were run as well. All pass except `top1_link_lost`, which fails on the halt address as it did before the change.
