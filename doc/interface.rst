@@ -366,7 +366,8 @@ Opcode      Name         Fields
 
 The mask of a ``MATVEC`` must be exactly the set of channels with ``T_c``
 above zero, which is ``0xF`` once ``N`` exceeds 48. The last address of the
-quarter, ``base + 4 + T_c (68K/32 + 2) - 1``, must not pass ``0x1FFFFFF``.
+quarter, ``base + 4 + T_c (68K/32 + 2) - 1``, must not pass ``0x1FFFFBF``,
+because the top 64 words of every channel are the training area.
 
 Operation:
 
@@ -393,8 +394,9 @@ Operation:
 * ``END`` waits as a ``FENCE`` on all channels, then stops the list with
   status done.
 
-A descriptor at or beyond ``LIST_LIMIT`` halts the list with
-``FETCH_OVERRUN`` when execution reaches it. Prefetching past the limit is
+A descriptor at or beyond ``LIST_LIMIT``, or in the training area
+(``0x1FFFFC0`` and up), halts the list with ``FETCH_OVERRUN`` when execution
+reaches it. Prefetching past the limit is
 harmless.
 
 A descriptor's checks run in a fixed order, and the first that fails gives

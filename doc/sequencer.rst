@@ -105,9 +105,12 @@ The fetcher asks for one descriptor (eight words, ``READ_DESC`` with count 8)
 at a time from ``LIST_BASE`` on, as long as the words in the 32-word
 prefetch queue and the words still owed by channel 0 leave room for another
 eight. It holds four descriptors. It never asks for an address at or beyond
-``LIST_LIMIT``. When the decoder needs a descriptor at such an address and
-nothing more is owed, the list halts with ``FETCH_OVERRUN`` and the address of
-that descriptor.
+its limit, which is ``LIST_LIMIT`` or ``0x1FFFFC0``, whichever is lower, so
+that no descriptor is read from the training area. When the decoder needs a
+descriptor at such an address and nothing more is owed, the list halts with
+``FETCH_OVERRUN`` and the address of that descriptor. ``LIST_LIMIT`` reads
+back as written, and a ``JUMP`` is still checked against it, so a ``JUMP``
+into the training area halts with ``FETCH_OVERRUN`` at its target.
 
 ``JUMP``, ``END``, every abort and every start begin a new epoch. The queue
 is emptied, and every word still owed at that moment belongs to the old
@@ -132,12 +135,13 @@ list with the descriptor's address:
 3. Ranges (``BAD_RANGE``). For ``MATVEC`` these are an odd base, ``N`` of
    zero, ``K`` not a multiple of 32 or outside 32 to 8,192, a mask that is
    not exactly the channels with ``T_c`` above zero, and a quarter whose
-   last address ``base + 4 + T_0 (68K/32 + 2) - 1`` passes ``0x1FFFFFF``.
+   last address ``base + 4 + T_0 (68K/32 + 2) - 1`` passes ``0x1FFFFBF``,
+   the word below the training area.
    For ``FENCE`` it is a zero mask, and for ``JUMP`` a target that is not a
    multiple of 8 or lies outside ``LIST_BASE`` to ``LIST_LIMIT - 1``.
 4. For ``MATVEC``, the activation reference (``BAD_ACT_REF``).
 
-Only channel 0's quarter is checked against the top of SDRAM, since
+Only channel 0's quarter is checked against the training area, since
 ``T_0`` is the largest ``T_c``. The sequencer computes ``T_c`` as
 ``tiles / 4`` rounded down, plus one when ``tiles mod 4`` exceeds ``c``.
 
@@ -287,9 +291,8 @@ Two channel errors in one cycle log only the lower channel.
 
 ``RESULT_WAIT`` and ``ENGINE_WAIT`` count the cycles of ``stall_result``
 and ``stall_engine`` of each channel since reset and wrap at 2^32.
-Addresses 0x18 to 0x1F read ``0xDEADBEEF``. ``LIST_BASE`` and
-``LIST_LIMIT`` reset to zero, so a start before they are written halts with
-``FETCH_OVERRUN``.
+Addresses 0x18 to 0x1F read ``0xDEADBEEF``. ``LIST_BASE`` resets to zero and
+``LIST_LIMIT`` to ``0x2000000``.
 
 Timing and size
 ---------------
@@ -491,6 +494,17 @@ Each case uses the host script operations of the test case chapter.
    sends the next batch for buffer 0, which an ``ACTWAIT`` and a ``MATVEC``
    on ``0xF`` read. On release 2.0 the first two orderings return a wrong
    result word from channel 3 in both modes, and the third passes.
+
+``training_matvec_range``
+   A ``MATVEC`` whose channel 0 quarter ends at ``0x1FFFFBF`` runs and
+   matches the model. The same ``MATVEC`` two words higher, whose quarter
+   ends at ``0x1FFFFC1``, halts with ``BAD_RANGE``.
+
+``training_fetch_limit``
+   With ``LIST_LIMIT`` at ``0x2000000``, a list without ``END`` that fills
+   ``0x1FFFF80`` to ``0x1FFFFBF`` halts with ``FETCH_OVERRUN`` at
+   ``0x1FFFFC0``, and ``LIST_LIMIT`` still reads ``0x2000000``. In a new
+   session a ``JUMP`` to ``0x1FFFFC0`` halts the same way.
 
 ``halt_during_batch``
    Start a list whose first ``MATVEC`` fails its CRC, and send a ``BATCH``

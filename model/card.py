@@ -16,6 +16,8 @@ DESIGN_ID = 0x4D585634
 BUS_ID = 0x42555331
 UNMAPPED = 0xDEADBEEF
 ADDRESS_LIMIT = 0x1FFFFFF
+# the top 64 words of every channel hold the read capture training pattern
+TRAINING_BASE = 0x1FFFFC0
 NO_ADDRESS = 0xFFFFFFFF
 NO_WHERE = 0xFFFF0000 | fr.NO_CHANNEL
 RELEASE = 0x0001_0002
@@ -582,7 +584,7 @@ class Card:
         base = self.registers[LIST_BASE]
         for _ in range(STEP_LIMIT):
             address = self.pc
-            if address >= limit:
+            if address >= limit or address >= TRAINING_BASE:
                 self.descriptor_halt(fr.FETCH_OVERRUN, address)
                 return
             words = [int(w) for w in self.sdram[0].read(address, fr.DESCRIPTOR_WORDS)]
@@ -653,7 +655,7 @@ class Card:
                     and columns % BLOCK == 0 and mask == expected_mask)
         if in_range:
             last = base + HEADER_WORDS + max(counts) * tile_words(columns) - 1
-            in_range = last <= ADDRESS_LIMIT
+            in_range = last < TRAINING_BASE
         if not in_range:
             self.descriptor_halt(fr.BAD_RANGE, address)
             return False

@@ -9,8 +9,10 @@ if getattr(getattr(_main, "__spec__", None), "name", None) == __package__ + ".ge
 
 from . import card as cd  # noqa: E402
 from . import frames as fr  # noqa: E402
+from .card import TRAINING_BASE  # noqa: E402
 from .cases_top1 import top1_matvec  # noqa: E402
-from .gen_cases import SESSION_NUMBER, case, load_list, matrix, start  # noqa: E402
+from .gen_cases import (LIST_BASE, SESSION_NUMBER, case, load_list, load_pack, matrix, read_halt_registers,  # noqa: E402
+                        register, start)
 from .gen_cases import matvec as score_matvec  # noqa: E402
 from .pack import random_activations  # noqa: E402
 from .script import OP_WAIT_FRAMES, HostScript  # noqa: E402
@@ -141,3 +143,68 @@ def release_outside_mask():
 @case
 def release_outside_mask_top1():
     return release_script("release_outside_mask", True), release_description("release_outside_mask", True)
+
+
+# training area
+
+@case
+def training_matvec_range():
+    rng = np.random.default_rng(0x2120)
+    script = HostScript()
+    script.open(SESSION_NUMBER)
+
+    # channel 0 holds tiles 0 and 4, so its quarter of 144 words ends exactly below the training area
+    tag = 0x5EED2120
+    _, _, quarters = matrix(rng, 80, 32, tag)
+    base = TRAINING_BASE - len(quarters[0])
+    load_pack(script, quarters, base)
+    script.batch(1, 0, *random_activations(rng, 32))
+    load_list(script, [score_matvec(80, 32, 0, 1, base, tag, 0x2120, last_use=0),
+                       fr.notify_descriptor(0x2120),
+                       score_matvec(80, 32, 0, 1, base + 2, tag, 0x2121, last_use=1),
+                       fr.notify_descriptor(0x2121), fr.end()])
+    start(script)
+    script.wait()
+    read_halt_registers(script)
+    script.end()
+
+    errors = [words[2:4] for _, words in script.card.expected if words[1] >> 24 == fr.ERROR]
+    if errors != [[fr.BAD_RANGE, LIST_BASE + 16]]:
+        raise cd.ModelError("halt %s" % errors)
+    return script, "A MATVEC whose channel 0 quarter ends at 0x1FFFFBF runs and matches the model, and the same MATVEC two words higher, whose quarter passes into the training area, halts with BAD_RANGE."
+
+
+@case
+def training_fetch_limit():
+    rng = np.random.default_rng(0x2121)
+    script = HostScript()
+    script.open(SESSION_NUMBER)
+
+    tag = 0x5EED2121
+    _, _, quarters = matrix(rng, 16, 32, tag)
+    load_pack(script, quarters, 0x1000)
+    script.batch(1, 0, *random_activations(rng, 32))
+
+    # eight descriptors fill 0x1FFFF80 to 0x1FFFFBF, and LIST_LIMIT stays at its reset value
+    first = TRAINING_BASE - 8 * fr.DESCRIPTOR_WORDS
+    descriptors = [score_matvec(16, 32, 0, 1, 0x1000, tag, 0x2130, last_use=0), fr.notify_descriptor(0x2130)]
+    descriptors += [fr.fence(0x1), fr.notify_descriptor(0x2131)] * 3
+    load_list(script, descriptors, base=first, limit=0x2000000)
+    start(script)
+    script.wait()
+    read_halt_registers(script)
+    register(script, cd.LIST_LIMIT, 0x2000000)
+
+    # a JUMP into the training area passes its range check against LIST_LIMIT, and the fetch at its
+    # target overruns
+    script.open(SESSION_NUMBER + 1)
+    load_list(script, [fr.jump(TRAINING_BASE)], limit=0x2000000)
+    start(script)
+    script.wait()
+    read_halt_registers(script)
+    script.end()
+
+    errors = [words[2:4] for _, words in script.card.expected if words[1] >> 24 == fr.ERROR]
+    if errors != [[fr.FETCH_OVERRUN, TRAINING_BASE]] * 2:
+        raise cd.ModelError("halt %s" % errors)
+    return script, "A list that fills 0x1FFFF80 to 0x1FFFFBF without END, with LIST_LIMIT at 0x2000000, halts with FETCH_OVERRUN at 0x1FFFFC0, and LIST_LIMIT still reads 0x2000000. In a new session a JUMP to 0x1FFFFC0 halts the same way."

@@ -110,6 +110,9 @@ module desc_seq (
 
     localparam [1:0] BUFFER_FULL = 2'd2;
 
+    // the top 64 words of every channel hold the read capture training pattern
+    localparam [25:0] TRAINING_BASE = 26'h1FFFFC0;
+
     localparam [3:0] ST_STOPPED = 4'd0;
     localparam [3:0] ST_LOAD    = 4'd1;
     localparam [3:0] ST_DECODE  = 4'd2;
@@ -134,6 +137,7 @@ module desc_seq (
 
     reg [24:0] list_base;
     reg [25:0] list_limit;
+    reg [25:0] fetch_limit;
     reg [31:0] halt_addr;
     reg [2:0]  halt_channel;
     reg [15:0] halt_tile;
@@ -178,7 +182,7 @@ module desc_seq (
         .restart_addr  (desc_addr),
         .stop          (fetch_stop),
         .enable        (!abort),
-        .list_limit    (list_limit),
+        .list_limit    (fetch_limit),
         .channel_ready (sdram_ready[0]),
         .aux_cmd_valid (aux_cmd_valid),
         .aux_cmd_ready (aux_cmd_ready),
@@ -674,7 +678,7 @@ module desc_seq (
                 ST_SIZE:
                     if (outside)
                         halt_outside;
-                    else if (size_sum[25])
+                    else if (size_sum >= TRAINING_BASE)
                         halt_on(BAD_RANGE);
                     else if (size_multiplier == 11'd0)
                         state <= ST_ACT;
@@ -821,6 +825,10 @@ module desc_seq (
             if (sreg_addr == 8'h07)
                 list_limit <= sreg_wdata[25:0];
         end
+
+    // the fetch stops below the training area whatever LIST_LIMIT holds
+    always @(posedge clk)
+        fetch_limit <= list_limit < TRAINING_BASE ? list_limit : TRAINING_BASE;
 
     wire [31:0] seq_status = {8'd0, buf_state, channel_busy, status_code, 6'd0, status};
 
