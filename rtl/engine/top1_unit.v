@@ -22,15 +22,11 @@ module top1_unit (
     output wire        handover_sent
 );
 
-    // a NaN is above every number and -0 equals +0, the rest is sign and magnitude made unsigned
-    function [31:0] order_key(input [31:0] value);
-        if (value[30:23] == 8'hFF && value[22:0] != 23'd0)
-            order_key = 32'hFFFF_FFFF;
-        else if (value[31])
-            order_key = value[30:0] == 31'd0 ? 32'h8000_0000 : ~value;
-        else
-            order_key = {1'b1, value[30:0]};
-    endfunction
+    wire [31:0] lower_order;
+    wire [31:0] upper_order;
+
+    order_key lower_key_of (.value(scan_lower), .key(lower_order));
+    order_key upper_key_of (.value(scan_upper), .key(upper_order));
 
     // the comparators drop everything at once, the handover finishes a frame it has started
     wire clear = rst || abort;
@@ -59,8 +55,8 @@ module top1_unit (
             key_final   <= scan_valid && scan_job_last && scan_step == 5'd31;
         end
 
-        lower_key   <= order_key(scan_lower);
-        upper_key   <= order_key(scan_upper);
+        lower_key   <= lower_order;
+        upper_key   <= upper_order;
         lower_value <= scan_lower;
         upper_value <= scan_upper;
         pair_index  <= {scan_tile[11:0], scan_step[4:2]};

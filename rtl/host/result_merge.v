@@ -355,18 +355,6 @@ module result_merge (
             end
         end
 
-    // order key, NaN above every number and -0 equal to +0
-    function [31:0] order_key(input [31:0] value);
-        if (&value[30:23] && |value[22:0])
-            order_key = 32'hFFFF_FFFF;
-        else if (value[31] && value[30:0] == 31'd0)
-            order_key = 32'h8000_0000;
-        else if (value[31])
-            order_key = ~value;
-        else
-            order_key = {1'b1, value[30:0]};
-    endfunction
-
     // entry table
     reg  [3:0]  allocated;
     reg  [3:0]  complete;
@@ -399,6 +387,11 @@ module result_merge (
     reg [31:0] stored_key;
     reg [15:0] stored_index;
 
+    // order key, NaN above every number and -0 equal to +0
+    wire [31:0] capture_order;
+
+    order_key capture_key_of (.value(capture_value), .key(capture_order));
+
     always @(posedge clk)
         if (rst) begin
             capture_valid <= 1'b0;
@@ -416,7 +409,7 @@ module result_merge (
         capture_last    <= res_last[intake_channel];
         capture_cut     <= intake_cut || abort;
 
-        compare_key     <= order_key(capture_value);
+        compare_key     <= capture_order;
         compare_value   <= capture_value;
         compare_index   <= capture_index;
         compare_slot    <= capture_slot;
