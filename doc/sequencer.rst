@@ -264,6 +264,59 @@ No ``ERROR`` frame is sent for ``SESSION_ABORT``, whose answer is the
 ``SESSION_ACK``, nor for ``LINK_LOST`` while ``link_abort`` is still high.
 Step 5 waits for room in the frame queue when a frame is due.
 
+Abort sweeps
+~~~~~~~~~~~~
+
+Five cases place an outside event in every cycle of a ``MATVEC``'s decode,
+check and issue, and in every word of a top-1 handover. Four of them repeat
+one short list with the event placed by a host delay that grows in steps of
+one bridge cycle (10 ns against the 11.1 ns engine cycle), and the window is
+swept two to four times because the two clocks drift from one step to the
+next. After every step the host opens a new session and runs a top-1 list
+that must match the model.
+
+=========================  ======================================================================
+Case                       Event and window
+=========================  ======================================================================
+``abort_sweep_host``       ``HOST_ABORT`` while a top-1 ``MATVEC`` that a ``FENCE`` releases is
+                           decoded and issued
+``abort_sweep_link``       ``LINK_LOST`` (PLL C loses lock) in the same window
+``abort_sweep_crc``        ``CRC_MISMATCH`` of an earlier job, with the batch that releases an
+                           ``ACTWAIT`` swept so that the next ``MATVEC`` meets the error
+``abort_sweep_handover``   ``HOST_ABORT`` across channel 0's nine-word handover of a top-1 job,
+                           while a second job holds the list at its ``NOTIFY``
+``abort_entry_wait``       each of the three events while a fifth top-1 ``MATVEC`` waits in
+                           ``ENTRY`` behind a long job
+=========================  ======================================================================
+
+With ``+sweep_report`` the simulation counts, in ``desc_seq``, the events that
+met a ``MATVEC`` by state and by cycle in that state, and in ``result_merge``
+the rises of ``abort`` by the number of handover words already taken. The
+count of cycles stops at 7. ``run_sim.py`` adds the plusarg for these cases
+and fails a case in which a listed point has a count of zero: the six cycles
+below for the first three cases, the nine handover words for
+``abort_sweep_handover`` and ``ENTRY`` cycle 7 for each event of
+``abort_entry_wait``. The counts of the run in Verilator:
+
+==============  ============  ============  ===========
+State, cycle    Host abort    Lost link     CRC error
+==============  ============  ============  ===========
+DECODE 0        4             3             2
+CHECK 0         5             1             3
+SIZE 0          3             2             1
+SIZE 1          5             3             3
+ACT 0           3             1             1
+ISSUE 0         2             3             2
+ISSUE 1                                     5
+==============  ============  ============  ===========
+
+``ISSUE`` lasts a second cycle only when channel 0 takes its job a cycle
+late, which happens in the CRC sweep alone. In ``abort_sweep_handover`` the
+abort rose 1, 4, 4, 3, 2, 2, 4, 4 and 3 times with 0 to 8 words taken, and
+100 times with no handover open. A change in the fetch or descriptor timing
+can move a window, and the check then fails instead of passing a sweep that
+no longer reaches it.
+
 Error log and frames
 --------------------
 

@@ -14,8 +14,8 @@ from .cases_top1 import top1_matvec  # noqa: E402
 from .gen_cases import (LIST_BASE, SESSION_NUMBER, case, load_list, load_pack, matrix, read_halt_registers,  # noqa: E402
                         register, start)
 from .gen_cases import matvec as score_matvec  # noqa: E402
-from .pack import random_activations  # noqa: E402
-from .script import OP_WAIT_FRAMES, HostScript  # noqa: E402
+from .pack import HEADER_WORDS, random_activations  # noqa: E402
+from .script import CAUSE_UNLOCKED, OP_PLL_UNLOCK, OP_WAIT_FRAMES, HostScript  # noqa: E402
 
 # batch release across masks
 
@@ -208,3 +208,237 @@ def training_fetch_limit():
     if errors != [[fr.FETCH_OVERRUN, TRAINING_BASE]] * 2:
         raise cd.ModelError("halt %s" % errors)
     return script, "A list that fills 0x1FFFF80 to 0x1FFFFBF without END, with LIST_LIMIT at 0x2000000, halts with FETCH_OVERRUN at 0x1FFFFC0, and LIST_LIMIT still reads 0x2000000. In a new session a JUMP to 0x1FFFFC0 halts the same way."
+
+
+# abort sweeps: an outside event in every cycle of the sequencer's decode, check and issue, and a host
+# abort in every cycle of a top-1 handover, each followed by a recovery list in a new session
+
+SWEEP_LIST = LIST_BASE
+RECOVERY_LIST = LIST_BASE + 0x100
+HANDOVER_LIST = LIST_BASE + 0x200
+RECOVERY_IDLE = 2000
+ENTRY_WAIT = 1000
+SETTLE_IDLE = 500
+LINK_UP_IDLE = 12000
+PLL_C = 3
+
+
+class Sweep:
+    """Packs, lists and batches shared by every step of one sweep."""
+
+    def __init__(self, seed):
+        self.rng = np.random.default_rng(seed)
+        self.script = HostScript()
+        self.number = SESSION_NUMBER
+        self.script.open(self.number)
+        self.tags = {}
+        self.batches = {}
+
+    def pack(self, name, rows, columns, base):
+        self.tags[name] = 0x5EED2140 + len(self.tags)
+        _, _, quarters = matrix(self.rng, rows, columns, self.tags[name])
+        for channel, words in enumerate(quarters):
+            if len(words):
+                self.script.backdoor(channel, base, words)
+        return quarters
+
+    def batch(self, buffer, columns):
+        if (buffer, columns) not in self.batches:
+            self.batches[buffer, columns] = random_activations(self.rng, columns)
+        self.script.batch(1, buffer, *self.batches[buffer, columns])
+
+    def run_list(self, base):
+        self.script.reg_write(cd.LIST_BASE, base)
+        start(self.script)
+
+    def held(self, mark, address):
+        """The model ran the list to its end, but the card is held at address when the event comes, so
+        the frames after mark are optional and the NOTIFY cannot have left."""
+        card = self.script.card
+        card.settle()
+        card.expected[mark:] = [(flags | cd.OPTIONAL, words) for flags, words in card.expected[mark:]
+                                if words[1] >> 24 != fr.NOTIFY]
+        card.state = cd.RUNNING
+        card.pc = address
+
+    def host_abort(self):
+        self.script.reg_write(cd.SEQ_CTRL, 2)
+
+    def lose_link(self):
+        """PLL C loses lock, so the link is lost and the card halts without a frame."""
+        self.script.op(OP_PLL_UNLOCK, PLL_C)
+        card = self.script.card
+        card.abort_silently(fr.LINK_LOST)
+        card.session = None
+        card.lost_count += 1
+        card.link_causes = CAUSE_UNLOCKED
+        self.script.idle(LINK_UP_IDLE)
+
+    def job_halt(self, mark, halt):
+        """The model settles the list, which must halt with halt. Only the ERROR frame is certain."""
+        card = self.script.card
+        card.settle()
+        errors = [words[2:] for _, words in card.expected[mark:] if words[1] >> 24 == fr.ERROR]
+        if errors != [halt]:
+            raise cd.ModelError("the halt is %s" % errors)
+        card.expected[mark:] = [(flags | (0 if words[1] >> 24 == fr.ERROR else cd.OPTIONAL), words)
+                                for flags, words in card.expected[mark:]]
+
+    def recover(self):
+        """A new session and a top-1 list that must match the model."""
+        self.number = self.number % 255 + 1
+        self.script.open(self.number)
+        self.batch(0, 32)
+        self.run_list(RECOVERY_LIST)
+        self.script.idle(RECOVERY_IDLE)
+
+
+def issue_sweep(kind, delays, seed):
+    """For a host abort or a lost link, the end of a short first job on channel 0 lets a FENCE pass,
+    and the second job is decoded and issued while the event arrives, placed by the host's delay after
+    the start. For a CRC error, the first job fails at its end, and the delay places the batch that an
+    ACTWAIT waits for instead."""
+    sweep = Sweep(seed)
+    script = sweep.script
+    quarters = sweep.pack("first", 16, 32, 0x4000)
+    sweep.pack("job", 64, 32, 0x0)
+    first_job = top1_matvec(16, 32, 1, 1, 0x4000, sweep.tags["first"], 0x2141, last_use=1)
+    job = top1_matvec(64, 32, 0, 1, 0x0, sweep.tags["job"], 0x2140, last_use=1)
+    if kind == "crc":
+        word = 0x4000 + HEADER_WORDS + 30
+        script.backdoor(0, word, [int(quarters[0][HEADER_WORDS + 30]) ^ 0x00010000])
+        descriptors = [first_job, fr.actwait(0, 1), job]
+    else:
+        descriptors = [first_job, fr.fence(0x1), job]
+    load_list(script, descriptors + [fr.notify_descriptor(0x2140), fr.end()], base=SWEEP_LIST)
+    load_list(script, [top1_matvec(64, 32, 0, 1, 0x0, sweep.tags["job"], 0x2142, last_use=1),
+                       fr.notify_descriptor(0x2142), fr.end()], base=RECOVERY_LIST)
+
+    for delay in delays:
+        sweep.batch(1, 32)
+        if kind != "crc":
+            sweep.batch(0, 32)
+        mark = len(script.card.expected)
+        sweep.run_list(SWEEP_LIST)
+        if kind == "crc":
+            script.idle(delay)
+            sweep.batch(0, 32)
+            sweep.job_halt(mark, [fr.CRC_MISMATCH, SWEEP_LIST, 0, 0])
+            script.idle(SETTLE_IDLE)
+            sweep.recover()
+            continue
+
+        sweep.held(mark, SWEEP_LIST + 2 * fr.DESCRIPTOR_WORDS)
+        script.idle(delay)
+        if kind == "host":
+            # the halt names the descriptor that the abort meets, which the delay does not fix
+            sweep.host_abort()
+            flags, words = script.card.expected[-1]
+            script.card.expected[-1] = (flags | cd.HEADER_ONLY, words)
+            script.idle(SETTLE_IDLE)
+        else:
+            sweep.lose_link()
+        sweep.recover()
+    script.end()
+    return script
+
+
+def handover_sweep(delays, seed):
+    sweep = Sweep(seed)
+    script = sweep.script
+    sweep.pack("narrow", 16, 32, 0x0)
+    sweep.pack("wide", 1024, 32, 0x1000)
+    # the second job keeps the list at its NOTIFY while channel 0 hands over the first
+    load_list(script, [top1_matvec(16, 32, 0, 1, 0x0, sweep.tags["narrow"], 0x2150),
+                       top1_matvec(1024, 32, 0, 1, 0x1000, sweep.tags["wide"], 0x2151, last_use=1),
+                       fr.notify_descriptor(0x2150), fr.end()], base=HANDOVER_LIST)
+    load_list(script, [top1_matvec(16, 32, 0, 1, 0x0, sweep.tags["narrow"], 0x2152, last_use=1),
+                       fr.notify_descriptor(0x2152), fr.end()], base=RECOVERY_LIST)
+    notify = HANDOVER_LIST + 2 * fr.DESCRIPTOR_WORDS
+    for delay in delays:
+        sweep.batch(0, 32)
+        sweep.run_list(HANDOVER_LIST)
+        mark = len(script.card.expected)
+        sweep.held(mark, notify)
+        script.idle(delay)
+        sweep.host_abort()
+        script.idle(SETTLE_IDLE)
+        sweep.recover()
+    script.end()
+    return script
+
+
+def entry_wait_aborts(seed):
+    """A long top-1 job on all channels holds the oldest merge entry, so the fifth top-1 MATVEC waits in
+    ENTRY when a host abort, a lost link or the long job's own CRC error arrives."""
+    sweep = Sweep(seed)
+    script = sweep.script
+    quarters = sweep.pack("long", 64, 1024, 0x4000)
+    sweep.pack("short", 16, 32, 0x0)
+    bad = [words.copy() for words in quarters]
+    bad[2][HEADER_WORDS + 300] ^= 0x00000040
+    for channel, words in enumerate(bad):
+        script.backdoor(channel, 0x8000, words)
+    short = [top1_matvec(16, 32, 0, 1, 0x0, sweep.tags["short"], 0x2171 + index, last_use=int(index == 3))
+             for index in range(4)]
+    for base, pack in ((SWEEP_LIST, 0x4000), (SWEEP_LIST + 0x80, 0x8000)):
+        load_list(script, [top1_matvec(64, 1024, 1, 1, pack, sweep.tags["long"], 0x2170, last_use=1)] + short
+                  + [fr.notify_descriptor(0x2170), fr.end()], base=base)
+    sweep.pack("recovery", 64, 32, 0x2000)
+    load_list(script, [top1_matvec(64, 32, 0, 1, 0x2000, sweep.tags["recovery"], 0x2175, last_use=1),
+                       fr.notify_descriptor(0x2175), fr.end()], base=RECOVERY_LIST)
+    waiting = SWEEP_LIST + 4 * fr.DESCRIPTOR_WORDS
+
+    for kind in ("host", "link", "crc"):
+        sweep.batch(1, 1024)
+        sweep.batch(0, 32)
+        mark = len(script.card.expected)
+        if kind == "crc":
+            sweep.run_list(SWEEP_LIST + 0x80)
+            sweep.job_halt(mark, [fr.CRC_MISMATCH, SWEEP_LIST + 0x80, 2, 2])
+            script.idle(4 * ENTRY_WAIT)
+        else:
+            sweep.run_list(SWEEP_LIST)
+            sweep.held(mark, waiting)
+            script.idle(ENTRY_WAIT)
+            if kind == "host":
+                sweep.host_abort()
+                script.idle(SETTLE_IDLE)
+            else:
+                sweep.lose_link()
+        sweep.recover()
+    script.end()
+    return script
+
+
+@case
+def abort_entry_wait():
+    return (entry_wait_aborts(0x2170),
+            "A fifth top-1 MATVEC waits in ENTRY behind a long top-1 job on all channels when a host abort, a lost link and, in a third list, the long job's CRC error on channel 2 arrive, each followed by a new session and a top-1 list that must match the model.")
+
+
+# the delays are in bridge cycles after the start, 10 ns steps against the 11.1 ns engine cycle, across
+# the window that a first run placed. the two clocks drift between steps, so each sweep runs more than
+# once to meet every cycle.
+@case
+def abort_sweep_host():
+    return (issue_sweep("host", 4 * list(range(318, 335)), 0x2160),
+            "A host abort swept in 10 ns steps across the decode, check, size, entry test and issue of a top-1 MATVEC that a FENCE releases, each step followed by a new session and a top-1 list that must match the model.")
+
+
+@case
+def abort_sweep_link():
+    return (issue_sweep("link", 2 * list(range(334, 351)), 0x2161),
+            "A lost link (PLL C losing lock) swept in 10 ns steps across the decode, check, size, entry test and issue of a top-1 MATVEC that a FENCE releases, each step followed by a new session and a top-1 list that must match the model.")
+
+
+@case
+def abort_sweep_crc():
+    return (issue_sweep("crc", 2 * list(range(100, 133)), 0x2162),
+            "A CRC mismatch on channel 0 while the batch that releases an ACTWAIT is swept in 10 ns steps, so the error meets every cycle of the decode, check, size, entry test and issue of the next top-1 MATVEC, each step followed by a new session and a top-1 list that must match the model.")
+
+
+@case
+def abort_sweep_handover():
+    return (handover_sweep(3 * list(range(280, 301)), 0x2163),
+            "A host abort swept in 10 ns steps across channel 0's handover of a top-1 job while a second job keeps the list at its NOTIFY, so the abort rises before, during and after the nine handover words, each step followed by a new session and a top-1 list that must match the model.")

@@ -537,6 +537,47 @@ NEGATIVE.append(("unit", "boot_ctrl_golden", ["+negative_split"],
                  r"chip select and clock changed at the same bus clock edge"))
 
 
+# sweep cases: with +sweep_report the sequencer and the result merge count the events that met each cycle
+# of a MATVEC's decode, check and issue and each word of a handover, and every cycle listed here must be met
+SWEEP_CYCLES = ["DECODE cycle 0", "CHECK cycle 0", "SIZE cycle 0", "SIZE cycle 1", "ACT cycle 0",
+                "ISSUE cycle 0"]
+HANDOVER_WORDS = [f"abort met handover word {word}" for word in range(9)]
+SWEEP_REACH = {
+    "abort_sweep_host": [f"HOST_ABORT met MATVEC {cycle}" for cycle in SWEEP_CYCLES],
+    "abort_sweep_link": [f"LINK_LOST met MATVEC {cycle}" for cycle in SWEEP_CYCLES],
+    "abort_sweep_crc": [f"channel error met MATVEC {cycle}" for cycle in SWEEP_CYCLES],
+    "abort_sweep_handover": HANDOVER_WORDS,
+    # the count of a state's cycles stops at 7, which stands for the rest of a long ENTRY wait
+    "abort_entry_wait": [f"{kind} met MATVEC ENTRY cycle 7" for kind in ("HOST_ABORT", "LINK_LOST",
+                                                                          "channel error")],
+}
+SWEEP_LINE = re.compile(r"^sweep: (.+), (\d+) times$", re.M)
+
+
+def sweep_reach(case, plusargs):
+    """The sweep list of the case, or of the case named by +sweep_reach=NAME."""
+    named = [arg.split("=", 1)[1] for arg in plusargs if arg.startswith("+sweep_reach=")]
+    return SWEEP_REACH.get(named[-1] if named else case)
+
+
+def check_reach(reach, result):
+    # a listed cycle that no event met fails the run like a failed check of the testbench
+    code, seconds, text, results, log = result
+    met = {label for label, count in SWEEP_LINE.findall(text) if int(count) > 0}
+    missed = [label for label in reach if label not in met]
+    print(f"{log.parent.name}: {len(reach) - len(missed)} of {len(reach)} sweep points met")
+    if not missed or not results:
+        return result
+    lines = [f"ERROR sweep point never met: {label}" for label in missed]
+    print("\n".join(lines))
+    text += "\n" + "\n".join(lines)
+    passed, failed = results[-1]
+    return 1, seconds, text, results + [(passed, str(int(failed) + len(missed)))], log
+
+
+NEGATIVE.append(("top", "top1_order", ["+sweep_reach=abort_sweep_host"], r"sweep point never met: HOST_ABORT"))
+
+
 def case_names(name):
     if name == PHASE_SWEEP:
         return sorted(PHASE_VARIANTS)
@@ -649,9 +690,14 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
             args += {**PHASE_VARIANTS, **VARIANTS}[case][1] + ["+watchdog_ns=20000000"]
         if fourstate:
             args.append("+fourstate")
+        reach = sweep_reach(case, extra)
+        if reach:
+            args.append("+sweep_report")
         failed = []
         try:
             result = execute(sim, binary, args, case_work, timeout, coverage_file)
+            if reach:
+                result = check_reach(reach, result)
             judge(f"top {case} ({sim}, {flavour})", *result, expect_fail=expect)
         except RunError as error:
             print(f"FAIL {error}")

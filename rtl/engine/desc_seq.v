@@ -875,4 +875,64 @@ module desc_seq (
 
     wire unused_inputs = &{1'b0, sreg_wdata[31:26], job_done_last};
 
+`ifndef SYNTHESIS
+    // +sweep_report lists the outside events that met a MATVEC, by state and cycle in that state
+    localparam SWEEP_CYCLES = 8;
+
+    reg [3:0] sweep_state;
+    reg [2:0] sweep_dwell;
+    integer   sweep_met [0:3][0:15][0:SWEEP_CYCLES-1];
+    integer   kind;
+    integer   step;
+    integer   cycle;
+
+    wire [2:0] sweep_cycle = state == sweep_state ? sweep_dwell : 3'd0;
+    wire       sweep_window = state == ST_DECODE || state == ST_CHECK || state == ST_SIZE || state == ST_ACT
+                           || state == ST_ENTRY || state == ST_ISSUE;
+    wire [1:0] sweep_kind = outside_code == LINK_LOST ? 2'd1 : outside_code == HOST_ABORT ? 2'd2
+                          : outside_code == SESSION_ABORT ? 2'd3 : 2'd0;
+
+    initial
+        for (kind = 0; kind < 4; kind = kind + 1)
+            for (step = 0; step < 16; step = step + 1)
+                for (cycle = 0; cycle < SWEEP_CYCLES; cycle = cycle + 1)
+                    sweep_met[kind][step][cycle] = 0;
+
+    always @(posedge clk) begin
+        sweep_state <= state;
+        sweep_dwell <= sweep_cycle + {2'd0, sweep_cycle != 3'd7};
+        if (!rst && outside && sweep_window && opcode == OP_MATVEC)
+            sweep_met[sweep_kind][state][sweep_cycle] <= sweep_met[sweep_kind][state][sweep_cycle] + 1;
+    end
+
+    function [8*13-1:0] kind_name(input integer number);
+        case (number)
+            0:       kind_name = "channel error";
+            1:       kind_name = "LINK_LOST";
+            2:       kind_name = "HOST_ABORT";
+            default: kind_name = "SESSION_ABORT";
+        endcase
+    endfunction
+
+    function [8*6-1:0] state_name(input [3:0] number);
+        case (number)
+            ST_DECODE: state_name = "DECODE";
+            ST_CHECK:  state_name = "CHECK";
+            ST_SIZE:   state_name = "SIZE";
+            ST_ACT:    state_name = "ACT";
+            ST_ENTRY:  state_name = "ENTRY";
+            default:   state_name = "ISSUE";
+        endcase
+    endfunction
+
+    final
+        if ($test$plusargs("sweep_report"))
+            for (kind = 0; kind < 4; kind = kind + 1)
+                for (step = 0; step < 16; step = step + 1)
+                    for (cycle = 0; cycle < SWEEP_CYCLES; cycle = cycle + 1)
+                        if (sweep_met[kind][step][cycle] != 0)
+                            $display("sweep: %0s met MATVEC %0s cycle %0d, %0d times", kind_name(kind),
+                                     state_name(step[3:0]), cycle, sweep_met[kind][step][cycle]);
+`endif
+
 endmodule

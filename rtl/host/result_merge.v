@@ -502,4 +502,32 @@ module result_merge (
             top1_count <= top1_count + 4'd1;
         end
 
+`ifndef SYNTHESIS
+    // +sweep_report lists the rises of abort by the number of handover words already taken
+    reg        abort_seen;
+    integer    handover_met [0:9];
+    integer    word;
+    wire [3:0] handover_word = intake_busy ? intake_count : 4'd9;
+
+    initial
+        for (word = 0; word < 10; word = word + 1)
+            handover_met[word] = 0;
+
+    always @(posedge clk) begin
+        abort_seen <= abort;
+        if (!rst && abort && !abort_seen)
+            handover_met[handover_word] <= handover_met[handover_word] + 1;
+    end
+
+    final
+        if ($test$plusargs("sweep_report"))
+            for (word = 0; word < 10; word = word + 1)
+                if (handover_met[word] != 0) begin
+                    if (word == 9)
+                        $display("sweep: abort met no open handover, %0d times", handover_met[word]);
+                    else
+                        $display("sweep: abort met handover word %0d, %0d times", word, handover_met[word]);
+                end
+`endif
+
 endmodule
