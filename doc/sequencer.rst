@@ -227,6 +227,13 @@ A score ``MATVEC`` never waits for an entry.
 written to the transmit FIFO whole or dropped at the output, a ``NOTIFY``
 leaves after the ``TOP1`` frames of the jobs before it.
 
+A bridge clock that stops takes PLL C out of lock, and the usb domain reset
+that follows can reach ``result_merge`` before ``link_abort`` reaches the
+sequencer. A finished ``TOP1`` frame held at the output is then dropped and
+counts as sent, as the interface chapter states for a usb domain reset, so a
+``NOTIFY`` behind it passes and the ``LINK_LOST`` halt names the descriptor
+that the list waits on after it. In ``top1_link_lost`` that is the ``END``.
+
 An abort clears every busy bit and returns both pointers to 0, and
 ``result_merge`` clears its table and head pointer while ``abort`` is high,
 so the first top-1 job after an abort takes entry 0 on both sides.

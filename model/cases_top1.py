@@ -503,9 +503,12 @@ def top1_link_lost():
     script.op(OP_CLOCK_STOP, CLOCK_STOP_NS)
     if stall_cycles_left(script) < 1000:
         raise cd.ModelError("the host stall ends before the link is lost")
+    # PLL C unlocks as its input stops and puts the usb domain in reset before the link is declared
+    # lost. The held TOP1 frame is dropped there and counts as sent, so the NOTIFY passes (its frame
+    # is dropped too) and the halt names the END, which waits for the read-back on channel 3.
     card = script.card
     card.abort_silently(fr.LINK_LOST)
-    card.halt_address = card.error_address = notify
+    card.halt_address = card.error_address = notify + fr.DESCRIPTOR_WORDS
     card.session = None
     card.link_causes = 1 << 1
     card.lost_count += 1
@@ -519,7 +522,7 @@ def top1_link_lost():
                        fr.notify_descriptor(0x7811), fr.end()], base=LIST_BASE + 0x100)
     start(script)
     script.end()
-    return script, "The link is lost after a top-1 job's last tile while a READ_DATA from another channel holds the transmitter, so its TOP1 frame never leaves, the halt names the waiting NOTIFY, and a new session runs two top-1 jobs."
+    return script, "The link is lost after a top-1 job's last tile while a READ_DATA from another channel holds the transmitter, so its TOP1 frame never leaves but counts as sent in the usb domain reset, the halt names the END behind the NOTIFY, and a new session runs two top-1 jobs."
 
 
 @case
