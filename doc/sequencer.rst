@@ -465,10 +465,13 @@ host does not wait          616          0         counterexample 2
 no SESSION nonce            406          0         counterexample 3
 list 3                      3,244,284    128       no error, liveness holds
 list 3, last-use mask only  49,500       0         counterexample 4
+list 1, gathered release    2,249,596    95        no error, liveness holds
 ==========================  ===========  ========  ===============================================
 
 Times are for 15 threads (list 0, 253 s on 8) and 3 to 6 threads (the
-others). The two list 3 rows ran with 4 threads. The
+others). The last three rows ran with 4 threads. With the gathered release
+list 1 keeps no release count, so it has fewer states than before. List 0
+and list 2 were not run again with the gathered release. The
 model leaves out ``LOAD``, ``READBACK``, register writes other than the
 start, ``JUMP``, ``HOST_ABORT``, SDRAM reinitialise, resets of single
 domains, more than one tile per job and word-level framing (a sync word

@@ -138,8 +138,9 @@ make -C model/murphi BUILD=$PWD/build/murphi THREADS=4 host_link_release host_li
 |---|---|---|---|---|---|
 | release | `LIST: 3` | 3,244,284 | 14,423,239 | 128 | no error, liveness holds |
 | release, last-use mask | `LIST: 3`, `GATHERED_RELEASE: 0` | 49,500 | 145,787 | 0 | `a queued MATVEC finds its batch in place` |
+| list 1 | `LIST: 1` | 2,249,596 | 9,645,759 | 95 | no error, liveness holds |
 
-Both rows used 4 threads, so the state count at which the counterexample is found differs from run to run. Two cover properties show that list 3 reaches the case: the last-use job on channel 0 has ended while channel 1 still holds the first job (hit 121,632 times), and the refilled buffer is read by the second `MATVEC` on both channels (48,336 times).
+List 1 has 2,249,596 states instead of 2,288,044, because the gathered rule keeps no release count. List 0 and the list 2 runs were not repeated with the gathered rule. All three rows used 4 threads, and the state count at which a counterexample is found differs from run to run. Two cover properties show that list 3 reaches the case: the last-use job on channel 0 has ended while channel 1 still holds the first job (hit 121,632 times), and the refilled buffer is read by the second `MATVEC` on both channels (48,336 times).
 
 On the card the same fault gives a wrong result word. The cases `release_last_use_narrow`, `release_outside_mask` and `release_last_use_wide`, each also in top-1 mode (suffix `_top1`), were run in Verilator on the release 2.0 sequencer:
 
