@@ -1787,6 +1787,10 @@ def boot_protect():
 
 from . import cases_errors  # noqa: E402,F401
 
+# cases larger than a committed case may be, written by the simulation runner into the build tree
+RUN_GENERATED = ["release_last_use_narrow", "release_last_use_narrow_top1", "release_last_use_wide",
+                 "release_last_use_wide_top1", "release_outside_mask", "release_outside_mask_top1"]
+
 
 def write_boot_case(folder, flash, stages, description):
     os.makedirs(folder, exist_ok=True)
@@ -1859,7 +1863,7 @@ def main(argv=None):
     if arguments.list:
         print("\n".join(list(CASES) + list(BOOT_CASES)))
         return 0
-    names = arguments.only or list(CASES) + list(BOOT_CASES)
+    names = arguments.only or [name for name in CASES if name not in RUN_GENERATED] + list(BOOT_CASES)
     unknown = [name for name in names if name not in CASES and name not in BOOT_CASES]
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))

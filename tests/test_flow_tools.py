@@ -417,6 +417,7 @@ def stub_simulations(tmp_path, monkeypatch):
     monkeypatch.setattr(module, "CASES", cases)
     monkeypatch.setattr(module, "VARIANTS", {"case0_reset": ("case0", [])})
     monkeypatch.setattr(module, "CI_GENERATED", [])
+    monkeypatch.setattr(module, "RUN_GENERATED", [])
     monkeypatch.setattr(module, "UNITS", {"unit0": {"top": "t", "sources": []}, "unit1": {"top": "t", "sources": []}})
     monkeypatch.setattr(module, "NEGATIVE", [("unit", "unit0", ["+fail"], "planted"),
                                              ("unit", "unit1", ["+fail"], "planted"),

@@ -266,10 +266,11 @@ def differing_files(reference, candidate):
 
 
 def test_committed_cases_are_current(tmp_path):
-    gen_cases.generate(list(gen_cases.CASES), str(tmp_path))
+    names = [name for name in gen_cases.CASES if name not in gen_cases.RUN_GENERATED]
+    gen_cases.generate(names, str(tmp_path))
     committed = sorted(path.name for path in CASES.iterdir() if (path / "host.mem").is_file())
-    assert committed == sorted(gen_cases.CASES)
-    for name in gen_cases.CASES:
+    assert committed == sorted(names)
+    for name in names:
         assert differing_files(CASES / name, tmp_path / name) == [], name
 
 
@@ -298,7 +299,7 @@ def parse_expect(path):
     return records
 
 
-@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+@pytest.mark.parametrize("name", sorted(set(gen_cases.CASES) - set(gen_cases.RUN_GENERATED)))
 def test_case_files_are_well_formed(name):
     folder = CASES / name
     size = sum(path.stat().st_size for path in folder.iterdir())

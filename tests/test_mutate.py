@@ -113,7 +113,8 @@ def test_sim_detector_runs_every_case_and_variant():
     cases = {path.parent.name for path in (ROOT / "tests" / "cases").glob("*/case.txt")}
     run = [command[3] for command in mutate.DETECTORS["sim"]]
     assert run[0] == "smoke" and len(run) == len(set(run))
-    assert set(run) == cases | set(mutate.run_sim.VARIANTS) | set(mutate.run_sim.CI_GENERATED)
+    assert set(run) == (cases | set(mutate.run_sim.VARIANTS) | set(mutate.run_sim.CI_GENERATED)
+                        | set(mutate.run_sim.RUN_GENERATED))
 
 
 def test_draw_for_named_units(tmp_path, monkeypatch):

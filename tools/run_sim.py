@@ -474,6 +474,10 @@ TOP1_FULL = {
 # its pack is far larger than a committed case, so the run writes it from the generator's own seed
 CI_GENERATED = ["full_top1_65535"]
 
+# cases above the committed size limit, written by model/gen_cases.py into build/model/<name> (its RUN_GENERATED)
+RUN_GENERATED = ["release_last_use_narrow", "release_last_use_narrow_top1", "release_last_use_wide",
+                 "release_last_use_wide_top1", "release_outside_mask", "release_outside_mask_top1"]
+
 # the error log case waits 2.5 ms for each of its six lines
 CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"], "boot_not_ready": ["+not_ready=1"]}
 
@@ -586,7 +590,7 @@ def case_names(name):
     names = sorted(path.parent.name for path in CASES.glob("*/host.mem"))
     if not names:
         raise RunError("no case folder with a host.mem under tests/cases/")
-    return CI_GENERATED + names + sorted(VARIANTS)
+    return CI_GENERATED + sorted(names + RUN_GENERATED) + sorted(VARIANTS)
 
 
 def case_folder(case):
@@ -594,21 +598,24 @@ def case_folder(case):
         return CASES / PHASE_VARIANTS[case][0]
     if case in VARIANTS:
         return CASES / VARIANTS[case][0]
-    if case in TOP1_FULL:
+    if case in TOP1_FULL or case in RUN_GENERATED:
         folder = ROOT / "build" / "model" / case
         expect = folder / "expect.mem"
         # a case written by another version of the model is written again
         digest = hashlib.sha256(b"".join(path.read_bytes() for path in sorted((ROOT / "model").glob("*.py"))))
         stamp = folder / "model.sha256"
+        if case in TOP1_FULL:
+            command = [sys.executable, "-m", "model.cases_top1", case, folder]
+        else:
+            command = [sys.executable, "-m", "model.gen_cases", "--out", folder.parent, "--only", case]
         with exclusive(folder):
             if not expect.is_file() or not stamp.is_file() or stamp.read_text() != digest.hexdigest():
                 if expect.is_file():
                     expect.unlink()
                 folder.mkdir(parents=True, exist_ok=True)
-                code, _ = run([sys.executable, "-m", "model.cases_top1", case, folder], folder / "generate.log",
-                              timeout=3600, cwd=ROOT)
+                code, _ = run(command, folder.parent / f"{case}.generate.log", timeout=3600, cwd=ROOT)
                 if code != 0 or not expect.is_file():
-                    raise RunError(f"generating {case} failed, see {folder / 'generate.log'}")
+                    raise RunError(f"generating {case} failed, see {folder.parent / (case + '.generate.log')}")
                 stamp.write_text(digest.hexdigest())
         return folder
     if case != FULL_CASE:
