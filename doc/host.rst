@@ -2,7 +2,8 @@ Host side
 =========
 
 The host side connects the 32-bit USB 3 FIFO bridge to the engine and to the
-register bus. Words from the bridge cross from ``clk_usb`` into the engine
+register bus. Words from the bridge pass the bridge trainer, which sets the
+phase of ``clk_usb`` at every link-up, and cross from ``clk_usb`` into the engine
 domain through the receive FIFO, where ``host_dispatch`` parses them into
 register accesses, SDRAM loads and read-backs, and activation batches.
 ``result_merge`` builds every card frame and writes it into the transmit FIFO,
@@ -22,9 +23,11 @@ Module              Clock           Contents
 ==================  ==============  ==========================================================
 ``host_if``         usb, engine     wrapper: bridge pins, both FIFOs, dispatcher, merge
 ``usb_fifo_if``     usb             I/O registers, bus direction, receive margin, replay buffer
+``usb_train``       usb             phase sweep of ``clk_usb`` on the preamble, status
 ``host_dispatch``   engine          frame parser, sessions, engine-local registers, buffer states
 ``result_merge``    engine          card frames, round robin, top-1 table, transmit timeout, drain request
-``reg_bus``         bus             bus-side registers, counter reads, flash and boot windows
+``reg_bus``         bus             bus-side registers, training status, counter reads, flash and
+                                    boot windows
 ``link_monitor``    bus             bridge clock activity, PLL C lock, lost state, ``usb_rst_n``
 ``perf_counters``   sdram, bus      36 counters, shadow copy, snapshot handshake
 ``status_leds``     bus             ``led[7:0]`` and the heartbeat
@@ -32,7 +35,7 @@ Module              Clock           Contents
 ==================  ==============  ==========================================================
 
 Both FIFOs are ``async_fifo_bram`` with 512 entries of 32 bits, one DP16KD each.
-The receive FIFO is written by ``usb_fifo_if`` and read by ``host_dispatch``. The
+The receive FIFO is written by ``usb_train`` and read by ``host_dispatch``. The
 transmit FIFO is written by ``result_merge`` and read by ``usb_fifo_if``. Both are
 reset by ``fifo_arst``.
 
@@ -43,73 +46,85 @@ Buses of the four channels are packed with channel ``c`` in the ``c``-th slice
 (``aux_ret_data[32c+31:32c]``, ``res_len[16c+15:16c]``). Signals are in the engine
 domain unless the table says otherwise.
 
-=======================  =====  ======  =============================================================
-Port                     Dir    Width   Function
-=======================  =====  ======  =============================================================
-``clk_usb``              in     1       bridge clock, PLL C CLKOS 2.292 ns ahead of its feedback
-``rst_usb``              in     1       usb domain reset, held while the link is lost
-``clk_engine``           in     1       engine clock
-``rst_engine``           in     1       engine domain reset
-``fifo_arst``            in     1       asynchronous, high while the usb or engine domain is in reset
-``usb_data``             inout  32      bridge data
-``usb_be``               inout  4       driven ``4'hF`` while the card writes
-``usb_rxf_n``            in     1       usb domain
-``usb_txe_n``            in     1       usb domain
-``usb_rd_n``             out    1       usb domain
-``usb_wr_n``             out    1       usb domain
-``usb_oe_n``             out    1       usb domain
-``usb_siwu_n``           out    1       held high
-``aux_valid``            out    4       one aux entry for channel ``c`` on bit ``c``
-``aux_ready``            in     4
-``aux_cmd``              out    64      shared by the four channels, ``WRITE`` or ``READ_HOST``
-``aux_ret_valid``        in     4       read-back words of ``READ_HOST`` only
-``aux_ret_ready``        out    4
-``aux_ret_data``         in     128
-``act_wr_en``            out    1       activation write, see Units and internal interfaces
-``act_wr_buf``           out    1
-``act_wr_scale``         out    1
-``act_wr_addr``          out    13
-``act_wr_data``          out    32
-``buf_state``            out    4       two bits per buffer: 0 empty, 1 filling, 2 full
-``buf_seq``              out    16      eight bits per buffer
-``buf_blocks``           out    18      ``K/32`` per buffer, nine bits each
-``buf_release``          in     2       one-cycle pulse per buffer from ``desc_seq``
-``abort``                in     1       level from ``desc_seq``
-``sreg_en``              out    1       one-cycle strobe to ``desc_seq``
-``sreg_we``              out    1
-``sreg_addr``            out    8       low bits of the register address
-``sreg_wdata``           out    32
-``sreg_rdata``           in     32      valid the cycle after ``sreg_en``
-``session_abort``        out    1       one-cycle pulse for a ``SESSION`` frame
-``session_open``         out    1       level, a session is open
-``host_err_valid``       out    1       one-cycle pulse
-``host_err_code``        out    8       ``BAD_FRAME``, ``FRAME_CUT`` or ``BATCH_BUSY``
-``res_valid``            in     4       result streams
-``res_ready``            out    4
-``res_data``             in     128
-``res_last``             in     4
-``res_len``              in     64
-``res_top1``             in     4       the word belongs to a top-1 handover
-``top1_alloc``           in     1       one-cycle pulse from ``desc_seq``, an entry is allocated
-``top1_alloc_entry``     in     2       with ``top1_alloc``
-``top1_alloc_mask``      in     4       with ``top1_alloc``
-``top1_alloc_tag``       in     32      with ``top1_alloc``
-``top1_free``            out    1       one-cycle pulse to ``desc_seq``, the head entry is free
-``evt_valid``            in     1       event frames from ``desc_seq``
-``evt_ready``            out    1       one-cycle, the whole event is taken
-``evt_type``             in     8       ``0x85`` or ``0x86``
-``evt_len``              in     3       payload words, 1 to 4
-``evt_data0..3``         in     32      payload words in order
-``link_lost``            in     1       bus domain level from ``link_monitor``
-``link_abort``           out    1       link lost or transmit timeout, engine domain level
-``tx_lost``              out    1       transmit timeout lost state, to ``link_monitor``
-``bus_req``              out    1       register bus request, held until ``bus_ack``
-``bus_we``               out    1       stable while ``bus_req`` is high
-``bus_addr``             out    16      stable while ``bus_req`` is high
-``bus_wdata``            out    32      stable while ``bus_req`` is high
-``bus_ack``              in     1       bus domain level, synchronized inside
-``bus_rdata``            in     32      stable while ``bus_ack`` is high
-=======================  =====  ======  =============================================================
+==============================  =====  ======  =============================================================
+Port                            Dir    Width   Function
+==============================  =====  ======  =============================================================
+``clk_usb``                     in     1       bridge clock, PLL C CLKOS 2.292 ns ahead of its feedback
+``rst_usb``                     in     1       usb domain reset, held while the link is lost
+``clk_engine``                  in     1       engine clock
+``rst_engine``                  in     1       engine domain reset
+``fifo_arst``                   in     1       asynchronous, high while the usb or engine domain is in reset
+``usb_data``                    inout  32      bridge data
+``usb_be``                      inout  4       driven ``4'hF`` while the card writes
+``usb_rxf_n``                   in     1       usb domain
+``usb_txe_n``                   in     1       usb domain
+``usb_rd_n``                    out    1       usb domain
+``usb_wr_n``                    out    1       usb domain
+``usb_oe_n``                    out    1       usb domain
+``usb_siwu_n``                  out    1       held high
+``aux_valid``                   out    4       one aux entry for channel ``c`` on bit ``c``
+``aux_ready``                   in     4
+``aux_cmd``                     out    64      shared by the four channels, ``WRITE`` or ``READ_HOST``
+``aux_ret_valid``               in     4       read-back words of ``READ_HOST`` only
+``aux_ret_ready``               out    4
+``aux_ret_data``                in     128
+``act_wr_en``                   out    1       activation write, see Units and internal interfaces
+``act_wr_buf``                  out    1
+``act_wr_scale``                out    1
+``act_wr_addr``                 out    13
+``act_wr_data``                 out    32
+``buf_state``                   out    4       two bits per buffer: 0 empty, 1 filling, 2 full
+``buf_seq``                     out    16      eight bits per buffer
+``buf_blocks``                  out    18      ``K/32`` per buffer, nine bits each
+``buf_release``                 in     2       one-cycle pulse per buffer from ``desc_seq``
+``abort``                       in     1       level from ``desc_seq``
+``sreg_en``                     out    1       one-cycle strobe to ``desc_seq``
+``sreg_we``                     out    1
+``sreg_addr``                   out    8       low bits of the register address
+``sreg_wdata``                  out    32
+``sreg_rdata``                  in     32      valid the cycle after ``sreg_en``
+``session_abort``               out    1       one-cycle pulse for a ``SESSION`` frame
+``session_open``                out    1       level, a session is open
+``host_err_valid``              out    1       one-cycle pulse
+``host_err_code``               out    8       ``BAD_FRAME``, ``FRAME_CUT``, ``BATCH_BUSY`` or ``NOT_TRAINED``
+``host_err_channel``            out    3       with ``host_err_code``, the frame's channel for ``NOT_TRAINED``,
+                                               7 otherwise
+``res_valid``                   in     4       result streams
+``res_ready``                   out    4
+``res_data``                    in     128
+``res_last``                    in     4
+``res_len``                     in     64
+``res_top1``                    in     4       the word belongs to a top-1 handover
+``top1_alloc``                  in     1       one-cycle pulse from ``desc_seq``, an entry is allocated
+``top1_alloc_entry``            in     2       with ``top1_alloc``
+``top1_alloc_mask``             in     4       with ``top1_alloc``
+``top1_alloc_tag``              in     32      with ``top1_alloc``
+``top1_free``                   out    1       one-cycle pulse to ``desc_seq``, the head entry is free
+``evt_valid``                   in     1       event frames from ``desc_seq``
+``evt_ready``                   out    1       one-cycle, the whole event is taken
+``evt_type``                    in     8       ``0x85`` or ``0x86``
+``evt_len``                     in     3       payload words, 1 to 4
+``evt_data0..3``                in     32      payload words in order
+``link_lost``                   in     1       bus domain level from ``link_monitor``
+``link_abort``                  out    1       link lost or transmit timeout, engine domain level
+``tx_lost``                     out    1       transmit timeout lost state, to ``link_monitor``
+``bus_req``                     out    1       register bus request, held until ``bus_ack``
+``bus_we``                      out    1       stable while ``bus_req`` is high
+``bus_addr``                    out    16      stable while ``bus_req`` is high
+``bus_wdata``                   out    32      stable while ``bus_req`` is high
+``bus_ack``                     in     1       bus domain level, synchronized inside
+``bus_rdata``                   in     32      stable while ``bus_ack`` is high
+``usb_phase_request``           out    1       usb domain, to PLL C's phase controller
+``usb_phase_request_offset``    out    8       usb domain, signed fine steps, stable while requested
+``usb_phase_request_commit``    out    1       usb domain, set for the final move of a sweep with a window
+``usb_phase_acknowledge``       in     1       ``ref`` domain, synchronized inside
+``usb_phase_offset``            in     8       ``ref`` domain, taken while the acknowledge is high
+``usb_phase_trained``           in     1       ``ref`` domain, taken while the acknowledge is high
+``usb_phase_trained_offset``    in     8       ``ref`` domain, taken while the acknowledge is high
+``usb_train_status``            out    32      usb domain, the layout of ``USB_TRAIN``
+``usb_pass_map``                out    21      usb domain, the layout of ``USB_PASS``
+``sdram_train_failed``          in     1       sdram domain level, synchronized inside
+==============================  =====  ======  =============================================================
 
 ``host_if`` has the parameter ``IMAGE_VERSION``, the value of ``VERSION``. It is
 formed in ``mxv_top`` from the parameter ``RELEASE`` (``31'h0001_0002``: release 2
@@ -163,20 +178,47 @@ keeps running.
 ``usb_siwu_n`` is held high. ``usb_rst_n`` comes from ``link_monitor`` and is low
 for 50,000 bus cycles (1 ms) after the bus domain leaves reset.
 
-No bridge output register has an asynchronous reset, so the strobes, the
-bus enable and the data change only at edges of ``clk_usb`` while the bridge
-clock runs, also when ``rst_usb`` is asserted. ``rst_usb`` is asserted
-between edges, though, and at the first edge after it each of ``rd_n_q``,
-``wr_n_q``, ``oe_n_q`` and ``pin_data_oe`` can take the reset or its next
-value on its own. The bridge may then see ``usb_wr_n`` low with the bus no
-longer driven and take one undriven word, or ``usb_rd_n`` low with
-``usb_oe_n`` high and lose one word. This is the transfer at the asserting
-edge that the interface manual lets complete and be lost with its frame, and
-the host finds the next frame by its sync word. A registered copy of
-``rst_usb`` for these four registers would remove the split, and is not
-made. ``usb_rst_n`` is cleared asynchronously on purpose, for the reason in
-the design chapter, and drives the bridge's reset input, which is not
-sampled by a clock.
+Pins through a reset
+~~~~~~~~~~~~~~~~~~~~
+
+The strobes, the bus enable and the data change only at rising edges of
+``clk_usb``, also when ``rst_usb`` is asserted between edges. ``rd_n_q``,
+``wr_n_q``, ``oe_n_q``, ``pin_data_oe`` and the fabric copies of the strobes have
+no reset of their own. They take it from one register, ``pins_reset``, which
+samples ``rst_usb`` on the falling edge of ``clk_usb``. A reset asserted before a
+falling edge therefore sets every pin idle at the next rising edge, and one
+asserted after it at the rising edge after that. The state machine behind the
+pins takes ``rst_usb`` directly, but the pins are decided from its registered
+state, so a reset that reaches its registers at different edges cannot split
+the pins. The data register has never had a reset and loads every cycle. The
+pins are idle from the second rising edge after the assertion, which is the
+limit of the reset rule of the interface manual.
+
+A loss of lock of PLL C sets ``pins_reset`` at once (``clock_lost``, the
+inverted ``lock_c``). ``clk_usb`` may have stopped with its reference, and when
+it comes back its first edge can be a rising one, which would otherwise meet
+a ``pins_reset`` that has not yet seen the reset. The set changes no pin by
+itself, and while the PLL is out of lock its edges are not relied on. The
+path from ``pins_reset`` to the pin registers is half a cycle (5 ns).
+
+While ``usb_clk`` is stopped the bridge takes no word, whatever the card's pins
+show. PLL C loses lock when its reference stops, and the usb domain is then
+held in reset until the link is up again. In the PLL model ``clk_usb`` stops
+within one reference period of ``usb_clk``, so the pins keep the values of the
+last edge, which can be ``usb_wr_n`` or ``usb_rd_n`` low, and go idle at the
+first rising edges of ``clk_usb`` once the reference returns. The card
+guarantees only that the pins change at edges of ``clk_usb`` and are idle from
+the second edge of ``clk_usb`` after the usb domain reset is asserted. A real
+PLL C may free-run for a while without its reference. The card then goes on
+sampling the stale ``usb_txe_n`` and ``usb_rxf_n`` until the loss of lock resets
+the domain, and it can count words as written that the stopped bridge never
+took. Those words belong to the session that the lost link ends, and the host
+finds its next frame by the sync word after it has sent a new ``SESSION``
+frame, so no stale word reaches a later session.
+
+``usb_rst_n`` is cleared asynchronously on purpose, for the reason in the
+design chapter, and drives the bridge's reset input, which is not sampled by
+a clock.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -253,11 +295,156 @@ be an assumed figure, and any spread of it comes off both input margins
 The bridge must also stop driving ``usb_data`` within 20 ns of ``usb_oe_n``
 rising, which is assumed.
 
-A zero-delay testbench has neither the clock tree nor the output delays, so
-the advanced ``clk_usb`` would let the bridge see the card's strobes a cycle
-early. The PLL model therefore delays the outputs of PLL C by 3.27 ns, the
-late end of the clock arrival above, and ``clk_usb`` rises 0.978 ns after
-``usb_clk`` as on the slowest board.
+The phase of ``clk_usb`` is movable and set by training (see Bridge training).
+The budget above is that of the built phase, offset 0.
+
+Bridge training
+---------------
+
+``usb_train`` sits between the receive output of ``usb_fifo_if`` and the receive
+FIFO, in the usb domain. At every link-up it moves ``clk_usb`` across its
+allowed range through PLL C's phase controller, checks at each offset whether
+the words of the host's training preamble arrive intact, and settles on the
+centre of the widest passing run. Only then are words passed on to the
+receive FIFO, where the dispatcher hunts for the ``SESSION`` frame. Every word
+read during training is discarded.
+
+Preamble and check
+~~~~~~~~~~~~~~~~~~
+
+The preamble has 8,192 words. Word ``j`` is ``base(j) = {3'b101, j[12:0],
+3'b010, ~j[12:0]}`` for even ``j`` and ``~base(j-1)`` for odd ``j``, so every data bit
+toggles between consecutive words and no word equals the sync word. The
+successor of a word follows from the word itself: ``base(j)`` is followed by
+``~base(j)``, and ``~base(j)`` by ``base(j+2)``. A word is recognised as a
+``base`` word by its bits 31..29 (``101``) and 15..13 (``010``).
+
+At each offset the trainer discards 16 words after the move, then reads until
+64 consecutive words have each equalled the successor of the word before.
+``base(0)`` also continues a chain, since it starts a new repetition. The
+offset passes when such a chain is seen. It fails when 256 words have been read
+without one, or when 4,096 cycles of ``clk_usb`` pass without a word.
+
+Sweep and choice
+~~~~~~~~~~~~~~~~
+
+The offsets run from -7 to +13 in order, and offset ``n`` sets bit ``n + 7`` of
+the pass map. The widest run of consecutive passing offsets is then found, the
+earlier run on a tie. With a run of 3 or more the trainer moves to its centre
+(the earlier of the two middle offsets for an even width) with
+``usb_phase_request_commit`` set, and the state becomes ``TRAINED``. Otherwise it
+moves to offset 0, the built phase, without the commit, and the state becomes
+``NO_WINDOW``. In both cases normal operation follows.
+
+A move is a four-phase handshake with the phase controller in the ``ref``
+domain. The trainer raises ``usb_phase_request`` with the offset stable, waits
+for the synchronized ``usb_phase_acknowledge``, takes the controller's offset,
+trained flag and trained offset, drops the request and waits for the
+acknowledge to fall. If the offset taken differs from the one requested, the
+move is made again. This covers a move that was still running in the
+controller when a reset of the usb domain cut the request, since the
+controller's acknowledge does not say which request it answers. After a reset
+the trainer leaves the handshake idle for 64 cycles before it makes its first
+request.
+
+Each offset takes the move (one fine step, about 0.7 us in the controller),
+16 settling words and at least 65 words of the chain, so about 1.5 us with the
+bridge streaming. A sweep with no word at all takes 21 time-outs of 41 us.
+
+Triggers
+~~~~~~~~
+
+A sweep starts when the usb domain leaves reset (power-up, the end of a lost
+state, a reset of the bus domain or of the usb domain alone) and at the rising
+edge of the synchronized ``tx_lost``, after a transmit timeout. A timeout that
+arrives during a sweep does not restart it.
+
+In normal operation after a ``NO_WINDOW`` sweep, a chain of 64 preamble words in
+the incoming stream starts a new sweep. The words of that chain have gone on
+to the dispatcher, which drops them while it hunts for the sync word. Without
+this rule a host whose preamble starts after a sweep has ended without words
+(the card trains as soon as its domain leaves reset, and the host cannot know
+that moment) would stay at the built phase, and on a board where the built
+phase fails it could never open a session. A ``TRAINED`` card ignores a
+preamble.
+
+Status
+~~~~~~
+
+=====  ===============  =================================================
+State  Name             Meaning
+=====  ===============  =================================================
+0      ``NOT_TRAINED``  the usb domain is in reset
+1      ``TRAINING``     a sweep is running
+2      ``TRAINED``      at the centre of the widest run, committed
+3      ``NO_WINDOW``    no run of 3 offsets, at offset 0
+=====  ===============  =================================================
+
+``usb_train_status`` carries the controller's offset (bits 7..0), the state
+(10..8), the width of the widest run (20..16), the trained flag (23) and the
+trained offset (31..24), and ``usb_pass_map`` the pass map of the latest sweep.
+Both reach ``USB_TRAIN`` and ``USB_PASS`` through a snapshot in ``reg_bus``, and
+the offset and state leave in the third word of ``SESSION_ACK``. The pass map
+and the widest run keep their values through a reset until the next sweep
+starts. The controller's values are those taken at the last acknowledge.
+
+Host procedure
+~~~~~~~~~~~~~~
+
+A host that has no ``SESSION_ACK`` for the link sends the preamble and then its
+``SESSION`` frame, and sends both again after 10 ms without ``SESSION_ACK``. It
+has no ``SESSION_ACK`` at start, after a lost link or a stopped bridge clock,
+after a reset of the bridge (``usb_rst_n`` low), and after a transmit timeout. A
+sweep reads about 21 x 150 words, well within one preamble. A host that sends
+no preamble connects at the built phase with state ``NO_WINDOW`` once its
+repeated ``SESSION`` frame arrives after the sweep, about 0.9 ms after the
+link-up.
+
+Bridge model
+~~~~~~~~~~~~
+
+The testbench's bridge model takes the board figures below as plusargs. The
+PLL model applies ``usb_tree_ns`` to ``clk_usb``, and the bridge model presents
+each word to the card as the card's input register would capture it. A word
+launched at a bridge edge is corrupt (all bits inverted, X in the four-state
+run) from ``tco_min + flight + 0.921 - 0.258`` to ``tco_max + flight + 0.970 +
+0.317`` ns after that edge, and valid otherwise. The figures 0.921 and 0.970 ns
+are the input buffer and 0.317 and 0.258 ns the IREG setup and hold from the
+timing database. ``usb_rxf_n`` and ``usb_txe_n`` are seen at their old value
+in that interval when they change. ``bridge_window_zero`` corrupts the data of
+every word and leaves the flags valid. ``bridge_tco_ns`` is the instant at which
+the model's own outputs change, and defaults to the middle of the range if
+3.0 ns lies outside it.
+
+==========================  ======================  ============  ======================================
+Plusarg                     Default                 Range         Meaning
+==========================  ======================  ============  ======================================
+``usb_tree_ns``             1.25                    0.5 to 2.0    ``clk_usb`` tree insertion
+``bridge_tco_min_ns``       2.5                     1.0 to 7.0    earliest bridge clock to output
+``bridge_tco_max_ns``       4.5                     1.0 to 7.0    latest bridge clock to output
+``bridge_flight_ns``        0.35                    0.2 to 0.5    trace flight each way
+``bridge_window_zero``      off                                   every word corrupt
+``host_preamble``           1                                     0 for a release 2.0 host
+``session_retry_ns``        1,000,000                             repeat of preamble and ``SESSION``
+``expect_bridge_state``     2, 3 without preamble                 bridge state in ``SESSION_ACK``
+``expect_sdram_state``      2                                     SDRAM state in ``SESSION_ACK``
+``usb_reset_phase_ns``      0                                     operation 9, after a ``clk_usb`` edge
+==========================  ======================  ============  ======================================
+
+The model sees the card's outputs 3.0 ns (the OREG clock to pad of the
+budget) plus the flight after they change, so a card edge just ahead of the
+bridge edge still lands a cycle later, as on the board. It reports any change
+of ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` or the card-driven ``usb_data`` that
+is not at a rising edge of the card's ``clk_usb`` as a protocol error. A
+``SESSION_ACK`` one word longer than its expected record has its third word
+checked against the expected states and the rest compared with the record.
+
+The host of the model follows the procedure above with a 1 ms repeat. It
+counts a stopped clock, a lost link, a low ``usb_rst_n``, every disturbance and
+a transmit side full for longer than the ``TX_TIMEOUT`` it last wrote as the
+end of the link. Operation 9 resets the usb domain alone, ``usb_reset_phase_ns``
+after a rising edge of ``clk_usb`` and while the card reads a burst of 512
+preamble words, and then runs the case again.
 
 Frame dispatcher
 ----------------
@@ -282,6 +469,8 @@ State               Action
 ``READ_DATA``       send ``READ_DATA`` with the returned words
 ``BATCH``           write column and scale words to the activation banks
 ``ANSWER``          send ``SESSION_ACK``, ``REG_DATA`` or ``BATCH_ACK``
+``TRAIN_START``     wait for ``bus_ack`` low, then read ``USB_TRAIN`` or ``SDRAM_TRAIN``
+``TRAIN_WAIT``      take the training word
 ``SESSION``         pulse ``session_abort``
 ``ABORT_RISE``      wait for ``abort`` high
 ``ABORT_FALL``      wait for ``abort`` low, then read ``SEQ_STATUS``
@@ -304,9 +493,14 @@ The remaining payload rules are checked in ``CHECK`` before any entry is
 issued or any activation word is written. A ``BATCH`` that passes them but
 names a buffer that is not empty is discarded as ``BATCH_BUSY``. ``K/32`` is
 the length less one divided by 33, formed as ``(length - 1) x 993 / 2^15`` and
-then confirmed by multiplying back, so no divider is needed. Errors go to
-``desc_seq`` as ``host_err_valid`` and ``host_err_code`` only while a session is
-open, and ``desc_seq`` turns them into ``ERROR`` frames.
+then confirmed by multiplying back, so no divider is needed. A ``LOAD`` or
+``READBACK`` whose last address passes ``0x1FFFFBF`` is a range fault
+(``BAD_FRAME``), because the top 64 words of each channel hold the SDRAM
+training pattern. One that passes every payload check while
+``sdram_train_failed`` is set is discarded whole as ``NOT_TRAINED`` (0x13), with
+the frame's channel in ``host_err_channel``. Errors go to ``desc_seq`` as
+``host_err_valid``, ``host_err_code`` and ``host_err_channel`` only while a session
+is open, and ``desc_seq`` turns them into ``ERROR`` frames.
 
 A receive timeout runs while a frame is partly received, from the sync word
 to the last payload word. If the receive FIFO stays empty for ``FRAME_TIMEOUT``
@@ -367,10 +561,16 @@ it and sends ``BUFFER_FREE`` with the buffer number and the sequence number.
 Sessions
 ~~~~~~~~
 
-A ``SESSION`` frame pulses ``session_start``, which ends a transmit timeout lost
-state, and ``session_abort``. The parser then waits until ``abort`` has been seen
+A ``SESSION`` frame first reads ``USB_TRAIN`` and ``SDRAM_TRAIN`` through the
+register bus. The parser then pulses ``session_start``, which ends a transmit
+timeout lost state, and ``session_abort``, waits until ``abort`` has been seen
 high and then low again, reads ``SEQ_STATUS`` through the ``sreg`` port, opens the
-session with the frame's number and sends ``SESSION_ACK``. The old session
+session with the frame's number and sends ``SESSION_ACK``. Its third word holds
+the bridge offset (bits 7..0) and state (10..8) from ``USB_TRAIN`` and the
+capture offset (23..16) and SDRAM training state (26..24) from ``SDRAM_TRAIN``.
+The reads come before the abort so that the session opens as soon after the
+abort as it did with a two-word ``SESSION_ACK``. A link loss during the reads
+lets them finish and starts no abort. The old session
 stays open during the abort, so frames already under way leave whole and under
 the old number. ``desc_seq`` must raise ``abort`` for at least one cycle after
 every ``session_abort``, or the parser waits for ever.
@@ -501,7 +701,13 @@ Address    Name                As built
 0x1003     ``LINK_TIMEOUT``    reset value 1,000
 0x1004     ``SDRAM_CTRL``      a write pulses ``sdram_reinit`` for every set bit 3..0,
                                reads as 0
-0x1005     ``SDRAM_STATUS``    ``sdram_ready`` synchronized, bits 3..0
+0x1005     ``SDRAM_STATUS``    ``sdram_ready`` synchronized, bits 3..0, each cleared unless the
+                               SDRAM training state is ``TRAINED``
+0x1006     ``USB_TRAIN``       ``usb_train_status`` through its snapshot
+0x1007     ``USB_PASS``        ``usb_pass_map`` through its snapshot, bits 20..0
+0x1008     ``SDRAM_TRAIN``     capture offset 7..0, SDRAM state 10..8, widest run 20..16,
+                               trained flag 23, trained offset 31..24
+0x100C     ``SDRAM_PASS``      ``0x100C + c``, channel ``c``'s pass map, bits 19..0
 0x1010     ``SNAP``            a write is answered after the snapshot has been copied,
                                reads as ``0xDEADBEEF``
 0x1100     ``COUNTERS``        ``0x1100 + 16c + n`` for ``c`` 0 to 3 and ``n`` 0 to 8,
@@ -509,6 +715,20 @@ Address    Name                As built
 0x1200     flash window        ``0x1200`` to ``0x12FF`` to the flash port group
 0x1300     boot window         ``0x1300`` to ``0x13FF`` to the boot port group
 =========  ==================  =========================================================
+
+The training registers cross through snapshots. A snapshot's source side
+holds a copy and toggles a flag when the status has changed and the bus side
+has returned the flag of the copy before, and the bus side takes the copy
+after it sees the synchronized flag change. Neither side has a reset, so a
+reset of the usb, sdram or bus domain can neither tear a copy nor clear the
+registers. The usb status comes from ``usb_train``, and the SDRAM state, widest
+run and pass maps from the SDRAM trainer in the sdram domain. The capture
+offset, trained flag and trained offset come from PLL A's controller in the
+``ref`` domain and are taken only while the SDRAM state is ``TRAINED``,
+``NO_WINDOW`` or ``FINAL_CHECK`` and both ``capture_request`` and
+``capture_acknowledge`` read low, because the controller then moves only in a
+relock, which holds the bus domain in reset. They read 0 until the first such
+cycle.
 
 The lost bit of ``LINK_STATUS`` is high during either lost state. Bits 3..1 hold
 the causes of the most recent lost state and stay until the next one begins.
@@ -539,6 +759,17 @@ Port                                 Dir    Width   Function
 ``clk_sdram``, ``rst_sdram``         in     1
 ``sdram_reinit``                     out    4       ``clk_sdram`` pulses
 ``sdram_ready``                      in     4       sdram levels, synchronized inside
+``clk_usb``                          in     1       source clock of the usb snapshot
+``usb_train_status``                 in     32      usb domain
+``usb_pass_map``                     in     21      usb domain
+``sdram_train_state``                in     3       sdram domain
+``sdram_train_run``                  in     5       sdram domain
+``sdram_pass_map0..3``               in     20      sdram domain
+``capture_request``,                 in     1       handshake of PLL A's controller,
+``capture_acknowledge``                             synchronized inside
+``capture_offset``                   in     8       ``ref`` domain
+``capture_trained``                  in     1       ``ref`` domain
+``capture_trained_offset``           in     8       ``ref`` domain
 ``snap_req``                         out    1       bus pulse to ``perf_counters``
 ``snap_done``                        in     1       bus pulse from ``perf_counters``
 ``counter_channel``                  out    2
@@ -592,7 +823,9 @@ Receive timeout     ``FRAME_CUT``, back to ``HUNT``             immediately
 After a stopped clock or an unlock the session stays closed, so the host has
 to send a ``SESSION`` frame before anything else is accepted. A reset of the
 usb domain on its own (``fifo_arst`` high without ``link_lost``) ends the frame in
-progress in both directions in the same way but leaves the session open. When the link is
+progress in both directions in the same way but leaves the session open. The
+bridge is trained again after every one of them, so the host sends the
+preamble before its next ``SESSION`` frame. When the link is
 lost in a frame, the dispatcher stops reading at once. States that hold a
 handshake finish it first (a bus access, an aux entry), and a read-back still
 takes all its returned words. ``link_abort`` is the engine-domain OR of the

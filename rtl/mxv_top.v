@@ -100,9 +100,6 @@ module mxv_top #(
     wire       usb_phase_trained;
     wire [7:0] usb_phase_trained_offset;
 
-    assign usb_phase_request = 1'b0;
-    assign usb_phase_request_offset = 8'd0;
-    assign usb_phase_request_commit = 1'b0;
 
     clk_rst clocks (
         .clk_osc(clk_osc), .usb_clk(usb_clk), .rst_n(rst_n),
@@ -499,9 +496,13 @@ module mxv_top #(
     wire        bus_req, bus_we, bus_ack;
     wire [15:0] bus_addr;
     wire [31:0] bus_wdata, bus_rdata;
+    wire [31:0] usb_train_status;
+    wire [20:0] usb_pass_map;
+    wire [2:0]  host_err_channel;
 
     host_if #(.IMAGE_VERSION({GOLDEN[0], RELEASE})) host (
-        .clk_usb(clk_usb), .rst_usb(rst_usb), .clk_engine(clk_engine), .rst_engine(rst_engine_host),
+        .clk_usb(clk_usb), .rst_usb(rst_usb), .usb_clock_lost(!lock_c), .clk_engine(clk_engine),
+        .rst_engine(rst_engine_host),
         .fifo_arst(host_fifo_arst),
         .usb_data(usb_data), .usb_be(usb_be), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
         .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),
@@ -514,7 +515,7 @@ module mxv_top #(
         .sreg_en(sreg_en), .sreg_we(sreg_we), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata),
         .sreg_rdata(sreg_rdata),
         .session_abort(session_abort), .session_open(session_open),
-        .host_err_valid(host_err_valid), .host_err_code(host_err_code),
+        .host_err_valid(host_err_valid), .host_err_code(host_err_code), .host_err_channel(host_err_channel),
         .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data), .res_last(res_last),
         .res_len(res_len), .res_top1(res_top1),
         .top1_alloc(top1_alloc), .top1_alloc_entry(top1_alloc_entry), .top1_alloc_mask(top1_alloc_mask),
@@ -522,6 +523,12 @@ module mxv_top #(
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_type(evt_type), .evt_len(evt_len),
         .evt_data0(evt_data0), .evt_data1(evt_data1), .evt_data2(evt_data2), .evt_data3(evt_data3),
         .link_lost(link_lost), .link_abort(link_abort), .tx_lost(tx_lost),
+        .usb_phase_request(usb_phase_request), .usb_phase_request_offset(usb_phase_request_offset),
+        .usb_phase_request_commit(usb_phase_request_commit), .usb_phase_acknowledge(usb_phase_acknowledge),
+        .usb_phase_offset(usb_phase_offset), .usb_phase_trained(usb_phase_trained),
+        .usb_phase_trained_offset(usb_phase_trained_offset),
+        .usb_train_status(usb_train_status), .usb_pass_map(usb_pass_map),
+        .sdram_train_failed(sdram_train_failed),
         .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ack(bus_ack), .bus_rdata(bus_rdata)
     );
@@ -550,6 +557,13 @@ module mxv_top #(
         .session_open(session_open), .link_timeout(link_timeout),
         .clk_sdram(clk_sdram), .rst_sdram(rst_sdram), .sdram_reinit(sdram_reinit),
         .sdram_ready(sdram_ready),
+        .clk_usb(clk_usb), .usb_train_status(usb_train_status), .usb_pass_map(usb_pass_map),
+        .sdram_train_state(sdram_train_state), .sdram_train_run(sdram_train_run),
+        .sdram_pass_map0(sdram_pass_map0), .sdram_pass_map1(sdram_pass_map1),
+        .sdram_pass_map2(sdram_pass_map2), .sdram_pass_map3(sdram_pass_map3),
+        .capture_request(capture_request), .capture_acknowledge(capture_acknowledge),
+        .capture_offset(capture_offset), .capture_trained(capture_trained),
+        .capture_trained_offset(capture_trained_offset),
         .snap_req(snap_req), .snap_done(snap_done), .counter_channel(counter_channel),
         .counter_category(counter_category), .counter_data(counter_data),
         .flash_req(flash_req), .flash_we(flash_we), .flash_addr(flash_addr), .flash_wdata(flash_wdata),

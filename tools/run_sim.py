@@ -539,6 +539,21 @@ VARIANTS.update({name: FLASH_PHASE_VARIANTS[name] for name in ("flash_reset_phas
                                                                "flash_reset_phase_09", "flash_reset_phase_12")})
 NEGATIVE.append(("unit", "boot_ctrl_golden", ["+negative_split"],
                  r"chip select and clock changed at the same bus clock edge"))
+# a usb domain reset asserted at 16 phases of the 10 ns bridge clock while the card reads, then a new
+# session with its training and the case again. CI runs four, make full all 16 in reset_phase_sweep.
+USB_PHASE_STEPS = 16
+USB_PHASE_VARIANTS = {
+    f"usb_reset_phase_{step:02d}": ("smoke", ["+disturb_op=9", "+disturb_at_frames=1",
+                                             f"+usb_reset_phase_ns={step * 10.0 / USB_PHASE_STEPS:.3f}"])
+    for step in range(USB_PHASE_STEPS)}
+PHASE_VARIANTS.update(USB_PHASE_VARIANTS)
+VARIANTS.update({name: USB_PHASE_VARIANTS[name] for name in ("usb_reset_phase_00", "usb_reset_phase_05",
+                                                             "usb_reset_phase_10", "usb_reset_phase_13")})
+
+# the bridge pins through a usb domain reset: strobes preset at the assertion, as the release 2.0 pin
+# registers could set them, must be reported by the bridge model
+NEGATIVE.append(("top", "usb_reset_phase_06", ["+plant_async_pins"], r"(usb_rd_n|usb_oe_n) changed .* not at one"))
+NEGATIVE.append(("unit", "bridge_model", ["+skip_preamble_word"], r"ERROR training window -3 to \+5"))
 
 
 # sweep cases: with +sweep_report the sequencer and the result merge count the events that met each cycle

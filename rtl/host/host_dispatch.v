@@ -60,13 +60,17 @@ module host_dispatch #(
     output reg  [31:0]  tx_timeout,
 
     output reg          host_err_valid,
-    output reg  [7:0]   host_err_code
+    output reg  [7:0]   host_err_code,
+    output reg  [2:0]   host_err_channel,
+
+    input  wire         sdram_train_failed
 );
 
     localparam SYNC_WORD   = 32'h5AA5C33C;
     localparam DESIGN_ID   = 32'h4D585634;
     localparam UNMAPPED    = 32'hDEADBEEF;
-    localparam LAST_WORD   = 26'h1FFFFFF;
+    // the top 64 words of each channel hold the training pattern
+    localparam LAST_WORD   = 26'h1FFFFBF;
 
     localparam T_SESSION   = 8'h01;
     localparam T_REG_WRITE = 8'h02;
@@ -84,6 +88,11 @@ module host_dispatch #(
     localparam E_BAD_FRAME  = 8'h10;
     localparam E_FRAME_CUT  = 8'h11;
     localparam E_BATCH_BUSY = 8'h12;
+    localparam E_NOT_TRAINED = 8'h13;
+    localparam NO_CHANNEL   = 3'd7;
+
+    localparam USB_TRAIN   = 16'h1006;
+    localparam SDRAM_TRAIN = 16'h1008;
 
     localparam OP_WRITE     = 4'd1;
     localparam OP_READ_HOST = 4'd2;
@@ -112,6 +121,8 @@ module host_dispatch #(
     localparam S_ABORT_FALL  = 5'd17;
     localparam S_STATUS      = 5'd18;
     localparam S_STATUS_TAKE = 5'd19;
+    localparam S_TRAIN_START = 5'd20;
+    localparam S_TRAIN_WAIT  = 5'd21;
 
     (* fsm_encoding = "one-hot" *) reg [4:0] state;
     reg  [7:0]  frame_type;
@@ -265,8 +276,11 @@ module host_dispatch #(
     reg  [15:0] answer_len;
     reg  [31:0] answer_word0;
     reg  [31:0] answer_word1;
+    reg  [31:0] answer_word2;
     reg  [15:0] answer_index;
     reg         answer_second;
+    reg         answer_third;
+    reg  [31:0] session_training;
     reg         answer_final;
 
     reg  [1:0]  free_pending;
@@ -311,6 +325,7 @@ module host_dispatch #(
     assign ans_len   = free_active ? 16'd2 : answer_len;
     assign ans_data  = free_active ? (free_index ? {24'd0, free_seq[free_buffer]} : {31'd0, free_buffer})
                      : read_body ? ret_word
+                     : answer_third ? answer_word2
                      : answer_second ? answer_word1 : answer_word0;
     assign ans_last  = free_active ? free_index : answer_final;
 
@@ -354,14 +369,17 @@ module host_dispatch #(
     end
 
     // every answer starts here
-    task start_answer(input [7:0] kind, input [15:0] length, input [31:0] first, input [31:0] second);
+    task start_answer(input [7:0] kind, input [15:0] length, input [31:0] first, input [31:0] second,
+                      input [31:0] third);
         begin
             answer_type   <= kind;
             answer_len    <= length;
             answer_word0  <= first;
             answer_word1  <= second;
+            answer_word2  <= third;
             answer_index  <= 16'd0;
             answer_second <= 1'b0;
+            answer_third  <= 1'b0;
             answer_final  <= length == 16'd1;
             main_answer   <= 1'b1;
             read_body     <= 1'b0;
@@ -371,6 +389,7 @@ module host_dispatch #(
     // frame parser
     reg       report;
     reg [7:0] report_code;
+    reg [2:0] report_channel;
 
     always @(posedge clk)
         if (rst) begin
@@ -417,11 +436,16 @@ module host_dispatch #(
             check_delay    <= 3'd0;
             report         <= 1'b0;
             report_code    <= 8'd0;
+            report_channel <= NO_CHANNEL;
+            answer_word2   <= 32'd0;
+            answer_third   <= 1'b0;
+            session_training <= 32'd0;
         end else begin
             session_start <= 1'b0;
             session_abort <= 1'b0;
             sreg_en       <= 1'b0;
             report        <= 1'b0;
+            report_channel <= NO_CHANNEL;
 
             if (link_cut)
                 cut_pending <= 1'b1;
@@ -455,7 +479,9 @@ module host_dispatch #(
                         check_delay    <= 3'd4;
                         if (word[31:24] == T_SESSION) begin
                             if (word[15:0] == 16'd0) begin
-                                state <= S_SESSION;
+                                bus_we   <= 1'b0;
+                                bus_addr <= USB_TRAIN;
+                                state    <= S_TRAIN_START;
                             end else begin
                                 report      <= session_open;
                                 report_code <= E_BAD_FRAME;
@@ -517,7 +543,12 @@ module host_dispatch #(
                             T_REG_WRITE, T_REG_READ:
                                 state <= S_REG;
                             T_LOAD:
-                                if (load_ok) begin
+                                if (load_ok && sdram_train_failed) begin
+                                    report         <= 1'b1;
+                                    report_code    <= E_NOT_TRAINED;
+                                    report_channel <= {1'b0, channel};
+                                    state          <= S_SKIP;
+                                end else if (load_ok) begin
                                     state <= S_LOAD;
                                 end else begin
                                     report      <= 1'b1;
@@ -525,7 +556,12 @@ module host_dispatch #(
                                     state       <= S_SKIP;
                                 end
                             T_READBACK:
-                                if (read_ok) begin
+                                if (read_ok && sdram_train_failed) begin
+                                    report         <= 1'b1;
+                                    report_code    <= E_NOT_TRAINED;
+                                    report_channel <= {1'b0, channel};
+                                    state          <= S_SKIP;
+                                end else if (read_ok) begin
                                     state <= S_READ_CMD;
                                 end else begin
                                     report      <= 1'b1;
@@ -570,7 +606,7 @@ module host_dispatch #(
                             tx_timeout <= word1;
                         state <= S_HUNT;
                     end else begin
-                        start_answer(A_REG_DATA, 16'd2, {16'd0, reg_address}, local_reg ? local_rdata : UNMAPPED);
+                        start_answer(A_REG_DATA, 16'd2, {16'd0, reg_address}, local_reg ? local_rdata : UNMAPPED, 32'd0);
                         state <= S_ANSWER;
                     end
 
@@ -581,7 +617,7 @@ module host_dispatch #(
                     if (sreg_we) begin
                         state <= S_HUNT;
                     end else begin
-                        start_answer(A_REG_DATA, 16'd2, {16'd0, reg_address}, sreg_rdata);
+                        start_answer(A_REG_DATA, 16'd2, {16'd0, reg_address}, sreg_rdata, 32'd0);
                         state <= S_ANSWER;
                     end
 
@@ -599,7 +635,7 @@ module host_dispatch #(
                         if (bus_we) begin
                             state <= S_HUNT;
                         end else begin
-                            start_answer(A_REG_DATA, 16'd2, {16'd0, bus_addr}, bus_rdata);
+                            start_answer(A_REG_DATA, 16'd2, {16'd0, bus_addr}, bus_rdata, 32'd0);
                             state <= S_ANSWER;
                         end
                     end
@@ -613,7 +649,7 @@ module host_dispatch #(
 
                 S_READ_CMD:
                     if (cmd_free) begin
-                        start_answer(A_READ_DATA, word2[15:0] + 16'd2, word0, word1);
+                        start_answer(A_READ_DATA, word2[15:0] + 16'd2, word0, word1, 32'd0);
                         state <= S_READ_DATA;
                     end
 
@@ -644,7 +680,7 @@ module host_dispatch #(
                         if (batch_dropped || abort) begin
                             state <= S_HUNT;
                         end else begin
-                            start_answer(A_BATCH_ACK, 16'd1, word0, 32'd0);
+                            start_answer(A_BATCH_ACK, 16'd1, word0, 32'd0, 32'd0);
                             state <= S_ANSWER;
                         end
                     end
@@ -654,10 +690,34 @@ module host_dispatch #(
                     if (answer_take) begin
                         answer_index  <= answer_index + 1'b1;
                         answer_second <= 1'b1;
+                        answer_third  <= answer_second;
                         answer_final  <= answer_index + 16'd2 == answer_len;
                         if (ans_last) begin
                             main_answer <= 1'b0;
                             state       <= S_HUNT;
+                        end
+                    end
+
+                // the training words are read from the register bus ahead of the abort, so the
+                // session opens as soon after the abort as before
+                S_TRAIN_START:
+                    if (!bus_ack) begin
+                        bus_req <= 1'b1;
+                        state   <= S_TRAIN_WAIT;
+                    end
+
+                S_TRAIN_WAIT:
+                    if (bus_ack) begin
+                        bus_req <= 1'b0;
+                        if (stop_read) begin
+                            state <= S_HUNT;
+                        end else if (bus_addr == USB_TRAIN) begin
+                            session_training[15:0] <= {5'd0, bus_rdata[10:0]};
+                            bus_addr               <= SDRAM_TRAIN;
+                            state                  <= S_TRAIN_START;
+                        end else begin
+                            session_training[31:16] <= {5'd0, bus_rdata[10:0]};
+                            state                   <= S_SESSION;
                         end
                     end
 
@@ -687,7 +747,7 @@ module host_dispatch #(
                 S_STATUS_TAKE: begin
                     session      <= frame_session;
                     session_open <= 1'b1;
-                    start_answer(A_SESSION_ACK, 16'd2, DESIGN_ID, sreg_rdata);
+                    start_answer(A_SESSION_ACK, 16'd3, DESIGN_ID, sreg_rdata, session_training);
                     state <= S_ANSWER;
                 end
 
@@ -790,11 +850,13 @@ module host_dispatch #(
     // host events
     always @(posedge clk)
         if (rst) begin
-            host_err_valid <= 1'b0;
-            host_err_code  <= 8'd0;
+            host_err_valid   <= 1'b0;
+            host_err_code    <= 8'd0;
+            host_err_channel <= NO_CHANNEL;
         end else begin
-            host_err_valid <= report && session_open;
-            host_err_code  <= report_code;
+            host_err_valid   <= report && session_open;
+            host_err_code    <= report_code;
+            host_err_channel <= report_channel;
         end
 
 endmodule

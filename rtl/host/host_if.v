@@ -3,6 +3,7 @@ module host_if #(
 ) (
     input  wire         clk_usb,
     input  wire         rst_usb,
+    input  wire         usb_clock_lost,
     input  wire         clk_engine,
     input  wire         rst_engine,
     input  wire         fifo_arst,
@@ -47,6 +48,7 @@ module host_if #(
     output wire         session_open,
     output wire         host_err_valid,
     output wire [7:0]   host_err_code,
+    output wire [2:0]   host_err_channel,
 
     input  wire [3:0]   res_valid,
     output wire [3:0]   res_ready,
@@ -74,6 +76,17 @@ module host_if #(
     output wire         link_abort,
     output wire         tx_lost,
 
+    output wire         usb_phase_request,
+    output wire [7:0]   usb_phase_request_offset,
+    output wire         usb_phase_request_commit,
+    input  wire         usb_phase_acknowledge,
+    input  wire [7:0]   usb_phase_offset,
+    input  wire         usb_phase_trained,
+    input  wire [7:0]   usb_phase_trained_offset,
+    output wire [31:0]  usb_train_status,
+    output wire [20:0]  usb_pass_map,
+    input  wire         sdram_train_failed,
+
     output wire         bus_req,
     output wire         bus_we,
     output wire [15:0]  bus_addr,
@@ -99,6 +112,8 @@ module host_if #(
     assign usb_siwu_n = 1'b1;
 
     // bridge side
+    wire        bridge_rx_valid;
+    wire [31:0] bridge_rx_data;
     wire        rx_wr_en;
     wire [31:0] rx_wr_data;
     wire [9:0]  rx_wr_free;
@@ -111,6 +126,7 @@ module host_if #(
     usb_fifo_if bridge (
         .clk          (clk_usb),
         .rst          (rst_usb),
+        .clock_lost   (usb_clock_lost),
         .pin_data_in  (usb_data),
         .pin_data_out (pin_data_out),
         .pin_data_oe  (pin_data_oe),
@@ -119,8 +135,8 @@ module host_if #(
         .pin_rd_n     (usb_rd_n),
         .pin_wr_n     (usb_wr_n),
         .pin_oe_n     (usb_oe_n),
-        .rx_wr_en     (rx_wr_en),
-        .rx_wr_data   (rx_wr_data),
+        .rx_wr_en     (bridge_rx_valid),
+        .rx_wr_data   (bridge_rx_data),
         .rx_wr_free   (rx_wr_free),
         .tx_rd_en     (tx_rd_en),
         .tx_rd_data   (tx_rd_data),
@@ -128,6 +144,41 @@ module host_if #(
         .drain_req    (drain_req),
         .drain_ack    (drain_ack)
     );
+
+    // training, between the bridge and the receive fifo
+    wire       tx_lost_usb;
+    wire [2:0] train_state;
+    wire [4:0] train_run;
+    wire [7:0] train_offset;
+    wire       train_trained;
+    wire [7:0] train_trained_offset;
+
+    sync_bits tx_lost_sync (.clk(clk_usb), .rst(rst_usb), .in(tx_lost), .out(tx_lost_usb));
+
+    usb_train trainer (
+        .clk                  (clk_usb),
+        .rst                  (rst_usb),
+        .in_valid             (bridge_rx_valid),
+        .in_data              (bridge_rx_data),
+        .out_valid            (rx_wr_en),
+        .out_data             (rx_wr_data),
+        .retrain              (tx_lost_usb),
+        .request              (usb_phase_request),
+        .request_offset       (usb_phase_request_offset),
+        .request_commit       (usb_phase_request_commit),
+        .acknowledge          (usb_phase_acknowledge),
+        .phase_offset         (usb_phase_offset),
+        .phase_trained        (usb_phase_trained),
+        .phase_trained_offset (usb_phase_trained_offset),
+        .state                (train_state),
+        .widest_run           (train_run),
+        .pass_map             (usb_pass_map),
+        .offset               (train_offset),
+        .trained              (train_trained),
+        .trained_offset       (train_trained_offset)
+    );
+
+    assign usb_train_status = {train_trained_offset, train_trained, 2'd0, train_run, 5'd0, train_state, train_offset};
 
     // fifos
     wire        rx_rd_en;
@@ -172,7 +223,11 @@ module host_if #(
 
     wire fifo_reset_engine;
 
+    wire train_failed_engine;
+
     sync_bits link_sync (.clk(clk_engine), .rst(rst_engine), .in(link_lost), .out(link_lost_engine));
+    sync_bits train_failed_sync (.clk(clk_engine), .rst(rst_engine), .in(sdram_train_failed),
+                                 .out(train_failed_engine));
     sync_bits ack_sync  (.clk(clk_engine), .rst(rst_engine), .in(bus_ack),   .out(bus_ack_engine));
 
     // fifo_arst asserts asynchronously, so it is turned into a level and synchronized again
@@ -240,7 +295,9 @@ module host_if #(
         .session_abort  (session_abort),
         .tx_timeout     (tx_timeout),
         .host_err_valid (host_err_valid),
-        .host_err_code  (host_err_code)
+        .host_err_code  (host_err_code),
+        .host_err_channel (host_err_channel),
+        .sdram_train_failed (train_failed_engine)
     );
 
     result_merge merge (

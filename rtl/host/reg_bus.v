@@ -22,6 +22,23 @@ module reg_bus #(
     output wire [3:0]  sdram_reinit,
     input  wire [3:0]  sdram_ready,
 
+    input  wire        clk_usb,
+    input  wire [31:0] usb_train_status,
+    input  wire [20:0] usb_pass_map,
+
+    input  wire [2:0]  sdram_train_state,
+    input  wire [4:0]  sdram_train_run,
+    input  wire [19:0] sdram_pass_map0,
+    input  wire [19:0] sdram_pass_map1,
+    input  wire [19:0] sdram_pass_map2,
+    input  wire [19:0] sdram_pass_map3,
+
+    input  wire        capture_request,
+    input  wire        capture_acknowledge,
+    input  wire [7:0]  capture_offset,
+    input  wire        capture_trained,
+    input  wire [7:0]  capture_trained_offset,
+
     output reg         snap_req,
     input  wire        snap_done,
     output wire [1:0]  counter_channel,
@@ -45,6 +62,8 @@ module reg_bus #(
 
     localparam BUS_ID   = 32'h42555331;
     localparam UNMAPPED = 32'hDEADBEEF;
+
+    localparam TRAINED = 3'd2;
 
     localparam S_IDLE   = 3'd0;
     localparam S_DECODE = 3'd1;
@@ -76,6 +95,46 @@ module reg_bus #(
             );
         end
     endgenerate
+
+    // training status
+    wire [52:0] usb_snapshot;
+    wire [87:0] sdram_snapshot;
+
+    status_snapshot #(.WIDTH(53)) usb_status (
+        .src_clk   (clk_usb),
+        .src_value ({usb_pass_map, usb_train_status}),
+        .dst_clk   (clk),
+        .dst_value (usb_snapshot)
+    );
+
+    status_snapshot #(.WIDTH(88)) sdram_status (
+        .src_clk   (clk_sdram),
+        .src_value ({sdram_pass_map3, sdram_pass_map2, sdram_pass_map1, sdram_pass_map0,
+                     sdram_train_run, sdram_train_state}),
+        .dst_clk   (clk),
+        .dst_value (sdram_snapshot)
+    );
+
+    wire [2:0] sdram_state_bus = sdram_snapshot[2:0];
+    wire [4:0] sdram_run_bus   = sdram_snapshot[7:3];
+
+    // PLL A's controller moves only on a request of the SDRAM trainer, or in a relock that holds
+    // this domain in reset, so its offsets are taken only once the training has ended and the
+    // handshake is idle
+    wire [1:0] capture_handshake;
+    reg  [16:0] capture_bus;
+
+    sync_bits #(.WIDTH(2)) capture_sync (
+        .clk(clk), .rst(rst), .in({capture_request, capture_acknowledge}), .out(capture_handshake));
+
+    initial capture_bus = 17'd0;
+
+    always @(posedge clk)
+        if (!rst && sdram_state_bus >= TRAINED && capture_handshake == 2'b00)
+            capture_bus <= {capture_trained_offset, capture_trained, capture_offset};
+
+    wire [31:0] sdram_train_word = {capture_bus[16:9], capture_bus[8], 2'd0, sdram_run_bus, 5'd0,
+                                    sdram_state_bus, capture_bus[7:0]};
 
     // the engine holds address and data stable from its request until it sees the acknowledge,
     // so they are taken here without their own synchronizers.
@@ -154,7 +213,21 @@ module reg_bus #(
                                 reinit_bus <= wdata[3:0];
                         end
                         16'h1005:
-                            bus_rdata <= {28'd0, ready_bus};
+                            bus_rdata <= {28'd0, ready_bus & {4{sdram_state_bus == TRAINED}}};
+                        16'h1006:
+                            bus_rdata <= usb_snapshot[31:0];
+                        16'h1007:
+                            bus_rdata <= {11'd0, usb_snapshot[52:32]};
+                        16'h1008:
+                            bus_rdata <= sdram_train_word;
+                        16'h100C:
+                            bus_rdata <= {12'd0, sdram_snapshot[27:8]};
+                        16'h100D:
+                            bus_rdata <= {12'd0, sdram_snapshot[47:28]};
+                        16'h100E:
+                            bus_rdata <= {12'd0, sdram_snapshot[67:48]};
+                        16'h100F:
+                            bus_rdata <= {12'd0, sdram_snapshot[87:68]};
                         16'h1010:
                             if (write) begin
                                 snap_req <= 1'b1;
@@ -206,6 +279,48 @@ module reg_bus #(
                         state   <= S_IDLE;
                     end
             endcase
+        end
+
+endmodule
+
+module status_snapshot #(
+    parameter WIDTH = 8
+) (
+    input  wire             src_clk,
+    input  wire [WIDTH-1:0] src_value,
+    input  wire             dst_clk,
+    output reg  [WIDTH-1:0] dst_value
+);
+
+    // a copy moves only after the other side has taken the one before, so held is stable while the
+    // destination reads it. neither side has a reset, so a reset of one domain can neither tear a
+    // copy nor leave the register bus without the latest status.
+    reg  [WIDTH-1:0] held;
+    reg              flag;
+    reg              seen;
+    wire             seen_src;
+    wire             flag_dst;
+
+    initial begin
+        held      = {WIDTH{1'b0}};
+        flag      = 1'b0;
+        seen      = 1'b0;
+        dst_value = {WIDTH{1'b0}};
+    end
+
+    sync_bits seen_sync (.clk(src_clk), .rst(1'b0), .in(seen), .out(seen_src));
+    sync_bits flag_sync (.clk(dst_clk), .rst(1'b0), .in(flag), .out(flag_dst));
+
+    always @(posedge src_clk)
+        if (seen_src == flag && src_value != held) begin
+            held <= src_value;
+            flag <= !flag;
+        end
+
+    always @(posedge dst_clk)
+        if (flag_dst != seen) begin
+            dst_value <= held;
+            seen      <= flag_dst;
         end
 
 endmodule

@@ -4,6 +4,7 @@ module usb_fifo_if #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        clock_lost,
 
     input  wire [31:0] pin_data_in,
     output wire [31:0] pin_data_out,
@@ -54,14 +55,10 @@ module usb_fifo_if #(
     reg rd_n_pin;
     reg wr_n_pin;
 
-    always @(posedge clk)
-        if (rst) begin
-            rd_n_pin <= 1'b1;
-            wr_n_pin <= 1'b1;
-        end else begin
-            rd_n_pin <= !rd_active;
-            wr_n_pin <= !wr_active;
-        end
+    always @(posedge clk) begin
+        rd_n_pin <= !rd_active;
+        wr_n_pin <= !wr_active;
+    end
 
     wire drain;
     sync_bits drain_sync (.clk(clk), .rst(rst), .in(drain_req), .out(drain));
@@ -177,25 +174,36 @@ module usb_fifo_if #(
             state     <= S_IDLE;
             burst     <= 9'd0;
             last_read <= 1'b0;
-            rd_n_q    <= 1'b1;
-            wr_n_q    <= 1'b1;
-            oe_n_q    <= 1'b1;
-            pin_data_oe <= 1'b0;
-            rd_active <= 1'b0;
-            wr_active <= 1'b0;
-            oe_active <= 1'b0;
         end else begin
             state     <= state_next;
             burst     <= (state == S_IDLE) ? 9'd0 : burst_end ? burst : burst + 1'b1;
             last_read <= last_read_next;
-            rd_n_q    <= rd_n_next;
-            wr_n_q    <= wr_n_next;
-            oe_n_q    <= oe_n_next;
-            pin_data_oe <= drive_next;
-            rd_active <= !rd_n_next;
-            wr_active <= !wr_n_next;
-            oe_active <= !oe_n_next;
         end
+
+    // pins through a reset
+    // rst asserts between edges, so the strobe and enable registers have no reset of their own and
+    // take it from pins_reset. that one register samples rst on the falling edge, so every pin goes
+    // idle together at the next rising edge, no later than the rest of the domain. PLL C out of lock
+    // sets it at once, because clk_usb may have stopped and come back with a rising edge first.
+    /* verilator lint_off PROCASSINIT */
+    reg pins_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(negedge clk or posedge clock_lost)
+        if (clock_lost)
+            pins_reset <= 1'b1;
+        else
+            pins_reset <= rst;
+
+    always @(posedge clk) begin
+        rd_n_q      <= pins_reset || rd_n_next;
+        wr_n_q      <= pins_reset || wr_n_next;
+        oe_n_q      <= pins_reset || oe_n_next;
+        pin_data_oe <= !pins_reset && drive_next;
+        rd_active   <= !(pins_reset || rd_n_next);
+        wr_active   <= !(pins_reset || wr_n_next);
+        oe_active   <= !(pins_reset || oe_n_next);
+    end
 
     // the data register loads every cycle with no enable, so it can share the pin's iologic with
     // the input register.

@@ -39,10 +39,16 @@ module bridge_model #(
     // settings
     real    period = 10.0;
     real    t_co = 3.0;
+    real    tco_min = 2.5;
+    real    tco_max = 4.5;
+    real    flight = 0.35;
+    integer window_zero = 0;
+    integer fourstate = 0;
     real    wait_limit = 2000000.0;
     real    settle = 2000.0;
     integer corrupt_at = -1;
     integer trace = 0;
+    reg     link_acked = 1'b0;
     integer given;
     integer period_ps;
     string  case_dir;
@@ -50,7 +56,15 @@ module bridge_model #(
     initial begin
         case_dir = "";
         given = $value$plusargs("case=%s", case_dir);
-        given = $value$plusargs("bridge_tco_ns=%f", t_co);
+        given = $value$plusargs("bridge_tco_min_ns=%f", tco_min);
+        given = $value$plusargs("bridge_tco_max_ns=%f", tco_max);
+        given = $value$plusargs("bridge_flight_ns=%f", flight);
+        if (!$value$plusargs("bridge_tco_ns=%f", t_co) && (t_co < tco_min || t_co > tco_max))
+            t_co = (tco_min + tco_max) / 2.0;
+        if ($test$plusargs("bridge_window_zero"))
+            window_zero = 1;
+        if ($test$plusargs("fourstate"))
+            fourstate = 1;
         given = $value$plusargs("wait_limit_ns=%f", wait_limit);
         given = $value$plusargs("settle_ns=%f", settle);
         given = $value$plusargs("corrupt_expect=%d", corrupt_at);
@@ -112,11 +126,113 @@ module bridge_model #(
 
     initial given = $value$plusargs("bridge_tx_release=%d", tx_release);
 
+    // the bridge's own outputs change t_co after its clock edge, and the card's input registers see
+    // them through the views below
     reg [31:0] data_out = 32'h0;
+    reg        rxf_state = 1'b1;
+    reg        txe_state = 1'b1;
+    reg [31:0] data_view = 32'h0;
     wire       bridge_drives = !usb_oe_n && usb_rst_n === 1'b1;
 
-    assign usb_data = bridge_drives ? data_out : 32'hzzzz_zzzz;
+    assign usb_data = bridge_drives ? data_view : 32'hzzzz_zzzz;
     assign usb_be   = bridge_drives ? 4'hF : 4'hz;
+
+    // card input register: buffer 0.921 to 0.970 ns, setup 0.317 ns and hold 0.258 ns, the timing
+    // database figures of the bridge budget. a word launched at an edge is unknown to a register that
+    // samples from window_open to window_close after that edge, and valid until the next one opens.
+    real window_open;
+    real window_close;
+
+    initial begin
+        #0;
+        window_open = tco_min + flight + 0.921 - 0.258;
+        window_close = tco_max + flight + 0.970 + 0.317;
+        if (t_co < tco_min || t_co > tco_max || window_close - window_open >= period) begin
+            failed = failed + 1;
+            $display("ERROR bridge figures: tCO %0.3f ns outside %0.3f to %0.3f ns, or no valid window", t_co,
+                     tco_min, tco_max);
+        end
+        $display("bridge: tCO %0.3f to %0.3f ns, flight %0.3f ns, inputs unknown %0.3f to %0.3f ns after the bridge edge%0s",
+                 tco_min, tco_max, flight, window_open, window_close, window_zero ? ", every word corrupt" : "");
+    end
+
+    function [31:0] corrupt(input [31:0] word);
+        corrupt = fourstate ? 32'hxxxx_xxxx : ~word;
+    endfunction
+
+    // a flag that does not change stays valid, one that changes is seen at its old value.
+    // bridge_window_zero corrupts the data of every word but leaves the flags valid.
+    task automatic present(input [31:0] word, input reg rxf, input reg txe);
+        begin
+            #(window_open);
+            data_view = corrupt(word);
+            if (rxf !== usb_rxf_n)
+                usb_rxf_n = fourstate ? 1'bx : !rxf;
+            if (txe !== usb_txe_n)
+                usb_txe_n = fourstate ? 1'bx : !txe;
+            #(window_close - window_open);
+            if (!window_zero)
+                data_view = word;
+            usb_rxf_n = rxf;
+            usb_txe_n = txe;
+        end
+    endtask
+
+    // the bridge samples the card's outputs after their clock to output (2.837 to 3.211 ns in the
+    // bridge budget) and the flight, so a card edge close to the bridge edge still lands a cycle later
+    localparam real CARD_TCO = 3.0;
+
+    reg        rd_n_seen = 1'b1;
+    reg        wr_n_seen = 1'b1;
+    reg        oe_n_seen = 1'b1;
+    reg [31:0] data_seen = 32'h0;
+    reg [3:0]  be_seen = 4'h0;
+
+    always @(usb_rd_n) rd_n_seen <= #(CARD_TCO + flight) usb_rd_n;
+    always @(usb_wr_n) wr_n_seen <= #(CARD_TCO + flight) usb_wr_n;
+    always @(usb_oe_n) oe_n_seen <= #(CARD_TCO + flight) usb_oe_n;
+    always @(usb_data) data_seen <= #(CARD_TCO + flight) usb_data;
+    always @(usb_be) be_seen <= #(CARD_TCO + flight) usb_be;
+
+    // the card's pins change only at its clock edges, also through a reset
+    real    card_edge = -1.0;
+    integer pin_changes = 0;
+
+    always @(posedge dut.clk_usb)
+        card_edge = $realtime;
+
+    task pin_change(input [8*16-1:0] pin);
+        if (card_edge >= 0.0 && $realtime != card_edge) begin
+            pin_changes = pin_changes + 1;
+            protocol_errors = protocol_errors + 1;
+            if (pin_changes <= 5)
+                $display("ERROR bridge at %0t: %0s changed %0.3f ns after a clk_usb edge, not at one", $time, pin,
+                         $realtime - card_edge);
+        end
+    endtask
+
+    always @(usb_rd_n) pin_change("usb_rd_n");
+    always @(usb_wr_n) pin_change("usb_wr_n");
+    always @(usb_oe_n) pin_change("usb_oe_n");
+
+    always @(usb_data)
+        if (!bridge_drives && usb_oe_n !== 1'b0)
+            pin_change("usb_data");
+
+    // +plant_async_pins presets the strobes at the moment the usb domain reset is asserted, as the
+    // release 2.0 reset of the pin registers could, so the check above must report it
+    initial
+        if ($test$plusargs("plant_async_pins")) begin
+            wait (disturbed && usb_side_reset === 1'b0);
+            while (!(usb_side_reset === 1'b1 && usb_oe_n === 1'b0))
+                @(usb_side_reset or usb_oe_n);
+            force usb_rd_n = 1'b1;
+            force usb_oe_n = 1'b1;
+            $display("negative test: usb_rd_n and usb_oe_n preset at the usb reset assertion, at %0t", $time);
+            wait (usb_side_reset === 1'b0);
+            release usb_rd_n;
+            release usb_oe_n;
+        end
 
     task protocol_error(input [8*64-1:0] text);
         begin
@@ -134,16 +250,16 @@ module bridge_model #(
             rx_count = 0;
             tx_count = 0;
         end else begin
-            if (!usb_rd_n && usb_oe_n)
+            if (!rd_n_seen && oe_n_seen)
                 protocol_error("usb_rd_n low while usb_oe_n is high");
-            if (!usb_wr_n && !usb_oe_n)
+            if (!wr_n_seen && !oe_n_seen)
                 protocol_error("usb_wr_n and usb_oe_n low together");
 `ifndef VERILATOR
-            if (bridge_drives && usb_data !== data_out)
+            if (bridge_drives && !fourstate && usb_data !== data_view)
                 protocol_error("card drives usb_data while usb_oe_n is low");
 `endif
 
-            if (!usb_rd_n && !usb_oe_n && !usb_rxf_n) begin
+            if (!rd_n_seen && !oe_n_seen && !rxf_state) begin
                 if (trace)
                     $display("bridge %0t: to card %h", $time, rx_buffer[rx_head]);
                 rx_head = (rx_head + 1) % RX_DEPTH;
@@ -151,15 +267,15 @@ module bridge_model #(
                 words_sent = words_sent + 1;
             end
 
-            if (!usb_wr_n && !usb_txe_n) begin
+            if (!wr_n_seen && !txe_state) begin
                 if (trace)
-                    $display("bridge %0t: from card %h", $time, usb_data);
-                if (^usb_data === 1'bx)
+                    $display("bridge %0t: from card %h", $time, data_seen);
+                if (^data_seen === 1'bx)
                     protocol_error("usb_data is X or Z in a write");
-                if (usb_be !== 4'hF)
+                if (be_seen !== 4'hF)
                     protocol_error("usb_be is not all ones in a write");
                 if (tx_count < TX_DEPTH) begin
-                    tx_buffer[(tx_head + tx_count) % TX_DEPTH] = usb_data;
+                    tx_buffer[(tx_head + tx_count) % TX_DEPTH] = data_seen;
                     tx_count = tx_count + 1;
                 end else begin
                     protocol_error("write taken while the transmit buffer is full");
@@ -185,9 +301,12 @@ module bridge_model #(
         else if (tx_count <= TX_DEPTH - tx_release)
             tx_blocked = 1'b0;
 
-        usb_rxf_n <= #(t_co) !(usb_rst_n === 1'b1 && rx_count > 0);
-        usb_txe_n <= #(t_co) !(usb_rst_n === 1'b1 && !tx_blocked);
+        rxf_state <= #(t_co) !(usb_rst_n === 1'b1 && rx_count > 0);
+        txe_state <= #(t_co) !(usb_rst_n === 1'b1 && !tx_blocked);
         data_out  <= #(t_co) rx_buffer[rx_head];
+        fork
+            present(rx_buffer[rx_head], !(usb_rst_n === 1'b1 && rx_count > 0), !(usb_rst_n === 1'b1 && !tx_blocked));
+        join_none
     end
 
     // expected frames
@@ -328,9 +447,129 @@ module bridge_model #(
     end
 
     task lose_link;
-        if (hunt_enabled && !hunting) begin
-            hunting = 1'b1;
-            $display("bridge %0t: link lost, hunting for the sync word", $time);
+        begin
+            link_acked = 1'b0;
+            if (hunt_enabled && !hunting) begin
+                hunting = 1'b1;
+                $display("bridge %0t: link lost, hunting for the sync word", $time);
+            end
+        end
+    endtask
+
+    // host procedure
+    // without a SESSION_ACK for the link the host sends the preamble ahead of its SESSION frame, and
+    // both again after session_retry_ns. a release 2.0 host (+host_preamble=0) repeats the frame only.
+    localparam PREAMBLE_WORDS = 8192;
+    localparam real ENGINE_NS = 1000.0 / 90.0;
+
+    integer host_preamble = 1;
+    real    session_retry = 1000000.0;
+    integer preambles_sent = 0;
+    integer session_repeats = 0;
+    integer expect_bridge_state = -1;
+    integer expect_sdram_state = 2;
+    reg [31:0] tx_timeout_cycles = 32'd16777216;
+    reg [31:0] sent_history [0:2];
+    real    blocked_since = -1.0;
+
+    initial begin
+        given = $value$plusargs("host_preamble=%d", host_preamble);
+        given = $value$plusargs("session_retry_ns=%f", session_retry);
+        given = $value$plusargs("expect_bridge_state=%d", expect_bridge_state);
+        given = $value$plusargs("expect_sdram_state=%d", expect_sdram_state);
+        if (expect_bridge_state < 0)
+            expect_bridge_state = host_preamble ? 2 : 3;
+        sent_history[0] = 32'h0;
+        sent_history[1] = 32'h0;
+        sent_history[2] = 32'h0;
+    end
+
+    // a bridge reset ends the link, and so does the card's transmit timeout, which the host expects
+    // once its own buffer has been full for longer than the TX_TIMEOUT it wrote
+    always @(posedge usb_clk) begin
+        if (usb_rst_n !== 1'b1)
+            link_acked = 1'b0;
+        if (!tx_blocked) begin
+            blocked_since = -1.0;
+        end else if (blocked_since < 0.0) begin
+            blocked_since = $realtime;
+        end else if (link_acked && $realtime - blocked_since > tx_timeout_cycles * ENGINE_NS) begin
+            link_acked = 1'b0;
+            $display("bridge %0t: transmit side full for %0.0f ns, the card has ended the session", $time,
+                     $realtime - blocked_since);
+        end
+    end
+
+    function [31:0] preamble_word(input integer index);
+        reg [12:0] j;
+        begin
+            j = index[12:0] & 13'h1FFE;
+            preamble_word = {3'b101, j, 3'b010, ~j};
+            if (index % 2)
+                preamble_word = ~preamble_word;
+        end
+    endfunction
+
+    task send_word(input [31:0] word);
+        begin
+            wait (usb_rst_n === 1'b1);
+            @(negedge usb_clk);
+            while (host_word_valid)
+                @(negedge usb_clk);
+            host_word = word;
+            host_word_valid = 1'b1;
+            if (sent_history[0] === SYNC && sent_history[1][31:24] == 8'h02 && sent_history[1][15:0] == 16'd2 &&
+                sent_history[2] === 32'h0000_000C)
+                tx_timeout_cycles = word;
+            sent_history[0] = sent_history[1];
+            sent_history[1] = sent_history[2];
+            sent_history[2] = word;
+        end
+    endtask
+
+    task open_link(input [31:0] header);
+        integer index;
+        real    first;
+        real    asked;
+        begin
+            first = $realtime;
+            session_sent = header[23:16];
+            while (!link_acked && !due(0) && $realtime - first < wait_limit) begin
+                if (host_preamble) begin
+                    for (index = 0; index < PREAMBLE_WORDS; index = index + 1)
+                        send_word(preamble_word(index));
+                    preambles_sent = preambles_sent + 1;
+                end
+                send_word(SYNC);
+                send_word(header);
+                last_sent = header;
+                asked = $realtime;
+                while (!link_acked && !due(0) && $realtime - asked < session_retry)
+                    #100;
+                if (!link_acked && !due(0)) begin
+                    session_repeats = session_repeats + 1;
+                    $display("bridge %0t: no SESSION_ACK after %0.0f ns, SESSION %0d sent again", $time, session_retry,
+                             session_sent);
+                end
+            end
+            if (!link_acked && !due(0))
+                fail_case("no SESSION_ACK for the SESSION frame");
+        end
+    endtask
+
+    // third word of SESSION_ACK: bridge offset and state, capture offset and SDRAM state
+    task check_training_word(input [31:0] word);
+        begin
+            $display("bridge %0t: SESSION_ACK training word %h, bridge offset %0d state %0d, capture offset %0d, SDRAM state %0d",
+                     $time, word, $signed(word[7:0]), word[10:8], $signed(word[23:16]), word[26:24]);
+            if (word[10:8] == expect_bridge_state && word[26:24] == expect_sdram_state && word[15:11] == 5'd0 &&
+                word[31:27] == 5'd0) begin
+                passed = passed + 1;
+            end else begin
+                failed = failed + 1;
+                $display("ERROR SESSION_ACK training word %h, expected bridge state %0d and SDRAM state %0d", word,
+                         expect_bridge_state, expect_sdram_state);
+            end
         end
     endtask
 
@@ -356,6 +595,8 @@ module bridge_model #(
                 if (frame_words >= 2 && frame_words == frame_length) begin
                     frames_received = frames_received + 1;
                     stray_words = 0;
+                    if (frame[1][31:24] == 8'h81 && frame[1][23:16] == session_sent)
+                        link_acked = 1'b1;
                     check_counters;
                     match_frame;
                     frame_words = 0;
@@ -382,6 +623,7 @@ module bridge_model #(
                     frame_words = 0;
                     if (frame[1][31:24] == 8'h81 && frame[1][23:16] == session_sent + hunt_session_offset) begin
                         hunting = 1'b0;
+                        link_acked = 1'b1;
                         $display("bridge %0t: SESSION_ACK of session %0d found after %0d fragments, %0d discarded frames and %0d stray words",
                                  $time, session_sent, hunt_fragments, hunt_discarded, hunt_words);
                         frames_received = frames_received + 1;
@@ -425,19 +667,28 @@ module bridge_model #(
         end
     endtask
 
+    // a SESSION_ACK one word longer than its record carries the training word, checked on its own
+    function training_word(input integer record);
+        training_word = frame[1][31:24] == 8'h81 && frame_length == record_length[record] + 1 &&
+                        expect_words[record_start[record] + 2][31:24] == 8'h81;
+    endfunction
+
     function compare(input integer record);
         integer word;
         integer count;
+        reg [31:0] received;
         begin
             compare = 1;
             count = record_length[record];
             if (record_flags[record][2] && count > 3)
                 count = 3;
-            if (!record_flags[record][2] && frame_length != record_length[record])
+            if (!record_flags[record][2] && frame_length != record_length[record] && !training_word(record))
                 compare = 0;
-            for (word = 0; word < count && compare; word = word + 1)
-                if (word < frame_length && frame[word] !== expect_words[record_start[record] + 1 + word])
+            for (word = 0; word < count && compare; word = word + 1) begin
+                received = (word == 1 && training_word(record)) ? frame[1] - 32'd1 : frame[word];
+                if (word < frame_length && received !== expect_words[record_start[record] + 1 + word])
                     compare = 0;
+            end
         end
     endfunction
 
@@ -532,6 +783,8 @@ module bridge_model #(
                         record_state[record] = MATCHED;
                         finished = 1'b1;
                         early = 1'b0;
+                        if (frame[1][31:24] == 8'h81 && frame_length == 5)
+                            check_training_word(frame[4]);
                         if (frame[1][31:24] == NOTIFY || frame[1][31:24] == ERROR)
                             for (earlier = 0; earlier < record; earlier = earlier + 1)
                                 if (record_class(earlier) != 2'd0 && !record_flags[earlier][0] &&
@@ -576,6 +829,11 @@ module bridge_model #(
 
     // host script
     reg [35:0] script [0:HOST_WORDS-1];
+
+    function next_is_session(input integer at);
+        next_is_session = at < HOST_WORDS && script[at][35:32] == 4'h0 && script[at][31:24] == 8'h01 &&
+                          script[at][15:0] == 16'h0;
+    endfunction
     integer    line = 0;
     integer    ok;
     reg  [3:0] operation;
@@ -605,9 +863,12 @@ module bridge_model #(
         integer record;
         begin
             disturbed = 1'b1;
+            link_acked = 1'b0;
             $display("bridge %0t: operation %0d with %0d after %0d frames, then the script again",
                      $time, disturb_op, disturb_arg, frames_received);
-            if (disturb_op == 7) begin
+            if (disturb_op == 9) begin
+                usb_domain_reset;
+            end else if (disturb_op == 7) begin
                 board_rst_n = 1'b0;
                 #(disturb_arg);
                 board_rst_n = 1'b1;
@@ -625,7 +886,7 @@ module bridge_model #(
                 while (force_busy)
                     #100;
             end else begin
-                fail_case("disturbance is not operation 3, 4, 7 or 8");
+                fail_case("disturbance is not operation 3, 4, 7, 8 or 9");
             end
 
             // frames cut by the disturbance and answers still owed are not part of either pass
@@ -711,9 +972,51 @@ module bridge_model #(
         done = 1'b1;
     end
 
+    // operation 9 starts between two frames
     function due(input integer dummy);
-        due = !disturbed && disturb_at >= 0 && frames_received >= disturb_at;
+        due = !disturbed && disturb_at >= 0 && frames_received >= disturb_at &&
+              (disturb_op != 9 || (line < HOST_WORDS && script[line] === {4'h0, SYNC}));
     endfunction
+
+    // usb domain reset alone, asserted +usb_reset_phase_ns after a clk_usb edge, as a loss of lock of
+    // PLL C would assert it, while the other domains run on
+    real usb_reset_phase = 0.0;
+    real usb_reset_ns = 1000.0;
+
+    initial begin
+        given = $value$plusargs("usb_reset_phase_ns=%f", usb_reset_phase);
+        given = $value$plusargs("usb_reset_ns=%f", usb_reset_ns);
+    end
+
+    // a burst of preamble words keeps the card reading until the reset, so that the reset meets active
+    // strobes and the sweep after it finds no word of the burst
+    task usb_domain_reset;
+        integer index;
+        begin
+            fork
+                for (index = 0; index < 512 && usb_side_reset !== 1'b1; index = index + 1)
+                    send_word(preamble_word(index));
+            join_none
+            started = $realtime;
+            while (!(usb_oe_n === 1'b0 && usb_rd_n === 1'b0) && $realtime - started < 100000.0)
+                @(negedge usb_clk);
+            if (usb_oe_n !== 1'b0)
+                fail_case("the card did not read the preamble burst");
+            @(posedge dut.clk_usb);
+            #(usb_reset_phase);
+            $display("bridge %0t: usb domain reset asserted %0.3f ns after a clk_usb edge, strobes rd_n %b wr_n %b oe_n %b",
+                     $time, usb_reset_phase, usb_rd_n, usb_wr_n, usb_oe_n);
+`ifdef NETLIST
+            fail_case("operation 9 reaches the usb reset by hierarchical name, which the netlist lacks");
+`else
+            force dut.clocks.usb_reset.stages = 3'b111;
+            force dut.host_fifo_arst = 1'b1;
+            #(usb_reset_ns);
+            release dut.clocks.usb_reset.stages;
+            release dut.host_fifo_arst;
+`endif
+        end
+    endtask
 
     task run_script;
         begin
@@ -727,17 +1030,16 @@ module bridge_model #(
                     {operation, argument} = script[line];
                     line = line + 1;
                     case (operation)
-                        4'h0: begin
-                            wait (usb_rst_n === 1'b1);
-                            @(negedge usb_clk);
-                            while (host_word_valid)
-                                @(negedge usb_clk);
-                            host_word = argument;
-                            host_word_valid = 1'b1;
-                            if (last_sent === SYNC && argument[31:24] == 8'h01 && argument[15:0] == 16'h0)
-                                session_sent = argument[23:16];
-                            last_sent = argument;
-                        end
+                        4'h0:
+                            if (argument === SYNC && !link_acked && next_is_session(line)) begin
+                                open_link(script[line][31:0]);
+                                line = line + 1;
+                            end else begin
+                                send_word(argument);
+                                if (last_sent === SYNC && argument[31:24] == 8'h01 && argument[15:0] == 16'h0)
+                                    session_sent = argument[23:16];
+                                last_sent = argument;
+                            end
                         4'h1: repeat (argument) @(negedge usb_clk);
                         4'h2: begin
                             started = $realtime;
@@ -750,7 +1052,9 @@ module bridge_model #(
                             end
                         end
                         4'h3: begin
-                            // a stop shorter than the card's link timeout leaves the session open
+                            // a stop shorter than the card's link timeout leaves the session open, but
+                            // PLL C loses lock, so the card trains again
+                            link_acked = 1'b0;
                             if (argument >= link_lost_ns)
                                 lose_link;
                             @(negedge usb_clk);
@@ -814,6 +1118,8 @@ module bridge_model #(
                 fail_case("a frame was still incomplete at the end");
             $display("bridge: %0d words sent, %0d words received, %0d frames, %0d records, %0d protocol errors, %0d counter snapshots",
                      words_sent, words_received, frames_received, record_count, protocol_errors, snapshots_checked);
+            $display("bridge: %0d card pin changes away from a clk_usb edge, %0d preambles, %0d SESSION frames repeated",
+                     pin_changes, preambles_sent, session_repeats);
             if (disturbed)
                 $display("bridge: %0d frame starts discarded around the disturbance", frames_discarded);
             else if (disturb_at >= 0)

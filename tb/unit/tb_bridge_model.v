@@ -18,6 +18,9 @@ module tb_bridge_model;
     wire        done;
     wire        board_rst_n;
 
+    // the names of the card that the model reaches: its bridge clock and its usb domain reset
+    tb_bridge_model_card dut (.usb_clk(usb_clk));
+
     bridge_model #(.HOST_WORDS(256), .EXPECT_WORDS(256), .MAX_RECORDS(64), .TX_DEPTH(16)) bridge (
         .usb_clk(usb_clk), .usb_data(usb_data), .usb_be(usb_be),
         .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
@@ -209,10 +212,14 @@ module tb_bridge_model;
     integer passed = 0;
     integer failed = 0;
 
+    // the bridge trainer on its own, on preamble words that pass only at chosen offsets
+    tb_bridge_training training ();
+
     initial begin
         wait (done === 1'b1);
-        passed = bridge.passed;
-        failed = bridge.failed;
+        wait (training.finished === 1'b1);
+        passed = bridge.passed + training.passed;
+        failed = bridge.failed + training.failed;
         if (received != 12 || errors != 0) begin
             failed = failed + 1;
             $display("ERROR card received %0d host words with %0d errors", received, errors);
@@ -226,10 +233,240 @@ module tb_bridge_model;
     end
 
     initial begin
-        #5_000_000;
+        #20_000_000;
         $display("ERROR watchdog expired");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $fatal(1, "watchdog");
+    end
+
+endmodule
+
+module tb_bridge_model_card (
+    input wire usb_clk
+);
+
+    wire clk_usb = usb_clk;
+    wire host_fifo_arst = 1'b0;
+
+    tb_bridge_model_clocks clocks ();
+
+endmodule
+
+module tb_bridge_model_clocks;
+
+    tb_bridge_model_reset usb_reset ();
+
+endmodule
+
+module tb_bridge_model_reset;
+
+    reg [2:0] stages = 3'b000;
+
+endmodule
+
+module tb_bridge_training;
+
+    integer passed = 0;
+    integer failed = 0;
+    reg     finished = 1'b0;
+
+    reg clk = 1'b0;
+    reg rst = 1'b1;
+
+    always #5 clk = !clk;
+
+    // preamble source, corrupt outside the passing offsets
+    reg         sending = 1'b0;
+    reg  [12:0] index = 13'd0;
+    integer     first_pass = 0;
+    integer     last_pass = -1;
+    integer     second_first = 0;
+    integer     second_last = -1;
+    reg         in_valid = 1'b0;
+    reg  [31:0] in_data = 32'h0;
+    reg         retrain = 1'b0;
+
+    wire        out_valid;
+    wire [31:0] out_data;
+    wire        request;
+    wire [7:0]  request_offset;
+    wire        request_commit;
+    reg         acknowledge = 1'b0;
+    reg  [7:0]  phase_offset = 8'd0;
+    reg         phase_trained = 1'b0;
+    reg  [7:0]  phase_trained_offset = 8'd0;
+    wire [2:0]  state;
+    wire [4:0]  widest_run;
+    wire [20:0] pass_map;
+    wire [7:0]  offset;
+    wire        trained;
+    wire [7:0]  trained_offset;
+
+    function [31:0] preamble_word(input [12:0] position);
+        reg [12:0] j;
+        begin
+            j = position & 13'h1FFE;
+            preamble_word = {3'b101, j, 3'b010, ~j};
+            if (position[0])
+                preamble_word = ~preamble_word;
+        end
+    endfunction
+
+    function passing(input integer at);
+        passing = (at >= first_pass && at <= last_pass) || (at >= second_first && at <= second_last);
+    endfunction
+
+    // +skip_preamble_word drops every 50th word, so no chain of 64 forms at any offset
+    integer skip = 0;
+
+    initial
+        if ($test$plusargs("skip_preamble_word"))
+            skip = 50;
+
+    always @(posedge clk) begin
+        in_valid <= sending;
+        in_data  <= passing($signed(phase_offset)) ? preamble_word(index) : ~preamble_word(index);
+        if (sending)
+            index <= index + ((skip != 0 && index % skip == 0) ? 13'd2 : 13'd1);
+    end
+
+    // phase controller, answering each request after 40 cycles
+    integer moves = 0;
+    integer stale_move = 0;
+
+    always begin
+        @(posedge clk);
+        if (request && !acknowledge) begin
+            repeat (40) @(posedge clk);
+            phase_offset = stale_move ? phase_offset : request_offset;
+            if (request_commit) begin
+                phase_trained = 1'b1;
+                phase_trained_offset = request_offset;
+            end
+            moves = moves + 1;
+            stale_move = 0;
+            acknowledge = 1'b1;
+        end else if (!request && acknowledge) begin
+            repeat (4) @(posedge clk);
+            acknowledge = 1'b0;
+        end
+    end
+
+    usb_train trainer (
+        .clk(clk), .rst(rst), .in_valid(in_valid), .in_data(in_data), .out_valid(out_valid), .out_data(out_data),
+        .retrain(retrain), .request(request), .request_offset(request_offset), .request_commit(request_commit),
+        .acknowledge(acknowledge), .phase_offset(phase_offset), .phase_trained(phase_trained),
+        .phase_trained_offset(phase_trained_offset), .state(state), .widest_run(widest_run), .pass_map(pass_map),
+        .offset(offset), .trained(trained), .trained_offset(trained_offset));
+
+    integer passed_on = 0;
+
+    always @(posedge clk)
+        if (out_valid)
+            passed_on = passed_on + 1;
+
+    task check(input [8*40-1:0] name, input [2:0] want_state, input integer want_offset, input integer want_run,
+               input [20:0] want_map);
+        begin
+            if (state == want_state && $signed(offset) == want_offset && widest_run == want_run &&
+                pass_map == want_map && phase_offset == offset) begin
+                passed = passed + 1;
+                $display("training %0s: state %0d, offset %0d, widest run %0d, map %h", name, state,
+                         $signed(offset), widest_run, pass_map);
+            end else begin
+                failed = failed + 1;
+                $display("ERROR training %0s: state %0d offset %0d run %0d map %h controller %0d, expected state %0d offset %0d run %0d map %h",
+                         name, state, $signed(offset), widest_run, pass_map, $signed(phase_offset), want_state,
+                         want_offset, want_run, want_map);
+            end
+        end
+    endtask
+
+    task sweep(input integer first, input integer last, input integer other_first, input integer other_last,
+               input integer words);
+        integer cycles;
+        begin
+            first_pass = first;
+            last_pass = last;
+            second_first = other_first;
+            second_last = other_last;
+            sending = words;
+            rst = 1'b1;
+            repeat (4) @(posedge clk);
+            rst = 1'b0;
+            cycles = 0;
+            repeat (8) @(posedge clk);
+            while (state == 3'd1 && cycles < 200000) begin
+                @(posedge clk);
+                cycles = cycles + 1;
+            end
+            repeat (4) @(posedge clk);
+        end
+    endtask
+
+    initial begin
+        repeat (4) @(posedge clk);
+
+        // a window from -3 to +5 is centred at +1 and committed
+        sweep(-3, 5, 0, -1, 1);
+        check("window -3 to +5", 3'd2, 1, 9, 21'h001FF0);
+        if (!phase_trained || phase_trained_offset != 8'd1 || !trained || trained_offset != 8'd1) begin
+            failed = failed + 1;
+            $display("ERROR training: the centre was not committed");
+        end
+        passed_on = 0;
+        repeat (50) @(posedge clk);
+        if (passed_on < 40) begin
+            failed = failed + 1;
+            $display("ERROR training: %0d words passed on after the sweep", passed_on);
+        end
+
+        // an even width takes the earlier middle offset, and of two widest runs the earlier one
+        sweep(6, 9, 0, -1, 1);
+        check("window +6 to +9", 3'd2, 7, 4, 21'h01E000);
+        sweep(-7, -5, 2, 4, 1);
+        check("windows -7 to -5 and +2 to +4", 3'd2, -6, 3, 21'h000E07);
+
+        // a run of two offsets is no window, and the card returns to its built phase
+        sweep(4, 5, 0, -1, 1);
+        check("window +4 to +5", 3'd3, 0, 2, 21'h001800);
+
+        // a move still running when the trainer was reset is seen and made again
+        stale_move = 1;
+        moves = 0;
+        sweep(-1, 1, 0, -1, 1);
+        check("stale first move", 3'd2, 0, 3, 21'h0001C0);
+        if (moves != 23) begin
+            failed = failed + 1;
+            $display("ERROR training: %0d moves after a stale one, expected 23", moves);
+        end
+
+        // no word at all: every step times out, then a late preamble starts a new sweep
+        sweep(-2, 8, 0, -1, 0);
+        check("no words", 3'd3, 0, 0, 21'h000000);
+        sending = 1'b1;
+        repeat (300) @(posedge clk);
+        while (state == 3'd1)
+            @(posedge clk);
+        repeat (4) @(posedge clk);
+        check("late preamble", 3'd2, 3, 11, 21'h00FFE0);
+
+        // every word corrupt
+        sweep(30, 30, 0, -1, 1);
+        check("every word corrupt", 3'd3, 0, 0, 21'h000000);
+
+        // a transmit timeout trains again
+        first_pass = 0;
+        last_pass = 2;
+        retrain = 1'b1;
+        repeat (8) @(posedge clk);
+        retrain = 1'b0;
+        while (state == 3'd1)
+            @(posedge clk);
+        repeat (4) @(posedge clk);
+        check("retrain", 3'd2, 1, 3, 21'h000380);
+
+        finished = 1'b1;
     end
 
 endmodule
