@@ -141,10 +141,15 @@ module usb_fifo_if #(
                     state_next     = S_WRITE;
                 end
 
-            S_OE: begin
-                rd_n_next  = 1'b0;
-                state_next = S_READ;
-            end
+            // the receive fifo may have filled while oe_n fell
+            S_OE:
+                if (!rx_room) begin
+                    oe_n_next  = 1'b1;
+                    state_next = S_READ_END;
+                end else begin
+                    rd_n_next  = 1'b0;
+                    state_next = S_READ;
+                end
 
             S_READ:
                 if (read_stop) begin
