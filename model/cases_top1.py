@@ -553,15 +553,20 @@ def top1_bus_reset():
     script.op(OP_FORCE_RESET, BUS_RESET)
     script.card.settle()
     script.card.expected[mark:] = [(flags | cd.OPTIONAL, words) for flags, words in script.card.expected[mark:]]
-    register(script, cd.SEQ_STATUS, cd.DONE | cd.FULL << 20 | cd.FULL << 22)
+
+    # the bus reset also resets the usb domain, so the bridge trains again and the host opens a
+    # session, which empties both activation buffers
+    script.open(2)
+    register(script, cd.SEQ_STATUS, cd.DONE)
     register(script, cd.REG_BUS_ID, cd.BUS_ID)
+    script.batch(1, 0, *random_activations(rng, 256))
 
     load_list(script, [top1_matvec(64, 256, 0, 1, 0x2000, tag, 0x7911 + index, last_use=int(index == 5))
                        for index in range(6)] + [fr.notify_descriptor(0x7910), fr.end()],
               base=LIST_BASE + 0x100)
     start(script)
     script.end()
-    return script, "A reset of the bus domain alone, under a BUS_ID read, while a list of twelve top-1 jobs runs: every frame of that list is optional, the list must still reach END, and a second list of six top-1 jobs in the same session matches the model."
+    return script, "A reset of the bus domain alone, under a BUS_ID read, while a list of twelve top-1 jobs runs: every frame of that list is optional, the list must still reach END, and a second list of six top-1 jobs in a new session, opened after the bridge has trained again, matches the model."
 
 
 @case

@@ -80,6 +80,7 @@ module usb_train #(
     reg  signed [7:0] target;
     reg         final_commit;
     reg  [12:0] wait_cycles;
+    reg         word_seen;
     reg  [8:0]  words;
     reg  [6:0]  chain;
     reg         have_previous;
@@ -99,6 +100,7 @@ module usb_train #(
             target         <= 8'sd0;
             final_commit   <= 1'b0;
             wait_cycles    <= 13'd0;
+            word_seen      <= 1'b0;
             words          <= 9'd0;
             chain          <= 7'd0;
             have_previous  <= 1'b0;
@@ -116,6 +118,11 @@ module usb_train #(
         end else begin
             out_valid <= 1'b0;
             out_data  <= in_data;
+
+            // the step time-out runs only once the host has sent a word since the link-up, because
+            // the bridge is released about 1 ms after this domain and the host may start later still
+            if (in_valid)
+                word_seen <= 1'b1;
 
             case (step)
                 // a move requested before the reset may still be running in the controller, so the
@@ -163,7 +170,7 @@ module usb_train #(
 
                 // one step of the sweep
                 S_SETTLE: begin
-                    wait_cycles <= in_valid ? 13'd0 : wait_cycles + 1'b1;
+                    wait_cycles <= in_valid ? 13'd0 : wait_cycles + {12'd0, word_seen};
                     if (in_valid)
                         words <= words + 1'b1;
                     if (in_valid && words == SETTLE_WORDS - 1) begin
@@ -175,7 +182,7 @@ module usb_train #(
                 end
 
                 S_WORDS: begin
-                    wait_cycles <= in_valid ? 13'd0 : wait_cycles + 1'b1;
+                    wait_cycles <= in_valid ? 13'd0 : wait_cycles + {12'd0, word_seen};
                     if (in_valid) begin
                         previous      <= in_data;
                         have_previous <= 1'b1;
@@ -251,6 +258,8 @@ module usb_train #(
                         have_previous <= 1'b1;
                         chain         <= (have_previous && chained && chain != CHAIN_WORDS - 1) ? chain + 1'b1 : 7'd0;
                     end
+                    if (retrain_start)
+                        word_seen <= 1'b0;
                     if (retrain_start || (state == NO_WINDOW && in_valid && have_previous && chained
                                           && chain == CHAIN_WORDS - 1)) begin
                         out_valid <= 1'b0;
