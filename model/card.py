@@ -11,6 +11,7 @@ OPTIONAL = 1
 CHANNEL_ORDERED = 2
 HEADER_ONLY = 4
 TOP1_ORDERED = 8
+TRAINING_MASKED = 16
 
 DESIGN_ID = 0x4D585634
 BUS_ID = 0x42555331
@@ -18,6 +19,7 @@ UNMAPPED = 0xDEADBEEF
 ADDRESS_LIMIT = 0x1FFFFFF
 # the top 64 words of every channel hold the read capture training pattern
 TRAINING_BASE = 0x1FFFFC0
+USER_LIMIT = TRAINING_BASE - 1
 NO_ADDRESS = 0xFFFFFFFF
 NO_WHERE = 0xFFFF0000 | fr.NO_CHANNEL
 RELEASE = 0x0001_0002
@@ -51,10 +53,20 @@ LINK_STATUS = 0x1002
 LINK_TIMEOUT = 0x1003
 SDRAM_CTRL = 0x1004
 SDRAM_STATUS = 0x1005
+USB_TRAIN = 0x1006
+USB_PASS = 0x1007
+SDRAM_TRAIN = 0x1008
+SDRAM_PASS = 0x100C
 SNAP = 0x1010
 COUNTERS = 0x1100
 
 IDLE, RUNNING, DONE, HALTED = 0, 1, 2, 3
+
+# training word of SESSION_ACK on a board inside the assumed figures: both phases trained. The
+# offsets depend on the board, so a TRAINING_MASKED record compares only the states and zero bits.
+TRAINED = 2
+NOMINAL_TRAINING = TRAINED << 8 | TRAINED << 24
+TRAINING_OFFSETS = 0x00FF00FF
 EMPTY, FILLING, FULL = 0, 1, 2
 
 # reserved bits per descriptor word, by opcode
@@ -310,7 +322,7 @@ class Card:
         self.abort(fr.SESSION_ABORT)
         self.tx_lost = False
         self.session = number
-        self.emit(fr.session_ack(number, DESIGN_ID, self.seq_status()))
+        self.emit(fr.session_ack(number, DESIGN_ID, self.seq_status(), NOMINAL_TRAINING), TRAINING_MASKED)
 
     def abort(self, code):
         """SESSION frame or lost link: halt a running list, empty both buffers."""
@@ -499,7 +511,7 @@ class Card:
     def load_fields_valid(length, payload):
         if length < 3 or payload[0] >> 2 or payload[1] >> 25:
             return False
-        return payload[1] + length - 3 <= ADDRESS_LIMIT
+        return payload[1] + length - 3 <= USER_LIMIT
 
     def load(self, payload):
         if len(payload) < 3 or not self.load_fields_valid(len(payload), payload):
@@ -511,7 +523,7 @@ class Card:
         if len(payload) != 3 or payload[0] >> 2 or payload[1] >> 25:
             return False
         channel, address, count = payload
-        if not 1 <= count <= 65532 or address + count - 1 > ADDRESS_LIMIT:
+        if not 1 <= count <= 65532 or address + count - 1 > USER_LIMIT:
             return False
         self.emit(fr.read_data(self.session, channel, address, self.sdram[channel].read(address, count)))
         return True

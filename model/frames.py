@@ -56,6 +56,7 @@ CHANNEL_RESET = 0x0C
 BAD_FRAME = 0x10
 FRAME_CUT = 0x11
 BATCH_BUSY = 0x12
+NOT_TRAINED = 0x13
 
 NO_CHANNEL = 7
 NO_TILE = 0xFFFFFFFF
@@ -148,8 +149,8 @@ def decode_batch(payload):
 
 # card to host
 
-def session_ack(number, design_id, status):
-    return frame(SESSION_ACK, number, [design_id, status])
+def session_ack(number, design_id, status, training):
+    return frame(SESSION_ACK, number, [design_id, status, training])
 
 
 def reg_data(number, address, data):

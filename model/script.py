@@ -4,7 +4,7 @@ import numpy as np
 
 from . import frames as fr
 from .card import (CHANNEL_ORDERED, HEADER_ONLY, LINK_TIMEOUT, OPTIONAL, RUNNING, SCRATCH, SDRAM_CTRL,
-                   TOP1_ORDERED, Card, ModelError)
+                   TOP1_ORDERED, TRAINING_MASKED, Card, ModelError)
 
 OP_SEND = 0
 OP_IDLE = 1
@@ -201,7 +201,8 @@ def write_case(folder, script, description):
         out.write("// %s\n" % GENERATED)
         for flags, words in script.card.expected:
             marks = [name for bit, name in ((OPTIONAL, "optional"), (CHANNEL_ORDERED, "channel"),
-                                            (HEADER_ONLY, "header"), (TOP1_ORDERED, "top1")) if flags & bit]
+                                            (HEADER_ONLY, "header"), (TOP1_ORDERED, "top1"),
+                                            (TRAINING_MASKED, "training offsets")) if flags & bit]
             out.write("// %s%s\n" % (frame_label(words), " (%s)" % ", ".join(marks) if marks else ""))
             out.write("%08x\n" % flags)
             out.write("".join("%08x\n" % word for word in words))

@@ -313,7 +313,7 @@ module bridge_model #(
     reg [31:0] expect_words [0:EXPECT_WORDS-1];
     integer    record_count = 0;
     integer    record_start [0:MAX_RECORDS-1];
-    reg  [3:0] record_flags [0:MAX_RECORDS-1];
+    reg  [4:0] record_flags [0:MAX_RECORDS-1];
     integer    record_length [0:MAX_RECORDS-1];
     integer    record_channel [0:MAX_RECORDS-1];
     reg  [1:0] record_state [0:MAX_RECORDS-1];
@@ -386,7 +386,7 @@ module bridge_model #(
                        ^expect_words[index] !== 1'bx && record_count < MAX_RECORDS) begin
                     length = 2 + expect_words[index + 2][15:0];
                     record_start[record_count] = index;
-                    record_flags[record_count] = expect_words[index][3:0];
+                    record_flags[record_count] = expect_words[index][4:0];
                     record_length[record_count] = length;
                     record_channel[record_count] = expect_words[index + 4];
                     record_state[record_count] = OPEN;
@@ -667,26 +667,28 @@ module bridge_model #(
         end
     endtask
 
-    // a SESSION_ACK one word longer than its record carries the training word, checked on its own
-    function training_word(input integer record);
-        training_word = frame[1][31:24] == 8'h81 && frame_length == record_length[record] + 1 &&
-                        expect_words[record_start[record] + 2][31:24] == 8'h81;
+    // flag 4 marks a SESSION_ACK whose training word is the model's nominal one, so the two offsets,
+    // which follow the board, are left out of the comparison
+    localparam [31:0] TRAINING_OFFSETS = 32'h00FF_00FF;
+
+    function [31:0] compare_mask(input integer record, input integer word);
+        compare_mask = (word == 4 && record_flags[record][4]) ? ~TRAINING_OFFSETS : 32'hFFFF_FFFF;
     endfunction
 
     function compare(input integer record);
         integer word;
         integer count;
-        reg [31:0] received;
+        reg [31:0] mask;
         begin
             compare = 1;
             count = record_length[record];
             if (record_flags[record][2] && count > 3)
                 count = 3;
-            if (!record_flags[record][2] && frame_length != record_length[record] && !training_word(record))
+            if (!record_flags[record][2] && frame_length != record_length[record])
                 compare = 0;
             for (word = 0; word < count && compare; word = word + 1) begin
-                received = (word == 1 && training_word(record)) ? frame[1] - 32'd1 : frame[word];
-                if (word < frame_length && received !== expect_words[record_start[record] + 1 + word])
+                mask = compare_mask(record, word);
+                if (word < frame_length && (frame[word] & mask) !== (expect_words[record_start[record] + 1 + word] & mask))
                     compare = 0;
             end
         end
@@ -704,7 +706,8 @@ module bridge_model #(
                 if (record_flags[record][2] && count > 3)
                     count = 3;
                 for (word = 0; word < count && !shown; word = word + 1)
-                    if (word >= frame_length || frame[word] !== expect_words[record_start[record] + 1 + word]) begin
+                    if (word >= frame_length || (frame[word] & compare_mask(record, word)) !==
+                                                (expect_words[record_start[record] + 1 + word] & compare_mask(record, word))) begin
                         $display("ERROR record %0d (%0s) mismatch in word %0d at %0t: expected %h received %h",
                                  record, frame_name(expect_words[record_start[record] + 2][31:24]), word, $time,
                                  expect_words[record_start[record] + 1 + word],
