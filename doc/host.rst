@@ -144,7 +144,8 @@ only by what was on the pins at an edge. A read took place at an edge where
 fabric keeps an inverted copy of each strobe to know what the pins carried.
 
 Reading starts with ``usb_oe_n`` low for one cycle before the first ``usb_rd_n``
-low. ``usb_rd_n`` then stays low while the bridge has data and the receive FIFO
+low. The room in the receive FIFO is checked again in that cycle, and if it
+has gone ``usb_oe_n`` rises without a read. ``usb_rd_n`` then stays low while the bridge has data and the receive FIFO
 has more than 8 free entries. The FIFO is written three cycles after the edge
 at which the decision is taken and its free count lags one more cycle, so at
 most four words can arrive that the count does not yet show. The margin of 8
@@ -215,6 +216,14 @@ the domain, and it can count words as written that the stopped bridge never
 took. Those words belong to the session that the lost link ends, and the host
 finds its next frame by the sync word after it has sent a new ``SESSION``
 frame, so no stale word reaches a later session.
+
+When ``usb_clk`` starts again, the bridge sees the pins as the last edge of
+``clk_usb`` left them until ``clk_usb`` runs and ``pins_reset`` idles them at its
+first rising edge. A stale ``usb_wr_n`` low can hand the bridge the last data
+word again, and a stale ``usb_rd_n`` low can take words that the card never
+captures. The first belongs to the ended session and is dropped by the host's
+sync hunt. The second can only be preamble or ``SESSION`` words sent after the
+link was lost, which the host repeats until ``SESSION_ACK`` comes.
 
 ``usb_rst_n`` is cleared asynchronously on purpose, for the reason in the
 design chapter, and drives the bridge's reset input, which is not sampled by
@@ -325,6 +334,16 @@ At each offset the trainer discards 16 words after the move, then reads until
 offset passes when such a chain is seen. It fails when 256 words have been read
 without one, or when 4,096 cycles of ``clk_usb`` pass without a word.
 
+The time-out counts only once a word has arrived since the link-up
+(``word_seen``), so the first offset waits for the host however late it starts.
+At power-up and after a bus domain reset the usb domain leaves reset about
+1 ms before ``usb_rst_n`` releases the bridge, and a sweep that timed out in
+that time would end without a window before the preamble came. Any word sets
+``word_seen``, not only a recognised preamble word, because at a failing
+offset the preamble arrives corrupted. A release 2.0 host therefore starts the
+sweep with its first ``SESSION`` frame. ``word_seen`` is cleared by a reset of the
+usb domain and at a retrain after a transmit timeout.
+
 Sweep and choice
 ~~~~~~~~~~~~~~~~
 
@@ -349,7 +368,8 @@ request.
 
 Each offset takes the move (one fine step, about 0.7 us in the controller),
 16 settling words and at least 65 words of the chain, so about 1.5 us with the
-bridge streaming. A sweep with no word at all takes 21 time-outs of 41 us.
+bridge streaming. Once words have started, a sweep in which no further word
+arrives takes 21 time-outs of 41 us.
 
 Triggers
 ~~~~~~~~
@@ -387,6 +407,34 @@ Both reach ``USB_TRAIN`` and ``USB_PASS`` through a snapshot in ``reg_bus``, and
 the offset and state leave in the third word of ``SESSION_ACK``. The pass map
 and the widest run keep their values through a reset until the next sweep
 starts. The controller's values are those taken at the last acknowledge.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+=================================================  ================================================
+Meeting                                            Outcome
+=================================================  ================================================
+Preamble that starts while a sweep runs            The offsets already visited have failed on the
+                                                   time-out, or, if no word had arrived, the first
+                                                   offset is still waiting. The later offsets see
+                                                   the preamble. A window among them is kept, and
+                                                   without one the rest of the preamble starts a
+                                                   new sweep
+``SESSION`` frame while a sweep runs               discarded as a training word, the repeat of
+                                                   preamble and ``SESSION`` is answered
+``SESSION`` frame while a session is open          answered at the present phase without a sweep,
+                                                   with the training word of the latest sweep
+Preamble while a session is open or ``TRAINED``    no sync word in it, so the dispatcher hunts
+                                                   through it, no sweep
+Transmit timeout during a sweep                    ignored, the sweep goes on
+Reset of the usb domain during a sweep             the sweep stops. A move already asked for
+                                                   completes in the controller and is checked
+                                                   against the offset after 64 cycles. The next
+                                                   link-up sweeps again from offset -7
+PLL C loses lock during a sweep                    as for a reset, and the controller steps back
+                                                   to the trained offset before the domain leaves
+                                                   reset if one was set
+=================================================  ================================================
 
 Host procedure
 ~~~~~~~~~~~~~~
@@ -435,9 +483,15 @@ The model sees the card's outputs 3.0 ns (the OREG clock to pad of the
 budget) plus the flight after they change, so a card edge just ahead of the
 bridge edge still lands a cycle later, as on the board. It reports any change
 of ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` or the card-driven ``usb_data`` that
-is not at a rising edge of the card's ``clk_usb`` as a protocol error. A
-``SESSION_ACK`` one word longer than its expected record has its third word
-checked against the expected states and the rest compared with the record.
+is not at a rising edge of the card's ``clk_usb`` as a protocol error.
+
+The model of the card cannot know the board, so its ``SESSION_ACK`` records
+carry the nominal training word (both states ``TRAINED``, offsets 0) and flag 4
+in the record's flag word. The bridge model compares such a third word with
+bits 23..16 and 7..0 masked, so the states and the zero bits must match and
+the offsets are only printed. A record without the flag, as written by the
+training cases from the board figures, is compared in full. The states are
+also checked against ``expect_bridge_state`` and ``expect_sdram_state``.
 
 The host of the model follows the procedure above with a 1 ms repeat. It
 counts a stopped clock, a lost link, a low ``usb_rst_n``, every disturbance and
@@ -499,8 +553,12 @@ then confirmed by multiplying back, so no divider is needed. A ``LOAD`` or
 training pattern. One that passes every payload check while
 ``sdram_train_failed`` is set is discarded whole as ``NOT_TRAINED`` (0x13), with
 the frame's channel in ``host_err_channel``. Errors go to ``desc_seq`` as
-``host_err_valid``, ``host_err_code`` and ``host_err_channel`` only while a session
-is open, and ``desc_seq`` turns them into ``ERROR`` frames.
+``host_err_valid`` and ``host_err_code`` only while a session is open, and
+``desc_seq`` turns them into ``ERROR`` frames. ``desc_seq`` logs a host event
+without a channel, so ``host_if`` keeps the channel of the latest
+``NOT_TRAINED`` and writes it into the channel word of a ``NOT_TRAINED`` event on
+its way to ``result_merge``. Two ``NOT_TRAINED`` frames queued behind a stalled
+bridge both carry the later channel, and ``ERR_WHERE`` shows channel 7 for them.
 
 A receive timeout runs while a frame is partly received, from the sync word
 to the last payload word. If the receive FIFO stays empty for ``FRAME_TIMEOUT``

@@ -9,6 +9,8 @@ UNITS = {
     "mxv_channel": {"clk_sdram": 167.0, "clk_engine": 120.0},
     "top1_unit": {"clk": 120.0},
     "accum_top1": {"clk": 120.0},
+    "phase_ctrl": {"clk": 33.3},
+    "usb_bridge": {"clk": 133.3},
 }
 SEEDS_NEEDED = 3
 

@@ -5,13 +5,14 @@ out=$1
 shift
 seeds=${*:-1 2 3 4}
 # OOC_UNITS picks a subset, every unit by default
-units=${OOC_UNITS:-sdram_ctrl mxv_channel top1_unit accum_top1}
+units=${OOC_UNITS:-sdram_ctrl mxv_channel top1_unit accum_top1 phase_ctrl usb_bridge}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 cd "$root"
 mkdir -p "$out"
 
-# synthesis, the units side by side
+# synthesis, the units side by side. out of context there is no iologic, so the pin registers stay
+# in the fabric
 channel_rtl=$(find rtl/common rtl/engine rtl/sdram rtl/mxv_channel.v -name '*.v' ! -name sdram_phy.v | LC_ALL=C sort)
 
 synthesis=()
@@ -22,11 +23,14 @@ for unit in $units; do
         mxv_channel) sources="-defer $(echo $channel_rtl) flow/ooc/sdram_phy_fabric.v" ;;
         top1_unit)   sources="rtl/engine/top1_unit.v" ;;
         accum_top1)  sources="-defer $(echo rtl/engine/fp_*.v) rtl/engine/top1_unit.v" ;;
+        phase_ctrl)  sources="rtl/common/sync_bits.v rtl/top/phase_ctrl.v" ;;
+        usb_bridge)  sources="rtl/common/sync_bits.v rtl/host/usb_fifo_if.v rtl/host/usb_train.v" ;;
         *)           echo "run_ooc: unknown unit $unit" >&2; exit 1 ;;
     esac
     yosys -q -l "$out/$unit/yosys.log" -p "
         read_verilog $sources flow/ooc/${unit}_ooc.v
         hierarchy -top ${unit}_ooc
+        attrmap -remove syn_useioff
         synth_ecp5 -nowidelut -nodsp -top ${unit}_ooc -json $out/$unit/netlist.json
         tee -o $out/$unit/stat.txt stat" &
     synthesis+=($!)
