@@ -996,7 +996,7 @@ def regs_running():
                            (cd.SEQ_CTRL, cd.UNMAPPED), (cd.REG_BUS_ID, cd.BUS_ID), (cd.LINK_STATUS, None),
                            (cd.LINK_TIMEOUT, 1000), (cd.SDRAM_STATUS, 0xF), (cd.SDRAM_CTRL, 0),
                            (cd.SNAP, cd.UNMAPPED), (FLASH_WINDOW, 0), (FLASH_WINDOW + 0x01, 0),
-                           (0x0002, cd.UNMAPPED), (0x1006, cd.UNMAPPED), (0x1400, cd.UNMAPPED)):
+                           (0x0002, cd.UNMAPPED), (0x1009, cd.UNMAPPED), (0x1400, cd.UNMAPPED)):
         register(script, address, value)
 
     # writes while the list runs: a start is ignored, read-only registers keep their values
