@@ -10,7 +10,7 @@ UNITS = {
     "top1_unit": {"clk": 120.0},
     "accum_top1": {"clk": 120.0},
     "phase_ctrl": {"clk": 33.3},
-    "usb_bridge": {"clk": 133.3},
+    "usb_bridge": {"clk": 133.33},
 }
 SEEDS_NEEDED = 3
 

@@ -1,1 +1,1 @@
-ctx.addClock("clk", 133.3)
+ctx.addClock("clk", 133.33)

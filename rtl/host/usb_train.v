@@ -68,12 +68,13 @@ module usb_train #(
     always @(posedge clk)
         retrain_last <= !rst && retrain;
 
-    // successor of a preamble word: base(j) is followed by its complement, and ~base(j) by base(j + 2)
-    reg  [31:0] previous;
-    wire        previous_base = previous[31:29] == 3'b101 && previous[15:13] == 3'b010;
-    wire [12:0] next_index    = ~previous[28:16] + 13'd2;
-    wire [31:0] successor     = previous_base ? ~previous : {3'b101, next_index, 3'b010, ~next_index};
-    wire        chained       = in_data == successor || in_data == FIRST_WORD;
+    // successor of a preamble word: base(j) is followed by its complement, and ~base(j) by base(j + 2).
+    // it is formed as each word arrives, so the check of the next word is a compare alone.
+    wire        word_base  = in_data[31:29] == 3'b101 && in_data[15:13] == 3'b010;
+    wire [12:0] next_index = ~in_data[28:16] + 13'd2;
+    wire [31:0] successor  = word_base ? ~in_data : {3'b101, next_index, 3'b010, ~next_index};
+    reg  [31:0] expected;
+    wire        chained    = in_data == expected || in_data == FIRST_WORD;
 
     reg  [3:0]  step;
     reg  [3:0]  after_move;
@@ -104,7 +105,7 @@ module usb_train #(
             words          <= 9'd0;
             chain          <= 7'd0;
             have_previous  <= 1'b0;
-            previous       <= 32'd0;
+            expected       <= 32'd0;
             scan_index     <= 5'd0;
             run_length     <= 5'd0;
             best_start     <= 5'd0;
@@ -184,7 +185,7 @@ module usb_train #(
                 S_WORDS: begin
                     wait_cycles <= in_valid ? 13'd0 : wait_cycles + {12'd0, word_seen};
                     if (in_valid) begin
-                        previous      <= in_data;
+                        expected      <= successor;
                         have_previous <= 1'b1;
                         words         <= words + 1'b1;
                         chain         <= (have_previous && chained) ? chain + 1'b1 : 7'd0;
@@ -254,7 +255,7 @@ module usb_train #(
                 default: begin
                     out_valid <= in_valid;
                     if (in_valid) begin
-                        previous      <= in_data;
+                        expected      <= successor;
                         have_previous <= 1'b1;
                         chain         <= (have_previous && chained && chain != CHAIN_WORDS - 1) ? chain + 1'b1 : 7'd0;
                     end

@@ -441,9 +441,29 @@ module tb_bridge_training;
             $display("ERROR training: %0d moves after a stale one, expected 23", moves);
         end
 
-        // no word at all: every step times out, then a late preamble starts a new sweep
+        // no word at all: the first step waits for the host, and a late preamble is trained on
         sweep(-2, 8, 0, -1, 0);
-        check("no words", 3'd3, 0, 0, 21'h000000);
+        check("no words", 3'd1, -7, 0, 21'h000000);
+        sending = 1'b1;
+        while (state == 3'd1)
+            @(posedge clk);
+        repeat (4) @(posedge clk);
+        check("preamble after a wait", 3'd2, 3, 11, 21'h00FFE0);
+
+        // one word and then silence: every step times out, then a late preamble starts a new sweep
+        sending = 1'b0;
+        rst = 1'b1;
+        repeat (4) @(posedge clk);
+        rst = 1'b0;
+        repeat (200) @(posedge clk);
+        @(negedge clk);
+        sending = 1'b1;
+        @(negedge clk);
+        sending = 1'b0;
+        while (state == 3'd1)
+            @(posedge clk);
+        repeat (4) @(posedge clk);
+        check("one word", 3'd3, 0, 0, 21'h000000);
         sending = 1'b1;
         repeat (300) @(posedge clk);
         while (state == 3'd1)
