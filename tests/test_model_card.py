@@ -290,7 +290,7 @@ def parse_expect(path):
     position = 0
     while values[position] != END_OF_RECORDS:
         flags = values[position]
-        assert flags & ~15 == 0
+        assert flags & ~31 == 0
         assert values[position + 1] == fr.SYNC
         length = values[position + 2] & 0xFFFF
         records.append((flags, values[position + 1:position + 3 + length]))

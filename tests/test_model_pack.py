@@ -94,7 +94,7 @@ def test_frames_round_trip():
     sent = [
         fr.session(3), fr.reg_write(3, 0x1001, 0xDEAD), fr.reg_read(3, 5), fr.load(3, 2, 0x100, [1, 2, 3]),
         fr.readback(3, 1, 0x40, 9), fr.batch(3, 0x21, 1, x, scales),
-        fr.session_ack(3, 0x4D585634, 0), fr.reg_data(3, 5, 2), fr.read_data(3, 1, 0x40, [7]),
+        fr.session_ack(3, 0x4D585634, 0, 0x02000200), fr.reg_data(3, 5, 2), fr.read_data(3, 1, 0x40, [7]),
         fr.result(3, 0xAB, 2, 6, np.arange(8, dtype=np.uint32).reshape(2, 4)), fr.notify(3, 0x99),
         fr.error(3, fr.CRC_MISMATCH, 0x100008, 2, 6), fr.batch_ack(3, 0x121), fr.buffer_free(3, 1, 0x21),
     ]
