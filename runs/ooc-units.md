@@ -159,3 +159,40 @@ were not committed, so this run cannot be repeated from the repository.
 logic, from the descriptor words through the opcode check and the `NOTIFY`
 and halt decisions into the frame queue. The whole image meets 90 MHz on
 every seed (`release-2.0.md`).
+
+## Bridge front end with training, and the phase controller
+
+`usb_fifo_if` and `usb_train` were placed and routed together inside
+`flow/ooc/usb_bridge_ooc.v`, which registers every port that is not a
+bridge pin, against 133.33 MHz (a 7.5 ns period, a third above the 100 MHz
+of `clk_usb`). `phase_ctrl` was run in its existing wrapper against 33.3 MHz.
+Both were run with `OOC_UNITS=<unit> flow/ooc/run_ooc.sh build/ooc 1 2 3`,
+seeds 1 to 3 side by side, yosys 0.69 and nextpnr-ecp5 0.11.1 `--placer
+static`. Out of context there is no I/O logic, so `run_ooc.sh` removes
+`syn_useioff` and the pin registers are placed in the fabric. The first
+attempt stopped in packing on that attribute.
+
+The first routed run missed on every seed. The worst path began at the
+trainer's copy of the previous preamble word, formed its successor through
+the 13-bit index adder and the base-or-complement select, compared it with
+the incoming word and enabled a pass map bit when the chain was complete.
+
+```
+seed 1  trainer.previous[18] -> successor adder -> 32-bit compare -> chain full -> pass_map CE, 8.79 ns
+```
+
+The trainer now forms the successor as each word arrives and keeps it in a
+register (`expected`), so the next word is checked with a compare alone. The
+function is unchanged, and the bridge model's unit testbench passes
+(29 checks). The worst paths are then in the choice of the window
+(`best_length` to `target`, 6.54 ns) and the receive data into the compare
+(6.18 ns on seed 2).
+
+| Unit | Run | Fmax by seed 1, 2, 3 (MHz) | LUT4 | FF | Result |
+|---|---|---|---|---|---|
+| usb_bridge | successor formed from the previous word | 113.82, 125.96, 116.13 | | | missed (0 of 3) |
+| usb_bridge | successor registered as the word arrives | 153.12, 161.89, 152.70 | 360 (+73 CCU2C) | 480 | met |
+| phase_ctrl | as built | 196.23, 201.33, 211.37 | 86 (+20 CCU2C) | 77 | met |
+
+Seed 4 was not run, nextpnr printed no hold analysis, and the whole image
+was not placed and routed with these changes.
