@@ -276,7 +276,12 @@ A halt, an abort or a lost link drops every top-1 job in flight. A
 for a job that had not finished in every channel of its mask. While the
 usb domain is in reset, or the link is lost, a finished ``TOP1`` frame is
 dropped at the transmitter and counts as sent, so a list never waits for a
-frame that cannot leave.
+frame that cannot leave. When the bridge clock stops, the usb domain reset
+and the lost-link abort arrive within a few cycles of each other and their
+order is free. A finished ``TOP1`` frame waiting at that moment is either
+counted as sent, and the halt then names a later descriptor, or its job is
+dropped, and the halt names the descriptor that waited for it. Either way the
+frame does not reach the host, which reruns the job.
 The same holds for every frame of the card, so a host that waits for a
 ``NOTIFY``, ``REG_DATA`` or ``ERROR`` frame across a reset of the usb or bus
 domain needs its own time-out, after which it opens a new session.

@@ -503,9 +503,10 @@ def top1_link_lost():
     script.op(OP_CLOCK_STOP, CLOCK_STOP_NS)
     if stall_cycles_left(script) < 1000:
         raise cd.ModelError("the host stall ends before the link is lost")
-    # PLL C unlocks as its input stops and puts the usb domain in reset before the link is declared
-    # lost. The held TOP1 frame is dropped there and counts as sent, so the NOTIFY passes (its frame
-    # is dropped too) and the halt names the END, which waits for the read-back on channel 3.
+    # PLL C unlocks as its input stops and puts the usb domain in reset while the link monitor declares the
+    # link lost, and the interface leaves their order free. If the reset comes first the held TOP1 frame is
+    # dropped there and counts as sent, so the NOTIFY passes and the halt names the END, which waits for the
+    # read-back on channel 3. If the abort comes first the TOP1 job is lost and the halt names the NOTIFY.
     card = script.card
     card.abort_silently(fr.LINK_LOST)
     card.halt_address = card.error_address = notify + fr.DESCRIPTOR_WORDS
@@ -515,7 +516,12 @@ def top1_link_lost():
     script.idle(LINK_UP_CYCLES)
 
     script.open(2)
-    read_halt_registers(script)
+    for address in (cd.SEQ_STATUS, cd.HALT_ADDR, cd.HALT_WHERE, cd.ERR_COUNT, cd.ERR_CODE):
+        script.reg_read(address)
+        if address == cd.HALT_ADDR:
+            script.card.expected.pop()
+            for value in (notify, notify + fr.DESCRIPTOR_WORDS):
+                script.card.emit(fr.reg_data(script.number, address, value), cd.OPTIONAL)
     script.batch(2, 0, *random_activations(rng, 256))
     load_list(script, [top1_matvec(48, 256, 0, 2, 0x0, tag, 0x7811),
                        top1_matvec(48, 256, 0, 2, 0x0, tag, 0x7812, last_use=1),
