@@ -9,8 +9,8 @@ LPF    := constraints/mxv_top.lpf
 CASES  := $(notdir $(patsubst %/,%,$(dir $(wildcard tests/cases/*/host.mem))))
 SEED   ?= 1
 SEEDS  ?= 1 2 3 4
-# block rams fixed to their quadrant rows, arrays and accumulators held near
-# them, see runs/pnr-floorplan.md
+# block rams fixed to their quadrant rows, every engine unit of a channel held
+# in its clock quadrant by hierarchy, see runs/pnr-hierarchy.md
 FLOORPLAN ?= flow/floorplan_regions.py
 DEVICE := --85k --package CABGA756 --speed 8
 
@@ -72,8 +72,11 @@ model:
 # full-size runs for a release
 full: rate phase-sweep pnr-seeds crossings crossings-netlist budget coverage gate fourstate images mutants-full
 
+# each channel unit keeps 95% of its cells inside its channel's clock quadrant
 pnr: $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	test "$$(cat $(BUILD)/pnr/seed$(SEED)/exit_code)" = 0
+	$(PYTHON) tools/placement_png.py $(dir $<)routed.json $(dir $<)placement.png --shares --target 95 \
+	    | tee $(dir $<)shares.txt
 
 # a seed that misses a clock keeps its log and report for the summary, and only a clean run leaves a config
 $(BUILD)/pnr/seed%/nextpnr.log: $(BUILD)/synth/mxv_top.json $(LPF) $(sort $(FLOORPLAN) $(if $(FLOORPLAN),flow/floorplan.py))

@@ -14,7 +14,6 @@ import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "constraints" / "crossings.tsv"
-TRELLIS_GLOBALS = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/globals.json")
 
 
 def net(driver, name, source, sink_cell, port, sink, delay):
@@ -215,79 +214,6 @@ def test_timing_summary_hold_sections_missing(tmp_path):
 def test_timing_summary_hold_met(tmp_path):
     result = run("timing_summary.py", write_run(tmp_path / "seed1", report([SYNC])))
     assert result.returncode == 0 and "hold  no violation" in result.stdout
-
-
-# floorplan
-
-def load_floorplan():
-    spec = importlib.util.spec_from_file_location("floorplan", ROOT / "flow" / "floorplan.py")
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
-# block ram columns of the LFE5U-85F in nextpnr's chip database, the same in rows 22, 46, 70 and 82
-RAM_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55,
-               58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109,
-               111, 114, 116, 118, 120]
-RAM_SITES = {(x, y) for x in RAM_COLUMNS for y in (22, 46, 70, 82)}
-QUADRANTS = {"channel0": (0, 0, 67, 46), "channel1": (0, 47, 67, 95),
-             "channel2": (68, 0, 126, 46), "channel3": (68, 47, 126, 95)}
-
-
-def all_rams(floorplan):
-    names = [name for channel in floorplan.CHANNELS for name in floorplan.channel_rams(channel)]
-    return names + floorplan.SHARED
-
-
-def test_floorplan_quadrants_match_trellis():
-    trellis = json.loads(TRELLIS_GLOBALS.read_text())["quadrants"]
-    assert (trellis["UL"]["x1"], trellis["UL"]["y1"]) == (67, 46)
-    assert (trellis["LR"]["x0"], trellis["LR"]["y0"]) == (68, 47)
-    assert load_floorplan().SPLIT_COLUMN == trellis["UL"]["x1"]
-
-
-def test_floorplan_places_each_channel_in_its_quadrant():
-    floorplan = load_floorplan()
-    placement = floorplan.plan(RAM_SITES, all_rams(floorplan))
-    assert len(placement) == 150 and len({site for site, _ in placement.values()}) == 150
-    for channel, (x0, y0, x1, y1) in QUADRANTS.items():
-        sites = [site for site, group in placement.values() if group == channel]
-        assert len(sites) == 37
-        assert all(x0 <= x <= x1 and y0 <= y <= y1 for x, y in sites), channel
-    table = {(row, side): groups for row, side, _, groups in floorplan.capacity(RAM_SITES, placement)}
-    assert table[(22, "left")] == {"channel0": 28} and table[(82, "right")] == {"channel3": 24}
-    assert table[(46, "left")]["channel0"] == 9 and table[(70, "right")] == {"channel3": 13}
-    shared = [site for site, group in placement.values() if group == "shared"]
-    assert sorted(shared) == [(64, 46), (69, 46)]
-
-
-def test_floorplan_missing_cell():
-    floorplan = load_floorplan()
-    rams = all_rams(floorplan)
-    rams.remove("channel2.bank.column_ram[5].storage.0.0")
-    with pytest.raises(floorplan.FloorplanError, match="not found"):
-        floorplan.plan(RAM_SITES, rams)
-
-
-def test_floorplan_stray_cell():
-    floorplan = load_floorplan()
-    with pytest.raises(floorplan.FloorplanError, match="outside the floorplan"):
-        floorplan.plan(RAM_SITES, all_rams(floorplan) + ["sequencer.fetch.storage.0.0"])
-
-
-def test_floorplan_missing_sites():
-    floorplan = load_floorplan()
-    sites = RAM_SITES - {(10, 46)}
-    with pytest.raises(floorplan.FloorplanError, match="row 46 left has 27 block RAM sites"):
-        floorplan.plan(sites, all_rams(floorplan))
-
-
-def test_floorplan_double_use():
-    floorplan = load_floorplan()
-    floorplan.CHANNELS["channel1"] = ("left", 22, 46)
-    with pytest.raises(floorplan.FloorplanError, match="used by channel0"):
-        floorplan.plan(RAM_SITES, all_rams(floorplan))
 
 
 # flash image

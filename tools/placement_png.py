@@ -26,7 +26,7 @@ QUADRANT_COLUMN = 67
 QUADRANT_ROW = 46
 # channel: left half, upper half
 QUADRANTS = [(True, True), (True, False), (False, True), (False, False)]
-UNITS = ["array", "accumulator", "top1"]
+UNITS = ["array", "accumulator", "top1", "unpack", "bank"]
 
 
 def write_png(path, width, height, pixels):
@@ -45,6 +45,7 @@ def main():
     parser.add_argument("routed", type=Path)
     parser.add_argument("png", type=Path)
     parser.add_argument("--shares", action="store_true", help="print each channel unit's share inside its quadrant")
+    parser.add_argument("--target", type=float, help="with --shares, fail when a share is below this percentage")
     args = parser.parse_args()
 
     design = json.loads(args.routed.read_text())
@@ -97,6 +98,9 @@ def main():
     print(f"{len(placed)} cells, {rams} block RAMs drawn into {args.png} ({width}x{height}, {size} bytes)")
 
     # share of each channel unit's cells inside its clock quadrant
+    if args.target is not None and not args.shares:
+        sys.exit("FAIL: --target needs --shares")
+    below = []
     for channel, (left, upper) in enumerate(QUADRANTS if args.shares else []):
         for unit in UNITS:
             inside = total = 0
@@ -111,7 +115,12 @@ def main():
                 inside += (x <= QUADRANT_COLUMN) == left and (y <= QUADRANT_ROW) == upper
             if total == 0:
                 sys.exit(f"FAIL: no placed cell of channel{channel}.{unit}")
-            print(f"channel {channel} {unit:12s} {inside:6d} of {total:6d} cells in its quadrant, {100.0 * inside / total:5.1f}%")
+            share = 100.0 * inside / total
+            print(f"channel {channel} {unit:12s} {inside:6d} of {total:6d} cells in its quadrant, {share:5.1f}%")
+            if args.target is not None and share < args.target:
+                below.append(f"channel{channel}.{unit} {share:.1f}%")
+    if below:
+        sys.exit(f"FAIL: {len(below)} units below {args.target:g}% inside their quadrant: {', '.join(below)}")
 
 
 if __name__ == "__main__":
