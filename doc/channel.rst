@@ -30,7 +30,7 @@ to the channel.
 Port               Dir    Clock        Function
 =================  =====  ===========  ==============================================================
 ``clk_engine``     in                  engine clock, 90 MHz
-``rst_engine``     in     engine       synchronous reset of the engine side
+``arst_engine``    in     async        engine reset request, synchronized inside the channel
 ``clk_sdram``      in                  SDRAM clock, 125 MHz
 ``rst_sdram``      in     sdram        synchronous reset of the controller
 ``clk_capture``    in                  shifted SDRAM clock, drives the forwarded clock only
@@ -372,6 +372,42 @@ handover is open, and masked by both the raw and the registered ``abort``.
 It therefore falls one cycle after ``abort`` falls, and a new abort never
 sees the done of the previous one. The aux FIFOs are not touched, because
 loads and read-back are host traffic.
+
+Engine reset
+------------
+
+The channel synchronizes ``arst_engine`` in its own ``reset_sync``
+(``engine_reset``), and every engine unit of the channel and the
+``peer_reset`` synchronizer take its output ``rst_engine``. The floorplan
+holds this synchronizer in the channel's quadrant with the units it resets,
+so that the reset net, which reaches logic inputs as well as flip-flop
+resets, never crosses the die. The pipe stages between the top centre and
+the channel keep the top level's ``rst_engine_channel`` copies.
+
+The assertion is asynchronous, so the channel enters reset with the rest of
+the engine domain, also with ``clk_engine`` stopped. The release passes
+through three flip-flops on ``clk_engine``, like that of every other engine
+synchronizer. In simulation they all release on the same edge. On the
+device, where ``arst_engine`` falls at any point of the engine clock period,
+two synchronizers can release one cycle apart. The channel tolerates that
+cycle in either direction.
+
+* Channel released a cycle later than its neighbours (sequencer, host and
+  pipe stages). Every engine input of the channel comes from a register of
+  a neighbour (``job_valid`` and the job fields, ``abort``, ``act_near``,
+  the aux stage) or from the channel's own FIFOs, which ``fifo_arst``
+  resets. A neighbour's register changes first at the edge after its
+  release, which is the channel's first edge out of reset, so the channel
+  samples every value it takes. Meanwhile the channel's outputs hold their
+  reset values (``job_ready`` is forced low, ``idle`` high, every done,
+  error and valid low).
+* Channel released a cycle earlier. The channel's inputs still hold their
+  reset values for one edge, which it takes as an idle cycle, and its
+  outputs change first at the edge at which the neighbours leave reset, so
+  they sample every value.
+
+The same argument covered the separate per-channel, sequencer and host
+synchronizers before the channel had its own.
 
 Implementation
 --------------

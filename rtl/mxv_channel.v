@@ -2,7 +2,7 @@ module mxv_channel #(
     parameter CHANNEL = 0
 ) (
     input  wire         clk_engine,
-    input  wire         rst_engine,
+    input  wire         arst_engine,
     input  wire         clk_sdram,
     input  wire         rst_sdram,
     input  wire         clk_capture,
@@ -79,6 +79,12 @@ module mxv_channel #(
     output wire [3:0]   sd_dqm,
     inout  wire [31:0]  sd_dq
 );
+
+    // The channel synchronizes its own engine reset, so that the floorplan holds the synchronizer in
+    // the quadrant and no reset net with logic behind it crosses the die.
+    wire rst_engine;
+
+    reset_sync engine_reset (.clk(clk_engine), .arst(arst_engine), .rst(rst_engine));
 
     // stream commands, engine to sdram
     wire        scmd_wr;

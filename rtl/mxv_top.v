@@ -284,7 +284,7 @@ module mxv_top #(
     // channels
 
     mxv_channel #(.CHANNEL(0)) channel0 (
-        .clk_engine(clk_engine), .rst_engine(rst_engine_channel[0]),
+        .clk_engine(clk_engine), .arst_engine(arst_engine),
         .clk_sdram(clk_sdram), .rst_sdram(rst_sdram_channel[0]),
         .clk_capture(clk_capture), .fifo_arst(channel_fifo_arst),
 
@@ -323,7 +323,7 @@ module mxv_top #(
     );
 
     mxv_channel #(.CHANNEL(1)) channel1 (
-        .clk_engine(clk_engine), .rst_engine(rst_engine_channel[1]),
+        .clk_engine(clk_engine), .arst_engine(arst_engine),
         .clk_sdram(clk_sdram), .rst_sdram(rst_sdram_channel[1]),
         .clk_capture(clk_capture), .fifo_arst(channel_fifo_arst),
 
@@ -362,7 +362,7 @@ module mxv_top #(
     );
 
     mxv_channel #(.CHANNEL(2)) channel2 (
-        .clk_engine(clk_engine), .rst_engine(rst_engine_channel[2]),
+        .clk_engine(clk_engine), .arst_engine(arst_engine),
         .clk_sdram(clk_sdram), .rst_sdram(rst_sdram_channel[2]),
         .clk_capture(clk_capture), .fifo_arst(channel_fifo_arst),
 
@@ -401,7 +401,7 @@ module mxv_top #(
     );
 
     mxv_channel #(.CHANNEL(3)) channel3 (
-        .clk_engine(clk_engine), .rst_engine(rst_engine_channel[3]),
+        .clk_engine(clk_engine), .arst_engine(arst_engine),
         .clk_sdram(clk_sdram), .rst_sdram(rst_sdram_channel[3]),
         .clk_capture(clk_capture), .fifo_arst(channel_fifo_arst),
 

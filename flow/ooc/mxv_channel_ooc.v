@@ -156,7 +156,7 @@ module mxv_channel_ooc (
 
     mxv_channel #(.CHANNEL(0)) channel (
         .clk_engine(clk_engine),
-        .rst_engine(rst_engine),
+        .arst_engine(rst_engine),
         .clk_sdram(clk_sdram),
         .rst_sdram(rst_sdram),
         .clk_capture(clk_sdram),
