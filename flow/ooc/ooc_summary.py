@@ -11,6 +11,7 @@ UNITS = {
     "accum_top1": {"clk": 120.0},
     "phase_ctrl": {"clk": 33.3},
     "usb_bridge": {"clk": 133.33},
+    "desc_seq": {"clk": 120.0},
 }
 SEEDS_NEEDED = 3
 

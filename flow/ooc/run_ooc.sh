@@ -5,7 +5,7 @@ out=$1
 shift
 seeds=${*:-1 2 3 4}
 # OOC_UNITS picks a subset, every unit by default
-units=${OOC_UNITS:-sdram_ctrl mxv_channel top1_unit accum_top1 phase_ctrl usb_bridge}
+units=${OOC_UNITS:-sdram_ctrl mxv_channel top1_unit accum_top1 desc_seq phase_ctrl usb_bridge}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 cd "$root"
@@ -21,10 +21,11 @@ for unit in $units; do
     case $unit in
         sdram_ctrl)  sources="rtl/sdram/sdram_ctrl.v" ;;
         mxv_channel) sources="-defer $(echo $channel_rtl) flow/ooc/sdram_phy_fabric.v" ;;
-        top1_unit)   sources="rtl/engine/top1_unit.v" ;;
-        accum_top1)  sources="-defer $(echo rtl/engine/fp_*.v) rtl/engine/top1_unit.v" ;;
+        top1_unit)   sources="rtl/engine/order_key.v rtl/engine/top1_unit.v" ;;
+        accum_top1)  sources="-defer $(echo rtl/engine/fp_*.v) rtl/engine/order_key.v rtl/engine/top1_unit.v" ;;
         phase_ctrl)  sources="rtl/common/sync_bits.v rtl/top/phase_ctrl.v" ;;
         usb_bridge)  sources="rtl/common/sync_bits.v rtl/host/usb_fifo_if.v rtl/host/usb_train.v" ;;
+        desc_seq)    sources="-defer rtl/engine/desc_seq.v rtl/engine/seq_fetch.v rtl/engine/seq_event_fifo.v" ;;
         *)           echo "run_ooc: unknown unit $unit" >&2; exit 1 ;;
     esac
     yosys -q -l "$out/$unit/yosys.log" -p "
