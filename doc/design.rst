@@ -425,18 +425,37 @@ The activation write bus and the result streams cross half the die and are
 registered at each end.
 
 ``flow/floorplan.py`` binds every block RAM to its site with user strength.
-Before binding it prints the table above, and it stops nextpnr if a block RAM
-of the plan is missing from the netlist, if the netlist has a block RAM that
-the plan does not name, if a planned row half does not have exactly 28 or 24
-sites, or if a site would be used twice. A change of the RAM count of a unit
-therefore needs a change of the plan.
+Block RAMs are grouped by the instance that holds them (``channel2.bank``,
+``host``), never by the name yosys gives the RAM cell, and each unit's RAMs
+fill its rows in natural name order. Before binding, the script prints the
+table above. It stops nextpnr, naming the unit, if a unit has fewer RAMs
+than the plan, if a RAM belongs to a unit that has no row in the plan, if a
+planned row half does not have exactly 28 or 24 sites, or if a site would
+be used twice.
 
-``flow/floorplan_regions.py`` runs that script and then holds each channel's
-product array and accumulator in a region six tiles larger than its quadrant
-toward the centre. The rest of the logic is free. This is the flow's default
-pre-place script (``FLOORPLAN`` in the Makefile). The upper channels'
-accumulators use the margin below row 46, because their result RAMs sit in
-that row. Constraining each channel's whole logic to its quadrant had stalled
-both of nextpnr's placers. With these smaller regions a run takes about as
-long as one with the block RAMs bound alone. The routed figures of both scripts are in the
-run record of the floorplan.
+Logic cells follow the same rule. The first instance below the channel
+decides the rule of a cell:
+
+===========================================================  ==========================
+Instance below ``channelN``                                  Placement
+===========================================================  ==========================
+``unpack``, ``bank``, ``array``, ``accumulator``, ``top1``   channel N's clock quadrant
+stream and aux FIFOs, level synchronizers, ``engine_reset``  channel N's clock quadrant
+cells of ``mxv_channel`` itself (abort copies, port switch)  channel N's clock quadrant
+``controller``, ``phy``                                      free, beside the pins
+===========================================================  ==========================
+
+A cell under a channel instance that the table does not name stops nextpnr
+with the unit's name, and so does a channel without any cell of one of the
+five engine units. Logic outside the channels is free, except the
+``act_near`` registers of the top level, which join the quadrant of the
+channel whose bits they drive. ``flow/floorplan_regions.py`` runs the block
+RAM script and holds every quadrant cell in a region that is exactly the
+clock quadrant. Cells that nextpnr packs together (a LUT and the flip-flop
+on its output, a carry chain, a distributed RAM and its write port) must
+share a region, so a cluster whose cells name two channels is left free and
+listed in the log. This is the flow's default pre-place script
+(``FLOORPLAN`` in the Makefile). ``make pnr`` reads the routed placement
+with ``tools/placement_png.py --shares --target 95`` and fails if any of the
+five engine units of a channel has less than 95% of its cells inside its
+quadrant.
