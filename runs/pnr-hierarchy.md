@@ -32,18 +32,18 @@ strictly legalised 67,740 cells, and the annealing refinement took a further
 
 ## Clocks
 
-Seed 1 met every clock and hold (`result all clocks met`, no violation in
-nextpnr's post-route hold analysis), and `make pnr` passed its share check.
+Both seeds met every clock and hold (`result all clocks met`, no violation
+in nextpnr's post-route hold analysis), and `make pnr` passed its share check
+on both.
 
 | Clock | Target | Release 2.0 (c4a9c54), seed 1 | Release 2.0, seed 3 | This run, seed 1 | This run, seed 3 |
 |---|---|---|---|---|---|
-| clk_sdram | 125 MHz | 139.47 | 141.76 | 129.22 | not finished |
-| clk_engine | 90 MHz | 107.11 | 97.66 | 100.91 | not finished |
-| clk_usb | 100 MHz | 125.42 | 124.01 | 129.70 | not finished |
-| clk_bus | 50 MHz | 96.29 | 100.32 | 110.71 | not finished |
+| clk_sdram | 125 MHz | 139.47 | 141.76 | 129.22 | 141.28 |
+| clk_engine | 90 MHz | 107.11 | 97.66 | 100.91 | 102.54 |
+| clk_usb | 100 MHz | 125.42 | 124.01 | 129.70 | 125.61 |
+| clk_bus | 50 MHz | 96.29 | 100.32 | 110.71 | 103.33 |
 
-Seed 3 was still routing when this record was written, so its figures are
-not in it.
+A run took about 82 minutes of wall time on seed 1 and 93 on seed 3.
 
 ## Worst paths
 
@@ -57,25 +57,34 @@ seed 1. The only reset route among the reported paths is the crossing of
 (2.73 ns, the worst engine to SDRAM crossing).
 
 ```
+seed 1
 clk_engine 9.91 ns: host.dispatch.session_open (76,48) -> host.merge.lost_any, take (53,35)
            -> 2.68 ns -> channel_paths[3].result_stage skid enable (93,50), 1.84 ns logic, 8.07 ns routing
 clk_sdram  7.74 ns: channel0.controller.rcv_word -> aux_write_back -> cycle_cat, 2.02 ns logic, 5.72 ns routing
 clk_usb    7.71 ns: host.bridge.rxf_n_q carry chain, 2.01 ns logic, 5.70 ns routing
 clk_bus    9.03 ns: registers.address, 2.34 ns logic, 6.70 ns routing
+seed 3
+clk_engine 9.75 ns: sequencer.event_full -> sequencer.events.storage write data, 1.84 ns logic, 7.92 ns routing
+clk_sdram  7.08 ns: sdram_training.pass_map1 -> best_length enable, 2.02 ns logic, 5.06 ns routing
+clk_usb    7.96 ns: host.bridge.drain_sync.stable -> its next register, 1.29 ns logic, 6.67 ns routing
+clk_bus    9.68 ns: registers.address -> registers.bus_rdata, 2.30 ns logic, 7.38 ns routing
 ```
+
+On seed 3 the engine reset is not among the worst paths either.
 
 The engine path runs from the session state in the host logic at the top
 centre through the result merge's take decision to the pipe stage of
 channel 3's result stream. It is top-level logic that the floorplan leaves
 free, and it meets with 1.2 ns to spare. clk_sdram lost about 10 MHz
-against release 2.0 and stays inside the controller of channel 0, which the
-floorplan also leaves free beside its pins. Its slack is 0.26 ns, the
-smallest of the run.
+against release 2.0 on seed 1 and stays inside the controller of channel
+0, which the floorplan also leaves free beside its pins. Its slack is
+0.26 ns, the smallest of the run. On seed 3 the worst clk_sdram path is in
+the training coordinator at the top centre.
 
 ## Placement
 
 `make pnr` printed each unit's share inside its channel's clock quadrant
-(`tools/placement_png.py --shares --target 95`):
+(`tools/placement_png.py --shares --target 95`). Seed 1:
 
 | Channel | Product array | Accumulator | Top-1 unit | Unpacker | Activation bank |
 |---|---|---|---|---|---|
@@ -84,7 +93,8 @@ smallest of the run.
 | 2 (upper right) | 100.0% | 100.0% | 100.0% | 99.9% | 100.0% |
 | 3 (lower right) | 100.0% | 100.0% | 100.0% | 99.8% | 100.0% |
 
-Release 2.0 on seed 1 had the accumulators at 69.5% to 99.6% and the top-1
+Seed 3 gave the same table except the unpackers, at 99.3%, 99.9%, 100.0%
+and 99.8%. Release 2.0 on seed 1 had the accumulators at 69.5% to 99.6% and the top-1
 units at 0.2% to 100%. The 30 unpacker cells outside their quadrants are
 all LUTs that yosys named after an unpacker output (`job_done_last`,
 `err_valid`, `job_space`) and that lie at the quadrant split next to the
@@ -97,7 +107,8 @@ host cyan, block RAMs framed, quadrant split dotted).
 
 The routed design uses 59,596 of 83,640 logic cells and 48,257 flip-flops.
 `tools/timing_summary.py` printed the worst routed path of every clock
-pair, the largest 7.07 ns (`clk_osc` into `clk_engine` and `clk_sdram`).
+pair, the largest 7.07 ns on seed 1 (`clk_osc` into `clk_engine` and
+`clk_sdram`) and 6.83 ns on seed 3.
 
 ## Simulation of the engine reset and abort
 
