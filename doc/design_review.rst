@@ -278,15 +278,111 @@ in the README's status table.
    * - 44
      - One batch read by a MATVEC on mask 0x3 and then by a last-use MATVEC on mask 0x1: the buffer is released when channel 0 finishes while channel 1 may still read it, so a new batch can be written under it
      - medium
-     - none in the RTL; the interface requires the last-use MATVEC's mask to cover every channel that reads the batch, or a FENCE before it
-     - a by-hand variant of the host link Murphi model, not committed; listed in the known issues
-     - listed
+     - release 2.0 left it to the host. Closed by row 51
+     - see row 51
+     - fixed
    * - 45
      - A score MATVEC of 1,024 rows at K = 32 followed by a top-1 MATVEC of the same rows: the top-1 tiles wait for slots that hold score frames for the host, and the wait was booked by the mode of the waiting tile, so ``ENGINE_WAIT`` read 433, 368, 297 and 228 cycles on channels 0 to 3 instead of 0
      - medium
      - a slot wait is a result wait while the output slot holds score results for the host (``score_held`` from ``fp_accum``), whatever the mode of the waiting tile
      - cases ``review_wait_booking`` (failed before the fix) and ``review_wait_score_only``
      - passes
+   * - 46
+     - A board whose ``clk_usb`` insertion is 2.4 ns, 0.4 ns above the assumed figure, has an input hold margin of -0.015 ns at the built phase, so no host word is read correctly and no session can open
+     - high
+     - the card trains ``clk_usb`` at every link-up against a preamble that the host repeats until ``SESSION_ACK``, before it parses any frame
+     - case ``train_usb_outside``, and the negative ``train_usb_outside +bridge_train_bypass=1`` that shows the built phase failing
+     - passes
+   * - 47
+     - Settings kept in the boot record sector are erased for about 64 s while an update is installed, so a power loss there leaves a board like row 46 unreachable
+     - high
+     - nothing is stored in flash. The SDRAM trains at every power-up and the bridge at every link-up
+     - cases ``train_nominal``, ``train_usb_outside`` and ``train_sdram_outside``, each with both trainings at power-up and the boot record read after them
+     - passes
+   * - 48
+     - A reset while ``clk_usb`` is held off its built phase clears the controller's offset while the PLL keeps the phase, so the card can no longer be reached
+     - high
+     - offsets, trained flags and trained offsets are held in registers that only configuration clears. A PLL whose phase is unknown after a loss of lock is reset on relock together with its offset
+     - cases ``train_after_reset`` and ``train_after_lock``, bridge sweep variants ``train_usb_outside_bus_05`` and ``train_usb_outside_lock_03``, unit benches ``phase_ctrl`` and ``ehxplll``; every top-level case compares each controller's offset with the PLL model's phase
+     - passes
+   * - 49
+     - A reset in mid-sweep at 9 steps later warm starts the SDRAM with the phase forgotten, so ``READBACK`` returns wrong words with no error and every ``MATVEC`` halts with ``CRC_MISMATCH``
+     - high
+     - a trained flag without reset, set only after the final pattern check. A reset before it restarts the training from the known offset
+     - cases ``train_sweep_early`` and ``train_sweep_late``, the ``train_sdram_outside`` sweep variants, and the reset cases of unit bench ``sdram_ctrl_cases``
+     - passes
+   * - 50
+     - A DQ round trip 1.0 ns longer than assumed trains to 4 steps earlier, and a settings word read from the boot record later would put the capture phase back where reads fail
+     - high
+     - the capture phase comes from training alone
+     - case ``train_sdram_outside``, and ``train_sdram_outside_built`` with the built phase shown failing
+     - passes
+   * - 51
+     - A batch read by ``MATVEC`` jobs on masks 0x1 and 0xF with the last-use bit on the first is released when channel 0 finishes, and the next ``BATCH`` overwrites activations that channels 1 to 3 still read
+     - high
+     - each buffer counts, per channel, the jobs issued against it and not yet done, and a last-use job frees it only when every count is zero
+     - cases ``release_last_use_narrow``, ``release_outside_mask`` (each also in top-1 mode, failing on release 2.0), ``release_last_use_wide``; Murphi list 3 with the old rule fails and with the gathered mask decides
+     - passes
+   * - 52
+     - The bridge strobes, output enable and data could split at the first edge after an assertion of the usb domain reset, giving the bridge one undriven word or losing one
+     - medium
+     - the pins take the reset from one register on ``clk_usb``, so they change only at clock edges through a reset
+     - variants ``usb_reset_phase_00`` to ``_15`` (four in CI, all in ``make phase-sweep``) with the bridge model's pin-change check; negative ``+plant_async_pins``
+     - passes
+   * - 53
+     - The flash clock could rise with MOSI already cleared, and select and clock split, at the first bus edge after an assertion of the bus reset
+     - medium
+     - the sequencer, shifter and clock tristate take the reset from one register, and the clock drops before the select rises
+     - variants ``flash_reset_phase_00`` to ``_15`` (four in CI) with the flash model's edge check; negative ``boot_ctrl_golden +negative_split``
+     - passes
+   * - 54
+     - The slowest release 2.0 seed (97.66 MHz) was limited by channel 3's engine reset routed 4.12 ns across the die to the accumulator's flush logic
+     - medium
+     - each channel synchronizes its own engine reset in its quadrant, and a release one cycle apart from the sequencer changes nothing (channel chapter)
+     - the worst paths of every seed in the release 2.1 run
+     - passes
+   * - 55
+     - PLL A loses lock again within the four lock-counting cycles after the controller's own reset, and the controller restores the trained offset on a PLL whose phase is unknown (controller at +5, PLL at +8)
+     - medium
+     - a loss of lock after a counted lock resets the PLL again
+     - unit bench ``phase_ctrl_relock`` (failed before the fix)
+     - passes
+   * - 56
+     - ``MATVEC`` quarters, descriptor fetches, ``LOAD`` and ``READBACK`` could reach the training area (a ``MATVEC`` at base 0x1FFFF78, N = 16, K = 32 ends at 0x1FFFFC1)
+     - medium
+     - ``LOAD`` and ``READBACK`` end at 0x1FFFFBF, a ``MATVEC`` reaching 0x1FFFFC0 halts with ``BAD_RANGE``, and the fetch stops below it
+     - cases ``training_matvec_range``, ``training_fetch_limit``, ``train_nominal``
+     - passes
+   * - 57
+     - A ``READBACK`` queued while the power-up training still runs is held, and after a training that finds no window it runs at the built phase and returns wrong words with no error
+     - medium
+     - ``LOAD`` and ``READBACK`` are refused with ``NOT_TRAINED`` until the capture phase has been trained once since configuration
+     - case ``train_sdram_no_window``
+     - passes
+   * - 58
+     - A trainer reset during a commit request cleared the offset and commit while the phase controller could still sample them, so a mixed offset could be marked trained
+     - low
+     - a trainer reset leaves offset and commit as they are
+     - unit bench ``sdram_ctrl_cases``, check of both held under a request; negative ``+plant_request_reset``
+     - passes
+   * - 59
+     - The minimum run of 3 steps accepts a window with one step (0.167 ns) to a failing offset on each side, measured at power-up conditions only, and no figure bounds the drift after training
+     - medium
+     - none. The drift figures are not known here
+     - listed in the known issues
+     - listed
+   * - 60
+     - After a loss of lock of PLL A the SDRAM is not refreshed for two lock times, the PLL reset and the steps back, and neither the lock time nor the minimum reset width comes from a cited figure
+     - medium
+     - none. A ``MATVEC`` on weights lost this way halts with ``CRC_MISMATCH``
+     - listed in the known issues
+     - listed
+   * - 61
+     - The preamble check accepts any capture that sees each word follow the one before, so a capture one whole cycle late would pass
+     - low
+     - none. The allowed range of ``clk_usb`` spans 4.2 ns, less than the cycle, on the assumed figures
+     - listed in the known issues
+     - listed
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

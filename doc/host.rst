@@ -550,9 +550,13 @@ the length less one divided by 33, formed as ``(length - 1) x 993 / 2^15`` and
 then confirmed by multiplying back, so no divider is needed. A ``LOAD`` or
 ``READBACK`` whose last address passes ``0x1FFFFBF`` is a range fault
 (``BAD_FRAME``), because the top 64 words of each channel hold the SDRAM
-training pattern. One that passes every payload check while
-``sdram_train_failed`` is set is discarded whole as ``NOT_TRAINED`` (0x13), with
-the frame's channel in ``host_err_channel``. Errors go to ``desc_seq`` as
+training pattern. One that passes every payload check before
+the capture phase has been trained once since configuration (the phase
+controller's ``trained`` flag, synchronized to ``clk_engine``) is discarded whole
+as ``NOT_TRAINED`` (0x13), with the frame's channel in ``host_err_channel``. A
+command taken while the power-up training still runs would otherwise be held in
+the controller and, after a training that finds no window, run at the built
+phase. Errors go to ``desc_seq`` as
 ``host_err_valid`` and ``host_err_code`` only while a session is open, and
 ``desc_seq`` turns them into ``ERROR`` frames. ``desc_seq`` logs a host event
 without a channel, so ``host_if`` keeps the channel of the latest

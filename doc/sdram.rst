@@ -368,8 +368,10 @@ condition (running, tMRD passed, no ``reinit``) and ``ok``, so
 ``SDRAM_STATUS``, the sequencer's start and the engine wait for the
 training. After a failed training ``hold`` falls and ``ok`` stays low. The
 channels then accept commands again, so nothing queued during the training
-is left stuck in a FIFO, while the host dispatcher refuses ``LOAD`` and
-``READBACK`` with ``NOT_TRAINED`` and no ``MATVEC`` can start.
+is left stuck in a FIFO. The host dispatcher refuses ``LOAD`` and
+``READBACK`` with ``NOT_TRAINED`` until the phase controller's trained flag
+is set, during the power-up training as well as after a failed one, and no
+``MATVEC`` can start.
 ``init_done`` is the old ``ready`` without ``ok`` and tells ``sdram_train``
 that the initialisation has finished.
 

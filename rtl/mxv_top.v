@@ -528,7 +528,7 @@ module mxv_top #(
         .usb_phase_offset(usb_phase_offset), .usb_phase_trained(usb_phase_trained),
         .usb_phase_trained_offset(usb_phase_trained_offset),
         .usb_train_status(usb_train_status), .usb_pass_map(usb_pass_map),
-        .sdram_train_failed(sdram_train_failed),
+        .sdram_trained(capture_trained),
         .bus_req(bus_req), .bus_we(bus_we), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ack(bus_ack), .bus_rdata(bus_rdata)
     );

@@ -63,7 +63,7 @@ module host_dispatch #(
     output reg  [7:0]   host_err_code,
     output reg  [2:0]   host_err_channel,
 
-    input  wire         sdram_train_failed
+    input  wire         sdram_untrained
 );
 
     localparam SYNC_WORD   = 32'h5AA5C33C;
@@ -543,7 +543,7 @@ module host_dispatch #(
                             T_REG_WRITE, T_REG_READ:
                                 state <= S_REG;
                             T_LOAD:
-                                if (load_ok && sdram_train_failed) begin
+                                if (load_ok && sdram_untrained) begin
                                     report         <= 1'b1;
                                     report_code    <= E_NOT_TRAINED;
                                     report_channel <= {1'b0, channel};
@@ -556,7 +556,7 @@ module host_dispatch #(
                                     state       <= S_SKIP;
                                 end
                             T_READBACK:
-                                if (read_ok && sdram_train_failed) begin
+                                if (read_ok && sdram_untrained) begin
                                     report         <= 1'b1;
                                     report_code    <= E_NOT_TRAINED;
                                     report_channel <= {1'b0, channel};

@@ -85,7 +85,7 @@ module host_if #(
     input  wire [7:0]   usb_phase_trained_offset,
     output wire [31:0]  usb_train_status,
     output wire [20:0]  usb_pass_map,
-    input  wire         sdram_train_failed,
+    input  wire         sdram_trained,
 
     output wire         bus_req,
     output wire         bus_we,
@@ -223,11 +223,10 @@ module host_if #(
 
     wire fifo_reset_engine;
 
-    wire train_failed_engine;
+    wire trained_engine;
 
     sync_bits link_sync (.clk(clk_engine), .rst(rst_engine), .in(link_lost), .out(link_lost_engine));
-    sync_bits train_failed_sync (.clk(clk_engine), .rst(rst_engine), .in(sdram_train_failed),
-                                 .out(train_failed_engine));
+    sync_bits trained_sync (.clk(clk_engine), .rst(rst_engine), .in(sdram_trained), .out(trained_engine));
     sync_bits ack_sync  (.clk(clk_engine), .rst(rst_engine), .in(bus_ack),   .out(bus_ack_engine));
 
     // fifo_arst asserts asynchronously, so it is turned into a level and synchronized again
@@ -297,7 +296,7 @@ module host_if #(
         .host_err_valid (host_err_valid),
         .host_err_code  (host_err_code),
         .host_err_channel (host_err_channel),
-        .sdram_train_failed (train_failed_engine)
+        .sdram_untrained    (!trained_engine)
     );
 
     // the sequencer logs a host event without a channel, so a NOT_TRAINED frame takes the channel of

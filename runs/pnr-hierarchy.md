@@ -1,6 +1,6 @@
 # Placement by hierarchy, seeds 1 and 3
 
-Commit 3eebd32: every engine unit of a channel held in its clock quadrant by
+Commit d3ca27b: every engine unit of a channel held in its clock quadrant by
 instance name (`flow/floorplan_regions.py`), each channel with its own
 engine reset synchronizer, and the release 2.0 RTL with the SDRAM training,
 phase controllers and flash changes that came after it. `make pnr SEED=1`
