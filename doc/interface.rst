@@ -95,7 +95,7 @@ Frames from the card:
 ======  ================  =========================================================
 Type    Name              Payload
 ======  ================  =========================================================
-0x81    ``SESSION_ACK``   design identifier, status word of ``SEQ_STATUS``
+0x81    ``SESSION_ACK``   design identifier, status word of ``SEQ_STATUS``, training word
 0x82    ``REG_DATA``      address, data
 0x83    ``READ_DATA``     channel, word address, data words
 0x84    ``RESULT``        result tag, channel, tile index, result words
@@ -116,7 +116,9 @@ read-back, also across a reinitialisation.
 Receive rules
 ~~~~~~~~~~~~~
 
-The receiver hunts for the sync word and then reads the type word.
+The receiver hunts for the sync word and then reads the type word. After
+every link-up it first trains the bridge input phase (see Training) and
+discards every word that it reads while it trains.
 
 1. Before the first ``SESSION`` frame after power-up every frame except
    ``SESSION`` is discarded.
@@ -175,10 +177,11 @@ Payload rules
 ``LOAD``: word 0 holds the channel in bits 1..0, the other bits zero. Word 1
 is the first SDRAM word address, bits 24..0, the other bits zero. The data
 words follow and are written to consecutive addresses. The length is at
-least 3 and the last address is at most ``0x1FFFFFF``.
+least 3 and the last address is at most ``0x1FFFFBF``, below the training
+area.
 
 ``READBACK``: channel and address as for ``LOAD``, then a count of 1 to
-65,532 words that does not pass ``0x1FFFFFF``. ``READ_DATA`` repeats the
+65,532 words that does not pass ``0x1FFFFBF``. ``READ_DATA`` repeats the
 channel and address and carries the words.
 
 ``REG_WRITE`` and ``REG_READ``: the register address in bits 15..0 of word 0.
@@ -301,11 +304,180 @@ being executed or waited on. Every halt sends an ``ERROR`` frame except
 ``SESSION_ABORT``, which is answered by ``SESSION_ACK``, and ``LINK_LOST``,
 whose frame could not reach the host. Both are logged.
 
+Training
+--------
+
+The card sets two clock phases itself, with nothing stored in flash. The
+bridge input phase (``clk_usb`` from PLL C) is trained at every link-up
+against a preamble that the host sends. The SDRAM capture phase
+(``clk_capture`` from PLL A, which clocks only the forwarded SDRAM clocks) is
+trained once after configuration against a pattern in the training area. A
+phase moves in fine steps of 1/8 of its PLL's VCO period, and its offset is
+counted in steps from the phase built into the image, positive later.
+
+===============  ===  ========  ==========  ==================================
+Phase            PLL  Step, ns  Offsets     Trained
+===============  ===  ========  ==========  ==================================
+``clk_usb``      C    0.208     -7 to +13   at every link-up
+``clk_capture``  A    0.167     -6 to +13   once, after configuration
+===============  ===  ========  ==========  ==================================
+
+A sweep visits every offset of the range in increasing order and records
+in a pass map whether the data was read correctly there. The card then
+takes the centre of the widest run of consecutive passing offsets. For an
+even width it takes the earlier of the two middle offsets, and of two runs
+of the same width the earlier run. A widest run of fewer than 3 offsets is
+no window, and the phase returns to the built one (offset 0).
+
+The present offset, a trained flag and the trained offset of each phase
+are cleared only by configuration, so no reset can leave the card and its
+PLL disagreeing about the phase. After a PLL loses lock its phase is taken
+as unknown. When lock returns, the card resets that PLL to its built phase,
+sets the offset to 0 and, if the trained flag is set, steps back to the
+trained offset before any domain on that PLL leaves reset.
+
+Bridge training
+~~~~~~~~~~~~~~~
+
+A link-up is the usb domain leaving reset (at power-up, at the end of a
+lost state and after a bus domain reset) and a transmit back-pressure
+timeout. The card then sweeps ``clk_usb`` before it hunts for the sync word,
+and every word that it reads during the sweep is discarded.
+
+The preamble is 8,192 words followed by the ``SESSION`` frame. Word ``j``
+is ``P(j) = base(j)`` for even ``j`` and ``P(j) = ~base(j - 1)`` for odd
+``j``, where
+
+==========  ==========================
+Bits        ``base(j)``
+==========  ==========================
+31..29      ``101``
+28..16      ``j[12:0]``
+15..13      ``010``
+12..0       ``~j[12:0]``
+==========  ==========================
+
+Every data bit toggles from one word to the next, no word equals the sync
+word, and each word gives the next one: ``base(j)`` is followed by
+``~base(j)``, and ``~base(j)`` by ``base(j + 2)``. The word after the last
+one is ``P(0)``, so a repeated preamble continues the chain.
+
+At each offset the card discards 16 words after the move and then reads
+until 64 consecutive words each equal the successor of the word before. A
+word equal to ``P(0)`` also continues the chain. The offset passes when it
+sees those 64 words and fails after 256 words without them, or after
+4,096 ``clk_usb`` cycles (41 us) without a word. With words arriving a sweep
+takes at most 21 steps of about 6 us.
+
+The time-out counts only once a word has arrived since the link-up, so the
+first step waits for the host. At power-up and after a bus domain reset the
+usb domain leaves reset about 1 ms before ``usb_rst_n`` releases the bridge,
+and a sweep that timed out in that time would end without a window before
+the preamble came.
+
+With a window the card moves to the chosen offset, sets the trained flag
+and the trained offset, and hunts for the sync word. Without one it hunts at
+the built phase. After a sweep without a window, 64 consecutive preamble
+words read at the built phase start a new sweep.
+
+Host procedure
+~~~~~~~~~~~~~~
+
+A host that has no ``SESSION_ACK`` for the link sends the preamble and then
+``SESSION``. If no ``SESSION_ACK`` has come 10 ms after the ``SESSION``
+frame, it sends both again. It has no ``SESSION_ACK`` for the link after
+power-up, after ``usb_rst_n`` was low, after a lost link and after a
+transmit back-pressure timeout. Sessions opened while the link stays up need
+no preamble.
+
+A host without the preamble, such as a release 2.0 host, gets no answer to
+a ``SESSION`` frame whose words fall into a sweep. Its first ``SESSION``
+frame after a link-up starts the sweep, which then times out at every
+offset (about 0.9 ms) and ends without a window. The repeated ``SESSION``
+frame is answered at the built phase, with bridge state ``NO_WINDOW`` and
+offset 0 in the training word. On a board where the built phase does not
+read the bridge correctly, no session opens without the preamble.
+
+Capture training
+~~~~~~~~~~~~~~~~
+
+The capture training runs while PLL A's trained flag is clear, which is
+after configuration and after a reset that came before a training had
+finished. Its steps are:
+
+1. Every channel runs its initialisation at the present offset and writes
+   the pattern into its training area. Word ``i`` at ``0x1FFFFC0 + i`` is
+   ``1 << (i/2)`` for even ``i`` and ``~(1 << (i/2))`` for odd ``i``.
+2. For each offset from -6 to +13, ``clk_capture`` moves there and every
+   channel reads the 64 words back. A channel sets the offset's bit in its
+   pass map when all 64 are equal to the pattern. The common map is the AND
+   of the four.
+3. With a window, the phase moves to the chosen offset, every channel runs
+   its initialisation again and reads the pattern once more. If every
+   channel reads it correctly, the trained flag and the trained offset are
+   set and the state is ``TRAINED``. Otherwise the phase returns to 0 and the
+   state is ``FINAL_CHECK``.
+4. Without a window the phase returns to 0 and the state is ``NO_WINDOW``.
+
+A reset before the trained flag is set (``rst_n``, an SDRAM domain reset, or
+PLL A losing lock) restarts the training from the card's present offset.
+Once the flag is set, no reset, reinitialise (``SDRAM_CTRL``) or PLL A
+relock trains again. PLL A returns to the trained offset with the SDRAM pins
+at NOP and CKE low, and the channels warm start as before.
+
+A channel is ready only in state ``TRAINED``, and ``SDRAM_STATUS`` follows
+that. While any channel is not ready a start is ignored. After
+``NO_WINDOW`` or ``FINAL_CHECK`` a ``LOAD`` or ``READBACK`` frame is
+discarded whole and answered by an ``ERROR`` frame with code
+``NOT_TRAINED``, the frame's channel, and the descriptor address and tile
+all ones. Register access works in every state.
+
+Training state
+~~~~~~~~~~~~~~
+
+``USB_TRAIN`` (``0x1006``) and ``SDRAM_TRAIN`` (``0x1008``) have one layout.
+The pass map of the latest sweep is in ``USB_PASS`` and ``SDRAM_PASS``.
+
+==========  ==================================================
+Bits        Field
+==========  ==================================================
+7..0        present offset, two's complement steps
+10..8       state
+20..16      widest run of the latest sweep, in offsets
+23          trained flag
+31..24      trained offset, two's complement steps
+==========  ==================================================
+
+=====  ===============  ==============================================================
+State  Name             Meaning
+=====  ===============  ==============================================================
+0      ``NOT_TRAINED``  no sweep has run since configuration
+1      ``TRAINING``     a sweep or the final check is running
+2      ``TRAINED``      the phase is at the chosen offset
+3      ``NO_WINDOW``    the widest run was narrower than 3 offsets, phase at offset 0
+4      ``FINAL_CHECK``  capture only: the pattern failed at the chosen offset, phase
+                        at offset 0
+=====  ===============  ==============================================================
+
+``SESSION_ACK`` carries a third payload word, the training word, read when
+the ``SESSION`` frame is answered. Its other bits are zero.
+
+==========  ==================================================
+Bits        Field
+==========  ==================================================
+7..0        bridge offset, two's complement steps
+10..8       bridge state
+23..16      capture offset, two's complement steps
+26..24      capture state
+==========  ==================================================
+
 SDRAM contents
 --------------
 
 Each channel has 2^25 words of SDRAM. Sequential word addresses map to
-column bits 9..0, bank bits 11..10 and row bits 24..12.
+column bits 9..0, bank bits 11..10 and row bits 24..12. The top 64 words of
+every channel (``0x1FFFFC0`` to ``0x1FFFFFF``) are the training area, which
+the capture training writes at power-up. A host never reads or writes them.
 
 Weight pack
 ~~~~~~~~~~~
@@ -436,6 +608,8 @@ Code    Name                Kind   Cause
 0x10    ``BAD_FRAME``       event  a frame was malformed or of an unknown type
 0x11    ``FRAME_CUT``       event  a frame was abandoned by the receive timeout
 0x12    ``BATCH_BUSY``      event  a batch named a buffer that is not empty
+0x13    ``NOT_TRAINED``     event  a ``LOAD`` or ``READBACK`` named a channel whose capture
+                                   training failed
 ======  ==================  =====  ================================================
 
 Registers
@@ -453,7 +627,7 @@ These four registers reset to the values of a record without a descriptor
 (``HALT_ADDR`` and ``ERR_ADDR`` ``0xFFFFFFFF``, ``HALT_WHERE`` and ``ERR_WHERE``
 ``0xFFFF0007``), because zero is a valid descriptor address.
 A start is ignored while a list runs or while any channel is not
-initialised.
+ready (its bit of ``SDRAM_STATUS`` is clear).
 
 =========  ==================  ====  =================================================
 Address    Name                Type  Content
@@ -494,7 +668,14 @@ Address    Name                Type  Content
                                      session open 4, count of lost states 31..16
 0x1003     ``LINK_TIMEOUT``    RW    bridge clock timeout in bus cycles
 0x1004     ``SDRAM_CTRL``      RW    bits 3..0 reinitialise channels, self-clearing
-0x1005     ``SDRAM_STATUS``    RO    initialised 3..0
+0x1005     ``SDRAM_STATUS``    RO    bit ``c`` set when channel ``c`` is initialised and the
+                                     capture training state is ``TRAINED``
+0x1006     ``USB_TRAIN``       RO    bridge training, see Training
+0x1007     ``USB_PASS``        RO    bridge pass map of the latest sweep, bit ``n`` for
+                                     offset ``n - 7``, bits 20..0
+0x1008     ``SDRAM_TRAIN``     RO    capture training, see Training
+0x100C+c   ``SDRAM_PASS``      RO    channel ``c``: pass map of the latest sweep, bit ``n``
+                                     for offset ``n - 6``, bits 19..0
 0x1010     ``SNAP``            WO    any write takes a counter snapshot
 0x1100     ``COUNTERS``        RO    channel ``c`` category ``n`` at ``0x1100 + 16c + n``
 0x1200     ``FLASH_*``         RW    flash controller, see the flash and boot chapter
@@ -546,6 +727,30 @@ Abort while a channel hands over its top-1 pair         the handover is discarde
 ``SEQ_CTRL`` start while a list runs                    ignored
 Abort while a load is written                           the load goes on, it is host traffic
 ``SESSION`` frame during a ``LOAD`` frame               read as load data, see the receive timeout
+Preamble that starts while a bridge sweep runs          the offsets already visited have failed on
+                                                        the step time-out and the later ones use
+                                                        the preamble. A window among them is kept,
+                                                        and without one the rest of the preamble
+                                                        starts a new sweep
+``SESSION`` frame while a bridge sweep runs             discarded as a training word, the host's
+                                                        repeat is answered
+``SESSION`` frame while a session is open               answered at the present phase without a
+                                                        sweep, the training word from the latest
+                                                        training
+Preamble while a session is open                        no sync word in it, so the receiver hunts
+                                                        through it, no sweep
+Reset of the usb domain during a bridge sweep           the sweep stops, and a move already asked
+                                                        for completes. The next link-up sweeps
+                                                        again from offset -7
+Reset before the capture training has set its flag      the training starts again from the present
+                                                        offset once the SDRAM domain leaves reset
+PLL A or PLL C loses lock during a sweep                the PLL is reset to its built phase when it
+                                                        locks again and, if its trained flag is set,
+                                                        stepped back to the trained offset. Then
+                                                        the training goes on as for a reset
+Reset or loss of lock after training                    the trained offset is restored before the
+                                                        domains on that PLL leave reset, and only
+                                                        the bridge trains again
 =====================================================  ===========================================
 
 Resets
@@ -560,14 +765,16 @@ Reset                        Seen at the ports
 ``rst_n`` low                every domain is reset and every SDRAM channel initialised again.
                              ``usb_rst_n`` is pulsed as below, so the bridge loses the words
                              it holds. The session is closed
-PLL A lock lost              as for ``rst_n``, except that SDRAM keeps its contents
+PLL A lock lost              as for ``rst_n``, except that SDRAM keeps its contents and
+                             ``clk_capture`` returns to the trained offset, see Training
 PLL B lock lost              the engine domain is reset. The list stops without an ``ERROR``
                              frame, both buffers are emptied, the session is closed and the
                              engine registers (``0x0000`` to ``0x0FFF``) and the error log
                              return to their reset values. SDRAM and the bus registers keep
                              their values
 PLL C lock lost              a lost link, see the host chapter. The session is closed and the
-                             usb domain is held in reset until the link is up again
+                             usb domain is held in reset until the link is up again, after
+                             which the bridge trains
 bridge clock stopped         as for PLL C. PLL C can lose lock before ``LINK_TIMEOUT`` has
                              passed, so ``LINK_STATUS`` may give either cause or both
 ===========================  ==============================================================
@@ -610,4 +817,7 @@ in the first cycle after the reset ends, is served normally:
 
 A reset of the bus domain alone has no board source. It also restarts the
 link monitor, which holds the usb domain in reset until the bridge clock has
-given 1,024 clean toggles, and pulses ``usb_rst_n``. The session stays open.
+given 1,024 clean toggles, and pulses ``usb_rst_n``. The session stays open,
+but the bridge trains when the usb domain leaves reset and discards the
+words it reads meanwhile, so the host follows its procedure for a link
+without ``SESSION_ACK``.

@@ -475,6 +475,116 @@ link, an engine reset and a reinitialise of all four channels, sends only a
 batch and a start. Each ``MATVEC`` must match the model, and read-backs of
 both packs and of a list follow the events.
 
+Training cases
+--------------
+
+The training cases are written by ``model/cases_training.py`` and run with
+the board figures of the verification chapter, which
+``tools/run_sim.py`` gives each case in ``CASE_PLUSARGS``. The generator
+refuses to write a case whose plusargs there differ from the board it
+computed the expectations for. Every case opens its first session through
+the bridge model's host procedure, so the preamble goes ahead of the
+``SESSION`` frame unless the case says otherwise.
+
+The training word of ``SESSION_ACK`` and the registers ``USB_TRAIN``,
+``USB_PASS``, ``SDRAM_TRAIN`` and ``SDRAM_PASS`` are computed from the
+board. An offset within 0.1 ns of a window edge may pass or fail in
+simulation, so each such frame is written as a choice: one optional record
+for every outcome that those offsets allow, in a row. The frame must match
+one of them, since a frame that matches none meets the next mandatory
+record and fails the case. Operation 2 is only placed where every earlier
+record is mandatory, so a case with a choice idles 20,000 bridge cycles
+(200 us) where other cases wait for frames.
+
+===============================  ========  ========================================  ==============================================
+Case                             Size, KB  Board                                     Shows
+===============================  ========  ========================================  ==============================================
+``train_nominal``                13        nominal                                   both trainings, the training word and
+                                                                                     registers, the smoke traffic, and ``LOAD``
+                                                                                     and ``READBACK`` refused with ``BAD_FRAME``
+                                                                                     once they reach ``0x1FFFFC0``
+``train_board_early``            3         tree 0.5, flights 0.2 and 0.4             training word, registers, a load and
+                                                                                     read-back on every channel
+``train_board_late``             4         tree 2.0, flights 0.5 and 0.6             the same
+``train_bridge_fast``            3         tCO 1.0 to 3.0                            the same
+``train_bridge_slow``            3         tCO 5.0 to 7.0                            the same
+``train_bridge_whole``           3         tCO 1.0 to 7.0                            the same
+``train_usb_outside``            12        tree 3.2, tCO 1.0 to 3.0                  built phase failing in ``USB_PASS``, the
+                                                                                     trained card reads back a pack and its
+                                                                                     ``MATVEC`` matches
+``train_sdram_outside``          12        DQ round trip +1.0                        built phase failing in ``SDRAM_PASS``,
+                                                                                     read-back and ``MATVEC`` match
+``train_sdram_outside_built``    2         DQ round trip +1.0, capture trainer       every read-back word inverted
+                                           bypassed
+``train_sdram_no_window``        2         ``sdram_window_zero``                     ``NO_WINDOW``, empty maps, ``SDRAM_STATUS``
+                                                                                     zero, ``NOT_TRAINED`` for a ``LOAD`` and a
+                                                                                     ``READBACK``, a start ignored
+``train_no_preamble``            3         nominal, ``+host_preamble=0``             the card answers at the built phase with
+                                                                                     ``NO_WINDOW`` and offset 0
+``train_sweep_early``            94        tree 3.2, tCO 1.0 to 3.0, DQ +1.0         board reset, PLL C, PLL A and PLL B lock
+                                                                                     losses in bridge sweeps, then a session,
+                                                                                     read-back and ``MATVEC``
+``train_sweep_late``             94        the same                                  the same at other points of the sweeps
+``train_after_reset``            28        the same                                  board reset, SDRAM domain reset and bus
+                                                                                     domain reset after training
+``train_after_lock``             28        the same                                  PLL A, PLL C and PLL B lock losses after
+                                                                                     training
+``train_link_lost``              17        tree 3.2, tCO 1.0 to 3.0                  lost link, new session with a new bridge
+                                                                                     sweep, top-1 and score ``MATVEC``
+``train_tx_timeout``             66        the same                                  transmit timeout, a new bridge sweep before
+                                                                                     the next ``SESSION``, read-back and
+                                                                                     ``MATVEC``
+===============================  ========  ========================================  ==============================================
+
+The cases off the assumed figures show the built phase failing by its bit
+in the pass map, which the sweep records with every word of that step read
+wrong, and ``train_sdram_outside_built`` shows it as wrong data. That case
+needs ``+sdram_train_bypass=1``, which keeps the capture trainer at
+``NOT_TRAINED`` with the channels ready at offset 0, and fails while the
+testbench lacks it, because the card then trains and reads back the right
+words.
+
+The sweep cases cut bridge sweeps by sending part of a preamble (300, 1,500,
+2,700 or 3,900 words) and then a board reset, or a lock drop of PLL C, A or
+B. The bridge holds up to 1,024 words that the card has not read yet, so a
+count places the event at a step only roughly. A sweep that a reset has cut
+starts again at the next link-up, and one that ended without a window
+starts again on the next preamble. The case then opens a session through
+the host procedure, and both trained offsets must be in its training word.
+
+The after-training cases load a 64 x 64 pack and run a ``MATVEC`` first.
+After each event the host opens a new session, reads the training state, reads
+back part of the pack, restores ``LIST_BASE`` and ``LIST_LIMIT`` where the
+engine was reset and runs the list again on a new batch. The board fails at
+both built phases, so a phase left at its built value shows as a missing
+``SESSION_ACK`` or as wrong read-back data. The SDRAM domain reset holds the engine as
+well, so the model treats it as an engine reset. The bus domain reset comes
+last, under a read of ``BUS_ID`` whose answer is optional, because the usb
+domain is in reset when it is sent.
+
+``train_tx_timeout`` opens its first session without a choice of frames, so
+that it can wait for frames and stall the host after a wait, and lets the
+transmit timeout fire as ``reset_weights`` does. The second session must
+carry the trained bridge offset again.
+
+Not covered by a passing case:
+
+* The bridge side of the built phase and a bridge with no window. The bridge
+  model fails a run in which no ``SESSION_ACK`` comes, so both can only be
+  negative runs (``train_usb_outside`` with the bridge trainer bypassed, and
+  ``train_nominal`` with ``+bridge_window_zero``), and the runner has no
+  such entries yet.
+* Resets and lock losses during the capture sweep. The training runs once
+  and has ended about 0.15 ms after configuration, while the host script
+  starts when ``usb_rst_n`` rises about 1 ms after it, so no operation of a
+  script can reach it.
+* The bus domain reset alone during a bridge sweep, because the forced reset
+  needs a held read of ``BUS_ID`` and so an open session.
+* A comparison of the phase controllers' offsets with the PLL model's
+  ``phase_steps``. The cases see a phase only through the data that it
+  samples, so a phase one step away from the controller's offset but still
+  inside the window goes unnoticed.
+
 Boot cases
 ----------
 

@@ -35,7 +35,11 @@ counter snapshots             a case that reads all nine counters of a channel m
                               categories 0 to 7 sum to ``CYCLES``
 bridge protocol               no read strobe without ``usb_oe_n``, no write with ``usb_oe_n``
                               low, no X in written data, ``usb_be`` all ones
-PLL models                    PFD and VCO inside the ECP5 range, no dynamic phase shift
+PLL models                    PFD and VCO inside the ECP5 range, dynamic phase steps within
+                              the usage guide's pulse rules
+training word                 the bridge and capture states in the third word of every
+                              ``SESSION_ACK``, ``+expect_bridge_state`` (2, or 3 without the
+                              preamble) and ``+expect_sdram_state`` (2)
 stream rate                   with ``+rate_min=P``, each channel carries read data in at
                               least P% of the cycles from its first to its last read word
 watchdog                      the run ends within ``+watchdog_ns`` (10 ms by default)
@@ -172,10 +176,9 @@ a model error instead of aliasing.
 The model samples commands at the rising edge of its own ``sdC_clk`` with CS#
 low. It drives read data ``CL`` edges after READ in the mode register's burst
 order, applies DQM with a latency of two edges on reads and zero on writes,
-and stores one word per WRITE. Read data for an edge is driven from ``tAC``
-after the edge before it and is held for ``tOH`` after its own edge. Between
-the two the bus carries X (Icarus) or the inverted word (Verilator), so a
-capture outside the data window fails the data compare.
+and stores one word per WRITE. Read data reaches the card's capture register
+as the board figures below give it, and a word captured outside its valid
+window is the inverted word in both simulators, so it fails the data compare.
 
 Every violation is reported with ``$error`` and counted by class.
 
@@ -247,16 +250,11 @@ power-up   100 us
 refresh    7,812.5 ns   largest gap between AUTO REFRESH commands
 =========  ===========  ====================================================
 
-``+sdram_board_ns`` (parameter ``BOARD_DELAY``) adds the read round trip to
-the read data, which the zero-delay RTL does not have. With the forwarded
-clock half a period behind ``clk_sdram`` the data of an edge is valid from
-``4 + 5.4`` ns to ``12 + 2.7`` ns after the launching ``clk_sdram`` edge, so
-the capture edge at 16 ns needs a round trip between 1.3 and 6.6 ns. Both
-testbenches assume 2.5 ns until the SDRAM chapter gives the budget. With 0 ns
-every read word is X (Icarus) or inverted (Verilator), which is one of the
-negative tests. The model sees the forwarded clock and the commands with zero
-delay, so its setup and hold check shows the phase of the forwarded clock
-against the command outputs, not a board budget.
+``+sdram_board_ns`` (parameter ``BOARD_DELAY``, 2.5 ns) is the lumped read
+round trip of release 2.0, and a value other than 2.5 ns adds its
+difference to the board figures. The model sees the forwarded clock and the
+commands with zero delay, so its setup and hold check shows the phase of the
+forwarded clock against the command outputs, not a board budget.
 
 Bridge
 ~~~~~~
@@ -269,9 +267,11 @@ Item                                  Assumed behaviour
 ====================================  =========================================================
 clock                                 100 MHz from the bridge, changed by operation 6 and
                                       stopped low by operation 3
-bridge outputs                        ``usb_rxf_n``, ``usb_txe_n`` and read data change 3 ns
-                                      after the rising edge (``+bridge_tco_ns``)
-card outputs                          sampled at the rising edge, no setup or hold check
+bridge outputs                        ``usb_rxf_n``, ``usb_txe_n`` and read data take their new
+                                      value ``+bridge_tco_ns`` after the rising edge, and the
+                                      card's registers see them as the board figures below give
+card outputs                          seen by the bridge 3 ns plus the flight after they change,
+                                      no setup or hold check
 read                                  a word moves to the card at each rising edge where
                                       ``usb_oe_n``, ``usb_rd_n`` and ``usb_rxf_n`` are all low
 read data                             driven while ``usb_oe_n`` is low, ``usb_be`` all ones
@@ -300,6 +300,103 @@ low for its time and then waits for ``usb_rst_n`` to rise again. Received
 words are parsed into frames by sync word and length. A word outside a frame
 is an error.
 
+Board figures
+~~~~~~~~~~~~~
+
+The RTL runs without pads, flights or clock trees, so the models add them.
+The bridge and SDRAM models corrupt every word that an input register of
+the card samples while the word changes, and give the valid word
+otherwise. A corrupted word has every bit inverted, or is X in the bridge
+model's four-state run. The plusargs set the board, and
+their defaults are the nominal board.
+
+==============================================  =====================================  =======  ================
+Plusarg                                         Meaning, ns                            Default  Assumed range
+==============================================  =====================================  =======  ================
+``usb_tree_ns``                                 ``clk_usb`` tree from PLL C to the     1.25     0.5 to 2.0
+                                                bridge I/O registers
+``bridge_tco_min_ns``, ``bridge_tco_max_ns``    bridge clock to output, data unknown   2.5,     1.0 to 7.0
+                                                between the two                        4.5
+``bridge_tco_ns``                               instant at which the model's word      3.0
+                                                changes, between the two above
+``bridge_flight_ns``                            bridge trace flight each way           0.35     0.2 to 0.5
+``sdram_flight_ns``                             SDRAM trace flight each way            0.5      0.4 to 0.6
+``sdram_extra_ns``                              DQ round trip beyond the assumed one   0        0
+``sdram_tac_ns``, ``sdram_toh_ns``              the part's access and hold times       5.4,
+                                                                                       2.7
+==============================================  =====================================  =======  ================
+
+``bridge_window_zero`` and ``sdram_window_zero`` corrupt every word at every
+phase. The card's own figures are those of the interface budgets, from the
+Trellis speed 8 timing database: input buffer 0.921 to 0.970 ns, input
+register setup 0.317 ns and hold 0.258 ns, and for the forwarded SDRAM clock
+``ODDRX1F`` 0.739 to 0.743 ns and the output buffer 1.819 to 2.193 ns.
+
+The PLL C model delays its outputs by ``bridge_flight_ns`` + 0.95 ns (input
+buffer) + ``usb_tree_ns``, modulo the period. ``clk_usb`` is built 37 fine
+steps after the feedback, which is 2.292 ns ahead of ``usb_clk``, so at
+offset ``n`` the card's bridge registers sample at
+
+  t = -2.292 + flight + 0.95 + tree + 0.208 n (modulo 10 ns)
+
+after the bridge's clock edge. The bridge model corrupts the data of each
+word, and a changing ``usb_rxf_n`` or ``usb_txe_n``, for a register that
+samples from ``tco_min + flight + 0.921 - 0.258`` to
+``tco_max + flight + 0.970 + 0.317`` after the edge. The flight adds to both
+sides, so the bridge window depends on the tree and the bridge's clock to
+output alone. The built phase fails once ``usb_tree_ns`` exceeds
+``bridge_tco_min_ns + 2.005``.
+
+The SDRAM model places the read word of a part clock edge ``E`` (the
+``clk_capture`` edge in the simulation) at the capture register, which
+``clk_sdram`` clocks. It is valid from
+``E + 2.936 + 2 flight + extra + tAC + 0.970 + 0.317 + 0.6`` to
+``E + 8 + 2.558 + 2 flight + extra + tOH + 0.921 - 0.258 - 0.6``. The 0.6 ns
+is the ``clk_sdram`` to ``clk_capture`` skew and the PLL phase error of the
+SDRAM budget. The capture edge is ``16 - 4.0 - 0.167 n`` ns after ``E``, so the
+setup margin at offset ``n`` on the nominal board is ``0.777 - 0.167 n`` ns
+and the built phase fails once ``sdram_extra_ns`` exceeds 0.777 ns.
+
+The bridge model has one flight for clock and data and no PLL phase error,
+so its built phase tolerates about 0.6 ns more tree insertion than the
+bridge budget. The design review's board with a 2.4 ns tree passes at the
+built phase here. The cases outside the assumed figures therefore use a
+3.2 ns tree with the bridge's clock to output at 1.0 to 3.0 ns, which fails
+at the built phase by 0.195 ns, and the review's 1.0 ns DQ round trip, which
+fails by 0.223 ns.
+
+``model/cases_training.py`` computes the same windows, and
+``python3 -m model.cases_training`` prints them for the boards of the
+training cases. An offset whose margin is within 0.1 ns of zero may go
+either way in simulation, so a case accepts each outcome of the sweep that
+those offsets allow.
+
+=========================  ==============  ========  =============  ==============  =======  =============
+Board                      Bridge passes   Near      Chosen, run    Capture passes  Near     Chosen, run
+=========================  ==============  ========  =============  ==============  =======  =============
+nominal                    -7 to +13                 +3, 21         -6 to +4        +5       -1, 11 or 12
+tree 0.5, flights 0.2      -7 to +13                 +3, 21         -6 to +5        +6       -1 or 0,
+and 0.4                                                                                      12 or 13
+tree 2.0, flights 0.5      -7 to +12       +12       +2, 19 or 20   -6 to +3        +3, +4   -2 or -1,
+and 0.6                                                                                      9 to 11
+tCO 1.0 to 3.0             -7 to +8        +8        0, 15 or 16    -6 to +4        +5       -1, 11 or 12
+tCO 5.0 to 7.0             -7 to +13                 +3, 21         -6 to +4        +5       -1, 11 or 12
+tCO 1.0 to 7.0             -7 to +8        +8        0, 15 or 16    -6 to +4        +5       -1, 11 or 12
+tree 3.2, tCO 1.0 to 3.0   -7 to -1,       -1, +12   -5 or -4,      -6 to +4        +5       -1, 11 or 12
+                           +12, +13                  6 or 7
+DQ round trip +1.0         -7 to +13                 +3, 21         -6 to -2        -1       -4, 5 or 6
+=========================  ==============  ========  =============  ==============  =======  =============
+
+Near lists the offsets whose margin is within 0.1 ns of zero.
+
+The bridge model also plays the host procedure of the interface chapter.
+Whenever it has no ``SESSION_ACK`` for the link, it sends the 8,192-word
+preamble ahead of a ``SESSION`` frame of the script, and sends both again
+after ``+session_retry_ns`` (1 ms, shortened from the interface's 10 ms so
+that a case stays short). ``+host_preamble=0`` gives a release 2.0 host that
+repeats the ``SESSION`` frame alone. No ``SESSION_ACK`` within the wait limit
+fails the case.
+
 PLL and other primitives
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -311,8 +408,19 @@ is ``(CPHASE - CLKOP_CPHASE) + (FPHASE - CLKOP_FPHASE) / 8`` VCO periods after
 CLKOP. ``LOCK`` rises after ``+pll_lock_ns`` of a reference whose period
 changes by less than 1%, and falls at once when ``RST`` is high, when the
 reference stops for four periods or when the testbench drops it. The outputs
-keep running through a lock drop and stop with the reference. Dynamic phase
-shift and the ``ENCLK`` inputs are not modelled.
+keep running through a lock drop and stop with the reference. The ``ENCLK``
+inputs are not modelled.
+
+A ``PHASESTEP`` low pulse moves ``CLKOS`` by one fine step (1/8 of the VCO
+period) at its rising edge, later with ``PHASEDIR`` low. The new phase starts
+at a rising edge of ``CLKOS``, so one period is a step longer or shorter.
+``RST`` returns the phase to the built one. When the PLL loses lock the model
+moves the phase by ``+pll_loss_steps`` (3 by default), so a card that does
+not reset the PLL on relock keeps a wrong phase. A pulse shorter than 4
+oscillator periods, ``PHASESEL`` or ``PHASEDIR`` changing within 4 periods of
+a step, pulses closer than 8 periods, a step while ``RST`` is high and a
+step more than 8 periods into a loss of lock are model errors. The present
+offset in steps is the model's ``phase_steps``.
 
 A lock drop (operation 4) finds its PLL by instance name: the instance whose
 hierarchical name contains ``pll_a``, ``pll_b`` or ``pll_c``. Exactly one
@@ -751,6 +859,26 @@ top review_wait_booking        slot wait behind score frames booked as result   
                                wait
 top reset_phase sweep          SDRAM reset at 16 phases, no mixed command           SDRAM pins in reset        passes (release run)
 top smoke_flash_bus_reset      flash clock changes only at bus clock edges          flash pins in reset        passes (release run)
+top train_nominal              both trainings on the nominal board, training word,  training, review 17        passes (first integrated run)
+                               registers, smoke traffic, training area refused
+top train_board_early and      each end of the tree, flight and bridge clock to     training                   passes (first integrated run)
+four more range cases          output ranges
+top train_usb_outside          trained bridge on a board that fails at the built    review 16                  fails (first integrated run), no
+                               phase                                                                           ``SESSION_ACK``, see Open findings
+top train_sdram_outside        trained capture on a board that fails at the built   review 20                  passes (first integrated run)
+                               phase
+top train_sdram_outside_built  built capture phase reading wrong words              review 20                  fails, the capture trainer has no bypass
+top train_sdram_no_window      ``NO_WINDOW``, ``NOT_TRAINED``, start ignored        training                   fails (first integrated run), channel 7
+                                                                                                               in ``NOT_TRAINED``, see Open findings
+top train_no_preamble          release 2.0 host at the built phase                  training                   passes (first integrated run)
+top train_sweep_early,         resets and lock losses during bridge sweeps          review 18                  fails (first integrated run) as
+train_sweep_late                                                                                               train_usb_outside
+top train_after_reset,         resets and lock losses after training, kept weights  review 18, 19              fails (first integrated run) as
+train_after_lock                                                                                               train_usb_outside
+top train_link_lost            lost link and new bridge sweep, top-1 and score      review 4, 16               fails (first integrated run) as
+                                                                                                               train_usb_outside
+top train_tx_timeout           transmit timeout and new bridge sweep                training                   fails (first integrated run) as
+                                                                                                               train_usb_outside
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                3,459 paths, 0 faults
 budget                         interface margins from the timing database           interface budgets          passes (release run)
@@ -769,6 +897,20 @@ coverage                       90% of the RTL's lines over all cases            
 
 Open findings
 -------------
+
+The bridge training of the first integrated run ends its power-up sweep
+before the host can send a word. The usb domain leaves reset about 1 ms
+before ``usb_rst_n`` releases the bridge, every step times out, and the
+card hunts at the built phase. A preamble read there starts a new sweep
+only where the built phase reads correctly, so on a board outside the
+assumed figures no session opens, and every training case on such a board
+fails with ``no SESSION_ACK for the SESSION frame``. With the step time-out
+counted only after the first word of a link-up, as the interface chapter
+gives it, the same run passes every one of those cases.
+
+The ``ERROR`` frame of ``NOT_TRAINED`` carries channel 7 in the first
+integrated run, where the interface chapter gives the channel of the frame.
+
 
 Runs 0 and 1 of ``make model`` end on ACTIVE to an open bank until the RTL
 takes the look-ahead bank and row from S1, as the SDRAM chapter records.

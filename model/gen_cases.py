@@ -1843,6 +1843,7 @@ from . import cases_top1  # noqa: E402,F401
 from . import cases_review  # noqa: E402,F401
 from . import cases_mutants  # noqa: E402,F401
 from . import cases_seq21  # noqa: E402,F401
+from . import cases_training  # noqa: E402,F401
 
 
 def main(argv=None):

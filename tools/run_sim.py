@@ -481,6 +481,30 @@ RUN_GENERATED = ["release_last_use_narrow", "release_last_use_narrow_top1", "rel
 # the error log case waits 2.5 ms for each of its six lines
 CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"], "boot_not_ready": ["+not_ready=1"]}
 
+# board figures of the training cases, which model/cases_training.py computed their expectations for
+CASE_PLUSARGS.update({
+    "train_after_lock": ["+usb_tree_ns=3.2", "+sdram_extra_ns=1", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3",
+                         "+bridge_tco_ns=2", "+watchdog_ns=20000000"],
+    "train_after_reset": ["+usb_tree_ns=3.2", "+sdram_extra_ns=1", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3",
+                          "+bridge_tco_ns=2", "+watchdog_ns=20000000"],
+    "train_board_early": ["+usb_tree_ns=0.5", "+bridge_flight_ns=0.2", "+sdram_flight_ns=0.4"],
+    "train_board_late": ["+usb_tree_ns=2", "+bridge_flight_ns=0.5", "+sdram_flight_ns=0.6"],
+    "train_bridge_fast": ["+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3", "+bridge_tco_ns=2"],
+    "train_bridge_slow": ["+bridge_tco_min_ns=5", "+bridge_tco_max_ns=7", "+bridge_tco_ns=6"],
+    "train_bridge_whole": ["+bridge_tco_min_ns=1", "+bridge_tco_max_ns=7", "+bridge_tco_ns=4"],
+    "train_link_lost": ["+usb_tree_ns=3.2", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3", "+bridge_tco_ns=2"],
+    "train_no_preamble": ["+host_preamble=0"],
+    "train_sdram_no_window": ["+sdram_window_zero", "+expect_sdram_state=3"],
+    "train_sdram_outside": ["+sdram_extra_ns=1"],
+    "train_sdram_outside_built": ["+sdram_extra_ns=1", "+sdram_train_bypass=1", "+expect_sdram_state=0"],
+    "train_sweep_early": ["+usb_tree_ns=3.2", "+sdram_extra_ns=1", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3",
+                          "+bridge_tco_ns=2"],
+    "train_sweep_late": ["+usb_tree_ns=3.2", "+sdram_extra_ns=1", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3",
+                         "+bridge_tco_ns=2"],
+    "train_tx_timeout": ["+usb_tree_ns=3.2", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3", "+bridge_tco_ns=2"],
+    "train_usb_outside": ["+usb_tree_ns=3.2", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3", "+bridge_tco_ns=2"],
+})
+
 
 # committed cases run again with a disturbance in mid-traffic, then the whole script once more
 VARIANTS = {
