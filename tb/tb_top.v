@@ -4,9 +4,6 @@
 `define SDRAM_MEM_BITS 25
 `endif
 
-// assumed read round trip from the forwarded clock edge back to the capture register
-`define SDRAM_BOARD_NS 2.5
-
 module tb_top #(
     parameter GOLDEN = 1,
     parameter BUSY_TIMEOUT = 200000000,
@@ -35,8 +32,9 @@ module tb_top #(
 
     // board reset, released after power-up and pulsed by the host script
     reg  power_on_n = 1'b0;
+    reg  sweep_board_reset = 1'b0;
     wire board_rst_n;
-    wire rst_n = power_on_n && board_rst_n;
+    wire rst_n = power_on_n && board_rst_n && !sweep_board_reset;
 
     initial #500 power_on_n = 1'b1;
 
@@ -101,19 +99,19 @@ module tb_top #(
     );
 
     // models
-    sdram_model #(.CHANNEL(0), .MEM_BITS(`SDRAM_MEM_BITS), .BOARD_DELAY(`SDRAM_BOARD_NS)) sdram0 (
+    sdram_model #(.CHANNEL(0), .MEM_BITS(`SDRAM_MEM_BITS)) sdram0 (
         .clk(sd0_clk), .cke(sd0_cke), .ras_n(sd0_ras_n), .cas_n(sd0_cas_n), .we_n(sd0_we_n),
         .ba(sd0_ba), .a(sd0_a), .dqm(sd0_dqm), .dq(sd0_dq));
 
-    sdram_model #(.CHANNEL(1), .MEM_BITS(`SDRAM_MEM_BITS), .BOARD_DELAY(`SDRAM_BOARD_NS)) sdram1 (
+    sdram_model #(.CHANNEL(1), .MEM_BITS(`SDRAM_MEM_BITS)) sdram1 (
         .clk(sd1_clk), .cke(sd1_cke), .ras_n(sd1_ras_n), .cas_n(sd1_cas_n), .we_n(sd1_we_n),
         .ba(sd1_ba), .a(sd1_a), .dqm(sd1_dqm), .dq(sd1_dq));
 
-    sdram_model #(.CHANNEL(2), .MEM_BITS(`SDRAM_MEM_BITS), .BOARD_DELAY(`SDRAM_BOARD_NS)) sdram2 (
+    sdram_model #(.CHANNEL(2), .MEM_BITS(`SDRAM_MEM_BITS)) sdram2 (
         .clk(sd2_clk), .cke(sd2_cke), .ras_n(sd2_ras_n), .cas_n(sd2_cas_n), .we_n(sd2_we_n),
         .ba(sd2_ba), .a(sd2_a), .dqm(sd2_dqm), .dq(sd2_dq));
 
-    sdram_model #(.CHANNEL(3), .MEM_BITS(`SDRAM_MEM_BITS), .BOARD_DELAY(`SDRAM_BOARD_NS)) sdram3 (
+    sdram_model #(.CHANNEL(3), .MEM_BITS(`SDRAM_MEM_BITS)) sdram3 (
         .clk(sd3_clk), .cke(sd3_cke), .ras_n(sd3_ras_n), .cas_n(sd3_cas_n), .we_n(sd3_we_n),
         .ba(sd3_ba), .a(sd3_a), .dqm(sd3_dqm), .dq(sd3_dq));
 
@@ -443,6 +441,128 @@ module tb_top #(
         command_blocked = command_reset[1];
     end
 
+    // training bypasses, which leave a phase at its built value so that a case can show it failing.
+    // the capture trainer is held in its idle step from configuration with the channels released, so
+    // its state reads NOT_TRAINED. the bridge trainer passes every word on as after a sweep.
+    integer sdram_train_bypass = 0;
+    integer bridge_train_bypass = 0;
+
+    initial begin
+        if ($test$plusargs("sdram_train_bypass")) begin
+            sdram_train_bypass = 1;
+            given = $value$plusargs("sdram_train_bypass=%d", sdram_train_bypass);
+        end
+        if ($test$plusargs("bridge_train_bypass")) begin
+            bridge_train_bypass = 1;
+            given = $value$plusargs("bridge_train_bypass=%d", bridge_train_bypass);
+        end
+        if (sdram_train_bypass) begin
+            $display("capture training bypassed, clk_capture stays at its built phase");
+            force dut.sdram_training.phase = 4'd15;
+            force dut.sdram_training.hold = 1'b0;
+            force dut.sdram_training.ok = 1'b1;
+        end
+        if (bridge_train_bypass) begin
+            $display("bridge training bypassed, clk_usb stays at its built phase");
+            force dut.host.trainer.step = 4'd11;
+        end
+    end
+
+    // phase controllers against the PLL models, judged while each controller is idle
+    function phase_agrees(input integer controller);
+        if (controller == 1)
+            phase_agrees = $signed(dut.clocks.capture_phase.offset) == dut.clocks.pll_a.phase_steps &&
+                           dut.clocks.pll_a.phase_known;
+        else
+            phase_agrees = $signed(dut.clocks.usb_phase.offset) == dut.clocks.pll_c.phase_steps &&
+                           dut.clocks.pll_c.phase_known;
+    endfunction
+
+    function controller_idle(input integer controller);
+        if (controller == 1)
+            controller_idle = dut.clocks.capture_phase.state == 3'd1 && dut.lock_a === 1'b1;
+        else
+            controller_idle = dut.clocks.usb_phase.state == 3'd1 && dut.lock_c === 1'b1;
+    endfunction
+
+    integer phase_checks = 0;
+
+    task check_phase(input integer controller, input [8*40-1:0] when);
+        real started;
+        begin
+            started = $realtime;
+            while (!controller_idle(controller) && $realtime - started < 1000000.0)
+                #40;
+            phase_checks = phase_checks + 1;
+            if (!controller_idle(controller)) begin
+                reset_error("a phase controller was not idle within 1 ms");
+                $display("      %0s controller %0d", when, controller);
+            end else if (!phase_agrees(controller)) begin
+                reset_error("a phase controller's offset differs from its PLL's phase");
+                if (controller == 1)
+                    $display("      %0s capture offset %0d, PLL A phase %0d, known %b", when,
+                             $signed(dut.clocks.capture_phase.offset), dut.clocks.pll_a.phase_steps,
+                             dut.clocks.pll_a.phase_known);
+                else
+                    $display("      %0s bridge offset %0d, PLL C phase %0d, known %b", when,
+                             $signed(dut.clocks.usb_phase.offset), dut.clocks.pll_c.phase_steps,
+                             dut.clocks.pll_c.phase_known);
+            end
+        end
+    endtask
+
+    // +sweep_reset disturbs the first capture sweep once, at sweep step +sweep_offset (offset -6 + k):
+    // 1 board reset, 2 sdram domain reset, 3 bus domain reset, 4 PLL A loss of lock. The event comes
+    // while the channels read at that step, or with +sweep_in_move=1 during the first PHASESTEP pulse
+    // of the move to it. +negative_reset=10 clears the capture offset at the event, as a controller
+    // with a logic reset would.
+    integer sweep_reset = 0;
+    integer sweep_offset = 0;
+    integer sweep_in_move = 0;
+    reg     sweep_event_done = 1'b0;
+
+    wire sweep_reading = dut.sdram_training.state == 3'd1 && dut.sdram_training.phase == 4'd12 &&
+                         dut.sdram_training.resume == 4'd4;
+    wire sweep_moving = dut.sdram_training.state == 3'd1 && dut.sdram_training.phase == 4'd10 &&
+                        dut.sdram_training.resume == 4'd4 && dut.clocks.capture_phase.state == 3'd4;
+
+    initial begin
+        given = $value$plusargs("sweep_reset=%d", sweep_reset);
+        given = $value$plusargs("sweep_offset=%d", sweep_offset);
+        given = $value$plusargs("sweep_in_move=%d", sweep_in_move);
+        if (sweep_reset != 0) begin
+            wait ((sweep_in_move ? sweep_moving : sweep_reading) && dut.sdram_training.index == sweep_offset);
+            $display("sweep event %0d at sweep step %0d, capture offset %0d, PLL A phase %0d, at %0t", sweep_reset,
+                     sweep_offset, $signed(dut.clocks.capture_phase.offset), dut.clocks.pll_a.phase_steps, $time);
+            sweep_event_done = 1'b1;
+            if (negative_reset == 10)
+                dut.clocks.capture_phase.offset = 8'd0;
+            case (sweep_reset)
+                1: begin
+                    sweep_board_reset = 1'b1;
+                    #1000;
+                    sweep_board_reset = 1'b0;
+                end
+                2: force_sdram_reset;
+                3: begin
+                    force dut.clocks.bus_reset.stages = 3'b111;
+                    #(force_ns);
+                    release dut.clocks.bus_reset.stages;
+                end
+                4: begin
+                    pll_drop[1] = 1'b1;
+                    #2000;
+                    pll_drop[1] = 1'b0;
+                end
+                default: reset_error("unknown sweep event");
+            endcase
+            #1000;
+            check_phase(1, "after the sweep event");
+            $display("capture offset %0d and PLL A phase %0d after the sweep event, at %0t",
+                     $signed(dut.clocks.capture_phase.offset), dut.clocks.pll_a.phase_steps, $time);
+        end
+    end
+
     // negative tests, each plants one fault that a check above must report
     initial begin
         given = $value$plusargs("negative_reset=%d", negative_reset);
@@ -515,6 +635,10 @@ module tb_top #(
                 reset_error("no first-cycle access was made after the disturbance");
             if (bus_first_served != bus_resets)
                 reset_error("a register request pending over a bus reset was not served");
+            if (sweep_reset != 0 && !sweep_event_done)
+                reset_error("the sweep event point was never reached");
+            check_phase(1, "at the end");
+            check_phase(3, "at the end");
             if (reset_errors == 0) begin
                 passed = passed + 1;
             end else begin

@@ -579,6 +579,31 @@ VARIANTS.update({name: USB_PHASE_VARIANTS[name] for name in ("usb_reset_phase_00
 NEGATIVE.append(("top", "usb_reset_phase_06", ["+plant_async_pins"], r"(usb_rd_n|usb_oe_n) changed .* not at one"))
 NEGATIVE.append(("unit", "bridge_model", ["+skip_preamble_word"], r"ERROR training window -3 to \+5"))
 
+# the capture sweep on the board of train_sdram_outside, disturbed once at sweep step k (offset k - 6): a board
+# reset, an SDRAM domain reset, a bus domain reset or PLL A losing lock, then the case on the retrained phase
+SWEEP_BOARD = ["+sdram_extra_ns=1"]
+VARIANTS.update({
+    "smoke_sdram_extra": ("smoke", ["+sdram_extra_ns=1.0"]),
+    "train_sdram_outside_board_03": ("train_sdram_outside", SWEEP_BOARD + ["+sweep_reset=1", "+sweep_offset=3"]),
+    "train_sdram_outside_board_15": ("train_sdram_outside", SWEEP_BOARD + ["+sweep_reset=1", "+sweep_offset=15"]),
+    "train_sdram_outside_sdram_09": ("train_sdram_outside", SWEEP_BOARD + ["+sweep_reset=2", "+sweep_offset=9"]),
+    "train_sdram_outside_sdram_19": ("train_sdram_outside", SWEEP_BOARD + ["+sweep_reset=2", "+sweep_offset=19"]),
+    "train_sdram_outside_bus_06": ("train_sdram_outside", SWEEP_BOARD + ["+sweep_reset=3", "+sweep_offset=6"]),
+    "train_sdram_outside_lock_00": ("train_sdram_outside", SWEEP_BOARD + ["+sweep_reset=4", "+sweep_offset=0",
+                                                                          "+sweep_in_move=1"]),
+    "train_sdram_outside_lock_12": ("train_sdram_outside", SWEEP_BOARD + ["+sweep_reset=4", "+sweep_offset=12"]),
+})
+NEGATIVE += [
+    ("top", "smoke", ["+sdram_extra_ns=1.0", "+sdram_train_bypass"], r"never arrived|mismatch in word"),
+    ("top", "train_sdram_outside_sdram_09", ["+negative_reset=10"],
+     r"phase controller's offset differs from its PLL's phase"),
+    ("top", "train_sdram_outside", ["+sweep_reset=2", "+sweep_offset=25"], r"sweep event point was never reached"),
+    ("top", "train_usb_outside", ["+bridge_train_bypass=1"], r"no SESSION_ACK for the SESSION frame"),
+    ("top", "train_nominal", ["+bridge_window_zero"], r"no SESSION_ACK for the SESSION frame"),
+    ("top", "train_nominal", ["+usb_tree_ns=2.0"], r"mismatch in word"),
+    ("top", "train_sdram_outside_built", ["+sdram_train_bypass=0"], r"mismatch in word"),
+]
+
 
 # sweep cases: with +sweep_report the sequencer and the result merge count the events that met each cycle
 # of a MATVEC's decode, check and issue and each word of a handover, and every cycle listed here must be met

@@ -50,6 +50,13 @@ module mxv_channel_ooc (
     input  wire         reinit_in,
     output reg  [3:0] cycle_cat_out,
     output reg          sdram_idle_out,
+    input  wire         train_hold_in,
+    input  wire         train_ok_in,
+    input  wire         train_request_in,
+    input  wire [1:0] train_step_in,
+    output reg          train_init_done_out,
+    output reg          train_done_out,
+    output reg          train_pass_out,
     output reg          sd_clk_out,
     output reg          sd_cke_out,
     output reg          sd_ras_n_out,
@@ -116,10 +123,18 @@ module mxv_channel_ooc (
     // inputs on clk_sdram
     reg  rst_sdram;
     reg  reinit;
+    reg  train_hold;
+    reg  train_ok;
+    reg  train_request;
+    reg  [1:0] train_step;
 
     always @(posedge clk_sdram) begin
         rst_sdram <= rst_sdram_in;
         reinit <= reinit_in;
+        train_hold <= train_hold_in;
+        train_ok <= train_ok_in;
+        train_request <= train_request_in;
+        train_step <= train_step_in;
     end
 
     wire job_ready;
@@ -145,6 +160,9 @@ module mxv_channel_ooc (
     wire res_top1;
     wire [3:0] cycle_cat;
     wire sdram_idle;
+    wire train_init_done;
+    wire train_done;
+    wire train_pass;
     wire sd_clk;
     wire sd_cke;
     wire sd_ras_n;
@@ -207,6 +225,13 @@ module mxv_channel_ooc (
         .reinit(reinit),
         .cycle_cat(cycle_cat),
         .sdram_idle(sdram_idle),
+        .train_hold(train_hold),
+        .train_ok(train_ok),
+        .train_request(train_request),
+        .train_step(train_step),
+        .train_init_done(train_init_done),
+        .train_done(train_done),
+        .train_pass(train_pass),
         .sd_clk(sd_clk),
         .sd_cke(sd_cke),
         .sd_ras_n(sd_ras_n),
@@ -247,6 +272,9 @@ module mxv_channel_ooc (
     always @(posedge clk_sdram) begin
         cycle_cat_out <= cycle_cat;
         sdram_idle_out <= sdram_idle;
+        train_init_done_out <= train_init_done;
+        train_done_out <= train_done;
+        train_pass_out <= train_pass;
         sd_clk_out <= sd_clk;
         sd_cke_out <= sd_cke;
         sd_ras_n_out <= sd_ras_n;

@@ -2,7 +2,6 @@
 module sdram_phy (
     input  wire        clk,
     input  wire        clk_capture,
-    input  wire        rst,
 
     input  wire        phy_cke,
     input  wire        phy_ras_n,
@@ -29,13 +28,13 @@ module sdram_phy (
     assign sd_clk = 1'b0;
 
     always @(posedge clk) begin
-        sd_cke   <= phy_cke && !rst;
-        sd_ras_n <= phy_ras_n || rst;
-        sd_cas_n <= phy_cas_n || rst;
-        sd_we_n  <= phy_we_n || rst;
+        sd_cke   <= phy_cke;
+        sd_ras_n <= phy_ras_n;
+        sd_cas_n <= phy_cas_n;
+        sd_we_n  <= phy_we_n;
         sd_ba    <= phy_ba;
         sd_a     <= phy_a;
-        sd_dqm   <= phy_dqm | {4{rst}};
+        sd_dqm   <= phy_dqm;
     end
 
     // read data looped back from the write register, so the receive path is kept
