@@ -567,23 +567,49 @@ that it can wait for frames and stall the host after a wait, and lets the
 transmit timeout fire as ``reset_weights`` does. The second session must
 carry the trained bridge offset again.
 
+The capture sweep runs once and has ended about 0.15 ms after configuration,
+before the host script starts, so no operation of a script can reach it.
+The testbench disturbs it instead (``+sweep_reset`` and ``+sweep_offset``,
+see the verification chapter), and seven variants of
+``train_sdram_outside`` place a board reset, an SDRAM domain reset, a bus
+domain reset or a PLL A lock drop at steps 0 to 19. Each must end with the
+case's own expectations, which are those of an undisturbed sweep, because a
+sweep that restarts from the controller's offset chooses the same window.
+``smoke_sdram_extra`` runs the smoke case on the board of
+``train_sdram_outside``, where only a trained capture phase reads correctly.
+
+Every top-level case on the RTL ends with both phase controllers idle and
+their offsets equal to the PLL models' phases. The cases see a phase only
+through the data that it samples, so this check also catches a phase one
+step away from the controller's offset but still inside the window.
+
+The built phases are shown failing by negative runs, because the bridge
+model fails a run in which no ``SESSION_ACK`` comes:
+
+======================================  ================================  =====================================
+Run                                     Plusargs                          Expected failure
+======================================  ================================  =====================================
+``train_usb_outside``                   ``+bridge_train_bypass=1``        no ``SESSION_ACK`` for the
+                                                                          ``SESSION`` frame
+``train_nominal``                       ``+bridge_window_zero``           no ``SESSION_ACK`` for the
+                                                                          ``SESSION`` frame
+``train_nominal``                       ``+usb_tree_ns=2.0``              a training word or register outside
+                                                                          the predicted outcomes
+``train_sdram_outside_built``           ``+sdram_train_bypass=0``         read-back words differ
+``smoke``                               ``+sdram_extra_ns=1.0``,          read-back and result words differ
+                                        ``+sdram_train_bypass``
+``train_sdram_outside_sdram_09``        ``+negative_reset=10``            phase controller check
+``train_sdram_outside``                 ``+sweep_reset=2``,               sweep event point never reached
+                                        ``+sweep_offset=25``
+======================================  ================================  =====================================
+
 Not covered by a passing case:
 
-* The bridge side of the built phase and a bridge with no window. The bridge
-  model fails a run in which no ``SESSION_ACK`` comes, so both can only be
-  negative runs (``train_usb_outside`` with the bridge trainer bypassed, and
-  ``train_nominal`` with ``+bridge_window_zero``), and the runner has no
-  such entries yet.
-* Resets and lock losses during the capture sweep. The training runs once
-  and has ended about 0.15 ms after configuration, while the host script
-  starts when ``usb_rst_n`` rises about 1 ms after it, so no operation of a
-  script can reach it.
 * The bus domain reset alone during a bridge sweep, because the forced reset
   needs a held read of ``BUS_ID`` and so an open session.
-* A comparison of the phase controllers' offsets with the PLL model's
-  ``phase_steps``. The cases see a phase only through the data that it
-  samples, so a phase one step away from the controller's offset but still
-  inside the window goes unnoticed.
+* The ``FINAL_CHECK`` outcome of the capture training, which needs a board
+  that passes the sweep and fails at the chosen offset.
+* A preamble that starts while a bridge sweep runs.
 
 Boot cases
 ----------

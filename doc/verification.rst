@@ -97,7 +97,27 @@ top1_traffic_engine        top1_traffic   PLL B lock dropped after 20 frames, fi
                                           ``WRITE``
 top1_traffic_link          top1_traffic   PLL C lock dropped after 20 frames, ``SESSION``
                                           waiting in the bridge
+smoke_sdram_extra          smoke          none, on a board whose DQ round trip is 1.0 ns
+                                          longer than assumed (``+sdram_extra_ns=1.0``)
 =========================  =============  ===============================================
+
+The sweep variants disturb the capture sweep of ``train_sdram_outside``
+once, on its own board (``+sdram_extra_ns=1``), and then run the case
+unchanged, because the script starts only after the sweep has ended. Step
+``k`` of the sweep is offset ``k - 6``.
+
+============================  ==========================================================
+Variant                       Disturbance in the capture sweep
+============================  ==========================================================
+train_sdram_outside_board_03  ``rst_n`` low for 1 us while the channels read at step 3
+train_sdram_outside_board_15  ``rst_n`` low for 1 us at step 15
+train_sdram_outside_sdram_09  SDRAM domain forced into reset for 2 us at step 9
+train_sdram_outside_sdram_19  SDRAM domain forced into reset for 2 us at step 19, the last
+train_sdram_outside_bus_06    bus domain forced into reset for 2 us at step 6
+train_sdram_outside_lock_00   PLL A lock dropped for 2 us during the first ``PHASESTEP``
+                              pulse of the move to step 0
+train_sdram_outside_lock_12   PLL A lock dropped for 2 us at step 12
+============================  ==========================================================
 
 The reset checks run in every top-level case on the RTL and count as one
 pass. A port is in reset at a rising edge of its clock when its reset was
@@ -124,6 +144,10 @@ first aux command          with ``+first_command``, every forced ``WRITE`` taken
 ``usb_rst_n``              after an oscillator stop, low 1 us after PLL A loses lock, still
                            low when the oscillator restarts, and high between 999 us and
                            1,001 us after ``rst_bus`` falls
+phase controllers          at the end of the run, and 1 us after a sweep event ends, each
+                           controller idle with its PLL locked within 1 ms, and its offset
+                           equal to the PLL model's ``phase_steps`` with ``phase_known`` set
+sweep event                with ``+sweep_reset``, the event point reached before the end
 =========================  ====================================================================
 
 ========================  ================================================================
@@ -158,6 +182,36 @@ Plusarg                   Effect
 ``+bridge_trace``         prints every word that crosses the bridge pins
 ``+usb_period_ps=N``      bridge clock period at the start
 ========================  ================================================================
+
+The training plusargs of the testbench are these. The board figures are
+in the table under Board figures.
+
+=============================  ===========================================================
+Plusarg                        Effect
+=============================  ===========================================================
+``+sdram_train_bypass=1``      holds the capture trainer in its idle step from
+                               configuration with the channels released, so
+                               ``clk_capture`` stays at offset 0 and ``SDRAM_TRAIN`` reads
+                               ``NOT_TRAINED``
+``+bridge_train_bypass=1``     holds the bridge trainer in normal operation, so every word
+                               goes to the receive FIFO at offset 0 of ``clk_usb``
+``+sweep_reset=N``             disturbs the first capture sweep once: 1 ``rst_n`` low for
+                               1 us, 2 SDRAM domain forced into reset for ``+force_ns``,
+                               3 bus domain forced into reset for ``+force_ns``, 4 PLL A
+                               lock dropped for 2 us
+``+sweep_offset=K``            sweep step of the event (offset ``K - 6``), reached while
+                               the channels read the pattern there
+``+sweep_in_move=1``           places the event in the first ``PHASESTEP`` pulse of the
+                               move to step ``K`` instead
+``+host_preamble=0``           a host without the preamble
+``+session_retry_ns=F``        wait before the host repeats preamble and ``SESSION``, 1 ms
+``+expect_bridge_state=N``     bridge state expected in the training word
+``+expect_sdram_state=N``      capture state expected in the training word
+=============================  ===========================================================
+
+``+negative_reset=10`` clears the capture controller's offset at the sweep
+event while PLL A keeps its phase, as a logic reset of the controller would,
+and the phase controller check must report it.
 
 Models
 ------
