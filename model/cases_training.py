@@ -518,6 +518,19 @@ def train_sdram_no_window():
 
 
 @training_case
+def train_sdram_final_check():
+    script = TrainingScript(NOMINAL, sdram_ready=False)
+    final = [replace(outcome, state=FINAL_CHECK, offset=0) for outcome in capture_outcomes(NOMINAL)]
+    script.open_trained(1, capture=final)
+    script.read_training(capture=final, status=0x0)
+    script.load(2, 0x0, [0x33333333, 0x44444444])
+    script.readback(0, 0x0, 4)
+    register(script, cd.ERR_CODE, NOT_TRAINED_CODE)
+    script.end()
+    return script, "Nominal board whose SDRAM models corrupt every word from the reinitialisation at the chosen offset on (+sdram_final_fail=1): status FINAL_CHECK with offset 0 and the sweep's run and pass maps in SESSION_ACK and SDRAM_TRAIN, SDRAM_STATUS zero, and a LOAD and a READBACK each refused with NOT_TRAINED."
+
+
+@training_case
 def train_no_preamble():
     rng = np.random.default_rng(0x7A20)
     script = TrainingScript(NOMINAL)
@@ -705,6 +718,7 @@ PLUSARGS = {
     "train_sdram_outside": SDRAM_OUTSIDE.plusargs(),
     "train_sdram_outside_built": SDRAM_OUTSIDE.plusargs() + SDRAM_BYPASS,
     "train_sdram_no_window": Board(sdram_window_zero=True).plusargs() + ["+expect_sdram_state=3"],
+    "train_sdram_final_check": ["+sdram_final_fail=1", "+expect_sdram_state=4"],
     "train_no_preamble": ["+host_preamble=0"],
     "train_sweep_early": BOTH_OUTSIDE.plusargs(),
     "train_sweep_late": BOTH_OUTSIDE.plusargs(),

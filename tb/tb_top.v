@@ -468,6 +468,22 @@ module tb_top #(
         end
     end
 
+    // +sdram_final_fail=1 closes the window of every SDRAM model once the channels have initialised again
+    // at the chosen offset, so that only the final check of the capture training fails
+    integer sdram_final_fail = 0;
+
+    initial begin
+        given = $value$plusargs("sdram_final_fail=%d", sdram_final_fail);
+        if (sdram_final_fail) begin
+            wait (dut.sdram_training.phase == 4'd7);
+            $display("SDRAM window closed before the final check, at %0t", $time);
+            sdram0.window_zero = 1'b1;
+            sdram1.window_zero = 1'b1;
+            sdram2.window_zero = 1'b1;
+            sdram3.window_zero = 1'b1;
+        end
+    end
+
     // phase controllers against the PLL models, judged while each controller is idle
     function phase_agrees(input integer controller);
         if (controller == 1)

@@ -495,6 +495,7 @@ CASE_PLUSARGS.update({
     "train_link_lost": ["+usb_tree_ns=3.2", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3", "+bridge_tco_ns=2"],
     "train_no_preamble": ["+host_preamble=0"],
     "train_sdram_no_window": ["+sdram_window_zero", "+expect_sdram_state=3"],
+    "train_sdram_final_check": ["+sdram_final_fail=1", "+expect_sdram_state=4"],
     "train_sdram_outside": ["+sdram_extra_ns=1"],
     "train_sdram_outside_built": ["+sdram_extra_ns=1", "+sdram_train_bypass=1", "+expect_sdram_state=0"],
     "train_sweep_early": ["+usb_tree_ns=3.2", "+sdram_extra_ns=1", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3",
