@@ -388,7 +388,9 @@ A host that has no ``SESSION_ACK`` for the link sends the preamble and then
 frame, it sends both again. It has no ``SESSION_ACK`` for the link after
 power-up, after ``usb_rst_n`` was low, after a lost link and after a
 transmit back-pressure timeout. Sessions opened while the link stays up need
-no preamble.
+no preamble. The capture training ends about 0.15 ms after configuration,
+before ``usb_rst_n`` releases the bridge, so the first ``SESSION_ACK`` after
+power-up carries the final capture state.
 
 A host without the preamble, such as a release 2.0 host, gets no answer to
 a ``SESSION`` frame whose words fall into a sweep. Its first ``SESSION``
@@ -667,7 +669,8 @@ Address    Name                Type  Content
                                      (1 clock stopped, 2 PLL C unlocked, 3 transmit timeout),
                                      session open 4, count of lost states 31..16
 0x1003     ``LINK_TIMEOUT``    RW    bridge clock timeout in bus cycles
-0x1004     ``SDRAM_CTRL``      RW    bits 3..0 reinitialise channels, self-clearing
+0x1004     ``SDRAM_CTRL``      RW    bits 3..0 reinitialise channels, self-clearing, ignored
+                                     while the capture training runs
 0x1005     ``SDRAM_STATUS``    RO    bit ``c`` set when channel ``c`` is initialised and the
                                      capture training state is ``TRAINED``
 0x1006     ``USB_TRAIN``       RO    bridge training, see Training
@@ -742,6 +745,8 @@ Preamble while a session is open                        no sync word in it, so t
 Reset of the usb domain during a bridge sweep           the sweep stops, and a move already asked
                                                         for completes. The next link-up sweeps
                                                         again from offset -7
+``SDRAM_CTRL`` write while the capture training runs    ignored, the training's own initialisation
+                                                        goes on
 Reset before the capture training has set its flag      the training starts again from the present
                                                         offset once the SDRAM domain leaves reset
 PLL A or PLL C loses lock during a sweep                the PLL is reset to its built phase when it
