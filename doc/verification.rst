@@ -913,25 +913,30 @@ top review_wait_booking        slot wait behind score frames booked as result   
                                wait
 top reset_phase sweep          SDRAM reset at 16 phases, no mixed command           SDRAM pins in reset        passes (release run)
 top smoke_flash_bus_reset      flash clock changes only at bus clock edges          flash pins in reset        passes (release run)
-top train_nominal              both trainings on the nominal board, training word,  training, review 17        passes (first integrated run)
+top train_nominal              both trainings on the nominal board, training word,  training, review 17        passes (training run)
                                registers, smoke traffic, training area refused
-top train_board_early and      each end of the tree, flight and bridge clock to     training                   passes (first integrated run)
+top train_board_early and      each end of the tree, flight and bridge clock to     training                   passes (training run)
 four more range cases          output ranges
-top train_usb_outside          trained bridge on a board that fails at the built    review 16                  fails (first integrated run), no
+top train_usb_outside          trained bridge on a board that fails at the built    review 16                  fails (training run), no
                                phase                                                                           ``SESSION_ACK``, see Open findings
-top train_sdram_outside        trained capture on a board that fails at the built   review 20                  passes (first integrated run)
+top train_sdram_outside        trained capture on a board that fails at the built   review 20                  passes (training run)
                                phase
-top train_sdram_outside_built  built capture phase reading wrong words              review 20                  fails, the capture trainer has no bypass
-top train_sdram_no_window      ``NO_WINDOW``, ``NOT_TRAINED``, start ignored        training                   fails (first integrated run), channel 7
+top train_sdram_outside_built  built capture phase reading wrong words              review 20                  passes (training run)
+top train_sdram_outside_*      board, SDRAM, bus reset and PLL A lock drop in the   review 18, 19              passes (training run), 7 variants
+                               capture sweep, phase controllers against the PLLs
+top smoke_sdram_extra          smoke traffic on the DQ round trip +1.0 board        review 20                  passes (training run)
+top train_sdram_no_window      ``NO_WINDOW``, ``NOT_TRAINED``, start ignored        training                   fails (training run), channel 7
                                                                                                                in ``NOT_TRAINED``, see Open findings
-top train_no_preamble          release 2.0 host at the built phase                  training                   passes (first integrated run)
-top train_sweep_early,         resets and lock losses during bridge sweeps          review 18                  fails (first integrated run) as
+top train_sdram_final_check    ``FINAL_CHECK``, ``NOT_TRAINED``                     training                   fails (training run) as
+                                                                                                               train_sdram_no_window
+top train_no_preamble          release 2.0 host at the built phase                  training                   passes (training run)
+top train_sweep_early,         resets and lock losses during bridge sweeps          review 18                  fails (training run) as
 train_sweep_late                                                                                               train_usb_outside
-top train_after_reset,         resets and lock losses after training, kept weights  review 18, 19              fails (first integrated run) as
+top train_after_reset,         resets and lock losses after training, kept weights  review 18, 19              fails (training run) as
 train_after_lock                                                                                               train_usb_outside
-top train_link_lost            lost link and new bridge sweep, top-1 and score      review 4, 16               fails (first integrated run) as
+top train_link_lost            lost link and new bridge sweep, top-1 and score      review 4, 16               fails (training run) as
                                                                                                                train_usb_outside
-top train_tx_timeout           transmit timeout and new bridge sweep                training                   fails (first integrated run) as
+top train_tx_timeout           transmit timeout and new bridge sweep                training                   fails (training run) as
                                                                                                                train_usb_outside
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                3,459 paths, 0 faults
@@ -952,19 +957,24 @@ coverage                       90% of the RTL's lines over all cases            
 Open findings
 -------------
 
-The bridge training of the first integrated run ends its power-up sweep
-before the host can send a word. The usb domain leaves reset about 1 ms
-before ``usb_rst_n`` releases the bridge, every step times out, and the
-card hunts at the built phase. A preamble read there starts a new sweep
-only where the built phase reads correctly, so on a board outside the
-assumed figures no session opens, and every training case on such a board
-fails with ``no SESSION_ACK for the SESSION frame``. With the step time-out
-counted only after the first word of a link-up, as the interface chapter
-gives it, the same run passes every one of those cases.
+The training run is every ``train_*`` case, ``smoke_sdram_extra`` and the
+seven sweep variants in Verilator on the RTL of c8cb809. Seventeen of 26
+pass.
 
-The ``ERROR`` frame of ``NOT_TRAINED`` carries channel 7 in the first
-integrated run, where the interface chapter gives the channel of the frame.
+The bridge training ends its power-up sweep before the host can send a
+word. The usb domain leaves reset about 1 ms before ``usb_rst_n`` releases
+the bridge, every step times out, and the card hunts at the built phase. A
+preamble read there starts a new sweep only where the built phase reads
+correctly, so on a board outside the assumed figures no session opens, and
+every training case on such a board fails with ``no SESSION_ACK for the
+SESSION frame``. The ``ERROR`` frame of ``NOT_TRAINED`` carries channel 7,
+where the interface chapter gives the channel of the frame.
 
+The same cases were run again with two receiver changes in the RTL: the
+step time-out counted only once a word has arrived since the link-up, as
+the interface chapter gives it, and the channel of the latest
+``NOT_TRAINED`` report placed in its ``ERROR`` frame. With them all nine
+failing cases pass.
 
 Runs 0 and 1 of ``make model`` end on ACTIVE to an open bank until the RTL
 takes the look-ahead bank and row from S1, as the SDRAM chapter records.
