@@ -519,6 +519,10 @@ Case                             Size, KB  Board                                
 ``train_sdram_no_window``        2         ``sdram_window_zero``                     ``NO_WINDOW``, empty maps, ``SDRAM_STATUS``
                                                                                      zero, ``NOT_TRAINED`` for a ``LOAD`` and a
                                                                                      ``READBACK``, a start ignored
+``train_sdram_final_check``      2         nominal, window closed after the          ``FINAL_CHECK`` at offset 0 with the sweep's
+                                           reinitialisation (``+sdram_final_fail``)  run and maps, ``SDRAM_STATUS`` zero,
+                                                                                     ``NOT_TRAINED`` for a ``LOAD`` and a
+                                                                                     ``READBACK``
 ``train_no_preamble``            3         nominal, ``+host_preamble=0``             the card answers at the built phase with
                                                                                      ``NO_WINDOW`` and offset 0
 ``train_sweep_early``            94        tree 3.2, tCO 1.0 to 3.0, DQ +1.0         board reset, PLL C, PLL A and PLL B lock
@@ -607,8 +611,6 @@ Not covered by a passing case:
 
 * The bus domain reset alone during a bridge sweep, because the forced reset
   needs a held read of ``BUS_ID`` and so an open session.
-* The ``FINAL_CHECK`` outcome of the capture training, which needs a board
-  that passes the sweep and fails at the chosen offset.
 * A preamble that starts while a bridge sweep runs.
 
 Boot cases
