@@ -119,6 +119,19 @@ train_sdram_outside_lock_00   PLL A lock dropped for 2 us during the first ``PHA
 train_sdram_outside_lock_12   PLL A lock dropped for 2 us at step 12
 ============================  ==========================================================
 
+Two variants of ``train_usb_outside`` cut its first bridge sweep that reads
+preamble words, at step ``k`` (offset ``k - 7``), on the case's own board.
+The card must sweep again at the next link-up and open the session of the
+host's repeated preamble.
+
+============================  ==========================================================
+Variant                       Disturbance in the bridge sweep
+============================  ==========================================================
+train_usb_outside_bus_05      bus domain forced into reset for 2 us at step 5, which
+                              pulses ``usb_rst_n``
+train_usb_outside_lock_14     PLL C lock dropped for 2 us at step 14
+============================  ==========================================================
+
 The reset checks run in every top-level case on the RTL and count as one
 pass. A port is in reset at a rising edge of its clock when its reset was
 high at the falling edge before the previous rising edge, because the
@@ -198,19 +211,21 @@ Plusarg                        Effect
 ``+sweep_reset=N``             disturbs the first capture sweep once: 1 ``rst_n`` low for
                                1 us, 2 SDRAM domain forced into reset for ``+force_ns``,
                                3 bus domain forced into reset for ``+force_ns``, 4 PLL A
-                               lock dropped for 2 us
+                               lock dropped for 2 us, 5 PLL C lock dropped for 2 us
 ``+sweep_offset=K``            sweep step of the event (offset ``K - 6``), reached while
                                the channels read the pattern there
 ``+sweep_in_move=1``           places the event in the first ``PHASESTEP`` pulse of the
                                move to step ``K`` instead
+``+sweep_bridge=1``            places the event in the first bridge sweep that reads
+                               preamble words at step ``K`` (offset ``K - 7``)
 ``+host_preamble=0``           a host without the preamble
 ``+session_retry_ns=F``        wait before the host repeats preamble and ``SESSION``, 1 ms
 ``+expect_bridge_state=N``     bridge state expected in the training word
 ``+expect_sdram_state=N``      capture state expected in the training word
 =============================  ===========================================================
 
-``+negative_reset=10`` clears the capture controller's offset at the sweep
-event while PLL A keeps its phase, as a logic reset of the controller would,
+``+negative_reset=10`` clears the swept phase controller's offset at the
+sweep event while its PLL keeps its phase, as a logic reset of the controller would,
 and the phase controller check must report it.
 
 Models

@@ -528,30 +528,41 @@ module tb_top #(
     endtask
 
     // +sweep_reset disturbs the first capture sweep once, at sweep step +sweep_offset (offset -6 + k):
-    // 1 board reset, 2 sdram domain reset, 3 bus domain reset, 4 PLL A loss of lock. The event comes
-    // while the channels read at that step, or with +sweep_in_move=1 during the first PHASESTEP pulse
-    // of the move to it. +negative_reset=10 clears the capture offset at the event, as a controller
-    // with a logic reset would.
+    // 1 board reset, 2 sdram domain reset, 3 bus domain reset, 4 PLL A loss of lock, 5 PLL C loss of
+    // lock. The event comes while the channels read at that step, or with +sweep_in_move=1 during the
+    // first PHASESTEP pulse of the move to it. +sweep_bridge=1 places it in the first bridge sweep that
+    // reads preamble words at step k (offset -7 + k) instead. +negative_reset=10 clears the offset of
+    // the swept phase's controller at the event, as a controller with a logic reset would.
     integer sweep_reset = 0;
     integer sweep_offset = 0;
     integer sweep_in_move = 0;
+    integer sweep_bridge = 0;
     reg     sweep_event_done = 1'b0;
 
     wire sweep_reading = dut.sdram_training.state == 3'd1 && dut.sdram_training.phase == 4'd12 &&
                          dut.sdram_training.resume == 4'd4;
     wire sweep_moving = dut.sdram_training.state == 3'd1 && dut.sdram_training.phase == 4'd10 &&
                         dut.sdram_training.resume == 4'd4 && dut.clocks.capture_phase.state == 3'd4;
+    wire bridge_reading = dut.host.trainer.step == 4'd6 && dut.host.trainer.words != 9'd0;
 
     initial begin
         given = $value$plusargs("sweep_reset=%d", sweep_reset);
         given = $value$plusargs("sweep_offset=%d", sweep_offset);
         given = $value$plusargs("sweep_in_move=%d", sweep_in_move);
+        given = $value$plusargs("sweep_bridge=%d", sweep_bridge);
         if (sweep_reset != 0) begin
-            wait ((sweep_in_move ? sweep_moving : sweep_reading) && dut.sdram_training.index == sweep_offset);
-            $display("sweep event %0d at sweep step %0d, capture offset %0d, PLL A phase %0d, at %0t", sweep_reset,
-                     sweep_offset, $signed(dut.clocks.capture_phase.offset), dut.clocks.pll_a.phase_steps, $time);
+            if (sweep_bridge)
+                wait (bridge_reading && $signed(dut.host.trainer.target) == sweep_offset - 7);
+            else
+                wait ((sweep_in_move ? sweep_moving : sweep_reading) && dut.sdram_training.index == sweep_offset);
+            $display("sweep event %0d at %0s sweep step %0d, capture offset %0d, PLL A phase %0d, bridge offset %0d, PLL C phase %0d, at %0t",
+                     sweep_reset, sweep_bridge ? "bridge" : "capture", sweep_offset,
+                     $signed(dut.clocks.capture_phase.offset), dut.clocks.pll_a.phase_steps,
+                     $signed(dut.clocks.usb_phase.offset), dut.clocks.pll_c.phase_steps, $time);
             sweep_event_done = 1'b1;
-            if (negative_reset == 10)
+            if (negative_reset == 10 && sweep_bridge)
+                dut.clocks.usb_phase.offset = 8'd0;
+            else if (negative_reset == 10)
                 dut.clocks.capture_phase.offset = 8'd0;
             case (sweep_reset)
                 1: begin
@@ -570,12 +581,18 @@ module tb_top #(
                     #2000;
                     pll_drop[1] = 1'b0;
                 end
+                5: begin
+                    pll_drop[3] = 1'b1;
+                    #2000;
+                    pll_drop[3] = 1'b0;
+                end
                 default: reset_error("unknown sweep event");
             endcase
             #1000;
-            check_phase(1, "after the sweep event");
-            $display("capture offset %0d and PLL A phase %0d after the sweep event, at %0t",
-                     $signed(dut.clocks.capture_phase.offset), dut.clocks.pll_a.phase_steps, $time);
+            check_phase(sweep_bridge ? 3 : 1, "after the sweep event");
+            $display("capture offset %0d, PLL A phase %0d, bridge offset %0d, PLL C phase %0d after the sweep event, at %0t",
+                     $signed(dut.clocks.capture_phase.offset), dut.clocks.pll_a.phase_steps,
+                     $signed(dut.clocks.usb_phase.offset), dut.clocks.pll_c.phase_steps, $time);
         end
     end
 
