@@ -525,6 +525,10 @@ Case                             Size, KB  Board                                
                                                                                      ``READBACK``
 ``train_no_preamble``            3         nominal, ``+host_preamble=0``             the card answers at the built phase with
                                                                                      ``NO_WINDOW`` and offset 0
+``train_preamble_mid_sweep``     4         nominal, four words that are not a        steps before the preamble failed on the
+                                           preamble, then the preamble about five    time-out, the centre of the later ones
+                                           steps later                               (run 13 to 18), a load and read-back on
+                                                                                     every channel
 ``train_sweep_early``            94        tree 3.2, tCO 1.0 to 3.0, DQ +1.0         board reset, PLL C, PLL A and PLL B lock
                                                                                      losses in bridge sweeps, then a session,
                                                                                      read-back and ``MATVEC``
@@ -609,10 +613,6 @@ Run                                     Plusargs                          Expect
 ``train_sdram_outside``                 ``+sweep_reset=2``,               sweep event point never reached
                                         ``+sweep_offset=25``
 ======================================  ================================  =====================================
-
-Not covered by a passing case:
-
-* A preamble that starts while a bridge sweep runs.
 
 Boot cases
 ----------

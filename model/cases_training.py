@@ -542,6 +542,32 @@ def train_no_preamble():
     return script, "A host without the preamble (+host_preamble=0): the sweep sees no preamble, every step times out, and the card connects at the built phase when the host repeats SESSION, with NO_WINDOW in SESSION_ACK and USB_TRAIN."
 
 
+# a sweep started by words that are not a preamble times out at each step (4,096 clk_usb cycles) until the
+# preamble comes, which is about five steps later here
+STEP_TIMEOUT_CYCLES = 4096
+STEPS_BEFORE_PREAMBLE = 5
+
+
+def late_preamble(first):
+    """Outcome of a bridge sweep whose steps before the given one saw no preamble."""
+    offsets = list(USB_OFFSETS)
+    return choose(offsets, [index >= first for index in range(len(offsets))])
+
+
+@training_case
+def train_preamble_mid_sweep():
+    rng = np.random.default_rng(0x7A22)
+    script = TrainingScript(NOMINAL)
+    script.send_raw([0x12345678, 0x9ABCDEF0, 0x0F0F0F0F, 0xF0F0F0F0])
+    script.idle(STEPS_BEFORE_PREAMBLE * STEP_TIMEOUT_CYCLES)
+    late = [late_preamble(first) for first in range(STEPS_BEFORE_PREAMBLE - 2, STEPS_BEFORE_PREAMBLE + 4)]
+    script.open_trained(1, bridge=late)
+    script.read_training(bridge=late)
+    load_and_check(script, rng)
+    script.end()
+    return script, "Nominal board: four words that are not a preamble start the bridge sweep, and the host sends the preamble about five steps later. The steps before it fail on the time-out, the card takes the centre of the later ones (a run of 13 to 18 offsets), and a load and read-back on every channel follow."
+
+
 # resets and loss of lock during the bridge sweep, then a session on the trained phases
 
 def sweep_disturbances(steps, seed):
@@ -720,6 +746,7 @@ PLUSARGS = {
     "train_sdram_no_window": Board(sdram_window_zero=True).plusargs() + ["+expect_sdram_state=3"],
     "train_sdram_final_check": ["+sdram_final_fail=1", "+expect_sdram_state=4"],
     "train_no_preamble": ["+host_preamble=0"],
+    "train_preamble_mid_sweep": [],
     "train_sweep_early": BOTH_OUTSIDE.plusargs(),
     "train_sweep_late": BOTH_OUTSIDE.plusargs(),
     "train_after_reset": BOTH_OUTSIDE.plusargs() + ["+watchdog_ns=20000000"],
