@@ -584,7 +584,7 @@ domain reset or a PLL A lock drop at steps 0 to 19. Each must end with the
 case's own expectations, which are those of an undisturbed sweep, because a
 sweep that restarts from the controller's offset chooses the same window.
 Two variants of ``train_usb_outside`` cut its bridge sweep in the same way,
-with a bus domain reset at step 5 and a PLL C lock drop at step 14, and the
+with a bus domain reset at step 5 and a PLL C lock drop at step 3, and the
 session of the host's repeated preamble must carry the same training word.
 ``smoke_sdram_extra`` runs the smoke case on the board of
 ``train_sdram_outside``, where only a trained capture phase reads correctly.

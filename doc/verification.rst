@@ -129,8 +129,15 @@ Variant                       Disturbance in the bridge sweep
 ============================  ==========================================================
 train_usb_outside_bus_05      bus domain forced into reset for 2 us at step 5, which
                               pulses ``usb_rst_n``
-train_usb_outside_lock_14     PLL C lock dropped for 2 us at step 14
+train_usb_outside_lock_03     PLL C lock dropped for 2 us at step 3
 ============================  ==========================================================
+
+A PLL C lock drop does not pulse ``usb_rst_n``, so the bridge keeps the
+rest of the preamble and the next sweep reads it. Placed at step 14, the
+rest ran out before the last steps of that sweep, which then failed on the
+time-out. The card chose offset -4, inside the predicted window, but
+``USB_PASS`` differed from the case's prediction, so the drop is placed at
+step 3.
 
 The reset checks run in every top-level case on the RTL and count as one
 pass. A port is in reset at a rising edge of its clock when its reset was

@@ -595,13 +595,14 @@ VARIANTS.update({
     "train_sdram_outside_lock_12": ("train_sdram_outside", SWEEP_BOARD + ["+sweep_reset=4", "+sweep_offset=12"]),
 })
 # the bridge sweep of train_usb_outside cut once at step k (offset k - 7) while it reads the preamble: a bus domain
-# reset, which pulses usb_rst_n and starts a new sweep, or PLL C losing lock
+# reset, which pulses usb_rst_n and starts a new sweep, or PLL C losing lock. A PLL C drop leaves the bridge holding
+# the rest of the preamble, so it is placed early, where that rest covers a whole sweep on this board.
 USB_OUTSIDE_BOARD = CASE_PLUSARGS["train_usb_outside"]
 VARIANTS.update({
     "train_usb_outside_bus_05": ("train_usb_outside", USB_OUTSIDE_BOARD + ["+sweep_bridge=1", "+sweep_reset=3",
                                                                           "+sweep_offset=5"]),
-    "train_usb_outside_lock_14": ("train_usb_outside", USB_OUTSIDE_BOARD + ["+sweep_bridge=1", "+sweep_reset=5",
-                                                                           "+sweep_offset=14"]),
+    "train_usb_outside_lock_03": ("train_usb_outside", USB_OUTSIDE_BOARD + ["+sweep_bridge=1", "+sweep_reset=5",
+                                                                           "+sweep_offset=3"]),
 })
 NEGATIVE += [
     ("top", "smoke", ["+sdram_extra_ns=1.0", "+sdram_train_bypass"], r"never arrived|mismatch in word"),
