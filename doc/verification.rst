@@ -952,6 +952,9 @@ top train_sdram_no_window      ``NO_WINDOW``, ``NOT_TRAINED``, start ignored    
 top train_sdram_final_check    ``FINAL_CHECK``, ``NOT_TRAINED``                     training                   fails (training run) as
                                                                                                                train_sdram_no_window
 top train_no_preamble          release 2.0 host at the built phase                  training                   passes (training run)
+top train_preamble_mid_sweep   preamble starting five steps into a bridge sweep     training                   passes with the receiver changes
+top train_usb_outside_bus_05,  bus reset and PLL C lock drop in a bridge sweep      review 18                  passes with the receiver changes
+train_usb_outside_lock_03
 top train_sweep_early,         resets and lock losses during bridge sweeps          review 18                  fails (training run) as
 train_sweep_late                                                                                               train_usb_outside
 top train_after_reset,         resets and lock losses after training, kept weights  review 18, 19              fails (training run) as
@@ -996,7 +999,13 @@ The same cases were run again with two receiver changes in the RTL: the
 step time-out counted only once a word has arrived since the link-up, as
 the interface chapter gives it, and the channel of the latest
 ``NOT_TRAINED`` report placed in its ``ERROR`` frame. With them all nine
-failing cases pass.
+failing cases pass, and so do ``train_preamble_mid_sweep``,
+``train_usb_outside_bus_05`` and ``train_usb_outside_lock_03``, which were
+run only with these changes. The negative runs of ``train_usb_outside``
+with ``+bridge_train_bypass=1`` and of ``train_nominal`` with
+``+bridge_window_zero`` fail as intended with them too, where the cases
+themselves pass, so the failure comes from the built phase. Without them
+those two negative runs fail for the same reason as the cases.
 
 Runs 0 and 1 of ``make model`` end on ACTIVE to an open bank until the RTL
 takes the look-ahead bank and row from S1, as the SDRAM chapter records.
