@@ -197,17 +197,11 @@ def preamble(count):
 
 
 class TrainingCard(cd.Card):
-    """The card model with the release 2.1 address limit and the channels' training outcome."""
+    """The card model with the channels' training outcome."""
 
     def __init__(self, sdram_ready=True):
         super().__init__()
         self.sdram_ready = sdram_ready
-
-    def open_session(self, number, payload):
-        super().open_session(number, payload)
-        flags, words = self.expected[-1]
-        if words[1] >> 24 == fr.SESSION_ACK:
-            self.expected[-1] = (flags, fr.frame(fr.SESSION_ACK, number, words[2:4] + [0]))
 
     def not_trained(self, channel):
         self.log(NOT_TRAINED_CODE, cd.NO_ADDRESS, 0xFFFF0000 | channel)
