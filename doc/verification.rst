@@ -132,12 +132,10 @@ train_usb_outside_bus_05      bus domain forced into reset for 2 us at step 5, w
 train_usb_outside_lock_03     PLL C lock dropped for 2 us at step 3
 ============================  ==========================================================
 
-A PLL C lock drop does not pulse ``usb_rst_n``, so the bridge keeps the
-rest of the preamble and the next sweep reads it. Placed at step 14, the
-rest ran out before the last steps of that sweep, which then failed on the
-time-out. The card chose offset -4, inside the predicted window, but
-``USB_PASS`` differed from the case's prediction, so the drop is placed at
-step 3.
+Placed at step 14, the PLL C lock drop left the next sweep too short a rest
+of the preamble (see Open findings). The card chose offset -4, inside the
+predicted window, but ``USB_PASS`` differed from the case's prediction, so
+the drop is placed at step 3.
 
 The reset checks run in every top-level case on the RTL and count as one
 pass. A port is in reset at a rising edge of its clock when its reset was
@@ -938,31 +936,27 @@ top smoke_flash_bus_reset      flash clock changes only at bus clock edges      
 top train_nominal              both trainings on the nominal board, training word,  training, review 17        passes (training run)
                                registers, smoke traffic, training area refused
 top train_board_early and      each end of the tree, flight and bridge clock to     training                   passes (training run)
-four more range cases          output ranges
-top train_usb_outside          trained bridge on a board that fails at the built    review 16                  fails (training run), no
-                               phase                                                                           ``SESSION_ACK``, see Open findings
+four more range cases          output ranges                                                                   passes (training run)
+top train_usb_outside          trained bridge on a board that fails at the built    review 16                  passes (training run)
+                               phase
 top train_sdram_outside        trained capture on a board that fails at the built   review 20                  passes (training run)
                                phase
 top train_sdram_outside_built  built capture phase reading wrong words              review 20                  passes (training run)
-top train_sdram_outside_*      board, SDRAM, bus reset and PLL A lock drop in the   review 18, 19              passes (training run), 7 variants
+top train_sdram_outside_*      board, SDRAM, bus reset and PLL A lock drop in the   review 18, 19              passes (training run)
                                capture sweep, phase controllers against the PLLs
 top smoke_sdram_extra          smoke traffic on the DQ round trip +1.0 board        review 20                  passes (training run)
-top train_sdram_no_window      ``NO_WINDOW``, ``NOT_TRAINED``, start ignored        training                   fails (training run), channel 7
-                                                                                                               in ``NOT_TRAINED``, see Open findings
-top train_sdram_final_check    ``FINAL_CHECK``, ``NOT_TRAINED``                     training                   fails (training run) as
-                                                                                                               train_sdram_no_window
+top train_sdram_no_window      ``NO_WINDOW``, ``NOT_TRAINED``, start ignored        training                   passes (training run)
+top train_sdram_final_check    ``FINAL_CHECK``, ``NOT_TRAINED``                     training                   passes (training run)
 top train_no_preamble          release 2.0 host at the built phase                  training                   passes (training run)
-top train_preamble_mid_sweep   preamble starting five steps into a bridge sweep     training                   passes with the receiver changes
-top train_usb_outside_bus_05,  bus reset and PLL C lock drop in a bridge sweep      review 18                  passes with the receiver changes
-train_usb_outside_lock_03
-top train_sweep_early,         resets and lock losses during bridge sweeps          review 18                  fails (training run) as
-train_sweep_late                                                                                               train_usb_outside
-top train_after_reset,         resets and lock losses after training, kept weights  review 18, 19              fails (training run) as
-train_after_lock                                                                                               train_usb_outside
-top train_link_lost            lost link and new bridge sweep, top-1 and score      review 4, 16               fails (training run) as
-                                                                                                               train_usb_outside
-top train_tx_timeout           transmit timeout and new bridge sweep                training                   fails (training run) as
-                                                                                                               train_usb_outside
+top train_preamble_mid_sweep   preamble starting five steps into a bridge sweep     training                   passes (training run)
+top train_usb_outside_bus_05,  bus reset and PLL C lock drop in a bridge sweep      review 18                  passes (training run)
+train_usb_outside_lock_03                                                                                      passes (training run)
+top train_sweep_early,         resets and lock losses during bridge sweeps          review 18                  passes (training run)
+train_sweep_late                                                                                               passes (training run)
+top train_after_reset,         resets and lock losses after training, kept weights  review 18, 19              passes (training run)
+train_after_lock                                                                                               passes (training run)
+top train_link_lost            lost link and new bridge sweep, top-1 and score      review 4, 16               passes (training run)
+top train_tx_timeout           transmit timeout and new bridge sweep                training                   passes (training run)
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                3,459 paths, 0 faults
 budget                         interface margins from the timing database           interface budgets          passes (release run)
@@ -983,29 +977,27 @@ Open findings
 -------------
 
 The training run is every ``train_*`` case, ``smoke_sdram_extra`` and the
-seven sweep variants in Verilator on the RTL of c8cb809. Seventeen of 26
-pass.
+nine sweep variants in Verilator at 3d6f271, and all 29 pass.
 
-The bridge training ends its power-up sweep before the host can send a
-word. The usb domain leaves reset about 1 ms before ``usb_rst_n`` releases
-the bridge, every step times out, and the card hunts at the built phase. A
-preamble read there starts a new sweep only where the built phase reads
-correctly, so on a board outside the assumed figures no session opens, and
-every training case on such a board fails with ``no SESSION_ACK for the
-SESSION frame``. The ``ERROR`` frame of ``NOT_TRAINED`` carries channel 7,
-where the interface chapter gives the channel of the frame.
+The first run of the training cases, on the bridge receiver as it was
+before, failed 9 of 26. The bridge training ended its power-up sweep before
+the host could send a word, because the usb domain leaves reset about 1 ms
+before ``usb_rst_n`` releases the bridge and every step timed out. The card
+then hunted at the built phase, where a preamble starts a new sweep only if
+the built phase reads correctly, so on a board outside the assumed figures
+no session opened (``no SESSION_ACK for the SESSION frame``). The
+``ERROR`` frame of ``NOT_TRAINED`` also carried channel 7. The receiver now
+counts the step time-out only after a word has arrived since the link-up
+and gives the frame its channel, and the negative runs of the built bridge
+phase now fail where their cases pass.
 
-The same cases were run again with two receiver changes in the RTL: the
-step time-out counted only once a word has arrived since the link-up, as
-the interface chapter gives it, and the channel of the latest
-``NOT_TRAINED`` report placed in its ``ERROR`` frame. With them all nine
-failing cases pass, and so do ``train_preamble_mid_sweep``,
-``train_usb_outside_bus_05`` and ``train_usb_outside_lock_03``, which were
-run only with these changes. The negative runs of ``train_usb_outside``
-with ``+bridge_train_bypass=1`` and of ``train_nominal`` with
-``+bridge_window_zero`` fail as intended with them too, where the cases
-themselves pass, so the failure comes from the built phase. Without them
-those two negative runs fail for the same reason as the cases.
+A PLL C lock drop does not pulse ``usb_rst_n``, so the sweep after it reads
+whatever the bridge still holds of the preamble. If that rest runs out, the
+later steps fail on the time-out and the sweep can end without a window. On
+a board whose built phase fails, the card then cannot see the host's next
+preamble, and no session opens until ``usb_rst_n`` is pulsed. No case shows
+this end, because the board of ``train_usb_outside`` has its window at the
+first offsets.
 
 Runs 0 and 1 of ``make model`` end on ACTIVE to an open bank until the RTL
 takes the look-ahead bank and row from S1, as the SDRAM chapter records.
