@@ -977,7 +977,7 @@ Open findings
 -------------
 
 The training run is every ``train_*`` case, ``smoke_sdram_extra`` and the
-nine sweep variants in Verilator at 3d6f271, and all 29 pass.
+nine sweep variants in Verilator at 867ed4e, and all 29 pass.
 
 The first run of the training cases, on the bridge receiver as it was
 before, failed 9 of 26. The bridge training ended its power-up sweep before
