@@ -428,11 +428,12 @@ relock trains again. PLL A returns to the trained offset with the SDRAM pins
 at NOP and CKE low, and the channels warm start as before.
 
 A channel is ready only in state ``TRAINED``, and ``SDRAM_STATUS`` follows
-that. While any channel is not ready a start is ignored. After
-``NO_WINDOW`` or ``FINAL_CHECK`` a ``LOAD`` or ``READBACK`` frame is
-discarded whole and answered by an ``ERROR`` frame with code
-``NOT_TRAINED``, the frame's channel, and the descriptor address and tile
-all ones. Register access works in every state.
+that. While any channel is not ready a start is ignored. Until the
+capture phase has been trained once since configuration, which includes
+the power-up training itself and a training that ended in ``NO_WINDOW`` or
+``FINAL_CHECK``, a ``LOAD`` or ``READBACK`` frame is discarded whole and
+answered by an ``ERROR`` frame with code ``NOT_TRAINED``, the frame's
+channel, and the descriptor address and tile all ones. Register access works in every state.
 
 Training state
 ~~~~~~~~~~~~~~
@@ -453,7 +454,8 @@ Bits        Field
 =====  ===============  ==============================================================
 State  Name             Meaning
 =====  ===============  ==============================================================
-0      ``NOT_TRAINED``  no sweep has run since configuration
+0      ``NOT_TRAINED``  no sweep has run since configuration (capture) or since the
+                        usb domain left reset (bridge)
 1      ``TRAINING``     a sweep or the final check is running
 2      ``TRAINED``      the phase is at the chosen offset
 3      ``NO_WINDOW``    the widest run was narrower than 3 offsets, phase at offset 0

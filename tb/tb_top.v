@@ -461,6 +461,7 @@ module tb_top #(
             force dut.sdram_training.phase = 4'd15;
             force dut.sdram_training.hold = 1'b0;
             force dut.sdram_training.ok = 1'b1;
+            force dut.host.sdram_trained = 1'b1;
         end
         if (bridge_train_bypass) begin
             $display("bridge training bypassed, clk_usb stays at its built phase");

@@ -9,10 +9,14 @@ image and an update, and an update that the host does not confirm falls back
 to the golden one. A `MATVEC` can return its running top-1 per vector (row
 index and value) instead of its scores.
 
-This is release 2.0. It adds the running top-1 and closes the image again on
-the pins of release 1.0. Every clock and hold meets timing on all four
-routed seeds, and both bitstreams and the flash image are built. The open
-points are listed under known issues below.
+This is release 2.1. The card now finds its own bridge input phase at
+every link-up and its SDRAM read capture phase at power-up, so a board
+outside the assumed clock-tree and round-trip figures needs no rebuild. It
+also releases a batch only when every channel that read it has finished,
+keeps the bridge and flash pins at clock edges through a reset, and places
+each channel's engine units in its quadrant by hierarchy. The image is
+closed again on the pins of release 1.0. The open points are listed under
+known issues below.
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
@@ -67,6 +71,35 @@ halt, an abort or a lost link drops every top-1 job that has not finished in
 all channels of its mask, so after an `ERROR` frame the host reruns each
 top-1 job whose `TOP1` frame it has not received. The full rules are in the
 interface chapter (`doc/interface.rst`, "Top-1 frames").
+
+## Link-up and training
+
+After power-up, after `usb_rst_n` was low, after a lost link and after a
+transmit back-pressure timeout, the host has no `SESSION_ACK` for the link.
+It then sends the training preamble (8,192 words, given in the interface
+chapter, "Bridge training") followed by its `SESSION` frame, and if no
+`SESSION_ACK` has come 10 ms after the frame it sends both again. The card
+sweeps `clk_usb` against the preamble before it parses any frame and keeps
+the centre of the widest passing run. Sessions opened while the link stays
+up need no preamble.
+
+`SESSION_ACK` now has three payload words. The third is the training word:
+the bridge offset, its state, the capture offset and its state. `USB_TRAIN`,
+`USB_PASS`, `SDRAM_TRAIN` and `SDRAM_PASS` (`0x1006` to `0x100F`) hold the
+states and pass maps. The SDRAM capture is trained about 0.15 ms after
+configuration, before the bridge is released. If it finds no window,
+`LOAD` and `READBACK` are refused with `NOT_TRAINED` and no list starts.
+The top 64 words of every channel (`0x1FFFFC0` and up) hold the training
+pattern, so `LOAD` and `READBACK` end at `0x1FFFFBF`, a `MATVEC` reaching the
+area halts with `BAD_RANGE` and the descriptor fetch stops below it.
+
+A release 2.0 host that sends no preamble still connects: its first
+`SESSION` starts a sweep that times out (about 0.9 ms), and its repeated
+`SESSION` is answered at the built phase with bridge state `NO_WINDOW`.
+
+A batch may now be read by jobs on any masks, and the last-use bit may sit
+on any of them. The buffer is freed when every channel that any `MATVEC`
+on it used has finished.
 
 ## Status
 
