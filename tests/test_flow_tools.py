@@ -87,6 +87,32 @@ def test_crossings_path_through_logic(tmp_path):
     assert result.returncode == 0, result.stdout
 
 
+def test_crossings_half_cycle_path_is_not_a_crossing(tmp_path):
+    half = net("rst_usb", "rst_usb", "clk_engine", "host.bridge.oe_active_TRELLIS_FF_Q", "M", "clk_engine", 2.4)
+    half["endpoints"][0]["event"] = "negedge $glbnet$clk_engine"
+    result = run("crossings.py", write_run(tmp_path / "half", report([SYNC, half])), "--table", TABLE)
+    assert result.returncode == 0, result.stdout
+    half["endpoints"][0]["event"] = "negedge $glbnet$clk_sdram"
+    result = run("crossings.py", write_run(tmp_path / "other", report([SYNC, half])), "--table", TABLE)
+    assert result.returncode == 1 and "unlisted crossing" in result.stdout
+
+
+def test_crossings_path_into_reset(tmp_path):
+    content = report([SYNC])
+    step = {"delay": 4.4, "net": "channel_fifo_arst", "from": {"cell": "channel0.aux_command_fifo.arst_LUT4_Z", "port": "F"},
+            "to": {"cell": "channel1.stream_fifo.write_pointer.wr_gray_TRELLIS_FF_Q_8", "port": "LSR"}}
+    content["critical_paths"] = [{"from": "posedge $glbnet$clk_sdram", "to": "posedge $glbnet$clk_engine",
+                                  "path": [{"delay": 4.2}, step]}]
+    result = run("crossings.py", write_run(tmp_path / "reset", content), "--table", TABLE)
+    assert result.returncode == 0, result.stdout
+    step["delay"] = 14.0
+    result = run("crossings.py", write_run(tmp_path / "reset_slow", content), "--table", TABLE)
+    assert result.returncode == 1 and "into a reset exceeds" in result.stdout
+    step["delay"], step["net"] = 4.4, "channel1.stray_net"
+    result = run("crossings.py", write_run(tmp_path / "reset_unlisted", content), "--table", TABLE)
+    assert result.returncode == 1 and "no reset row lists" in result.stdout
+
+
 def test_crossings_without_clock_pair_paths(tmp_path):
     content = report([SYNC])
     content["critical_paths"] = []

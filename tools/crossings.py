@@ -59,7 +59,8 @@ def main():
             continue
         for endpoint in net["endpoints"]:
             sink = endpoint.get("event", "")
-            if sink == source or ("posedge" not in sink and "negedge" not in sink):
+            # a path between the two edges of one clock is a half-cycle path that nextpnr times itself
+            if clock_name(sink) == clock_name(source) or ("posedge" not in sink and "negedge" not in sink):
                 continue
             count += 1
             delay = endpoint["delay"][1] if isinstance(endpoint["delay"], list) else endpoint["delay"]
@@ -86,10 +87,30 @@ def main():
         pairs += 1
         total = sum(step["delay"] for step in path["path"])
         faster = min(periods.get(clock_name(source), 1e9), periods.get(clock_name(sink), 1e9))
-        print(f"worst path {clock_name(source)} -> {clock_name(sink)}: {total:.2f} ns, one period {faster:.2f} ns")
+        pair = f"{clock_name(source)} -> {clock_name(sink)}"
+
+        # a path into an asynchronous reset only asserts it, and the domain's own synchronizer releases it,
+        # so it takes the bound of the reset row that lists its last net
+        routed = [step for step in path["path"] if "net" in step]
+        last = routed[-1] if routed else {}
+        if last.get("to", {}).get("port") == "LSR":
+            subject = f"{last['from'].get('cell', '')} {last['net']} -> {last['to'].get('cell', '')}.LSR"
+            row = next((r for r in rows if r["kind"] == "reset" and r["regex"].search(subject)), None)
+            if row is None:
+                faults.append(f"worst path {pair} of {total:.2f} ns ends at an asynchronous reset that no reset "
+                              f"row lists ({subject})")
+                continue
+            limit = row["bound"] * faster
+            print(f"worst path {pair}: {total:.2f} ns into a reset, {row['name']} bound {limit:.2f} ns")
+            if total > limit:
+                faults.append(f"worst path {pair} of {total:.2f} ns into a reset exceeds the {row['name']} bound "
+                              f"({limit:.2f} ns)")
+            continue
+
+        print(f"worst path {pair}: {total:.2f} ns, one period {faster:.2f} ns")
         if total > faster:
-            faults.append(f"worst path {clock_name(source)} -> {clock_name(sink)} of {total:.2f} ns exceeds "
-                          f"one period of the faster clock ({faster:.2f} ns)")
+            faults.append(f"worst path {pair} of {total:.2f} ns exceeds one period of the faster clock "
+                          f"({faster:.2f} ns)")
 
     for row in rows:
         print(f"{row['name']:32s} {row['kind']:5s} endpoints {row['hits']:5d}  worst {row['worst']:6.2f} ns  bound {row['bound']:.2f} periods")
