@@ -821,8 +821,9 @@ Test plan
 ---------
 
 Status is the result of the last run that included the test, named in each
-row. The release run is ``make -j10 full`` on a clean clone of c4a9c54
-(``runs/release-2.0.md``). It does not run the unit testbenches, whose
+row. The release run is ``make -j10 full`` on a clean clone of 9a5d4bf,
+with its routed crossing, budget and image steps at 1aab9e5
+(``runs/release-2.1.md``). It does not run the unit testbenches, whose
 status comes from CI on a clean clone (``runs/verification-runs.md``).
 
 =============================  ===================================================  =========================  ==============================================
@@ -958,7 +959,7 @@ train_after_lock                                                                
 top train_link_lost            lost link and new bridge sweep, top-1 and score      review 4, 16               passes (training run)
 top train_tx_timeout           transmit timeout and new bridge sweep                training                   passes (training run)
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
-                                                                                                               3,459 paths, 0 faults
+                                                                                                               4,702 paths, 0 faults
 budget                         interface margins from the timing database           interface budgets          passes (release run)
 top counters_idle,             idle counter categories, image ready gating, a       planted faults             passes (CI)
 boot_not_ready,                partial FENCE against four top-1 entries
@@ -967,9 +968,9 @@ top full_top1_8192             8,192-square matrix in top-1 mode at 70% or bette
 top full_top1_vocab            32,000 x 2,048 in top-1 mode at 70% or better        rate, top-1 slot budget    passes (release run)
 top full_top1_65535            65,535 rows at K = 32, ``FIFO_FULL`` zero            top-1 slot budget          passes (release run)
 gate smoke                     smoke case on the ``synth_ecp5`` netlist             release                    passes (release run), 14 checks
-four-state smoke               no unknown control output after reset                release                    passes in Icarus (release run), 16 checks,
-                                                                                                               861 s
-coverage                       90% of the RTL's lines over all cases                release                    98.7% (3,290 of 3,334 lines) over every case,
+four-state smoke               no unknown control output after reset                release                    passes in Icarus (release run), 17 checks,
+                                                                                                               1,273 s
+coverage                       90% of the RTL's lines over all cases                release                    99.1% (3,897 of 3,934 lines) over every case,
                                                                                                                variant and boot stage (release run)
 =============================  ===================================================  =========================  ==============================================
 

@@ -199,3 +199,22 @@ pass.
 The other three seeds, the gate-level smoke test and the rest of the
 top-level cases were not run on this change. The clock tree insertion and
 the PLL phase error stay assumed as above.
+
+## Release 2.1: allowed ranges and trained windows
+
+`tools/io_budget.py` now also derives the range of each trained offset in
+which every budget that the offset does not train holds at every assumed
+corner, checks the ranges of the clock block's phase controllers against it,
+and prints the pass map of each trained interface for every assumed corner
+and for one board outside the figures per interface. On seed 1 of the
+release 2.1 run (9a5d4bf) the ranges are -7 to +13 steps for `clk_usb`
+(limited by the card to bridge hold at -8 and setup at +14) and -6 to +13
+for `clk_capture` (command and write data setup at -7, hold at +14), equal
+to the clock block's. The windows are in `runs/release-2.1.md`.
+
+Because the read capture is now trained, a tAC of 6.4 ns is a board that the
+training recovers, so the failing case of `tests/test_io_budget.py` raises
+tAC to 7.4 ns, where no offset of the allowed range passes. A clock block
+whose range exceeds the derived one, a corner whose window is narrower than
+3 steps, and a clock block without a phase controller or without its range
+parameters each fail in the same test file.

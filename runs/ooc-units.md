@@ -196,3 +196,33 @@ function is unchanged, and the bridge model's unit testbench passes
 
 Seed 4 was not run, nextpnr printed no hold analysis, and the whole image
 was not placed and routed with these changes.
+
+## Release 2.1 units on three seeds
+
+`flow/ooc/run_ooc.sh` ran the units that release 2.1 changed on seeds 1 to 3
+side by side, the small units on 3e83835 and `sdram_ctrl`
+and `mxv_channel` again on abd303f, whose wrappers drive the new training
+ports (the first run of those two left the ports undriven, so yosys removed
+the training logic, and its figures are not used). The sequencer wrapper is
+now committed (`flow/ooc/desc_seq_ooc.v`), and `top1_unit` and `accum_top1`
+read the shared `order_key.v`.
+
+| Unit | Clock | Target (MHz) | Fmax by seed 1, 2, 3 (MHz) | LUT4 | CCU2C | FF | DP16KD | Result |
+|---|---|---|---|---|---|---|---|---|
+| desc_seq | clk | 120 | 140.98, 138.81, 129.10 | 1,524 | 306 | 2,132 | 0 | met |
+| top1_unit | clk | 120 | 148.57, 164.39, 160.95 | 572 | 116 | 890 | 0 | met |
+| accum_top1 | clk | 120 | 147.93, 138.06, 152.28 | 3,570 | 391 | 4,713 | 2 | met |
+| phase_ctrl | clk | 33.3 | 192.64, 209.60, 213.77 | 90 | 19 | 77 | 0 | met |
+| usb_bridge | clk | 133.33 | 153.12, 161.89, 152.70 | 360 | 73 | 480 | 0 | met |
+| sdram_ctrl | clk | 167 | 218.63, 226.71, 229.31 | 1,064 | 90 | 1,269 | 0 | met |
+| mxv_channel | clk_engine | 120 | 132.59, 134.23, 141.94 | 8,131 | 1,184 | 10,508 | 37 | met |
+| mxv_channel | clk_sdram | 167 | 148.50, 160.82, 156.99 | | | | | missed (0 of 3) |
+
+The channel's SDRAM side had 165.7 to 167.5 MHz in release 2.0 and now
+misses its out-of-context target on every seed. The worst path of seed 1
+(6.7 ns) runs from the controller's `stream_write` through the stream
+FIFO's accept and its next binary pointer back into the controller's free
+count, seven LUT levels with 3.8 ns of routing. It is the path of release
+2.0, now placed around the larger controller with its training steps. The
+whole image has to take back the missing margin; the release run reports
+whether it does. Seed 4 was not run and nextpnr printed no hold analysis.

@@ -46,3 +46,12 @@ each case that cut a frame opened a new session afterwards; the case
 |---|---|---|---|
 | 67e236c | `.ci/run` (`make test`) | passed in 37 min 34 s | the new top-1, error-path, phase and planted-fault cases run one step after another, and the six planted faults one copy at a time (17 min); CI now runs the steps side by side (`make -j4 test`) and the planted faults four copies at a time (247f0e6) |
 | 247f0e6 | `.ci/run` (`make -j4 test`), empty HOME | passed in 17 min 42 s, apt and pip included | |
+
+## Clean-clone CI for release 2.1
+
+`.ci/run` with an empty `HOME` on a fresh clone:
+
+| Commit | Command | Result | Cause and fix |
+|---|---|---|---|
+| abd303f | `make -j6 test` in the working tree | failed `top train_sdram_outside_built` (7 passed, 8 failed) | the dispatcher now refuses `LOAD` and `READBACK` until the first training, so the capture bypass of the testbench also holds the dispatcher's trained input (9a5d4bf); every other step passed |
+| 9a5d4bf | `.ci/run` (`make -j4 test`), empty HOME | passed in 59 min, apt and pip included, at the lowest priority while the release run's place and route held the machine (pytest alone took 39 min there, about 2 min on an idle machine) | |
