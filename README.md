@@ -43,8 +43,8 @@ steps share the `SIM_JOBS` slots, so the steps run side by side.
 
 Outside CI, `make model` runs the Murphi models (apt package rumur),
 `make ooc` places and routes units out of context, and `make -j10 full`
-makes the release runs: the full-length Verilator cases, the SDRAM reset
-phase sweep, place and route on four seeds with the timing, hold and routed
+makes the release runs: the full-length Verilator cases, the SDRAM, flash
+and usb reset phase sweeps, place and route on four seeds with the timing, hold and routed
 crossing checks, the interface budgets, line coverage, the gate-level smoke
 test, the four-state run, the golden, update and flash images, and every
 planted fault. `build/` may be a link to a cache folder, and every result is
@@ -104,59 +104,57 @@ on it used has finished.
 ## Status
 
 Figures name the run record or command and the commit they come from.
-`runs/release-2.0.md` is the release run at c4a9c54.
+`runs/release-2.1.md` is the release run at 9a5d4bf.
 
 | Item | Status | Figure | Source |
 |---|---|---|---|
-| Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 c4a9c54 -- constraints/mxv_top.lpf` empty | `runs/release-2.0.md`, c4a9c54 |
-| Bit-exact model with top-1 | met | adder against numpy float32 on 210,000 pairs, top-1 against `numpy.argmax` on 400 arrays and over random tile and channel orders | `make pytest`, CI at 247f0e6 |
-| Host link Murphi model | met | lists 0 and 1 as in release 1.0; list 2 (top-1 join) decided in three configurations, largest 8,444,092 states in 195 s; four broken variants fail | `runs/murphi-host-link.md`, model as landed in ed8acc0 |
-| SDRAM pipeline Murphi model | met, SDRAM side unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
-| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, among them 11 top-1 cases, 5 top-1 reset variants, the top-1 boot case, the two wait-booking cases and the planted-fault cases | `make sim` in CI at 247f0e6; every case of c4a9c54 also in the release run's coverage step |
-| Top-1 and score MATVECs in one list | met | `top1_mixed`, `top1_entries`, `top1_stream`, `top1_fence_mask` | `make sim` in CI at 247f0e6 |
-| 8,192-square matrix at 70% of peak | met | 98.3% of the cycles carry read data, `FIFO_FULL` 0, counters sum | `runs/release-2.0.md`, c4a9c54 |
-| Vocabulary projection 32,000 x 2,048 in top-1 mode at 70% | met | 98.3%, `FIFO_FULL` 0, index and value match the model | `runs/release-2.0.md`, c4a9c54 |
-| 8,192-square and N = 65,535 in top-1 mode | met | 98.3%, `FIFO_FULL` 0 on every channel | `runs/release-2.0.md`, c4a9c54 |
-| Each reset alone, first-cycle access, weights kept | met | bus, SDRAM, engine, bridge and oscillator resets in mid-traffic, and each during a top-1 job | `make sim` in CI at 247f0e6 |
-| SDRAM pins change only at clock edges through a reset | met | 16 reset phases, no mixed command, the `MATVEC` after each matches | `runs/reset-pins.md`, `runs/release-2.0.md` |
-| Flash update and golden fallback | met in simulation | install, host confirm, time-out reload, attempt limit, bad magic, failed write, flash time-out, protected sectors, `NOT_VERIFIED`, `RECORD_FULL`; races in the boot control unit bench | `make sim` and `make unit` in CI at 247f0e6 |
-| Synthesis of the whole design | met | 39,097 LUT4 + 6,091 CCU2C (51,279 LUT equivalents), 48,141 FF, 150 DP16KD, 0 MULT18X18D | `runs/release-2.0.md`, c4a9c54 |
-| clk_sdram at 125 MHz, routed | met | 139.47, 152.88, 141.76, 149.77 MHz (seeds 1 to 4) | `runs/release-2.0.md`, c4a9c54 |
-| clk_engine at 90 MHz, routed | met | 107.11, 110.71, 97.66, 114.22 MHz | `runs/release-2.0.md`, c4a9c54 |
-| clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | 124.01 to 139.92 MHz, 96.29 to 100.32 MHz | `runs/release-2.0.md`, c4a9c54 |
-| Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed | `runs/release-2.0.md`, c4a9c54 |
-| Every crossing listed and bounded | met | netlist: 3,459 paths into 1,748 endpoints, each matched to a table row, 0 faults; routed: 907 endpoints bounded, worst path of every clock pair inside one period of the faster clock | `runs/release-2.0.md`, `runs/crossings-structure.md`, c4a9c54 |
-| Interface budgets from the timing database | met | every margin positive, smallest 0.242 ns (bridge input setup) | `runs/io-budget.md`, `runs/release-2.0.md`, c4a9c54 |
-| Arrays beside their channels | met | each product array 100% inside its channel's quadrant on seed 1 | `runs/release-2.0.md`, c4a9c54 |
-| Golden, update and flash images | met | golden 1,589,790 bytes, update 1,585,048 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.0.md`, c4a9c54 |
-| Line coverage 90% | met | 98.7% (3,290 of 3,334 lines), top-1 unit 100%, every uncovered line named | `runs/coverage-2.0.md`, c4a9c54 |
-| Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, 14 passed | `runs/release-2.0.md`, c4a9c54 |
-| Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 16 passed, 861 s | `runs/release-2.0.md`, c4a9c54 |
-| Out-of-context top-1 unit at 120 MHz | met | 150.24, 155.52, 149.16 MHz (seeds 1 to 3); with the accumulator 142.55 to 153.16 MHz | `runs/ooc-units.md`, RTL as landed in 0005145 (the accumulator's wait-booking output changed after, not rerun) |
-| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 17 min 42 s, apt and pip steps included | `runs/verification-runs.md`, 247f0e6 |
-| Planted faults over every unit | met | 34 of 34 active rows caught: a draw of two rows for each of 15 units (seed 2026, equivalent rows replaced by seeds 2027 to 2029), 7 equivalent, 1 dropped; 6 rows run in CI | `runs/planted-faults.md`, 86191e1 and the cases added after it |
+| Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 9a5d4bf -- constraints/mxv_top.lpf` empty | `runs/release-2.1.md`, 9a5d4bf |
+| Bridge phase trained at every link-up | met in simulation | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, resets and lock losses in and after the sweep: 29 training cases and variants pass | `make sim`, 9a5d4bf release run coverage step |
+| SDRAM capture phase trained at power-up | met in simulation | DQ round trip 1.0 ns longer (built phase reads wrong words, trained one passes), no window, final check failing, resets and PLL A lock loss at several sweep points; controller offset equal to the PLL model's phase in every case | `make sim`, `make unit`, 9a5d4bf |
+| Allowed offset ranges and trained windows | met on the assumed figures | ranges -7 to +13 steps (`clk_usb`) and -6 to +13 (`clk_capture`) derived and matching the clock block; every window at least 3 steps at every assumed corner (narrowest: `clk_usb` 3 steps with every range whole); the two boards outside the figures fail at the built phase and train to -4 and -5 | `runs/io-budget.md`, `runs/release-2.1.md`, 9a5d4bf |
+| Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
+| Host link Murphi model | met, lists 1 and 3 under the gathered release | list 1 2,249,596 states, no error, liveness holds; the old rule fails on list 3 | `runs/murphi-host-link.md` |
+| SDRAM pipeline Murphi model | met, unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
+| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator | `make sim` at 9a5d4bf, and the release run's coverage step |
+| 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, now opened by the training reads, shows 92.9%) | `runs/release-2.1.md`, 9a5d4bf |
+| Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.md`, 9a5d4bf |
+| SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each, no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.md` (`make phase-sweep`), 9a5d4bf |
+| Flash update and golden fallback | met in simulation | the release 2.0 cases, and the boot paths of a flash error during the slot write, a host and a boot command in one cycle and a bus reset during the wait and the pulse in the unit bench | `make sim`, `make unit` at 9a5d4bf |
+| Synthesis of the whole design | met | 41,168 LUT4 + 6,294 CCU2C (53,756 LUT equivalents), 49,409 FF, 150 DP16KD, 0 MULT18X18D | `runs/release-2.1.md`, 9a5d4bf |
+| clk_sdram at 125 MHz, routed | met | 137.51, 136.76, 135.54, 140.90 MHz (seeds 1 to 4); update image 125.16 MHz | `runs/release-2.1.md`, 9a5d4bf |
+| clk_engine at 90 MHz, routed | met | 110.22, 106.43, 97.76, 93.32 MHz; no reset route among the worst engine paths | `runs/release-2.1.md`, 9a5d4bf |
+| clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | 104.62 to 116.55 MHz, 99.16 to 103.66 MHz | `runs/release-2.1.md`, 9a5d4bf |
+| Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed | `runs/release-2.1.md`, 9a5d4bf |
+| Every crossing listed and bounded | met | netlist: 4,702 paths into 2,415 endpoints, each matched to a table row, 0 faults; routed: 637 endpoints bounded (check and table corrected in 1aab9e5, run on the routed design of 9a5d4bf) | `runs/release-2.1.md`, 9a5d4bf |
+| Engine units in their quadrants | met | every product array, accumulator, top-1 unit, unpacker and activation bank 99.2% or more inside its channel's quadrant on seed 1 | `runs/release-2.1.md`, 9a5d4bf |
+| Golden, update and flash images | met | golden 1,624,789 bytes, update 1,616,621 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.1.md`, 9a5d4bf |
+| Line coverage 90% | met | 99.1% (3,897 of 3,934 lines) over 155 runs, every uncovered line named | `runs/release-2.1.md`, 9a5d4bf |
+| Gate-level smoke test | open | the netlist compile of the release run had not finished after two hours on the loaded machine when the run was recorded; release 2.0 passed it (14 checks, c4a9c54) | `runs/release-2.1.md`, 9a5d4bf |
+| Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 1,273.5 s | `runs/release-2.1.md`, 9a5d4bf |
+| Out-of-context units | met but one | every changed unit meets a third above its clock on three seeds except the channel's SDRAM side (148.50 to 160.82 MHz against 167) | `runs/ooc-units.md`, 3e83835 and abd303f |
+| Planted faults over every unit | partly checked | whole table in the release run: 35 of 42 active rows decided, all caught; of the nine rows drawn over the release 2.1 units (43 to 51), 44, 45, 47 and 48 caught, 43, 46, 49, 50 and 51 undecided when the run was recorded; 5 of 5 CI rows caught | `runs/release-2.1.md`, 9a5d4bf |
+| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME; 59 min at the lowest priority beside the release run | `runs/verification-runs.md`, 9a5d4bf |
 
 ## Known issues
 
-1. **Logic above the estimate.** 51,279 LUT equivalents (c4a9c54) against the 44,000
-   of the requirements' unit table (46,002 in release 1.0). The top-1 units
-   add about 3,800 flip-flops and 2,900 LUT4 over the four channels, and the
-   result merge's entry table about 850 LUT4.
+1. **Logic above the estimate.** 53,756 LUT equivalents (9a5d4bf) against the
+   44,000 of the requirements' unit table (51,279 in release 2.0). The
+   top-1 units add about 3,800 flip-flops and 2,900 LUT4 over the four
+   channels, the result merge's entry table about 850 LUT4, and release
+   2.1's trainers, phase controllers, gathered release counts and pin
+   registers about 2,480 LUT equivalents.
 2. **Requirement figures that disagree.** The unit table's RAM column sums
    to 156 DP16KD and its total line says 152; 156, three quarters of the
    device's 208, is kept, and the design uses 150. A channel would need 57
    pins with CS#; CS# is tied low on the board to keep 56.
-3. **Interface figures still assumed.** The ECP5 figures of the three
-   budgets now come from the speed-8 timing database and the routed seed
-   (`tools/io_budget.py`, `runs/io-budget.md`). Assumed and marked in
-   `constraints/io_budget.tsv` are the SDRAM, bridge and flash parts, board
-   flight, the PLL phase error, the `clk_usb` and `clk_capture` clock-tree
-   insertion (nextpnr gives global nets zero delay and the database has no
-   clock-network class) and the USRMCLK path. The bridge input window is
-   only 0.627 ns wide on these figures; with `clk_usb` advanced 2.29 ns it
-   leaves 0.242 ns setup and 0.385 ns hold, so the bridge margins rest on
-   the assumed 0.5 to 2.0 ns tree insertion. Only the committed seed is
-   budgeted.
+3. **Interface figures still assumed.** The ECP5 figures of the budgets come
+   from the speed-8 timing database and the routed seed (`tools/io_budget.py`).
+   The SDRAM, bridge and flash parts, board flight, the PLL phase error and
+   the clock-tree insertion of `clk_usb` and `clk_capture` are assumed and
+   marked in `constraints/io_budget.tsv`. Training now sets both phases on the
+   card, so those figures decide only the allowed offset ranges (-7 to +13 for
+   `clk_usb`, -6 to +13 for `clk_capture`) and the windows reported at each
+   corner. Only the committed seed is budgeted.
 4. **The device's multi-boot fallback is assumed.** A bitstream that fails
    to load is taken to fall back to address 0 (ECP5 and ECP5-5G sysCONFIG
    Usage Guide, multi-boot section). The testbench stands in for the device
@@ -166,25 +164,28 @@ Figures name the run record or command and the commit they come from.
    an attempt slot and needs its own confirmation, so a host that takes
    longer than the 60 s `CONFIRM_TIMEOUT` to start three times leaves the
    golden image in charge until the record is rewritten. A bus reset during
-   the wait restarts its count. The same-cycle races are specified and
-   tested in the boot control unit bench only, because a register write
-   reaches the bus clock through a crossing. Not tested: a host command and
-   a boot control command in the same cycle, a bus reset during the wait or
-   the pulse, and a flash error while the slot is programmed.
+   the golden image's `prog_n` pulse costs an attempt slot, as the flash and
+   boot chapter specifies. The same-cycle races, a flash error while the slot
+   or the confirmation is programmed and a bus reset during the wait or the
+   pulse are tested in the boot control unit bench, whose lines are not
+   merged into the coverage figure.
 6. **Limits of the crossing checks.** The structural check
    (`make crossings-netlist`) matches every flop-to-flop path between
    clocks to a table row by name and rejects logic before a synchronizer
    without a written reason. It does not match pin inputs or PLL lock
    outputs, does not prove that a multi-bit synchronizer carries Gray code,
    relies on the names yosys writes (one flop is matched by its source
-   file), and accepts the 871 paths through logic into asynchronous resets
+   file), and accepts the paths through logic into asynchronous resets
    because every flop on them is also held by its own domain's synchronized
    reset. The hold parse has never met a real violation on this device and
    is shown failing only on edited logs.
 7. **Tests on the RTL only.** The reset checks, forced domain resets, phase
-   sweep and boot cases read internal names or lower parameters, so only
-   the smoke case runs on the netlist. Resets longer than 20 us are not
-   tested.
+   sweeps, training hooks, phase controller checks and boot cases read
+   internal names or lower parameters, so only the smoke case runs on the
+   netlist. Resets longer than 20 us are not tested. Each channel now
+   synchronizes its own engine reset; on the device the synchronizers can
+   release one cycle apart, which the channel chapter argues is harmless, but
+   no testbench skews them.
 8. **Run times.** The gate-level smoke test spends about 40 minutes in
    Verilator's compile of the netlist, and the four-state run about 11
    minutes in Icarus, so both are release targets. Registers that are
@@ -192,58 +193,68 @@ Figures name the run record or command and the commit they come from.
    after power-up; no run with random initial values showed an effect.
 9. **The UART log** reports records dropped after its last line only with
    the next record, and a reset of one clock domain alone can lose the
-   record being handed over.
+   record being handed over. `ERR_WHERE` shows channel 7 for `NOT_TRAINED`,
+   whose `ERROR` frame carries the right channel, and two `NOT_TRAINED`
+   frames queued behind a stalled bridge both carry the later channel.
 10. **The block-sum hold has one cycle of margin.** A change that shortens
     the block column format or the product array's latency breaks it; the
     simulation checks in `fp_accum` stop the run if it does.
-11. **The floorplan names block RAM cells as yosys writes them**, so a
-    change of a unit's RAM count or naming stops nextpnr until the plan in
-    `flow/floorplan.py` is updated. The upper channels' accumulators keep
-    only part of their cells in their quadrant.
-12. **Pins at a reset edge.** The SDRAM pins now change only at clock edges
-    (`runs/reset-pins.md`). If PLL A stops its clock before the three edges
-    that bring NOP and CKE low, the part gets the one pending command on the
-    first edges of the returning clock, which are assumed clean. Listed from
-    reading, not fixed, because a zero-delay simulation cannot show them:
-    the bridge strobes and output enable (`usb_fifo_if.v`) can split at the
-    first edge after an assertion of the usb reset, which could take one
-    undriven word or lose one, and `flash_spi.v` can raise the flash clock
-    with MOSI already cleared. If `clk_usb` runs while `usb_clk` is stopped,
-    a stale `usb_wr_n` low could reach the bridge at restart.
+11. **Placement by hierarchy rests on yosys's names.** The floorplan binds
+    each channel's units by instance path, so cells that yosys names after
+    another unit's nets follow that name; three packed pairs that mix
+    channels are left unplaced by design, and up to 27 unpacker LUTs sit at
+    the quadrant split. The share check of `make pnr` also applies to seeds
+    other than the committed one.
+12. **Pins at a reset edge.** The SDRAM, bridge and flash pins change only at
+    clock edges through a reset. If PLL A stops its clock before the three
+    edges that bring NOP and CKE low, the part gets the one pending command on
+    the first edges of the returning clock, which are assumed clean. When
+    `usb_clk` returns after a stop, a stale `usb_wr_n` or `usb_rd_n` can reach
+    the bridge at its first edges; the host chapter shows why the sync hunt or
+    the preamble repeat absorbs it, but no case drives it.
 13. **SDRAM outages.** Refresh stops while the SDRAM domain is held in
     reset, so the weights are kept only for a reset of up to about 1 ms
     (tRAS maximum holds up to about 112 us), as the SDRAM chapter derives.
-14. **Last use across masks.** A batch is released when the channels of the
-    last-use job's mask finish, so a list that reads one batch from jobs of
-    different masks must put the last-use bit on a job whose mask covers
-    them all, or a `FENCE` before it (interface chapter, activation
-    buffers). The RTL does not check this, and no committed test shows the
-    failure; a by-hand variant of the host link model does.
+    After PLL A loses lock the controller waits for lock, resets the PLL,
+    waits for lock again and steps back to the trained offset; neither the
+    PLL lock time nor its minimum reset width comes from a cited figure (the
+    data sheet was not read here), so whether the weights outlast a loss of
+    lock is not known. A `MATVEC` on weights lost this way halts with
+    `CRC_MISMATCH`, but a `READBACK` returns the words as read.
+14. **Training margins not derived.** The minimum run of 3 steps leaves one
+    step (0.167 ns for the capture, 0.208 ns for the bridge) to a failing
+    offset on each side at the conditions of the training, and the capture
+    trains only at power-up. No drift figure over temperature and supply
+    bounds that. The preamble check accepts any capture that sees each word
+    follow the one before, so a capture one whole bridge cycle late would
+    pass; the allowed `clk_usb` range spans 4.2 ns, less than a cycle, on the
+    assumed figures.
 15. **Frames lost in a bridge or bus reset.** Every frame, `NOTIFY`,
     `REG_DATA` and `ERROR` included, is dropped while the usb domain is in
     reset, so a host needs its own time-out for them.
 16. **Top-1 tests.** The accumulator never produces -0, so -0 against +0 is
-    compared only in the model's tests. N = 65,535 runs only in `make full`
-    (`full_top1_65535`), because its pack exceeds a committed case. In
-    `top1_abort` the `TOP1` frame is optional, and `top1_bus_reset` shows
-    that the list does not hang by its `DONE` status.
-17. **Out-of-context margins.** In `make ooc` the channel's SDRAM side
-    reached 165.7, 167.5 and 165.8 MHz on seeds 1 to 3 against 167 MHz
-    after the top-1 change, and `desc_seq` alone met 120 MHz on its fourth
-    seed by 0.3 MHz (wrappers not committed). The whole image meets 125 and
-    90 MHz on every seed.
-18. **Murphi run times.** The host link model's list 0 liveness proof needs
-    the 15-thread run (229 s); on 3 threads it does not finish in five
-    minutes.
-19. **Planted-fault runs.** The whole draw ran at 86191e1 outside the
-    release run, which checked only the rows committed at c4a9c54. Three
-    survivors got new cases (`counters_idle`, `boot_not_ready`,
-    `top1_fence_mask`); row 32 was shown caught by running its case on the
-    mutant. `boot_not_ready` needs the testbench to hold channel 1 not
-    ready, because the host cannot reach the boot registers in the short
-    windows where a channel is not ready.
-20. **Cut handover not reached by a committed case.** The result merge's
-    discard of a handover cut by an abort (review row 38) is shown by the
-    Murphi model and by an abort sweep over every phase of a handover that
-    passed but was not committed; no committed case lands an abort inside a
-    handover (`runs/coverage-2.0.md`).
+    compared only in the model's tests. In `top1_abort` the `TOP1` frame is
+    optional, `top1_bus_reset` shows that the list does not hang by its
+    `DONE` status, and `top1_link_lost` accepts either halt address, because
+    the usb domain reset and the lost-link abort of a stopped bridge clock
+    meet in an order the interface leaves free.
+17. **Clock margins.** In `make ooc` the channel's SDRAM side reached
+    148.50, 160.82 and 156.99 MHz on seeds 1 to 3 against 167 MHz
+    (`runs/ooc-units.md`, abd303f); every other changed unit met its target.
+    The update image meets clk_sdram by 0.16 MHz (125.16 MHz), limited by the
+    SDRAM training coordinator at the top centre, and on seed 1 of the golden
+    image the worst clk_sdram path is the asynchronous assertion of the
+    channel FIFO reset routed across the die (`runs/release-2.1.md`).
+18. **Murphi runs.** The host link model's list 0 liveness proof needs the
+    15-thread run (229 s). Under the gathered release, lists 1 and 3 were
+    decided again; list 0 and the list 2 variants were not.
+19. **A bridge sweep cut late by PLL C.** A lock drop late in a sweep, on a
+    board whose built phase fails and whose window lies at high offsets, can
+    end the sweep with `NO_WINDOW`. The card then hunts at the built phase,
+    where it cannot read the next preamble, so no session opens until
+    `usb_rst_n` is pulsed. No case covers it.
+20. **Batch-release cases depend on the arbitration.** The cases that show
+    the early release on release 2.0 need a read-back to slow channel 3, so a
+    change of the SDRAM controller's arbitration could hide the fault on old
+    RTL while the new RTL still passes. They are written by the runner into
+    the build tree, because their SDRAM images exceed a committed case.

@@ -188,3 +188,21 @@ set was not timed in CI in this run. The other 28 active rows have scope
 - The `ci` set was not timed as a whole.
 - The gate-level, four-state and full-length runs are not part of any
   detector, so a fault that only they would show is not counted.
+
+## Release 2.1 draw
+
+`python3 tools/mutate.py draw --seed 2121 --per-unit 1 --scope full` over the
+units that release 2.1 changed (training, SDRAM, sequencer, dispatcher,
+result merge, top-1 with the shared order key, flash and boot, clocks and
+top, registers and log) added rows 43 to 51. Row 2 was dropped because the
+release count it changed became the gathered job counts of `desc_seq`. The
+`training` unit now names `phase_ctrl.v`, `sdram_train.v` and `usb_train.v`.
+
+The release run at 9a5d4bf checked the whole table (`--scope all`, four
+copies). When the run was recorded, 35 of its 42 active rows were decided and
+every one was caught, rows 44 (`host_dispatch.v`) and 45 (`flash_ctrl.v`)
+among them. Rows 47 (`result_merge.v`) and 48 (`sdram_ctrl.v`) were caught by
+`top smoke` in a separate check of the new rows at abd303f, whose RTL is the
+release's. Rows 43 (`mxv_channel.v`), 46 (`uart_log.v`), 49 (`desc_seq.v`),
+50 (`top1_unit.v`) and 51 (`phase_ctrl.v`) were still running and are not
+decided.
