@@ -967,7 +967,7 @@ top1_fence_mask
 top full_top1_8192             8,192-square matrix in top-1 mode at 70% or better   rate, top-1 slot budget    passes (release run)
 top full_top1_vocab            32,000 x 2,048 in top-1 mode at 70% or better        rate, top-1 slot budget    passes (release run)
 top full_top1_65535            65,535 rows at K = 32, ``FIFO_FULL`` zero            top-1 slot budget          passes (release run)
-gate smoke                     smoke case on the ``synth_ecp5`` netlist             release                    passes (release run), 14 checks
+gate smoke                     smoke case on the ``synth_ecp5`` netlist             release                    passes (release run), 15 checks
 four-state smoke               no unknown control output after reset                release                    passes in Icarus (release run), 17 checks,
                                                                                                                1,273 s
 coverage                       90% of the RTL's lines over all cases                release                    99.1% (3,897 of 3,934 lines) over every case,

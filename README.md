@@ -129,10 +129,10 @@ Figures name the run record or command and the commit they come from.
 | Engine units in their quadrants | met | every product array, accumulator, top-1 unit, unpacker and activation bank 99.2% or more inside its channel's quadrant on seed 1 | `runs/release-2.1.md`, 9a5d4bf |
 | Golden, update and flash images | met | golden 1,624,789 bytes, update 1,616,621 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.1.md`, 9a5d4bf |
 | Line coverage 90% | met | 99.1% (3,897 of 3,934 lines) over 155 runs, every uncovered line named | `runs/release-2.1.md`, 9a5d4bf |
-| Gate-level smoke test | open | the netlist compile of the release run had not finished after two hours on the loaded machine when the run was recorded; release 2.0 passed it (14 checks, c4a9c54) | `runs/release-2.1.md`, 9a5d4bf |
+| Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, both trainings included, 15 passed, 422.3 s after a compile of about two hours on the loaded machine | `runs/release-2.1.md`, 9a5d4bf |
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 1,273.5 s | `runs/release-2.1.md`, 9a5d4bf |
 | Out-of-context units | met but one | every changed unit meets a third above its clock on three seeds except the channel's SDRAM side (148.50 to 160.82 MHz against 167) | `runs/ooc-units.md`, 3e83835 and abd303f |
-| Planted faults over every unit | partly checked | whole table in the release run: 35 of 42 active rows decided, all caught; of the nine rows drawn over the release 2.1 units (43 to 51), 44, 45, 47 and 48 caught, 43, 46, 49, 50 and 51 undecided when the run was recorded; 5 of 5 CI rows caught | `runs/release-2.1.md`, 9a5d4bf |
+| Planted faults over every unit | partly checked | whole table in the release run: 39 of 42 active rows decided, all caught; of the nine rows drawn over the release 2.1 units (43 to 51), six caught and rows 43, 46 and 49 undecided when the run was recorded; 5 of 5 CI rows caught | `runs/release-2.1.md`, 9a5d4bf |
 | Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME; 59 min at the lowest priority beside the release run | `runs/verification-runs.md`, 9a5d4bf |
 
 ## Known issues

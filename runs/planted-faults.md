@@ -199,10 +199,10 @@ release count it changed became the gathered job counts of `desc_seq`. The
 `training` unit now names `phase_ctrl.v`, `sdram_train.v` and `usb_train.v`.
 
 The release run at 9a5d4bf checked the whole table (`--scope all`, four
-copies). When the run was recorded, 35 of its 42 active rows were decided and
-every one was caught, rows 44 (`host_dispatch.v`) and 45 (`flash_ctrl.v`)
-among them. Rows 47 (`result_merge.v`) and 48 (`sdram_ctrl.v`) were caught by
-`top smoke` in a separate check of the new rows at abd303f, whose RTL is the
-release's. Rows 43 (`mxv_channel.v`), 46 (`uart_log.v`), 49 (`desc_seq.v`),
-50 (`top1_unit.v`) and 51 (`phase_ctrl.v`) were still running and are not
-decided.
+copies). When the run was recorded, 39 of its 42 active rows were decided and
+every one was caught, among them rows 44 (`host_dispatch.v`), 45
+(`flash_ctrl.v`), 47 (`result_merge.v`), 48 (`sdram_ctrl.v`), 50
+(`top1_unit.v`) and 51 (`phase_ctrl.v`) of the new draw. Rows 43
+(`mxv_channel.v`), 46 (`uart_log.v`) and 49 (`desc_seq.v`) were still running
+and are not decided; a row that survives every case takes longest, so each
+may be a survivor.

@@ -152,8 +152,8 @@ pnr` passed, its lowest share 99.6%.
 | reset phase sweeps (SDRAM, flash and usb reset, 16 phases each) | every phase passed |
 | coverage (`runs/coverage-2.1.md`) | 99.1%, 3,897 of 3,934 lines, 155 runs |
 | four-state smoke (Icarus) | 17 passed, 1,273.5 s |
-| gate-level smoke (Verilator, netlist) | not finished: the netlist compile was still running after two hours when this record was written |
-| planted faults, whole table (`--scope all`) | 35 of 42 active rows decided, every one caught; rows 43, 46, 49, 50 and 51 still running when this record was written |
+| gate-level smoke (Verilator, netlist) | 15 passed, 422.3 s after a compile of about two hours |
+| planted faults, whole table (`--scope all`) | 39 of 42 active rows decided, every one caught; rows 43, 46 and 49 still running when this record was written |
 
 The testbench now prints 92.9% of the cycles carrying read data in
 `full_8192` (98.3% in release 2.0), because its window opens at the first
@@ -182,11 +182,8 @@ lowest priority while the release run held the machine.
 ## Not checked or failed
 
 The routed crossing check failed at 9a5d4bf as described above and passed at
-1aab9e5 on the same routed design. The gate-level smoke test and five rows of
-the planted-fault table had not finished when the run was recorded, so the
-gate-level run of release 2.1 and the catch rate of the new rows 43, 46, 49,
-50 and 51 are open; rows 44, 45, 47 and 48 of the new draw were caught, 47
-and 48 in a separate check of those rows at abd303f, whose RTL of
-`result_merge.v` and `sdram_ctrl.v` is the release's. Seeds 2 to 4 were not budgeted or
+1aab9e5 on the same routed design. Three rows of the planted-fault table (43,
+46 and 49) had not been decided when the run was recorded, so their catch
+rate is open. The six other rows of the new draw were caught. Seeds 2 to 4 were not budgeted or
 crossing-checked. The gate-level run covers only the smoke case. The share
 check of the golden image was run by hand.
