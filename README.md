@@ -258,3 +258,9 @@ Figures name the run record or command and the commit they come from.
     change of the SDRAM controller's arbitration could hide the fault on old
     RTL while the new RTL still passes. They are written by the runner into
     the build tree, because their SDRAM images exceed a committed case.
+21. **Planted faults and CI time.** Rows 43, 46 and 49 of the planted-fault
+    table were still running when the release run was recorded, so whether
+    they are caught is not known. The clean-clone CI of 9a5d4bf passed in
+    59 minutes at the lowest priority beside the release run; its time on an
+    idle machine was not measured in this release, and with 29 training
+    cases and variants added it is likely above the twenty-minute aim.
