@@ -123,7 +123,8 @@ Port                            Dir    Width   Function
 ``usb_phase_trained_offset``    in     8       ``ref`` domain, taken while the acknowledge is high
 ``usb_train_status``            out    32      usb domain, the layout of ``USB_TRAIN``
 ``usb_pass_map``                out    21      usb domain, the layout of ``USB_PASS``
-``sdram_train_failed``          in     1       sdram domain level, synchronized inside
+``sdram_trained``               in     1       ``ref`` domain level, the capture phase controller's trained flag,
+                                               synchronized inside
 ==============================  =====  ======  =============================================================
 
 ``host_if`` has the parameter ``IMAGE_VERSION``, the value of ``VERSION``. It is

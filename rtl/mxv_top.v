@@ -192,7 +192,6 @@ module mxv_top #(
     wire [2:0]   sdram_train_state;
     wire [4:0]   sdram_train_run;
     wire [19:0]  sdram_pass_map0, sdram_pass_map1, sdram_pass_map2, sdram_pass_map3;
-    wire         sdram_train_failed;
 
     sdram_train sdram_training (
         .clk(clk_sdram), .rst(rst_sdram),
@@ -203,7 +202,7 @@ module mxv_top #(
         .step_done(train_done), .step_pass(train_pass), .hold(train_hold), .ok(train_ok),
         .state(sdram_train_state), .run(sdram_train_run),
         .pass_map0(sdram_pass_map0), .pass_map1(sdram_pass_map1), .pass_map2(sdram_pass_map2),
-        .pass_map3(sdram_pass_map3), .failed(sdram_train_failed)
+        .pass_map3(sdram_pass_map3), .failed()
     );
 
     // channel 0 shares its aux path with the descriptor fetch
