@@ -17,10 +17,10 @@ DEVICE := --85k --package CABGA756 --speed 8
 export TMPDIR := /tmp
 export TERM   := xterm
 
-.PHONY: test lint pytest pins unit negative sim synth pack mutants mutants-full model full pnr pnr-seeds crossings crossings-netlist budget coverage gate fourstate rate phase-sweep bitstream images update ooc clean
+.PHONY: test lint pytest pins unit negative sim sims synth pack mutants mutants-full model full pnr pnr-seeds crossings crossings-netlist budget coverage gate fourstate rate phase-sweep bitstream images update ooc clean
 
-# continuous integration
-test: lint pytest pins unit negative sim synth crossings-netlist pack mutants
+# continuous integration, with every simulation in one pool of sims
+test: lint pytest pins sims synth crossings-netlist pack mutants
 
 lint:
 	mkdir -p $(BUILD)
@@ -43,6 +43,10 @@ negative:
 sim:
 	$(PYTHON) tools/run_sim.py top all --sim verilator
 
+# unit, negative and sim together, the longest simulations first
+sims:
+	$(PYTHON) tools/run_sim.py all
+
 synth: $(BUILD)/synth/mxv_top.json
 
 $(BUILD)/synth/mxv_top.json: $(RTL) flow/synth.tcl
@@ -63,14 +67,14 @@ mutants:
 
 # the whole draw, four mutant copies at once sharing the simulation slots
 mutants-full:
-	SIM_JOBS=2 $(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope all --jobs 4
+	SIM_JOBS=8 $(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope all --jobs 4
 
 # protocol models, outside continuous integration
 model:
 	$(MAKE) -C model/murphi BUILD=$(abspath $(BUILD))/murphi
 
 # full-size runs for a release
-full: rate phase-sweep pnr-seeds crossings crossings-netlist budget coverage gate fourstate images mutants-full
+full: rate phase-sweep pnr-seeds pnr crossings crossings-netlist budget coverage gate fourstate images mutants-full
 
 # each channel unit keeps 95% of its cells inside its channel's clock quadrant
 pnr: $(BUILD)/pnr/seed$(SEED)/nextpnr.log

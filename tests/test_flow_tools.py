@@ -404,6 +404,30 @@ def test_sim_jobs_count_sees_unbounded_pools(tmp_path, monkeypatch):
     assert counts["most"] > 2
 
 
+def test_suite_runs_everything_within_the_slots(tmp_path, monkeypatch):
+    module, counts = stub_simulations(tmp_path, monkeypatch)
+    module.run_suite("verilator", 60)
+    # two units, four cases and a variant, three boot cases of two stages, and five negative runs
+    assert counts["runs"] == 2 + 5 + 6 + 5
+    assert counts["most"] == 2
+
+
+def test_suite_fails_when_a_negative_passes(tmp_path, monkeypatch):
+    module, counts = stub_simulations(tmp_path, monkeypatch)
+    monkeypatch.setattr(module, "NEGATIVE", [("top", "case1", ["+pass"], "planted")])
+    with pytest.raises(module.RunError, match="1 of 11 runs failed"):
+        module.run_suite("verilator", 60)
+
+
+def test_first_failure_stops_later_cases(tmp_path, monkeypatch):
+    module, counts = stub_simulations(tmp_path, monkeypatch)
+    with pytest.raises(module.RunError, match="failed"):
+        module.run_top("case0,case1,case2,case3,boot0", "verilator", None, False, False, ["+fail"], None, 60,
+                       first_failure=True)
+    # the two slots start two cases, and the boot case may have started beside them
+    assert counts["runs"] <= 3
+
+
 def test_placement_shares_need_every_unit(tmp_path):
     cells = {"channel0.array.sum_TRELLIS_FF_Q": {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X10/Y10/FF0"}}}
     routed = tmp_path / "routed.json"

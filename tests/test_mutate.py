@@ -111,7 +111,8 @@ def test_gone_line_is_reported(tmp_path):
 
 def test_sim_detector_runs_every_case_and_variant():
     cases = {path.parent.name for path in (ROOT / "tests" / "cases").glob("*/case.txt")}
-    run = [command[3] for command in mutate.DETECTORS["sim"]]
+    assert len(mutate.DETECTORS["sim"]) == 1 and "--first-failure" in mutate.DETECTORS["sim"][0]
+    run = mutate.DETECTORS["sim"][0][3].split(",")
     assert run[0] == "smoke" and len(run) == len(set(run))
     assert set(run) == (cases | set(mutate.run_sim.VARIANTS) | set(mutate.run_sim.CI_GENERATED)
                         | set(mutate.run_sim.RUN_GENERATED))

@@ -3,6 +3,7 @@
 import argparse
 import concurrent.futures
 import importlib.util
+import os
 import random
 import re
 import shutil
@@ -30,7 +31,7 @@ RTL_OPERATORS = ["negate_condition", "equal_to_unequal", "and_to_or", "constant_
 LPF_OPERATORS = ["lpf_move_pin", "lpf_io_type", "lpf_drop_line"]
 # a mutant is caught when a command of its detector fails with one of the detector's own failure lines
 # every committed top-level and boot case, smoke first, then the reset variants that make sim runs,
-# stopping at the first that fails
+# until the first that fails
 _runner = importlib.util.spec_from_file_location("run_sim", ROOT / "tools" / "run_sim.py")
 run_sim = importlib.util.module_from_spec(_runner)
 _runner.loader.exec_module(run_sim)
@@ -38,12 +39,14 @@ _runner.loader.exec_module(run_sim)
 _cases = [name for name in run_sim.case_names("all") if name not in run_sim.VARIANTS]
 SIM_CASES = (["smoke"] + sorted(set(_cases + run_sim.boot_case_names()) - {"smoke"})
              + sorted(run_sim.VARIANTS))
+# the cases of a copy run side by side in the slots of this checkout, and the first that fails stops the rest
 DETECTORS = {
-    "sim": [[sys.executable, "tools/run_sim.py", "top", case, "--sim", "verilator"] for case in SIM_CASES],
+    "sim": [[sys.executable, "tools/run_sim.py", "top", ",".join(SIM_CASES), "--sim", "verilator",
+             "--first-failure"]],
     "pins": [[sys.executable, "tools/check_pins.py", "constraints/mxv_top.lpf"]],
 }
 # any other failure (a missing tool or file, a crash) decides nothing, so it is an error
-CAUGHT_LINES = {"sim": re.compile(r"^FAIL top ", re.M), "pins": re.compile(r"^FAULT ", re.M)}
+CAUGHT_LINES = {"sim": re.compile(r"^FAIL (top \S+)", re.M), "pins": re.compile(r"^FAULT ", re.M)}
 # the draw takes the same number of lines from every unit, so no unit goes untested because it is small
 UNITS = {
     "sdram": ["rtl/sdram/sdram_ctrl.v", "rtl/sdram/sdram_phy.v"],
@@ -172,19 +175,22 @@ def run_row(row, tracked, timeout):
         problem = apply(row, tree)
         if problem:
             return "error", problem
+        environment = dict(os.environ, SIM_SLOTS=str(ROOT / "build" / "sim_slots"))
         for command in DETECTORS[row["detector"]]:
             try:
-                result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=timeout)
+                result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=timeout,
+                                        env=environment)
             except subprocess.TimeoutExpired:
                 return "error", f"time-out after {timeout} s in {' '.join(command[1:])}"
             if result.returncode != 0:
                 output = result.stdout + result.stderr
                 if "compile failed" in output:
                     return "error", "does not build; mark the row dropped and draw another"
-                if not CAUGHT_LINES[row["detector"]].search(output):
+                caught = CAUGHT_LINES[row["detector"]].search(output)
+                if not caught:
                     last = (output.strip().splitlines() or ["no output"])[-1]
-                    return "error", f"{' '.join(command[1:4])} failed without a check failing: {last}"
-                return "caught", " ".join(command[2:4])
+                    return "error", f"{' '.join(command[1:3])} failed without a check failing: {last}"
+                return "caught", caught.group(1) if caught.groups() else " ".join(command[2:4])
         return "survived", "every detector command passed"
 
 
@@ -198,7 +204,7 @@ def check(args):
                             capture_output=True, text=True, check=True).stdout.split("\0")
     tracked = sorted({name for name in listed if name and (ROOT / name).is_file()})
 
-    # each copy runs its detector commands one after another, so --jobs sets the simulations at once.
+    # --jobs sets the copies built at once, and their simulations share this checkout's slots.
     # a row's outcome is printed when it is decided, because a survivor runs every case and takes long
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(run_row, row, tracked, args.timeout): row for row in rows}

@@ -164,15 +164,17 @@ def exclusive(work):
 
 
 def sim_jobs():
-    # SIM_JOBS caps the simulations run at once, by default one per core up to eight
-    jobs = int(os.environ.get("SIM_JOBS", min(8, os.cpu_count() or 1)))
+    # SIM_JOBS caps the simulations run at once, by default one per core but one, which is left to the
+    # compiles, the synthesis and the tools that run beside them
+    jobs = int(os.environ.get("SIM_JOBS", max(1, (os.cpu_count() or 2) - 1)))
     if jobs < 1:
         raise RunError("SIM_JOBS must be at least 1")
     return jobs
 
 
-# one lock file per SIM_JOBS slot, shared by every pool and every run_sim of this checkout
-SLOTS = ROOT / "build" / "sim_slots"
+# one lock file per SIM_JOBS slot, shared by every pool and every run_sim of this checkout. SIM_SLOTS lets
+# the planted-fault copies take their slots from the checkout they were copied from.
+SLOTS = Path(os.environ.get("SIM_SLOTS", ROOT / "build" / "sim_slots"))
 
 
 @contextlib.contextmanager
@@ -306,7 +308,7 @@ def run(command, log, timeout, cwd=None):
 
 
 def compile_sim(sim, name, top, sources, params, work, include, coverage=False, defines=(),
-                libraries=(), timeout=1800, includes=()):
+                libraries=(), timeout=1800, includes=(), optimize=True):
     work.mkdir(parents=True, exist_ok=True)
     log = work / "compile.log"
     defines = ["NO_INCLUDES", *defines]
@@ -330,6 +332,10 @@ def compile_sim(sim, name, top, sources, params, work, include, coverage=False, 
                    "-I" + str(include), "-Mdir", work / "obj", "-o", binary.resolve(),
                    "--x-assign", "unique", "--x-initial", "unique"]
         command += [f"-I{folder}" for folder in includes]
+        # -O2 runs the top level about a quarter faster than verilator's default -Os. The netlist keeps
+        # -Os, because its C++ already takes about 40 minutes to compile.
+        if optimize:
+            command += ["-MAKEFLAGS", "OPT_FAST=-O2 OPT_GLOBAL=-O2"]
         if coverage:
             command += ["--coverage-line"]
         command += [f"-G{key}={value}" for key, value in params.items()]
@@ -704,22 +710,37 @@ def case_folder(case):
     return FULL_FOLDER
 
 
-def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, jobs=None):
+def split_names(name):
+    """Top-level and boot case names of a run: all, boot, one name or a comma-separated list."""
+    boot = boot_case_names()
+    if name == "boot":
+        return [], boot
+    if name == "all":
+        return case_names("all"), boot
+    names = [part for part in name.split(",") if part]
+    top = []
+    for part in names:
+        if part not in boot:
+            top += case_names(part)
+    return top, [part for part in names if part in boot]
+
+
+def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, jobs=None,
+            first_failure=False):
     if coverage and sim != "verilator":
         raise RunError("line coverage needs --sim verilator")
     if fourstate and sim != "icarus":
         raise RunError("the four-state run needs --sim icarus")
 
-    if name == "boot" or name in boot_case_names():
-        if netlist or fourstate:
-            raise RunError("boot cases run on the RTL only, with two-state or coverage builds")
-        names = boot_case_names() if name == "boot" else [name]
-        failures, files = run_boot(names, sim, coverage, plusargs, expect_fail, timeout)
-        if coverage:
-            report_coverage(files, BUILD / sim / "boot_golden_rtl_coverage")
-        if failures:
-            raise RunError("failed: " + ", ".join(failures))
-        return
+    top, boot = ([], []) if jobs is not None else split_names(name)
+    if name == "all" and (netlist or fourstate):
+        boot = []
+    if boot and (netlist or fourstate):
+        raise RunError("boot cases run on the RTL only, with two-state or coverage builds")
+    if jobs is None:
+        jobs = [(case, plusargs, expect_fail, case) for case in top]
+    # with --first-failure a failed case stops every case not yet started, as a planted fault needs one
+    stop = threading.Event() if first_failure else None
 
     flavour = "netlist" if netlist else "rtl"
     if coverage:
@@ -727,11 +748,57 @@ def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, time
     if fourstate:
         flavour += "_fourstate"
     work = BUILD / sim / f"top_{flavour}"
-    with exclusive(work):
-        run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, work, jobs)
+
+    def top_part():
+        if not jobs:
+            return [], []
+        with exclusive(work):
+            one_case = top_case_runner(sim, netlist, coverage, fourstate, timeout, work)
+            return run_pool(one_case, jobs, stop)
+
+    def boot_part():
+        if not boot:
+            return [], []
+        return run_boot(boot, sim, coverage, plusargs, expect_fail, timeout, stop)
+
+    # the boot images compile and run beside the top-level cases
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        parts = [pool.submit(top_part), pool.submit(boot_part)]
+        failures, coverage_files = [], []
+        for part in parts:
+            failed, files = part.result()
+            failures += failed
+            coverage_files += files
+
+    if coverage:
+        report_coverage(coverage_files, work if jobs else BUILD / sim / "boot_golden_rtl_coverage")
+    if stop is not None and stop.is_set():
+        print("cases after the first failure were not run")
+    if failures:
+        raise RunError("failed: " + ", ".join(failures))
 
 
-def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, timeout, work, jobs=None):
+def run_pool(one_case, jobs, stop=None):
+    def guarded(job):
+        if stop is not None and stop.is_set():
+            return [], None
+        failed, coverage_file = one_case(job)
+        if failed and stop is not None:
+            stop.set()
+        return failed, coverage_file
+
+    failures = []
+    coverage_files = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
+        for failed, coverage_file in pool.map(guarded, jobs):
+            failures += failed
+            if coverage_file is not None and coverage_file.is_file():
+                coverage_files.append(coverage_file)
+    return failures, coverage_files
+
+
+def top_case_runner(sim, netlist, coverage, fourstate, timeout, work):
+    """Builds the top-level testbench in work and returns the function that runs one case job on it."""
     flavour = work.name[len("top_"):]
     datdir, package, primitives, blackboxes = primitive_sources(BUILD / sim / "prims")
     if netlist:
@@ -750,14 +817,22 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
         defines.append("SDRAM_MEM_BITS=18")
     # the C++ of a whole-design netlist takes verilator far longer to compile than the rtl
     binary = compile_sim(sim, "tb_top", "tb_top", package + bench + design + primitives, {}, work, datdir,
-                         coverage=coverage, defines=defines, timeout=4 * 3600 if netlist else 1800)
+                         coverage=coverage, defines=defines, timeout=4 * 3600 if netlist else 1800,
+                         optimize=not netlist)
 
+    # a job is (case, plusargs, expected failure, folder name); cases share the binary and each has
+    # its own folder, so they run side by side
     def one_case(job):
         case, extra, expect, label = job
-        folder = case_folder(case)
+        try:
+            folder = case_folder(case)
+        except RunError as error:
+            print(f"FAIL top {case}: {error}")
+            return [label], None
         for required in ("host.mem", "expect.mem"):
             if not (folder / required).is_file():
-                raise RunError(f"case {case}: missing {required}")
+                print(f"FAIL top {case}: missing {required}")
+                return [label], None
         case_work = work / "cases" / label
         case_work.mkdir(parents=True, exist_ok=True)
         coverage_file = case_work / "coverage.dat" if coverage else None
@@ -788,28 +863,7 @@ def run_top_locked(name, sim, netlist, coverage, fourstate, plusargs, expect_fai
             failed.append(f"{label} coverage")
         return failed, coverage_file
 
-    # cases share the binary and each has its own folder, so they run side by side
-    if jobs is None:
-        jobs = [(case, plusargs, expect_fail, case) for case in case_names(name)]
-    for job in jobs:
-        case_folder(job[0])
-    coverage_files = []
-    failures = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
-        for failed, coverage_file in pool.map(one_case, jobs):
-            failures += failed
-            if coverage_file is not None and coverage_file.is_file():
-                coverage_files.append(coverage_file)
-
-    if name == "all" and not netlist and not fourstate:
-        boot_failures, boot_files = run_boot(boot_case_names(), sim, coverage, plusargs, expect_fail, timeout)
-        failures += boot_failures
-        coverage_files += boot_files
-
-    if coverage:
-        report_coverage(coverage_files, work)
-    if failures:
-        raise RunError("failed: " + ", ".join(failures))
+    return one_case
 
 
 # boot cases: each stage is a fresh simulation of the image the device would load, with the flash
@@ -845,14 +899,26 @@ def merge_plusargs(stage_args, extra):
     return [arg for arg in stage_args if arg.split("=")[0] not in keys] + list(extra)
 
 
-def run_boot(names, sim, coverage, plusargs, expect_fail, timeout):
-    flavour = "rtl_coverage" if coverage else "rtl"
-    works = {image: BUILD / sim / f"boot_{image}_{flavour}" for image in BOOT_IMAGES}
+def run_boot(names, sim, coverage, plusargs, expect_fail, timeout, stop=None):
+    works = boot_works(sim, coverage)
     with exclusive(works["golden"]), exclusive(works["update"]):
-        return run_boot_locked(names, sim, coverage, plusargs, expect_fail, timeout, works)
+        one_case = boot_case_runner(sim, coverage, timeout, works)
+        failures = []
+        coverage_files = []
+        with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
+            for failed, files in pool.map(lambda case: one_case((case, plusargs, expect_fail), stop), names):
+                failures += failed
+                coverage_files += files
+        return failures, coverage_files
 
 
-def run_boot_locked(names, sim, coverage, plusargs, expect_fail, timeout, works):
+def boot_works(sim, coverage):
+    flavour = "rtl_coverage" if coverage else "rtl"
+    return {image: BUILD / sim / f"boot_{image}_{flavour}" for image in BOOT_IMAGES}
+
+
+def boot_case_runner(sim, coverage, timeout, works):
+    """Builds both images and returns the function that runs one boot case job, stage after stage."""
     datdir, package, primitives, blackboxes = primitive_sources(BUILD / sim / "prims")
     design = rtl_sources()
     check_blackboxes(design, blackboxes)
@@ -866,14 +932,23 @@ def run_boot_locked(names, sim, coverage, plusargs, expect_fail, timeout, works)
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         binaries = dict(zip(BOOT_IMAGES, pool.map(build, BOOT_IMAGES)))
 
-    def one_case(case):
+    def one_case(job, stop=None):
+        case, plusargs, expect_fail = job[:3]
+        if stop is not None and stop.is_set():
+            return [], []
         folder = CASES / case
-        stages = read_stages(folder)
-        flash = folder / "flash.mem"
         coverage_files = []
         started = time.monotonic()
+        try:
+            stages = read_stages(folder)
+        except RunError as error:
+            print(f"FAIL top {case}: {error}")
+            return [case], coverage_files
+        flash = folder / "flash.mem"
+        # a negative run keeps its stages apart from the passing run of the same case
+        label = job[3] if len(job) > 3 else case
         for stage, image, reload, stage_args in stages:
-            stage_work = works["golden"] / "cases" / case / stage
+            stage_work = works["golden"] / "cases" / label / stage
             stage_work.mkdir(parents=True, exist_ok=True)
             dump = stage_work / "flash_dump.mem"
             if dump.exists():
@@ -884,20 +959,22 @@ def run_boot_locked(names, sim, coverage, plusargs, expect_fail, timeout, works)
                 args.append(f"+flash_load={flash}")
             args = merge_plusargs(args + stage_args, plusargs)
             coverage_file = stage_work / "coverage.dat" if coverage else None
-            label = f"top {case} stage {stage} ({sim}, {image})"
+            name = f"top {case} stage {stage} ({sim}, {image})"
             try:
                 result = execute(sim, binaries[image], args, stage_work, timeout, coverage_file)
                 if expect_fail is not None and (result[0] != 0 or not result[3] or result[3][-1][1] != "0"):
-                    judge(label, *result, expect_fail=expect_fail)
+                    judge(name, *result, expect_fail=expect_fail)
                     return [], coverage_files
-                judge(label, *result)
+                judge(name, *result)
             except RunError as error:
                 print(f"FAIL {error}")
+                if stop is not None:
+                    stop.set()
                 return [case], coverage_files
             if coverage_file is not None:
                 coverage_files.append(coverage_file)
             if not dump.is_file():
-                print(f"FAIL {label}: the testbench wrote no flash contents")
+                print(f"FAIL {name}: the testbench wrote no flash contents")
                 return [case], coverage_files
             flash = dump
         if expect_fail is not None:
@@ -906,13 +983,7 @@ def run_boot_locked(names, sim, coverage, plusargs, expect_fail, timeout, works)
         print(f"top {case} ({sim}): {len(stages)} stages passed, {time.monotonic() - started:.1f} s")
         return [], coverage_files
 
-    failures = []
-    coverage_files = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
-        for failed, files in pool.map(one_case, names):
-            failures += failed
-            coverage_files += files
-    return failures, coverage_files
+    return one_case
 
 
 def report_coverage(files, work):
@@ -958,42 +1029,74 @@ def report_coverage(files, work):
 
 
 def run_negative(sim, timeout):
-    failures = []
+    run_suite(sim, timeout, passing=False)
 
-    def one_entry(entry):
-        kind, target, plusargs, message = entry
-        try:
-            if kind == "unit":
-                run_unit(target, sim, plusargs, message, timeout)
-            else:
-                # Icarus needs more than 25 minutes for one top-level case of the whole design
-                run_top(target, "verilator", None, False, False, plusargs, message, timeout)
-        except RunError as error:
-            print(f"FAIL {error}")
-            return [f"{kind} {target} {' '.join(plusargs)}"]
-        return []
 
-    # top-level entries share one build and run side by side, each in a folder of its own
+# rough run times in seconds of the longest simulations of make test, so that they start first
+LONGEST = {
+    "regs_uart_log": 540, "fp_accum_gate": 340, "abort_sweep_link": 300, "boot_install": 200,
+    "reset_traffic_oscillator": 170, "train_after_reset": 150, "boot_bad_magic": 150, "boot_flash_timeout": 140,
+    "train_after_lock": 140, "top1_traffic_bus": 140, "top1_traffic_engine": 130, "top1_traffic_board_reset": 130,
+    "top1_traffic_sdram": 130, "reset_traffic_sdram": 130, "sdram_ctrl_cases": 130, "reset_traffic_engine": 130,
+    "smoke_clock_stop": 120, "reset_traffic_bus": 120, "boot_attempt_limit": 110, "abort_sweep_host": 110,
+    "abort_sweep_crc": 110, "abort_sweep_handover": 100, "boot_confirm_timeout": 100,
+}
+
+
+def run_suite(sim, timeout, passing=True):
+    """Every simulation of make test in one pool, the longest first: the unit tests, the top-level and
+    boot cases (passing) and the negative tests. Without passing, the negative tests alone."""
     boot = set(boot_case_names())
-    shared = [entry for entry in NEGATIVE if entry[0] == "top" and entry[1] not in boot]
-    jobs = [(target, plusargs, message, f"negative_{number}_{target}")
-            for number, (_, target, plusargs, message) in enumerate(shared)]
-    try:
-        run_top("negative", "verilator", None, False, False, [], None, timeout, jobs=jobs)
-    except RunError as error:
-        print(f"FAIL {error}")
-        failures.append("top-level negative tests")
-    with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
-        for failed in pool.map(one_entry, [entry for entry in NEGATIVE if entry not in shared]):
-            failures += failed
+    jobs = []
+    if passing:
+        jobs += [("unit", name, [], None, name) for name in UNITS]
+        jobs += [("boot" if case in boot else "top", case, [], None, case)
+                 for case in case_names("all") + sorted(boot)]
+    for number, (kind, target, plusargs, message) in enumerate(NEGATIVE):
+        if kind == "top" and target in boot:
+            kind = "boot"
+        jobs.append((kind, target, plusargs, message, f"negative_{number}_{target}"))
+    # units first, while the top-level builds compile, then the longest
+    jobs.sort(key=lambda job: (job[0] != "unit", -LONGEST.get(job[1], 0)))
+
+    top_work = BUILD / "verilator" / "top_rtl"
+    works = boot_works("verilator", False)
+    with exclusive(top_work), exclusive(works["golden"]), exclusive(works["update"]):
+        builds = concurrent.futures.ThreadPoolExecutor(max_workers=2)
+        top_runner = builds.submit(top_case_runner, "verilator", None, False, False, timeout, top_work)
+        boot_runner = builds.submit(boot_case_runner, "verilator", False, timeout, works)
+
+        def one_job(job):
+            kind, target, plusargs, message, label = job
+            try:
+                if kind == "unit":
+                    run_unit(target, sim, plusargs, message, timeout)
+                    return []
+                if kind == "boot":
+                    failed, _ = boot_runner.result()((target, plusargs, message, label))
+                    return [f"{label} {' '.join(plusargs)}".strip()] if failed else []
+                failed, _ = top_runner.result()((target, plusargs, message, label))
+                return [f"{label} {' '.join(plusargs)}".strip()] if failed else []
+            except RunError as error:
+                print(f"FAIL {error}")
+                return [f"{label} {' '.join(plusargs)}".strip()]
+
+        # the unit tests hold a worker while they wait for their own folder, so a few more workers than slots
+        failures = []
+        with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs() + 4) as pool:
+            for failed in pool.map(one_job, jobs):
+                failures += failed
+        builds.shutdown()
     if failures:
-        raise RunError("negative tests that did not fail as intended: " + "; ".join(failures))
+        raise RunError(f"{len(failures)} of {len(jobs)} runs failed: " + "; ".join(failures))
+    print(f"all {len(jobs)} runs passed or failed as intended")
 
 
 def main():
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser(description="run a top-level case or a unit testbench")
-    parser.add_argument("kind", choices=["top", "unit", "negative", "list"])
+    parser.add_argument("kind", choices=["top", "unit", "negative", "all", "list"],
+                        help="all runs the unit tests, the top-level and boot cases and the negative tests")
     parser.add_argument("name", nargs="?", default="all")
     parser.add_argument("--sim", choices=["icarus", "verilator"], default="icarus")
     parser.add_argument("--netlist", help="synthesized netlist instead of rtl/")
@@ -1003,6 +1106,8 @@ def main():
     parser.add_argument("--expect-fail", metavar="REGEX",
                         help="pass only if the run fails and its log matches REGEX")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per simulation")
+    parser.add_argument("--first-failure", action="store_true",
+                        help="top: start no further case once one has failed")
     args = parser.parse_args()
 
     plusargs = [arg if arg.startswith("+") else "+" + arg for arg in args.plusarg]
@@ -1013,22 +1118,28 @@ def main():
             for kind, target, extra, message in NEGATIVE:
                 print(f"  {kind} {target} {' '.join(extra)}  must report '{message}'")
             return 0
-        if args.kind == "negative":
+        if args.kind == "all":
+            run_suite(args.sim, args.timeout)
+        elif args.kind == "negative":
             run_negative(args.sim, args.timeout)
         elif args.kind == "unit":
             names = list(UNITS) if args.name == "all" else [args.name]
-            failures = []
-            for name in names:
+
+            def one_unit(name):
                 try:
                     run_unit(name, args.sim, plusargs, args.expect_fail, args.timeout)
                 except RunError as error:
                     print(f"FAIL {error}")
-                    failures.append(name)
+                    return [name]
+                return []
+
+            with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
+                failures = [name for failed in pool.map(one_unit, names) for name in failed]
             if failures:
                 raise RunError("failed: " + ", ".join(failures))
         else:
             run_top(args.name, args.sim, args.netlist, args.coverage, args.fourstate,
-                    plusargs, args.expect_fail, args.timeout)
+                    plusargs, args.expect_fail, args.timeout, first_failure=args.first_failure)
     except RunError as error:
         print(f"run_sim: {error}", file=sys.stderr)
         return 1
