@@ -614,6 +614,35 @@ Run                                     Plusargs                          Expect
                                         ``+sweep_offset=25``
 ======================================  ================================  =====================================
 
+Host-side cases
+---------------
+
+``model/cases_host.py`` writes the cases below. The first two run on the
+board of ``train_sdram_no_window``, so every ``LOAD`` and ``READBACK`` is
+refused with ``NOT_TRAINED``. Their expectations follow the interface
+chapter: the ``ERROR`` frame names the refused frame's channel, and the
+record that ``ERR_WHERE`` shows is that of the frame, so it holds the same
+channel with tile ``0xFFFF``.
+
+==========================  ========  ===============================================================
+Case                        Size, KB  Shows
+==========================  ========  ===============================================================
+``not_trained_where``       2         a ``LOAD`` on channel 2 and then a ``READBACK`` on channel 1
+                                      refused, with ``ERR_COUNT``, ``ERR_CODE``, ``ERR_ADDR`` and
+                                      ``ERR_WHERE`` read after each
+``not_trained_stalled``     38        a stalled host, 371 ``REG_DATA`` and 12 ``NOT_TRAINED``
+                                      frames of channel 3 that fill the host buffer and the
+                                      transmit path, then refusals on channels 2 and 1 whose
+                                      ``ERROR`` frames wait in the card, and ``ERR_WHERE`` after
+==========================  ========  ===============================================================
+
+In ``not_trained_stalled`` the register answers take 1,484 words and the
+channel 3 refusals 72 more, against the 1,533 that the host buffer, the
+transmit FIFO and the merge's three free entries hold. The transmit side
+therefore closes during the channel 3 refusals whatever the exact depth of
+the path, and the few frames after that point wait in the event FIFO of
+``desc_seq`` (8 entries) or in the merge, so none is dropped.
+
 Boot cases
 ----------
 

@@ -512,6 +512,12 @@ CASE_PLUSARGS.update({
     "train_usb_outside": ["+usb_tree_ns=3.2", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=3", "+bridge_tco_ns=2"],
 })
 
+# cases of model/cases_host.py on a board whose SDRAM has no capture window
+CASE_PLUSARGS.update({
+    "not_trained_where": ["+sdram_window_zero", "+expect_sdram_state=3"],
+    "not_trained_stalled": ["+sdram_window_zero", "+expect_sdram_state=3"],
+})
+
 
 # committed cases run again with a disturbance in mid-traffic, then the whole script once more
 VARIANTS = {

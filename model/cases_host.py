@@ -1,0 +1,103 @@
+import functools
+import sys
+
+import numpy as np
+
+# run as python -m model.gen_cases, the case module must register in that __main__ copy of gen_cases
+_main = sys.modules.get("__main__")
+if getattr(getattr(_main, "__spec__", None), "name", None) == __package__ + ".gen_cases":
+    sys.modules.setdefault(__package__ + ".gen_cases", _main)
+
+from . import card as cd  # noqa: E402
+from . import frames as fr  # noqa: E402
+from .cases_training import (NO_WINDOW, NOT_TRAINED_CODE, Board, Outcome, TrainingScript,  # noqa: E402
+                             runner_plusargs)
+from .gen_cases import case, register  # noqa: E402
+
+NO_SDRAM_WINDOW = Board(sdram_window_zero=True)
+NO_CAPTURE = [Outcome(NO_WINDOW, 0, 0, 0)]
+
+# board figures of each case, which tools/run_sim.py must give in CASE_PLUSARGS
+PLUSARGS = {
+    "not_trained_where": NO_SDRAM_WINDOW.plusargs() + ["+expect_sdram_state=3"],
+    "not_trained_stalled": NO_SDRAM_WINDOW.plusargs() + ["+expect_sdram_state=3"],
+}
+
+
+def board_case(function):
+    @functools.wraps(function)
+    def generate():
+        given = runner_plusargs().get(function.__name__, [])
+        if given != PLUSARGS[function.__name__]:
+            raise cd.ModelError("%s: tools/run_sim.py gives %s, the case was computed for %s"
+                                % (function.__name__, " ".join(given), " ".join(PLUSARGS[function.__name__])))
+        return function()
+    return case(generate)
+
+
+def where(channel):
+    """ERR_WHERE of a record with a channel and no tile."""
+    return 0xFFFF0000 | channel
+
+
+def untrained_card():
+    script = TrainingScript(NO_SDRAM_WINDOW, sdram_ready=False)
+    script.open_trained(1, capture=NO_CAPTURE)
+    return script
+
+
+def read_log(script, count, channel):
+    register(script, cd.ERR_COUNT, count)
+    register(script, cd.ERR_CODE, NOT_TRAINED_CODE)
+    register(script, cd.ERR_ADDR, cd.NO_ADDRESS)
+    register(script, cd.ERR_WHERE, where(channel))
+
+
+# error log of NOT_TRAINED
+
+@board_case
+def not_trained_where():
+    script = untrained_card()
+    register(script, cd.ERR_COUNT, 0)
+
+    script.load(2, 0x40, [0x55555555, 0xAAAAAAAA])
+    read_log(script, 1, 2)
+
+    script.readback(1, 0x40, 2)
+    read_log(script, 2, 1)
+    script.end()
+    return script, "SDRAM model with no valid window: a LOAD on channel 2 is refused with NOT_TRAINED, and ERR_COUNT, ERR_CODE, ERR_ADDR and ERR_WHERE name that record (channel 2, no descriptor, no tile), then a READBACK on channel 1 gives a second record with channel 1."
+
+
+# the host stops reading until this many card words wait: the testbench host's buffer and the card's
+# transmit FIFO, less the three entries that the merge keeps free
+TRANSMIT_WORDS = cd.BRIDGE_BUFFER_WORDS + cd.TX_FIFO_WORDS - 3
+REG_DATA_WORDS = 4
+ERROR_WORDS = 6
+STALL_CYCLES = 30000
+
+
+@board_case
+def not_trained_stalled():
+    script = untrained_card()
+    script.idle(2000)
+
+    # register answers fill most of the way, and refusals on channel 3 the rest, so that the transmit
+    # side closes while some of them wait in the card whatever the exact depth of its path
+    script.host_stall(STALL_CYCLES)
+    reads = (TRANSMIT_WORDS - 8 * ERROR_WORDS) // REG_DATA_WORDS
+    for _ in range(reads):
+        script.reg_read(cd.ID)
+    fillers = 12
+    for index in range(fillers):
+        script.load(3, 0x100 + 4 * index, [index, ~index & 0xFFFFFFFF])
+
+    # two refusals on other channels queue behind them, each ERROR frame with its own channel
+    script.load(2, 0x200, [0x12345678, 0x9ABCDEF0])
+    script.readback(1, 0x200, 2)
+    script.idle(STALL_CYCLES)
+
+    read_log(script, fillers + 2, 1)
+    script.end()
+    words = reads * REG_DATA_WORDS + fillers * ERROR_WORDS
+    return script, "SDRAM model with no valid window and a host that stops reading: %d REG_DATA and %d NOT_TRAINED frames of channel 3 (%d words) fill the host buffer and the card's transmit path, then a LOAD on channel 2 and a READBACK on channel 1 are refused while their ERROR frames wait in the card. Every ERROR frame must carry its own channel, and ERR_WHERE the channel of the later one." % (reads, fillers, words)
