@@ -558,12 +558,9 @@ as ``NOT_TRAINED`` (0x13), with the frame's channel in ``host_err_channel``. A
 command taken while the power-up training still runs would otherwise be held in
 the controller and, after a training that finds no window, run at the built
 phase. Errors go to ``desc_seq`` as
-``host_err_valid`` and ``host_err_code`` only while a session is open, and
-``desc_seq`` turns them into ``ERROR`` frames. ``desc_seq`` logs a host event
-without a channel, so ``host_if`` keeps the channel of the latest
-``NOT_TRAINED`` and writes it into the channel word of a ``NOT_TRAINED`` event on
-its way to ``result_merge``. Two ``NOT_TRAINED`` frames queued behind a stalled
-bridge both carry the later channel, and ``ERR_WHERE`` shows channel 7 for them.
+``host_err_valid``, ``host_err_code`` and ``host_err_channel`` only while a
+session is open, and ``desc_seq`` turns them into ``ERROR`` frames and log
+records that carry that channel (7 for every code other than ``NOT_TRAINED``).
 
 A receive timeout runs while a frame is partly received, from the sync word
 to the last payload word. If the receive FIFO stays empty for ``FRAME_TIMEOUT``

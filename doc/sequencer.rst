@@ -56,7 +56,9 @@ other ``job_*`` fields                   out   as in the job interface, shared b
 ``session_abort``                1       in    pulse from ``host_dispatch`` for a ``SESSION`` frame
 ``link_abort``                   1       in    level, link lost, synchronized to the engine clock
 ``host_err_valid``               1       in    pulse with ``host_err_code``
-``host_err_code``                8       in    ``BAD_FRAME``, ``FRAME_CUT`` or ``BATCH_BUSY``
+``host_err_code``                8       in    ``BAD_FRAME``, ``FRAME_CUT``, ``BATCH_BUSY`` or ``NOT_TRAINED``
+``host_err_channel``             3       in    with ``host_err_code``, the refused frame's channel
+                                               for ``NOT_TRAINED``, 7 otherwise
 ``evt_valid``                    1       out   a frame for ``result_merge``, held until ``evt_ready``
 ``evt_type``                     8       out   0x85 ``NOTIFY`` or 0x86 ``ERROR``
 ``evt_len``                      3       out   payload words, 1 or 4
@@ -336,7 +338,8 @@ Field              Value
 ``ERR_CODE``       status code
 ``ERR_ADDR``       descriptor address. A channel error gives the job's ``err_desc_addr``. A
                    host event, or a halt with no list running, gives ``0xFFFFFFFF``
-``ERR_WHERE``      channel in bits 2..0 and tile in bits 31..16, 7 and ``0xFFFF`` when none
+``ERR_WHERE``      channel in bits 2..0 and tile in bits 31..16, 7 and ``0xFFFF`` when none. A
+                   host event gives ``host_err_channel`` and tile ``0xFFFF``
 =================  ============================================================================
 
 ``HALT_ADDR`` and ``HALT_WHERE`` hold the same values for the last halt.
@@ -594,7 +597,8 @@ state. Until the chapter is changed, these are the sequencer's reading.
 * The lost link: the chapter does not say that a lost link closes the
   session, nor what the card does after a transmit back-pressure timeout.
 * An ``ERROR`` frame of a host event has no descriptor address. The
-  sequencer sends ``0xFFFFFFFF``, channel 7 and tile ``0xFFFFFFFF``.
+  sequencer sends ``0xFFFFFFFF``, channel 7 (the refused frame's channel
+  for ``NOT_TRAINED``) and tile ``0xFFFFFFFF``.
 * The reset values of ``LIST_BASE`` and ``LIST_LIMIT``, the ``JUMP`` bound
   (the sequencer takes ``LIST_LIMIT`` as exclusive), and ``SEQ_STATUS``
   after a ``SESSION`` on an idle card are not given.

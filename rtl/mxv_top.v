@@ -448,6 +448,7 @@ module mxv_top #(
     wire [31:0] sreg_wdata, sreg_rdata;
     wire        session_abort, session_open, host_err_valid;
     wire [7:0]  host_err_code;
+    wire [2:0]  host_err_channel;
     wire        link_abort, tx_lost, link_lost;
     wire        evt_valid, evt_ready;
     wire [7:0]  evt_type;
@@ -481,7 +482,7 @@ module mxv_top #(
         .sreg_en(sreg_en), .sreg_we(sreg_we), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata),
         .sreg_rdata(sreg_rdata),
         .session_abort(session_abort), .link_abort(link_abort),
-        .host_err_valid(host_err_valid), .host_err_code(host_err_code),
+        .host_err_valid(host_err_valid), .host_err_code(host_err_code), .host_err_channel(host_err_channel),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_type(evt_type), .evt_len(evt_len),
         .evt_data0(evt_data0), .evt_data1(evt_data1), .evt_data2(evt_data2), .evt_data3(evt_data3),
         .log_valid(log_valid), .log_code(log_code), .log_addr(log_addr), .log_channel(log_channel),
@@ -497,7 +498,6 @@ module mxv_top #(
     wire [31:0] bus_wdata, bus_rdata;
     wire [31:0] usb_train_status;
     wire [20:0] usb_pass_map;
-    wire [2:0]  host_err_channel;
 
     host_if #(.IMAGE_VERSION({GOLDEN[0], RELEASE})) host (
         .clk_usb(clk_usb), .rst_usb(rst_usb), .usb_clock_lost(!lock_c), .clk_engine(clk_engine),

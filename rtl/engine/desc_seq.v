@@ -54,6 +54,7 @@ module desc_seq (
     input  wire         link_abort,
     input  wire         host_err_valid,
     input  wire [7:0]   host_err_code,
+    input  wire [2:0]   host_err_channel,
 
     output wire         evt_valid,
     input  wire         evt_ready,
@@ -433,6 +434,7 @@ module desc_seq (
 
     reg        host_event_pending;
     reg [7:0]  host_event_code;
+    reg [2:0]  host_event_channel;
 
     wire halt_needs_frame = halt_code != SESSION_ABORT && !(halt_code == LINK_LOST && link_abort);
     wire log_halt = state == ST_LOG && halt_counts && (!halt_needs_frame || !event_full);
@@ -453,7 +455,7 @@ module desc_seq (
             event_push = 1'b1;
         end else if (log_host_event) begin
             event_push  = !event_full;
-            event_entry = {1'b1, NO_ADDR, 29'd0, NO_CHANNEL, NO_ADDR, 24'd0, host_event_code};
+            event_entry = {1'b1, NO_ADDR, 29'd0, host_event_channel, NO_ADDR, 24'd0, host_event_code};
         end
     end
 
@@ -791,6 +793,7 @@ module desc_seq (
             log_tile           <= NO_TILE;
             host_event_pending <= 1'b0;
             host_event_code    <= NONE;
+            host_event_channel <= NO_CHANNEL;
         end else begin
             log_valid <= log_halt || log_host_event;
             if (log_halt) begin
@@ -803,13 +806,14 @@ module desc_seq (
                 err_count   <= err_count + 32'd1;
                 log_code    <= host_event_code;
                 log_addr    <= NO_ADDR;
-                log_channel <= NO_CHANNEL;
+                log_channel <= host_event_channel;
                 log_tile    <= NO_TILE;
             end
 
             if (host_err_valid) begin
                 host_event_pending <= 1'b1;
                 host_event_code    <= host_err_code;
+                host_event_channel <= host_err_channel;
             end else if (log_host_event)
                 host_event_pending <= 1'b0;
         end

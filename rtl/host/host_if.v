@@ -299,19 +299,6 @@ module host_if #(
         .sdram_untrained    (!trained_engine)
     );
 
-    // the sequencer logs a host event without a channel, so a NOT_TRAINED frame takes the channel of
-    // the latest NOT_TRAINED report on its way out. two such frames queued behind a full bridge both
-    // carry the later channel.
-    reg  [2:0]  not_trained_channel;
-    wire        not_trained_event = evt_type == 8'h86 && evt_data0[7:0] == 8'h13;
-    wire [31:0] evt_channel_word  = not_trained_event ? {29'd0, not_trained_channel} : evt_data2;
-
-    always @(posedge clk_engine)
-        if (rst_engine)
-            not_trained_channel <= 3'd7;
-        else if (host_err_valid && host_err_code == 8'h13)
-            not_trained_channel <= host_err_channel;
-
     result_merge merge (
         .clk              (clk_engine),
         .rst              (rst_engine),
@@ -340,7 +327,7 @@ module host_if #(
         .evt_len          (evt_len),
         .evt_data0        (evt_data0),
         .evt_data1        (evt_data1),
-        .evt_data2        (evt_channel_word),
+        .evt_data2        (evt_data2),
         .evt_data3        (evt_data3),
         .ans_valid        (ans_valid),
         .ans_ready        (ans_ready),
