@@ -383,6 +383,12 @@ in the README's status table.
      - none. The allowed range of ``clk_usb`` spans 4.2 ns, less than the cycle, on the assumed figures
      - listed in the known issues
      - listed
+   * - 62
+     - A host event was logged without a channel, so ``ERR_WHERE`` showed channel 7 after a ``NOT_TRAINED`` and two ``NOT_TRAINED`` frames queued behind a stalled bridge both carried the later channel
+     - low
+     - the sequencer takes ``host_err_channel`` with the event and writes it into the frame and the log record
+     - cases ``not_trained_where`` and ``not_trained_stalled``, both failing before the fix
+     - passes
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

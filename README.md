@@ -193,9 +193,7 @@ Figures name the run record or command and the commit they come from.
    after power-up; no run with random initial values showed an effect.
 9. **The UART log** reports records dropped after its last line only with
    the next record, and a reset of one clock domain alone can lose the
-   record being handed over. `ERR_WHERE` shows channel 7 for `NOT_TRAINED`,
-   whose `ERROR` frame carries the right channel, and two `NOT_TRAINED`
-   frames queued behind a stalled bridge both carry the later channel.
+   record being handed over.
 10. **The block-sum hold has one cycle of margin.** A change that shortens
     the block column format or the product array's latency breaks it; the
     simulation checks in `fp_accum` stop the run if it does.
