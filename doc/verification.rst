@@ -101,6 +101,22 @@ smoke_sdram_extra          smoke          none, on a board whose DQ round trip i
                                           longer than assumed (``+sdram_extra_ns=1.0``)
 =========================  =============  ===============================================
 
+Four variants release one channel's engine reset a cycle after the top
+level's synchronizers (``+engine_reset_skew``), which the channel chapter
+argues the channel tolerates. The smoke variants skew only the power-up
+release, and the ``reset_traffic`` variants also the release after the PLL B
+lock drop of ``reset_traffic_engine``.
+
+===========================  =============  =============================================
+Variant                      Case           Skew
+===========================  =============  =============================================
+smoke_engine_skew_0          smoke          channel 0 at power-up
+smoke_engine_skew_3          smoke          channel 3 at power-up
+reset_traffic_engine_skew_0  reset_traffic  channel 0 at power-up and after PLL B lock
+                                            dropped after 35 frames, first-cycle ``WRITE``
+reset_traffic_engine_skew_3  reset_traffic  the same on channel 3
+===========================  =============  =============================================
+
 The sweep variants disturb the capture sweep of ``train_sdram_outside``
 once, on its own board (``+sdram_extra_ns=1``), and then run the case
 unchanged, because the script starts only after the sweep has ended. Step
@@ -166,6 +182,9 @@ phase controllers          at the end of the run, and 1 us after a sweep event e
                            controller idle with its PLL locked within 1 ms, and its offset
                            equal to the PLL model's ``phase_steps`` with ``phase_known`` set
 sweep event                with ``+sweep_reset``, the event point reached before the end
+engine reset skew          with ``+engine_reset_skew``, at least one falling edge of
+                           ``clk_engine`` with the channel's ``rst_engine`` high and the
+                           sequencer's ``rst_engine_seq`` low
 =========================  ====================================================================
 
 ========================  ================================================================
@@ -190,6 +209,10 @@ Plusarg                   Effect
 ``+first_command=1``      forces a ``WRITE`` into channel 1 after each reset of its controller
                           or FIFOs
 ``+negative_reset=N``     plants a fault for a reset check (negative tests)
+``+engine_reset_skew=C``  holds ``rst_engine`` of channel ``C`` (0 to 3) high one
+                          ``clk_engine`` cycle longer at every release, from the last
+                          cycle in which its synchronizer holds it; any other value fails
+                          the run
 ``+disturb_at_frames=N``  frames received before the disturbance
 ``+disturb_quiet_ns=F``   silence after the disturbance, 2 ms by default
 ``+pll_lock_ns=F``        PLL lock time, 2 us by default
@@ -661,6 +684,9 @@ reset_phase_06            channel 1 command pins preset and CKE cleared   sdram 
                           at the assertion of its reset
 smoke_flash_bus_reset     flash clock tristated at the assertion of the   flash clock pin changed between two bus clock
                           bus reset                                       edges
+smoke                     ``+engine_reset_skew=0`` with the hold placed   no engine reset release of the skewed channel
+                          a cycle early (``+negative_reset=11``)          came after the sequencer's
+smoke                     ``+engine_reset_skew=4``                        engine_reset_skew names no channel
 ========================  ==============================================  ================================================
 
 Protocol models

@@ -597,6 +597,87 @@ module tb_top #(
         end
     end
 
+    // +engine_reset_skew=C releases channel C's own engine reset one clk_engine cycle after the top
+    // level's synchronizers at every release, as two synchronizers can on the device. The force starts
+    // in the last cycle that the synchronizer holds the reset, so the net never glitches.
+    // +negative_reset=11 forces a cycle too early, which leaves the release unskewed.
+    integer engine_reset_skew = -1;
+    integer skew_forces = 0;
+    integer skewed_releases = 0;
+    reg     skew_seen = 1'b0;
+
+    function [2:0] channel_engine_stages(input integer channel);
+        case (channel)
+            0: channel_engine_stages = dut.channel0.engine_reset.stages;
+            1: channel_engine_stages = dut.channel1.engine_reset.stages;
+            2: channel_engine_stages = dut.channel2.engine_reset.stages;
+            default: channel_engine_stages = dut.channel3.engine_reset.stages;
+        endcase
+    endfunction
+
+    function channel_engine_reset(input integer channel);
+        case (channel)
+            0: channel_engine_reset = dut.channel0.rst_engine;
+            1: channel_engine_reset = dut.channel1.rst_engine;
+            2: channel_engine_reset = dut.channel2.rst_engine;
+            default: channel_engine_reset = dut.channel3.rst_engine;
+        endcase
+    endfunction
+
+    task hold_engine_reset(input integer channel, input held);
+        if (held)
+            case (channel)
+                0: force dut.channel0.rst_engine = 1'b1;
+                1: force dut.channel1.rst_engine = 1'b1;
+                2: force dut.channel2.rst_engine = 1'b1;
+                default: force dut.channel3.rst_engine = 1'b1;
+            endcase
+        else
+            case (channel)
+                0: release dut.channel0.rst_engine;
+                1: release dut.channel1.rst_engine;
+                2: release dut.channel2.rst_engine;
+                default: release dut.channel3.rst_engine;
+            endcase
+    endtask
+
+    initial begin
+        if ($value$plusargs("engine_reset_skew=%d", engine_reset_skew)) begin
+            if (engine_reset_skew < 0 || engine_reset_skew > 3) begin
+                reset_error("+engine_reset_skew names no channel of the design");
+                $display("      +engine_reset_skew=%0d", engine_reset_skew);
+            end else begin
+                $display("engine reset of channel %0d released one clk_engine cycle late", engine_reset_skew);
+            end
+        end
+    end
+
+    // the synchronizer holds 3'b100 in the cycle before its release edge
+    always @(negedge dut.clk_engine)
+        if (engine_reset_skew >= 0 && engine_reset_skew <= 3 &&
+            channel_engine_stages(engine_reset_skew) == (negative_reset == 11 ? 3'b110 : 3'b100)) begin
+            hold_engine_reset(engine_reset_skew, 1'b1);
+            skew_forces = skew_forces + 1;
+            repeat (negative_reset == 11 ? 1 : 2)
+                @(negedge dut.clk_engine);
+            hold_engine_reset(engine_reset_skew, 1'b0);
+        end
+
+    // reach: a cycle in which the channel is still in reset while the sequencer has left it
+    always @(negedge dut.clk_engine)
+        if (engine_reset_skew >= 0 && engine_reset_skew <= 3) begin
+            if (channel_engine_reset(engine_reset_skew) === 1'b1 && dut.rst_engine_seq === 1'b0) begin
+                if (!skew_seen) begin
+                    skewed_releases = skewed_releases + 1;
+                    $display("channel %0d engine reset released after the sequencer's, at %0t", engine_reset_skew,
+                             $time);
+                end
+                skew_seen = 1'b1;
+            end else begin
+                skew_seen = 1'b0;
+            end
+        end
+
     // negative tests, each plants one fault that a check above must report
     initial begin
         given = $value$plusargs("negative_reset=%d", negative_reset);
@@ -671,6 +752,12 @@ module tb_top #(
                 reset_error("a register request pending over a bus reset was not served");
             if (sweep_reset != 0 && !sweep_event_done)
                 reset_error("the sweep event point was never reached");
+            if (engine_reset_skew >= 0 && engine_reset_skew <= 3) begin
+                $display("engine reset skew on channel %0d: %0d releases held, %0d seen after the sequencer's",
+                         engine_reset_skew, skew_forces, skewed_releases);
+                if (skewed_releases == 0)
+                    reset_error("no engine reset release of the skewed channel came after the sequencer's");
+            end
             check_phase(1, "at the end");
             check_phase(3, "at the end");
             if (reset_errors == 0) begin

@@ -553,6 +553,20 @@ VARIANTS = {
                                            "+first_access=1"]),
 }
 
+# channel 0 or 3 released from its engine reset one cycle after the top level's synchronizers, at power-up
+# and at the engine reset in mid-traffic
+VARIANTS.update({
+    "smoke_engine_skew_0": ("smoke", ["+engine_reset_skew=0"]),
+    "smoke_engine_skew_3": ("smoke", ["+engine_reset_skew=3"]),
+    "reset_traffic_engine_skew_0": ("reset_traffic", ["+disturb_op=4", "+disturb_arg=2", "+disturb_at_frames=35",
+                                                      "+first_command=1", "+engine_reset_skew=0"]),
+    "reset_traffic_engine_skew_3": ("reset_traffic", ["+disturb_op=4", "+disturb_arg=2", "+disturb_at_frames=35",
+                                                      "+first_command=1", "+engine_reset_skew=3"]),
+})
+NEGATIVE.append(("top", "smoke", ["+engine_reset_skew=0", "+negative_reset=11"],
+                 r"no engine reset release of the skewed channel came after the sequencer's"))
+NEGATIVE.append(("top", "smoke", ["+engine_reset_skew=4"], r"engine_reset_skew names no channel"))
+
 # an sdram domain reset forced in mid-stream at 16 phases of the 8 ns clock, each followed by the case again on
 # the weights that the reset found in SDRAM. CI runs four of them, make full all 16 as reset_phase_sweep.
 PHASE_STEPS = 16
