@@ -63,11 +63,24 @@ Op  Name                    Action
 8   forced reset            the testbench forces a reset for ``+force_ns`` (2 us by default):
                             1 = sdram domain alone, 2 = bus domain alone once the engine holds a
                             read of ``BUS_ID``, 3 = oscillator stopped
+9   stop while reading      once the card has read N more words, stop ``usb_clk`` at the next
+                            falling edge with ``usb_rd_n`` and ``usb_oe_n`` low
+10  stop while writing      once the card has written N more words, stop ``usb_clk`` at the next
+                            falling edge with ``usb_wr_n`` low
 15  end                     end of script, see completion below
 ==  ======================  ===================================================================
 
-Operations 1, 3, 5 and 6 are not waits for the card. The host goes on with
-the next line once the stated time has passed or the setting is made.
+Operations 1, 3, 5, 6, 9 and 10 are not waits for the card. The host goes on
+with the next line once the stated time has passed or the setting is made.
+
+Operations 9 and 10 arm the stop, and the script goes on meanwhile. The
+clock stays stopped for 100 us (``+strobe_stop_ns``), past the link
+timeout, so the card calls the link lost. The bridge loses its receive
+buffer with its clock, the host drops the rest of the frame that it was
+sending and hunts for the next ``SESSION_ACK``, and by the time the clock
+returns it has written the first 64 words of its next preamble into the
+bridge (``+strobe_queued``). The bridge model fails the case if a
+``SESSION`` frame is due while a stop is still armed.
 
 Expected frames
 ---------------
@@ -634,6 +647,10 @@ Case                        Size, KB  Shows
                                       frames of channel 3 that fill the host buffer and the
                                       transmit path, then refusals on channels 2 and 1 whose
                                       ``ERROR`` frames wait in the card, and ``ERR_WHERE`` after
+``clock_stop_strobes``      72        ``usb_clk`` stopped while the card writes a 2,048-word
+                                      ``READ_DATA`` and again while it reads a 2,048-word ``LOAD``,
+                                      each followed by a new session, then a read-back of the pack
+                                      loaded before both stops and a ``MATVEC`` on it
 ==========================  ========  ===============================================================
 
 In ``not_trained_stalled`` the register answers take 1,484 words and the
@@ -642,6 +659,19 @@ transmit FIFO and the merge's three free entries hold. The transmit side
 therefore closes during the channel 3 refusals whatever the exact depth of
 the path, and the few frames after that point wait in the event FIFO of
 ``desc_seq`` (8 entries) or in the merge, so none is dropped.
+
+``clock_stop_strobes`` takes its expectation from the host chapter. When
+``usb_clk`` returns, the card's strobes keep the values of the last
+``clk_usb`` edge until ``clk_usb`` runs again, so the bridge can hand the
+last data word to the host once more and give preamble words to a card that
+does not capture them. The host's sync hunt drops the first, and the
+preamble absorbs the second, so each new session must open and every later
+frame must match the model. The ``READ_DATA`` frame that the first stop
+cuts is optional, and the words of the cut ``LOAD`` that reached SDRAM are
+never read. The runner gives the case ``+strobe_reach=1``, which fails it
+unless the stop while writing moved at least one word by a stale
+``usb_wr_n`` and the stop while reading one by a stale ``usb_rd_n``. In the
+Verilator run each stop moved two.
 
 Boot cases
 ----------

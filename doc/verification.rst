@@ -222,6 +222,11 @@ Plusarg                   Effect
                           ``usb_txe_n`` falls again
 ``+bridge_trace``         prints every word that crosses the bridge pins
 ``+usb_period_ps=N``      bridge clock period at the start
+``+strobe_stop_ns=F``     length of the clock stops of operations 9 and 10, 100 us
+``+strobe_queued=N``      preamble words waiting in the bridge when the clock returns
+                          after such a stop, 64
+``+strobe_reach=1``       fails the run unless each direction stopped by operation 9 or
+                          10 moved a word by a stale strobe after the clock returned
 ========================  ================================================================
 
 The training plusargs of the testbench are these. The board figures are
@@ -687,6 +692,8 @@ smoke_flash_bus_reset     flash clock tristated at the assertion of the   flash 
 smoke                     ``+engine_reset_skew=0`` with the hold placed   no engine reset release of the skewed channel
                           a cycle early (``+negative_reset=11``)          came after the sequencer's
 smoke                     ``+engine_reset_skew=4``                        engine_reset_skew names no channel
+clock_stop_strobes        no preamble words waiting when the clock        no word moved by a stale read strobe
+                          returns (``+strobe_queued=0``)
 ========================  ==============================================  ================================================
 
 Protocol models

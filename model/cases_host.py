@@ -12,7 +12,9 @@ from . import card as cd  # noqa: E402
 from . import frames as fr  # noqa: E402
 from .cases_training import (NO_WINDOW, NOT_TRAINED_CODE, Board, Outcome, TrainingScript,  # noqa: E402
                              runner_plusargs)
-from .gen_cases import case, register  # noqa: E402
+from .gen_cases import case, load_list, load_pack, matrix, matvec, register, start  # noqa: E402
+from .pack import random_activations  # noqa: E402
+from .script import CAUSE_UNLOCKED, OP_SEND, HostScript  # noqa: E402
 
 NO_SDRAM_WINDOW = Board(sdram_window_zero=True)
 NO_CAPTURE = [Outcome(NO_WINDOW, 0, 0, 0)]
@@ -101,3 +103,60 @@ def not_trained_stalled():
     script.end()
     words = reads * REG_DATA_WORDS + fillers * ERROR_WORDS
     return script, "SDRAM model with no valid window and a host that stops reading: %d REG_DATA and %d NOT_TRAINED frames of channel 3 (%d words) fill the host buffer and the card's transmit path, then a LOAD on channel 2 and a READBACK on channel 1 are refused while their ERROR frames wait in the card. Every ERROR frame must carry its own channel, and ERR_WHERE the channel of the later one." % (reads, fillers, words)
+
+
+# usb_clk stopped while the card reads (operation 9) or writes (operation 10), once the argument's count of
+# words has moved that way. The bridge model keeps the clock stopped for 100 us, past the link timeout.
+OP_STOP_READING = 9
+OP_STOP_WRITING = 10
+SCRATCH_WORDS = 2048
+
+
+def strobe_stop(script):
+    """The card calls the link lost, with no list running, and the host hunts for its next SESSION_ACK."""
+    card = script.card
+    if card.state == cd.RUNNING:
+        raise cd.ModelError("a strobe stop is modelled only while no list runs")
+    card.abort_silently(fr.LINK_LOST)
+    card.session = None
+    card.lost_count += 1
+    card.link_causes = CAUSE_UNLOCKED
+
+
+@case
+def clock_stop_strobes():
+    rng = np.random.default_rng(0x57B0)
+    script = HostScript()
+    script.open(1)
+
+    tag = 0x5EED57B0
+    _, _, quarters = matrix(rng, 64, 64, tag)
+    load_pack(script, quarters, 0x0)
+    load_list(script, [matvec(64, 64, 0, 1, 0x0, tag, 0x57B1), fr.notify_descriptor(0x57B1), fr.end()])
+    scratch = rng.integers(0, 1 << 32, SCRATCH_WORDS, dtype=np.uint64).astype(np.uint32)
+    script.load(2, 0x8000, scratch)
+    script.reg_read(cd.ID)
+    script.wait()
+
+    # stop while the card writes a long READ_DATA, which the host's sync hunt drops as a fragment
+    script.op(OP_STOP_WRITING, 512)
+    script.readback(2, 0x8000, SCRATCH_WORDS)
+    flags, words = script.card.expected[-1]
+    script.card.expected[-1] = (flags | cd.OPTIONAL, words)
+    script.idle(20000)
+    strobe_stop(script)
+    script.open(2)
+
+    # stop while the card reads a LOAD. The words it took are written, so the area is not read again.
+    # The bridge model sends the LOAD only once SESSION_ACK has come.
+    script.op(OP_STOP_READING, 600)
+    for word in fr.load(script.number, 1, 0x9000, rng.integers(0, 1 << 31, SCRATCH_WORDS)):
+        script.op(OP_SEND, word)
+    strobe_stop(script)
+    script.open(3)
+
+    script.readback(0, 0x0, len(quarters[0]))
+    script.batch(1, 0, *random_activations(rng, 64))
+    start(script)
+    script.end()
+    return script, "usb_clk stopped for 100 us while the card writes a READ_DATA frame and again while it reads a LOAD frame, each time past the link timeout. When the clock returns the card's strobes may still be low for its first edges, so the bridge can take the last data word again and hand preamble words to a card that does not capture them. As the host chapter gives it, the host's sync hunt drops the first and the preamble that goes ahead of every SESSION absorbs the second: each session must open, the pack loaded before both stops must read back, and a MATVEC on it must match the model."

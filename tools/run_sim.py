@@ -517,6 +517,9 @@ CASE_PLUSARGS.update({
     "not_trained_where": ["+sdram_window_zero", "+expect_sdram_state=3"],
     "not_trained_stalled": ["+sdram_window_zero", "+expect_sdram_state=3"],
 })
+# both clock stops of clock_stop_strobes must meet a stale strobe, which is what the case is for
+CASE_PLUSARGS["clock_stop_strobes"] = ["+strobe_reach=1"]
+NEGATIVE.append(("top", "clock_stop_strobes", ["+strobe_queued=0"], r"no word moved by a stale read strobe"))
 
 
 # committed cases run again with a disturbance in mid-traffic, then the whole script once more

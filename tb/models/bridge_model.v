@@ -100,6 +100,19 @@ module bridge_model #(
     // bridge clock, stopped by the script
     reg clock_run = 1'b1;
 
+    // clock stops at a strobe (operations 9 and 10)
+    integer strobe_armed = 0;
+    integer strobe_left = 0;
+    integer strobe_stops = 0;
+    integer stale_reads = 0;
+    integer stale_writes = 0;
+    integer words_dropped = 0;
+    real    strobe_stop_ns = 100000.0;
+    reg     strobe_restarted = 1'b0;
+    reg     dropping_frame = 1'b0;
+
+    initial given = $value$plusargs("strobe_stop_ns=%f", strobe_stop_ns);
+
     always begin
         #(period / 2.0);
         if (clock_run)
@@ -262,6 +275,10 @@ module bridge_model #(
             if (!rd_n_seen && !oe_n_seen && !rxf_state) begin
                 if (trace)
                     $display("bridge %0t: to card %h", $time, rx_buffer[rx_head]);
+                if (strobe_armed == 1)
+                    strobe_left = strobe_left - 1;
+                if (strobe_restarted && usb_side_reset)
+                    stale_reads = stale_reads + 1;
                 rx_head = (rx_head + 1) % RX_DEPTH;
                 rx_count = rx_count - 1;
                 words_sent = words_sent + 1;
@@ -270,6 +287,10 @@ module bridge_model #(
             if (!wr_n_seen && !txe_state) begin
                 if (trace)
                     $display("bridge %0t: from card %h", $time, data_seen);
+                if (strobe_armed == 2)
+                    strobe_left = strobe_left - 1;
+                if (strobe_restarted && usb_side_reset)
+                    stale_writes = stale_writes + 1;
                 if (^data_seen === 1'bx)
                     protocol_error("usb_data is X or Z in a write");
                 if (be_seen !== 4'hF)
@@ -294,6 +315,9 @@ module bridge_model #(
                 tx_count = tx_count - 1;
             end
         end
+
+        if (strobe_restarted && !usb_side_reset)
+            strobe_restarted = 1'b0;
 
         // once full, the transmit side stays closed until tx_release words have left
         if (tx_count >= TX_DEPTH)
@@ -510,14 +534,76 @@ module bridge_model #(
         end
     endfunction
 
+    // operations 9 and 10 stop usb_clk while the card reads or writes. Once the argument's count of words
+    // has moved in that direction, the clock stops at the next falling edge with the card's strobe low,
+    // for strobe_stop_ns. The bridge loses its receive buffer with its clock, and the host drops the
+    // rest of the frame it was sending and opens a new session with the preamble. The host has written
+    // the first strobe_queued words of that preamble into the bridge by the time the clock returns, so
+    // that stale read strobes find words waiting.
+    real    strobe_since;
+    integer strobe_index;
+    integer strobe_queued = 64;
+    integer strobe_reach = 0;
+    integer read_stops = 0;
+    integer write_stops = 0;
+
+    // +strobe_reach=1 fails the case unless every direction that was stopped moved a word by a stale strobe
+    initial begin
+        given = $value$plusargs("strobe_queued=%d", strobe_queued);
+        given = $value$plusargs("strobe_reach=%d", strobe_reach);
+    end
+
+    function strobe_low(input integer direction);
+        strobe_low = direction == 1 ? usb_rd_n === 1'b0 && usb_oe_n === 1'b0 : usb_wr_n === 1'b0;
+    endfunction
+
+    always begin : strobe_stop
+        wait (strobe_armed != 0 && strobe_left <= 0);
+        strobe_since = $realtime;
+        @(negedge usb_clk);
+        while (!strobe_low(strobe_armed) && $realtime - strobe_since < wait_limit)
+            @(negedge usb_clk);
+        if (!strobe_low(strobe_armed)) begin
+            fail_case("operation 9 or 10: the card's strobe did not fall");
+        end else begin
+            $display("bridge %0t: usb_clk stopped for %0.0f ns while the card %0s, rd_n %b wr_n %b oe_n %b",
+                     $time, strobe_stop_ns, strobe_armed == 1 ? "reads" : "writes", usb_rd_n, usb_wr_n, usb_oe_n);
+            clock_run = 1'b0;
+            dropping_frame = 1'b1;
+            lose_link;
+            #(strobe_stop_ns);
+            rx_count = 0;
+            host_word_valid = 1'b0;
+            for (strobe_index = 0; host_preamble && strobe_index < strobe_queued; strobe_index = strobe_index + 1)
+                rx_buffer[(rx_head + strobe_index) % RX_DEPTH] = preamble_word(strobe_index);
+            rx_count = host_preamble ? strobe_queued : 0;
+            rxf_state = rx_count == 0;
+            usb_rxf_n = rx_count == 0;
+            strobe_restarted = 1'b1;
+            clock_run = 1'b1;
+            strobe_stops = strobe_stops + 1;
+            if (strobe_armed == 1)
+                read_stops = read_stops + 1;
+            else
+                write_stops = write_stops + 1;
+            $display("bridge %0t: usb_clk running again, card strobes rd_n %b wr_n %b oe_n %b", $time, usb_rd_n,
+                     usb_wr_n, usb_oe_n);
+        end
+        strobe_armed = 0;
+    end
+
     task send_word(input [31:0] word);
         begin
             wait (usb_rst_n === 1'b1);
             @(negedge usb_clk);
             while (host_word_valid)
                 @(negedge usb_clk);
-            host_word = word;
-            host_word_valid = 1'b1;
+            if (dropping_frame && word !== SYNC) begin
+                words_dropped = words_dropped + 1;
+            end else begin
+                host_word = word;
+                host_word_valid = 1'b1;
+            end
             if (sent_history[0] === SYNC && sent_history[1][31:24] == 8'h02 && sent_history[1][15:0] == 16'd2 &&
                 sent_history[2] === 32'h0000_000C)
                 tx_timeout_cycles = word;
@@ -1034,10 +1120,16 @@ module bridge_model #(
                     line = line + 1;
                     case (operation)
                         4'h0:
-                            if (argument === SYNC && !link_acked && next_is_session(line)) begin
+                            if (dropping_frame && argument !== SYNC) begin
+                                words_dropped = words_dropped + 1;
+                            end else if (argument === SYNC && !link_acked && next_is_session(line)) begin
+                                if (strobe_armed != 0)
+                                    fail_case("a SESSION frame was due before the armed clock stop");
+                                dropping_frame = 1'b0;
                                 open_link(script[line][31:0]);
                                 line = line + 1;
                             end else begin
+                                dropping_frame = 1'b0;
                                 send_word(argument);
                                 if (last_sent === SYNC && argument[31:24] == 8'h01 && argument[15:0] == 16'h0)
                                     session_sent = argument[23:16];
@@ -1089,6 +1181,12 @@ module bridge_model #(
                             while (force_busy)
                                 #100;
                         end
+                        4'h9, 4'hA: begin
+                            if (strobe_armed != 0)
+                                fail_case("operation 9 or 10 armed while an earlier one waits");
+                            strobe_left = argument;
+                            strobe_armed = operation == 4'h9 ? 1 : 2;
+                        end
                         4'hF: ;
                         default: begin
                             fail_case("unknown operation in host.mem");
@@ -1123,6 +1221,15 @@ module bridge_model #(
                      words_sent, words_received, frames_received, record_count, protocol_errors, snapshots_checked);
             $display("bridge: %0d card pin changes away from a clk_usb edge, %0d preambles, %0d SESSION frames repeated",
                      pin_changes, preambles_sent, session_repeats);
+            if (strobe_stops != 0 || strobe_armed != 0)
+                $display("bridge: %0d clock stops at a strobe, %0d words read and %0d written by stale strobes after them, %0d host words dropped",
+                         strobe_stops, stale_reads, stale_writes, words_dropped);
+            if (strobe_armed != 0)
+                fail_case("operation 9 or 10 never stopped the clock");
+            if (strobe_reach && (strobe_stops == 0 || (read_stops != 0 && stale_reads == 0)))
+                fail_case("no word moved by a stale read strobe after a clock stop");
+            if (strobe_reach && (strobe_stops == 0 || (write_stops != 0 && stale_writes == 0)))
+                fail_case("no word moved by a stale write strobe after a clock stop");
             if (disturbed)
                 $display("bridge: %0d frame starts discarded around the disturbance", frames_discarded);
             else if (disturb_at >= 0)
