@@ -651,6 +651,14 @@ Case                        Size, KB  Shows
                                       ``READ_DATA`` and again while it reads a 2,048-word ``LOAD``,
                                       each followed by a new session, then a read-back of the pack
                                       loaded before both stops and a ``MATVEC`` on it
+``train_step_timeout``      5         40 words that are not a preamble, so the first bridge step
+                                      fails on the time-out after its settle words, then the
+                                      preamble about five steps later, the training word and
+                                      registers, a load and read-back on every channel
+``session_training_cut``    11        PLL C loses lock while the card reads the training registers
+                                      for the first ``SESSION_ACK`` (``+session_read_cut=1``), the
+                                      host repeats preamble and ``SESSION``, then an ``ID`` read, a
+                                      pack load and a ``MATVEC``
 ==========================  ========  ===============================================================
 
 In ``not_trained_stalled`` the register answers take 1,484 words and the
@@ -672,6 +680,22 @@ never read. The runner gives the case ``+strobe_reach=1``, which fails it
 unless the stop while writing moved at least one word by a stale
 ``usb_wr_n`` and the stop while reading one by a stale ``usb_rd_n``. In the
 Verilator run each stop moved two.
+
+``train_step_timeout`` is ``train_preamble_mid_sweep`` with 40 words in
+place of 4. The first step takes 16 of them as settle words and reads the
+other 24 without finding a chain, so it ends on the time-out of the chain
+check rather than on that of the settle, and the steps that follow time out
+until the preamble comes. The choice of training words is that of
+``train_preamble_mid_sweep``.
+
+In ``session_training_cut`` the interface chapter leaves open whether the
+cut ``SESSION`` frame is answered, because frames are dropped while the usb
+domain is in reset. The case expects one ``SESSION_ACK``, which the host's
+repeated frame gets whatever happened to the first, and the bridge model
+fails the case on a second one. The testbench fails it unless a register
+bus answer of the training read found the cut pending, and the negative
+entry ``smoke`` with ``+session_read_cut=2`` (a second ``SESSION`` frame
+that smoke does not send) shows that check failing.
 
 Boot cases
 ----------

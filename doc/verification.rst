@@ -185,6 +185,8 @@ sweep event                with ``+sweep_reset``, the event point reached before
 engine reset skew          with ``+engine_reset_skew``, at least one falling edge of
                            ``clk_engine`` with the channel's ``rst_engine`` high and the
                            sequencer's ``rst_engine_seq`` low
+training read cut          with ``+session_read_cut``, a register bus answer in the training
+                           read of a ``SESSION`` frame that finds a link cut pending
 =========================  ====================================================================
 
 ========================  ================================================================
@@ -209,6 +211,10 @@ Plusarg                   Effect
 ``+first_command=1``      forces a ``WRITE`` into channel 1 after each reset of its controller
                           or FIFOs
 ``+negative_reset=N``     plants a fault for a reset check (negative tests)
+``+session_read_cut=N``   drops the lock of PLL C for 2 us when the dispatcher waits for
+                          the register bus in the training read of the Nth ``SESSION``
+                          frame, and fails the run unless a bus answer found the cut
+                          pending
 ``+engine_reset_skew=C``  holds ``rst_engine`` of channel ``C`` (0 to 3) high one
                           ``clk_engine`` cycle longer at every release, from the last
                           cycle in which its synchronizer holds it; any other value fails
@@ -694,6 +700,8 @@ smoke                     ``+engine_reset_skew=0`` with the hold placed   no eng
 smoke                     ``+engine_reset_skew=4``                        engine_reset_skew names no channel
 clock_stop_strobes        no preamble words waiting when the clock        no word moved by a stale read strobe
                           returns (``+strobe_queued=0``)
+smoke                     ``+session_read_cut=2``, a cut placed in a      training read of a SESSION frame was never cut
+                          second ``SESSION`` frame that the case lacks
 ========================  ==============================================  ================================================
 
 Protocol models

@@ -10,7 +10,8 @@ if getattr(getattr(_main, "__spec__", None), "name", None) == __package__ + ".ge
 
 from . import card as cd  # noqa: E402
 from . import frames as fr  # noqa: E402
-from .cases_training import (NO_WINDOW, NOT_TRAINED_CODE, Board, Outcome, TrainingScript,  # noqa: E402
+from .cases_training import (NO_WINDOW, NOMINAL, NOT_TRAINED_CODE, STEP_TIMEOUT_CYCLES,  # noqa: E402
+                             STEPS_BEFORE_PREAMBLE, Board, Outcome, TrainingScript, late_preamble, load_and_check,
                              runner_plusargs)
 from .gen_cases import case, load_list, load_pack, matrix, matvec, register, start  # noqa: E402
 from .pack import random_activations  # noqa: E402
@@ -23,6 +24,8 @@ NO_CAPTURE = [Outcome(NO_WINDOW, 0, 0, 0)]
 PLUSARGS = {
     "not_trained_where": NO_SDRAM_WINDOW.plusargs() + ["+expect_sdram_state=3"],
     "not_trained_stalled": NO_SDRAM_WINDOW.plusargs() + ["+expect_sdram_state=3"],
+    "train_step_timeout": [],
+    "session_training_cut": ["+session_read_cut=1"],
 }
 
 
@@ -160,3 +163,38 @@ def clock_stop_strobes():
     start(script)
     script.end()
     return script, "usb_clk stopped for 100 us while the card writes a READ_DATA frame and again while it reads a LOAD frame, each time past the link timeout. When the clock returns the card's strobes may still be low for its first edges, so the bridge can take the last data word again and hand preamble words to a card that does not capture them. As the host chapter gives it, the host's sync hunt drops the first and the preamble that goes ahead of every SESSION absorbs the second: each session must open, the pack loaded before both stops must read back, and a MATVEC on it must match the model."
+
+
+# a bridge step that ends on its time-out after the settle words, and a link cut during the training read
+# of a SESSION frame
+
+@board_case
+def train_step_timeout():
+    rng = np.random.default_rng(0x7A24)
+    script = TrainingScript(NOMINAL)
+
+    # 16 words settle the first step and 24 more reach its chain check, then the host is silent
+    script.send_raw([0x13572468 ^ (index * 0x01010101) for index in range(40)])
+    script.idle(STEPS_BEFORE_PREAMBLE * STEP_TIMEOUT_CYCLES)
+    late = [late_preamble(first) for first in range(STEPS_BEFORE_PREAMBLE - 2, STEPS_BEFORE_PREAMBLE + 4)]
+    script.open_trained(1, bridge=late)
+    script.read_training(bridge=late)
+    load_and_check(script, rng)
+    script.end()
+    return script, "Nominal board: 40 words that are not a preamble start the bridge sweep, so its first step takes 16 settle words and 24 words that form no chain and then fails on the time-out, 4,096 clk_usb cycles without a word. The steps until the preamble about five steps later time out as well, the card takes the centre of the later ones, and a load and read-back on every channel follow."
+
+
+@board_case
+def session_training_cut():
+    rng = np.random.default_rng(0x57C0)
+    script = HostScript()
+    script.open(1)
+    script.reg_read(cd.ID)
+    tag = 0x5EED57C0
+    _, _, quarters = matrix(rng, 64, 64, tag)
+    load_pack(script, quarters, 0x0)
+    script.batch(1, 0, *random_activations(rng, 64))
+    load_list(script, [matvec(64, 64, 0, 1, 0x0, tag, 0x57C1), fr.notify_descriptor(0x57C1), fr.end()])
+    start(script)
+    script.end()
+    return script, "PLL C loses lock (+session_read_cut=1) while the card reads the training registers for the SESSION_ACK of the first SESSION frame, so the usb domain is reset before the frame is answered. As the interface chapter gives it, a frame may be lost in that reset and the host opens the session again after its own time-out: the repeated preamble and SESSION must be answered once, and an ID read, a pack load and a MATVEC must match the model."

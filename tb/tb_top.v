@@ -678,6 +678,37 @@ module tb_top #(
             end
         end
 
+    // +session_read_cut=N drops the lock of PLL C when the dispatcher waits for the register bus in the
+    // training read of the Nth SESSION frame, so that the usb domain reset cuts the read. The run fails
+    // unless a bus answer then found the cut pending.
+    integer session_read_cut = 0;
+    integer session_reads = 0;
+    integer session_reads_cut = 0;
+    reg     session_reading = 1'b0;
+
+    initial given = $value$plusargs("session_read_cut=%d", session_read_cut);
+
+    always @(posedge dut.clk_engine) begin
+        if (dut.host.dispatch.state == 5'd20 && !session_reading && dut.host.dispatch.bus_addr == 16'h1006)
+            session_reads = session_reads + 1;
+        session_reading = dut.host.dispatch.state == 5'd20 || dut.host.dispatch.state == 5'd21;
+        if (dut.host.dispatch.state == 5'd21 && dut.host.dispatch.bus_ack === 1'b1 &&
+            dut.host.dispatch.stop_read === 1'b1) begin
+            session_reads_cut = session_reads_cut + 1;
+            $display("training read of SESSION frame %0d stopped by a cut at %0t", session_reads, $time);
+        end
+    end
+
+    initial begin
+        if (session_read_cut > 0) begin
+            wait (session_reads == session_read_cut && dut.host.dispatch.state == 5'd21);
+            $display("PLL C lock dropped in the training read of SESSION frame %0d at %0t", session_reads, $time);
+            pll_drop[3] = 1'b1;
+            #2000;
+            pll_drop[3] = 1'b0;
+        end
+    end
+
     // negative tests, each plants one fault that a check above must report
     initial begin
         given = $value$plusargs("negative_reset=%d", negative_reset);
@@ -752,6 +783,8 @@ module tb_top #(
                 reset_error("a register request pending over a bus reset was not served");
             if (sweep_reset != 0 && !sweep_event_done)
                 reset_error("the sweep event point was never reached");
+            if (session_read_cut > 0 && session_reads_cut == 0)
+                reset_error("the training read of a SESSION frame was never cut");
             if (engine_reset_skew >= 0 && engine_reset_skew <= 3) begin
                 $display("engine reset skew on channel %0d: %0d releases held, %0d seen after the sequencer's",
                          engine_reset_skew, skew_forces, skewed_releases);

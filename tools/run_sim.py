@@ -517,6 +517,8 @@ CASE_PLUSARGS.update({
     "not_trained_where": ["+sdram_window_zero", "+expect_sdram_state=3"],
     "not_trained_stalled": ["+sdram_window_zero", "+expect_sdram_state=3"],
 })
+CASE_PLUSARGS["session_training_cut"] = ["+session_read_cut=1"]
+NEGATIVE.append(("top", "smoke", ["+session_read_cut=2"], r"training read of a SESSION frame was never cut"))
 # both clock stops of clock_stop_strobes must meet a stale strobe, which is what the case is for
 CASE_PLUSARGS["clock_stop_strobes"] = ["+strobe_reach=1"]
 NEGATIVE.append(("top", "clock_stop_strobes", ["+strobe_queued=0"], r"no word moved by a stale read strobe"))
