@@ -192,6 +192,9 @@ case away from it, as listed here.
   runs, and the error registers before the list has settled.
 * An event ``ERROR`` frame (``BAD_FRAME``, ``BATCH_BUSY``, ``FRAME_CUT``) is
   compared in full, with the address and tile words all ones and channel 7.
+  A ``NOT_TRAINED`` frame carries the refused frame's channel instead, and
+  its log record, read in ``ERR_WHERE``, the same channel with tile
+  ``0xFFFF``.
 * ``SESSION_ACK`` carries the ``ID`` value as the design identifier.
 * A ``PACK_HEADER`` halt reports tile ``0xFFFFFFFF``, and its ``HALT_WHERE``
   is ``0xFFFF0000`` plus the channel.

@@ -1041,6 +1041,27 @@ preamble, and no session opens until ``usb_rst_n`` is pulsed. No case shows
 this end, because the board of ``train_usb_outside`` has its window at the
 first offsets.
 
+The host-side cases of ``model/cases_host.py`` and the engine reset skew
+variants were run in Verilator at 09dde95. ``not_trained_where`` (16 passed,
+2 failed) and ``not_trained_stalled`` (391 passed, 5 failed) fail on the RTL
+and stay listed as failing. ``desc_seq`` logs every host event with channel
+7, so ``ERR_WHERE`` reads ``0xFFFF0007`` after a ``NOT_TRAINED``, and
+``host_if`` writes the channel of the latest ``NOT_TRAINED`` into every
+``NOT_TRAINED`` frame on its way to the merge, so the three channel 3 frames
+and the channel 2 frame that wait behind the full transmit path leave with
+channel 1. Both pass once the channel travels with the event into the
+sequencer's log and event FIFO, which was tried on a copy of the RTL and is
+not part of this commit. ``clock_stop_strobes``, ``train_step_timeout``,
+``session_training_cut`` and the four skew variants pass, and
+``python3 tools/run_sim.py negative all`` failed all 56 entries as intended.
+
+Coverage runs of single cases show ``train_step_timeout`` reaching line 199
+of ``usb_train.v`` (the time-out of the chain check) and
+``session_training_cut`` reaching lines 712 and 713 of ``host_dispatch.v``.
+Lines 147 and 148 of ``usb_fifo_if.v``, the receive FIFO filling in the
+cycle that ``usb_oe_n`` falls, are not reached by any new case:
+``clock_stop_strobes`` entered ``S_OE`` 265 times, always with room.
+
 Runs 0 and 1 of ``make model`` end on ACTIVE to an open bank until the RTL
 takes the look-ahead bank and row from S1, as the SDRAM chapter records.
 Directed case 7, which was written to show the fault in simulation, passes
