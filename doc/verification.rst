@@ -1060,7 +1060,8 @@ of ``usb_train.v`` (the time-out of the chain check) and
 ``session_training_cut`` reaching lines 712 and 713 of ``host_dispatch.v``.
 Lines 147 and 148 of ``usb_fifo_if.v``, the receive FIFO filling in the
 cycle that ``usb_oe_n`` falls, are not reached by any new case:
-``clock_stop_strobes`` entered ``S_OE`` 265 times, always with room.
+``clock_stop_strobes`` entered ``S_OE`` 265 times and ``not_trained_stalled``
+(on the RTL copy that carries the channel) 87 times, always with room.
 
 Runs 0 and 1 of ``make model`` end on ACTIVE to an open bank until the RTL
 takes the look-ahead bank and row from S1, as the SDRAM chapter records.
