@@ -164,7 +164,7 @@ With ``uart.mem`` present, every line must match the next record, with a
 dropped count of zero, and every record must have arrived when the case
 ends. A case that checks the log places a 2.5 ms idle (operation 1) after each
 record, which is longer than one 2.08 ms line, so no record waits behind
-another.
+another. ``uart_log_burst`` is the exception, since it checks the queue.
 Without ``uart.mem`` the lines are only printed.
 
 SDRAM preload
@@ -373,6 +373,8 @@ Case                           Size, KB  Shows
 ``top1_fence_mask``            92        four top-1 jobs hold every merge entry behind a stalled
                                          host, then a score ``MATVEC``, ``FENCE 0x2`` and a bad
                                          opcode: the first ``TOP1`` frame leaves before the halt
+``uart_log_burst``             2         three host events within one log line time, so two records
+                                         wait in the queue and the lines must keep record order
 ``split_header``               3         frames that pause right after their type word or between
                                          their collected words, and a bad ``LOAD`` paused the same way
 ``bad_payload``                6         ``BAD_FRAME`` from the payload checks of ``LOAD``,
@@ -403,6 +405,8 @@ longest are ``k8192``, whose batch and stream take about 85 us and 140 us,
 and ``crc_restart``. ``regs_uart_log`` is the exception: its six log lines
 and the idles between them take about 16 ms, so the runner gives it a 20 ms
 watchdog.
+``uart_log_burst`` takes about 8 ms, most of it its three log lines, which
+the testbench's default watchdog of 10 ms covers.
 ``reset_weights`` takes about 1.7 ms, most of it in the idles that let the
 link come up and the channels initialise again after its events, and
 ``top1_bus_reset`` about 1.3 ms, most of it the 1 ms for which
