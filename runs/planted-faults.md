@@ -206,3 +206,88 @@ every one was caught, among them rows 44 (`host_dispatch.v`), 45
 (`mxv_channel.v`), 46 (`uart_log.v`) and 49 (`desc_seq.v`) were still running
 and are not decided; a row that survives every case takes longest, so each
 may be a survivor.
+
+## Rows 43, 46 and 49 decided
+
+Each row ran through the check on a table of its own, holding the row and
+the two pin rows 4 and 14 with scope `ci`, because the check needs three
+active rows and one in the constraints. The tables were built from
+`tests/mutants.tsv` at 3ff8ccc and run side by side, each as
+
+```
+SIM_JOBS=3 python3 tools/mutate.py check --table <rows 4, 14 and the row> --scope ci --jobs 2
+```
+
+| Row | File | Outcome | Decided by |
+|---|---|---|---|
+| 43 | `mxv_channel.v` | equivalent | the reason below; no case failed on it |
+| 46 | `uart_log.v` | survived, then caught | `uart_log_burst` (new case) |
+| 49 | `desc_seq.v` | caught | `batch_cut_same_session` (15th case of the check) |
+| 52 | `mxv_channel.v` | caught | `smoke`, check at b9d6ef2 |
+
+Row 49 (`release_wait[1]` kept while the buffer is not full) is not
+equivalent. `buf_release` pulses only for a full buffer, so the mutated
+term is false in the one cycle that could set `release_wait[1]`, and the
+flag stays clear. NOTIFY is then pushed one cycle earlier, in the cycle in
+which `host_dispatch` queues `BUFFER_FREE`. The event FIFO shows it valid
+in the same cycle as `free_active` rises, and after a `RESULT` frame the
+round robin of `result_merge` reaches the event source (4) before the
+answer source (5), so NOTIFY leaves first. `several_tiles` run on the same
+mutant shows it:
+
+    ERROR record 10 (BUFFER_FREE) mismatch in word 1 at 1137685000: expected 88010002 received 85010001
+
+The same reading shows how narrow the order is in the RTL. If
+`host_dispatch` is sending one of its own answers (`BATCH_ACK`,
+`REG_DATA`, `READ_DATA`) when a release comes, `free_active` waits until
+that answer ends, and in the cycle after it `ans_valid` is low while a
+NOTIFY pushed meanwhile is valid, so NOTIFY would leave ahead of
+`BUFFER_FREE`. The card model keeps host frames away from a running list,
+so no case places an answer there, and this was not simulated.
+
+Row 46 (`record` loaded on `!request || !copied && !queue_empty`) reloads
+`record` from the queue head whenever the queue is not empty and `copied`
+is low, also while `request` is high. A record that waits in `record` while
+the previous line is sent (2.08 ms) is overwritten by a later record, so it
+is lost and the later one is sent twice. Only cases with `uart.mem` check
+the lines, and the only one, `regs_uart_log`, idles 2.5 ms after every
+record, so its queue never holds two. The check at 3ff8ccc passed the first
+14 cases (`smoke` to `batch_busy`) and was then stopped. The new case
+`uart_log_burst` (`model/cases_mutants21.py`) sends a malformed `REG_READ`,
+a `BATCH` for the full buffer 0 and a second malformed `REG_READ` back to
+back, so three records (`BAD_FRAME`, `BATCH_BUSY`, `BAD_FRAME`) meet in the
+queue. It passes on the RTL at 871b07f (14 passed, 0 failed, 8 ms of card
+time). Run with `tools/run_sim.py top uart_log_burst --sim verilator` in the
+check's copy of row 46, it fails:
+
+    ERROR uart at 5265389000: log line 2 is code 10 address 1ffffff channel 7 tile ffff dropped 0, expected code 12 address 1ffffff channel 7 tile ffff
+
+Row 43 (`credit_stall` reset to 1) is equivalent, and its status gives the
+reason. `credit_stall` holds the reset value only while the channel's
+`rst_sdram` is high. That reset comes only from `arst_sdram`, which also
+sets `engine_hold` in `clk_rst` asynchronously, or from the testbench's
+forced sdram reset, which forces `engine_hold` in the same step. The
+channel's `rst_engine` follows `arst_engine` at once, so
+`credit_stall_sync` is held in reset. At the first `clk_sdram` edge after
+`rst_sdram` falls, `credit_stall` is reloaded from `cycle_cat`.
+`engine_request_sync` leaves reset at that same edge still showing 1, so
+`engine_hold` can clear two edges later at the earliest, and
+`rst_engine` then takes three more `clk_engine` edges to fall. The reset
+value therefore never reaches a flop that is out of reset. On the mutant
+the check passed its first 32 cases when this was recorded, and the cases
+that reset the sdram domain were run directly on it first, every one
+passing: `reset_traffic_sdram`, `reset_traffic_oscillator`,
+`smoke_sdram_reset`, `smoke_board_reset`, `top1_traffic_sdram`,
+`reset_phase_00`, `reset_phase_06`, `reset_phase_09`,
+`train_sdram_outside_sdram_09` and `train_sdram_outside_lock_00`. Row 52
+(seed 2122, `frame_sent` built with `||`) was drawn for the unit
+`clocks_top` and committed before it ran:
+
+```
+python3 tools/mutate.py draw --seed 2122 --units clocks_top --per-unit 1 --scope full
+```
+
+Not done: row 46 was not taken through the check with `uart_log_burst`
+committed, because the case sorts after 100 others and a run that far took
+longer than the time given. Row 43's check had not passed every case when
+this was recorded.
