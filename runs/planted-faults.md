@@ -288,6 +288,6 @@ python3 tools/mutate.py draw --seed 2122 --units clocks_top --per-unit 1 --scope
 ```
 
 Not done: row 46 was not taken through the check with `uart_log_burst`
-committed, because the case sorts after 100 others and a run that far took
-longer than the time given. Row 43's check had not passed every case when
+committed, because the case sorts after 100 others, which is about two
+hours of serial runs on the shared machine. Row 43's check had not passed every case when
 this was recorded.
