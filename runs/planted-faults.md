@@ -273,13 +273,18 @@ channel's `rst_engine` follows `arst_engine` at once, so
 `engine_request_sync` leaves reset at that same edge still showing 1, so
 `engine_hold` can clear two edges later at the earliest, and
 `rst_engine` then takes three more `clk_engine` edges to fall. The reset
-value therefore never reaches a flop that is out of reset. On the mutant
-the check passed its first 32 cases when this was recorded, and the cases
-that reset the sdram domain were run directly on it first, every one
-passing: `reset_traffic_sdram`, `reset_traffic_oscillator`,
+value therefore never reaches a flop that is out of reset. The cases that
+reset the sdram domain were run directly on the mutant first, and every one
+passed: `reset_traffic_sdram`, `reset_traffic_oscillator`,
 `smoke_sdram_reset`, `smoke_board_reset`, `top1_traffic_sdram`,
 `reset_phase_00`, `reset_phase_06`, `reset_phase_09`,
-`train_sdram_outside_sdram_09` and `train_sdram_outside_lock_00`. Row 52
+`train_sdram_outside_sdram_09` and `train_sdram_outside_lock_00`. The check
+then passed its first 48 cases (`smoke` to `regs_running`) while the
+cases from the end of its order were run directly, and both were then
+stopped. In all, 96
+of the check's 145 cases and `uart_log_burst` passed on the mutant and none
+failed. The 49 cases from `regs_uart_log` to `train_sweep_late` in the
+check's order were not run on it. Row 52
 (seed 2122, `frame_sent` built with `||`) was drawn for the unit
 `clocks_top` and committed before it ran:
 
@@ -289,5 +294,5 @@ python3 tools/mutate.py draw --seed 2122 --units clocks_top --per-unit 1 --scope
 
 Not done: row 46 was not taken through the check with `uart_log_burst`
 committed, because the case sorts after 100 others, which is about two
-hours of serial runs on the shared machine. Row 43's check had not passed every case when
-this was recorded.
+hours of serial runs on the shared machine. Row 43 was not run on every
+case, as listed above.
