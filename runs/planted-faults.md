@@ -281,12 +281,11 @@ passed: `reset_traffic_sdram`, `reset_traffic_oscillator`,
 `train_sdram_outside_sdram_09` and `train_sdram_outside_lock_00`. The check
 then passed its first 48 cases (`smoke` to `regs_running`) while the
 cases from the end of its order were run directly, and both were then
-stopped. In all, 96
-of the check's 145 cases and `uart_log_burst` passed on the mutant and none
-failed. The 49 cases from `regs_uart_log` to `train_sweep_late` in the
-check's order were not run on it. Row 52
-(seed 2122, `frame_sent` built with `||`) was drawn for the unit
-`clocks_top` and committed before it ran:
+stopped. In all, 96 of the check's 145 cases and `uart_log_burst` passed
+on the mutant and none failed. The 49 cases from `regs_uart_log` to
+`train_sweep_late` in the check's order were not run on it. Row 52 (seed
+2122, `frame_sent` built with `||`) was drawn for the unit `clocks_top` and
+committed before it ran:
 
 ```
 python3 tools/mutate.py draw --seed 2122 --units clocks_top --per-unit 1 --scope full
