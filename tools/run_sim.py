@@ -484,8 +484,9 @@ CI_GENERATED = ["full_top1_65535"]
 RUN_GENERATED = ["release_last_use_narrow", "release_last_use_narrow_top1", "release_last_use_wide",
                  "release_last_use_wide_top1", "release_outside_mask", "release_outside_mask_top1"]
 
-# the error log case waits 2.5 ms for each of its six lines
-CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"], "boot_not_ready": ["+not_ready=1"]}
+# the error log cases run for 8 to 16 ms of card time
+CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"], "uart_log_burst": ["+watchdog_ns=20000000"],
+                 "boot_not_ready": ["+not_ready=1"]}
 
 # board figures of the training cases, which model/cases_training.py computed their expectations for
 CASE_PLUSARGS.update({
@@ -1059,7 +1060,7 @@ def run_negative(sim, timeout):
 
 # rough run times in seconds of the longest simulations of make test, so that they start first
 LONGEST = {
-    "regs_uart_log": 540, "fp_accum_gate": 340, "abort_sweep_link": 300, "boot_install": 200,
+    "regs_uart_log": 540, "fp_accum_gate": 340, "abort_sweep_link": 300, "uart_log_burst": 300, "boot_install": 200,
     "reset_traffic_oscillator": 170, "train_after_reset": 150, "boot_bad_magic": 150, "boot_flash_timeout": 140,
     "train_after_lock": 140, "top1_traffic_bus": 140, "top1_traffic_engine": 130, "top1_traffic_board_reset": 130,
     "top1_traffic_sdram": 130, "reset_traffic_sdram": 130, "sdram_ctrl_cases": 130, "reset_traffic_engine": 130,
