@@ -95,8 +95,6 @@ module sdram_train #(
     end
     /* verilator lint_on PROCASSINIT */
 
-    wire [19:0] common = pass_map0 & pass_map1 & pass_map2 & pass_map3;
-
     reg [3:0]  phase;
     reg [3:0]  resume;
     reg [4:0]  index;
@@ -105,6 +103,18 @@ module sdram_train #(
     reg [4:0]  best_start;
     reg [4:0]  best_length;
     reg [2:0]  verdict;
+
+    // the scan reads one fixed bit of a shifted copy of the common map, and SCAN and CHOOSE take two
+    // cycles, the first registering the compare or the centre, so that no path of this one-off search
+    // is long
+    localparam [4:0] FIRST = 5'd20 - POSITIONS[4:0];
+
+    reg [19:0]        common;
+    reg               staged;
+    reg               common_bit;
+    reg               longer;
+    reg               narrow;
+    reg signed [7:0]  centre_offset;
 
     wire [4:0]        centre       = best_start + ((best_length - 5'd1) >> 1);
     wire signed [7:0] index_offset = OFFSET_LOW + $signed({3'd0, index});
@@ -127,6 +137,7 @@ module sdram_train #(
             best_start     <= 5'd0;
             best_length    <= 5'd0;
             verdict        <= NOT_TRAINED;
+            staged         <= 1'b0;
         end else begin
             case (phase)
                 // a request left by an earlier reset is finished first
@@ -173,6 +184,7 @@ module sdram_train #(
                     pass_map1[index] <= step_pass_q[1];
                     pass_map2[index] <= step_pass_q[2];
                     pass_map3[index] <= step_pass_q[3];
+                    common           <= {&step_pass_q, common[19:1]};
                     if (index == LAST) begin
                         index       <= 5'd0;
                         length      <= 5'd0;
@@ -186,37 +198,50 @@ module sdram_train #(
                 end
 
                 // widest run of the common map, the earlier one on a tie
-                SCAN: begin
-                    if (common[index]) begin
-                        length <= length + 5'd1;
-                        if (length == 5'd0)
-                            start <= index;
-                        if (length + 5'd1 > best_length) begin
-                            best_length <= length + 5'd1;
-                            best_start  <= (length == 5'd0) ? index : start;
+                SCAN:
+                    if (!staged) begin
+                        common_bit <= common[FIRST];
+                        longer     <= length >= best_length;
+                        common     <= common >> 1;
+                        staged     <= 1'b1;
+                    end else begin
+                        if (common_bit) begin
+                            length <= length + 5'd1;
+                            if (length == 5'd0)
+                                start <= index;
+                            if (longer) begin
+                                best_length <= length + 5'd1;
+                                best_start  <= (length == 5'd0) ? index : start;
+                            end
+                        end else begin
+                            length <= 5'd0;
                         end
-                    end else begin
-                        length <= 5'd0;
+                        if (index == LAST)
+                            phase <= CHOOSE;
+                        else
+                            index <= index + 5'd1;
+                        staged <= 1'b0;
                     end
-                    if (index == LAST)
-                        phase <= CHOOSE;
-                    else
-                        index <= index + 5'd1;
-                end
 
-                CHOOSE: begin
-                    run <= best_length;
-                    if (best_length < MIN_RUN) begin
-                        verdict        <= NO_WINDOW;
-                        request_offset <= 8'd0;
-                        resume         <= FINISH;
+                CHOOSE:
+                    if (!staged) begin
+                        centre_offset <= OFFSET_LOW + $signed({3'd0, centre});
+                        narrow        <= best_length < MIN_RUN;
+                        staged        <= 1'b1;
                     end else begin
-                        request_offset <= OFFSET_LOW + $signed({3'd0, centre});
-                        step           <= STEP_INIT;
-                        resume         <= REINIT;
+                        run <= best_length;
+                        if (narrow) begin
+                            verdict        <= NO_WINDOW;
+                            request_offset <= 8'd0;
+                            resume         <= FINISH;
+                        end else begin
+                            request_offset <= centre_offset;
+                            step           <= STEP_INIT;
+                            resume         <= REINIT;
+                        end
+                        phase  <= MOVE;
+                        staged <= 1'b0;
                     end
-                    phase <= MOVE;
-                end
 
                 // the whole initialisation again at the chosen phase, then the final check
                 REINIT: begin
