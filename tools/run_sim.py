@@ -74,6 +74,10 @@ UNITS = {
         "sources": ["tb/unit/tb_sdram_ctrl.v"],
         "includes": ["tb/unit"],
     },
+    "sdram_train": {
+        "top": "tb_sdram_train",
+        "sources": ["tb/unit/tb_sdram_train.v"],
+    },
     "sdram_ctrl_cases": {
         "top": "tb_sdram_ctrl_cases",
         "sources": ["tb/unit/tb_sdram_ctrl_cases.v"],
@@ -114,6 +118,7 @@ NEGATIVE = [
     ("unit", "sdram_ctrl", ["+sdram_board_ns=0"], r"stream word differs"),
     ("unit", "spi_flash_model", ["+negative"], r"read byte differs"),
     ("unit", "boot_ctrl_update", ["+negative"], r"decision differs"),
+    ("unit", "sdram_train", ["+tie_later"], r"trial \d+: committed offset"),
     ("unit", "sdram_ctrl_cases", ["+plant_expect"], r"planted expectations: (\d+) checks, \1 failed"),
     ("unit", "sdram_ctrl_cases", ["+plant_request_reset"], r"request offset or commit changed under a request"),
     ("top", "smoke", ["+corrupt_expect=3"], r"mismatch in word"),
