@@ -120,7 +120,7 @@ module mxv_channel #(
     wire        sfifo_empty;
     wire        unused_sfifo_full;
 
-    async_fifo_bram #(.WIDTH(64), .DEPTH_LOG2(9)) stream_fifo (
+    async_fifo_bram #(.WIDTH(64), .DEPTH_LOG2(9), .LATE_FREE(1)) stream_fifo (
         .arst    (fifo_arst),
         .wr_clk  (clk_sdram),
         .wr_en   (sfifo_wr),

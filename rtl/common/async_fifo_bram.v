@@ -1,6 +1,7 @@
 module async_fifo_bram #(
     parameter WIDTH = 64,
-    parameter DEPTH_LOG2 = 9
+    parameter DEPTH_LOG2 = 9,
+    parameter LATE_FREE = 0
 ) (
     input  wire             arst,
 
@@ -29,7 +30,7 @@ module async_fifo_bram #(
     // write side, the full flag registered because the write enable reaches the block ram through its byte enables
     wire wr_accept;
 
-    fifo_write_pointer #(.DEPTH_LOG2(DEPTH_LOG2), .REGISTERED_FULL(1)) write_pointer (
+    fifo_write_pointer #(.DEPTH_LOG2(DEPTH_LOG2), .REGISTERED_FULL(1), .LATE_FREE(LATE_FREE)) write_pointer (
         .arst(arst), .wr_clk(wr_clk), .wr_en(wr_en), .wr_accept(wr_accept), .wr_full(wr_full), .wr_free(wr_free),
         .wr_bin(wr_bin), .wr_gray(wr_gray), .rd_alive(rd_alive), .rd_gray(rd_gray));
 

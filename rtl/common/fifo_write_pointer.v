@@ -1,6 +1,7 @@
 module fifo_write_pointer #(
     parameter DEPTH_LOG2 = 4,
-    parameter REGISTERED_FULL = 0
+    parameter REGISTERED_FULL = 0,
+    parameter LATE_FREE = 0
 ) (
     input  wire                arst,
     input  wire                wr_clk,
@@ -47,15 +48,17 @@ module fifo_write_pointer #(
 
     generate
         if (REGISTERED_FULL) begin : registered
-            // flag from the next pointers
-            reg                 full_q;
-            wire [DEPTH_LOG2:0] wr_bin_next = wr_accept ? wr_bin_step : wr_bin;
+            // flag from the next pointers, both outcomes compared before the write is known. keep stops
+            // synthesis from sharing one compare behind a pointer mux, which puts the accept in front
+            reg  full_q;
+            (* keep *) wire full_after_write = ((wr_bin_step ^ rd_bin_sync_next) == DEPTH);
+            (* keep *) wire full_after_hold  = ((wr_bin ^ rd_bin_sync_next) == DEPTH);
 
             always @(posedge wr_clk or posedge arst)
                 if (arst)
                     full_q <= 1'b0;
                 else
-                    full_q <= ((wr_bin_next ^ rd_bin_sync_next) == DEPTH);
+                    full_q <= wr_accept ? full_after_write : full_after_hold;
 
             assign pointers_full = full_q;
         end else begin : direct
@@ -64,10 +67,12 @@ module fifo_write_pointer #(
         end
     endgenerate
 
-    // both free counts are formed before the write is known, to keep the carry chains off the write enable
-    wire [DEPTH_LOG2:0] wr_used      = wr_bin - rd_bin_sync;
-    wire [DEPTH_LOG2:0] wr_free_now  = DEPTH - wr_used;
-    wire [DEPTH_LOG2:0] wr_free_less = DEPTH - 1 - wr_used;
+    // both free counts are formed before the write is known, to keep the carry chains off the write enable.
+    // with LATE_FREE the count leaves the write out and shows it one edge later, and the writer must hold
+    // credit for that edge
+    (* keep *) wire [DEPTH_LOG2:0] wr_free_now  = DEPTH - (wr_bin - rd_bin_sync);
+    (* keep *) wire [DEPTH_LOG2:0] wr_free_less = DEPTH - 1 - (wr_bin - rd_bin_sync);
+    wire                           count_write  = wr_accept && !LATE_FREE;
 
     always @(posedge wr_clk or posedge arst)
         if (arst) begin
@@ -79,7 +84,7 @@ module fifo_write_pointer #(
                 wr_bin  <= wr_bin_step;
                 wr_gray <= wr_bin_step ^ (wr_bin_step >> 1);
             end
-            wr_free <= wr_blocked ? {(DEPTH_LOG2 + 1){1'b0}} : wr_accept ? wr_free_less : wr_free_now;
+            wr_free <= wr_blocked ? {(DEPTH_LOG2 + 1){1'b0}} : count_write ? wr_free_less : wr_free_now;
         end
 
 endmodule

@@ -360,6 +360,7 @@ module sdram_ctrl #(
     reg       stream_active_q;
     reg       aux_active_q;
     reg       stream_credit_q;
+    reg       stream_unseen;
     reg       aux_credit_q;
     reg       stream_at_last_q;
     reg       aux_at_last_q;
@@ -384,7 +385,7 @@ module sdram_ctrl #(
 
             stream_active_q  <= stream_active;
             aux_active_q     <= aux_active;
-            stream_credit_q  <= (sfifo_free_q >= {5'd0, stream_reserved} + 10'd8);
+            stream_credit_q  <= (sfifo_free_q >= {5'd0, stream_reserved} + (stream_unseen ? 10'd9 : 10'd8));
             aux_credit_q     <= ({1'b0, aret_free_q} >= {1'b0, aux_reserved} + 7'd16) || aux_training;
             stream_at_last_q <= (stream_burst == stream_last);
             aux_at_last_q    <= (aux_addr[24:3] == aux_last);
@@ -715,6 +716,7 @@ module sdram_ctrl #(
     reg        aux_slot;
     reg        train_word;
     reg        stream_release;
+    reg        stream_written;
     reg        aux_release;
     wire       rcv_keep = (rcv_word >= rcv_first) && (rcv_word <= rcv_last);
 
@@ -744,7 +746,8 @@ module sdram_ctrl #(
         aret_data  <= {rcv_kind == KIND_DESC, phy_dq_in};
     end
 
-    // credit comes back one edge after the fifo takes the word, when the registered free count has seen it
+    // credit comes back one edge after the fifo takes the word. the stream fifo's free count shows the word
+    // an edge after that, so stream_unseen holds one entry of credit back for that edge
     always @(posedge clk)
         if (rst) begin
             stream_write   <= 1'b0;
@@ -753,6 +756,8 @@ module sdram_ctrl #(
             aux_slot       <= 1'b0;
             train_word     <= 1'b0;
             stream_release <= 1'b0;
+            stream_written <= 1'b0;
+            stream_unseen  <= 1'b0;
             aux_release    <= 1'b0;
         end else begin
             stream_slot    <= rcv_active && rcv_kind == KIND_STREAM && rcv_word[0];
@@ -761,6 +766,8 @@ module sdram_ctrl #(
             aux_write_back <= rcv_active && (rcv_kind == KIND_HOST || rcv_kind == KIND_DESC) && rcv_keep;
             train_word     <= rcv_active && rcv_kind == KIND_TRAIN && rcv_keep;
             stream_release <= stream_slot;
+            stream_written <= sfifo_wr;
+            stream_unseen  <= stream_written;
             aux_release    <= aux_slot;
         end
 

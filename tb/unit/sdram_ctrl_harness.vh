@@ -116,12 +116,37 @@
     wire [56:0] scmd_data = scmd_queue[scmd_head];
     wire        scmd_rd;
 
-    // stream fifo, its level kept by the testbench
+    // stream fifo, its level kept by the testbench. sfifo_free leaves out the write of its own edge, as
+    // the channel's stream fifo does, and sfifo_free_same_edge counts it
     wire        sfifo_wr;
     wire [63:0] sfifo_data;
     reg  [9:0]  sfifo_free = STREAM_ENTRIES;
+    reg  [9:0]  sfifo_free_same_edge = STREAM_ENTRIES;
     integer     sfifo_count = 0;
     integer     drain_percent = 100;
+
+    // the stream credit must be exactly that of the rule on a free count that shows a write in its own
+    // edge, so the late count changes no command. +plant_unseen drops the held entry to show the check failing
+    reg [9:0] same_edge_free = 10'd0;
+    reg     same_edge_credit = 1'b0;
+    integer credit_mismatches = 0;
+
+    always @(posedge clk) begin
+        same_edge_free   <= rst ? 10'd0 : sfifo_free_same_edge;
+        same_edge_credit <= rst ? 1'b0 : same_edge_free >= {5'd0, controller.stream_reserved} + 10'd8;
+    end
+
+    always @(negedge clk)
+        if (!rst && controller.stream_credit_q !== same_edge_credit) begin
+            credit_mismatches = credit_mismatches + 1;
+            if (credit_mismatches <= 5)
+                $display("ERROR %0t: stream credit %b differs from the same-edge rule", $time,
+                         controller.stream_credit_q);
+        end
+
+    initial
+        if ($test$plusargs("plant_unseen"))
+            force controller.stream_unseen = 1'b0;
 
     // aux command and return fifos
     reg  [63:0] acmd_queue [0:255];

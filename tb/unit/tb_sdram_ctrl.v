@@ -26,7 +26,7 @@ module tb_sdram_ctrl;
 
     task begin_test;
         begin
-            errors_at_start = errors + sdram.violations;
+            errors_at_start = errors + sdram.violations + credit_mismatches;
             test_errors_at_start = errors;
             for (k = 0; k < 9; k = k + 1)
                 category_start[k] = category_count[k];
@@ -43,7 +43,7 @@ module tb_sdram_ctrl;
     endtask
 
     task end_test(input [8*72-1:0] name);
-        if (errors + sdram.violations == errors_at_start) begin
+        if (errors + sdram.violations + credit_mismatches == errors_at_start) begin
             show_categories;
             passed = passed + 1;
             $display("PASS %0s", name);
@@ -51,7 +51,7 @@ module tb_sdram_ctrl;
             show_categories;
             failed = failed + 1;
             $display("FAIL %0s (%0d errors, %0d model violations so far)", name,
-                     errors + sdram.violations - errors_at_start, sdram.violations);
+                     errors + sdram.violations + credit_mismatches - errors_at_start, sdram.violations);
         end
     endtask
 
@@ -115,7 +115,8 @@ module tb_sdram_ctrl;
         end
         if (sfifo_count > 0 && (($random & 32'h7FFF_FFFF) % 100) < drain_percent)
             sfifo_count = sfifo_count - 1;
-        sfifo_free <= STREAM_ENTRIES - sfifo_count;
+        sfifo_free <= STREAM_ENTRIES - sfifo_count + (sfifo_wr ? 1 : 0);
+        sfifo_free_same_edge <= STREAM_ENTRIES - sfifo_count;
 
         if (aret_wr) begin
             if (aret_count >= RETURN_WORDS)

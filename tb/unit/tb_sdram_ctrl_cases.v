@@ -34,17 +34,17 @@ module tb_sdram_ctrl_cases;
     endtask
 
     task begin_test;
-        errors_at_start = errors + sdram.violations;
+        errors_at_start = errors + sdram.violations + credit_mismatches;
     endtask
 
     task end_test(input [8*80-1:0] name);
-        if (errors + sdram.violations == errors_at_start) begin
+        if (errors + sdram.violations + credit_mismatches == errors_at_start) begin
             passed = passed + 1;
             $display("PASS %0s", name);
         end else begin
             failed = failed + 1;
             $display("FAIL %0s (%0d errors and model violations)", name,
-                     errors + sdram.violations - errors_at_start);
+                     errors + sdram.violations + credit_mismatches - errors_at_start);
         end
     endtask
 
@@ -153,7 +153,8 @@ module tb_sdram_ctrl_cases;
         end
         if (sfifo_count > 0 && (($random & 32'h7FFF_FFFF) % 100) < drain_percent)
             sfifo_count = sfifo_count - 1;
-        sfifo_free <= peer_reset ? 10'd0 : STREAM_ENTRIES - sfifo_count;
+        sfifo_free <= peer_reset ? 10'd0 : STREAM_ENTRIES - sfifo_count + ((sfifo_wr && !peer_reset) ? 1 : 0);
+        sfifo_free_same_edge <= peer_reset ? 10'd0 : STREAM_ENTRIES - sfifo_count;
 
         if (aret_wr && !peer_reset) begin
             if (aret_count >= RETURN_WORDS)
