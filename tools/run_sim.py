@@ -121,6 +121,8 @@ NEGATIVE = [
     ("unit", "sdram_train", ["+tie_later"], r"trial \d+: committed offset"),
     ("unit", "sdram_ctrl_cases", ["+plant_expect"], r"planted expectations: (\d+) checks, \1 failed"),
     ("unit", "sdram_ctrl_cases", ["+plant_request_reset"], r"request offset or commit changed under a request"),
+    ("unit", "sdram_ctrl_cases", ["+plant_unseen"], r"stream credit 1 differs from the same-edge rule"),
+    ("unit", "sdram_ctrl_cases", ["+plant_credit"], r"stream FIFO overflows: [1-9]"),
     ("top", "smoke", ["+corrupt_expect=3"], r"mismatch in word"),
     ("top", "reset_traffic", ["+negative_reset=2", "+watchdog_ns=1500000"],
      r"register acknowledge while the bus domain was in reset"),

@@ -144,9 +144,13 @@
                          controller.stream_credit_q);
         end
 
-    initial
+    // +plant_credit grants stream credit always, to show the overflow checks failing
+    initial begin
         if ($test$plusargs("plant_unseen"))
             force controller.stream_unseen = 1'b0;
+        if ($test$plusargs("plant_credit"))
+            force controller.stream_credit_q = 1'b1;
+    end
 
     // aux command and return fifos
     reg  [63:0] acmd_queue [0:255];
