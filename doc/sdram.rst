@@ -455,16 +455,20 @@ Credit rule
 
 The controller counts the entries it has reserved, 4 per READ issued, and
 releases one per pair slot in the edge after the one in which the FIFO takes
-the pair (or would take it, for a discarded pair). ``sfifo_free`` reflects a
-write in the same edge, and its registered copy one edge later, which is
-when the reservation is released. A stream READ is planned only if the
-snapshot found the registered ``sfifo_free`` at least the reserved count
-plus 8. No command is issued between the snapshot and the issue cycle, so
-the reservation it saw is exact and the extra burst is a margin only. A
-read by the engine reaches ``sfifo_free`` only after the pointer
-synchronizer, so the rule is conservative and the FIFO never overflows. Aux
-reads reserve 8 words each and need ``aret_free`` of at least the reserved
-count plus 16.
+the pair (or would take it, for a discarded pair). ``sfifo_free`` is formed
+from the registered write pointer, so it shows a write one edge after the
+FIFO takes it, and its registered copy two edges after. For the one cycle
+in which a pair is released but not yet counted, ``stream_unseen`` holds one
+more entry back. A stream READ is planned only if the snapshot found the
+registered ``sfifo_free`` at least the reserved count plus 8, plus 1 while
+``stream_unseen`` is set. This is, in every cycle, the rule on a free count
+that shows a write in its own edge, so the commands are those of that rule,
+and the write accept reaches no carry chain. No command is issued between
+the snapshot and the issue cycle, so the reservation it saw is exact and the
+extra burst is a margin only. A read by the engine reaches ``sfifo_free``
+only after the pointer synchronizer, so the rule is conservative and the
+FIFO never overflows. Aux reads reserve 8 words each and need ``aret_free``
+of at least the reserved count plus 16.
 
 Bank interleave
 ~~~~~~~~~~~~~~~
@@ -839,7 +843,10 @@ Training results
 
 ``tb_sdram_ctrl_cases`` runs one controller with ``sdram_train``, every
 channel input taken from that controller, and a phase controller stand-in
-that moves the capture clock one step every 16 cycles. Run in Icarus:
+that moves the capture clock one step every 16 cycles. ``tb_sdram_train``
+runs the coordinator alone on 3,000 sets of four pass maps and compares the
+state, the run and the committed offset with the rule of step 4. Run in
+Icarus:
 
 ==================================================  =====  ========  ====  =======
 Case                                                State  Map       Run   Offset
@@ -1017,8 +1024,10 @@ Findings and decisions
   reinit that lands inside tRFC does not send a command within tRFC (planted
   fault: command within tRFC).
 * Credit is released one edge after the FIFO takes the word, because the
-  registered free count sees the write one edge late. The credit check also
-  keeps a margin of one burst, which the spacing no longer needs. Either of
+  registered free count sees the write one edge late. The model keeps that
+  same-edge count. The RTL's stream FIFO counts the write one edge later
+  still, and ``stream_unseen`` makes its credit equal to the model's in every
+  cycle. The credit check also keeps a margin of one burst, which the spacing no longer needs. Either of
   the two covers the late free count on its own, so a planted fault in only
   one of them is not caught. With both removed the credit no longer covers
   the bursts in flight.

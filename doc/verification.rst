@@ -881,6 +881,7 @@ unit ehxplll                   PLL frequencies, phase, lock                     
 unit sdram_ctrl                init, stream, loads, refresh, abort, reinit,         SDRAM budget, review 3, 7  passes (CI)
                                categories
 unit sdram_ctrl_cases          the directed cases of the SDRAM chapter              SDRAM chapter, review 19   passes (CI)
+unit sdram_train               widest run, tie and centre rule on 3,000 pass maps   SDRAM training             passes in Icarus, not yet in a CI run
 unit spi_flash_model           flash model commands, page wrap, protection,         fallback image             passes (CI)
                                planted faults
 unit boot_ctrl_update          same-cycle boot races in the update image            boot races                 passes (CI)
