@@ -26,7 +26,7 @@ module fifo_read_pointer #(
     wire [DEPTH_LOG2:0] wr_bin_sync;
 
     gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) wr_pointer_sync (
-        .clk(rd_clk), .arst(arst), .rst(rd_rst), .gray(wr_gray), .bin_next(), .bin(wr_bin_sync));
+        .clk(rd_clk), .arst(arst), .rst(rd_rst), .gray(wr_gray), .gray_sync(), .bin_next(), .bin(wr_bin_sync));
 
     assign rd_has_data = !rd_rst && (wr_bin_sync != rd_bin);
     assign rd_avail    = wr_bin_sync - rd_bin;

@@ -33,11 +33,13 @@ module fifo_write_pointer #(
     wire wr_blocked = wr_rst || !rd_alive_sync[1];
 
     // read pointer
+    wire [DEPTH_LOG2:0] rd_gray_sync;
     wire [DEPTH_LOG2:0] rd_bin_sync;
     wire [DEPTH_LOG2:0] rd_bin_sync_next;
 
     gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (
-        .clk(wr_clk), .arst(arst), .rst(wr_rst), .gray(rd_gray), .bin_next(rd_bin_sync_next), .bin(rd_bin_sync));
+        .clk(wr_clk), .arst(arst), .rst(wr_rst), .gray(rd_gray), .gray_sync(rd_gray_sync),
+        .bin_next(rd_bin_sync_next), .bin(rd_bin_sync));
 
     // full flag
     wire                pointers_full;
@@ -48,17 +50,28 @@ module fifo_write_pointer #(
 
     generate
         if (REGISTERED_FULL) begin : registered
-            // flag from the next pointers, both outcomes compared before the write is known. keep stops
-            // synthesis from sharing one compare behind a pointer mux, which puts the accept in front
-            reg  full_q;
-            (* keep *) wire full_after_write = ((wr_bin_step ^ rd_bin_sync_next) == DEPTH);
-            (* keep *) wire full_after_hold  = ((wr_bin ^ rd_bin_sync_next) == DEPTH);
+            // flag from the next pointers, both outcomes compared before the write is known. the compares
+            // are made on gray codes, where full is the synchronized read pointer with its two top bits
+            // inverted, so that the decode of that pointer stays out of them. keep stops synthesis from
+            // sharing one compare behind a pointer mux, which puts the accept in front
+            localparam [DEPTH_LOG2:0] WRAP = DEPTH | (DEPTH >> 1);
+
+            reg                 full_q;
+            reg [DEPTH_LOG2:0]  wr_gray_step;
+            wire [DEPTH_LOG2:0] wr_bin_skip = wr_bin + {{(DEPTH_LOG2 - 1){1'b0}}, 2'd2};
+
+            (* keep *) wire full_after_write = (wr_gray_step == (rd_gray_sync ^ WRAP));
+            (* keep *) wire full_after_hold  = (wr_gray == (rd_gray_sync ^ WRAP));
 
             always @(posedge wr_clk or posedge arst)
-                if (arst)
-                    full_q <= 1'b0;
-                else
+                if (arst) begin
+                    full_q       <= 1'b0;
+                    wr_gray_step <= 1;
+                end else begin
                     full_q <= wr_accept ? full_after_write : full_after_hold;
+                    if (wr_accept)
+                        wr_gray_step <= wr_bin_skip ^ (wr_bin_skip >> 1);
+                end
 
             assign pointers_full = full_q;
         end else begin : direct

@@ -5,11 +5,10 @@ module gray_sync #(
     input  wire             arst,
     input  wire             rst,
     input  wire [WIDTH-1:0] gray,
+    output wire [WIDTH-1:0] gray_sync,
     output wire [WIDTH-1:0] bin_next,
     output reg  [WIDTH-1:0] bin
 );
-
-    wire [WIDTH-1:0] gray_sync;
 
     sync_bits #(.WIDTH(WIDTH)) pointer_sync (.clk(clk), .rst(rst), .in(gray), .out(gray_sync));
 
