@@ -1,0 +1,133 @@
+# SDRAM clock margin
+
+Two clk_sdram paths were short of margin at 3ff8ccc. The update image met
+125 MHz by 0.16 MHz, limited by the SDRAM training coordinator, and the
+channel's SDRAM side out of context reached 148.50, 160.82 and 156.99 MHz on
+seeds 1 to 3 against its 167 MHz target. Every run below used yosys 0.69 and
+nextpnr-ecp5 0.11.1 on a machine loaded far above its 15 cores by other
+simulations, so wall times are not figures of the flow.
+
+## Training coordinator
+
+The update image's worst path (7.99 ns, seed 1, `runs/release-2.1.md`) ran
+in `sdram_train` from the sweep index through the 20:1 select of the common
+pass map and the compare `length + 1 > best_length` into the enable of the
+widest run. The scan runs once at power-up and needs no speed.
+
+The sweep now shifts the AND of the four pass bits of each offset into a
+register of its own, and the scan reads one fixed bit of that register
+while shifting it. SCAN takes two cycles per offset, the first registering
+the bit and the compare (`length >= best_length`, the same test), and CHOOSE
+takes two, the first registering the centre offset and the narrow-window
+test. A training is 21 `clk_sdram` cycles longer (168 ns in about 0.15 ms).
+The phase encodings are unchanged, so the testbench hooks that read them
+still work.
+
+The new unit testbench `tb_sdram_train` drives the coordinator alone with
+3,000 sets of four pass maps (fixed edge cases, random maps, and shared runs
+with per-channel losses, giving 906 ties for the widest run and 990 maps
+without a window) and compares the end state, the run and the committed
+offset with the rule: widest run, the earlier on a tie, centre at start +
+(length - 1) / 2. The coordinator of 3ff8ccc and the new one both pass all
+12,001 checks, and a reference that takes the later run on a tie fails
+(negative entry in `tools/run_sim.py`).
+
+| Run at 5bfc6ac | Result |
+|---|---|
+| `unit sdram_ctrl_cases` (Icarus) | 73 passed, with its checks of the trained offsets |
+| `top train_nominal`, `smoke`, `train_sdram_outside`, `train_sdram_no_window`, `train_sdram_final_check`, `train_sdram_outside_built` (Verilator) | 29, 16, 23, 19, 18, 11 passed |
+| the seven `train_sdram_outside_*` sweep reset variants (Verilator) | 23 passed each |
+
+## Stream FIFO write side
+
+Seed 1 of the channel at 3ff8ccc (rerun here, 148.50 MHz as recorded)
+reports this path:
+
+```
+clk-to-q  0.40  0.40 Source channel.controller.stream_write_TRELLIS_FF_Q.Q
+logic     0.18  1.43 Source channel.controller.stream_write_LUT4_C.F
+logic     0.18  2.45 Source channel.stream_fifo.write_pointer.wr_accept_LUT4_Z.F
+logic     0.18  3.18 Source channel.stream_fifo.write_pointer.registered.wr_bin_next_LUT4_Z.F
+  ... four more LUTs ...
+setup     0.00  6.73 Source channel.controller.stream_write_LUT4_C_B_TRELLIS_FF_Q.DI
+1.84 ns logic, 4.90 ns routing
+```
+
+The end point carries a name that yosys derived from the controller's
+`stream_write` LUT, but it is the FIFO's registered full flag (`full_q`),
+which feeds that LUT's B input. The full flag was loaded from
+`(wr_bin_next ^ rd_bin_sync_next) == DEPTH`, so the write accept selected
+the next pointer and the 10-bit compare followed it. The free count had the
+same shape with a one-LUT select.
+
+First attempt (6d67427):
+
+* The full flag compares both outcomes before the write is known (the
+  pointer as it is and one step on), and the accept only selects between
+  the two results. Both compares are `keep` nets so that synthesis cannot
+  share one compare behind a pointer select.
+* The stream FIFO's free count (`LATE_FREE`) is formed from the registered
+  pointers alone, so it shows a write one edge later, and the accept
+  reaches no carry chain. The controller keeps one more entry of credit for
+  the one cycle in which a released pair is not yet counted
+  (`stream_unseen`, set two edges after `sfifo_wr`). Its credit then equals,
+  in every cycle, that of the old rule on a free count that shows a write in
+  its own edge, so no command on the pins moves.
+
+The controller testbenches now model the late count, and a check in the
+shared harness compares `stream_credit_q` in every cycle with the credit of
+the old rule computed beside it. Forcing `stream_unseen` low makes that
+check fail (`+plant_unseen`), and granting credit always makes the overflow
+check fail with 3,584 overflows (`+plant_credit`). Both are negative entries.
+With `stream_unseen` forced low the stream still stops with 4 entries free,
+because the one-burst margin of the credit rule covers the late count alone,
+so the overflow check by itself could not show the fault.
+
+The first attempt met 167 MHz on seeds 1 and 3 and lost 3 MHz on seed 2.
+Seed 1's new worst path ran from the synchronized read pointer through its
+Gray decode into the compare, eight LUTs (5.85 ns). Seeds 2 and 3 are now
+limited by the controller's aux take, which is outside the stream path:
+
+```
+seed 1  5.85 ns  rd_pointer_sync stable -> rd_bin_sync_next[9] -> full_after_hold (8 LUTs) -> full_q
+seed 2  6.34 ns  plan_aux_done_q -> aux_free -> host_take / train_take -> aux_addr, 7 LUTs, 4.69 ns routing
+seed 3  5.70 ns  reinit_q -> aux_free -> host_take -> aux_data enable, 5 LUTs, 4.41 ns routing
+```
+
+Second attempt (39ad865): the full flag is compared on Gray codes. Full is
+the write Gray code equal to the synchronized read Gray code with its two
+top bits inverted, so the decode leaves the compare. The Gray code of the
+next write pointer is kept in a register (`wr_gray_step`) beside `wr_gray`.
+`async_fifo` and `async_fifo_bram` pass their unit testbenches (11 each),
+which fill the FIFO to its exact capacity and check the full flag.
+
+| Seed | 3ff8ccc (MHz) | First attempt, 6d67427 (MHz) | Second attempt, 39ad865 (MHz) |
+|---|---|---|---|
+| 1 | 148.50 | 171.03 | not finished |
+| 2 | 160.82 | 157.70 | not finished |
+| 3 | 156.99 | 175.38 | not run |
+
+clk_engine, same runs: 132.59 at 3ff8ccc on seed 1, and 140.10, 137.76 and
+139.22 MHz with the first attempt. The wrapper's cell counts changed from
+8,131 LUT4, 1,184 CCU2C and 10,508 FF to 8,111, 1,193 and 10,509. The
+figures of seeds 2 and 3 at 3ff8ccc are those of `runs/ooc-units.md`
+(abd303f); the channel's sources and wrappers are the same at 3ff8ccc, and
+seed 1 rerun here gave exactly its recorded 148.50 MHz, so those two seeds
+were stopped to free their cores. nextpnr printed no hold analysis.
+
+## Update image
+
+`make update` on 5bfc6ac, seed 1: not finished when this record was
+written. The golden image's seed 1 was synthesized but not placed and
+routed, to keep within three nextpnr processes.
+
+## Not run
+
+* The whole image with the stream FIFO changes (6d67427 and later) was not
+  placed and routed, and `make pnr-seeds` was not run.
+* `tb_async_fifo` runs the FIFOs with the same-edge free count only, so the
+  late count is checked through the controller testbenches' model and the
+  top-level cases, not against the FIFO alone.
+* The Murphi model of the SDRAM pipeline keeps the same-edge free count and
+  was not rerun; the credit check of the controller testbenches ties the two.
+* Seed 4 was not run for any OOC attempt.
