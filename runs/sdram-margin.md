@@ -38,6 +38,13 @@ offset with the rule: widest run, the earlier on a tie, centre at start +
 | `top train_nominal`, `smoke`, `train_sdram_outside`, `train_sdram_no_window`, `train_sdram_final_check`, `train_sdram_outside_built` (Verilator) | 29, 16, 23, 19, 18, 11 passed |
 | the seven `train_sdram_outside_*` sweep reset variants (Verilator) | 23 passed each |
 
+At 39ad865, the last commit of the RTL, `python3 tools/run_sim.py unit all
+--sim icarus` passed all 16 units, and `smoke`, `train_nominal`,
+`train_sdram_outside` and `train_sdram_no_window` passed in Verilator (16,
+29, 23 and 19 checks). At 884fad5 (the first attempt) `k32`, `k8192`,
+`several_tiles`, `reset_traffic`, `abort_sweep_crc`,
+`readback_backpressure`, `top1_stream` and `crc_restart` passed as well.
+
 ## Stream FIFO write side
 
 Seed 1 of the channel at 3ff8ccc (rerun here, 148.50 MHz as recorded)
@@ -103,13 +110,32 @@ which fill the FIFO to its exact capacity and check the full flag.
 
 | Seed | 3ff8ccc (MHz) | First attempt, 6d67427 (MHz) | Second attempt, 39ad865 (MHz) |
 |---|---|---|---|
-| 1 | 148.50 | 171.03 | not finished |
-| 2 | 160.82 | 157.70 | not finished |
-| 3 | 156.99 | 175.38 | not run |
+| 1 | 148.50 | 171.03 | 189.50 |
+| 2 | 160.82 | 157.70 | 166.28 |
+| 3 | 156.99 | 175.38 | not finished |
 
-clk_engine, same runs: 132.59 at 3ff8ccc on seed 1, and 140.10, 137.76 and
-139.22 MHz with the first attempt. The wrapper's cell counts changed from
-8,131 LUT4, 1,184 CCU2C and 10,508 FF to 8,111, 1,193 and 10,509. The
+The second attempt missed on seed 2 by 0.72 MHz. Its worst path on both
+finished seeds is now the aux take, with no stream FIFO path among the
+worst:
+
+```
+seed 1  5.28 ns  running -> aux_free -> host_take -> train_take -> aux_addr[18], 7 LUTs, 3.80 ns routing
+seed 2  6.01 ns  running -> aux_free -> host_take -> train_take -> aux_addr, 8 LUTs, 4.53 ns routing
+```
+
+`aux_free` (the controller running, no reinitialise, and the aux requester
+idle or retiring in this cycle) gates the host take, the host take gates
+the training take, and the two takes and the burst increment select the
+25-bit address and the 32-bit data. That selection was widened by the
+training steps of release 2.1 and was not changed here, so the channel's
+SDRAM side is still open against 167 MHz.
+
+clk_engine, same runs: 132.59 at 3ff8ccc on seed 1, 140.10, 137.76 and
+139.22 MHz with the first attempt, and 126.10 and 129.85 MHz on seeds 1 and
+2 with the second, whose engine side did not change (its worst engine path
+is the engine reset into the accumulator's flush). The wrapper's cell counts
+were 8,131 LUT4, 1,184 CCU2C and 10,508 FF at 3ff8ccc, 8,111, 1,193 and
+10,509 with the first attempt and 8,131, 1,198 and 10,519 with the second. The
 figures of seeds 2 and 3 at 3ff8ccc are those of `runs/ooc-units.md`
 (abd303f); the channel's sources and wrappers are the same at 3ff8ccc, and
 seed 1 rerun here gave exactly its recorded 148.50 MHz, so those two seeds
