@@ -119,9 +119,12 @@ finished seeds is now the aux take, with no stream FIFO path among the
 worst:
 
 ```
-seed 1  5.28 ns  running -> aux_free -> host_take -> train_take -> aux_addr[18], 7 LUTs, 3.80 ns routing
-seed 2  6.01 ns  running -> aux_free -> host_take -> train_take -> aux_addr, 8 LUTs, 4.53 ns routing
+seed 1  5.28 ns  running -> plan_aux_done_q LUT -> aux_training LUTs -> aux_addr[18], 6 LUTs, 3.80 ns routing
+seed 2  6.01 ns  running -> plan_aux_done_q LUT -> acmd_hold_ready LUT -> aux_training LUTs -> aux_addr, 7 LUTs, 4.36 ns routing
 ```
+
+The LUTs carry yosys's names, and in the RTL the chain is `aux_free`,
+`host_take` and `train_take` into the address select.
 
 `aux_free` (the controller running, no reinitialise, and the aux requester
 idle or retiring in this cycle) gates the host take, the host take gates
