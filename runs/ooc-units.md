@@ -226,3 +226,13 @@ count, seven LUT levels with 3.8 ns of routing. It is the path of release
 2.0, now placed around the larger controller with its training steps. The
 whole image has to take back the missing margin; the release run reports
 whether it does. Seed 4 was not run and nextpnr printed no hold analysis.
+
+## Channel SDRAM side after the stream FIFO changes
+
+`runs/sdram-margin.md` has the runs. With the stream FIFO's full flag
+compared on both pointer outcomes and on Gray codes, and its free count one
+edge late with the controller holding one entry of credit for that edge,
+the channel's SDRAM side reached 189.50 and 166.28 MHz on seeds 1 and 2
+(39ad865), against 148.50 and 160.82 before. Seed 2 still misses 167 MHz,
+limited by the controller's aux take, and no stream FIFO path is among the
+worst.
