@@ -112,15 +112,17 @@ which fill the FIFO to its exact capacity and check the full flag.
 |---|---|---|---|
 | 1 | 148.50 | 171.03 | 189.50 |
 | 2 | 160.82 | 157.70 | 166.28 |
-| 3 | 156.99 | 175.38 | not finished |
+| 3 | 156.99 | 175.38 | 183.49 |
 
-The second attempt missed on seed 2 by 0.72 MHz. Its worst path on both
-finished seeds is now the aux take, with no stream FIFO path among the
-worst:
+The second attempt met 167 MHz on seeds 1 and 3 and missed on seed 2 by
+0.72 MHz (`ooc_summary.py`: `missed (2 of 3)`, as for the first attempt).
+Its worst path on every seed is now the aux take, with no stream FIFO path
+among the worst:
 
 ```
 seed 1  5.28 ns  running -> plan_aux_done_q LUT -> aux_training LUTs -> aux_addr[18], 6 LUTs, 3.80 ns routing
 seed 2  6.01 ns  running -> plan_aux_done_q LUT -> acmd_hold_ready LUT -> aux_training LUTs -> aux_addr, 7 LUTs, 4.36 ns routing
+seed 3  5.45 ns  plan_aux_done_q -> acmd_hold_ready LUT -> aux_training LUTs -> aux_addr[10], 6 LUTs, 3.97 ns routing
 ```
 
 The LUTs carry yosys's names, and in the RTL the chain is `aux_free`,
@@ -134,8 +136,8 @@ training steps of release 2.1 and was not changed here, so the channel's
 SDRAM side is still open against 167 MHz.
 
 clk_engine, same runs: 132.59 at 3ff8ccc on seed 1, 140.10, 137.76 and
-139.22 MHz with the first attempt, and 126.10 and 129.85 MHz on seeds 1 and
-2 with the second, whose engine side did not change (its worst engine path
+139.22 MHz with the first attempt, and 126.10, 129.85 and 126.60 MHz with
+the second, whose engine side did not change (its worst engine path
 is the engine reset into the accumulator's flush). The wrapper's cell counts
 were 8,131 LUT4, 1,184 CCU2C and 10,508 FF at 3ff8ccc, 8,111, 1,193 and
 10,509 with the first attempt and 8,131, 1,198 and 10,519 with the second. The
