@@ -148,9 +148,35 @@ were stopped to free their cores. nextpnr printed no hold analysis.
 
 ## Update image
 
-`make update` on 5bfc6ac, seed 1: not finished when this record was
-written. The golden image's seed 1 was synthesized but not placed and
-routed, to keep within three nextpnr processes.
+The update image (`GOLDEN=0`) of 5bfc6ac, which has the trainer change and
+not the stream FIFO changes, was synthesized and placed and routed on seed
+1 with the Makefile's `pnr` recipe (`make update` does the same).
+`tools/timing_summary.py` reports every clock met and no hold violation,
+and the share check passed (lowest share 99.4%).
+
+| Clock | Target (MHz) | 9a5d4bf, update image seed 1 (MHz) | 5bfc6ac, update image seed 1 (MHz) |
+|---|---|---|---|
+| clk_sdram | 125 | 125.16 | 137.53 |
+| clk_engine | 90 | 105.02 | 108.54 |
+| clk_usb | 100 | 106.95 | 108.01 |
+| clk_bus | 50 | 100.18 | 96.87 |
+
+No trainer path is among the worst clk_sdram paths now. The worst one
+(7.27 ns) is in channel 0's controller, from a return data register through
+the training check into the enable of `train_fail`, the path that limited
+seeds 3 and 4 of the golden image in the release run:
+
+```
+clk-to-q  0.40  0.40 Source channel0.controller.aret_data_TRELLIS_FF_Q_22.Q
+logic     0.18  2.62 Source channel0.controller.train_request_q_LUT4_D_Z_..._LUT4_Z.F
+  ... five more LUTs ...
+logic     0.18  6.98 Source channel0.controller.train_fail_TRELLIS_FF_Q_CE_LUT4_Z.F
+setup     0.00  7.27 Source channel0.controller.train_fail_TRELLIS_FF_Q.CE
+1.65 ns logic, 5.62 ns routing
+```
+
+The golden image's seed 1 of 5bfc6ac was started beside it and had not
+finished routing when this record was written.
 
 ## Not run
 
