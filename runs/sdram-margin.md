@@ -175,13 +175,43 @@ setup     0.00  7.27 Source channel0.controller.train_fail_TRELLIS_FF_Q.CE
 1.65 ns logic, 5.62 ns routing
 ```
 
-The golden image's seed 1 of 5bfc6ac was started beside it and had not
-finished routing when this record was written.
+The golden image of 5bfc6ac was placed and routed on seed 1 beside it. It
+met every clock with no hold violation (lowest share 99.5%), but clk_sdram
+fell from 137.51 MHz (9a5d4bf, `runs/release-2.1.md`) to 128.37 MHz:
+
+| Clock | 9a5d4bf, golden seed 1 (MHz) | 5bfc6ac, golden seed 1 (MHz) |
+|---|---|---|
+| clk_sdram | 137.51 | 128.37 |
+| clk_engine | 110.22 | 115.10 |
+| clk_usb | 112.16 | 107.03 |
+| clk_bus | 103.66 | 101.73 |
+
+Its worst clk_sdram path (7.79 ns, 5.95 ns of it routing) runs from the
+trainer's `pass_map0` through the 88-bit change compare of the register
+bus's SDRAM status snapshot (`status_snapshot` in `reg_bus.v`,
+`src_value != held`, eight LUTs) into the enable of `held`. That logic and
+the pass maps are as they were, so the loss is placement. The snapshot has
+no timing need, and registering its compare would remove the path, but
+`reg_bus.v` was outside this work.
+
+```
+clk-to-q  0.40  0.40 Source sdram_training.pass_map0_TRELLIS_FF_Q_16.Q
+logic     0.18  1.47 Source registers.sdram_status.seen_sync.stable_LUT4_B_D_LUT4_Z_..._LUT4_Z.F
+  ... six more LUTs ...
+logic     0.18  6.60 Source registers.sdram_status.seen_sync.stable_LUT4_B.F
+setup     0.00  7.79 Source registers.sdram_status.held_TRELLIS_FF_Q_79.CE
+1.84 ns logic, 5.95 ns routing
+```
 
 ## Not run
 
 * The whole image with the stream FIFO changes (6d67427 and later) was not
-  placed and routed, and `make pnr-seeds` was not run.
+  placed and routed, `make pnr-seeds` was not run, and seeds 2 to 4 of
+  either image were not run with the trainer change. The crossing checks
+  (`make crossings-netlist`, `make crossings`) were not run on any of these
+  netlists.
+* The third limit of the channel, the aux take in `sdram_ctrl`, was not
+  worked on, so the channel's SDRAM side still misses 167 MHz on seed 2.
 * `tb_async_fifo` runs the FIFOs with the same-edge free count only, so the
   late count is checked through the controller testbenches' model and the
   top-level cases, not against the FIFO alone.
