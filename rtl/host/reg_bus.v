@@ -295,6 +295,8 @@ module status_snapshot #(
     // a copy moves only after the other side has taken the one before, so held is stable while the
     // destination reads it. neither side has a reset, so a reset of one domain can neither tear a
     // copy nor leave the register bus without the latest status.
+    reg  [WIDTH-1:0] sampled;
+    reg              changed;
     reg  [WIDTH-1:0] held;
     reg              flag;
     reg              seen;
@@ -302,6 +304,8 @@ module status_snapshot #(
     wire             flag_dst;
 
     initial begin
+        sampled   = {WIDTH{1'b0}};
+        changed   = 1'b0;
         held      = {WIDTH{1'b0}};
         flag      = 1'b0;
         seen      = 1'b0;
@@ -311,11 +315,16 @@ module status_snapshot #(
     sync_bits seen_sync (.clk(src_clk), .rst(1'b0), .in(seen), .out(seen_src));
     sync_bits flag_sync (.clk(dst_clk), .rst(1'b0), .in(flag), .out(flag_dst));
 
-    always @(posedge src_clk)
-        if (seen_src == flag && src_value != held) begin
-            held <= src_value;
+    // the status is registered here and compared a cycle later, so the wide compare is local. a change
+    // seen against the copy before is harmless, because the copy it starts carries the latest sample.
+    always @(posedge src_clk) begin
+        sampled <= src_value;
+        changed <= sampled != held;
+        if (seen_src == flag && changed) begin
+            held <= sampled;
             flag <= !flag;
         end
+    end
 
     always @(posedge dst_clk)
         if (flag_dst != seen) begin
