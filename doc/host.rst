@@ -77,6 +77,7 @@ Port                            Dir    Width   Function
 ``buf_seq``                     out    16      eight bits per buffer
 ``buf_blocks``                  out    18      ``K/32`` per buffer, nine bits each
 ``buf_release``                 in     2       one-cycle pulse per buffer from ``desc_seq``
+``free_waiting``                out    1       a ``BUFFER_FREE`` is queued and not yet handed to ``result_merge``
 ``abort``                       in     1       level from ``desc_seq``
 ``sreg_en``                     out    1       one-cycle strobe to ``desc_seq``
 ``sreg_we``                     out    1
@@ -616,7 +617,8 @@ its sequence number and ``K/32`` are recorded and ``BATCH_ACK`` is sent. A
 A batch that is being received when ``abort`` rises is read to its end without
 further writes and without ``BATCH_ACK``. ``buf_release`` for a full buffer empties
 it and sends ``BUFFER_FREE`` with the buffer number and the sequence number.
-``BUFFER_FREE`` frames go out between the parser's own answers.
+``BUFFER_FREE`` frames go out between the parser's own answers, and
+``free_waiting`` holds the sequencer's next ``NOTIFY`` until they have.
 
 Sessions
 ~~~~~~~~

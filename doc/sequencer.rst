@@ -49,6 +49,7 @@ other ``job_*`` fields                   out   as in the job interface, shared b
 ``buf_seq``                      16      in    sequence number per buffer
 ``buf_blocks``                   18      in    ``K/32`` per buffer
 ``buf_release``                  2       out   one-cycle pulse, frees a buffer when its release completes
+``free_waiting``                 1       in    a ``BUFFER_FREE`` is queued in ``host_dispatch`` and not yet sent
 ``sreg_en``, ``sreg_we``         1       in    register strobe, one cycle
 ``sreg_addr``                    8       in    low address bits, 0x04 to 0x09 and 0x10 to 0x23
 ``sreg_wdata``                   32      in
@@ -199,9 +200,11 @@ Descriptor      Waits until
 ``ACTWAIT`` halts with ``BAD_ACT_REF`` when the buffer is full with another
 sequence number and its release has not started. While the release of the
 old batch is under way, ``ACTWAIT`` waits for it. ``host_dispatch``
-must queue ``BUFFER_FREE`` no later than the cycle in which the buffer state
-leaves full, so that a ``NOTIFY`` never overtakes it. ``result_merge`` must
-send the ``NOTIFY`` after every result payload it took before it.
+queues ``BUFFER_FREE`` in the cycle in which the buffer state leaves full, and
+sends it only between its own answers, so a ``NOTIFY`` waits until
+``free_waiting`` is low, which shows that every queued ``BUFFER_FREE`` has
+been handed to ``result_merge``. ``result_merge`` must send the ``NOTIFY``
+after every result payload it took before it.
 
 Top-1 entries
 -------------

@@ -449,6 +449,7 @@ module mxv_top #(
     wire        session_abort, session_open, host_err_valid;
     wire [7:0]  host_err_code;
     wire [2:0]  host_err_channel;
+    wire        free_waiting;
     wire        link_abort, tx_lost, link_lost;
     wire        evt_valid, evt_ready;
     wire [7:0]  evt_type;
@@ -479,6 +480,7 @@ module mxv_top #(
         .aux_cmd_valid(seq_aux_valid), .aux_cmd_ready(seq_aux_ready), .aux_cmd_data(seq_aux_cmd),
         .aux_ret_valid(seq_ret_valid), .aux_ret_ready(seq_ret_ready), .aux_ret_data(channel0_ret_word),
         .buf_state(buf_state), .buf_seq(buf_seq), .buf_blocks(buf_blocks), .buf_release(buf_release),
+        .free_waiting(free_waiting),
         .sreg_en(sreg_en), .sreg_we(sreg_we), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata),
         .sreg_rdata(sreg_rdata),
         .session_abort(session_abort), .link_abort(link_abort),
@@ -510,6 +512,7 @@ module mxv_top #(
         .act_wr_en(act_wr_en), .act_wr_buf(act_wr_buf), .act_wr_scale(act_wr_scale),
         .act_wr_addr(act_wr_addr), .act_wr_data(act_wr_data),
         .buf_state(buf_state), .buf_seq(buf_seq), .buf_blocks(buf_blocks), .buf_release(buf_release),
+        .free_waiting(free_waiting),
         .abort(abort),
         .sreg_en(sreg_en), .sreg_we(sreg_we), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata),
         .sreg_rdata(sreg_rdata),

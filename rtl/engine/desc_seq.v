@@ -43,6 +43,7 @@ module desc_seq (
     input  wire [15:0]  buf_seq,
     input  wire [17:0]  buf_blocks,
     output reg  [1:0]   buf_release,
+    input  wire         free_waiting,
 
     input  wire         sreg_en,
     input  wire         sreg_we,
@@ -438,8 +439,10 @@ module desc_seq (
 
     wire halt_needs_frame = halt_code != SESSION_ABORT && !(halt_code == LINK_LOST && link_abort);
     wire log_halt = state == ST_LOG && halt_counts && (!halt_needs_frame || !event_full);
-    // NOTIFY also waits for released buffers to leave full, so BUFFER_FREE goes first
-    wire releases_settled = release_armed == 2'b00 && release_wait == 2'b00 && buf_release == 2'b00;
+    // NOTIFY also waits until the dispatcher has handed over every BUFFER_FREE, which it sends only between
+    // its own answers, so BUFFER_FREE goes first
+    wire releases_settled = release_armed == 2'b00 && release_wait == 2'b00 && buf_release == 2'b00
+                         && !free_waiting;
     wire notify_push = state == ST_WAIT && opcode == OP_NOTIFY && fence_clear && releases_settled
                     && !event_full && !outside;
     wire log_host_event = host_event_pending && !log_halt && !notify_push;

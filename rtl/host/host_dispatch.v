@@ -26,6 +26,7 @@ module host_dispatch #(
     output wire [15:0]  buf_seq,
     output wire [17:0]  buf_blocks,
     input  wire [1:0]   buf_release,
+    output wire         free_waiting,
     /* verilator lint_off SYMRSVDWORD */
     input  wire         abort,
     /* verilator lint_on SYMRSVDWORD */
@@ -284,6 +285,8 @@ module host_dispatch #(
     reg         answer_final;
 
     reg  [1:0]  free_pending;
+
+    assign free_waiting = free_pending != 2'b00;
     reg         free_active;
     reg         free_buffer;
     reg  [7:0]  free_seq    [0:1];

@@ -34,6 +34,7 @@ module host_if #(
     output wire [15:0]  buf_seq,
     output wire [17:0]  buf_blocks,
     input  wire [1:0]   buf_release,
+    output wire         free_waiting,
     /* verilator lint_off SYMRSVDWORD */
     input  wire         abort,
     /* verilator lint_on SYMRSVDWORD */
@@ -267,6 +268,7 @@ module host_if #(
         .buf_seq        (buf_seq),
         .buf_blocks     (buf_blocks),
         .buf_release    (buf_release),
+        .free_waiting   (free_waiting),
         .abort          (abort),
         .sreg_en        (sreg_en),
         .sreg_we        (sreg_we),
