@@ -2,24 +2,69 @@ BUILD ?= ../../build/murphi
 CC_FLAGS := -O2 -mcx16 -std=c11
 THREADS ?= 15
 
-.PHONY: all host_link host_link_list1 sdram_pipe sdram_pipe_aux sdram_pipe_peer
+.PHONY: all host_link host_link_faults host_link_restart host_link_no_wait host_link_no_nonce
+.PHONY: host_link_list1 sdram_pipe sdram_pipe_aux sdram_pipe_peer
 .PHONY: host_link_top1 host_link_top1_faults host_link_top1_timeout
 .PHONY: host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe
 .PHONY: host_link_release host_link_release_last_mask
 
-all: host_link host_link_list1 host_link_top1 host_link_top1_faults host_link_top1_timeout \
+all: host_link host_link_faults host_link_restart host_link_no_wait host_link_no_nonce \
+     host_link_list1 host_link_top1 host_link_top1_faults host_link_top1_timeout \
      host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe \
      host_link_release host_link_release_last_mask sdram_pipe sdram_pipe_aux sdram_pipe_peer
 
 $(BUILD):
 	mkdir -p $@
 
-# each run must end with "No error found"; rumur's exit status alone is not trusted
+# list 0, both buffers. all link faults together run past the time-out, so the
+# host's restart inside a batch frame is checked without the transmit timeout.
+# each run must end with "No error found"; rumur's exit status alone is not trusted.
+LIST0_TIMEOUT ?= 300
+
+define decide
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	timeout $(LIST0_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log; status=$$?; \
+	tail -n 4 $(BUILD)/$@.log; \
+	if [ $$status -eq 124 ]; then printf "\n$@: no result within $(LIST0_TIMEOUT) s\n"; exit 1; fi; \
+	[ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/$@.log
+endef
+
 host_link: | $(BUILD)
-	rumur --threads $(THREADS) host_link.m --output $(BUILD)/host_link.c
-	cc $(CC_FLAGS) -o $(BUILD)/host_link $(BUILD)/host_link.c -lpthread
-	timeout 300 $(BUILD)/host_link | tee $(BUILD)/host_link.log
-	grep -q "No error found" $(BUILD)/host_link.log
+	sed 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  LINK_FAULTS: 0;' $(BUILD)/$@.m
+	$(decide)
+
+host_link_faults: | $(BUILD)
+	sed 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 2;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  LINK_FAULTS: 2;' $(BUILD)/$@.m
+	$(decide)
+
+host_link_restart: | $(BUILD)
+	sed 's/^  TX_TIMEOUT: 1;/  TX_TIMEOUT: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  TX_TIMEOUT: 0;' $(BUILD)/$@.m
+	$(decide)
+
+# the cut list 0 must still fail on a host that talks inside a cut frame and
+# on a session answer without its nonce
+host_link_no_wait: | $(BUILD)
+	sed -e 's/^  TX_TIMEOUT: 1;/  TX_TIMEOUT: 0;/' \
+	    -e 's/^  HOST_WAITS_AFTER_RESTART: 1;/  HOST_WAITS_AFTER_RESTART: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  HOST_WAITS_AFTER_RESTART: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	! timeout $(LIST0_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
+	grep "a frame was read as payload of another" $(BUILD)/$@.log
+
+host_link_no_nonce: | $(BUILD)
+	sed -e 's/^  LINK_FAULTS: 3;/  LINK_FAULTS: 2;/' -e 's/^  SESSION_NONCE: 1;/  SESSION_NONCE: 0;/' \
+	    -e 's/^  HOST_TIMEOUT_DRAINS: 1;/  HOST_TIMEOUT_DRAINS: 0;/' host_link.m > $(BUILD)/$@.m
+	grep -q '^  SESSION_NONCE: 0;' $(BUILD)/$@.m
+	grep -q '^  HOST_TIMEOUT_DRAINS: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	! timeout $(LIST0_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
+	grep "an old SESSION_ACK opened the session" $(BUILD)/$@.log
 
 host_link_list1: | $(BUILD)
 	sed 's/^  LIST: 0;/  LIST: 1;/' host_link.m > $(BUILD)/host_link_list1.m

@@ -22,6 +22,10 @@ const
   -- a batch frame, 0: nothing outside the card can end a hung list
   LINK_FAULTS: 3;
 
+  -- 0: leaves the stopped clock or the transmit timeout out of LINK_FAULTS
+  CLOCK_STOPS: 1;
+  TX_TIMEOUT: 1;
+
   -- 1: the usb domain can be reset alone (list 2 only, because lists 0 and 1
   -- expect every result frame at the host)
   USB_RESET: 1;
@@ -861,7 +865,7 @@ end;
 -- bridge
 
 rule "bridge clock stops"
-  LINK_FAULTS >= 1 & !clock_lost
+  LINK_FAULTS >= 1 & CLOCK_STOPS = 1 & !clock_lost
 ==>
 begin
   clock_lost := true;
@@ -889,7 +893,7 @@ begin
 end;
 
 rule "transmit back-pressure timeout"
-  LINK_FAULTS >= 2 & !clock_lost & !tx_lost & tx_count = TX_DEPTH
+  LINK_FAULTS >= 2 & TX_TIMEOUT = 1 & !clock_lost & !tx_lost & tx_count = TX_DEPTH
 ==>
 begin
   tx_lost := true;
