@@ -1499,6 +1499,20 @@ liveness "a list can always be run to its end"
 liveness "a running list ends or halts"
   LINK_FAULTS >= 1 | seq_state != SEQ_RUNNING;
 
+-- reachability of the faults that each cut of list 0 keeps
+
+cover "a list with both buffers ends"
+  LIST != 0 | list_done;
+
+cover "the bridge clock stops in a running list"
+  LIST != 0 | LINK_FAULTS = 0 | CLOCK_STOPS = 0 | (clock_lost & seq_state = SEQ_RUNNING);
+
+cover "the transmit timeout fires in a running list"
+  LIST != 0 | LINK_FAULTS < 2 | TX_TIMEOUT = 0 | (tx_lost & seq_state = SEQ_RUNNING);
+
+cover "a batch frame is cut by the host's restart"
+  LIST != 0 | LINK_FAULTS < 3 | (in_frame & host_state = HOST_SILENT);
+
 -- reachability of the top-1 cases, trivially hit by lists 0 and 1
 
 cover "a top-1 MATVEC waits for a free entry"
