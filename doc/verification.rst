@@ -757,10 +757,30 @@ The model needed these rules, which the interface chapter does not state:
 List 2 leaves out score jobs mixed with top-1 jobs, the value order, the
 last-use release, more than one tile per job, nine-word handovers, four
 entries and four channels. The usb domain reset is checked only without link
-faults, and its receive side is taken to fall between frames. List 0 of the
-host link model, with its liveness proof, runs past five minutes on 3
-threads, and its decided figure is the earlier 15-thread run.
-=======
+faults, and its receive side is taken to fall between frames.
+
+List 0 runs two batches in the two buffers. With every link fault at once
+its liveness proof runs past five minutes, so it is checked in three runs,
+each within the time-out of 300 s:
+
+=======================  =============================================  =========  =======  ===========================
+Run                      Configuration                                  States     Time, s  Result
+=======================  =============================================  =========  =======  ===========================
+``host_link``            list 0, no link faults                         166,542    1        no error, lists end or halt
+``host_link_faults``     list 0, host gives up, bridge clock stops,     6,868,284  196      no error, liveness holds
+                         transmit timeout
+``host_link_restart``    list 0, host gives up and restarts inside a    2,441,548  58       no error, liveness holds
+                         batch frame, bridge clock stops
+=======================  =============================================  =========  =======  ===========================
+
+Times are for 15 threads, and the single-threaded liveness proof takes most
+of them. List 0 leaves out the host's restart inside a batch frame together
+with the transmit timeout, which lists 1 and 3 keep with one buffer in use.
+Two variants of the cut list must fail: a host that opens a session right
+after restarting inside a batch frame (``a frame was read as payload of
+another``) and a ``SESSION_ACK`` without its nonce (``an old SESSION_ACK
+opened the session``).
+
 Planted faults
 --------------
 
