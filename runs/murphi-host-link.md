@@ -108,6 +108,8 @@ The model leaves out `LOAD`, `READBACK`, register access other than start and st
 
 List 2 leaves out score jobs mixed with top-1 jobs (the order between `RESULT` and `TOP1` frames and a score frame held behind an earlier handover), the value order itself, which the bit-exact model fixes, the last-use release and a second batch. A handover is two words instead of nine, the stage holds one word instead of two, there are two entries instead of four and two channels instead of four, and the merge picks handovers in any order, which includes round robin. The usb domain reset is checked only without link faults, and its receive side is taken to fall between frames, so the bridge keeps the host's words and nothing is cut. The host does not restart inside a batch frame in list 2.
 
+List 0 does not combine the host's restart inside a batch frame with the transmit timeout. Lists 1 and 3 keep that pair, with one buffer in use.
+
 ## Batch release across masks
 
 Release 2.0 frees a batch when the channels of the last-use job's mask have finished. List 3 shares one batch between a `MATVEC` on both channels and a later last-use `MATVEC` on channel 0, then refills the buffer for a third `MATVEC` on both channels. The constant `GATHERED_RELEASE` selects the release rule, and 0 is the rule of the release 2.0 sequencer. With it, channel 0 finishes both of its jobs, the buffer is freed, and the host's next batch is written while channel 1 still holds the first job:
@@ -163,3 +165,66 @@ release_outside_mask_top1     ERROR record 3 (TOP1) mismatch in word 7: expected
 The second failure of each failing case is the `NOTIFY` counted behind the wrong record. The two `release_last_use_wide` cases put the last use on the widest mask, the ordering that was already safe. Each case depends on a read-back slowing channel 3 enough, so a change in the SDRAM controller's arbitration can hide the overwrite on the old sequencer. The requested pair of masks 0x3 and 0xC cannot be built, because a `MATVEC` mask must be exactly the channels with tiles and so always contains channel 0. `release_outside_mask` stands in for it, with channels 2 and 3 outside the last-use mask.
 
 With the gathered mask the 12 other top-1 cases that are not boot cases were run as well. All pass except `top1_link_lost`, which fails on the halt address as it did before the change.
+
+## List 0 in three runs
+
+Under the gathered release, list 0 with all four link faults no longer decides within five minutes. On 15 threads its 14,880,684 states were explored in about 55 s with no error, and rumur's liveness proof, which runs on one thread after the search, took the rest. Run without the time-out it ended with no error after 487 s and 70,327,695 rules fired. Before the gathered release the same list had 15,333,948 states and took 229 s. A list ends in very few states (the list-end cover below is hit 464 times in 166,542 states), so almost every state is left to the proof, whose time grows with the states and with the number of passes it needs.
+
+List 0 and the list 2 runs were repeated under the gathered rule on 15 threads. The list 2 runs kept their state counts, and the four counterexamples stop at the first error, so their counts differ from the earlier ones:
+
+| Run | States | Time, s | Result |
+|---|---|---|---|
+| list 0 | 14,880,684 | 487 | no error, liveness holds, past the time-out |
+| top1 | 415,892 | 13 | no error, a running list ends or halts |
+| top1 faults | 4,779,100 | 245 | no error, liveness holds |
+| top1 timeout | 8,444,092 | 248 (282 with the build) | no error, liveness holds |
+| open handover | 1,149 | | `a handover entered a free entry` |
+| drop handovers | 485,204 | | `a running list ends or halts` violated |
+| free after abort | 3,387 | | `top1_free with no entry in flight` |
+| deep pipe | 6,717 | | `a handover entered a free entry` |
+
+Trial cuts of list 0 on 3 threads, at a load average of 5 to 9, showed where the states are. The host's restart inside a batch frame together with the transmit timeout, with the bridge clock never stopping, had passed 12.4 million states after 139 s and was stopped. Every other pair fits:
+
+| Link faults kept, besides the host giving up | States | Time, s |
+|---|---|---|
+| bridge clock stops | 1,818,412 | 50 |
+| transmit timeout | 4,619,374 | 128 |
+| bridge clock stops, transmit timeout | 6,868,284 | 234 |
+| bridge clock stops, restart inside a batch frame | 2,441,548 | 77 |
+| transmit timeout, restart inside a batch frame | over 12.4 million | stopped at 139 |
+
+List 0 is therefore run three times. The constants `CLOCK_STOPS` and `TX_TIMEOUT` take one fault each out of `LINK_FAULTS`. Both are 1 by default, so lists 1 to 3 are unchanged (list 1 still has 2,249,596 states and 9,645,759 rules fired). The run without link faults checks for the first time that a running list on both buffers ends or halts, which the link faults made trivial before.
+
+```
+make -C model/murphi BUILD=$PWD/build/murphi host_link host_link_faults host_link_restart
+make -C model/murphi BUILD=$PWD/build/murphi host_link_no_wait host_link_no_nonce host_link_list1 host_link_release_last_mask
+```
+
+| Run | Constants changed | Link faults | States | Rules fired | Time, s | Result |
+|---|---|---|---|---|---|---|
+| `host_link` | `LINK_FAULTS: 0` | none | 166,542 | 514,630 | 1 | no error, a running list ends or halts |
+| `host_link_faults` | `LINK_FAULTS: 2` | host gives up, bridge clock stops, transmit timeout | 6,868,284 | 28,938,319 | 196 | no error, liveness holds |
+| `host_link_restart` | `TX_TIMEOUT: 0` | host gives up, bridge clock stops, restart inside a batch frame | 2,441,548 | 10,297,807 | 58 | no error, liveness holds |
+| `host_link_no_wait` | restart with `HOST_WAITS_AFTER_RESTART: 0` | as restart | 657 | 1,372 | 0 | `a frame was read as payload of another` |
+| `host_link_no_nonce` | faults with `SESSION_NONCE: 0`, `HOST_TIMEOUT_DRAINS: 0` | as faults | 471 | 985 | 0 | `an old SESSION_ACK opened the session` |
+| `host_link_release_last_mask` | `LIST: 3`, `GATHERED_RELEASE: 0` | all four | 44,570 | 128,324 | 1 | `a queued MATVEC finds its batch in place` |
+
+All rows used 15 threads, with a one-minute load average of about 5 on the 15-core host. The times are rumur's own, and the 300 s time-out of each make target covers the verifier alone. Of the 196 s of `host_link_faults`, the search took 20 s and the liveness proof the rest.
+
+The margin holds only on a lightly loaded host. Repeated while other jobs held the one-minute load average between 24 and 38, `host_link_faults` ended with no error after 877 s (search 256 s, proof the rest, run with a 900 s time-out), and `host_link_restart` took 143 s at a load of 23. At such a load `host_link_faults` fails its make target on the time-out. A verifier built with `--pack-state off` explored about a fifth more states in the same time under that load (4.49 against 3.67 million after about 300 s on 3 threads), but both were stopped before the proof and the option was not adopted.
+
+Cover properties show that each run reaches the faults it keeps. In `host_link_restart` a batch frame is left open by the host's restart in 146,688 states and the bridge clock stops in a running list in 182,336. A list on both buffers ends in 464 states of `host_link`. In `host_link_faults` the bridge clock stops in a running list in 318,496 states, the transmit timeout fires in one in 2,452,848, and a list ends in 13,680.
+
+The two variants show that the cut runs still find errors. With `HOST_WAITS_AFTER_RESTART: 0` the host restarts inside a batch frame and opens a session at once, and its `SESSION` is taken as the cut frame's payload:
+
+```
+Rule "host restarts inside a batch frame" fired.
+Rule "host opens a session" fired.
+Rule "dispatcher takes a frame" fired.
+Rule "dispatcher takes a frame" fired.
+Assertion failed: a frame was read as payload of another
+```
+
+With neither the nonce nor the drained give-up, a host that gives up twice takes the `SESSION_ACK` of its first session as the answer to its third, since session numbers are taken modulo 2.
+
+The runs leave out the host's restart inside a batch frame together with the transmit timeout while both buffers are in use. Lists 1 and 3 keep that pair with one buffer. Every other pair of link faults is checked on list 0, and the stopped clock and the transmit timeout also together in list 2.
