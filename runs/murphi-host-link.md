@@ -209,7 +209,7 @@ make -C model/murphi BUILD=$PWD/build/murphi host_link_no_wait host_link_no_nonc
 | `host_link_no_nonce` | faults with `SESSION_NONCE: 0`, `HOST_TIMEOUT_DRAINS: 0` | as faults | 471 | 985 | 0 | `an old SESSION_ACK opened the session` |
 | `host_link_release_last_mask` | `LIST: 3`, `GATHERED_RELEASE: 0` | all four | 44,570 | 128,324 | 1 | `a queued MATVEC finds its batch in place` |
 
-All rows used 15 threads, with a one-minute load average of about 5 on the 15-core host. The times are rumur's own, and the 300 s time-out of each make target covers the verifier alone. Of the 196 s of `host_link_faults`, the search took 20 s and the liveness proof the rest.
+All rows used 15 threads, with a one-minute load average of about 5 on the 15-core host. The times are rumur's own, and the 300 s time-out of each make target covers the verifier alone. Of the 196 s of `host_link_faults`, the search took 20 s and the liveness proof the rest. These three decided rows were run before the list 0 cover properties were added, which change no state count. With the covers the runs were repeated only under the load given below, and `host_link` then took 6 s.
 
 The margin holds only on a lightly loaded host. Repeated while other jobs held the one-minute load average between 24 and 38, `host_link_faults` ended with no error after 877 s (search 256 s, proof the rest, run with a 900 s time-out), and `host_link_restart` took 143 s at a load of 23. At such a load `host_link_faults` fails its make target on the time-out. A verifier built with `--pack-state off` explored about a fifth more states in the same time under that load (4.49 against 3.67 million after about 300 s on 3 threads), but both were stopped before the proof and the option was not adopted.
 
