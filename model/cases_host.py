@@ -198,3 +198,65 @@ def session_training_cut():
     start(script)
     script.end()
     return script, "PLL C loses lock (+session_read_cut=1) while the card reads the training registers for the SESSION_ACK of the first SESSION frame, so the usb domain is reset before the frame is answered. As the interface chapter gives it, a frame may be lost in that reset and the host opens the session again after its own time-out: the repeated preamble and SESSION must be answered once, and an ID read, a pack load and a MATVEC must match the model."
+
+
+# BUFFER_FREE against the NOTIFY of a later fence, while the dispatcher has answers of its own under way.
+# The order of those answers against the list's frames is free, so their records are answer-free.
+ANSWER_FREE = 0x20
+SCRATCH_BASE = 0xA000
+READ_COUNT = 128
+READS_DURING_LIST = 24
+
+
+def answer_free(script):
+    flags, words = script.card.expected[-1]
+    script.card.expected[-1] = (flags | ANSWER_FREE, words)
+
+
+def release_list(script, rng, seed):
+    tag = 0x5EED0000 | seed
+    _, _, quarters = matrix(rng, 64, 256, tag)
+    load_pack(script, quarters, 0x0)
+    script.batch(1, 0, *random_activations(rng, 256))
+    load_list(script, [matvec(64, 256, 0, 1, 0x0, tag, 0xBF00 | seed), fr.notify_descriptor(0xBF10 | seed),
+                       fr.end()])
+
+
+@case
+def free_behind_readback():
+    rng = np.random.default_rng(0xBF01)
+    script = HostScript()
+    script.open(1)
+    release_list(script, rng, 1)
+    for channel in range(4):
+        script.load(channel, SCRATCH_BASE, rng.integers(0, 1 << 32, READ_COUNT, dtype=np.uint64).astype(np.uint32))
+    script.wait()
+
+    # read-backs back to back from the start to past the end of the list, so that the last RESULT frame
+    # leaves between two of them and the release completes while the next READ_DATA is on its way
+    start(script)
+    for index in range(READS_DURING_LIST):
+        script.readback(index % 4, SCRATCH_BASE, READ_COUNT)
+        answer_free(script)
+    script.end()
+    return script, "A MATVEC with last use and a NOTIFY fence run while the host sends %d READBACK frames of %d words back to back, so the release completes while the dispatcher has a READ_DATA under way (+free_reach=1). As the interface chapter gives it, BUFFER_FREE must still leave before the NOTIFY. The READ_DATA frames may fall anywhere among the list's frames." % (READS_DURING_LIST, READ_COUNT)
+
+
+LONG_READ = 4096
+
+
+@case
+def free_after_readback():
+    rng = np.random.default_rng(0xBF02)
+    script = HostScript()
+    script.open(1)
+    release_list(script, rng, 2)
+    script.load(1, SCRATCH_BASE, rng.integers(0, 1 << 32, LONG_READ, dtype=np.uint64).astype(np.uint32))
+    script.wait()
+
+    # the READ_DATA holds the transmitter from before the first result, so the release comes after it
+    start(script)
+    script.readback(1, SCRATCH_BASE, LONG_READ)
+    answer_free(script)
+    script.end()
+    return script, "A READBACK of %d words sent right after the start of a list with a last-use MATVEC and a NOTIFY fence. Its READ_DATA may fall anywhere among the list's frames, and BUFFER_FREE must leave before the NOTIFY." % LONG_READ

@@ -709,6 +709,21 @@ module tb_top #(
         end
     end
 
+    // +free_reach=1 fails the case unless a buffer release found the dispatcher with an answer of its own
+    // under way, which BUFFER_FREE then has to wait for
+    integer free_reach = 0;
+    integer releases_behind_answer = 0;
+
+    initial given = $value$plusargs("free_reach=%d", free_reach);
+
+    always @(negedge dut.clk_engine)
+        if (dut.host.dispatch.main_answer === 1'b1 &&
+            ((dut.host.dispatch.buf_release[0] === 1'b1 && dut.host.dispatch.buf_state[1:0] == 2'd2) ||
+             (dut.host.dispatch.buf_release[1] === 1'b1 && dut.host.dispatch.buf_state[3:2] == 2'd2))) begin
+            releases_behind_answer = releases_behind_answer + 1;
+            $display("buffer release met an answer under way at %0t", $time);
+        end
+
     // negative tests, each plants one fault that a check above must report
     initial begin
         given = $value$plusargs("negative_reset=%d", negative_reset);
@@ -785,6 +800,11 @@ module tb_top #(
                 reset_error("the sweep event point was never reached");
             if (session_read_cut > 0 && session_reads_cut == 0)
                 reset_error("the training read of a SESSION frame was never cut");
+            if (free_reach) begin
+                $display("buffer releases that met an answer under way: %0d", releases_behind_answer);
+                if (releases_behind_answer == 0)
+                    reset_error("no buffer release met a dispatcher answer under way");
+            end
             if (engine_reset_skew >= 0 && engine_reset_skew <= 3) begin
                 $display("engine reset skew on channel %0d: %0d releases held, %0d seen after the sequencer's",
                          engine_reset_skew, skew_forces, skewed_releases);

@@ -530,6 +530,11 @@ NEGATIVE.append(("top", "smoke", ["+session_read_cut=2"], r"training read of a S
 # both clock stops of clock_stop_strobes must meet a stale strobe, which is what the case is for
 CASE_PLUSARGS["clock_stop_strobes"] = ["+strobe_reach=1"]
 NEGATIVE.append(("top", "clock_stop_strobes", ["+strobe_queued=0"], r"no word moved by a stale read strobe"))
+# a buffer release while the dispatcher has a READ_DATA under way: BUFFER_FREE must still lead the NOTIFY,
+# and the READ_DATA records are answer-free, which the swapped records must show does not hide that order
+CASE_PLUSARGS["free_behind_readback"] = ["+free_reach=1"]
+NEGATIVE.append(("top", "free_after_readback", ["+reorder_free"], r"\(BUFFER_FREE\) mismatch in word|\(NOTIFY\) mismatch in word"))
+NEGATIVE.append(("top", "free_after_readback", ["+free_reach=1"], r"no buffer release met a dispatcher answer"))
 
 
 # committed cases run again with a disturbance in mid-traffic, then the whole script once more

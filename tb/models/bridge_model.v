@@ -27,6 +27,10 @@ module bridge_model #(
     localparam [7:0] NOTIFY = 8'h85;
     localparam [7:0] ERROR = 8'h86;
     localparam [7:0] TOP1 = 8'h89;
+    localparam [7:0] REG_DATA = 8'h82;
+    localparam [7:0] READ_DATA = 8'h83;
+    localparam [7:0] BATCH_ACK = 8'h87;
+    localparam [7:0] BUFFER_FREE = 8'h88;
 
     integer passed = 0;
     integer failed = 0;
@@ -337,7 +341,7 @@ module bridge_model #(
     reg [31:0] expect_words [0:EXPECT_WORDS-1];
     integer    record_count = 0;
     integer    record_start [0:MAX_RECORDS-1];
-    reg  [4:0] record_flags [0:MAX_RECORDS-1];
+    reg  [5:0] record_flags [0:MAX_RECORDS-1];
     integer    record_length [0:MAX_RECORDS-1];
     integer    record_channel [0:MAX_RECORDS-1];
     reg  [1:0] record_state [0:MAX_RECORDS-1];
@@ -389,6 +393,34 @@ module bridge_model #(
         end
     endtask
 
+    // negative test: the first BUFFER_FREE record and the NOTIFY record after it change places
+    task swap_free_records;
+        integer record;
+        integer first;
+        integer second;
+        integer start;
+        begin
+            first = -1;
+            second = -1;
+            for (record = 0; record < record_count; record = record + 1)
+                if (first < 0 && expect_words[record_start[record] + 2][31:24] == BUFFER_FREE)
+                    first = record;
+                else if (first >= 0 && second < 0 && expect_words[record_start[record] + 2][31:24] == NOTIFY)
+                    second = record;
+            if (second < 0) begin
+                $display("ERROR +reorder_free needs a BUFFER_FREE record with a NOTIFY record after it");
+            end else begin
+                start = record_start[first];
+                record_start[first] = record_start[second];
+                record_start[second] = start;
+                start = record_length[first];
+                record_length[first] = record_length[second];
+                record_length[second] = start;
+                $display("negative test: BUFFER_FREE record %0d and NOTIFY record %0d swapped", first, second);
+            end
+        end
+    endtask
+
     task load_expect(output integer ok);
         integer fd;
         integer index;
@@ -410,7 +442,7 @@ module bridge_model #(
                        ^expect_words[index] !== 1'bx && record_count < MAX_RECORDS) begin
                     length = 2 + expect_words[index + 2][15:0];
                     record_start[record_count] = index;
-                    record_flags[record_count] = expect_words[index][4:0];
+                    record_flags[record_count] = expect_words[index][5:0];
                     record_length[record_count] = length;
                     record_channel[record_count] = expect_words[index + 4];
                     record_state[record_count] = OPEN;
@@ -418,6 +450,8 @@ module bridge_model #(
                         $display("ERROR record %0d is channel-ordered but not a RESULT", record_count);
                     if (expect_words[index][3] != (expect_words[index + 2][31:24] == TOP1))
                         $display("ERROR record %0d is a TOP1 frame without the top-1 order or the reverse", record_count);
+                    if (expect_words[index][5] && !answer_type(expect_words[index + 2][31:24]))
+                        $display("ERROR record %0d is answer-free but not an answer of the dispatcher", record_count);
                     record_count = record_count + 1;
                     index = index + 1 + length;
                 end
@@ -427,6 +461,8 @@ module bridge_model #(
                     $display("ERROR expect.mem has no end marker where record %0d would start", record_count);
                 if ($test$plusargs("reorder_top1"))
                     swap_top1_records;
+                if ($test$plusargs("reorder_free"))
+                    swap_free_records;
             end
         end
     endtask
@@ -437,15 +473,42 @@ module bridge_model #(
     integer    frame_length = 0;
     integer    stray_words = 0;
 
-    // order classes: RESULT frames in order per channel, TOP1 frames in order among themselves, every
-    // other frame in order with the rest
+    // order classes: RESULT frames in order per channel, TOP1 frames in order among themselves, the
+    // dispatcher's answers to frames sent while a list runs in order among themselves, every other frame
+    // in order with the rest
     function [1:0] record_class(input integer record);
-        record_class = record_flags[record][1] ? 2'd1 : record_flags[record][3] ? 2'd2 : 2'd0;
+        record_class = record_flags[record][1] ? 2'd1 : record_flags[record][3] ? 2'd2 :
+                       record_flags[record][5] ? 2'd3 : 2'd0;
+    endfunction
+
+    function answer_type(input [7:0] code);
+        answer_type = code == REG_DATA || code == READ_DATA || code == BATCH_ACK;
+    endfunction
+
+    // the dispatcher answers in the order of the host's frames, so once every ordinary record ahead of
+    // the first open answer-free record has been matched, the next answer belongs to that record
+    function answer_free_due(input integer dummy);
+        integer record;
+        reg     found;
+        reg     blocked;
+        begin
+            found = 1'b0;
+            blocked = 1'b0;
+            for (record = 0; record < record_count && !found; record = record + 1)
+                if (record_state[record] == OPEN) begin
+                    if (record_flags[record][5])
+                        found = 1'b1;
+                    else if (record_class(record) == 2'd0 && !record_flags[record][0])
+                        blocked = 1'b1;
+                end
+            answer_free_due = found && !blocked;
+        end
     endfunction
 
     function [1:0] frame_class(input integer dummy);
         frame_class = (frame[1][31:24] == RESULT && frame_length >= 4) ? 2'd1 :
-                      frame[1][31:24] == TOP1 ? 2'd2 : 2'd0;
+                      frame[1][31:24] == TOP1 ? 2'd2 :
+                      (answer_type(frame[1][31:24]) && answer_free_due(0)) ? 2'd3 : 2'd0;
     endfunction
 
     // after a lost link the host finds frame starts by the sync word until the SESSION_ACK of the
@@ -876,7 +939,8 @@ module bridge_model #(
                             check_training_word(frame[4]);
                         if (frame[1][31:24] == NOTIFY || frame[1][31:24] == ERROR)
                             for (earlier = 0; earlier < record; earlier = earlier + 1)
-                                if (record_class(earlier) != 2'd0 && !record_flags[earlier][0] &&
+                                if ((record_class(earlier) == 2'd1 || record_class(earlier) == 2'd2) &&
+                                    !record_flags[earlier][0] &&
                                     record_state[earlier] != MATCHED)
                                     early = 1'b1;
                         if (early) begin
