@@ -389,6 +389,12 @@ in the README's status table.
      - the sequencer takes ``host_err_channel`` with the event and writes it into the frame and the log record
      - cases ``not_trained_where`` and ``not_trained_stalled``, both failing before the fix
      - passes
+   * - 63
+     - A ``BUFFER_FREE`` queued while the dispatcher streamed one of its own answers waited behind it, and the ``NOTIFY`` of the next fence, which only waited for the buffer to leave full, could leave first
+     - medium
+     - ``NOTIFY`` also waits until the dispatcher has handed every queued ``BUFFER_FREE`` to the result merge (``free_waiting``)
+     - case ``free_behind_readback``, failing before the fix, with a reach check that a release met an answer under way
+     - passes
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle
