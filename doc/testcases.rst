@@ -96,6 +96,9 @@ Bit  Flag             Meaning
 1    channel-ordered  a ``RESULT`` frame, matched only against the records of its channel
 2    header only      compare the two header words and the first payload word only
 3    top-1 ordered    a ``TOP1`` frame, matched only against the other ``TOP1`` records
+4    training masked  a ``SESSION_ACK`` whose training offsets are left out of the compare
+5    answer-free      a ``REG_DATA``, ``READ_DATA`` or ``BATCH_ACK`` answer to a frame sent
+                      while a list runs, whose place among the list's frames is free
 ===  ===============  ==================================================================
 
 The other flag bits are zero.
@@ -106,8 +109,13 @@ Frames are matched as they arrive.
   compared with the first unmatched channel-ordered record of that channel.
 * A ``TOP1`` frame is compared with the first unmatched top-1 ordered
   record.
+* A ``REG_DATA``, ``READ_DATA`` or ``BATCH_ACK`` frame is compared with the
+  first unmatched answer-free record once every mandatory record ahead of
+  that record, other than channel-ordered and top-1 ordered ones, has been
+  matched. The dispatcher answers the host's frames in their order, so the
+  next answer belongs to that record.
 * Any other frame is compared with the first unmatched record that is
-  neither channel-ordered nor top-1 ordered.
+  neither channel-ordered, top-1 ordered nor answer-free.
 * If the compared record does not match and is optional, it is passed over
   and the next record of the same kind is tried. A frame that meets a
   mandatory record it does not match, or no record at all, fails the case.
@@ -115,9 +123,12 @@ Frames are matched as they arrive.
   channel-ordered or top-1 ordered record before it in the file must
   already have been matched.
 
-So records without flag bits 1 and 3 keep their file order among
-themselves, results of one channel keep their tile order, and ``TOP1``
-frames keep the order of their ``MATVEC`` descriptors. Frames of different
+So records without flag bits 1, 3 and 5 keep their file order among
+themselves, results of one channel keep their tile order, ``TOP1``
+frames keep the order of their ``MATVEC`` descriptors, and answer-free
+records keep their order among themselves. An answer-free record does not
+hold up a ``NOTIFY`` or ``ERROR`` frame, and ``BUFFER_FREE`` and ``NOTIFY``
+keep their file order whatever answers arrive between them. Frames of different
 channels interleave freely, and so do ``TOP1`` frames with ``RESULT`` and
 ``BUFFER_FREE`` frames. Optional records never hold up the order, which means an
 optional result may arrive after a later ``ERROR`` frame.
@@ -666,7 +677,29 @@ Case                        Size, KB  Shows
                                       for the first ``SESSION_ACK`` (``+session_read_cut=1``), the
                                       host repeats preamble and ``SESSION``, then an ``ID`` read, a
                                       pack load and a ``MATVEC``
+``free_behind_readback``    64        a last-use ``MATVEC`` and a ``NOTIFY`` fence while the host
+                                      sends 24 ``READBACK`` frames of 128 words back to back, so the
+                                      release completes while a ``READ_DATA`` is under way
+``free_after_readback``     107       the same list with one 4,096-word ``READBACK`` right after the
+                                      start, whose ``READ_DATA`` holds the results back
 ==========================  ========  ===============================================================
+
+The two ``free_`` cases check that ``BUFFER_FREE`` leaves before the
+``NOTIFY`` of a later fence, as the interface chapter gives it, when the
+dispatcher has answers of its own on the way. Their ``READ_DATA`` records
+are answer-free. A ``RESULT`` frame holds the merge until its last word, and
+the release completes only once every result frame of the buffer's jobs has
+left, so a release meets an answer under way only where a ``READBACK`` is
+answered while the list's last ``RESULT`` frame is sent. In
+``free_behind_readback`` the read-backs run from the start to past the end
+of the list, so one of them is in that place, and the runner gives the case
+``+free_reach=1``, which fails it unless a release found the dispatcher's
+answer flag set. In ``free_after_readback`` the long ``READ_DATA`` leaves
+first and holds every result, so the release comes after it. That case
+passes, and with ``+reorder_free`` (the ``BUFFER_FREE`` record and the
+``NOTIFY`` after it swapped) it must fail, which shows that answer-free
+records leave that order checked. With ``+free_reach=1`` it must fail as
+well, which shows the reach check failing.
 
 In ``not_trained_stalled`` the register answers take 1,484 words and the
 channel 3 refusals 72 more, against the 1,533 that the host buffer, the

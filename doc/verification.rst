@@ -233,6 +233,10 @@ Plusarg                   Effect
                           after such a stop, 64
 ``+strobe_reach=1``       fails the run unless each direction stopped by operation 9 or
                           10 moved a word by a stale strobe after the clock returned
+``+free_reach=1``         fails the run unless a buffer release reached the dispatcher
+                          while its answer flag (``main_answer``) was set
+``+reorder_free``         swaps the first ``BUFFER_FREE`` record with the ``NOTIFY``
+                          record after it (negative test)
 ========================  ================================================================
 
 The training plusargs of the testbench are these. The board figures are
@@ -648,26 +652,27 @@ Negative tests
 Every checker is shown failing on a bad input. ``tools/run_sim.py negative``
 runs them all and passes only if each one fails with its own message.
 
-=================  ==========================  ====================================================
-Test               Bad input                   Message that must appear
-=================  ==========================  ====================================================
-async_fifo         ``+corrupt_expect=100``     read word differs
-async_fifo_bram    ``+corrupt_expect=700``     read word differs
-sdram_model        ``+negative``               expected violation not reported
-bridge_model       ``+corrupt_expect=3``       mismatch in word
-bridge_model       ``+drop_frame``             mismatch in word
-bridge_model       ``+reorder_notify``         NOTIFY or ERROR frame ahead
-bridge_model       ``+bad_counters``           counters sum to
-ehxplll            ``+negative``               FAIL cascaded PLL B
-dp16kd             ``+negative``               FAIL INITVAL
-fp_accum           ``+corrupt_expect=3``       result word differs
-sdram_ctrl         ``+sdram_trcd_extra=1``     tRCD
-sdram_ctrl         ``+corrupt_expect=17``      stream word differs
-sdram_ctrl         ``+sdram_board_ns=0``       stream word differs
-top smoke          ``+corrupt_expect=3``       mismatch in word
-top top1_order     ``+corrupt_expect=17``      mismatch in word
-top top1_mixed     ``+reorder_top1``           mismatch in word
-=================  ==========================  ====================================================
+=========================  ==========================  ====================================================
+Test                       Bad input                   Message that must appear
+=========================  ==========================  ====================================================
+async_fifo                 ``+corrupt_expect=100``     read word differs
+async_fifo_bram            ``+corrupt_expect=700``     read word differs
+sdram_model                ``+negative``               expected violation not reported
+bridge_model               ``+corrupt_expect=3``       mismatch in word
+bridge_model               ``+drop_frame``             mismatch in word
+bridge_model               ``+reorder_notify``         NOTIFY or ERROR frame ahead
+bridge_model               ``+bad_counters``           counters sum to
+ehxplll                    ``+negative``               FAIL cascaded PLL B
+dp16kd                     ``+negative``               FAIL INITVAL
+fp_accum                   ``+corrupt_expect=3``       result word differs
+sdram_ctrl                 ``+sdram_trcd_extra=1``     tRCD
+sdram_ctrl                 ``+corrupt_expect=17``      stream word differs
+sdram_ctrl                 ``+sdram_board_ns=0``       stream word differs
+top smoke                  ``+corrupt_expect=3``       mismatch in word
+top top1_order             ``+corrupt_expect=17``      mismatch in word
+top top1_mixed             ``+reorder_top1``           mismatch in word
+top free_after_readback    ``+reorder_free``           (BUFFER_FREE) or (NOTIFY) mismatch in word
+=========================  ==========================  ====================================================
 
 ``+corrupt_expect=17`` changes the row index of vector 0 in the first
 ``TOP1`` record of ``top1_order``. ``+reorder_top1`` swaps the first two
@@ -702,6 +707,8 @@ clock_stop_strobes        no preamble words waiting when the clock        no wor
                           returns (``+strobe_queued=0``)
 smoke                     ``+session_read_cut=2``, a cut placed in a      training read of a SESSION frame was never cut
                           second ``SESSION`` frame that the case lacks
+free_after_readback       ``+free_reach=1`` on a case whose release       no buffer release met a dispatcher answer
+                          comes after its one answer
 ========================  ==============================================  ================================================
 
 Protocol models
@@ -1020,6 +1027,9 @@ top train_after_reset,         resets and lock losses after training, kept weigh
 train_after_lock                                                                                               passes (training run)
 top train_link_lost            lost link and new bridge sweep, top-1 and score      review 4, 16               passes (training run)
 top train_tx_timeout           transmit timeout and new bridge sweep                training                   passes (training run)
+top free_behind_readback       ``BUFFER_FREE`` ahead of a later ``NOTIFY`` while    interface order            fails (frame-order run), ``NOTIFY`` first
+                               a ``READ_DATA`` is under way
+top free_after_readback        the same list, released after a long ``READ_DATA``   interface order            passes (frame-order run)
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                4,702 paths, 0 faults
 budget                         interface margins from the timing database           interface budgets          passes (release run)
@@ -1075,6 +1085,26 @@ sequencer's log and event FIFO, which was tried on a copy of the RTL and is
 not part of this commit. ``clock_stop_strobes``, ``train_step_timeout``,
 ``session_training_cut`` and the four skew variants pass, and
 ``python3 tools/run_sim.py negative all`` failed all 56 entries as intended.
+
+The frame-order cases of ``model/cases_host.py`` were run in Verilator at
+c6a8022. ``free_behind_readback`` fails (36 passed, 2 failed) and stays
+listed as failing. The release of buffer 0 met a ``READ_DATA`` under way
+once, and the ``NOTIFY`` of the fence left ahead of ``BUFFER_FREE``.
+
+.. code-block:: text
+
+   buffer release met an answer under way at 1190299000
+   ERROR record 30 (BUFFER_FREE) mismatch in word 1 at 1191885000: expected 88010002 received 85010001
+
+``desc_seq`` lets the ``NOTIFY`` into its event FIFO once the buffer has
+left full, but ``host_dispatch`` holds ``BUFFER_FREE`` until its own answer
+has ended, and the merge's round robin then takes the event source ahead of
+the answer source. ``free_after_readback`` passes (15 passed, 0 failed), and
+both of its negative runs fail with their messages. ``smoke``,
+``buffer_reuse``, ``reg_read_running``, ``regs_running``, ``several_tiles``,
+``top1_mixed``, ``top1_link_lost``, ``readback_backpressure`` and
+``clock_stop_strobes`` pass with the answer-free rule in the bridge model,
+and so does the bridge model's unit testbench.
 
 Coverage runs of single cases show ``train_step_timeout`` reaching line 199
 of ``usb_train.v`` (the time-out of the chain check) and

@@ -290,7 +290,7 @@ def parse_expect(path):
     position = 0
     while values[position] != END_OF_RECORDS:
         flags = values[position]
-        assert flags & ~31 == 0
+        assert flags & ~63 == 0
         assert values[position + 1] == fr.SYNC
         length = values[position + 2] & 0xFFFF
         records.append((flags, values[position + 1:position + 3 + length]))
@@ -320,6 +320,8 @@ def test_case_files_are_well_formed(name):
         if flags & cd.CHANNEL_ORDERED:
             assert words[1] >> 24 == fr.RESULT
         assert bool(flags & cd.TOP1_ORDERED) == (words[1] >> 24 == fr.TOP1)
+        if flags & 0x20:
+            assert words[1] >> 24 in (fr.REG_DATA, fr.READ_DATA, fr.BATCH_ACK)
 
     sent = [op & 0xFFFFFFFF for op in ops if op >> 32 == 0]
     for kind, _, _ in fr.decode_stream(sent):
