@@ -18,6 +18,15 @@ each channel's engine units in its quadrant by hierarchy. The image is
 closed again on the pins of release 1.0. The open points are listed under
 known issues below.
 
+The whole release run is that of 9a5d4bf. The commits after it send
+`BUFFER_FREE` ahead of a later `NOTIFY` also when the dispatcher is
+answering the host, give a host event its channel in the error log, take
+the stream FIFO's full flag and free count off the SDRAM controller's
+critical loop, shorten the training coordinator's scan paths, and run CI's
+simulations in one pool. They were checked in CI, in the unit and top-level
+cases named below and on seed 1 of both images (`runs/sdram-margin.md`),
+not in a second whole release run.
+
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
 (`units.rst`), numerics, pin plan, SDRAM, channel, accumulator, sequencer,
@@ -29,7 +38,7 @@ decided something.
 
 `.ci/run` installs what it uses and runs
 
-    make -j4 test
+    make -j6 test
 
 which lints the RTL with Verilator, runs the model's and the flow tools'
 unit tests with pytest, checks the pin plan against the Trellis database,
@@ -38,8 +47,10 @@ every top-level case and variant and the boot cases in Verilator against the
 model's expected frames, synthesizes the whole design with yosys, checks
 every clock crossing of the netlist against the crossing table, packs it
 with nextpnr-ecp5 on the real pins, and checks that the CI rows of the
-planted faults in `tests/mutants.tsv` are caught. The simulations of all
-steps share the `SIM_JOBS` slots, so the steps run side by side.
+planted faults in `tests/mutants.tsv` are caught. Every simulation runs in
+one pool (`make sims`, `tools/run_sim.py all`), the longest first, with one
+slot per core but one; the planted-fault copies take their slots from the
+same pool.
 
 Outside CI, `make model` runs the Murphi models (apt package rumur),
 `make ooc` places and routes units out of context, and `make -j10 full`
@@ -113,7 +124,7 @@ Figures name the run record or command and the commit they come from.
 | SDRAM capture phase trained at power-up | met in simulation | DQ round trip 1.0 ns longer (built phase reads wrong words, trained one passes), no window, final check failing, resets and PLL A lock loss at several sweep points; controller offset equal to the PLL model's phase in every case | `make sim`, `make unit`, 9a5d4bf |
 | Allowed offset ranges and trained windows | met on the assumed figures | ranges -7 to +13 steps (`clk_usb`) and -6 to +13 (`clk_capture`) derived and matching the clock block; every window at least 3 steps at every assumed corner (narrowest: `clk_usb` 3 steps with every range whole); the two boards outside the figures fail at the built phase and train to -4 and -5 | `runs/io-budget.md`, `runs/release-2.1.md`, 9a5d4bf |
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
-| Host link Murphi model | met, lists 1 and 3 under the gathered release | list 1 2,249,596 states, no error, liveness holds; the old rule fails on list 3 | `runs/murphi-host-link.md` |
+| Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
 | SDRAM pipeline Murphi model | met, unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
 | Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator | `make sim` at 9a5d4bf, and the release run's coverage step |
 | 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, now opened by the training reads, shows 92.9%) | `runs/release-2.1.md`, 9a5d4bf |
@@ -131,8 +142,8 @@ Figures name the run record or command and the commit they come from.
 | Line coverage 90% | met | 99.1% (3,897 of 3,934 lines) over 155 runs, every uncovered line named | `runs/release-2.1.md`, 9a5d4bf |
 | Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, both trainings included, 15 passed, 422.3 s after a compile of about two hours on the loaded machine | `runs/release-2.1.md`, 9a5d4bf |
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 1,273.5 s | `runs/release-2.1.md`, 9a5d4bf |
-| Out-of-context units | met but one | every changed unit meets a third above its clock on three seeds except the channel's SDRAM side (148.50 to 160.82 MHz against 167) | `runs/ooc-units.md`, 3e83835 and abd303f |
-| Planted faults over every unit | partly checked | whole table in the release run: 39 of 42 active rows decided, all caught; of the nine rows drawn over the release 2.1 units (43 to 51), six caught and rows 43, 46 and 49 undecided when the run was recorded; 5 of 5 CI rows caught | `runs/release-2.1.md`, 9a5d4bf |
+| Out-of-context units | met but one | every changed unit meets a third above its clock on three seeds except the channel's SDRAM side, now 189.50, 166.28 and 183.49 MHz against 167 (148.50 to 160.82 before) | `runs/ooc-units.md`, `runs/sdram-margin.md`, 373c162 |
+| Planted faults over every unit | met, in two runs | 39 active rows caught in the release run at 9a5d4bf; rows 46 (by the new case `uart_log_burst`), 49 and the new row 52 caught later; row 43 shown equivalent; 5 of 5 CI rows caught | `runs/planted-faults.md`, `runs/release-2.1.md` |
 | Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME; 59 min at the lowest priority beside the release run | `runs/verification-runs.md`, 9a5d4bf |
 
 ## Known issues
@@ -182,10 +193,12 @@ Figures name the run record or command and the commit they come from.
 7. **Tests on the RTL only.** The reset checks, forced domain resets, phase
    sweeps, training hooks, phase controller checks and boot cases read
    internal names or lower parameters, so only the smoke case runs on the
-   netlist. Resets longer than 20 us are not tested. Each channel now
-   synchronizes its own engine reset; on the device the synchronizers can
-   release one cycle apart, which the channel chapter argues is harmless, but
-   no testbench skews them.
+   netlist. Resets longer than 20 us are not tested. Each channel
+   synchronizes its own engine reset, and on the device the synchronizers can
+   release one cycle apart. `+engine_reset_skew` holds one channel's release
+   a cycle late (smoke and a mid-traffic engine reset, channels 0 and 3, all
+   passing); a release a cycle early and a skew of the top level's own
+   copies are not tested.
 8. **Run times.** The gate-level smoke test spends about 40 minutes in
    Verilator's compile of the netlist, and the four-state run about 11
    minutes in Icarus, so both are release targets. Registers that are
@@ -208,8 +221,11 @@ Figures name the run record or command and the commit they come from.
     edges that bring NOP and CKE low, the part gets the one pending command on
     the first edges of the returning clock, which are assumed clean. When
     `usb_clk` returns after a stop, a stale `usb_wr_n` or `usb_rd_n` can reach
-    the bridge at its first edges; the host chapter shows why the sync hunt or
-    the preamble repeat absorbs it, but no case drives it.
+    the bridge at its first edges. `clock_stop_strobes` stops the clock while
+    the card reads and while it writes (each stop moved two words by a stale
+    strobe) and the session opens again bit-exact; the bridge model drops its
+    receive buffer at the stop, so a bridge that keeps the cut frame's words
+    is not tested.
 13. **SDRAM outages.** Refresh stops while the SDRAM domain is held in
     reset, so the weights are kept only for a reset of up to about 1 ms
     (tRAS maximum holds up to about 112 us), as the SDRAM chapter derives.
@@ -243,9 +259,16 @@ Figures name the run record or command and the commit they come from.
     SDRAM training coordinator at the top centre, and on seed 1 of the golden
     image the worst clk_sdram path is the asynchronous assertion of the
     channel FIFO reset routed across the die (`runs/release-2.1.md`).
-18. **Murphi runs.** The host link model's list 0 liveness proof needs the
-    15-thread run (229 s). Under the gathered release, lists 1 and 3 were
-    decided again; list 0 and the list 2 variants were not.
+18. **Murphi runs.** Under the gathered release, list 0 with every link
+    fault ran 487 s (no error, liveness holds), past the five-minute limit,
+    so it is checked in three runs (166,542, 6,868,284 and 2,441,548 states,
+    the largest 196 s on 15 threads at a load of about 5); they leave out
+    the host's restart inside a batch frame together with the transmit
+    timeout while both buffers are in use. At a load of 24 to 38 the largest
+    took 877 s and fails its make target. The list 2 runs decided again
+    (`runs/murphi-host-link.md`). The SDRAM pipeline model still has the
+    stream FIFO's same-edge free count; the controller benches' per-cycle
+    credit check ties it to the late count of the RTL.
 19. **A bridge sweep cut late by PLL C.** A lock drop late in a sweep, on a
     board whose built phase fails and whose window lies at high offsets, can
     end the sweep with `NO_WINDOW`. The card then hunts at the built phase,

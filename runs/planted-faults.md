@@ -291,7 +291,14 @@ committed before it ran:
 python3 tools/mutate.py draw --seed 2122 --units clocks_top --per-unit 1 --scope full
 ```
 
-Not done: row 46 was not taken through the check with `uart_log_burst`
-committed, because the case sorts after 100 others, which is about two
-hours of serial runs on the shared machine. Row 43 was not run on every
-case, as listed above.
+Row 46 was then taken through the check at 9104866, after the check began
+to run a copy's cases side by side and stop at the first failure. A table
+of rows 4, 14 and 46 (all with scope ci) gave:
+
+```
+python3 tools/mutate.py check --table <rows 4, 14, 46> --scope ci --jobs 3
+mutant 46 and_to_or in rtl/host/uart_log.v: caught, top uart_log_burst
+3 of 3 active rows caught (100.0%), scope ci; table: 0 equivalent, 0 dropped
+```
+
+Row 43 was not run on every case, as listed above.
