@@ -1105,6 +1105,9 @@ both of its negative runs fail with their messages. ``smoke``,
 ``top1_mixed``, ``top1_link_lost``, ``readback_backpressure`` and
 ``clock_stop_strobes`` pass with the answer-free rule in the bridge model,
 and so does the bridge model's unit testbench.
+``python3 tools/run_sim.py negative`` failed all 58 entries as intended.
+The cases were not run in Icarus, where the testbench compiles but a run of
+``free_behind_readback`` did not end within 25 minutes.
 
 Coverage runs of single cases show ``train_step_timeout`` reaching line 199
 of ``usb_train.v`` (the time-out of the chain check) and
