@@ -285,3 +285,23 @@ Figures name the run record or command and the commit they come from.
     59 minutes at the lowest priority beside the release run; its time on an
     idle machine was not measured in this release, and with 29 training
     cases and variants added it is likely above the twenty-minute aim.
+22. **Stream FIFO free count.** The stream FIFO now shows a write in its free
+    count one edge late, and the controller holds back one entry of credit
+    for it. The FIFO's own testbench runs only the same-edge count, so the
+    late count is checked through the controller benches (a per-cycle
+    comparison with the old credit rule) and the top-level cases. The `keep`
+    on the free counts applies to every FIFO built from the same pointer
+    module.
+23. **Host events and frame order.** A host event that finds the sequencer's
+    event FIFO full is logged without an `ERROR` frame, and a second event
+    within a few cycles replaces the first, as the sequencer chapter gives
+    it. `free_behind_readback` shows `BUFFER_FREE` ahead of a later `NOTIFY`
+    with a `READ_DATA` under way at the release (one release meets the
+    window); the same window with a `REG_DATA` or `BATCH_ACK` answer is not
+    driven, and the case's reach check reads dispatcher signals by name.
+24. **Lines that no case reaches.** `usb_fifo_if.v` lines 147 and 148 (a
+    read strobe refused in `S_OE` for want of room) were not reached by any
+    run, `clock_stop_strobes` included, and were not shown unreachable.
+    `train_step_timeout` and `session_training_cut` now reach `usb_train.v`
+    line 199 and `host_dispatch.v` lines 712 and 713; coverage was not
+    measured again at the later commits.
