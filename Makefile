@@ -43,9 +43,10 @@ negative:
 sim:
 	$(PYTHON) tools/run_sim.py top all --sim verilator
 
-# unit, negative and sim together, the longest simulations first
+# unit, negative and sim together, the longest simulations first. The simulations and the planted-fault
+# copies run at a lower priority, so that synthesis, which is one thread and the longest step, keeps its core.
 sims:
-	$(PYTHON) tools/run_sim.py all
+	nice -n 10 $(PYTHON) tools/run_sim.py all
 
 synth: $(BUILD)/synth/mxv_top.json
 
@@ -63,7 +64,7 @@ pack: $(BUILD)/synth/mxv_top.json
 	grep -q 'Info: Device utilisation' $(BUILD)/synth/pack.log
 
 mutants:
-	$(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope ci --jobs 4
+	nice -n 10 $(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope ci --jobs 4
 
 # the whole draw, four mutant copies at once sharing the simulation slots
 mutants-full:
