@@ -615,8 +615,10 @@ Running
 
    tools/run_sim.py unit NAME|all --sim icarus|verilator
    tools/run_sim.py top CASE|all --sim icarus|verilator [--netlist FILE] [--coverage]
+   tools/run_sim.py top CASE,CASE,... --sim verilator [--first-failure]
    tools/run_sim.py top smoke --sim icarus --fourstate
    tools/run_sim.py negative --sim verilator
+   tools/run_sim.py all
    tools/run_sim.py list
 
 The runner compiles every ``.v`` under ``rtl/`` for the top level (a unit
@@ -631,6 +633,19 @@ violations are the point of it. ``--plusarg`` passes a plusarg,
 ``--timeout`` sets the limit per simulation (3,600 s by default). Two runs
 of the same build folder wait for each other, because they would overwrite
 each other's binary and logs.
+
+``all`` is the simulation part of ``make test`` in one pool: the unit tests
+while the three top-level builds (RTL, golden and update images) compile,
+then every top-level and boot case, variant and negative test, the longest
+first from a table of rough run times in the runner. At most ``SIM_JOBS``
+simulations run at once (one per core but one by default), counted by lock
+files in ``build/sim_slots`` that every run of the checkout shares, and
+``SIM_SLOTS`` points a planted-fault copy at the slots of the checkout it
+was copied from. A list of cases runs side by side, and ``--first-failure``
+starts no further case once one has failed, which is how the planted-fault
+check runs a copy. The top-level testbench is built with ``-O2`` (the smoke
+case runs in about three quarters of the time of Verilator's default
+``-Os``); the netlist keeps ``-Os``.
 
 ``--netlist`` compiles a ``synth_ecp5`` netlist written by yosys instead of
 ``rtl/`` for the gate-level smoke test. ``--coverage`` builds Verilator with
