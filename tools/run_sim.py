@@ -303,8 +303,10 @@ def run(command, log, timeout, cwd=None):
     with open(log, "w") as handle:
         handle.write("$ " + " ".join(str(part) for part in command) + "\n")
         handle.flush()
+        # a process group of its own, so a time-out can kill the whole tree, but no new session: the
+        # kernel gives every session its own share of the machine, which would void the nice of make sims
         process = subprocess.Popen([str(part) for part in command], stdout=handle,
-                                   stderr=subprocess.STDOUT, cwd=cwd, start_new_session=True)
+                                   stderr=subprocess.STDOUT, cwd=cwd, process_group=0)
         try:
             code = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
