@@ -68,7 +68,7 @@ mutants:
 
 # the whole draw, four mutant copies at once sharing the simulation slots
 mutants-full:
-	SIM_JOBS=8 $(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope all --jobs 4
+	$(PYTHON) tools/mutate.py check --table tests/mutants.tsv --scope all --jobs 4 --sim-jobs 8
 
 # protocol models, outside continuous integration
 model:

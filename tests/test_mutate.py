@@ -95,12 +95,12 @@ def test_detector_failure_needs_its_check_line(monkeypatch):
     # a detector that stops without a check failing (missing tool, crash) decides nothing
     failing = "import sys; print('check_pins: cannot run: no yosys', file=sys.stderr); sys.exit(2)"
     monkeypatch.setitem(mutate.DETECTORS, "pins", [[sys.executable, "-c", failing]])
-    outcome, detail = mutate.run_row(lpf_row(), ["constraints/mxv_top.lpf"], 60)
+    outcome, detail = mutate.run_row(lpf_row(), ["constraints/mxv_top.lpf"], 60, 2)
     assert outcome == "error" and "cannot run" in detail
 
     caught = "import sys; print('FAULT port led[0] has no pin', file=sys.stderr); sys.exit(1)"
     monkeypatch.setitem(mutate.DETECTORS, "pins", [[sys.executable, "-c", caught]])
-    assert mutate.run_row(lpf_row(), ["constraints/mxv_top.lpf"], 60)[0] == "caught"
+    assert mutate.run_row(lpf_row(), ["constraints/mxv_top.lpf"], 60, 2)[0] == "caught"
 
 
 def test_gone_line_is_reported(tmp_path):

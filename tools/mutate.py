@@ -166,7 +166,7 @@ def apply(row, tree):
     return None
 
 
-def run_row(row, tracked, timeout):
+def run_row(row, tracked, timeout, sim_jobs):
     with tempfile.TemporaryDirectory(prefix="mutant") as folder:
         tree = Path(folder)
         for name in tracked:
@@ -175,7 +175,9 @@ def run_row(row, tracked, timeout):
         problem = apply(row, tree)
         if problem:
             return "error", problem
-        environment = dict(os.environ, SIM_SLOTS=str(ROOT / "build" / "sim_slots"))
+        # the copies share the first sim_jobs slots of this checkout, so they leave the others to the
+        # simulations that run beside them in make test
+        environment = dict(os.environ, SIM_SLOTS=str(ROOT / "build" / "sim_slots"), SIM_JOBS=str(sim_jobs))
         for command in DETECTORS[row["detector"]]:
             try:
                 result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=timeout,
@@ -207,7 +209,7 @@ def check(args):
     # --jobs sets the copies built at once, and their simulations share this checkout's slots.
     # a row's outcome is printed when it is decided, because a survivor runs every case and takes long
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_row, row, tracked, args.timeout): row for row in rows}
+        futures = {pool.submit(run_row, row, tracked, args.timeout, args.sim_jobs): row for row in rows}
         for future in concurrent.futures.as_completed(futures):
             print(f"decided mutant {futures[future]['id']}: {', '.join(future.result())}", flush=True)
         outcomes = [future.result() for future in futures]
@@ -238,6 +240,7 @@ def main():
     checking.add_argument("--scope", choices=SCOPES + ["all"], default="ci")
     checking.add_argument("--jobs", type=int, default=1, help="mutant copies checked at once")
     checking.add_argument("--timeout", type=int, default=3600)
+    checking.add_argument("--sim-jobs", type=int, default=4, help="simulation slots that the copies share")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else check(args)
 

@@ -801,14 +801,22 @@ def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, time
             return [], []
         return run_boot(boot, sim, coverage, plusargs, expect_fail, timeout, stop)
 
-    # the boot images compile and run beside the top-level cases
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        parts = [pool.submit(top_part), pool.submit(boot_part)]
-        failures, coverage_files = [], []
-        for part in parts:
-            failed, files = part.result()
+    # the boot images compile and run beside the top-level cases, or after them with --first-failure,
+    # where a failure among the top-level cases saves both builds
+    failures, coverage_files = [], []
+    if stop is not None:
+        for part in (top_part, boot_part):
+            if stop.is_set():
+                break
+            failed, files = part()
             failures += failed
             coverage_files += files
+    else:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            for part in [pool.submit(top_part), pool.submit(boot_part)]:
+                failed, files = part.result()
+                failures += failed
+                coverage_files += files
 
     if coverage:
         report_coverage(coverage_files, work if jobs else BUILD / sim / "boot_golden_rtl_coverage")
