@@ -203,7 +203,7 @@ def sim_slot():
             finally:
                 handle.close()
             return
-        time.sleep(0.05)
+        time.sleep(0.25)
 
 
 def tool(name):
