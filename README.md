@@ -144,11 +144,13 @@ Figures name the run record or command and the commit they come from.
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 1,273.5 s | `runs/release-2.1.md`, 9a5d4bf |
 | Out-of-context units | met but one | every changed unit meets a third above its clock on three seeds except the channel's SDRAM side, now 189.50, 166.28 and 183.49 MHz against 167 (148.50 to 160.82 before) | `runs/ooc-units.md`, `runs/sdram-margin.md`, 373c162 |
 | Planted faults over every unit | met, in two runs | 39 active rows caught in the release run at 9a5d4bf; rows 46 (by the new case `uart_log_burst`), 49 and the new row 52 caught later; row 43 shown equivalent; 5 of 5 CI rows caught | `runs/planted-faults.md`, `runs/release-2.1.md` |
-| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME; 59 min at the lowest priority beside the release run | `runs/verification-runs.md`, 9a5d4bf |
+| Seed 1 of both images after the release run | golden met, update missed | golden: clk_sdram 127.02, clk_engine 109.82, clk_usb 108.30, clk_bus 99.27 MHz, no hold violation, crossings and budget pass, 53,932 LUT equivalents; update: clk_sdram 124.13 MHz against 125 (a channel FIFO reset request routed across the die), every other clock and hold met | `runs/sdram-margin.md`, 9104866 |
+| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 20 min 25 s, with two place-and-route runs beside it (41 min 10 s at 3ff8ccc on an idle machine) | `runs/verification-runs.md`, accfd36 |
 
 ## Known issues
 
-1. **Logic above the estimate.** 53,756 LUT equivalents (9a5d4bf) against the
+1. **Logic above the estimate.** 53,756 LUT equivalents (9a5d4bf; 53,932 at
+   9104866) against the
    44,000 of the requirements' unit table (51,279 in release 2.0). The
    top-1 units add about 3,800 flip-flops and 2,900 LUT4 over the four
    channels, the result merge's entry table about 850 LUT4, and release
@@ -253,12 +255,22 @@ Figures name the run record or command and the commit they come from.
     the usb domain reset and the lost-link abort of a stopped bridge clock
     meet in an order the interface leaves free.
 17. **Clock margins.** In `make ooc` the channel's SDRAM side reached
-    148.50, 160.82 and 156.99 MHz on seeds 1 to 3 against 167 MHz
-    (`runs/ooc-units.md`, abd303f); every other changed unit met its target.
-    The update image meets clk_sdram by 0.16 MHz (125.16 MHz), limited by the
-    SDRAM training coordinator at the top centre, and on seed 1 of the golden
-    image the worst clk_sdram path is the asynchronous assertion of the
-    channel FIFO reset routed across the die (`runs/release-2.1.md`).
+    148.50, 160.82 and 156.99 MHz on seeds 1 to 3 against 167 MHz at
+    abd303f. Two attempts took the stream FIFO's full flag and free count off
+    the controller's loop; the second reached 189.50, 166.28 and 183.49 MHz
+    (373c162), so seed 2 still misses by 0.72 MHz, limited by the
+    controller's aux take (`aux_free`, host and training take, address
+    select), which was not changed (`runs/sdram-margin.md`). The training
+    coordinator's scan no longer limits the update image (125.16 MHz at
+    9a5d4bf, 137.53 MHz at 5bfc6ac, seed 1); on the golden image of 5bfc6ac
+    seed 1 fell to 128.37 MHz through the training status snapshot's wide
+    compare, which is now registered at its source. At 9104866 the golden
+    image meets every clock and hold on seed 1 (clk_sdram 127.02 MHz), and
+    the update image misses clk_sdram on seed 1 at 124.13 MHz, by 0.87 MHz.
+    Both are limited by the channel FIFO reset request routed across the
+    die, which the routed crossing check bounds by its reset row; a copy
+    registered in each channel's quadrant was not tried. Seeds 2 to 4 were
+    not run at 9104866 (`runs/sdram-margin.md`).
 18. **Murphi runs.** Under the gathered release, list 0 with every link
     fault ran 487 s (no error, liveness holds), past the five-minute limit,
     so it is checked in three runs (166,542, 6,868,284 and 2,441,548 states,
@@ -279,12 +291,14 @@ Figures name the run record or command and the commit they come from.
     change of the SDRAM controller's arbitration could hide the fault on old
     RTL while the new RTL still passes. They are written by the runner into
     the build tree, because their SDRAM images exceed a committed case.
-21. **Planted faults and CI time.** Rows 43, 46 and 49 of the planted-fault
-    table were still running when the release run was recorded, so whether
-    they are caught is not known. The clean-clone CI of 9a5d4bf passed in
-    59 minutes at the lowest priority beside the release run; its time on an
-    idle machine was not measured in this release, and with 29 training
-    cases and variants added it is likely above the twenty-minute aim.
+21. **CI time.** `.ci/run` took 41 min 10 s at 3ff8ccc on an idle machine
+    and 20 min 25 s at accfd36 (beside two nextpnr runs), after the
+    simulations were put in one pool, built at `-O2` and run below the
+    priority of synthesis. Synthesis alone takes about 14 minutes on one
+    thread, so the step that synthesizes, checks the crossings and packs
+    sets a floor of about 16 minutes, and the simulations now end near the
+    twenty minutes, so every added case lengthens CI. The planted-fault copies stop at their first failing case,
+    which is not always the same one between runs.
 22. **Stream FIFO free count.** The stream FIFO now shows a write in its free
     count one edge late, and the controller holds back one entry of credit
     for it. The FIFO's own testbench runs only the same-edge count, so the

@@ -203,13 +203,75 @@ setup     0.00  7.79 Source registers.sdram_status.held_TRELLIS_FF_Q_79.CE
 1.84 ns logic, 5.95 ns routing
 ```
 
+## Both images at 9104866
+
+The golden image's worst path at 5bfc6ac ran from the trainer's pass maps
+into the 88-bit compare of the training status snapshot. `status_snapshot`
+now registers the status at its source and compares it with the held copy
+a cycle later (e1dcbc2). 9104866 has that change, the stream FIFO changes,
+the `NOTIFY` fix and the host event channel. `make -j4 pnr update crossings
+crossings-netlist budget SEED=1` on a clean clone of 9104866, with other
+simulations on the machine:
+
+| Clock | Target | Golden, seed 1 (MHz) | Update, seed 1 (MHz) |
+|---|---|---|---|
+| clk_sdram | 125 | 127.02 | 124.13, missed |
+| clk_engine | 90 | 109.82 | 116.20 |
+| clk_usb | 100 | 108.30 | 104.14 |
+| clk_bus | 50 | 99.27 | 102.63 |
+
+`tools/timing_summary.py`: every clock met and no violation in nextpnr's
+post-route hold analysis on the golden image. Synthesis gave 41,214 LUT4
+and 6,359 CCU2C (53,932 LUT equivalents), 49,637 FF and 150 DP16KD. The
+netlist crossing check matched 4,810 paths into 2,469 endpoints with 0
+faults, the routed check bounded 3,033 endpoints, the interface budget
+passed both checks (ranges inside the derived ones, every trained window at
+least 3 steps), and every unit was 99.2% or more inside its quadrant
+(`sdram-margin-9104866-seed1.png`).
+
+The golden image's worst clk_sdram path is now the asynchronous assertion
+of a channel FIFO reset, routed 4.73 ns across the die into channel 1's
+stream FIFO, the kind of path that limited seed 1 in the release run and
+that the routed crossing check bounds by its reset row:
+
+```
+clk-to-q  0.40  clocks.usb_phase.restored_LUT4_C_Z_TRELLIS_FF_Q
+logic     0.18  channel0.aux_command_fifo.arst_LUT4_Z
+routing   4.73  -> channel1.stream_fifo.write_pointer.wr_free_now_CCU2C_S0_B0_TRELLIS_FF_Q
+setup     0.29
+```
+
+The update image misses clk_sdram by 0.87 MHz on seed 1 (8.06 ns against
+8.00), so `make update` stopped at its exit code and the update's share
+check, bitstream and flash image were not made. Its worst path is of the
+same kind, the channel FIFO reset request through two LUTs and routed
+4.57 ns from the top centre into channel 3's stream FIFO:
+
+```
+clk-to-q  0.40  0.40  clocks.usb_phase.restored_LUT4_D_Z_TRELLIS_FF_Q
+routing   0.86  1.25  -> channel0.aux_command_fifo.arst_LUT4_Z_D_LUT4_Z
+logic     0.18  1.43
+routing   1.59  3.02  -> channel0.aux_command_fifo.arst_LUT4_Z
+logic     0.18  3.20
+routing   4.57  7.77  -> channel3.stream_fifo.write_pointer.wr_gray_TRELLIS_FF_Q_1
+setup     0.29  8.06
+```
+
+The routed crossing check bounds such paths by their reset row, on the
+ground that every flop behind the request is also held by its own domain's
+synchronized reset, which is released at least two edges later (the write
+pointer's flops, for example, keep their reset values while `wr_rst` is
+high). nextpnr still times the path as a clk_sdram path, and the image's
+figure is below 125 MHz. A
+copy of the request registered in each channel's quadrant (asserted at
+once, released on a clk_sdram edge) would make the route local; it was not
+tried.
+
 ## Not run
 
-* The whole image with the stream FIFO changes (6d67427 and later) was not
-  placed and routed, `make pnr-seeds` was not run, and seeds 2 to 4 of
-  either image were not run with the trainer change. The crossing checks
-  (`make crossings-netlist`, `make crossings`) were not run on any of these
-  netlists.
+* Seeds 2 to 4 of either image were not run at 9104866, and `make
+  pnr-seeds` was not run. The routed crossing check and the budget were
+  run on the golden image only.
 * The third limit of the channel, the aux take in `sdram_ctrl`, was not
   worked on, so the channel's SDRAM side still misses 167 MHz on seed 2.
 * `tb_async_fifo` runs the FIFOs with the same-edge free count only, so the

@@ -55,3 +55,53 @@ each case that cut a frame opened a new session afterwards; the case
 |---|---|---|---|
 | abd303f | `make -j6 test` in the working tree | failed `top train_sdram_outside_built` (7 passed, 8 failed) | the dispatcher now refuses `LOAD` and `READBACK` until the first training, so the capture bypass of the testbench also holds the dispatcher's trained input (9a5d4bf); every other step passed |
 | 9a5d4bf | `.ci/run` (`make -j4 test`), empty HOME | passed in 59 min, apt and pip included, at the lowest priority while the release run's place and route held the machine (pytest alone took 39 min there, about 2 min on an idle machine) | |
+
+## CI time after release 2.1
+
+`.ci/run` with an empty `HOME` on fresh clones of the commit named. The
+machine has 15 cores; "beside" names what else ran on it.
+
+| Commit | Beside | Wall time | CPU time | Result |
+|---|---|---|---|---|
+| 3ff8ccc | nothing | 41 min 10 s | 18,385 s user, 756% | passed |
+| 8da64a9 | three workers' simulations, load up to 93 | 45 min 7 s | 20,285 s user, 776% | passed, make at nice 19 |
+| a9ec40a | the same, load 25 to 35 | 44 min 5 s | | passed |
+| dd48f0d | two nextpnr runs | 29 min 20 s | 20,224 s user, 1,244% | passed |
+| accfd36 | two nextpnr runs | 20 min 25 s | 14,370 s user, 1,196% | passed, 234 simulation runs |
+
+At 3ff8ccc the machine was mostly idle. `make -j4 test` ran the unit tests
+one after another, the negative tests and the top-level cases as two runs
+that waited for each other on the top-level build folder, the boot cases
+after every top-level case, at most eight simulations at once, and each
+planted-fault copy ran its cases one after another until one failed (row 6
+reached its case, `batch_cut_same_session`, after about 20 others). The
+longest case, `regs_uart_log`, took 541 s and started half-way through.
+Verilator built the testbench at its default `-Os`.
+
+The changes, in order:
+
+* 8da64a9: every simulation of `make test` in one pool (`make sims`), the
+  unit tests while the three top-level builds compile, the longest first,
+  one slot per core but one, `-O2` for the RTL testbench (the smoke case
+  ran 27.3 s against 38.4 s at `-Os`, both alone), planted-fault copies
+  running their cases side by side in the shared slots and stopping at the
+  first failure.
+* 74e9cba: the simulations and the planted-fault copies at nice 10. At
+  8da64a9 under load, synthesis took 2,669 s of wall time for 953 s of CPU.
+* dd48f0d: no new session per simulation. With a session each, the kernel's
+  per-session share left synthesis at about 20% of a core beside fourteen
+  simulations at nice 10, whatever the nice values. Afterwards synthesis,
+  the netlist crossing check and packing ended about 16 minutes after the
+  start (yosys: 825 s).
+* a71de37: the planted-fault copies share four slots, and a copy whose
+  top-level case fails builds no boot images. At dd48f0d each of the three
+  simulation rows built all three testbenches.
+* accfd36: a simulation waiting for a slot polls every 0.25 s. At dd48f0d
+  the runner's polling took up to 60% of a core.
+
+At dd48f0d the simulations took about 8,700 s for the first 120 of 234
+runs, the longest first. Synthesis (single thread, about 14 minutes) sets a
+floor near 16 minutes with the crossing check and packing. accfd36 used
+5,850 s less CPU than dd48f0d, most of it the boot image builds of the
+planted-fault copies and the runner's polling. No run on an idle machine
+was made after 3ff8ccc.
