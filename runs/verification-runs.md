@@ -64,7 +64,7 @@ machine has 15 cores; "beside" names what else ran on it.
 | Commit | Beside | Wall time | CPU time | Result |
 |---|---|---|---|---|
 | 3ff8ccc | nothing | 41 min 10 s | 18,385 s user, 756% | passed |
-| 8da64a9 | three workers' simulations, load up to 93 | 45 min 7 s | 20,285 s user, 776% | passed, make at nice 19 |
+| 8da64a9 | other simulations, load up to 93 | 45 min 7 s | 20,285 s user, 776% | passed, make at nice 19 |
 | a9ec40a | the same, load 25 to 35 | 44 min 5 s | | passed |
 | dd48f0d | two nextpnr runs | 29 min 20 s | 20,224 s user, 1,244% | passed |
 | accfd36 | two nextpnr runs | 20 min 25 s | 14,370 s user, 1,196% | passed, 234 simulation runs |
