@@ -827,21 +827,21 @@ def run_top(name, sim, netlist, coverage, fourstate, plusargs, expect_fail, time
 
 
 def run_pool(one_case, jobs, stop=None):
+    """Runs one_case on every job side by side; each returns its failures and coverage files."""
     def guarded(job):
         if stop is not None and stop.is_set():
-            return [], None
-        failed, coverage_file = one_case(job)
+            return [], []
+        failed, files = one_case(job)
         if failed and stop is not None:
             stop.set()
-        return failed, coverage_file
+        return failed, files
 
     failures = []
     coverage_files = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
-        for failed, coverage_file in pool.map(guarded, jobs):
+        for failed, files in pool.map(guarded, jobs):
             failures += failed
-            if coverage_file is not None and coverage_file.is_file():
-                coverage_files.append(coverage_file)
+            coverage_files += files
     return failures, coverage_files
 
 
@@ -876,11 +876,11 @@ def top_case_runner(sim, netlist, coverage, fourstate, timeout, work):
             folder = case_folder(case)
         except RunError as error:
             print(f"FAIL top {case}: {error}")
-            return [label], None
+            return [label], []
         for required in ("host.mem", "expect.mem"):
             if not (folder / required).is_file():
                 print(f"FAIL top {case}: missing {required}")
-                return [label], None
+                return [label], []
         case_work = work / "cases" / label
         case_work.mkdir(parents=True, exist_ok=True)
         coverage_file = case_work / "coverage.dat" if coverage else None
@@ -907,9 +907,12 @@ def top_case_runner(sim, netlist, coverage, fourstate, timeout, work):
         except RunError as error:
             print(f"FAIL {error}")
             failed.append(label)
-        if coverage_file is not None and not coverage_file.is_file():
+        if coverage_file is None:
+            return failed, []
+        if not coverage_file.is_file():
             failed.append(f"{label} coverage")
-        return failed, coverage_file
+            return failed, []
+        return failed, [coverage_file]
 
     return one_case
 
@@ -951,13 +954,7 @@ def run_boot(names, sim, coverage, plusargs, expect_fail, timeout, stop=None):
     works = boot_works(sim, coverage)
     with exclusive(works["golden"]), exclusive(works["update"]):
         one_case = boot_case_runner(sim, coverage, timeout, works)
-        failures = []
-        coverage_files = []
-        with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs()) as pool:
-            for failed, files in pool.map(lambda case: one_case((case, plusargs, expect_fail), stop), names):
-                failures += failed
-                coverage_files += files
-        return failures, coverage_files
+        return run_pool(one_case, [(case, plusargs, expect_fail) for case in names], stop)
 
 
 def boot_works(sim, coverage):
@@ -980,10 +977,8 @@ def boot_case_runner(sim, coverage, timeout, works):
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         binaries = dict(zip(BOOT_IMAGES, pool.map(build, BOOT_IMAGES)))
 
-    def one_case(job, stop=None):
+    def one_case(job):
         case, plusargs, expect_fail = job[:3]
-        if stop is not None and stop.is_set():
-            return [], []
         folder = CASES / case
         coverage_files = []
         started = time.monotonic()
@@ -1016,8 +1011,6 @@ def boot_case_runner(sim, coverage, timeout, works):
                 judge(name, *result)
             except RunError as error:
                 print(f"FAIL {error}")
-                if stop is not None:
-                    stop.set()
                 return [case], coverage_files
             if coverage_file is not None:
                 coverage_files.append(coverage_file)
@@ -1109,8 +1102,8 @@ def run_suite(sim, timeout, passing=True):
 
     top_work = BUILD / "verilator" / "top_rtl"
     works = boot_works("verilator", False)
-    with exclusive(top_work), exclusive(works["golden"]), exclusive(works["update"]):
-        builds = concurrent.futures.ThreadPoolExecutor(max_workers=2)
+    with exclusive(top_work), exclusive(works["golden"]), exclusive(works["update"]), \
+            concurrent.futures.ThreadPoolExecutor(max_workers=2) as builds:
         top_runner = builds.submit(top_case_runner, "verilator", None, False, False, timeout, top_work)
         boot_runner = builds.submit(boot_case_runner, "verilator", False, timeout, works)
 
@@ -1119,22 +1112,20 @@ def run_suite(sim, timeout, passing=True):
             try:
                 if kind == "unit":
                     run_unit(target, sim, plusargs, message, timeout)
-                    return []
-                if kind == "boot":
-                    failed, _ = boot_runner.result()((target, plusargs, message, label))
-                    return [f"{label} {' '.join(plusargs)}".strip()] if failed else []
-                failed, _ = top_runner.result()((target, plusargs, message, label))
-                return [f"{label} {' '.join(plusargs)}".strip()] if failed else []
+                    failed = []
+                else:
+                    runner = boot_runner if kind == "boot" else top_runner
+                    failed, _ = runner.result()((target, plusargs, message, label))
             except RunError as error:
                 print(f"FAIL {error}")
-                return [f"{label} {' '.join(plusargs)}".strip()]
+                failed = [label]
+            return [f"{label} {' '.join(plusargs)}".strip()] if failed else []
 
         # the unit tests hold a worker while they wait for their own folder, so a few more workers than slots
         failures = []
         with concurrent.futures.ThreadPoolExecutor(max_workers=sim_jobs() + 4) as pool:
             for failed in pool.map(one_job, jobs):
                 failures += failed
-        builds.shutdown()
     if failures:
         raise RunError(f"{len(failures)} of {len(jobs)} runs failed: " + "; ".join(failures))
     print(f"all {len(jobs)} runs passed or failed as intended")
