@@ -202,7 +202,6 @@ def session_training_cut():
 
 # BUFFER_FREE against the NOTIFY of a later fence, while the dispatcher has answers of its own under way.
 # The order of those answers against the list's frames is free, so their records are answer-free.
-ANSWER_FREE = 0x20
 SCRATCH_BASE = 0xA000
 READ_COUNT = 128
 READS_DURING_LIST = 24
@@ -210,7 +209,7 @@ READS_DURING_LIST = 24
 
 def answer_free(script):
     flags, words = script.card.expected[-1]
-    script.card.expected[-1] = (flags | ANSWER_FREE, words)
+    script.card.expected[-1] = (flags | cd.ANSWER_FREE, words)
 
 
 def release_list(script, rng, seed):

@@ -320,7 +320,7 @@ def test_case_files_are_well_formed(name):
         if flags & cd.CHANNEL_ORDERED:
             assert words[1] >> 24 == fr.RESULT
         assert bool(flags & cd.TOP1_ORDERED) == (words[1] >> 24 == fr.TOP1)
-        if flags & 0x20:
+        if flags & cd.ANSWER_FREE:
             assert words[1] >> 24 in (fr.REG_DATA, fr.READ_DATA, fr.BATCH_ACK)
 
     sent = [op & 0xFFFFFFFF for op in ops if op >> 32 == 0]

@@ -366,12 +366,24 @@ module bridge_model #(
         endcase
     endfunction
 
+    // negative tests: two expected records change places
+    task swap_records(input integer first, input integer second);
+        integer value;
+        begin
+            value = record_start[first];
+            record_start[first] = record_start[second];
+            record_start[second] = value;
+            value = record_length[first];
+            record_length[first] = record_length[second];
+            record_length[second] = value;
+        end
+    endtask
+
     // negative test: the first two TOP1 records change places, which the order check must see
     task swap_top1_records;
         integer record;
         integer first;
         integer second;
-        integer start;
         begin
             first = -1;
             second = -1;
@@ -385,9 +397,7 @@ module bridge_model #(
             if (second < 0) begin
                 $display("ERROR +reorder_top1 needs two TOP1 records");
             end else begin
-                start = record_start[first];
-                record_start[first] = record_start[second];
-                record_start[second] = start;
+                swap_records(first, second);
                 $display("negative test: TOP1 records %0d and %0d swapped", first, second);
             end
         end
@@ -398,7 +408,6 @@ module bridge_model #(
         integer record;
         integer first;
         integer second;
-        integer start;
         begin
             first = -1;
             second = -1;
@@ -410,12 +419,7 @@ module bridge_model #(
             if (second < 0) begin
                 $display("ERROR +reorder_free needs a BUFFER_FREE record with a NOTIFY record after it");
             end else begin
-                start = record_start[first];
-                record_start[first] = record_start[second];
-                record_start[second] = start;
-                start = record_length[first];
-                record_length[first] = record_length[second];
-                record_length[second] = start;
+                swap_records(first, second);
                 $display("negative test: BUFFER_FREE record %0d and NOTIFY record %0d swapped", first, second);
             end
         end
