@@ -1088,22 +1088,22 @@ this end, because the board of ``train_usb_outside`` has its window at the
 first offsets.
 
 The host-side cases of ``model/cases_host.py`` and the engine reset skew
-variants were run in Verilator at 09dde95. ``not_trained_where`` (16 passed,
-2 failed) and ``not_trained_stalled`` (391 passed, 5 failed) fail on the RTL
-and stay listed as failing. ``desc_seq`` logs every host event with channel
-7, so ``ERR_WHERE`` reads ``0xFFFF0007`` after a ``NOT_TRAINED``, and
-``host_if`` writes the channel of the latest ``NOT_TRAINED`` into every
+variants were first run in Verilator on 3ff8ccc with the cases added.
+``not_trained_where`` (16 passed, 2 failed) and ``not_trained_stalled`` (391
+passed, 5 failed) failed there. ``desc_seq`` logged every host event with
+channel 7, so ``ERR_WHERE`` read ``0xFFFF0007`` after a ``NOT_TRAINED``, and
+``host_if`` wrote the channel of the latest ``NOT_TRAINED`` into every
 ``NOT_TRAINED`` frame on its way to the merge, so the three channel 3 frames
-and the channel 2 frame that wait behind the full transmit path leave with
-channel 1. Both pass once the channel travels with the event into the
-sequencer's log and event FIFO, which was tried on a copy of the RTL and is
-not part of this commit. ``clock_stop_strobes``, ``train_step_timeout``,
-``session_training_cut`` and the four skew variants pass, and
+and the channel 2 frame that waited behind the full transmit path left with
+channel 1. The channel now travels with the event into the sequencer's log
+and event FIFO (3ee6786), and both cases pass (18 passed and 396 passed,
+none failed). ``clock_stop_strobes``, ``train_step_timeout``,
+``session_training_cut`` and the four skew variants passed, and
 ``python3 tools/run_sim.py negative all`` failed all 56 entries as intended.
 
-The frame-order cases of ``model/cases_host.py`` were run in Verilator at
-c6a8022. ``free_behind_readback`` fails (36 passed, 2 failed) and stays
-listed as failing. The release of buffer 0 met a ``READ_DATA`` under way
+The frame-order cases of ``model/cases_host.py`` were first run in Verilator
+on a9ec40a with the cases added. ``free_behind_readback`` failed there (36
+passed, 2 failed). The release of buffer 0 met a ``READ_DATA`` under way
 once, and the ``NOTIFY`` of the fence left ahead of ``BUFFER_FREE``.
 
 .. code-block:: text
@@ -1114,7 +1114,9 @@ once, and the ``NOTIFY`` of the fence left ahead of ``BUFFER_FREE``.
 ``desc_seq`` lets the ``NOTIFY`` into its event FIFO once the buffer has
 left full, but ``host_dispatch`` holds ``BUFFER_FREE`` until its own answer
 has ended, and the merge's round robin then takes the event source ahead of
-the answer source. ``free_after_readback`` passes (15 passed, 0 failed), and
+the answer source. The ``NOTIFY`` now also waits for ``free_waiting`` to
+fall (9104866), and ``free_behind_readback`` passes (38 passed, 0 failed).
+``free_after_readback`` passes (15 passed, 0 failed), and
 both of its negative runs fail with their messages. ``smoke``,
 ``buffer_reuse``, ``reg_read_running``, ``regs_running``, ``several_tiles``,
 ``top1_mixed``, ``top1_link_lost``, ``readback_backpressure`` and

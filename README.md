@@ -126,7 +126,7 @@ Figures name the run record or command and the commit they come from.
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
 | Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
 | SDRAM pipeline Murphi model | met, unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
-| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator | `make sim` at 9a5d4bf, and the release run's coverage step |
+| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (234 runs in CI) | `make sims` in `.ci/run` at accfd36; the release run at 9a5d4bf |
 | 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, now opened by the training reads, shows 92.9%) | `runs/release-2.1.md`, 9a5d4bf |
 | Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.md`, 9a5d4bf |
 | SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each, no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.md` (`make phase-sweep`), 9a5d4bf |
@@ -262,7 +262,7 @@ Figures name the run record or command and the commit they come from.
     controller's aux take (`aux_free`, host and training take, address
     select), which was not changed (`runs/sdram-margin.md`). The training
     coordinator's scan no longer limits the update image (125.16 MHz at
-    9a5d4bf, 137.53 MHz at 5bfc6ac, seed 1); on the golden image of 5bfc6ac
+    9a5d4bf, 137.53 MHz at 751733c, seed 1); on the golden image of 751733c
     seed 1 fell to 128.37 MHz through the training status snapshot's wide
     compare, which is now registered at its source. At 9104866 the golden
     image meets every clock and hold on seed 1 (clk_sdram 127.02 MHz), and

@@ -233,7 +233,7 @@ whether it does. Seed 4 was not run and nextpnr printed no hold analysis.
 compared on both pointer outcomes and on Gray codes, and its free count one
 edge late with the controller holding one entry of credit for that edge,
 the channel's SDRAM side reached 189.50, 166.28 and 183.49 MHz on seeds 1
-to 3 (39ad865), against 148.50, 160.82 and 156.99 before. Seed 2 still
+to 3 (373c162), against 148.50, 160.82 and 156.99 before. Seed 2 still
 misses 167 MHz by 0.72 MHz,
 limited by the controller's aux take, and no stream FIFO path is among the
 worst.

@@ -223,7 +223,7 @@ SIM_JOBS=3 python3 tools/mutate.py check --table <rows 4, 14 and the row> --scop
 | 43 | `mxv_channel.v` | equivalent | the reason below; no case failed on it |
 | 46 | `uart_log.v` | survived, then caught | `uart_log_burst` (new case) |
 | 49 | `desc_seq.v` | caught | `batch_cut_same_session` (15th case of the check) |
-| 52 | `mxv_channel.v` | caught | `smoke`, check at b9d6ef2 |
+| 52 | `mxv_channel.v` | caught | `smoke`, check at 3d05056 (run on that change over 3ff8ccc) |
 
 Row 49 (`release_wait[1]` kept while the buffer is not full) is not
 equivalent. `buf_release` pulses only for a full buffer, so the mutated
@@ -256,7 +256,7 @@ record, so its queue never holds two. The check at 3ff8ccc passed the first
 `uart_log_burst` (`model/cases_mutants21.py`) sends a malformed `REG_READ`,
 a `BATCH` for the full buffer 0 and a second malformed `REG_READ` back to
 back, so three records (`BAD_FRAME`, `BATCH_BUSY`, `BAD_FRAME`) meet in the
-queue. It passes on the RTL at 871b07f (14 passed, 0 failed, 8 ms of card
+queue. It passes on the RTL at 5920a32, run on that change over 3ff8ccc (14 passed, 0 failed, 8 ms of card
 time). Run with `tools/run_sim.py top uart_log_burst --sim verilator` in the
 check's copy of row 46, it fails:
 

@@ -113,7 +113,7 @@ pair, the largest 7.07 ns on seed 1 (`clk_osc` into `clk_engine` and
 ## Simulation of the engine reset and abort
 
 The top-level cases that reset the engine or abort ran in Verilator on
-61330cd. In simulation the channel's synchronizer releases on the same edge
+d888a3a, before it was merged onto main. In simulation the channel's synchronizer releases on the same edge
 as the top level's, so the results should equal those of main.
 
 | Case | Result |

@@ -5,7 +5,10 @@ Two clk_sdram paths were short of margin at 3ff8ccc. The update image met
 channel's SDRAM side out of context reached 148.50, 160.82 and 156.99 MHz on
 seeds 1 to 3 against its 167 MHz target. Every run below used yosys 0.69 and
 nextpnr-ecp5 0.11.1 on a machine loaded far above its 15 cores by other
-simulations, so wall times are not figures of the flow.
+simulations, so wall times are not figures of the flow. The commits are
+named by their place on main; the runs before the section on 9104866 were
+made on the same changes applied to 3ff8ccc, before the other changes of
+that period were merged.
 
 ## Training coordinator
 
@@ -32,16 +35,16 @@ offset with the rule: widest run, the earlier on a tie, centre at start +
 12,001 checks, and a reference that takes the later run on a tie fails
 (negative entry in `tools/run_sim.py`).
 
-| Run at 5bfc6ac | Result |
+| Run at 751733c | Result |
 |---|---|
 | `unit sdram_ctrl_cases` (Icarus) | 73 passed, with its checks of the trained offsets |
 | `top train_nominal`, `smoke`, `train_sdram_outside`, `train_sdram_no_window`, `train_sdram_final_check`, `train_sdram_outside_built` (Verilator) | 29, 16, 23, 19, 18, 11 passed |
 | the seven `train_sdram_outside_*` sweep reset variants (Verilator) | 23 passed each |
 
-At 39ad865, the last commit of the RTL, `python3 tools/run_sim.py unit all
+At 373c162, the last commit of the RTL, `python3 tools/run_sim.py unit all
 --sim icarus` passed all 16 units, and `smoke`, `train_nominal`,
 `train_sdram_outside` and `train_sdram_no_window` passed in Verilator (16,
-29, 23 and 19 checks). At 884fad5 (the first attempt) `k32`, `k8192`,
+29, 23 and 19 checks). At 317035a (the first attempt) `k32`, `k8192`,
 `several_tiles`, `reset_traffic`, `abort_sweep_crc`,
 `readback_backpressure`, `top1_stream` and `crc_restart` passed as well.
 
@@ -67,7 +70,7 @@ which feeds that LUT's B input. The full flag was loaded from
 the next pointer and the 10-bit compare followed it. The free count had the
 same shape with a one-LUT select.
 
-First attempt (6d67427):
+First attempt (96cff6b):
 
 * The full flag compares both outcomes before the write is known (the
   pointer as it is and one step on), and the accept only selects between
@@ -101,14 +104,14 @@ seed 2  6.34 ns  plan_aux_done_q -> aux_free -> host_take / train_take -> aux_ad
 seed 3  5.70 ns  reinit_q -> aux_free -> host_take -> aux_data enable, 5 LUTs, 4.41 ns routing
 ```
 
-Second attempt (39ad865): the full flag is compared on Gray codes. Full is
+Second attempt (373c162): the full flag is compared on Gray codes. Full is
 the write Gray code equal to the synchronized read Gray code with its two
 top bits inverted, so the decode leaves the compare. The Gray code of the
 next write pointer is kept in a register (`wr_gray_step`) beside `wr_gray`.
 `async_fifo` and `async_fifo_bram` pass their unit testbenches (11 each),
 which fill the FIFO to its exact capacity and check the full flag.
 
-| Seed | 3ff8ccc (MHz) | First attempt, 6d67427 (MHz) | Second attempt, 39ad865 (MHz) |
+| Seed | 3ff8ccc (MHz) | First attempt, 96cff6b (MHz) | Second attempt, 373c162 (MHz) |
 |---|---|---|---|
 | 1 | 148.50 | 171.03 | 189.50 |
 | 2 | 160.82 | 157.70 | 166.28 |
@@ -148,13 +151,13 @@ were stopped to free their cores. nextpnr printed no hold analysis.
 
 ## Update image
 
-The update image (`GOLDEN=0`) of 5bfc6ac, which has the trainer change and
+The update image (`GOLDEN=0`) of 751733c, which has the trainer change and
 not the stream FIFO changes, was synthesized and placed and routed on seed
 1 with the Makefile's `pnr` recipe (`make update` does the same).
 `tools/timing_summary.py` reports every clock met and no hold violation,
 and the share check passed (lowest share 99.4%).
 
-| Clock | Target (MHz) | 9a5d4bf, update image seed 1 (MHz) | 5bfc6ac, update image seed 1 (MHz) |
+| Clock | Target (MHz) | 9a5d4bf, update image seed 1 (MHz) | 751733c, update image seed 1 (MHz) |
 |---|---|---|---|
 | clk_sdram | 125 | 125.16 | 137.53 |
 | clk_engine | 90 | 105.02 | 108.54 |
@@ -175,11 +178,11 @@ setup     0.00  7.27 Source channel0.controller.train_fail_TRELLIS_FF_Q.CE
 1.65 ns logic, 5.62 ns routing
 ```
 
-The golden image of 5bfc6ac was placed and routed on seed 1 beside it. It
+The golden image of 751733c was placed and routed on seed 1 beside it. It
 met every clock with no hold violation (lowest share 99.5%), but clk_sdram
 fell from 137.51 MHz (9a5d4bf, `runs/release-2.1.md`) to 128.37 MHz:
 
-| Clock | 9a5d4bf, golden seed 1 (MHz) | 5bfc6ac, golden seed 1 (MHz) |
+| Clock | 9a5d4bf, golden seed 1 (MHz) | 751733c, golden seed 1 (MHz) |
 |---|---|---|
 | clk_sdram | 137.51 | 128.37 |
 | clk_engine | 110.22 | 115.10 |
@@ -205,7 +208,7 @@ setup     0.00  7.79 Source registers.sdram_status.held_TRELLIS_FF_Q_79.CE
 
 ## Both images at 9104866
 
-The golden image's worst path at 5bfc6ac ran from the trainer's pass maps
+The golden image's worst path at 751733c ran from the trainer's pass maps
 into the 88-bit compare of the training status snapshot. `status_snapshot`
 now registers the status at its source and compares it with the held copy
 a cycle later (e1dcbc2). 9104866 has that change, the stream FIFO changes,
