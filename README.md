@@ -145,7 +145,7 @@ Figures name the run record or command and the commit they come from.
 | Out-of-context units | met but one | every changed unit meets a third above its clock on three seeds except the channel's SDRAM side, now 189.50, 166.28 and 183.49 MHz against 167 (148.50 to 160.82 before) | `runs/ooc-units.md`, `runs/sdram-margin.md`, 373c162 |
 | Planted faults over every unit | met, in two runs | 39 active rows caught in the release run at 9a5d4bf; rows 46 (by the new case `uart_log_burst`), 49 and the new row 52 caught later; row 43 shown equivalent; 5 of 5 CI rows caught | `runs/planted-faults.md`, `runs/release-2.1.md` |
 | Seed 1 of both images after the release run | golden met, update missed | golden: clk_sdram 127.02, clk_engine 109.82, clk_usb 108.30, clk_bus 99.27 MHz, no hold violation, crossings and budget pass, 53,932 LUT equivalents; update: clk_sdram 124.13 MHz against 125 (a channel FIFO reset request routed across the die), every other clock and hold met | `runs/sdram-margin.md`, 9104866 |
-| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 20 min 25 s, with two place-and-route runs beside it (41 min 10 s at 3ff8ccc on an idle machine) | `runs/verification-runs.md`, accfd36 |
+| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 12 min 40 s on an idle machine (41 min 10 s at 3ff8ccc; 20 min 25 s at accfd36 beside two place-and-route runs) | `runs/verification-runs.md`, 8f5fabb |
 
 ## Known issues
 
@@ -291,14 +291,15 @@ Figures name the run record or command and the commit they come from.
     change of the SDRAM controller's arbitration could hide the fault on old
     RTL while the new RTL still passes. They are written by the runner into
     the build tree, because their SDRAM images exceed a committed case.
-21. **CI time.** `.ci/run` took 41 min 10 s at 3ff8ccc on an idle machine
-    and 20 min 25 s at accfd36 (beside two nextpnr runs), after the
-    simulations were put in one pool, built at `-O2` and run below the
-    priority of synthesis. Synthesis alone takes about 14 minutes on one
-    thread, so the step that synthesizes, checks the crossings and packs
-    sets a floor of about 16 minutes, and the simulations now end near the
-    twenty minutes, so every added case lengthens CI. The planted-fault copies stop at their first failing case,
-    which is not always the same one between runs.
+21. **CI time.** `.ci/run` took 41 min 10 s at 3ff8ccc on an idle machine,
+    20 min 25 s at accfd36 (beside two nextpnr runs) and 12 min 40 s at
+    8f5fabb on an idle machine, after the simulations were put in one pool,
+    built at `-O2` and run below the priority of synthesis. Synthesis takes
+    about 10 minutes of one thread on an idle machine (595 s at 8f5fabb) and
+    up to 14 under load, and ends with the crossing check and packing about
+    10 minutes into the run, so CI now follows the simulations and every
+    added case lengthens it. The planted-fault copies stop at their first
+    failing case, which is not always the same one between runs.
 22. **Stream FIFO free count.** The stream FIFO now shows a write in its free
     count one edge late, and the controller holds back one entry of credit
     for it. The FIFO's own testbench runs only the same-edge count, so the

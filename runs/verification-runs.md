@@ -68,6 +68,7 @@ machine has 15 cores; "beside" names what else ran on it.
 | a9ec40a | the same, load 25 to 35 | 44 min 5 s | | passed |
 | dd48f0d | two nextpnr runs | 29 min 20 s | 20,224 s user, 1,244% | passed |
 | accfd36 | two nextpnr runs | 20 min 25 s | 14,370 s user, 1,196% | passed, 234 simulation runs |
+| 8f5fabb | nothing | 12 min 40 s | 10,306 s user | passed, 234 simulation runs, 5 of 5 planted faults caught |
 
 At 3ff8ccc the machine was mostly idle. `make -j4 test` ran the unit tests
 one after another, the negative tests and the top-level cases as two runs
@@ -100,8 +101,9 @@ The changes, in order:
   the runner's polling took up to 60% of a core.
 
 At dd48f0d the simulations took about 8,700 s for the first 120 of 234
-runs, the longest first. Synthesis (single thread, about 14 minutes) sets a
-floor near 16 minutes with the crossing check and packing. accfd36 used
+runs, the longest first. Synthesis (single thread, about 14 minutes there,
+595 s at 8f5fabb on the idle machine) sets a floor with the crossing check
+and packing. accfd36 used
 5,850 s less CPU than dd48f0d, most of it the boot image builds of the
-planted-fault copies and the runner's polling. No run on an idle machine
-was made after 3ff8ccc.
+planted-fault copies and the runner's polling. The run of 8f5fabb, after the runner's boot cases moved into its common
+pool, was the only one on an otherwise idle machine after 3ff8ccc.
