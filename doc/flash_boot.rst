@@ -281,7 +281,9 @@ Offset  Name               Type  Content
 ======  =================  ====  ==========================================================
 0x00    ``BOOT_STATUS``    RO    see below
 0x01    ``BOOT_SLOTS``     RO    used slots 7..0, run 15..8, slot of this boot 23..16
-                                 (0xFF when none), ``ATTEMPT_LIMIT`` 31..24
+                                 (0xFF when none), ``ATTEMPT_LIMIT`` 31..24. Used slots
+                                 and run are as read from the record, before the slot
+                                 of this boot is written
 0x02    ``BOOT_MAGIC``     RO    record bytes 0-3 as read
 0x03    ``BOOT_FLAGS``     RO    record bytes 4-7 as read
 0x04    ``BOOT_VERSION``   RO    record bytes 8-11 as read

@@ -969,7 +969,7 @@ finds the queue full is dropped and counted, and the count (saturating at
 The transmitter runs at 115,200 baud, 8N1, least significant bit first, with
 a divisor of 434 from the 50 MHz bus clock (115,207 baud). ``uart_tx`` idles
 high. A line takes 240 bit times (2.08 ms), and while the log is idle the
-start bit of a line begins within 1 us of ``log_valid``.
+start bit of a line begins within 10 us of ``log_valid``.
 
 Each line has 24 characters, with the fields in upper-case hexadecimal and
 one space between them:
@@ -1012,6 +1012,9 @@ Code        Name                Kind   Address                             Chann
 10 to 12    ``BAD_FRAME``,      event  ``1FFFFFF``                         7          FFFF
             ``FRAME_CUT``,
             ``BATCH_BUSY``
+13          ``NOT_TRAINED``     event  ``1FFFFFF``                         the        FFFF
+                                                                           frame's
+                                                                           channel
 ==========  ==================  =====  ==================================  =========  ======
 
 An engine reset alone empties the queue and clears the drop count. A record

@@ -63,6 +63,9 @@ LED           Meaning
 ``led[7]``    heartbeat, 1.5 Hz
 ============  ===============================================
 
+The LEDs are driven on ``clk_bus`` and hold their state while PLL A has
+stopped it.
+
 Host frames
 -----------
 
@@ -238,7 +241,8 @@ of real rows of the tile.
 A tile's frame leaves only after its CRC has matched. Tiles of one channel
 leave in tile order. Frames of different channels interleave in an order
 that is free, and a host sorts results by tile index. A ``NOTIFY`` frame
-leaves after every result frame of the jobs queued before it.
+leaves after every result frame of the jobs queued before it. Frames of
+later jobs can leave before it.
 
 Top-1 frames
 ~~~~~~~~~~~~
@@ -653,9 +657,10 @@ Address    Name                Type  Content
 0x000A     ``BUF_SEQ``         RO    buffer 0: sequence 7..0, ``K/32`` modulo 256 15..8,
                                      buffer 1: sequence 23..16, ``K/32`` modulo 256
                                      31..24 (0 stands for 256)
-0x000B     ``FRAME_TIMEOUT``   RW    receive timeout in engine cycles, reset value 131,072
+0x000B     ``FRAME_TIMEOUT``   RW    receive timeout in engine cycles, 32 bits, reset value
+                                     131,072
 0x000C     ``TX_TIMEOUT``      RW    transmit back-pressure timeout in engine cycles,
-                                     reset value 2^24 (186 ms)
+                                     32 bits, reset value 2^24 (186 ms)
 0x0010+c   ``RESULT_WAIT``     RO    channel ``c``: engine cycles in which its stream
                                      FIFO was full while results of a score job waited
                                      for the host
@@ -670,7 +675,8 @@ Address    Name                Type  Content
 0x1002     ``LINK_STATUS``     RO    lost 0, causes of the latest lost state, one bit each
                                      (1 clock stopped, 2 PLL C unlocked, 3 transmit timeout),
                                      session open 4, count of lost states 31..16
-0x1003     ``LINK_TIMEOUT``    RW    bridge clock timeout in bus cycles
+0x1003     ``LINK_TIMEOUT``    RW    bridge clock timeout in bus cycles, 32 bits, reset value
+                                     1,000
 0x1004     ``SDRAM_CTRL``      RW    bits 3..0 reinitialise channels, self-clearing, ignored
                                      while the capture training runs
 0x1005     ``SDRAM_STATUS``    RO    bit ``c`` set when channel ``c`` is initialised and the
@@ -771,9 +777,10 @@ Reset                        Seen at the ports
 ===========================  ==============================================================
 ``rst_n`` low                every domain is reset and every SDRAM channel initialised again.
                              ``usb_rst_n`` is pulsed as below, so the bridge loses the words
-                             it holds. The session is closed
-PLL A lock lost              as for ``rst_n``, except that SDRAM keeps its contents and
-                             ``clk_capture`` returns to the trained offset, see Training
+                             it holds. The session is closed. SDRAM keeps its contents for a
+                             reset of up to about 1 ms (SDRAM chapter, Warm start)
+PLL A lock lost              as for ``rst_n``, and ``clk_capture`` returns to the trained
+                             offset, see Training
 PLL B lock lost              the engine domain is reset. The list stops without an ``ERROR``
                              frame, both buffers are emptied, the session is closed and the
                              engine registers (``0x0000`` to ``0x0FFF``) and the error log
