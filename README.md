@@ -120,7 +120,7 @@ Figures name the run record or command and the commit they come from.
 | Item | Status | Figure | Source |
 |---|---|---|---|
 | Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 9a5d4bf -- constraints/mxv_top.lpf` empty | `runs/release-2.1.md`, 9a5d4bf |
-| Bridge phase trained at every link-up | met in simulation | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, resets and lock losses in and after the sweep: 29 training cases and variants pass | `make sim`, 9a5d4bf release run coverage step |
+| Bridge phase trained at every link-up | met in simulation, except the dead ends after a sweep without a window (known issue 19) | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, resets and lock losses in and after the sweep: 29 training cases and variants pass | `make sim`, 9a5d4bf release run coverage step |
 | SDRAM capture phase trained at power-up | met in simulation | DQ round trip 1.0 ns longer (built phase reads wrong words, trained one passes), no window, final check failing, resets and PLL A lock loss at several sweep points; controller offset equal to the PLL model's phase in every case | `make sim`, `make unit`, 9a5d4bf |
 | Allowed offset ranges and trained windows | met on the assumed figures | ranges -7 to +13 steps (`clk_usb`) and -6 to +13 (`clk_capture`) derived and matching the clock block; every window at least 3 steps at every assumed corner (narrowest: `clk_usb` 3 steps with every range whole); the two boards outside the figures fail at the built phase and train to -4 and -5 | `runs/io-budget.md`, `runs/release-2.1.md`, 9a5d4bf |
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
@@ -136,7 +136,7 @@ Figures name the run record or command and the commit they come from.
 | clk_engine at 90 MHz, routed | met | 110.22, 106.43, 97.76, 93.32 MHz; no reset route among the worst engine paths | `runs/release-2.1.md`, 9a5d4bf |
 | clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | 104.62 to 116.55 MHz, 99.16 to 103.66 MHz | `runs/release-2.1.md`, 9a5d4bf |
 | Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed | `runs/release-2.1.md`, 9a5d4bf |
-| Every crossing listed and bounded | met | netlist: 4,702 paths into 2,415 endpoints, each matched to a table row, 0 faults; routed: 637 endpoints bounded (check and table corrected in 1aab9e5, run on the routed design of 9a5d4bf) | `runs/release-2.1.md`, 9a5d4bf |
+| Every crossing listed and bounded | met by the checks as they stand, but the reset row's reason is false and a one-domain reset reaches the other side of a FIFO between its edges (known issue 26) | netlist: 4,702 paths into 2,415 endpoints, each matched to a table row, 0 faults; routed: 637 endpoints bounded (check and table corrected in 1aab9e5, run on the routed design of 9a5d4bf) | `runs/release-2.1.md`, 9a5d4bf |
 | Engine units in their quadrants | met | every product array, accumulator, top-1 unit, unpacker and activation bank 99.2% or more inside its channel's quadrant on seed 1 | `runs/release-2.1.md`, 9a5d4bf |
 | Golden, update and flash images | met | golden 1,624,789 bytes, update 1,616,621 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.1.md`, 9a5d4bf |
 | Line coverage 90% | met | 99.1% (3,897 of 3,934 lines) over 155 runs, every uncovered line named | `runs/release-2.1.md`, 9a5d4bf |
@@ -281,11 +281,16 @@ Figures name the run record or command and the commit they come from.
     (`runs/murphi-host-link.md`). The SDRAM pipeline model still has the
     stream FIFO's same-edge free count; the controller benches' per-cycle
     credit check ties it to the late count of the RTL.
-19. **A bridge sweep cut late by PLL C.** A lock drop late in a sweep, on a
-    board whose built phase fails and whose window lies at high offsets, can
-    end the sweep with `NO_WINDOW`. The card then hunts at the built phase,
-    where it cannot read the next preamble, so no session opens until
-    `usb_rst_n` is pulsed. No case covers it.
+19. **Bridge sweeps that end without a window.** The only way from
+    `NO_WINDOW` back into a sweep is a 64-word preamble chain read at the
+    built phase. On a board whose built phase reads but whose window is
+    narrower than 3 offsets, the rest of a swept preamble starts a second
+    sweep, which takes the `SESSION` frame as a training word, so the host
+    procedure never gets a `SESSION_ACK`. On a board whose built phase
+    cannot read, a sweep that ends by time-outs (a transmit-timeout retrain
+    followed by one stray request, or a PLL C lock drop late in a sweep)
+    leaves no way back until `usb_rst_n` is pulsed. No committed case covers
+    either, and the mend is open.
 20. **Batch-release cases depend on the arbitration.** The cases that show
     the early release on release 2.0 need a read-back to slow channel 3, so a
     change of the SDRAM controller's arbitration could hide the fault on old
@@ -307,16 +312,44 @@ Figures name the run record or command and the commit they come from.
     comparison with the old credit rule) and the top-level cases. The `keep`
     on the free counts applies to every FIFO built from the same pointer
     module.
-23. **Host events and frame order.** A host event that finds the sequencer's
-    event FIFO full is logged without an `ERROR` frame, and a second event
-    within a few cycles replaces the first, as the sequencer chapter gives
-    it. `free_behind_readback` shows `BUFFER_FREE` ahead of a later `NOTIFY`
-    with a `READ_DATA` under way at the release (one release meets the
-    window); the same window with a `REG_DATA` or `BATCH_ACK` answer is not
-    driven, and the case's reach check reads dispatcher signals by name.
+23. **Host events and frame order.** `host_dispatch` raises a host event
+    without a handshake. An event that finds the sequencer's event FIFO full
+    is logged without an `ERROR` frame, and a second event within a few
+    cycles replaces the first, so frames of unknown type sent back to back
+    are all counted in `ERR_COUNT` while fewer `BAD_FRAME` frames leave. A
+    `SESSION` frame that arrives while a halt is being taken can be answered
+    before the halt's `ERROR` frame, which then leaves under the new session
+    number, because the dispatcher switches as soon as `abort` falls and the
+    sequencer queues the frame later. `free_behind_readback` shows
+    `BUFFER_FREE` ahead of a later `NOTIFY` with a `READ_DATA` under way at
+    the release (one release meets the window); the same window with a
+    `REG_DATA` or `BATCH_ACK` answer is not driven, and the case's reach
+    check reads dispatcher signals by name. No committed case shows the lost
+    frames or the reordered `SESSION_ACK`, and the mend is open.
 24. **Lines that no case reaches.** `usb_fifo_if.v` lines 147 and 148 (a
     read strobe refused in `S_OE` for want of room) were not reached by any
     run, `clock_stop_strobes` included, and were not shown unreachable.
     `train_step_timeout` and `session_training_cut` now reach `usb_train.v`
     line 199 and `host_dispatch.v` lines 712 and 713; coverage was not
     measured again at the later commits.
+25. **A reinitialise drops the held aux command.** `sdram_ctrl` clears
+    `aux_active` on a reinitialise, so a `WRITE`, `READ_DESC` or `READ_HOST`
+    that the controller has taken and not finished is dropped while the
+    commands behind it are served. A `SDRAM_CTRL` write placed after a
+    `LOAD` can leave one word of that load unwritten, and `seq_fetch` clears
+    its owed and stale counts while channel 0 is not ready, so a list whose
+    fetch is cut can skip a descriptor or halt with a fault code at a good
+    one. No committed case shows it, and the mend is open.
+26. **One domain's reset clears the other side of a FIFO.** The host FIFOs
+    are reset on both sides by `arst_engine || arst_usb`, and the channel
+    FIFOs by `arst_engine || arst_sdram`. A usb-only reset therefore clears
+    the receive FIFO's `out_valid` at any point of the engine period, while
+    the dispatcher registers that take its output see the usb reset only
+    through a synchronizer several cycles later, so a mixed `WRITE` entry can
+    reach a channel. The same holds for the transmit FIFO's usb side and the
+    channel FIFOs' far sides. The crossing table's reason for the reset row
+    ("every flop on the reset is also held by its own domain's synchronized
+    reset") is false for these registers, and the structural crossing check
+    does not follow paths from asynchronously cleared registers into
+    registers of the same clock that the reset does not clear. The mend and
+    that check are open.
