@@ -335,7 +335,7 @@ Figures name the run record or command and the commit they come from.
 25. **A reinitialise drops the held aux command.** `sdram_ctrl` clears
     `aux_active` on a reinitialise, so a `WRITE`, `READ_DESC` or `READ_HOST`
     that the controller has taken and not finished is dropped while the
-    commands behind it are served. A `SDRAM_CTRL` write placed after a
+    commands behind it are served. An `SDRAM_CTRL` write placed after a
     `LOAD` can leave one word of that load unwritten, and `seq_fetch` clears
     its owed and stale counts while channel 0 is not ready, so a list whose
     fetch is cut can skip a descriptor or halt with a fault code at a good
