@@ -40,6 +40,7 @@ module usb_train #(
     localparam NO_WINDOW   = 3'd3;
 
     localparam [31:0] FIRST_WORD = {3'b101, 13'd0, 3'b010, 13'h1FFF};
+    localparam [31:0] SYNC_WORD  = 32'h5AA5C33C;
     localparam [7:0] POSITIONS  = OFFSET_LAST - OFFSET_FIRST + 8'sd1;
     localparam [4:0] LAST_INDEX = POSITIONS[4:0] - 5'd1;
 
@@ -82,6 +83,7 @@ module usb_train #(
     reg         final_commit;
     reg  [12:0] wait_cycles;
     reg         word_seen;
+    reg         sync_seen;
     reg  [8:0]  words;
     reg  [6:0]  chain;
     reg         have_previous;
@@ -94,6 +96,12 @@ module usb_train #(
     wire [4:0]  map_index    = target_index[4:0];
     wire [4:0]  centre    = best_start + ((best_length - 5'd1) >> 1);
 
+    // new sweep after one without a window
+    wire        quiet      = wait_cycles == STEP_TIMEOUT;
+    wire        late_word  = quiet && in_data != SYNC_WORD;
+    wire        late_chain = pass_map == 21'd0 && have_previous && chained && chain == CHAIN_WORDS - 1;
+    wire        resweep    = state == NO_WINDOW && !sync_seen && in_valid && (late_word || late_chain);
+
     always @(posedge clk)
         if (rst) begin
             step           <= S_WAIT;
@@ -102,6 +110,7 @@ module usb_train #(
             final_commit   <= 1'b0;
             wait_cycles    <= 13'd0;
             word_seen      <= 1'b0;
+            sync_seen      <= 1'b0;
             words          <= 9'd0;
             chain          <= 7'd0;
             have_previous  <= 1'b0;
@@ -246,23 +255,28 @@ module usb_train #(
                     request_commit <= 1'b0;
                     chain          <= 7'd0;
                     have_previous  <= 1'b0;
+                    sync_seen      <= 1'b0;
                     step           <= S_PASS;
                 end
 
-                // normal operation, every word goes on to the receive fifo. after a sweep without a
-                // window a preamble that arrives late starts a new sweep, because a host that began
-                // it after the sweep had ended would otherwise stay at the built phase.
+                // normal operation, every word goes on to the receive fifo.
+                // after a sweep without a window and before the next sync word, a word that ends a step
+                // time-out of silence starts a new sweep, and so does a preamble chain if no offset passed.
+                // a chain after a narrow window is the rest of the preamble just swept, and it must reach
+                // the dispatcher so that the session frame behind it is answered.
                 default: begin
-                    out_valid <= in_valid;
+                    out_valid   <= in_valid;
+                    wait_cycles <= in_valid ? 13'd0 : wait_cycles + {12'd0, !quiet};
                     if (in_valid) begin
                         expected      <= successor;
                         have_previous <= 1'b1;
                         chain         <= (have_previous && chained && chain != CHAIN_WORDS - 1) ? chain + 1'b1 : 7'd0;
                     end
+                    if (in_valid && in_data == SYNC_WORD)
+                        sync_seen <= 1'b1;
                     if (retrain_start)
                         word_seen <= 1'b0;
-                    if (retrain_start || (state == NO_WINDOW && in_valid && have_previous && chained
-                                          && chain == CHAIN_WORDS - 1)) begin
+                    if (retrain_start || resweep) begin
                         out_valid <= 1'b0;
                         step      <= S_IDLE;
                     end
