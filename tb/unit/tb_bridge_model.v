@@ -233,7 +233,7 @@ module tb_bridge_model;
     end
 
     initial begin
-        #20_000_000;
+        #40_000_000;
         $display("ERROR watchdog expired");
         $display("%0d passed, %0d failed", passed, failed + 1);
         $fatal(1, "watchdog");
@@ -285,6 +285,7 @@ module tb_bridge_training;
     reg         in_valid = 1'b0;
     reg  [31:0] in_data = 32'h0;
     reg         retrain = 1'b0;
+    reg         sending_sync = 1'b0;
 
     wire        out_valid;
     wire [31:0] out_data;
@@ -324,9 +325,11 @@ module tb_bridge_training;
             skip = 50;
 
     always @(posedge clk) begin
-        in_valid <= sending;
+        in_valid <= sending || sending_sync;
         in_data  <= passing($signed(phase_offset)) ? preamble_word(index) : ~preamble_word(index);
-        if (sending)
+        if (sending_sync)
+            in_data <= 32'h5AA5_C33C;
+        else if (sending)
             index <= index + ((skip != 0 && index % skip == 0) ? 13'd2 : 13'd1);
     end
 
@@ -360,10 +363,14 @@ module tb_bridge_training;
         .offset(offset), .trained(trained), .trained_offset(trained_offset));
 
     integer passed_on = 0;
+    integer syncs_passed_on = 0;
 
     always @(posedge clk)
-        if (out_valid)
+        if (out_valid) begin
             passed_on = passed_on + 1;
+            if (out_data == 32'h5AA5_C33C)
+                syncs_passed_on = syncs_passed_on + 1;
+        end
 
     task check(input [8*40-1:0] name, input [2:0] want_state, input integer want_offset, input integer want_run,
                input [20:0] want_map);
@@ -378,6 +385,30 @@ module tb_bridge_training;
                 $display("ERROR training %0s: state %0d offset %0d run %0d map %h controller %0d, expected state %0d offset %0d run %0d map %h",
                          name, state, $signed(offset), widest_run, pass_map, $signed(phase_offset), want_state,
                          want_offset, want_run, want_map);
+            end
+        end
+    endtask
+
+    task send_sync;
+        begin
+            @(negedge clk);
+            sending_sync = 1'b1;
+            @(negedge clk);
+            sending_sync = 1'b0;
+        end
+    endtask
+
+    // still at the built phase without a window, with the words passed on
+    task stays(input [8*48-1:0] name, input integer want_words, input integer want_syncs);
+        begin
+            if (state == 3'd3 && $signed(offset) == 0 && passed_on >= want_words && syncs_passed_on == want_syncs) begin
+                passed = passed + 1;
+                $display("training %0s: state %0d, %0d words and %0d sync words passed on", name, state,
+                         passed_on, syncs_passed_on);
+            end else begin
+                failed = failed + 1;
+                $display("ERROR training %0s: state %0d offset %0d, %0d words and %0d sync words passed on, expected state 3, %0d and %0d",
+                         name, state, $signed(offset), passed_on, syncs_passed_on, want_words, want_syncs);
             end
         end
     endtask
@@ -485,6 +516,64 @@ module tb_bridge_training;
             @(posedge clk);
         repeat (4) @(posedge clk);
         check("retrain", 3'd2, 1, 3, 21'h000380);
+
+        // a narrow window at a readable built phase: the rest of the preamble and the sync word go on
+        sweep(0, 1, 0, -1, 1);
+        check("window 0 to +1", 3'd3, 0, 2, 21'h000180);
+        passed_on = 0;
+        syncs_passed_on = 0;
+        repeat (3000) @(posedge clk);
+        send_sync;
+        repeat (4) @(posedge clk);
+        stays("rest of the preamble after a narrow window", 2990, 1);
+
+        // a sync word after silence opens the session at the built phase, and then silence starts nothing
+        sweep(30, 30, 0, -1, 1);
+        sending = 1'b0;
+        repeat (5000) @(posedge clk);
+        passed_on = 0;
+        syncs_passed_on = 0;
+        send_sync;
+        sending = 1'b1;
+        repeat (300) @(posedge clk);
+        sending = 1'b0;
+        repeat (5000) @(posedge clk);
+        sending = 1'b1;
+        repeat (300) @(posedge clk);
+        stays("sync word after silence", 590, 1);
+
+        // transmit timeout, one stray word, and every step times out at a built phase that cannot read
+        first_pass = 4;
+        last_pass = 11;
+        sending = 1'b0;
+        retrain = 1'b1;
+        repeat (8) @(posedge clk);
+        retrain = 1'b0;
+        repeat (200) @(posedge clk);
+        @(negedge clk);
+        sending = 1'b1;
+        @(negedge clk);
+        sending = 1'b0;
+        while (state == 3'd1)
+            @(posedge clk);
+        repeat (4) @(posedge clk);
+        check("stray word after a retrain", 3'd3, 0, 0, 21'h000000);
+
+        // a preamble inside the silence time-out is hunted through, and the repeat after it sweeps
+        repeat (1000) @(posedge clk);
+        passed_on = 0;
+        syncs_passed_on = 0;
+        sending = 1'b1;
+        repeat (300) @(posedge clk);
+        sending = 1'b0;
+        stays("preamble within the time-out", 290, 0);
+        repeat (5000) @(posedge clk);
+        sending = 1'b1;
+        repeat (8) @(posedge clk);
+        while (state == 3'd1)
+            @(posedge clk);
+        repeat (4) @(posedge clk);
+        check("preamble after silence", 3'd2, 7, 8, 21'h07F800);
 
         finished = 1'b1;
     end
