@@ -381,14 +381,25 @@ state, a reset of the bus domain or of the usb domain alone) and at the rising
 edge of the synchronized ``tx_lost``, after a transmit timeout. A timeout that
 arrives during a sweep does not restart it.
 
-In normal operation after a ``NO_WINDOW`` sweep, a chain of 64 preamble words in
-the incoming stream starts a new sweep. The words of that chain have gone on
-to the dispatcher, which drops them while it hunts for the sync word. Without
-this rule a host whose preamble starts after a sweep has ended without words
-(the card trains as soon as its domain leaves reset, and the host cannot know
-that moment) would stay at the built phase, and on a board where the built
-phase fails it could never open a session. A ``TRAINED`` card ignores a
-preamble.
+In normal operation after a ``NO_WINDOW`` sweep the trainer also starts a new
+sweep on its own, by the two events given in the interface chapter (section
+Bridge training). ``wait_cycles`` counts the cycles without a word from the
+end of the sweep and stops at 4,096 (``quiet``). ``late_word`` is a word other
+than the sync word at ``quiet``, and ``late_chain`` the 64th word of a preamble
+chain while ``pass_map`` is empty. ``sync_seen`` is set by the first sync word
+and cleared at the end of every sweep, and while it is set neither event
+counts. The word that starts the sweep is not written to the receive FIFO,
+and ``word_seen`` stays set, so the first step times out if no further word
+comes. The words of a chain before its 64th have already gone on to the
+dispatcher, which drops them while it hunts for the sync word. A ``TRAINED``
+card ignores a preamble.
+
+The silence event covers every way in which a sweep can end without a window
+while the built phase cannot read the bridge: a stray word after a transmit
+timeout, a preamble that began after the sweep had timed out, and a lock loss
+of PLL C late in a sweep. The host's repeat, 10 ms later, is then preceded by
+enough silence. The chain event is kept for a built phase that reads, where a
+preamble can follow the end of a sweep without a pause.
 
 Status
 ~~~~~~
@@ -419,9 +430,11 @@ Meeting                                            Outcome
 Preamble that starts while a sweep runs            The offsets already visited have failed on the
                                                    time-out, or, if no word had arrived, the first
                                                    offset is still waiting. The later offsets see
-                                                   the preamble. A window among them is kept, and
-                                                   without one the rest of the preamble starts a
-                                                   new sweep
+                                                   the preamble. A window among them is kept.
+                                                   Without one, the rest of the preamble starts a
+                                                   new sweep if ``pass_map`` is empty and the
+                                                   built phase reads it, and otherwise goes to the
+                                                   dispatcher
 ``SESSION`` frame while a sweep runs               discarded as a training word, the repeat of
                                                    preamble and ``SESSION`` is answered
 ``SESSION`` frame while a session is open          answered at the present phase without a sweep,

@@ -381,8 +381,23 @@ the preamble came.
 
 With a window the card moves to the chosen offset, sets the trained flag
 and the trained offset, and hunts for the sync word. Without one it hunts at
-the built phase. After a sweep without a window, 64 consecutive preamble
-words read at the built phase start a new sweep.
+the built phase. Until it has read a sync word there, either of two events
+starts a new sweep:
+
+* a word other than the sync word that arrives after 4,096 or more
+  ``clk_usb`` cycles without a word, counted from the end of the sweep
+* 64 consecutive preamble words read at the built phase, but only if no
+  offset of the ended sweep passed
+
+The word that starts the sweep is discarded, and the step time-out of the
+new sweep runs at once. A host that repeats the preamble after 10 ms
+without ``SESSION_ACK`` therefore gets a new sweep whether or not the built
+phase reads the bridge. The chain event is limited to an empty pass map
+because after a narrow window (1 or 2 passing offsets) the words that
+follow are the rest of the preamble just swept. They are hunted through,
+and the ``SESSION`` frame behind them is answered at the built phase. Once a
+sync word has been read, neither event starts a sweep, so a frame that
+pauses or a preamble sent into an open session leaves the phase alone.
 
 Host procedure
 ~~~~~~~~~~~~~~
@@ -740,9 +755,15 @@ Abort while a load is written                           the load goes on, it is 
 ``SESSION`` frame during a ``LOAD`` frame               read as load data, see the receive timeout
 Preamble that starts while a bridge sweep runs          the offsets already visited have failed on
                                                         the step time-out and the later ones use
-                                                        the preamble. A window among them is kept,
-                                                        and without one the rest of the preamble
-                                                        starts a new sweep
+                                                        the preamble. A window among them is kept.
+                                                        Without one, the rest of the preamble
+                                                        starts a new sweep if no offset passed and
+                                                        the built phase reads it. Otherwise the
+                                                        rest is hunted through at the built phase,
+                                                        and the host's repeat starts a new sweep
+                                                        unless its ``SESSION`` frame was answered
+Pause of 41 us or more in a preamble after a bridge     the word after the pause starts a new sweep
+sweep without a window
 ``SESSION`` frame while a bridge sweep runs             discarded as a training word, the host's
                                                         repeat is answered
 ``SESSION`` frame while a session is open               answered at the present phase without a

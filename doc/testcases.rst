@@ -588,7 +588,7 @@ The sweep cases cut bridge sweeps by sending part of a preamble (300, 1,500,
 B. The bridge holds up to 1,024 words that the card has not read yet, so a
 count places the event at a step only roughly. A sweep that a reset has cut
 starts again at the next link-up, and one that ended without a window
-starts again on the next preamble. The case then opens a session through
+starts again on the host's repeated preamble. The case then opens a session through
 the host procedure, and both trained offsets must be in its training word.
 
 The after-training cases load a 64 x 64 pack and run a ``MATVEC`` first.

@@ -602,7 +602,9 @@ Testbench              Checks
 ``bridge_model``       the frame matching rules against a scripted card: per-channel order,
                        an absent optional record, a passed-over optional record, header-only
                        compare, NOTIFY after the results before it, the counter sum, host
-                       stall, clock stop and period change
+                       stall, clock stop and period change. The bridge trainer on its own:
+                       the window choice, a stale move, the waits and time-outs, the retrain,
+                       and which words start a new sweep after a sweep without a window
 ``ehxplll``            output frequencies of the three PLL settings, the cascaded PLL, the
                        capture phase, tracking of a drifting reference, lock drop and relock,
                        loss of the reference
@@ -1081,11 +1083,12 @@ phase now fail where their cases pass.
 
 A PLL C lock drop does not pulse ``usb_rst_n``, so the sweep after it reads
 whatever the bridge still holds of the preamble. If that rest runs out, the
-later steps fail on the time-out and the sweep can end without a window. On
-a board whose built phase fails, the card then cannot see the host's next
-preamble, and no session opens until ``usb_rst_n`` is pulsed. No case shows
-this end, because the board of ``train_usb_outside`` has its window at the
-first offsets.
+later steps fail on the time-out and the sweep can end without a window.
+The host's repeated preamble then starts a new sweep after the silence that
+precedes it. The bridge model's unit testbench shows that restart at a built
+phase that cannot read, after a retrain, one stray word and a sweep of
+time-outs. No top-level case reaches it after a lock drop, because the board
+of ``train_usb_outside`` has its window at the first offsets.
 
 The host-side cases of ``model/cases_host.py`` and the engine reset skew
 variants were first run in Verilator on 3ff8ccc with the cases added.
