@@ -1129,7 +1129,7 @@ and so does the bridge model's unit testbench.
 The cases were not run in Icarus, where the testbench compiles but a run of
 ``free_behind_readback`` did not end within 25 minutes.
 
-Coverage runs of single cases show ``train_step_timeout`` reaching line 199
+Coverage runs of single cases show ``train_step_timeout`` reaching line 208
 of ``usb_train.v`` (the time-out of the chain check) and
 ``session_training_cut`` reaching lines 712 and 713 of ``host_dispatch.v``.
 Lines 147 and 148 of ``usb_fifo_if.v``, the receive FIFO filling in the
