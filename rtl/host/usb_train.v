@@ -259,11 +259,9 @@ module usb_train #(
                     step           <= S_PASS;
                 end
 
-                // normal operation, every word goes on to the receive fifo.
-                // after a sweep without a window and before the next sync word, a word that ends a step
-                // time-out of silence starts a new sweep, and so does a preamble chain if no offset passed.
-                // a chain after a narrow window is the rest of the preamble just swept, and it must reach
-                // the dispatcher so that the session frame behind it is answered.
+                // normal operation, every word goes on to the receive fifo. a chain after a narrow window
+                // is the rest of the preamble just swept and must not sweep, or the session frame behind it
+                // is taken as a training word.
                 default: begin
                     out_valid   <= in_valid;
                     wait_cycles <= in_valid ? 13'd0 : wait_cycles + {12'd0, !quiet};
