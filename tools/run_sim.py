@@ -661,6 +661,20 @@ NEGATIVE += [
     ("top", "train_sdram_outside_built", ["+sdram_train_bypass=0"], r"mismatch in word"),
 ]
 
+# bridge boards of model/cases_retrain.py, where a sweep can end without a window. The late-window board's sweep is
+# cut by a PLL C drop at its last step (offset 13), which leaves too little preamble for a whole sweep after it.
+CASE_PLUSARGS.update({
+    "train_narrow_window": ["+usb_tree_ns=2.1925", "+bridge_tco_min_ns=0.5", "+bridge_tco_max_ns=9.46",
+                            "+bridge_tco_ns=4.98", "+expect_bridge_state=3"],
+    "train_narrow_window_early": ["+usb_tree_ns=2.4", "+bridge_tco_min_ns=0.5", "+bridge_tco_max_ns=9.46",
+                                  "+bridge_tco_ns=4.98", "+expect_bridge_state=3"],
+    "train_tx_timeout_unreadable": ["+usb_tree_ns=0.61", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=8.71",
+                                    "+bridge_tco_ns=4.855"],
+    "train_window_late": ["+usb_tree_ns=4.65", "+bridge_tco_min_ns=0.5", "+bridge_tco_max_ns=4", "+bridge_tco_ns=2.25"],
+})
+VARIANTS["train_window_late_lock_20"] = ("train_window_late", CASE_PLUSARGS["train_window_late"] + [
+    "+sweep_bridge=1", "+sweep_reset=5", "+sweep_offset=20"])
+
 
 # sweep cases: with +sweep_report the sequencer and the result merge count the events that met each cycle
 # of a MATVEC's decode, check and issue and each word of a handover, and every cycle listed here must be met
