@@ -19,7 +19,7 @@ from .script import BRIDGE_PERIOD_NS, OP_IDLE, OP_SEND, HostScript  # noqa: E402
 NARROW = Board(usb_tree_ns=2.1925, bridge_tco_min_ns=0.5, bridge_tco_max_ns=9.46)
 NARROW_EARLY = Board(usb_tree_ns=2.4, bridge_tco_min_ns=0.5, bridge_tco_max_ns=9.46)
 MIDDLE = Board(usb_tree_ns=0.61, bridge_tco_min_ns=1.0, bridge_tco_max_ns=8.71)
-LATE = Board(usb_tree_ns=4.65, bridge_tco_min_ns=0.5, bridge_tco_max_ns=4.0)
+LATE = Board(usb_tree_ns=0.15, bridge_tco_min_ns=5.0, bridge_tco_max_ns=9.5)
 
 NO_WINDOW_STATE = ["+expect_bridge_state=3"]
 
