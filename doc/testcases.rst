@@ -645,6 +645,72 @@ Run                                     Plusargs                          Expect
                                         ``+sweep_offset=25``
 ======================================  ================================  =====================================
 
+Bridge sweeps without a window
+------------------------------
+
+``model/cases_retrain.py`` writes the cases below on boards whose bridge
+window lies away from the assumed figures. Every offset of these boards is
+at least 0.1 ns from a window edge, so each training word has one outcome.
+Each case opens its sessions through the bridge model's host procedure,
+whose repeat delay is 1 ms in place of the 10 ms of the interface chapter.
+The card only needs more than 41 us of silence before the repeat, so the
+shorter delay changes no outcome.
+
+The interface chapter says how a sweep ends without a window, but not how
+the card leaves that state when the rest of a swept preamble or a stray
+request has started it. The cases take the rule from the host procedure:
+after every sweep that ends without a window, the next preamble and
+``SESSION``, or their repeat, must open a session. On a board whose window
+is narrower than 3 offsets the session opens at the built phase with
+``NO_WINDOW`` and offset 0, as it does for a host without the preamble.
+Otherwise the bridge is trained at the window's centre.
+
+===============================  ========  ========================================  ==============================================
+Case                             Size, KB  Board                                     Shows
+===============================  ========  ========================================  ==============================================
+``train_narrow_window``          3         tree 2.1925, tCO 0.5 to 9.46, data valid  ``NO_WINDOW`` at offset 0 in ``SESSION_ACK``
+                                           at offsets 0 and 1                        and ``USB_TRAIN``, a pass map within offsets
+                                                                                     0 and 1, an ``ID`` read, a load and
+                                                                                     read-back on every channel
+``train_narrow_window_early``    2         tree 2.4, tCO 0.5 to 9.46, data valid     the same within offsets -1 and 0
+                                           at offsets -1 and 0
+``train_tx_timeout_unreadable``  42        tree 0.61, tCO 1.0 to 8.71, window 4 to   trained at 7, a transmit timeout, one
+                                           11, built phase fails                     ``REG_READ`` of ``SEQ_STATUS`` that starts a
+                                                                                     sweep, preamble and ``SESSION`` 2 after
+                                                                                     0.95 ms, trained at 7 again, registers, an
+                                                                                     ``ID`` read and a read-back
+``train_window_late``            3         tree 0.15, tCO 5.0 to 9.5, window 10 to   trained at 11, registers, a load and
+                                           13, built phase fails                     read-back on every channel
+===============================  ========  ========================================  ==============================================
+
+In the narrow-window cases the first sweep reads about 19 x 272 + 2 x 81
+preamble words and ends without a window. The rest of the same preamble
+reads correctly at the built phase. The pass map read from ``USB_PASS`` may
+hold any part of the two passing offsets, because a later sweep may have
+seen fewer preamble words than the first.
+
+``train_tx_timeout_unreadable`` writes ``TX_TIMEOUT`` 1,500 and stalls the
+host behind two ``READ_DATA`` frames of 1,020 and 1,980 words. The first
+fills the host buffer exactly, and the second holds the transmit side full
+until the timeout. The card model drains only the frames of a running list,
+so the case takes the second frame out of the expectations itself. The
+host resumes reading after 100 us and, since it cannot see the timeout,
+sends a ``REG_READ``. Its three words start the sweep after the timeout,
+which then fails every step on the 41 us time-out. The preamble and
+``SESSION`` 2 follow 0.95 ms after the request.
+
+The variant ``train_window_late_lock_20`` runs ``train_window_late`` with
+PLL C losing lock while the first sweep reads at its last step (offset 13,
+``+sweep_bridge=1``, ``+sweep_reset=5``, ``+sweep_offset=20``). By then the
+sweep has read about 17 x 272 + 3 x 81 = 4,867 preamble words, so about
+3,300 remain for the sweep after the relock, which needs 4,867 to reach
+three passing offsets. That sweep ends without a window, and the case's own
+expectations must be met through the host's repeated preamble.
+
+The four cases above other than ``train_window_late``, and the variant,
+fail on the present trainer with no ``SESSION_ACK`` for the ``SESSION``
+frame after two attempts. The known issues list the cause.
+
 Host-side cases
 ---------------
 
