@@ -665,23 +665,27 @@ is narrower than 3 offsets the session opens at the built phase with
 ``NO_WINDOW`` and offset 0, as it does for a host without the preamble.
 Otherwise the bridge is trained at the window's centre.
 
-===============================  ========  ========================================  ==============================================
-Case                             Size, KB  Board                                     Shows
-===============================  ========  ========================================  ==============================================
-``train_narrow_window``          3         tree 2.1925, tCO 0.5 to 9.46, data valid  ``NO_WINDOW`` at offset 0 in ``SESSION_ACK``
-                                           at offsets 0 and 1                        and ``USB_TRAIN``, a pass map within offsets
-                                                                                     0 and 1, an ``ID`` read, a load and
-                                                                                     read-back on every channel
-``train_narrow_window_early``    2         tree 2.4, tCO 0.5 to 9.46, data valid     the same within offsets -1 and 0
-                                           at offsets -1 and 0
-``train_tx_timeout_unreadable``  42        tree 0.61, tCO 1.0 to 8.71, window 4 to   trained at 7, a transmit timeout, one
-                                           11, built phase fails                     ``REG_READ`` of ``SEQ_STATUS`` that starts a
-                                                                                     sweep, preamble and ``SESSION`` 2 after
-                                                                                     0.95 ms, trained at 7 again, registers, an
-                                                                                     ``ID`` read and a read-back
-``train_window_late``            3         tree 0.15, tCO 5.0 to 9.5, window 10 to   trained at 11, registers, a load and
-                                           13, built phase fails                     read-back on every channel
-===============================  ========  ========================================  ==============================================
+====================================  ========  ========================================  ==============================================
+Case                                  Size, KB  Board                                     Shows
+====================================  ========  ========================================  ==============================================
+``train_narrow_window``               3         tree 2.1925, tCO 0.5 to 9.46, data valid  ``NO_WINDOW`` at offset 0 in ``SESSION_ACK``
+                                                at offsets 0 and 1                        and ``USB_TRAIN``, a pass map within offsets
+                                                                                          0 and 1, an ``ID`` read, a load and
+                                                                                          read-back on every channel
+``train_narrow_window_early``         2         tree 2.4, tCO 0.5 to 9.46, data valid     the same within offsets -1 and 0
+                                                at offsets -1 and 0
+``train_tx_timeout_unreadable``       42        tree 0.61, tCO 1.0 to 8.71, window 4 to   trained at 7, a transmit timeout, one
+                                                11, built phase fails                     ``REG_READ`` of ``SEQ_STATUS`` that starts a
+                                                                                          sweep, preamble and ``SESSION`` 2 after
+                                                                                          0.95 ms, trained at 7 again, registers, an
+                                                                                          ``ID`` read and a read-back
+``train_window_late``                 3         tree 0.15, tCO 5.0 to 9.5, window 10 to   trained at 11, registers, a load and
+                                                13, built phase fails                     read-back on every channel
+``train_preamble_late_unreadable``    3         tree 0.61, tCO 1.0 to 8.71, window 4 to   four words that are not a preamble, the
+                                                11, built phase fails                     preamble about 18 steps later, trained at 7,
+                                                                                          registers, a load and read-back on every
+                                                                                          channel
+====================================  ========  ========================================  ==============================================
 
 In the narrow-window cases the first sweep reads about 19 x 272 + 2 x 81
 preamble words and ends without a window. The rest of the same preamble
@@ -699,6 +703,15 @@ sends a ``REG_READ``. Its three words start the sweep after the timeout,
 which then fails every step on the 41 us time-out. The preamble and
 ``SESSION`` 2 follow 0.95 ms after the request.
 
+In ``train_preamble_late_unreadable`` the host idles 18.5 step time-outs
+(75,776 bridge cycles) after the four words. The preamble then comes while
+the sweep is at offset 10 or 11, so the sweep sees at most 2 passing
+offsets and ends without a window, and the rest of the preamble finds the
+card at a built phase that cannot read it. The interface chapter's row for
+a preamble that starts while a sweep runs expects a new sweep there. An
+arrival two steps earlier would leave a run of 3 and a training at offset
+10, which would fail the case.
+
 The variant ``train_window_late_lock_20`` runs ``train_window_late`` with
 PLL C losing lock while the first sweep reads at its last step (offset 13,
 ``+sweep_bridge=1``, ``+sweep_reset=5``, ``+sweep_offset=20``). By then the
@@ -707,8 +720,8 @@ sweep has read about 17 x 272 + 3 x 81 = 4,867 preamble words, so about
 three passing offsets. That sweep ends without a window, and the case's own
 expectations must be met through the host's repeated preamble.
 
-The four cases above other than ``train_window_late``, and the variant,
-fail on the present trainer with no ``SESSION_ACK`` for the ``SESSION``
+Every case above other than ``train_window_late``, and the variant, fails
+on the present trainer with no ``SESSION_ACK`` for the ``SESSION``
 frame after two attempts. The known issues list the cause.
 
 Host-side cases

@@ -10,7 +10,7 @@ if getattr(getattr(_main, "__spec__", None), "name", None) == __package__ + ".ge
 
 from . import card as cd  # noqa: E402
 from . import frames as fr  # noqa: E402
-from .cases_training import (NO_WINDOW, USB_OFFSETS, USB_TRAIN, USB_PASS, Board, Outcome, TrainingScript,  # noqa: E402
+from .cases_training import (NO_WINDOW, STEP_TIMEOUT_CYCLES, USB_OFFSETS, USB_TRAIN, USB_PASS, Board, Outcome, TrainingScript,  # noqa: E402
                              bridge_margin, bridge_outcomes, load_and_check, runner_plusargs)
 from .gen_cases import case, register  # noqa: E402
 from .script import BRIDGE_PERIOD_NS, OP_IDLE, OP_SEND, HostScript  # noqa: E402
@@ -29,9 +29,11 @@ PLUSARGS = {
     "train_narrow_window_early": NARROW_EARLY.plusargs() + NO_WINDOW_STATE,
     "train_tx_timeout_unreadable": MIDDLE.plusargs(),
     "train_window_late": LATE.plusargs(),
+    "train_preamble_late_unreadable": MIDDLE.plusargs(),
 }
 
 TX_TIMEOUT_SHORT = 1500
+LATE_PREAMBLE_STEPS = 18
 READBACK_BASE = 0x3000
 
 
@@ -161,3 +163,18 @@ def train_window_late():
     load_and_check(script, rng)
     script.end()
     return script, "Board whose built phase cannot read the bridge and whose window is offsets 10 and above: the bridge trains at offset 11, the training registers, a load and a read-back on every channel."
+
+
+# a preamble that comes so late in a sweep started by stray words that the sweep sees too little of the window
+
+@board_case
+def train_preamble_late_unreadable():
+    rng = np.random.default_rng(0x7A74)
+    script = TrainingScript(MIDDLE)
+    script.send_raw([0x12345678, 0x9ABCDEF0, 0x0F0F0F0F, 0xF0F0F0F0])
+    script.idle(LATE_PREAMBLE_STEPS * STEP_TIMEOUT_CYCLES + STEP_TIMEOUT_CYCLES // 2)
+    script.open_trained(1)
+    script.read_training()
+    load_and_check(script, rng)
+    script.end()
+    return script, "Board of train_tx_timeout_unreadable (window 4 to 11, built phase fails). Four words that are not a preamble start the bridge sweep, and the preamble follows about 18 steps later, so the sweep sees at most offsets 11 to 13 and ends without a window. The host's preamble and SESSION, or their repeat, must open a session with the bridge trained at offset 7, and the training registers, a load and a read-back on every channel must follow."

@@ -670,6 +670,8 @@ CASE_PLUSARGS.update({
                                   "+bridge_tco_ns=4.98", "+expect_bridge_state=3"],
     "train_tx_timeout_unreadable": ["+usb_tree_ns=0.61", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=8.71",
                                     "+bridge_tco_ns=4.855"],
+    "train_preamble_late_unreadable": ["+usb_tree_ns=0.61", "+bridge_tco_min_ns=1", "+bridge_tco_max_ns=8.71",
+                                       "+bridge_tco_ns=4.855"],
     "train_window_late": ["+usb_tree_ns=0.15", "+bridge_tco_min_ns=5", "+bridge_tco_max_ns=9.5", "+bridge_tco_ns=7.25"],
 })
 VARIANTS["train_window_late_lock_20"] = ("train_window_late", CASE_PLUSARGS["train_window_late"] + [
