@@ -10,8 +10,9 @@ if getattr(getattr(_main, "__spec__", None), "name", None) == __package__ + ".ge
 
 from . import card as cd  # noqa: E402
 from . import frames as fr  # noqa: E402
-from .cases_training import (NO_WINDOW, STEP_TIMEOUT_CYCLES, USB_OFFSETS, USB_TRAIN, USB_PASS, Board, Outcome, TrainingScript,  # noqa: E402
-                             bridge_margin, bridge_outcomes, load_and_check, runner_plusargs)
+from .cases_training import (NO_WINDOW, STEP_TIMEOUT_CYCLES, USB_OFFSETS, USB_PASS, USB_TRAIN, Board,  # noqa: E402
+                             Outcome, TrainingScript, bridge_margin, bridge_outcomes, load_and_check,
+                             runner_plusargs)
 from .gen_cases import case, register  # noqa: E402
 from .script import BRIDGE_PERIOD_NS, OP_IDLE, OP_SEND, HostScript  # noqa: E402
 
@@ -177,4 +178,4 @@ def train_preamble_late_unreadable():
     script.read_training()
     load_and_check(script, rng)
     script.end()
-    return script, "Board of train_tx_timeout_unreadable (window 4 to 11, built phase fails). Four words that are not a preamble start the bridge sweep, and the preamble follows about 18 steps later, so the sweep sees at most offsets 11 to 13 and ends without a window. The host's preamble and SESSION, or their repeat, must open a session with the bridge trained at offset 7, and the training registers, a load and a read-back on every channel must follow."
+    return script, "Board of train_tx_timeout_unreadable (window 4 to 11, built phase fails). Four words that are not a preamble start the bridge sweep, and the preamble follows about 18 steps later, so no more than offsets 10 and 11 pass in that sweep and it ends without a window. The host's preamble and SESSION, or their repeat, must open a session with the bridge trained at offset 7, and the training registers, a load and a read-back on every channel must follow."
