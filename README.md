@@ -120,7 +120,7 @@ Figures name the run record or command and the commit they come from.
 | Item | Status | Figure | Source |
 |---|---|---|---|
 | Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 9a5d4bf -- constraints/mxv_top.lpf` empty | `runs/release-2.1.md`, 9a5d4bf |
-| Bridge phase trained at every link-up | met in simulation, except the dead ends after a sweep without a window (known issue 19) | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, resets and lock losses in and after the sweep: 29 training cases and variants pass, 5 dead-end cases fail | `make sim`, 9a5d4bf release run coverage step |
+| Bridge phase trained at every link-up | met in simulation, except the dead ends after a sweep without a window (known issue 19) | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, resets and lock losses in and after the sweep: 29 training cases and variants pass at 9a5d4bf, and the five dead-end runs added since fail | `make sim`, 9a5d4bf release run coverage step |
 | SDRAM capture phase trained at power-up | met in simulation | DQ round trip 1.0 ns longer (built phase reads wrong words, trained one passes), no window, final check failing, resets and PLL A lock loss at several sweep points; controller offset equal to the PLL model's phase in every case | `make sim`, `make unit`, 9a5d4bf |
 | Allowed offset ranges and trained windows | met on the assumed figures | ranges -7 to +13 steps (`clk_usb`) and -6 to +13 (`clk_capture`) derived and matching the clock block; every window at least 3 steps at every assumed corner (narrowest: `clk_usb` 3 steps with every range whole); the two boards outside the figures fail at the built phase and train to -4 and -5 | `runs/io-budget.md`, `runs/release-2.1.md`, 9a5d4bf |
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
@@ -291,8 +291,8 @@ Figures name the run record or command and the commit they come from.
     followed by one stray request, or a PLL C lock drop late in a sweep)
     leaves no way back until `usb_rst_n` is pulsed. The cases
     `train_narrow_window`, `train_narrow_window_early`,
-    `train_tx_timeout_unreadable` and `train_preamble_late_unreadable` and
-    the variant `train_window_late_lock_20` show both and fail in
+    `train_tx_timeout_unreadable` and `train_preamble_late_unreadable`, with
+    the variant `train_window_late_lock_20`, show both and fail in
     `make test` until the mend lands.
 20. **Batch-release cases depend on the arbitration.** The cases that show
     the early release on release 2.0 need a read-back to slow channel 3, so a
