@@ -653,8 +653,8 @@ window lies away from the assumed figures. Every offset of these boards is
 at least 0.1 ns from a window edge, so each training word has one outcome.
 Each case opens its sessions through the bridge model's host procedure,
 whose repeat delay is 1 ms in place of the 10 ms of the interface chapter.
-The card only needs more than 41 us of silence before the repeat, so the
-shorter delay changes no outcome.
+The rule below asks the card for no more than 41 us of silence ahead of a
+repeat, so the shorter delay changes no outcome.
 
 The interface chapter says how a sweep ends without a window, but not how
 the card leaves that state when the rest of a swept preamble or a stray
