@@ -341,7 +341,7 @@ module bridge_model #(
     reg [31:0] expect_words [0:EXPECT_WORDS-1];
     integer    record_count = 0;
     integer    record_start [0:MAX_RECORDS-1];
-    reg  [5:0] record_flags [0:MAX_RECORDS-1];
+    reg  [6:0] record_flags [0:MAX_RECORDS-1];
     integer    record_length [0:MAX_RECORDS-1];
     integer    record_channel [0:MAX_RECORDS-1];
     reg  [1:0] record_state [0:MAX_RECORDS-1];
@@ -446,7 +446,7 @@ module bridge_model #(
                        ^expect_words[index] !== 1'bx && record_count < MAX_RECORDS) begin
                     length = 2 + expect_words[index + 2][15:0];
                     record_start[record_count] = index;
-                    record_flags[record_count] = expect_words[index][5:0];
+                    record_flags[record_count] = expect_words[index][6:0];
                     record_length[record_count] = length;
                     record_channel[record_count] = expect_words[index + 4];
                     record_state[record_count] = OPEN;
@@ -456,6 +456,8 @@ module bridge_model #(
                         $display("ERROR record %0d is a TOP1 frame without the top-1 order or the reverse", record_count);
                     if (expect_words[index][5] && !answer_type(expect_words[index + 2][31:24]))
                         $display("ERROR record %0d is answer-free but not an answer of the dispatcher", record_count);
+                    if (expect_words[index][6] && (!expect_words[index][0] || expect_words[index + 2][31:24] != ERROR))
+                        $display("ERROR record %0d is a halt alternative but not an optional ERROR", record_count);
                     record_count = record_count + 1;
                     index = index + 1 + length;
                 end
@@ -921,9 +923,28 @@ module bridge_model #(
         end
     endtask
 
+    // flag 6 marks an optional ERROR record that may end a list early: a frame that matches it may also
+    // be taken where it meets a mandatory record of the same order class ahead of it
+    function integer halt_alternative(input integer record);
+        integer later;
+        reg     found;
+        begin
+            halt_alternative = -1;
+            found = 1'b0;
+            for (later = record + 1; later < record_count && !found; later = later + 1)
+                if (record_state[later] == OPEN && record_flags[later][6] &&
+                    record_class(later) == record_class(record)) begin
+                    found = 1'b1;
+                    if (compare(later))
+                        halt_alternative = later;
+                end
+        end
+    endfunction
+
     task match_frame;
         integer record;
         integer earlier;
+        integer alternative;
         integer channel;
         reg     ordered;
         reg     finished;
@@ -957,6 +978,15 @@ module bridge_model #(
                         end
                     end else if (record_flags[record][0]) begin
                         record_state[record] = PASSED_OVER;
+                    end else if (halt_alternative(record) >= 0) begin
+                        // the records that the halt cut off are passed over, and the loop goes on at the halt
+                        alternative = halt_alternative(record);
+                        $display("halt alternative: record %0d taken, records %0d to %0d passed over, at %0t",
+                                 alternative, record, alternative - 1, $time);
+                        for (earlier = record; earlier < alternative; earlier = earlier + 1)
+                            if (record_state[earlier] == OPEN && record_class(earlier) == record_class(record))
+                                record_state[earlier] = PASSED_OVER;
+                        record = alternative - 1;
                     end else begin
                         show_mismatch(record);
                         record_state[record] = FAILED;
