@@ -30,8 +30,7 @@ def send_unmodelled(script, words):
         script.op(OP_SEND, word)
 
 
-@case
-def reinit_after_load():
+def load_case(reinitialise=True):
     rng = np.random.default_rng(0x2E10)
     script = HostScript()
     script.open(SESSION_NUMBER)
@@ -45,17 +44,22 @@ def reinit_after_load():
         script.load(channel, address + LOAD_WORDS - OLD_WORDS, words[-OLD_WORDS:] ^ (old | 1))
 
         script.load(channel, address, words)
-        send_unmodelled(script, fr.reg_write(SESSION_NUMBER, cd.SDRAM_CTRL, 1 << channel))
+        send_unmodelled(script, fr.reg_write(SESSION_NUMBER, cd.SDRAM_CTRL, int(reinitialise) << channel))
         script.idle(READBACK_DELAY)
         script.readback(channel, address, LOAD_WORDS)
 
     script.idle(REINIT_CYCLES)
     register(script, cd.SDRAM_STATUS, 0xF)
     script.end()
-    return script, "A LOAD of 2,000 words to each channel in turn at a random address in 0x50000 to 0x5FFFF, a write of SDRAM_CTRL for that channel right behind it and a READBACK 3 us later: every word reads back as loaded."
+    return script
 
 
-def fetch_case(delay):
+@case
+def reinit_after_load():
+    return load_case(), "A LOAD of 2,000 words to each channel in turn at a random address in 0x50000 to 0x5FFFF, a write of SDRAM_CTRL for that channel right behind it and a READBACK 3 us later: every word reads back as loaded."
+
+
+def fetch_case(delay, reinitialise=True):
     script = HostScript()
     script.open(SESSION_NUMBER)
 
@@ -71,7 +75,7 @@ def fetch_case(delay):
     send_unmodelled(script, fr.reg_write(SESSION_NUMBER, cd.SEQ_CTRL, 1))
     script.op(OP_WAIT_FRAMES, frames + 1)
     script.idle(delay)
-    send_unmodelled(script, fr.reg_write(SESSION_NUMBER, cd.SDRAM_CTRL, 1))
+    send_unmodelled(script, fr.reg_write(SESSION_NUMBER, cd.SDRAM_CTRL, int(reinitialise)))
     card.start()
     card.settle()
 

@@ -109,6 +109,8 @@ NEGATIVE = [
     ("unit", "bridge_model", ["+drop_frame"], r"mismatch in word"),
     ("unit", "bridge_model", ["+reorder_notify"], r"NOTIFY or ERROR frame ahead"),
     ("unit", "bridge_model", ["+bad_counters"], r"counters sum to"),
+    ("unit", "bridge_model", ["+halt_skip"], r"record \d+ \(NOTIFY\) mismatch in word 2"),
+    ("unit", "bridge_model", ["+halt_code"], r"record \d+ \(NOTIFY\) mismatch in word 1"),
     ("unit", "ehxplll", ["+negative"], r"FAIL cascaded PLL B"),
     ("unit", "phase_ctrl", ["+wrong_direction"], r"offset -?\d+ differs from the PLL phase"),
     ("unit", "dp16kd", ["+negative"], r"FAIL INITVAL"),
