@@ -89,17 +89,18 @@ Expected frames
 one whole card frame: the sync word, the type word with its length, and the
 payload. The value ``0xFFFFFFFF`` in place of a flag word ends the file.
 
-===  ===============  ==================================================================
-Bit  Flag             Meaning
-===  ===============  ==================================================================
-0    optional         the frame may be missing, and if it arrives it must match
-1    channel-ordered  a ``RESULT`` frame, matched only against the records of its channel
-2    header only      compare the two header words and the first payload word only
-3    top-1 ordered    a ``TOP1`` frame, matched only against the other ``TOP1`` records
-4    training masked  a ``SESSION_ACK`` whose training offsets are left out of the compare
-5    answer-free      a ``REG_DATA``, ``READ_DATA`` or ``BATCH_ACK`` answer to a frame sent
-                      while a list runs, whose place among the list's frames is free
-===  ===============  ==================================================================
+===  ================  ==================================================================
+Bit  Flag              Meaning
+===  ================  ==================================================================
+0    optional          the frame may be missing, and if it arrives it must match
+1    channel-ordered   a ``RESULT`` frame, matched only against the records of its channel
+2    header only       compare the two header words and the first payload word only
+3    top-1 ordered     a ``TOP1`` frame, matched only against the other ``TOP1`` records
+4    training masked   a ``SESSION_ACK`` whose training offsets are left out of the compare
+5    answer-free       a ``REG_DATA``, ``READ_DATA`` or ``BATCH_ACK`` answer to a frame sent
+                       while a list runs, whose place among the list's frames is free
+6    halt alternative  an optional ``ERROR`` record that can end a list early, see below
+===  ================  ==================================================================
 
 The other flag bits are zero.
 
@@ -118,7 +119,10 @@ Frames are matched as they arrive.
   neither channel-ordered, top-1 ordered nor answer-free.
 * If the compared record does not match and is optional, it is passed over
   and the next record of the same kind is tried. A frame that meets a
-  mandatory record it does not match, or no record at all, fails the case.
+  mandatory record it does not match, or no record at all, fails the case,
+  with one exception. If the first open halt-alternative record of the same
+  kind further on matches the frame, that record is taken and the open
+  records of that kind before it are passed over.
 * When a ``NOTIFY`` or ``ERROR`` frame is matched, every mandatory
   channel-ordered or top-1 ordered record before it in the file must
   already have been matched.
@@ -401,6 +405,13 @@ Case                           Size, KB  Shows
 ``channel1_crc``               28        a CRC halt in channel 1 alone
 ``reinit_during_list``         78        a reinitialise of channel 2 while a list runs gives
                                          ``CHANNEL_RESET``, then a list on the kept weights
+``reinit_after_load``          152       a 2,000-word ``LOAD`` to each channel in turn, a
+                                         reinitialise of that channel right behind it and a
+                                         read-back 3 us later
+``reinit_during_fetch``        16        channel 0 reinitialised 400 ns after the first of 120
+                                         ``NOTIFY`` frames, then a second list
+``reinit_during_fetch_late``   16        the same with the reinitialise 3 us after the first
+                                         ``NOTIFY`` frame
 =============================  ========  =============================================================
 
 The top-1 cases are written by ``model/cases_top1.py``, which registers them
@@ -428,6 +439,7 @@ to about 0.4 ms.
 the list has filled every buffer on the way to the host, and
 ``reinit_during_list`` about 0.35 ms for the loads to be written before its
 start and for channel 2 to initialise again.
+``reinit_after_load`` takes about 0.5 ms for its four loads and read-backs.
 
 The cases from ``split_header`` on are written by ``model/cases_errors.py``.
 Two of them meet events that the card model does not follow, so the
@@ -438,6 +450,32 @@ and the ``ERROR`` frame and ``HALT_ADDR`` are compared header only. In
 ``reinit_during_list`` every ``RESULT`` frame of the halted list is optional,
 and the ``ERROR`` frame and ``HALT_ADDR`` are compared header only, because the
 job at the head of channel 2's queue when the reinitialise lands is not fixed.
+
+The reinitialise cases are written by ``model/cases_reinit.py``. The card
+model does not follow an ``SDRAM_CTRL`` write, so the generator sends it
+past the model and takes the outcome from the interface chapter. A
+reinitialise keeps the SDRAM contents, a register write after a ``LOAD`` is
+processed after the last word of that load has been accepted, and a channel
+performs its writes and read-backs in order. In ``reinit_after_load`` every
+word of each read-back must therefore equal the load. The last 64 words of
+each range are first loaded with other values, so that a write that never
+lands reads back changed rather than unwritten.
+
+In ``reinit_during_fetch`` and ``reinit_during_fetch_late`` the start is
+sent past the model as well, and the reinitialise follows the first
+``NOTIFY`` frame (operation 2) after an idle of 40 or 300 bridge cycles. The
+list holds 120 ``NOTIFY`` descriptors with the values ``0x10000`` to
+``0x10077`` and an ``END`` at ``0x1000`` in channel 0, and no job, so no
+channel has work for ``CHANNEL_RESET`` to halt. The interface chapter does
+not yet say whether such a list goes on or halts, and the cases accept
+either. The 120 ``NOTIFY`` records are mandatory and are followed by a
+``CHANNEL_RESET`` record with flags 0, 2 and 6. Every ``NOTIFY`` once and in
+order followed by the normal end passes, and so does a prefix of them in
+order followed by a ``CHANNEL_RESET`` halt. Any other code, a skipped value
+and a repeated one fail. After 20 us the host reads ``SDRAM_STATUS``, which
+must be ``0xF``, and starts a second list at ``0x1800``, one ``NOTIFY`` of
+``0xC4EC0001`` and an ``END``. Its ``NOTIFY`` shows that the first list has
+ended, because a start is ignored while a list runs.
 
 Reset tests
 -----------

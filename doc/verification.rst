@@ -677,6 +677,8 @@ bridge_model               ``+corrupt_expect=3``       mismatch in word
 bridge_model               ``+drop_frame``             mismatch in word
 bridge_model               ``+reorder_notify``         NOTIFY or ERROR frame ahead
 bridge_model               ``+bad_counters``           counters sum to
+bridge_model               ``+halt_skip``              (NOTIFY) mismatch in word 2
+bridge_model               ``+halt_code``              (NOTIFY) mismatch in word 1
 ehxplll                    ``+negative``               FAIL cascaded PLL B
 dp16kd                     ``+negative``               FAIL INITVAL
 fp_accum                   ``+corrupt_expect=3``       result word differs
@@ -1045,6 +1047,10 @@ top train_tx_timeout           transmit timeout and new bridge sweep            
 top free_behind_readback       ``BUFFER_FREE`` ahead of a later ``NOTIFY`` while    interface order            fails (frame-order run), ``NOTIFY`` first
                                a ``READ_DATA`` is under way
 top free_after_readback        the same list, released after a long ``READ_DATA``   interface order            passes (frame-order run)
+top reinit_after_load          a reinitialise right behind a 2,000-word ``LOAD``    interface order, resets    fails (reinit run), one word unwritten on
+                               to each channel, read back 3 us later                                           channels 2 and 3
+top reinit_during_fetch,       a reinitialise of channel 0 under a list of 120      interface order, resets    fails (reinit run), ``RESERVED_SET`` at a
+reinit_during_fetch_late       ``NOTIFY``, early and late                                                      good descriptor, a skipped ``NOTIFY``
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                4,702 paths, 0 faults
 budget                         interface margins from the timing database           interface budgets          passes (release run)
@@ -1063,6 +1069,38 @@ coverage                       90% of the RTL's lines over all cases            
 
 Open findings
 -------------
+
+The reinitialise cases of ``model/cases_reinit.py`` were run in Verilator on
+the RTL of a519bf4 with the cases added (the reinit run), and all three
+fail. In ``reinit_after_load`` channels 2 and 3 made 2,127 of their 2,128
+writes, and word 1,988 of each of their loads kept its old value.
+
+.. code-block:: text
+
+   ERROR record 3 (READ_DATA) mismatch in word 1992 at 1361045000: expected 17024786 received b80dc0f5
+   ERROR record 4 (READ_DATA) mismatch in word 1992 at 1451345000: expected 3f84185d received d1283d8e
+
+``reinit_during_fetch`` halted with ``RESERVED_SET`` at the good
+descriptor ``0x1050`` right after the first ``NOTIFY`` (log line
+``E 02 0001050 7 ffff``), and ``reinit_during_fetch_late`` skipped the
+``NOTIFY`` of ``0x10020``.
+
+.. code-block:: text
+
+   ERROR record 33 (NOTIFY) mismatch in word 2 at 1126785000: expected 00010020 received 00010021
+
+Both follow from the cause that the README gives among its known issues.
+The controller drops the aux command that it holds at the reinitialise,
+and the fetcher clears the counts of the words that it is owed. Idles of
+1, 10, 20, 80, 150, 300 and 600 bridge cycles between the first ``NOTIFY``
+and the write all failed as well, each with a fault halt or a skipped
+value. With a zero written to ``SDRAM_CTRL`` in place of the channel bit,
+in runs that are not committed, ``reinit_after_load`` (12 passed) and
+``reinit_during_fetch`` (129 passed) pass, so their expectations hold when
+no reinitialise happens. No RTL yet ends such a list with
+``CHANNEL_RESET``, so the halt-alternative rule of the bridge model is
+shown only by its unit testbench and its two negative runs. The new cases
+were not run in Icarus.
 
 The training run is every ``train_*`` case, ``smoke_sdram_extra`` and the
 nine sweep variants in Verilator at 867ed4e, and all 29 pass.

@@ -126,7 +126,7 @@ Figures name the run record or command and the commit they come from.
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
 | Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
 | SDRAM pipeline Murphi model | met, unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
-| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (234 runs in CI) | `make sims` in `.ci/run` at accfd36; the release run at 9a5d4bf |
+| Top-level cases, bit-exact | met, except the three reinitialise cases of known issue 25, which fail | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (234 runs in CI) | `make sims` in `.ci/run` at accfd36; the release run at 9a5d4bf |
 | 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, now opened by the training reads, shows 92.9%) | `runs/release-2.1.md`, 9a5d4bf |
 | Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.md`, 9a5d4bf |
 | SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each, no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.md` (`make phase-sweep`), 9a5d4bf |
@@ -339,7 +339,9 @@ Figures name the run record or command and the commit they come from.
     `LOAD` can leave one word of that load unwritten, and `seq_fetch` clears
     its owed and stale counts while channel 0 is not ready, so a list whose
     fetch is cut can skip a descriptor or halt with a fault code at a good
-    one. No committed case shows it, and the mend is open.
+    one. `reinit_after_load`, `reinit_during_fetch` and
+    `reinit_during_fetch_late` show it and fail on the present RTL, and the
+    mend is open.
 26. **One domain's reset clears the other side of a FIFO.** The host FIFOs
     are reset on both sides by `arst_engine || arst_usb`, and the channel
     FIFOs by `arst_engine || arst_sdram`. A usb-only reset therefore clears
