@@ -19,6 +19,7 @@ OLD_WORDS = 64
 READBACK_DELAY = 300
 # the reinitialise has no power-up wait, so 20 us covers it many times over
 REINIT_IDLE = 2000
+LOAD_IDLE = 2000
 
 NOTIFY_COUNT = 120
 NOTIFY_BASE = 0x10000
@@ -67,7 +68,9 @@ def fetch_case(delay):
     load_list(script, [fr.notify_descriptor(CHECK_VALUE), fr.end()], base=CHECK_LIST)
     notifies = [fr.notify_descriptor(NOTIFY_BASE + index) for index in range(NOTIFY_COUNT)]
     load_list(script, notifies + [fr.end()], base=FETCH_LIST)
-    script.idle(2000)
+
+    # the loads are written before the start, so the reinitialise meets only descriptor reads
+    script.idle(LOAD_IDLE)
 
     # the card model does not follow a reinitialise, so the start and the write are sent past it
     card = script.card
