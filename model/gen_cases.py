@@ -1846,6 +1846,7 @@ from . import cases_seq21  # noqa: E402,F401
 from . import cases_training  # noqa: E402,F401
 from . import cases_host  # noqa: E402,F401
 from . import cases_mutants21  # noqa: E402,F401
+from . import cases_host_events  # noqa: E402,F401
 
 
 def main(argv=None):

@@ -3,8 +3,8 @@ import os
 import numpy as np
 
 from . import frames as fr
-from .card import (CHANNEL_ORDERED, HEADER_ONLY, LINK_TIMEOUT, OPTIONAL, RUNNING, SCRATCH, SDRAM_CTRL,
-                   TOP1_ORDERED, TRAINING_MASKED, Card, ModelError)
+from .card import (AFTER_MATCH, AFTER_PASS, CHANNEL_ORDERED, HEADER_ONLY, LINK_TIMEOUT, OPTIONAL, RUNNING, SCRATCH,
+                   SDRAM_CTRL, TOP1_ORDERED, TRAINING_MASKED, Card, ModelError)
 
 OP_SEND = 0
 OP_IDLE = 1
@@ -202,7 +202,8 @@ def write_case(folder, script, description):
         for flags, words in script.card.expected:
             marks = [name for bit, name in ((OPTIONAL, "optional"), (CHANNEL_ORDERED, "channel"),
                                             (HEADER_ONLY, "header"), (TOP1_ORDERED, "top1"),
-                                            (TRAINING_MASKED, "training offsets")) if flags & bit]
+                                            (TRAINING_MASKED, "training offsets"), (AFTER_MATCH, "after a match"),
+                                            (AFTER_PASS, "after a pass")) if flags & bit]
             out.write("// %s%s\n" % (frame_label(words), " (%s)" % ", ".join(marks) if marks else ""))
             out.write("%08x\n" % flags)
             out.write("".join("%08x\n" % word for word in words))

@@ -341,7 +341,7 @@ module bridge_model #(
     reg [31:0] expect_words [0:EXPECT_WORDS-1];
     integer    record_count = 0;
     integer    record_start [0:MAX_RECORDS-1];
-    reg  [5:0] record_flags [0:MAX_RECORDS-1];
+    reg  [7:0] record_flags [0:MAX_RECORDS-1];
     integer    record_length [0:MAX_RECORDS-1];
     integer    record_channel [0:MAX_RECORDS-1];
     reg  [1:0] record_state [0:MAX_RECORDS-1];
@@ -446,7 +446,7 @@ module bridge_model #(
                        ^expect_words[index] !== 1'bx && record_count < MAX_RECORDS) begin
                     length = 2 + expect_words[index + 2][15:0];
                     record_start[record_count] = index;
-                    record_flags[record_count] = expect_words[index][5:0];
+                    record_flags[record_count] = expect_words[index][7:0];
                     record_length[record_count] = length;
                     record_channel[record_count] = expect_words[index + 4];
                     record_state[record_count] = OPEN;
@@ -828,12 +828,24 @@ module bridge_model #(
         compare_mask = (word == 4 && record_flags[record][4]) ? ~TRAINING_OFFSETS : 32'hFFFF_FFFF;
     endfunction
 
+    // flags 6 and 7 tie a record to the one before it in the file, which must have been matched or
+    // passed over, so that two optional outcomes cannot be mixed
+    function linked(input integer record);
+        begin
+            linked = 1;
+            if (record_flags[record][6] && (record == 0 || record_state[record - 1] != MATCHED))
+                linked = 0;
+            if (record_flags[record][7] && (record == 0 || record_state[record - 1] != PASSED_OVER))
+                linked = 0;
+        end
+    endfunction
+
     function compare(input integer record);
         integer word;
         integer count;
         reg [31:0] mask;
         begin
-            compare = 1;
+            compare = linked(record);
             count = record_length[record];
             if (record_flags[record][2] && count > 3)
                 count = 3;
