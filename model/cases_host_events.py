@@ -74,6 +74,10 @@ NOTIFY_VALUES = [0x5E550001 + index for index in range(4)]
 HALTED_BAD_OPCODE = cd.HALTED | fr.BAD_OPCODE << 8
 HALTED_SESSION_ABORT = cd.HALTED | fr.SESSION_ABORT << 8
 
+# the receiver reads ahead of the parser, so the host lets the frames before the start be answered
+# first, and the delay then counts from the parse of the start
+STEP_IDLE = 400
+
 
 def halt_list(script):
     descriptors = [fr.notify_descriptor(value) for value in NOTIFY_VALUES]
@@ -89,6 +93,7 @@ def session_meets_halt_step(script, delay):
     The model does not follow that race, so the records are written here and the last two are tied
     to the ERROR record, which keeps the two outcomes from mixing."""
     card = script.card
+    script.idle(STEP_IDLE)
     start(script)
     script.idle(delay)
 
@@ -139,5 +144,5 @@ def session_meets_halt():
 
 @case
 def session_meets_halt_window():
-    return (session_meets_halt_sweep(3 * list(range(60, 81))),
-            "As session_meets_halt, with SESSION 8 swept three times from 0.60 to 0.80 us in 10 ns steps, across the end of the halt, since the bridge and engine clocks drift between steps.")
+    return (session_meets_halt_sweep(2 * list(range(50, 81))),
+            "As session_meets_halt, with SESSION 8 swept twice from 0.50 to 0.80 us in 10 ns steps, across the end of the halt, since the bridge and engine clocks drift between steps.")
