@@ -99,6 +99,8 @@ Bit  Flag             Meaning
 4    training masked  a ``SESSION_ACK`` whose training offsets are left out of the compare
 5    answer-free      a ``REG_DATA``, ``READ_DATA`` or ``BATCH_ACK`` answer to a frame sent
                       while a list runs, whose place among the list's frames is free
+6    after a match    may match only once the record before it in the file has matched
+7    after a pass     may match only once the record before it in the file was passed over
 ===  ===============  ==================================================================
 
 The other flag bits are zero.
@@ -122,6 +124,9 @@ Frames are matched as they arrive.
 * When a ``NOTIFY`` or ``ERROR`` frame is matched, every mandatory
   channel-ordered or top-1 ordered record before it in the file must
   already have been matched.
+* A record with flag 6 or 7 whose record before it is in the other state
+  is treated as a mismatch, and the bridge model prints a line when it
+  passes one over that the frame would otherwise have matched.
 
 So records without flag bits 1, 3 and 5 keep their file order among
 themselves, results of one channel keep their tile order, ``TOP1``
@@ -132,6 +137,10 @@ keep their file order whatever answers arrive between them. Frames of different
 channels interleave freely, and so do ``TOP1`` frames with ``RESULT`` and
 ``BUFFER_FREE`` frames. Optional records never hold up the order, which means an
 optional result may arrive after a later ``ERROR`` frame.
+
+Flags 6 and 7 let a case accept either of two outcomes and fail any mix of
+them. Three optional records A, B and C in a row, with flag 7 on B and flag 6
+on C, accept A alone or B followed by C.
 
 The generator gives every ``MATVEC`` of a case its own result tag, except
 for the repeated list in ``jump_loop`` whose activations differ, so a result
@@ -401,6 +410,15 @@ Case                           Size, KB  Shows
 ``channel1_crc``               28        a CRC halt in channel 1 alone
 ``reinit_during_list``         78        a reinitialise of channel 2 while a list runs gives
                                          ``CHANNEL_RESET``, then a list on the kept weights
+``bad_frame_burst``            12        bursts of 8, 13, 21, 27 and 32 bare frames of unknown type
+                                         back to back, one ``BAD_FRAME`` each and ``ERR_COUNT``
+                                         after every burst
+``bad_frame_burst_stalled``    39        32 such frames while the stalled host holds the transmit
+                                         path nearly full, so the event FIFO fills
+``session_meets_halt``         36        ``SESSION`` 8 swept from 0.3 to 2.7 us in 60 ns steps after
+                                         the start of a list that halts with ``BAD_OPCODE`` at
+                                         ``0xB020`` after four ``NOTIFY``
+``session_meets_halt_window``  53        the same, swept twice from 0.50 to 0.80 us in 10 ns steps
 =============================  ========  =============================================================
 
 The top-1 cases are written by ``model/cases_top1.py``, which registers them
@@ -438,6 +456,36 @@ and the ``ERROR`` frame and ``HALT_ADDR`` are compared header only. In
 ``reinit_during_list`` every ``RESULT`` frame of the halted list is optional,
 and the ``ERROR`` frame and ``HALT_ADDR`` are compared header only, because the
 job at the head of channel 2's queue when the reinitialise lands is not fixed.
+
+The cases from ``bad_frame_burst`` on are written by
+``model/cases_host_events.py``. A burst is sent with no gap between its
+frames while the host reads, and every frame must give its own ``ERROR``
+frame in order. In ``bad_frame_burst_stalled`` the host stops reading for
+30,000 bridge cycles, far short of the transmit timeout, and 371 ``REG_DATA``
+answers leave room for about eight ``ERROR`` frames in the host's buffer and
+the transmit FIFO, so the rest of the burst waits in the card.
+
+Each step of ``session_meets_halt`` opens session 7 again, idles for 4 us so
+that the parser has answered everything before the start, writes
+``SEQ_CTRL`` = 1 and sends ``SESSION`` 8 after the step's delay, counted in
+bridge cycles from the last word of the start. The model does not follow
+the race between the halt and the abort, so the generator writes the
+records. The four ``NOTIFY`` frames of session 7 are optional. Then follow
+an optional ``SESSION_ACK`` of session 8 with status ``0xA03`` (halted,
+``SESSION_ABORT``), the ``ERROR`` frame ``01 0000B020 7 FFFFFFFF`` of session
+7 with flag 7 and a ``SESSION_ACK`` with status ``0x103`` (halted,
+``BAD_OPCODE``) with flag 6, and a mandatory ``ERR_COUNT`` read that has
+risen by one. So a step passes if the halt's ``ERROR`` frame leaves under
+session 7 ahead of a ``SESSION_ACK`` that reports it, or if the abort came
+first and neither the ``ERROR`` frame nor its status is seen. The
+``SESSION_ACK`` of the reopened session 7 carries the status of the step
+before and is compared header only. On the present RTL the halt's
+``ERROR`` frame follows ``SESSION_ACK`` at delays of about 0.56 to 0.71 us.
+
+The four cases fail on the present RTL (README, known issues), because host
+events that come within a few cycles of each other or find the event FIFO
+full lose their ``ERROR`` frames and because the dispatcher answers a
+``SESSION`` frame before a halt's ``ERROR`` frame has been queued.
 
 Reset tests
 -----------

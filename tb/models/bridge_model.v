@@ -841,20 +841,26 @@ module bridge_model #(
     endfunction
 
     function compare(input integer record);
+        begin
+            compare = linked(record) && compare_words(record);
+        end
+    endfunction
+
+    function compare_words(input integer record);
         integer word;
         integer count;
         reg [31:0] mask;
         begin
-            compare = linked(record);
+            compare_words = 1;
             count = record_length[record];
             if (record_flags[record][2] && count > 3)
                 count = 3;
             if (!record_flags[record][2] && frame_length != record_length[record])
-                compare = 0;
-            for (word = 0; word < count && compare; word = word + 1) begin
+                compare_words = 0;
+            for (word = 0; word < count && compare_words; word = word + 1) begin
                 mask = compare_mask(record, word);
                 if (word < frame_length && (frame[word] & mask) !== (expect_words[record_start[record] + 1 + word] & mask))
-                    compare = 0;
+                    compare_words = 0;
             end
         end
     endfunction
@@ -968,6 +974,10 @@ module bridge_model #(
                             passed = passed + 1;
                         end
                     end else if (record_flags[record][0]) begin
+                        if (compare_words(record))
+                            $display("bridge %0t: record %0d (%0s) passed over, its frame came but the record before it was %0s",
+                                     $time, record, frame_name(expect_words[record_start[record] + 2][31:24]),
+                                     record_state[record - 1] == MATCHED ? "matched" : "not matched");
                         record_state[record] = PASSED_OVER;
                     end else begin
                         show_mismatch(record);
