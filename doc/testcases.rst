@@ -480,7 +480,7 @@ session 7 ahead of a ``SESSION_ACK`` that reports it, or if the abort came
 first and neither the ``ERROR`` frame nor its status is seen. The
 ``SESSION_ACK`` of the reopened session 7 carries the status of the step
 before and is compared header only. On the present RTL the halt's
-``ERROR`` frame follows ``SESSION_ACK`` at delays of about 0.56 to 0.71 us.
+``ERROR`` frame follows ``SESSION_ACK`` at delays of 0.54 to 0.73 us.
 
 The four cases fail on the present RTL (README, known issues), because host
 events that come within a few cycles of each other or find the event FIFO

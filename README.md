@@ -126,7 +126,7 @@ Figures name the run record or command and the commit they come from.
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
 | Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
 | SDRAM pipeline Murphi model | met, unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
-| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (234 runs in CI) | `make sims` in `.ci/run` at accfd36; the release run at 9a5d4bf |
+| Top-level cases, bit-exact | not met: `bad_frame_burst`, `bad_frame_burst_stalled`, `session_meets_halt` and `session_meets_halt_window` fail (known issue 23) | every other top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (234 runs in CI before the four cases were added) | `make sims` in `.ci/run` at accfd36; the release run at 9a5d4bf |
 | 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, now opened by the training reads, shows 92.9%) | `runs/release-2.1.md`, 9a5d4bf |
 | Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.md`, 9a5d4bf |
 | SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each, no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.md` (`make phase-sweep`), 9a5d4bf |
@@ -324,8 +324,10 @@ Figures name the run record or command and the commit they come from.
     `BUFFER_FREE` ahead of a later `NOTIFY` with a `READ_DATA` under way at
     the release (one release meets the window); the same window with a
     `REG_DATA` or `BATCH_ACK` answer is not driven, and the case's reach
-    check reads dispatcher signals by name. No committed case shows the lost
-    frames or the reordered `SESSION_ACK`, and the mend is open.
+    check reads dispatcher signals by name. `bad_frame_burst` and
+    `bad_frame_burst_stalled` show the lost frames, and `session_meets_halt`
+    and `session_meets_halt_window` the reordered `SESSION_ACK` at delays of
+    0.54 to 0.73 us after the start. The four cases fail until the mend lands.
 24. **Lines that no case reaches.** `usb_fifo_if.v` lines 147 and 148 (a
     read strobe refused in `S_OE` for want of room) were not reached by any
     run, `clock_stop_strobes` included, and were not shown unreachable.
