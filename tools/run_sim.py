@@ -109,6 +109,7 @@ NEGATIVE = [
     ("unit", "bridge_model", ["+drop_frame"], r"mismatch in word"),
     ("unit", "bridge_model", ["+reorder_notify"], r"NOTIFY or ERROR frame ahead"),
     ("unit", "bridge_model", ["+bad_counters"], r"counters sum to"),
+    ("unit", "bridge_model", ["+send_linked"], r"may not match, the record before it was matched"),
     ("unit", "ehxplll", ["+negative"], r"FAIL cascaded PLL B"),
     ("unit", "phase_ctrl", ["+wrong_direction"], r"offset -?\d+ differs from the PLL phase"),
     ("unit", "dp16kd", ["+negative"], r"FAIL INITVAL"),

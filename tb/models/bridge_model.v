@@ -871,7 +871,11 @@ module bridge_model #(
         reg shown;
         begin
             mismatches_shown = mismatches_shown + 1;
-            if (mismatches_shown <= 5) begin
+            if (mismatches_shown <= 5 && !linked(record)) begin
+                $display("ERROR record %0d (%0s) at %0t may not match, the record before it was %0s",
+                         record, frame_name(expect_words[record_start[record] + 2][31:24]), $time,
+                         record_state[record - 1] == MATCHED ? "matched" : "not matched");
+            end else if (mismatches_shown <= 5) begin
                 shown = 1'b0;
                 count = record_length[record];
                 if (record_flags[record][2] && count > 3)

@@ -81,8 +81,8 @@ module tb_bridge_model;
     endtask
 
     // expected records, written to the run folder so the test has no committed input
-    task record(input [2:0] flags);
-        $fwrite(fd, "%h\n", {29'h0, flags});
+    task record(input [7:0] flags);
+        $fwrite(fd, "%h\n", {24'h0, flags});
     endtask
 
     task write_frame(input integer first, input integer last);
@@ -119,9 +119,12 @@ module tb_bridge_model;
         record(3'b010); write_frame(f4, f5);
         record(3'b011); $fwrite(fd, "%h\n%h\n%h\n%h\n%h\n", SYNC, 32'h8401_0003, 32'h100, 32'h2, 32'h2);
         record(3'b000); write_frame(f5, f6);
-        record(3'b100); write_frame(f6, f6 + 3); $fwrite(fd, "%h\n%h\n%h\n", 32'hBBBB, 32'h7, 32'h0);
+
+        // an optional SESSION_ACK that is not sent, then records tied to it and to each other
+        record(8'h01); write_frame(0, f1);
+        record(8'h84); write_frame(f6, f6 + 3); $fwrite(fd, "%h\n%h\n%h\n", 32'hBBBB, 32'h7, 32'h0);
         for (i = 0; i < 9; i = i + 1) begin
-            record(3'b100);
+            record(i == 0 ? 8'h44 : 8'h04);
             $fwrite(fd, "%h\n%h\n%h\n%h\n", SYNC, 32'h8201_0002, 32'h1100 + i, 32'h0);
         end
         $fwrite(fd, "ffffffff\n");
@@ -159,6 +162,11 @@ module tb_bridge_model;
             result(0, 4);
             notify;
             first_group = frame_count;
+        end
+        if ($test$plusargs("send_linked")) begin
+            $display("negative test: the optional SESSION_ACK is sent ahead of the ERROR frame tied to its absence");
+            frame_count = f6;
+            session_ack;
         end
         if (frame_count != f7) begin
             add_header(8'h86, 4); add(32'h10); add(32'hAAAA); add(32'h7); add(32'hFFFF_FFFF);
