@@ -290,7 +290,7 @@ def parse_expect(path):
     position = 0
     while values[position] != END_OF_RECORDS:
         flags = values[position]
-        assert flags & ~63 == 0
+        assert flags & ~255 == 0
         assert values[position + 1] == fr.SYNC
         length = values[position + 2] & 0xFFFF
         records.append((flags, values[position + 1:position + 3 + length]))
@@ -322,10 +322,15 @@ def test_case_files_are_well_formed(name):
         assert bool(flags & cd.TOP1_ORDERED) == (words[1] >> 24 == fr.TOP1)
         if flags & cd.ANSWER_FREE:
             assert words[1] >> 24 in (fr.REG_DATA, fr.READ_DATA, fr.BATCH_ACK)
+    assert not records or not records[0][0] & (cd.AFTER_MATCH | cd.AFTER_PASS)
 
     sent = [op & 0xFFFFFFFF for op in ops if op >> 32 == 0]
     for kind, _, _ in fr.decode_stream(sent):
-        assert kind in fr.FRAME_NAMES or name == "discard"
+        assert kind in fr.FRAME_NAMES or name in UNKNOWN_TYPES
+
+
+# cases that send frames of unknown type on purpose
+UNKNOWN_TYPES = ("discard", "bad_frame_burst", "bad_frame_burst_stalled")
 
 
 HALT_CODES = {
