@@ -36,7 +36,8 @@ _runner = importlib.util.spec_from_file_location("run_sim", ROOT / "tools" / "ru
 run_sim = importlib.util.module_from_spec(_runner)
 _runner.loader.exec_module(run_sim)
 # the runner's own case lists, so a case counts here exactly when make sim runs it
-_cases = [name for name in run_sim.case_names("all") if name not in run_sim.VARIANTS]
+_cases = [name for name in run_sim.case_names("all")
+          if name not in run_sim.VARIANTS and name not in run_sim.KNOWN_FAILING]
 SIM_CASES = (["smoke"] + sorted(set(_cases + run_sim.boot_case_names()) - {"smoke"})
              + sorted(run_sim.VARIANTS))
 # the cases of a copy run side by side in the slots of this checkout, and the first that fails stops the rest

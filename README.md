@@ -327,7 +327,10 @@ Figures name the run record or command and the commit they come from.
     check reads dispatcher signals by name. `bad_frame_burst` and
     `bad_frame_burst_stalled` show the lost frames, and `session_meets_halt`
     and `session_meets_halt_window` the reordered `SESSION_ACK` at delays of
-    0.54 to 0.73 us after the start. The four cases fail until the mend lands.
+    0.54 to 0.73 us after the start. The four cases fail until the mend lands,
+    and the planted-fault check leaves them out (`KNOWN_FAILING` in
+    `tools/run_sim.py`), since a case that fails on the unchanged design
+    would count every planted fault as caught.
 24. **Lines that no case reaches.** `usb_fifo_if.v` lines 147 and 148 (a
     read strobe refused in `S_OE` for want of room) were not reached by any
     run, `clock_stop_strobes` included, and were not shown unreachable.
