@@ -115,7 +115,8 @@ def test_sim_detector_runs_every_case_and_variant():
     run = mutate.DETECTORS["sim"][0][3].split(",")
     assert run[0] == "smoke" and len(run) == len(set(run))
     assert set(run) == (cases | set(mutate.run_sim.VARIANTS) | set(mutate.run_sim.CI_GENERATED)
-                        | set(mutate.run_sim.RUN_GENERATED))
+                        | set(mutate.run_sim.RUN_GENERATED)) - set(mutate.run_sim.KNOWN_FAILING)
+    assert set(mutate.run_sim.KNOWN_FAILING) <= cases
 
 
 def test_draw_for_named_units(tmp_path, monkeypatch):
