@@ -810,7 +810,9 @@ Planted faults
 copy of the working tree and runs the row's detector on the copy. An RTL
 row runs the top-level and boot cases in Verilator, smoke first and the
 rest by name, then the reset variants, and stops at the first case that
-fails. A constraints row runs ``tools/check_pins.py``. A row counts as
+fails. The cases that fail on the unchanged design (``KNOWN_FAILING`` in
+``tools/run_sim.py``) are left out, because they would count every row as
+caught. A constraints row runs ``tools/check_pins.py``. A row counts as
 caught only when a case fails or the pin check reports a fault. A missing
 tool or file, a crash or a time-out decides nothing, so the check fails, as
 it does for a fault that survives.
@@ -1045,6 +1047,10 @@ top train_tx_timeout           transmit timeout and new bridge sweep            
 top free_behind_readback       ``BUFFER_FREE`` ahead of a later ``NOTIFY`` while    interface order            fails (frame-order run), ``NOTIFY`` first
                                a ``READ_DATA`` is under way
 top free_after_readback        the same list, released after a long ``READ_DATA``   interface order            passes (frame-order run)
+top bad_frame_burst,           8 to 32 frames of unknown type back to back, one     interface receive rules    fails (Verilator, RTL of a519bf4), ERROR frames
+bad_frame_burst_stalled        ``BAD_FRAME`` each, also with the host stalled                                  lost, known issue 23
+top session_meets_halt,        ``SESSION`` swept across a ``BAD_OPCODE`` halt, its  interface receive rules    fails (Verilator, RTL of a519bf4),
+session_meets_halt_window      ``ERROR`` frame ahead of ``SESSION_ACK``                                        ``SESSION_ACK`` first at 0.54 to 0.73 us
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                4,702 paths, 0 faults
 budget                         interface margins from the timing database           interface budgets          passes (release run)
