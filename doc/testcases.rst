@@ -446,6 +446,8 @@ to about 0.4 ms.
 the list has filled every buffer on the way to the host, and
 ``reinit_during_list`` about 0.35 ms for the loads to be written before its
 start and for channel 2 to initialise again.
+``bad_frame_burst_stalled`` takes about 0.33 ms, most of it its host stall,
+and ``session_meets_halt_window`` about 0.31 ms for its 62 steps.
 
 The cases from ``split_header`` on are written by ``model/cases_errors.py``.
 Two of them meet events that the card model does not follow, so the

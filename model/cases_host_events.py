@@ -90,8 +90,9 @@ def session_meets_halt_step(script, delay):
 
     The halt either comes first, with its ERROR frame under the old session and SESSION_ACK reporting
     BAD_OPCODE, or the abort comes first, with SESSION_ACK reporting SESSION_ABORT and no ERROR frame.
-    The model does not follow that race, so the records are written here and the last two are tied
-    to the ERROR record, which keeps the two outcomes from mixing."""
+    The model does not follow that race, so the records are written here. The ERROR record may match
+    only after the first SESSION_ACK record was passed over, and the second only after the ERROR
+    record matched, which keeps the two outcomes from mixing."""
     card = script.card
     script.idle(STEP_IDLE)
     start(script)
