@@ -100,6 +100,8 @@ Bit  Flag              Meaning
 5    answer-free       a ``REG_DATA``, ``READ_DATA`` or ``BATCH_ACK`` answer to a frame sent
                        while a list runs, whose place among the list's frames is free
 6    halt alternative  an optional ``ERROR`` record that can end a list early, see below
+7    after a match     may match only once the record before it in the file has matched
+8    after a pass      may match only once the record before it in the file was passed over
 ===  ================  ==================================================================
 
 The other flag bits are zero.
@@ -126,6 +128,9 @@ Frames are matched as they arrive.
 * When a ``NOTIFY`` or ``ERROR`` frame is matched, every mandatory
   channel-ordered or top-1 ordered record before it in the file must
   already have been matched.
+* A record with flag 7 or 8 whose record before it is in the other state
+  is treated as a mismatch, and the bridge model prints a line when it
+  passes one over that the frame would otherwise have matched.
 
 So records without flag bits 1, 3 and 5 keep their file order among
 themselves, results of one channel keep their tile order, ``TOP1``
@@ -136,6 +141,10 @@ keep their file order whatever answers arrive between them. Frames of different
 channels interleave freely, and so do ``TOP1`` frames with ``RESULT`` and
 ``BUFFER_FREE`` frames. Optional records never hold up the order, which means an
 optional result may arrive after a later ``ERROR`` frame.
+
+Flags 7 and 8 let a case accept either of two outcomes and fail any mix of
+them. Three optional records A, B and C in a row, with flag 8 on B and flag 7
+on C, accept A alone or B followed by C.
 
 The generator gives every ``MATVEC`` of a case its own result tag, except
 for the repeated list in ``jump_loop`` whose activations differ, so a result
@@ -412,6 +421,15 @@ Case                           Size, KB  Shows
                                          ``NOTIFY`` frames, then a second list
 ``reinit_during_fetch_late``   16        the same with the reinitialise 3 us after the first
                                          ``NOTIFY`` frame
+``bad_frame_burst``            12        bursts of 8, 13, 21, 27 and 32 bare frames of unknown type
+                                         back to back, one ``BAD_FRAME`` each and ``ERR_COUNT``
+                                         after every burst
+``bad_frame_burst_stalled``    39        32 such frames while the stalled host holds the transmit
+                                         path nearly full, so the event FIFO fills
+``session_meets_halt``         36        ``SESSION`` 8 swept from 0.3 to 2.7 us in 60 ns steps after
+                                         the start of a list that halts with ``BAD_OPCODE`` at
+                                         ``0xB020`` after four ``NOTIFY``
+``session_meets_halt_window``  53        the same, swept twice from 0.50 to 0.80 us in 10 ns steps
 =============================  ========  =============================================================
 
 The top-1 cases are written by ``model/cases_top1.py``, which registers them
@@ -440,6 +458,8 @@ the list has filled every buffer on the way to the host, and
 ``reinit_during_list`` about 0.35 ms for the loads to be written before its
 start and for channel 2 to initialise again.
 ``reinit_after_load`` takes about 0.5 ms for its four loads and read-backs.
+``bad_frame_burst_stalled`` takes about 0.33 ms, most of it its host stall,
+and ``session_meets_halt_window`` about 0.31 ms for its 62 steps.
 
 The cases from ``split_header`` on are written by ``model/cases_errors.py``.
 Two of them meet events that the card model does not follow, so the
@@ -476,6 +496,36 @@ and a repeated one fail. After 20 us the host reads ``SDRAM_STATUS``, which
 must be ``0xF``, and starts a second list at ``0x1800``, one ``NOTIFY`` of
 ``0xC4EC0001`` and an ``END``. Its ``NOTIFY`` shows that the first list has
 ended, because a start is ignored while a list runs.
+
+The cases from ``bad_frame_burst`` on are written by
+``model/cases_host_events.py``. A burst is sent with no gap between its
+frames while the host reads, and every frame must give its own ``ERROR``
+frame in order. In ``bad_frame_burst_stalled`` the host stops reading for
+30,000 bridge cycles, far short of the transmit timeout, and 371 ``REG_DATA``
+answers leave room for about eight ``ERROR`` frames in the host's buffer and
+the transmit FIFO, so the rest of the burst waits in the card.
+
+Each step of ``session_meets_halt`` opens session 7 again, idles for 4 us so
+that the parser has answered everything before the start, writes
+``SEQ_CTRL`` = 1 and sends ``SESSION`` 8 after the step's delay, counted in
+bridge cycles from the last word of the start. The model does not follow
+the race between the halt and the abort, so the generator writes the
+records. The four ``NOTIFY`` frames of session 7 are optional. Then follow
+an optional ``SESSION_ACK`` of session 8 with status ``0xA03`` (halted,
+``SESSION_ABORT``), the ``ERROR`` frame ``01 0000B020 7 FFFFFFFF`` of session
+7 with flag 8 and a ``SESSION_ACK`` with status ``0x103`` (halted,
+``BAD_OPCODE``) with flag 7, and a mandatory ``ERR_COUNT`` read that has
+risen by one. So a step passes if the halt's ``ERROR`` frame leaves under
+session 7 ahead of a ``SESSION_ACK`` that reports it, or if the abort came
+first and neither the ``ERROR`` frame nor its status is seen. The
+``SESSION_ACK`` of the reopened session 7 carries the status of the step
+before and is compared header only. On the present RTL the halt's
+``ERROR`` frame follows ``SESSION_ACK`` at delays of 0.54 to 0.73 us.
+
+The four cases fail on the present RTL (README, known issues), because host
+events that come within a few cycles of each other or find the event FIFO
+full lose their ``ERROR`` frames and because the dispatcher answers a
+``SESSION`` frame before a halt's ``ERROR`` frame has been queued.
 
 Reset tests
 -----------

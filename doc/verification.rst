@@ -814,7 +814,9 @@ Planted faults
 copy of the working tree and runs the row's detector on the copy. An RTL
 row runs the top-level and boot cases in Verilator, smoke first and the
 rest by name, then the reset variants, and stops at the first case that
-fails. A constraints row runs ``tools/check_pins.py``. A row counts as
+fails. The cases that fail on the unchanged design (``KNOWN_FAILING`` in
+``tools/run_sim.py``) are left out, because they would count every row as
+caught. A constraints row runs ``tools/check_pins.py``. A row counts as
 caught only when a case fails or the pin check reports a fault. A missing
 tool or file, a crash or a time-out decides nothing, so the check fails, as
 it does for a fault that survives.
@@ -1053,6 +1055,10 @@ top reinit_after_load          a reinitialise right behind a 2,000-word ``LOAD``
                                to each channel, read back 3 us later                                           channels 2 and 3
 top reinit_during_fetch,       a reinitialise of channel 0 under a list of 120      interface order, resets    fails (reinit run), ``RESERVED_SET`` at a
 reinit_during_fetch_late       ``NOTIFY``, early and late                                                      good descriptor, a skipped ``NOTIFY``
+top bad_frame_burst,           8 to 32 frames of unknown type back to back, one     interface receive rules    fails (Verilator, RTL of a519bf4), ERROR frames
+bad_frame_burst_stalled        ``BAD_FRAME`` each, also with the host stalled                                  lost, known issue 23
+top session_meets_halt,        ``SESSION`` swept across a ``BAD_OPCODE`` halt, its  interface receive rules    fails (Verilator, RTL of a519bf4),
+session_meets_halt_window      ``ERROR`` frame ahead of ``SESSION_ACK``                                        ``SESSION_ACK`` first at 0.54 to 0.73 us
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                4,702 paths, 0 faults
 budget                         interface margins from the timing database           interface budgets          passes (release run)

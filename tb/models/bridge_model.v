@@ -341,7 +341,7 @@ module bridge_model #(
     reg [31:0] expect_words [0:EXPECT_WORDS-1];
     integer    record_count = 0;
     integer    record_start [0:MAX_RECORDS-1];
-    reg  [6:0] record_flags [0:MAX_RECORDS-1];
+    reg  [8:0] record_flags [0:MAX_RECORDS-1];
     integer    record_length [0:MAX_RECORDS-1];
     integer    record_channel [0:MAX_RECORDS-1];
     reg  [1:0] record_state [0:MAX_RECORDS-1];
@@ -446,7 +446,7 @@ module bridge_model #(
                        ^expect_words[index] !== 1'bx && record_count < MAX_RECORDS) begin
                     length = 2 + expect_words[index + 2][15:0];
                     record_start[record_count] = index;
-                    record_flags[record_count] = expect_words[index][6:0];
+                    record_flags[record_count] = expect_words[index][8:0];
                     record_length[record_count] = length;
                     record_channel[record_count] = expect_words[index + 4];
                     record_state[record_count] = OPEN;
@@ -830,21 +830,39 @@ module bridge_model #(
         compare_mask = (word == 4 && record_flags[record][4]) ? ~TRAINING_OFFSETS : 32'hFFFF_FFFF;
     endfunction
 
+    // flags 7 and 8 tie a record to the one before it in the file, which must have been matched or
+    // passed over, so that two optional outcomes cannot be mixed
+    function linked(input integer record);
+        begin
+            linked = 1;
+            if (record_flags[record][7] && (record == 0 || record_state[record - 1] != MATCHED))
+                linked = 0;
+            if (record_flags[record][8] && (record == 0 || record_state[record - 1] != PASSED_OVER))
+                linked = 0;
+        end
+    endfunction
+
     function compare(input integer record);
+        begin
+            compare = linked(record) && compare_words(record);
+        end
+    endfunction
+
+    function compare_words(input integer record);
         integer word;
         integer count;
         reg [31:0] mask;
         begin
-            compare = 1;
+            compare_words = 1;
             count = record_length[record];
             if (record_flags[record][2] && count > 3)
                 count = 3;
             if (!record_flags[record][2] && frame_length != record_length[record])
-                compare = 0;
-            for (word = 0; word < count && compare; word = word + 1) begin
+                compare_words = 0;
+            for (word = 0; word < count && compare_words; word = word + 1) begin
                 mask = compare_mask(record, word);
                 if (word < frame_length && (frame[word] & mask) !== (expect_words[record_start[record] + 1 + word] & mask))
-                    compare = 0;
+                    compare_words = 0;
             end
         end
     endfunction
@@ -855,7 +873,11 @@ module bridge_model #(
         reg shown;
         begin
             mismatches_shown = mismatches_shown + 1;
-            if (mismatches_shown <= 5) begin
+            if (mismatches_shown <= 5 && !linked(record)) begin
+                $display("ERROR record %0d (%0s) at %0t may not match, the record before it was %0s",
+                         record, frame_name(expect_words[record_start[record] + 2][31:24]), $time,
+                         record_state[record - 1] == MATCHED ? "matched" : "not matched");
+            end else if (mismatches_shown <= 5) begin
                 shown = 1'b0;
                 count = record_length[record];
                 if (record_flags[record][2] && count > 3)
@@ -977,6 +999,10 @@ module bridge_model #(
                             passed = passed + 1;
                         end
                     end else if (record_flags[record][0]) begin
+                        if (compare_words(record))
+                            $display("bridge %0t: record %0d (%0s) passed over, its frame came but the record before it was %0s",
+                                     $time, record, frame_name(expect_words[record_start[record] + 2][31:24]),
+                                     record_state[record - 1] == MATCHED ? "matched" : "not matched");
                         record_state[record] = PASSED_OVER;
                     end else if (halt_alternative(record) >= 0) begin
                         // the records that the halt cut off are passed over, and the loop goes on at the halt
