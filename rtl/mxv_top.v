@@ -446,7 +446,8 @@ module mxv_top #(
     wire        sreg_en, sreg_we;
     wire [7:0]  sreg_addr;
     wire [31:0] sreg_wdata, sreg_rdata;
-    wire        session_abort, session_open, host_err_valid;
+    wire        session_abort, session_open, host_err_valid, host_err_ready;
+    wire        frames_owed;
     wire [7:0]  host_err_code;
     wire [2:0]  host_err_channel;
     wire        free_waiting;
@@ -484,7 +485,8 @@ module mxv_top #(
         .sreg_en(sreg_en), .sreg_we(sreg_we), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata),
         .sreg_rdata(sreg_rdata),
         .session_abort(session_abort), .link_abort(link_abort),
-        .host_err_valid(host_err_valid), .host_err_code(host_err_code), .host_err_channel(host_err_channel),
+        .host_err_valid(host_err_valid), .host_err_ready(host_err_ready), .host_err_code(host_err_code),
+        .host_err_channel(host_err_channel), .frames_owed(frames_owed),
         .evt_valid(evt_valid), .evt_ready(evt_ready), .evt_type(evt_type), .evt_len(evt_len),
         .evt_data0(evt_data0), .evt_data1(evt_data1), .evt_data2(evt_data2), .evt_data3(evt_data3),
         .log_valid(log_valid), .log_code(log_code), .log_addr(log_addr), .log_channel(log_channel),
@@ -517,7 +519,8 @@ module mxv_top #(
         .sreg_en(sreg_en), .sreg_we(sreg_we), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata),
         .sreg_rdata(sreg_rdata),
         .session_abort(session_abort), .session_open(session_open),
-        .host_err_valid(host_err_valid), .host_err_code(host_err_code), .host_err_channel(host_err_channel),
+        .host_err_valid(host_err_valid), .host_err_ready(host_err_ready), .host_err_code(host_err_code),
+        .host_err_channel(host_err_channel), .frames_owed(frames_owed),
         .res_valid(res_valid), .res_ready(res_ready), .res_data(res_data), .res_last(res_last),
         .res_len(res_len), .res_top1(res_top1),
         .top1_alloc(top1_alloc), .top1_alloc_entry(top1_alloc_entry), .top1_alloc_mask(top1_alloc_mask),

@@ -26,8 +26,10 @@ module desc_seq_ooc (
     input  wire [31:0] sreg_wdata_in,
     input  wire        session_abort_in,
     input  wire        link_abort_in,
+    input  wire        free_waiting_in,
     input  wire        host_err_valid_in,
     input  wire [7:0]  host_err_code_in,
+    input  wire [2:0]  host_err_channel_in,
     input  wire        evt_ready_in,
     input  wire        top1_free_in,
     output reg  [3:0]  job_valid_out,
@@ -48,6 +50,8 @@ module desc_seq_ooc (
     output reg         aux_ret_ready_out,
     output reg  [1:0]  buf_release_out,
     output reg  [31:0] sreg_rdata_out,
+    output reg         host_err_ready_out,
+    output reg         frames_owed_out,
     output reg         evt_valid_out,
     output reg  [7:0]  evt_type_out,
     output reg  [2:0]  evt_len_out,
@@ -95,8 +99,10 @@ module desc_seq_ooc (
     reg [31:0] sreg_wdata;
     reg        session_abort;
     reg        link_abort;
+    reg        free_waiting;
     reg        host_err_valid;
     reg [7:0]  host_err_code;
+    reg [2:0]  host_err_channel;
     reg        evt_ready;
     reg        top1_free;
 
@@ -127,8 +133,10 @@ module desc_seq_ooc (
         sreg_wdata <= sreg_wdata_in;
         session_abort <= session_abort_in;
         link_abort <= link_abort_in;
+        free_waiting <= free_waiting_in;
         host_err_valid <= host_err_valid_in;
         host_err_code <= host_err_code_in;
+        host_err_channel <= host_err_channel_in;
         evt_ready <= evt_ready_in;
         top1_free <= top1_free_in;
     end
@@ -151,6 +159,8 @@ module desc_seq_ooc (
     wire        aux_ret_ready;
     wire [1:0]  buf_release;
     wire [31:0] sreg_rdata;
+    wire        host_err_ready;
+    wire        frames_owed;
     wire        evt_valid;
     wire [7:0]  evt_type;
     wire [2:0]  evt_len;
@@ -176,9 +186,11 @@ module desc_seq_ooc (
         .err_tile(err_tile), .err_desc_addr(err_desc_addr), .abort_done(abort_done),
         .stall_result(stall_result), .stall_engine(stall_engine), .sdram_ready(sdram_ready),
         .aux_cmd_ready(aux_cmd_ready), .aux_ret_valid(aux_ret_valid), .aux_ret_data(aux_ret_data),
-        .buf_state(buf_state), .buf_seq(buf_seq), .buf_blocks(buf_blocks), .sreg_en(sreg_en),
+        .buf_state(buf_state), .buf_seq(buf_seq), .buf_blocks(buf_blocks), .free_waiting(free_waiting),
+        .sreg_en(sreg_en),
         .sreg_we(sreg_we), .sreg_addr(sreg_addr), .sreg_wdata(sreg_wdata), .session_abort(session_abort),
-        .link_abort(link_abort), .host_err_valid(host_err_valid), .host_err_code(host_err_code),
+        .link_abort(link_abort), .host_err_valid(host_err_valid), .host_err_ready(host_err_ready),
+        .host_err_code(host_err_code), .host_err_channel(host_err_channel), .frames_owed(frames_owed),
         .evt_ready(evt_ready), .top1_free(top1_free), .job_valid(job_valid), .job_base(job_base),
         .job_rows(job_rows), .job_blocks(job_blocks), .job_tiles(job_tiles), .job_pack_tag(job_pack_tag),
         .job_result_tag(job_result_tag), .job_buffer(job_buffer), .job_last_use(job_last_use),
@@ -212,6 +224,8 @@ module desc_seq_ooc (
         aux_ret_ready_out <= aux_ret_ready;
         buf_release_out <= buf_release;
         sreg_rdata_out <= sreg_rdata;
+        host_err_ready_out <= host_err_ready;
+        frames_owed_out <= frames_owed;
         evt_valid_out <= evt_valid;
         evt_type_out <= evt_type;
         evt_len_out <= evt_len;

@@ -54,8 +54,10 @@ module desc_seq (
     input  wire         session_abort,
     input  wire         link_abort,
     input  wire         host_err_valid,
+    output wire         host_err_ready,
     input  wire [7:0]   host_err_code,
     input  wire [2:0]   host_err_channel,
+    output reg          frames_owed,
 
     output wire         evt_valid,
     input  wire         evt_ready,
@@ -433,10 +435,6 @@ module desc_seq (
     // error log
     reg [31:0] err_count;
 
-    reg        host_event_pending;
-    reg [7:0]  host_event_code;
-    reg [2:0]  host_event_channel;
-
     wire halt_needs_frame = halt_code != SESSION_ABORT && !(halt_code == LINK_LOST && link_abort);
     wire log_halt = state == ST_LOG && halt_counts && (!halt_needs_frame || !event_full);
     // NOTIFY also waits until the dispatcher has handed over every BUFFER_FREE, which it sends only between
@@ -445,7 +443,10 @@ module desc_seq (
                          && !free_waiting;
     wire notify_push = state == ST_WAIT && opcode == OP_NOTIFY && fence_clear && releases_settled
                     && !event_full && !outside;
-    wire log_host_event = host_event_pending && !log_halt && !notify_push;
+
+    // a host event is taken only when its record and its frame can both be written in this cycle
+    assign host_err_ready = !rst && !event_full && !log_halt && !notify_push;
+    wire   log_host_event = host_err_valid && host_err_ready;
 
     always @(*) begin
         event_push  = 1'b0;
@@ -457,10 +458,15 @@ module desc_seq (
         end else if (notify_push) begin
             event_push = 1'b1;
         end else if (log_host_event) begin
-            event_push  = !event_full;
-            event_entry = {1'b1, NO_ADDR, 29'd0, host_event_channel, NO_ADDR, 24'd0, host_event_code};
+            event_push  = 1'b1;
+            event_entry = {1'b1, NO_ADDR, 29'd0, host_err_channel, NO_ADDR, 24'd0, host_err_code};
         end
     end
+
+    // frames that the open session is still owed: the halt in progress, one held behind it, and every
+    // frame pushed and not yet sent. host_dispatch waits for this before it switches sessions.
+    always @(posedge clk)
+        frames_owed <= rst || stopping || queued || event_push || evt_valid;
 
     wire matvec_start = !outside && !entry_wait
                      && ((state == ST_ACT && act_ready && act_blocks) || state == ST_ENTRY);
@@ -755,7 +761,6 @@ module desc_seq (
                         abort       <= 1'b0;
                         state       <= ST_CLEAR;
                         clear_dwell <= 4'd0;
-                        // the dispatcher reads the status for SESSION_ACK as soon as abort falls
                         if (halt_counts) begin
                             status      <= STATUS_HALTED;
                             status_code <= halt_code;
@@ -794,9 +799,6 @@ module desc_seq (
             log_addr           <= NO_ADDR;
             log_channel        <= NO_CHANNEL;
             log_tile           <= NO_TILE;
-            host_event_pending <= 1'b0;
-            host_event_code    <= NONE;
-            host_event_channel <= NO_CHANNEL;
         end else begin
             log_valid <= log_halt || log_host_event;
             if (log_halt) begin
@@ -807,18 +809,11 @@ module desc_seq (
                 log_tile    <= halt_record_tile;
             end else if (log_host_event) begin
                 err_count   <= err_count + 32'd1;
-                log_code    <= host_event_code;
+                log_code    <= host_err_code;
                 log_addr    <= NO_ADDR;
-                log_channel <= host_event_channel;
+                log_channel <= host_err_channel;
                 log_tile    <= NO_TILE;
             end
-
-            if (host_err_valid) begin
-                host_event_pending <= 1'b1;
-                host_event_code    <= host_err_code;
-                host_event_channel <= host_err_channel;
-            end else if (log_host_event)
-                host_event_pending <= 1'b0;
         end
 
     // registers

@@ -61,8 +61,10 @@ module host_dispatch #(
     output reg  [31:0]  tx_timeout,
 
     output reg          host_err_valid,
+    input  wire         host_err_ready,
     output reg  [7:0]   host_err_code,
     output reg  [2:0]   host_err_channel,
+    input  wire         frames_owed,
 
     input  wire         sdram_untrained
 );
@@ -343,15 +345,18 @@ module host_dispatch #(
                   || (state == S_BATCH && !remaining_zero);
     wire partial   = (state == S_TYPE) || (state == S_COLLECT)
                   || ((state == S_SKIP || state == S_LOAD || state == S_BATCH) && !remaining_zero);
-    wire stop_read = cut_pending;
-    wire pop       = want_word && !rx_rd_empty && !stop_read;
-    wire timed_out = partial && rx_rd_empty && quiet_expired;
+    // no word is read while a host event waits for the sequencer, and that wait is not host silence
+    reg  report;
+    wire event_wait = report || host_err_valid;
+    wire stop_read  = cut_pending;
+    wire pop        = want_word && !rx_rd_empty && !stop_read && !event_wait;
+    wire timed_out  = partial && rx_rd_empty && quiet_expired && !event_wait;
     wire [31:0] word = rx_rd_data;
 
     assign rx_rd_en = pop;
 
     always @(posedge clk)
-        if (rst || !partial || pop) begin
+        if (rst || !partial || pop || event_wait) begin
             quiet_cycles  <= 32'd0;
             quiet_expired <= 1'b0;
         end else begin
@@ -390,7 +395,6 @@ module host_dispatch #(
     endtask
 
     // frame parser
-    reg       report;
     reg [7:0] report_code;
     reg [2:0] report_channel;
 
@@ -736,8 +740,9 @@ module host_dispatch #(
                     if (abort)
                         state <= S_ABORT_FALL;
 
+                // the sequencer may still owe the old session a halt's ERROR frame or queued events
                 S_ABORT_FALL:
-                    if (!abort) begin
+                    if (!abort && !frames_owed) begin
                         sreg_en   <= 1'b1;
                         sreg_we   <= 1'b0;
                         sreg_addr <= 8'h05;
@@ -850,16 +855,18 @@ module host_dispatch #(
             act_wr_data  <= word;
         end
 
-    // host events
+    // host events, held until the sequencer takes them
     always @(posedge clk)
         if (rst) begin
             host_err_valid   <= 1'b0;
             host_err_code    <= 8'd0;
             host_err_channel <= NO_CHANNEL;
-        end else begin
-            host_err_valid   <= report && session_open;
+        end else if (report) begin
+            host_err_valid   <= session_open;
             host_err_code    <= report_code;
             host_err_channel <= report_channel;
+        end else if (host_err_ready) begin
+            host_err_valid   <= 1'b0;
         end
 
 endmodule

@@ -48,8 +48,10 @@ module host_if #(
     output wire         session_abort,
     output wire         session_open,
     output wire         host_err_valid,
+    input  wire         host_err_ready,
     output wire [7:0]   host_err_code,
     output wire [2:0]   host_err_channel,
+    input  wire         frames_owed,
 
     input  wire [3:0]   res_valid,
     output wire [3:0]   res_ready,
@@ -296,8 +298,10 @@ module host_if #(
         .session_abort  (session_abort),
         .tx_timeout     (tx_timeout),
         .host_err_valid (host_err_valid),
+        .host_err_ready (host_err_ready),
         .host_err_code  (host_err_code),
         .host_err_channel (host_err_channel),
+        .frames_owed    (frames_owed),
         .sdram_untrained    (!trained_engine)
     );
 
