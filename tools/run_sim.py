@@ -98,6 +98,10 @@ UNITS = {
         "sources": ["tb/unit/tb_boot_ctrl.v"],
         "params": {"GOLDEN": 1},
     },
+    "host_events": {
+        "top": "tb_host_events",
+        "sources": ["tb/unit/tb_host_events.v"],
+    },
 }
 
 # every checker is seen to fail on a bad input: (kind, target, plusargs, message the log must show)
@@ -118,6 +122,8 @@ NEGATIVE = [
     ("unit", "sdram_ctrl", ["+sdram_board_ns=0"], r"stream word differs"),
     ("unit", "spi_flash_model", ["+negative"], r"read byte differs"),
     ("unit", "boot_ctrl_update", ["+negative"], r"decision differs"),
+    ("unit", "host_events", ["+plant_ready"], r"FAIL 27 back-to-back unknown frames"),
+    ("unit", "host_events", ["+plant_owed"], r"FAIL (no NOTIFY or ERROR frame after|every NOTIFY and ERROR)"),
     ("unit", "sdram_train", ["+tie_later"], r"trial \d+: committed offset"),
     ("unit", "sdram_ctrl_cases", ["+plant_expect"], r"planted expectations: (\d+) checks, \1 failed"),
     ("unit", "sdram_ctrl_cases", ["+plant_request_reset"], r"request offset or commit changed under a request"),
