@@ -86,10 +86,12 @@ Port                            Dir    Width   Function
 ``sreg_rdata``                  in     32      valid the cycle after ``sreg_en``
 ``session_abort``               out    1       one-cycle pulse for a ``SESSION`` frame
 ``session_open``                out    1       level, a session is open
-``host_err_valid``              out    1       one-cycle pulse
+``host_err_valid``              out    1       held with code and channel until ``host_err_ready``
+``host_err_ready``              in     1       from ``desc_seq``, the event is logged and its frame queued
 ``host_err_code``               out    8       ``BAD_FRAME``, ``FRAME_CUT``, ``BATCH_BUSY`` or ``NOT_TRAINED``
 ``host_err_channel``            out    3       with ``host_err_code``, the frame's channel for ``NOT_TRAINED``,
                                                7 otherwise
+``frames_owed``                 in     1       level from ``desc_seq``, it still owes the open session a frame
 ``res_valid``                   in     4       result streams
 ``res_ready``                   out    4
 ``res_data``                    in     128
@@ -529,7 +531,7 @@ State               Action
 ``TRAIN_WAIT``      take the training word
 ``SESSION``         pulse ``session_abort``
 ``ABORT_RISE``      wait for ``abort`` high
-``ABORT_FALL``      wait for ``abort`` low, then read ``SEQ_STATUS``
+``ABORT_FALL``      wait for ``abort`` and ``frames_owed`` low, then read ``SEQ_STATUS``
 ``STATUS``          open the session and answer ``SESSION_ACK``
 ==================  =========================================================
 
@@ -558,16 +560,27 @@ controller's ``trained`` flag, synchronized to ``clk_engine``) is discarded whol
 as ``NOT_TRAINED`` (0x13), with the frame's channel in ``host_err_channel``. A
 command taken while the power-up training still runs would otherwise be held in
 the controller and, after a training that finds no window, run at the built
-phase. Errors go to ``desc_seq`` as
-``host_err_valid``, ``host_err_code`` and ``host_err_channel`` only while a
-session is open, and ``desc_seq`` turns them into ``ERROR`` frames and log
-records that carry that channel (7 for every code other than ``NOT_TRAINED``).
+phase.
+
+Errors go to ``desc_seq`` only while a session is open. ``host_err_valid``
+rises in the cycle after the parser has decided on the error and is held, with
+``host_err_code`` and ``host_err_channel``, until ``desc_seq`` raises
+``host_err_ready``. ``desc_seq`` then writes the log record and queues the
+``ERROR`` frame in the same cycle, both with that channel (7 for every code
+other than ``NOT_TRAINED``). The parser reads no word of the receive FIFO from
+that decision until the cycle after ``host_err_ready``, so at most one error is
+ever outstanding. ``host_err_ready`` is low while the sequencer's frame queue
+is full, so a host that does not read stops the parser. The transmit timeout
+of the merge ends such a stall, as the Interface manual states in section
+Receive rules.
 
 A receive timeout runs while a frame is partly received, from the sync word
 to the last payload word. If the receive FIFO stays empty for ``FRAME_TIMEOUT``
 engine cycles, ``FRAME_CUT`` is reported and the parser returns to ``HUNT``.
-Entries of a cut ``LOAD`` already issued stay issued, and a cut ``BATCH`` leaves
-its buffer empty.
+The count is held at zero while an error waits for ``host_err_ready``, because
+the parser and not the host is then the cause of the silence. Entries of a cut
+``LOAD`` already issued stay issued, and a cut ``BATCH`` leaves its buffer
+empty.
 
 Register routing
 ~~~~~~~~~~~~~~~~
@@ -625,9 +638,14 @@ Sessions
 
 A ``SESSION`` frame first reads ``USB_TRAIN`` and ``SDRAM_TRAIN`` through the
 register bus. The parser then pulses ``session_start``, which ends a transmit
-timeout lost state, and ``session_abort``, waits until ``abort`` has been seen
-high and then low again, reads ``SEQ_STATUS`` through the ``sreg`` port, opens the
-session with the frame's number and sends ``SESSION_ACK``. Its third word holds
+timeout lost state, and ``session_abort``, and waits until ``abort`` has been seen
+high and then low again with ``frames_owed`` low. Only then does it read
+``SEQ_STATUS`` through the ``sreg`` port, open the session with the frame's number
+and send ``SESSION_ACK``. ``frames_owed`` covers the ``ERROR`` frame of a halt
+that the sequencer is still closing and every ``NOTIFY`` and ``ERROR`` frame in
+its queue. The merge stamps a frame with the session number when it grants it,
+so each of these frames leaves under the old number and before the
+``SESSION_ACK``. Its third word holds
 the bridge offset (bits 7..0) and state (10..8) from ``USB_TRAIN`` and the
 capture offset (23..16) and SDRAM training state (26..24) from ``SDRAM_TRAIN``.
 The reads come before the abort so that the session opens as soon after the

@@ -135,7 +135,9 @@ discards every word that it reads while it trains.
    a frame is only partly received, the rest of the frame is abandoned, an
    ``ERROR`` frame with code ``FRAME_CUT`` is sent and the receiver hunts for
    a sync word again. Words of a cut ``LOAD`` that were already received have
-   been written. A cut ``BATCH`` leaves its buffer empty.
+   been written. A cut ``BATCH`` leaves its buffer empty. The timeout does not
+   count while the receiver holds an error that the card cannot yet queue
+   (see below), and it starts again from zero when the error is taken.
 5. A ``SESSION`` frame is accepted in any state and with any session number.
    It aborts the work in flight as described under the lost link, opens the
    session with the frame's number, and is answered by ``SESSION_ACK``. A
@@ -150,6 +152,17 @@ identifier. A frame of the old session that waits behind a stalled host can
 therefore leave after the ``SESSION`` frame with the new number, always
 before the ``SESSION_ACK``.
 
+Every error that the receiver reports in an open session is logged once and
+sends exactly one ``ERROR`` frame, so ``ERR_COUNT`` rises by one for each of
+these frames. The card reads no further word until the error and its frame
+have both been queued. The frame queue shared by ``NOTIFY`` and ``ERROR``
+frames holds eight frames, so a host that stops reading stalls the receiver
+after at most nine errors, and the receive FIFO and then the bridge fill
+behind it. The stall lasts until the host reads again, the link is lost or
+the transmit back-pressure timeout (``TX_TIMEOUT``) acts. After a lost link or
+that timeout the waiting frames are dropped, the held error is logged and its
+frame dropped too, and the receiver goes on as described under the lost link.
+
 A host that restarts must stay silent for longer than ``FRAME_TIMEOUT``
 before its first ``SESSION`` frame, because the card may be inside a frame
 of the old session and would otherwise read the new frames as its payload.
@@ -159,8 +172,13 @@ cycles (1.46 ms).
 
 The ``SESSION_ACK`` is queued after the abort has completed, and frames
 after the ``SESSION`` frame are parsed after it, so every frame of the old
-session leaves before the ``SESSION_ACK``. A host numbers its sessions in
-sequence and reads every pending ``SESSION_ACK`` before it reuses a number.
+session leaves before the ``SESSION_ACK``. The abort is complete only when
+the sequencer has also handed over every ``NOTIFY`` and ``ERROR`` frame that
+it owes the old session. These include the ``ERROR`` frame of a halt that was
+still being taken when the ``SESSION`` frame arrived. That frame leaves under
+the old number, and the ``SESSION_ACK`` reports the halt in ``SEQ_STATUS``. A
+host numbers its sessions in sequence and reads every pending ``SESSION_ACK``
+before it reuses a number.
 Before the ``SESSION_ACK`` of its own number it discards the card's frames,
 finding frame starts by the sync word rather than by lengths, because a
 frame cut by a lost link can be followed directly by the next frame.

@@ -56,10 +56,13 @@ other ``job_*`` fields                   out   as in the job interface, shared b
 ``sreg_rdata``                   32      out   valid in the cycle after ``sreg_en``
 ``session_abort``                1       in    pulse from ``host_dispatch`` for a ``SESSION`` frame
 ``link_abort``                   1       in    level, link lost, synchronized to the engine clock
-``host_err_valid``               1       in    pulse with ``host_err_code``
+``host_err_valid``               1       in    an error of ``host_dispatch``, held until ``host_err_ready``
+``host_err_ready``               1       out   the error is taken: logged and its frame queued in this cycle
 ``host_err_code``                8       in    ``BAD_FRAME``, ``FRAME_CUT``, ``BATCH_BUSY`` or ``NOT_TRAINED``
 ``host_err_channel``             3       in    with ``host_err_code``, the refused frame's channel
                                                for ``NOT_TRAINED``, 7 otherwise
+``frames_owed``                  1       out   registered, a frame of the open session is not yet handed to
+                                               ``result_merge``
 ``evt_valid``                    1       out   a frame for ``result_merge``, held until ``evt_ready``
 ``evt_type``                     8       out   0x85 ``NOTIFY`` or 0x86 ``ERROR``
 ``evt_len``                      3       out   payload words, 1 or 4
@@ -252,13 +255,13 @@ Every halt takes the same path.
 2. ``abort`` is asserted. Job offers are withdrawn, the fetcher starts a new
    epoch, job and release counts and the top-1 entries are cleared, and
    ``host_dispatch`` empties both buffers without ``BUFFER_FREE``.
-3. ``abort`` stays high until all four ``abort_done`` are high, then falls.
+3. ``abort`` stays high until all four ``abort_done`` are high, then falls,
+   and ``SEQ_STATUS`` shows halted with the code.
 4. The sequencer waits until all four ``abort_done`` have fallen, so that a
    later abort never sees the level of this one. A channel that holds
    ``abort_done`` high while idle is let through after 16 cycles, which
    covers the synchronizers both ways.
-5. The record is logged, the ``ERROR`` frame is queued if one is due, and
-   ``SEQ_STATUS`` shows halted with the code.
+5. The record is logged and the ``ERROR`` frame is queued if one is due.
 
 Halt sources are a failed check, ``FETCH_OVERRUN``, a channel's
 ``err_valid`` (lowest channel first), the abort bit of ``SEQ_CTRL``
@@ -275,6 +278,17 @@ it was and writes no log record.
 No ``ERROR`` frame is sent for ``SESSION_ABORT``, whose answer is the
 ``SESSION_ACK``, nor for ``LINK_LOST`` while ``link_abort`` is still high.
 Step 5 waits for room in the frame queue when a frame is due.
+
+``frames_owed`` tells ``host_dispatch`` when the frames of the open session
+have all been handed to ``result_merge``. It is the registered OR of these
+conditions: steps 2 to 5 are in progress, a source is held for a new abort, a
+frame is pushed into the queue, or the queue holds a frame. The dispatcher
+switches to a new session only when ``abort`` and ``frames_owed`` are both low.
+The register adds a cycle, and the push term bridges the cycle in which a
+frame is written but the queue does not yet show it, so the two signals are
+never low together while a frame of the old session is still to come. A
+source that arrives after ``STOPPED`` has been reached with an empty queue
+starts an abort that the new session sees.
 
 Abort sweeps
 ~~~~~~~~~~~~
@@ -350,10 +364,13 @@ Field              Value
 none) and the tile (``0xFFFFFFFF`` when none). ``NOTIFY`` carries word 1 of
 its descriptor.
 
-The frame queue holds eight frames. A host event that finds it full is
-logged without a frame. A host event that arrives while the previous one
-waits to be logged replaces it, which needs two events within a few cycles.
-Two channel errors in one cycle log only the lower channel.
+The frame queue holds eight frames. A host event is offered on
+``host_err_valid`` and held there until ``host_err_ready``, which is high only
+when the queue has room and neither a halt record nor a ``NOTIFY`` is written
+in the same cycle. The record and the ``ERROR`` frame of an event are
+therefore always written together. A full queue holds the event, and with it
+the receive parser, until ``result_merge`` takes a frame. Two channel errors
+in one cycle log only the lower channel.
 
 ``RESULT_WAIT`` and ``ENGINE_WAIT`` count the cycles of ``stall_result``
 and ``stall_engine`` of each channel since reset and wrap at 2^32.
@@ -497,9 +514,9 @@ them.
   both jobs of list 3 while channel 1 still holds the first one, and the
   invariant ``a queued MATVEC finds its batch in place`` fails.
 * ``host_dispatch`` keeps the old session number until the abort of a
-  ``SESSION`` frame has completed, then switches and queues ``SESSION_ACK``,
-  and takes the next frame only after that. Every frame of the old session
-  then leaves before the ``SESSION_ACK``.
+  ``SESSION`` frame has completed and ``frames_owed`` is low, then switches
+  and queues ``SESSION_ACK``, and takes the next frame only after that.
+  Every frame of the old session then leaves before the ``SESSION_ACK``.
 * An abort while a ``BATCH`` is being received cancels it. The rest of the
   payload is read and dropped and no ``BATCH_ACK`` is sent, because the
   abort has already emptied the buffer.
@@ -587,8 +604,9 @@ Interface findings
 The model and the RTL needed rules that the interface chapter does not
 state. Until the chapter is changed, these are the sequencer's reading.
 
-* Receive rule 5: the ``SESSION_ACK`` is queued after the abort completes,
-  and frames after the ``SESSION`` frame are parsed after it.
+* Receive rule 5: the ``SESSION_ACK`` is queued after the abort completes
+  and the sequencer owes no frame, and frames after the ``SESSION`` frame are
+  parsed after it.
 * ``SESSION_ACK`` cannot be matched to its ``SESSION`` when a host reissues
   a recently used session number. A one-word payload in ``SESSION``,
   returned in ``SESSION_ACK``, would fix this. Until then a host must read
