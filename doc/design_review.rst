@@ -272,7 +272,7 @@ in the README's status table.
    * - 43
      - A frame of the old session that waits behind a stalled host leaves after the ``SESSION`` frame carrying the new session number, which the interface did not say
      - low
-     - the interface states that a frame carries the number open when its header is sent and always leaves before the ``SESSION_ACK``
+     - the dispatcher opens the new session only when the sequencer owes no frame (``frames_owed``), and the merge stamps the number when it grants a frame, so such a frame leaves under the old number before the ``SESSION_ACK``
      - case ``top1_abort``
      - passes
    * - 44
@@ -395,6 +395,18 @@ in the README's status table.
      - ``NOTIFY`` also waits until the dispatcher has handed every queued ``BUFFER_FREE`` to the result merge (``free_waiting``)
      - case ``free_behind_readback``, failing before the fix, with a reach check that a release met an answer under way
      - passes
+   * - 64
+     - 21 frames of unknown type sent back to back give 21 records in ``ERR_COUNT`` but 16 ``BAD_FRAME`` frames, because a host event that found the eight-frame queue full was logged without its frame and a second event within a few cycles replaced the first
+     - medium
+     - ``host_err_valid`` is held until ``host_err_ready``, which ``desc_seq`` raises only when it can write the record and queue the frame in the same cycle, and the parser reads no word meanwhile
+     - unit ``host_events`` with its planted fault ``+plant_ready``
+     - passes in Icarus
+   * - 65
+     - A ``SESSION`` frame that arrives while a ``BAD_OPCODE`` halt is still being taken is answered by a ``SESSION_ACK`` that reports the halt, and the halt's ``ERROR`` frame follows it under the new number, because the sequencer queues that frame after ``abort`` has fallen
+     - medium
+     - the dispatcher waits for ``frames_owed`` low as well as ``abort`` low before it reads ``SEQ_STATUS`` and switches
+     - unit ``host_events`` (a ``SESSION`` frame swept over 240 cycles, with a reach check) with its planted fault ``+plant_owed``
+     - passes in Icarus
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

@@ -149,7 +149,8 @@ reported, so frames of an unknown type are discarded silently before the
 first session, after a lost link and in an old session. Every frame from the card carries the number of the
 session that is open when its header is sent, and ``SESSION_ACK`` carries the ``ID`` value as its design
 identifier. A frame of the old session that waits behind a stalled host can
-therefore leave after the ``SESSION`` frame with the new number, always
+leave after the ``SESSION`` frame has been sent. It still carries the old
+number, because the new session opens only after it, and it always leaves
 before the ``SESSION_ACK``.
 
 Every error that the receiver reports in an open session is logged once and

@@ -606,6 +606,16 @@ Testbench              Checks
 ``ehxplll``            output frequencies of the three PLL settings, the cascaded PLL, the
                        capture phase, tracking of a drifting reference, lock drop and relock,
                        loss of the reference
+``host_events``        ``host_dispatch``, ``desc_seq`` and ``result_merge`` connected as in
+                       ``host_if``, with an ideal channel 0 and idle channels: 27 frames of
+                       unknown type back to back give 27 ``BAD_FRAME`` frames and ``ERR_COUNT``
+                       27, a host stalled past ``FRAME_TIMEOUT`` holds the event and the parser
+                       without ``FRAME_CUT`` and then receives all 19 frames, and a ``SESSION``
+                       frame placed in each of 240 cycles across a list of four ``NOTIFY`` and
+                       a bad opcode is answered after every ``NOTIFY`` and ``ERROR`` frame of
+                       the old session. The sweep must meet the halt in progress.
+                       ``+plant_ready`` and ``+plant_owed`` remove the handshake and the wait
+                       for ``frames_owed`` and must fail
 =====================  =========================================================================
 
 Running
@@ -928,6 +938,8 @@ unit spi_flash_model           flash model commands, page wrap, protection,     
                                planted faults
 unit boot_ctrl_update          same-cycle boot races in the update image            boot races                 passes (CI)
 unit boot_ctrl_golden          the golden decisions and races in the golden image   boot races                 passes (CI)
+unit host_events               one ERROR frame per host event, frames owed before   receive rules, sessions    passes in Icarus, not yet in a CI run
+                               SESSION_ACK
 top smoke                      session, ID read, load, batch, MATVEC, NOTIFY, END   top level                  passes (release run)
 top several_tiles              seven tiles, short last tile, read-back, host stall  review 2                   passes (release run)
 top k32                        K = 32, mask 0x7, drifting bridge clock              drifting clocks            passes (release run)

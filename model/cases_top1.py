@@ -459,11 +459,8 @@ def top1_abort():
     if stall_cycles_left(script) < 1000:
         raise cd.ModelError("the host stall ends before the abort")
 
-    # the ERROR frame waits behind the stalled host until after the SESSION frame, so its header
-    # carries the new session number, as every frame takes the number open when it is sent
-    errors = [index for index, (_, words) in enumerate(script.card.expected) if words[1] >> 24 == 0x86]
-    flags, words = script.card.expected[errors[-1]]
-    script.card.expected[errors[-1]] = (flags, [words[0], (words[1] & ~0xFF0000) | (2 << 16)] + words[2:])
+    # the ERROR frame waits behind the stalled host until after the SESSION frame is sent, and the
+    # card opens the new session only once it has gone, so it keeps the old number
     script.open(2)
     read_halt_registers(script)
     script.batch(2, 0, *random_activations(rng, 32))
