@@ -396,7 +396,7 @@ in the README's status table.
      - case ``free_behind_readback``, failing before the fix, with a reach check that a release met an answer under way
      - passes
    * - 64
-     - 21 frames of unknown type sent back to back give 21 records in ``ERR_COUNT`` but 16 ``BAD_FRAME`` frames, because a host event that found the eight-frame queue full was logged without its frame and a second event within a few cycles replaced the first
+     - Frames of unknown type sent back to back are all counted in ``ERR_COUNT`` while fewer ``BAD_FRAME`` frames leave, because a host event that found the eight-frame queue full was logged without its frame and a second event within a few cycles replaced the first
      - medium
      - ``host_err_valid`` is held until ``host_err_ready``, which ``desc_seq`` raises only when it can write the record and queue the frame in the same cycle, and the parser reads no word meanwhile
      - unit ``host_events`` with its planted fault ``+plant_ready``
