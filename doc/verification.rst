@@ -693,6 +693,9 @@ fp_accum                   ``+corrupt_expect=3``       result word differs
 sdram_ctrl                 ``+sdram_trcd_extra=1``     tRCD
 sdram_ctrl                 ``+corrupt_expect=17``      stream word differs
 sdram_ctrl                 ``+sdram_board_ns=0``       stream word differs
+host_events                ``+plant_ready``            FAIL 27 back-to-back unknown frames
+host_events                ``+plant_owed``             FAIL no NOTIFY or ERROR frame after, or FAIL every
+                                                       NOTIFY and ERROR
 top smoke                  ``+corrupt_expect=3``       mismatch in word
 top top1_order             ``+corrupt_expect=17``      mismatch in word
 top top1_mixed             ``+reorder_top1``           mismatch in word
