@@ -44,9 +44,10 @@ module seq_fetch (
     assign aux_cmd_data = {READ_DESC, 3'd0, cmd_addr, 26'd0, WORDS};
     assign aux_ret_ready = 1'b1;
 
-    // words still owed from before an epoch advance are dropped in order
-    wire ret_accept = aux_ret_valid && stale == 6'd0 && !epoch_advance && channel_ready;
-    wire ret_drop   = aux_ret_valid && (stale != 6'd0 || epoch_advance) && channel_ready;
+    // words still owed from before an epoch advance are dropped in order. A reinitialise of channel 0
+    // keeps its READ_DESC commands, so the counts hold while channel_ready is low.
+    wire ret_accept = aux_ret_valid && stale == 6'd0 && !epoch_advance;
+    wire ret_drop   = aux_ret_valid && (stale != 6'd0 || epoch_advance);
 
     assign word_valid = count != 6'd0 && !epoch_advance;
     assign word_data  = storage[read_ptr];
@@ -93,7 +94,7 @@ module seq_fetch (
 
     // owed and stale word counts
     always @(posedge clk)
-        if (rst || !channel_ready) begin
+        if (rst) begin
             owed  <= 6'd0;
             stale <= 6'd0;
         end else begin

@@ -954,7 +954,9 @@ module sdram_ctrl #(
                 aux_addr  <= {aux_addr[24:3] + 22'd1, 3'b000};
                 aux_first <= 1'b0;
             end
-            if (reinit_q || (peer_reset_q && !aux_training))
+            // a reinitialise keeps the aux command, which goes on at its next burst once the mode register
+            // is loaded again. Bursts issued before it land normally, so no word is lost or returned twice.
+            if (peer_reset_q && !aux_training)
                 aux_active <= 1'b0;
             else if (host_take) begin
                 aux_active    <= acmd_hold_known;

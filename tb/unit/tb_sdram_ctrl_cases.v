@@ -352,6 +352,7 @@ module tb_sdram_ctrl_cases;
     integer ref_count;
     integer phase;
     integer edges;
+    integer held;
 
     // training runs, each started from reset with the trained flag of the phase controller clear
     integer ready_untrained = 0;
@@ -754,6 +755,77 @@ module tb_sdram_ctrl_cases;
             wait_stream(2000);
             close_stream;
             end_test("reinitialise at a row change, then a stream");
+        end
+
+        // reinitialise while aux WRITEs are queued: the WRITE held by the controller is issued after the
+        // initialisation, and every word reaches the SDRAM with exactly one WRITE. At every fourth offset
+        // the WRITE planned before the pulse retires in the reinitialise cycle itself and none is held.
+        for (offset = 0; offset < 8; offset = offset + 1) begin
+            begin_test;
+            clear_counters;
+            start = writes;
+            for (k = 0; k < 40; k = k + 1)
+                aux(4'd1, 25'h0_2800 + k, 32'hD000_0000 + offset * 256 + k);
+            while (writes < start + 4)
+                @(negedge clk);
+            while (controller.plan_write_q !== 1'b1)
+                @(negedge clk);
+            repeat (offset)
+                @(negedge clk);
+            reinit = 1'b1;
+            @(negedge clk);
+            reinit = 1'b0;
+            held = controller.reinit_q && controller.aux_active && !controller.plan_aux_done_q;
+            mark = writes - start;
+            wait_ready(400);
+            wait_idle(2000);
+            wait_cycles(20);
+            bad = 0;
+            for (k = 0; k < 40; k = k + 1)
+                if (sdram.mem_read(25'h0_2800 + k) !== 32'hD000_0000 + offset * 256 + k)
+                    bad = bad + 1;
+            $display("     offset %0d: %0d WRITEs before the reinitialise, WRITE held %0d, %0d WRITEs in all", offset,
+                     mark, held, writes - start);
+            check_range("aux WRITE held by the controller as reinit_q rose", held, offset % 4 == 3 ? 0 : 1, 1);
+            check_range("aux words not written", bad, 0, 0);
+            check_range("WRITE commands for 40 aux WRITEs", writes - start, 40, 40);
+            end_test("reinitialise with aux WRITEs queued, the held WRITE issued once after it");
+        end
+
+        // reinitialise during an aux read of 250 words from an unaligned address, with a second read
+        // queued: the bursts issued before it land, the read goes on after it, and every word returns
+        // exactly once and in order
+        for (offset = 0; offset < 12; offset = offset + 1) begin
+            begin_test;
+            clear_counters;
+            start = returns;
+            aux(4'd2, 25'h0_1003, 250);
+            aux(4'd2, 25'h0_1200, 16);
+            while (!(controller.aux_active && controller.aux_op == 4'd2))
+                @(negedge clk);
+            repeat (offset * 5)
+                @(negedge clk);
+            reinit = 1'b1;
+            @(negedge clk);
+            reinit = 1'b0;
+            held = controller.reinit_q && controller.aux_active && !controller.plan_aux_done_q;
+            mark = returns - start;
+            wait_ready(400);
+            limit_cycle = cycle;
+            while (returns < start + 266 && cycle < limit_cycle + 5000)
+                @(negedge clk);
+            wait_cycles(200);
+            bad = 0;
+            for (k = 0; k < 266 && k < returns - start; k = k + 1)
+                if (return_log[(start + k) % LOG_WORDS] !==
+                    {1'b0, pattern(k < 250 ? 25'h0_1003 + k : 25'h0_1200 + k - 250)})
+                    bad = bad + 1;
+            $display("     offset %0d: %0d words before the reinitialise, read held %0d, %0d words in all", offset,
+                     mark, held, returns - start);
+            check_range("aux read held by the controller as reinit_q rose", held, 1, 1);
+            check_range("aux return words for reads of 250 and 16", returns - start, 266, 266);
+            check_range("aux return words that differ", bad, 0, 0);
+            end_test("reinitialise during an aux read, every word returned once and in order");
         end
 
         // engine reset during aux writes, then a command in the first cycle after it
