@@ -354,8 +354,10 @@ Domain       Reset by                                            Effect on the d
 ===========  ==================================================  ==================================================
 sdram        the reset pin, PLL A lock, or PLL A's phase         the engine domain is reset with it and released
              controller not restored. A channel is also          as below. A reinitialise halts the channel's
-             reinitialised by ``SDRAM_CTRL``, which is not a     work with ``CHANNEL_RESET``. SDRAM contents are
-             reset but reruns initialisation                     lost only by a power-up reset
+             reinitialised by ``SDRAM_CTRL``, which is not a     jobs with ``CHANNEL_RESET`` and completes its
+             reset but reruns initialisation                     accepted writes, read-backs and descriptor
+                                                                 reads. SDRAM contents are lost only by a
+                                                                 power-up reset
 bus          the reset pin, PLL A lock, or PLL A's phase         a register request held by the engine is served
              controller not restored
                                                                  after the reset. The link monitor starts again,

@@ -1081,9 +1081,10 @@ A ``LOAD`` counts as done when its last entry has been accepted by the aux
 command path, not when the word is in SDRAM. A register read after a ``LOAD``
 is therefore ordered after the entries, not after the writes.
 
-A ``READBACK`` waits for every word of its count. A channel that drops an
-accepted ``READ_HOST``, for instance on a reinitialisation, stops the dispatcher
-until the engine domain is reset.
+A ``READBACK`` waits for every word of its count. A controller returns
+every word of an accepted ``READ_HOST``, also across a reinitialisation, and
+only a reset of the engine domain, which resets the dispatcher too, drops
+one.
 
 The replay buffer depends on the assumed minimum ``usb_txe_n`` high time of two
 cycles.

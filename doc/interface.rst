@@ -755,6 +755,12 @@ Reset of the usb domain during a bridge sweep           the sweep stops, and a m
                                                         again from offset -7
 ``SDRAM_CTRL`` write while the capture training runs    ignored, the training's own initialisation
                                                         goes on
+``SDRAM_CTRL`` write for channel 0 while a list runs    with no job queued on channel 0 the list
+                                                        goes on. Its descriptor fetches wait until
+                                                        the channel is initialised again, and
+                                                        every descriptor runs once and in order.
+                                                        A job queued on the channel halts the
+                                                        list with ``CHANNEL_RESET``
 Reset before the capture training has set its flag      the training starts again from the present
                                                         offset once the SDRAM domain leaves reset
 PLL A or PLL C loses lock during a sweep                the PLL is reset to its built phase when it

@@ -208,7 +208,7 @@ Input                Registered copy and its use
 ``peer_reset``       ``peer_reset_q``: as ``abort_q``, and host aux command dropped,
                      FIFO pops held, ``sfifo_wr`` and ``aret_wr`` held low
 ``reinit``           ``reinit_q``: S1 cleared, every plan killed, mode sequence
-                     restarted, stream and aux dropped. Ignored while
+                     restarted, stream dropped, aux command kept. Ignored while
                      ``train_hold`` is high, and also set by the training's
                      reinitialise step
 ``train_hold``       ``train_hold_q``: stream and host aux commands held,
@@ -495,7 +495,9 @@ row (31 million words a second per channel, 125 million for the card, above
 the 100 million of the host bridge). Aux operations with another code, and reads with a count of zero, are
 taken and dropped. An abort does not stop aux commands (a load in progress
 goes on). ``peer_reset`` drops the aux command held and takes no new one.
-A WRITE already planned when ``peer_reset`` is seen is still issued.
+A WRITE already planned when ``peer_reset`` is seen is still issued. A
+reinitialise keeps the aux command (see Abort, engine reset and
+reinitialise).
 
 Read latency
 ------------
@@ -543,9 +545,14 @@ of the engine reset, which covers the cycles before ``peer_reset_q`` rises.
 Bursts in flight still release their credit, and ``idle`` rises once they
 have.
 
-``reinit`` drops the stream and the aux command and reruns initialisation as
-above. Commands in the FIFOs and in the holds stay queued and are served
-after ``ready`` returns. Words of bursts in flight land normally.
+``reinit`` drops the stream and reruns initialisation as above. The aux
+command that the controller has taken is kept with its next burst address.
+Its bursts already issued land normally, and once the mode register is
+loaded again it goes on from the next burst. Every word of a ``WRITE``,
+``READ_HOST`` or ``READ_DESC`` is therefore written or returned exactly once
+and in order. Commands in the FIFOs and in the holds stay queued and are
+served after it. Only ``peer_reset`` and a reset of the controller drop a
+taken aux command.
 
 ``idle`` is high when no stream or aux command is held, both holds are
 empty, no READ is in the plan registers and no READ burst is in flight. It
@@ -980,7 +987,8 @@ command needs row 1 of the same bank, for reads and writes, with either FIFO
 full or draining. Run 0 puts the refresh against streams and the look-ahead,
 and run 2 against aux reads and writes. Abort is in run 0. Peer reset is in
 run 0 for its stream part and the FIFO write gate, and in run 2 for the aux
-drop and the command holds. Reinit is in runs 0 and 2, also inside tRFC.
+drop and the command holds. Reinit is in runs 0 and 2, also inside tRFC,
+and in run 2 it meets a held aux command.
 
 The states, times and results of each run are kept in the run record of the
 SDRAM model check and timing.
@@ -996,6 +1004,8 @@ The model checks:
 * that the reserved credit covers every burst and word in flight;
 * that ``abort_ack`` is never high while a stream burst is planned or in
   flight, and ``idle`` never while a READ is;
+* that an aux command leaves the controller only by its READ or WRITE or by
+  a peer reset;
 * that the controller's bank table matches the device;
 * that AUTO REFRESH follows the refresh tick within the derived bound
   (PRECHARGE ALL after the longest of tRAS, read-to-precharge and the
@@ -1004,7 +1014,9 @@ The model checks:
   held or queued and no abort is reachable.
 
 Left out of the model: two inputs changing at one edge, the partial first
-and last bursts, the data values, aux reads of more than one burst, more
+and last bursts, the data values, aux reads of more than one burst (so the
+resumption of a read at its next burst after a reinit is checked only by
+directed test case 9), more
 than one aux address, the 100 us power-up wait, a reset of the controller
 and its warm start, ``ready`` and ``cycle_cat``. The model does not check that nothing is written to a FIFO
 while the engine is in reset, because the gate is the registered copy of
@@ -1040,6 +1052,9 @@ Findings and decisions
 * A follow-up READ or WRITE is allowed only after the same requester's
   ACTIVE. After any ACTIVE it reaches a closed bank (planted fault).
 * The look-ahead never plans a command on the head request's bank.
+* A reinit keeps the aux command. With the command dropped on a reinit
+  (``REINIT_KEEPS_AUX`` cleared, make target ``sdram_pipe_reinit_drop``)
+  run 2 fails on the lost command.
 
 Directed test cases
 ~~~~~~~~~~~~~~~~~~~
@@ -1070,6 +1085,10 @@ Each case comes from a counterexample or a decision above.
     and no ACTIVE reaches bank 2.
 8   ``reinit`` in the cycle after an AUTO REFRESH: PRECHARGE ALL no earlier
     than tRFC = 9 cycles after the AUTO REFRESH.
+9   ``reinit`` at eight points of a run of 40 aux WRITEs, and at twelve
+    points of a 250-word ``READ_HOST`` from an unaligned address with a
+    16-word read queued behind it: exactly 40 WRITE commands and every word
+    in the SDRAM, and exactly 266 return words, each correct and in order.
 ==  ========================================================================
 
 Out-of-context timing

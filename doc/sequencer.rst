@@ -120,9 +120,14 @@ is emptied, and every word still owed at that moment belongs to the old
 epoch. Because channel 0 returns words in order, the fetcher counts them
 (the stale count) and drops exactly that many before it stores any word of
 the new epoch. A count cannot wrap or alias, unlike an epoch number carried
-with each request. While channel 0 is not initialised (``sdram_ready[0]``
-low) both counts are cleared, because a reinitialise drops channel 0's aux
-work.
+with each request.
+
+A reinitialise of channel 0 delays its ``READ_DESC`` commands but drops
+none, and their words return in order. While ``sdram_ready[0]`` is low the
+fetcher therefore asks for no new descriptor, keeps both counts and stores or
+drops every returned word by the counts as usual. A list with no job on
+channel 0 goes on with the descriptors it holds and then waits for the
+channel. Only the engine domain reset clears the counts.
 
 Checks
 ------
@@ -608,6 +613,3 @@ state. Until the chapter is changed, these are the sequencer's reading.
 * Units and internal interfaces, section Job interface, does not say whether
   ``abort_done`` falls when ``abort`` falls or stays high while a channel is
   idle. The sequencer accepts both.
-* Units and internal interfaces, section Aux commands, does not say whether
-  a reinitialise of channel 0 drops ``READ_DESC`` words still owed. The
-  sequencer assumes it does.

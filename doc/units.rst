@@ -87,8 +87,8 @@ stays stopped until ``abort``. ``job_done`` may pulse on several channels in
 the same cycle. ``result_merge`` keeps no words of its own beyond the frame
 it is sending, so a word taken from a channel reaches the transmit FIFO
 before any later event, and a ``FENCE`` that has seen ``idle`` orders its
-``NOTIFY`` after those results. A reinitialise of channel 0 drops the
-descriptor words it still owes, and the sequencer clears its count of them
+``NOTIFY`` after those results. A reinitialise of channel 0 returns every
+descriptor word it still owes, so the sequencer keeps its count of them
 while ``sdram_ready`` of channel 0 is low.
 
 Activation write
@@ -127,6 +127,10 @@ controller, a 64-bit entry offered with valid and ready.
 Read words come back in order through a 33-bit return path, bit 32 set for
 ``READ_DESC``. Only channel 0 receives ``READ_DESC``. In channel 0 a fixed
 arbiter gives ``desc_seq`` priority between entries.
+
+A controller performs every entry it has accepted exactly once and in
+order, also across a reinitialise, which only delays the entries. Only a
+reset of the engine domain or of the SDRAM domain drops accepted entries.
 
 Result stream
 -------------
@@ -240,7 +244,7 @@ Signal                Width  Meaning
 ``abort_req``         1      level, synchronized: stop the stream, drop its commands
 ``abort_ack``         1      level: the last burst issued has landed in the stream FIFO
 ``peer_reset``        1      the engine domain is in reset, synchronized: act as abort
-``reinit``            1      pulse: precharge, rerun initialisation, drop all work
+``reinit``            1      pulse: precharge, rerun initialisation, drop the stream
 ``ready``             1      initialised and not reinitialising
 ``idle``              1      no command in progress and no burst in flight
 ``cycle_cat``         4      category of this cycle, 0 to 7

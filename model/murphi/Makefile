@@ -3,7 +3,7 @@ CC_FLAGS := -O2 -mcx16 -std=c11
 THREADS ?= 15
 
 .PHONY: all host_link host_link_faults host_link_restart host_link_no_wait host_link_no_nonce
-.PHONY: host_link_list1 sdram_pipe sdram_pipe_aux sdram_pipe_peer
+.PHONY: host_link_list1 sdram_pipe sdram_pipe_aux sdram_pipe_peer sdram_pipe_reinit_drop
 .PHONY: host_link_top1 host_link_top1_faults host_link_top1_timeout
 .PHONY: host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe
 .PHONY: host_link_release host_link_release_last_mask
@@ -11,7 +11,8 @@ THREADS ?= 15
 all: host_link host_link_faults host_link_restart host_link_no_wait host_link_no_nonce \
      host_link_list1 host_link_top1 host_link_top1_faults host_link_top1_timeout \
      host_link_open_handover host_link_drop_handovers host_link_void_free host_link_deep_pipe \
-     host_link_release host_link_release_last_mask sdram_pipe sdram_pipe_aux sdram_pipe_peer
+     host_link_release host_link_release_last_mask sdram_pipe sdram_pipe_aux sdram_pipe_peer \
+     sdram_pipe_reinit_drop
 
 $(BUILD):
 	mkdir -p $@
@@ -204,3 +205,13 @@ sdram_pipe_peer: | $(BUILD)
 	tail -n 12 $(BUILD)/sdram_pipe_peer.log; \
 	if [ $$status -eq 124 ]; then printf "\nsdram_pipe_peer: no result within $(SDRAM_TIMEOUT) s\n"; exit 1; fi; \
 	[ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/sdram_pipe_peer.log
+
+# run 2 with the aux command dropped on a reinit must fail
+sdram_pipe_reinit_drop: | $(BUILD)
+	sed -e 's/^  RUN: 0;/  RUN: 2;/' -e 's/^  REINIT_KEEPS_AUX: 1;/  REINIT_KEEPS_AUX: 0;/' sdram_pipe.m > $(BUILD)/$@.m
+	grep -q '^  RUN: 2;' $(BUILD)/$@.m
+	grep -q '^  REINIT_KEEPS_AUX: 0;' $(BUILD)/$@.m
+	rumur --threads $(THREADS) $(BUILD)/$@.m --output $(BUILD)/$@.c
+	cc $(CC_FLAGS) -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
+	! timeout $(SDRAM_TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log
+	grep 'invariant "aux command lost" failed' $(BUILD)/$@.log

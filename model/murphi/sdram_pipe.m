@@ -14,6 +14,9 @@ const
   WITH_REINIT: RUN != 1;
   WITH_REFRESH: RUN != 1;
 
+  -- 0 drops the aux command on a reinit, to show the check failing
+  REINIT_KEEPS_AUX: 1;
+
   NB: 2;                -- banks
   NR: 2;                -- rows
   NC: 2;                -- bursts per row
@@ -175,6 +178,7 @@ var
   acmd_hold_ready: boolean;
   acmd_hold_write: boolean;
   acmd_hold_addr: addr_t;
+  aux_owed: 0..3;
 
   -- receive path and status
   rx_tag: array[1..RXL] of tag_t;
@@ -781,11 +785,15 @@ begin
     drop_stream_hold();
   endif;
 
-  -- aux command, the next one taken in the edge that retires the current one
+  -- aux command, the next one taken in the edge that retires the current one. A reinit keeps the
+  -- command, and it is issued once the mode register is loaded again.
   aux_retire := issue_aux;
   if issue_aux & cmd = C_READ then aux_reserved := aux_reserved + BL; endif;
   aux_take := acmd_hold_ready & running & !reinit_q & !peer_reset_q & (!aux_active | aux_retire);
-  if peer_reset_q | reinit_q | aux_retire then
+  if aux_active & (issue_aux | peer_reset_q) then
+    aux_owed := aux_owed - 1;
+  endif;
+  if peer_reset_q | (reinit_q & REINIT_KEEPS_AUX = 0) | aux_retire then
     drop_aux();
   endif;
   if aux_take then
@@ -814,6 +822,7 @@ begin
   endif;
 
   if peer_reset_q then
+    if acmd_hold_valid then aux_owed := aux_owed - 1; endif;
     drop_aux_hold();
   elsif acmd_hold_valid then
     acmd_hold_ready := true;
@@ -986,6 +995,7 @@ begin
   acmd_hold_ready := false;
   undefine acmd_hold_write;
   undefine acmd_hold_addr;
+  aux_owed := 0;
 
   for i := 1 to RXL do
     rx_tag[i] := NONE;
@@ -1053,6 +1063,7 @@ ruleset write: boolean do
     acmd_valid := true;
     acmd_write := write;
     acmd_addr := NA - NC;
+    aux_owed := aux_owed + 1;
     clock();
   end;
 endruleset;
@@ -1137,6 +1148,10 @@ invariant "stream credit covers every burst in flight"
 
 invariant "aux credit covers every word in flight"
   aret_count + aux_reserved <= ACAP + (aux_release ? 1 : 0);
+
+-- an aux command leaves only by its READ or WRITE, or by a peer reset
+invariant "aux command lost"
+  aux_owed = (acmd_valid ? 1 : 0) + (acmd_hold_valid ? 1 : 0) + (aux_active ? 1 : 0);
 
 invariant "controller and device agree on open rows"
   forall b: bank_t do
