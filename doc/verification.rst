@@ -606,6 +606,11 @@ Testbench              Checks
 ``ehxplll``            output frequencies of the three PLL settings, the cascaded PLL, the
                        capture phase, tracking of a drifting reference, lock drop and relock,
                        loss of the reference
+``seq_fetch``          the descriptor fetcher against a channel 0 that keeps its ``READ_DESC``
+                       commands across a reinitialise: 200 reinitialises at random points with
+                       the prefetch queue full or draining, and 100 starts and stops while
+                       channel 0 is reinitialised. Every word taken is the next word of the
+                       list, and the list goes on after each reinitialise
 =====================  =========================================================================
 
 Running
@@ -683,6 +688,7 @@ fp_accum                   ``+corrupt_expect=3``       result word differs
 sdram_ctrl                 ``+sdram_trcd_extra=1``     tRCD
 sdram_ctrl                 ``+corrupt_expect=17``      stream word differs
 sdram_ctrl                 ``+sdram_board_ns=0``       stream word differs
+seq_fetch                  ``+drop_held``              descriptor word differs
 top smoke                  ``+corrupt_expect=3``       mismatch in word
 top top1_order             ``+corrupt_expect=17``      mismatch in word
 top top1_mixed             ``+reorder_top1``           mismatch in word
@@ -691,7 +697,9 @@ top free_after_readback    ``+reorder_free``           (BUFFER_FREE) or (NOTIFY)
 
 ``+corrupt_expect=17`` changes the row index of vector 0 in the first
 ``TOP1`` record of ``top1_order``. ``+reorder_top1`` swaps the first two
-``TOP1`` records, which the top-1 order check must report.
+``TOP1`` records, which the top-1 order check must report. ``+drop_held``
+makes the channel 0 of the ``seq_fetch`` testbench drop the command it holds
+at a reinitialise.
 
 The ``sdram_model`` test itself consists of bad inputs: each of its
 scenarios breaks one rule and must raise exactly that class.
@@ -924,6 +932,8 @@ unit sdram_ctrl                init, stream, loads, refresh, abort, reinit,     
                                categories
 unit sdram_ctrl_cases          the directed cases of the SDRAM chapter              SDRAM chapter, review 19   passes (CI)
 unit sdram_train               widest run, tie and centre rule on 3,000 pass maps   SDRAM training             passes in Icarus, not yet in a CI run
+unit seq_fetch                 descriptor counts across a reinitialise of channel   sequencer prefetch         passes in Icarus, not yet in a CI run
+                               0, no word skipped or taken twice
 unit spi_flash_model           flash model commands, page wrap, protection,         fallback image             passes (CI)
                                planted faults
 unit boot_ctrl_update          same-cycle boot races in the update image            boot races                 passes (CI)

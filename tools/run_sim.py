@@ -83,6 +83,10 @@ UNITS = {
         "sources": ["tb/unit/tb_sdram_ctrl_cases.v"],
         "includes": ["tb/unit"],
     },
+    "seq_fetch": {
+        "top": "tb_seq_fetch",
+        "sources": ["tb/unit/tb_seq_fetch.v"],
+    },
     "spi_flash_model": {
         "top": "tb_spi_flash_model",
         "sources": ["tb/unit/tb_spi_flash_model.v"],
@@ -123,6 +127,7 @@ NEGATIVE = [
     ("unit", "sdram_ctrl_cases", ["+plant_request_reset"], r"request offset or commit changed under a request"),
     ("unit", "sdram_ctrl_cases", ["+plant_unseen"], r"stream credit 1 differs from the same-edge rule"),
     ("unit", "sdram_ctrl_cases", ["+plant_credit"], r"stream FIFO overflows: [1-9]"),
+    ("unit", "seq_fetch", ["+drop_held"], r"descriptor word differs"),
     ("top", "smoke", ["+corrupt_expect=3"], r"mismatch in word"),
     ("top", "reset_traffic", ["+negative_reset=2", "+watchdog_ns=1500000"],
      r"register acknowledge while the bus domain was in reset"),
