@@ -348,3 +348,51 @@ power-up wait. `make model`, 7 min 13 s in all:
 | host link, list 1 | 2,288,044 | 29 s | no error |
 
 Every safety and liveness property was decided in each run.
+
+## Reinit keeps the aux command
+
+A reinit cleared `aux_active`, so the WRITE, READ_HOST or READ_DESC that the
+controller had taken and not finished was lost, while the commands queued
+behind it were served once the initialisation ended. The model did the same
+(`drop_aux()` on `reinit_q`) and had no check that would notice, because its
+liveness property is met as well by a dropped command as by a served one.
+
+The controller and the model now keep the aux command across a reinit. Only
+a peer reset drops it. The model counts every aux command offered until its
+READ or WRITE or a peer reset, and the invariant "aux command lost" compares
+that count with the FIFO entry, the hold and `aux_active`. The make target
+`sdram_pipe_reinit_drop` builds run 2 with `REINIT_KEEPS_AUX` cleared, which
+restores the drop, and must fail on that invariant. Its trace takes an aux
+WRITE in `M_RUN`, fires the reinit while the WRITE is held, and ends with
+`aux_active` false and the command still counted:
+
+```
+Rule "reinit" fired.
+aux_active:true
+Rule "clock" fired.
+mode:M_CLOSE
+aux_active:false
+	invariant "aux command lost" failed
+	780 states, 2014 rules fired in 0s.
+```
+
+Each target was run alone with `THREADS=4`:
+
+| Run | Before (released controller) | After |
+|---|---|---|
+| 0 `sdram_pipe` | 1,349,759 states, no error | 1,349,759 states, 110 s, no error |
+| 1 `sdram_pipe_aux` | 213,210 states, no error | 213,210 states, 45 s, no error |
+| 2 `sdram_pipe_peer` | 39,803 states, no error | 53,058 states, 4 s, no error |
+| 2 with the drop, `sdram_pipe_reinit_drop` | not a target | fails on "aux command lost" after 780 states, as it must |
+
+Runs 0 and 1 have no aux command under a reinit, so their state counts are
+unchanged. Run 2 grows because a held command now lives through the mode
+sequence.
+
+The model still has only one-burst aux commands, so the resumption of a
+longer read at its next burst is checked by directed case 9 in
+`sdram_ctrl_cases` (Icarus, 93 passed, 0 failed). On the controller before
+the change the same bench gave 75 passed and 18 failed, with one WRITE
+missing at six of the eight WRITE offsets and the 250-word read cut short at
+every read offset. The host link models and the full `make model` were not
+run again.
