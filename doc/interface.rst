@@ -113,8 +113,9 @@ The card parses frames in arrival order and answers in the same order.
 Requests to the card are processed one at a time, so a register read placed
 after a ``LOAD`` frame returns after the last word of that load has been
 accepted by the channel's command path. A channel performs its writes and
-read-backs in order, and a controller returns every word of an accepted
-read-back, also across a reinitialisation.
+read-backs in order, and a controller writes every accepted load word and
+returns every word of an accepted read-back, also across a
+reinitialisation.
 
 Receive rules
 ~~~~~~~~~~~~~
