@@ -618,6 +618,11 @@ Testbench              Checks
                        the old session. The sweep must meet the halt in progress.
                        ``+plant_ready`` and ``+plant_owed`` remove the handshake and the wait
                        for ``frames_owed`` and must fail
+``seq_fetch``          the descriptor fetcher against a channel 0 that keeps its ``READ_DESC``
+                       commands across a reinitialise: 200 reinitialises at random points with
+                       the prefetch queue full or draining, and 100 starts and stops while
+                       channel 0 is reinitialised. Every word taken is the next word of the
+                       list, and the list goes on after each reinitialise
 =====================  =========================================================================
 
 Running
@@ -700,6 +705,7 @@ sdram_ctrl                 ``+sdram_board_ns=0``       stream word differs
 host_events                ``+plant_ready``            FAIL 27 back-to-back unknown frames
 host_events                ``+plant_owed``             FAIL no NOTIFY or ERROR frame after, or FAIL every
                                                        NOTIFY and ERROR
+seq_fetch                  ``+drop_held``              descriptor word differs
 top smoke                  ``+corrupt_expect=3``       mismatch in word
 top top1_order             ``+corrupt_expect=17``      mismatch in word
 top top1_mixed             ``+reorder_top1``           mismatch in word
@@ -708,7 +714,9 @@ top free_after_readback    ``+reorder_free``           (BUFFER_FREE) or (NOTIFY)
 
 ``+corrupt_expect=17`` changes the row index of vector 0 in the first
 ``TOP1`` record of ``top1_order``. ``+reorder_top1`` swaps the first two
-``TOP1`` records, which the top-1 order check must report.
+``TOP1`` records, which the top-1 order check must report. ``+drop_held``
+makes the channel 0 of the ``seq_fetch`` testbench drop the command it holds
+at a reinitialise.
 
 The ``sdram_model`` test itself consists of bad inputs: each of its
 scenarios breaks one rule and must raise exactly that class.
@@ -943,6 +951,8 @@ unit sdram_ctrl                init, stream, loads, refresh, abort, reinit,     
                                categories
 unit sdram_ctrl_cases          the directed cases of the SDRAM chapter              SDRAM chapter, review 19   passes (CI)
 unit sdram_train               widest run, tie and centre rule on 3,000 pass maps   SDRAM training             passes in Icarus, not yet in a CI run
+unit seq_fetch                 descriptor counts across a reinitialise of channel   sequencer prefetch         passes in Icarus, not yet in a CI run
+                               0, no word skipped or taken twice
 unit spi_flash_model           flash model commands, page wrap, protection,         fallback image             passes (CI)
                                planted faults
 unit boot_ctrl_update          same-cycle boot races in the update image            boot races                 passes (CI)
