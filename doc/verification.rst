@@ -1016,7 +1016,7 @@ top top1_mixed                 top-1 and score jobs with fences and NOTIFY      
 top top1_entries               more top-1 jobs than merge entries, lagging channel  top-1 merge entries        passes (release run)
 top top1_crc_halt              CRC halt after other channels handed over, new       top-1 abort                passes (release run)
                                session on the same entries
-top top1_abort                 host abort with a top-1 job behind held results      top-1 abort                passes (release run)
+top top1_abort                 host abort with a top-1 job behind held results      top-1 abort                passes in Verilator with the ERROR frame under the old session, not yet in a CI run
 top top1_link_lost             lost link between the last tile and the TOP1 frame   top-1 abort, lost link     passes (release run)
 top top1_bus_reset             bus domain reset during a top-1 list, END reached    top-1 bus reset            passes (release run)
 top top1_traffic and variants  each domain reset during a top-1 job, then the list  top-1 abort, resets        passes (release run)
