@@ -98,12 +98,13 @@ module mxv_channel #(
     wire [2:0]  unused_scmd_count;
 
     async_fifo #(.WIDTH(57), .DEPTH_LOG2(2)) stream_command_fifo (
-        .arst    (fifo_arst),
+        .wr_arst (arst_engine),
         .wr_clk  (clk_engine),
         .wr_en   (scmd_wr),
         .wr_data (scmd_wdata),
         .wr_full (scmd_full),
         .wr_free (unused_scmd_free),
+        .rd_arst (fifo_arst),
         .rd_clk  (clk_sdram),
         .rd_en   (scmd_rd),
         .rd_data (scmd_data),
@@ -121,12 +122,13 @@ module mxv_channel #(
     wire        unused_sfifo_full;
 
     async_fifo_bram #(.WIDTH(64), .DEPTH_LOG2(9), .LATE_FREE(1)) stream_fifo (
-        .arst    (fifo_arst),
+        .wr_arst (fifo_arst),
         .wr_clk  (clk_sdram),
         .wr_en   (sfifo_wr),
         .wr_data (sfifo_data),
         .wr_full (unused_sfifo_full),
         .wr_free (sfifo_free),
+        .rd_arst (arst_engine),
         .rd_clk  (clk_engine),
         .rd_en   (sfifo_rd),
         .rd_data (sfifo_rdata),
@@ -144,12 +146,13 @@ module mxv_channel #(
     assign aux_ready = !aux_full;
 
     async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) aux_command_fifo (
-        .arst    (fifo_arst),
+        .wr_arst (arst_engine),
         .wr_clk  (clk_engine),
         .wr_en   (aux_valid),
         .wr_data (aux_cmd),
         .wr_full (aux_full),
         .wr_free (unused_acmd_free),
+        .rd_arst (fifo_arst),
         .rd_clk  (clk_sdram),
         .rd_en   (acmd_rd),
         .rd_data (acmd_data),
@@ -167,12 +170,13 @@ module mxv_channel #(
     assign aux_ret_valid = !aret_empty;
 
     async_fifo #(.WIDTH(33), .DEPTH_LOG2(5)) aux_return_fifo (
-        .arst    (fifo_arst),
+        .wr_arst (fifo_arst),
         .wr_clk  (clk_sdram),
         .wr_en   (aret_wr),
         .wr_data (aret_data),
         .wr_full (unused_aret_full),
         .wr_free (aret_free),
+        .rd_arst (arst_engine),
         .rd_clk  (clk_engine),
         .rd_en   (aux_ret_ready),
         .rd_data (aux_ret_data),

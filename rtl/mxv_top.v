@@ -119,8 +119,9 @@ module mxv_top #(
         .rst_sdram(rst_sdram), .rst_bus(rst_bus), .rst_usb(rst_usb)
     );
 
-    wire channel_fifo_arst = arst_engine || arst_sdram;
-    wire host_fifo_arst    = arst_engine || arst_usb;
+    // fifo sides off the engine clock, each on its own domain's request
+    wire channel_fifo_arst = arst_sdram;
+    wire host_fifo_arst    = arst_usb;
 
     // each unit gets its own reset synchronizers, so no reset net crosses the die
     wire [3:0] rst_engine_channel;
@@ -503,7 +504,7 @@ module mxv_top #(
 
     host_if #(.IMAGE_VERSION({GOLDEN[0], RELEASE})) host (
         .clk_usb(clk_usb), .rst_usb(rst_usb), .usb_clock_lost(!lock_c), .clk_engine(clk_engine),
-        .rst_engine(rst_engine_host),
+        .arst_engine(arst_engine), .rst_engine(rst_engine_host),
         .fifo_arst(host_fifo_arst),
         .usb_data(usb_data), .usb_be(usb_be), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
         .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .usb_siwu_n(usb_siwu_n),

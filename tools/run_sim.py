@@ -104,6 +104,7 @@ UNITS = {
 NEGATIVE = [
     ("unit", "async_fifo", ["+corrupt_expect=100"], r"read word differs"),
     ("unit", "async_fifo_bram", ["+corrupt_expect=700"], r"read word differs"),
+    ("unit", "async_fifo", ["+plant_reopen=1"], r"word from before the reset read after the fifo reopened"),
     ("unit", "sdram_model", ["+negative"], r"expected violation not reported"),
     ("unit", "bridge_model", ["+corrupt_expect=3"], r"mismatch in word"),
     ("unit", "bridge_model", ["+drop_frame"], r"mismatch in word"),

@@ -3,7 +3,7 @@ module fifo_write_pointer #(
     parameter REGISTERED_FULL = 0,
     parameter LATE_FREE = 0
 ) (
-    input  wire                arst,
+    input  wire                wr_arst,
     input  wire                wr_clk,
     input  wire                wr_en,
     output wire                wr_accept,
@@ -12,25 +12,69 @@ module fifo_write_pointer #(
     output reg  [DEPTH_LOG2:0] wr_bin,
     output reg  [DEPTH_LOG2:0] wr_gray,
 
+    output reg                 wr_open,
+    output reg                 wr_epoch,
+    output reg                 wr_echo,
     input  wire                rd_alive,
+    input  wire                rd_epoch,
+    input  wire                rd_echo,
     input  wire [DEPTH_LOG2:0] rd_gray
 );
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
     wire wr_rst;
-    reset_sync wr_reset (.clk(wr_clk), .arst(arst), .rst(wr_rst));
+    reg  wr_rst_last;
 
-    // the write side stays full until the read side has left reset too
+    reset_sync wr_reset (.clk(wr_clk), .arst(wr_arst), .rst(wr_rst));
+
+    initial wr_rst_last = 1'b1;
+
+    always @(posedge wr_clk)
+        wr_rst_last <= wr_rst;
+
+    // read side state
     (* async_reg = "true" *) reg [1:0] rd_alive_sync;
+    wire                               rd_epoch_sync;
+    wire                               rd_echo_sync;
 
-    always @(posedge wr_clk or posedge arst)
-        if (arst)
-            rd_alive_sync <= 2'b00;
+    initial rd_alive_sync = 2'b00;
+
+    always @(posedge wr_clk)
+        rd_alive_sync <= {rd_alive_sync[0], rd_alive};
+
+    sync_bits #(.WIDTH(2)) handshake_sync (
+        .clk(wr_clk), .rst(1'b0), .in({rd_epoch, rd_echo}), .out({rd_epoch_sync, rd_echo_sync}));
+
+    // handshake
+    // the epoch toggles once as each reset of this side ends, and the read side echoes it after it has
+    // dropped every word written before. the read epoch is echoed only while the side is closed and
+    // sees the read side dead, so the last write crosses ahead of the echo
+    initial begin
+        wr_epoch = 1'b0;
+        wr_echo  = 1'b0;
+    end
+
+    always @(posedge wr_clk) begin
+        if (wr_rst_last && !wr_rst)
+            wr_epoch <= !wr_epoch;
+        if (!wr_open && !rd_alive_sync[1])
+            wr_echo <= rd_epoch_sync;
+    end
+
+    wire open_next = !wr_rst && !wr_rst_last && rd_alive_sync[1] &&
+                     rd_echo_sync == wr_epoch && rd_epoch_sync == wr_echo;
+
+    // cleared at once by this side's reset, so that the read side sees it with the write clock stopped
+    initial wr_open = 1'b0;
+
+    always @(posedge wr_clk or posedge wr_arst)
+        if (wr_arst)
+            wr_open <= 1'b0;
         else
-            rd_alive_sync <= {rd_alive_sync[0], rd_alive};
+            wr_open <= open_next;
 
-    wire wr_blocked = wr_rst || !rd_alive_sync[1];
+    wire wr_blocked = !wr_open || !rd_alive_sync[1];
 
     // read pointer
     wire [DEPTH_LOG2:0] rd_gray_sync;
@@ -38,8 +82,17 @@ module fifo_write_pointer #(
     wire [DEPTH_LOG2:0] rd_bin_sync_next;
 
     gray_sync #(.WIDTH(DEPTH_LOG2 + 1)) rd_pointer_sync (
-        .clk(wr_clk), .arst(arst), .rst(wr_rst), .gray(rd_gray), .gray_sync(rd_gray_sync),
-        .bin_next(rd_bin_sync_next), .bin(rd_bin_sync));
+        .clk(wr_clk), .gray(rd_gray), .gray_sync(rd_gray_sync), .bin_next(rd_bin_sync_next), .bin(rd_bin_sync));
+
+    // own gray pointer decoded, to restore the binary copy in reset
+    wire [DEPTH_LOG2:0] wr_gray_bin;
+
+    genvar i;
+    generate
+        for (i = 0; i <= DEPTH_LOG2; i = i + 1) begin : decode
+            assign wr_gray_bin[i] = ^wr_gray[DEPTH_LOG2:i];
+        end
+    endgenerate
 
     // full flag
     wire                pointers_full;
@@ -63,15 +116,18 @@ module fifo_write_pointer #(
             (* keep *) wire full_after_write = (wr_gray_step == (rd_gray_sync ^ WRAP));
             (* keep *) wire full_after_hold  = (wr_gray == (rd_gray_sync ^ WRAP));
 
-            always @(posedge wr_clk or posedge arst)
-                if (arst) begin
-                    full_q       <= 1'b0;
-                    wr_gray_step <= 1;
-                end else begin
-                    full_q <= wr_accept ? full_after_write : full_after_hold;
-                    if (wr_accept)
-                        wr_gray_step <= wr_bin_skip ^ (wr_bin_skip >> 1);
-                end
+            initial begin
+                full_q       = 1'b0;
+                wr_gray_step = 1;
+            end
+
+            always @(posedge wr_clk) begin
+                full_q <= wr_accept ? full_after_write : full_after_hold;
+                if (wr_rst)
+                    wr_gray_step <= wr_bin_step ^ (wr_bin_step >> 1);
+                else if (wr_accept)
+                    wr_gray_step <= wr_bin_skip ^ (wr_bin_skip >> 1);
+            end
 
             assign pointers_full = full_q;
         end else begin : direct
@@ -87,17 +143,24 @@ module fifo_write_pointer #(
     (* keep *) wire [DEPTH_LOG2:0] wr_free_less = DEPTH - 1 - (wr_bin - rd_bin_sync);
     wire                           count_write  = wr_accept && !LATE_FREE;
 
-    always @(posedge wr_clk or posedge arst)
-        if (arst) begin
-            wr_bin  <= 0;
-            wr_gray <= 0;
-            wr_free <= 0;
-        end else begin
-            if (wr_accept) begin
-                wr_bin  <= wr_bin_step;
-                wr_gray <= wr_bin_step ^ (wr_bin_step >> 1);
-            end
-            wr_free <= wr_blocked ? {(DEPTH_LOG2 + 1){1'b0}} : count_write ? wr_free_less : wr_free_now;
+    // the pointers have no reset and never move backwards. the own reset asserts between edges and can
+    // cut the accept short, which leaves the gray pointer on its old or new value, because the two differ
+    // in one bit, but can tear the binary copy. the binary copy is therefore reloaded from the gray
+    // pointer for as long as the reset lasts
+    initial begin
+        wr_bin  = 0;
+        wr_gray = 0;
+        wr_free = 0;
+    end
+
+    always @(posedge wr_clk) begin
+        if (wr_rst)
+            wr_bin <= wr_gray_bin;
+        else if (wr_accept) begin
+            wr_bin  <= wr_bin_step;
+            wr_gray <= wr_bin_step ^ (wr_bin_step >> 1);
         end
+        wr_free <= wr_blocked ? {(DEPTH_LOG2 + 1){1'b0}} : count_write ? wr_free_less : wr_free_now;
+    end
 
 endmodule

@@ -2,15 +2,14 @@ module gray_sync #(
     parameter WIDTH = 5
 ) (
     input  wire             clk,
-    input  wire             arst,
-    input  wire             rst,
     input  wire [WIDTH-1:0] gray,
     output wire [WIDTH-1:0] gray_sync,
     output wire [WIDTH-1:0] bin_next,
     output reg  [WIDTH-1:0] bin
 );
 
-    sync_bits #(.WIDTH(WIDTH)) pointer_sync (.clk(clk), .rst(rst), .in(gray), .out(gray_sync));
+    // no reset, because the pointers it follows never move backwards
+    sync_bits #(.WIDTH(WIDTH)) pointer_sync (.clk(clk), .rst(1'b0), .in(gray), .out(gray_sync));
 
     // each bit is its own reduction, so the decode is a tree and not a chain through the bits
     genvar i;
@@ -20,12 +19,9 @@ module gray_sync #(
         end
     endgenerate
 
-    always @(posedge clk or posedge arst)
-        if (arst)
-            bin <= 0;
-        else if (rst)
-            bin <= 0;
-        else
-            bin <= bin_next;
+    initial bin = 0;
+
+    always @(posedge clk)
+        bin <= bin_next;
 
 endmodule

@@ -11,6 +11,11 @@ module sync_bits #(
     (* async_reg = "true" *) reg [WIDTH-1:0] meta;
     (* async_reg = "true" *) reg [WIDTH-1:0] stable;
 
+    initial begin
+        meta   = RESET_VALUE;
+        stable = RESET_VALUE;
+    end
+
     (* keep *)
     always @(posedge clk)
         if (rst) begin

@@ -5,6 +5,7 @@ module host_if #(
     input  wire         rst_usb,
     input  wire         usb_clock_lost,
     input  wire         clk_engine,
+    input  wire         arst_engine,
     input  wire         rst_engine,
     input  wire         fifo_arst,
 
@@ -191,12 +192,13 @@ module host_if #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     async_fifo_bram #(.WIDTH(32), .DEPTH_LOG2(9)) rx_fifo (
-        .arst     (fifo_arst),
+        .wr_arst  (fifo_arst),
         .wr_clk   (clk_usb),
         .wr_en    (rx_wr_en),
         .wr_data  (rx_wr_data),
         .wr_full  (),
         .wr_free  (rx_wr_free),
+        .rd_arst  (arst_engine),
         .rd_clk   (clk_engine),
         .rd_en    (rx_rd_en),
         .rd_data  (rx_rd_data),
@@ -204,12 +206,13 @@ module host_if #(
     );
 
     async_fifo_bram #(.WIDTH(32), .DEPTH_LOG2(9)) tx_fifo (
-        .arst     (fifo_arst),
+        .wr_arst  (arst_engine),
         .wr_clk   (clk_engine),
         .wr_en    (tx_wr_en),
         .wr_data  (tx_wr_data),
         .wr_full  (),
         .wr_free  (tx_wr_free),
+        .rd_arst  (fifo_arst),
         .rd_clk   (clk_usb),
         .rd_en    (tx_rd_en),
         .rd_data  (tx_rd_data),
@@ -222,18 +225,13 @@ module host_if #(
     wire usb_reset_engine;
     wire bus_ack_engine;
 
-    wire fifo_reset_engine;
-
     wire trained_engine;
 
     sync_bits link_sync (.clk(clk_engine), .rst(rst_engine), .in(link_lost), .out(link_lost_engine));
     sync_bits trained_sync (.clk(clk_engine), .rst(rst_engine), .in(sdram_trained), .out(trained_engine));
     sync_bits ack_sync  (.clk(clk_engine), .rst(rst_engine), .in(bus_ack),   .out(bus_ack_engine));
 
-    // fifo_arst asserts asynchronously, so it is turned into a level and synchronized again
-    // before the parser and the merge use it as data
-    reset_sync fifo_reset (.clk(clk_engine), .arst(fifo_arst), .rst(fifo_reset_engine));
-    sync_bits  usb_reset_sync (.clk(clk_engine), .rst(rst_engine), .in(fifo_reset_engine), .out(usb_reset_engine));
+    sync_bits usb_reset_sync (.clk(clk_engine), .rst(rst_engine), .in(rst_usb), .out(usb_reset_engine));
 
     assign link_abort = link_lost_engine || tx_lost;
 

@@ -12,7 +12,9 @@ module tb_async_fifo;
     localparam CAPACITY = DEPTH + (BRAM ? 2 : 0);
     localparam LOG_SIZE = 1 << 16;
 
-    reg arst = 1'b1;
+    reg wr_arst = 1'b1;
+    reg rd_arst = 1'b1;
+    wire arst = wr_arst || rd_arst;
     reg wr_clk = 1'b0;
     reg rd_clk = 1'b0;
     reg wr_run = 1'b1;
@@ -53,19 +55,23 @@ module tb_async_fifo;
     wire [WIDTH-1:0] rd_data;
     wire             rd_empty;
     wire [DEPTH_LOG2:0] rd_count;
+    wire             write_open;
 
     generate
         if (BRAM) begin : dut_bram
             async_fifo_bram #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
-                .arst(arst),
-                .wr_clk(wr_clk), .wr_en(wr_en), .wr_data(wr_data), .wr_full(wr_full), .wr_free(wr_free),
-                .rd_clk(rd_clk), .rd_en(rd_en), .rd_data(rd_data), .rd_empty(rd_empty));
+                .wr_arst(wr_arst), .wr_clk(wr_clk), .wr_en(wr_en), .wr_data(wr_data), .wr_full(wr_full),
+                .wr_free(wr_free),
+                .rd_arst(rd_arst), .rd_clk(rd_clk), .rd_en(rd_en), .rd_data(rd_data), .rd_empty(rd_empty));
             assign rd_count = 0;
+            assign write_open = dut.wr_open;
         end else begin : dut_lutram
             async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
-                .arst(arst),
-                .wr_clk(wr_clk), .wr_en(wr_en), .wr_data(wr_data), .wr_full(wr_full), .wr_free(wr_free),
-                .rd_clk(rd_clk), .rd_en(rd_en), .rd_data(rd_data), .rd_empty(rd_empty), .rd_count(rd_count));
+                .wr_arst(wr_arst), .wr_clk(wr_clk), .wr_en(wr_en), .wr_data(wr_data), .wr_full(wr_full),
+                .wr_free(wr_free),
+                .rd_arst(rd_arst), .rd_clk(rd_clk), .rd_en(rd_en), .rd_data(rd_data), .rd_empty(rd_empty),
+                .rd_count(rd_count));
+            assign write_open = dut.wr_open;
         end
     endgenerate
 
@@ -79,6 +85,20 @@ module tb_async_fifo;
     integer errors_at_start = 0;
     integer corrupt_at = -1;
     reg [7:0] epoch = 0;
+
+    // in the one-side reset sweep every word carries its own index in its low bits, words written before
+    // the fifo reopens may be dropped, and none of them may be read after it has reopened
+    localparam INDEX_BITS = 20;
+    localparam integer NO_REOPEN = 32'h7fff_ffff;
+
+    reg     sweep = 1'b0;
+    reg     reset_pending = 1'b0;
+    reg     reset_released = 1'b0;
+    reg     closed_seen = 1'b0;
+    integer reopen_index = NO_REOPEN;
+    integer dropped = 0;
+    integer stale_reads = 0;
+    integer plant_reopen = 0;
 
     task report_error(input [8*96-1:0] text);
         begin
@@ -94,18 +114,28 @@ module tb_async_fifo;
     wire    wr_accept = wr_en && !wr_full;
 
     always @(posedge wr_clk) begin
-        if (!arst && (write_total - read_total) == CAPACITY && !wr_full)
+        if (!sweep && !arst && (write_total - read_total) == CAPACITY && !wr_full)
             report_error("wr_full low while the fifo is at capacity");
-        if (!arst && !wr_full && wr_free > CAPACITY - (write_total - read_total))
+        if (!sweep && !arst && !wr_full && wr_free > CAPACITY - (write_total - read_total))
             report_error("wr_free above the true free space");
 
+        if (reset_pending && reset_released && !write_open)
+            closed_seen = 1'b1;
+
         if (wr_accept) begin
+            if (reset_pending && closed_seen) begin
+                reopen_index  = write_total + plant_reopen;
+                reset_pending = 1'b0;
+            end
             written[write_total % LOG_SIZE] = wr_data;
             write_total = write_total + 1;
         end
 
-        wr_en   <= #0.1 !wr_stop && ((next_random(0) % 100) < wr_duty);
-        wr_data <= #0.1 {next_random(0), next_random(0)} ^ {epoch, write_total[23:0]};
+        wr_en <= #0.1 !wr_stop && ((next_random(0) % 100) < wr_duty);
+        if (sweep)
+            wr_data <= #0.1 {{next_random(0), next_random(0)} >> INDEX_BITS, write_total[INDEX_BITS-1:0]};
+        else
+            wr_data <= #0.1 {next_random(0), next_random(0)} ^ {epoch, write_total[23:0]};
     end
 
     // read side
@@ -113,14 +143,39 @@ module tb_async_fifo;
     reg     rd_stop = 1'b1;
     wire    rd_accept = rd_en && !rd_empty;
     reg [WIDTH-1:0] expected;
+    integer         index;
 
     always @(posedge rd_clk) begin
         if (!arst && write_total == read_total && !rd_empty)
             report_error("rd_empty low while every written word has been read");
-        if (!BRAM && !arst && rd_count > write_total - read_total)
+        if (!sweep && !BRAM && !arst && rd_count > write_total - read_total)
             report_error("rd_count above the words in the fifo");
 
-        if (rd_accept) begin
+        if (sweep && rd_accept) begin
+            index = read_total - (read_total % (1 << INDEX_BITS)) + rd_data[INDEX_BITS-1:0];
+            if (index < read_total)
+                index = index + (1 << INDEX_BITS);
+            if (index >= write_total)
+                report_error("word read that was never written");
+            else if (rd_data !== written[index % LOG_SIZE]) begin
+                report_error("read word differs from the written word");
+                if (errors <= 10)
+                    $display("       word %0d expected %h received %h", index, written[index % LOG_SIZE], rd_data);
+            end else begin
+                if (index > read_total && (index > reopen_index || (!reset_pending && reopen_index == NO_REOPEN))) begin
+                    report_error("word lost that was written after the fifo reopened");
+                    if (errors <= 10)
+                        $display("       expected word %0d, received word %0d, reopened at %0d", read_total, index,
+                                 reopen_index);
+                end
+                if (!reset_pending && reopen_index != NO_REOPEN && index < reopen_index) begin
+                    stale_reads = stale_reads + 1;
+                    report_error("word from before the reset read after the fifo reopened");
+                end
+                dropped = dropped + index - read_total;
+                read_total = index + 1;
+            end
+        end else if (rd_accept) begin
             expected = written[read_total % LOG_SIZE];
             if (read_total == corrupt_at)
                 expected = ~expected;
@@ -181,17 +236,21 @@ module tb_async_fifo;
 
     task reset_fifo;
         begin
-            arst = 1'b1;
+            wr_arst = 1'b1;
+            rd_arst = 1'b1;
             #50;
             write_total = 0;
             read_total = 0;
             epoch = epoch + 1;
             #50;
-            arst = 1'b0;
+            wr_arst = 1'b0;
+            rd_arst = 1'b0;
         end
     endtask
 
     integer phase;
+    integer side;
+    real    pulse;
     integer seed;
     integer fill;
 
@@ -200,11 +259,14 @@ module tb_async_fifo;
             random_state = seed;
         if (random_state == 0)
             random_state = 1;
+        if ($value$plusargs("plant_reopen=%d", plant_reopen))
+            $display("negative test: the reopen point is taken %0d words late", plant_reopen);
         if ($value$plusargs("corrupt_expect=%d", corrupt_at))
             $display("negative test: expected word %0d is inverted", corrupt_at);
 
         #100;
-        arst = 1'b0;
+        wr_arst = 1'b0;
+        rd_arst = 1'b0;
         wait_wr(10);
         wait_rd(10);
 
@@ -278,14 +340,14 @@ module tb_async_fifo;
         begin_test;
         wr_stop = 1'b1;
         rd_stop = 1'b1;
-        arst = 1'b1;
+        rd_arst = 1'b1;
         #20;
         rd_run = 1'b0;
         #50;
         write_total = 0;
         read_total = 0;
         epoch = epoch + 1;
-        arst = 1'b0;
+        rd_arst = 1'b0;
         fill = 0;
         repeat (100) begin
             @(posedge wr_clk);
@@ -314,14 +376,14 @@ module tb_async_fifo;
         wait_wr(DEPTH / 2);
         wr_stop = 1'b1;
         wait_wr(4);
-        arst = 1'b1;
+        wr_arst = 1'b1;
         #20;
         wr_run = 1'b0;
         #50;
         write_total = 0;
         read_total = 0;
         epoch = epoch + 1;
-        arst = 1'b0;
+        wr_arst = 1'b0;
         rd_stop = 1'b0;
         rd_duty = 100;
         fill = 0;
@@ -338,6 +400,55 @@ module tb_async_fifo;
         wait_wr(100);
         drain(DEPTH * 8 + 1000);
         end_test("read side empty while write side held in reset");
+
+        // each side reset alone in mid traffic, at 16 phases of the other side's clock and with pulses
+        // from under one period to several, then exact traffic after the fifo has reopened
+        for (side = 0; side < 2; side = side + 1) begin
+            begin_test;
+            sweep = 1'b1;
+            stale_reads = 0;
+            dropped = 0;
+            for (phase = 0; phase < 16; phase = phase + 1) begin
+                wr_half = 2.0 + (next_random(0) % 6000) / 1000.0;
+                rd_half = 2.0 + (next_random(0) % 6000) / 1000.0;
+                wr_duty = 60 + next_random(0) % 41;
+                rd_duty = 20 + next_random(0) % 60;
+                wr_stop = 1'b0;
+                rd_stop = 1'b0;
+                wait_wr(DEPTH + 20 + next_random(0) % 40);
+                pulse = (phase % 4 == 0) ? 0.3 : (phase % 4 == 1) ? 1.7 : (phase % 4 == 2) ? 2.0 * rd_half + 0.9
+                                                                                           : 9.0 * wr_half;
+                reset_pending  = 1'b1;
+                reset_released = 1'b0;
+                closed_seen    = 1'b0;
+                reopen_index   = NO_REOPEN;
+                if (side == 0) begin
+                    @(posedge rd_clk);
+                    #(phase * rd_half / 8.0);
+                    wr_arst = 1'b1;
+                    #(pulse);
+                    wr_arst = 1'b0;
+                end else begin
+                    @(posedge wr_clk);
+                    #(phase * wr_half / 8.0);
+                    rd_arst = 1'b1;
+                    #(pulse);
+                    rd_arst = 1'b0;
+                end
+                reset_released = 1'b1;
+                wait_wr(300 + DEPTH * 4);
+                if (reset_pending)
+                    report_error("fifo did not reopen after a one-side reset");
+                drain(DEPTH * 8 + 1000);
+            end
+            $display("     %0d resets of the %0s side, %0d words dropped, %0d words in all", phase,
+                     side == 0 ? "write" : "read", dropped, write_total);
+            if (dropped == 0)
+                report_error("no word was dropped, so the sweep did not reset a fifo holding words");
+            sweep = 1'b0;
+            end_test(side == 0 ? "write side reset alone at 16 read clock phases"
+                               : "read side reset alone at 16 write clock phases");
+        end
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)
