@@ -34,7 +34,7 @@ Port               Dir    Clock        Function
 ``clk_sdram``      in                  SDRAM clock, 125 MHz
 ``rst_sdram``      in     sdram        synchronous reset of the controller
 ``clk_capture``    in                  shifted SDRAM clock, drives the forwarded clock only
-``fifo_arst``      in     async        reset of the four FIFOs, asserted while either domain is reset
+``fifo_arst``      in     async        sdram reset request (``arst_sdram``) for the FIFOs' sdram sides
 ``job_top1``       in     engine       job field: the job returns its top-1 instead of its scores
 ``job_entry``      in     engine       job field, 2 bits: result merge entry of a top-1 job
 ``res_top1``       out    engine       result stream: high on every word of a handover frame
@@ -395,8 +395,8 @@ cycle in either direction.
 * Channel released a cycle later than its neighbours (sequencer, host and
   pipe stages). Every engine input of the channel comes from a register of
   a neighbour (``job_valid`` and the job fields, ``abort``, ``act_near``,
-  the aux stage) or from the channel's own FIFOs, which ``fifo_arst``
-  resets. A neighbour's register changes first at the edge after its
+  the aux stage) or from the channel's own FIFOs, whose engine sides
+  ``arst_engine`` resets. A neighbour's register changes first at the edge after its
   release, which is the channel's first edge out of reset, so the channel
   samples every value it takes. Meanwhile the channel's outputs hold their
   reset values (``job_ready`` is forced low, ``idle`` high, every done,

@@ -279,12 +279,85 @@ Phase restored                 ref to sdram, bus, engine  asynchronous assertion
                                and usb resets             requests, synchronous release
 =============================  =========================  ================================================
 
-Both asynchronous FIFOs take their pointers from the same two modules.
+Asynchronous FIFOs
+~~~~~~~~~~~~~~~~~~
+
+Both asynchronous FIFOs (``async_fifo`` in distributed RAM and
+``async_fifo_bram``) take their pointers from the same two modules.
 ``fifo_write_pointer`` and ``fifo_read_pointer`` hold each side's reset
-synchronizer, binary and Gray pointers and the synchronized copy of the other
-side's pointer, decoded by ``gray_sync``. The block RAM FIFO registers
-its full flag from the next pointers (``REGISTERED_FULL``), because its write
-enable reaches the RAM through the byte enables.
+synchronizer, binary and Gray pointers, the synchronized copy of the other
+side's pointer, decoded by ``gray_sync``, and one half of a reset handshake.
+The block RAM FIFO registers its full flag from the next pointers
+(``REGISTERED_FULL``), because its write enable reaches the RAM through the
+byte enables. In normal operation a pointer crosses through two flops and a
+decode register, and the empty flag also takes the synchronized
+``wr_open``, so throughput and latency are those of a plain Gray-pointer
+FIFO.
+
+Each side has its own asynchronous reset (``wr_arst``, ``rd_arst``), which is
+the reset request of its own clock's domain. No register of a side is cleared
+by the other domain's reset, and a side learns of a reset of the other side
+only through two-flop synchronizers on its own clock.
+
+=============  =====  ====================  ==========================================================
+Register       Side   Reset                 Meaning
+=============  =====  ====================  ==========================================================
+``wr_open``    write  cleared by wr_arst    the write side accepts words
+``wr_epoch``   write  none                  toggles once as each reset of the write side ends
+``wr_echo``    write  none                  copy of ``rd_epoch``, taken while the write side is closed
+                                            and sees ``rd_alive`` low
+``rd_alive``   read   cleared by rd_arst    the read side keeps what is written
+``rd_epoch``   read   none                  toggles once as each reset of the read side ends
+``rd_echo``    read   none                  copy of ``wr_epoch``, taken once the older words are dropped
+``rd_run``     read   none                  the read side offers words
+=============  =====  ====================  ==========================================================
+
+The write side accepts only while ``wr_open`` and the synchronized
+``rd_alive`` are high. ``wr_open`` rises once the side is out of reset, the
+read side is alive, ``rd_echo`` equals ``wr_epoch`` and ``wr_echo`` equals
+``rd_epoch``. The read side offers words while ``rd_run`` and the
+synchronized ``wr_open`` are high. It uses the synchronized epoch and echo
+two cycles late, by when a pointer that left the write side at the same edge
+has crossed and been decoded.
+
+After its own reset the read side stays dead until the write side has echoed
+the new read epoch. Then its pointer jumps to the synchronized write pointer,
+which drops every word in between, and ``rd_alive`` rises. After a reset of
+the write side the read side stops offering words at once. When the new
+write epoch arrives its pointer jumps in the same way and it echoes the
+epoch, and the write side opens only after it has seen that echo. After a
+reset of either side the FIFO therefore comes back empty on both sides, and
+about ten cycles of each clock pass before it accepts again.
+
+The handshake is ordered as follows.
+
+* Pointers have no reset. They start at zero at configuration and move only
+  forwards, one Gray step per word or by the read side's jump. A reset
+  asserts between the side's own edges and can cut an accept or a read short.
+  The Gray pointer then keeps its old or its new value, because the two
+  differ in one bit. The binary copy can be torn, so it is reloaded from the
+  decoded Gray pointer at every edge while the side's reset lasts, which is
+  at least three edges.
+* The jump is taken from a register, never together with a read, so no reset
+  can tear it. It is taken only while the write side is closed. A closed
+  write side shows full and no free entries whatever read pointer it
+  samples, and it opens only on an echo or ``rd_alive`` that left the read
+  side after the jump.
+* ``wr_open`` and ``rd_alive`` fall at the assertion of the side's reset, also
+  with its clock stopped, and stay low until the other side has answered with
+  its echo. A reset shorter than a period of the other clock is therefore
+  still seen, and the side cannot reopen before the other side has dropped
+  the older words.
+* A write cut short by the write side's reset moves the write pointer at the
+  first write edge after ``wr_open`` has fallen, so the read side sees
+  ``wr_open`` low no later than that pointer step and never offers the torn
+  entry. Words that the write side takes in the two edges before it sees
+  ``rd_alive`` fall are dropped with the rest, because ``wr_echo`` leaves the
+  write side only after it has closed.
+
+A port in the domain whose reset asserts blocks at once. The FIFO side in the
+other domain blocks two of its own edges later, and the words that it takes
+in those edges are dropped.
 
 Every crossing must match a row of ``constraints/crossings.tsv`` in the
 synthesized netlist, and every routed crossing must stay within the row's
@@ -304,8 +377,9 @@ outputs are not flops, so the check does not match them.
 ===========================  =====  ================================================
 Row                          Kind   Logic accepted because
 ===========================  =====  ================================================
-asynchronous reset requests  reset  every flop on the reset is also held by its own
-                                    domain's synchronized reset
+asynchronous reset requests  reset  a request clears flops of its own domain only,
+                                    each also held by that domain's synchronized
+                                    reset
 synchronizer first stage     sync   none accepted
 fifo read side alive         sync   none accepted
 register request held        held   none accepted
@@ -345,9 +419,12 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released on its
-own clock. No port accepts a transfer while the logic behind it is in reset:
-an async FIFO is reset on both sides together and reports full on its write
-side while either side is held.
+own clock. A reset request clears flops of its own domain only. An async
+FIFO side takes its own domain's request, and a reset of the other side
+reaches it through the handshake of the Asynchronous FIFOs section. No port
+accepts a transfer while the logic behind it is in reset, apart from the two
+synchronizer edges of a FIFO side in another domain, whose words are
+dropped.
 
 ===========  ==================================================  ==================================================
 Domain       Reset by                                            Effect on the domains it talks to

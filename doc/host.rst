@@ -36,8 +36,11 @@ Module              Clock           Contents
 
 Both FIFOs are ``async_fifo_bram`` with 512 entries of 32 bits, one DP16KD each.
 The receive FIFO is written by ``usb_train`` and read by ``host_dispatch``. The
-transmit FIFO is written by ``result_merge`` and read by ``usb_fifo_if``. Both are
-reset by ``fifo_arst``.
+transmit FIFO is written by ``result_merge`` and read by ``usb_fifo_if``. The usb
+side of each takes ``fifo_arst`` and the engine side ``arst_engine``. A reset of
+either domain empties both FIFOs through the handshake of the Design chapter's
+Asynchronous FIFOs section, and the engine side sees a usb reset only at an
+engine edge.
 
 host_if ports
 ~~~~~~~~~~~~~
@@ -52,8 +55,10 @@ Port                            Dir    Width   Function
 ``clk_usb``                     in     1       bridge clock, PLL C CLKOS 2.292 ns ahead of its feedback
 ``rst_usb``                     in     1       usb domain reset, held while the link is lost
 ``clk_engine``                  in     1       engine clock
+``arst_engine``                 in     1       engine reset request, asynchronous, for the FIFOs' engine sides
 ``rst_engine``                  in     1       engine domain reset
-``fifo_arst``                   in     1       asynchronous, high while the usb or engine domain is in reset
+``fifo_arst``                   in     1       usb reset request (``arst_usb``), asynchronous, for the FIFOs'
+                                               usb sides
 ``usb_data``                    inout  32      bridge data
 ``usb_be``                      inout  4       driven ``4'hF`` while the card writes
 ``usb_rxf_n``                   in     1       usb domain
@@ -654,7 +659,7 @@ matching valid, so they can be high while nothing is offered. An event frame tak
 The transmit FIFO write is registered, and the merge writes only while the FIFO
 shows at least three free entries. A frame once started is sent whole unless the
 merge starts dropping. It drops while no session is open, while ``link_lost`` is
-high, while ``fifo_arst`` is high and in the transmit timeout lost state. Then
+high, while the synchronized ``rst_usb`` is high and in the transmit timeout lost state. Then
 every transmit source is taken and its words are discarded, while handover words
 still go to the top-1 table. A source whose frame was cut keeps its remaining
 words, and these are taken and discarded before that source is granted again, so
@@ -869,7 +874,7 @@ Cause               Effect                                      End
 ==================  ==========================================  ================================
 Clock stopped       ``usb_hold`` and ``link_lost`` high. The    1,024 clean toggles with PLL C
                     usb domain is held in reset and             locked
-                    ``fifo_arst`` empties both FIFOs. The
+                    both FIFOs drop their words. The
                     dispatcher ends the frame in progress,
                     the merge drops, the session closes and
                     ``desc_seq`` aborts.
@@ -884,7 +889,7 @@ Receive timeout     ``FRAME_CUT``, back to ``HUNT``             immediately
 
 After a stopped clock or an unlock the session stays closed, so the host has
 to send a ``SESSION`` frame before anything else is accepted. A reset of the
-usb domain on its own (``fifo_arst`` high without ``link_lost``) ends the frame in
+usb domain on its own (``rst_usb`` high without ``link_lost``) ends the frame in
 progress in both directions in the same way but leaves the session open. The
 bridge is trained again after every one of them, so the host sends the
 preamble before its next ``SESSION`` frame. When the link is

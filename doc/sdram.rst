@@ -535,11 +535,14 @@ after it has seen ``abort_ack`` fall, so none of them meets the stale
 ``abort_q``.
 
 ``peer_reset`` acts as an abort and in addition drops the aux command and
-the aux hold. It pops neither command FIFO, because the engine's own reset
-clears them and a command written right after that reset ends must be
-served. While ``peer_reset_q`` is high, ``sfifo_wr`` and ``aret_wr`` stay
-low. The FIFOs' asynchronous reset blocks their write sides from the start
-of the engine reset, which covers the cycles before ``peer_reset_q`` rises.
+the aux hold. It pops neither command FIFO, because the FIFOs drop the
+commands written before the engine reset themselves, and a command written
+right after that reset ends must be served. While ``peer_reset_q`` is high,
+``sfifo_wr`` and ``aret_wr`` stay low. The FIFOs' sdram sides learn of the
+engine reset through their own synchronizers, at about the time
+``peer_reset_q`` rises. Stream and return words written before that are
+dropped by the FIFOs' engine sides, and the command FIFOs stop offering and
+drop their entries.
 Bursts in flight still release their credit, and ``idle`` rises once they
 have.
 

@@ -447,8 +447,8 @@ The bus domain and the sdram domain have no board source that resets them
 alone, because the reset pin and PLL A reset both together, so the
 testbench forces them (operation 8). It sets the reset synchronizers of the
 domain as the asynchronous reset would, and for the sdram domain also the
-channel FIFO reset and the engine hold, then releases them to leave reset
-on their own clocks. The force uses hierarchical names, so these variants
+sdram reset request of the channel FIFOs and the engine hold, then releases
+them to leave reset on their own clocks. The force uses hierarchical names, so these variants
 run on the RTL only.
 
 ===================  ================================  ========================  ================================

@@ -163,12 +163,13 @@ counts as asserted for a reset and as active for a strobe.
 Check                      Rule
 =========================  ====================================================================
 bridge receive             no edge with ``usb_rd_n``, ``usb_oe_n`` and ``usb_rxf_n`` low while
-                           ``rst_usb`` or the host FIFO reset is in reset
+                           ``rst_usb`` or the usb reset request of the host FIFOs is high
 bridge transmit            no edge with ``usb_wr_n`` and ``usb_txe_n`` low while ``rst_usb``
                            is in reset
 register bus               ``bus_ack`` low while ``rst_bus`` is in reset
 aux command                no entry taken by a channel's command FIFO while its controller
-                           reset or ``fifo_arst`` is in reset
+                           reset or ``fifo_arst`` (the sdram reset request of its FIFOs) is
+                           high, from the second falling engine edge after it rose
 first bridge word          with ``+first_access``, ``usb_rxf_n`` low at the first bridge edge
                            after ``rst_usb`` falls following the disturbance
 first register access      after a forced bus reset, ``bus_req`` high at the first bus edge
@@ -573,7 +574,11 @@ Testbench              Checks
                        capacity, ``wr_full`` and ``rd_empty`` never wrong, ``wr_free`` never
                        above the free space, reset in mid traffic with a write in the first
                        cycle after it, full while the read side is held in reset, empty while
-                       the write side is held in reset
+                       the write side is held in reset. Each side is then reset alone 16
+                       times in traffic, at 16 phases of the other clock with pulses from
+                       0.3 ns to 9 periods: every word read is one written, in order, no word
+                       written before the FIFO reopens is read after it, and every word
+                       written after it is read
 ``fp_accum``           33 tiles from ``tb/unit/fp_accum_vectors.py``, which calls the model's
                        ``block_value`` and ``accumulate``: subnormal results and ties, block
                        and adder overflow, infinities of both signs, NaN scales, negative
@@ -672,6 +677,8 @@ Test                       Bad input                   Message that must appear
 =========================  ==========================  ====================================================
 async_fifo                 ``+corrupt_expect=100``     read word differs
 async_fifo_bram            ``+corrupt_expect=700``     read word differs
+async_fifo                 ``+plant_reopen=1``         word from before the reset read after the fifo
+                                                       reopened
 sdram_model                ``+negative``               expected violation not reported
 bridge_model               ``+corrupt_expect=3``       mismatch in word
 bridge_model               ``+drop_frame``             mismatch in word
