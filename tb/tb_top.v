@@ -325,11 +325,12 @@ module tb_top #(
     end
 
     // aux command port of each channel, blocked while its controller or its fifos are in reset
+    // each fifo side takes its own domain's reset request, fifo_arst the sdram side and arst_engine the engine side
     wire [3:0] command_reset = {
-        dut.channel3.rst_sdram !== 1'b0 || dut.channel3.fifo_arst !== 1'b0,
-        dut.channel2.rst_sdram !== 1'b0 || dut.channel2.fifo_arst !== 1'b0,
-        dut.channel1.rst_sdram !== 1'b0 || dut.channel1.fifo_arst !== 1'b0,
-        dut.channel0.rst_sdram !== 1'b0 || dut.channel0.fifo_arst !== 1'b0};
+        dut.channel3.rst_sdram !== 1'b0 || dut.channel3.fifo_arst !== 1'b0 || dut.channel3.arst_engine !== 1'b0,
+        dut.channel2.rst_sdram !== 1'b0 || dut.channel2.fifo_arst !== 1'b0 || dut.channel2.arst_engine !== 1'b0,
+        dut.channel1.rst_sdram !== 1'b0 || dut.channel1.fifo_arst !== 1'b0 || dut.channel1.arst_engine !== 1'b0,
+        dut.channel0.rst_sdram !== 1'b0 || dut.channel0.fifo_arst !== 1'b0 || dut.channel0.arst_engine !== 1'b0};
     wire [3:0] command_taken = {
         dut.channel3.aux_valid !== 1'b0 && dut.channel3.aux_ready !== 1'b0,
         dut.channel2.aux_valid !== 1'b0 && dut.channel2.aux_ready !== 1'b0,
