@@ -64,22 +64,26 @@ module fifo_read_pointer #(
     assign rd_avail    = wr_bin_sync - rd_bin;
 
     // handshake
-    // after its own reset the side stays dead until the write side has echoed the new epoch, which it
-    // does only once closed, and after a write side reset the side echoes the new write epoch. in both
+    // after its own reset the side toggles its epoch, once the one before has been echoed, and stays
+    // dead until the write side has echoed the new epoch, which it does only once closed. after a
+    // write side reset the side echoes the new write epoch. in both
     // cases the read pointer then jumps to the settled write pointer, dropping every word in between,
     // while the write side is closed and ignores the read pointer. the side runs while it is alive and
     // the write side is open
-    wire own_settled   = !rd_alive && !rd_rst_last && wr_echo_late[1] == rd_epoch;
+    reg  flip_pending;
+    wire echoed        = (wr_echo_late[1] == rd_epoch);
+    wire own_settled   = !rd_alive && !rd_rst_last && !flip_pending && echoed;
     wire write_settled = wr_epoch_late[1] != rd_echo;
     wire alive_next    = !rd_rst && (rd_alive || (own_settled && caught_up));
     reg  jump;
 
     initial begin
-        rd_alive = 1'b0;
-        rd_run   = 1'b0;
-        rd_epoch = 1'b0;
-        rd_echo  = 1'b0;
-        jump     = 1'b0;
+        rd_alive     = 1'b0;
+        rd_run       = 1'b0;
+        flip_pending = 1'b1;
+        rd_epoch     = 1'b0;
+        rd_echo      = 1'b0;
+        jump         = 1'b0;
     end
 
     // cleared at once by this side's reset, so that the write side closes with the read clock stopped
@@ -92,8 +96,12 @@ module fifo_read_pointer #(
     always @(posedge rd_clk) begin
         rd_run <= alive_next && wr_open_sync;
         jump   <= !rd_rst && (own_settled || write_settled) && !caught_up;
-        if (rd_rst_last && !rd_rst)
-            rd_epoch <= !rd_epoch;
+        if (rd_rst)
+            flip_pending <= 1'b1;
+        else if (!rd_rst_last && flip_pending && echoed) begin
+            flip_pending <= 1'b0;
+            rd_epoch     <= !rd_epoch;
+        end
         if (!rd_rst && write_settled && caught_up && !jump)
             rd_echo <= wr_epoch_late[1];
     end

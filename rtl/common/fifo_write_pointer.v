@@ -47,23 +47,33 @@ module fifo_write_pointer #(
         .clk(wr_clk), .rst(1'b0), .in({rd_epoch, rd_echo}), .out({rd_epoch_sync, rd_echo_sync}));
 
     // handshake
-    // the epoch toggles once as each reset of this side ends, and the read side echoes it after it has
-    // dropped every word written before. the read epoch is echoed only while the side is closed and
-    // sees the read side dead, so the last write crosses ahead of the echo
+    // the epoch toggles once after each reset of this side, and the read side echoes it after it has
+    // dropped every word written before. a toggle waits for the echo of the one before, so that two
+    // quick resets cannot toggle it back to a value the read side has already echoed. the read epoch
+    // is echoed only while the side is closed and sees the read side dead, so the last write crosses
+    // ahead of the echo
+    reg  flip_pending;
+    wire echoed = (rd_echo_sync == wr_epoch);
+
     initial begin
-        wr_epoch = 1'b0;
-        wr_echo  = 1'b0;
+        flip_pending = 1'b1;
+        wr_epoch     = 1'b0;
+        wr_echo      = 1'b0;
     end
 
     always @(posedge wr_clk) begin
-        if (wr_rst_last && !wr_rst)
-            wr_epoch <= !wr_epoch;
+        if (wr_rst)
+            flip_pending <= 1'b1;
+        else if (!wr_rst_last && flip_pending && echoed) begin
+            flip_pending <= 1'b0;
+            wr_epoch     <= !wr_epoch;
+        end
         if (!wr_open && !rd_alive_sync[1])
             wr_echo <= rd_epoch_sync;
     end
 
-    wire open_next = !wr_rst && !wr_rst_last && rd_alive_sync[1] &&
-                     rd_echo_sync == wr_epoch && rd_epoch_sync == wr_echo;
+    wire open_next = !wr_rst && !wr_rst_last && !flip_pending && rd_alive_sync[1] && echoed &&
+                     rd_epoch_sync == wr_echo;
 
     // cleared at once by this side's reset, so that the read side sees it with the write clock stopped
     initial wr_open = 1'b0;

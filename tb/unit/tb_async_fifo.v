@@ -422,18 +422,37 @@ module tb_async_fifo;
                 reset_released = 1'b0;
                 closed_seen    = 1'b0;
                 reopen_index   = NO_REOPEN;
+                // the last four phases reset twice in quick succession against a clock five times slower
+                if (phase >= 12) begin
+                    if (side == 0)
+                        rd_half = 5.0 * wr_half;
+                    else
+                        wr_half = 5.0 * rd_half;
+                end
                 if (side == 0) begin
                     @(posedge rd_clk);
                     #(phase * rd_half / 8.0);
                     wr_arst = 1'b1;
                     #(pulse);
                     wr_arst = 1'b0;
+                    if (phase >= 12) begin
+                        wait_wr(4 + phase % 4);
+                        wr_arst = 1'b1;
+                        #(pulse);
+                        wr_arst = 1'b0;
+                    end
                 end else begin
                     @(posedge wr_clk);
                     #(phase * wr_half / 8.0);
                     rd_arst = 1'b1;
                     #(pulse);
                     rd_arst = 1'b0;
+                    if (phase >= 12) begin
+                        wait_rd(4 + phase % 4);
+                        rd_arst = 1'b1;
+                        #(pulse);
+                        rd_arst = 1'b0;
+                    end
                 end
                 reset_released = 1'b1;
                 wait_wr(300 + DEPTH * 4);
