@@ -303,11 +303,11 @@ only through two-flop synchronizers on its own clock.
 Register       Side   Reset                 Meaning
 =============  =====  ====================  ==========================================================
 ``wr_open``    write  cleared by wr_arst    the write side accepts words
-``wr_epoch``   write  none                  toggles once as each reset of the write side ends
+``wr_epoch``   write  none                  toggles once after each reset of the write side
 ``wr_echo``    write  none                  copy of ``rd_epoch``, taken while the write side is closed
                                             and sees ``rd_alive`` low
 ``rd_alive``   read   cleared by rd_arst    the read side keeps what is written
-``rd_epoch``   read   none                  toggles once as each reset of the read side ends
+``rd_epoch``   read   none                  toggles once after each reset of the read side
 ``rd_echo``    read   none                  copy of ``wr_epoch``, taken once the older words are dropped
 ``rd_run``     read   none                  the read side offers words
 =============  =====  ====================  ==========================================================
@@ -348,6 +348,10 @@ The handshake is ordered as follows.
   its echo. A reset shorter than a period of the other clock is therefore
   still seen, and the side cannot reopen before the other side has dropped
   the older words.
+* An epoch toggles only once the toggle before it has been echoed. Two resets
+  in quick succession would otherwise toggle it back to a value that the
+  other side has already echoed, and the handshake would end before the
+  other side had acted on the second reset.
 * A write cut short by the write side's reset moves the write pointer at the
   first write edge after ``wr_open`` has fallen, so the read side sees
   ``wr_open`` low no later than that pointer step and never offers the torn

@@ -576,7 +576,8 @@ Testbench              Checks
                        cycle after it, full while the read side is held in reset, empty while
                        the write side is held in reset. Each side is then reset alone 16
                        times in traffic, at 16 phases of the other clock with pulses from
-                       0.3 ns to 9 periods: every word read is one written, in order, no word
+                       0.3 ns to 9 periods, the last four twice in quick succession against a
+                       clock five times slower: every word read is one written, in order, no word
                        written before the FIFO reopens is read after it, and every word
                        written after it is read
 ``fp_accum``           33 tiles from ``tb/unit/fp_accum_vectors.py``, which calls the model's
