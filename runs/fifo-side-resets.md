@@ -60,6 +60,19 @@ The unit benches `async_fifo` and `async_fifo_bram` pass 13 of 13 each,
 with 16 resets of each side alone in traffic. Before the epoch fix both
 failed the double-reset phases. `+plant_reopen=1` fails as intended.
 
+`tools/run_sim.py top all --sim verilator` on 278b5e4 passed all 179
+top-level and boot cases (167 cases with 0 failed checks, 12 boot cases with
+every stage passed), among them every reset, lost-link and phase-sweep
+variant that CI runs. The reset checks' planted faults `reset_traffic
++negative_reset=3`, `reset_traffic_link +negative_reset=1`,
+`reset_traffic_link +first_access=2` and `reset_traffic_sdram
++negative_reset=6` fail as intended. The aux command check of the
+testbench had to count each channel's `arst_engine` as a FIFO reset, because
+`fifo_arst` now carries the sdram side alone. Without that,
+`reset_traffic_engine` and its skew variants offered no command after the
+engine reset and failed with `fewer than two first-cycle commands were
+taken`.
+
 ## Not checked
 
 nextpnr was not run, so the added reload multiplexers on the binary
