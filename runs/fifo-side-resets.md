@@ -73,6 +73,10 @@ testbench had to count each channel's `arst_engine` as a FIFO reset, because
 engine reset and failed with `fewer than two first-cycle commands were
 taken`.
 
+The four-state run (`tools/run_sim.py top smoke --sim icarus --fourstate`)
+passed 17 of 17 in 488 s, so the pointers' configuration values leave no
+unknown control output. `make lint` is clean and pytest passes 307 of 307.
+
 ## Not checked
 
 nextpnr was not run, so the added reload multiplexers on the binary
