@@ -57,7 +57,7 @@ $(BUILD)/synth/mxv_top.json: $(RTL) flow/synth.tcl
 
 # every path between two clocks in the synthesized netlist ends at a row of the crossing table
 crossings-netlist: $(BUILD)/synth/mxv_top.json
-	$(PYTHON) tools/crossings_structure.py $< --list $(BUILD)/synth/crossings.txt | tee $(BUILD)/synth/crossings_summary.txt
+	$(PYTHON) tools/crossings_structure.py $< --resets constraints/reset_paths.tsv --list $(BUILD)/synth/crossings.txt | tee $(BUILD)/synth/crossings_summary.txt
 
 pack: $(BUILD)/synth/mxv_top.json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log

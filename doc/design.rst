@@ -401,6 +401,39 @@ phase request held           held   the trainer holds offset and commit until
                                     them only under the synchronized request
 ===========================  =====  ================================================
 
+The same check follows every asynchronous clear. The clear net of each flop
+with an asynchronous clear or preset (``TRELLIS_FF`` with ``SRMODE`` set to
+``ASYNC``) is traced back through logic to flops, pins and PLL lock outputs.
+A source is foreign to the flop when it is a flop of another clock, a pin or
+a lock output, unless a source row of ``constraints/reset_paths.tsv`` names
+it as a reset request of the flop's clock. A flop with a foreign source
+passes only if every register of its own clock that its output reaches
+through logic is cleared by the same sources or more. Block RAM and
+distributed RAM write ports of that clock count as registers without a
+clear, and a distributed RAM read is followed to its output like a LUT.
+A clear input of another flop is not followed, because that flop is checked
+on its own. Each other path needs a path row with its written reason. The
+check fails on a path without a row, on a row that matches nothing, and on a
+clear net that it cannot trace.
+
+The rule exists because a clear from another domain can arrive at any point
+of the flop's clock period. Registers of that clock that read the cleared
+flop and are not cleared with it can then take the old value at some flops
+and the cleared value at others in the same edge.
+
+======================  ==========================================  =====================
+Source row              Source                                      Clocks it resets
+======================  ==========================================  =====================
+board reset             ``rst_n`` pin                               every clock
+pll a lock              PLL A ``LOCK``                              sdram, bus, engine
+pll b lock              PLL B ``LOCK``                              engine
+pll c lock              PLL C ``LOCK``                              usb
+capture phase restored  ``capture_restored``                        sdram, bus
+bridge phase restored   ``usb_restored``                            usb
+engine hold             ``engine_hold`` (sdram flop)                engine
+link lost               ``link_lost`` and ``link.state`` (bus)      usb
+======================  ==========================================  =====================
+
 The offset, trained flag and trained offset leave the ``ref`` domain under
 the same rule. They change only while a trainer's request is open, or while
 the controller restores its PLL and holds the domains on that clock in

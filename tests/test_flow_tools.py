@@ -134,6 +134,8 @@ def test_crossings_missing_section(tmp_path):
 
 CROSSING_CASES = ROOT / "tests" / "cases" / "crossings"
 CROSSING_TABLE = CROSSING_CASES / "crossings.tsv"
+RESETS_NONE = CROSSING_CASES / "reset_paths_none.tsv"
+RESET_TABLE = CROSSING_CASES / "reset_paths.tsv"
 
 
 def synthesize(folder, top, *files):
@@ -149,20 +151,20 @@ def crossing_case(folder, top):
 
 
 def test_structure_good(tmp_path):
-    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_good"), "--table", CROSSING_TABLE)
+    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_good"), "--table", CROSSING_TABLE, "--resets", RESETS_NONE)
     assert result.returncode == 0, result.stdout
     assert re.search(r"held word\s+8\s+8\s+8", result.stdout), result.stdout
     assert "domain clk_a" in result.stdout and "domain clk_b" in result.stdout
 
 
 def test_structure_without_synchronizer(tmp_path):
-    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_unsynchronized"), "--table", CROSSING_TABLE)
+    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_unsynchronized"), "--table", CROSSING_TABLE, "--resets", RESETS_NONE)
     assert result.returncode == 1
     assert "FAIL: unmatched crossing source_TRELLIS_FF_Q source[0]" in result.stdout, result.stdout
 
 
 def test_structure_logic_before_synchronizer(tmp_path):
-    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_logic_before_sync"), "--table", CROSSING_TABLE)
+    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_logic_before_sync"), "--table", CROSSING_TABLE, "--resets", RESETS_NONE)
     assert result.returncode == 1
     assert "synchronizer first stage: logic before the endpoint without a reason" in result.stdout, result.stdout
 
@@ -170,7 +172,7 @@ def test_structure_logic_before_synchronizer(tmp_path):
 def test_structure_logic_needs_reason(tmp_path):
     table = tmp_path / "crossings.tsv"
     table.write_text(re.sub(r"\tThe word is held.*", "\t-", CROSSING_TABLE.read_text()))
-    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_good"), "--table", table)
+    result = run("crossings_structure.py", crossing_case(tmp_path, "crossing_good"), "--table", table, "--resets", RESETS_NONE)
     assert result.returncode == 1 and "held word: logic before the endpoint without a reason" in result.stdout
 
 
@@ -179,33 +181,89 @@ def test_structure_project_fifos(tmp_path):
              "rtl/common/fifo_read_pointer.v", "rtl/common/gray_sync.v", "rtl/common/sync_bits.v",
              "rtl/common/reset_sync.v"]
     for top, storage in (("async_fifo", 0), ("async_fifo_bram", 1)):
-        result = run("crossings_structure.py", synthesize(tmp_path, top, *files), "--table", TABLE)
+        result = run("crossings_structure.py", synthesize(tmp_path, top, *files), "--table", TABLE,
+                     "--resets", CROSSING_CASES / "reset_paths_fifo.tsv")
         assert result.returncode == 0, result.stdout
         assert re.search(r"synchronizer first stage\s+[1-9]", result.stdout), result.stdout
-        assert re.search(r"fifo read side alive\s+1\s", result.stdout), result.stdout
         assert bool(re.search(r"fifo storage\s+[1-9]", result.stdout)) == bool(storage), result.stdout
+        assert re.search(r"flops with an asynchronous clear, 0 of them cleared by a foreign source", result.stdout)
 
 
 def test_structure_bad_inputs(tmp_path):
-    result = run("crossings_structure.py", tmp_path / "absent.json", "--table", CROSSING_TABLE)
+    result = run("crossings_structure.py", tmp_path / "absent.json", "--table", CROSSING_TABLE, "--resets", RESETS_NONE)
     assert result.returncode != 0 and "missing" in result.stderr
     broken = tmp_path / "broken.json"
     broken.write_text('{"modules": {"top": ')
-    result = run("crossings_structure.py", broken, "--table", CROSSING_TABLE)
+    result = run("crossings_structure.py", broken, "--table", CROSSING_TABLE, "--resets", RESETS_NONE)
     assert result.returncode != 0 and "not a yosys JSON netlist" in result.stderr
     netlist = json.loads(crossing_case(tmp_path, "crossing_good").read_text())
     module = netlist["modules"]["crossing_good"]
     module["cells"]["stray"] = {"type": "MYSTERY", "port_directions": {}, "connections": {}}
     strange = tmp_path / "strange.json"
     strange.write_text(json.dumps(netlist))
-    result = run("crossings_structure.py", strange, "--table", CROSSING_TABLE)
+    result = run("crossings_structure.py", strange, "--table", CROSSING_TABLE, "--resets", RESETS_NONE)
     assert result.returncode != 0 and "MYSTERY is not known" in result.stderr
     table = tmp_path / "short.tsv"
     table.write_text("synchronizer\t\\.meta\tsync\t1.0\n")
-    result = run("crossings_structure.py", tmp_path / "strange.json", "--table", table)
+    result = run("crossings_structure.py", tmp_path / "strange.json", "--table", table, "--resets", RESETS_NONE)
     assert result.returncode != 0 and "expected 7 tab-separated fields" in result.stderr
-    result = run("crossings_structure.py", strange, "--table", tmp_path / "absent.tsv")
+    result = run("crossings_structure.py", strange, "--table", tmp_path / "absent.tsv", "--resets", RESETS_NONE)
     assert result.returncode != 0 and "missing" in result.stderr
+
+
+def reset_case(folder, top, table=RESET_TABLE):
+    return run("crossings_structure.py", crossing_case(folder, top), "--table", CROSSING_TABLE, "--resets", table)
+
+
+def test_reset_synchronized_first(tmp_path):
+    result = reset_case(tmp_path, "reset_synchronized")
+    assert result.returncode == 0, result.stdout
+    assert "2 flops with an asynchronous clear, 0 of them cleared by a foreign source" in result.stdout, result.stdout
+
+
+def test_reset_foreign_clear_reaches_unreset_register(tmp_path):
+    result = reset_case(tmp_path, "reset_foreign")
+    assert result.returncode == 1
+    assert re.search(r"FAIL: valid_TRELLIS_FF_Q valid \S+reset_foreign\.v:\d+ \(clk_a\) is cleared by port arst_b "
+                     r"and reaches 4 registers of its clock without that clear: result$", result.stdout, re.M), result.stdout
+    assert "1 of them cleared by a foreign source" in result.stdout
+
+
+def test_reset_exception_rows(tmp_path):
+    excused = tmp_path / "excused.tsv"
+    excused.write_text(RESET_TABLE.read_text() + "held result\tpath\t^valid_\t result(\\[\\d\\])? \t"
+                       "The result is read only while valid is high.\n")
+    result = reset_case(tmp_path, "reset_foreign", excused)
+    assert result.returncode == 0, result.stdout
+    assert re.search(r"held result\s+path\s+4$", result.stdout, re.M), result.stdout
+    assert "4 paths excused, 0 paths unexcused" in result.stdout
+    unmatched = tmp_path / "unmatched.tsv"
+    unmatched.write_text(excused.read_text().replace("^valid_", "^flag_"))
+    result = reset_case(tmp_path, "reset_foreign", unmatched)
+    assert result.returncode == 1 and "FAIL: reset row held result matches nothing" in result.stdout, result.stdout
+    assert "FAIL: valid_TRELLIS_FF_Q" in result.stdout
+
+
+def test_reset_bad_inputs(tmp_path):
+    result = reset_case(tmp_path, "reset_foreign", tmp_path / "absent.tsv")
+    assert result.returncode != 0 and "absent.tsv missing" in result.stderr
+    for name, text, message in (("short", "reset a\tsource\t^port arst_a$\n", "expected 5 tab-separated fields"),
+                                ("kind", "reset a\tclock\t^port arst_a$\t^clk_a$\tA reason.\n", "unknown kind 'clock'"),
+                                ("reason", "reset a\tsource\t^port arst_a$\t^clk_a$\t-\n", "has no reason"),
+                                ("regex", "reset a\tsource\t(port\t^clk_a$\tA reason.\n", "missing )")):
+        table = tmp_path / f"{name}.tsv"
+        table.write_text(text)
+        result = reset_case(tmp_path, "reset_foreign", table)
+        assert result.returncode != 0 and message in result.stderr, (name, result.stderr)
+    netlist = json.loads(crossing_case(tmp_path, "reset_foreign").read_text())
+    module = netlist["modules"]["reset_foreign"]
+    flop = next(cell for cell in module["cells"].values()
+                if cell["type"] == "TRELLIS_FF" and cell["parameters"].get("SRMODE") == "ASYNC")
+    flop["connections"]["LSR"] = [987654321]
+    cut = tmp_path / "cut.json"
+    cut.write_text(json.dumps(netlist))
+    result = run("crossings_structure.py", cut, "--table", CROSSING_TABLE, "--resets", RESET_TABLE)
+    assert result.returncode != 0 and "has no driver" in result.stderr, result.stderr
 
 
 def test_timing_summary_met_and_missed(tmp_path):

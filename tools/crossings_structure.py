@@ -96,10 +96,11 @@ class Netlist:
     def name(self, bit):
         return self.names.get(bit, f"${bit}")
 
-    def origin(self, cell):
+    def origin(self, cell, line=False):
         """Source file of a cell, which names a flop that synthesis has renamed."""
         places = str(self.cells[cell].get("attributes", {}).get("src", "")).split("|")
-        files = [place.split(":")[0] for place in places if place and "/share/yosys/" not in place]
+        files = [re.sub(r"(:\d+)\..*", r"\1", place) if line else place.split(":")[0]
+                 for place in places if place and "/share/yosys/" not in place]
         return files[0] if files else "-"
 
     def bits(self, cell, port):
@@ -124,6 +125,7 @@ class Analysis:
         self.storage = {}
         self.arcs = {}
         self.sources = {}
+        self.flops = {}
         self.classify()
 
     # clock domains
@@ -171,10 +173,15 @@ class Analysis:
                 if not domain:
                     continue
                 asynchronous = str(parameters.get("SRMODE", "")).strip() == "ASYNC"
+                self.flops[name] = {"domain": domain, "clear": netlist.bit(name, "LSR") if asynchronous else "0"}
                 for port in ("DI", "M", "CE", "LSR"):
                     self.add_endpoint(name, port, domain, asynchronous and port == "LSR")
                 self.add_source(name, "Q", domain)
             elif kind == "DP16KD":
+                for side in ("A", "B"):
+                    if str(parameters.get("RESETMODE", "")).strip() == "ASYNC" and \
+                            netlist.bit(name, f"RST{side}") not in ("0", "x"):
+                        raise NetlistError(f"{name}: asynchronous output reset on RST{side} is not traced")
                 # a 36-bit side takes the data pins of both ports, clocked by its own
                 wide = {side: int(str(parameters.get(f"DATA_WIDTH_{side}", "0")), 2) == 36 for side in ("A", "B")}
                 domains = {side: self.domain_of(netlist.bit(name, f"CLK{side}")) for side in ("A", "B")}
@@ -376,6 +383,182 @@ class Analysis:
         return paths
 
 
+def load_resets(path):
+    if not path.is_file():
+        raise NetlistError(f"{path} missing")
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise NetlistError(f"{path}:{number}: expected 5 tab-separated fields, got {len(fields)}")
+        name, kind, first, second, reason = fields
+        if kind not in ("source", "path"):
+            raise NetlistError(f"{path}:{number}: unknown kind '{kind}'")
+        if not reason.strip() or reason.strip() == "-":
+            raise NetlistError(f"{path}:{number}: row {name} has no reason")
+        try:
+            rows.append({"name": name, "kind": kind, "first": re.compile(first), "second": re.compile(second),
+                         "reason": reason, "hits": 0})
+        except re.error as error:
+            raise NetlistError(f"{path}:{number}: {error}")
+    return rows
+
+
+class ResetPaths:
+    def __init__(self, analysis, rows):
+        self.analysis = analysis
+        self.netlist = analysis.netlist
+        self.rows = rows
+        self.clear_memo = {}
+        self.faults = []
+        self.listing = []
+        self.excused = 0
+        self.paths = 0
+        self.counts = {"cleared": 0, "foreign": 0, "reached": 0}
+
+    def source_of(self, bit):
+        """Label and clock domain of a bit that starts a clear net."""
+        netlist = self.netlist
+        driver = netlist.driver.get(bit)
+        if driver is None:
+            raise NetlistError(f"clear net {netlist.name(bit)} has no driver")
+        if driver[0] == "port":
+            return (f"port {driver[1]}", UNCLOCKED)
+        cell = netlist.cells[driver[1]]
+        if cell["type"] == "TRELLIS_IO" and driver[2] == "O":
+            pad = netlist.bit(driver[1], "B")
+            pad_driver = netlist.driver.get(pad)
+            if pad_driver and pad_driver[0] == "port":
+                return (f"port {pad_driver[1]}", UNCLOCKED)
+            return (f"{driver[1]} {netlist.name(bit)}", UNCLOCKED)
+        if bit not in self.analysis.sources:
+            raise NetlistError(f"clear net {netlist.name(bit)} comes from {driver[1]}.{driver[2]}, which is not traced")
+        domain, _ = self.analysis.sources[bit]
+        return (f"{driver[1]} {netlist.name(bit)} {netlist.origin(driver[1])}", domain)
+
+    def clear_sources(self, start):
+        """Flops, ports and unclocked primitives whose outputs reach a clear net through logic."""
+        memo = self.clear_memo
+        stack = [(start, False)]
+        active = set()
+        while stack:
+            bit, expanded = stack.pop()
+            if bit in memo:
+                continue
+            if isinstance(bit, str):
+                memo[bit] = frozenset()
+                continue
+            arc = self.analysis.arcs.get(bit)
+            if arc is None:
+                memo[bit] = frozenset([self.source_of(bit)])
+                continue
+            if arc[2]:
+                raise NetlistError(f"clear net {self.netlist.name(bit)} is read from distributed ram {arc[0]}")
+            if expanded:
+                active.discard(bit)
+                memo[bit] = frozenset().union(*(memo[item] for item in arc[1]))
+                continue
+            if bit in active:
+                raise NetlistError(f"combinational loop on clear net {self.netlist.name(bit)}")
+            active.add(bit)
+            stack.append((bit, True))
+            stack.extend((item, False) for item in arc[1] if item not in memo)
+        return memo[start]
+
+    def own(self, source, domain):
+        label, source_domain = source
+        if source_domain == domain:
+            return True
+        for row in self.rows:
+            if row["kind"] == "source" and row["first"].search(label) and row["second"].search(domain):
+                row["hits"] += 1
+                return True
+        return False
+
+    def fanout(self):
+        """Combinational sinks and clocked endpoints of every bit."""
+        sinks = {}
+        for bit, (cell, inputs, _) in self.analysis.arcs.items():
+            for item in inputs:
+                sinks.setdefault(item, []).append(("bit", bit))
+        for endpoint in self.analysis.endpoints:
+            # a clear pin is checked at its own flop, so it does not count as data reached
+            if endpoint["bit"] is None or endpoint["asynchronous"]:
+                continue
+            sinks.setdefault(endpoint["bit"], []).append(("endpoint", endpoint))
+        return sinks
+
+    def reached(self, start, domain, sinks):
+        """Endpoints of one clock that a flop output reaches before the next clocked cell."""
+        found = {}
+        seen = set()
+        stack = [start]
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for kind, item in sinks.get(bit, []):
+                if kind == "bit":
+                    stack.append(item)
+                elif item["domain"] == domain:
+                    found.setdefault(item["cell"], item["port"])
+        return found
+
+    def check(self):
+        netlist = self.netlist
+        clears = {}
+        for name, flop in self.analysis.flops.items():
+            if isinstance(flop["clear"], str):
+                clears[name] = frozenset()
+                continue
+            clears[name] = self.clear_sources(flop["clear"])
+            if clears[name]:
+                self.counts["cleared"] += 1
+        sinks = self.fanout()
+        for name in sorted(self.analysis.flops):
+            flop = self.analysis.flops[name]
+            domain = flop["domain"]
+            sources = clears[name]
+            foreign = sorted(label for label, source_domain in sources if not self.own((label, source_domain), domain))
+            if not foreign:
+                continue
+            self.counts["foreign"] += 1
+            label = f"{name} {netlist.name(netlist.bit(name, 'Q'))} {netlist.origin(name, line=True)}"
+            uncovered = []
+            for target, port in sorted(self.reached(netlist.bit(name, "Q"), domain, sinks).items()):
+                self.counts["reached"] += 1
+                if target in clears and clears[target] >= sources:
+                    continue
+                if target in self.analysis.flops:
+                    register = netlist.name(netlist.bit(target, "Q"))
+                else:
+                    register = f"{target} ({netlist.cells[target]['type']})"
+                where = f"{target}.{port} {register} {netlist.origin(target)}"
+                text = f"{label} -> {where} ({domain}, {'other clear' if clears.get(target) else 'no clear'})"
+                row = next((r for r in self.rows if r["kind"] == "path" and r["first"].search(label)
+                            and r["second"].search(where)), None)
+                if row is None:
+                    uncovered.append(re.sub(r"\[\d+\]$", "", register))
+                    self.listing.append(f"UNMATCHED\t{text}")
+                else:
+                    row["hits"] += 1
+                    self.excused += 1
+                    self.listing.append(f"{row['name']}\t{text}")
+            if uncovered:
+                self.paths += len(uncovered)
+                groups = sorted(set(uncovered))
+                more = f" and {len(groups) - 4} more" if len(groups) > 4 else ""
+                self.faults.append(f"{label} ({domain}) is cleared by {', '.join(foreign)} and reaches "
+                                   f"{len(uncovered)} registers of its clock without that clear: "
+                                   f"{', '.join(groups[:4])}{more}")
+        for row in self.rows:
+            if not row["hits"]:
+                self.faults.append(f"reset row {row['name']} matches nothing")
+
+
 def describe(path):
     text = f"{path['source']} -> {path['endpoint']} ({path['from']} -> {path['to']}"
     if path["logic"]:
@@ -391,6 +574,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--table", type=Path, default=Path("constraints/crossings.tsv"))
+    parser.add_argument("--resets", type=Path, default=Path("constraints/reset_paths.tsv"))
     parser.add_argument("--top")
     parser.add_argument("--list", type=Path, help="write every crossing path with its row")
     args = parser.parse_args()
@@ -401,6 +585,8 @@ def main():
         netlist = Netlist(args.netlist, args.top)
         analysis = Analysis(netlist)
         paths = analysis.crossings()
+        resets = ResetPaths(analysis, load_resets(args.resets))
+        resets.check()
     except NetlistError as error:
         sys.exit(f"FAIL: {error}")
     except (KeyError, TypeError, ValueError, IndexError) as error:
@@ -437,11 +623,18 @@ def main():
         print(f"{row['name']:40s} {len(row['endpoints']):9d} {row['paths']:6d} {row['logic']:6d}")
     if not paths:
         faults.append("no crossing found in the netlist")
+    print(f"{'reset row':40s} {'kind':>9s} {'hits':>6s}")
+    for row in resets.rows:
+        print(f"{row['name']:40s} {row['kind']:>9s} {row['hits']:6d}")
+    print(f"{resets.counts['cleared']} flops with an asynchronous clear, {resets.counts['foreign']} of them cleared "
+          f"by a foreign source, {resets.counts['reached']} registers reached in their own clock, "
+          f"{resets.excused} paths excused, {resets.paths} paths unexcused from {len(resets.faults)} flops")
+    faults += resets.faults
     endpoints = {path["endpoint"] for path in paths}
     print(f"{len(paths)} crossing paths into {len(endpoints)} endpoints, {len(faults)} faults, "
           f"{time.monotonic() - started:.1f} s")
     if args.list:
-        args.list.write_text("\n".join(listing) + "\n")
+        args.list.write_text("\n".join(listing + resets.listing) + "\n")
     for fault in faults:
         print(f"FAIL: {fault}")
     sys.exit(1 if faults else 0)

@@ -510,12 +510,7 @@ RUN_GENERATED = ["release_last_use_narrow", "release_last_use_narrow_top1", "rel
 
 # cases that fail on the present RTL, each with its known issue in the README. They run and fail in make sim,
 # but a planted fault is never counted as caught by them.
-KNOWN_FAILING = {
-    "bad_frame_burst": "known issue 23, host events lose their ERROR frames",
-    "bad_frame_burst_stalled": "known issue 23, host events lose their ERROR frames",
-    "session_meets_halt": "known issue 23, SESSION_ACK passes a halt's ERROR frame",
-    "session_meets_halt_window": "known issue 23, SESSION_ACK passes a halt's ERROR frame",
-}
+KNOWN_FAILING = {}
 
 # the error log cases run for 8 to 16 ms of card time
 CASE_PLUSARGS = {"regs_uart_log": ["+watchdog_ns=20000000"], "uart_log_burst": ["+watchdog_ns=20000000"],

@@ -69,7 +69,6 @@ module mxv_channel_ooc (
 
     // inputs on clk_engine
     reg  rst_engine;
-    reg  fifo_arst;
     reg  job_valid;
     reg  [24:0] job_base;
     reg  [15:0] job_rows;
@@ -95,7 +94,6 @@ module mxv_channel_ooc (
 
     always @(posedge clk_engine) begin
         rst_engine <= rst_engine_in;
-        fifo_arst <= fifo_arst_in;
         job_valid <= job_valid_in;
         job_base <= job_base_in;
         job_rows <= job_rows_in;
@@ -122,6 +120,7 @@ module mxv_channel_ooc (
 
     // inputs on clk_sdram
     reg  rst_sdram;
+    reg  fifo_arst;
     reg  reinit;
     reg  train_hold;
     reg  train_ok;
@@ -130,6 +129,7 @@ module mxv_channel_ooc (
 
     always @(posedge clk_sdram) begin
         rst_sdram <= rst_sdram_in;
+        fifo_arst <= fifo_arst_in;
         reinit <= reinit_in;
         train_hold <= train_hold_in;
         train_ok <= train_ok_in;

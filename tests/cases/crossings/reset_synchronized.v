@@ -1,0 +1,37 @@
+module reset_synchronized (
+    input  wire       clk_a,
+    input  wire       clk_b,
+    input  wire       arst_a,
+    input  wire       arst_b,
+    input  wire       take,
+    input  wire [3:0] value,
+    output reg  [3:0] result,
+    output reg        seen_b,
+    output wire       seen_a
+);
+
+    // the other domain's request reaches clk_a only at an edge
+    wire far_reset;
+    reg  valid;
+
+    sync_pair far_sync (.clk(clk_a), .in(arst_b), .out(far_reset));
+
+    always @(posedge clk_a or posedge arst_a)
+        if (arst_a)
+            valid <= 1'b0;
+        else
+            valid <= take && !far_reset;
+
+    always @(posedge clk_a)
+        if (valid)
+            result <= value;
+
+    always @(posedge clk_b or posedge arst_b)
+        if (arst_b)
+            seen_b <= 1'b0;
+        else
+            seen_b <= take;
+
+    sync_pair seen_sync (.clk(clk_a), .in(seen_b), .out(seen_a));
+
+endmodule
