@@ -387,7 +387,7 @@ Case                           Size, KB  Shows
 ``review_wait_booking``        86        a score ``MATVEC`` of 1,024 rows at K = 32, then a top-1
                                          ``MATVEC`` of the same rows, whose tiles wait behind score
                                          frames: ``ENGINE_WAIT`` must stay 0
-``review_wait_score_only``      129       the same list with a score ``MATVEC`` second, the control
+``review_wait_score_only``      129      the same list with a score ``MATVEC`` second, the control
                                          of the case above
 ``counters_idle``              4         a counter snapshot of four idle channels: ``READ_DATA``,
                                          ``LOAD``, ``ROW_CHANGE``, ``STARTUP``, ``DESC_FETCH`` and
@@ -486,9 +486,9 @@ sent past the model as well, and the reinitialise follows the first
 ``NOTIFY`` frame (operation 2) after an idle of 40 or 300 bridge cycles. The
 list holds 120 ``NOTIFY`` descriptors with the values ``0x10000`` to
 ``0x10077`` and an ``END`` at ``0x1000`` in channel 0, and no job, so no
-channel has work for ``CHANNEL_RESET`` to halt. The interface chapter does
-not yet say whether such a list goes on or halts, and the cases accept
-either. The 120 ``NOTIFY`` records are mandatory and are followed by a
+channel has work for ``CHANNEL_RESET`` to halt. The interface chapter says
+that such a list goes on, and the cases also accept a ``CHANNEL_RESET``
+halt, the outcome of a reinitialise for a channel with work. The 120 ``NOTIFY`` records are mandatory and are followed by a
 ``CHANNEL_RESET`` record with flags 0, 2 and 6. Every ``NOTIFY`` once and in
 order followed by the normal end passes, and so does a prefix of them in
 order followed by a ``CHANNEL_RESET`` halt. Any other code, a skipped value
@@ -519,13 +519,11 @@ risen by one. So a step passes if the halt's ``ERROR`` frame leaves under
 session 7 ahead of a ``SESSION_ACK`` that reports it, or if the abort came
 first and neither the ``ERROR`` frame nor its status is seen. The
 ``SESSION_ACK`` of the reopened session 7 carries the status of the step
-before and is compared header only. On the present RTL the halt's
-``ERROR`` frame follows ``SESSION_ACK`` at delays of 0.54 to 0.73 us.
-
-The four cases fail on the present RTL (README, known issues), because host
-events that come within a few cycles of each other or find the event FIFO
-full lose their ``ERROR`` frames and because the dispatcher answers a
-``SESSION`` frame before a halt's ``ERROR`` frame has been queued.
+before and is compared header only. ``session_meets_halt_window`` covers
+the delays at which the ``SESSION`` frame meets the halt while the
+sequencer takes it, 0.54 to 0.73 us with the timing of a519bf4. Nothing in
+the case shows that a delay of the present RTL still meets that window,
+which the ``host_events`` unit testbench checks instead.
 
 Reset tests
 -----------
@@ -744,10 +742,8 @@ whose repeat delay is 1 ms in place of the 10 ms of the interface chapter.
 The rule below asks the card for no more than 41 us of silence ahead of a
 repeat, so the shorter delay changes no outcome.
 
-The interface chapter says how a sweep ends without a window, but not how
-the card leaves that state when the rest of a swept preamble or a stray
-request has started it. The cases take the rule from the host procedure:
-after every sweep that ends without a window, the next preamble and
+The cases check the rule of the interface chapter (Bridge training) for
+leaving a sweep that ended without a window: the next preamble and
 ``SESSION``, or their repeat, must open a session. On a board whose window
 is narrower than 3 offsets the session opens at the built phase with
 ``NO_WINDOW`` and offset 0, as it does for a host without the preamble.
@@ -795,10 +791,10 @@ In ``train_preamble_late_unreadable`` the host idles 18.5 step time-outs
 (75,776 bridge cycles) after the four words. The preamble then comes while
 the sweep is at offset 10 or 11, so the sweep sees at most 2 passing
 offsets and ends without a window, and the rest of the preamble finds the
-card at a built phase that cannot read it. The interface chapter's row for
-a preamble that starts while a sweep runs expects a new sweep there. An
-arrival two steps earlier would leave a run of 3 and a training at offset
-10, which would fail the case.
+card at a built phase that cannot read it. The ``SESSION`` frame is lost,
+and the host's repeat, which comes after more than 41 us of silence,
+starts a new sweep that trains at 7. An arrival two steps earlier would
+leave a run of 3 and a training at offset 10, which would fail the case.
 
 The variant ``train_window_late_lock_20`` runs ``train_window_late`` with
 PLL C losing lock while the first sweep reads at its last step (offset 13,
@@ -807,10 +803,6 @@ sweep has read about 17 x 272 + 3 x 81 = 4,867 preamble words, so about
 3,300 remain for the sweep after the relock, which needs 4,867 to reach
 three passing offsets. That sweep ends without a window, and the case's own
 expectations must be met through the host's repeated preamble.
-
-Every case above other than ``train_window_late``, and the variant, fails
-on the present trainer with no ``SESSION_ACK`` for the ``SESSION``
-frame after two attempts. The known issues list the cause.
 
 Host-side cases
 ---------------

@@ -843,9 +843,9 @@ Planted faults
 copy of the working tree and runs the row's detector on the copy. An RTL
 row runs the top-level and boot cases in Verilator, smoke first and the
 rest by name, then the reset variants, and stops at the first case that
-fails. The cases that fail on the unchanged design (``KNOWN_FAILING`` in
-``tools/run_sim.py``) are left out, because they would count every row as
-caught. A constraints row runs ``tools/check_pins.py``. A row counts as
+fails. A case that fails on the unchanged design would count every row as
+caught, so any such case is listed in ``KNOWN_FAILING`` in
+``tools/run_sim.py`` and left out. The list is empty. A constraints row runs ``tools/check_pins.py``. A row counts as
 caught only when a case fails or the pin check reports a fault. A missing
 tool or file, a crash or a time-out decides nothing, so the check fails, as
 it does for a fault that survives.
@@ -1084,13 +1084,13 @@ top train_tx_timeout           transmit timeout and new bridge sweep            
 top free_behind_readback       ``BUFFER_FREE`` ahead of a later ``NOTIFY`` while    interface order            fails (frame-order run), ``NOTIFY`` first
                                a ``READ_DATA`` is under way
 top free_after_readback        the same list, released after a long ``READ_DATA``   interface order            passes (frame-order run)
-top reinit_after_load          a reinitialise right behind a 2,000-word ``LOAD``    interface order, resets    fails (reinit run), one word unwritten on
+top reinit_after_load          a reinitialise right behind a 2,000-word ``LOAD``    interface order, resets    passes (CI); on a519bf4 one word unwritten on
                                to each channel, read back 3 us later                                           channels 2 and 3
-top reinit_during_fetch,       a reinitialise of channel 0 under a list of 120      interface order, resets    fails (reinit run), ``RESERVED_SET`` at a
+top reinit_during_fetch,       a reinitialise of channel 0 under a list of 120      interface order, resets    passes (CI); on a519bf4 ``RESERVED_SET`` at a
 reinit_during_fetch_late       ``NOTIFY``, early and late                                                      good descriptor, a skipped ``NOTIFY``
-top bad_frame_burst,           8 to 32 frames of unknown type back to back, one     interface receive rules    fails (Verilator, RTL of a519bf4), ERROR frames
-bad_frame_burst_stalled        ``BAD_FRAME`` each, also with the host stalled                                  lost, known issue 23
-top session_meets_halt,        ``SESSION`` swept across a ``BAD_OPCODE`` halt, its  interface receive rules    fails (Verilator, RTL of a519bf4),
+top bad_frame_burst,           8 to 32 frames of unknown type back to back, one     interface receive rules    passes (CI); on a519bf4 ERROR frames lost
+bad_frame_burst_stalled        ``BAD_FRAME`` each, also with the host stalled
+top session_meets_halt,        ``SESSION`` swept across a ``BAD_OPCODE`` halt, its  interface receive rules    passes (CI); on a519bf4
 session_meets_halt_window      ``ERROR`` frame ahead of ``SESSION_ACK``                                        ``SESSION_ACK`` first at 0.54 to 0.73 us
 crossings-netlist              every crossing path matched to a table row           crossings                  passes (release run),
                                                                                                                4,702 paths, 0 faults
@@ -1111,38 +1111,6 @@ coverage                       90% of the RTL's lines over all cases            
 Open findings
 -------------
 
-The reinitialise cases of ``model/cases_reinit.py`` were run in Verilator on
-the RTL of a519bf4 with the cases added (the reinit run), and all three
-fail. In ``reinit_after_load`` channels 2 and 3 made 2,127 of their 2,128
-writes, and word 1,988 of each of their loads kept its old value.
-
-.. code-block:: text
-
-   ERROR record 3 (READ_DATA) mismatch in word 1992 at 1361045000: expected 17024786 received b80dc0f5
-   ERROR record 4 (READ_DATA) mismatch in word 1992 at 1451345000: expected 3f84185d received d1283d8e
-
-``reinit_during_fetch`` halted with ``RESERVED_SET`` at the good
-descriptor ``0x1050`` right after the first ``NOTIFY`` (log line
-``E 02 0001050 7 ffff``), and ``reinit_during_fetch_late`` skipped the
-``NOTIFY`` of ``0x10020``.
-
-.. code-block:: text
-
-   ERROR record 33 (NOTIFY) mismatch in word 2 at 1126785000: expected 00010020 received 00010021
-
-Both follow from the cause that the README gives among its known issues.
-The controller drops the aux command that it holds at the reinitialise,
-and the fetcher clears the counts of the words that it is owed. Idles of
-1, 10, 20, 80, 150, 300 and 600 bridge cycles between the first ``NOTIFY``
-and the write all failed as well, each with a fault halt or a skipped
-value. With a zero written to ``SDRAM_CTRL`` in place of the channel bit,
-in runs that are not committed, ``reinit_after_load`` (12 passed) and
-``reinit_during_fetch`` (129 passed) pass, so their expectations hold when
-no reinitialise happens. No RTL yet ends such a list with
-``CHANNEL_RESET``, so the halt-alternative rule of the bridge model is
-shown only by its unit testbench and its two negative runs. The new cases
-were not run in Icarus.
-
 The training run is every ``train_*`` case, ``smoke_sdram_extra`` and the
 nine sweep variants in Verilator at 867ed4e, and all 29 pass.
 
@@ -1162,10 +1130,10 @@ A PLL C lock drop does not pulse ``usb_rst_n``, so the sweep after it reads
 whatever the bridge still holds of the preamble. If that rest runs out, the
 later steps fail on the time-out and the sweep can end without a window.
 The host's repeated preamble then starts a new sweep after the silence that
-precedes it. The bridge model's unit testbench shows that restart at a built
-phase that cannot read, after a retrain, one stray word and a sweep of
-time-outs. No top-level case reaches it after a lock drop, because the board
-of ``train_usb_outside`` has its window at the first offsets.
+precedes it. ``train_window_late_lock_20`` drops the lock at the last step
+on a board whose built phase cannot read, and ``train_tx_timeout_unreadable``
+ends a sweep on time-outs after a retrain and one stray request. Both open
+their session through the host's repeat.
 
 The host-side cases of ``model/cases_host.py`` and the engine reset skew
 variants were first run in Verilator on 3ff8ccc with the cases added.
