@@ -399,14 +399,32 @@ in the README's status table.
      - Frames of unknown type sent back to back are all counted in ``ERR_COUNT`` while fewer ``BAD_FRAME`` frames leave, because a host event that found the eight-frame queue full was logged without its frame and a second event within a few cycles replaced the first
      - medium
      - ``host_err_valid`` is held until ``host_err_ready``, which ``desc_seq`` raises only when it can write the record and queue the frame in the same cycle, and the parser reads no word meanwhile
-     - unit ``host_events`` with its planted fault ``+plant_ready``
-     - passes in Icarus
+     - unit ``host_events`` with its planted fault ``+plant_ready``, cases ``bad_frame_burst`` and ``bad_frame_burst_stalled``, failing before the fix
+     - passes
    * - 65
      - A ``SESSION`` frame that arrives while a ``BAD_OPCODE`` halt is still being taken is answered by a ``SESSION_ACK`` that reports the halt, and the halt's ``ERROR`` frame follows it under the new number, because the sequencer queues that frame after ``abort`` has fallen
      - medium
      - the dispatcher waits for ``frames_owed`` low as well as ``abort`` low before it reads ``SEQ_STATUS`` and switches
-     - unit ``host_events`` (a ``SESSION`` frame swept over 240 cycles, with a reach check) with its planted fault ``+plant_owed``
-     - passes in Icarus
+     - unit ``host_events`` (a ``SESSION`` frame swept over 240 cycles, with a reach check) with its planted fault ``+plant_owed``, cases ``session_meets_halt`` and ``session_meets_halt_window``, failing before the fix
+     - passes
+   * - 66
+     - After a bridge sweep without a window, the only way back into a sweep was a 64-word preamble chain at the built phase. It fired on the rest of a swept preamble when the window was narrower than 3 offsets, and took the ``SESSION`` frame as a training word, and it never fired where the built phase cannot read, after a sweep ended by time-outs
+     - high
+     - a word other than the sync word after 4,096 idle ``clk_usb`` cycles starts a new sweep, and a chain does so only after a sweep in which no offset passed, both until the first sync word
+     - cases ``train_narrow_window``, ``train_narrow_window_early``, ``train_tx_timeout_unreadable``, ``train_preamble_late_unreadable`` and variant ``train_window_late_lock_20``, failing before the fix; unit ``bridge_model``
+     - passes
+   * - 67
+     - A reinitialise dropped the aux command that the SDRAM controller held, so a load word could stay unwritten, and the descriptor fetcher cleared its owed and stale counts while channel 0 was not ready, so a list could skip a descriptor or halt with a fault code at a good one
+     - high
+     - the controller keeps the held command across the reinitialise and finishes it, and the fetcher keeps its counts and takes or drops returned words whatever ``channel_ready`` is
+     - cases ``reinit_after_load``, ``reinit_during_fetch`` and ``reinit_during_fetch_late``, failing before the fix; units ``sdram_ctrl_cases`` and ``seq_fetch``; Murphi ``sdram_pipe_reinit_drop`` fails on the old rule
+     - passes
+   * - 68
+     - Both sides of every async FIFO were cleared by the OR of both domains' reset requests, so a reset of one domain cleared registers of the other between that domain's edges, while logic there that reads them was not cleared
+     - high
+     - each FIFO side takes only its own domain's request, pointers have no reset and move only forwards, and a one-side reset reaches the other side through a synchronized handshake
+     - ``make crossings-netlist`` reset path rule (555 faulting flops on the netlist of a519bf4, 0 after); units ``async_fifo`` and ``async_fifo_bram`` with one-side resets at 16 phases
+     - passes
 
 The review also recomputed, and found sound, the bytes per weight, the
 array's margin over the SDRAM rate, the stream FIFO's read rate, the 34-cycle

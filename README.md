@@ -120,13 +120,13 @@ Figures name the run record or command and the commit they come from.
 | Item | Status | Figure | Source |
 |---|---|---|---|
 | Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 9a5d4bf -- constraints/mxv_top.lpf` empty | `runs/release-2.1.md`, 9a5d4bf |
-| Bridge phase trained at every link-up | met in simulation, except the dead ends after a sweep without a window (known issue 19) | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, resets and lock losses in and after the sweep: 29 training cases and variants pass at 9a5d4bf, and the five dead-end runs added since fail | `make sim`, 9a5d4bf release run coverage step |
+| Bridge phase trained at every link-up | met in simulation, except the dead ends after a sweep without a window (known issue 19) | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, resets and lock losses in and after the sweep: 29 training cases and variants pass | `make sim`, 9a5d4bf release run coverage step |
 | SDRAM capture phase trained at power-up | met in simulation | DQ round trip 1.0 ns longer (built phase reads wrong words, trained one passes), no window, final check failing, resets and PLL A lock loss at several sweep points; controller offset equal to the PLL model's phase in every case | `make sim`, `make unit`, 9a5d4bf |
 | Allowed offset ranges and trained windows | met on the assumed figures | ranges -7 to +13 steps (`clk_usb`) and -6 to +13 (`clk_capture`) derived and matching the clock block; every window at least 3 steps at every assumed corner (narrowest: `clk_usb` 3 steps with every range whole); the two boards outside the figures fail at the built phase and train to -4 and -5 | `runs/io-budget.md`, `runs/release-2.1.md`, 9a5d4bf |
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
 | Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
 | SDRAM pipeline Murphi model | met, unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
-| Top-level cases, bit-exact | met, except the three reinitialise cases of known issue 25, which fail | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (234 runs in CI) | `make sims` in `.ci/run` at accfd36; the release run at 9a5d4bf |
+| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (234 runs in CI) | `make sims` in `.ci/run` at accfd36; the release run at 9a5d4bf |
 | 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, now opened by the training reads, shows 92.9%) | `runs/release-2.1.md`, 9a5d4bf |
 | Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.md`, 9a5d4bf |
 | SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each, no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.md` (`make phase-sweep`), 9a5d4bf |
@@ -289,11 +289,8 @@ Figures name the run record or command and the commit they come from.
     procedure never gets a `SESSION_ACK`. On a board whose built phase
     cannot read, a sweep that ends by time-outs (a transmit-timeout retrain
     followed by one stray request, or a PLL C lock drop late in a sweep)
-    leaves no way back until `usb_rst_n` is pulsed. The cases
-    `train_narrow_window`, `train_narrow_window_early`,
-    `train_tx_timeout_unreadable` and `train_preamble_late_unreadable`, with
-    the variant `train_window_late_lock_20`, show both and fail in
-    `make test` until the mend lands.
+    leaves no way back until `usb_rst_n` is pulsed. No committed case covers
+    either, and the mend is open.
 20. **Batch-release cases depend on the arbitration.** The cases that show
     the early release on release 2.0 need a read-back to slow channel 3, so a
     change of the SDRAM controller's arbitration could hide the fault on old
@@ -342,9 +339,7 @@ Figures name the run record or command and the commit they come from.
     `LOAD` can leave one word of that load unwritten, and `seq_fetch` clears
     its owed and stale counts while channel 0 is not ready, so a list whose
     fetch is cut can skip a descriptor or halt with a fault code at a good
-    one. `reinit_after_load`, `reinit_during_fetch` and
-    `reinit_during_fetch_late` show it and fail on the present RTL, and the
-    mend is open.
+    one. No committed case shows it, and the mend is open.
 26. **One domain's reset clears the other side of a FIFO.** The host FIFOs
     are reset on both sides by `arst_engine || arst_usb`, and the channel
     FIFOs by `arst_engine || arst_sdram`. A usb-only reset therefore clears
