@@ -237,3 +237,35 @@ to 3 (373c162), against 148.50, 160.82 and 156.99 before. Seed 2 still
 misses 167 MHz by 0.72 MHz,
 limited by the controller's aux take, and no stream FIFO path is among the
 worst.
+
+## After the per-side FIFO resets and the mends of f5158d3
+
+`OOC_UNITS="sdram_ctrl mxv_channel desc_seq usb_bridge" make ooc SEEDS="1 2 3"`
+on the clean clone of the release run (f5158d3). The channel wrapper now
+registers the FIFO's SDRAM-side reset on `clk_sdram`. `phase_ctrl`,
+`top1_unit` and `accum_top1` were not run, because nothing in them changed.
+
+```
+unit         clock       target  seed   1  seed   2  seed   3  result
+sdram_ctrl   clk            167    185.01    202.55    217.77  met (3 of 3)
+mxv_channel  clk_sdram      167    176.37    163.96    180.86  missed (2 of 3)
+mxv_channel  clk_engine     120    136.76    129.12    138.56  met (3 of 3)
+desc_seq     clk            120    120.74    127.91    123.78  met (3 of 3)
+usb_bridge   clk            133    150.92    149.84    148.41  met (3 of 3)
+FAIL mxv_channel clk_sdram: 2 of 3 seeds reach 167.0 MHz
+```
+
+Seed 2 of the channel misses by 3.04 MHz on the controller's aux take, as
+before (6.10 ns, 1.65 ns logic and 4.44 ns routing):
+
+```
+Source channel.controller.running_TRELLIS_FF_Q.Q
+Sink   channel.controller.plan_aux_done_q_LUT4_A.B
+Sink   channel.controller.acmd_hold_ready_LUT4_C.D
+Sink   channel.controller.train_task_LUT4_B.D
+...
+Sink   channel.controller.aux_addr_TRELLIS_FF_Q.DI
+```
+
+No FIFO path is among the worst. `desc_seq` keeps 0.74 MHz above its
+target on seed 1 with the new `host_err_ready` and `frames_owed` ports.
