@@ -18,14 +18,16 @@ each channel's engine units in its quadrant by hierarchy. The image is
 closed again on the pins of release 1.0. The open points are listed under
 known issues below.
 
-The whole release run is that of 9a5d4bf. The commits after it send
-`BUFFER_FREE` ahead of a later `NOTIFY` also when the dispatcher is
-answering the host, give a host event its channel in the error log, take
-the stream FIFO's full flag and free count off the SDRAM controller's
-critical loop, shorten the training coordinator's scan paths, and run CI's
-simulations in one pool. They were checked in CI, in the unit and top-level
-cases named below and on seed 1 of both images (`runs/sdram-margin.md`),
-not in a second whole release run.
+The image has been laid out again after five defects of release 2.1 were
+mended: the bridge trainer now leaves a sweep that ended without a window
+on the host's next preamble or repeat, a reinitialise keeps the aux command
+that the SDRAM controller holds and the descriptor fetcher's counts, host
+events wait until their `ERROR` frame is queued, a `SESSION_ACK` waits for
+every frame that the sequencer owes the old session, and each side of an
+async FIFO takes only its own domain's reset. The release run is that of
+f5158d3 (`runs/release-2.1.1.md`); the commits after it change documents
+only. The full-length rate cases and the planted-fault table outside CI
+come from the run named in their rows.
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
@@ -92,7 +94,11 @@ chapter, "Bridge training") followed by its `SESSION` frame, and if no
 `SESSION_ACK` has come 10 ms after the frame it sends both again. The card
 sweeps `clk_usb` against the preamble before it parses any frame and keeps
 the centre of the widest passing run. Sessions opened while the link stays
-up need no preamble.
+up need no preamble. If a sweep ends without a window, the rest of the
+preamble goes on to the parser and the `SESSION` frame is answered at the
+built phase; a word other than the sync word after 41 us of silence, such
+as the first word of the host's repeated preamble, starts a new sweep until
+the card has read a sync word.
 
 `SESSION_ACK` now has three payload words. The third is the training word:
 the bridge offset, its state, the capture offset and its state. `USB_TRAIN`,
@@ -115,47 +121,47 @@ on it used has finished.
 ## Status
 
 Figures name the run record or command and the commit they come from.
-`runs/release-2.1.md` is the release run at 9a5d4bf.
+`runs/release-2.1.1.md` is the release run at f5158d3, and
+`runs/release-2.1.md` the one at 9a5d4bf.
 
 | Item | Status | Figure | Source |
 |---|---|---|---|
-| Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 9a5d4bf -- constraints/mxv_top.lpf` empty | `runs/release-2.1.md`, 9a5d4bf |
-| Bridge phase trained at every link-up | met in simulation, except the dead ends after a sweep without a window (known issue 19) | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, resets and lock losses in and after the sweep: 29 training cases and variants pass | `make sim`, 9a5d4bf release run coverage step |
+| Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 f5158d3 -- constraints/mxv_top.lpf` empty | `runs/release-2.1.1.md`, f5158d3 |
+| Bridge phase trained at every link-up | met in simulation | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, narrow windows at the built phase, a sweep ended by time-outs after a retrain and a stray request, a late preamble and a late lock drop on boards whose built phase cannot read, resets and lock losses in and after the sweep: every `train_*` case and sweep variant passes | `make test` at f5158d3 |
 | SDRAM capture phase trained at power-up | met in simulation | DQ round trip 1.0 ns longer (built phase reads wrong words, trained one passes), no window, final check failing, resets and PLL A lock loss at several sweep points; controller offset equal to the PLL model's phase in every case | `make sim`, `make unit`, 9a5d4bf |
 | Allowed offset ranges and trained windows | met on the assumed figures | ranges -7 to +13 steps (`clk_usb`) and -6 to +13 (`clk_capture`) derived and matching the clock block; every window at least 3 steps at every assumed corner (narrowest: `clk_usb` 3 steps with every range whole); the two boards outside the figures fail at the built phase and train to -4 and -5 | `runs/io-budget.md`, `runs/release-2.1.md`, 9a5d4bf |
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
 | Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
-| SDRAM pipeline Murphi model | met, unchanged | three configurations decided, largest 1,349,759 states in 109 s | `runs/murphi-sdram.md` |
-| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (234 runs in CI) | `make sims` in `.ci/run` at accfd36; the release run at 9a5d4bf |
-| 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, now opened by the training reads, shows 92.9%) | `runs/release-2.1.md`, 9a5d4bf |
-| Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.md`, 9a5d4bf |
-| SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each, no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.md` (`make phase-sweep`), 9a5d4bf |
+| SDRAM pipeline Murphi model | met | three configurations decided with the aux command kept across a reinitialise, largest 1,349,759 states; the old drop fails on `aux command lost` | `runs/murphi-sdram.md`, 3044a66 |
+| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (256 runs); the 12 cases and variant added for the five mends failed on a519bf4 | `make test` at f5158d3 (`runs/release-2.1.1.md`) |
+| 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, opened by the training reads, shows 92.9%) | `runs/release-2.1.1.md`, f5158d3 |
+| Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.1.md`, f5158d3 |
+| SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each (48 runs), no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.1.md` (`make phase-sweep`), f5158d3 |
 | Flash update and golden fallback | met in simulation | the release 2.0 cases, and the boot paths of a flash error during the slot write, a host and a boot command in one cycle and a bus reset during the wait and the pulse in the unit bench | `make sim`, `make unit` at 9a5d4bf |
-| Synthesis of the whole design | met | 41,168 LUT4 + 6,294 CCU2C (53,756 LUT equivalents), 49,409 FF, 150 DP16KD, 0 MULT18X18D | `runs/release-2.1.md`, 9a5d4bf |
-| clk_sdram at 125 MHz, routed | met | 137.51, 136.76, 135.54, 140.90 MHz (seeds 1 to 4); update image 125.16 MHz | `runs/release-2.1.md`, 9a5d4bf |
-| clk_engine at 90 MHz, routed | met | 110.22, 106.43, 97.76, 93.32 MHz; no reset route among the worst engine paths | `runs/release-2.1.md`, 9a5d4bf |
-| clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | 104.62 to 116.55 MHz, 99.16 to 103.66 MHz | `runs/release-2.1.md`, 9a5d4bf |
-| Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed | `runs/release-2.1.md`, 9a5d4bf |
-| Every crossing listed and bounded | met by the checks as they stand, but the reset row's reason is false and a one-domain reset reaches the other side of a FIFO between its edges (known issue 26) | netlist: 4,702 paths into 2,415 endpoints, each matched to a table row, 0 faults; routed: 637 endpoints bounded (check and table corrected in 1aab9e5, run on the routed design of 9a5d4bf) | `runs/release-2.1.md`, 9a5d4bf |
-| Engine units in their quadrants | met | every product array, accumulator, top-1 unit, unpacker and activation bank 99.2% or more inside its channel's quadrant on seed 1 | `runs/release-2.1.md`, 9a5d4bf |
-| Golden, update and flash images | met | golden 1,624,789 bytes, update 1,616,621 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.1.md`, 9a5d4bf |
-| Line coverage 90% | met | 99.1% (3,897 of 3,934 lines) over 155 runs, every uncovered line named | `runs/release-2.1.md`, 9a5d4bf |
-| Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, both trainings included, 15 passed, 422.3 s after a compile of about two hours on the loaded machine | `runs/release-2.1.md`, 9a5d4bf |
-| Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 1,273.5 s | `runs/release-2.1.md`, 9a5d4bf |
-| Out-of-context units | met but one | every changed unit meets a third above its clock on three seeds except the channel's SDRAM side, now 189.50, 166.28 and 183.49 MHz against 167 (148.50 to 160.82 before) | `runs/ooc-units.md`, `runs/sdram-margin.md`, 373c162 |
+| Synthesis of the whole design | met | 41,950 LUT4 + 6,360 CCU2C (54,670 LUT equivalents), 50,115 FF, 150 DP16KD, 0 MULT18X18D | `runs/release-2.1.1.md`, f5158d3 |
+| clk_sdram at 125 MHz, routed | met | 135.91, 141.76, 144.89, 147.69 MHz (seeds 1 to 4); update image 149.57 MHz | `runs/release-2.1.1.md`, f5158d3 |
+| clk_engine at 90 MHz, routed | met | 107.42, 115.61, 112.41, 113.03 MHz; update image 114.64 MHz | `runs/release-2.1.1.md`, f5158d3 |
+| clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | clk_usb 109.63, 111.14, 112.69, 103.41 MHz (update 107.04); clk_bus 101.18, 100.44, 101.34, 95.52 MHz (update 92.58) | `runs/release-2.1.1.md`, f5158d3 |
+| Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed or on the update image | `runs/release-2.1.1.md`, f5158d3 |
+| Every crossing listed and bounded | met | netlist: 3,173 paths into 1,717 endpoints, each matched to a table row, 0 faults; 214 asynchronously cleared flops, none cleared by another domain's reset (555 faulting flops on a519bf4); routed: 736 endpoints bounded | `runs/release-2.1.1.md`, f5158d3 |
+| Engine units in their quadrants | met | every product array, accumulator, top-1 unit, unpacker and activation bank 99.3% or more inside its channel's quadrant on seed 1 | `runs/release-2.1.1.md`, f5158d3 |
+| Golden, update and flash images | met | golden 1,640,616 bytes, update 1,639,850 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.1.1.md`, f5158d3 |
+| Line coverage 90% | met | 99.2% (3,972 of 4,006 lines) over every case, variant and boot stage (158 runs), every uncovered line named | `runs/release-2.1.1.md`, f5158d3 |
+| Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, both trainings included, 15 passed, 100.4 s | `runs/release-2.1.1.md`, f5158d3 |
+| Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 849.9 s | `runs/release-2.1.1.md`, f5158d3 |
+| Out-of-context units | met but one | at f5158d3 on seeds 1 to 3: SDRAM controller 185.01 to 217.77 MHz against 167, channel engine side 129.12 to 138.56 against 120, sequencer 120.74 to 127.91 against 120, bridge 148.41 to 150.92 against 133; the channel's SDRAM side 176.37, 163.96 and 180.86 against 167 (known issue 17) | `runs/ooc-units.md`, f5158d3 |
 | Planted faults over every unit | met, in two runs | 39 active rows caught in the release run at 9a5d4bf; rows 46 (by the new case `uart_log_burst`), 49 and the new row 52 caught later; row 43 shown equivalent; 5 of 5 CI rows caught | `runs/planted-faults.md`, `runs/release-2.1.md` |
-| Seed 1 of both images after the release run | golden met, update missed | golden: clk_sdram 127.02, clk_engine 109.82, clk_usb 108.30, clk_bus 99.27 MHz, no hold violation, crossings and budget pass, 53,932 LUT equivalents; update: clk_sdram 124.13 MHz against 125 (a channel FIFO reset request routed across the die), every other clock and hold met | `runs/sdram-margin.md`, 9104866 |
 | Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 12 min 40 s on an idle machine (41 min 10 s at 3ff8ccc; 20 min 25 s at accfd36 beside two place-and-route runs) | `runs/verification-runs.md`, 8f5fabb |
 
 ## Known issues
 
-1. **Logic above the estimate.** 53,756 LUT equivalents (9a5d4bf; 53,932 at
-   9104866) against the
-   44,000 of the requirements' unit table (51,279 in release 2.0). The
+1. **Logic above the estimate.** 54,670 LUT equivalents (f5158d3; 53,756 at
+   9a5d4bf) against the 44,000 of the requirements' unit table (51,279 in release 2.0). The
    top-1 units add about 3,800 flip-flops and 2,900 LUT4 over the four
    channels, the result merge's entry table about 850 LUT4, and release
    2.1's trainers, phase controllers, gathered release counts and pin
-   registers about 2,480 LUT equivalents.
+   registers about 2,480 LUT equivalents. The per-side FIFO resets add
+   about 700 (`runs/fifo-side-resets.md`).
 2. **Requirement figures that disagree.** The unit table's RAM column sums
    to 156 DP16KD and its total line says 152; 156, three quarters of the
    device's 208, is kept, and the design uses 150. A channel would need 57
@@ -188,9 +194,9 @@ Figures name the run record or command and the commit they come from.
    without a written reason. It does not match pin inputs or PLL lock
    outputs, does not prove that a multi-bit synchronizer carries Gray code,
    relies on the names yosys writes (one flop is matched by its source
-   file), and accepts the paths through logic into asynchronous resets
-   because every flop on them is also held by its own domain's synchronized
-   reset. The hold parse has never met a real violation on this device and
+   file). Its reset path rule traces asynchronous clears only, so a
+   synchronous reset from another domain counts as no clear, and its source
+   rows (`constraints/reset_paths.tsv`) also match names that yosys writes. The hold parse has never met a real violation on this device and
    is shown failing only on edited logs.
 7. **Tests on the RTL only.** The reset checks, forced domain resets, phase
    sweeps, training hooks, phase controller checks and boot cases read
@@ -201,9 +207,10 @@ Figures name the run record or command and the commit they come from.
    a cycle late (smoke and a mid-traffic engine reset, channels 0 and 3, all
    passing); a release a cycle early and a skew of the top level's own
    copies are not tested.
-8. **Run times.** The gate-level smoke test spends about 40 minutes in
-   Verilator's compile of the netlist, and the four-state run about 11
-   minutes in Icarus, so both are release targets. Registers that are
+8. **Run times.** The gate-level smoke test spends most of its time in
+   Verilator's compile of the netlist (about 20 minutes at f5158d3 on a
+   quiet machine, two hours on a loaded one), and the four-state run about
+   14 minutes in Icarus, so both are release targets. Registers that are
    reloaded every cycle without a reset hold a random value for one cycle
    after power-up; no run with random initial values showed an effect.
 9. **The UART log** reports records dropped after its last line only with
@@ -255,22 +262,17 @@ Figures name the run record or command and the commit they come from.
     the usb domain reset and the lost-link abort of a stopped bridge clock
     meet in an order the interface leaves free.
 17. **Clock margins.** In `make ooc` the channel's SDRAM side reached
-    148.50, 160.82 and 156.99 MHz on seeds 1 to 3 against 167 MHz at
-    abd303f. Two attempts took the stream FIFO's full flag and free count off
-    the controller's loop; the second reached 189.50, 166.28 and 183.49 MHz
-    (373c162), so seed 2 still misses by 0.72 MHz, limited by the
+    176.37, 163.96 and 180.86 MHz on seeds 1 to 3 against 167 MHz at
+    f5158d3 (189.50, 166.28 and 183.49 at 373c162, 148.50 to 160.82 at
+    abd303f). Two attempts took the stream FIFO's full flag and free count
+    off the controller's loop, and seed 2 still misses, limited by the
     controller's aux take (`aux_free`, host and training take, address
-    select), which was not changed (`runs/sdram-margin.md`). The training
-    coordinator's scan no longer limits the update image (125.16 MHz at
-    9a5d4bf, 137.53 MHz at 751733c, seed 1); on the golden image of 751733c
-    seed 1 fell to 128.37 MHz through the training status snapshot's wide
-    compare, which is now registered at its source. At 9104866 the golden
-    image meets every clock and hold on seed 1 (clk_sdram 127.02 MHz), and
-    the update image misses clk_sdram on seed 1 at 124.13 MHz, by 0.87 MHz.
-    Both are limited by the channel FIFO reset request routed across the
-    die, which the routed crossing check bounds by its reset row; a copy
-    registered in each channel's quadrant was not tried. Seeds 2 to 4 were
-    not run at 9104866 (`runs/sdram-margin.md`).
+    select), which was not changed (`runs/ooc-units.md`,
+    `runs/sdram-margin.md`). The whole device meets clk_sdram on every seed
+    and on the update image at f5158d3 (135.91 MHz at the least); the
+    channel FIFO reset request that limited the update image at 9104866 no
+    longer crosses the die, because each FIFO side now takes only its own
+    domain's reset.
 18. **Murphi runs.** Under the gathered release, list 0 with every link
     fault ran 487 s (no error, liveness holds), past the five-minute limit,
     so it is checked in three runs (166,542, 6,868,284 and 2,441,548 states,
@@ -281,22 +283,15 @@ Figures name the run record or command and the commit they come from.
     (`runs/murphi-host-link.md`). The SDRAM pipeline model still has the
     stream FIFO's same-edge free count; the controller benches' per-cycle
     credit check ties it to the late count of the RTL.
-19. **Bridge sweeps that end without a window.** The only way from
-    `NO_WINDOW` back into a sweep is a 64-word preamble chain read at the
-    built phase. On a board whose built phase reads but whose window is
-    narrower than 3 offsets, the rest of a swept preamble starts a second
-    sweep, which takes the `SESSION` frame as a training word, so the host
-    procedure never gets a `SESSION_ACK`. On a board whose built phase
-    cannot read, a sweep that ends by time-outs (a transmit-timeout retrain
-    followed by one stray request, or a PLL C lock drop late in a sweep)
-    leaves no way back until `usb_rst_n` is pulsed. No committed case covers
-    either, and the mend is open.
-20. **Batch-release cases depend on the arbitration.** The cases that show
+    The host link model was not run again after the host event handshake and
+    the `SESSION` wait for owed frames (f5158d3); it already takes a halt and
+    the queueing of its `ERROR` frame as one step.
+19. **Batch-release cases depend on the arbitration.** The cases that show
     the early release on release 2.0 need a read-back to slow channel 3, so a
     change of the SDRAM controller's arbitration could hide the fault on old
     RTL while the new RTL still passes. They are written by the runner into
     the build tree, because their SDRAM images exceed a committed case.
-21. **CI time.** `.ci/run` took 41 min 10 s at 3ff8ccc on an idle machine,
+20. **CI time.** `.ci/run` took 41 min 10 s at 3ff8ccc on an idle machine,
     20 min 25 s at accfd36 (beside two nextpnr runs) and 12 min 40 s at
     8f5fabb on an idle machine, after the simulations were put in one pool,
     built at `-O2` and run below the priority of synthesis. Synthesis takes
@@ -305,51 +300,65 @@ Figures name the run record or command and the commit they come from.
     10 minutes into the run, so CI now follows the simulations and every
     added case lengthens it. The planted-fault copies stop at their first
     failing case, which is not always the same one between runs.
-22. **Stream FIFO free count.** The stream FIFO now shows a write in its free
+21. **Stream FIFO free count.** The stream FIFO now shows a write in its free
     count one edge late, and the controller holds back one entry of credit
     for it. The FIFO's own testbench runs only the same-edge count, so the
     late count is checked through the controller benches (a per-cycle
     comparison with the old credit rule) and the top-level cases. The `keep`
     on the free counts applies to every FIFO built from the same pointer
     module.
-23. **Host events and frame order.** `host_dispatch` raises a host event
-    without a handshake. An event that finds the sequencer's event FIFO full
-    is logged without an `ERROR` frame, and a second event within a few
-    cycles replaces the first, so frames of unknown type sent back to back
-    are all counted in `ERR_COUNT` while fewer `BAD_FRAME` frames leave. A
-    `SESSION` frame that arrives while a halt is being taken can be answered
-    before the halt's `ERROR` frame, which then leaves under the new session
-    number, because the dispatcher switches as soon as `abort` falls and the
-    sequencer queues the frame later. `free_behind_readback` shows
-    `BUFFER_FREE` ahead of a later `NOTIFY` with a `READ_DATA` under way at
-    the release (one release meets the window); the same window with a
-    `REG_DATA` or `BATCH_ACK` answer is not driven, and the case's reach
-    check reads dispatcher signals by name. No committed case shows the lost
-    frames or the reordered `SESSION_ACK`, and the mend is open.
-24. **Lines that no case reaches.** `usb_fifo_if.v` lines 147 and 148 (a
+22. **Lines that no case reaches.** `usb_fifo_if.v` lines 147 and 148 (a
     read strobe refused in `S_OE` for want of room) were not reached by any
-    run, `clock_stop_strobes` included, and were not shown unreachable.
-    `train_step_timeout` and `session_training_cut` now reach `usb_train.v`
-    line 199 and `host_dispatch.v` lines 712 and 713; coverage was not
-    measured again at the later commits.
-25. **A reinitialise drops the held aux command.** `sdram_ctrl` clears
-    `aux_active` on a reinitialise, so a `WRITE`, `READ_DESC` or `READ_HOST`
-    that the controller has taken and not finished is dropped while the
-    commands behind it are served. An `SDRAM_CTRL` write placed after a
-    `LOAD` can leave one word of that load unwritten, and `seq_fetch` clears
-    its owed and stale counts while channel 0 is not ready, so a list whose
-    fetch is cut can skip a descriptor or halt with a fault code at a good
-    one. No committed case shows it, and the mend is open.
-26. **One domain's reset clears the other side of a FIFO.** The host FIFOs
-    are reset on both sides by `arst_engine || arst_usb`, and the channel
-    FIFOs by `arst_engine || arst_sdram`. A usb-only reset therefore clears
-    the receive FIFO's `out_valid` at any point of the engine period, while
-    the dispatcher registers that take its output see the usb reset only
-    through a synchronizer several cycles later, so a mixed `WRITE` entry can
-    reach a channel. The same holds for the transmit FIFO's usb side and the
-    channel FIFOs' far sides. The crossing table's reason for the reset row
-    ("every flop on the reset is also held by its own domain's synchronized
-    reset") is false for these registers, and the structural crossing check
-    does not follow paths from asynchronously cleared registers into
-    registers of the same clock that the reset does not clear. The mend and
-    that check are open.
+    run, `clock_stop_strobes` included, and were not shown unreachable. The
+    other uncovered lines at f5158d3 are `default` arms, a display function,
+    the heartbeat, two boot paths of the unit bench, a phase controller
+    path of its unit bench and the inlined CRC function
+    (`runs/release-2.1.1.md`).
+23. **A reset of one side of an async FIFO.** The FIFO side in the
+    other domain learns of the reset at its second or third own edge, and the
+    words that it takes in those edges are dropped with the rest, as the
+    design chapter's Resets section states. Its ordering argument assumes
+    that bits launched at one edge arrive within one period of each other,
+    which the routed crossing check's one-period bound on synchronizer inputs
+    gives on the committed seed only. A side whose clock has stopped holds the other side closed until the clock returns. No
+    Murphi model covers the handshake; the FIFO unit benches reset each side
+    alone at 16 phases, with runts and double resets, in zero-delay
+    simulation.
+24. **Host events and sessions wait for the host.** A host event now waits
+    until the sequencer can log it and queue its `ERROR` frame, so with the
+    event queue full and a host that does not read, the parser stops until
+    the transmit timeout, and a real receive timeout comes that much later. A
+    `SESSION_ACK` also waits until the host has taken every `NOTIFY` and
+    `ERROR` frame that the sequencer owes the old session; if the host never
+    reads, the transmit timeout drops it and the host repeats `SESSION` after
+    10 ms. A fault that starts a new abort after the sequencer has stopped
+    with an empty queue sends its frame under the new session number, as the
+    sequencer chapter states.
+25. **Bridge sweeps after one without a window.** Until the card has read a
+    sync word, any pause of 41 us or more inside a preamble starts a new
+    sweep, which at a narrow window can take the `SESSION` frame again; the
+    host's repeat recovers unless such pauses recur. A preamble that begins
+    less than 41 us after a sweep ended by time-outs, at a built phase that
+    cannot read, is lost, and only the 10 ms repeat trains. A corrupted first
+    word equal to the sync word turns the rule off until the next sweep.
+26. **Limits of the cases added for the mends.** `session_meets_halt_window`
+    sweeps the delays at which the `SESSION` frame met the halt with the
+    timing of a519bf4, and nothing shows that the present RTL still meets the
+    halt in progress there; the `host_events` unit testbench shows it (19
+    hits over 240 cycles), with ideal channels. Nothing checks that
+    `bad_frame_burst_stalled` fills the event queue on the present RTL. The
+    reinitialise fetch cases also accept a `CHANNEL_RESET` halt, which the
+    interface does not give for such a list. `reinit_after_load` failed on 2
+    of 4 channels at a519bf4 with its seed, and
+    `train_preamble_late_unreadable` depends on the step at which its
+    preamble arrives, so a timing change could hide either fault. The SDRAM
+    pipeline Murphi model has one-burst aux commands, so resuming a
+    multi-burst command after a reinitialise is checked by the controller
+    unit bench only.
+27. **An unexplained bridge answer.** While the bridge cases were written, a
+    board with `clk_usb` inserted 4.65 ns late (bridge tCO 0.5 to 4.0 ns,
+    window at offsets 10 and up) read the first `REG_READ` after its
+    `SESSION_ACK` and never answered it (RTL of a519bf4). The board is far
+    outside the assumed figures and may break the card's output timing to
+    the bridge; the cause was not found, and the case's board was moved to
+    one inside the figures.

@@ -156,4 +156,39 @@ build/flash.bin: 16,777,216 bytes                                   (make images
 ```
 top smoke (verilator, netlist): 15 passed, 0 failed, exit 0, 100.4 s      (make gate)
 top smoke (icarus, rtl_fourstate): 17 passed, 0 failed, exit 0, 849.9 s   (make fourstate)
+top reset_phase_00 .. _15, flash_reset_phase_00 .. _15, usb_reset_phase_00 .. _15 (verilator, rtl): 48 of 48 pass   (make phase-sweep)
 ```
+
+## Coverage
+
+`make coverage` ran every top-level case, variant and boot stage in
+Verilator with line coverage (158 runs, all passing): 99.2% of the RTL's
+lines (3,972 of 4,006; 99.1%, 3,897 of 3,934 at 9a5d4bf). `usb_train.v`,
+the FIFO pointer modules, `seq_fetch.v` and `sdram_ctrl.v` are at 100%.
+
+| Lines not reached | Why |
+|---|---|
+| `crc32c_64.v` 8-28 | one function that Verilator inlines into its callers, so its own lines never count |
+| `flash_ctrl.v` 430-431, `desc_seq.v` 788-789, `host_dispatch.v` 762-763 | the `default` arm of a state machine whose states are all decoded |
+| `desc_seq.v` 915 | the name of `SESSION_ABORT` in a simulation-only display function |
+| `boot_ctrl.v` 256-257, 276-278 | a flash command error while the attempt slot or the confirmation is programmed, driven by the boot control unit bench, whose lines are not merged |
+| `status_leds.v` 36-37 | the heartbeat toggle after 2^25 bus cycles |
+| `usb_fifo_if.v` 147-148 | the receive FIFO filling in the cycle that `oe_n` falls, not reached and not shown unreachable |
+| `phase_ctrl.v` 76 | a loss of lock while the lock cycles are counted, driven by the unit bench `phase_ctrl_relock` |
+
+`host_dispatch.v`'s training register read cut by a pending frame (lines
+712-713 at 9a5d4bf) is now reached.
+
+## Full-length cases
+
+| Case (`make rate`, Verilator) | Result |
+|---|---|
+| `full_8192`, score mode, after both trainings | 566 passed, 229.2 s, `FIFO_FULL` 0, counters sum |
+| `full_top1_8192`, top-1 mode | 63 passed, 198.2 s, `FIFO_FULL` 0 |
+| `full_top1_vocab`, 32,000 x 2,048 top-1 | 63 passed, 189.1 s, `FIFO_FULL` 0 |
+| `full_top1_65535`, N = 65,535 at K = 32 | 59 passed, 16.3 s, `FIFO_FULL` 0 |
+
+From the counters of channel 0 in `full_8192`, the read cycles are 98.1% of
+the cycles that are neither start-up nor without work
+(2,228,484 of 2,414,734 - 13,950 - 128,490), as at 9a5d4bf, and the
+testbench's window shows 92.9%.
