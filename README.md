@@ -26,8 +26,7 @@ events wait until their `ERROR` frame is queued, a `SESSION_ACK` waits for
 every frame that the sequencer owes the old session, and each side of an
 async FIFO takes only its own domain's reset. The release run is that of
 f5158d3 (`runs/release-2.1.1.md`); the commits after it change documents
-only. The full-length rate cases and the planted-fault table outside CI
-come from the run named in their rows.
+only. The whole planted-fault table comes from the run named in its row.
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
@@ -151,7 +150,7 @@ Figures name the run record or command and the commit they come from.
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 849.9 s | `runs/release-2.1.1.md`, f5158d3 |
 | Out-of-context units | met but one | at f5158d3 on seeds 1 to 3: SDRAM controller 185.01 to 217.77 MHz against 167, channel engine side 129.12 to 138.56 against 120, sequencer 120.74 to 127.91 against 120, bridge 148.41 to 150.92 against 133; the channel's SDRAM side 176.37, 163.96 and 180.86 against 167 (known issue 17) | `runs/ooc-units.md`, f5158d3 |
 | Planted faults over every unit | met, in two runs | 39 active rows caught in the release run at 9a5d4bf; rows 46 (by the new case `uart_log_burst`), 49 and the new row 52 caught later; row 43 shown equivalent; 5 of 5 CI rows caught | `runs/planted-faults.md`, `runs/release-2.1.md` |
-| Continuous integration (`.ci/run`) | met | passes on a clean clone with an empty HOME in 12 min 40 s on an idle machine (41 min 10 s at 3ff8ccc; 20 min 25 s at accfd36 beside two place-and-route runs) | `runs/verification-runs.md`, 8f5fabb |
+| Continuous integration (`.ci/run`) | met | passes on a clean clone of 5a35074 with an empty HOME in 10 min 51 s, beside the planted-fault run of the release at low priority (12 min 40 s at 8f5fabb on an idle machine) | `runs/verification-runs.md`, 5a35074 |
 
 ## Known issues
 
@@ -292,8 +291,9 @@ Figures name the run record or command and the commit they come from.
     RTL while the new RTL still passes. They are written by the runner into
     the build tree, because their SDRAM images exceed a committed case.
 20. **CI time.** `.ci/run` took 41 min 10 s at 3ff8ccc on an idle machine,
-    20 min 25 s at accfd36 (beside two nextpnr runs) and 12 min 40 s at
-    8f5fabb on an idle machine, after the simulations were put in one pool,
+    20 min 25 s at accfd36 (beside two nextpnr runs), 12 min 40 s at
+    8f5fabb on an idle machine and 10 min 51 s at 5a35074 beside a
+    planted-fault run, after the simulations were put in one pool,
     built at `-O2` and run below the priority of synthesis. Synthesis takes
     about 10 minutes of one thread on an idle machine (595 s at 8f5fabb) and
     up to 14 under load, and ends with the crossing check and packing about

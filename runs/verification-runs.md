@@ -69,6 +69,7 @@ machine has 15 cores; "beside" names what else ran on it.
 | dd48f0d | two nextpnr runs | 29 min 20 s | 20,224 s user, 1,244% | passed |
 | accfd36 | two nextpnr runs | 20 min 25 s | 14,370 s user, 1,196% | passed, 234 simulation runs |
 | 8f5fabb | nothing | 12 min 40 s | 10,306 s user | passed, 234 simulation runs, 5 of 5 planted faults caught |
+| 5a35074 | the release's planted-fault run at nice 12 | 10 min 51 s | | passed, 256 simulation runs, 5 of 5 planted faults caught |
 
 At 3ff8ccc the machine was mostly idle. `make -j4 test` ran the unit tests
 one after another, the negative tests and the top-level cases as two runs
