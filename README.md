@@ -26,7 +26,7 @@ events wait until their `ERROR` frame is queued, a `SESSION_ACK` waits for
 every frame that the sequencer owes the old session, and each side of an
 async FIFO takes only its own domain's reset. The release run is that of
 f5158d3 (`runs/release-2.1.1.md`); the commits after it change documents
-only. The whole planted-fault table comes from the run named in its row.
+only.
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
@@ -149,7 +149,7 @@ Figures name the run record or command and the commit they come from.
 | Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, both trainings included, 15 passed, 100.4 s | `runs/release-2.1.1.md`, f5158d3 |
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 849.9 s | `runs/release-2.1.1.md`, f5158d3 |
 | Out-of-context units | met but one | at f5158d3 on seeds 1 to 3: SDRAM controller 185.01 to 217.77 MHz against 167, channel engine side 129.12 to 138.56 against 120, sequencer 120.74 to 127.91 against 120, bridge 148.41 to 150.92 against 133; the channel's SDRAM side 176.37, 163.96 and 180.86 against 167 (known issue 17) | `runs/ooc-units.md`, f5158d3 |
-| Planted faults over every unit | met, in two runs | 39 active rows caught in the release run at 9a5d4bf; rows 46 (by the new case `uart_log_burst`), 49 and the new row 52 caught later; row 43 shown equivalent; 5 of 5 CI rows caught | `runs/planted-faults.md`, `runs/release-2.1.md` |
+| Planted faults over every unit | met but one | whole table at f5158d3: 39 of 42 active rows caught; rows 49 and 54 then shown equivalent and rows 55 and 56 drawn in their place, both caught; row 53 survives (known issue 28); 5 of 5 CI rows caught | `runs/planted-faults.md`, f5158d3 |
 | Continuous integration (`.ci/run`) | met | passes on a clean clone of 5a35074 with an empty HOME in 10 min 51 s, beside the planted-fault run of the release at low priority (12 min 40 s at 8f5fabb on an idle machine) | `runs/verification-runs.md`, 5a35074 |
 
 ## Known issues
@@ -362,3 +362,9 @@ Figures name the run record or command and the commit they come from.
     outside the assumed figures and may break the card's output timing to
     the bridge; the cause was not found, and the case's board was moved to
     one inside the figures.
+28. **A planted fault that survives.** Row 53 of `tests/mutants.tsv`
+    (`dst_toggle_last` reset to 1 in `pulse_sync`) passes every case. The
+    destination pulse is then high during the destination reset and in the
+    first cycle after it, so an SDRAM reinitialise request or a counter
+    snapshot can fire once at a reset release, and no case looks for either
+    (`runs/planted-faults.md`).

@@ -302,3 +302,46 @@ mutant 46 and_to_or in rtl/host/uart_log.v: caught, top uart_log_burst
 ```
 
 Row 43 was not run on every case, as listed above.
+
+## Whole table at f5158d3
+
+`make mutants-full` on the clean clone of the layout run (f5158d3), at
+nice 12 beside the other release targets, the planted-fault copies four
+at a time:
+
+```
+mutant 49 equal_to_unequal in rtl/engine/desc_seq.v: survived, every detector command passed
+mutant 53 bit_flip in rtl/common/pulse_sync.v: survived, every detector command passed
+mutant 54 bit_flip in rtl/common/fifo_write_pointer.v: survived, every detector command passed
+39 of 42 active rows caught (92.9%), scope all; table: 8 equivalent, 4 dropped
+```
+
+Row 49 was caught at 3ff8ccc through the order of `NOTIFY` and
+`BUFFER_FREE`. NOTIFY now also waits for `free_waiting`, and
+`release_wait[1]` is high only in the cycle after `buf_release`, when the
+dispatcher already shows the buffer empty (so `act_ready` and `act_other`
+are false) and `free_waiting` is high, so the row is now equivalent. Row 54
+(`initial wr_open = 1'b1`) is equivalent, because `wr_open` is cleared
+asynchronously by its side's reset request, which is held from
+configuration until the PLL locks. Rows 55 (seed 2123, sequencer) and 56
+(seed 2124, crossing cells) were drawn in their place and committed before
+they ran. A table of rows 4, 14, 55 and 56 at scope ci, on the tree of
+f5158d3 with the two draws:
+
+```
+python3 tools/mutate.py check --table <rows 4, 14, 55, 56> --scope ci --jobs 4
+mutant 55 negate_condition in rtl/engine/desc_seq.v: caught, top abort_entry_wait
+mutant 56 and_to_or in rtl/common/async_fifo.v: caught, top abort_sweep_crc
+4 of 4 active rows caught (100.0%), scope ci; table: 0 equivalent, 0 dropped
+```
+
+Row 53 (`dst_toggle_last` reset to 1 in `pulse_sync`) is a real survivor.
+The destination pulse is high while the destination is in reset and in the
+first cycle after it, so an SDRAM reinitialise request (`reg_bus`) or a
+counter snapshot (`perf_counters`) can fire once at a reset release. No
+case looks for either, and none was written here.
+
+| Rows | Outcome |
+|---|---|
+| 42 active after the two replacements | 41 caught, row 53 survived |
+| 10 equivalent | 8 before, rows 49 and 54 now |

@@ -8,8 +8,10 @@ to 4 and of the update image on seed 1, the routed crossing check, the
 interface budgets, the golden, update and flash images, the gate-level
 smoke test, line coverage, the full-length cases and the reset phase
 sweeps, started as separate make targets at 19:18 UTC. The commits after
-f5158d3 change documents only. The planted-fault table was run only in its
-CI scope (5 of 5 rows caught, `make test` of the same tree).
+f5158d3 change documents, records and the planted-fault table only. The
+whole planted-fault table ran as well (`runs/planted-faults.md`): 39 of 42
+active rows caught, two survivors then shown equivalent and replaced by
+rows that were caught, and row 53 a real survivor.
 
 ## Cause and fix
 
