@@ -25,8 +25,8 @@ that the SDRAM controller holds and the descriptor fetcher's counts, host
 events wait until their `ERROR` frame is queued, a `SESSION_ACK` waits for
 every frame that the sequencer owes the old session, and each side of an
 async FIFO takes only its own domain's reset. The release run is that of
-f5158d3 (`runs/release-2.1.1.md`); the commits after it change documents
-only.
+f5158d3 (`runs/release-2.1.1.md`); the commits after it change documents,
+run records and the planted-fault table only.
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
