@@ -192,11 +192,12 @@ Figures name the run record or command and the commit they come from.
    clocks to a table row by name and rejects logic before a synchronizer
    without a written reason. It does not match pin inputs or PLL lock
    outputs, does not prove that a multi-bit synchronizer carries Gray code,
-   relies on the names yosys writes (one flop is matched by its source
+   and relies on the names yosys writes (one flop is matched by its source
    file). Its reset path rule traces asynchronous clears only, so a
    synchronous reset from another domain counts as no clear, and its source
-   rows (`constraints/reset_paths.tsv`) also match names that yosys writes. The hold parse has never met a real violation on this device and
-   is shown failing only on edited logs.
+   rows (`constraints/reset_paths.tsv`) also match names that yosys writes.
+   The hold parse has never met a real violation on this device and is
+   shown failing only on edited logs.
 7. **Tests on the RTL only.** The reset checks, forced domain resets, phase
    sweeps, training hooks, phase controller checks and boot cases read
    internal names or lower parameters, so only the smoke case runs on the
@@ -320,10 +321,10 @@ Figures name the run record or command and the commit they come from.
     design chapter's Resets section states. Its ordering argument assumes
     that bits launched at one edge arrive within one period of each other,
     which the routed crossing check's one-period bound on synchronizer inputs
-    gives on the committed seed only. A side whose clock has stopped holds the other side closed until the clock returns. No
-    Murphi model covers the handshake; the FIFO unit benches reset each side
-    alone at 16 phases, with runts and double resets, in zero-delay
-    simulation.
+    gives on the committed seed only. A side whose clock has stopped holds
+    the other side closed until the clock returns. No Murphi model covers
+    the handshake, and the FIFO unit benches reset each side alone at 16
+    phases, with runts and double resets, in zero-delay simulation.
 24. **Host events and sessions wait for the host.** A host event now waits
     until the sequencer can log it and queue its `ERROR` frame, so with the
     event queue full and a host that does not read, the parser stops until
@@ -336,7 +337,7 @@ Figures name the run record or command and the commit they come from.
     sequencer chapter states.
 25. **Bridge sweeps after one without a window.** Until the card has read a
     sync word, any pause of 41 us or more inside a preamble starts a new
-    sweep, which at a narrow window can take the `SESSION` frame again; the
+    sweep, which at a narrow window can take the `SESSION` frame again. The
     host's repeat recovers unless such pauses recur. A preamble that begins
     less than 41 us after a sweep ended by time-outs, at a built phase that
     cannot read, is lost, and only the 10 ms repeat trains. A corrupted first
@@ -344,7 +345,7 @@ Figures name the run record or command and the commit they come from.
 26. **Limits of the cases added for the mends.** `session_meets_halt_window`
     sweeps the delays at which the `SESSION` frame met the halt with the
     timing of a519bf4, and nothing shows that the present RTL still meets the
-    halt in progress there; the `host_events` unit testbench shows it (19
+    halt in progress there. The `host_events` unit testbench shows it (19
     hits over 240 cycles), with ideal channels. Nothing checks that
     `bad_frame_burst_stalled` fills the event queue on the present RTL. The
     reinitialise fetch cases also accept a `CHANNEL_RESET` halt, which the
@@ -360,7 +361,7 @@ Figures name the run record or command and the commit they come from.
     window at offsets 10 and up) read the first `REG_READ` after its
     `SESSION_ACK` and never answered it (RTL of a519bf4). The board is far
     outside the assumed figures and may break the card's output timing to
-    the bridge; the cause was not found, and the case's board was moved to
+    the bridge. The cause was not found, and the case's board was moved to
     one inside the figures.
 28. **A planted fault that survives.** Row 53 of `tests/mutants.tsv`
     (`dst_toggle_last` reset to 1 in `pulse_sync`) passes every case. The
