@@ -287,6 +287,33 @@ class Analysis:
 
     # domains reaching each bit through combinational logic
 
+    def fold(self, start, memo, leaf, inputs):
+        """Union of leaf values over the combinational cone of a bit, kept in memo for every bit visited."""
+        stack = [(start, False)]
+        active = set()
+        while stack:
+            bit, expanded = stack.pop()
+            if bit in memo:
+                continue
+            arc = None if isinstance(bit, str) else self.arcs.get(bit)
+            if arc is None:
+                memo[bit] = leaf(bit)
+                continue
+            if expanded:
+                active.discard(bit)
+                memo[bit] = frozenset().union(*(memo[item] for item in inputs(bit, arc)))
+                continue
+            if bit in active:
+                raise NetlistError(f"combinational loop through {self.netlist.name(bit)}")
+            active.add(bit)
+            stack.append((bit, True))
+            for item in inputs(bit, arc):
+                if item not in memo:
+                    if item in active:
+                        raise NetlistError(f"combinational loop through {self.netlist.name(item)}")
+                    stack.append((item, False))
+        return memo[start]
+
     def cone_domains(self):
         memo = {}
         for storage, domain in self.storage.items():
@@ -294,36 +321,8 @@ class Analysis:
         for bit, (domain, _) in self.sources.items():
             memo[bit] = frozenset([domain])
         for endpoint in self.endpoints:
-            start = endpoint["bit"]
-            if start is None or start in memo:
-                continue
-            stack = [(start, False)]
-            active = set()
-            while stack:
-                bit, expanded = stack.pop()
-                if bit in memo:
-                    continue
-                arc = self.arcs.get(bit)
-                if arc is None:
-                    memo[bit] = frozenset()
-                    continue
-                inputs = arc[1] + arc[2]
-                if expanded:
-                    active.discard(bit)
-                    domains = frozenset()
-                    for item in inputs:
-                        domains |= memo[item]
-                    memo[bit] = domains
-                    continue
-                if bit in active:
-                    raise NetlistError(f"combinational loop through {self.netlist.name(bit)}")
-                active.add(bit)
-                stack.append((bit, True))
-                for item in inputs:
-                    if item not in memo:
-                        if item in active:
-                            raise NetlistError(f"combinational loop through {self.netlist.name(item)}")
-                        stack.append((item, False))
+            if endpoint["bit"] is not None:
+                self.fold(endpoint["bit"], memo, lambda bit: frozenset(), lambda bit, arc: arc[1] + arc[2])
         self.memo = memo
 
     def foreign_sources(self, start, domain):
@@ -416,7 +415,7 @@ class ResetPaths:
         self.listing = []
         self.excused = 0
         self.paths = 0
-        self.counts = {"cleared": 0, "foreign": 0, "reached": 0}
+        self.counts = {"cleared": 0, "foreign": 0, "reached": 0, "faulting": 0}
 
     def source_of(self, bit):
         """Label and clock domain of a bit that starts a clear net."""
@@ -440,32 +439,15 @@ class ResetPaths:
 
     def clear_sources(self, start):
         """Flops, ports and unclocked primitives whose outputs reach a clear net through logic."""
-        memo = self.clear_memo
-        stack = [(start, False)]
-        active = set()
-        while stack:
-            bit, expanded = stack.pop()
-            if bit in memo:
-                continue
-            if isinstance(bit, str):
-                memo[bit] = frozenset()
-                continue
-            arc = self.analysis.arcs.get(bit)
-            if arc is None:
-                memo[bit] = frozenset([self.source_of(bit)])
-                continue
+        def leaf(bit):
+            return frozenset() if isinstance(bit, str) else frozenset([self.source_of(bit)])
+
+        def inputs(bit, arc):
             if arc[2]:
                 raise NetlistError(f"clear net {self.netlist.name(bit)} is read from distributed ram {arc[0]}")
-            if expanded:
-                active.discard(bit)
-                memo[bit] = frozenset().union(*(memo[item] for item in arc[1]))
-                continue
-            if bit in active:
-                raise NetlistError(f"combinational loop on clear net {self.netlist.name(bit)}")
-            active.add(bit)
-            stack.append((bit, True))
-            stack.extend((item, False) for item in arc[1] if item not in memo)
-        return memo[start]
+            return arc[1]
+
+        return self.analysis.fold(start, self.clear_memo, leaf, inputs)
 
     def own(self, source, domain):
         label, source_domain = source
@@ -548,6 +530,7 @@ class ResetPaths:
                     self.excused += 1
                     self.listing.append(f"{row['name']}\t{text}")
             if uncovered:
+                self.counts["faulting"] += 1
                 self.paths += len(uncovered)
                 groups = sorted(set(uncovered))
                 more = f" and {len(groups) - 4} more" if len(groups) > 4 else ""
@@ -628,7 +611,7 @@ def main():
         print(f"{row['name']:40s} {row['kind']:>9s} {row['hits']:6d}")
     print(f"{resets.counts['cleared']} flops with an asynchronous clear, {resets.counts['foreign']} of them cleared "
           f"by a foreign source, {resets.counts['reached']} registers reached in their own clock, "
-          f"{resets.excused} paths excused, {resets.paths} paths unexcused from {len(resets.faults)} flops")
+          f"{resets.excused} paths excused, {resets.paths} paths unexcused from {resets.counts['faulting']} flops")
     faults += resets.faults
     endpoints = {path["endpoint"] for path in paths}
     print(f"{len(paths)} crossing paths into {len(endpoints)} endpoints, {len(faults)} faults, "
