@@ -1,4 +1,3 @@
-import functools
 import sys
 
 import numpy as np
@@ -12,7 +11,7 @@ from . import card as cd  # noqa: E402
 from . import frames as fr  # noqa: E402
 from .cases_training import (NO_WINDOW, NOMINAL, NOT_TRAINED_CODE, STEP_TIMEOUT_CYCLES,  # noqa: E402
                              STEPS_BEFORE_PREAMBLE, Board, Outcome, TrainingScript, late_preamble, load_and_check,
-                             runner_plusargs)
+                             plusargs_case)
 from .gen_cases import case, load_list, load_pack, matrix, matvec, register, start  # noqa: E402
 from .pack import random_activations  # noqa: E402
 from .script import CAUSE_UNLOCKED, OP_SEND, HostScript  # noqa: E402
@@ -29,15 +28,7 @@ PLUSARGS = {
 }
 
 
-def board_case(function):
-    @functools.wraps(function)
-    def generate():
-        given = runner_plusargs().get(function.__name__, [])
-        if given != PLUSARGS[function.__name__]:
-            raise cd.ModelError("%s: tools/run_sim.py gives %s, the case was computed for %s"
-                                % (function.__name__, " ".join(given), " ".join(PLUSARGS[function.__name__])))
-        return function()
-    return case(generate)
+board_case = plusargs_case(lambda: PLUSARGS)
 
 
 def where(channel):

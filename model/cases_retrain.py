@@ -1,4 +1,3 @@
-import functools
 import sys
 
 import numpy as np
@@ -12,8 +11,8 @@ from . import card as cd  # noqa: E402
 from . import frames as fr  # noqa: E402
 from .cases_training import (NO_WINDOW, STEP_TIMEOUT_CYCLES, USB_OFFSETS, USB_PASS, USB_TRAIN, Board,  # noqa: E402
                              Outcome, TrainingScript, bridge_margin, bridge_outcomes, load_and_check,
-                             runner_plusargs)
-from .gen_cases import case, register  # noqa: E402
+                             plusargs_case)
+from .gen_cases import register  # noqa: E402
 from .script import BRIDGE_PERIOD_NS, OP_IDLE, OP_SEND, HostScript  # noqa: E402
 
 # boards whose bridge window sits away from the assumed figures, every offset at least 0.1 ns from an edge
@@ -38,15 +37,7 @@ LATE_PREAMBLE_STEPS = 18
 READBACK_BASE = 0x3000
 
 
-def board_case(function):
-    @functools.wraps(function)
-    def generate():
-        given = runner_plusargs().get(function.__name__, [])
-        if given != PLUSARGS[function.__name__]:
-            raise cd.ModelError("%s: tools/run_sim.py gives %s, the case was computed for %s"
-                                % (function.__name__, " ".join(given), " ".join(PLUSARGS[function.__name__])))
-        return function()
-    return case(generate)
+board_case = plusargs_case(lambda: PLUSARGS)
 
 
 def passing(board):

@@ -335,15 +335,22 @@ def runner_plusargs():
     return module.CASE_PLUSARGS
 
 
-def training_case(function):
-    @functools.wraps(function)
-    def generate():
-        given = runner_plusargs().get(function.__name__, [])
-        if given != PLUSARGS[function.__name__]:
-            raise cd.ModelError("%s: tools/run_sim.py gives %s, the case was computed for %s"
-                                % (function.__name__, " ".join(given), " ".join(PLUSARGS[function.__name__])))
-        return function()
-    return case(generate)
+def plusargs_case(plusargs):
+    """Case decorator that checks the runner's plusargs against those of plusargs(), read when the case runs."""
+    def decorate(function):
+        @functools.wraps(function)
+        def generate():
+            given = runner_plusargs().get(function.__name__, [])
+            expected = plusargs()[function.__name__]
+            if given != expected:
+                raise cd.ModelError("%s: tools/run_sim.py gives %s, the case was computed for %s"
+                                    % (function.__name__, " ".join(given), " ".join(expected)))
+            return function()
+        return case(generate)
+    return decorate
+
+
+training_case = plusargs_case(lambda: PLUSARGS)
 
 
 # traffic
