@@ -132,7 +132,7 @@ Figures name the run record or command and the commit they come from.
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
 | Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
 | SDRAM pipeline Murphi model | met | three configurations decided with the aux command kept across a reinitialise, largest 1,349,759 states; the old drop fails on `aux command lost` | `runs/murphi-sdram.md`, 3044a66 |
-| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (256 runs); the 12 cases and variant added for the five mends failed on a519bf4 | `make test` at f5158d3 (`runs/release-2.1.1.md`) |
+| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (256 runs); of the 12 cases added for the five mends, 11 and a variant failed on a519bf4 (`train_window_late`, the variant's base, passed there) | `make test` at f5158d3 (`runs/release-2.1.1.md`) |
 | 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, opened by the training reads, shows 92.9%) | `runs/release-2.1.1.md`, f5158d3 |
 | Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.1.md`, f5158d3 |
 | SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each (48 runs), no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.1.md` (`make phase-sweep`), f5158d3 |
