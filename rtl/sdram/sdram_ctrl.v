@@ -192,6 +192,7 @@ module sdram_ctrl #(
     reg        aux_active;
     reg        aux_first;
     reg [3:0]  aux_op;
+    reg        aux_desc;
     reg        aux_write;
     reg [24:0] aux_addr;
     reg [21:0] aux_last;
@@ -302,10 +303,18 @@ module sdram_ctrl #(
     // training operations use the aux requester. They wait for no engine-side fifo, so an engine reset
     // neither stops nor drops them, to avoid holding the engine in reset behind a busy channel.
     reg        aux_training;
-    wire       aux_free   = running && !reinit_q && (!aux_active || aux_retire);
-    wire       host_take  = acmd_hold_ready && aux_free && !peer_reset_q && !train_hold_q;
-    wire       train_take;
-    wire       aux_take   = host_take || train_take;
+    (* keep *) wire train_want;
+
+    // The take is built from kept terms of at most four inputs, because synthesis otherwise folds it into a
+    // chain as long as the slowest engine path to save LUTs. The source and the values loaded do not wait
+    // for aux_free, which only enables the load.
+    (* keep *) wire aux_free  = running && !reinit_q && (!aux_active || aux_retire);
+    (* keep *) wire host_want = acmd_hold_ready && !peer_reset_q && !train_hold_q;
+    (* keep *) wire aux_open  = !peer_reset_q || aux_training;
+    (* keep *) wire aux_load  = aux_free && (host_want || (train_want && aux_open));
+
+    wire host_take  = host_want && aux_free;
+    wire train_take = train_want && !host_want && aux_free;
 
     always @(posedge clk)
         if (rst) begin
@@ -365,6 +374,18 @@ module sdram_ctrl #(
     reg       stream_at_last_q;
     reg       aux_at_last_q;
 
+    // burst address compares as kept pairs and groups, so that synthesis builds each as a tree
+    function [10:0] burst_pairs(input [21:0] first, input [21:0] second);
+        integer pair;
+        for (pair = 0; pair < 11; pair = pair + 1)
+            burst_pairs[pair] = (first[2 * pair +: 2] == second[2 * pair +: 2]);
+    endfunction
+
+    (* keep *) wire [10:0] stream_last_pairs  = burst_pairs(stream_burst, stream_last);
+    (* keep *) wire [10:0] aux_last_pairs     = burst_pairs(aux_addr[24:3], aux_last);
+    (* keep *) wire [2:0]  stream_last_groups = {&stream_last_pairs[10:8], &stream_last_pairs[7:4], &stream_last_pairs[3:0]};
+    (* keep *) wire [2:0]  aux_last_groups    = {&aux_last_pairs[10:8], &aux_last_pairs[7:4], &aux_last_pairs[3:0]};
+
     always @(posedge clk)
         if (rst) begin
             ccd_ok           <= 1'b0;
@@ -387,8 +408,8 @@ module sdram_ctrl #(
             aux_active_q     <= aux_active;
             stream_credit_q  <= (sfifo_free_q >= {5'd0, stream_reserved} + (stream_unseen ? 10'd9 : 10'd8));
             aux_credit_q     <= ({1'b0, aret_free_q} >= {1'b0, aux_reserved} + 7'd16) || aux_training;
-            stream_at_last_q <= (stream_burst == stream_last);
-            aux_at_last_q    <= (aux_addr[24:3] == aux_last);
+            stream_at_last_q <= &stream_last_groups;
+            aux_at_last_q    <= &aux_last_groups;
         end
 
     // row compares in pairs of bits, kept as nets so that synthesis builds each equality as a tree
@@ -684,7 +705,7 @@ module sdram_ctrl #(
             issue_first = stream_first ? {stream_first_pair, 1'b0} : 3'd0;
             issue_last  = stream_at_last_q ? {stream_last_pair, 1'b1} : 3'd7;
         end else begin
-            issue_kind  = (aux_op == OP_READ_DESC) ? KIND_DESC : (aux_op == OP_READ_TRAIN) ? KIND_TRAIN : KIND_HOST;
+            issue_kind  = aux_desc ? KIND_DESC : (aux_op == OP_READ_TRAIN) ? KIND_TRAIN : KIND_HOST;
             issue_first = aux_first ? aux_addr[2:0] : 3'd0;
             issue_last  = aux_at_last_q ? aux_last_word : 3'd7;
         end
@@ -718,7 +739,12 @@ module sdram_ctrl #(
     reg        stream_release;
     reg        stream_written;
     reg        aux_release;
-    wire       rcv_keep = (rcv_word >= rcv_first) && (rcv_word <= rcv_last);
+    reg        rcv_keep;
+
+    // rcv_keep is registered, so that its compares stay off the cycle category. A burst starts at word 0,
+    // a reset returns the word to 0, and while the word counts up the flag takes the compare of the next word.
+    (* keep *) wire rcv_count   = rcv_active && rcv_word != 3'd7;
+    (* keep *) wire rcv_keep_up = (rcv_word + 3'd1 >= rcv_first) && (rcv_word + 3'd1 <= rcv_last);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -737,6 +763,13 @@ module sdram_ctrl #(
             rcv_first <= rx_first[RX_DELAY-1];
             rcv_last  <= rx_last[RX_DELAY-1];
         end
+
+        if (rx_valid[RX_DELAY-1])
+            rcv_keep <= (rx_first[RX_DELAY-1] == 3'd0);
+        else if (rst)
+            rcv_keep <= (rcv_first == 3'd0);
+        else if (rcv_count)
+            rcv_keep <= rcv_keep_up;
     end
 
     always @(posedge clk) begin
@@ -906,6 +939,16 @@ module sdram_ctrl #(
     // stream and aux state
     assign stream_done = issue_stream && stream_at_last_q;
 
+    wire        train_write    = (train_task == STEP_WRITE);
+    wire        load_active    = host_want ? acmd_hold_known : 1'b1;
+    wire [3:0]  load_op        = host_want ? acmd_op : train_write ? OP_WRITE : OP_READ_TRAIN;
+    wire        load_write     = host_want ? (acmd_op == OP_WRITE) : train_write;
+    wire [24:0] load_addr      = host_want ? acmd_addr :
+                                 train_write ? TRAIN_BASE + {19'd0, train_issued[5:0]} : TRAIN_BASE;
+    wire [21:0] load_last      = host_want ? acmd_hold_end[24:3] : 22'h3F_FFFF;
+    wire [2:0]  load_last_word = host_want ? acmd_hold_end[2:0] : 3'd7;
+    wire [31:0] load_data      = host_want ? acmd_hold[31:0] : train_data;
+
     always @(posedge clk) begin
         if (rst) begin
             stream_active     <= 1'b0;
@@ -918,6 +961,7 @@ module sdram_ctrl #(
             aux_active        <= 1'b0;
             aux_first         <= 1'b0;
             aux_op            <= 4'd0;
+            aux_desc          <= 1'b0;
             aux_write         <= 1'b0;
             aux_addr          <= 25'd0;
             aux_last          <= 22'd0;
@@ -956,29 +1000,18 @@ module sdram_ctrl #(
             end
             // a reinitialise keeps the aux command, which goes on at its next burst once the mode register
             // is loaded again. Bursts issued before it land normally, so no word is lost or returned twice.
-            if (peer_reset_q && !aux_training)
-                aux_active <= 1'b0;
-            else if (host_take) begin
-                aux_active    <= acmd_hold_known;
-                aux_training  <= 1'b0;
+            if (aux_load) begin
+                aux_active    <= load_active;
+                aux_training  <= !host_want;
                 aux_first     <= 1'b1;
-                aux_op        <= acmd_op;
-                aux_write     <= (acmd_op == OP_WRITE);
-                aux_addr      <= acmd_addr;
-                aux_last      <= acmd_hold_end[24:3];
-                aux_last_word <= acmd_hold_end[2:0];
-                aux_data      <= acmd_hold[31:0];
-            end else if (train_take) begin
-                aux_active    <= 1'b1;
-                aux_training  <= 1'b1;
-                aux_first     <= 1'b1;
-                aux_op        <= (train_task == STEP_WRITE) ? OP_WRITE : OP_READ_TRAIN;
-                aux_write     <= (train_task == STEP_WRITE);
-                aux_addr      <= (train_task == STEP_WRITE) ? TRAIN_BASE + {19'd0, train_issued[5:0]} : TRAIN_BASE;
-                aux_last      <= 22'h3F_FFFF;
-                aux_last_word <= 3'd7;
-                aux_data      <= train_data;
-            end else if (aux_retire)
+                aux_op        <= load_op;
+                aux_desc      <= (load_op == OP_READ_DESC);
+                aux_write     <= load_write;
+                aux_addr      <= load_addr;
+                aux_last      <= load_last;
+                aux_last_word <= load_last_word;
+                aux_data      <= load_data;
+            end else if (!aux_open || aux_retire)
                 aux_active <= 1'b0;
         end
     end
@@ -1018,8 +1051,7 @@ module sdram_ctrl #(
     end
 
     // training steps, one at a time on a level handshake with the coordinator
-    assign train_take = train_busy && (train_task == STEP_WRITE || train_task == STEP_READ) && !train_issued[6] &&
-                        aux_free && !host_take;
+    assign train_want = train_busy && (train_task == STEP_WRITE || train_task == STEP_READ) && !train_issued[6];
 
     wire train_finished = (train_task == STEP_WRITE && train_issued[6] && !aux_active) ||
                           (train_task == STEP_READ && train_checked[6]) ||
@@ -1029,6 +1061,19 @@ module sdram_ctrl #(
     function [31:0] next_pattern(input [31:0] word, input odd);
         next_pattern = odd ? {~word[30:0], 1'b0} : ~word;
     endfunction
+
+    // The compare is a kept tree of pairs and groups, and is written as equalities, so that an unknown
+    // word fails in a four-state simulation.
+    function [15:0] word_pairs(input [31:0] first, input [31:0] second);
+        integer pair;
+        for (pair = 0; pair < 16; pair = pair + 1)
+            word_pairs[pair] = (first[2 * pair +: 2] == second[2 * pair +: 2]);
+    endfunction
+
+    (* keep *) wire [15:0] train_pairs  = word_pairs(aret_data[31:0], train_expect);
+    (* keep *) wire [3:0]  train_groups = {&train_pairs[15:12], &train_pairs[11:8], &train_pairs[7:4], &train_pairs[3:0]};
+    (* keep *) wire        train_equal  = &train_groups;
+    (* keep *) wire        train_start  = !train_busy && !train_done && train_request_q && train_step_q != 2'd0;
 
     always @(posedge clk)
         if (rst) begin
@@ -1048,7 +1093,7 @@ module sdram_ctrl #(
         end else begin
             train_restart <= 1'b0;
 
-            if (!train_busy && !train_done && train_request_q && train_step_q != 2'd0) begin
+            if (train_start) begin
                 train_busy       <= 1'b1;
                 train_task       <= train_step_q;
                 train_restart    <= (train_step_q == STEP_INIT);
@@ -1081,8 +1126,7 @@ module sdram_ctrl #(
                 train_checked    <= train_checked + 7'd1;
                 train_expect     <= next_pattern(train_expect, train_expect_odd);
                 train_expect_odd <= !train_expect_odd;
-                // written as an equality, so that an unknown word fails in a four-state simulation
-                if (aret_data[31:0] == train_expect)
+                if (train_equal)
                     train_fail <= train_fail;
                 else
                     train_fail <= 1'b1;
@@ -1106,30 +1150,48 @@ module sdram_ctrl #(
         end
     end
 
-    // cycle category, one per cycle, first match wins
-    always @(posedge clk) begin
+    // Cycle category, one per cycle, first match wins. The receive and the other categories are chosen
+    // apart from kept terms, so that synthesis builds a short select instead of one long priority chain.
+    (* keep *) wire cat_hold    = train_hold_q && running;
+    (* keep *) wire cat_stream  = rcv_active && rcv_kind == KIND_STREAM;
+    (* keep *) wire cat_desc    = rcv_active && rcv_kind == KIND_DESC;
+    (* keep *) wire cat_load    = (rcv_active && rcv_keep) || plan_write_q;
+    (* keep *) wire cat_busy    = cat_hold || cat_stream || cat_desc || cat_load;
+    (* keep *) wire cat_refresh = !running || refresh_pending || refresh_busy;
+    (* keep *) wire cat_moving  = stream_active && !stop_q;
+    (* keep *) wire cat_pending = stream_active || stream_reserved != 0;
+
+    reg [3:0] busy_cat;
+    reg [3:0] other_cat;
+
+    always @* begin
+        if (cat_hold)
+            busy_cat = CAT_REFRESH;
+        else if (cat_stream)
+            busy_cat = rcv_keep ? CAT_READ_DATA : CAT_STARTUP;
+        else if (cat_desc)
+            busy_cat = CAT_DESC_FETCH;
+        else
+            busy_cat = CAT_LOAD;
+
+        if (cat_refresh)
+            other_cat = CAT_REFRESH;
+        else if (aux_active && aux_desc)
+            other_cat = CAT_DESC_FETCH;
+        else if (cat_moving && !stream_credit_q)
+            other_cat = CAT_FIFO_FULL;
+        else if (cat_moving && !s1_stream_hit)
+            other_cat = CAT_ROW_CHANGE;
+        else if (cat_pending)
+            other_cat = CAT_STARTUP;
+        else
+            other_cat = CAT_NO_WORK;
+    end
+
+    always @(posedge clk)
         if (rst)
             cycle_cat <= CAT_NO_WORK;
-        else if (train_hold_q && running)
-            cycle_cat <= CAT_REFRESH;
-        else if (rcv_active && rcv_kind == KIND_STREAM)
-            cycle_cat <= rcv_keep ? CAT_READ_DATA : CAT_STARTUP;
-        else if (rcv_active && rcv_kind == KIND_DESC)
-            cycle_cat <= CAT_DESC_FETCH;
-        else if ((rcv_active && rcv_keep) || plan_write_q)
-            cycle_cat <= CAT_LOAD;
-        else if (!running || refresh_pending || refresh_busy)
-            cycle_cat <= CAT_REFRESH;
-        else if (aux_active && aux_op == OP_READ_DESC)
-            cycle_cat <= CAT_DESC_FETCH;
-        else if (stream_active && !stop_q && !stream_credit_q)
-            cycle_cat <= CAT_FIFO_FULL;
-        else if (stream_active && !stop_q && !s1_stream_hit)
-            cycle_cat <= CAT_ROW_CHANGE;
-        else if (stream_active || stream_reserved != 0)
-            cycle_cat <= CAT_STARTUP;
         else
-            cycle_cat <= CAT_NO_WORK;
-    end
+            cycle_cat <= cat_busy ? busy_cat : other_cat;
 
 endmodule
