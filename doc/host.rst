@@ -154,12 +154,15 @@ fabric keeps an inverted copy of each strobe to know what the pins carried.
 
 Reading starts with ``usb_oe_n`` low for one cycle before the first ``usb_rd_n``
 low. The room in the receive FIFO is checked again in that cycle, and if it
-has gone ``usb_oe_n`` rises without a read. ``usb_rd_n`` then stays low while the bridge has data and the receive FIFO
-has more than 8 free entries. The FIFO is written three cycles after the edge
-at which the decision is taken and its free count lags one more cycle, so at
-most four words can arrive that the count does not yet show. The margin of 8
-covers them twice. Reading ends with ``usb_rd_n`` and ``usb_oe_n`` high together,
-followed by one idle cycle.
+has gone ``usb_oe_n`` rises without a read. ``usb_rd_n`` then stays low while
+the bridge has data and the receive FIFO had more than 9 free entries in the
+cycle before. The FIFO is written three cycles after the edge at which the
+decision is taken, its free count lags one more cycle and the room flag is
+registered from the count, so at most five words can arrive that the flag
+does not yet show. The 10 entries that the flag asks for cover them twice.
+The flag is registered to keep the free count, which is placed beside the
+FIFO's block RAM, off the strobe decisions. Reading ends with ``usb_rd_n``
+and ``usb_oe_n`` high together, followed by one idle cycle.
 
 Writing keeps the last words in a four-entry replay buffer. A word on the bus is
 known to be taken only one cycle after the bridge sampled it, so up to two

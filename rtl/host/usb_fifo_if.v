@@ -64,8 +64,17 @@ module usb_fifo_if #(
     sync_bits drain_sync (.clk(clk), .rst(rst), .in(drain_req), .out(drain));
 
     // receive path
+    // The room is registered, to keep the receive fifo's free count, which sits by its block ram, off the
+    // strobe decisions. It asks for one entry more than the margin, because the fifo takes at most one word
+    // a cycle, so the margin is still free in the cycle that the flag is used.
     wire rx_taken = !rd_n_pin && !rxf_n_q;
-    wire rx_room  = rx_wr_free > RX_MARGIN;
+    reg  rx_room;
+
+    always @(posedge clk)
+        if (rst)
+            rx_room <= 1'b0;
+        else
+            rx_room <= rx_wr_free > RX_MARGIN + 1;
 
     always @(posedge clk)
         if (rst) begin
