@@ -433,23 +433,25 @@ with the top-1 fields. ``top1_unit`` was run on seeds 1 to 3 only (150.2,
 flip-flop count. It was synthesized from commit 061a50d with the top-1
 change not yet committed, and the other rows are from the first release.
 
-The whole channel was run in the same way with ``clk_sdram`` constrained to
-167 MHz. The I/O registers of ``sdram_phy`` cannot be packed out of
-context, so the phy was replaced for this run by plain registers with the
-same ports. ``sdram_ctrl`` and ``fp_accum`` are the real modules.
+The whole channel was run in the same way on seeds 1 to 6 with ``clk_sdram``
+constrained to 167 MHz (``make ooc`` at 61c4e41, ``runs/ooc-units.md``). The
+I/O registers of ``sdram_phy`` cannot be packed out of context, so the phy
+was replaced for this run by plain registers with the same ports.
+``sdram_ctrl`` and ``fp_accum`` are the real modules.
 
-=========================  =====================  ======  =====  ======
-Clock                      Fmax over four seeds   LUT     FF     DP16KD
-=========================  =====================  ======  =====  ======
-``clk_engine``, 120 MHz    121 to 146 MHz         11,322  9,905  37
-``clk_sdram``, 167 MHz     125 to 131 MHz
-=========================  =====================  ======  =====  ======
+=========================  ======================  ======  ======  ======
+Clock                      Fmax over six seeds     LUT     FF      DP16KD
+=========================  ======================  ======  ======  ======
+``clk_engine``, 120 MHz    103.81 to 138.26 MHz    12,020  10,629  37
+``clk_sdram``, 167 MHz     187.27 to 207.25 MHz
+=========================  ======================  ======  ======  ======
 
-The worst engine paths lie in ``fp_accum`` (its adders' leading-zero count,
-and ``abort`` to its slot state), except on one seed where the unpacker's CRC
-update is worst at 136 MHz. The worst SDRAM paths lie in ``sdram_ctrl`` and
-in the write side of ``async_fifo_bram``. That FIFO alone reaches 111 MHz on
-its write clock, because the synchronized read pointer passes through the
-Gray decode, the used count, the full flag and the write accept into the
-free count in one cycle. The 37 DP16KD are 33 in the activation bank, 2 in
-the weight stream FIFO and 2 in ``fp_accum``.
+The worst engine paths lie in the top-1 unit, from the candidate's index
+through the vector compare into the best entry's enable. On seeds 1 and 4
+the engine reset is worst instead. Its flop is placed beside the SDRAM side
+and routed across the die into the flush of the accumulator and the top-1
+unit, which leaves seed 4 at 103.81 MHz, below 120 MHz. The worst SDRAM
+paths, five LUT levels, lie in ``sdram_ctrl`` (the bank row compare into the
+stream's read flag, and the reinitialise into the S2 plan) and in the read
+side of the stream command FIFO. The 37 DP16KD are 33 in the activation
+bank, 2 in the weight stream FIFO and 2 in ``fp_accum``.

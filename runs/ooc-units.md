@@ -269,3 +269,46 @@ Sink   channel.controller.aux_addr_TRELLIS_FF_Q.DI
 
 No FIFO path is among the worst. `desc_seq` keeps 0.74 MHz above its
 target on seed 1 with the new `host_err_ready` and `frames_owed` ports.
+
+## After the aux take was rebuilt from kept terms (61c4e41)
+
+`OOC_UNITS="mxv_channel sdram_ctrl" make ooc SEEDS="1 2 3 4 5 6"` on
+c79b4d6 and on 61c4e41, whose `sdram_ctrl` builds the aux take, the
+training compare, the burst end compares and the cycle category from kept
+nets of a few inputs (`runs/sdram-aux-take.md`). The other units did not
+change and were not run.
+
+```
+c79b4d6
+unit         clock       target  seed   1  seed   2  seed   3  seed   4  seed   5  seed   6  result
+mxv_channel  clk_sdram      167    176.37    163.96    180.86    181.98    171.20    180.31  met (5 of 6)
+mxv_channel  clk_engine     120    136.76    129.12    138.56    142.15    132.17    140.43  met (6 of 6)
+sdram_ctrl   clk            167    185.01    202.55    217.77    224.01    217.86    205.85  met (6 of 6)
+
+61c4e41
+unit         clock       target  seed   1  seed   2  seed   3  seed   4  seed   5  seed   6  result
+mxv_channel  clk_sdram      167    190.48    206.91    191.72    207.25    193.46    187.27  met (6 of 6)
+mxv_channel  clk_engine     120    121.88    138.26    130.79    103.81    134.57    137.29  met (5 of 6)
+sdram_ctrl   clk            167    222.62    220.56    223.86    225.02    228.41    217.82  met (6 of 6)
+```
+
+The channel's SDRAM side now meets 167 MHz on every seed and is above the
+figures of 66a445b (189.50, 166.28 and 183.49 MHz on seeds 1 to 3). Its
+engine side, whose logic did not change, misses 120 MHz on seed 4, and
+seed 1 fell from 136.76 to 121.88 MHz. On both seeds the worst engine path
+starts at the engine reset flop, placed beside the SDRAM side and routed
+2.4 and 3.1 ns into the flush of the accumulator and the top-1 unit. The
+wrapper's cells were 8,316 LUT4, 1,198 CCU2C and 10,627 FF at c79b4d6 and
+8,272, 1,198 and 10,629 at 61c4e41. nextpnr printed no hold analysis.
+
+The channel's sources are the same at a831885, whose bridge registers its
+receive room flag (`runs/release-2.1.2.md`).
+`OOC_UNITS="usb_bridge" make ooc SEEDS="1 2 3"` on a831885:
+
+```
+unit         clock       target  seed   1  seed   2  seed   3  result
+usb_bridge   clk            133    154.92    152.07    161.32  met (3 of 3)
+```
+
+`top1_unit`, `accum_top1`, `desc_seq` and `phase_ctrl` did not change and
+were not run.
