@@ -345,3 +345,26 @@ case looks for either, and none was written here.
 |---|---|
 | 42 active after the two replacements | 41 caught, row 53 survived |
 | 10 equivalent | 8 before, rows 49 and 54 now |
+
+## Controller aux take (e383059)
+
+The cycle category of `sdram_ctrl` is now chosen from kept terms, so the
+line of row 30 (its load condition, negated) is gone and the row is
+dropped. Row 57 (seed 2125, `s1_mode` built with `||`) was drawn for the
+`sdram` unit in its place and committed before it ran:
+
+```
+python3 tools/mutate.py draw --seed 2125 --units sdram --per-unit 1 --scope full
+python3 tools/mutate.py check --table <rows 4, 14, 42, 48, 57 at scope ci> --scope ci --jobs 3
+mutant 42 negate_condition in rtl/sdram/sdram_ctrl.v: caught, top abort_sweep_crc
+mutant 48 bit_flip in rtl/sdram/sdram_ctrl.v: caught, top smoke
+mutant 57 and_to_or in rtl/sdram/sdram_ctrl.v: caught, top smoke
+5 of 5 active rows caught (100.0%), scope ci; table: 0 equivalent, 0 dropped
+```
+
+Rows 42 and 48 are the other active rows of the controller, run again on
+the changed file. The rest of the table was not run again.
+
+| Rows | Outcome |
+|---|---|
+| 42 active after row 30 was dropped and row 57 drawn | 41 caught at f5158d3 or e383059, row 53 survived |
