@@ -1177,8 +1177,9 @@ The cases were not run in Icarus, where the testbench compiles but a run of
 Coverage runs of single cases show ``train_step_timeout`` reaching line 208
 of ``usb_train.v`` (the time-out of the chain check) and
 ``session_training_cut`` reaching lines 712 and 713 of ``host_dispatch.v``.
-Lines 147 and 148 of ``usb_fifo_if.v``, the receive FIFO filling in the
-cycle that ``usb_oe_n`` falls, are not reached by any new case:
+The ``S_OE`` arm of ``usb_fifo_if.v`` that finds no receive room (lines 156
+and 157 at a831885), the receive FIFO filling in the cycle that ``usb_oe_n``
+falls, is not reached by any new case:
 ``clock_stop_strobes`` entered ``S_OE`` 265 times and ``not_trained_stalled``
 (on the RTL copy that carries the channel) 87 times, always with room.
 

@@ -24,9 +24,11 @@ on the host's next preamble or repeat, a reinitialise keeps the aux command
 that the SDRAM controller holds and the descriptor fetcher's counts, host
 events wait until their `ERROR` frame is queued, a `SESSION_ACK` waits for
 every frame that the sequencer owes the old session, and each side of an
-async FIFO takes only its own domain's reset. The release run is that of
-f5158d3 (`runs/release-2.1.1.md`); the commits after it change documents,
-run records and the planted-fault table only.
+async FIFO takes only its own domain's reset. The SDRAM controller's aux
+take and the bridge's receive room flag were then rebuilt to keep their
+timing margins, and the image was laid out once more. The release run is
+that of a831885 (`runs/release-2.1.2.md`); the commits after it change
+documents and run records only.
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
@@ -120,42 +122,43 @@ on it used has finished.
 ## Status
 
 Figures name the run record or command and the commit they come from.
-`runs/release-2.1.1.md` is the release run at f5158d3, and
-`runs/release-2.1.md` the one at 9a5d4bf.
+`runs/release-2.1.2.md` is the release run at a831885,
+`runs/release-2.1.1.md` the one at f5158d3 and `runs/release-2.1.md` the one
+at 9a5d4bf.
 
 | Item | Status | Figure | Source |
 |---|---|---|---|
-| Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 f5158d3 -- constraints/mxv_top.lpf` empty | `runs/release-2.1.1.md`, f5158d3 |
-| Bridge phase trained at every link-up | met in simulation | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, narrow windows at the built phase, a sweep ended by time-outs after a retrain and a stray request, a late preamble and a late lock drop on boards whose built phase cannot read, resets and lock losses in and after the sweep: every `train_*` case and sweep variant passes | `make test` at f5158d3 |
+| Pin plan, 56 pins per channel, each channel on one side | met, unchanged since release 1.0 | 286 of 365 I/O, check passes, fails on 7 bad plans; `git diff f3322c3 a831885 -- constraints/mxv_top.lpf` empty | `runs/release-2.1.2.md`, a831885 |
+| Bridge phase trained at every link-up | met in simulation | nominal board, both ends of every assumed range, `clk_usb` insertion 2.4 ns (built phase fails to open a session, trained one passes), no window, no preamble, narrow windows at the built phase, a sweep ended by time-outs after a retrain and a stray request, a late preamble and a late lock drop on boards whose built phase cannot read, resets and lock losses in and after the sweep: every `train_*` case and sweep variant passes | `make test` at a831885 |
 | SDRAM capture phase trained at power-up | met in simulation | DQ round trip 1.0 ns longer (built phase reads wrong words, trained one passes), no window, final check failing, resets and PLL A lock loss at several sweep points; controller offset equal to the PLL model's phase in every case | `make sim`, `make unit`, 9a5d4bf |
 | Allowed offset ranges and trained windows | met on the assumed figures | ranges -7 to +13 steps (`clk_usb`) and -6 to +13 (`clk_capture`) derived and matching the clock block; every window at least 3 steps at every assumed corner (narrowest: `clk_usb` 3 steps with every range whole); the two boards outside the figures fail at the built phase and train to -4 and -5 | `runs/io-budget.md`, `runs/release-2.1.md`, 9a5d4bf |
 | Batch released only when every channel that read it has finished | met | six release cases bit-exact in score and top-1 mode (four failed on release 2.0); Murphi list 3 decided, 3,244,284 states | `runs/murphi-host-link.md`, `make sim` at 9a5d4bf |
 | Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
 | SDRAM pipeline Murphi model | met | three configurations decided with the aux command kept across a reinitialise, largest 1,349,759 states; the old drop fails on `aux command lost` | `runs/murphi-sdram.md`, 3044a66 |
-| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (256 runs); of the 12 cases added for the five mends, 11 and a variant failed on a519bf4 (`train_window_late`, the variant's base, passed there) | `make test` at f5158d3 (`runs/release-2.1.1.md`) |
-| 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, opened by the training reads, shows 92.9%) | `runs/release-2.1.1.md`, f5158d3 |
-| Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.1.md`, f5158d3 |
-| SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each (48 runs), no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.1.md` (`make phase-sweep`), f5158d3 |
+| Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (256 runs); of the 12 cases added for the five mends, 11 and a variant failed on a519bf4 (`train_window_late`, the variant's base, passed there) | `make test` on a clean clone of a831885 (`runs/release-2.1.2.md`) |
+| 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, opened by the training reads, shows 92.9%) | `runs/release-2.1.2.md`, a831885 |
+| Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.2.md`, a831885 |
+| SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each (48 runs), no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.2.md` (`make phase-sweep`), a831885 |
 | Flash update and golden fallback | met in simulation | the release 2.0 cases, and the boot paths of a flash error during the slot write, a host and a boot command in one cycle and a bus reset during the wait and the pulse in the unit bench | `make sim`, `make unit` at 9a5d4bf |
-| Synthesis of the whole design | met | 41,950 LUT4 + 6,360 CCU2C (54,670 LUT equivalents), 50,115 FF, 150 DP16KD, 0 MULT18X18D | `runs/release-2.1.1.md`, f5158d3 |
-| clk_sdram at 125 MHz, routed | met | 135.91, 141.76, 144.89, 147.69 MHz (seeds 1 to 4); update image 149.57 MHz | `runs/release-2.1.1.md`, f5158d3 |
-| clk_engine at 90 MHz, routed | met | 107.42, 115.61, 112.41, 113.03 MHz; update image 114.64 MHz | `runs/release-2.1.1.md`, f5158d3 |
-| clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | clk_usb 109.63, 111.14, 112.69, 103.41 MHz (update 107.04); clk_bus 101.18, 100.44, 101.34, 95.52 MHz (update 92.58) | `runs/release-2.1.1.md`, f5158d3 |
-| Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed or on the update image | `runs/release-2.1.1.md`, f5158d3 |
-| Every crossing listed and bounded | met | netlist: 3,173 paths into 1,717 endpoints, each matched to a table row, 0 faults; 214 asynchronously cleared flops, none cleared by another domain's reset (555 faulting flops on a519bf4); routed: 736 endpoints bounded | `runs/release-2.1.1.md`, f5158d3 |
-| Engine units in their quadrants | met | every product array, accumulator, top-1 unit, unpacker and activation bank 99.3% or more inside its channel's quadrant on seed 1 | `runs/release-2.1.1.md`, f5158d3 |
-| Golden, update and flash images | met | golden 1,640,616 bytes, update 1,639,850 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.1.1.md`, f5158d3 |
-| Line coverage 90% | met | 99.2% (3,972 of 4,006 lines) over every case, variant and boot stage (158 runs), every uncovered line named | `runs/release-2.1.1.md`, f5158d3 |
-| Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, both trainings included, 15 passed, 100.4 s | `runs/release-2.1.1.md`, f5158d3 |
-| Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 849.9 s | `runs/release-2.1.1.md`, f5158d3 |
-| Out-of-context units | met but one | at f5158d3 on seeds 1 to 3: SDRAM controller 185.01 to 217.77 MHz against 167, channel engine side 129.12 to 138.56 against 120, sequencer 120.74 to 127.91 against 120, bridge 148.41 to 150.92 against 133; the channel's SDRAM side 176.37, 163.96 and 180.86 against 167 (known issue 17) | `runs/ooc-units.md`, f5158d3 |
-| Planted faults over every unit | met but one | whole table at f5158d3: 39 of 42 active rows caught; rows 49 and 54 then shown equivalent and rows 55 and 56 drawn in their place, both caught; row 53 survives (known issue 28); 5 of 5 CI rows caught | `runs/planted-faults.md`, f5158d3 |
-| Continuous integration (`.ci/run`) | met | passes on a clean clone of 5a35074 with an empty HOME in 10 min 51 s, beside the planted-fault run of the release at low priority (12 min 40 s at 8f5fabb on an idle machine) | `runs/verification-runs.md`, 5a35074 |
+| Synthesis of the whole design | met | 41,684 LUT4 + 6,354 CCU2C (54,392 LUT equivalents), 50,124 FF, 150 DP16KD, 0 MULT18X18D | `runs/release-2.1.2.md`, a831885 |
+| clk_sdram at 125 MHz, routed | met | 147.71, 143.60, 143.80, 161.71 MHz (seeds 1 to 4); update image 155.28 MHz | `runs/release-2.1.2.md`, a831885 |
+| clk_engine at 90 MHz, routed | met | 106.56, 106.41, 113.28, 107.76 MHz; update image 116.37 MHz | `runs/release-2.1.2.md`, a831885 |
+| clk_usb at 100 MHz, clk_bus at 50 MHz, routed | met | clk_usb 117.56, 120.22, 117.59, 122.61 MHz (update 106.61); clk_bus 102.20, 97.58, 99.41, 99.33 MHz (update 98.33) | `runs/release-2.1.2.md`, a831885 |
+| Hold, routed | met | no violation in nextpnr's post-route hold analysis on any seed or on the update image | `runs/release-2.1.2.md`, a831885 |
+| Every crossing listed and bounded | met | netlist: 3,173 paths into 1,717 endpoints, each matched to a table row, 0 faults; 214 asynchronously cleared flops, none cleared by another domain's reset (555 faulting flops on a519bf4); routed: 754 endpoints bounded | `runs/release-2.1.2.md`, a831885 |
+| Engine units in their quadrants | met | every product array, accumulator, top-1 unit, unpacker and activation bank 99.8% or more inside its channel's quadrant on seed 1 | `runs/release-2.1.2.md`, a831885 |
+| Golden, update and flash images | met | golden 1,630,431 bytes, update 1,633,049 bytes (both compressed, seed 1), 16 MiB flash image | `runs/release-2.1.2.md`, a831885 |
+| Line coverage 90% | met | 99.2% (3,989 of 4,023 lines) over every case, variant and boot stage (192 runs), every uncovered line named | `runs/release-2.1.2.md`, a831885 |
+| Gate-level smoke test | met | smoke case on the synthesized netlist in Verilator, both trainings included, 15 passed, 122.6 s | `runs/release-2.1.2.md`, a831885 |
+| Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 639.4 s | `runs/release-2.1.2.md`, a831885 |
+| Out-of-context units | met on seeds 1 to 3 | the channel's SDRAM side 190.48, 206.91 and 191.72 MHz against 167 and its engine side 121.88, 138.26 and 130.79 against 120, the SDRAM controller 220.56 to 223.86 against 167 (61c4e41, the channel's sources of a831885); the bridge 152.07 to 161.32 against 133 (a831885); the sequencer 120.74 to 127.91 against 120 (f5158d3); seeds 4 to 6 of the channel in known issue 17 | `runs/ooc-units.md`, `runs/sdram-aux-take.md` |
+| Planted faults over every unit | met but one | whole table at f5158d3: 39 of 42 active rows caught; rows 49 and 54 then shown equivalent and rows 55 and 56 drawn in their place, both caught; row 30's line gone with the controller change, row 57 drawn in its place and caught with the controller's rows 42 and 48 at e383059; row 53 survives (known issue 28); 5 of 5 CI rows caught | `runs/planted-faults.md`, f5158d3, e383059 |
+| Continuous integration (`.ci/run`) | met | passes on a clean clone of a831885 with an empty HOME in 15 min 34 s, beside the end of the release run (12 min 40 s at 8f5fabb on an idle machine) | `runs/release-2.1.2.md`, a831885 |
 
 ## Known issues
 
-1. **Logic above the estimate.** 54,670 LUT equivalents (f5158d3; 53,756 at
-   9a5d4bf) against the 44,000 of the requirements' unit table (51,279 in release 2.0). The
+1. **Logic above the estimate.** 54,392 LUT equivalents (a831885; 54,670 at
+   f5158d3) against the 44,000 of the requirements' unit table (51,279 in release 2.0). The
    top-1 units add about 3,800 flip-flops and 2,900 LUT4 over the four
    channels, the result merge's entry table about 850 LUT4, and release
    2.1's trainers, phase controllers, gathered release counts and pin
@@ -261,18 +264,29 @@ Figures name the run record or command and the commit they come from.
     `DONE` status, and `top1_link_lost` accepts either halt address, because
     the usb domain reset and the lost-link abort of a stopped bridge clock
     meet in an order the interface leaves free.
-17. **Clock margins.** In `make ooc` the channel's SDRAM side reached
-    176.37, 163.96 and 180.86 MHz on seeds 1 to 3 against 167 MHz at
-    f5158d3 (189.50, 166.28 and 183.49 at 373c162, 148.50 to 160.82 at
-    abd303f). Two attempts took the stream FIFO's full flag and free count
-    off the controller's loop, and seed 2 still misses, limited by the
-    controller's aux take (`aux_free`, host and training take, address
-    select), which was not changed (`runs/ooc-units.md`,
-    `runs/sdram-margin.md`). The whole device meets clk_sdram on every seed
-    and on the update image at f5158d3 (135.91 MHz at the least); the
-    channel FIFO reset request that limited the update image at 9104866 no
-    longer crosses the die, because each FIFO side now takes only its own
-    domain's reset.
+17. **Clock margins.** Synthesis maps the flattened design for its slowest
+    path, in the engine, and then folds cones with slack into longer chains
+    to save LUTs, so a change anywhere can put another cone or placement on
+    a clock's limit. The controller's aux take, training compare, burst end
+    compares and cycle category are built from kept nets, which bounds the
+    fold only in part: ABC9 maps through a kept net where that saves LUTs,
+    and the deepest SDRAM-side cones of the channel are still six LUT levels
+    (`runs/sdram-aux-take.md`). Out of context the channel's SDRAM side now
+    meets 167 MHz on all six seeds run (187.27 MHz at the least), but its
+    engine side, whose logic did not change, reached 103.81 MHz on seed 4
+    and 121.88 on seed 1 (136.76 at c79b4d6), limited by the engine reset
+    flop placed beside the SDRAM side and routed 2.4 to 3.1 ns into the
+    flush of the accumulator and the top-1 unit. A copy of the reset's last
+    stage per engine unit lifted the engine side to 126.66 MHz at the least
+    but put the SDRAM side at 185.87 and 182.92 MHz on seeds 1 and 3, below
+    the figures of 66a445b, and was not committed. On the whole device every
+    clock is met on every seed; clk_engine's seed 2 fell from 115.61 MHz at
+    f5158d3 to 106.41 with the same engine logic. The bridge's strobe
+    decisions now take the registered room flag, so the receive FIFO's free
+    count and its route are off them, but their deepest cones are still
+    eight LUTs, from the transmit replay pointers to `usb_oe_n`'s register,
+    and seven to `usb_rd_n`'s and `usb_wr_n`'s (a831885,
+    `runs/release-2.1.2.md`).
 18. **Murphi runs.** Under the gathered release, list 0 with every link
     fault ran 487 s (no error, liveness holds), past the five-minute limit,
     so it is checked in three runs (166,542, 6,868,284 and 2,441,548 states,
@@ -293,8 +307,9 @@ Figures name the run record or command and the commit they come from.
     the build tree, because their SDRAM images exceed a committed case.
 20. **CI time.** `.ci/run` took 41 min 10 s at 3ff8ccc on an idle machine,
     20 min 25 s at accfd36 (beside two nextpnr runs), 12 min 40 s at
-    8f5fabb on an idle machine and 10 min 51 s at 5a35074 beside a
-    planted-fault run, after the simulations were put in one pool,
+    8f5fabb on an idle machine, 10 min 51 s at 5a35074 beside a
+    planted-fault run and 15 min 34 s at a831885 beside the end of a
+    release run, after the simulations were put in one pool,
     built at `-O2` and run below the priority of synthesis. Synthesis takes
     about 10 minutes of one thread on an idle machine (595 s at 8f5fabb) and
     up to 14 under load, and ends with the crossing check and packing about
@@ -308,13 +323,13 @@ Figures name the run record or command and the commit they come from.
     comparison with the old credit rule) and the top-level cases. The `keep`
     on the free counts applies to every FIFO built from the same pointer
     module.
-22. **Lines that no case reaches.** `usb_fifo_if.v` lines 147 and 148 (a
+22. **Lines that no case reaches.** `usb_fifo_if.v` lines 156 and 157 (a
     read strobe refused in `S_OE` for want of room) were not reached by any
     run, `clock_stop_strobes` included, and were not shown unreachable. The
-    other uncovered lines at f5158d3 are `default` arms, a display function,
+    other uncovered lines at a831885 are `default` arms, a display function,
     the heartbeat, two boot paths of the unit bench, a phase controller
     path of its unit bench and the inlined CRC function
-    (`runs/release-2.1.1.md`).
+    (`runs/release-2.1.2.md`).
 23. **A reset of one side of an async FIFO.** The FIFO side in the
     other domain learns of the reset at its second or third own edge, and the
     words that it takes in those edges are dropped with the rest, as the
