@@ -186,3 +186,8 @@ sdram 0: read data on 92.9% of the cycles from the first to the last read word
 full-length case and packing of the release run: exit 0, 323 pytest tests
 passed, every one of the 256 simulation runs passed or failed as intended,
 packing passed, and 5 of 5 CI planted-fault rows were caught.
+
+The same `.ci/run` on a clean clone of cade764, whose changes after a831885
+are documents and records only, with an empty `HOME` and `SIM_JOBS=10` on an
+otherwise idle machine: exit 0 in 10 min 22 s, all 256 simulation runs as
+intended and 5 of 5 CI planted-fault rows caught.
