@@ -532,8 +532,13 @@ moves the phase by ``+pll_loss_steps`` (3 by default), so a card that does
 not reset the PLL on relock keeps a wrong phase. A pulse shorter than 4
 oscillator periods, ``PHASESEL`` or ``PHASEDIR`` changing within 4 periods of
 a step, pulses closer than 8 periods, a step while ``RST`` is high and a
-step more than 8 periods into a loss of lock are model errors. The present
-offset in steps is the model's ``phase_steps``.
+step while unlocked more than 8 oscillator edges after a loss of lock are
+model errors. The allowance after a loss is counted in rising edges of the
+oscillator that clocks the phase controllers (``clk_osc`` at the top level)
+and not in time, because a stopped oscillator adds time but no controller
+cycles. Each testbench counts those edges in ``osc_edges`` of the
+``tb_control`` package, and a step with no edge counted is a model error.
+The present offset in steps is the model's ``phase_steps``.
 
 A lock drop (operation 4) finds its PLL by instance name: the instance whose
 hierarchical name contains ``pll_a``, ``pll_b`` or ``pll_c``. Exactly one
@@ -613,7 +618,9 @@ Testbench              Checks
                        and which words start a new sweep after a sweep without a window
 ``ehxplll``            output frequencies of the three PLL settings, the cascaded PLL, the
                        capture phase, tracking of a drifting reference, lock drop and relock,
-                       loss of the reference
+                       loss of the reference, dynamic steps and the illegal ones, and unlocked
+                       steps after an oscillator stop that land 6, 8 (legal) and 13 (a model
+                       error) oscillator edges after the loss of lock
 ``host_events``        ``host_dispatch``, ``desc_seq`` and ``result_merge`` connected as in
                        ``host_if``, with an ideal channel 0 and idle channels: 27 frames of
                        unknown type back to back give 27 ``BAD_FRAME`` frames and ``ERR_COUNT``
@@ -954,7 +961,7 @@ unit fp_accum_gate             the same on the synthesized netlist              
 unit dp16kd                    block RAM model modes                                gate-level flow            passes (CI)
 unit sdram_model               every SDRAM check fires on its bad input             SDRAM budget               passes (CI)
 unit bridge_model              the frame matching rules                             test case format           passes (CI)
-unit ehxplll                   PLL frequencies, phase, lock                         clock plan, review 9       passes (CI)
+unit ehxplll                   PLL frequencies, phase, lock, step rules             clock plan, review 9       passes (CI)
 unit sdram_ctrl                init, stream, loads, refresh, abort, reinit,         SDRAM budget, review 3, 7  passes (CI)
                                categories
 unit sdram_ctrl_cases          the directed cases of the SDRAM chapter              SDRAM chapter, review 19   passes (CI)

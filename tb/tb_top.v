@@ -29,6 +29,7 @@ module tb_top #(
     reg sdram_forced = 1'b0;
 
     always #(osc_half) clk_osc = osc_stopped ? 1'b0 : !clk_osc;
+    always @(posedge clk_osc) osc_edges = osc_edges + 1;
 
     // board reset, released after power-up and pulsed by the host script
     reg  power_on_n = 1'b0;

@@ -164,8 +164,9 @@ module EHXPLLL #(
         input_count = input_count + 1;
     end
 
-    // lock follows a stable reference after the lock time, and drops at once
-    real    loss_time = -1.0e9;
+    // lock follows a stable reference after the lock time, and drops at once. A loss is marked by the
+    // oscillator edge count, -1 when none is pending.
+    longint loss_edge = -1;
 
     always begin : lock_watch
         #((input_period > 0.0) ? input_period : 10.0);
@@ -185,7 +186,7 @@ module EHXPLLL #(
     // the phase after a loss of lock is not known to the design, so the model moves it
     task lose_phase;
         begin
-            loss_time = $realtime;
+            loss_edge = osc_edges;
             if (DPHASE_SOURCE == "ENABLED") begin
                 phase_steps = phase_steps + loss_steps;
                 phase_known = 1'b0;
@@ -200,13 +201,15 @@ module EHXPLLL #(
                 $error("%m: RST asserted with PLLRST_ENA disabled");
                 model_errors = model_errors + 1;
             end
-            loss_time = -1.0e9;
+            loss_edge = -1;
             phase_steps = 0;
             phase_known = 1'b1;
         end
 
-    // dynamic phase steps. A step while unlocked is accepted for 8 oscillator periods after a loss of lock,
+    // dynamic phase steps. A step while unlocked is accepted up to 8 oscillator edges after a loss of lock,
     // because a controller sees the loss only through its synchronizer and finishes a pulse it has begun.
+    // The allowance is counted in edges and not in time, since a stopped oscillator adds time but no
+    // controller cycles.
     real    step_fall = -1.0e9;
     real    step_rise = -1.0e9;
     real    select_change = -1.0e9;
@@ -253,10 +256,15 @@ module EHXPLLL #(
                 phase_error("step with PHASESEL other than CLKOS, which the model does not move");
             if (PHASELOADREG !== 1'b0)
                 phase_error("step with PHASELOADREG not held low");
+            if (osc_edges == 0)
+                phase_error("step with no oscillator edge counted in tb_control::osc_edges");
             if (RST === 1'b1)
                 phase_error("step while RST is high");
-            else if (!LOCK && !too_soon(loss_time, 8.0))
-                phase_error("step while the PLL is unlocked");
+            else if (!LOCK && loss_edge < 0)
+                phase_error("step while the PLL is unlocked and no loss of lock is pending");
+            else if (!LOCK && osc_edges - loss_edge > 8)
+                phase_error($sformatf("step while the PLL is unlocked, %0d oscillator edges after the loss",
+                                      osc_edges - loss_edge));
             phase_steps = PHASEDIR ? phase_steps - 1 : phase_steps + 1;
         end
 

@@ -48,6 +48,7 @@ module tb_ehxplll;
     wire dynamic_op, dynamic_os, dynamic_lock;
 
     always #20.0 dynamic_osc = dynamic_stopped ? 1'b0 : !dynamic_osc;
+    always @(posedge dynamic_osc) osc_edges = osc_edges + 1;
 
     EHXPLLL #(
         .PLLRST_ENA("ENABLED"), .DPHASE_SOURCE("ENABLED"),
@@ -98,6 +99,27 @@ module tb_ehxplll;
             repeat (hold) @(posedge dynamic_osc);
         end
     endtask
+
+    // a legal step, the oscillator stopped 7 edges after its rise, then a full pulse that falls on the
+    // given edge after the oscillator returns
+    task step_across_stop(input integer fall_edge);
+        begin
+            step_pll(dynamic_direction, 4, 4, 7);
+            dynamic_stopped = 1'b1;
+            #2000;
+            dynamic_stopped = 1'b0;
+            repeat (fall_edge) @(posedge dynamic_osc);
+            dynamic_step <= 1'b0;
+            repeat (4) @(posedge dynamic_osc);
+            dynamic_step <= 1'b1;
+            @(posedge dynamic_osc);
+        end
+    endtask
+
+    reg lock_at_step = 1'b0;
+
+    always @(posedge dynamic_step)
+        lock_at_step = dynamic_lock;
 
     task measure_phase(output real delay);
         real rise;
@@ -275,6 +297,20 @@ module tb_ehxplll;
         wait (dynamic_lock);
         measure_phase(delay);
         check(near(delay, 4.0 + (k + 3) * fine), "CLKOS runs at the moved phase after relock");
+
+        // unlocked steps across an oscillator stop
+        errors_before = model_errors;
+        step_across_stop(2);
+        check(!lock_at_step && model_errors == errors_before, "step 6 edges after a loss across a stop is legal");
+        wait (dynamic_lock);
+        errors_before = model_errors;
+        step_across_stop(4);
+        check(!lock_at_step && model_errors == errors_before, "step 8 edges after a loss across a stop is legal");
+        wait (dynamic_lock);
+        errors_before = model_errors;
+        step_across_stop(9);
+        check(!lock_at_step && model_errors == errors_before + 1, "step 13 edges after a loss is an error");
+        wait (dynamic_lock);
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -9,6 +9,7 @@ module tb_phase_ctrl;
     reg trainer_clk = 1'b0;
 
     always #20.0 osc = !osc;
+    always @(posedge osc) osc_edges = osc_edges + 1;
     always #5.0 bridge = !bridge;
     always #6.1 trainer_clk = !trainer_clk;
 
