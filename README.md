@@ -27,8 +27,10 @@ every frame that the sequencer owes the old session, and each side of an
 async FIFO takes only its own domain's reset. The SDRAM controller's aux
 take and the bridge's receive room flag were then rebuilt to keep their
 timing margins, and the image was laid out once more. The release run is
-that of a831885 (`runs/release-2.1.2.md`); the commits after it change
-documents and run records only.
+that of a831885 (`runs/release-2.1.2.md`). The commits after it change
+documents, run records and the testbench's PLL model only. That model now
+counts its allowance for a step after a loss of lock in oscillator edges
+(dcf115a, `runs/pll-model-oscillator-stop.md`).
 
 The reference manual is in `doc/`: the design (`design.rst`), what the host
 sees (`interface.rst`), the units and their internal interfaces
@@ -136,6 +138,7 @@ at 9a5d4bf.
 | Host link Murphi model | met on a lightly loaded host, every list under the gathered release | list 0 in three runs (largest 6,868,284 states, 196 s), list 1 2,249,596 states, the three list 2 runs and list 3 decided, no error, liveness holds; the old release rule and the broken merges fail | `runs/murphi-host-link.md` |
 | SDRAM pipeline Murphi model | met | three configurations decided with the aux command kept across a reinitialise, largest 1,349,759 states; the old drop fails on `aux command lost` | `runs/murphi-sdram.md`, 3044a66 |
 | Top-level cases, bit-exact | met | every top-level case, variant and boot case passes in Verilator, and every negative run fails as intended (256 runs); of the 12 cases added for the five mends, 11 and a variant failed on a519bf4 (`train_window_late`, the variant's base, passed there) | `make test` on a clean clone of a831885 (`runs/release-2.1.2.md`) |
+| PLL model step rules | met in simulation | an unlocked step is accepted up to 8 `clk_osc` edges after a loss of lock; of the PLL model bench's three cases across an oscillator stop, two failed on the time-based model of 33029ae and all pass now; a restore cut by a second oscillator stop failed at the top level on 33029ae and passes now (probe not committed) | `runs/pll-model-oscillator-stop.md`, dcf115a |
 | 8,192-square matrix at 70% of peak, after training | met | `FIFO_FULL` 0, counters sum; read cycles 98.1% of the cycles that are neither start-up nor without work (the testbench window, opened by the training reads, shows 92.9%) | `runs/release-2.1.2.md`, a831885 |
 | Top-1 full-length cases at 70%, after training | met | 8,192-square, 32,000 x 2,048 and N = 65,535 in top-1 mode bit-exact, `FIFO_FULL` 0 | `runs/release-2.1.2.md`, a831885 |
 | SDRAM, bridge and flash pins change only at clock edges through a reset | met in simulation | 16 reset phases each (48 runs), no mixed command, no pin change between edges, the case after each reset passes | `runs/release-2.1.2.md` (`make phase-sweep`), a831885 |
@@ -384,3 +387,10 @@ at 9a5d4bf.
     first cycle after it, so an SDRAM reinitialise request or a counter
     snapshot can fire once at a reset release, and no case looks for either
     (`runs/planted-faults.md`).
+29. **Oscillator stops inside a phase restore.** No committed case stops
+    `clk_osc` while a phase controller restores its offset. A probe kept
+    outside the repository (`train_sdram_outside` with a second 4.84 us stop
+    inside the restore, board trained to offset -4) passes on dcf115a, and
+    the PLL model bench tests the model's rule on its own. A board trained to a
+    positive offset and a stop inside a `clk_usb` restore were not run
+    (`runs/pll-model-oscillator-stop.md`).
