@@ -7,9 +7,7 @@ package tb_control;
     int       pll_count [1:3] = '{0, 0, 0};
     bit [3:1] pll_locked = 3'b000;
 
-    // rising edges of the oscillator that clocks the phase controllers, counted by the testbench. The pll
-    // model measures its allowance after a loss of lock in these edges, since a stopped oscillator adds time
-    // but no controller cycles.
+    // rising edges of the phase controllers' oscillator, counted by the testbench
     longint   osc_edges = 0;
 
     // errors found by models that the testbench cannot reach by name
