@@ -156,7 +156,7 @@ at 9a5d4bf.
 | Four-state run, no unknown control output after reset | met | smoke in Icarus four-state: 17 passed, 639.4 s | `runs/release-2.1.2.md`, a831885 |
 | Out-of-context units | met on seeds 1 to 3 | the channel's SDRAM side 190.48, 206.91 and 191.72 MHz against 167 and its engine side 121.88, 138.26 and 130.79 against 120, the SDRAM controller 220.56 to 223.86 against 167 (61c4e41, the channel's sources of a831885); the bridge 152.07 to 161.32 against 133 (a831885); the sequencer 120.74 to 127.91 against 120 (f5158d3); seeds 4 to 6 of the channel in known issue 17 | `runs/ooc-units.md`, `runs/sdram-aux-take.md` |
 | Planted faults over every unit | met but one | whole table at f5158d3: 39 of 42 active rows caught; rows 49 and 54 then shown equivalent and rows 55 and 56 drawn in their place, both caught; row 30's line gone with the controller change, row 57 drawn in its place and caught with the controller's rows 42 and 48 at e383059; row 53 survives (known issue 28); 5 of 5 CI rows caught | `runs/planted-faults.md`, f5158d3, e383059 |
-| Continuous integration (`.ci/run`) | met | passes on a clean clone of a831885 with an empty HOME in 15 min 34 s, beside the end of the release run, and on cade764 (documents only after a831885) in 10 min 22 s on an idle machine | `runs/release-2.1.2.md`, a831885, cade764 |
+| Continuous integration (`.ci/run`) | met | passes on a clean clone of a831885 with an empty HOME in 15 min 34 s, beside the end of the release run, on cade764 (documents only after a831885) in 10 min 22 s on an idle machine, and on 3a0ec1c (the PLL model change) in 7 min 45 s (256 runs as intended, 323 pytest, 5 of 5 CI planted faults) | `runs/release-2.1.2.md`, `runs/pll-model-oscillator-stop.md`, a831885, cade764, 3a0ec1c |
 
 ## Known issues
 

@@ -83,6 +83,9 @@ did the gate-level smoke run (`make gate`, 15 passed, 96.6 s of simulation)
 and the four-state run (`make fourstate`, 17 passed, 361.2 s), both of which
 load the model through `tb_top`.
 
+`.ci/run` on a clean clone of 3a0ec1c with an empty HOME passed in 7 min
+45 s with the same counts.
+
 Not run for this change: the layout and sign-off runs (no RTL, constraint or
 flow file changed), the phase sweeps and the full-length cases. No committed
 top-level case stops the oscillator during a restore. The probe used a board
