@@ -108,11 +108,7 @@ module tb_ehxplll;
             dynamic_stopped = 1'b1;
             #2000;
             dynamic_stopped = 1'b0;
-            repeat (fall_edge) @(posedge dynamic_osc);
-            dynamic_step <= 1'b0;
-            repeat (4) @(posedge dynamic_osc);
-            dynamic_step <= 1'b1;
-            @(posedge dynamic_osc);
+            step_pll(dynamic_direction, fall_edge - 1, 4, 1);
         end
     endtask
 
